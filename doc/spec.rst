@@ -28,6 +28,9 @@ Every rate is counted on the card's own core clock and runs 10 ppm below
 nominal. The board reference is assumed to be a +/-4.6 ppm oscillator, so a
 far end whose clock is up to 9.2 ppm faster never gains in an egress FIFO.
 
+The register map, the indirect table access and the outcome of colliding
+requests are given in the Mapper Card Host Interface document.
+
 1.1 Units
 ---------
 
@@ -53,6 +56,34 @@ Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_p
 Host interface, registers, MDIO              1       core_clk         ``host_if``           register file
 Clock and reset control                      1       all              ``clock_reset``       none
 ============================================ ======= ================ ===================== =================================
+
+1.2 Core width and clock
+------------------------
+
+The core moves 64-bit words at 125 MHz, which is 8 Gb/s on every internal
+stream. The core must carry minimum-size frames back to back on all four ports.
+A 64-byte frame with its preamble and gap occupies 84 byte times, so the four
+ports deliver one frame every 21 core cycles on average. Each such frame is 8
+data words and one status word in its receive FIFO, so the ingress unit reads
+9 entries in 21 cycles.
+
+The flow state engine takes one operation per cycle, and the refill sweep
+owns the even cycles, which leaves 62.5 M operations per second. The load at
+the worst case is listed in the following table. Grants, head updates and
+descriptor fills are limited by the line, which carries at most 310 words per
+1,000 cycles, or 34.4 minimum frames of 9 words (4.3 M frames per second).
+
+================================ ======================= =====================
+Operation                        Rate (M per second)     Basis
+================================ ======================= =====================
+admission                        5.95                    4 x 1.488 M frames/s
+commit                           5.95                    one per admission
+grant                            4.31                    line limit
+head update                      4.31                    one per grant
+descriptor fill                  4.31                    one per grant
+host                             below 0.1               SPI limit
+total                            24.8, or 40 %           of 62.5 M odd cycles
+================================ ======================= =====================
 
 2 Clocks, Crossings and Resets
 ==============================
@@ -80,33 +111,119 @@ line_rx_clk     125 MHz             CLKDIVF (divide by 2) of line_rx_eclk
 Core time is a free-running 32-bit count of core_clk cycles (``now``). It wraps
 every 34.36 s.
 
-2.2 Resets
+2.2 Crossings
+-------------
+
+Every signal that passes between two clock domains goes through one of the
+structures in the following table. Nothing else crosses.
+
+========================== ========================== =============================================================
+From, to                   Signals                    Structure
+========================== ========================== =============================================================
+rx_clk[p], core_clk        receive FIFO entries       ``rx_fifo``, 512 x 72 asynchronous FIFO, Gray pointers through
+                                                      two-register synchronizers, committed write pointer
+core_clk, sram_clk         commands and write data    asynchronous FIFO in ``sram_ctrl``, Gray pointers
+sram_clk, core_clk         read codewords             asynchronous FIFO in ``sram_ctrl``, Gray pointers
+sram_clk, core_clk         write acknowledges         Gray-coded count of driven data phases, two-register
+                                                      synchronizer, differenced into ``wr_ack`` pulses
+sram_clk, core_clk         efficiency counters        copy on request, request and answer through two-register
+                                                      synchronizers
+sram_rd_clk, sram_clk      captured read data         capture registers retimed at a fixed phase of one PLL,
+                                                      timed as a synchronous path
+line_rx_clk, core_clk      payload words, markers     asynchronous FIFO, Gray pointers
+line_rx_clk, core_clk      activity toggle            toggle every four cycles of the monitored clock, two-register
+                                                      synchronizer
+line_rx_clk, core_clk      in frame, RDI received     two-register synchronizers on levels
+line_rx_clk, core_clk      receive counters, skew     copy held stable once per line frame, announced by a toggle
+                                                      through a two-register synchronizer
+rx_clk[p], core_clk        activity toggle            as for line_rx_clk
+core_clk, tx_eclk          line transmit words        ODDRX2F fed from CLKDIVF and ECLKSYNCB of one edge clock
+line_rx_eclk, line_rx_clk  line receive bits          IDDRX2F fed from ECLKSYNCB and CLKDIVF of one edge clock
+pins, core_clk             SPI, MDIO in, phy_int_n    two-register synchronizers, SPI oversampled at 12.5 x SCK
+pins and PLLs, every       reset_n, PLL lock          reset synchronizers, asynchronous assertion and synchronous
+domain                                                release through two registers
+core_clk, other domains    soft reset bits            as resets, through the reset synchronizer of the domain
+========================== ========================== =============================================================
+
+The routed delay from the launching register to the first synchronizer
+register of every Gray-coded pointer and every level must be less than the
+period of the faster clock of the pair (7.5 ns for core_clk and sram_clk,
+8 ns otherwise), so that a pointer never changes by more than one code between
+two samples. The release timing run reports this bound for every crossing.
+
+2.3 Resets
 ----------
 
 Every domain has its own reset with asynchronous assertion and synchronous
 release through two registers in that domain. The reset sources are the
-``RESET_N`` pin, PLL lock, the host's per-domain soft reset bits and, for the
+``reset_n`` pin, PLL lock, the host's per-domain soft reset bits and, for the
 receive domains, the clock activity monitors. The host interface and the clock
-and reset control are reset only by ``RESET_N``, so that a soft reset of the
-core data path leaves the host in control.
+and reset control are reset only by ``reset_n`` and PLL A lock, so that a soft
+reset of the core data path leaves the host in control.
 
 =============== ================================================== =============================
 Reset           Domain and logic                                   Sources
 =============== ================================================== =============================
-rst_host        host_if, clock_reset (core_clk)                    RESET_N, PLL A lock
+rst_host        host_if, clock_reset (core_clk)                    reset_n, PLL A lock
 rst_core        every data path unit on core_clk                   rst_host, soft reset bit
-rst_sram        sram_ctrl (sram_clk)                               RESET_N, PLL B lock, soft bit
-rst_rx[p]       mac_rx and rx_fifo write side of port p            RESET_N, soft bit, RXC lost
-rst_line_rx     line_rx (line_rx_clk)                              RESET_N, soft bit, clock lost
+rst_sram        sram_ctrl (sram_clk)                               reset_n, PLL B lock, soft bit
+rst_rx[p]       mac_rx and rx_fifo write side of port p            reset_n, soft bit, RXC lost
+rst_line_rx     line_rx (line_rx_clk)                              reset_n, soft bit, clock lost
 =============== ================================================== =============================
 
 A crossing FIFO is reset as a whole while either side is in reset. Each side
 sees the other side's reset through a synchronizer and holds its own pointers
 at zero until both sides are out of reset. While in reset, a FIFO reports
 empty to its reader and full to its writer, so no port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The first transfer after a release is
+accepted at most three cycles of the slower clock after the later of the two
+sides leaves reset. The crossing FIFOs behave as the following table shows.
 
-3 Pins and Banks
+=================== ================ ================ ====================================================
+FIFO                Writer           Reader           Contents lost when either side is reset
+=================== ================ ================ ====================================================
+rx_fifo[p]          mac_rx[p]        ingress          complete and partial frames of port p
+SRAM command        queue_manager    sram_ctrl        commands not yet issued on the SRAM bus
+SRAM read data      sram_ctrl        queue_manager    codewords read but not yet taken
+line receive        line_rx          demapper         payload words of the current line frame
+=================== ================ ================ ====================================================
+
+The core monitors each receive clock with its activity toggle. A clock that
+shows no toggle for 125 core cycles (1 us) is declared lost, and the domain is
+then held in reset until its toggle has kept running for 1,024 core cycles
+(8.2 us), so that a restarting PHY or framer clock settles before its logic
+runs.
+
+A reset of one domain alone has the effect listed in the following table. The
+domain's ports accept nothing while it lasts.
+
+=============== ===========================================================================================
+Reset alone     Effect
+=============== ===========================================================================================
+rst_core        Every core unit returns to its reset state and every core table is cleared by a sweep of
+                at most 4,096 cycles after the release. Queued frames are lost. The line transmitter sends
+                all-zero words, so the far end declares out-of-frame and realigns after the release. The
+                RGMII transmitters end a frame in progress with TX_CTL low, and the PHY sends it short. The
+                receive FIFOs and the SRAM FIFOs are reset with it. The host interface stays in service.
+rst_sram        The SRAM controller completes the write data phases already on the bus, then holds WE_N
+                high and issues idle reads. Its two FIFOs are reset. The queue manager answers each of its
+                outstanding reads with an uncorrectable codeword, so a data word makes its frame errored and
+                a descriptor stops its flow. For each frame with a write that never reached the bus it
+                stops the frame's flow with a descriptor fill marked bad and then commits the frame, which
+                the stopped flow discards and counts. No SRAM write is issued during the reset.
+rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being received and the frames
+                held in the FIFO are lost and not counted. If the ingress unit was streaming an admitted
+                frame from that FIFO, it completes the frame with zero words, so the ring stays consistent
+                and the frame reaches its far end with a bad FCS. The other ports are not affected.
+rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
+                squelches the drop direction and aborts the frame being written into an egress FIFO
+                (counted as a squelch discard). The local transmitter sends RDI. After the release the
+                receiver realigns as in section 8.
+rst_host        Every domain is reset, since rst_host is a source of rst_core and the other resets follow
+                reset_n. Every register returns to its reset value.
+=============== ===========================================================================================
+
+3 Pins and Ports
 ================
 
 The pin and bank plan is in section 11. The top level ``mapper_top`` has the
@@ -236,7 +353,7 @@ effects are listed in the following table.
 Operation     Source                           Effect on the flow record
 ============= ================================ ========================================================
 refill        sweep counter, one flow at a     bucket gains I(k), capped at B; stale F is brought
-              time, every flow per 2,000 cyc.  forward (section 4.7)
+              time, every flow per 2,048 cyc.  forward (section 4.7)
 admission     ingress                          policer test and charge, ring space reservation
 commit        queue manager, after the SRAM    frame becomes visible; installs the head or fills the
               acknowledges the frame's last    descriptor cache
@@ -280,8 +397,8 @@ cache_count     2       state: valid cache entries
 =============== ======= ===============================================================
 
 Every operation behaves as if it were applied to the record whole in the cycle
-it is issued, in issue order. The pipeline reads the record, computes the new record and writes it back
-three cycles after the read. An operation on a flow whose record is still in
+it is issued, in issue order. The pipeline reads the record, computes the new
+record and writes it back three cycles after the read. An operation on a flow whose record is still in
 flight takes its operand from the bypass network, which holds the results of
 the three operations issued before it. The pipeline never stalls, and two
 operations on one flow in consecutive cycles are allowed.
@@ -310,8 +427,39 @@ the level unchanged. The level is kept across a rate write, so a new rate
 applies from the flow's next refill.
 
 The burst size must be at least two maximum frames plus one refill,
-B >= 2 x 1,542 + 4k bytes, and at most 2^20 - 1 bytes. A burst write below the
-minimum is raised to it.
+B >= 3,084 + ceil(I(k) / 2^16) bytes, and at most 2^20 - 1 bytes. A burst write
+below the minimum is raised to it.
+
+The refill follows from the rate. At k x 2 Mb/s a flow earns k x 250,000 bytes
+per second, which is k x 4.096 bytes in 16.384 us, or k x 268,435.456 units of
+2^-16 byte. Less 10 ppm and rounded down, I(1) = 268,432 and
+I(500) = 134,216,385, which needs 27 bits. Rounding down loses less than one
+unit per sweep (0.93 bytes per second), so the margin actually taken is
+slightly above 10 ppm at the lowest rates, as the following table shows.
+
+======= ====================== =============================
+k       Margin taken (ppm)     Shortfall per 100 ms (bytes)
+======= ====================== =============================
+1       12.9                   0.3
+2       11.0                   0.6
+10      10.3                   2.6
+100     10.0                   25.0
+250     10.0                   62.6
+500     10.0                   125.1
+======= ====================== =============================
+
+Taking the margin from every refill keeps the level smooth. Withholding one
+whole sweep in 100,000 instead would remove 4.1k bytes at once, enough at high
+rates to make two consecutive frames of a flow sending at its contract
+non-conforming.
+
+The minimum burst has three parts. The bucket must hold one maximum frame
+(1,542 bytes) to pass it at all. A refill arrives as a lump of up to 4.1k bytes,
+and whatever exceeds B is lost, so one refill of headroom is needed for a flow
+that sends at its contract to keep every token it earns. A client that shapes
+whole frames to its contract can be up to one maximum frame ahead of the fluid
+schedule when a frame arrives, which takes the second maximum frame. The minimum burst is therefore B_min = 3,084 + ceil(I(k) / 2^16) bytes
+(5,132 bytes at k = 500), and a burst write below it is raised to it.
 
 4.6 Queue manager and SRAM organisation
 ---------------------------------------
@@ -373,6 +521,20 @@ the rate write sets F to the lesser of the head's E and ``now`` and issues a
 head update for the head, which is re-timed at the new rate and moved in the
 calendars. Without a waiting head it sets F to the lesser of F and ``now``.
 
+At k = 500 the time per byte is one core cycle less 10 ppm, and
+T(500) = 1,048,586. At k = 1, T(1) = 524,293,242, which needs 29 bits. Because
+T(k) is rounded down, the scheduler's rate 2^20 / T(k) bytes per cycle is never
+below the policer's rate I(k) / (2^16 x 2,048) at any k from 1 to 500. It
+exceeds it by 0.003 to 2.9 ppm, so a saturated queue cannot grow without limit.
+Rounded up, T(k) would make the scheduler the slower of the two, and a flow
+fed at its contract would gain backlog for as long as it ran.
+
+The release window W sets how early a head may leave. With W at least the
+head's P = (L + 20) x T(k), R = E and the head may leave as soon as it is
+eligible. With a small W the head is held until shortly before D. Section 9.5
+derives the choice of W from the spread of departures and section 9.4 its cost
+in lateness.
+
 4.8 Slot scheduler
 ------------------
 
@@ -384,11 +546,31 @@ granule.
 
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
 rate steps of its flows, and a cap bucket filled at k = 500. Both count layer 1
-bytes with the same 10 ppm margin, both have a depth of 1,542 bytes, and both
-are charged L + 20 for every grant towards the port. When the encapsulator has
-room, the arbiter grants the earliest deadline among the ports whose
-guaranteed and cap buckets are both not negative. If there is none, it grants
-the earliest deadline among the ports whose cap bucket is not negative.
+bytes with the same 10 ppm margin and both have a depth of 1,542 bytes. The cap
+bucket is charged L + 20 for every grant towards the port. The guaranteed
+bucket is charged L + 20 only for a grant of the first level below, and it
+never falls below -1,542 bytes.
+
+When the encapsulator has room, the arbiter grants in two levels.
+
+1. First level: the earliest deadline among the ports whose cap bucket is not
+   negative and whose guaranteed bucket is not negative or whose earliest
+   deadline has passed (D <= now).
+2. Second level: if the first level has no candidate, the earliest deadline
+   among the ports whose cap bucket is not negative.
+
+A port with a small R_p would otherwise wait up to 1,542 / R_p after one
+maximum frame before its next guaranteed grant, which is 3 ms at k = 2. The
+passed-deadline term lets a due frame of such a port compete at the first
+level, and charging only first-level grants keeps spare capacity that a port
+used from costing it its guaranteed share later.
+
+The guaranteed level exists because of the cap. A port whose contracts add up
+to its full 1 Gb/s can never catch up once other ports with earlier deadlines
+have taken its share of the line, since its cap allows no more than its
+contract afterwards. Serving the guaranteed rates first gives every port its
+share at every moment, and only spare line capacity follows the deadlines
+alone. The lateness bound of this arbiter is derived in section 9.4.
 
 4.9 Encapsulator
 ----------------
@@ -398,6 +580,7 @@ complete, so it never underruns. At most two frames are granted ahead of the
 frame being sent. The encapsulator sends a header word followed by the frame
 in ceil(L / 8) words, the last one padded with zero bytes, and an idle word
 (all zero) when no complete frame is waiting.
+
 
 5 Line Format
 =============
@@ -427,9 +610,9 @@ Bits        Field               Meaning
 [18:16]     lane                lane number 0 to 4
 [19]        RDI                 remote defect, set while this end's receiver
                                 is out of frame or has lost the line clock
-[27:20]     BIP-8               even parity of the lane's previous line frame;
-                                bit j covers the lane bits at positions
-                                p = j mod 8, p = 0 to 3,999 in wire order
+[27:20]     BIP-8               even parity of the lane's previous line frame,
+                                bit j covering the lane bits at positions p
+                                with p mod 8 = j (p = 0 to 3,999 in wire order)
 [31:28]     common nibble       lane 0 frame count [3:0], lane 1 frame count
                                 [7:4], lane 2 FHO [3:0], lane 3 FHO [7:4],
                                 lane 4 {3'b000, FHO[8]}
@@ -469,7 +652,7 @@ declares in-frame after two consecutive correct FAWs on all lanes. It declares
 out-of-frame after four consecutive line frames with an errored FAW on any
 lane. Loss of clock is declared when the core sees no activity toggle from
 line_rx_clk for 1 us. Either condition raises the line alarm and squelches the
-drop direction.
+drop direction. Section 8 gives the detection times and the recovery.
 
 The demapper delineates frames from the FHO of the first line frame after
 in-frame, checks each header's CRC and length, and looks up the flow in the
@@ -480,7 +663,8 @@ counted. A header CRC error loses delineation until the next FHO.
 
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
 the SFD, the frame with its FCS, and keeps a 12-byte gap. An errored frame is
-sent with its FCS inverted.
+sent with its FCS inverted. A frame therefore takes exactly L + 20 byte times
+on the wire, the same count the policer charges.
 
 7 Host Interface
 ================
@@ -489,7 +673,516 @@ The SPI slave runs in mode 0 with SCK up to 10 MHz and is oversampled in the
 core domain. A write is a command byte 8'h02, a 16-bit word address and 32
 data bits. A read is a command byte 8'h03, a 16-bit word address, one dummy
 byte and 32 data bits on MISO. All fields are sent most significant bit first.
-The register map and the indirect table access are in the interface document.
+The register map and the indirect table access are given in the Mapper Card
+Host Interface document.
+
+7.1 Rate change under traffic
+-----------------------------
+
+The host changes the rate of a live flow with the rate write command. A frame
+conforms when it meets the contract in force at its admission. To move
+capacity from flow a to flow b, the host proceeds as follows.
+
+1. The client of flow a is brought down to its new rate.
+2. The host writes the decrease of flow a and waits for the command to
+   complete. The flow's k leaves its port_rate sum in the same operation.
+3. The host writes the increase of flow b and waits for the command to
+   complete.
+4. The client of flow b may then send at its new rate.
+
+An increase that would take a port above 500 steps or the line above 1,240 is
+refused, so an increase written before its decrease is refused rather than
+overbooking the line. No conforming frame is lost or reordered, for the
+following reasons.
+
+* The bucket level is kept across the write and the new refill applies from the
+  flow's next sweep slot, at most 16.4 us later. A frame that conformed before
+  the write still conforms, and a frame at the new rate finds at least the
+  tokens it would have found under a steady contract, less one refill.
+* The write changes only times. The frames already queued stay in the ring and
+  are granted in ring order.
+* After an increase, the waiting head is re-timed with F set to the lesser of
+  its E and ``now`` (section 4.7). Its new E is at most ``now`` and its deadline
+  follows at the new rate. Without this rule the head would first wait out its
+  finish time at the old rate, which is 6.2 ms for a maximum frame at k = 1,
+  while frames conforming to the new rate piled up behind it.
+* After a decrease, the backlog admitted at the old rate drains at the new rate
+  with deadlines computed at the new rate, so it is neither lost nor counted
+  late. The flow's region must hold that backlog (section 9.3).
+* The guaranteed buckets follow port_rate in the same operation, and writing
+  the decrease first keeps every port_rate sum within its port at every moment.
+* A burst below the minimum for the new k is raised with the write.
+
+8 Line Alarm and Recovery
+=========================
+
+The add direction runs on core_clk, which PLL A derives from ref_clk, so a
+fault on the framer's side never stops policing, queueing, scheduling or line
+transmission. The line alarm is the inverse of ``line_ok``. The detection times
+are derived in the following table, counted from the moment the fault begins.
+
+=============================== ================================================ =============
+Fault                           Detection                                        Alarm within
+=============================== ================================================ =============
+line clock stops                no activity toggle for 125 core cycles, plus a   1.03 us
+                                two-register synchronizer and one output cycle
+alignment lost, clock running   the next FAW is at most one line frame (8 us)    32.1 us
+                                away, and three more errored FAWs follow at 8 us
+                                intervals, plus the synchronizer of in-frame
+=============================== ================================================ =============
+
+Both times lie well inside the 100 us that the requirements allow. When the
+alarm rises, the demapper aborts the frame being written into an egress FIFO
+and discards every payload word until the line is in frame again, and each cut
+frame is counted as a squelch discard. The transmitter sets RDI in the next
+overhead it sends while ``TX_CONTROL[0]`` is set, and the interrupt source
+LINE_ALARM_SET is raised.
+
+The receiver realigns without host action. The following table derives the
+recovery time after the framer's clock returns. The receiver searches the
+four bit offsets of a lane in parallel, so the first FAW of every lane is found
+within one line frame.
+
+======================================================== =============
+Step                                                     Time
+======================================================== =============
+clock monitor sees 1,024 consecutive toggles             8.2 us
+first FAW found on every lane                            8.0 us
+second correct FAW, in frame declared, alarm released    8.0 us
+first FHO after in frame, delivery resumes               8.0 us
+total                                                    32.2 us
+======================================================== =============
+
+After a loss of alignment with the clock running, the first step does not
+apply and delivery resumes within 24 us of a clean line.
+
+9 Budgets
+=========
+
+9.1 SRAM bandwidth
+------------------
+
+A frame of length L is stored as 1 + ceil(L / 8) words and occupies L + 20
+byte times on its port, so a port at 1 Gb/s writes
+125 x 10^6 x (1 + ceil(L / 8)) / (L + 20) words per second. The ratio is
+largest for lengths just above a multiple of 8 near the maximum. Over every L
+from 64 to 1,522 the worst is L = 1,521 (192 words per 1,541 byte times), with
+L = 1,513 within 0.01 %. Minimum frames give less (9 words per 84 byte times).
+A grant reads the frame's data words and one prefetched descriptor, which is
+exactly the number of words the frame takes on the line with its header, so
+the reads never exceed the line payload of 310 words per 1,000 core cycles.
+The peak load is listed in the following table.
+
+=========================================== ====================== ==============
+Traffic                                     Words per second       Basis
+=========================================== ====================== ==============
+writes, four ports at 1 Gb/s, L = 1,521     62.30 M                4 x 125 M x 192 / 1,541
+writes, four ports, L = 64                  53.57 M                4 x 125 M x 9 / 84
+reads, full line payload                    38.75 M                125 M x 310 / 1,000
+peak total                                  101.05 M               75.8 % of 133.33 M
+=========================================== ====================== ==============
+
+The sustained load is lower, because admitted traffic never exceeds the line
+and 5 Gb/s of writes and reads is 78.1 M words per second (58.6 %). The
+policers admit bursts at the peak, however, so the controller must reach the
+peak. It groups at least eight words per direction between bus turnarounds
+and spends one idle cycle on each turnaround. The worst alternation, eight
+reads and eight writes, moves 16 words in 18 cycles, an efficiency of 88.9 %.
+This is above the 80 % required of the controller and above the 75.8 % peak.
+
+9.2 Buffers
+-----------
+
+Each buffer is sized from its worst arrival, as the following table shows.
+
+============== ============= ================================================================== ============= =========
+Buffer         Size (words)  Worst arrival                                                      Need (words)  Margin
+============== ============= ================================================================== ============= =========
+receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting while the ingress   269           1.9 x
+                             serves the other three ports (3 x 200 cycles), during which the
+                             port delivers 600 bytes (75 words), and 2 entries held back
+frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
+                             the following granted frame filling as the first drains
+egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 bytes), two     964           2.1 x
+                             frames closed up by the sending frame FIFO (3,084 bytes) and one
+                             frame being written (1,542 bytes), 7,710 bytes in all
+============== ============= ================================================================== ============= =========
+
+The receive FIFO's 243 spare entries absorb 15.5 us of write stall from the
+queue manager at 1 Gb/s.
+
+The frame FIFO can be asked to hold the frame on the line and two granted
+frames, 576 words of maximum frames, which is more than 512. The queue manager
+is then held by ``fw_ready`` and the third frame completes while the first
+drains. The first frame takes 619 cycles to drain, while the 192 reads need
+at most 2.7 us (338 cycles) with the writes at their peak of 62.3 M words per
+second, so the line never waits. The FIFO adds at most two frames ahead
+of any frame, 9.9 us, which the latency budget carries.
+
+The egress FIFO does not gain over time from the clock offset between the two
+ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
+faster than the far MAC's, so arrivals stay 0.8 ppm below the far MAC's drain
+of exactly L + 20 byte times per frame.
+
+9.3 SRAM regions
+----------------
+
+The host divides the 1M words of SRAM into one region per flow, in units of 64
+words (16,384 units). A flow's ring must hold what its policer can admit and
+the scheduler has not yet sent, plus the frames admitted but not committed.
+The policer admits at most B beyond the scheduler's rate, the scheduler can
+fall up to 50 us behind at r = k x 250,000 bytes per second (12.5k bytes), and
+a frame needs at most 192 / 1,541 words per layer 1 byte, just below 1/8. A
+region is therefore sized as
+
+  size >= ceil(((B + 12.5k) / 8 + 384) / 64) units.
+
+The term 384 covers two maximum frames in the write path. A frame that finds
+no room in its ring is dropped and counted as buffer dropped. For example,
+1,024 flows at k = 1 with the minimum burst of 3,088 bytes need 13 units each
+(13,312 units in all), and one k = 500 flow with a 64 KiB burst needs 147
+units.
+
+9.4 Lateness and latency
+------------------------
+
+A conforming frame meets the latency target when the last bit of its
+encapsulated form leaves the line output no later than D + 50 us, where D is
+the deadline of section 4.7, the time by which the flow's rate has sent it.
+Lateness is measured this way in the model and at the line pins of the
+top-level testbench.
+
+The line serves at least C = 2,480 layer 1 bytes per 1,000 cycles (310 MB/s),
+because an encapsulated frame of at most L + 15 bytes stands for L + 20 bytes of
+contract. A head released at R = D - w, with w = min(W, P), adds at most
+L1 - r x w bytes to the demand that falls due within any interval, compared
+with the fluid schedule, where L1 = L + 20 and r is the flow's rate. Summed
+over the flows, this excess is X. The contracts add up to no more than the
+line, so plain earliest-deadline-first service completes every frame within
+(X + blocking) / C of its deadline. The two-level arbiter departs from it only
+while a port's guaranteed credit is negative. Such a port has been served ahead
+of its guaranteed fluid, and the credit is repaid within the port's average
+frame time Pbar_p = (sum over its flows of L1max) / rho_p, where rho_p is the
+port's guaranteed rate. A frame whose own P is at least Pbar_p loses nothing by
+this, and a frame with a shorter P can lose up to Pbar_p - P.
+
+The terms of the bound are listed in the following table. The release windows
+are those recommended in section 9.5, with which only flows at k >= 250 have
+W < P, and at most four such flows fit on the line.
+
+================================ =============================================================== ==========
+Term                             Derivation                                                      Bound
+================================ =============================================================== ==========
+deadline granule                 FIFO order within 256 cycles                                    2.05 us
+release granule                  a head is released up to 256 cycles after R                     2.05 us
+blocking and grant-ahead         the frame on the line and two granted ahead, each at most       14.87 us
+                                 192 words at 310 words per 1,000 cycles (619 cycles)
+early release excess X / C       at most 4 x (1,542 - 0.5 x 1,792) = 2,584 bytes, at k = 250     8.34 us
+SRAM read start                  first word of a frame not hidden by grant-ahead (assumed)       1.00 us
+mapper, gearbox and pins         overhead words and output pipeline                              0.50 us
+sum without the credit term                                                                      28.81 us
+credit term                      max(0, Pbar_p - P), table below                                 0 and up
+================================ =============================================================== ==========
+
+The credit term depends on the mix of flows on a port, as the following
+examples show. A port whose flows all carry one frame length at one rate has no
+credit term, and neither does a flow whose frame time is at least the port's
+average.
+
+=============================================================== ============== ==============
+Port                                                            Credit term    Bound
+=============================================================== ============== ==============
+500 flows at k = 1, 1,522-byte frames                           0              28.8 us
+240 flows at k = 1, 1,482-byte frames                           0              28.8 us
+one flow at k = 500                                             0              28.8 us
+one flow at k = 499 and one at k = 1, maximum frames            12.3 us        41.1 us
+one flow at k = 400 and 100 flows at k = 1, maximum frames      1.23 ms        over 50 us
+two flows at k = 1, one of 1,522-byte and one of 64-byte frames 2.92 ms        over 50 us
+=============================================================== ============== ==============
+
+The first three rows are the ports of the case in which one port has 500 flows
+at k = 1, another 240 flows at k = 1 and the third one flow at k = 500, with
+every head eligible at once. Without the guaranteed level, that case would
+leave the first port 1.34 ms late. The last two rows exceed the budget while
+the line has no spare capacity for the second level, and are listed in
+section 9.7.
+
+The latency budget against the 50 us target is therefore 28.8 us plus the
+credit term, which leaves 21.2 us for the credit term.
+
+9.5 Delivered rate over 100 ms
+------------------------------
+
+The delivered rate is measured on a line loopback, with the card's line output
+connected to its own line input or to a second card. For one flow whose client
+offers at least its contract without pause, every frame of the flow is counted
+whole, as L + 20 bytes, at the core cycle in which its last byte (the end of
+the FCS) leaves the egress MAC of the drop direction. A window is any interval
+of 100 ms (12,500,000 core cycles) that lies within one period of constant
+contract, starting no earlier than the flow's first departure. Since the count
+changes only at departures, windows that start at a departure and windows that
+end just before one cover every case. The window error is the count minus the
+contract, k x 25,000 bytes, and the target is an error of at most 1,542 bytes
+either way.
+
+Three terms make up the error. The rate margin costs m = 10 ppm of the
+contract, 125 bytes at k = 500. Counting whole frames can add or remove up to
+one frame. The departures do not keep a fixed offset from the fluid schedule.
+A frame leaves between w before its deadline and the lateness bound after it,
+and the far end adds up to V of egress queueing. A window that opens at the
+earliest offset and closes at the latest loses r x S bytes, where
+S = w + 28.8 us + V and r is the flow's rate. V is 24.7 us (3,084 bytes at
+1 Gb/s) on a port shared with other flows and zero for a flow alone on its
+port, which is always the case at k = 500. The worst error is therefore
+1,542 + m + r x S bytes short or 1,542 + r x S - m bytes over.
+
+The release window trades these terms against lateness. A window W >= P
+releases at E and makes r x w one whole frame at any k, because r x P = L1. A
+smaller W removes part of that frame but adds L1 - r x w to X, so every
+frame on the line becomes later by that amount over C. A small W also clumps
+slow flows whose deadlines coincide, such as 100 flows at k = 2 woken
+together, which with W = 0 arrive as 154 KB due at once and are up to 497 us
+late. The recommended windows in units of 256 cycles are therefore
+W = ceil(3,012 / k) for k < 250, which releases every frame at E, and
+W = ceil(1,506 / k) for k >= 250, which halves the spread of the few fast
+flows at a cost of 8.3 us in the lateness budget. The resulting bounds are
+listed in the following table.
+
+======= =========== ===== ============ ============== ============ =============
+k       Contract    W     m (bytes)    r x w (bytes)  r x (28.8    Worst short
+        (bytes)                                       us + V)      (bytes)
+======= =========== ===== ============ ============== ============ =============
+1       25,000      3012  0.2          1,542          13           3,098
+2       50,000      1506  0.5          1,542          27           3,111
+10      250,000     302   2.5          1,542          134          3,220
+100     2,500,000   31    25           1,542          1,337        4,446
+250     6,250,000   7     62.5         896            3,342        5,842
+500     12,500,000  4     125          1,024          3,600        6,291
+======= =========== ===== ============ ============== ============ =============
+
+The worst case exceeds one frame at every k, so the literal target is not
+guaranteed by the arithmetic. Counting whole frames alone can use the full
+frame, and any spread of departures then adds to it. The target is met when a
+flow's departures keep a steady offset over the window and its frames are of
+one length. With zero spread and contract c, the window then holds either
+n = floor((c - m) / L1) or n + 1 frames, so it is at most c - n x L1 short and
+(n + 1) x L1 - c over. At k = 500 with 1,522-byte frames that is 548 bytes short
+and 994 bytes over. The full-length runs report the measured worst error per
+k, and section 9.7 lists the gap.
+
+9.6 Resources
+-------------
+
+The device has 208 EBR blocks (DP16KD, 18 Kbit) and about 84,000 LUTs. The
+following table sets the storage of each unit against the requirements'
+budget. A 1,024-entry table uses DP16KD blocks as 1,024 x 18, a 4,096-entry
+table as 4,096 x 4 and a 512-entry FIFO as 512 x 36.
+
+============================================ ======== ======================================================== ========
+Unit (budget row)                            Budget   Storage (EBR blocks)                                     Estimate
+============================================ ======== ======================================================== ========
+RGMII MAC with FIFOs and counters (4)        8        receive FIFO 512 x 72 (2 per port)                       8
+Parser and flow classifier (4)               16       VLAN table 4,096 x 12 (3 per port), DSCP maps            13
+                                                      1,024 x 11 (1)
+Policer and per-flow statistics              20       policer fields of the record 1,024 x 109 (7),            22
+                                                      statistics 1,024 x 224 (13), rate table 512 x 56 (2)
+Queue manager, SRAM controller, SECDED       24       queue fields of the record 1,024 x 185 (11), command     17
+                                                      FIFO 512 x 93 (3), read FIFO 512 x 72 (2), commit
+                                                      tracking (1)
+Slot scheduler and container mapper          20       F and E of the record 1,024 x 84 (5), calendars (12,     17
+                                                      estimate)
+Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
+LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
+Demapper and egress buffers (4)              32       egress FIFO 2,048 x 72 (8 per port), flow-to-port and    34
+                                                      expected sequence 1,024 x 19 (2)
+Host registers, clock and reset control      2        registers in flip-flops                                  0
+total                                        136                                                               117
+============================================ ======== ======================================================== ========
+
+Two rows exceed their budget by two blocks each, and the total stays 19 blocks
+under the budget and 91 under the device. The LUT budget of the requirements
+is listed in the following table with the largest contributors of each unit.
+These are planning figures, and the out-of-context synthesis of each unit
+replaces them.
+
+============================================ ======== =====================================================================
+Unit (budget row)                            LUTs     Largest contributors
+============================================ ======== =====================================================================
+RGMII MAC with FIFOs and counters (4)        8,000    CRC-32 over bytes, parser, counters of 32 and 48 bits, Gray pointers
+Parser and flow classifier (4)               5,200    round-robin over four FIFOs, table lookup, admission handshake
+Policer and per-flow statistics              4,500    record bypass of three stages, (L + 20) x T(k) in LUTs, 36 and 52-bit
+                                                      adders, statistics adders
+Queue manager, SRAM controller, SECDED       7,000    SECDED encoder and decoder, ring address arithmetic, SRAM FIFOs
+Slot scheduler and container mapper          8,000    calendar search per port, port buckets, two-level arbiter, gearbox
+Encapsulator                                 3,500    CRC-16 over 48 bits, frame FIFO control
+LVDS line transmit and receive (2)           5,000    FAW search over four offsets per lane, deskew, BIP-8, gearboxes
+Demapper and egress buffers (4)              7,200    header checks, egress FIFO control, MAC transmitters, counters
+Host registers, clock and reset control      2,000    SPI slave, register decode, MDIO master, reset synchronizers
+total                                        50,400   60 % of the device
+============================================ ======== =====================================================================
+
+The multiplier budget is zero, so the product (L + 20) x T(k), 11 by 29 bits,
+is built in LUTs.
+
+9.7 Figures not met
+-------------------
+
+The arithmetic of this section leaves the following gaps against the
+requirements. Each target stays as the requirements state it.
+
+* The 100 ms window. The worst-case error derived in section 9.5 is above one
+  maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
+  k = 500. The margin alone takes 125 bytes at k = 500, counting whole frames
+  can take one frame, and the spread of departures adds r x S. The release
+  window cannot close the gap at low rates without breaking the latency bound,
+  because W below P for many slow flows adds up to one frame per flow to X.
+  The full-length runs report the measured figure.
+* Lateness on a fully booked line for a port that mixes flows of very
+  different frame times. The credit term of section 9.4 reaches 2.92 ms for a
+  port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
+  k = 400 flow sharing its port with 100 flows at k = 1. Such frames then
+  depend on spare line capacity at the second level.
+
+10 Interface Timing
+===================
+
+Each external interface is budgeted below. Every figure of a part outside the
+FPGA (PHY, framer, SRAM, board) is an assumption taken from the class of part,
+not from a chosen part's data sheet, and is marked assumed. The ECP5 I/O
+figures are those of the ECP5 and ECP5-5G Family Data Sheet, section External
+Switching Characteristics, as quoted at the family's maximum interface speed
+in the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section
+External Interface Description and the constraint examples. They are assumed
+to hold at the lower rates used here, and must be checked against the data
+sheet for speed grades 8 and 7.
+
+10.1 RGMII receive
+------------------
+
+Each PHY adds the RGMII clock delay on its receive output (assumed board and
+PHY setting), so RXC arrives centred in the data eye. RXD and RX_CTL are
+captured by IDDRX1F on RXC through its PCLK input and the primary clock, with
+the input delay left in its SCLK-centred setting. The budget for each 4 ns
+half period is shown in the following table.
+
+====================================================== =========== =========== ==========
+Term                                                   Setup (ns)  Hold (ns)   Source
+====================================================== =========== =========== ==========
+data valid at the PHY pins around RXC                  1.20        1.20        assumed
+board skew of RXD and RX_CTL against RXC               -0.10       -0.10       assumed
+required at the FPGA pins, GDDRX1 centred capture      -0.60       -0.60       assumed
+slack                                                  0.50        0.50        derived
+====================================================== =========== =========== ==========
+
+10.2 RGMII transmit
+-------------------
+
+TXD and TX_CTL leave from ODDRX1F on core_clk with TXC from an ODDRX1F of the
+same clock, edge-aligned at the FPGA pins. The PHY adds the clock delay on its
+transmit input (assumed board and PHY setting) and then accepts a skew of up to
++/-0.50 ns between TXC and the data at its pins (assumed). The budget is shown
+in the following table.
+
+====================================================== =========== ==========
+Term                                                   Skew (ns)   Source
+====================================================== =========== ==========
+skew allowed at the PHY pins                           +/-0.50     assumed
+GDDRX1 aligned output skew of data against clock       +/-0.30     assumed
+board skew of TXD and TX_CTL against TXC               +/-0.10     assumed
+slack                                                  0.10        derived
+====================================================== =========== ==========
+
+10.3 LVDS line transmit
+-----------------------
+
+Each lane runs at 500 Mb/s, a unit interval of 2.0 ns. ODDRX2F serializes four
+bits per lane per core_clk cycle on tx_eclk at 250 MHz. The forwarded clock is
+a sixth ODDRX2F lane sending the pattern 1010, so it leaves edge-aligned with
+the data at 250 MHz, and the framer is assumed to sample with its own
+quarter-period shift. The budget of the data eye at the framer's pins is shown
+in the following table.
+
+====================================================== =========== ==========
+Term                                                   Eye (ns)    Source
+====================================================== =========== ==========
+unit interval                                          2.00        derived
+GDDRX2 aligned output skew, tDIA and tDIB (0.16 each)  -0.32       assumed
+board skew of a data pair against the clock pair       -0.20       assumed
+jitter and inter-symbol interference                   -0.20       assumed
+eye left at the framer                                 1.28        derived
+framer setup plus hold                                 -0.60       assumed
+slack                                                  0.68        derived
+====================================================== =========== ==========
+
+10.4 LVDS line receive
+----------------------
+
+The framer forwards its clock centred in the data eye (assumed framer
+setting). The clock enters on a PCLK pair, drives ECLKSYNCB for line_rx_eclk
+and CLKDIVF for line_rx_clk, and IDDRX2F captures each lane. Lane skew beyond
+the eye is removed by the per-lane word alignment and deskew of section 6, so
+the budget concerns one lane against the clock, as the following table shows.
+
+====================================================== =========== =========== ==========
+Term                                                   Setup (ns)  Hold (ns)   Source
+====================================================== =========== =========== ==========
+half unit interval each side of the clock edge         1.00        1.00        derived
+framer skew of data against its forwarded clock        -0.30       -0.30       assumed
+board skew of a data pair against the clock pair       -0.10       -0.10       assumed
+required at the FPGA pins, GDDRX2 centred capture      -0.32       -0.32       assumed
+slack                                                  0.28        0.28        derived
+====================================================== =========== =========== ==========
+
+10.5 SRAM
+---------
+
+The SRAM is a 1M x 72, 1.8 V, pipelined no-bus-latency part at 133.33 MHz
+(7.5 ns). Every address, data, write enable and output enable bit is launched
+from a register in its I/O cell on sram_clk. The SRAM clock leaves from an
+ODDRX1F of sram_clk inverted, so the SRAM samples each command half a period
+after it leaves, and clock and commands share the same output path. The
+command and write budget is shown in the following table.
+
+====================================================== =========== =========== ==========
+Term                                                   Setup (ns)  Hold (ns)   Source
+====================================================== =========== =========== ==========
+half period between launch and the SRAM clock edge     3.75        3.75        derived
+output skew of data and address against the clock      -0.50       -0.50       assumed
+board skew across banks 0, 1 and 2                     -0.10       -0.10       assumed
+SRAM setup and hold                                    -1.50       -0.50       assumed
+slack                                                  1.65        2.65        derived
+====================================================== =========== =========== ==========
+
+Read data appears two SRAM clock edges after the read command and is captured
+in the I/O cells on sram_rd_clk, a second output of PLL B. The capture phase
+is set at the centre of the data window, which the following table derives
+with time zero at the sram_clk edge that launches the command.
+
+====================================================== =============== ==========
+Term                                                   Time (ns)       Source
+====================================================== =============== ==========
+clock pin delay from sram_clk, LVCMOS18                4.00            assumed
+inverted clock, half period                            3.75            derived
+flight time to the SRAM                                0.50            assumed
+SRAM clock edge, and two periods later the data edge   8.25, 23.25     derived
+SRAM clock to output, maximum and minimum hold         4.00, 1.50      assumed
+flight time back                                       0.50            assumed
+data window at the FPGA pins                           27.75 to 32.75  derived
+input register setup and hold with PLL jitter          0.70 each       assumed
+capture edge, centre of the window                     30.25           derived
+sram_rd_clk phase, 30.25 mod 7.5 = 0.25 ns             12 degrees      derived
+====================================================== =============== ==========
+
+The window is 5.0 ns wide and the capture needs 1.4 ns of it, which leaves
+1.8 ns either side. The captured word is retimed into sram_clk at the next
+sram_clk edge, 7.25 ns after capture, as a timed synchronous path. The phase
+must be recomputed from the routed clock-to-pin delays of the placed design.
+
+11 Pin and Bank Plan
+====================
+
+The ball of every port, the bank plan and the I/O standard of every bank are
+given here once the pin plan is complete.
 
 12 Unit Interfaces
 ==================
@@ -555,56 +1248,56 @@ qw_base, qw_end   20    in        region first and last word
 12.4 Queue manager and flow state engine
 ----------------------------------------
 
-================= ===== ========= ==============================================
-Signal            Width Direction Meaning
-================= ===== ========= ==============================================
-cm_valid/ready    1     QM to FSE commit request after the last word's write acknowledge
-cm_flow, cm_length, cm_time       committed frame
-rr_valid          1     FSE to QM read request from a grant (no ready, FIFO of 8)
-rr_flow           10              flow
-rr_length         11              L of the granted frame
-rr_addr           20              first data word
-rr_base, rr_end   20              region bounds
-rr_fetch          1               also fetch a descriptor
-rr_fetch_addr     20              address of that descriptor
-df_valid/ready    1     QM to FSE descriptor fill
-df_flow, df_length, df_time       descriptor contents
-df_bad            1               uncorrectable or ill-formed descriptor
-================= ===== ========= ==============================================
+=========================== ===== ========== ==============================================
+Signal                      Width Direction  Meaning
+=========================== ===== ========== ==============================================
+cm_valid, cm_ready          1     QM to FSE  commit request after the last word's write acknowledge
+cm_flow, cm_length, cm_time                  committed frame
+rr_valid                    1     FSE to QM  read request from a grant (no ready, FIFO of 8)
+rr_flow                     10               flow
+rr_length                   11               L of the granted frame
+rr_addr                     20               first data word
+rr_base, rr_end             20               region bounds
+rr_fetch                    1                also fetch a descriptor
+rr_fetch_addr               20               address of that descriptor
+df_valid, df_ready          1     QM to FSE  descriptor fill
+df_flow, df_length, df_time                  descriptor contents
+df_bad                      1                uncorrectable or ill-formed descriptor
+=========================== ===== ========== ==============================================
 
 12.5 Flow state engine and scheduler
 ------------------------------------
 
-================= ===== ========= ==============================================
-Signal            Width Direction Meaning
-================= ===== ========= ==============================================
-hd_valid          1     FSE to SCH new or re-timed head (no ready, FIFO of 8)
-hd_flow           10              flow
-hd_port           2               destination port
-hd_release        32              release time R, integer cycles
-hd_deadline       32              deadline D, integer cycles
-hd_length         11              L
-hd_remove         1               remove the flow's head (flow stopped), other fields ignored
-gr_valid/ready    1     SCH to FSE grant of the flow's head
-gr_flow           10              flow
-port_rate[p]      10    FSE to SCH sum of rate steps of the flows towards port p
-================= ===== ========= ==============================================
+=========================== ===== ========== ==============================================
+Signal                      Width Direction  Meaning
+=========================== ===== ========== ==============================================
+hd_valid                    1     FSE to SCH new or re-timed head (no ready, FIFO of 8)
+hd_flow                     10               flow
+hd_port                     2                destination port
+hd_release                  32               release time R, integer cycles
+hd_deadline                 32               deadline D, integer cycles
+hd_length                   11               L
+hd_remove                   1                remove the flow's head (flow stopped), other fields ignored
+gr_valid, gr_ready          1     SCH to FSE grant of the flow's head
+gr_flow                     10               flow
+port_rate[p]                10    FSE to SCH sum of rate steps of the flows towards port p
+=========================== ===== ========== ==============================================
 
 A head for a flow that already has an entry replaces that entry.
 
 12.6 Queue manager, scheduler and encapsulator
 ----------------------------------------------
 
-================= ===== ========= ==============================================
-Signal            Width Direction Meaning
-================= ===== ========= ==============================================
-fw_valid/ready    1     QM to ENC frame word after SECDED correction
-fw_data           64              data word
-fw_first, fw_last 1               frame bounds
-fw_flow, fw_length                flow and L, valid with fw_first
-fw_errored        1               valid with fw_last, an uncorrectable word was in the frame
-enc_start         1     ENC to SCH pulse when a granted frame starts on the line
-================= ===== ========= ==============================================
+=========================== ===== ========== ==============================================
+Signal                      Width Direction  Meaning
+=========================== ===== ========== ==============================================
+fw_valid, fw_ready          1     QM to ENC  frame word after SECDED correction
+fw_data                     64               data word
+fw_first, fw_last           1                frame bounds
+fw_flow, fw_length                           flow and L, valid with fw_first
+fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
+enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
+=========================== ===== ========== ==============================================
 
 The scheduler counts grants not yet started and grants only while fewer than
 two are outstanding.
@@ -672,7 +1365,8 @@ wr_ack            1     out       pulse per write whose data phase has been driv
 ------------------
 
 The host interface decodes the word address. Bits [15:8] select a unit's block
-and bits [7:0] go to the unit.
+and bits [7:0] go to the unit. The registers of each block are listed in the Mapper Card Host
+Interface document.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
