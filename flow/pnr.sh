@@ -1,0 +1,32 @@
+#!/bin/sh
+# ===========================================================================
+# pnr.sh : place, route and pack for the LFE5U-85F
+# ===========================================================================
+# Usage: flow/pnr.sh SYNTH_DIR BUILD_DIR [SEED] [SPEED_GRADE]
+# SYNTH_DIR holds mapper.json from flow/synth.tcl, BUILD_DIR receives the
+# reports, the textual configuration and the bitstream.
+
+set -eu
+
+synth=${1:?usage: flow/pnr.sh SYNTH_DIR BUILD_DIR [SEED] [SPEED_GRADE]}
+shift
+build=${1:?usage: flow/pnr.sh SYNTH_DIR BUILD_DIR [SEED] [SPEED_GRADE]}
+seed=${2:-1}
+speed=${3:-8}
+repo=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$build"
+
+python3 "$repo/scripts/check_pins.py" \
+    --lpf "$repo/constraints/mapper.lpf" \
+    --top "$repo/rtl/mapper_top.v" \
+    --netlist "$synth/mapper.json" > "$build/check_pins.txt"
+
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
+    --json "$synth/mapper.json" \
+    --lpf "$repo/constraints/mapper.lpf" \
+    --placer static --seed "$seed" --threads 2 \
+    --textcfg "$build/mapper.config" \
+    --report "$build/pnr_report.json" \
+    --log "$build/pnr.log"
+
+ecppack --compress "$build/mapper.config" "$build/mapper.bit"
