@@ -40,11 +40,13 @@ module cdc_fifo #(
     // ------------------------------------------------------------------
     reg [WIDTH-1:0] mem [0:DEPTH-1];
 
+    reg [DEPTH_LOG2:0] wr_gray;
+    reg [DEPTH_LOG2:0] rd_gray;
+
     // ------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------
     reg  [DEPTH_LOG2:0] wr_bin;
-    reg  [DEPTH_LOG2:0] wr_gray;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_sync;
     reg                 wr_full;
@@ -81,7 +83,6 @@ module cdc_fifo #(
     // Read side
     // ------------------------------------------------------------------
     reg  [DEPTH_LOG2:0] rd_bin;
-    reg  [DEPTH_LOG2:0] rd_gray;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_sync;
     reg                 out_valid;

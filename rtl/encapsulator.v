@@ -1,0 +1,342 @@
+// ===========================================================================
+// encapsulator.v : frame FIFO, line header and payload word source
+// ===========================================================================
+
+module encapsulator (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // Frame words from the queue manager
+    input  wire        fw_valid,
+    output reg         fw_ready,
+    input  wire [63:0] fw_data,
+    input  wire        fw_first,
+    input  wire        fw_last,
+    input  wire [9:0]  fw_flow,
+    input  wire [10:0] fw_length,
+    input  wire        fw_errored,
+
+    // Scheduler
+    output reg         enc_start,
+
+    // Container mapper
+    input  wire        pw_ready,
+    output reg  [63:0] pw_word,
+    output reg         pw_boundary,
+
+    // Sequence table being cleared after reset
+    output wire        clearing
+);
+
+    // =======================================================================
+    // Frame FIFO
+    // =======================================================================
+    // Reads only address words written in earlier cycles, so the memory needs
+    // no collision logic
+    (* no_rw_check *)
+    reg  [63:0] frame_mem [0:511];
+    reg  [9:0]  mem_wr_ptr;
+    reg  [9:0]  mem_rd_ptr;
+    wire [9:0]  mem_used = mem_wr_ptr - mem_rd_ptr;
+
+    // Header fields of complete frames
+    reg  [21:0] info_mem [0:7];
+    reg  [3:0]  info_wr_ptr;
+    reg  [3:0]  info_rd_ptr;
+    wire [3:0]  info_used = info_wr_ptr - info_rd_ptr;
+
+    // Fields of the frame being received
+    reg  [9:0]  rx_flow;
+    reg  [10:0] rx_length;
+
+    wire        fw_take = fw_valid & fw_ready;
+    wire [9:0]  take_flow   = fw_first ? fw_flow   : rx_flow;
+    wire [10:0] take_length = fw_first ? fw_length : rx_length;
+
+    // Bytes past the frame length in the last word are zeroed on the way in
+    reg [63:0] fw_bytes;
+
+    always @(*) begin
+        case (take_length[2:0])
+            3'd1:    fw_bytes = 64'h0000_0000_0000_00FF;
+            3'd2:    fw_bytes = 64'h0000_0000_0000_FFFF;
+            3'd3:    fw_bytes = 64'h0000_0000_00FF_FFFF;
+            3'd4:    fw_bytes = 64'h0000_0000_FFFF_FFFF;
+            3'd5:    fw_bytes = 64'h0000_00FF_FFFF_FFFF;
+            3'd6:    fw_bytes = 64'h0000_FFFF_FFFF_FFFF;
+            3'd7:    fw_bytes = 64'h00FF_FFFF_FFFF_FFFF;
+            default: fw_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
+        endcase
+        if (!fw_last)
+            fw_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+
+    always @(posedge clk) begin
+        if (fw_take)
+            frame_mem[mem_wr_ptr[8:0]] <= fw_data & fw_bytes;
+        if (fw_take & fw_last)
+            info_mem[info_wr_ptr[2:0]] <= {fw_errored, take_length, take_flow};
+        if (fw_take & fw_first) begin
+            rx_flow   <= fw_flow;
+            rx_length <= fw_length;
+        end
+    end
+
+    // Ready is registered from the levels of the cycle before, so it leaves
+    // room for the words taken in this cycle and the next
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_wr_ptr  <= 10'd0;
+            info_wr_ptr <= 4'd0;
+            fw_ready    <= 1'b0;
+        end else begin
+            mem_wr_ptr  <= mem_wr_ptr + {9'd0, fw_take};
+            info_wr_ptr <= info_wr_ptr + {3'd0, fw_take & fw_last};
+            fw_ready    <= (mem_used < 10'd510) & (info_used < 4'd6);
+        end
+    end
+
+    // =======================================================================
+    // Read prefetch
+    // =======================================================================
+    // The memory output is registered before any logic, because its clock
+    // to output time leaves no room for a multiplexer. Reads are issued from
+    // registered levels only, without the pop of the current cycle, so with
+    // two cycles in flight four words are held ahead of the output for the
+    // mapper to take a data word in every cycle.
+    reg  [63:0] head_first;
+    reg  [63:0] head_second;
+    reg  [63:0] head_third;
+    reg  [63:0] head_fourth;
+    reg  [2:0]  head_count;
+    reg         read_issued;
+    reg         read_fetched;
+    reg  [63:0] mem_read_data;
+    reg  [63:0] fetched_data;
+    wire        head_pop;
+
+    wire [2:0]  head_level = head_count + {2'd0, read_issued} + {2'd0, read_fetched};
+    wire        mem_read   = (mem_wr_ptr != mem_rd_ptr) & (head_level < 3'd4);
+    wire [2:0]  fill_slot  = head_count - {2'd0, head_pop};
+
+    always @(posedge clk) begin
+        if (mem_read)
+            mem_read_data <= frame_mem[mem_rd_ptr[8:0]];
+        if (read_issued)
+            fetched_data <= mem_read_data;
+    end
+
+    // A word arriving into a slot overrides the shift of a pop
+    always @(posedge clk) begin
+        if (head_pop) begin
+            head_first  <= head_second;
+            head_second <= head_third;
+            head_third  <= head_fourth;
+        end
+        if (read_fetched) begin
+            case (fill_slot)
+                3'd0:    head_first  <= fetched_data;
+                3'd1:    head_second <= fetched_data;
+                3'd2:    head_third  <= fetched_data;
+                default: head_fourth <= fetched_data;
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_rd_ptr   <= 10'd0;
+            read_issued  <= 1'b0;
+            read_fetched <= 1'b0;
+            head_count   <= 3'd0;
+        end else begin
+            mem_rd_ptr   <= mem_rd_ptr + {9'd0, mem_read};
+            read_issued  <= mem_read;
+            read_fetched <= read_issued;
+            head_count   <= head_count + {2'd0, read_fetched} - {2'd0, head_pop};
+        end
+    end
+
+    // =======================================================================
+    // Sequence table
+    // =======================================================================
+    // Every entry is cleared after reset before the first header is built.
+    (* no_rw_check *)
+    reg  [15:0] sequence_mem [0:1023];
+    reg  [10:0] clear_index;
+
+    assign clearing = ~clear_index[10];
+
+    reg         prep_read;
+    reg  [15:0] prep_sequence;
+    reg  [21:0] prep_info;
+
+    reg         seq_write;
+    reg  [9:0]  seq_write_addr;
+    reg  [15:0] seq_write_data;
+
+    wire [21:0] info_head = info_mem[info_rd_ptr[2:0]];
+
+    always @(posedge clk) begin
+        if (seq_write)
+            sequence_mem[seq_write_addr] <= seq_write_data;
+        prep_sequence <= sequence_mem[prep_info[9:0]];
+    end
+
+    // =======================================================================
+    // Header build
+    // =======================================================================
+    // One header is built at a time, from the oldest complete frame, into a
+    // single slot that the output empties when it starts the frame.
+    localparam PREP_IDLE  = 3'd0;
+    localparam PREP_READ  = 3'd1;
+    localparam PREP_CRC   = 3'd2;
+    localparam PREP_WORD  = 3'd3;
+    localparam PREP_READY = 3'd4;
+
+    reg  [2:0]  prep_state;
+    reg  [47:0] prep_fields;
+    reg  [15:0] crc_high;
+    reg  [15:0] crc_low;
+    reg  [63:0] header_word;
+    reg  [7:0]  header_words;
+    wire [15:0] crc_high_next;
+    wire [15:0] crc_low_next;
+    wire        header_taken;
+
+    // The CRC is linear, so the two halves of the fields are taken apart, the
+    // upper one from the initial value and the lower one from zero, and the
+    // results are combined a cycle later.
+    crc16 #(.WIDTH(48)) crc_upper (
+        .seed (16'hFFFF),
+        .data ({prep_fields[47:24], 24'd0}),
+        .crc  (crc_high_next)
+    );
+
+    crc16 #(.WIDTH(48)) crc_lower (
+        .seed (16'h0000),
+        .data ({24'd0, prep_fields[23:0]}),
+        .crc  (crc_low_next)
+    );
+
+    wire [10:0] prep_length = prep_info[20:10];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prep_state     <= PREP_IDLE;
+            prep_read      <= 1'b0;
+            prep_info      <= 22'd0;
+            prep_fields    <= 48'd0;
+            info_rd_ptr    <= 4'd0;
+            clear_index    <= 11'd0;
+            seq_write      <= 1'b0;
+            seq_write_addr <= 10'd0;
+            seq_write_data <= 16'd0;
+            crc_high       <= 16'd0;
+            crc_low        <= 16'd0;
+            header_word    <= 64'd0;
+            header_words   <= 8'd0;
+        end else begin
+            prep_read <= 1'b0;
+            seq_write <= 1'b0;
+
+            if (clearing) begin
+                clear_index    <= clear_index + 11'd1;
+                seq_write      <= 1'b1;
+                seq_write_addr <= clear_index[9:0];
+                seq_write_data <= 16'd0;
+            end
+
+            case (prep_state)
+                PREP_IDLE:
+                    if (!clearing && info_used != 4'd0) begin
+                        prep_read  <= 1'b1;
+                        prep_info  <= info_head;
+                        prep_state <= PREP_READ;
+                    end
+                PREP_READ:
+                    if (!prep_read) begin
+                        prep_fields <= {10'd0, prep_info[21], prep_sequence,
+                                        prep_length, prep_info[9:0]};
+                        info_rd_ptr <= info_rd_ptr + 4'd1;
+                        prep_state  <= PREP_CRC;
+                    end
+                PREP_CRC: begin
+                    seq_write      <= 1'b1;
+                    seq_write_addr <= prep_fields[9:0];
+                    seq_write_data <= prep_fields[36:21] + 16'd1;
+                    crc_high       <= crc_high_next;
+                    crc_low        <= crc_low_next;
+                    prep_state     <= PREP_WORD;
+                end
+                PREP_WORD: begin
+                    header_word    <= {prep_fields, crc_high ^ crc_low};
+                    header_words   <= prep_length[10:3] + {7'd0, prep_length[2:0] != 3'd0};
+                    prep_state <= PREP_READY;
+                end
+                default:
+                    if (header_taken)
+                        prep_state <= PREP_IDLE;
+            endcase
+        end
+    end
+
+    wire header_ready = prep_state == PREP_READY;
+
+    // =======================================================================
+    // Payload word output
+    // =======================================================================
+    // on_last marks that the data word on show is the last of its frame.
+    reg        sending;
+    reg        showing_header;
+    reg        on_last;
+    reg [7:0]  words_left;
+
+    wire       taken        = pw_ready;
+    assign     header_taken = taken & showing_header;
+    wire       frame_done   = taken & sending & on_last;
+    assign     head_pop     = header_taken | (taken & sending & ~on_last);
+    wire       show_next    = frame_done | (~sending & ~showing_header);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pw_word        <= 64'd0;
+            pw_boundary    <= 1'b1;
+            sending        <= 1'b0;
+            showing_header <= 1'b0;
+            on_last        <= 1'b0;
+            words_left     <= 8'd0;
+            enc_start      <= 1'b0;
+        end else begin
+            enc_start <= header_taken;
+
+            // Word on show
+            if (head_pop) begin
+                pw_word     <= head_first;
+                pw_boundary <= 1'b0;
+            end else if (show_next) begin
+                pw_word     <= header_ready ? header_word : 64'd0;
+                pw_boundary <= 1'b1;
+            end
+
+            // Frame position
+            if (header_taken) begin
+                sending        <= 1'b1;
+                showing_header <= 1'b0;
+                words_left     <= header_words;
+                on_last        <= header_words == 8'd1;
+            end else if (taken && sending) begin
+                words_left <= words_left - 8'd1;
+                on_last    <= words_left == 8'd2;
+                if (on_last)
+                    sending <= 1'b0;
+            end
+
+            // An idle word on show is replaced by a header once one is ready
+            if (show_next)
+                showing_header <= header_ready;
+        end
+    end
+
+endmodule
