@@ -46,69 +46,84 @@ module cdc_fifo #(
     // ------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------
-    reg  [DEPTH_LOG2:0] wr_bin;
+    // The next pointer and its Gray code are kept in registers, so a push
+    // only enables them and no adder sits between full and the pointers.
+    reg  [DEPTH_LOG2-1:0] wr_bin;
+    reg  [DEPTH_LOG2:0] wr_bin_inc;
+    reg  [DEPTH_LOG2:0] wr_gray_inc;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_sync;
-    reg                 wr_full;
 
-    wire                wr_push     = wr_valid & wr_ready;
-    wire [DEPTH_LOG2:0] wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_push};
-    wire [DEPTH_LOG2:0] wr_gray_next = (wr_bin_next >> 1) ^ wr_bin_next;
+    wire wr_full = wr_gray == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1],
+                                rd_gray_sync[DEPTH_LOG2-2:0]};
+    wire wr_push = wr_valid & wr_ready;
+    wire [DEPTH_LOG2:0] wr_bin_inc_next = wr_bin_inc + 1'b1;
 
     assign wr_ready = wr_side_rst_n & ~wr_full;
 
     always @(posedge wr_clk) begin
         if (wr_push)
-            mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+            mem[wr_bin] <= wr_data;
     end
 
     always @(posedge wr_clk or negedge wr_side_rst_n) begin
         if (!wr_side_rst_n) begin
-            wr_bin       <= {(DEPTH_LOG2+1){1'b0}};
+            wr_bin       <= {DEPTH_LOG2{1'b0}};
             wr_gray      <= {(DEPTH_LOG2+1){1'b0}};
+            wr_bin_inc   <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            wr_gray_inc  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
             rd_gray_meta <= {(DEPTH_LOG2+1){1'b0}};
             rd_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
-            wr_full      <= 1'b0;
         end else begin
-            wr_bin       <= wr_bin_next;
-            wr_gray      <= wr_gray_next;
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
-            wr_full      <= wr_gray_next == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1],
-                                             rd_gray_sync[DEPTH_LOG2-2:0]};
+            if (wr_push) begin
+                wr_bin      <= wr_bin_inc[DEPTH_LOG2-1:0];
+                wr_gray     <= wr_gray_inc;
+                wr_bin_inc  <= wr_bin_inc_next;
+                wr_gray_inc <= (wr_bin_inc_next >> 1) ^ wr_bin_inc_next;
+            end
         end
     end
 
     // ------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------
-    reg  [DEPTH_LOG2:0] rd_bin;
+    reg  [DEPTH_LOG2-1:0] rd_bin;
+    reg  [DEPTH_LOG2:0] rd_bin_inc;
+    reg  [DEPTH_LOG2:0] rd_gray_inc;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_sync;
     reg                 out_valid;
     reg [WIDTH-1:0]     out_data;
 
-    wire                mem_empty   = rd_gray == wr_gray_sync;
-    wire                out_load    = ~mem_empty & (~out_valid | rd_ready);
-    wire [DEPTH_LOG2:0] rd_bin_next = rd_bin + {{DEPTH_LOG2{1'b0}}, out_load};
+    wire mem_empty = rd_gray == wr_gray_sync;
+    wire out_load  = ~mem_empty & (~out_valid | rd_ready);
+    wire [DEPTH_LOG2:0] rd_bin_inc_next = rd_bin_inc + 1'b1;
 
     always @(posedge rd_clk) begin
         if (out_load)
-            out_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+            out_data <= mem[rd_bin];
     end
 
     always @(posedge rd_clk or negedge rd_side_rst_n) begin
         if (!rd_side_rst_n) begin
-            rd_bin       <= {(DEPTH_LOG2+1){1'b0}};
+            rd_bin       <= {DEPTH_LOG2{1'b0}};
             rd_gray      <= {(DEPTH_LOG2+1){1'b0}};
+            rd_bin_inc   <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            rd_gray_inc  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
             wr_gray_meta <= {(DEPTH_LOG2+1){1'b0}};
             wr_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
             out_valid    <= 1'b0;
         end else begin
-            rd_bin       <= rd_bin_next;
-            rd_gray      <= (rd_bin_next >> 1) ^ rd_bin_next;
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
+            if (out_load) begin
+                rd_bin      <= rd_bin_inc[DEPTH_LOG2-1:0];
+                rd_gray     <= rd_gray_inc;
+                rd_bin_inc  <= rd_bin_inc_next;
+                rd_gray_inc <= (rd_bin_inc_next >> 1) ^ rd_bin_inc_next;
+            end
             if (out_load)
                 out_valid <= 1'b1;
             else if (rd_ready)

@@ -1,0 +1,90 @@
+# ===========================================================================
+# Makefile : lint, tests, models, synthesis and place and route
+# ===========================================================================
+BUILD   ?= build
+JOBS    ?= 4
+SEED    ?= 1
+SPEED   ?= 8
+SEEDS   ?= 1 2 3 4
+
+export TMPDIR := /tmp
+export TERM   ?= xterm
+
+ROOT    := $(abspath .)
+B       := $(abspath $(BUILD))
+STAGE   := python3 $(ROOT)/scripts/stage.py
+RTL     := $(sort $(wildcard rtl/*.v))
+
+.PHONY: ci lint test test-model test-units test-top synth pack pnr release \
+        model check-constraints check-flow faults clean
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+ci: lint check-constraints check-flow test synth pack faults
+
+# ---------------------------------------------------------------------------
+# Lint
+# ---------------------------------------------------------------------------
+lint:
+	flow/lint.sh $(B)/lint
+	@echo "lint: clean"
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+test: test-model test-units test-top
+
+test-model:
+	$(MAKE) -C model test planted BUILD=$(B)/model
+
+test-units:
+	python3 scripts/run_units.py --build $(B)/units --jobs $(JOBS)
+
+test-unit-%:
+	python3 scripts/run_units.py --build $(B)/units --only $*
+
+test-top:
+	$(MAKE) -C tb/top ci BUILD=$(B)/top JOBS=$(JOBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis, packing, place and route
+# ---------------------------------------------------------------------------
+synth:
+	@mkdir -p $(B)/synth
+	$(STAGE) $(B)/stamps/synth --glob 'rtl/*.v' --in flow/synth.tcl -- \
+	    sh -c 'yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl -- $(B)/synth'
+	@grep -A40 "Printing statistics" $(B)/synth/synth_stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18|TRELLIS_COMB|CCU2C" || true
+
+pack: synth
+	$(STAGE) $(B)/stamps/pack --in $(B)/synth/mapper.json --in constraints/mapper.lpf -- \
+	    sh -c 'nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) \
+	        --json $(B)/synth/mapper.json --lpf constraints/mapper.lpf \
+	        --pack-only --log $(B)/synth/pack.log > /dev/null 2>&1 \
+	        || { tail -30 $(B)/synth/pack.log; exit 1; }'
+	@grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL|MULT18X18D):" $(B)/synth/pack.log | head -8 || true
+
+pnr: synth
+	flow/pnr.sh $(B)/synth $(B)/pnr/seed$(SEED) $(SEED) $(SPEED)
+
+check-constraints:
+	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v
+
+check-flow:
+	python3 scripts/check_flow.py flow Makefile
+
+faults:
+	python3 scripts/faults.py run
+
+# ---------------------------------------------------------------------------
+# Outside CI
+# ---------------------------------------------------------------------------
+model:
+	$(MAKE) -C murphi all BUILD=$(B)/murphi
+
+release:
+	$(MAKE) lint test synth
+	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed & done; wait
+
+clean:
+	rm -rf $(B)
