@@ -55,16 +55,18 @@ def op_invert_condition(line):
 
 
 def op_constant_off_by_one(line):
-    match = re.search(r"(\d+'[dh])([0-9a-fA-F_]+)|\b(\d+)\b", line)
-    if not match:
+    # sized literals change value within their width, never only their width
+    sized = re.search(r"(\d+)'([bdh])([0-9a-fA-F_]+)", line)
+    if sized:
+        width = int(sized.group(1))
+        base = {"b": 2, "d": 10, "h": 16}[sized.group(2)]
+        value = (int(sized.group(3).replace("_", ""), base) + 1) % (1 << width)
+        text = format(value, {"b": "b", "d": "d", "h": "x"}[sized.group(2)])
+        return line[:sized.start(3)] + text + line[sized.end(3):]
+    plain = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", line)
+    if not plain:
         return None
-    if match.group(3) is not None:
-        value = int(match.group(3))
-        return line[:match.start(3)] + str(value + 1) + line[match.end(3):]
-    base = 16 if match.group(1).endswith("h") else 10
-    value = int(match.group(2).replace("_", ""), base) + 1
-    text = format(value, "x" if base == 16 else "d")
-    return line[:match.start(2)] + text + line[match.end(2):]
+    return line[:plain.start(1)] + str(int(plain.group(1)) + 1) + line[plain.end(1):]
 
 
 def op_invert_assignment(line):
