@@ -68,13 +68,13 @@ pnr: synth
 	flow/pnr.sh $(B)/synth $(B)/pnr/seed$(SEED) $(SEED) $(SPEED)
 
 check-constraints:
-	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v
+	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v --doc doc/spec.rst
 
 check-flow:
 	python3 scripts/check_flow.py flow Makefile
 
 faults:
-	python3 scripts/faults.py run
+	BUILD=$(B) python3 scripts/faults.py run --jobs $(JOBS)
 
 # ---------------------------------------------------------------------------
 # Outside CI

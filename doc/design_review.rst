@@ -80,7 +80,9 @@ following table.
        held high and idle reads are issued, after the data phases already
        issued have completed (section 2.3).
      - top_sram_reset (not yet written), with the SRAM model flagging writes
-       outside an open reservation and WE_N pulses during reset
+       outside an open reservation and WE_N pulses during reset. The unit
+       bench ``tb/sram/run.sh``, case sram_resets, resets the SRAM domain in
+       mid-traffic and flags WE_N low and writes during the reset.
    * - 6
      - Port 0 has 500 flows at k = 1 with 1,522-byte frames, port 2 has 240
        flows at k = 1 with 1,482-byte frames and port 1 one flow at k = 500,
@@ -187,3 +189,63 @@ the following table were found.
      - The 10 ppm margin is taken from every refill with 16 fraction bits, and
        the minimum burst is raised by one maximum frame (section 4.5).
      - ``make -C model test``, case policer_margin_smooth (not yet written)
+
+3 Faults Found in the Specification During Unit Design
+======================================================
+
+The faults in the following table were shown on concrete cases while the units
+were designed, and the specification was changed to fix them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The draft took read data as valid two SRAM periods plus the clock to
+       output after the command edge, and captured it at 30.25 ns. In a
+       pipelined no-bus-latency part the data is valid at the second edge after
+       the command, so the valid window at the FPGA pins is 20.35 to 23.65 ns
+       and the draft's capture took the next cycle's word.
+     - serious
+     - The window is derived again from the part's behaviour, sram_rd_clk lags
+       by 337.5 degrees and captures at 22.03 ns, and the read reaches
+       sram_clk four edges after the command (sections 4.10 and 10.5).
+     - ``tb/sram/run.sh``, cases sram_fast_early, sram_fast_late,
+       sram_slow_early and sram_slow_late, which check every read word
+   * - 12
+     - The draft issued idle cycles as reads and turned the bus with one idle
+       cycle. With the chip enables and output enable tied, the SRAM drives
+       every cycle that is not a write, so an idle read never frees the bus,
+       and a write next to a read has both sides driving DQ for 1.3 to 2.9 ns.
+     - serious
+     - Every change of direction takes one dummy write to word 20'hFFFFF with
+       the DQ drivers off, and no region may contain that word (sections
+       4.10 and 9.3).
+     - ``tb/sram/run.sh``, every case, with the SRAM model flagging DQ driven
+       by both sides at the SRAM and at the FPGA
+   * - 13
+     - The draft launched write data from the DQ I/O cells on sram_clk and
+       captured read data in the same cells on sram_rd_clk. An ECP5 I/O cell
+       has one clock for its input, output and tristate registers, and
+       nextpnr refuses the cell.
+     - serious
+     - Every DQ cell runs on sram_rd_clk, and write data and drive enable
+       cross from sram_clk at a fixed phase as a timed path (sections 2.2 and
+       4.10).
+     - ``flow/ooc_sram.sh``, run pins, which places and routes the controller
+       on its SRAM balls, and ``tb/sram/run.sh``, case sram_pio_cells
+   * - 14
+     - The receive FIFO published its committed write pointer in one step per
+       frame. A Gray value that changes in several bits at once can be sampled
+       as a mixture of old and new, and the reader could then take entries of
+       a frame not yet written.
+     - serious
+     - The published pointer steps one entry per rx_clk cycle up to the
+       committed pointer (sections 2.2 and 4.2).
+     - no simulation shows the mis-sample. The routed bound of section 2.2
+       is required for this crossing as for the others.

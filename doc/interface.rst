@@ -39,7 +39,8 @@ The following rules hold in every block.
 * A block that does not acknowledge within 64 cycles, an unused block
   (8'h0A to 8'hFF), and a block whose logic is in reset give a bus error. A
   read then returns zero, a write has no effect, and the access is recorded in
-  ``BUS_ERROR``.
+  ``BUS_ERROR``. Blocks 8'h01 to 8'h08 are on the core reset, and an access to
+  them while it is asserted gives the bus error at once, without a strobe.
 * Counters are unsigned, count by one per event and wrap. A counter in the core
   domain returns to zero on a core reset.
 * A 48-bit counter is read as ``_LO`` and then ``_HI``. Reading ``_LO``
@@ -52,11 +53,14 @@ The following rules hold in every block.
 
 Every table in the core domain is cleared to zero when a core reset ends, by a
 sweep that takes at most 4,096 cycles (32.8 us). ``RESET_STATUS[8]`` is set
-during the sweep. A table access in that time is refused: a data register read
-returns zero, a write has no effect and a bus error is recorded, and a command
-is refused with cause 1 in its status register. Direct registers work from the
-first cycle after the reset ends. The global block and the MDIO block are
-reset only by ``reset_n`` and PLL A lock.
+during the sweep. A table access in that time is refused. An access to a table
+data register (``VLAN_DATA``, ``DSCP_DATA``, ``FLOW_PORT_DATA``) is not
+acknowledged, so it ends in the bus error of the 64-cycle time-out. A read
+then returns zero, a write has no effect, and the index register does not
+advance. A command is refused with cause 1 in its status register. Direct
+registers work from the first cycle after the reset ends. The global block and
+the MDIO block are reset only by ``reset_n``, PLL A lock and the start of the
+line transmit clocks (Mapper Card FPGA Datasheet, section 2.3).
 
 2 Global Block (8'h00)
 ======================
@@ -90,7 +94,8 @@ Address  Register       Bits    Access Reset     Description
 \                       [4]     RO     live      PLL A not locked
 \                       [5]     RO     live      PLL B not locked
 \                       [9:6]   RO     live      rx_clk[p] lost, port p at bit 6 + p
-16'h0009 TIME           [31:0]  RO     live      core time ``now`` in the cycle of the read strobe
+16'h0009 TIME           [31:0]  RO     live      core time ``now`` in the cycle of the read strobe,
+                                                   reset by rst_host only
 16'h000A BUS_ERROR      [15:0]  RO     0         word address of the last failed access
 \                       [16]    RO     0         the failed access was a write
 \                       [31]    W1C    0         a failed access has been recorded
@@ -112,7 +117,8 @@ is present, so clearing it while the level remains has no lasting effect.
 ====== ===================== ==============================================
 Bit    Source                Event
 ====== ===================== ==============================================
-0      LINE_ALARM_SET        line alarm asserted
+0      LINE_ALARM_SET        line alarm asserted, and once after rst_host
+                             if the line is down
 1      LINE_ALARM_CLEAR      line alarm released
 2      FLOW_STOPPED          a descriptor error stopped a flow
 3      SRAM_UNCORRECTABLE    uncorrectable data word read
@@ -157,7 +163,14 @@ A frame with several error flags is counted once, in the first of
 whose flag it carries. Good frames include the unclassified and refused ones.
 Frames refused by the policer or for lack of buffer space are counted per flow
 in block 8'h04. A frame cut off by a reset of its receive domain leaves no
-status word and is not counted.
+status word and is not counted. A frame whose status word the ingress unit had
+already read when the reset came is counted as good, although its data are
+lost (Mapper Card FPGA Datasheet, section 9.8). A frame that finds no receive
+FIFO entry for its status word is not counted at all.
+
+Each port has its own holding register for ``GOOD_BYTES_HI``. A counter
+increment lands one cycle after its event, and a counter read is acknowledged
+about four cycles after its strobe.
 
 4 Classifier (8'h02)
 ====================
@@ -193,8 +206,11 @@ Bits    Field       Meaning
 [3:0]   map         DSCP map number when use_map is 1
 ======= =========== ==========================================================
 
-The index registers advance after each data access, the VID carrying into the
-port and the DSCP into the map number, and wrap to zero at the top. A tagged
+The index registers advance after each acknowledged data access, the VID
+carrying into the port and the DSCP into the map number, and wrap to zero at
+the top. A data access waits for a cycle in which no frame is looked up, at most
+2 cycles. While the tables are cleared after a core reset, every lookup finds a
+disabled entry, and its frame is counted as unclassified. A tagged
 frame is looked up by its VID, including VID 0 and 4,095. A frame that is not
 IP selects DSCP 0 of its map.
 
@@ -395,9 +411,9 @@ buckets of every port start at zero after a core reset.
 =======================================
 
 The line registers are listed in the following table. The receive counters run
-in the line_rx_clk domain and are copied into the core domain once per line
-frame, so a read returns a value at most two line frames (16 us) old. A reset of
-the line receive domain clears them.
+in the line_rx_clk domain and are copied into the core domain at line word 500
+of every line frame, so a read returns a value at most two line frames (16 us)
+old. They are cleared while the line receive domain is in reset.
 
 ======== ==================== ======= ====== ===== ==============================================
 Address  Register             Bits    Access Reset Description
@@ -427,7 +443,11 @@ Address  Register             Bits    Access Reset Description
 
 A BIP-8 check compares the eight parity bits carried in a line frame with
 those computed over the lane's previous line frame, and adds the number of
-differing bits (0 to 8) to the lane's counter. It is made only while in frame.
+differing bits (0 to 8) to the lane's counter. It is made only while in frame,
+from the second complete line frame after in-frame is declared. RX_STATUS[3]
+is the majority of the RDI bits of the five lanes. The RDI sent in a line
+frame is (TX_CONTROL[0] and line alarm) or TX_CONTROL[1], sampled at the last
+line word of the previous line frame.
 The skew of lane l is the arrival of lane l's FAW minus the arrival of lane 0's
 FAW in line bits, positive when lane l is late, and is valid while in frame.
 
@@ -453,16 +473,29 @@ Address            Register             Bits    Access Reset Description
 16'h0811 + 8p      TX_BYTES_LO          [31:0]  RO     0     bytes L sent, bits [31:0]
 16'h0812 + 8p      TX_BYTES_HI          [15:0]  RO     0     bits [47:32]
 16'h0813 + 8p      ERRORED_FRAMES       [31:0]  RO     0     frames sent with the FCS inverted
-16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress FIFO
+16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress FIFO,
+                                                                overruns included
 16'h0815 + 8p      SQUELCH_DISCARDS     [31:0]  RO     0     frames cut or refused because line_ok was low
-16'h0816 + 8p      HIGH_WATER           [11:0]  RW     0     highest egress FIFO level in words
+16'h0816 + 8p      HIGH_WATER           [11:0]  RW     0     highest egress FIFO level in words,
+                                                                uncommitted words included
 ================== ==================== ======= ====== ===== ==============================================
 
 The demapper keeps the next expected sequence number of every flow, zero after
-a core reset. A frame whose number differs is counted and the expectation is
-set to its number plus one. ``FLOW_PORT_INDEX`` advances after each data
-access. A host write to ``HIGH_WATER`` sets it, so writing zero restarts the
-measurement.
+a core reset. The number is checked on every header with a good CRC and
+length, including those of disabled flows and of frames that are discarded. A
+frame whose number differs is counted and the expectation is set to its number
+plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
+host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
+
+A header with a CRC error is counted only in ``HEADER_CRC_ERRORS`` and a header
+with a good CRC and a bad length only in ``LENGTH_ERRORS``. A frame is counted
+in ``FULL_DISCARDS`` when the demapper does not start it for lack of space, or
+when the egress port drops it with an overrun. ``SQUELCH_DISCARDS`` counts the
+frames refused while ``line_ok`` is low and the frame cut when it falls.
+
+One holding register serves ``TX_BYTES_HI`` of all four ports. A read of
+``TX_BYTES_LO`` of any port loads it, so the pair of one port must be read
+without a ``TX_BYTES_LO`` read of another port in between.
 
 11 MDIO Master (8'h09)
 ======================
@@ -479,14 +512,16 @@ Address  Register       Bits    Access Reset Description
 16'h0902 MDIO_COMMAND   [1:0]   WO     0     1 read, 2 write
 16'h0903 MDIO_STATUS    [0]     RO     0     busy
 \                       [1]     RO     0     done
-\                       [2]     RO     0     refused, written while busy or code unknown
+\                       [2]     RO     0     refused, written while busy or code unknown, held
+                                             until the next accepted command
 16'h0904 MDIO_DIVIDER   [7:0]   RW     24    MDC is core_clk / (2 x (N + 1)), values below 24 act as 24
 16'h0905 PHY_CONTROL    [3:0]   RW     0     1 drives phy_reset_n[p] low
 16'h0906 PHY_STATUS     [3:0]   RO     live  phy_int_n[p] low
 ======== ============== ======= ====== ===== ==============================================
 
 At the reset divider of 24, MDC runs at 2.5 MHz and a frame of 64 MDC cycles
-takes 25.6 us. A read returns 16'hFFFF when no PHY drives the data.
+takes 25.6 us. MDC is stopped low between frames. A read returns 16'hFFFF when
+no PHY drives the data.
 
 12 Collisions
 =============
@@ -513,9 +548,10 @@ rate write and port buckets            port_rate changes in the rate write's iss
                                        bucket fills at the new sum from the next cycle.
 descriptor error and host command      They apply in issue order. A clear stopped is accepted only if
                                        frames and pending are zero at its issue cycle.
-table write and lookup                 A VLAN, DSCP or flow-to-port lookup returns the whole old or the
-                                       whole new entry, never a mixture. Each frame is looked up once.
-                                       The order is free.
+table write and lookup                 A host table access takes a cycle in which no frame is looked up,
+                                       so a VLAN, DSCP or flow-to-port lookup never meets a write and
+                                       returns the whole old or the whole new entry. Each frame is
+                                       looked up once. The order is free.
 direct counter read and increment      A read in the cycle of an increment returns the old value, and the
                                        increment is kept.
 statistics snapshot and update         The snapshot is taken at one point of the event stream, so the

@@ -85,6 +85,23 @@ host                             below 0.1               SPI limit
 total                            24.8, or 40 %           of 62.5 M odd cycles
 ================================ ======================= =====================
 
+The ports testbench (tb/ports/run.sh) offers 64-byte frames back to back on all
+four ports, with the receive clocks at +100, -100, +50 and +100 ppm, through
+the receivers, the receive FIFOs and the ingress unit. The measured figures are
+listed in the following table.
+
+=========================================================== ====================
+Figure                                                      Measured
+=========================================================== ====================
+frame interval over the four ports                          21.04 cycles
+ingress front end busy per frame, longest path (VLAN table, 16.0 cycles
+DSCP map, admission with its latency of 8 cycles)
+ingress streaming per frame                                 7.99 cycles and one
+                                                            idle cycle
+receive FIFO peak occupancy                                 9 to 14 entries
+headroom per frame                                          5 cycles
+=========================================================== ====================
+
 2 Clocks, Crossings and Resets
 ==============================
 
@@ -95,21 +112,58 @@ The clocks are listed in the following table. The core clock is the divided
 clock of the line transmitter's edge clock, so the core, the line transmitter
 and the four RGMII transmitters share one domain.
 
-=============== =================== ==============================================
+=============== =================== ==================================================================
 Clock           Frequency           Source
-=============== =================== ==============================================
+=============== =================== ==================================================================
 ref_clk         25 MHz +/-4.6 ppm   board oscillator (assumed), PLL input pin
-tx_eclk         250 MHz             PLL A (EHXPLLL), ECLKSYNCB of the line bank
+tx_eclk         250 MHz             PLL A CLKOP, ECLKBRIDGECS and ECLKSYNCB of bank 7
+tx_eclk90       250 MHz, 90 degrees PLL A CLKOS, ECLKSYNCB of bank 7, forwarded line clock only
 core_clk        125 MHz             CLKDIVF (divide by 2) of tx_eclk
-sram_clk        133.33 MHz          PLL B, VCO 800 MHz divided by 6
-sram_rd_clk     133.33 MHz          PLL B, second output, phase set in section 10
+sram_clk        133.33 MHz          PLL B CLKOP, VCO 800 MHz divided by 6
+sram_rd_clk     133.33 MHz          PLL B CLKOS, 337.5 degrees (7.031 ns) after sram_clk, section 10.5
 rx_clk[0..3]    125 MHz +/-100 ppm  RXC pin of each PHY, PCLK input
-line_rx_eclk    250 MHz             framer's forwarded clock pair, PCLK input
+line_rx_eclk    250 MHz             framer's forwarded clock pair, PCLK input, ECLKSYNCB of bank 6
 line_rx_clk     125 MHz             CLKDIVF (divide by 2) of line_rx_eclk
-=============== =================== ==============================================
+=============== =================== ==================================================================
 
-Core time is a free-running 32-bit count of core_clk cycles (``now``). It wraps
-every 34.36 s.
+PLL A runs its VCO at 500 MHz (CLKI_DIV 1, CLKFB_DIV 10, CLKOP_DIV and
+CLKOS_DIV 2) with CLKOP in the feedback path. CLKOS lags CLKOP by four eighths
+of a VCO cycle (CLKOS_CPHASE 1 and CLKOS_FPHASE 4 against CLKOP_CPHASE 1 and
+CLKOP_FPHASE 0), which is 1.0 ns or 90 degrees of tx_eclk. PLL B divides the
+reference by 3 and multiplies it by 16, and its VCO runs at 800 MHz, the top of
+the 400 to 800 MHz range (ECP5 and ECP5-5G Family Data Sheet, section sysCLOCK
+PLL Timing), because that gives the finest phase step, 156.25 ps or 7.5
+degrees of sram_clk. The divider and phase settings follow the formulas of the
+ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide. The loop filter
+attributes of both PLLs (ICP_CURRENT 12, LPF_RESISTOR 8,
+MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2) are set to the values that the
+ecppll tool of Project Trellis produces, because nextpnr writes 0 for them when
+they are left unset. PLL A is placed in the upper left corner, next to the
+ref_clk ball and bank 7.
+
+tx_eclk passes the left edge clock bridge (ECLKBRIDGECS) on its way to bank 7.
+Without the bridge nextpnr gives both left edge clocks index 0, and the two
+left CLKDIVF, which must be fed from edge clocks of different index, cannot
+both be routed (section 11.2).
+
+Inside ``mapper_top`` the SRAM domain clock is the net ``sram_bus_clk`` and the
+divided line receive clock is ``line_rx_sclk``, because ``sram_clk`` and
+``line_rx_clk`` are pin names there. This document uses the clock names of the
+table.
+
+The gearing cells of each line bank are started by a sequence that runs on
+ref_clk, because both the edge clock and the divided clock stop while it runs.
+The sequence stops the bank's ECLKSYNCB, asserts and releases the CLKDIVF
+reset, and restarts the edge clock, so every gearing cell of the bank sees its
+first divided edge in the same edge clock cycle. Each step takes four ref_clk
+cycles, and the whole sequence 20 cycles (0.8 us). The gearing cells are held
+in reset with their divider (``tx_io_rst`` in bank 7, ``line_io_rst`` in bank
+6). The transmit sequence runs once PLL A is locked, and the receive sequence
+every time the line clock returns (section 2.3).
+
+Core time is a free-running 32-bit count of core_clk cycles (``now``), kept in
+the host interface and reset by rst_host only. A core reset therefore does not
+restart it. It wraps every 34.36 s.
 
 2.2 Crossings
 -------------
@@ -121,28 +175,40 @@ structures in the following table. Nothing else crosses.
 From, to                   Signals                    Structure
 ========================== ========================== =============================================================
 rx_clk[p], core_clk        receive FIFO entries       ``rx_fifo``, 512 x 72 asynchronous FIFO, Gray pointers through
-                                                      two-register synchronizers, committed write pointer
+                                                      two-register synchronizers, published write pointer stepping
+                                                      one entry per rx_clk cycle up to the committed pointer
 core_clk, sram_clk         commands and write data    asynchronous FIFO in ``sram_ctrl``, Gray pointers
 sram_clk, core_clk         read codewords             asynchronous FIFO in ``sram_ctrl``, Gray pointers
 sram_clk, core_clk         write acknowledges         Gray-coded count of driven data phases, two-register
                                                       synchronizer, differenced into ``wr_ack`` pulses
 sram_clk, core_clk         efficiency counters        copy on request, request and answer through two-register
                                                       synchronizers
-sram_rd_clk, sram_clk      captured read data         capture registers retimed at a fixed phase of one PLL,
-                                                      timed as a synchronous path
+sram_clk, sram_rd_clk      write data, drive enable   sram_clk registers into the DQ I/O cells on sram_rd_clk,
+                                                      7.03 ns later at a fixed phase of PLL B, timed as a
+                                                      synchronous path
+sram_rd_clk, sram_clk      captured read data         DQ input registers retimed on the falling edge of sram_clk,
+                                                      4.22 ns after capture, then on its rising edge, timed as
+                                                      synchronous paths
 line_rx_clk, core_clk      payload words, markers     asynchronous FIFO, Gray pointers
 line_rx_clk, core_clk      activity toggle            toggle every four cycles of the monitored clock, two-register
                                                       synchronizer
 line_rx_clk, core_clk      in frame, RDI received     two-register synchronizers on levels
-line_rx_clk, core_clk      receive counters, skew     copy held stable once per line frame, announced by a toggle
-                                                      through a two-register synchronizer
+line_rx_clk, core_clk      receive counters, skew     copy taken at line word 500 of every line frame and held,
+                                                      announced by a toggle through a two-register synchronizer
 rx_clk[p], core_clk        activity toggle            as for line_rx_clk
 core_clk, tx_eclk          line transmit words        ODDRX2F fed from CLKDIVF and ECLKSYNCB of one edge clock
+core_clk, tx_eclk90        forwarded clock pattern    constant 1010 into an ODDRX2F on tx_eclk90, no data changes
 line_rx_eclk, line_rx_clk  line receive bits          IDDRX2F fed from ECLKSYNCB and CLKDIVF of one edge clock
+core_clk, ref_clk          gearing start request      two-register synchronizer on a level
+ref_clk, core_clk          gearing sequence done      two-register synchronizer on a level
+ref_clk, edge clocks       ECLKSYNCB stop, CLKDIVF    registers on ref_clk, changed only while the edge clock is
+                           and gearing cell resets    stopped by the same sequence
 pins, core_clk             SPI, MDIO in, phy_int_n    two-register synchronizers, SPI oversampled at 12.5 x SCK
 pins and PLLs, every       reset_n, PLL lock          reset synchronizers, asynchronous assertion and synchronous
 domain                                                release through two registers
 core_clk, other domains    soft reset bits            as resets, through the reset synchronizer of the domain
+every domain, the other    reset state of the other   two-register synchronizers on levels (joint FIFO resets,
+side of a crossing         side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
 ========================== ========================== =============================================================
 
 The routed delay from the launching register to the first synchronizer
@@ -158,17 +224,20 @@ Every domain has its own reset with asynchronous assertion and synchronous
 release through two registers in that domain. The reset sources are the
 ``reset_n`` pin, PLL lock, the host's per-domain soft reset bits and, for the
 receive domains, the clock activity monitors. The host interface and the clock
-and reset control are reset only by ``reset_n`` and PLL A lock, so that a soft
+and reset control are reset only by ``reset_n``, PLL A lock and the end of the
+transmit gearing sequence (core_clk does not run before it), so that a soft
 reset of the core data path leaves the host in control.
 
 =============== ================================================== =============================
 Reset           Domain and logic                                   Sources
 =============== ================================================== =============================
-rst_host        host_if, clock_reset (core_clk)                    reset_n, PLL A lock
+rst_host        host_if, clock_reset (core_clk)                    reset_n, PLL A lock, transmit
+                                                                   gearing sequence running
 rst_core        every data path unit on core_clk                   rst_host, soft reset bit
 rst_sram        sram_ctrl (sram_clk)                               reset_n, PLL B lock, soft bit
 rst_rx[p]       mac_rx and rx_fifo write side of port p            reset_n, soft bit, RXC lost
-rst_line_rx     line_rx (line_rx_clk)                              reset_n, soft bit, clock lost
+rst_line_rx     line_rx (line_rx_clk)                              reset_n, soft bit, clock lost,
+                                                                   receive gearing sequence running
 =============== ================================================== =============================
 
 A crossing FIFO is reset as a whole while either side is in reset. Each side
@@ -188,11 +257,15 @@ SRAM read data      sram_ctrl        queue_manager    codewords read but not yet
 line receive        line_rx          demapper         payload words of the current line frame
 =================== ================ ================ ====================================================
 
-The core monitors each receive clock with its activity toggle. A clock that
-shows no toggle for 125 core cycles (1 us) is declared lost, and the domain is
-then held in reset until its toggle has kept running for 1,024 core cycles
-(8.2 us), so that a restarting PHY or framer clock settles before its logic
-runs.
+The core monitors each receive clock with an activity toggle that changes
+every four cycles of that clock. A clock whose toggle does not change for 125
+core cycles (1 us) is declared lost, and its domain is then held in reset until
+the toggle has kept changing for 1,024 core cycles (8.2 us), so that a
+restarting PHY or framer clock settles before its logic runs. A returning line
+clock is then taken through the receive gearing sequence of section 2.1 before
+rst_line_rx is released. The monitors assume gigabit operation. A PHY that
+links at 10 or 100 Mb/s runs RXC at 2.5 or 25 MHz, which toggles too slowly,
+so its receive clock counts as lost and the port receives nothing.
 
 A reset of one domain alone has the effect listed in the following table. The
 domain's ports accept nothing while it lasts.
@@ -205,15 +278,23 @@ rst_core        Every core unit returns to its reset state and every core table 
                 all-zero words, so the far end declares out-of-frame and realigns after the release. The
                 RGMII transmitters end a frame in progress with TX_CTL low, and the PHY sends it short. The
                 receive FIFOs and the SRAM FIFOs are reset with it. The host interface stays in service.
-rst_sram        The SRAM controller completes the write data phases already on the bus, then holds WE_N
-                high and issues idle reads. Its two FIFOs are reset. The queue manager answers each of its
-                outstanding reads with an uncorrectable codeword, so a data word makes its frame errored and
-                a descriptor stops its flow. For each frame with a write that never reached the bus it
-                stops the frame's flow with a descriptor fill marked bad and then commits the frame, which
-                the stopped flow discards and counts. No SRAM write is issued during the reset.
+rst_sram        The SRAM controller's queues are flushed while either domain is in reset, and its pins and
+                turnaround state follow the SRAM domain alone, three sram_clk edges after the flush. A
+                command already decided when rst_sram is asserted can still leave up to the fourth sram_clk
+                edge after the assertion, the turnaround dummy write leaves at the fifth, and WE_N is held
+                high from the sixth (45 ns), after which idle reads are issued. The write data phase of
+                every write that left is completed, but its acknowledge is dropped, like every answer to a
+                command issued before the reset. Its two FIFOs are reset. The queue manager answers each of
+                its outstanding reads with an uncorrectable codeword, so a data word makes its frame
+                errored and a descriptor stops its flow. It treats every write without an acknowledge as
+                lost. For each frame with such a write it stops the frame's flow with a descriptor fill
+                marked bad and then commits the frame, which the stopped flow discards and counts. No
+                SRAM write is issued from the sixth edge of the reset until its release.
 rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being received and the frames
-                held in the FIFO are lost and not counted. If the ingress unit was streaming an admitted
-                frame from that FIFO, it completes the frame with zero words, so the ring stays consistent
+                held in the FIFO are lost. They are not counted, except a frame whose status word the
+                ingress unit had already read, which stays counted as good (section 9.8). The ingress unit
+                learns of the reset from ``rxq_flush[p]``. If it was streaming an admitted frame from that
+                FIFO, it completes the frame with zero words, so the ring stays consistent
                 and the frame reaches its far end with a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
                 squelches the drop direction and aborts the frame being written into an egress FIFO
@@ -263,6 +344,13 @@ status_led              2     out       line alarm and activity
 
 These are 185 of the 205 user pins, counting each LVDS pair as two.
 
+The output enable of ``spi_miso`` is taken straight from the ``spi_cs_n``
+pin, without a register, so MISO is released as soon as the host deselects
+the card. ``status_led[0]`` is lit while the line alarm is raised, and
+``status_led[1]`` is lit for 2^22 core cycles (34 ms) after any frame word
+passes a receive FIFO or an egress port, so a single frame is visible. Both are
+active high (assumed board wiring).
+
 4 Add Direction
 ===============
 
@@ -271,11 +359,27 @@ These are 185 of the 205 user pins, counting each LVDS pair as two.
 
 RGMII receive data is captured with IDDRX1F on RXC. The PHY adds the RGMII
 clock delay in both directions (assumed board setting), so RXC is used without
-a delay element. The receiver strips preamble and SFD, checks the FCS and the
-length, and extracts the VLAN ID (TPID 0x8100 at bytes 12 and 13) and the
-DSCP of an IPv4 (EtherType 0x0800) or IPv6 (0x86DD) packet that follows the
-optional tag. A frame is 64 to 1,522 bytes from destination address to FCS,
-for tagged and untagged frames alike.
+a delay element. Of each IDDRX1F pair, Q0 holds the half taken on the rising
+edge and Q1 the half taken on the falling edge. The received byte is
+{Q1, Q0} of the RXD pairs, DV is Q0 of RX_CTL and ER is Q0 xor Q1 of RX_CTL.
+
+The receiver strips preamble and SFD, checks the FCS and the length, and
+extracts the VLAN ID (TPID 0x8100 at bytes 12 and 13) and the DSCP of an IPv4
+(EtherType 0x0800) or IPv6 (0x86DD) packet that follows the optional tag. A
+frame is 64 to 1,522 bytes from destination address to FCS, for tagged and
+untagged frames alike.
+
+The receiver handles the edge cases listed in the following table.
+
+=================================================== ===========================================================
+Case                                                Handling
+=================================================== ===========================================================
+none or any number of 0x55 bytes before the SFD     the frame is received
+ER asserted during the preamble                     the frame is marked rx_error
+bytes beyond byte 1,522                             not written to the FIFO, the frame is marked oversize
+SFD within 2 cycles of the previous frame's end     the frame is dropped, since no PHY sends so short a gap
+no receive FIFO entry free for the status word      the frame is lost and not counted (section 9.8)
+=================================================== ===========================================================
 
 Bytes are packed little-endian into 64-bit words: the first byte of the
 destination address is bits [7:0] of the first data word. The FCS is kept in
@@ -285,16 +389,27 @@ the frame and travels to the far-end port.
 ----------------
 
 Each port has a 512 x 72 asynchronous FIFO from rx_clk[p] to core_clk with
-Gray-coded pointers. The writer reserves one entry at the start of each frame,
-writes the data words behind it, writes the status word into the reserved
-entry when the frame ends and only then advances the committed write pointer
-that crosses to the reader. The reader therefore sees the status word first,
-and a frame is visible only when it is complete.
+Gray-coded pointers, and the FIFO owns every pointer. At the SFD the receiver
+opens a frame, which reserves one entry for the status word. It writes the data
+words behind it, and at the end of the frame it closes the frame with its
+status word, which goes into the reserved entry. Only then does the committed
+write pointer advance. The signals of this port are given in section 12.1.
 
-A frame with any error flag is rewound to its status entry, so it costs one
-entry. A frame that finds the FIFO full is cut, rewound in the same way and
-marked with the overflow flag. Two entries are always held back so the status
-entry of a cut frame can be written.
+The write pointer that crosses to the reader is published in steps of one
+entry per rx_clk cycle until it reaches the committed pointer, because a Gray
+value that jumps by more than one code can be sampled wrongly. After a commit
+the status word of the frame becomes visible first, and its data entries
+follow at one entry per rx_clk cycle. The reader can therefore see the status
+word before all data entries are visible, and may then stall briefly inside
+the frame.
+
+A frame with any error flag is closed with drop, which rewinds the write
+pointer to the entry after its status word, so it costs one entry. A data word
+is written only if at least two entries stay free after it (at times three,
+because the room flag is registered). The first data word refused for lack of
+room cuts the frame, which is then closed with drop and marked with the
+overflow flag. A frame that finds no free entry for its status word at its SFD
+is not opened, so it is lost and not counted (section 9.8).
 
 Each entry is 72 bits, as the following table shows.
 
@@ -341,6 +456,13 @@ The classified frame is offered to the flow state engine as an admission
 (flow, length, port). When admission accepts it, the ingress unit streams its
 data words to the queue manager behind the descriptor. A dropped frame is
 read out of the receive FIFO and discarded.
+
+While the classifier tables are cleared after a core reset, a lookup finds a
+disabled entry and the frame is counted as unclassified. A host access to a
+VLAN or DSCP table waits for a cycle without a lookup, at most 2 cycles. The
+ingress unit expects a status word at the head of each FIFO at every frame
+boundary and has no means of finding the next frame short of a reset
+(section 9.8).
 
 4.4 Flow state engine
 ---------------------
@@ -482,6 +604,30 @@ Bits        Field               Meaning
 [63:61]     check               XOR of the three 3-bit groups of length[8:0]
 =========== =================== ============================================
 
+Check bit j (codeword bit 64 + j) is the even parity of the data bits marked in
+row cj of the check matrix below, inverted for j = 0 to 3. The stored check
+bits are thus the parity XOR 8'h0F, so an all-zero or an all-one word decodes
+as uncorrectable rather than as a valid codeword. Each data column has odd
+weight. The data columns are the 56 columns of weight 3 in lexicographic order
+followed by the 8 cyclic columns of weight 5 (rows j to j + 4 modulo 8), and
+every row holds 26 data ones. The check matrix is listed in the following
+table, in which the leftmost digit of a group is its lowest bit. The table is
+printed by ``scripts/gen_secded.py --table``, which also writes
+``rtl/secded72.v``.
+
+========= ================================================================================
+Check     Data bits 0 to 63 in groups of eight, then check bits 64 to 71
+========= ================================================================================
+c0        11111111 11111111 11111000 00000000 00000000 00000000 00000000 10001111 10000000
+c1        11111100 00000000 00000111 11111111 11110000 00000000 00000000 11000111 01000000
+c2        10000011 11100000 00000111 11000000 00001111 11111100 00000000 11100011 00100000
+c3        01000010 00011110 00000100 00111100 00001111 00000011 11110000 11110001 00010000
+c4        00100001 00010001 11000010 00100011 10001000 11100011 10001110 11111000 00001000
+c5        00010000 10001001 00110001 00010010 01100100 10011010 01101101 01111100 00000100
+c6        00001000 01000100 10101000 10001001 01010010 01010101 01011011 00111110 00000010
+c7        00000100 00100010 01011000 01000100 10110001 00101100 10110111 00011111 00000001
+========= ================================================================================
+
 A descriptor is ill-formed when its mark, flow or check field is wrong or its
 length is outside 64 to 1,522. An uncorrectable or ill-formed descriptor stops
 the flow, discards its committed frames, counts them and raises the interrupt.
@@ -581,6 +727,81 @@ frame being sent. The encapsulator sends a header word followed by the frame
 in ceil(L / 8) words, the last one padded with zero bytes, and an idle word
 (all zero) when no complete frame is waiting.
 
+The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
+words between ``fw_first`` and ``fw_last``, and does not check the count. The
+header carries its own CRC, but the payload words have no check of their own
+on the line (section 9.8).
+
+4.10 SRAM controller
+--------------------
+
+The SRAM controller (``sram_ctrl``) takes commands from the queue manager
+through its command FIFO (16 entries) into a read queue and a write queue of
+16 entries each, and issues one command in every sram_clk cycle. The chip
+enables of the SRAM are tied, so every cycle carries a read, a write, an idle
+read or a turnaround dummy write. An idle read keeps the address of the read
+queue's head and is not counted as a read word.
+
+The SRAM drives the bus in every cycle that is not a write, because its enables
+and output enable are tied. An idle read therefore never frees the bus. Every
+change between a read or idle cycle and a write cycle, in either direction,
+takes one dummy write to word 20'hFFFFF with the DQ drivers off, which leaves
+that cycle undriven by both sides. Without the dummy write, the SRAM and the
+FPGA would drive the bus together for 1.3 to 2.9 ns at each change (section
+10.5). The dummy write stores whatever the bus floats to, so no region may
+contain word 20'hFFFFF (section 9.3).
+
+The bus turns to a direction only when that direction has 8 commands queued,
+when its head has waited 32 cycles, or when the head of the other direction
+waits on it at an ordering barrier. The direction that holds the bus keeps it
+until it has issued 8 words and the other direction qualifies, or until it has
+nothing to issue. Because the words are counted from the registered issue, a
+burst can run one word past 8.
+
+The controller keeps the order rules listed in the following table.
+
+============================================== =================================================
+Commands                                       Order
+============================================== =================================================
+a read and an older write to the same word     the read waits until every write queued before
+                                               it has issued
+a write and an older read to the same word     the write waits until every read queued before
+                                               it has issued
+reads among themselves                         issued and answered in command order
+writes among themselves                        issued and acknowledged (``wr_ack``) in order
+commands to different words                    free between the two directions
+============================================== =================================================
+
+The command leaves the pin registers at sram_clk edge n, and the SRAM takes it
+half a period later on its inverted clock. The SRAM takes write data at its
+second edge after the command, and read data is valid at the same edge. Read
+data is captured in the DQ I/O cells on sram_rd_clk and enters the sram_clk
+domain at edge n + 4 (``READ_CYCLES`` = 4). ``wr_ack`` counts a write four
+sram_clk edges after its command edge, once its data phase has been driven.
+The queue manager keeps at most 32 reads outstanding, the depth of the read
+data FIFO, so the controller never waits for room in it.
+
+Every DQ I/O cell runs on sram_rd_clk, for its input, output and tristate
+registers alike, because an ECP5 I/O cell has one clock for all three and
+nextpnr refuses cells with mixed clocks. The write data and drive enable
+therefore cross from sram_clk into sram_rd_clk at the DQ cells (section 2.2).
+The address, WE_N and the SRAM clock (an ODDRX1F of sram_clk, inverted) stay
+on sram_clk.
+
+The efficiency measured by the SRAM testbench (tb/sram/run.sh, seed 1) is
+listed in the following table. The offered load of the first row is a command
+in 76 % of core cycles, 0.71 words per sram_clk cycle, so that row is limited
+by the offered load and not by the controller.
+
+=========================================================== ===================
+Traffic                                                     Words per cycle
+=========================================================== ===================
+offered load, 62 % writes                                   0.706
+saturated, 62 % writes                                      0.875
+saturated, 20 % writes                                      0.892
+required of the controller at the worst mix (section 9.1)   0.80
+=========================================================== ===================
+
 
 5 Line Format
 =============
@@ -596,6 +817,9 @@ Words 0 to 7 carry the overhead and words 8 to 999 carry 310 payload words of
 payload word w, and line word 8 + m carries payload bits 20m to 20m + 19 in
 bit order.
 
+On transmit, bit 4l + i of a line word drives input Di of lane l's ODDRX2F, so
+D0 leaves first. On receive, Q0 of each IDDRX2F is the oldest bit.
+
 5.2 Overhead
 ------------
 
@@ -608,8 +832,8 @@ Bits        Field               Meaning
 =========== =================== ============================================
 [15:0]      FAW                 frame alignment word 16'hF628
 [18:16]     lane                lane number 0 to 4
-[19]        RDI                 remote defect, set while this end's receiver
-                                is out of frame or has lost the line clock
+[19]        RDI                 remote defect, tx_rdi of section 6.1 sampled at
+                                the end of the previous line frame
 [27:20]     BIP-8               even parity of the lane's previous line frame,
                                 bit j covering the lane bits at positions p
                                 with p mod 8 = j (p = 0 to 3,999 in wire order)
@@ -621,7 +845,10 @@ Bits        Field               Meaning
 The frame count increments by one per line frame. FHO, the first-header
 offset, is the payload word offset (0 to 309) of the first word in this line
 frame's payload that is a header or an idle word. Because an encapsulated frame
-is at most 192 words, every payload holds such a word.
+is at most 192 words, every payload holds such a word. The line transmitter
+finds FHO in the payload stream itself. It counts ceil(L / 8) data words after
+each header and none after an idle word, and the count left when a line
+frame's payload starts is that frame's FHO.
 
 5.3 Header and idle word
 ------------------------
@@ -647,24 +874,78 @@ all-zero fields with the initial value 16'hFFFF is not zero.
 6 Drop Direction
 ================
 
-The receiver aligns each lane on its FAW, deskews the lanes to lane 0 and
-declares in-frame after two consecutive correct FAWs on all lanes. It declares
-out-of-frame after four consecutive line frames with an errored FAW on any
-lane. Loss of clock is declared when the core sees no activity toggle from
-line_rx_clk for 1 us. Either condition raises the line alarm and squelches the
+6.1 Line receiver
+-----------------
+
+Each lane passes a DELAYG in ECLK_CENTERED mode and is captured by an IDDRX2F
+on line_rx_eclk and line_rx_clk. The word alignment of each lane is a bit slip
+in the fabric, and the receiver searches the four bit offsets of every lane in
+parallel. The first FAW found on a lane is that lane's candidate. Lane 0 is
+delayed by 8 line words, and every other lane is aligned to it from 7 words
+early to 7 words late, which covers a lane skew of at least 25 bits either
+way. After deskew, one FAW must appear on all five lanes at the deskewed
+position within 1,100 cycles, and the receiver then declares in-frame.
+Otherwise the search starts again.
+
+While in frame, the FAW of every lane is checked once per line frame at its
+expected position. A check is errored when any lane's FAW is wrong, and the
+receiver declares out-of-frame after four consecutive errored checks. Loss of
+clock is declared when the core sees no activity toggle from line_rx_clk for
+1 us (section 2.3). Either condition raises the line alarm and squelches the
 drop direction. Section 8 gives the detection times and the recovery.
 
-The demapper delineates frames from the FHO of the first line frame after
-in-frame, checks each header's CRC and length, and looks up the flow in the
-flow-to-port table. The frame is written into that port's egress FIFO and
-committed at its end. A frame that does not fit, that arrives while squelched,
-that is cut by a loss of alignment or whose flow is disabled is discarded and
-counted. A header CRC error loses delineation until the next FHO.
+The BIP-8 of each lane is checked from the second complete line frame after
+in-frame. The received RDI is the majority of the five lanes' RDI bits. The
+receive counters are copied into the core domain at line word 500 of every
+line frame, and they are cleared while the line receive domain is in reset.
+
+The RDI bit sent by the local transmitter is
+
+  tx_rdi = (TX_CONTROL[0] and not line_ok) or TX_CONTROL[1],
+
+sampled once per line frame, at its last line word.
+
+6.2 Demapper
+------------
+
+The demapper delineates frames from the FHO of the first line frame that
+starts after in-frame, checks each header and looks up the flow in the
+flow-to-port table. An all-zero word is an idle word. Any other word at a
+frame boundary is a header. A header with a bad CRC counts as a header CRC
+error, and a header with a good CRC but a length outside 64 to 1,522 counts as
+a length error. Either drops delineation until the next FHO. The sequence
+number is checked on every good header, including those of disabled flows and
+of frames that are discarded.
+
+The frame is written into its port's egress FIFO and committed at its end. The
+line cannot be held back, so the demapper starts a frame only if ``eg_free``
+is at least ceil(L / 8) + 4 words, because ``eg_free`` lags the writes by up to
+3 cycles. A frame that does not meet this rule, or whose flow is disabled, is
+discarded and counted.
+
+While ``line_ok`` is low, delineation continues and every frame is refused. A
+frame being written when ``line_ok`` falls is cut with ``eg_abort``. Refused
+and cut frames are both counted as squelch discards. Delineation restarts at
+the first line frame start after ``line_ok`` returns.
+
+A host access to the flow-to-port table uses a cycle with no word in the
+lookup stage, so a lookup never meets a write and sees the whole old or the
+whole new entry.
+
+6.3 Egress port
+---------------
 
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
 the SFD, the frame with its FCS, and keeps a 12-byte gap. An errored frame is
-sent with its FCS inverted. A frame therefore takes exactly L + 20 byte times
-on the wire, the same count the policer charges.
+sent with its FCS inverted. The inversion needs a delay line of 4 bytes, which
+adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte times on
+the wire, the same count the policer charges.
+
+``eg_free`` is a register and reads one word below the room of the previous
+cycle, so it is never optimistic, and it is 0 while the egress port is in
+reset. A frame that nevertheless finds the egress FIFO full is dropped with an
+``eg_overrun`` pulse and counted as a full discard. The high-water mark counts
+the words of the frame being written as well as committed words.
 
 7 Host Interface
 ================
@@ -675,6 +956,17 @@ data bits. A read is a command byte 8'h03, a 16-bit word address, one dummy
 byte and 32 data bits on MISO. All fields are sent most significant bit first.
 The register map and the indirect table access are given in the Mapper Card
 Host Interface document.
+
+The host interface turns each SPI access into a write or read strobe on the
+register bus of section 12.11. Blocks 8'h01 to 8'h09 each have their own
+strobes and share the address and write data. An acknowledge that arrives
+within 64 cycles after the strobe completes the access, and a later one is
+ignored. Blocks 8'h01 to 8'h08 are on rst_core, and the host interface gives an
+immediate bus error for any access to them while rst_core is asserted. The
+MDIO block (8'h09) is on rst_host with the host interface itself.
+
+The MDIO master stops MDC low between frames. The MDIO and PHY control
+registers are given in the Mapper Card Host Interface document.
 
 7.1 Rate change under traffic
 -----------------------------
@@ -726,17 +1018,18 @@ Fault                           Detection                                       
 =============================== ================================================ =============
 line clock stops                no activity toggle for 125 core cycles, plus a   1.03 us
                                 two-register synchronizer and one output cycle
-alignment lost, clock running   the next FAW is at most one line frame (8 us)    32.1 us
-                                away, and three more errored FAWs follow at 8 us
-                                intervals, plus the synchronizer of in-frame
+alignment lost, clock running   the next FAW check is at most one line frame     32.1 us
+                                (8 us) away, three more errored checks follow at
+                                8 us intervals, plus the synchronizer of
+                                in-frame
 =============================== ================================================ =============
 
 Both times lie well inside the 100 us that the requirements allow. When the
 alarm rises, the demapper aborts the frame being written into an egress FIFO
 and discards every payload word until the line is in frame again, and each cut
 frame is counted as a squelch discard. The transmitter sets RDI in the next
-overhead it sends while ``TX_CONTROL[0]`` is set, and the interrupt source
-LINE_ALARM_SET is raised.
+overhead it sends while ``TX_CONTROL[0]`` is set (section 6.1), and the
+interrupt source LINE_ALARM_SET is raised.
 
 The receiver realigns without host action. The following table derives the
 recovery time after the framer's clock returns. The receiver searches the
@@ -746,15 +1039,31 @@ within one line frame.
 ======================================================== =============
 Step                                                     Time
 ======================================================== =============
-clock monitor sees 1,024 consecutive toggles             8.2 us
-first FAW found on every lane                            8.0 us
-second correct FAW, in frame declared, alarm released    8.0 us
-first FHO after in frame, delivery resumes               8.0 us
-total                                                    32.2 us
+clock monitor sees 1,024 core cycles of toggling         8.2 us
+receive gearing sequence, synchronizers, reset release   0.9 us
+first FAW found on every lane, candidates set            8.0 us
+FAW on all five lanes at the deskewed position, in       8.0 us
+frame declared, alarm released
+total to the release of the alarm                        25.1 us
+first line frame start after in frame, delivery resumes  8.0 us
+total to delivery                                        33.1 us
 ======================================================== =============
 
-After a loss of alignment with the clock running, the first step does not
-apply and delivery resumes within 24 us of a clean line.
+After a loss of alignment with the clock running, the first two steps do not
+apply, the alarm is released within 16 us and delivery resumes within 24 us of
+a clean line.
+
+The line testbench (tb/line/run.sh) measured the times listed in the following
+table.
+
+=================================================== =============
+Event                                               Measured
+=================================================== =============
+line clock stopped, alarm after the last clock edge 1.01 us
+line clock returned, alarm released                 19.7 us
+lane 3 slipped by one bit, alarm raised             27.9 us
+alarm released after the slip                       16.0 us
+=================================================== =============
 
 9 Budgets
 =========
@@ -786,9 +1095,11 @@ The sustained load is lower, because admitted traffic never exceeds the line
 and 5 Gb/s of writes and reads is 78.1 M words per second (58.6 %). The
 policers admit bursts at the peak, however, so the controller must reach the
 peak. It groups at least eight words per direction between bus turnarounds
-and spends one idle cycle on each turnaround. The worst alternation, eight
-reads and eight writes, moves 16 words in 18 cycles, an efficiency of 88.9 %.
-This is above the 80 % required of the controller and above the 75.8 % peak.
+and spends one dummy write cycle on each turnaround (section 4.10). The worst
+steady alternation, eight reads and eight writes, moves 16 words in 18 cycles,
+an efficiency of 88.9 %. This is above the 80 % required of the controller and
+above the 75.8 % peak. The SRAM testbench measured 87.5 % saturated with 62 %
+writes, the peak mix, and 89.2 % with 20 % writes (section 4.10).
 
 9.2 Buffers
 -----------
@@ -828,7 +1139,9 @@ of exactly L + 20 byte times per frame.
 ----------------
 
 The host divides the 1M words of SRAM into one region per flow, in units of 64
-words (16,384 units). A flow's ring must hold what its policer can admit and
+words (16,384 units). No region may contain word 20'hFFFFF, the target of the
+turnaround dummy write (section 4.10), so unit 16,383 must stay unused and
+16,383 units are available. A flow's ring must hold what its policer can admit and
 the scheduler has not yet sent, plus the frames admitted but not committed.
 The policer admits at most B beyond the scheduler's rate, the scheduler can
 fall up to 50 us behind at r = k x 250,000 bytes per second (12.5k bytes), and
@@ -986,9 +1299,9 @@ Parser and flow classifier (4)               16       VLAN table 4,096 x 12 (3 p
                                                       1,024 x 11 (1)
 Policer and per-flow statistics              20       policer fields of the record 1,024 x 109 (7),            22
                                                       statistics 1,024 x 224 (13), rate table 512 x 56 (2)
-Queue manager, SRAM controller, SECDED       24       queue fields of the record 1,024 x 185 (11), command     17
-                                                      FIFO 512 x 93 (3), read FIFO 512 x 72 (2), commit
-                                                      tracking (1)
+Queue manager, SRAM controller, SECDED       24       queue fields of the record 1,024 x 185 (11), commit      12
+                                                      tracking (1), command FIFO 16 x 93 and read FIFO
+                                                      32 x 72 in distributed RAM (0)
 Slot scheduler and container mapper          20       F and E of the record 1,024 x 84 (5), calendars (12,     17
                                                       estimate)
 Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
@@ -996,11 +1309,11 @@ LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74
 Demapper and egress buffers (4)              32       egress FIFO 2,048 x 72 (8 per port), flow-to-port and    34
                                                       expected sequence 1,024 x 19 (2)
 Host registers, clock and reset control      2        registers in flip-flops                                  0
-total                                        136                                                               117
+total                                        136                                                               112
 ============================================ ======== ======================================================== ========
 
-Two rows exceed their budget by two blocks each, and the total stays 19 blocks
-under the budget and 91 under the device. The LUT budget of the requirements
+Two rows exceed their budget by two blocks each, and the total stays 24 blocks
+under the budget and 96 under the device. The LUT budget of the requirements
 is listed in the following table with the largest contributors of each unit.
 These are planning figures, and the out-of-context synthesis of each unit
 replaces them.
@@ -1027,8 +1340,9 @@ is built in LUTs.
 9.7 Figures not met
 -------------------
 
-The arithmetic of this section leaves the following gaps against the
-requirements. Each target stays as the requirements state it.
+The arithmetic of this section and the out-of-context runs of section 9.9
+leave the following gaps. Each target stays as stated, the first two in the
+requirements and the others in section 9.9.
 
 * The 100 ms window. The worst-case error derived in section 9.5 is above one
   maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
@@ -1042,6 +1356,82 @@ requirements. Each target stays as the requirements state it.
   port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
   k = 400 flow sharing its port with 100 flows at k = 1. Such frames then
   depend on spare line capacity at the second level.
+* Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
+  demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
+  are an EBR clock-to-output followed by one route. Closing them needs the
+  DP16KD output register (REGMODE OUTREG), which yosys does not infer, so the
+  RAMs must be instantiated or the read registered in another way.
+* The SRAM controller placed on its SRAM balls (flow/ooc_sram.sh, run pins,
+  seed 1, grade 8) reaches 165.3 MHz on core_clk against 167 MHz. The cause
+  has not been analysed. The same unit without its I/O cells reaches
+  172.3 MHz.
+
+9.8 Known limitations
+---------------------
+
+The design has the following limitations. Each follows from a choice made
+elsewhere in this document.
+
+* nextpnr does not program ``DRIVE`` on 1.8 V and 2.5 V pins. It warns
+  "Trellis limitation: DRIVE can only be set on 3V3 IO pins" and leaves these
+  pins at the device's default drive, whose value the tools do not state. The
+  SRAM edge time of section 11.4 therefore holds only for the drive that the
+  LPF asks for.
+* The LVDS receive pairs rely on the on-chip 100 ohm termination and assume
+  the board has none.
+* The clock monitors assume gigabit operation. A PHY linked at 10 or 100 Mb/s
+  has its receive clock counted as lost, and the port receives nothing.
+* A frame that finds no receive FIFO entry for its status word is lost and
+  not counted in any register.
+* A frame whose status word the ingress unit has already read when its receive
+  FIFO is reset stays counted as good, although its data are lost and, if it
+  was admitted, it is completed with zero words.
+* The ingress unit relies on a status word at the head of each receive FIFO at
+  every frame boundary. It has no way to find the next frame again short of a
+  reset of the port or the core.
+* The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
+  words per frame, and the payload bits have no check of their own on the
+  line. A disturbance of the line that has not yet caused out-of-frame
+  therefore delivers corrupted frames, which the end station's FCS check must
+  catch.
+* Word 20'hFFFFF of the SRAM is written by every turnaround, so the last
+  region unit (64 words) cannot be used.
+
+9.9 Out-of-context results
+--------------------------
+
+Each unit is placed and routed alone with a target one third above its clock,
+166.7 MHz for the 125 MHz clocks and 178 MHz for the 133.33 MHz clocks. The
+results are listed in the following table, in MHz, with the resources of the
+grade 8 run. A dash marks a figure that the run does not report.
+
+================ ===================== ============= ===================== =========== ====== ====== =====
+Unit             Run                   Clock         Grade 8, seeds 1/2/3  Grade 7,    LUT    FF     EBR
+                                                                           seed 1
+================ ===================== ============= ===================== =========== ====== ====== =====
+encapsulator     flow/ooc_line.sh      core_clk      184.4, 188.8, 190.1   164.1       875    650    3
+line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0   180.0       677    246    \-
+line_rx          flow/ooc_line.sh      core_clk      279.7, 260.8, 262.1   219.4       2,117  1,639  \-
+line_rx          flow/ooc_line.sh      line_rx_clk   202.6, 203.1, 201.5   175.5       \-     \-     \-
+demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9   156.9       1,841  1,231  2
+mac_rx           flow/ooc_ports.sh     rx_clk        223.0                 not run     465    229    \-
+rx_fifo          flow/ooc_ports.sh     core_clk      192.1                 not run     354    358    2
+rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                 not run     \-     \-     \-
+ingress          flow/ooc_ports.sh     core_clk      178.5                 not run     3,610  2,656  13
+egress_port      flow/ooc_ports.sh     core_clk      195.8                 not run     416    320    8
+rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                 not run     \-     \-     \-
+rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                 not run     \-     \-     \-
+sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                 not run     2,545  2,567  0
+sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                 not run     \-     \-     \-
+secded72         flow/ooc_sram.sh      core_clk      180.0                 not run     314    354    0
+================ ===================== ============= ===================== =========== ====== ====== =====
+
+The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
+default and seed 1. The RGMII I/O wrappers are placed on the pins of port 0,
+because nextpnr packs IDDRX1F and ODDRX1F only next to constrained pins. A
+combined run of the four receive FIFOs with the ingress unit, the
+receive path of the add direction, reaches 171.4 MHz on core_clk, a margin of
+2.6 % over the target.
 
 10 Interface Timing
 ===================
@@ -1097,31 +1487,37 @@ slack                                                  0.10        derived
 
 Each lane runs at 500 Mb/s, a unit interval of 2.0 ns. ODDRX2F serializes four
 bits per lane per core_clk cycle on tx_eclk at 250 MHz. The forwarded clock is
-a sixth ODDRX2F lane sending the pattern 1010, so it leaves edge-aligned with
-the data at 250 MHz, and the framer is assumed to sample with its own
-quarter-period shift. The budget of the data eye at the framer's pins is shown
-in the following table.
+a sixth ODDRX2F sending the pattern 1010 on tx_eclk90, which lags tx_eclk by
+90 degrees (section 2.1). Its edges therefore leave 1.0 ns, half a unit
+interval, after the data transitions, so the clock is centred in the data eye
+at 250 MHz and the framer samples on both of its edges. The framer is assumed
+to expect a centred clock, and its input figures are not known, so every
+framer figure below is assumed. The budget of each side of the clock edge at
+the framer's pins is shown in the following table.
 
-====================================================== =========== ==========
-Term                                                   Eye (ns)    Source
-====================================================== =========== ==========
-unit interval                                          2.00        derived
-GDDRX2 aligned output skew, tDIA and tDIB (0.16 each)  -0.32       assumed
-board skew of a data pair against the clock pair       -0.20       assumed
-jitter and inter-symbol interference                   -0.20       assumed
-eye left at the framer                                 1.28        derived
-framer setup plus hold                                 -0.60       assumed
-slack                                                  0.68        derived
-====================================================== =========== ==========
+====================================================== =========== =========== ==========
+Term                                                   Setup (ns)  Hold (ns)   Source
+====================================================== =========== =========== ==========
+half unit interval each side of the clock edge         1.00        1.00        derived
+GDDRX2 output skew of data against clock, tDIA, tDIB   -0.16       -0.16       assumed
+board skew of a data pair against the clock pair       -0.10       -0.10       assumed
+jitter and inter-symbol interference                   -0.10       -0.10       assumed
+framer setup and hold                                  -0.30       -0.30       assumed
+slack                                                  0.34        0.34        derived
+====================================================== =========== =========== ==========
+
+The 90-degree offset is four eighths of a 500 MHz VCO cycle of PLL A. Its
+error against the data path is not separated from the output skew above.
 
 10.4 LVDS line receive
 ----------------------
 
 The framer forwards its clock centred in the data eye (assumed framer
 setting). The clock enters on a PCLK pair, drives ECLKSYNCB for line_rx_eclk
-and CLKDIVF for line_rx_clk, and IDDRX2F captures each lane. Lane skew beyond
-the eye is removed by the per-lane word alignment and deskew of section 6, so
-the budget concerns one lane against the clock, as the following table shows.
+and CLKDIVF for line_rx_clk, and IDDRX2F captures each lane behind a DELAYG in
+ECLK_CENTERED mode. Lane skew beyond the eye is removed by the bit slip and
+deskew of section 6.1, so the budget concerns one lane against the clock, as
+the following table shows.
 
 ====================================================== =========== =========== ==========
 Term                                                   Setup (ns)  Hold (ns)   Source
@@ -1137,52 +1533,396 @@ slack                                                  0.28        0.28        d
 ---------
 
 The SRAM is a 1M x 72, 1.8 V, pipelined no-bus-latency part at 133.33 MHz
-(7.5 ns). Every address, data, write enable and output enable bit is launched
-from a register in its I/O cell on sram_clk. The SRAM clock leaves from an
-ODDRX1F of sram_clk inverted, so the SRAM samples each command half a period
-after it leaves, and clock and commands share the same output path. The
-command and write budget is shown in the following table.
+(7.5 ns). In such a part the SRAM takes write data at its second clock edge
+after the command, and read data is valid at that same edge (IDT application
+note "A comparison of ZBT SRAMs and late write SRAMs", and Cypress application
+note "NoBL: The Fast SRAM Architecture"). Every pin is launched or captured by
+a register in its I/O cell. The address and WE_N are launched on sram_clk, the
+DQ cells run on sram_rd_clk (section 4.10), and the SRAM clock leaves from an
+ODDRX1F of sram_clk, inverted, so the SRAM samples each command half a period
+after it leaves and clock and command share the same output path.
+
+The figures that the budget assumes are listed in the following table.
+
+====================================================== ======================== ==========
+Figure                                                 Value (ns)               Source
+====================================================== ======================== ==========
+FPGA I/O register clock to pad                         2.5 minimum, 4.0 maximum assumed
+pin skew of output against output, with board          +/-0.6 (0.5 and 0.1)     assumed
+board flight time, each way                            0.5                      assumed
+SRAM setup and hold (tS, tH)                           1.5, 0.5                 assumed
+SRAM clock to output maximum, output hold minimum      4.0, 1.5                 assumed
+SRAM clock to low impedance minimum, to high           1.0, 3.0                 assumed
+impedance maximum (tCLZ, tCHZ)
+FPGA input register setup and hold                     0.7, 0.7                 assumed
+====================================================== ======================== ==========
+
+The paths are budgeted as the following table shows, with time zero at the
+sram_clk edge that loads the command into the pin registers.
 
 ====================================================== =========== =========== ==========
-Term                                                   Setup (ns)  Hold (ns)   Source
+Path                                                   Setup (ns)  Hold (ns)   Source
 ====================================================== =========== =========== ==========
-half period between launch and the SRAM clock edge     3.75        3.75        derived
-output skew of data and address against the clock      -0.50       -0.50       assumed
-board skew across banks 0, 1 and 2                     -0.10       -0.10       assumed
-SRAM setup and hold                                    -1.50       -0.50       assumed
-slack                                                  1.65        2.65        derived
+command and WE_N at the SRAM                           1.65        2.65        derived
+write data at the SRAM                                 2.12        2.18        derived
+read data at the FPGA input registers                  0.98        0.92        derived
 ====================================================== =========== =========== ==========
 
-Read data appears two SRAM clock edges after the read command and is captured
-in the I/O cells on sram_rd_clk, a second output of PLL B. The capture phase
-is set at the centre of the data window, which the following table derives
-with time zero at the sram_clk edge that launches the command.
+The command leaves with the SRAM clock through the same output path and
+arrives half a period (3.75 ns) before the inverted clock edge, so its setup is
+3.75 - 0.6 - 1.5 = 1.65 ns and its hold 3.75 - 0.6 - 0.5 = 2.65 ns. Write data
+is launched on sram_rd_clk 4.22 ns before the SRAM edge that takes it and is
+held for one period, so its setup is 4.22 - 0.6 - 1.5 = 2.12 ns and its hold
+7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
 
-====================================================== =============== ==========
-Term                                                   Time (ns)       Source
-====================================================== =============== ==========
-clock pin delay from sram_clk, LVCMOS18                4.00            assumed
-inverted clock, half period                            3.75            derived
-flight time to the SRAM                                0.50            assumed
-SRAM clock edge, and two periods later the data edge   8.25, 23.25     derived
-SRAM clock to output, maximum and minimum hold         4.00, 1.50      assumed
-flight time back                                       0.50            assumed
-data window at the FPGA pins                           27.75 to 32.75  derived
-input register setup and hold with PLL jitter          0.70 each       assumed
-capture edge, centre of the window                     30.25           derived
-sram_rd_clk phase, 30.25 mod 7.5 = 0.25 ns             12 degrees      derived
-====================================================== =============== ==========
+The read window at the FPGA pins opens at the latest at 20.35 ns, with the
+slowest clock pin (4.0 ns), the inverted half period (3.75 ns), the flight
+(0.5 ns), one SRAM period (7.5 ns), the maximum SRAM clock to output (4.0 ns),
+the flight back (0.5 ns) and the board skew (0.1 ns). It closes at the
+earliest at 23.65 ns, with the fastest clock pin (2.5 ns), two periods and the
+minimum output hold (1.5 ns) instead. The window is 3.3 ns wide and centred at
+22.0 ns. The nearest phase step of sram_rd_clk is 45 steps of 7.5 degrees
+(337.5 degrees, 7.031 ns), which captures at 15.0 + 7.031 = 22.03 ns and
+leaves 22.03 - 20.35 - 0.7 = 0.98 ns of setup and 23.65 - 22.03 - 0.7 =
+0.92 ns of hold.
 
-The window is 5.0 ns wide and the capture needs 1.4 ns of it, which leaves
-1.8 ns either side. The captured word is retimed into sram_clk at the next
-sram_clk edge, 7.25 ns after capture, as a timed synchronous path. The phase
-must be recomputed from the routed clock-to-pin delays of the placed design.
+The PLL B phase (``SRAM_RD_PHASE`` of ``clock_reset``) and the controller's
+matching setting (``RD_PHASE_STEPS`` of ``sram_ctrl``) must come from one
+constant in ``mapper_top``, because the controller chooses its retiming edges
+from the phase. The phase must be recomputed from the routed clock-to-pin
+delays of the placed design.
+
+The SRAM testbench (tb/sram/run.sh) models these figures. At the slow corner
+(4.0 ns clock to pad) it passes with the capture phase anywhere from 6.0 to
+7.4 ns.
+
+The crossings between sram_clk and sram_rd_clk are timed as synchronous paths.
+Their budgets and the routed delays of the SRAM controller placed on its SRAM
+balls (flow/ooc_sram.sh, run pins, seed 1, grade 8) are listed in the following
+table.
+
+====================================================== =========== =========== ==========
+Path                                                   Budget (ns) Routed (ns) Slack (ns)
+====================================================== =========== =========== ==========
+capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.55        2.67
+sram_clk to the DQ output cells on sram_rd_clk         7.03        5.07        1.96
+====================================================== =========== =========== ==========
+
+The bus turnaround uses tCLZ and tCHZ. Because the SRAM drives every cycle that
+is not a write, a write directly after a read, or a read directly after a
+write, would let the SRAM and the FPGA drive the bus together for 1.3 to
+2.9 ns. The dummy write of section 4.10 leaves one whole cycle undriven at
+every change of direction instead.
 
 11 Pin and Bank Plan
 ====================
 
-The ball of every port, the bank plan and the I/O standard of every bank are
-given here once the pin plan is complete.
+The design uses 185 of the 205 user pins of the LFE5U-85F in CABGA381,
+counting each LVDS pair as two. The board fixes the SRAM bank voltage at
+1.8 V and places the LVDS line and the PHYs on 2.5 V banks on the left and
+right sides. The SRAM has 94 pins and banks 0, 1 and 2 hold exactly 94, so
+the SRAM fills them. Everything else goes to banks 3, 6 and 7, which hold
+98 pins, of which 91 are used. Bank 8 carries configuration only.
+
+11.1 Banks
+----------
+
+The banks are used as the following table shows. An LVDS pair counts as two
+pins.
+
+==== ===== ============ ==========================================================
+Bank VCCIO Pins used    Contents
+==== ===== ============ ==========================================================
+0    1.8 V 27 of 27     SRAM DQ[26:0]
+1    1.8 V 33 of 33     SRAM DQ[37:27], A[19:0], CLK, WE_N
+2    1.8 V 34 of 34     SRAM DQ[71:38]
+3    2.5 V 30 of 33     RGMII ports 0 and 1, PHY reset and interrupt of ports 0
+                        and 1, MDC, MDIO
+6    2.5 V 31 of 33     line receive (5 data pairs, forwarded clock pair), RGMII
+                        port 2, PHY reset and interrupt of port 2, SPI, host
+                        interrupt
+7    2.5 V 30 of 32     line transmit (5 data pairs, clock pair), RGMII port 3,
+                        PHY reset and interrupt of port 3, ref_clk, reset_n,
+                        status LEDs
+8    --    0 of 13      configuration
+==== ===== ============ ==========================================================
+
+Each RGMII port keeps its 12 pins in one bank. The receive pins are the ones
+closest to the clock pin, and the transmit pins follow them. The address,
+clock and write enable of the SRAM sit in the middle of the bus, between the
+data bits of banks 0 and 2. Seven balls are spare: C3 and D3 (bank 7), P3 and
+P4 (bank 6, the LLC PLL input pair) and U16, U17 and T17 (bank 3, U16 and T17
+being the LRC PLL input pair).
+
+11.2 Differential pairs
+-----------------------
+
+Every LVDS port of section 3 is placed on the true pin of its pair, and the
+complement ball next to it is taken by the pair. The true LVDS driver of a
+left or right I/O block is connected to the A/B pair only (ECP5 and ECP5-5G
+sysI/O Usage Guide, section sysIO Buffer Overview). The Project Trellis
+database of the device offers an LVDS output type only on PIO A of the left
+and right tiles, and none on the top and bottom tiles. No Lattice document
+found states the restriction to the left and right sides in those words, so
+that part of the rule rests on the database. The six transmit pairs therefore
+sit on A/B pairs of bank 7. The receive pairs are inputs, which are allowed on
+A/B and C/D pairs of a left or right bank, and use the on-chip 100 ohm
+termination (``DIFFRESISTOR=100``), which the database also offers only on the
+left and right tiles. The board is assumed to carry no receive termination of
+its own.
+
+The edge clocks of the two left banks are used as the following table
+shows. In the device model of nextpnr each of the two left CLKDIVF is reached
+only from the edge clocks of its own index, so the two divided clocks must
+come from edge clocks of different index. The transmit clock passes the left
+edge clock bridge, which makes nextpnr assign it index 1.
+
+========== ============ ================= ====================
+Edge clock Net          Pins              CLKDIVF
+========== ============ ================= ====================
+bank 7, 0  tx_eclk90    line_tx_clk       none
+bank 7, 1  tx_eclk      line_tx_data[4:0] left 1, core_clk
+bank 6, 0  line_rx_eclk line_rx_data[4:0] left 0, line_rx_clk
+========== ============ ================= ====================
+
+11.3 Clock inputs
+-----------------
+
+Every receive clock enters on a primary clock (PCLK) true pin, and the
+reference on the true input of the PLL in the upper left corner, where PLL A
+is placed. The clock inputs are listed in the following table.
+
+=============== ==== ==== ============= ========================================
+Clock           Ball Bank Function      Use
+=============== ==== ==== ============= ========================================
+ref_clk         A4   7    ULC_GPLL0T_IN PLL A and PLL B reference, 25 MHz
+rgmii_rxc[0]    L19  3    PCLKT3_0      port 0 receive clock, 125 MHz
+rgmii_rxc[1]    L20  3    PCLKT3_1      port 1 receive clock, 125 MHz
+rgmii_rxc[2]    G2   6    PCLKT6_1      port 2 receive clock, 125 MHz
+rgmii_rxc[3]    G3   7    PCLKT7_1      port 3 receive clock, 125 MHz
+line_rx_clk     H2   6    PCLKT6_0      forwarded line clock, 250 MHz, feeds
+                                        the bank 6 edge clock
+=============== ==== ==== ============= ========================================
+
+11.4 I/O settings
+-----------------
+
+The SRAM pins are LVCMOS18 with ``DRIVE=8`` and ``SLEWRATE=FAST``. A cycle
+of the SRAM bus is 7.5 ns, and the slow slew rate is meant for pins that
+have tens of nanoseconds to settle. With a load of 10 pF per pin (SRAM
+input and trace, assumed), a constant 8 mA swings 1.8 V in at most 2.25 ns,
+and the driver's real current is higher early in the edge. The 12 and 16 mA
+settings would shorten this bound to 1.5 and 1.1 ns but raise the current of
+the 94 pins that can switch in one edge by 50 and 100 %. The SRAM clock
+leaves through the same output type and setting as the address and data, so
+the edge time moves clock and data alike and enters the SRAM budget of
+section 10.5 only through their skew.
+
+Note that nextpnr does not program ``DRIVE`` on 1.8 V and 2.5 V pins, so a
+bitstream from the open flow leaves these pins at the device's default drive
+(section 9.8). The LPF keeps the intended values.
+
+The 2.5 V pins are LVCMOS25. The RGMII transmit pins use ``DRIVE=8`` and
+``SLEWRATE=FAST`` for their 4 ns bit time. MDC, MDIO, the PHY resets, the
+host interrupt and the LEDs use ``DRIVE=4`` and ``SLEWRATE=SLOW``, and MISO
+uses ``DRIVE=8`` and ``SLEWRATE=SLOW``. The inputs that can float carry a
+weak pull: up on ``reset_n``, ``spi_cs_n``, ``mdio`` and the PHY interrupts,
+down on ``spi_sck`` and ``spi_mosi``. Clock and data inputs from the PHYs
+have no pull. The host interrupt is open drain, made in the core by driving
+the pin low or leaving it at high impedance, and needs a board pull-up, as
+does ``sram_we_n``. MDIO needs the board pull-up of clause 22.
+
+The VREF balls K5 (bank 6), P16 (bank 3), B2 (bank 7) and D20 (bank 2) are
+used as ordinary I/O. No referenced I/O standard is used, and none can be
+added to banks 2, 3, 6 or 7 without moving these pins.
+
+11.5 Ball table
+---------------
+
+The ball of every top-level port bit is given in the following table. A
+differential port is listed once, on its true pin. The PIO site is the row,
+column and PIO letter of the Trellis device database, and the function is
+the special function of the ball (a dash where it has none).
+``scripts/check_pins.py --doc`` compares this table with the LPF.
+
+============ === ==== ==== ============ ============= ========
+Port         Bit Ball Bank PIO site     Function      I/O type
+============ === ==== ==== ============ ============= ========
+ref_clk      -   A4   7    R11C0_PIOA   ULC_GPLL0T_IN LVCMOS25
+reset_n      -   C5   7    R11C0_PIOD   -             LVCMOS25
+rgmii_rxc    0   L19  3    R47C126_PIOC PCLKT3_0      LVCMOS25
+rgmii_rxc    1   L20  3    R47C126_PIOA PCLKT3_1      LVCMOS25
+rgmii_rxc    2   G2   6    R47C0_PIOA   PCLKT6_1      LVCMOS25
+rgmii_rxc    3   G3   7    R44C0_PIOA   PCLKT7_1      LVCMOS25
+rgmii_rx_ctl 0   M19  3    R47C126_PIOD PCLKC3_0      LVCMOS25
+rgmii_rx_ctl 1   M20  3    R47C126_PIOB PCLKC3_1      LVCMOS25
+rgmii_rx_ctl 2   F1   6    R47C0_PIOB   PCLKC6_1      LVCMOS25
+rgmii_rx_ctl 3   F3   7    R44C0_PIOB   PCLKC7_1      LVCMOS25
+rgmii_rxd    0   R16  3    R56C126_PIOC -             LVCMOS25
+rgmii_rxd    1   R17  3    R56C126_PIOD -             LVCMOS25
+rgmii_rxd    2   T16  3    R77C126_PIOA -             LVCMOS25
+rgmii_rxd    3   N19  3    R83C126_PIOA -             LVCMOS25
+rgmii_rxd    4   L16  3    R50C126_PIOA GR_PCLK3_0    LVCMOS25
+rgmii_rxd    5   L17  3    R50C126_PIOB -             LVCMOS25
+rgmii_rxd    6   L18  3    R50C126_PIOC GR_PCLK3_1    LVCMOS25
+rgmii_rxd    7   M18  3    R50C126_PIOD -             LVCMOS25
+rgmii_rxd    8   L4   6    R56C0_PIOC   -             LVCMOS25
+rgmii_rxd    9   L5   6    R56C0_PIOD   -             LVCMOS25
+rgmii_rxd    10  M5   6    R77C0_PIOA   -             LVCMOS25
+rgmii_rxd    11  M4   6    R83C0_PIOA   -             LVCMOS25
+rgmii_rxd    12  F2   7    R44C0_PIOC   PCLKT7_0      LVCMOS25
+rgmii_rxd    13  E2   7    R44C0_PIOD   PCLKC7_0      LVCMOS25
+rgmii_rxd    14  H5   7    R41C0_PIOC   GR_PCLK7_0    LVCMOS25
+rgmii_rxd    15  H3   7    R41C0_PIOD   -             LVCMOS25
+rgmii_txc    0   N20  3    R83C126_PIOB -             LVCMOS25
+rgmii_txc    1   N16  3    R53C126_PIOA -             LVCMOS25
+rgmii_txc    2   N5   6    R83C0_PIOB   -             LVCMOS25
+rgmii_txc    3   D2   7    R38C0_PIOC   -             LVCMOS25
+rgmii_tx_ctl 0   P19  3    R83C126_PIOC -             LVCMOS25
+rgmii_tx_ctl 1   M17  3    R53C126_PIOB -             LVCMOS25
+rgmii_tx_ctl 2   N4   6    R83C0_PIOC   -             LVCMOS25
+rgmii_tx_ctl 3   E1   7    R38C0_PIOD   -             LVCMOS25
+rgmii_txd    0   P18  3    R83C126_PIOD -             LVCMOS25
+rgmii_txd    1   P20  3    R86C126_PIOA -             LVCMOS25
+rgmii_txd    2   R20  3    R86C126_PIOB -             LVCMOS25
+rgmii_txd    3   T20  3    R86C126_PIOC -             LVCMOS25
+rgmii_txd    4   N18  3    R53C126_PIOC -             LVCMOS25
+rgmii_txd    5   P17  3    R53C126_PIOD -             LVCMOS25
+rgmii_txd    6   N17  3    R56C126_PIOA -             LVCMOS25
+rgmii_txd    7   P16  3    R56C126_PIOB VREF1_3       LVCMOS25
+rgmii_txd    8   P5   6    R83C0_PIOD   -             LVCMOS25
+rgmii_txd    9   N3   6    R86C0_PIOA   -             LVCMOS25
+rgmii_txd    10  M3   6    R86C0_PIOB   -             LVCMOS25
+rgmii_txd    11  L3   6    R86C0_PIOC   -             LVCMOS25
+rgmii_txd    12  B2   7    R35C0_PIOC   VREF1_7       LVCMOS25
+rgmii_txd    13  C2   7    R35C0_PIOD   -             LVCMOS25
+rgmii_txd    14  E5   7    R20C0_PIOC   -             LVCMOS25
+rgmii_txd    15  F5   7    R20C0_PIOD   -             LVCMOS25
+phy_reset_n  0   U20  3    R86C126_PIOD -             LVCMOS25
+phy_reset_n  1   R18  3    R89C126_PIOB -             LVCMOS25
+phy_reset_n  2   L2   6    R86C0_PIOD   -             LVCMOS25
+phy_reset_n  3   A3   7    R14C0_PIOC   -             LVCMOS25
+phy_int_n    0   T19  3    R89C126_PIOA -             LVCMOS25
+phy_int_n    1   U19  3    R89C126_PIOC -             LVCMOS25
+phy_int_n    2   N2   6    R89C0_PIOA   -             LVCMOS25
+phy_int_n    3   B3   7    R14C0_PIOD   -             LVCMOS25
+mdc          -   T18  3    R89C126_PIOD -             LVCMOS25
+mdio         -   U18  3    R92C126_PIOA -             LVCMOS25
+line_tx_data 0   C4   7    R14C0_PIOA   -             LVDS
+line_tx_data 1   E4   7    R17C0_PIOA   -             LVDS
+line_tx_data 2   A2   7    R35C0_PIOA   -             LVDS
+line_tx_data 3   C1   7    R38C0_PIOA   -             LVDS
+line_tx_data 4   H4   7    R41C0_PIOA   GR_PCLK7_1    LVDS
+line_tx_clk  -   F4   7    R20C0_PIOA   -             LVDS
+line_rx_data 0   J4   6    R50C0_PIOA   GR_PCLK6_0    LVDS
+line_rx_data 1   J3   6    R50C0_PIOC   GR_PCLK6_1    LVDS
+line_rx_data 2   K2   6    R53C0_PIOA   -             LVDS
+line_rx_data 3   H1   6    R53C0_PIOC   -             LVDS
+line_rx_data 4   K4   6    R56C0_PIOA   -             LVDS
+line_rx_clk  -   H2   6    R47C0_PIOC   PCLKT6_0      LVDS
+sram_dq      0   A6   0    R0C4_PIOA    ULC_GPLL1T_IN LVCMOS18
+sram_dq      1   B6   0    R0C4_PIOB    ULC_GPLL1C_IN LVCMOS18
+sram_dq      2   E6   0    R0C6_PIOA    -             LVCMOS18
+sram_dq      3   D6   0    R0C6_PIOB    -             LVCMOS18
+sram_dq      4   E7   0    R0C9_PIOA    -             LVCMOS18
+sram_dq      5   D7   0    R0C9_PIOB    -             LVCMOS18
+sram_dq      6   C6   0    R0C11_PIOA   -             LVCMOS18
+sram_dq      7   C7   0    R0C11_PIOB   -             LVCMOS18
+sram_dq      8   E8   0    R0C13_PIOA   -             LVCMOS18
+sram_dq      9   D8   0    R0C13_PIOB   -             LVCMOS18
+sram_dq      10  C8   0    R0C15_PIOA   -             LVCMOS18
+sram_dq      11  B8   0    R0C15_PIOB   -             LVCMOS18
+sram_dq      12  A7   0    R0C18_PIOA   -             LVCMOS18
+sram_dq      13  A8   0    R0C18_PIOB   -             LVCMOS18
+sram_dq      14  D9   0    R0C20_PIOA   -             LVCMOS18
+sram_dq      15  E9   0    R0C20_PIOB   -             LVCMOS18
+sram_dq      16  C9   0    R0C54_PIOA   -             LVCMOS18
+sram_dq      17  D10  0    R0C56_PIOA   -             LVCMOS18
+sram_dq      18  E10  0    R0C56_PIOB   -             LVCMOS18
+sram_dq      19  B9   0    R0C58_PIOA   -             LVCMOS18
+sram_dq      20  C10  0    R0C58_PIOB   -             LVCMOS18
+sram_dq      21  A9   0    R0C60_PIOA   GR_PCLK0_1    LVCMOS18
+sram_dq      22  B10  0    R0C60_PIOB   GR_PCLK0_0    LVCMOS18
+sram_dq      23  A10  0    R0C63_PIOA   PCLKT0_1      LVCMOS18
+sram_dq      24  A11  0    R0C63_PIOB   PCLKC0_1      LVCMOS18
+sram_dq      25  B11  0    R0C65_PIOA   PCLKT0_0      LVCMOS18
+sram_dq      26  C11  0    R0C65_PIOB   PCLKC0_0      LVCMOS18
+sram_dq      27  D11  1    R0C69_PIOA   PCLKT1_1      LVCMOS18
+sram_dq      28  E11  1    R0C69_PIOB   PCLKC1_1      LVCMOS18
+sram_dq      29  B12  1    R0C71_PIOA   PCLKT1_0      LVCMOS18
+sram_dq      30  C12  1    R0C71_PIOB   PCLKC1_0      LVCMOS18
+sram_dq      31  D12  1    R0C74_PIOA   GR_PCLK1_0    LVCMOS18
+sram_dq      32  E12  1    R0C74_PIOB   GR_PCLK1_1    LVCMOS18
+sram_dq      33  A12  1    R0C76_PIOA   -             LVCMOS18
+sram_dq      34  A13  1    R0C76_PIOB   -             LVCMOS18
+sram_dq      35  B13  1    R0C78_PIOA   -             LVCMOS18
+sram_dq      36  C13  1    R0C78_PIOB   -             LVCMOS18
+sram_dq      37  D13  1    R0C80_PIOA   -             LVCMOS18
+sram_dq      38  C18  2    R11C126_PIOA URC_GPLL0T_IN LVCMOS18
+sram_dq      39  D17  2    R11C126_PIOB URC_GPLL0C_IN LVCMOS18
+sram_dq      40  E16  2    R11C126_PIOC -             LVCMOS18
+sram_dq      41  F16  2    R11C126_PIOD -             LVCMOS18
+sram_dq      42  D18  2    R14C126_PIOA -             LVCMOS18
+sram_dq      43  E17  2    R14C126_PIOB -             LVCMOS18
+sram_dq      44  E18  2    R14C126_PIOC -             LVCMOS18
+sram_dq      45  F18  2    R14C126_PIOD -             LVCMOS18
+sram_dq      46  F17  2    R17C126_PIOA -             LVCMOS18
+sram_dq      47  G18  2    R17C126_PIOB -             LVCMOS18
+sram_dq      48  G16  2    R17C126_PIOC -             LVCMOS18
+sram_dq      49  H16  2    R17C126_PIOD -             LVCMOS18
+sram_dq      50  H18  2    R20C126_PIOA -             LVCMOS18
+sram_dq      51  H17  2    R20C126_PIOB -             LVCMOS18
+sram_dq      52  J17  2    R20C126_PIOC -             LVCMOS18
+sram_dq      53  J16  2    R20C126_PIOD -             LVCMOS18
+sram_dq      54  K16  2    R29C126_PIOA -             LVCMOS18
+sram_dq      55  K17  2    R29C126_PIOB -             LVCMOS18
+sram_dq      56  C20  2    R35C126_PIOA -             LVCMOS18
+sram_dq      57  D19  2    R35C126_PIOB -             LVCMOS18
+sram_dq      58  D20  2    R35C126_PIOC VREF1_2       LVCMOS18
+sram_dq      59  E19  2    R35C126_PIOD -             LVCMOS18
+sram_dq      60  E20  2    R38C126_PIOA -             LVCMOS18
+sram_dq      61  F19  2    R38C126_PIOB -             LVCMOS18
+sram_dq      62  F20  2    R38C126_PIOC -             LVCMOS18
+sram_dq      63  G20  2    R38C126_PIOD -             LVCMOS18
+sram_dq      64  G19  2    R41C126_PIOA GR_PCLK2_1    LVCMOS18
+sram_dq      65  H20  2    R41C126_PIOB -             LVCMOS18
+sram_dq      66  J18  2    R41C126_PIOC GR_PCLK2_0    LVCMOS18
+sram_dq      67  K18  2    R41C126_PIOD -             LVCMOS18
+sram_dq      68  J19  2    R44C126_PIOA PCLKT2_1      LVCMOS18
+sram_dq      69  K19  2    R44C126_PIOB PCLKC2_1      LVCMOS18
+sram_dq      70  J20  2    R44C126_PIOC PCLKT2_0      LVCMOS18
+sram_dq      71  K20  2    R44C126_PIOD PCLKC2_0      LVCMOS18
+sram_a       0   E13  1    R0C80_PIOB   -             LVCMOS18
+sram_a       1   A14  1    R0C83_PIOA   -             LVCMOS18
+sram_a       2   C14  1    R0C83_PIOB   -             LVCMOS18
+sram_a       3   D14  1    R0C85_PIOA   -             LVCMOS18
+sram_a       4   E14  1    R0C85_PIOB   -             LVCMOS18
+sram_a       5   A15  1    R0C103_PIOA  -             LVCMOS18
+sram_a       6   B15  1    R0C105_PIOA  -             LVCMOS18
+sram_a       7   C15  1    R0C105_PIOB  -             LVCMOS18
+sram_a       8   D15  1    R0C107_PIOA  -             LVCMOS18
+sram_a       9   E15  1    R0C107_PIOB  -             LVCMOS18
+sram_a       10  C16  1    R0C112_PIOA  -             LVCMOS18
+sram_a       11  D16  1    R0C112_PIOB  -             LVCMOS18
+sram_a       12  B17  1    R0C114_PIOA  -             LVCMOS18
+sram_a       13  C17  1    R0C114_PIOB  -             LVCMOS18
+sram_a       14  A17  1    R0C116_PIOA  -             LVCMOS18
+sram_a       15  B18  1    R0C116_PIOB  -             LVCMOS18
+sram_a       16  A18  1    R0C119_PIOA  -             LVCMOS18
+sram_a       17  B19  1    R0C119_PIOB  -             LVCMOS18
+sram_a       18  A19  1    R0C121_PIOA  URC_GPLL1T_IN LVCMOS18
+sram_a       19  B20  1    R0C121_PIOB  URC_GPLL1C_IN LVCMOS18
+sram_clk     -   A16  1    R0C110_PIOA  -             LVCMOS18
+sram_we_n    -   B16  1    R0C110_PIOB  -             LVCMOS18
+spi_sck      -   M1   6    R89C0_PIOB   -             LVCMOS25
+spi_cs_n     -   L1   6    R89C0_PIOC   -             LVCMOS25
+spi_mosi     -   N1   6    R89C0_PIOD   -             LVCMOS25
+spi_miso     -   P1   6    R92C0_PIOA   -             LVCMOS25
+host_irq_n   -   P2   6    R92C0_PIOB   -             LVCMOS25
+status_led   0   A5   7    R11C0_PIOB   ULC_GPLL0C_IN LVCMOS25
+status_led   1   B5   7    R11C0_PIOC   -             LVCMOS25
+============ === ==== ==== ============ ============= ========
+
 
 12 Unit Interfaces
 ==================
@@ -1193,8 +1933,30 @@ without a ready signal goes to a FIFO in the receiving unit that is deep enough
 for every operation that can be in flight, so the engine never stalls. All
 signals below are in the core_clk domain unless stated.
 
-12.1 Receive FIFO to ingress
-----------------------------
+12.1 Receive FIFO
+-----------------
+
+The receiver writes its FIFO through the port in the following table, in the
+rx_clk[p] domain. Directions are seen from the FIFO. Open, data and close are
+never raised in the same cycle.
+
+================= ===== ========= ==============================================
+Signal            Width Direction Meaning
+================= ===== ========= ==============================================
+wr_can_open       1     out       an entry is free for a status word, and no
+                                  frame is open
+wr_open           1     in        open a frame at its SFD, taken only with
+                                  wr_can_open
+wr_room           1     out       a data word can be written, a frame is open
+wr_valid          1     in        data word, written only with wr_room
+wr_entry          72    in        data word entry as in section 4.2
+wr_close          1     in        close the open frame
+wr_drop           1     in        with wr_close, rewind to the status entry
+wr_status         64    in        status word, with wr_close
+================= ===== ========= ==============================================
+
+The ingress unit reads the FIFO through the port in the following table, in
+the core_clk domain.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
@@ -1202,7 +1964,12 @@ Signal            Width Direction Meaning
 rxq_valid[p]      1     out       entry available (committed frames only)
 rxq_ready[p]      1     in        entry taken
 rxq_entry[p]      72    out       entry as in section 4.2
+rxq_flush[p]      1     out       the FIFO's read side is in reset, through a
+                                  two-register synchronizer
 ================= ===== ========= ==============================================
+
+The ingress unit uses ``rxq_flush[p]`` to complete an admitted frame of port p
+with zero words when the FIFO is reset under it (section 2.3).
 
 12.2 Ingress and flow state engine, admission
 ---------------------------------------------
@@ -1313,6 +2080,12 @@ pw_word           64    out       header, data or idle word, valid in every cycl
 pw_boundary       1     out       pw_word is a header or an idle word
 ================= ===== ========= ==============================================
 
+The mapper takes the first payload word of each line frame in line word 7 and
+the others whenever fewer than 20 bits would remain after the current line
+word. ``pw_ready`` is therefore high in exactly 310 cycles of every line frame,
+at least three cycles apart. The mapper reads the length field of every
+header it takes to find FHO (section 5.2).
+
 12.8 Line receiver to demapper
 ------------------------------
 
@@ -1330,24 +2103,30 @@ line_ok           1     out       in frame and line clock present; low squelches
 ------------------------------
 
 The line cannot be held back, so the demapper checks the free space before it
-starts a frame and discards a frame that does not fit.
+starts a frame and discards a frame that does not fit (section 6.2). The
+signals are listed in the following table. ``eg_valid`` and ``eg_abort`` are
+separate for each port, and the other inputs are shared by the four ports.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
 ================= ===== ========= ==============================================
-eg_valid          1     in        data word
+eg_valid[p]       1     in        data word for port p
 eg_data           64    in        frame data word
 eg_first, eg_last 1     in        frame bounds
 eg_length         11    in        L, valid with eg_first
 eg_errored        1     in        invert the FCS, valid with eg_first
-eg_abort          1     in        drop the frame being written
-eg_free           12    out       free words in the egress FIFO
+eg_abort[p]       1     in        one-cycle pulse, drop the frame being written
+eg_free[p]        12    out       free words, registered, one word below the
+                                  room of the previous cycle, 0 in reset
+eg_overrun[p]     1     out       one-cycle pulse, a frame found the FIFO full
+                                  and was dropped
 ================= ===== ========= ==============================================
 
 12.10 SRAM controller, core side
 --------------------------------
 
-The command and read data FIFOs are inside ``sram_ctrl``.
+The command and read data FIFOs are inside ``sram_ctrl``. The signals are
+listed in the following table.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
@@ -1356,26 +2135,47 @@ cmd_valid/ready   1     in/out    command
 cmd_write         1     in        1 write, 0 read
 cmd_addr          20    in        word address
 cmd_data          72    in        codeword to write
-rd_valid          1     out       read codeword, in command order (no ready: the QM reserves room before each read)
+rd_valid          1     out       read codeword, in command order, without a
+                                  ready signal
 rd_data           72    out       codeword
-wr_ack            1     out       pulse per write whose data phase has been driven
+wr_ack            1     out       pulse per write whose data phase has been
+                                  driven, in write order
+sram_ready        1     out       both domains of the controller out of reset
+sram_idle         1     out       no command queued or in flight
+stat_capture      1     in        copy the four efficiency counters
+stat_capture_done 1     out       pulse, the copies are stable
+stat_cycles       32    out       sram_clk cycles
+stat_read_words   32    out       read cycles issued for the core
+stat_write_words  32    out       write cycles issued
+stat_turnarounds  32    out       turnaround dummy writes
 ================= ===== ========= ==============================================
+
+The queue manager keeps at most 32 reads outstanding, so the read data FIFO
+always has room. ``wr_ack`` and ``rd_valid`` are never high while
+``sram_ready`` is low, and every command taken ends in exactly one ``rd_valid``
+or one ``wr_ack`` unless a reset intervenes (section 2.3).
 
 12.11 Register bus
 ------------------
 
-The host interface decodes the word address. Bits [15:8] select a unit's block
-and bits [7:0] go to the unit. The registers of each block are listed in the Mapper Card Host
-Interface document.
+The host interface decodes the word address. Bits [15:8] select a unit's
+block and bits [7:0] go to the unit. Every block has its own strobes, read data
+and acknowledge, and all blocks share the address and write data. The signals
+of one block are listed in the following table, with directions seen from the
+unit. The ingress unit serves blocks 8'h01 and 8'h02 and has two bits of
+``bus_we`` and ``bus_re``, bit 0 for block 8'h01 and bit 1 for block 8'h02.
+The registers of each block are listed in the Mapper Card Host Interface
+document.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
 ================= ===== ========= ==============================================
 bus_addr          8     in        word address within the block
 bus_wdata         32    in        write data
-bus_we, bus_re    1     in        one-cycle write or read strobe
+bus_we, bus_re    1     in        one-cycle write or read strobe of this block
 bus_rdata         32    out       read data, valid with bus_ack
-bus_ack           1     out       access complete, within 64 cycles
+bus_ack           1     out       access complete, accepted within 64 cycles
+                                  after the strobe
 ================= ===== ========= ==============================================
 
 The blocks are listed in the following table.

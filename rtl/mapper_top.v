@@ -65,7 +65,12 @@ module mapper_top (
     wire [3:0] rx_clk_ok;
     wire       line_clk_ok;
 
-    clock_reset clocks (
+    // One phase setting for the capture clock and the controller's retime
+    localparam SRAM_RD_PHASE = 45;
+
+    clock_reset #(
+        .SRAM_RD_PHASE    (SRAM_RD_PHASE)
+    ) clocks (
         .ref_clk          (ref_clk),
         .reset_n          (reset_n),
         .rx_clk           (rgmii_rxc),
@@ -491,7 +496,9 @@ module mapper_top (
         .corrected          (sram_corrected)
     );
 
-    sram_ctrl sram_ctrl (
+    sram_ctrl #(
+        .RD_PHASE_STEPS   (SRAM_RD_PHASE)
+    ) sram_ctrl (
         .core_clk          (core_clk),
         .core_rst_n        (rst_core_n),
         .cmd_valid         (cmd_valid),

@@ -15,6 +15,7 @@ planted copy is the same as the original, or when the check passes.
 """
 
 import argparse
+import concurrent.futures
 import csv
 import glob
 import os
@@ -239,6 +240,25 @@ def copy_tree(tree):
         shutil.copy2(source, target)
 
 
+def run_check(tree, check, log):
+    started = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "-C", tree, check, "BUILD=" + os.path.join(tree, "build")],
+                                stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - started
+
+
+def run_row(row, build):
+    tree = os.path.join(build, "faults", row["id"])
+    shutil.rmtree(tree, ignore_errors=True)
+    copy_tree(tree)
+    problem = plant(row, tree)
+    if problem:
+        return row, "error", problem, 0.0
+    status, seconds = run_check(tree, row["check"], os.path.join(build, "faults", row["id"] + ".log"))
+    return row, "survived" if status == 0 else "caught", "", seconds
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] == "active"]
     if args.only:
@@ -246,33 +266,43 @@ def run(args):
     if len(rows) < 3:
         print("faults.py: fewer than three active faults", file=sys.stderr)
         return 1
-    build = os.environ.get("BUILD", os.path.join(ROOT, "build"))
+    build = os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build")))
+    os.makedirs(os.path.join(build, "faults"), exist_ok=True)
+
+    # A check that fails on the unchanged design would catch every fault for
+    # the wrong reason, so each check must first pass on a clean copy.
+    baseline = os.path.join(build, "faults", "baseline")
+    shutil.rmtree(baseline, ignore_errors=True)
+    copy_tree(baseline)
     failures = 0
+    checks = sorted({row["check"] for row in rows})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = pool.map(lambda check: (check, run_check(
+            baseline, check, os.path.join(build, "faults", "baseline-" + check + ".log"))), checks)
+        for check, (status, seconds) in results:
+            if status != 0:
+                print(f"baseline {check}: FAILED on the unchanged design ({seconds:.0f} s)")
+                failures += 1
+            else:
+                print(f"baseline {check}: passes ({seconds:.0f} s)")
+    if failures:
+        print(f"faults: 0 passed, {len(rows)} failed")
+        return 1
+
     caught = 0
-    for row in rows:
-        tree = os.path.join(build, "faults", row["id"])
-        shutil.rmtree(tree, ignore_errors=True)
-        copy_tree(tree)
-        problem = plant(row, tree)
-        if problem:
-            print(f"{row['id']} ERROR {problem}")
-            failures += 1
-            continue
-        log = os.path.join(build, "faults", row["id"] + ".log")
-        started = time.time()
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", tree, row["check"],
-                                     "BUILD=" + os.path.join(tree, "build")],
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        seconds = time.time() - started
-        if result.returncode == 0:
-            print(f"{row['id']} SURVIVED {row['operator']} in {row['file']} "
-                  f"({row['check']} passed, {seconds:.0f} s)")
-            failures += 1
-        else:
-            print(f"{row['id']} caught {row['operator']} in {row['file']} "
-                  f"by {row['check']} ({seconds:.0f} s)")
-            caught += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, verdict, problem, seconds in pool.map(lambda row: run_row(row, build), rows):
+            if verdict == "error":
+                print(f"{row['id']} ERROR {problem}")
+                failures += 1
+            elif verdict == "survived":
+                print(f"{row['id']} SURVIVED {row['operator']} in {row['file']} "
+                      f"({row['check']} passed, {seconds:.0f} s)")
+                failures += 1
+            else:
+                print(f"{row['id']} caught {row['operator']} in {row['file']} "
+                      f"by {row['check']} ({seconds:.0f} s)")
+                caught += 1
     print(f"faults: {caught} passed, {failures} failed")
     return 1 if failures else 0
 
@@ -292,6 +322,7 @@ def main():
     p_draw.add_argument("--files", nargs="+", default=["rtl/*.v"])
     p_run = sub.add_parser("run")
     p_run.add_argument("--only", nargs="*")
+    p_run.add_argument("--jobs", type=int, default=2)
     sub.add_parser("list")
     args = parser.parse_args()
     if args.command == "draw":
