@@ -1018,10 +1018,11 @@ Fault                           Detection                                       
 =============================== ================================================ =============
 line clock stops                no activity toggle for 125 core cycles, plus a   1.03 us
                                 two-register synchronizer and one output cycle
-alignment lost, clock running   the next FAW check is at most one line frame     32.1 us
+alignment lost, clock running   the next FAW check is at most one line frame     32.3 us
                                 (8 us) away, three more errored checks follow at
-                                8 us intervals, plus the synchronizer of
-                                in-frame
+                                8 us intervals, plus the 8-word deskew delay,
+                                the receive pipeline and the synchronizer of
+                                in-frame (0.3 us in all)
 =============================== ================================================ =============
 
 Both times lie well inside the 100 us that the requirements allow. When the
