@@ -1,0 +1,71 @@
+// ===========================================================================
+// demapper.h : delineation, header checks and drop output
+// ===========================================================================
+#ifndef MAPPER_MODEL_DEMAPPER_H
+#define MAPPER_MODEL_DEMAPPER_H
+
+#include <cstddef>
+#include <cstdint>
+#include <vector>
+
+#include "encapsulator.h"
+#include "line_format.h"
+
+namespace mapper {
+
+struct DropFrame {
+    int                  port     = 0;
+    int                  flow     = 0;
+    int                  sequence = 0;
+    int                  length   = 0;
+    bool                 errored  = false;
+    std::vector<uint8_t> bytes;
+};
+
+class Demapper {
+public:
+    Demapper();
+
+    void set_route(int flow, bool enable, int port);
+
+    // One payload word from the deframer, squelched while line_ok is low
+    void push(const PayloadWord& word, bool line_ok);
+
+    std::vector<DropFrame> take();
+
+    long received        = 0;
+    long header_errors   = 0;
+    long length_errors   = 0;
+    long sequence_errors = 0;
+    long idle_words      = 0;
+    long disabled_frames = 0;
+    long cut_frames      = 0;
+    long delivered       = 0;
+
+private:
+    enum class State { hunting, skipping, boundary, body };
+
+    struct Route {
+        bool enable = false;
+        int  port   = 0;
+    };
+
+    void boundary_word(uint64_t word);
+
+    std::vector<Route>     routes_;
+    std::vector<int>       expected_;
+    State                  state_ = State::hunting;
+    int                    position_ = 0;
+    int                    first_header_ = 0;
+    Header                 header_;
+    int                    remaining_ = 0;
+    std::vector<uint64_t>  body_;
+    std::vector<DropFrame> output_;
+};
+
+// Drop-direction bytes of one frame: the FCS is inverted when errored.
+std::vector<uint8_t> drop_bytes(const std::vector<uint8_t>& frame, bool errored);
+
+}  // namespace mapper
+
+#endif

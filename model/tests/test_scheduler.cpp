@@ -1,0 +1,251 @@
+// ===========================================================================
+// test_scheduler.cpp : calendars, arbiter, line pacing and lateness
+// ===========================================================================
+#include <algorithm>
+#include <sstream>
+
+#include "card.h"
+#include "check.h"
+#include "ethernet.h"
+#include "measure.h"
+#include "scenarios.h"
+
+using namespace mapper;
+
+namespace {
+
+HeadTiming head(int flow, int port, uint32_t release, uint32_t deadline, int length = 1522)
+{
+    HeadTiming timing;
+    timing.valid = true;
+    timing.flow = flow;
+    timing.port = port;
+    timing.release = release;
+    timing.deadline = deadline;
+    timing.length = length;
+    return timing;
+}
+
+}  // namespace
+
+// ---------------------------------------------------------------------------
+// Calendars
+// ---------------------------------------------------------------------------
+TEST(release_at_granule_boundary)
+{
+    Scheduler scheduler;
+    scheduler.update_head(10, head(1, 0, 1000, 5000));
+    scheduler.advance(1023);
+    CHECK(!scheduler.has_released());
+    CHECK_EQ(scheduler.next_release_time(), uint64_t(1024));
+    scheduler.advance(1024);
+    CHECK(scheduler.has_released());
+    CHECK_EQ(scheduler.arbitrate(1024), 1);
+
+    // A release time already past enters the deadline calendar at once.
+    scheduler.update_head(2000, head(2, 0, 1700, 9000));
+    CHECK(scheduler.has_released());
+}
+
+TEST(first_in_first_out_within_granule)
+{
+    Scheduler scheduler;
+    scheduler.set_grant_limit(10);
+    scheduler.update_head(100, head(1, 0, 0, 5375, 64));
+    scheduler.update_head(101, head(2, 0, 0, 5121, 64));
+    scheduler.update_head(102, head(3, 0, 0, 5119, 64));
+    CHECK_EQ(scheduler.arbitrate(200), 3);
+    CHECK_EQ(scheduler.arbitrate(201), 1);
+    CHECK_EQ(scheduler.arbitrate(202), 2);
+}
+
+TEST(head_replaced_and_removed)
+{
+    Scheduler scheduler;
+    scheduler.set_grant_limit(10);
+    scheduler.update_head(100, head(1, 0, 0, 9000));
+    scheduler.update_head(101, head(1, 0, 0, 3000));
+    scheduler.update_head(102, head(2, 0, 0, 4000));
+    HeadTiming remove;
+    remove.valid = true;
+    remove.remove = true;
+    remove.flow = 2;
+    scheduler.update_head(103, remove);
+    CHECK_EQ(scheduler.arbitrate(200), 1);
+    CHECK_EQ(scheduler.arbitrate(201), -1);
+}
+
+// ---------------------------------------------------------------------------
+// Two-level arbiter and grant limit
+// ---------------------------------------------------------------------------
+TEST(guaranteed_level_first)
+{
+    Scheduler scheduler;
+    scheduler.set_grant_limit(100);
+    scheduler.set_port_rate(0, 0, 500);
+    scheduler.set_port_rate(0, 2, 0);
+
+    // Port 2 holds the earlier deadlines but no guaranteed rate. Both ports
+    // start at zero, which is not negative.
+    for (int index = 0; index < 8; ++index) {
+        scheduler.update_head(1, head(index, 0, 0, 900000));
+        scheduler.update_head(1, head(100 + index, 2, 0, 600000));
+    }
+    CHECK_EQ(scheduler.arbitrate(2), 100);
+    CHECK_EQ(scheduler.granted_level(), 1);
+    CHECK_EQ(scheduler.arbitrate(3), 0);
+    CHECK_EQ(scheduler.arbitrate(4), -1);
+
+    // After 1,543 cycles both caps are back. Port 2's guaranteed bucket stays
+    // at its floor, so port 0 wins on guaranteed credit.
+    CHECK(scheduler.cap_level(2, 3000) >= 0);
+    CHECK_EQ(scheduler.guaranteed_level(2, 3000), -(int64_t(1542) << 32));
+    CHECK_EQ(scheduler.arbitrate(3000), 1);
+    CHECK_EQ(scheduler.granted_level(), 1);
+
+    // With port 0 out of cap, spare capacity goes to port 2 at the second
+    // level, which leaves its guaranteed bucket alone.
+    CHECK_EQ(scheduler.arbitrate(3001), 101);
+    CHECK_EQ(scheduler.granted_level(), 2);
+    CHECK_EQ(scheduler.guaranteed_level(2, 3001), -(int64_t(1542) << 32));
+
+    // A passed deadline brings port 2 back to the first level.
+    scheduler.update_head(700000, head(200, 2, 0, 650000));
+    CHECK_EQ(scheduler.arbitrate(700001), 102);
+    CHECK_EQ(scheduler.granted_level(), 1);
+}
+
+TEST(grant_limit_two)
+{
+    Scheduler scheduler;
+    for (int index = 0; index < 4; ++index)
+        scheduler.update_head(1, head(index, index, 0, 1000 + uint32_t(index)));
+    CHECK_EQ(scheduler.arbitrate(2), 0);
+    CHECK_EQ(scheduler.arbitrate(3), 1);
+    CHECK_EQ(scheduler.arbitrate(4), -1);
+    scheduler.frame_started(1522);
+    CHECK_EQ(scheduler.arbitrate(5), 2);
+}
+
+// ---------------------------------------------------------------------------
+// Card: line pacing, outstanding grants and loopback contents
+// ---------------------------------------------------------------------------
+TEST(card_pacing_and_loopback)
+{
+    CardTiming timing;
+    timing.build_line = true;
+    Card card(timing);
+
+    for (int flow = 0; flow < 4; ++flow) {
+        HostInput host;
+        host.time = 1;
+        host.flow = flow;
+        host.config.enable = true;
+        host.config.port = flow;
+        host.config.step = 310;
+        host.config.burst = 200000;
+        host.config.size = 1024;
+        host.config.window = 4095;
+        card.add_host(host);
+        host.kind = HostKind::level;
+        host.value = 100000;
+        card.add_host(host);
+    }
+    for (int index = 0; index < 400; ++index) {
+        FrameInput frame;
+        frame.time = 3 + 2 * uint64_t(index) * 97;
+        frame.flow = index % 4;
+        frame.length = 64 + (index * 211) % 1459;
+        frame.errored = index % 37 == 5;
+        frame.seed = uint32_t(index + 1);
+        frame.content = true;
+        card.add_frame(frame);
+    }
+    card.run(3000000);
+
+    std::vector<std::pair<uint64_t, uint64_t>> grants;
+    long on_line = 0;
+    long accepted = 0;
+    for (const FrameResult& frame : card.frames()) {
+        accepted += frame.cause == Cause::accepted ? 1 : 0;
+        if (frame.line_end == kNever)
+            continue;
+        on_line += 1;
+        int taken = 0;
+        for (uint64_t time = frame.line_start; time <= frame.line_end; ++time)
+            taken += payload_taken(int(time % kLineFrameWords)) ? 1 : 0;
+        CHECK_EQ(taken, encapsulated_words(frame.input.length));
+        grants.emplace_back(frame.grant, frame.line_start);
+    }
+    CHECK_EQ(on_line, accepted);
+    CHECK_MSG(accepted > 300, "accepted " + std::to_string(accepted));
+
+    for (const auto& grant : grants) {
+        int waiting = 0;
+        for (const auto& other : grants)
+            waiting += other.first <= grant.first && other.second > grant.first ? 1 : 0;
+        CHECK(waiting <= 2);
+    }
+
+    // Every frame that started after in-frame comes back with its bytes.
+    long compared = 0;
+    for (const FrameResult& frame : card.frames()) {
+        if (frame.line_start < card.first_deframed)
+            continue;
+        FrameContent content;
+        content.length = frame.input.length;
+        content.seed = frame.input.seed;
+        const std::vector<uint8_t> expected = drop_bytes(build_frame(content), frame.input.errored);
+        auto found = std::find_if(card.drop_output().begin(), card.drop_output().end(),
+                                  [&](const DropFrame& drop) {
+                                      return drop.flow == frame.input.flow &&
+                                             drop.sequence == frame.sequence;
+                                  });
+        CHECK(found != card.drop_output().end());
+        CHECK(found->bytes == expected);
+        CHECK_EQ(found->port, frame.input.flow);
+        compared += 1;
+    }
+    CHECK(compared + 5 >= accepted);
+}
+
+// ---------------------------------------------------------------------------
+// Design review finding 6: lateness of every frame against 50 us
+// ---------------------------------------------------------------------------
+TEST(finding6_port_starvation)
+{
+    for (bool port_two_first : {true, false}) {
+        const Scenario scenario = finding_six(port_two_first);
+        Card card(scenario.timing);
+        scenario.load(card);
+        card.run(scenario.end);
+        const Lateness lateness = line_lateness(card.frames(), scenario.end - 200000);
+        std::ostringstream text;
+        text << scenario.name << ": " << lateness.frames << " frames, worst lateness "
+             << lateness.worst << " cycles (" << double(lateness.worst) / 125.0
+             << " us, flow " << lateness.worst_flow << "), " << lateness.missing << " missing";
+        check::note(text.str());
+        CHECK_EQ(lateness.missing, 0L);
+        CHECK(lateness.frames > 4000);
+        CHECK_MSG(lateness.worst <= 6250, "lateness above 50 us");
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Window measurement on a known delivery pattern
+// ---------------------------------------------------------------------------
+TEST(window_error_measure)
+{
+    std::vector<FrameResult> frames;
+    for (uint64_t index = 0; index < 30000; ++index) {
+        FrameResult frame;
+        frame.input.flow = 5;
+        frame.input.length = 1522;
+        frame.delivered = 1000 + index * 1542;
+        frames.push_back(frame);
+    }
+    // 12,500,000 / 1,542 = 8,106.36 frames per window
+    const WindowError error = window_error(frames, 5, 500, 1000, 1000 + 29999 * 1542);
+    CHECK_EQ(error.low, int64_t(8106 * 1542 - 12500000));
+    CHECK_EQ(error.high, int64_t(8107 * 1542 - 12500000));
+}
