@@ -1,0 +1,817 @@
+// ===========================================================================
+// bench.cpp : one top-level case on the pins of mapper_top
+// ===========================================================================
+#include "bench.h"
+
+#include <algorithm>
+#include <climits>
+#include <cmath>
+#include <sstream>
+#include <stdexcept>
+
+#include "Vmapper_top___024root.h"
+#include "ethernet.h"
+
+namespace bench {
+
+namespace {
+
+// Register addresses of the Mapper Card Host Interface
+constexpr uint16_t kSoftReset    = 0x0002;
+constexpr uint16_t kResetStatus  = 0x0003;
+constexpr uint16_t kIdentifier   = 0x0000;
+constexpr uint16_t kUntagged     = 0x0200;
+constexpr uint16_t kVlanIndex    = 0x0210;
+constexpr uint16_t kVlanData     = 0x0211;
+constexpr uint16_t kDscpIndex    = 0x0212;
+constexpr uint16_t kDscpData     = 0x0213;
+constexpr uint16_t kFlowNumber   = 0x0300;
+constexpr uint16_t kFlowCommand  = 0x0301;
+constexpr uint16_t kFlowStatus   = 0x0302;
+constexpr uint16_t kFlowTime     = 0x0303;
+constexpr uint16_t kConfig0      = 0x0304;
+constexpr uint16_t kConfig1      = 0x0305;
+constexpr uint16_t kConfig2      = 0x0306;
+constexpr uint16_t kConfig3      = 0x0307;
+constexpr uint16_t kFlowPortIndex = 0x0800;
+constexpr uint16_t kFlowPortData  = 0x0801;
+
+const std::vector<std::string> kHarnessKeywords = {
+    "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
+    "drain", "reference", "register", "sram"};
+
+struct Options {
+    const mapper::ExtraLine& line;
+    std::string              path;
+
+    [[noreturn]] void fail(const std::string& text) const
+    {
+        throw std::runtime_error(path + ":" + std::to_string(line.line) + ": " + text);
+    }
+    bool has(const std::string& key) const { return line.options.count(key) != 0; }
+    std::string text(const std::string& key, const std::string& fallback = "") const
+    {
+        auto found = line.options.find(key);
+        return found == line.options.end() ? fallback : found->second;
+    }
+    double real(const std::string& key, double fallback) const
+    {
+        if (!has(key))
+            return fallback;
+        try {
+            size_t used = 0;
+            const double value = std::stod(text(key), &used);
+            if (used != text(key).size())
+                fail("bad number for " + key);
+            return value;
+        } catch (const std::logic_error&) {
+            fail("bad number for " + key);
+        }
+    }
+    uint64_t number(const std::string& key, uint64_t fallback, bool required = false) const
+    {
+        if (!has(key)) {
+            if (required)
+                fail("missing " + key + "=");
+            return fallback;
+        }
+        try {
+            size_t used = 0;
+            const uint64_t value = std::stoull(text(key), &used, 0);
+            if (used != text(key).size())
+                fail("bad number for " + key);
+            return value;
+        } catch (const std::logic_error&) {
+            fail("bad number for " + key);
+        }
+    }
+    int word(size_t index) const
+    {
+        if (index >= line.words.size())
+            fail(line.keyword + ": missing field");
+        try {
+            return std::stoi(line.words[index], nullptr, 0);
+        } catch (const std::logic_error&) {
+            fail(line.keyword + ": bad field");
+        }
+    }
+    void only(const std::vector<std::string>& keys) const
+    {
+        for (const auto& option : line.options)
+            if (std::find(keys.begin(), keys.end(), option.first) == keys.end())
+                fail(line.keyword + ": unknown option " + option.first);
+    }
+};
+
+}  // namespace
+
+// ---------------------------------------------------------------------------
+// Construction
+// ---------------------------------------------------------------------------
+Bench::Bench(const std::string& path) : path_(path)
+{
+    traffic_ = mapper::read_traffic(path, kHarnessKeywords);
+    if (!traffic_.frames.empty())
+        throw std::runtime_error(path + ": frame commands belong to model cases");
+    for (const mapper::HostInput& host : traffic_.hosts)
+        if (host.kind == mapper::HostKind::burst || host.kind == mapper::HostKind::level ||
+            host.kind == mapper::HostKind::stop)
+            throw std::runtime_error(path + ": burst, level and stop are model commands");
+
+    for (int port = 0; port < 4; ++port)
+        phys_.push_back(std::make_unique<RgmiiPhy>(port, report_));
+    sram_ = std::make_unique<SramModel>(report_);
+    framer_ = std::make_unique<FramerModel>(report_);
+    spi_ = std::make_unique<SpiHost>();
+    scoreboard_ = std::make_unique<Scoreboard>(report_);
+    for (auto& phy : phys_)
+        models_.push_back(phy.get());
+    models_.push_back(sram_.get());
+    models_.push_back(framer_.get());
+    models_.push_back(spi_.get());
+
+    for (auto& phy : phys_) {
+        phy->on_start = [this](int port, const std::vector<uint8_t>& bytes, LineError error,
+                               uint64_t) {
+            const bool in_reset = ((before_.rst_rx_n >> port) & 1) == 0 || !before_.rst_core_n;
+            scoreboard_->ingress_start(port, bytes, error, in_reset, time_);
+        };
+        phy->on_frame = [this](int port, const std::vector<uint8_t>& bytes, uint64_t time) {
+            scoreboard_->drop_frame(port, bytes, time);
+        };
+    }
+    framer_->on_frame = [this](const mapper::DropFrame& frame, uint64_t time) {
+        scoreboard_->line_frame(frame, time, cycle_);
+    };
+
+    // RDI goes out while the receiver has an alarm and not once it has been
+    // in frame for two line frames.
+    framer_->on_line_frame = [this](bool rdi, uint64_t time) {
+        if (rdi) {
+            rdi_frames_ += 1;
+            rdi_due_ = kNoEvent;
+            if (last_line_ok_ && line_was_up_ && time > line_up_since_ + 24 * kUs)
+                report_.fail(time, "RDI sent while the line receiver is in frame");
+        }
+        if (time > rdi_due_)
+            report_.fail(time, "no RDI sent during a line alarm");
+    };
+    sram_->write_check = [this](uint32_t address, bool* descriptor, uint64_t time) {
+        return scoreboard_->write_allowed(address, descriptor, time);
+    };
+    sram_->launched_in_reset = [this]() { return sram_launch_in_reset_; };
+    sram_->on_error = [this](uint32_t address, bool descriptor, int bits) {
+        scoreboard_->sram_error(address, descriptor, bits);
+    };
+
+    build_stimulus();
+
+    context_ = std::make_unique<VerilatedContext>();
+    context_->fatalOnError(false);
+    top_ = std::make_unique<Vmapper_top>(context_.get(), "top");
+    top_->reset_n = 0;
+    top_->ref_clk = 0;
+    top_->spi_cs_n = 1;
+    top_->spi_sck = 0;
+    top_->spi_mosi = 0;
+    top_->phy_int_n = 0xF;
+    top_->mdio = 1;
+    top_->line_rx_clk = 0;
+    top_->line_rx_data = 0;
+    top_->rgmii_rxc = 0;
+    top_->rgmii_rx_ctl = 0;
+    top_->rgmii_rxd = 0;
+}
+
+Bench::~Bench()
+{
+    if (top_)
+        top_->final();
+}
+
+uint64_t Bench::cycle_time(uint64_t cycle) const
+{
+    // Core cycles after the traffic start, as fs from this run's clock
+    return time_ + (cycle > cycle_ ? cycle - cycle_ : 0) * kCycle;
+}
+
+// ---------------------------------------------------------------------------
+// Stimulus from the case
+// ---------------------------------------------------------------------------
+void Bench::build_stimulus()
+{
+    for (const mapper::ExtraLine& line : traffic_.extra) {
+        const Options options{line, path_};
+        const std::string& keyword = line.keyword;
+
+        if (keyword == "phy") {
+            options.only({"ppm", "drift"});
+            const int port = options.word(0);
+            if (port < 0 || port > 3)
+                options.fail("phy: port out of range");
+            const double ppm = options.real("ppm", 0.0);
+            if (std::fabs(ppm) > 100.0)
+                options.fail("phy: offset beyond 100 ppm");
+            phys_[size_t(port)]->set_clock(ppm, options.real("drift", 0.0));
+        } else if (keyword == "reference") {
+            options.only({"ppm"});
+            ref_ppm_ = options.real("ppm", 0.0);
+        } else if (keyword == "line") {
+            options.only({"delay", "skew"});
+            framer_->set_delay(options.number("delay", 3000) * kPs);
+            std::stringstream skews(options.text("skew", "0,0,0,0,0"));
+            std::string item;
+            int lane = 0;
+            while (std::getline(skews, item, ',') && lane < mapper::kLanes)
+                framer_->set_skew(lane++, std::stoi(item));
+            if (lane != mapper::kLanes)
+                options.fail("line: skew needs five values");
+        } else if (keyword == "sram") {
+            options.only({"pad"});
+            const uint64_t pad = options.number("pad", 4000);
+            if (pad < 2500 || pad > 4000)
+                options.fail("sram: pad delay outside 2,500 to 4,000 ps");
+            sram_->set_pad_delay(pad * kPs);
+        } else if (keyword == "register") {
+            options.only({"at_least", "mask", "value"});
+            (void)options.word(0);
+            if (!options.has("at_least") && !options.has("value"))
+                options.fail("register: give at_least= or value=");
+        } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
+                   keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
+                   keyword == "sram_error" || keyword == "drain") {
+            // Applied when the configuration and the traffic start
+        } else {
+            options.fail("unknown keyword " + keyword);
+        }
+    }
+}
+
+void Bench::program_tables()
+{
+    for (const mapper::ExtraLine& line : traffic_.extra) {
+        const Options options{line, path_};
+        if (line.keyword == "untagged" || line.keyword == "vlan") {
+            options.only({"flow", "map", "vid", "enable"});
+            const int port = options.word(0);
+            uint16_t entry = uint16_t(options.number("enable", 1) ? 0x8000 : 0);
+            if (options.has("map"))
+                entry |= uint16_t(0x4000 | (options.number("map", 0) & 0xF));
+            else
+                entry |= uint16_t(options.number("flow", 0, true) & 0x3FF);
+            if (line.keyword == "untagged") {
+                spi_->write(uint16_t(kUntagged + port), entry,
+                            [this, port, entry](uint32_t, uint64_t time) {
+                                scoreboard_->set_untagged(time, port, entry);
+                            });
+            } else {
+                const int vid = int(options.number("vid", 0, true));
+                spi_->write(kVlanIndex, uint32_t(vid | (port << 12)));
+                spi_->write(kVlanData, entry, [this, port, vid, entry](uint32_t, uint64_t time) {
+                    scoreboard_->set_vlan(time, port, vid, entry);
+                });
+            }
+        } else if (line.keyword == "dscp") {
+            options.only({"dscp", "flow", "enable"});
+            const int map = options.word(0);
+            const int dscp = int(options.number("dscp", 0, true));
+            const uint16_t entry = uint16_t((options.number("enable", 1) ? 0x8000 : 0) |
+                                            (options.number("flow", 0, true) & 0x3FF));
+            spi_->write(kDscpIndex, uint32_t(dscp | (map << 6)));
+            spi_->write(kDscpData, entry, [this, map, dscp, entry](uint32_t, uint64_t time) {
+                scoreboard_->set_dscp(time, map, dscp, entry);
+            });
+        }
+    }
+}
+
+// ---------------------------------------------------------------------------
+// Flow commands through the register map
+// ---------------------------------------------------------------------------
+void Bench::flow_command(int code, int flow, const mapper::FlowConfig& config,
+                         std::function<void()> done)
+{
+    spi_->write(kFlowNumber, uint32_t(flow));
+    spi_->write(kConfig0, uint32_t(config.step | (config.port << 16) |
+                                   (config.enable ? 0x80000000u : 0)));
+    spi_->write(kConfig1, config.burst);
+    spi_->write(kConfig2, uint32_t(config.window));
+    spi_->write(kConfig3, uint32_t(config.base | (config.size << 16)));
+
+    // Model steps wait from the start of the command write until its issue
+    // cycle is read back.
+    auto poll = std::make_shared<std::function<void(uint32_t, uint64_t)>>();
+    *poll = [this, code, flow, config, done, poll](uint32_t status, uint64_t) {
+        if (status & 1) {
+            spi_->read(kFlowStatus, *poll);
+            return;
+        }
+        const int refusal = (status & 4) ? int((status >> 4) & 7) : 0;
+        spi_->read(kFlowTime, [this, code, flow, config, refusal, done](uint32_t issue, uint64_t) {
+            scoreboard_->flow_command(issue, code, flow, config, refusal);
+            scoreboard_->release();
+            if (done)
+                done();
+        });
+    };
+    spi_->write(kFlowCommand, uint32_t(code),
+                [this, poll](uint32_t, uint64_t) { spi_->read(kFlowStatus, *poll); },
+                [this](uint32_t, uint64_t) { scoreboard_->hold(cycle_); });
+}
+
+void Bench::poll_reset_status(std::function<void()> done)
+{
+    spi_->read(kResetStatus, [this, done](uint32_t status, uint64_t) {
+        if (status & 0x100)
+            poll_reset_status(done);
+        else
+            done();
+    });
+}
+
+void Bench::start_configuration()
+{
+    poll_reset_status([this]() {
+        program_tables();
+
+        // Routes and flows written in the case's order, one command at a time
+        auto steps = std::make_shared<std::vector<mapper::HostInput>>();
+        for (const mapper::HostInput& host : traffic_.hosts)
+            if (host.time == 0)
+                steps->push_back(host);
+        auto next = std::make_shared<std::function<void(size_t)>>();
+        *next = [this, steps, next](size_t index) {
+            if (index == steps->size()) {
+                spi_->read(kIdentifier, [this](uint32_t identifier, uint64_t time) {
+                    if (identifier != 0x4D415043)
+                        report_.fail(time, "ID register reads " + std::to_string(identifier));
+                    configured_ = true;
+                });
+                return;
+            }
+            const mapper::HostInput host = (*steps)[index];
+            if (host.kind == mapper::HostKind::route) {
+                spi_->write(kFlowPortIndex, uint32_t(host.flow));
+                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                scoreboard_->set_route(host.flow, host.enable, int(host.value));
+                (*next)(index + 1);
+                return;
+            }
+            if (host.kind == mapper::HostKind::configure) {
+                spi_->write(kFlowPortIndex, uint32_t(host.flow));
+                spi_->write(kFlowPortData, uint32_t((host.config.enable ? 0x8000 : 0) |
+                                                    host.config.port));
+                scoreboard_->set_route(host.flow, host.config.enable, host.config.port);
+            }
+            const int code = host.kind == mapper::HostKind::configure ? 2
+                           : host.kind == mapper::HostKind::rate      ? 3
+                                                                      : 4;
+            mapper::FlowConfig config = host.config;
+            if (host.kind == mapper::HostKind::rate)
+                config.step = int(host.value);
+            flow_command(code, host.flow, config, [next, index]() { (*next)(index + 1); });
+        };
+        (*next)(0);
+    });
+}
+
+void Bench::soft_reset(int bit, uint64_t length)
+{
+    spi_->write(kSoftReset, 1u << bit);
+    timed_.push_back(Timed{cycle_ - traffic_start_ + length, [this, bit]() {
+        spi_->write(kSoftReset, 0);
+        (void)bit;
+    }});
+    std::stable_sort(timed_.begin() + long(next_timed_), timed_.end(),
+                     [](const Timed& a, const Timed& b) { return a.cycle < b.cycle; });
+}
+
+void Bench::start_traffic()
+{
+    traffic_start_ = cycle_;
+    traffic_started_ = true;
+    timed_.clear();
+    next_timed_ = 0;
+    uint32_t seed = 1;
+
+    for (const mapper::ExtraLine& line : traffic_.extra) {
+        const Options options{line, path_};
+        const std::string& keyword = line.keyword;
+
+        if (keyword == "send") {
+            options.only({"at", "length", "count", "gap", "vid", "dscp", "error", "ipv6"});
+            const int port = options.word(0);
+            if (port < 0 || port > 3)
+                options.fail("send: port out of range");
+            const uint64_t at = options.number("at", 0, true);
+            const int length = int(options.number("length", 0, true));
+            const uint64_t count = options.number("count", 1);
+            const uint64_t gap = options.number("gap", uint64_t(length + 20));
+            const std::string error = options.text("error", "none");
+            LineError kind = LineError::none;
+            if (error == "fcs")
+                kind = LineError::fcs;
+            else if (error == "runt")
+                kind = LineError::runt;
+            else if (error == "oversize")
+                kind = LineError::oversize;
+            else if (error == "rx_er")
+                kind = LineError::receive_error;
+            else if (error != "none")
+                options.fail("send: unknown error " + error);
+            if ((kind == LineError::runt) != (length < 64) ||
+                (kind == LineError::oversize) != (length > 1522))
+                options.fail("send: length and error kind disagree");
+
+            for (uint64_t index = 0; index < count; ++index) {
+                mapper::FrameContent content;
+                content.length = length;
+                content.tagged = options.has("vid");
+                content.vid = int(options.number("vid", 0));
+                content.ip = true;
+                content.dscp = int(options.number("dscp", 0));
+                content.seed = seed++ * 7919u + uint32_t(port);
+                content.source_port = port;
+                std::vector<uint8_t> bytes = mapper::build_frame(content);
+                if (options.number("ipv6", 0)) {
+                    const size_t type = content.tagged ? 16 : 12;
+                    bytes[type] = 0x86;
+                    bytes[type + 1] = 0xDD;
+                    bytes[type + 2] = uint8_t(0x60 | (content.dscp >> 2));
+                    bytes[type + 3] = uint8_t((content.dscp & 3) << 6);
+                    bytes.resize(bytes.size() - 4);
+                    mapper::append_fcs(bytes);
+                }
+                phys_[size_t(port)]->send(cycle_time(cycle_ + at + index * gap), bytes, kind);
+            }
+        } else if (keyword == "line_fault") {
+            options.only({"at", "kind", "length", "lane"});
+            const uint64_t at = cycle_time(cycle_ + options.number("at", 0, true));
+            const std::string kind = options.text("kind");
+            if (kind == "clock")
+                framer_->clock_loss(at, options.number("length", 0, true) * kCycle);
+            else if (kind == "slip")
+                framer_->slip(at, int(options.number("lane", 0, true)));
+            else
+                options.fail("line_fault: kind is clock or slip");
+            alarm_due_.push_back(at + 100 * kUs);
+        } else if (keyword == "reset") {
+            options.only({"at", "domain", "length"});
+            const std::string domain = options.text("domain");
+            int bit = -1;
+            if (domain == "core")
+                bit = 0;
+            else if (domain == "sram")
+                bit = 1;
+            else if (domain.size() == 3 && domain.compare(0, 2, "rx") == 0 && domain[2] >= '0' &&
+                     domain[2] <= '3')
+                bit = 2 + (domain[2] - '0');
+            else if (domain == "line")
+                bit = 6;
+            else
+                options.fail("reset: unknown domain " + domain);
+            const uint64_t length = options.number("length", 1000);
+            timed_.push_back(Timed{options.number("at", 0, true),
+                                   [this, bit, length]() { soft_reset(bit, length); }});
+        } else if (keyword == "sram_error") {
+            options.only({"at", "target", "bits"});
+            const bool descriptor = options.text("target", "data") == "descriptor";
+            const int bits = int(options.number("bits", 1));
+            timed_.push_back(Timed{options.number("at", 0, true),
+                                   [this, descriptor, bits]() { sram_->inject(descriptor, bits); }});
+        }
+    }
+
+    for (const mapper::HostInput& host : traffic_.hosts) {
+        if (host.time == 0)
+            continue;
+        timed_.push_back(Timed{host.time, [this, host]() {
+            mapper::FlowConfig config = host.config;
+            if (host.kind == mapper::HostKind::rate)
+                config.step = int(host.value);
+            if (host.kind == mapper::HostKind::route) {
+                spi_->write(kFlowPortIndex, uint32_t(host.flow));
+                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                scoreboard_->set_route(host.flow, host.enable, int(host.value));
+                return;
+            }
+            const int code = host.kind == mapper::HostKind::configure ? 2
+                           : host.kind == mapper::HostKind::rate      ? 3
+                                                                      : 4;
+            flow_command(code, host.flow, config, nullptr);
+        }});
+    }
+    std::stable_sort(timed_.begin(), timed_.end(),
+                     [](const Timed& a, const Timed& b) { return a.cycle < b.cycle; });
+}
+
+// ---------------------------------------------------------------------------
+// Simulation loop
+// ---------------------------------------------------------------------------
+void Bench::read_peek(Peek& peek) const
+{
+    const auto* root = top_->rootp;
+    peek.core_clk = root->mapper_top__DOT__core_clk;
+    peek.sram_clk = root->mapper_top__DOT__sram_bus_clk;
+    peek.now = root->mapper_top__DOT__now;
+    peek.rst_core_n = root->mapper_top__DOT__rst_core_n;
+    peek.rst_sram_n = root->mapper_top__DOT__rst_sram_n;
+    peek.rst_rx_n = root->mapper_top__DOT__rst_rx_n;
+    peek.rst_line_rx_n = root->mapper_top__DOT__rst_line_rx_n;
+    peek.line_ok = root->mapper_top__DOT__line_ok;
+    peek.adm_valid = root->mapper_top__DOT__adm_valid;
+    peek.adm_ready = root->mapper_top__DOT__adm_ready;
+    peek.adm_flow = root->mapper_top__DOT__adm_flow;
+    peek.adm_length = root->mapper_top__DOT__adm_length;
+    peek.adm_port = root->mapper_top__DOT__adm_port;
+    peek.adm_done = root->mapper_top__DOT__adm_done;
+    peek.adm_cause = root->mapper_top__DOT__adm_cause;
+    peek.adm_addr = root->mapper_top__DOT__adm_addr;
+    peek.adm_base = root->mapper_top__DOT__adm_base;
+    peek.adm_last = root->mapper_top__DOT__adm_last;
+    peek.adm_time = root->mapper_top__DOT__adm_time;
+    peek.cm_valid = root->mapper_top__DOT__cm_valid;
+    peek.cm_ready = root->mapper_top__DOT__cm_ready;
+    peek.cm_flow = root->mapper_top__DOT__cm_flow;
+    peek.gr_valid = root->mapper_top__DOT__gr_valid;
+    peek.gr_ready = root->mapper_top__DOT__gr_ready;
+    peek.gr_flow = root->mapper_top__DOT__gr_flow;
+    peek.hd_valid = root->mapper_top__DOT__hd_valid;
+    peek.hd_flow = root->mapper_top__DOT__hd_flow;
+    peek.hd_release = root->mapper_top__DOT__hd_release;
+    peek.hd_deadline = root->mapper_top__DOT__hd_deadline;
+    peek.hd_length = root->mapper_top__DOT__hd_length;
+    peek.hd_remove = root->mapper_top__DOT__hd_remove;
+    peek.qw_valid = root->mapper_top__DOT__qw_valid;
+    peek.qw_ready = root->mapper_top__DOT__qw_ready;
+    peek.qw_first = root->mapper_top__DOT__qw_first;
+    peek.qw_flow = root->mapper_top__DOT__qw_flow;
+    peek.qw_data = root->mapper_top__DOT__qw_data;
+    peek.df_valid = root->mapper_top__DOT__df_valid;
+    peek.df_ready = root->mapper_top__DOT__df_ready;
+    peek.df_flow = root->mapper_top__DOT__df_flow;
+    peek.df_bad = root->mapper_top__DOT__df_bad;
+}
+
+void Bench::core_edge()
+{
+    const Peek& peek = before_;
+    const uint64_t cycle = cycle_valid_
+        ? uint64_t(int64_t(cycle_) + int32_t(peek.now - uint32_t(cycle_)))
+        : peek.now;
+    cycle_ = std::max(cycle_, cycle);
+    cycle_valid_ = true;
+
+    scoreboard_->ingress_tick(time_);
+
+    // Interfaces of the cycle that just ended
+    if (peek.rst_core_n) {
+        if (peek.adm_valid && peek.adm_ready)
+            scoreboard_->admission_request(cycle, peek.adm_flow, peek.adm_length, peek.adm_port);
+        if (peek.adm_done)
+            scoreboard_->admission_done(cycle, peek.adm_time, peek.adm_cause, peek.adm_addr,
+                                        peek.adm_base, peek.adm_last);
+        if (peek.cm_valid && peek.cm_ready)
+            scoreboard_->commit(cycle, peek.cm_flow);
+        if (peek.gr_valid && peek.gr_ready)
+            scoreboard_->grant(cycle, peek.gr_flow);
+        if (peek.hd_valid)
+            scoreboard_->head(cycle, peek.hd_flow, peek.hd_release, peek.hd_deadline,
+                              peek.hd_length, peek.hd_remove != 0);
+        if (peek.df_valid && peek.df_ready && peek.df_bad)
+            scoreboard_->head(cycle, peek.df_flow, 0, 0, 0, true);
+        if (peek.qw_valid && peek.qw_ready) {
+            if (peek.qw_first) {
+                write_beat_ = 1;
+                write_flow_ = peek.qw_flow;
+                write_first_ = peek.qw_data;
+            } else if (write_beat_ == 1) {
+                write_beat_ = 0;
+                scoreboard_->frame_write(cycle, write_flow_, write_first_, peek.qw_data);
+            }
+        }
+    }
+
+    // Resets of single domains
+    for (int port = 0; port < 4; ++port) {
+        const int was = (last_rst_rx_ >> port) & 1;
+        const int is = (peek.rst_rx_n >> port) & 1;
+        if (was && !is && traffic_started_) {
+            scoreboard_->receiver_reset(port, time_);
+            resets_seen_ += 1;
+        }
+        if (!was && is && configured_)
+            phys_[size_t(port)]->start_now();
+    }
+    last_rst_rx_ = peek.rst_rx_n;
+
+    if (last_rst_core_ && !peek.rst_core_n && configured_) {
+        scoreboard_->core_reset(time_);
+        resets_seen_ += 1;
+        core_resets_ += 1;
+        alarm_due_.push_back(time_ + 100 * kUs);
+        configured_ = false;
+        reconfigure_ = true;
+    }
+    if (!last_rst_core_ && peek.rst_core_n && reconfigure_) {
+        reconfigure_ = false;
+        for (auto& phy : phys_)
+            phy->start_now();
+        spi_->read(kIdentifier, nullptr);
+        start_configuration();
+    }
+    last_rst_core_ = peek.rst_core_n;
+
+    if (last_rst_sram_ && !peek.rst_sram_n && configured_) {
+        scoreboard_->sram_reset(time_);
+        resets_seen_ += 1;
+    }
+    if (last_rst_line_ && !peek.rst_line_rx_n && traffic_started_) {
+        resets_seen_ += 1;
+        alarm_due_.push_back(time_ + 100 * kUs);
+    }
+    last_rst_line_ = peek.rst_line_rx_n;
+    last_rst_sram_ = peek.rst_sram_n;
+
+    if (peek.line_ok && !last_line_ok_) {
+        line_up_since_ = time_;
+        rdi_due_ = kNoEvent;
+        if (line_was_up_)
+            scoreboard_->line_loss(line_down_since_ > 40 * kUs ? line_down_since_ - 40 * kUs : 0,
+                                   time_ + 40 * kUs);
+        line_was_up_ = true;
+    }
+    if (!peek.line_ok && last_line_ok_) {
+        line_down_since_ = time_;
+        line_alarms_ += 1;
+        alarm_due_.clear();
+        if (last_rst_core_)
+            rdi_due_ = time_ + 24 * kUs;
+    }
+    last_line_ok_ = peek.line_ok;
+
+    // Every line fault must raise the alarm within 100 us.
+    for (uint64_t due : alarm_due_)
+        if (time_ > due)
+            report_.fail(time_, "no line alarm within 100 us of a line fault");
+
+    // Case events in core cycles after the traffic start
+    if (traffic_started_) {
+        while (next_timed_ < timed_.size() &&
+               timed_[next_timed_].cycle <= cycle_ - traffic_start_) {
+            auto action = timed_[next_timed_].action;
+            next_timed_ += 1;
+            action();
+        }
+    }
+    if ((cycle_ & 255) == 0)
+        scoreboard_->flush(cycle_, time_);
+}
+
+void Bench::step()
+{
+    uint64_t next = ref_edge_;
+    for (PinModel* model : models_)
+        next = std::min(next, model->next_time());
+    if (top_->eventsPending())
+        next = std::min(next, top_->nextTimeSlot());
+    // A model with an event already due (a host command queued while idle)
+    // acts at the current time.
+    time_ = std::max(next, time_);
+    context_->time(time_);
+
+    if (ref_edge_ <= time_) {
+        top_->ref_clk = uint8_t(!top_->ref_clk);
+        ref_edge_ = time_ + uint64_t(std::llround(20.0 * double(kNs) * (1.0 + ref_ppm_ * 1e-6)));
+    }
+    for (PinModel* model : models_)
+        if (model->next_time() <= time_)
+            model->drive(time_, *top_);
+
+    read_peek(last_);
+    top_->eval();
+    for (PinModel* model : models_)
+        model->observe(time_, *top_);
+
+    const auto* root = top_->rootp;
+    // A command decided before an SRAM reset may still leave up to the fifth
+    // sram_clk edge of the reset, the turnaround dummy write included.
+    if (root->mapper_top__DOT__sram_bus_clk && !last_.sram_clk) {
+        sram_reset_edges_ = last_.rst_sram_n ? 0 : sram_reset_edges_ + 1;
+        sram_launch_in_reset_ = sram_reset_edges_ >= 6;
+    }
+    if (root->mapper_top__DOT__core_clk && !last_.core_clk) {
+        before_ = last_;
+        core_edge();
+    } else {
+        before_.rst_rx_n = last_.rst_rx_n;
+        before_.rst_core_n = last_.rst_core_n;
+    }
+}
+
+void Bench::loop_until(const std::function<bool()>& stop, uint64_t limit)
+{
+    while (!stop() && !report_.failed() && time_ < limit && !context_->gotFinish())
+        step();
+}
+
+bool Bench::run()
+{
+    try {
+        // Board reset for 1 us, then PLL lock and the core's release
+        loop_until([]() { return false; }, 1 * kUs);
+        top_->reset_n = 1;
+        loop_until([this]() { return last_.rst_core_n != 0; }, 300 * kUs);
+        if (!last_.rst_core_n)
+            report_.fail(time_, "core never left reset");
+
+        start_configuration();
+        loop_until([this]() { return configured_; }, time_ + 20000 * kUs);
+        if (!configured_)
+            report_.fail(time_, "configuration did not complete");
+        start_traffic();
+
+        const uint64_t end = time_ + traffic_.end * kCycle;
+        loop_until([]() { return false; }, end);
+
+        uint64_t drain = 200000;
+        for (const mapper::ExtraLine& line : traffic_.extra)
+            if (line.keyword == "drain")
+                drain = uint64_t(std::stoull(line.words.at(0)));
+        loop_until([this]() { return scoreboard_->drained() && spi_->idle(); },
+                   time_ + drain * kCycle);
+        if (!report_.failed())
+            scoreboard_->finish(time_);
+
+        // The requirements' 50 us, with the deframing delay counted against it
+        if (scoreboard_->worst_lateness > 6250)
+            report_.fail(time_, "a frame left " +
+                                    std::to_string(scoreboard_->worst_lateness / 125) +
+                                    " us after its deadline");
+
+        // Registers read over SPI once the card is idle
+        for (const mapper::ExtraLine& line : traffic_.extra) {
+            if (line.keyword != "register" || report_.failed())
+                continue;
+            const Options options{line, path_};
+            const uint16_t address = uint16_t(options.word(0));
+            const uint64_t at_least = options.number("at_least", 0);
+            const uint64_t mask = options.number("mask", 0xFFFFFFFF);
+            const uint64_t value = options.number("value", 0);
+            const bool compare = options.has("value");
+            bool done = false;
+            spi_->read(address, [&](uint32_t data, uint64_t time) {
+                done = true;
+                char text[96];
+                if (compare && (data & mask) != value) {
+                    std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",
+                                  address, data, (unsigned long long)value, (unsigned long long)mask);
+                    report_.fail(time, text);
+                } else if (!compare && data < at_least) {
+                    std::snprintf(text, sizeof(text), "register %04x reads %u, expected at least %llu",
+                                  address, data, (unsigned long long)at_least);
+                    report_.fail(time, text);
+                }
+            });
+            loop_until([&]() { return done; }, time_ + 100 * kUs);
+            if (!done)
+                report_.fail(time_, "register read did not complete");
+        }
+        if (!framer_->deframer().in_frame())
+            report_.fail(time_, "line output not in frame at the end");
+
+        // Line overhead and headers as sent; a core reset restarts both.
+        long parity = 0;
+        for (long count : framer_->deframer().parity_errors)
+            parity += count;
+        const mapper::Demapper& capture = framer_->demapper();
+        if (core_resets_ == 0 && parity != 0)
+            report_.fail(time_, std::to_string(parity) + " BIP-8 errors on the line output");
+        if (core_resets_ == 0 && capture.header_errors + capture.length_errors != 0)
+            report_.fail(time_, "header errors on the line output");
+        if (core_resets_ == 0 && capture.sequence_errors != 0)
+            report_.fail(time_, "sequence number gaps on the line output");
+        if (!last_.line_ok)
+            report_.fail(time_, "line receiver not in frame at the end");
+    } catch (const std::exception& error) {
+        report_.fail(time_, std::string("harness: ") + error.what());
+    }
+    return !report_.failed();
+}
+
+std::string Bench::summary() const
+{
+    std::ostringstream text;
+    text << scoreboard_->admissions << " admissions, " << scoreboard_->accepted << " accepted, "
+         << scoreboard_->line_frames_checked << " line frames, "
+         << scoreboard_->drop_frames_checked << " drop frames, " << scoreboard_->heads_checked
+         << " heads, " << scoreboard_->lost_in_faults << " lost in faults, "
+         << sram_->writes << " SRAM writes, " << resets_seen_ << " resets, " << line_alarms_
+         << " line alarms, worst lateness "
+         << (scoreboard_->worst_lateness == INT64_MIN ? 0.0
+                                                      : double(scoreboard_->worst_lateness) / 125.0)
+         << " us, " << double(time_) / double(kUs) << " us";
+    return text.str();
+}
+
+}  // namespace bench

@@ -1,0 +1,131 @@
+// ===========================================================================
+// bench.h : one top-level case on the pins of mapper_top
+// ===========================================================================
+#ifndef TOP_BENCH_H
+#define TOP_BENCH_H
+
+#include <cstdint>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "framer_model.h"
+#include "pins.h"
+#include "rgmii_phy.h"
+#include "scoreboard.h"
+#include "spi_host.h"
+#include "sram_model.h"
+#include "traffic.h"
+#include "verilated.h"
+
+namespace bench {
+
+// Internal signals read at each core clock edge, before the edge
+struct Peek {
+    int      core_clk = 0;
+    int      sram_clk = 0;
+    uint32_t now = 0;
+    int      rst_core_n = 0;
+    int      rst_sram_n = 0;
+    int      rst_rx_n = 0;
+    int      rst_line_rx_n = 0;
+    int      line_ok = 0;
+    int      adm_valid = 0, adm_ready = 0, adm_flow = 0, adm_length = 0, adm_port = 0;
+    int      adm_done = 0, adm_cause = 0;
+    uint32_t adm_addr = 0, adm_base = 0, adm_last = 0, adm_time = 0;
+    int      cm_valid = 0, cm_ready = 0, cm_flow = 0;
+    int      gr_valid = 0, gr_ready = 0, gr_flow = 0;
+    int      hd_valid = 0, hd_flow = 0, hd_length = 0, hd_remove = 0;
+    uint32_t hd_release = 0, hd_deadline = 0;
+    int      qw_valid = 0, qw_ready = 0, qw_first = 0, qw_flow = 0;
+    int      df_valid = 0, df_ready = 0, df_flow = 0, df_bad = 0;
+    uint64_t qw_data = 0;
+};
+
+class Bench {
+public:
+    explicit Bench(const std::string& path);
+    ~Bench();
+
+    // Runs the case; false on the first failure
+    bool run();
+    std::string summary() const;
+    const Report& report() const { return report_; }
+
+private:
+    struct Timed {
+        uint64_t              cycle;
+        std::function<void()> action;
+    };
+
+    void build_stimulus();
+    void start_configuration();
+    void program_tables();
+    void flow_command(int code, int flow, const mapper::FlowConfig& config,
+                      std::function<void()> done);
+    void poll_reset_status(std::function<void()> done);
+    void start_traffic();
+    void soft_reset(int bit, uint64_t length);
+    void loop_until(const std::function<bool()>& stop, uint64_t limit);
+    void step();
+    void read_peek(Peek& peek) const;
+    void core_edge();
+    uint64_t cycle_time(uint64_t cycle) const;
+
+    std::string path_;
+    mapper::TrafficCase traffic_;
+    Report report_;
+
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vmapper_top> top_;
+    uint64_t time_ = 0;
+
+    std::vector<std::unique_ptr<RgmiiPhy>> phys_;
+    std::unique_ptr<SramModel>   sram_;
+    std::unique_ptr<FramerModel> framer_;
+    std::unique_ptr<SpiHost>     spi_;
+    std::unique_ptr<Scoreboard>  scoreboard_;
+    std::vector<PinModel*>       models_;
+
+    // Reference clock and board reset
+    uint64_t ref_edge_ = 0;
+    double   ref_ppm_ = 0.0;
+
+    // Core time and the peeks of the cycle before the edge
+    Peek     before_;
+    Peek     last_;
+    uint64_t cycle_ = 0;
+    bool     cycle_valid_ = false;
+    uint64_t traffic_start_ = 0;
+    bool     configured_ = false;
+    bool     traffic_started_ = false;
+    std::vector<Timed> timed_;
+    size_t   next_timed_ = 0;
+    bool     reconfigure_ = false;
+
+    // Reset and line fault tracking
+    int      last_rst_rx_ = 0xF;
+    int      last_rst_line_ = 1;
+    int      last_rst_core_ = 1;
+    int      last_rst_sram_ = 1;
+    int      last_line_ok_ = 0;
+    uint64_t line_down_since_ = 0;
+    bool     line_was_up_ = false;
+    bool     sram_launch_in_reset_ = false;
+    int      sram_reset_edges_ = 0;
+    long     resets_seen_ = 0;
+    long     core_resets_ = 0;
+    uint64_t line_up_since_ = 0;
+    uint64_t rdi_due_ = kNoEvent;
+    long     rdi_frames_ = 0;
+    int      write_beat_ = 0;
+    int      write_flow_ = 0;
+    uint64_t write_first_ = 0;
+    long     line_alarms_ = 0;
+    std::vector<uint64_t> alarm_due_;
+};
+
+}  // namespace bench
+
+#endif

@@ -1,0 +1,82 @@
+// ===========================================================================
+// framer_model.h : framer looping the line back with skew and faults
+// ===========================================================================
+#ifndef TOP_FRAMER_MODEL_H
+#define TOP_FRAMER_MODEL_H
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+
+#include "demapper.h"
+#include "line_format.h"
+#include "pins.h"
+#include "rates.h"
+
+namespace bench {
+
+class FramerModel : public PinModel {
+public:
+    static constexpr uint64_t kBit = 2 * kNs;
+
+    explicit FramerModel(Report& report);
+
+    // Fixed delay of the loop, and extra delay per lane in bits
+    void set_delay(uint64_t delay) { delay_ = delay; }
+    void set_skew(int lane, int bits) { skew_[size_t(lane)] = bits; }
+
+    // Forwarded clock held low from time for length
+    void clock_loss(uint64_t time, uint64_t length);
+    // One more bit of delay on a lane from time on
+    void slip(uint64_t time, int lane);
+
+    // Every frame deframed from the line output, with its header
+    std::function<void(const mapper::DropFrame& frame, uint64_t time)> on_frame;
+    // Every line frame deframed, with its RDI bit
+    std::function<void(bool rdi, uint64_t time)> on_line_frame;
+
+    uint64_t next_time() const override;
+    void     drive(uint64_t now, Vmapper_top& top) override;
+    void     observe(uint64_t now, Vmapper_top& top) override;
+
+    long line_words  = 0;
+    long line_frames = 0;
+    const mapper::LineDeframer& deframer() const { return deframer_; }
+    const mapper::Demapper& demapper() const { return demapper_; }
+
+private:
+    struct Change {
+        uint64_t time;
+        int      value;
+    };
+    struct Fault {
+        uint64_t time;
+        uint64_t length;
+        int      lane;
+    };
+
+    uint64_t lane_delay(int lane) const;
+    void     capture_bit(uint64_t now, uint8_t lanes);
+
+    Report& report_;
+    uint64_t delay_ = 3 * kNs;
+    std::array<int, mapper::kLanes> skew_{};
+
+    // Capture of the FPGA's line output
+    int      last_clock_ = 0;
+    std::array<std::vector<uint8_t>, mapper::kLanes> bits_;
+    mapper::LineDeframer deframer_;
+    mapper::Demapper     demapper_;
+
+    // Loopback replay
+    std::array<std::deque<Change>, mapper::kLanes> lanes_;
+    std::deque<Change> clock_;
+    int last_data_ = -1;
+    std::deque<Fault> faults_;
+    uint64_t clock_stopped_until_ = 0;
+};
+
+}  // namespace bench
+
+#endif
