@@ -21,7 +21,8 @@ RTL     := $(sort $(wildcard rtl/*.v))
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
-ci: lint check-constraints check-flow test synth pack faults
+ci:
+	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow test-model test-units test-top pack faults
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -39,13 +40,13 @@ test-model:
 	$(MAKE) -C model test planted BUILD=$(B)/model
 
 test-units:
-	python3 scripts/run_units.py --build $(B)/units --jobs $(JOBS)
+	python3 scripts/run_units.py --build $(B)/units --jobs 8
 
 test-unit-%:
 	python3 scripts/run_units.py --build $(B)/units --only $*
 
 test-top:
-	$(MAKE) -C tb/top ci BUILD=$(B)/top JOBS=$(JOBS)
+	$(MAKE) -C tb/top ci BUILD=$(B)/top JOBS=4
 
 # ---------------------------------------------------------------------------
 # Synthesis, packing, place and route
@@ -74,7 +75,7 @@ check-flow:
 	python3 scripts/check_flow.py flow Makefile
 
 faults:
-	BUILD=$(B) python3 scripts/faults.py run --jobs $(JOBS)
+	BUILD=$(B) python3 scripts/faults.py run --jobs 3
 
 # ---------------------------------------------------------------------------
 # Outside CI
@@ -88,3 +89,15 @@ release:
 
 clean:
 	rm -rf $(B)
+
+# ---------------------------------------------------------------------------
+# Full-length runs (release, outside CI)
+# ---------------------------------------------------------------------------
+# Each names the review finding whose failing case it runs. A run that is not
+# written yet fails with the word pending, so it can never pass unseen.
+LONG_RUNS := long-egress-offset long-port-starvation long-window
+
+.PHONY: $(LONG_RUNS)
+$(LONG_RUNS):
+	@echo "$@: pending, the full-length top-level run is not written yet"
+	@exit 1

@@ -692,7 +692,10 @@ granule.
 
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
 rate steps of its flows, and a cap bucket filled at k = 500. Both count layer 1
-bytes with the same 10 ppm margin and both have a depth of 1,542 bytes. The cap
+bytes with the same 10 ppm margin. The guaranteed bucket has a depth of 1,542
+bytes and the cap bucket a depth of 3,084 bytes. A port booked to its full
+1 Gb/s would otherwise lose cap fill in every cycle in which its bucket sits
+full behind another port's frame, and it could never catch up. The cap
 bucket is charged L + 20 for every grant towards the port. The guaranteed
 bucket is charged L + 20 only for a grant of the first level below, and it
 never falls below -1,542 bytes.
@@ -722,8 +725,11 @@ alone. The lateness bound of this arbiter is derived in section 9.4.
 ----------------
 
 A granted frame is read into the frame FIFO and starts only when it is
-complete, so it never underruns. At most two frames are granted ahead of the
-frame being sent. The encapsulator sends a header word followed by the frame
+complete, so it never underruns. The frames granted and not yet started hold
+at most 384 encapsulated words (two maximum frames), and one grant is always
+allowed when none is outstanding. A count of two frames would leave the line
+idle while a maximum frame is read behind two short ones, so a full-port flow
+of 64-byte frames falls behind. The encapsulator sends a header word followed by the frame
 in ceil(L / 8) words, the last one padded with zero bytes, and an idle word
 (all zero) when no complete frame is waiting.
 
@@ -2067,8 +2073,9 @@ fw_errored                  1                valid with fw_last, an uncorrectabl
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
 =========================== ===== ========== ==============================================
 
-The scheduler counts grants not yet started and grants only while fewer than
-two are outstanding.
+The scheduler adds 1 + ceil(L / 8) words for each grant and subtracts them at
+the matching ``enc_start`` (frames start in grant order). It grants only while
+the sum plus the new frame's words stays within 384, or when the sum is zero.
 
 12.7 Encapsulator to line transmitter
 -------------------------------------

@@ -26,9 +26,9 @@ struct CardTiming {
     int  line_delay            = 64;
     int  egress_fifo_words     = 2048;
     int  grant_limit           = Scheduler::kMaxOutstanding;
-    int  grant_word_limit      = 0;
+    int  grant_word_limit      = Scheduler::kGrantWords;
     int  guaranteed_depth      = kPortBucketBytes;
-    int  cap_depth             = kPortBucketBytes;
+    int  cap_depth             = 2 * kPortBucketBytes;
     bool build_line            = false;
 };
 

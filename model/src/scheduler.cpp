@@ -18,6 +18,7 @@ Scheduler::Scheduler()
 {
     for (Bucket& bucket : cap_)
         bucket.fill = port_fill_per_cycle(kMaxStep);
+    set_depths(kPortBucketBytes, 2 * kPortBucketBytes);
 }
 
 // ---------------------------------------------------------------------------

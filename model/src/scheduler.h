@@ -16,21 +16,22 @@ namespace mapper {
 
 class Scheduler {
 public:
-    static constexpr int kMaxOutstanding = 2;
+    static constexpr int kMaxOutstanding = 1000;
+    static constexpr int kGrantWords     = 384;
 
     Scheduler();
 
-    // Grants not yet started on the line, two in the format
+    // Grants not yet started on the line, limited by words in the format
     void set_grant_limit(int limit) { grant_limit_ = limit; }
 
-    // Bucket depths in bytes, one maximum frame in the format
+    // Bucket depths in bytes, one and two maximum frames in the format
     void set_depths(int guaranteed, int cap);
 
     // Level of the last grant, 1 or 2
     int granted_level() const { return granted_level_; }
     int  grant_limit() const { return grant_limit_; }
 
-    // Alternative limit in payload words granted and not started, 0 for none
+    // Encapsulated words granted and not started, 0 for no limit
     void set_word_limit(int words) { word_limit_ = words; }
 
     void set_port_rate(uint64_t now, int port, int step);
@@ -91,7 +92,7 @@ private:
     uint64_t order_       = 0;
     int      outstanding_ = 0;
     int      grant_limit_ = kMaxOutstanding;
-    int      word_limit_  = 0;
+    int      word_limit_  = kGrantWords;
     int      outstanding_words_ = 0;
 
     uint64_t granted_deadline_ = 0;

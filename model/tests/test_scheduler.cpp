@@ -82,6 +82,7 @@ TEST(guaranteed_level_first)
 {
     Scheduler scheduler;
     scheduler.set_grant_limit(100);
+    scheduler.set_word_limit(0);
     scheduler.set_port_rate(0, 0, 500);
     scheduler.set_port_rate(0, 2, 0);
 
@@ -115,8 +116,9 @@ TEST(guaranteed_level_first)
     CHECK_EQ(scheduler.granted_level(), 1);
 }
 
-TEST(grant_limit_two)
+TEST(grant_limit_words)
 {
+    // Two maximum frames fill the 384 words; short frames fit beside them
     Scheduler scheduler;
     for (int index = 0; index < 4; ++index)
         scheduler.update_head(1, head(index, index, 0, 1000 + uint32_t(index)));
@@ -125,6 +127,12 @@ TEST(grant_limit_two)
     CHECK_EQ(scheduler.arbitrate(4), -1);
     scheduler.frame_started(1522);
     CHECK_EQ(scheduler.arbitrate(5), 2);
+
+    Scheduler short_frames;
+    for (int index = 0; index < 4; ++index)
+        short_frames.update_head(1, head(index, index, 0, 1000 + uint32_t(index), 64));
+    for (int index = 0; index < 4; ++index)
+        CHECK_EQ(short_frames.arbitrate(2 + uint64_t(index)), index);
 }
 
 // ---------------------------------------------------------------------------
@@ -164,6 +172,7 @@ TEST(card_pacing_and_loopback)
     card.run(3000000);
 
     std::vector<std::pair<uint64_t, uint64_t>> grants;
+    std::vector<int> grant_words;
     long on_line = 0;
     long accepted = 0;
     for (const FrameResult& frame : card.frames()) {
@@ -176,15 +185,21 @@ TEST(card_pacing_and_loopback)
             taken += payload_taken(int(time % kLineFrameWords)) ? 1 : 0;
         CHECK_EQ(taken, encapsulated_words(frame.input.length));
         grants.emplace_back(frame.grant, frame.line_start);
+        grant_words.push_back(encapsulated_words(frame.input.length));
     }
     CHECK_EQ(on_line, accepted);
     CHECK_MSG(accepted > 300, "accepted " + std::to_string(accepted));
 
+    // Granted and not started: at most 384 words, or a single frame
     for (const auto& grant : grants) {
         int waiting = 0;
-        for (const auto& other : grants)
-            waiting += other.first <= grant.first && other.second > grant.first ? 1 : 0;
-        CHECK(waiting <= 2);
+        int words = 0;
+        for (size_t index = 0; index < grants.size(); ++index)
+            if (grants[index].first <= grant.first && grants[index].second > grant.first) {
+                waiting += 1;
+                words += grant_words[index];
+            }
+        CHECK(waiting <= 1 || words <= Scheduler::kGrantWords);
     }
 
     // Every frame that started after in-frame comes back with its bytes.
