@@ -3,7 +3,6 @@
 # run.sh : queue manager smoke bench
 # ===========================================================================
 # Usage: tb/qm/run.sh [BUILD_DIR]   (OUT_DIR and SEED may be set)
-# covers: queue_manager qm_fifo
 # covers: queue_manager qm_fifo secded72
 set -eu
 
