@@ -26,7 +26,11 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --lpf "$repo/constraints/mapper.lpf" \
     --placer static --seed "$seed" --threads 2 \
     --textcfg "$build/mapper.config" \
+    --write "$build/routed.json" \
     --report "$build/pnr_report.json" \
     --log "$build/pnr.log"
+
+python3 "$repo/scripts/placement_png.py" --config "$build/mapper.config" \
+    --netlist "$build/routed.json" --out "$build/placement.png" > "$build/placement.txt"
 
 ecppack --compress "$build/mapper.config" "$build/mapper.bit"
