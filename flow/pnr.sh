@@ -21,6 +21,9 @@ python3 "$repo/scripts/check_pins.py" \
     --top "$repo/rtl/mapper_top.v" \
     --netlist "$synth/mapper.json" > "$build/check_pins.txt"
 
+# A timing failure still leaves the routed design, so the picture is drawn
+# and the status of nextpnr is returned at the end.
+status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$synth/mapper.json" \
     --lpf "$repo/constraints/mapper.lpf" \
@@ -28,9 +31,12 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --textcfg "$build/mapper.config" \
     --write "$build/routed.json" \
     --report "$build/pnr_report.json" \
-    --log "$build/pnr.log"
+    --log "$build/pnr.log" || status=$?
 
-python3 "$repo/scripts/placement_png.py" --config "$build/mapper.config" \
-    --netlist "$build/routed.json" --out "$build/placement.png" > "$build/placement.txt"
+if [ -f "$build/routed.json" ]; then
+    python3 "$repo/scripts/placement_png.py" --config "$build/mapper.config" \
+        --netlist "$build/routed.json" --out "$build/placement.png" > "$build/placement.txt"
+fi
 
+[ "$status" -eq 0 ] || exit "$status"
 ecppack --compress "$build/mapper.config" "$build/mapper.bit"
