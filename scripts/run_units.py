@@ -37,14 +37,24 @@ def benches():
     return found
 
 
+def has_misses(name):
+    with open(os.path.join(ROOT, "tests", "known_misses.txt")) as handle:
+        return any(line.split("\t")[0] == name for line in handle
+                   if line.strip() and not line.startswith("#"))
+
+
 def run(bench, build):
     name, script, _ = bench
     out = os.path.join(build, name)
     os.makedirs(out, exist_ok=True)
     env = dict(os.environ, OUT_DIR=out, RTL_DIR=os.path.join(ROOT, "rtl"))
     started = time.time()
+    command = ["sh", script, out]
+    # a bench with listed misses is held against them case by case
+    if has_misses(name):
+        command = ["python3", os.path.join(ROOT, "scripts", "expect.py"), name, "--"] + command
     try:
-        result = subprocess.run(["sh", script, out], env=env, capture_output=True, text=True,
+        result = subprocess.run(command, env=env, capture_output=True, text=True,
                                 timeout=TIMEOUT)
         status = result.returncode
         output = result.stdout + result.stderr
