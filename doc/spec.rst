@@ -1050,15 +1050,17 @@ clock monitor sees 1,024 core cycles of toggling         8.2 us
 receive gearing sequence, synchronizers, reset release   0.9 us
 first FAW found on every lane, candidates set            8.0 us
 FAW on all five lanes at the deskewed position, in       8.0 us
-frame declared, alarm released
-total to the release of the alarm                        25.1 us
+frame declared
+deskew delay of lane 0 (16 words), receive pipeline,     0.3 us
+synchronizer of in-frame, alarm released
+total to the release of the alarm                        25.4 us
 first line frame start after in frame, delivery resumes  8.0 us
-total to delivery                                        33.1 us
+total to delivery                                        33.4 us
 ======================================================== =============
 
 After a loss of alignment with the clock running, the first two steps do not
-apply, the alarm is released within 16 us and delivery resumes within 24 us of
-a clean line.
+apply, the alarm is released within 16.3 us and delivery resumes within
+24.3 us of a clean line.
 
 The line testbench (tb/line/run.sh) measured the times listed in the following
 table.
