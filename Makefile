@@ -82,6 +82,7 @@ faults:
 # Outside CI
 # ---------------------------------------------------------------------------
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C murphi all BUILD=$(B)/murphi
 
 release:
