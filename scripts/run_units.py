@@ -25,7 +25,13 @@ TIMEOUT = 600
 
 def benches():
     found = []
-    for script in sorted(glob.glob(os.path.join(ROOT, "tb", "*", "run.sh"))):
+    scripts = sorted(glob.glob(os.path.join(ROOT, "tb", "*", "run.sh")))
+    # in a checkout only committed benches count, so work in progress is left out
+    listed = subprocess.run(["git", "ls-files", "tb"], cwd=ROOT, capture_output=True, text=True)
+    if listed.returncode == 0:
+        tracked = {os.path.join(ROOT, path) for path in listed.stdout.split()}
+        scripts = [script for script in scripts if script in tracked]
+    for script in scripts:
         name = os.path.basename(os.path.dirname(script))
         if name == "top":
             continue
