@@ -45,45 +45,71 @@ module encapsulator (
     reg  [3:0]  info_rd_ptr;
     wire [3:0]  info_used = info_wr_ptr - info_rd_ptr;
 
+    // Every fw_* input goes straight into a register, so the path from the
+    // queue manager carries routing only and no logic ahead of the frame
+    // memory
+    reg         in_valid;
+    reg  [63:0] in_data;
+    reg         in_first;
+    reg         in_last;
+    reg  [9:0]  in_flow;
+    reg  [10:0] in_length;
+    reg         in_errored;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= fw_valid & fw_ready;
+
+    always @(posedge clk) begin
+        in_data    <= fw_data;
+        in_first   <= fw_first;
+        in_last    <= fw_last;
+        in_flow    <= fw_flow;
+        in_length  <= fw_length;
+        in_errored <= fw_errored;
+    end
+
     // Fields of the frame being received
     reg  [9:0]  rx_flow;
     reg  [10:0] rx_length;
 
-    wire        fw_take = fw_valid & fw_ready;
-    wire [9:0]  take_flow   = fw_first ? fw_flow   : rx_flow;
-    wire [10:0] take_length = fw_first ? fw_length : rx_length;
+    wire [9:0]  take_flow   = in_first ? in_flow   : rx_flow;
+    wire [10:0] take_length = in_first ? in_length : rx_length;
 
     // Bytes past the frame length in the last word are zeroed on the way in
-    reg [63:0] fw_bytes;
+    reg [63:0] in_bytes;
 
     always @(*) begin
         case (take_length[2:0])
-            3'd1:    fw_bytes = 64'h0000_0000_0000_00FF;
-            3'd2:    fw_bytes = 64'h0000_0000_0000_FFFF;
-            3'd3:    fw_bytes = 64'h0000_0000_00FF_FFFF;
-            3'd4:    fw_bytes = 64'h0000_0000_FFFF_FFFF;
-            3'd5:    fw_bytes = 64'h0000_00FF_FFFF_FFFF;
-            3'd6:    fw_bytes = 64'h0000_FFFF_FFFF_FFFF;
-            3'd7:    fw_bytes = 64'h00FF_FFFF_FFFF_FFFF;
-            default: fw_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
+            3'd1:    in_bytes = 64'h0000_0000_0000_00FF;
+            3'd2:    in_bytes = 64'h0000_0000_0000_FFFF;
+            3'd3:    in_bytes = 64'h0000_0000_00FF_FFFF;
+            3'd4:    in_bytes = 64'h0000_0000_FFFF_FFFF;
+            3'd5:    in_bytes = 64'h0000_00FF_FFFF_FFFF;
+            3'd6:    in_bytes = 64'h0000_FFFF_FFFF_FFFF;
+            3'd7:    in_bytes = 64'h00FF_FFFF_FFFF_FFFF;
+            default: in_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
         endcase
-        if (!fw_last)
-            fw_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
+        if (!in_last)
+            in_bytes = 64'hFFFF_FFFF_FFFF_FFFF;
     end
 
     always @(posedge clk) begin
-        if (fw_take)
-            frame_mem[mem_wr_ptr[8:0]] <= fw_data & fw_bytes;
-        if (fw_take & fw_last)
-            info_mem[info_wr_ptr[2:0]] <= {fw_errored, take_length, take_flow};
-        if (fw_take & fw_first) begin
-            rx_flow   <= fw_flow;
-            rx_length <= fw_length;
+        if (in_valid)
+            frame_mem[mem_wr_ptr[8:0]] <= in_data & in_bytes;
+        if (in_valid & in_last)
+            info_mem[info_wr_ptr[2:0]] <= {in_errored, take_length, take_flow};
+        if (in_valid & in_first) begin
+            rx_flow   <= in_flow;
+            rx_length <= in_length;
         end
     end
 
     // Ready is registered from the levels of the cycle before, so it leaves
-    // room for the words taken in this cycle and the next
+    // room for the word in the input register and the words taken in this
+    // cycle and the next
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,9 +117,9 @@ module encapsulator (
             info_wr_ptr <= 4'd0;
             fw_ready    <= 1'b0;
         end else begin
-            mem_wr_ptr  <= mem_wr_ptr + {9'd0, fw_take};
-            info_wr_ptr <= info_wr_ptr + {3'd0, fw_take & fw_last};
-            fw_ready    <= (mem_used < 10'd510) & (info_used < 4'd6);
+            mem_wr_ptr  <= mem_wr_ptr + {9'd0, in_valid};
+            info_wr_ptr <= info_wr_ptr + {3'd0, in_valid & in_last};
+            fw_ready    <= (mem_used < 10'd509) & (info_used < 4'd6);
         end
     end
 

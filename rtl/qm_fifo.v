@@ -24,6 +24,10 @@ module qm_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
+    // A read and a write never meet on one entry, since a word is read only
+    // while the memory holds one and written only while it has room. Without
+    // the attribute yosys puts collision logic behind the block RAM output.
+    (* no_rw_check *)
     reg [WIDTH-1:0]      mem [0:DEPTH-1];
     reg [DEPTH_LOG2-1:0] wr_ptr;
     reg [DEPTH_LOG2-1:0] rd_ptr;

@@ -408,15 +408,13 @@ module queue_manager (
 
     secded72_enc encoder (.data(s1_word), .code(s1_code));
 
-    // A command goes straight to sram_ctrl when nothing waits in the queue.
-    // The gate on commands is a register, one cycle behind sram_ready. That
-    // is safe because sram_ctrl drops cmd_ready as its domain enters reset,
-    // two cycles before sram_ready falls.
+    // Commands leave only from the queue's output register, so cmd_valid
+    // never depends on cmd_ready. The gate on commands is a register, one
+    // cycle behind sram_ready. That is safe because sram_ctrl drops cmd_ready
+    // as its domain enters reset, two cycles before sram_ready falls.
     wire        out_valid;
     wire [92:0] out_command;
-    wire        queue_empty;
     reg         cmd_open;
-    wire        direct = s2_valid & queue_empty & cmd_ready & cmd_open;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -428,20 +426,20 @@ module queue_manager (
         .clk       (clk),
         .rst_n     (rst_n),
         .flush     (recover),
-        .in_valid  (s2_valid & ~direct),
+        .in_valid  (s2_valid),
         .in_ready  (),
         .in_data   ({s2_write, s2_addr, s2_code}),
         .out_valid (out_valid),
         .out_ready (cmd_ready & cmd_open),
         .out_data  (out_command),
         .level     (),
-        .empty     (queue_empty)
+        .empty     ()
     );
 
-    assign cmd_valid = cmd_open & (out_valid | direct);
-    assign cmd_write = out_valid ? out_command[92]    : s2_write;
-    assign cmd_addr  = out_valid ? out_command[91:72] : s2_addr;
-    assign cmd_data  = out_valid ? out_command[71:0]  : s2_code;
+    assign cmd_valid = cmd_open & out_valid;
+    assign cmd_write = out_command[92];
+    assign cmd_addr  = out_command[91:72];
+    assign cmd_data  = out_command[71:0];
 
     // =======================================================================
     // Read answers
@@ -552,7 +550,6 @@ module queue_manager (
     // The errored flag is gathered before the buffer, so the last word of a
     // frame carries it for the whole frame and leaves the block RAM without
     // further logic. A frame's data words answer back to back.
-    wire [87:0] frame_word;
     reg         frame_errored;
 
     wire        data_answer  = r3_valid & ~r3_desc;
@@ -564,6 +561,15 @@ module queue_manager (
         else if (data_answer)
             frame_errored <= ~r3_tag[T_LAST] & errored_here;
 
+    wire        buffer_valid;
+    wire [87:0] buffer_word;
+    reg         pipe_valid;
+    reg  [87:0] pipe_word;
+    reg         skid_valid;
+    reg  [87:0] skid_word;
+    reg         frame_valid;
+    reg  [87:0] frame_word;
+
     qm_fifo #(.WIDTH(88), .DEPTH_LOG2(9)) data_buffer (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -572,13 +578,57 @@ module queue_manager (
         .in_ready  (),
         .in_data   ({r3_tag[T_FLOW +: 10], r3_tag[T_LENGTH +: 11], errored_here,
                      r3_tag[T_LAST], r3_tag[T_FIRST], r3_word}),
-        .out_valid (fw_valid),
-        .out_ready (fw_ready),
-        .out_data  (frame_word),
+        .out_valid (buffer_valid),
+        .out_ready (~skid_valid),
+        .out_data  (buffer_word),
         .level     (),
         .empty     ()
     );
 
+    // -----------------------------------------------------------------------
+    // Output stage
+    // -----------------------------------------------------------------------
+    // The block RAM output goes into the pipe register without any logic,
+    // because its clock to output (4.1 to 4.3 ns) leaves no room for a
+    // multiplexer and a second route at 167 MHz. The pipe and the buffer
+    // advance together while the skid register is empty.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pipe_valid <= 1'b0;
+        else if (!skid_valid)
+            pipe_valid <= buffer_valid;
+
+    always @(posedge clk)
+        if (!skid_valid)
+            pipe_word <= buffer_word;
+
+    // fw_* leave from registers and fw_ready ends in register enables. The
+    // skid register takes the word that arrives while the output is held, so
+    // the pipe is stopped by a register alone and a word can still leave in
+    // every cycle.
+    wire pipe_take  = pipe_valid & ~skid_valid;
+    wire frame_free = ~frame_valid | fw_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_valid <= 1'b0;
+            skid_valid  <= 1'b0;
+        end else if (frame_free) begin
+            frame_valid <= skid_valid | pipe_take;
+            skid_valid  <= 1'b0;
+        end else if (pipe_take) begin
+            skid_valid  <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_free)
+            frame_word <= skid_valid ? skid_word : pipe_word;
+        if (!skid_valid)
+            skid_word <= pipe_word;
+    end
+
+    assign fw_valid   = frame_valid;
     assign fw_data    = frame_word[63:0];
     assign fw_first   = frame_word[64];
     assign fw_last    = frame_word[65];
@@ -606,10 +656,13 @@ module queue_manager (
 
     // The acknowledge test is registered and void in the cycle after a pop,
     // which allows one commit in two cycles, as many as the engine takes.
+    // A commit is popped only once the one before has been taken, so
+    // cm_ready from the engine ends in the cm_valid register. The refill
+    // owns every other cycle of the engine, so the wait costs no rate.
     reg  head_checked;
     reg  head_acked;
 
-    wire cm_free     = ~cm_valid | cm_ready;
+    wire cm_free     = ~cm_valid;
     wire commit_done = head_acked & cm_free & ~fail_fill & ~fail_ready;
     wire commit_fail = head_valid & cm_free & fail_ready;
     wire commit_pop  = commit_done | commit_fail;
