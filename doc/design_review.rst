@@ -10,9 +10,12 @@ Mapper Card Design Review
 ====================
 
 The faults below were found in the plan before design work began, each shown
-on a concrete case. The rows follow sections 1 to 10 of the Design Review of the
-Mapper Card Plan. Section numbers in the Fix column refer to the Mapper Card
-FPGA Datasheet. A test marked not yet written is planned under that name.
+on a concrete case. The rows follow sections 1 to 10 of the Design Review of
+the Mapper Card Plan. Section numbers in the Fix column refer to the Mapper
+Card FPGA Datasheet. A full-length run marked pending is a make target that
+fails with the word pending until it is written. A case marked as a listed
+miss fails on the design as it stands and is kept, with its cause, in
+``tests/known_misses.txt`` and in section 9.7 of the datasheet.
 
 The faults, their fixes and the tests that cover them are listed in the
 following table.
@@ -37,7 +40,7 @@ following table.
        (sections 1 and 9.2). The window budget carries 125 bytes per 100 ms at
        k = 500 (section 9.5). Locking either end to the line clock was not
        taken, because a line failure would then disturb the core clock.
-     - ``make long-egress-offset`` (not yet written)
+     - ``make long-egress-offset`` (pending)
    * - 2
      - A flow at k = 1 holds a GCRA TAT 6.2 ms ahead of its arrivals (52 ms at
        k = 5 with a 64 KiB burst). The host writes k = 500 and the client
@@ -48,8 +51,11 @@ following table.
      - A byte token bucket that keeps its level across a rate write, E and D
        computed when a frame becomes head from the rate in force, and the
        decrease written before the increase (sections 4.5, 4.7 and 7.1).
-     - top_rate_change (not yet written), and the message model
-       ``murphi/flow_messages.m``
+     - ``make -C model test``, cases rate_increase_retime,
+       rate_increase_frees_backlog and level_kept_across_rate_write (pass),
+       and the message model ``murphi/flow_messages.m`` (passes).
+       top_rate_change is a listed miss, because the engine re-times the
+       head 16 cycles late.
    * - 3
      - An 18-bit multiplier operand holds the time per byte only from
        k = 126 up, so one MULT18X18D truncates the increment of every flow
@@ -57,7 +63,8 @@ following table.
      - serious
      - T(k) carries 20 fraction bits and is 29 bits wide at k = 1. The product
        is formed in LUTs before the record is read (sections 4.4 and 4.7).
-     - ``make -C model test``, case finding3_increment (not yet written)
+     - ``make -C model test``, cases finding3_increment,
+       finding3_scheduler_never_slower and time_per_byte_widths (pass)
    * - 4
      - A flow has 40 frames queued when a double-bit error hits a descriptor.
        The wrong length makes the next grant read past the frame and take a
@@ -68,7 +75,9 @@ following table.
        ill-formed descriptor stops the flow, discards and counts its frames
        and raises the interrupt. An uncorrectable data word sets the errored
        flag and the far end inverts the FCS (section 4.6).
-     - top_descriptor_errors (not yet written)
+     - top_descriptor_errors (passes), and the queue manager bench
+       ``tb/qm/run.sh``, which injects errors into descriptors and data
+       words
    * - 5
      - The host resets the SRAM domain alone during a write. The chip enables
        are tied, and pin registers with asynchronous resets clear with skew
@@ -79,7 +88,7 @@ following table.
      - The SRAM pin registers are reset synchronously. During the reset WE_N is
        held high and idle reads are issued, after the data phases already
        issued have completed (section 2.3).
-     - top_sram_reset (not yet written), with the SRAM model flagging writes
+     - top_sram_reset (passes), with the SRAM model flagging writes
        outside an open reservation and WE_N pulses during reset. The unit
        bench ``tb/sram/run.sh``, case sram_resets, resets the SRAM domain in
        mid-traffic and flags WE_N low and writes during the reset.
@@ -95,8 +104,8 @@ following table.
        (section 4.8). The lateness bound is derived in section 9.4. It is
        28.8 us for this case, with a term still open for ports that mix very
        different frame times (section 9.7).
-     - ``make -C model test``, case finding6_port_starvation (not yet
-       written), and ``make long-port-starvation`` (not yet written)
+     - ``make -C model test``, case finding6_port_starvation (passes,
+       13.5 us late at most), and ``make long-port-starvation`` (pending)
    * - 7
      - A flow at k = 1 idle for 10 ms receives a 64-byte frame. A deadline
        taken from the stored TAT falls 9.66 ms in the past. In a circular
@@ -106,8 +115,9 @@ following table.
      - E = max(F, A), D = E + (L + 20) x T(k), and D becomes F. A refill brings
        a stale F forward, so a flow wakes with E = A after any idle time
        (section 4.7).
-     - ``make -C model test``, case finding7_wake_after_idle (not yet
-       written), idle times from 1 us to past the 34.36 s wrap
+     - ``make -C model test``, cases finding7_wake_after_idle, with idle
+       times from 1 us to past the 34.36 s wrap, and stale_finish_clamp
+       (pass)
    * - 8
      - At k = 500 one maximum frame is 12.3 us of contract. A frame could
        leave between E on an idle line and D + 29.8 us, a spread of 42 us or
@@ -117,7 +127,9 @@ following table.
      - A release window W per flow, the measurement defined, and the spread
        derived at every rate (sections 4.7 and 9.5). The worst case still
        exceeds one frame and is listed as not met (section 9.7).
-     - ``make long-window`` (not yet written) at k = 2, 10, 100, 250 and 500
+     - ``make -C model test``, cases window_error_measure and
+       release_window (pass), and ``make long-window`` at k = 2, 10, 100,
+       250 and 500 (pending)
    * - 9
      - A k = 500 flow of 64-byte frames needs a grant every 672 ns. When the
        next head waited for the grant's burst to return its descriptor, the
@@ -125,17 +137,21 @@ following table.
        flow fell 52 us behind in a 2 ms burst on the other ports.
      - serious
      - The next two descriptors of every backlogged flow are held in the flow
-       record, a grant installs the next head in the pipeline, and the grant's
-       burst fetches the descriptor three places behind the head
-       (section 4.6).
-     - top_short_frames_full_port (not yet written)
+       record, and a grant installs the next head in the pipeline.
+       Descriptors are fetched one at a time, by a grant or by the fill
+       before it (section 4.6).
+     - top_short_frames_full_port, a listed miss, because the scheduler RTL
+       still limits grant-ahead to two frames (190 us late)
    * - 10
      - A full 512-word frame FIFO holds 13.2 us of line, against the 4 us the
        latency budget carried for it.
      - minor
-     - At most two frames are granted ahead, and the budget carries 14.9 us
-       for blocking and grant-ahead (sections 4.9 and 9.4).
-     - latency measurement of the long runs (not yet written)
+     - The frames granted ahead hold at most 384 encapsulated words, two
+       maximum frames, and the budget carries 14.9 us for blocking and
+       grant-ahead (sections 4.9 and 9.4).
+     - the latency measurement of the long runs (pending). The scheduler
+       reference ``model/tools/scheduler_runs.cpp`` measures it, 13.5 us in
+       the case of row 6.
 
 2 Faults in the Revised Plan
 ============================
@@ -160,7 +176,8 @@ the following table were found.
      - serious
      - The rate write sets F to the lesser of the waiting head's E and
        ``now`` and re-times the head at the new rate (sections 4.7 and 7.1).
-     - ``make -C model test``, case rate_increase_retime (not yet written)
+     - ``make -C model test``, case rate_increase_retime (passes).
+       top_rate_change is a listed miss.
    * - b
      - A slow flow released at E can leave anywhere between E and D. At k = 2
        a maximum frame spans 3.08 ms, so the spread alone is worth one frame,
@@ -172,15 +189,17 @@ the following table were found.
        with W = 0), so W = P is kept below k = 250. The literal window bound
        then does not hold together with the latency bound, and the gap is
        listed as open (section 9.7).
-     - ``make long-window`` (not yet written)
+     - ``make -C model test``, cases release_window and
+       window_error_measure (pass). ``make long-window`` is pending, and the
+       gap stays open.
    * - c
      - With T(k) rounded up, the scheduler ran slightly slower than the
        policer, so a queue fed at its contract grew without limit.
      - serious
      - T(k) is rounded down and F keeps 20 fraction bits. The scheduler is then
        0.003 to 2.9 ppm faster than the policer at every k (section 4.7).
-     - ``make -C model test``, case finding3_increment (not yet written), which
-       checks that the scheduler is never slower at any k
+     - ``make -C model test``, case finding3_scheduler_never_slower
+       (passes), which checks that the scheduler is never slower at any k
    * - d
      - Withholding one whole refill sweep in 100,000 took up to 2,048 bytes from
        a k = 500 flow at once. A flow sending maximum frames at its contract
@@ -188,7 +207,7 @@ the following table were found.
      - serious
      - The 10 ppm margin is taken from every refill with 16 fraction bits, and
        the minimum burst is raised by one maximum frame (section 4.5).
-     - ``make -C model test``, case policer_margin_smooth (not yet written)
+     - ``make -C model test``, case policer_margin_smooth (passes)
 
 3 Faults Found in the Specification During Unit Design
 ======================================================
@@ -249,3 +268,133 @@ were designed, and the specification was changed to fix them.
        committed pointer (sections 2.2 and 4.2).
      - no simulation shows the mis-sample. The routed bound of section 2.2
        is required for this crossing as for the others.
+
+4 Faults Found by the Protocol Models
+=====================================
+
+The two Murphi models of the flow protocol (datasheet section 13.1) were run
+on the rules of the first specification draft, and each rule in the
+following table failed with a counterexample. Each counterexample is a case
+of the flow state engine bench ``tb/flow_engine/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A rate write re-times a head that waits in the scheduler, and every
+       head replaces the scheduler's entry of its flow. When the grant of the
+       head is taken while the re-timed head is on its way, the re-timed head
+       leaves an entry for a frame already granted, and a second grant
+       follows.
+     - serious
+     - Taking a grant voids every head of the flow sent before it, in the
+       scheduler and in the engine's output stages (section 4.7).
+     - ``tests/cases/murphi_retime_crossing.txt``
+   * - 16
+     - A descriptor error stops a flow whose head already waits in the
+       scheduler. The stop discards the head and removes it, and a grant that
+       crosses the removal reaches a flow without a head.
+     - serious
+     - A stop keeps a head that waits in the scheduler, and ``hd_remove`` is
+       never sent (sections 4.6 and 12.5).
+     - ``tests/cases/murphi_stop_scheduled_head.txt``
+   * - 17
+     - A grant fetches the descriptor behind the head and the cache, computed
+       from the cached lengths. A second grant while that fetch is in flight
+       fetches the same descriptor again.
+     - serious
+     - Descriptors are fetched one at a time from a fetch pointer, and a fill
+       issues the next fetch itself as a fetch-only read request
+       (sections 4.6 and 12.4).
+     - ``tests/cases/murphi_fetch_in_flight.txt``
+   * - 18
+     - A descriptor fill only enters the cache. When the grants have taken
+       every frame on chip before the fill returns, the flow has no head and
+       stalls with frames queued.
+     - serious
+     - A fill to a flow without a head installs the head and issues its head
+       update (section 4.6).
+     - ``tests/cases/murphi_fill_without_head.txt``
+   * - 19
+     - A commit takes any free cache entry. A frame committed while the
+       descriptor of an older frame is being fetched goes ahead of it, and
+       the flow's frames leave out of order.
+     - serious
+     - A commit goes on chip only when every older committed frame of the
+       flow is on chip (section 4.6).
+     - ``tests/cases/murphi_commit_behind_fetch.txt``
+   * - 20
+     - The rate table is written back with the record, at the end of the
+       pipeline. A head update or a refill issued after the rate write but
+       before that write-back reads the old rate.
+     - serious
+     - A rate write updates the configuration, and with it the rate, in its
+       issue cycle (section 4.4).
+     - ``tests/cases/murphi_rate_before_head_update.txt`` and
+       ``tests/cases/murphi_refill_after_rate.txt``
+
+5 Faults Found by the Line Bench and the Scheduler Reference
+============================================================
+
+The faults in the following table were shown by the line testbench
+``tb/vline/run.sh`` on the line receiver and by the scheduler reference
+``model/tools/scheduler_runs.cpp`` on the scheduler rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The receiver declared in-frame at the first FAW found at the deskewed
+       position on all five lanes, so a single alignment word was enough to
+       go in frame.
+     - serious
+     - A candidate is confirmed only when the same pattern returns at the
+       same bit offset one line frame later, and in-frame is declared only
+       after every lane is confirmed (section 6.1).
+     - ``tb/vline/run.sh``, case rx.in_frame_after_two
+   * - 22
+     - The first FAW pattern found on a lane became its only candidate. A
+       payload word holding the FAW pattern ahead of the real FAW took that
+       place, and alignment waited for the 1,100-cycle timeout to restart
+       the search.
+     - serious
+     - The receiver matches the FAW and lane number, queues up to four
+       candidates per lane and drops a candidate that is not confirmed, so
+       the next one is tried at once (section 6.1).
+     - ``tb/vline/run.sh``, cases rx.false_faw_realign and
+       rx.clock_loss_random_payload
+   * - 23
+     - A port carries 64-byte frames of a k = 500 flow beside maximum frames
+       of other ports. With at most two frames granted ahead, the line idles
+       while a maximum frame is read behind two short ones, and the short
+       frames leave up to 3,260 us late.
+     - serious
+     - Grants ahead are limited to 384 encapsulated words instead of two
+       frames (section 4.9). The scheduler RTL still has the two-frame limit.
+       The reference gives 96 us late with the fix, still above 50 us
+       (section 9.7).
+     - ``model/tools/scheduler_runs.cpp``, and top_short_frames_full_port,
+       a listed miss until the RTL change
+   * - 24
+     - In the case of row 6 a port booked to its full 1 Gb/s has a cap
+       bucket one frame deep. While the bucket sits full behind another
+       port's frame, its fill is lost, and the port cannot catch up. With
+       this bucket and the two-frame grant limit the lateness reaches 43.2 to
+       46.9 us.
+     - serious
+     - The cap bucket is two frames deep (section 4.8). With it and the
+       384-word grant limit of row 23 the reference gives 13.5 us.
+     - ``model/tools/scheduler_runs.cpp``, and ``make -C model test``,
+       case finding6_port_starvation (passes)

@@ -13,7 +13,9 @@ The host reads and writes 32-bit registers over SPI with the framing given in
 section 7 of the Mapper Card FPGA Datasheet. Every register has a 16-bit word
 address. Bits [15:8] select a block and bits [7:0] select the register within
 it. The host interface turns each SPI access into one strobe on the register
-bus of its block and waits at most 64 core cycles for the acknowledge.
+bus of its block and waits at most 64 core cycles for the acknowledge,
+counted from the clock edge that samples the strobe. An acknowledge sampled at
+the 64th edge after it is still accepted.
 
 At the maximum SCK of 10 MHz, 7.5 SCK periods (750 ns, 93 core cycles) lie
 between the rising edge that samples the last address bit and the falling edge
@@ -52,7 +54,7 @@ The following rules hold in every block.
 * Reserved bits read as zero and must be written as zero.
 
 Every table in the core domain is cleared to zero when a core reset ends, by a
-sweep that takes at most 4,096 cycles (32.8 us). ``RESET_STATUS[8]`` is set
+sweep that takes at most 4,098 cycles (32.8 us). ``RESET_STATUS[8]`` is set
 during the sweep. A table access in that time is refused. An access to a table
 data register (``VLAN_DATA``, ``DSCP_DATA``, ``FLOW_PORT_DATA``) is not
 acknowledged, so it ends in the bus error of the 64-cycle time-out. A read
@@ -103,9 +105,9 @@ Address  Register       Bits    Access Reset     Description
 ======== ============== ======= ====== ========= =====================================================
 
 A ``SOFT_RESET`` bit holds its domain in reset for as long as it is 1. The
-domain leaves reset two cycles of its own clock after the bit is written to 0,
+domain leaves reset exactly two edges of its own clock after the bit clears,
 provided no other reset source is active. ``host_irq_n`` is driven low while
-``INT_PENDING`` is not zero.
+``INT_PENDING`` is not zero, one core cycle after the register changes.
 
 2.1 Interrupt sources
 ---------------------
@@ -166,7 +168,9 @@ in block 8'h04. A frame cut off by a reset of its receive domain leaves no
 status word and is not counted. A frame whose status word the ingress unit had
 already read when the reset came is counted as good, although its data are
 lost (Mapper Card FPGA Datasheet, section 9.8). A frame that finds no receive
-FIFO entry for its status word is not counted at all.
+FIFO entry for its status word is not counted at all. Against a stalled
+reader this happens after about three consecutive cut frames (Mapper Card FPGA
+Datasheet, section 4.2).
 
 Each port has its own holding register for ``GOOD_BYTES_HI``. A counter
 increment lands one cycle after its event, and a counter read is acknowledged
@@ -208,9 +212,9 @@ Bits    Field       Meaning
 
 The index registers advance after each acknowledged data access, the VID
 carrying into the port and the DSCP into the map number, and wrap to zero at
-the top. A data access waits for a cycle in which no frame is looked up, at most
-2 cycles. While the tables are cleared after a core reset, every lookup finds a
-disabled entry, and its frame is counted as unclassified. A tagged
+the top. A data access waits for a cycle in which no frame is looked up, at
+most 2 cycles. While the tables are cleared after a core reset, every lookup
+finds a disabled entry, and its frame is counted as unclassified. A tagged
 frame is looked up by its VID, including VID 0 and 4,095. A frame that is not
 IP selects DSCP 0 of its map.
 
@@ -219,7 +223,8 @@ IP selects DSCP 0 of its map.
 
 The flow records are reached through a flow number, a command register and a
 set of data registers, as the following table shows. The data registers map
-every field of the flow record (Mapper Card FPGA Datasheet, section 4.4).
+every field of the flow record (Mapper Card FPGA Datasheet, section 4.4)
+except head_words, fetch_ptr and fetching, which the host cannot read.
 
 ======== =============== ======= ====== ===== =========================================================
 Address  Register        Bits    Access Reset Description
@@ -230,7 +235,7 @@ Address  Register        Bits    Access Reset Description
 \                        [1]     RO     0     done, the last command completed
 \                        [2]     RO     0     refused, the last command had no effect
 \                        [6:4]   RO     0     refusal cause, table below
-16'h0303 FLOW_TIME       [31:0]  RO     0     core time at which the last command was applied
+16'h0303 FLOW_TIME       [31:0]  RO     0     issue cycle of the operation that applied the last command
 16'h0304 CONFIG0         [8:0]   RW     0     k, rate step 0 to 500
 \                        [17:16] RW     0     port, destination port at the far end
 \                        [31]    RW     0     enable
@@ -265,8 +270,10 @@ Address  Register        Bits    Access Reset Description
 
 A command is written to ``FLOW_COMMAND`` and runs as one host operation of the
 flow state engine on the flow in ``FLOW_NUMBER``. It is applied at one issue
-cycle, recorded in ``FLOW_TIME``, and completes within 64 core cycles. The
-commands are listed in the following table.
+cycle, recorded in ``FLOW_TIME``, and completes within 64 core cycles. A write
+command first reads the record, and for the minimum burst I(k) of the new k,
+decides, and only then issues the write. Admissions of the flow wait while it
+runs. The commands are listed in the following table.
 
 ======= ==================== ===================================================================
 Code    Command              Effect
@@ -333,7 +340,9 @@ Address  Register                 Bits    Access Reset Description
 ======== ======================== ======= ====== ===== ===============================================
 
 A conforming frame that is later refused for ring space is counted as buffer
-dropped and not as conforming.
+dropped and not as conforming. A flow stop does not count the head that it
+keeps in the scheduler (Mapper Card FPGA Datasheet, section 4.6), because that
+frame is still sent.
 
 7 Queue Manager and SRAM (8'h05)
 ================================
@@ -347,7 +356,8 @@ Address  Register                Bits    Access Reset Description
 16'h0500 CORRECTED_ERRORS        [31:0]  RO     0     words read with a corrected single-bit error
 16'h0501 UNCORRECTABLE_ERRORS    [31:0]  RO     0     data words read with an uncorrectable error
 16'h0502 DESCRIPTOR_ERRORS       [31:0]  RO     0     uncorrectable or ill-formed descriptors
-16'h0503 DISCARDED_FRAMES        [31:0]  RO     0     frames discarded by flow stops, all flows
+16'h0503 DISCARDED_FRAMES        [31:0]  RO     0     frames discarded by flow stops, all flows, the sum of
+                                                      the frame counts of the discard events
 16'h0504 LAST_ERROR_ADDRESS      [19:0]  RO     0     SRAM word address of the last error
 \                                [24]    RO     0     that error was corrected
 \                                [25]    RO     0     that error was an uncorrectable data word
@@ -355,21 +365,29 @@ Address  Register                Bits    Access Reset Description
 16'h0505 LAST_ERROR_FLOW         [9:0]   RO     0     flow of the last error
 16'h0506 LAST_ERROR_SYNDROME     [7:0]   RO     0     SECDED syndrome of the last error
 16'h0508 SRAM_STATUS             [0]     RO     live  SRAM domain out of reset and accepting commands
-\                                [1]     RO     live  no command queued or in flight
+\                                [1]     RO     live  no command queued or in flight, in the controller or
+                                                      the queue manager's command pipeline
 16'h0509 SRAM_CAPTURE            [0]     WO     0     any write copies the four counters below
 16'h050A SRAM_CYCLES             [31:0]  RO     0     sram_clk cycles
 16'h050B SRAM_READ_WORDS         [31:0]  RO     0     read cycles issued for the core
 16'h050C SRAM_WRITE_WORDS        [31:0]  RO     0     write cycles issued
-16'h050D SRAM_TURNAROUNDS        [31:0]  RO     0     idle cycles inserted at a change of direction
+16'h050D SRAM_TURNAROUNDS        [31:0]  RO     0     turnaround dummy writes
 ======== ======================= ======= ====== ===== ==============================================
 
-The four SRAM counters run in the sram_clk domain and are cleared by a reset of
-that domain. A write to ``SRAM_CAPTURE`` copies all four at one sram_clk edge
-and is acknowledged after the copy, so the following reads are consistent.
-While the SRAM domain is in reset the copies read as zero. The controller's
-efficiency over an interval is the difference of read and write words divided
-by the difference of cycles between two captures. Idle reads issued when no
-command is waiting are not counted as read words.
+The ``LAST_ERROR`` registers are written for every corrected word, every
+uncorrectable data word and every descriptor error, so they always hold the
+newest one. After a reset of the SRAM domain, the queue manager answers every
+read still outstanding with the all-zero word, which decodes as uncorrectable
+and is counted as such (Mapper Card FPGA Datasheet, section 2.3).
+
+The four SRAM counters run in the sram_clk domain and are cleared by a reset
+of that domain. A write to ``SRAM_CAPTURE`` copies all four at one sram_clk
+edge and is acknowledged on ``stat_capture_done``, after the copy, so the
+following reads are consistent. While the SRAM domain is in reset the copies
+read as zero. The controller's efficiency over an interval is the difference
+of read and write words divided by the difference of cycles between two
+captures. Idle reads issued when no command is waiting are not counted as read
+words.
 
 8 Scheduler (8'h06)
 ===================
@@ -447,9 +465,9 @@ differing bits (0 to 8) to the lane's counter. It is made only while in frame,
 from the second complete line frame after in-frame is declared. RX_STATUS[3]
 is the majority of the RDI bits of the five lanes. The RDI sent in a line
 frame is (TX_CONTROL[0] and line alarm) or TX_CONTROL[1], sampled at the last
-line word of the previous line frame.
-The skew of lane l is the arrival of lane l's FAW minus the arrival of lane 0's
-FAW in line bits, positive when lane l is late, and is valid while in frame.
+line word of the previous line frame. The skew of lane l is the arrival of
+lane l's FAW minus the arrival of lane 0's FAW in line bits, positive when
+lane l is late, and is valid while in frame.
 
 10 Demapper and Egress Ports (8'h08)
 ====================================
@@ -521,7 +539,9 @@ Address  Register       Bits    Access Reset Description
 
 At the reset divider of 24, MDC runs at 2.5 MHz and a frame of 64 MDC cycles
 takes 25.6 us. MDC is stopped low between frames. A read returns 16'hFFFF when
-no PHY drives the data.
+no PHY drives the data. The timing follows clause 22, so MDC is high and low
+for at least 160 ns each and the data driven by the master has at least 10 ns
+of setup and hold around the rising edge of MDC.
 
 12 Collisions
 =============
@@ -540,9 +560,19 @@ admission and refill of one flow       An admission issued in cycle A sees every
 rate write and refill of one flow      Refills issued before the rate write use the old k and later ones
                                        the new k. The bucket level is kept.
 rate write and head update or grant    They apply in issue order. A head update after the rate write uses
-                                       the new k. A frame already granted is not re-timed.
+                                       the new k, and a head waiting in the scheduler is re-timed. Taking
+                                       a grant voids every head of the flow sent before it, so a frame
+                                       already granted is never re-timed.
 host command and traffic on one flow   The command takes effect in its issue cycle (FLOW_TIME). Operations
                                        issued before it see the old record and later ones the new record.
+                                       Admissions of the flow wait while a write command runs.
+descriptor error and scheduled head    A head waiting in the scheduler when its flow stops is kept and
+                                       leaves on its grant. The frames behind it are discarded and
+                                       counted.
+commit and descriptor fetch            A commit while an older frame of the flow is still in SRAM stays in
+                                       SRAM and is fetched after it, so descriptors reach the chip in
+                                       order. A grant while a fetch is in flight issues no fetch, and the
+                                       fill issues the next one.
 two host commands                      A command written while FLOW_STATUS busy is 1 is refused (cause 1).
 rate write and port buckets            port_rate changes in the rate write's issue cycle. The guaranteed
                                        bucket fills at the new sum from the next cycle.
@@ -558,10 +588,13 @@ statistics snapshot and update         The snapshot is taken at one point of the
                                        counters of the flow agree. Events presented in the 16 cycles
                                        before the command can fall on either side.
 W1C write and new event                An event in the cycle of the clearing write leaves the bit set.
-HIGH_WATER or LATENESS_MAX write       The write takes effect first, and a larger value seen in the same
-and update                             cycle is then applied.
+write and update of a maximum          A host write to HIGH_WATER or LATENESS_MAX takes effect first, and
+                                       a larger value seen in the same cycle is then applied.
 SRAM read and write of one address     A read returns the data of the latest write to that address
-                                       accepted before it. Reads return in command order.
+                                       accepted before it. Reads return in command order. The descriptor
+                                       write of a new frame waits while a queued read of its flow has data
+                                       words left to issue, so ring space freed by a grant is never
+                                       written before it has been read.
 commit and SRAM write acknowledge      A frame is committed only after the wr_ack of its last word.
 MDIO or statistics command while busy  The new command is refused and the running one continues.
 access to a block in reset             A bus error is recorded, a read returns zero and a write has no

@@ -43,8 +43,8 @@ Unit                                         Count   Clock            Module    
 RGMII MAC receiver and parser                4       rx_clk[p]        ``mac_rx``            none
 Receive FIFO                                 4       rx_clk[p], core  ``rx_fifo``           512 x 72
 Ingress and flow classifier                  1 (4)   core_clk         ``ingress``           VLAN tables 4 x 4,096, DSCP maps
-Flow state engine and policer                1       core_clk         ``flow_engine``       flow record tables 1,024 entries
-Per-flow statistics                          1       core_clk         ``flow_stats``        1,024 x 5 counters
+Flow state engine and policer                1       core_clk         ``flow_engine``       record tables 1,024 entries, rate ROM
+Per-flow statistics                          1       core_clk         ``flow_stats``        1,024 x 6 counters
 Queue manager and SECDED                     1       core_clk         ``queue_manager``     SRAM command and data FIFOs
 SRAM controller                              1       sram_clk         ``sram_ctrl``         none
 Slot scheduler                               1       core_clk         ``scheduler``         eligibility and deadline calendars
@@ -94,13 +94,19 @@ listed in the following table.
 Figure                                                      Measured
 =========================================================== ====================
 frame interval over the four ports                          21.04 cycles
-ingress front end busy per frame, longest path (VLAN table, 16.0 cycles
-DSCP map, admission with its latency of 8 cycles)
+ingress front end busy per frame, longest path              16.0 cycles
 ingress streaming per frame                                 7.99 cycles and one
                                                             idle cycle
 receive FIFO peak occupancy                                 9 to 14 entries
 headroom per frame                                          5 cycles
 =========================================================== ====================
+
+The longest path of the front end is a frame that takes the VLAN table, a
+DSCP map and the admission with its latency of 8 cycles.
+
+The independent port testbench (tb/vports/run.sh) sent 1,000 back-to-back
+64-byte frames on each of the four ports with the receive clocks at +/-100 ppm.
+No frame was lost, and the admission delay was at most 379 ns.
 
 2 Clocks, Crossings and Resets
 ==============================
@@ -204,11 +210,11 @@ ref_clk, core_clk          gearing sequence done      two-register synchronizer 
 ref_clk, edge clocks       ECLKSYNCB stop, CLKDIVF    registers on ref_clk, changed only while the edge clock is
                            and gearing cell resets    stopped by the same sequence
 pins, core_clk             SPI, MDIO in, phy_int_n    two-register synchronizers, SPI oversampled at 12.5 x SCK
-pins and PLLs, every       reset_n, PLL lock          reset synchronizers, asynchronous assertion and synchronous
-domain                                                release through two registers
+pins and PLLs, each domain reset_n, PLL lock          reset synchronizers, asynchronous assertion and synchronous
+                                                      release through two registers
 core_clk, other domains    soft reset bits            as resets, through the reset synchronizer of the domain
-every domain, the other    reset state of the other   two-register synchronizers on levels (joint FIFO resets,
-side of a crossing         side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
+each side of a crossing    reset state of the other   two-register synchronizers on levels (joint FIFO resets,
+                           side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
 ========================== ========================== =============================================================
 
 The routed delay from the launching register to the first synchronizer
@@ -244,7 +250,9 @@ A crossing FIFO is reset as a whole while either side is in reset. Each side
 sees the other side's reset through a synchronizer and holds its own pointers
 at zero until both sides are out of reset. While in reset, a FIFO reports
 empty to its reader and full to its writer, so no port accepts a transfer
-while the logic behind it is in reset. The first transfer after a release is
+while the logic behind it is in reset. A side reports empty or full in the
+same cycle for its own reset and within three of its own cycles for a reset of
+the other side. The first transfer after a release is
 accepted at most three cycles of the slower clock after the later of the two
 sides leaves reset. The crossing FIFOs behave as the following table shows.
 
@@ -263,7 +271,11 @@ core cycles (1 us) is declared lost, and its domain is then held in reset until
 the toggle has kept changing for 1,024 core cycles (8.2 us), so that a
 restarting PHY or framer clock settles before its logic runs. A returning line
 clock is then taken through the receive gearing sequence of section 2.1 before
-rst_line_rx is released. The monitors assume gigabit operation. A PHY that
+rst_line_rx is released. The host interface testbenches (tb/vhost/run.sh)
+measured the loss declaration 0.96 to 1.03 us after the last clock edge and
+the release of a receive domain 1,024 to 1,040 core cycles after the first
+returning edge, to which the line domain adds the 0.9 us of its gearing
+sequence. The monitors assume gigabit operation. A PHY that
 links at 10 or 100 Mb/s runs RXC at 2.5 or 25 MHz, which toggles too slowly,
 so its receive clock counts as lost and the port receives nothing.
 
@@ -274,7 +286,7 @@ domain's ports accept nothing while it lasts.
 Reset alone     Effect
 =============== ===========================================================================================
 rst_core        Every core unit returns to its reset state and every core table is cleared by a sweep of
-                at most 4,096 cycles after the release. Queued frames are lost. The line transmitter sends
+                at most 4,098 cycles after the release. Queued frames are lost. The line transmitter sends
                 all-zero words, so the far end declares out-of-frame and realigns after the release. The
                 RGMII transmitters end a frame in progress with TX_CTL low, and the PHY sends it short. The
                 receive FIFOs and the SRAM FIFOs are reset with it. The host interface stays in service.
@@ -285,17 +297,20 @@ rst_sram        The SRAM controller's queues are flushed while either domain is 
                 high from the sixth (45 ns), after which idle reads are issued. The write data phase of
                 every write that left is completed, but its acknowledge is dropped, like every answer to a
                 command issued before the reset. Its two FIFOs are reset. The queue manager answers each of
-                its outstanding reads with an uncorrectable codeword, so a data word makes its frame
-                errored and a descriptor stops its flow. It treats every write without an acknowledge as
-                lost. For each frame with such a write it stops the frame's flow with a descriptor fill
-                marked bad and then commits the frame, which the stopped flow discards and counts. No
+                its outstanding reads with the all-zero word, which decodes as uncorrectable and is
+                counted, so a data word makes its frame errored and a descriptor stops its flow. Every
+                frame whose writes are not all acknowledged is failed. Its flow is first stopped by a
+                descriptor fill marked bad, and the frame is then committed, so the stopped flow discards
+                and counts it. The rest of a frame cut by the reset is taken from the ingress unit and
+                dropped. The queue manager issues no new SRAM command until this recovery has ended, and no
                 SRAM write is issued from the sixth edge of the reset until its release.
 rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being received and the frames
                 held in the FIFO are lost. They are not counted, except a frame whose status word the
                 ingress unit had already read, which stays counted as good (section 9.8). The ingress unit
                 learns of the reset from ``rxq_flush[p]``. If it was streaming an admitted frame from that
-                FIFO, it completes the frame with zero words, so the ring stays consistent
-                and the frame reaches its far end with a bad FCS. The other ports are not affected.
+                FIFO, it still sends ceil(L / 8) words for the frame, the words read before the reset
+                followed by zero words, so the ring stays consistent and the frame reaches its far end with
+                a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
                 squelches the drop direction and aborts the frame being written into an egress FIFO
                 (counted as a squelch discard). The local transmitter sends RDI. After the release the
@@ -405,11 +420,18 @@ the frame.
 
 A frame with any error flag is closed with drop, which rewinds the write
 pointer to the entry after its status word, so it costs one entry. A data word
-is written only if at least two entries stay free after it (at times three,
-because the room flag is registered). The first data word refused for lack of
-room cuts the frame, which is then closed with drop and marked with the
-overflow flag. A frame that finds no free entry for its status word at its SFD
-is not opened, so it is lost and not counted (section 9.8).
+is written only while fewer than 509 entries are in use. The room flag is
+registered, so this limit holds three entries back, and because the read side
+prefetches into its output pipeline the FIFO still stores 510 entries. The
+first data word refused for lack of room cuts the frame, which is then closed
+with drop and marked with the overflow flag. The length field of a cut frame
+is the full received length. A frame that finds no free entry for its status
+word at its SFD is not opened, so it is lost and not counted.
+
+Against a reader that stays stalled, only about three consecutive frames can be
+cut and counted. Each cut frame keeps one entry for its status word, and after
+about three of them no entry is left to open the next frame, so the frames that
+follow are lost without a status word (section 9.8).
 
 Each entry is 72 bits, as the following table shows.
 
@@ -471,64 +493,96 @@ The flow state engine holds the per-flow state in tables of 1,024 entries and
 processes one operation per cycle. The operations, their sources and their
 effects are listed in the following table.
 
-============= ================================ ========================================================
-Operation     Source                           Effect on the flow record
-============= ================================ ========================================================
-refill        sweep counter, one flow at a     bucket gains I(k), capped at B; stale F is brought
-              time, every flow per 2,048 cyc.  forward (section 4.7)
-admission     ingress                          policer test and charge, ring space reservation
-commit        queue manager, after the SRAM    frame becomes visible; installs the head or fills the
-              acknowledges the frame's last    descriptor cache
-              word
-grant         scheduler                        head leaves; next descriptor moves up; read request to
-                                               the queue manager
-head update   engine's own sequencer after a   E, D and F of the new head; release to the scheduler
-              grant, a commit to an empty
-              flow or a rate write
-descriptor    queue manager, SRAM read of a    descriptor enters the cache
-fill          prefetched descriptor
-host          host interface                   read or write of the record, rate write
-============= ================================ ========================================================
+=============== ================================ ========================================================
+Operation       Source                           Effect on the flow record
+=============== ================================ ========================================================
+refill          sweep counter, one flow at a     bucket gains I(k), capped at B; stale F is brought
+                time, every flow per 2,048       forward (section 4.7)
+                cycles
+admission       ingress                          policer test and charge, ring space reservation
+commit          queue manager, after the SRAM    frame becomes visible; installs the head or fills the
+                acknowledges the frame's last    descriptor cache when every older frame is on chip
+                word
+grant           scheduler                        head leaves; next descriptor moves up; read request to
+                                                 the queue manager, with a descriptor fetch if due
+head update     engine's own sequencer after a   E, D and F of the new head; release to the scheduler
+                grant, a commit or fill to a
+                flow without a head, or a rate
+                write
+descriptor fill queue manager, SRAM read of a    descriptor enters the cache, or becomes the head of a
+                fetched descriptor               flow without one; next fetch if due
+host            host interface                   read or write of the record, rate write
+=============== ================================ ========================================================
 
-The flow record holds the fields listed in the following table. The host
-sets the configuration fields and reads every field.
+The flow record holds the fields listed in the following table. It is kept
+in three tables: the configuration, the policer part and the queue part. The
+host sets the configuration fields and reads every field except head_words,
+fetch_ptr and fetching.
 
-=============== ======= ===============================================================
-Field           Bits    Meaning
-=============== ======= ===============================================================
-enable          1       configuration: admissions accepted
-port            2       configuration: destination port at the far end
-k               9       configuration: rate step, 0 to 500 (0 admits nothing)
-burst           20      configuration: B in bytes
-window          12      configuration: release window W in units of 256 cycles
-base            14      configuration: region base in units of 64 words
-size            14      configuration: region size in units of 64 words (0 is no region)
-stopped         1       state: stopped by a descriptor error, cleared by a host write
-level           36      state: bucket level in 2^-16 bytes
-finish          52      state: F in 2^-20 cycles
-eligible        32      state: E of the waiting head
-head            2       state: 0 none, 1 waiting for head update, 2 waiting in the scheduler
-head_length     11      state: L of the head
-frames          16      state: committed frames, head and cache included
-pending         8       state: admitted frames not yet committed
-used            20      state: reserved words in the region
-write_ptr       20      state: word offset of the next descriptor to reserve
-read_ptr        20      state: word offset of the head's descriptor
-cache           2 x 43  state: length and time of the next two descriptors
-cache_count     2       state: valid cache entries
-=============== ======= ===============================================================
+=============== ============= ======= ===============================================================
+Field           Part          Bits    Meaning
+=============== ============= ======= ===============================================================
+enable          configuration 1       admissions accepted
+port            configuration 2       destination port at the far end
+k               configuration 9       rate step, 0 to 500 (0 admits nothing)
+burst           configuration 20      B in bytes
+window          configuration 12      release window W in units of 256 cycles
+base            configuration 14      region base in units of 64 words
+size            configuration 14      region size in units of 64 words (0 is no region)
+level           policer       36      bucket level in 2^-16 bytes
+finish          policer       52      F in 2^-20 cycles
+stopped         queue         1       stopped by a descriptor error, cleared by a host write
+eligible        queue         32      E of the waiting head
+head            queue         2       0 none, 1 waiting for head update, 2 waiting in the scheduler
+head_length     queue         11      L of the head
+head_words      queue         8       words of the head frame, 1 + ceil(L / 8)
+frames          queue         16      committed frames, head and cache included
+pending         queue         8       admitted frames not yet committed
+used            queue         20      reserved words in the region
+write_ptr       queue         20      word offset of the next descriptor to reserve
+read_ptr        queue         20      word offset of the head's descriptor
+fetch_ptr       queue         20      word offset of the next descriptor to fetch
+fetching        queue         1       a descriptor fetch is in flight
+cache_count     queue         2       valid cache entries
+cache           queue         2 x 43  length and time of the next two descriptors
+=============== ============= ======= ===============================================================
 
 Every operation behaves as if it were applied to the record whole in the cycle
-it is issued, in issue order. The pipeline reads the record, computes the new
-record and writes it back three cycles after the read. An operation on a flow whose record is still in
-flight takes its operand from the bypass network, which holds the results of
-the three operations issued before it. The pipeline never stalls, and two
-operations on one flow in consecutive cycles are allowed.
+it is issued, in issue order. An operation is chosen one cycle before its
+issue. In its issue cycle it reads the configuration (72 bits), and a host
+write writes it, so a rate write changes the rate seen by every operation
+issued after it. The policer part (88 bits) and the queue part (247 bits) are
+read at age 4 and written at age 8, four cycles after the read. Refills write
+only the policer part.
 
-The product P = (L + 20) x T(k) is formed in the stages before the record is
-read, from the operation's length and the flow's rate step read from the rate
-table. The loop that closes on the record therefore holds only one compare, one
-add and one select.
+An operation on a flow whose record is still in flight takes its operand from
+the bypass network. The policer part is bypassed from the four operations
+issued before it. The queue part is bypassed from the operations two and four
+cycles older only, because the operations one and three cycles older than an
+operation in an odd cycle are refills. The pipeline never stalls, and two
+operations on one flow in consecutive cycles are allowed. The timing of the
+engine is not yet closed (section 9.7).
+
+The product P = (L + 20) x T(k) is formed in three LUT stages before the
+record is read, from the operation's length and T(k), which the rate ROM
+gives for the rate step of the configuration. The loop that closes on the
+record therefore holds only one compare, one add and one select.
+
+The head update sequencer holds one entry and issues the head update three
+cycles after its trigger. A head update carries L and applies only if the
+flow's head is still waiting for its update and has that length. The re-time
+that follows a rate write applies only to a head in the scheduler with that
+length. A grant to a flow whose head is not in the scheduler, and a fill that
+is neither marked bad nor answers a fetch in flight, are ignored and not
+reported.
+
+A host command that writes the record is carried out in two steps. The engine
+first reads the record, and I(k) of the new k from the rate ROM, from which
+the minimum burst follows. It then decides and issues the write. Admissions of
+the flow wait meanwhile, so that the flow cannot become live between the
+decision and the write. ``FLOW_TIME`` is the issue cycle of the operation that
+applied the command. A command written while another one runs is refused with
+cause 1.
 
 4.5 Policer
 -----------
@@ -537,16 +591,25 @@ The policer is a token bucket in layer 1 bytes with 16 fraction bits. Every
 flow is refilled once in each sweep of 2,048 cycles (16.384 us). Flow f is
 refilled in the cycles n with n mod 2,048 = 2f, and the refill takes the
 pipeline in those cycles ahead of every other operation, so the other
-operations use the odd cycles. A refill adds
+operations use the odd cycles. A refill issued in cycle n applies before an
+operation issued in cycle n + 1. A refill adds
 I(k) = floor(k x 4.096 x 2^16 x (1 - 10^-5)), which is k x 2 Mb/s over one
 sweep less 10 ppm, and caps the level at B x 2^16. The 10 ppm margin is
-therefore taken from every refill, not by holding back a sweep. A flow with
-k = 0 is not refilled.
+therefore taken from every refill, not by holding back a sweep. I(0) is zero,
+so a flow with k = 0 gains nothing and every admission to it is a policer
+drop.
 
-A frame of length L conforms when the level holds at least (L + 20) x 2^16,
-and the level is then reduced by that amount. A non-conforming frame leaves
-the level unchanged. The level is kept across a rate write, so a new rate
-applies from the flow's next refill.
+The admission time A is the issue cycle of the admission, which is always
+odd. A frame of length L conforms when the level holds at least
+(L + 20) x 2^16, and the level is then reduced by that amount. A
+non-conforming frame leaves the level unchanged, and so does a conforming
+frame that is dropped for lack of ring space. A flow with 255 frames pending
+counts as having no room. The level is kept across a rate write, so a new
+rate applies from the flow's next refill.
+
+A client must shape its traffic to the contract less the 10 ppm margin. A
+client that sends at exactly k x 2 Mb/s runs 10 ppm above its policer, and at
+k = 500 it loses a frame about every 1.25 s.
 
 The burst size must be at least two maximum frames plus one refill,
 B >= 3,084 + ceil(I(k) / 2^16) bytes, and at most 2^20 - 1 bytes. A burst write
@@ -576,12 +639,13 @@ rates to make two consecutive frames of a flow sending at its contract
 non-conforming.
 
 The minimum burst has three parts. The bucket must hold one maximum frame
-(1,542 bytes) to pass it at all. A refill arrives as a lump of up to 4.1k bytes,
-and whatever exceeds B is lost, so one refill of headroom is needed for a flow
-that sends at its contract to keep every token it earns. A client that shapes
-whole frames to its contract can be up to one maximum frame ahead of the fluid
-schedule when a frame arrives, which takes the second maximum frame. The minimum burst is therefore B_min = 3,084 + ceil(I(k) / 2^16) bytes
-(5,132 bytes at k = 500), and a burst write below it is raised to it.
+(1,542 bytes) to pass it at all. A refill arrives as a lump of up to 4.1k
+bytes, and whatever exceeds B is lost, so one refill of headroom is needed for
+a flow that sends at its contract to keep every token it earns. A client that
+shapes whole frames to its contract can be up to one maximum frame ahead of
+the fluid schedule when a frame arrives, which takes the second maximum frame.
+The minimum burst is therefore B_min = 3,084 + ceil(I(k) / 2^16) bytes (5,132
+bytes at k = 500), and a burst write below it is raised to it.
 
 4.6 Queue manager and SRAM organisation
 ---------------------------------------
@@ -631,16 +695,53 @@ c7        00000100 00100010 01011000 01000100 10110001 00101100 10110111 0001111
 A descriptor is ill-formed when its mark, flow or check field is wrong or its
 length is outside 64 to 1,522. An uncorrectable or ill-formed descriptor stops
 the flow, discards its committed frames, counts them and raises the interrupt.
-An uncorrectable data word sets the frame's errored flag, which travels in the
+A head that already waits in the scheduler is kept and leaves on its grant,
+which may already be on its way, so ``hd_remove`` is never sent. An
+uncorrectable data word sets the frame's errored flag, which travels in the
 line header.
 
 Admission reserves 1 + ceil(L / 8) words. Commit makes the frame visible to the
 scheduler only after the SRAM controller has acknowledged the frame's last
 word. The next two descriptors of every backlogged flow are held on chip in
 the flow record, so a grant installs the next head within the flow state
-pipeline. A grant reads the frame's data words and, when the flow holds more
-frames than the head and the cache, the descriptor of the frame three places
-behind the head.
+pipeline. A commit installs its frame on chip, as the head or in the cache,
+only when every older committed frame of the flow is already on chip and the
+cache has room. Otherwise the descriptor stays in SRAM and is fetched in turn.
+
+Descriptors are fetched one at a time from the flow's fetch pointer. A grant
+reads the frame's data words, and when the flow holds more frames than the
+head and the cache and no fetch is in flight, its read request also fetches
+the descriptor at the fetch pointer. A fill that leaves room on chip while
+further frames wait in SRAM issues the next fetch itself, as a fetch-only read
+request (``rr_length`` = 0, ``rr_fetch`` = 1). A fill that reaches a flow
+without a head installs the descriptor as the head and triggers its head
+update.
+
+The flow protocol relies on the queue manager serving the commands of a flow
+in the order in which it receives them. A grant frees the frame's ring space
+at once, so the descriptor write of a newly admitted frame waits until no
+queued read request of the same flow has data words left to issue. A later
+write therefore never overtakes a read of the same words. A read request keeps
+the issue slot until its last word, and writes can then stall for about 400 to
+500 cycles, inside the 15.5 us that the receive FIFOs absorb (section 9.2).
+Reads are limited to 32 outstanding and to 512 data words reserved in the
+queue manager's frame buffer, and fills to 16 reserved entries.
+
+The queue manager testbench (tb/qm/run.sh) offered frames on all four ports
+with the line taking its full payload. The measured rates are listed in the
+following table, in words per core cycle except the controller load, which is
+in words per sram_clk cycle.
+
+=========================================== =============== ===============
+Figure                                      64-byte frames  1,522-byte frames
+=========================================== =============== ===============
+frame writes (data words)                   0.381           0.506
+line reads, with no starved payload slot    0.310           0.310
+SRAM controller load                        0.69            0.79
+=========================================== =============== ===============
+
+With 64-byte frames the writes amount to one frame every 21 cycles. A read
+request of a 64-byte frame completed within 40 cycles.
 
 4.7 Scheduler time
 ------------------
@@ -648,7 +749,10 @@ behind the head.
 The scheduler keeps a fluid finish time F per flow in core cycles with 20
 fraction bits (52 bits). T(k) = floor(2^20 x 500 x (1 + 10^-5) / k) is the
 time per byte in units of 2^-20 core cycles, 29 bits wide at k = 1. T(k) is
-rounded down so that the scheduler is never slower than the policer.
+rounded down so that the scheduler is never slower than the policer. T(0) is
+taken as T(1), so the frames still queued when k is set to 0 drain at the
+lowest rate. The rate ROM holds T(k) and I(k) in 512 entries of 57 bits,
+because I(k) needs 28 bits in the entries above k = 500.
 
 When a frame of length L with admission time A becomes head, the head update
 computes
@@ -662,10 +766,18 @@ Comparisons of times are made modulo 2^32 on the integer part. A refill brings
 F forward to ``now`` - 2^30 when it lies further back, so that a flow idle for
 any time, past the wrap of core time, wakes with E = A.
 
-A rate write rescales nothing in the policer. If the flow has a waiting head,
-the rate write sets F to the lesser of the head's E and ``now`` and issues a
-head update for the head, which is re-timed at the new rate and moved in the
-calendars. Without a waiting head it sets F to the lesser of F and ``now``.
+A rate write rescales nothing in the policer. If the flow's head waits in the
+scheduler, the rate write sets F to the lesser of the head's E and ``now``,
+its own issue cycle, and issues a re-time, which times the head again at the
+new rate and moves it in the calendars. A head still waiting for its head
+update needs no re-time, because that update reads the new rate. In that case,
+and when the flow has no head, the rate write sets F to the lesser of F and
+``now``.
+
+Taking a grant voids every head of the flow that was sent before the grant,
+whether it waits in the scheduler or is still in the engine's output stages.
+A re-time that crosses a grant therefore never leaves an entry for a frame
+that has already been granted.
 
 At k = 500 the time per byte is one core cycle less 10 ppm, and
 T(500) = 1,048,586. At k = 1, T(1) = 524,293,242, which needs 29 bits. Because
@@ -688,23 +800,27 @@ The scheduler is rate-controlled earliest-deadline-first in two levels. A head
 waits in the eligibility calendar until its release time R and then joins the
 deadline calendar of its destination port. Both calendars have a granularity
 of 256 core cycles (2.048 us) and keep first-in first-out order within a
-granule.
+granule. A head is released at the first granule boundary at or after R. The
+deadline order is floor(D / 256) and, within one value, the order of
+insertion.
 
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
-rate steps of its flows, and a cap bucket filled at k = 500. Both count layer 1
-bytes with the same 10 ppm margin. The guaranteed bucket has a depth of 1,542
-bytes and the cap bucket a depth of 3,084 bytes. A port booked to its full
-1 Gb/s would otherwise lose cap fill in every cycle in which its bucket sits
-full behind another port's frame, and it could never catch up. The cap
-bucket is charged L + 20 for every grant towards the port. The guaranteed
-bucket is charged L + 20 only for a grant of the first level below, and it
-never falls below -1,542 bytes.
+rate steps of its flows, and a cap bucket filled at k = 500. Both count layer
+1 bytes with the same 10 ppm margin. In every core cycle the guaranteed bucket
+gains 32 x I(R_p) and the cap bucket 32 x I(500), in units of 2^-32 byte. The
+guaranteed bucket has a depth of 1,542 bytes and the cap bucket a depth of
+3,084 bytes. A port booked to its full 1 Gb/s would otherwise lose cap fill in
+every cycle in which its bucket sits full behind another port's frame, and it
+could never catch up. The cap bucket is charged L + 20 for every grant towards
+the port. The guaranteed bucket is charged L + 20 only for a grant of the
+first level below, and it never falls below -1,542 bytes.
 
 When the encapsulator has room, the arbiter grants in two levels.
 
 1. First level: the earliest deadline among the ports whose cap bucket is not
    negative and whose guaranteed bucket is not negative or whose earliest
-   deadline has passed (D <= now).
+   deadline has passed. The test uses the exact D of the first entry in the
+   port's deadline calendar (D <= now).
 2. Second level: if the first level has no candidate, the earliest deadline
    among the ports whose cap bucket is not negative.
 
@@ -729,9 +845,9 @@ complete, so it never underruns. The frames granted and not yet started hold
 at most 384 encapsulated words (two maximum frames), and one grant is always
 allowed when none is outstanding. A count of two frames would leave the line
 idle while a maximum frame is read behind two short ones, so a full-port flow
-of 64-byte frames falls behind. The encapsulator sends a header word followed by the frame
-in ceil(L / 8) words, the last one padded with zero bytes, and an idle word
-(all zero) when no complete frame is waiting.
+of 64-byte frames falls behind. The encapsulator sends a header word followed
+by the frame in ceil(L / 8) words, the last one padded with zero bytes, and an
+idle word (all zero) when no complete frame is waiting.
 
 The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
 words between ``fw_first`` and ``fw_last``, and does not check the count. The
@@ -848,7 +964,9 @@ Bits        Field               Meaning
                                 lane 4 {3'b000, FHO[8]}
 =========== =================== ============================================
 
-The frame count increments by one per line frame. FHO, the first-header
+The frame count increments by one per line frame and starts at 0 after a
+reset. The BIP-8 sent in the first line frame after a reset is 0, because no
+previous line frame exists. FHO, the first-header
 offset, is the payload word offset (0 to 309) of the first word in this line
 frame's payload that is a header or an idle word. Because an encapsulated frame
 is at most 192 words, every payload holds such a word. The line transmitter
@@ -885,20 +1003,33 @@ all-zero fields with the initial value 16'hFFFF is not zero.
 
 Each lane passes a DELAYG in ECLK_CENTERED mode and is captured by an IDDRX2F
 on line_rx_eclk and line_rx_clk. The word alignment of each lane is a bit slip
-in the fabric, and the receiver searches the four bit offsets of every lane in
-parallel. The first FAW found on a lane is that lane's candidate. Lane 0 is
-delayed by 8 line words, and every other lane is aligned to it from 7 words
-early to 7 words late, which covers a lane skew of at least 25 bits either
-way. After deskew, one FAW must appear on all five lanes at the deskewed
-position within 1,100 cycles, and the receiver then declares in-frame.
-Otherwise the search starts again.
+in the fabric. In every cycle the receiver compares 19 bits, the FAW and the
+lane number, at each of the four bit offsets of every lane. Every match is
+queued, up to four candidates per lane. The head of a lane's queue is
+confirmed when the same pattern returns at the same bit offset exactly one
+line frame later. Otherwise it is dropped, and the next queued match becomes
+the head. A confirmed head takes no more matches, and if it later fails, the
+lane's queue is cleared.
 
-While in frame, the FAW of every lane is checked once per line frame at its
-expected position. A check is errored when any lane's FAW is wrong, and the
-receiver declares out-of-frame after four consecutive errored checks. Loss of
-clock is declared when the core sees no activity toggle from line_rx_clk for
-1 us (section 2.3). Either condition raises the line alarm and squelches the
-drop direction. Section 8 gives the detection times and the recovery.
+Lane 0 is delayed by 16 line words and the other lanes by 9 to 23 words, so
+every lane is aligned to lane 0 from 7 words early to 7 words late. This covers
+a lane skew of at least 25 bits either way, and the line testbench
+(tb/vline/run.sh) aligned skews from -29 to +30 bits. A confirmed lane outside
+the deskew range clears the queues and restarts the search. In-frame is
+declared only when the heads of all five lanes are confirmed and the deskewed
+window matches at lane 0's expected position one line frame after its hit, so
+the first FAW can never declare in-frame. A timeout of 1,100 cycles restarts
+the search as a safety net only.
+
+While in frame, the FAW and lane number of every lane are checked once per
+line frame at the expected position. A check is errored when any lane's FAW or
+lane number is wrong, so lanes that are swapped never align. The receiver
+declares out-of-frame after four consecutive errored checks, and the search
+then restarts in the next cycle with empty queues. Loss of clock is declared
+when the core sees no activity toggle from line_rx_clk for 1 us
+(section 2.3), and ``line_ok`` then falls at once, without passing its output
+register. Either condition raises the line alarm and squelches the drop
+direction. Section 8 gives the detection times and the recovery.
 
 The BIP-8 of each lane is checked from the second complete line frame after
 in-frame. The received RDI is the majority of the five lanes' RDI bits. The
@@ -942,16 +1073,19 @@ whole new entry.
 ---------------
 
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
-the SFD, the frame with its FCS, and keeps a 12-byte gap. An errored frame is
+the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. The gap
+is exactly 12 bytes when the next frame was complete at least 16 cycles before
+the previous frame ended. An errored frame is
 sent with its FCS inverted. The inversion needs a delay line of 4 bytes, which
 adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte times on
 the wire, the same count the policer charges.
 
 ``eg_free`` is a register and reads one word below the room of the previous
-cycle, so it is never optimistic, and it is 0 while the egress port is in
-reset. A frame that nevertheless finds the egress FIFO full is dropped with an
-``eg_overrun`` pulse and counted as a full discard. The high-water mark counts
-the words of the frame being written as well as committed words.
+cycle, so it is never optimistic. It reads 2,047 on an empty FIFO and 0 while
+the egress port is in reset. A frame that nevertheless finds the egress FIFO
+full is dropped with an ``eg_overrun`` pulse and counted as a full discard.
+The high-water mark counts the words of the frame being written as well as
+committed words.
 
 7 Host Interface
 ================
@@ -965,11 +1099,12 @@ Host Interface document.
 
 The host interface turns each SPI access into a write or read strobe on the
 register bus of section 12.11. Blocks 8'h01 to 8'h09 each have their own
-strobes and share the address and write data. An acknowledge that arrives
-within 64 cycles after the strobe completes the access, and a later one is
-ignored. Blocks 8'h01 to 8'h08 are on rst_core, and the host interface gives an
-immediate bus error for any access to them while rst_core is asserted. The
-MDIO block (8'h09) is on rst_host with the host interface itself.
+strobes and share the address and write data. Counted from the clock edge that
+samples the strobe, an acknowledge sampled at any of the following 64 edges
+completes the access, and a later one is ignored. Blocks 8'h01 to 8'h08 are on
+rst_core, and the host interface gives an immediate bus error for any access
+to them while rst_core is asserted. The MDIO block (8'h09) is on rst_host with
+the host interface itself.
 
 The MDIO master stops MDC low between frames. The MDIO and PHY control
 registers are given in the Mapper Card Host Interface document.
@@ -1022,11 +1157,14 @@ are derived in the following table, counted from the moment the fault begins.
 =============================== ================================================ =============
 Fault                           Detection                                        Alarm within
 =============================== ================================================ =============
-line clock stops                no activity toggle for 125 core cycles, plus a   1.03 us
-                                two-register synchronizer and one output cycle
+line clock stops                the last toggle change comes up to one toggle    1.03 us
+                                period (four line clocks) before the clock
+                                stops, then 125 core cycles without a change
+                                and a two-register synchronizer, and line_ok
+                                falls without its output register
 alignment lost, clock running   the next FAW check is at most one line frame     32.3 us
                                 (8 us) away, three more errored checks follow at
-                                8 us intervals, plus the 8-word deskew delay,
+                                8 us intervals, plus the 16-word deskew delay,
                                 the receive pipeline and the synchronizer of
                                 in-frame (0.3 us in all)
 =============================== ================================================ =============
@@ -1041,38 +1179,47 @@ interrupt source LINE_ALARM_SET is raised.
 The receiver realigns without host action. The following table derives the
 recovery time after the framer's clock returns. The receiver searches the
 four bit offsets of a lane in parallel, so the first FAW of every lane is found
-within one line frame.
+within one line frame. In frame is declared when every head is confirmed and
+the window matches at lane 0's expected position, and the alarm is released
+after the deskew delay, the receive pipeline and the synchronizer of
+in-frame.
 
-======================================================== =============
-Step                                                     Time
-======================================================== =============
-clock monitor sees 1,024 core cycles of toggling         8.2 us
-receive gearing sequence, synchronizers, reset release   0.9 us
-first FAW found on every lane, candidates set            8.0 us
-FAW on all five lanes at the deskewed position, in       8.0 us
-frame declared
-deskew delay of lane 0 (16 words), receive pipeline,     0.3 us
-synchronizer of in-frame, alarm released
-total to the release of the alarm                        25.4 us
-first line frame start after in frame, delivery resumes  8.0 us
-total to delivery                                        33.4 us
-======================================================== =============
+============================================================== =============
+Step                                                           Time
+============================================================== =============
+clock monitor sees 1,024 core cycles of toggling               8.2 us
+receive gearing sequence, synchronizers, reset release         0.9 us
+first FAW found and queued on every lane                       8.0 us
+every head confirmed one line frame later, in frame declared   8.0 us
+lane 0 deskew (16 words), receive pipeline, synchronizer       0.3 us
+total to the release of the alarm                              25.4 us
+first line frame start after in frame, delivery resumes        8.0 us
+total to delivery                                              33.4 us
+============================================================== =============
 
 After a loss of alignment with the clock running, the first two steps do not
 apply, the alarm is released within 16.3 us and delivery resumes within
 24.3 us of a clean line.
 
-The line testbench (tb/line/run.sh) measured the times listed in the following
-table.
+The toggle period can only shorten the detection, because the last toggle
+change comes before the last clock edge. Section 2.3 gives the detection
+measured by the host interface testbenches.
 
-=================================================== =============
-Event                                               Measured
-=================================================== =============
-line clock stopped, alarm after the last clock edge 1.01 us
-line clock returned, alarm released                 19.7 us
-lane 3 slipped by one bit, alarm raised             27.9 us
-alarm released after the slip                       16.0 us
-=================================================== =============
+The line testbench (tb/vline/run.sh) measured the times listed in the
+following table on the line receiver alone, which has no gearing sequence.
+
+============================================================== ====================================
+Event                                                          Measured
+============================================================== ====================================
+first FAW at the pins to in frame, 16 phases                   8.235 to 8.247 us
+clean line to in frame, one false FAW pattern in the payload   at most 11.44 us (25 cases), against
+                                                               two line frames plus 0.25 us
+line clock returned to alarm released, 300 trials              16.54 us minimum, 20.75 us median,
+                                                               24.50 us maximum, against 24.5 us
+                                                               derived without the gearing step
+alignment lost to alarm raised                                 32.244 us
+line clock stopped to alarm raised                             at most 1.024 us
+============================================================== ====================================
 
 9 Budgets
 =========
@@ -1086,10 +1233,10 @@ byte times on its port, so a port at 1 Gb/s writes
 largest for lengths just above a multiple of 8 near the maximum. Over every L
 from 64 to 1,522 the worst is L = 1,521 (192 words per 1,541 byte times), with
 L = 1,513 within 0.01 %. Minimum frames give less (9 words per 84 byte times).
-A grant reads the frame's data words and one prefetched descriptor, which is
-exactly the number of words the frame takes on the line with its header, so
-the reads never exceed the line payload of 310 words per 1,000 core cycles.
-The peak load is listed in the following table.
+The data words of a frame are read once by its grant and its descriptor once
+by a fetch, which is exactly the number of words the frame takes on the line
+with its header, so the reads never exceed the line payload of 310 words per
+1,000 core cycles. The peak load is listed in the following table.
 
 =========================================== ====================== ==============
 Traffic                                     Words per second       Basis
@@ -1108,7 +1255,10 @@ and spends one dummy write cycle on each turnaround (section 4.10). The worst
 steady alternation, eight reads and eight writes, moves 16 words in 18 cycles,
 an efficiency of 88.9 %. This is above the 80 % required of the controller and
 above the 75.8 % peak. The SRAM testbench measured 87.5 % saturated with 62 %
-writes, the peak mix, and 89.2 % with 20 % writes (section 4.10).
+writes, the peak mix, and 89.2 % with 20 % writes (section 4.10). With the
+queue manager in front of the controller, the load reached 0.79 words per
+sram_clk cycle with maximum frames on all four ports and the full line
+(section 4.6).
 
 9.2 Buffers
 -----------
@@ -1120,7 +1270,7 @@ Buffer         Size (words)  Worst arrival                                      
 ============== ============= ================================================================== ============= =========
 receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting while the ingress   269           1.9 x
                              serves the other three ports (3 x 200 cycles), during which the
-                             port delivers 600 bytes (75 words), and 2 entries held back
+                             port delivers 600 bytes (75 words), and 2 entries never filled
 frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
                              the following granted frame filling as the first drains
 egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 bytes), two     964           2.1 x
@@ -1128,8 +1278,9 @@ egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 
                              frame being written (1,542 bytes), 7,710 bytes in all
 ============== ============= ================================================================== ============= =========
 
-The receive FIFO's 243 spare entries absorb 15.5 us of write stall from the
-queue manager at 1 Gb/s.
+The receive FIFO stores at most 510 entries (section 4.2), so 2 of its 512
+entries are never filled. Its 243 spare entries absorb 15.5 us of write stall
+from the queue manager at 1 Gb/s.
 
 The frame FIFO can be asked to hold the frame on the line and two granted
 frames, 576 words of maximum frames, which is more than 512. The queue manager
@@ -1150,12 +1301,12 @@ of exactly L + 20 byte times per frame.
 The host divides the 1M words of SRAM into one region per flow, in units of 64
 words (16,384 units). No region may contain word 20'hFFFFF, the target of the
 turnaround dummy write (section 4.10), so unit 16,383 must stay unused and
-16,383 units are available. A flow's ring must hold what its policer can admit and
-the scheduler has not yet sent, plus the frames admitted but not committed.
-The policer admits at most B beyond the scheduler's rate, the scheduler can
-fall up to 50 us behind at r = k x 250,000 bytes per second (12.5k bytes), and
-a frame needs at most 192 / 1,541 words per layer 1 byte, just below 1/8. A
-region is therefore sized as
+16,383 units are available. A flow's ring must hold what its policer can admit
+and the scheduler has not yet sent, plus the frames admitted but not
+committed. The policer admits at most B beyond the scheduler's rate, the
+scheduler can fall up to 50 us behind at r = k x 250,000 bytes per second
+(12.5k bytes), and a frame needs at most 192 / 1,541 words per layer 1 byte,
+just below 1/8. A region is therefore sized as
 
   size >= ceil(((B + 12.5k) / 8 + 384) / 64) units.
 
@@ -1171,8 +1322,9 @@ units.
 A conforming frame meets the latency target when the last bit of its
 encapsulated form leaves the line output no later than D + 50 us, where D is
 the deadline of section 4.7, the time by which the flow's rate has sent it.
-Lateness is measured this way in the model and at the line pins of the
-top-level testbench.
+Lateness is measured this way in the model. The top-level testbench measures
+it at the deframer output of its line loopback, so its figures read up to one
+line frame plus the loop delay high.
 
 The line serves at least C = 2,480 layer 1 bytes per 1,000 cycles (310 MB/s),
 because an encapsulated frame of at most L + 15 bytes stands for L + 20 bytes of
@@ -1231,6 +1383,29 @@ section 9.7.
 
 The latency budget against the 50 us target is therefore 28.8 us plus the
 credit term, which leaves 21.2 us for the credit term.
+
+The scheduler reference (model/tools/scheduler_runs.cpp) measured the lateness
+listed in the following table. It assumes an SRAM read latency of 40 cycles,
+reads at 0.5 word per cycle, a commit 40 cycles after a frame's last word and
+the recommended release windows. In the first row the two-frame figures are
+taken with a cap bucket one frame deep and the 384-word figure with the cap
+bucket two frames deep, which are the rules of sections 4.8 and 4.9.
+
+============================================================== ====================== ==============
+Case                                                           Two frames granted     384 words
+                                                               ahead                  granted ahead
+============================================================== ====================== ==============
+500, 240 and one flow on three ports as above                  43.2 us (port 2        13.5 us
+                                                               first), 46.9 us (port
+                                                               0 first)
+a k = 500 flow of 64-byte frames beside maximum frames         3,260 us               96 us
+every port booked to k = 310, mixed lengths, two-frame bursts  661 us                 13.7 us
+============================================================== ====================== ==============
+
+The 96 us of the second row misses the 50 us target. It also exceeds the
+28.8 us derived above for a port with a single flow, so the derivation does
+not yet account for this case (section 9.7). Section 13.2 gives the lateness
+measured by the top-level testbench.
 
 9.5 Delivered rate over 100 ms
 ------------------------------
@@ -1292,6 +1467,29 @@ n = floor((c - m) / L1) or n + 1 frames, so it is at most c - n x L1 short and
 and 994 bytes over. The full-length runs report the measured worst error per
 k, and section 9.7 lists the gap.
 
+The measurement assumes a client that shapes to its contract less the 10 ppm
+margin. A client that sends at exactly k x 2 Mb/s gains on its policer, and at
+k = 500 it loses a frame about every 1.25 s (section 4.5).
+
+The scheduler reference (model/tools/scheduler_runs.cpp) measured the window
+error over 100 ms windows in runs of 350 ms. The flow sent at its contract,
+with 1,522-byte frames unless stated, while the other traffic switched between
+idle and 1 Gb/s every 50 ms. The runs were made before the grant-ahead limit
+of 384 words and the cap bucket of two frames were specified. The results are
+listed in the following table.
+
+========================== ==================== ============
+Flow                       Window error (bytes) Target
+========================== ==================== ============
+k = 2                      -656 to +886         met
+k = 10                     -196 to +1,346       met
+k = 100                    -1,960 to +1,124     missed
+k = 250                    -1,816 to +1,268     missed
+k = 500                    -2,090 to +994       missed
+k = 500, 700-byte frames   -1,520 to +640       met
+k = 500, 64-byte frames    -1,556 to -44        missed
+========================== ==================== ============
+
 9.6 Resources
 -------------
 
@@ -1301,39 +1499,42 @@ budget. A 1,024-entry table uses DP16KD blocks as 1,024 x 18, a 4,096-entry
 table as 4,096 x 4 and a 512-entry FIFO as 512 x 36.
 
 ============================================ ======== ======================================================== ========
-Unit (budget row)                            Budget   Storage (EBR blocks)                                     Estimate
+Unit (budget row)                            Budget   Storage (EBR blocks)                                     Blocks
 ============================================ ======== ======================================================== ========
 RGMII MAC with FIFOs and counters (4)        8        receive FIFO 512 x 72 (2 per port)                       8
 Parser and flow classifier (4)               16       VLAN table 4,096 x 12 (3 per port), DSCP maps            13
                                                       1,024 x 11 (1)
-Policer and per-flow statistics              20       policer fields of the record 1,024 x 109 (7),            22
-                                                      statistics 1,024 x 224 (13), rate table 512 x 56 (2)
-Queue manager, SRAM controller, SECDED       24       queue fields of the record 1,024 x 185 (11), commit      12
-                                                      tracking (1), command FIFO 16 x 93 and read FIFO
-                                                      32 x 72 in distributed RAM (0)
-Slot scheduler and container mapper          20       F and E of the record 1,024 x 84 (5), calendars (12,     17
-                                                      estimate)
+Policer and per-flow statistics              20       configuration 1,024 x 72 (4), policer part of the        24
+                                                      record 1,024 x 88 (5), rate ROM 512 x 57 (2),
+                                                      statistics 1,024 x 224 (13)
+Queue manager, SRAM controller, SECDED       24       queue part of the record 1,024 x 247 (14), queue         17
+                                                      manager buffers (3), command FIFO 16 x 93 and read
+                                                      FIFO 32 x 72 in distributed RAM (0)
+Slot scheduler and container mapper          20       calendars (12, estimate)                                 12
 Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
 LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
 Demapper and egress buffers (4)              32       egress FIFO 2,048 x 72 (8 per port), flow-to-port and    34
                                                       expected sequence 1,024 x 19 (2)
 Host registers, clock and reset control      2        registers in flip-flops                                  0
-total                                        136                                                               112
+total                                        136                                                               114
 ============================================ ======== ======================================================== ========
 
-Two rows exceed their budget by two blocks each, and the total stays 24 blocks
-under the budget and 96 under the device. The LUT budget of the requirements
-is listed in the following table with the largest contributors of each unit.
-These are planning figures, and the out-of-context synthesis of each unit
-replaces them.
+The blocks of the flow state engine (25), the statistics (13) and the queue
+manager (3) are those of their out-of-context runs (section 9.9), and the
+calendars are still an estimate. Two rows exceed their budget, the policer and
+statistics by four blocks and the demapper and egress buffers by two. The
+total stays 22 blocks under the budget and 94 under the device. The LUT budget
+of the requirements is listed in the following table with the largest
+contributors of each unit. These are planning figures, and the out-of-context
+synthesis of each unit replaces them.
 
 ============================================ ======== =====================================================================
 Unit (budget row)                            LUTs     Largest contributors
 ============================================ ======== =====================================================================
 RGMII MAC with FIFOs and counters (4)        8,000    CRC-32 over bytes, parser, counters of 32 and 48 bits, Gray pointers
 Parser and flow classifier (4)               5,200    round-robin over four FIFOs, table lookup, admission handshake
-Policer and per-flow statistics              4,500    record bypass of three stages, (L + 20) x T(k) in LUTs, 36 and 52-bit
-                                                      adders, statistics adders
+Policer and per-flow statistics              4,500    record bypass from four operations, (L + 20) x T(k) in LUTs, 52-bit
+                                                      and 36-bit adders, statistics adders
 Queue manager, SRAM controller, SECDED       7,000    SECDED encoder and decoder, ring address arithmetic, SRAM FIFOs
 Slot scheduler and container mapper          8,000    calendar search per port, port buckets, two-level arbiter, gearbox
 Encapsulator                                 3,500    CRC-16 over 48 bits, frame FIFO control
@@ -1344,14 +1545,17 @@ total                                        50,400   60 % of the device
 ============================================ ======== =====================================================================
 
 The multiplier budget is zero, so the product (L + 20) x T(k), 11 by 29 bits,
-is built in LUTs.
+is built in LUTs, and the flow state engine uses no MULT18X18D. Out of context
+the flow state engine and the statistics take 6,027 LUT4 together
+(section 9.9), above the 4,500 of their row.
 
 9.7 Figures not met
 -------------------
 
-The arithmetic of this section and the out-of-context runs of section 9.9
-leave the following gaps. Each target stays as stated, the first two in the
-requirements and the others in section 9.9.
+The arithmetic of this section, the models, the testbenches and the
+place-and-route runs leave the following gaps, each with its cause. Every
+target stays as stated. The two failing top-level cases are also listed with
+their causes in ``tests/known_misses.txt``.
 
 * The 100 ms window. The worst-case error derived in section 9.5 is above one
   maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
@@ -1359,12 +1563,35 @@ requirements and the others in section 9.9.
   can take one frame, and the spread of departures adds r x S. The release
   window cannot close the gap at low rates without breaking the latency bound,
   because W below P for many slow flows adds up to one frame per flow to X.
-  The full-length runs report the measured figure.
+  The scheduler reference measured errors beyond one frame at k = 100, 250 and
+  500, and at k = 500 with 64-byte frames (section 9.5), before the present
+  grant-ahead and cap bucket rules. The full-length run (``make long-window``)
+  is not written yet and fails as pending.
 * Lateness on a fully booked line for a port that mixes flows of very
   different frame times. The credit term of section 9.4 reaches 2.92 ms for a
   port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
   k = 400 flow sharing its port with 100 flows at k = 1. Such frames then
   depend on spare line capacity at the second level.
+* Lateness of a k = 500 flow of 64-byte frames beside maximum frames. The
+  scheduler reference measures 96 us with the specified grant-ahead of 384
+  words (section 9.4), above the 50 us target and above the bound derived for
+  a port with a single flow. The RTL scheduler still limits grant-ahead to two
+  frames, and the top-level case top_short_frames_full_port fails with frames
+  up to 190 us late.
+* Rate change under traffic. The top-level case top_rate_change fails. The
+  flow state engine re-times a waiting head from its own later issue cycle
+  instead of from the F set in the rate write's issue cycle, so E and D come
+  out 16 cycles late (section 4.7).
+* The full-length runs ``make long-egress-offset`` and
+  ``make long-port-starvation`` are not written yet and fail as pending.
+* The flow state engine out of context. It reaches 132.0, 136.6 and 119.8 MHz
+  on seeds 1 to 3 at grade 8 against 167 MHz (section 9.9). The critical paths
+  are the policer loop, whose conform compare drives about 84 loads
+  (8.35 ns), and the issue arbiter.
+* The whole design on core_clk. The first full place and route found the
+  frame word path critical, from the block RAM of the queue manager's frame
+  buffer into the encapsulator. That interface is being given a registered
+  output stage.
 * Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
   demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
   are an EBR clock-to-output followed by one route. Closing them needs the
@@ -1378,8 +1605,8 @@ requirements and the others in section 9.9.
 9.8 Known limitations
 ---------------------
 
-The design has the following limitations. Each follows from a choice made
-elsewhere in this document.
+The design and its verification have the following limitations. Each follows
+from a choice made elsewhere in this document.
 
 * nextpnr does not program ``DRIVE`` on 1.8 V and 2.5 V pins. It warns
   "Trellis limitation: DRIVE can only be set on 3V3 IO pins" and leaves these
@@ -1392,6 +1619,11 @@ elsewhere in this document.
   has its receive clock counted as lost, and the port receives nothing.
 * A frame that finds no receive FIFO entry for its status word is lost and
   not counted in any register.
+* Sustained receive FIFO overflow loses frames without a count. Against a
+  stalled reader only about three consecutive cut frames are opened and
+  counted (section 4.2). In a run of the port testbench (tb/vports/run.sh)
+  with 59 frames against a stalled reader, port 0 counted 3 overflows and lost
+  4 frames without a status word.
 * A frame whose status word the ingress unit has already read when its receive
   FIFO is reset stays counted as good, although its data are lost and, if it
   was admitted, it is completed with zero words.
@@ -1405,6 +1637,18 @@ elsewhere in this document.
   catch.
 * Word 20'hFFFFF of the SRAM is written by every turnaround, so the last
   region unit (64 words) cannot be used.
+* The descriptor write of a new frame waits while a queued read request of
+  its flow still has data words to issue (section 4.6). In a directed case of
+  the queue manager testbench with three grants ahead and the encapsulator
+  held, a descriptor was held for about 1,060 cycles.
+* A grant or a descriptor fill that the flow does not expect is ignored and
+  not reported (section 4.4), so a fault in the scheduler or the queue manager
+  that sends one is not seen by the host.
+* A payload that repeats the FAW and lane number at the same place in every
+  line frame cannot be told from the real FAW, and the receiver may align to
+  it (section 6.1).
+* The top-level testbench simulates two states only, so it cannot show the
+  high impedance of ``host_irq_n`` and ``spi_miso``.
 
 9.9 Out-of-context results
 --------------------------
@@ -1414,33 +1658,43 @@ Each unit is placed and routed alone with a target one third above its clock,
 results are listed in the following table, in MHz, with the resources of the
 grade 8 run. A dash marks a figure that the run does not report.
 
-================ ===================== ============= ===================== =========== ====== ====== =====
-Unit             Run                   Clock         Grade 8, seeds 1/2/3  Grade 7,    LUT    FF     EBR
-                                                                           seed 1
-================ ===================== ============= ===================== =========== ====== ====== =====
-encapsulator     flow/ooc_line.sh      core_clk      184.4, 188.8, 190.1   164.1       875    650    3
-line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0   180.0       677    246    \-
-line_rx          flow/ooc_line.sh      core_clk      279.7, 260.8, 262.1   219.4       2,117  1,639  \-
-line_rx          flow/ooc_line.sh      line_rx_clk   202.6, 203.1, 201.5   175.5       \-     \-     \-
-demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9   156.9       1,841  1,231  2
-mac_rx           flow/ooc_ports.sh     rx_clk        223.0                 not run     465    229    \-
-rx_fifo          flow/ooc_ports.sh     core_clk      192.1                 not run     354    358    2
-rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                 not run     \-     \-     \-
-ingress          flow/ooc_ports.sh     core_clk      178.5                 not run     3,610  2,656  13
-egress_port      flow/ooc_ports.sh     core_clk      195.8                 not run     416    320    8
-rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                 not run     \-     \-     \-
-rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                 not run     \-     \-     \-
-sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                 not run     2,545  2,567  0
-sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                 not run     \-     \-     \-
-secded72         flow/ooc_sram.sh      core_clk      180.0                 not run     314    354    0
-================ ===================== ============= ===================== =========== ====== ====== =====
+================ ===================== ============= ========================= ============= ====== ====== =====
+Unit             Run                   Clock         Grade 8, seeds 1/2/3      Grade 7       LUT    FF     EBR
+================ ===================== ============= ========================= ============= ====== ====== =====
+encapsulator     flow/ooc_line.sh      core_clk      184.4, 188.8, 190.1       164.1         875    650    3
+line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0       180.0         677    246    \-
+line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    226.19,       2,898  1,960  \-
+                                                                               230.73
+line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
+                                                                               176.37
+demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9       156.9         1,841  1,231  2
+mac_rx           flow/ooc_ports.sh     rx_clk        223.0                     not run       465    229    \-
+rx_fifo          flow/ooc_ports.sh     core_clk      192.1                     not run       354    358    2
+rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                     not run       \-     \-     \-
+ingress          flow/ooc_ports.sh     core_clk      178.5                     not run       3,610  2,656  13
+egress_port      flow/ooc_ports.sh     core_clk      195.8                     not run       416    320    8
+rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
+rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
+sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
+sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                     not run       \-     \-     \-
+secded72         flow/ooc_sram.sh      core_clk      180.0                     not run       314    354    0
+flow_engine      flow/ooc_fse.sh       core_clk      132.0, 136.6, 119.8       not run       4,735  5,338  25
+flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
+queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
+                                                     186.5
+================ ===================== ============= ========================= ============= ====== ====== =====
 
 The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
-default and seed 1. The RGMII I/O wrappers are placed on the pins of port 0,
-because nextpnr packs IDDRX1F and ODDRX1F only next to constrained pins. A
-combined run of the four receive FIFOs with the ingress unit, the
-receive path of the add direction, reaches 171.4 MHz on core_clk, a margin of
-2.6 % over the target.
+default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
+queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
+1 and 2 for line_rx. The LUT column counts TRELLIS_COMB cells after packing,
+except for flow_engine and flow_stats, where it gives LUT4 cells after
+synthesis. These two units also use 750 and 134 CCU2C carry cells, and
+line_rx uses 39 DPR16X4 distributed RAMs. The RGMII I/O wrappers are placed on
+the pins of port 0, because nextpnr packs IDDRX1F and ODDRX1F only next to
+constrained pins. A combined run of the four receive FIFOs with the ingress
+unit, the receive path of the add direction, reaches 171.4 MHz on core_clk, a
+margin of 2.6 % over the target.
 
 10 Interface Timing
 ===================
@@ -1472,6 +1726,10 @@ board skew of RXD and RX_CTL against RXC               -0.10       -0.10       a
 required at the FPGA pins, GDDRX1 centred capture      -0.60       -0.60       assumed
 slack                                                  0.50        0.50        derived
 ====================================================== =========== =========== ==========
+
+The port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from
+1.2 ns before to 1.2 ns after each RXC edge, the assumed PHY figure of the
+first row.
 
 10.2 RGMII transmit
 -------------------
@@ -1561,8 +1819,7 @@ pin skew of output against output, with board          +/-0.6 (0.5 and 0.1)     
 board flight time, each way                            0.5                      assumed
 SRAM setup and hold (tS, tH)                           1.5, 0.5                 assumed
 SRAM clock to output maximum, output hold minimum      4.0, 1.5                 assumed
-SRAM clock to low impedance minimum, to high           1.0, 3.0                 assumed
-impedance maximum (tCLZ, tCHZ)
+SRAM clock to low and high impedance (tCLZ, tCHZ)      1.0 minimum, 3.0 maximum assumed
 FPGA input register setup and hold                     0.7, 0.7                 assumed
 ====================================================== ======================== ==========
 
@@ -1937,7 +2194,8 @@ status_led   1   B5   7    R11C0_PIOC   -             LVCMOS25
 ==================
 
 Every stream between units uses a valid and ready pair, and a word moves in a
-cycle in which both are high. A response that the flow state engine sends
+cycle in which both are high. A request or word, once valid, stays unchanged
+until it is taken. A response that the flow state engine sends
 without a ready signal goes to a FIFO in the receiving unit that is deep enough
 for every operation that can be in flight, so the engine never stalls. All
 signals below are in the core_clk domain unless stated.
@@ -2029,12 +2287,12 @@ Signal                      Width Direction  Meaning
 =========================== ===== ========== ==============================================
 cm_valid, cm_ready          1     QM to FSE  commit request after the last word's write acknowledge
 cm_flow, cm_length, cm_time                  committed frame
-rr_valid                    1     FSE to QM  read request from a grant (no ready, FIFO of 8)
+rr_valid                    1     FSE to QM  read request from a grant or a fill (no ready, FIFO of 8)
 rr_flow                     10               flow
-rr_length                   11               L of the granted frame
+rr_length                   11               L of the granted frame, 0 for a fetch-only request
 rr_addr                     20               first data word
 rr_base, rr_end             20               region bounds
-rr_fetch                    1                also fetch a descriptor
+rr_fetch                    1                fetch a descriptor (also with rr_length = 0)
 rr_fetch_addr               20               address of that descriptor
 df_valid, df_ready          1     QM to FSE  descriptor fill
 df_flow, df_length, df_time                  descriptor contents
@@ -2053,13 +2311,15 @@ hd_port                     2                destination port
 hd_release                  32               release time R, integer cycles
 hd_deadline                 32               deadline D, integer cycles
 hd_length                   11               L
-hd_remove                   1                remove the flow's head (flow stopped), other fields ignored
+hd_remove                   1                always 0, a stopped flow keeps its scheduled head (4.6)
 gr_valid, gr_ready          1     SCH to FSE grant of the flow's head
 gr_flow                     10               flow
 port_rate[p]                10    FSE to SCH sum of rate steps of the flows towards port p
 =========================== ===== ========== ==============================================
 
-A head for a flow that already has an entry replaces that entry.
+A head for a flow that already has an entry replaces that entry. Taking a
+grant voids every head of the flow sent before it, including those still in
+the scheduler's input FIFO (section 4.7).
 
 12.6 Queue manager, scheduler and encapsulator
 ----------------------------------------------
@@ -2184,8 +2444,8 @@ bus_addr          8     in        word address within the block
 bus_wdata         32    in        write data
 bus_we, bus_re    1     in        one-cycle write or read strobe of this block
 bus_rdata         32    out       read data, valid with bus_ack
-bus_ack           1     out       access complete, accepted within 64 cycles
-                                  after the strobe
+bus_ack           1     out       access complete, accepted at any of the 64
+                                  edges after the one sampling the strobe
 ================= ===== ========= ==============================================
 
 The blocks are listed in the following table.
@@ -2214,5 +2474,76 @@ Signal            Width Direction Meaning
 st_valid          1     FSE/QM    event (no ready, FIFO in flow_stats)
 st_flow           10              flow
 st_kind           2               0 conforming, 1 policer drop, 2 buffer drop, 3 discarded from queue
-st_length         11              L
+st_length         11              L, or for kind 3 a frame count
 ================= ===== ========= ==============================================
+
+A kind 3 event carries the number of frames discarded by a flow stop in
+``st_length``. A stop that discards more than 2,047 frames sends several
+events.
+
+13 Verification
+===============
+
+13.1 Flow protocol models
+-------------------------
+
+Two Murphi models check the flow protocol of sections 4.4 to 4.8 at the
+smallest size at which requests collide. The message model
+(``murphi/flow_messages.m``) treats the units as processes that exchange
+messages, and a message that a state does not expect is an error. The
+pipeline model (``murphi/flow_pipeline.m``) follows the engine cycle by cycle
+with its tables, bypass sources, refill slots and head update sequencer, and
+compares every operand and result with a record that applies each operation
+whole at issue. Both check ownership, data, order and deadlock. ``make model``
+runs them outside CI with rumur, and the results are listed in the following
+table.
+
+================ ============ =============== ==========
+Model            States       Time (s)        Limit (s)
+================ ============ =============== ==========
+flow_messages    2,428,598    69 to 100       300
+flow_pipeline    11,858,084   131 to 196      300
+================ ============ =============== ==========
+
+Both models are cut to stay within the limit. The message model holds one
+cached descriptor instead of two, gives flow 1 a single frame and has no
+configuration writes. It assumes that the queue manager serves the commands
+of a flow in order, which the write hazard rule of section 4.6 provides. The
+pipeline model gives flow 1 only admissions and commits and models descriptor
+fills as commits. Neither model covers a reset of the SRAM domain.
+
+Each model catches its planted faults. Without a head update the message
+model finds a deadlock, and without the oldest bypass source the pipeline
+model reports a stale record read. Seven variants that follow the rules of
+the first draft of this document fail with a counterexample. The rules that
+replace them are listed in the following table, and each counterexample is a
+case of the flow state engine testbench (tb/flow_engine/run.sh) in
+``tests/cases``.
+
+================================== ======= ==============================================================
+Case                               Section Rule
+================================== ======= ==============================================================
+murphi_retime_crossing.txt         4.7     taking a grant voids every earlier head of the flow, in the
+                                           scheduler and in the engine's output stages
+murphi_stop_scheduled_head.txt     4.6     a stopped flow keeps its scheduled head, and hd_remove is
+                                           never sent
+murphi_fetch_in_flight.txt         4.6     descriptors are fetched one at a time from a fetch pointer,
+                                           and a fill issues the next fetch itself
+murphi_fill_without_head.txt       4.6     a fill to a flow without a head installs the head and issues
+                                           its head update
+murphi_commit_behind_fetch.txt     4.6     a commit goes on chip only when every older committed frame is
+                                           on chip
+murphi_rate_before_head_update.txt 4.4     a rate write updates the configuration in its issue cycle, so
+                                           a head update right after it uses the new rate
+murphi_refill_after_rate.txt       4.4     the same rule, seen by a refill right after the rate write
+================================== ======= ==============================================================
+
+13.2 Top-level testbench
+------------------------
+
+The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
+Verilator against the reference model in 14 cases. Twelve pass. The cases
+top_rate_change and top_short_frames_full_port fail and are listed in
+section 9.7 and in ``tests/known_misses.txt``. The worst lateness of each
+passing case lies between 2.6 and 14.0 us, measured at deframing as section
+9.4 describes. The bench simulates two states only (section 9.8).
