@@ -27,8 +27,10 @@ def benches():
     found = []
     scripts = sorted(glob.glob(os.path.join(ROOT, "tb", "*", "run.sh")))
     # in a checkout only committed benches count, so work in progress is left out
+    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], cwd=ROOT, capture_output=True,
+                         text=True).stdout.strip()
     listed = subprocess.run(["git", "ls-files", "tb"], cwd=ROOT, capture_output=True, text=True)
-    if listed.returncode == 0:
+    if top and os.path.realpath(top) == os.path.realpath(ROOT) and listed.returncode == 0:
         tracked = {os.path.join(ROOT, path) for path in listed.stdout.split()}
         scripts = [script for script in scripts if script in tracked]
     for script in scripts:

@@ -3,6 +3,7 @@
 # run.sh : host interface and clock/reset smoke benches
 # ===========================================================================
 # Usage: tb/host/run.sh [BUILD_DIR]
+# covers: host_if spi_slave mdio_master clock_reset
 
 set -eu
 
