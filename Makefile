@@ -15,7 +15,7 @@ B       := $(abspath $(BUILD))
 STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
-.PHONY: ci lint test test-model test-units test-top synth pack pnr release \
+.PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
         model check-constraints check-flow faults clean
 
 # ---------------------------------------------------------------------------
@@ -85,9 +85,19 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C murphi all BUILD=$(B)/murphi
 
+# Every full-size result from committed files: models, tests, synthesis, place
+# and route on four seeds and the full-length runs. It fails while any of them
+# fails or is pending.
 release:
-	$(MAKE) lint test synth
-	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed & done; wait
+	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS)
+
+pnr-seeds: synth
+	@mkdir -p $(B)/pnr
+	status=0; pids=""; for seed in $(SEEDS); do \
+	    flow/pnr.sh $(B)/synth $(B)/pnr/seed$$seed $$seed $(SPEED) > $(B)/pnr/seed$$seed.out 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "Max frequency for clock.*core_clk" $(B)/pnr/seed*/pnr.log | tail -n 4; exit $$status
 
 clean:
 	rm -rf $(B)

@@ -30,7 +30,7 @@ make ci                                # the test command run by .ci/run
 | `make synth` | Yosys synthesis of the whole design |
 | `make pack` | nextpnr-ecp5 packing for the device |
 | `make pnr SEED=n` | full place and route on one seed |
-| `make release` | every full-size result from committed files |
+| `make release` | every full-size result from committed files: models, tests, synthesis, four seeds, full-length runs |
 
 A stage reruns only when the content of its inputs changes.
 
