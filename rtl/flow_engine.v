@@ -531,7 +531,7 @@ module flow_engine (
     reg  [20:0] neg_region_6;
 
     always @(posedge clk) begin
-        now_6        <= now;
+        now_6        <= now - 32'd6;
         neg_region_6 <= 21'd0 - {1'b0, region_5};
     end
 
@@ -592,11 +592,13 @@ module flow_engine (
     wire is_fill_6   = b_kind == OP_FILL;
     wire is_admit_6  = b_kind == OP_ADMIT;
 
+    wire cl_ok    = b_kind == OP_CLEAR & q_frames == 16'd0 & q_pending == 8'd0;
     wire cm_place = is_commit_6 & ~q_stopped & all_chip & room;
     wire gr_ok    = is_grant_6 & q_sched;
     wire gr_move  = gr_ok & q_ccount != 2'd0;
-    wire fl_ok    = is_fill_6 & q_fetch & ~q_stopped;
-    wire fl_place = fl_ok & ~b_bad;
+    wire fl_ok    = is_fill_6 & q_fetch;
+    wire fl_place = fl_ok & ~q_stopped & ~b_bad;
+    wire fl_stop  = is_fill_6 & b_bad & ~q_stopped;
     wire place    = cm_place | fl_place;
 
     // registered for age 7
@@ -625,7 +627,7 @@ module flow_engine (
         k_refill <= b_kind == OP_REFILL;
         k_admit  <= is_admit_6;
         k_commit <= is_commit_6;
-        k_clear  <= b_kind == OP_CLEAR;
+        k_clear  <= cl_ok;
 
         d_adm_room    <= room_ring;
         d_cause3      <= ~enable_6 | q_stopped;
@@ -635,12 +637,12 @@ module flow_engine (
         d_gr_move     <= gr_move;
         d_gr_fetch    <= gr_ok & ~q_stopped & ~q_fetch & gt_cache;
         d_fl_ok       <= fl_ok;
-        d_fl_stop     <= fl_ok & b_bad;
+        d_fl_stop     <= fl_stop;
         d_fl_chain    <= fl_place & on_chip != 2'd2 & gt_chip;
         d_hu_ok       <= b_kind == OP_HEAD & q_wait & hlen_match;
         d_rt_ok       <= b_kind == OP_RETIME & q_sched & hlen_match;
         d_rw_sched    <= b_kind == OP_RATE & q_sched;
-        d_ring_zero   <= (b_kind == OP_CONFIG & ~live) | b_kind == OP_CLEAR;
+        d_ring_zero   <= (b_kind == OP_CONFIG & ~live) | cl_ok;
         d_place       <= place;
         d_place_head  <= place & ~q_has;
         d_place_c0    <= place & q_has & q_ccount == 2'd0;
@@ -705,7 +707,6 @@ module flow_engine (
     // Each field takes one compare, one add and one select. The sums are
     // kept apart so that synthesis does not share one adder between them,
     // which would put the select ahead of the carry chain.
-    (* keep *) wire [51:0] d_retime = {n_e_retime, 20'd0} + {12'd0, product_7};
     (* keep *) wire [51:0] d_from_a = {c_time, 20'd0} + {12'd0, product_7};
 
     wire [POL_W-1:0] source [0:1];
@@ -737,8 +738,8 @@ module flow_engine (
             wire [35:0] level_t4 = {36{d_level_keep}} & level;
 
             wire [51:0] fin_t1 = {52{k_refill}} & (stale ? {back_7, 20'd0} : finish);
-            wire [51:0] fin_t2 = {52{d_hu_ok}} & (a_later ? d_from_a : d_from_f);
-            wire [51:0] fin_t3 = {52{d_rt_ok}} & d_retime | {52{d_rw_sched}} & {n_e_retime, 20'd0};
+            wire [51:0] fin_t2 = {52{d_hu_ok}} & (a_later ? d_from_a : d_from_f) | {52{d_rt_ok}} & d_from_f;
+            wire [51:0] fin_t3 = {52{d_rw_sched}} & {n_e_retime, 20'd0};
             wire [51:0] fin_t4 = {52{d_rate_other}} & (f_later ? {now_7, 20'd0} : finish);
             wire [51:0] fin_t5 = {52{d_finish_keep}} & finish;
 
@@ -761,6 +762,7 @@ module flow_engine (
 
     wire        conform_q = match_level[0] ? g_pol[0].conform_q : g_pol[1].conform_q;
     wire [31:0] head_elig = match_finish[0] ? g_pol[0].head_elig : g_pol[1].head_elig;
+    wire [31:0] head_from = match_finish[0] ? g_pol[0].finish[51:20] : g_pol[1].finish[51:20];
 
     reg  [QUE_W-1:0] que_next;
     reg  [POL_W-1:0] pol_next;
@@ -807,7 +809,7 @@ module flow_engine (
 
         que_next[Q_ELIG +: 32] =
               {32{d_hu_ok}} & head_elig
-            | {32{d_rt_ok}} & n_e_retime
+            | {32{d_rt_ok}} & head_from
             | {32{~d_hu_ok & ~d_rt_ok}} & que_7[Q_ELIG +: 32];
     end
 
@@ -829,7 +831,8 @@ module flow_engine (
     wire        ev_fetch        = d_gr_fetch | d_fl_chain;
     wire [19:0] ev_fetch_offset = d_fl_chain ? n_fptr : o_fptr;
     wire        ev_head         = d_hu_ok | d_rt_ok;
-    wire        ev_stat         = (k_admit & ~d_cause3) | (k_commit & ~d_cm_keep) | d_fl_stop;
+    wire        ev_stat         = (k_admit & ~d_cause3) | (k_commit & ~d_cm_keep)
+                                | (d_fl_stop & n_stop_count != 16'd0);
     wire        ev_stat_admit   = k_admit;
     wire [15:0] ev_stat_count   = d_fl_stop ? n_stop_count : 16'd1;
     wire        ev_stop         = d_fl_stop;
@@ -1054,7 +1057,7 @@ module flow_engine (
     reg  [QUE_W-1:0] shown_que;
     reg  [CFG_W-1:0] probe_config;
     reg  [27:0]      probe_refill;
-    reg              probe_live, probe_empty;
+    reg              probe_live;
     reg  [10:0]      sum_port;
     reg  [11:0]      sum_line;
     reg  [12:0]      burst_min;
@@ -1080,6 +1083,7 @@ module flow_engine (
     reg [CFG_W-1:0] read_config;
     reg [27:0]      read_refill;
     reg             read_done;
+    reg             clear_done, clear_ok;
 
     always @(posedge clk) begin
         read_pol    <= pol_op;
@@ -1089,10 +1093,16 @@ module flow_engine (
     end
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            read_done <= 1'b0;
-        else
-            read_done <= c_kind == OP_READ;
+        if (!rst_n) begin
+            read_done  <= 1'b0;
+            clear_done <= 1'b0;
+        end else begin
+            read_done  <= c_kind == OP_READ;
+            clear_done <= c_kind == OP_CLEAR;
+        end
+
+    always @(posedge clk)
+        clear_ok <= k_clear;
 
     wire [8:0]  p_k    = probe_config[C_K +: 9];
     wire [1:0]  p_port = probe_config[C_PORT +: 2];
@@ -1164,7 +1174,9 @@ module flow_engine (
                             status_done    <= 1'b0;
                             status_refused <= 1'b0;
                             status_cause   <= 3'd0;
-                            h_state        <= H_PROBE;
+                            write_kind     <= OP_CLEAR;
+                            write_enabling <= 1'b0;
+                            h_state        <= command_code == CMD_CLEAR ? H_WRITE : H_PROBE;
                         end
                     end
                 end
@@ -1183,8 +1195,6 @@ module flow_engine (
                         probe_live   <= read_que[Q_FRAMES +: 16] != 16'd0
                                       | read_que[Q_PENDING +: 8] != 8'd0
                                       | read_que[Q_HEAD +: 2] != HEAD_NONE;
-                        probe_empty  <= read_que[Q_FRAMES +: 16] == 16'd0
-                                      & read_que[Q_PENDING +: 8] == 8'd0;
                         h_state      <= H_SUM;
                     end
                 end
@@ -1209,15 +1219,12 @@ module flow_engine (
                 H_DECIDE: begin
                     if (h_command == CMD_READ)
                         finish_command(1'b0, 3'd0);
-                    else if (h_command == CMD_CLEAR && !probe_empty)
-                        finish_command(1'b1, 3'd5);
                     else if (h_command == CMD_CONFIG && probe_live && check_moved)
                         finish_command(1'b1, 3'd3);
-                    else if (h_command != CMD_CLEAR && check_rates)
+                    else if (check_rates)
                         finish_command(1'b1, 3'd4);
                     else begin
-                        write_kind     <= h_command == CMD_CONFIG ? OP_CONFIG :
-                                          h_command == CMD_RATE ? OP_RATE : OP_CLEAR;
+                        write_kind     <= h_command == CMD_CONFIG ? OP_CONFIG : OP_RATE;
                         write_enabling <= h_command == CMD_CONFIG & reg_enable & ~probe_config[C_ENABLE];
                         write_config   <= h_command == CMD_CONFIG ?
                             {reg_size, reg_base, reg_window, check_burst, reg_enable, reg_port, reg_k} :
@@ -1241,7 +1248,10 @@ module flow_engine (
 
                 H_WRITE_WAIT: begin
                     h_wait <= h_wait + 4'd1;
-                    if (h_wait == 4'd10)
+                    if (write_kind == OP_CLEAR) begin
+                        if (clear_done)
+                            finish_command(~clear_ok, clear_ok ? 3'd0 : 3'd5);
+                    end else if (h_wait == 4'd10)
                         finish_command(1'b0, 3'd0);
                 end
 
