@@ -53,9 +53,8 @@ following table.
        decrease written before the increase (sections 4.5, 4.7 and 7.1).
      - ``make -C model test``, cases rate_increase_retime,
        rate_increase_frees_backlog and level_kept_across_rate_write (pass),
-       and the message model ``murphi/flow_messages.m`` (passes).
-       top_rate_change is a listed miss, because the engine re-times the
-       head 16 cycles late.
+       and the message model ``murphi/flow_messages.m`` (passes). The
+       top-level case top_rate_change (passes).
    * - 3
      - An 18-bit multiplier operand holds the time per byte only from
        k = 126 up, so one MULT18X18D truncates the increment of every flow
@@ -176,8 +175,8 @@ the following table were found.
      - serious
      - The rate write sets F to the lesser of the waiting head's E and
        ``now`` and re-times the head at the new rate (sections 4.7 and 7.1).
-     - ``make -C model test``, case rate_increase_retime (passes).
-       top_rate_change is a listed miss.
+     - ``make -C model test``, case rate_increase_retime (passes), and the
+       top-level case top_rate_change (passes).
    * - b
      - A slow flow released at E can leave anywhere between E and D. At k = 2
        a maximum frame spans 3.08 ms, so the spread alone is worth one frame,

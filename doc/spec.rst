@@ -1578,10 +1578,6 @@ their causes in ``tests/known_misses.txt``.
   a port with a single flow. The RTL scheduler still limits grant-ahead to two
   frames, and the top-level case top_short_frames_full_port fails with frames
   up to 190 us late.
-* Rate change under traffic. The top-level case top_rate_change fails. The
-  flow state engine re-times a waiting head from its own later issue cycle
-  instead of from the F set in the rate write's issue cycle, so E and D come
-  out 16 cycles late (section 4.7).
 * The full-length runs ``make long-egress-offset`` and
   ``make long-port-starvation`` are not written yet and fail as pending.
 * The flow state engine out of context. It reaches 132.0, 136.6 and 119.8 MHz
@@ -2542,8 +2538,8 @@ murphi_refill_after_rate.txt       4.4     the same rule, seen by a refill right
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 14 cases. Twelve pass. The cases
-top_rate_change and top_short_frames_full_port fail and are listed in
-section 9.7 and in ``tests/known_misses.txt``. The worst lateness of each
+Verilator against the reference model in 14 cases. Thirteen pass. The case
+top_short_frames_full_port fails and is listed in section 9.7 and in
+``tests/known_misses.txt``. The worst lateness of each
 passing case lies between 2.6 and 14.0 us, measured at deframing as section
 9.4 describes. The bench simulates two states only (section 9.8).

@@ -47,7 +47,7 @@ full design are recorded under [runs/](runs/).
 | Murphi message model | passes, 2,428,598 states, 69 to 100 s | cee32d1, `make model` |
 | Murphi pipeline model | passes, 11,858,084 states, 131 to 196 s (limit 300 s) | cee32d1, `make model` |
 | Unit benches | 10 benches pass, among them independent benches of the host, line and port units (86, 41 and 49 cases) | 12ac931, `make test-units` |
-| Top-level cases | 12 of 14 pass against the model; the two others are listed misses below | afad4bd, `make test-top` |
+| Top-level cases | 13 of 14 pass against the model, among them the rate change under traffic; the other is a listed miss below | 0ac9df0, `make test-top` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
 | Synthesis of the whole design | 25,128 LUT4, 3,878 CCU2C, 298 DPR16X4, 26,281 FF, 118 DP16KD, 0 MULT18X18D | 9cf85df with the changes listed in runs/2026-12-21-pnr2 |
@@ -60,7 +60,6 @@ full design are recorded under [runs/](runs/).
 | core_clk at 125 MHz, grade 8 | 106.0 to 114.7 MHz on three seeds, limited by the flow state engine and its head output into the scheduler (95 and 101 MHz in the first run) | runs/2026-12-21-pnr2 |
 | Flow state engine out of context | 120 to 137 MHz against 167 MHz | cee32d1, flow/ooc_fse.sh |
 | Scheduler out of context | below 167 MHz | c4ce7bf, flow/ooc_sched.sh |
-| Rate change re-time | listed miss top_rate_change: E and D of a re-timed head 16 cycles late | tests/known_misses.txt |
 | Full-port flow of 64-byte frames | listed miss top_short_frames_full_port: the scheduler RTL still limits grant-ahead to two frames, not 384 words | tests/known_misses.txt |
 | 100 ms window at k = 100 to 500 | missed in the scheduler reference by up to 548 bytes beyond one frame | doc/spec.rst section 9.7 |
 | Hold slack | nextpnr-ecp5 0.11.1 reports no hold analysis; not checked | runs/ |
