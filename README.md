@@ -48,6 +48,7 @@ full design are recorded under [runs/](runs/).
 | Murphi pipeline model | passes, 11,858,084 states, 131 to 196 s (limit 300 s) | cee32d1, `make model` |
 | Unit benches | 10 benches pass, among them independent benches of the host, line and port units (86, 41 and 49 cases) | 12ac931, `make test-units` |
 | Top-level cases | 13 of 14 pass against the model, among them the rate change under traffic; the other is a listed miss below | 0ac9df0, `make test-top` |
+| CI on a clean clone | `make ci` passes in 434 s (lint, constraints, flow settings, model tests, 11 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 3db932b, `.ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
 | Synthesis of the whole design | 25,128 LUT4, 3,878 CCU2C, 298 DPR16X4, 26,281 FF, 118 DP16KD, 0 MULT18X18D | 9cf85df with the changes listed in runs/2026-12-21-pnr2 |
