@@ -8,5 +8,6 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-${OUT_DIR:-$root/build/fse/tb}}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 make -C "$root/tb/flow_engine" run BUILD="$out"
