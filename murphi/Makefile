@@ -10,6 +10,7 @@ CFLAGS  := -O2 -mcx16 -std=c11
 RUMUR   := rumur --threads $(THREADS) --deadlock-detection stuck --quiet
 
 MODELS  := flow_messages flow_pipeline
+CONFIGS := $(shell python3 variants.py --list config)
 PLANTED := $(shell python3 variants.py --list planted)
 LITERAL := $(shell python3 variants.py --list literal)
 
@@ -20,8 +21,8 @@ LITERAL := $(shell python3 variants.py --list literal)
 # Runs
 # ---------------------------------------------------------------------------
 
-all: $(addprefix $(BUILD)/,$(MODELS))
-	@status=0; for model in $(MODELS); do \
+all: $(addprefix $(BUILD)/,$(MODELS) $(CONFIGS))
+	@status=0; for model in $(MODELS) $(CONFIGS); do \
 	  timeout $(LIMIT) $(BUILD)/$$model > $(BUILD)/$$model.log 2>&1; \
 	  python3 verdict.py $$model $(BUILD)/$$model.log $$? || status=1; \
 	done; exit $$status

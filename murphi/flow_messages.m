@@ -41,7 +41,7 @@ type
   Rate      : 0..RATE_MAX;
   PortRate  : 0..FLOWS*RATE_MAX;
   HeadState : enum { NoHead, Waiting, Scheduled };
-  Fate      : enum { Unborn, Admitted, Written, Acked, Committed, Granted,
+  Fate      : enum { Unborn, Admitted, Written, Acked, Lost, Committed, Granted,
                      Delivered, Discarded, Dropped };
 
   Desc : record
@@ -78,9 +78,10 @@ type
   end;
 
   Message : record
-    flow : Flow;
-    desc : Desc;
-    bad  : boolean;
+    flow    : Flow;
+    desc    : Desc;
+    bad     : boolean;
+    failure : boolean;     -- a fill that fails a frame whose write was lost
   end;
 
   HeadKind : enum { NewHead, Retime };
@@ -185,7 +186,7 @@ end;
 function live(f : Flow; s : Seq) : boolean;
 begin
   return fate[f][s] = Admitted | fate[f][s] = Written | fate[f][s] = Acked
-       | fate[f][s] = Committed | fate[f][s] = Granted;
+       | fate[f][s] = Lost | fate[f][s] = Committed | fate[f][s] = Granted;
 end;
 
 -- Live frame whose words cover address a, FRAMES when none
@@ -442,7 +443,7 @@ begin
   undefine commits[LINK_DEPTH-1];
   commit_count := commit_count - 1;
 
-  assert fate[f][d.seq] = Acked "commit before the write acknowledge";
+  assert fate[f][d.seq] = Acked | fate[f][d.seq] = Lost "commit before the write acknowledge";
   alias r : fse[f] do
     assert r.pending > 0 "commit without a pending admission";
     r.pending := r.pending - 1;
@@ -450,6 +451,7 @@ begin
       fate[f][d.seq] := Discarded;
       discarded[f] := discarded[f] + 1;
     else
+      assert fate[f][d.seq] != Lost "partly written frame committed";
       fate[f][d.seq] := Committed;
       if r.frames = on_chip(r) & room(r) then
         install(f, d);
@@ -513,6 +515,7 @@ end;
 
 rule "descriptor fill"
   fill_count > 0 & qm_count < QM_DEPTH
+  & (!fills[0].failure | commit_count < LINK_DEPTH)
 ==>
 var f : Flow;
     m : Message;
@@ -528,18 +531,31 @@ begin
   undefine fills[LINK_DEPTH-1];
   fill_count := fill_count - 1;
 
+  -- A bad fill stops the flow whether or not a fetch is outstanding, and
+  -- it is taken as the answer to one that is.
   alias r : fse[f] do
-    assert r.fetching "descriptor fill without a fetch";
-    assert !r.stopped "descriptor fill for a stopped flow";
-    r.fetching := false;
     if m.bad then
-      stop(f);
+      r.fetching := false;
+      if !r.stopped then
+        stop(f);
+      end;
+    elsif r.stopped then
+      r.fetching := false;
     else
+      assert r.fetching "descriptor fill without a fetch";
+      r.fetching := false;
       r.fetch_ptr := advance(r.fetch_ptr, words(m.desc.size));
       install(f, m.desc);
       undefine c;
       fetch_next(f, false, c);
     end;
+  end;
+
+  -- the queue manager commits the failed frame once its fill is taken
+  if m.failure then
+    commits[commit_count].flow := f;
+    commits[commit_count].desc := m.desc;
+    commit_count := commit_count + 1;
   end;
 end;
 
@@ -673,18 +689,14 @@ begin
     if failing then
       error_flow := c.flow;
     end;
+    m.failure := false;
     push_fill(m);
   end;
 end;
 end;
 
-rule "write acknowledge"
-  ack_count > 0 & commit_count < LINK_DEPTH
-==>
+procedure pop_ack();
 begin
-  fate[ack_queue[0].flow][ack_queue[0].desc.seq] := Acked;
-  commits[commit_count] := ack_queue[0];
-  commit_count := commit_count + 1;
   for i : 0..ACK_DEPTH-1 do
     if i < ACK_DEPTH-1 then
       ack_queue[i] := ack_queue[i+1];
@@ -692,6 +704,35 @@ begin
   end;
   undefine ack_queue[ACK_DEPTH-1];
   ack_count := ack_count - 1;
+end;
+
+-- Commits leave in admission order, so no acknowledge passes a failed frame
+-- whose fill is still on its way.
+rule "write acknowledge"
+  ack_count > 0 & commit_count < LINK_DEPTH & !(fill_count > 0 & fills[0].failure)
+==>
+begin
+  fate[ack_queue[0].flow][ack_queue[0].desc.seq] := Acked;
+  commits[commit_count] := ack_queue[0];
+  commit_count := commit_count + 1;
+  pop_ack();
+end;
+
+-- A reset of the SRAM domain alone loses the acknowledge of a write. The
+-- queue manager fails the frame with a bad fill for its flow, and commits
+-- it after the engine has taken the fill. It counts as the run's one error.
+rule "write lost"
+  ack_count > 0 & fill_count < LINK_DEPTH & isundefined(error_flow)
+==>
+var m : Message;
+begin
+  m := ack_queue[0];
+  fate[m.flow][m.desc.seq] := Lost;
+  error_flow := m.flow;
+  m.bad := true;
+  m.failure := true;
+  push_fill(m);
+  pop_ack();
 end;
 
 -- ===========================================================================

@@ -5,35 +5,52 @@
 -- ===========================================================================
 -- Configuration
 -- ===========================================================================
--- Each rule firing is one core clock cycle. An operation enters the pipeline
--- (issue, age 0) by reading the rate table, reads the record table FRONT
--- cycles later, computes three cycles after that read and writes four cycles
--- after it. The shadow copy applies every operation whole at issue, in issue
--- order, and every computed operand and result is compared with it.
+-- Each rule firing is one core clock cycle, counted at age 0 of the
+-- operation issued in it, when it reads the rate table. The record table is
+-- read in age FRONT, the operand is merged in age MERGE and completed and
+-- computed in age COMPUTE, and the result is written in age WRITE. The
+-- computed record is ready at the end of age COMPUTE+1, too late for the
+-- operation one cycle younger, so the issue rule keeps two operations on
+-- one flow out of adjacent cycles. The shadow copy applies every operation
+-- whole at issue, in issue order, and every operand and result is compared
+-- with it.
+
+-- Refills take the even cycles and sweep SWEEP flow numbers, of which only
+-- the first FLOWS are modelled, so that flows 0 and 1 have odd cycles two,
+-- four and six apart that are not next to their refills. A head update
+-- issues ten cycles after its trigger, which is not a whole sweep, so some
+-- land next to the refill of their flow. A refill of a flow that is not
+-- modelled is an idle cycle here.
 
 -- The record has a policer part (level, timed) and a queue part (k, head,
--- cached). A refill writes only the policer part, so the queue part is
--- bypassed only from the operations two and four cycles older, the policer
--- part from all four.
+-- cached). A refill writes only the policer part. In age MERGE the operand
+-- takes the policer part of the operations five, four and three cycles
+-- older, the queue part of the one four cycles older, and the queue part
+-- of the one two cycles older as it leaves its compute. In age COMPUTE it
+-- takes the policer part of the one two cycles older.
 
 const
   FLOWS     : 2;
-  FRONT     : 4;
-  COMPUTE   : FRONT + 3;
-  WRITE     : FRONT + 4;
-  OLDEST    : FRONT + 7;
+  SWEEP     : 6;
+  FRONT     : 3;
+  MERGE     : 5;
+  COMPUTE   : 6;
+  WRITE     : 8;
+  SEEN      : 9;
+  OLDEST    : 10;
   BURST     : 1;
-  SEQ_DEPTH : 3;
+  CREDITS   : 4;
 
 type
   Flow      : 0..FLOWS-1;
   Age       : 1..OLDEST;
   Rate      : 0..1;
   Level     : 0..BURST;
-  Phase     : 0..2*FLOWS-1;
+  Phase     : 0..2*SWEEP-1;
   HeadState : enum { NoHead, Waiting, Scheduled };
   Kind      : enum { Refill, Admission, Commit, Grant, RateWrite,
                      HeadUpdate, Retime };
+  TriggerKind : enum { NoTrigger, NewHead, Retrigger };
 
   PolicerPart : record
     level  : Level;
@@ -54,29 +71,32 @@ type
   Slot : record
     valid   : boolean;
     queue   : boolean;     -- writes the queue part, every kind but refill
+    credit  : boolean;     -- holds a sequencer credit until its trigger
     kind    : Kind;
     flow    : Flow;
     rate    : Rate;        -- rate table read at issue, or the new rate
     data    : FlowRecord;  -- record read, ages FRONT+1 to COMPUTE
-    result  : FlowRecord;  -- computed record, ages WRITE to OLDEST
+    result  : FlowRecord;  -- computed record, ages COMPUTE+1 to OLDEST
+    trigger : TriggerKind; -- head update asked for, ages COMPUTE+1 to SEEN
     before  : FlowRecord;  -- shadow at issue
     after   : FlowRecord;
   end;
 
-  -- A head update can take its slot three cycles after its trigger is
-  -- computed, the time the engine needs to choose it.
+  -- A trigger computed in age COMPUTE+1 reaches the choice of the next
+  -- operation one cycle later, which chooses two cycles ahead of age 0,
+  -- so it is entered here when its operation is in age SEEN.
   Trigger : record
     flow   : Flow;
     retime : boolean;
-    wait   : 0..3;
   end;
 
 var
   records    : array [Flow] of FlowRecord;
   rate_table : array [Flow] of Rate;
   pipe       : array [Age] of Slot;
-  sequencer  : array [0..SEQ_DEPTH-1] of Trigger;
-  seq_count  : 0..SEQ_DEPTH;
+  sequencer  : array [0..CREDITS-1] of Trigger;
+  seq_count  : 0..CREDITS;
+  credits    : 0..CREDITS;
   phase      : Phase;
   shadow     : array [Flow] of FlowRecord;
 
@@ -133,27 +153,30 @@ begin
   return (kind = RateWrite ? rate : r.q.k);
 end;
 
--- The engine holds one trigger, and a second one may only arrive in the
--- cycle in which the first is chosen.
-procedure push_trigger(f : Flow; retime : boolean);
+-- Operations that can trigger a head update
+function takes_credit(kind : Kind) : boolean;
 begin
-  assert seq_count = 0 | (seq_count = 1 & sequencer[0].wait <= 1)
-    "head update sequencer holds two triggers";
-  sequencer[seq_count].flow := f;
-  sequencer[seq_count].retime := retime;
-  sequencer[seq_count].wait := 3;
-  seq_count := seq_count + 1;
+  return kind = Commit | kind = Grant | kind = RateWrite;
 end;
 
--- Head updates that the computed record asks for
-procedure triggers(kind : Kind; old : FlowRecord; new : FlowRecord; f : Flow);
+-- Head update that the computed record asks for
+function trigger_of(kind : Kind; old : FlowRecord; new : FlowRecord) : TriggerKind;
 begin
   if new.q.head = Waiting & old.q.head != Waiting then
-    push_trigger(f, false);
+    return NewHead;
+  elsif kind = RateWrite & new.q.head = Scheduled then
+    return Retrigger;
+  else
+    return NoTrigger;
   end;
-  if kind = RateWrite & new.q.head = Scheduled then
-    push_trigger(f, true);
-  end;
+end;
+
+procedure push_trigger(f : Flow; retime : boolean);
+begin
+  assert seq_count < CREDITS "head update sequencer overflow";
+  sequencer[seq_count].flow := f;
+  sequencer[seq_count].retime := retime;
+  seq_count := seq_count + 1;
 end;
 
 -- Flow 0 takes every operation. Flow 1 competes for the bypass and the
@@ -161,6 +184,9 @@ end;
 function legal(kind : Kind; f : Flow; r : FlowRecord) : boolean;
 begin
   if (kind = RateWrite | kind = Grant) & f != 0 then
+    return false;
+  end;
+  if takes_credit(kind) & credits = CREDITS then
     return false;
   end;
   switch kind
@@ -175,39 +201,60 @@ begin
   end;
 end;
 
+-- Flow refilled in the even cycle at phase p, SWEEP when it is not modelled
+function refilled(p : Phase) : 0..SWEEP;
+begin
+  return (p / 2 < FLOWS ? p / 2 : SWEEP);
+end;
+
+-- An odd cycle takes no operation on the flow refilled next to it.
+function near(f : Flow) : boolean;
+begin
+  return refilled((phase + 2*SWEEP - 1) % (2*SWEEP)) = f
+       | refilled((phase + 1) % (2*SWEEP)) = f;
+end;
+
 -- ===========================================================================
 -- One clock cycle
 -- ===========================================================================
 
 procedure clock(issue : Slot);
-var x : Slot;
-    operand : FlowRecord;
+var operand : FlowRecord;
 begin
   -- record read, old data when written in the same cycle
   if pipe[FRONT].valid then
     pipe[FRONT].data := records[pipe[FRONT].flow];
   end;
 
-  -- compute, the policer part with bypass from the four older operations
-  -- and the queue part from those two and four cycles older
+  -- operand, the operations five to three cycles older, and the queue
+  -- part of the one two cycles older
+  if pipe[MERGE].valid then
+    alias m : pipe[MERGE] do
+      if pipe[OLDEST].valid & pipe[OLDEST].flow = m.flow then
+        m.data.p := pipe[OLDEST].result.p;
+      end;
+      if pipe[SEEN].valid & pipe[SEEN].flow = m.flow then
+        m.data.p := pipe[SEEN].result.p;
+        if pipe[SEEN].queue then
+          m.data.q := pipe[SEEN].result.q;
+        end;
+      end;
+      if pipe[WRITE].valid & pipe[WRITE].flow = m.flow then
+        m.data.p := pipe[WRITE].result.p;
+      end;
+      if pipe[COMPUTE+1].valid & pipe[COMPUTE+1].flow = m.flow then
+        if pipe[COMPUTE+1].queue then
+          m.data.q := pipe[COMPUTE+1].result.q;
+        end;
+      end;
+    end;
+  end;
+
+  -- operand, the policer part of the operation two cycles older, and
+  -- compute
   if pipe[COMPUTE].valid then
     alias c : pipe[COMPUTE] do
       operand := c.data;
-      if pipe[OLDEST].valid & pipe[OLDEST].flow = c.flow then
-        operand.p := pipe[OLDEST].result.p;
-        if pipe[OLDEST].queue then
-          operand.q := pipe[OLDEST].result.q;
-        end;
-      end;
-      if pipe[WRITE+2].valid & pipe[WRITE+2].flow = c.flow then
-        operand.p := pipe[WRITE+2].result.p;
-      end;
-      if pipe[WRITE+1].valid & pipe[WRITE+1].flow = c.flow then
-        operand.p := pipe[WRITE+1].result.p;
-        if pipe[WRITE+1].queue then
-          operand.q := pipe[WRITE+1].result.q;
-        end;
-      end;
       if pipe[WRITE].valid & pipe[WRITE].flow = c.flow then
         operand.p := pipe[WRITE].result.p;
       end;
@@ -215,12 +262,13 @@ begin
         assert operand = c.before "operation read a stale record";
         c.result := apply(c.kind, operand, c.rate);
         assert c.result = c.after "operation wrote a result that differs from issue order";
-        triggers(c.kind, operand, c.result, c.flow);
+        c.trigger := trigger_of(c.kind, operand, c.result);
       else
         assert operand.p = c.before.p "refill read a stale policer part";
         c.result := apply(c.kind, operand, c.rate);
         assert c.result.p = c.after.p "refill wrote a result that differs from issue order";
         undefine c.result.q;
+        c.trigger := NoTrigger;
       end;
       undefine c.data;
       undefine c.before;
@@ -239,6 +287,19 @@ begin
     end;
   end;
 
+  -- trigger or credit, as the choice two cycles ahead sees it
+  if pipe[SEEN].valid then
+    if pipe[SEEN].trigger != NoTrigger then
+      push_trigger(pipe[SEEN].flow, pipe[SEEN].trigger = Retrigger);
+    elsif pipe[SEEN].credit then
+      credits := credits - 1;
+    end;
+    undefine pipe[SEEN].trigger;
+    undefine pipe[SEEN].credit;
+    undefine pipe[SEEN].queue;
+    undefine pipe[SEEN].result.q;
+  end;
+
   -- advance
   for a : Age do
     if OLDEST + 1 - a > 1 then
@@ -246,14 +307,7 @@ begin
     end;
   end;
   pipe[1] := issue;
-  phase := (phase + 1) % (2 * FLOWS);
-  for i : 0..SEQ_DEPTH-1 do
-    if i < seq_count then
-      if sequencer[i].wait > 0 then
-        sequencer[i].wait := sequencer[i].wait - 1;
-      end;
-    end;
-  end;
+  phase := (phase + 1) % (2 * SWEEP);
 end;
 
 -- Issue reads the rate table. A rate write updates the rate table at issue,
@@ -261,8 +315,10 @@ end;
 procedure issue_operation(kind : Kind; f : Flow);
 var s : Slot;
 begin
+  undefine s;
   s.valid := true;
   s.queue := kind != Refill;
+  s.credit := takes_credit(kind);
   s.kind := kind;
   s.flow := f;
   if kind = RateWrite then
@@ -270,6 +326,9 @@ begin
     rate_table[f] := s.rate;
   elsif kind = Refill | kind = HeadUpdate | kind = Retime then
     s.rate := rate_table[f];
+  end;
+  if s.credit then
+    credits := credits + 1;
   end;
   s.before := shadow[f];
   s.after := apply(kind, shadow[f], atomic_rate(kind, shadow[f], s.rate));
@@ -293,12 +352,18 @@ rule "refill slot"
   phase % 2 = 0
 ==>
 begin
-  issue_operation(Refill, phase / 2);
+  if refilled(phase) < FLOWS then
+    issue_operation(Refill, refilled(phase));
+  else
+    issue_bubble();
+  end;
 end;
 
+-- The oldest trigger goes first unless its flow is refilled next to the
+-- slot, and then the slot may take another operation.
 function head_ready() : boolean;
 begin
-  return seq_count > 0 & sequencer[0].wait = 0;
+  return seq_count > 0 & !near(sequencer[0].flow);
 end;
 
 rule "head update slot"
@@ -307,19 +372,20 @@ rule "head update slot"
 var t : Trigger;
 begin
   t := sequencer[0];
-  for i : 0..SEQ_DEPTH-1 do
-    if i < SEQ_DEPTH-1 then
+  for i : 0..CREDITS-1 do
+    if i < CREDITS-1 then
       sequencer[i] := sequencer[i+1];
     end;
   end;
-  undefine sequencer[SEQ_DEPTH-1];
+  undefine sequencer[CREDITS-1];
   seq_count := seq_count - 1;
+  credits := credits - 1;
   issue_operation(t.retime ? Retime : HeadUpdate, t.flow);
 end;
 
 ruleset kind : Kind; f : Flow do
   rule "operation slot"
-    phase % 2 = 1 & !head_ready() & legal(kind, f, shadow[f])
+    phase % 2 = 1 & !head_ready() & !near(f) & legal(kind, f, shadow[f])
   ==>
   begin
     issue_operation(kind, f);
@@ -354,6 +420,7 @@ begin
   end;
   undefine sequencer;
   seq_count := 0;
+  credits := 0;
   phase := 0;
 end;
 
@@ -378,3 +445,6 @@ invariant "rate table equals the issue-order rate"
   forall f : Flow do
     rate_table[f] = shadow[f].q.k
   end;
+
+invariant "credits cover the sequencer"
+  seq_count <= credits;

@@ -7,7 +7,8 @@
 
     variants.py NAME OUTPUT     write the changed model
     variants.py --expect NAME   print the failure that the change must cause
-    variants.py --list GROUP    print the names in GROUP (planted, literal)
+    variants.py --list GROUP    print the names in GROUP (planted, literal,
+                                config)
 
 Every replaced text must occur exactly once in the model, so a change that
 no longer applies stops the run instead of silently checking the original.
@@ -31,6 +32,12 @@ RATE_TABLE_AT_WRITE = [
      'invariant "rate table equals the issue-order rate" true |\n'),
 ]
 
+# With two flows the head update FIFO holds at most two triggers, so the
+# credits run out only when there is one.
+ONE_CREDIT = [
+    ("  CREDITS   : 4;", "  CREDITS   : 1;"),
+]
+
 NO_DESCRIPTOR_ERROR = [
     ("  & (!failing | (isundefined(error_flow)",
      "  & !failing & (true | (isundefined(error_flow)"),
@@ -43,13 +50,23 @@ VARIANTS = {
          "      r.head_desc := d;\n"),
     ], "deadlock|liveness"),
     "pipeline_no_oldest_bypass": ("planted", "flow_pipeline", [
-        ("      if pipe[OLDEST].valid & pipe[OLDEST].flow = c.flow then",
+        ("      if pipe[OLDEST].valid & pipe[OLDEST].flow = m.flow then",
          "      if false then"),
     ], "read a stale"),
     "pipeline_no_queue_bypass": ("planted", "flow_pipeline", [
-        ("        if pipe[WRITE+1].queue then",
+        ("        if pipe[COMPUTE+1].queue then",
          "        if false then"),
     ], "read a stale"),
+    "pipeline_no_credit": ("planted", "flow_pipeline", ONE_CREDIT + [
+        ("  if takes_credit(kind) & credits = CREDITS then",
+         "  if false then"),
+        ("  credits    : 0..CREDITS;", "  credits    : 0..8;"),
+        ('invariant "credits cover the sequencer"\n',
+         'invariant "credits cover the sequencer" true |\n'),
+    ], "sequencer overflow"),
+
+    # configurations that must pass
+    "pipeline_one_credit": ("config", "flow_pipeline", ONE_CREDIT, ""),
 
     # every head creates or replaces the scheduler entry, and a grant voids
     # no head that is still on its way
@@ -104,7 +121,7 @@ VARIANTS = {
     r.used := r.used - words(r.head_desc.size);'''),
         ("    fetch_next(f, true, c);\n    push_command(c);",
          "    push_command(c);"),
-        ('    assert r.fetching "descriptor fill without a fetch";\n', ""),
+        ('      assert r.fetching "descriptor fill without a fetch";\n', ""),
         ("      undefine c;\n      fetch_next(f, false, c);\n", ""),
     ] + NO_DESCRIPTOR_ERROR, "descriptor installed out of order"),
 
@@ -121,6 +138,22 @@ VARIANTS = {
         ("      if r.frames = on_chip(r) & room(r) then",
          "      if room(r) then"),
     ] + NO_DESCRIPTOR_ERROR, "descriptor installed out of order"),
+
+    # two operations on one flow in consecutive cycles, with the record
+    # computed over two cycles
+    "pipeline_adjacent_operations": ("literal", "flow_pipeline", [
+        ("    phase % 2 = 1 & !head_ready() & !near(f) & legal(kind, f, shadow[f])",
+         "    phase % 2 = 1 & !head_ready() & legal(kind, f, shadow[f])"),
+        ("  return seq_count > 0 & !near(sequencer[0].flow);",
+         "  return seq_count > 0;"),
+    ], "read a stale|stale policer part"),
+
+    # a descriptor fill acts only on an outstanding fetch, so the fill that
+    # fails a frame after an SRAM domain reset is ignored
+    "messages_failure_fill_ignored": ("literal", "flow_messages", [
+        ("    if m.bad then\n      r.fetching := false;\n      if !r.stopped then",
+         "    if m.bad then\n      if r.fetching & !r.stopped then\n        r.fetching := false;"),
+    ], "partly written frame committed"),
 
     # the rate table is a copy of k written back with the record
     "pipeline_rate_table_at_write": ("literal", "flow_pipeline",

@@ -131,46 +131,171 @@ module flow_engine (
     assign clearing = sweep_active;
 
     // =======================================================================
+    // Request registers
+    // =======================================================================
+    // Each request is taken into a register of its own, from which it is
+    // chosen. Ready is formed from that register and the registered choice
+    // only, so a register emptied by its issue is refilled in the same
+    // cycle, and a request taken in one cycle is a candidate from the next.
+    reg         adm_full, cm_full, df_full, gr_full;
+    reg  [9:0]  adm_e_flow, cm_e_flow, df_e_flow, gr_e_flow;
+    reg  [10:0] adm_e_length, cm_e_length, df_e_length;
+    reg  [31:0] cm_e_time, df_e_time;
+    reg         df_e_bad;
+    reg         take_head, take_host, take_fill, take_commit, take_grant, take_admit;
+
+    reg         accepting;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            accepting <= 1'b0;
+        else
+            accepting <= ~sweep_active | sweep_flow == 10'd1023;
+
+    assign adm_ready = accepting & (~adm_full | take_admit);
+    assign cm_ready  = accepting & (~cm_full  | take_commit);
+    assign df_ready  = accepting & (~df_full  | take_fill);
+    assign gr_ready  = accepting & (~gr_full  | take_grant);
+
+    wire adm_load = adm_valid & adm_ready;
+    wire cm_load  = cm_valid & cm_ready;
+    wire df_load  = df_valid & df_ready;
+    wire gr_load  = gr_valid & gr_ready;
+
+    // =======================================================================
     // Issue
     // =======================================================================
-    wire        trig_valid;
-    wire [3:0]  trig_kind;
-    wire [9:0]  trig_flow;
-    wire [10:0] trig_length;
-    wire [31:0] trig_time;
+    // Refills own the even cycles, flow f at now mod 2,048 = 2f, and every
+    // other operation the odd cycles. The operation of an odd cycle is chosen
+    // in the even cycle before it from flags registered in the odd cycle
+    // before that, and it may not be on a flow refilled next to it, so two
+    // operations on one flow never issue in adjacent cycles.
+    wire        seq_any;
+    wire        seq_near;
+    wire        seq_head_retime;
+    wire [9:0]  seq_head_flow;
+    wire [3:0]  seq_kind_0;
+    wire [9:0]  seq_flow_0;
+    wire [10:0] seq_length_0;
+    wire [31:0] seq_time_0;
 
     wire        host_request;
+    wire        host_trigger;
     wire [3:0]  host_kind;
     wire [9:0]  host_flow;
     wire        host_block;
     wire        host_enabling;
     wire        drain_busy;
+    reg         credit_ok;
 
-    wire refill_slot = ~now[0];
-    wire open_slot   = ~sweep_active & ~refill_slot;
-    wire take_refill = ~sweep_active & refill_slot;
+    wire choose_slot = ~sweep_active & ~now[0];
+    wire take_refill = choose_slot;
 
-    // priority in an open slot: head update, host, fill, commit, grant,
-    // admission, with every select formed in parallel
-    wire fill_ok  = df_valid & ~drain_busy;
-    wire admit_ok = adm_valid & ~(host_block & adm_flow == host_flow);
-    wire others   = open_slot & ~trig_valid & ~host_request;
+    // flows refilled next to the coming odd cycle, the same in the odd cycle
+    // before the choice and in the even cycle that chooses
+    reg  [9:0] near_flow_0, near_flow_1;
 
-    wire take_head   = open_slot & trig_valid;
-    wire take_host   = open_slot & ~trig_valid & host_request;
-    wire take_fill   = others & fill_ok;
-    wire take_commit = others & ~fill_ok & cm_valid;
-    wire take_grant  = others & ~fill_ok & ~cm_valid & gr_valid;
-    wire take_admit  = others & ~fill_ok & ~cm_valid & ~gr_valid & admit_ok;
+    always @(posedge clk) begin
+        near_flow_0 <= now[10:1] + 10'd1;
+        near_flow_1 <= now[10:1] + 10'd2;
+    end
 
-    assign df_ready  = take_fill;
-    assign cm_ready  = take_commit;
-    assign gr_ready  = take_grant;
-    assign adm_ready = take_admit;
+    function near;
+        input [9:0] flow;
+        begin
+            near = flow == near_flow_0 | flow == near_flow_1;
+        end
+    endfunction
+
+    // candidate flags, registered a cycle ahead of the choice
+    reg adm_near, cm_near, df_near, gr_near, host_near, adm_of_host;
+
+    always @(posedge clk) begin
+        adm_near    <= adm_load ? near(adm_flow) : near(adm_e_flow);
+        cm_near     <= cm_load  ? near(cm_flow)  : near(cm_e_flow);
+        df_near     <= df_load  ? near(df_flow)  : near(df_e_flow);
+        gr_near     <= gr_load  ? near(gr_flow)  : near(gr_e_flow);
+        host_near   <= near(host_flow);
+        adm_of_host <= adm_load ? adm_flow == host_flow : adm_e_flow == host_flow;
+    end
+
+    // priority: head update, host, fill, commit, grant, admission
+    wire head_ok   = seq_any & ~seq_near;
+    wire host_ok   = host_request & ~host_near & (credit_ok | ~host_trigger);
+    wire fill_ok   = df_full & ~drain_busy & credit_ok & ~df_near;
+    wire commit_ok = cm_full & credit_ok & ~cm_near;
+    wire grant_ok  = gr_full & credit_ok & ~gr_near;
+    wire admit_ok  = adm_full & ~(host_block & adm_of_host) & ~adm_near;
+
+    wire pick_head   = choose_slot & head_ok;
+    wire pick_host   = choose_slot & ~head_ok & host_ok;
+    wire pick_fill   = choose_slot & ~head_ok & ~host_ok & fill_ok;
+    wire pick_commit = choose_slot & ~head_ok & ~host_ok & ~fill_ok & commit_ok;
+    wire pick_grant  = choose_slot & ~head_ok & ~host_ok & ~fill_ok & ~commit_ok & grant_ok;
+    wire pick_admit  = choose_slot & ~head_ok & ~host_ok & ~fill_ok & ~commit_ok & ~grant_ok
+                     & admit_ok;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_head   <= 1'b0;
+            take_host   <= 1'b0;
+            take_fill   <= 1'b0;
+            take_commit <= 1'b0;
+            take_grant  <= 1'b0;
+            take_admit  <= 1'b0;
+        end else begin
+            take_head   <= pick_head;
+            take_host   <= pick_host;
+            take_fill   <= pick_fill;
+            take_commit <= pick_commit;
+            take_grant  <= pick_grant;
+            take_admit  <= pick_admit;
+        end
+    end
+
+    // request registers, emptied in the cycle of their issue
+    wire adm_full_next = adm_load | (adm_full & ~take_admit);
+    wire cm_full_next  = cm_load  | (cm_full  & ~take_commit);
+    wire df_full_next  = df_load  | (df_full  & ~take_fill);
+    wire gr_full_next  = gr_load  | (gr_full  & ~take_grant);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adm_full    <= 1'b0;
+            cm_full     <= 1'b0;
+            df_full     <= 1'b0;
+            gr_full     <= 1'b0;
+        end else begin
+            adm_full    <= adm_full_next;
+            cm_full     <= cm_full_next;
+            df_full     <= df_full_next;
+            gr_full     <= gr_full_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (adm_load) begin
+            adm_e_flow   <= adm_flow;
+            adm_e_length <= adm_length;
+        end
+        if (cm_load) begin
+            cm_e_flow    <= cm_flow;
+            cm_e_length  <= cm_length;
+            cm_e_time    <= cm_time;
+        end
+        if (df_load) begin
+            df_e_flow    <= df_flow;
+            df_e_length  <= df_length;
+            df_e_time    <= df_time;
+            df_e_bad     <= df_bad;
+        end
+        if (gr_load)
+            gr_e_flow    <= gr_flow;
+    end
 
     wire [3:0]  issue_kind =
           {4{take_refill}} & OP_REFILL
-        | {4{take_head}}   & trig_kind
+        | {4{take_head}}   & seq_kind_0
         | {4{take_host}}   & host_kind
         | {4{take_fill}}   & OP_FILL
         | {4{take_commit}} & OP_COMMIT
@@ -178,30 +303,30 @@ module flow_engine (
         | {4{take_admit}}  & OP_ADMIT;
     wire [9:0]  issue_flow =
           {10{take_refill}} & now[10:1]
-        | {10{take_head}}   & trig_flow
+        | {10{take_head}}   & seq_flow_0
         | {10{take_host}}   & host_flow
-        | {10{take_fill}}   & df_flow
-        | {10{take_commit}} & cm_flow
-        | {10{take_grant}}  & gr_flow
-        | {10{take_admit}}  & adm_flow;
+        | {10{take_fill}}   & df_e_flow
+        | {10{take_commit}} & cm_e_flow
+        | {10{take_grant}}  & gr_e_flow
+        | {10{take_admit}}  & adm_e_flow;
     wire [10:0] issue_length =
-          {11{take_head}}   & trig_length
-        | {11{take_fill}}   & df_length
-        | {11{take_commit}} & cm_length
-        | {11{take_admit}}  & adm_length;
+          {11{take_head}}   & seq_length_0
+        | {11{take_fill}}   & df_e_length
+        | {11{take_commit}} & cm_e_length
+        | {11{take_admit}}  & adm_e_length;
     wire [31:0] issue_time =
-          {32{take_head}}   & trig_time
-        | {32{take_fill}}   & df_time
-        | {32{take_commit}} & cm_time;
-    wire        issue_bad = take_fill & df_bad | take_host & host_enabling;
+          {32{take_head}}   & seq_time_0
+        | {32{take_fill}}   & df_e_time
+        | {32{take_commit}} & cm_e_time;
+    wire        issue_bad = take_fill & df_e_bad | take_host & host_enabling;
 
     // =======================================================================
     // Operation stages
     // =======================================================================
-    // An operation is chosen one cycle before its issue and registered in
-    // age 0, when it reads the configuration table. Every operation behaves
-    // as if applied whole in that cycle, in issue order. Kind and flow are
-    // held to age 9, length and time to age 7, bad to age 6.
+    // An operation is registered in age 0, when it reads the configuration
+    // table, and behaves as if applied whole in the cycle before, its issue
+    // cycle, in issue order. Kind and flow are held to age 9, length and
+    // time to age 7, bad to age 6.
     reg [3:0]  arb_kind;
     reg [9:0]  arb_flow;
     reg [10:0] arb_length;
@@ -216,39 +341,57 @@ module flow_engine (
     reg        op_bad    [1:6];
     reg        op_void   [1:8];
 
-    // A grant voids the re-timed heads of its flow that have not yet left,
-    // because the scheduler voids only those it has already received.
+    // Taking a grant from the scheduler voids the re-timed heads of its flow
+    // issued before the grant that have not yet left, because the scheduler
+    // voids only those it has already received. These are the ones in the
+    // pipeline when the grant is taken and the ones issued while the grant
+    // waits in its request register.
+    wire       void_birth = pick_head & seq_head_retime
+                          & (gr_full & gr_e_flow == seq_head_flow | gr_load & gr_flow == seq_head_flow);
     wire [8:0] void_now;
-    assign void_now[0] = take_grant & arb_kind == OP_RETIME & arb_flow == gr_flow;
+    reg        take_void;
+    reg        arb_void;
+
+    assign void_now[0] = gr_load & arb_kind == OP_RETIME & arb_flow == gr_flow;
     genvar a;
     generate
         for (a = 1; a <= 8; a = a + 1) begin : g_void
-            assign void_now[a] = take_grant & op_kind[a] == OP_RETIME & op_flow[a] == gr_flow;
+            assign void_now[a] = gr_load & op_kind[a] == OP_RETIME & op_flow[a] == gr_flow;
         end
     endgenerate
+
+    wire take_void_now = gr_load & take_head & seq_kind_0 == OP_RETIME & seq_flow_0 == gr_flow;
 
     integer i, j;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arb_kind  <= OP_NONE;
             fill_busy <= 1'b0;
+            take_void <= 1'b0;
             for (i = 1; i <= 9; i = i + 1)
                 op_kind[i] <= OP_NONE;
             for (i = 1; i <= 8; i = i + 1)
                 op_void[i] <= 1'b0;
         end else begin
             arb_kind   <= issue_kind;
+            take_void  <= void_birth;
             fill_busy  <= take_fill | arb_kind == OP_FILL | op_kind[1] == OP_FILL
                         | op_kind[2] == OP_FILL | op_kind[3] == OP_FILL | op_kind[4] == OP_FILL
                         | op_kind[5] == OP_FILL | op_kind[6] == OP_FILL | op_kind[7] == OP_FILL;
             op_kind[1] <= arb_kind;
-            op_void[1] <= void_now[0];
+            op_void[1] <= arb_void | void_now[0];
             for (i = 2; i <= 9; i = i + 1)
                 op_kind[i] <= op_kind[i-1];
             for (i = 2; i <= 8; i = i + 1)
                 op_void[i] <= op_void[i-1] | void_now[i-1];
         end
     end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            arb_void <= 1'b0;
+        else
+            arb_void <= take_head & (take_void | take_void_now);
 
     always @(posedge clk) begin
         arb_flow     <= issue_flow;
@@ -329,13 +472,13 @@ module flow_engine (
 
     // configuration and region, ages 3 to 7
     reg  [CFG_W-1:0] cfg3, cfg4, cfg5, cfg6, cfg7;
-    reg  [10:0]      layer1_3, layer1_4, layer1_5, layer1_6, layer1_7;
+    reg  [10:0]      layer1_3, layer1_4, layer1_5, layer1_6;
     reg  [7:0]       words_3,  words_4,  words_5,  words_6,  words_7;
     reg  [19:0]      region_3, region_4, region_5;
     reg  [20:0]      limit_4,  limit_5,  limit_6;
     reg  [19:0]      last_4,   last_5,   last_6,   last_7;
     reg  [35:0]      cap_5,    cap_6,    cap_7;
-    reg  [35:0]      capi_5,   capi_6,   capi_7;
+    reg  [35:0]      capi_5,   capi_6;
     reg  [27:0]      refill_5, refill_6, refill_7;
 
     wire [19:0] base_3 = {cfg3[C_BASE +: 14], 6'd0};
@@ -348,7 +491,7 @@ module flow_engine (
         cfg6     <= cfg5;
         cfg7     <= cfg6;
         layer1_3 <= layer1_2;  layer1_4 <= layer1_3;  layer1_5 <= layer1_4;
-        layer1_6 <= layer1_5;  layer1_7 <= layer1_6;
+        layer1_6 <= layer1_5;
         words_3  <= words_2;   words_4  <= words_3;   words_5  <= words_4;
         words_6  <= words_5;   words_7  <= words_6;
 
@@ -361,7 +504,7 @@ module flow_engine (
 
         cap_5    <= cap_4;     cap_6    <= cap_5;     cap_7    <= cap_6;
         capi_5   <= (cap_4 > {8'd0, rate_i}) ? cap_4 - {8'd0, rate_i} : 36'd0;
-        capi_6   <= capi_5;    capi_7   <= capi_6;
+        capi_6   <= capi_5;
         refill_5 <= rate_i;    refill_6 <= refill_5;  refill_7 <= refill_6;
     end
 
@@ -383,8 +526,6 @@ module flow_engine (
                 one_hot[k] = digit == k[2:0];
         end
     endfunction
-    reg  [34:0] sum_low;
-    reg  [39:0] sum_high;
     reg  [39:0] product_7;
 
     always @(posedge clk) begin
@@ -422,39 +563,60 @@ module flow_engine (
     wire [31:0] part3 = multiple(digit3_5, t_x1, t_x3, t_x5, t_x7);
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The four parts are registered in age 5 and added in age 6, two
+    // carry-save steps ahead of a single carry chain.
+    reg  [31:0] part0_6, part1_6, part2_6;
+    reg  [30:0] part3_6;
+
     always @(posedge clk) begin
-        sum_low   <= {3'd0, part0} + {part1, 3'd0};
-        sum_high  <= {2'd0, part2, 6'd0} + {part3[30:0], 9'd0};
-        product_7 <= {5'd0, sum_low} + sum_high;
+        part0_6 <= part0;
+        part1_6 <= part1;
+        part2_6 <= part2;
+        part3_6 <= part3[30:0];
     end
 
+    wire [39:0] add_0 = {8'd0, part0_6};
+    wire [39:0] add_1 = {5'd0, part1_6, 3'd0};
+    wire [39:0] add_2 = {2'd0, part2_6, 6'd0};
+    wire [39:0] add_3 = {part3_6, 9'd0};
+    wire [39:0] save_s1 = add_0 ^ add_1 ^ add_2;
+    wire [39:0] save_c1 = {add_0[38:0] & add_1[38:0] | add_0[38:0] & add_2[38:0]
+                           | add_1[38:0] & add_2[38:0], 1'b0};
+    wire [39:0] save_s2 = save_s1 ^ save_c1 ^ add_3;
+    wire [39:0] save_c2 = {save_s1[38:0] & save_c1[38:0] | save_s1[38:0] & add_3[38:0]
+                           | save_c1[38:0] & add_3[38:0], 1'b0};
+
+    always @(posedge clk)
+        product_7 <= save_s2 + save_c2;
+
     // =======================================================================
-    // Record tables and bypass, ages 4 to 7
+    // Record tables and bypass, ages 3 to 6
     // =======================================================================
-    // The record is kept in two tables, read in age 4 and written in age 8.
-    // The policer part (level and F) is written by every operation, the
-    // queue part by every operation but a refill. Refills take the even
-    // cycles, so the operations one and three cycles older than an odd
-    // operation are refills, and the queue part is bypassed from the
-    // operations two and four cycles older only. The policer part is
-    // bypassed from all four, the three oldest merged with the table data
-    // in age 6 and the newest in age 7. Data read in the cycle of a write to
-    // the same flow is never used, because a bypass source replaces it.
+    // The record is kept in two tables, read in age 3 and written in age 8.
+    // The table output is registered once more in age 4, because the EBR
+    // has no output register here. The policer part (level and F) is written
+    // by every operation, the queue part by every operation but a refill. No
+    // operation is issued on the flow of the operation one cycle older, so
+    // each one takes its record from the operations two to five cycles
+    // older. The policer part of the three oldest is merged with the table
+    // data in age 5 and that of the newest in age 6. The operations three and
+    // five cycles older than one that uses the queue part are refills, so
+    // the queue part comes from two and four only, both merged in age 5, the
+    // newest straight from the end of its age 7. Data read in the cycle of a
+    // write to the same flow is never used, because a bypass source replaces
+    // it.
     (* no_rw_check *)
     reg  [POL_W-1:0] pol_mem [0:1023];
-    reg  [POL_W-1:0] pol_mem_q;
-    reg  [POL_W-1:0] pol_q;
+    reg  [POL_W-1:0] pol_mem_q, pol_q;
     (* no_rw_check *)
     reg  [QUE_W-1:0] que_mem [0:1023];
-    reg  [QUE_W-1:0] que_mem_q;
-    reg  [QUE_W-1:0] que_q;
+    reg  [QUE_W-1:0] que_mem_q, que_q;
 
-    reg  [POL_W-1:0] pol_8, pol_9, pol_10;
-    reg  [QUE_W-1:0] que_8, que_9, que_10;
-    reg  [POL_W-1:0] pol_pre;
-    (* keep *) reg [2:0] match_level;
-    (* keep *) reg [3:0] match_finish;
-    reg              match_2, match_3, match_4, match_q2, match_q4;
+    reg  [POL_W-1:0] pol_8, pol_9, pol_10, pol_pre;
+    reg  [QUE_W-1:0] que_8, que_9, que_pre;
+    (* keep *) reg [6:0] match_newest;
+    reg  [QUE_W-1:0] que_next;
+    reg              match_3, match_4, match_5, match_q2, match_q4;
 
     wire pol_write = sweep_active | op_kind[8] != OP_NONE;
     wire que_write = sweep_active | (op_kind[8] != OP_NONE & op_kind[8] != OP_REFILL);
@@ -465,45 +627,53 @@ module flow_engine (
             pol_mem[rec_waddr] <= sweep_active ? {POL_W{1'b0}} : pol_8;
         if (que_write)
             que_mem[rec_waddr] <= sweep_active ? {QUE_W{1'b0}} : que_8;
-        pol_mem_q <= pol_mem[op_flow[4]];
-        que_mem_q <= que_mem[op_flow[4]];
+        pol_mem_q <= pol_mem[op_flow[3]];
+        que_mem_q <= que_mem[op_flow[3]];
         pol_q     <= pol_mem_q;
         que_q     <= que_mem_q;
     end
 
     // source matches, formed one cycle ahead of their use
-    wire same_7 = op_kind[7] != OP_NONE & op_flow[7] == op_flow[5];
-    wire same_8 = op_kind[8] != OP_NONE & op_flow[8] == op_flow[5];
-    wire same_9 = op_kind[9] != OP_NONE & op_flow[9] == op_flow[5];
-    wire same_1 = op_kind[7] != OP_NONE & op_flow[7] == op_flow[6];
+    wire same_3 = op_kind[7] != OP_NONE & op_flow[7] == op_flow[4];
+    wire same_4 = op_kind[8] != OP_NONE & op_flow[8] == op_flow[4];
+    wire same_5 = op_kind[9] != OP_NONE & op_flow[9] == op_flow[4];
+    wire same_2 = op_kind[7] != OP_NONE & op_flow[7] == op_flow[5];
+    wire same_q = op_kind[6] != OP_NONE & op_kind[6] != OP_REFILL & op_flow[6] == op_flow[4];
 
     always @(posedge clk) begin
-        match_2  <= same_7;
-        match_3  <= same_8;
-        match_4  <= same_9;
-        match_q2 <= same_7 & op_kind[7] != OP_REFILL;
-        match_q4 <= same_9 & op_kind[9] != OP_REFILL;
-        match_level  <= {3{same_1}};
-        match_finish <= {4{same_1}};
+        match_3      <= same_3;
+        match_4      <= same_4;
+        match_5      <= same_5;
+        match_q4     <= same_4 & op_kind[8] != OP_REFILL;
+        match_q2     <= same_q;
+        match_newest <= {7{same_2}};
+    end
+
+    // age 5
+    // A flag that frames is below four travels with the queue part, formed
+    // ahead for the newest source, to shorten the commit decisions of age 6.
+    wire few_next;
+    reg  few_pre;
+
+    always @(posedge clk) begin
+        pol_pre <= match_3 ? pol_8 : match_4 ? pol_9 : match_5 ? pol_10 : pol_q;
+        que_pre <= match_q2 ? que_next : match_q4 ? que_9 : que_q;
+        few_pre <= match_q2 ? few_next
+                 : match_q4 ? que_9[Q_FRAMES + 2 +: 14] == 14'd0 : que_q[Q_FRAMES + 2 +: 14] == 14'd0;
     end
 
     // age 6
-    wire [QUE_W-1:0] que_op = match_q2 ? que_8 : match_q4 ? que_10 : que_q;
-
-    always @(posedge clk)
-        pol_pre <= match_2 ? pol_8 : match_3 ? pol_9 : match_4 ? pol_10 : pol_q;
-
-    // age 7
-    // The newest source is selected by copies of one match bit, each
-    // driving a quarter of a field, to keep the fan-out of the loop low.
+    // The newest policer source is selected by copies of one match bit, each
+    // driving a part of a field, to keep the fan-out of the loop low.
+    wire [QUE_W-1:0] que_op = que_pre;
     wire [POL_W-1:0] pol_op = {
-        match_finish[3] ? pol_8[P_FINISH + 39 +: 13] : pol_pre[P_FINISH + 39 +: 13],
-        match_finish[2] ? pol_8[P_FINISH + 26 +: 13] : pol_pre[P_FINISH + 26 +: 13],
-        match_finish[1] ? pol_8[P_FINISH + 13 +: 13] : pol_pre[P_FINISH + 13 +: 13],
-        match_finish[0] ? pol_8[P_FINISH      +: 13] : pol_pre[P_FINISH      +: 13],
-        match_level[2]  ? pol_8[P_LEVEL  + 24 +: 12] : pol_pre[P_LEVEL  + 24 +: 12],
-        match_level[1]  ? pol_8[P_LEVEL  + 12 +: 12] : pol_pre[P_LEVEL  + 12 +: 12],
-        match_level[0]  ? pol_8[P_LEVEL       +: 12] : pol_pre[P_LEVEL       +: 12]};
+        match_newest[6] ? pol_8[P_FINISH + 39 +: 13] : pol_pre[P_FINISH + 39 +: 13],
+        match_newest[5] ? pol_8[P_FINISH + 26 +: 13] : pol_pre[P_FINISH + 26 +: 13],
+        match_newest[4] ? pol_8[P_FINISH + 13 +: 13] : pol_pre[P_FINISH + 13 +: 13],
+        match_newest[3] ? pol_8[P_FINISH      +: 13] : pol_pre[P_FINISH      +: 13],
+        match_newest[2] ? pol_8[P_LEVEL  + 24 +: 12] : pol_pre[P_LEVEL  + 24 +: 12],
+        match_newest[1] ? pol_8[P_LEVEL  + 12 +: 12] : pol_pre[P_LEVEL  + 12 +: 12],
+        match_newest[0] ? pol_8[P_LEVEL       +: 12] : pol_pre[P_LEVEL       +: 12]};
 
     // =======================================================================
     // Queue conditions and candidates, age 6
@@ -512,26 +682,27 @@ module flow_engine (
     wire [31:0] q_elig    = que_op[Q_ELIG    +: 32];
     wire [1:0]  q_head    = que_op[Q_HEAD    +: 2];
     wire [10:0] q_hlen    = que_op[Q_HLEN    +: 11];
-    wire [7:0]  q_hwords  = que_op[Q_HWORDS  +: 8];
     wire [15:0] q_frames  = que_op[Q_FRAMES  +: 16];
     wire [7:0]  q_pending = que_op[Q_PENDING +: 8];
+    wire        q_fetch   = que_op[Q_FETCH];
+    wire [1:0]  q_ccount  = que_op[Q_CCOUNT  +: 2];
+    wire [10:0] q_c0len   = que_op[Q_C0LEN   +: 11];
+    wire [7:0]  q_hwords  = que_op[Q_HWORDS  +: 8];
     wire [19:0] q_used    = que_op[Q_USED    +: 20];
     wire [19:0] q_wptr    = que_op[Q_WPTR    +: 20];
     wire [19:0] q_rptr    = que_op[Q_RPTR    +: 20];
     wire [19:0] q_fptr    = que_op[Q_FPTR    +: 20];
-    wire        q_fetch   = que_op[Q_FETCH];
-    wire [1:0]  q_ccount  = que_op[Q_CCOUNT  +: 2];
-    wire [10:0] q_c0len   = que_op[Q_C0LEN   +: 11];
 
     wire [3:0]  b_kind   = op_kind[6];
     wire [10:0] b_length = op_length[6];
     wire        b_bad    = op_bad[6];
 
-    reg  [31:0] now_6;
+    reg  [31:0] now_6, back_6;
     reg  [20:0] neg_region_6;
 
     always @(posedge clk) begin
         now_6        <= now - 32'd6;
+        back_6       <= now - 32'h4000_0006;
         neg_region_6 <= 21'd0 - {1'b0, region_5};
     end
 
@@ -577,22 +748,31 @@ module flow_engine (
     wire        q_sched    = q_head == HEAD_SCHED;
     wire [1:0]  on_chip    = {1'b0, q_has} + q_ccount;
     wire        room       = on_chip != 2'd3;
-    wire        all_chip   = q_frames[15:2] == 14'd0 & q_frames[1:0] == on_chip;
-    wire        gt_cache   = q_frames[15:2] != 14'd0 | {1'b0, q_frames[1:0]} > {1'b0, q_ccount} + 3'd1;
-    wire        gt_chip    = q_frames[15:2] != 14'd0 | {1'b0, q_frames[1:0]} > {1'b0, on_chip} + 3'd1;
+    wire        q_few      = few_pre;
+    wire        no_frames  = q_few & q_frames[1:0] == 2'd0;
+    wire        all_chip   = q_few & q_frames[1:0] == on_chip;
+    wire        gt_cache   = ~q_few | {1'b0, q_frames[1:0]} > {1'b0, q_ccount} + 3'd1;
+    wire        gt_chip    = ~q_few | {1'b0, q_frames[1:0]} > {1'b0, on_chip} + 3'd1;
     wire        hlen_match = q_hlen == b_length;
-    wire        live       = q_frames != 16'd0 | q_pending != 8'd0 | q_has;
+    wire        live       = ~no_frames | q_pending != 8'd0 | q_has;
+
     wire        room_ring  = ~limit_6[20] & q_used <= limit_6[19:0] & q_pending != 8'hFF;
     wire        now_first  = $signed(now_6 - q_elig) < 0;
     wire        enable_6   = cfg6[C_ENABLE];
     wire        rate0_6    = cfg6[C_K +: 9] == 9'd0;
 
-    wire is_commit_6 = b_kind == OP_COMMIT;
-    wire is_grant_6  = b_kind == OP_GRANT;
-    wire is_fill_6   = b_kind == OP_FILL;
-    wire is_admit_6  = b_kind == OP_ADMIT;
+    // kinds decoded in age 5
+    reg  is_commit_6, is_grant_6, is_fill_6, is_admit_6, is_clear_6;
 
-    wire cl_ok    = b_kind == OP_CLEAR & q_frames == 16'd0 & q_pending == 8'd0;
+    always @(posedge clk) begin
+        is_commit_6 <= op_kind[5] == OP_COMMIT;
+        is_grant_6  <= op_kind[5] == OP_GRANT;
+        is_fill_6   <= op_kind[5] == OP_FILL;
+        is_admit_6  <= op_kind[5] == OP_ADMIT;
+        is_clear_6  <= op_kind[5] == OP_CLEAR;
+    end
+
+    wire cl_ok    = is_clear_6 & no_frames & q_pending == 8'd0;
     wire cm_place = is_commit_6 & ~q_stopped & all_chip & room;
     wire gr_ok    = is_grant_6 & q_sched;
     wire gr_move  = gr_ok & q_ccount != 2'd0;
@@ -614,6 +794,7 @@ module flow_engine (
     reg              d_adm_pre, d_rate_other, d_finish_keep, d_level_keep;
     reg              d_cfg_fill, d_cfg_cap;
     reg  [15:0]      n_frames_inc, n_frames_dec;
+    reg              few_inc_7, few_dec_7, few_keep_7;
     reg  [7:0]       n_pending_inc, n_pending_dec;
     reg  [19:0]      n_used_add, n_used_sub;
     reg  [19:0]      n_wptr, n_rptr, n_fptr, n_rptr_data;
@@ -659,6 +840,9 @@ module flow_engine (
         d_q_sched     <= q_sched;
         d_q_wait      <= q_wait;
 
+        few_inc_7     <= q_few & q_frames[1:0] != 2'd3;
+        few_dec_7     <= q_few | q_frames[15:2] == 14'd1 & q_frames[1:0] == 2'd0;
+        few_keep_7    <= q_few;
         n_frames_inc  <= q_frames + 16'd1;
         n_frames_dec  <= q_frames - 16'd1;
         n_pending_inc <= q_pending + 8'd1;
@@ -695,76 +879,71 @@ module flow_engine (
 
     always @(posedge clk) begin
         now_7  <= now_6;
-        back_7 <= now_6 - 32'h4000_0000;
+        back_7 <= back_6;
     end
 
     // =======================================================================
-    // Policer part, age 7
+    // Policer part, ages 6 and 7
     // =======================================================================
-    // The policer part is computed twice, once from the newest source and
-    // once from the merged older sources, and the result is selected at the
-    // end, so that every path of the one-cycle loop starts at a register.
-    // Each field takes one compare, one add and one select. The sums are
-    // kept apart so that synthesis does not share one adder between them,
-    // which would put the select ahead of the carry chain.
+    // Every compare and sum on the record is formed in age 6 and registered,
+    // and age 7 selects, so the loop through the newest bypass source takes
+    // two cycles. The sums are kept apart so that synthesis does not share
+    // one adder between them, which would put the select ahead of the carry
+    // chain.
+    wire [35:0] level  = pol_op[P_LEVEL  +: 36];
+    wire [51:0] finish = pol_op[P_FINISH +: 52];
+
+    reg  [35:0] level_7, level_sum_7;
+    reg  [51:0] finish_7;
+    reg  [19:0] charged_7;
+    reg  [1:0]  conform_7;
+    reg         level_top_7, over_cap_7, stale_7, a_later_7, f_later_7;
+
+    always @(posedge clk) begin
+        level_7     <= level;
+        finish_7    <= finish;
+        level_sum_7 <= level + {8'd0, refill_6};
+        charged_7   <= level[35:16] - {9'd0, layer1_6};
+        conform_7   <= {2{level[35:16] >= {9'd0, layer1_6}}};
+        level_top_7 <= level >= capi_6;
+        over_cap_7  <= level > cap_6;
+        stale_7     <= $signed(finish[51:20] - back_6) < 0;
+        a_later_7   <= $signed(finish[51:20] - op_time[6]) < 0;
+        f_later_7   <= $signed(now_6 - finish[51:20]) < 0;
+    end
+
     (* keep *) wire [51:0] d_from_a = {c_time, 20'd0} + {12'd0, product_7};
+    (* keep *) wire [51:0] d_from_f = finish_7 + {12'd0, product_7};
 
-    wire [POL_W-1:0] source [0:1];
-    assign source[0] = pol_8;
-    assign source[1] = pol_pre;
+    // each term is one LUT of an early select and a late compare
+    wire [35:0] level_t1 = {36{k_refill}} & (level_top_7 ? cap_7 : level_sum_7);
+    wire [35:0] level_t2 = {36{d_adm_pre}} & (conform_7[0] ? {charged_7, level_7[15:0]} : level_7);
+    wire [35:0] level_t3 = {36{d_cfg_fill}} & cap_7 | {36{d_cfg_cap}} & (over_cap_7 ? cap_7 : level_7);
+    wire [35:0] level_t4 = {36{d_level_keep}} & level_7;
 
-    genvar v;
-    generate
-        for (v = 0; v < 2; v = v + 1) begin : g_pol
-            wire [35:0] level  = source[v][P_LEVEL  +: 36];
-            wire [51:0] finish = source[v][P_FINISH +: 52];
+    wire [51:0] fin_t1 = {52{k_refill}} & (stale_7 ? {back_7, 20'd0} : finish_7);
+    wire [51:0] fin_t2 = {52{d_hu_ok}} & (a_later_7 ? d_from_a : d_from_f) | {52{d_rt_ok}} & d_from_f;
+    wire [51:0] fin_t3 = {52{d_rw_sched}} & {n_e_retime, 20'd0};
+    wire [51:0] fin_t4 = {52{d_rate_other}} & (f_later_7 ? {now_7, 20'd0} : finish_7);
+    wire [51:0] fin_t5 = {52{d_finish_keep}} & finish_7;
 
-            wire        conform   = level[35:16] >= {9'd0, layer1_7};
-            (* keep *) wire conform_q = level[35:16] >= {9'd0, layer1_7};
-            (* keep *) wire [19:0] charged   = level[35:16] - {9'd0, layer1_7};
-            (* keep *) wire [35:0] level_sum = level + {8'd0, refill_7};
-            wire        level_top = level >= capi_7;
-            wire        over_cap  = level > cap_7;
-            wire        stale     = $signed(finish[51:20] - back_7) < 0;
-            wire        a_later   = $signed(finish[51:20] - c_time) < 0;
-            (* keep *) wire a_later_q = $signed(finish[51:20] - c_time) < 0;
-            wire        f_later   = $signed(now_7 - finish[51:20]) < 0;
-            (* keep *) wire [51:0] d_from_f = finish + {12'd0, product_7};
+    wire [35:0] level_next  = level_t1 | level_t2 | level_t3 | level_t4;
+    wire [51:0] finish_next = fin_t1 | fin_t2 | fin_t3 | fin_t4 | fin_t5;
+    wire [31:0] head_elig   = a_later_7 ? c_time : finish_7[51:20];
+    wire [31:0] head_from   = finish_7[51:20];
 
-            // each term is one LUT of an early select and a late compare
-            wire [35:0] level_t1 = {36{k_refill}} & (level_top ? cap_7 : level_sum);
-            wire [35:0] level_t2 = {36{d_adm_pre}} & (conform ? {charged, level[15:0]} : level);
-            wire [35:0] level_t3 = {36{d_cfg_fill}} & cap_7 | {36{d_cfg_cap}} & (over_cap ? cap_7 : level);
-            wire [35:0] level_t4 = {36{d_level_keep}} & level;
+    // queue fields that follow the policer test
+    wire        conform_q    = conform_7[1];
+    wire        admitted     = d_adm_pre & conform_q;
+    wire [7:0]  pending_next = {8{admitted}} & n_pending_inc
+                             | {8{d_pending_dec}} & n_pending_dec
+                             | {8{~admitted & ~d_pending_dec}} & que_7[Q_PENDING +: 8];
+    wire [19:0] used_next    = {20{admitted}} & n_used_add
+                             | {20{d_gr_ok}} & n_used_sub
+                             | {20{~admitted & ~d_gr_ok & ~d_ring_zero}} & que_7[Q_USED +: 20];
+    wire [19:0] wptr_next    = {20{admitted}} & n_wptr
+                             | {20{~admitted & ~d_ring_zero}} & o_wptr;
 
-            wire [51:0] fin_t1 = {52{k_refill}} & (stale ? {back_7, 20'd0} : finish);
-            wire [51:0] fin_t2 = {52{d_hu_ok}} & (a_later ? d_from_a : d_from_f) | {52{d_rt_ok}} & d_from_f;
-            wire [51:0] fin_t3 = {52{d_rw_sched}} & {n_e_retime, 20'd0};
-            wire [51:0] fin_t4 = {52{d_rate_other}} & (f_later ? {now_7, 20'd0} : finish);
-            wire [51:0] fin_t5 = {52{d_finish_keep}} & finish;
-
-            wire [35:0] level_next  = level_t1 | level_t2 | level_t3 | level_t4;
-            wire [51:0] finish_next = fin_t1 | fin_t2 | fin_t3 | fin_t4 | fin_t5;
-            wire [31:0] head_elig   = a_later_q ? c_time : finish[51:20];
-
-            // queue fields that follow the policer test
-            wire        admitted     = d_adm_pre & conform_q;
-            wire [7:0]  pending_next = {8{admitted}} & n_pending_inc
-                                     | {8{d_pending_dec}} & n_pending_dec
-                                     | {8{~admitted & ~d_pending_dec}} & que_7[Q_PENDING +: 8];
-            wire [19:0] used_next    = {20{admitted}} & n_used_add
-                                     | {20{d_gr_ok}} & n_used_sub
-                                     | {20{~admitted & ~d_gr_ok & ~d_ring_zero}} & que_7[Q_USED +: 20];
-            wire [19:0] wptr_next    = {20{admitted}} & n_wptr
-                                     | {20{~admitted & ~d_ring_zero}} & o_wptr;
-        end
-    endgenerate
-
-    wire        conform_q = match_level[0] ? g_pol[0].conform_q : g_pol[1].conform_q;
-    wire [31:0] head_elig = match_finish[0] ? g_pol[0].head_elig : g_pol[1].head_elig;
-    wire [31:0] head_from = match_finish[0] ? g_pol[0].finish[51:20] : g_pol[1].finish[51:20];
-
-    reg  [QUE_W-1:0] que_next;
     reg  [POL_W-1:0] pol_next;
 
     always @* begin
@@ -787,9 +966,9 @@ module flow_engine (
             : k_clear   ? 16'd0
             : que_7[Q_FRAMES +: 16];
 
-        que_next[Q_PENDING +: 8] = match_level[1] ? g_pol[0].pending_next : g_pol[1].pending_next;
-        que_next[Q_USED    +: 20] = match_level[1] ? g_pol[0].used_next : g_pol[1].used_next;
-        que_next[Q_WPTR    +: 20] = match_level[2] ? g_pol[0].wptr_next : g_pol[1].wptr_next;
+        que_next[Q_PENDING +: 8]  = pending_next;
+        que_next[Q_USED    +: 20] = used_next;
+        que_next[Q_WPTR    +: 20] = wptr_next;
         que_next[Q_RPTR +: 20] = d_gr_ok ? n_rptr : d_ring_zero ? 20'd0 : que_7[Q_RPTR +: 20];
         que_next[Q_FPTR +: 20] = d_place ? n_fptr : d_ring_zero ? 20'd0 : o_fptr;
 
@@ -813,14 +992,10 @@ module flow_engine (
             | {32{~d_hu_ok & ~d_rt_ok}} & que_7[Q_ELIG +: 32];
     end
 
+    assign few_next = d_cm_keep ? few_inc_7 : d_gr_ok ? few_dec_7 : (d_fl_stop | k_clear) | few_keep_7;
+
     always @*
-        pol_next = {match_finish[3] ? g_pol[0].finish_next[39 +: 13] : g_pol[1].finish_next[39 +: 13],
-                    match_finish[2] ? g_pol[0].finish_next[26 +: 13] : g_pol[1].finish_next[26 +: 13],
-                    match_finish[1] ? g_pol[0].finish_next[13 +: 13] : g_pol[1].finish_next[13 +: 13],
-                    match_finish[0] ? g_pol[0].finish_next[0  +: 13] : g_pol[1].finish_next[0  +: 13],
-                    match_level[2]  ? g_pol[0].level_next[24 +: 12]  : g_pol[1].level_next[24 +: 12],
-                    match_level[1]  ? g_pol[0].level_next[12 +: 12]  : g_pol[1].level_next[12 +: 12],
-                    match_level[0]  ? g_pol[0].level_next[0  +: 12]  : g_pol[1].level_next[0  +: 12]};
+        pol_next = {finish_next, level_next};
 
     // events
     wire [3:0]  c_kind          = kind_7;
@@ -845,36 +1020,86 @@ module flow_engine (
     // =======================================================================
     // Head update sequencer
     // =======================================================================
-    // One entry is enough. A trigger is computed in age 7 of an operation
-    // chosen in an odd cycle, which is an odd cycle again, and the head
-    // update is chosen two cycles later ahead of every other source, in the
-    // cycle in which the next trigger can be computed.
-    reg        seq_valid;
-    reg [3:0]  seq_kind;
-    reg [9:0]  seq_flow;
-    reg [10:0] seq_length;
-    reg [31:0] seq_time;
+    // Triggers wait in a FIFO of four, because a head update may not issue
+    // next to the refill of its flow. An operation that can trigger one
+    // (commit, fill, grant, rate write) holds a credit from its issue until
+    // its age 7 finds no trigger, or else until the head update issues, and
+    // none is chosen without a free credit, so the FIFO cannot overflow. The
+    // FIFO shifts towards entry 0, which is the next head update.
+    localparam [2:0] CREDITS = 3'd4;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            seq_valid <= 1'b0;
-        else
-            seq_valid <= ev_trig | (seq_valid & ~take_head);
+    reg  [56:0] seq_entry [0:3];
+    reg  [2:0]  seq_count;
+    reg  [2:0]  credits;
+    reg         seq_any_q, seq_near_q, seq_retime_q;
+    reg  [9:0]  seq_flow_q;
+    reg         seq_push, seq_pop;
+    reg  [56:0] seq_push_entry;
+
+    // Triggers and head update issues fall in odd cycles only, so the FIFO
+    // takes them a cycle later, from registers, and holds its next head
+    // again by the next issue. The choice in between uses flags formed from
+    // the FIFO as it will be.
+    wire [56:0] seq_new = {ev_trig_kind, op_flow[7], ev_trig_length, ev_trig_time};
+    wire [2:0]  seq_count_now = seq_count + {2'd0, seq_push} - {2'd0, seq_pop};
+    wire [2:0]  seq_count_next = seq_count_now + {2'd0, ev_trig} - {2'd0, take_head};
+    wire [1:0]  seq_head_pick  = take_head ? (seq_count_now == 3'd1 ? 2'd2 : 2'd1)
+                               : (seq_count_now == 3'd0 ? 2'd2 : 2'd0);
+    wire [13:0] seq_head_next  = seq_head_pick == 2'd2 ? seq_new[56:43]
+                               : seq_head_pick == 2'd1 ? seq_entry[1][56:43] : seq_entry[0][56:43];
+    wire [2:0]  seq_near_each  = {near(seq_new[52:43]), near(seq_entry[1][52:43]), near(seq_entry[0][52:43])};
+
+    wire credit_taken = take_fill | take_commit | take_grant | (take_host & host_trigger);
+    wire credit_free  = (kind_7 == OP_COMMIT | kind_7 == OP_FILL | kind_7 == OP_GRANT
+                       | kind_7 == OP_RATE) & ~ev_trig;
+    wire [2:0] credits_next = credits + {2'd0, credit_taken} - {2'd0, credit_free}
+                            - {2'd0, take_head};
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_seq
+            always @(posedge clk)
+                if (seq_pop)
+                    seq_entry[q] <= (seq_push && seq_count == q + 1) ? seq_push_entry
+                                  : seq_entry[(q + 1) % 4];
+                else if (seq_push && seq_count == q)
+                    seq_entry[q] <= seq_push_entry;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        seq_push_entry <= seq_new;
+        seq_near_q     <= seq_near_each[seq_head_pick];
+        seq_retime_q   <= seq_head_next[13:10] == OP_RETIME;
+        seq_flow_q     <= seq_head_next[9:0];
     end
 
-    always @(posedge clk)
-        if (ev_trig) begin
-            seq_kind   <= ev_trig_kind;
-            seq_flow   <= op_flow[7];
-            seq_length <= ev_trig_length;
-            seq_time   <= ev_trig_time;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_push  <= 1'b0;
+            seq_pop   <= 1'b0;
+            seq_count <= 3'd0;
+            seq_any_q <= 1'b0;
+            credits   <= 3'd0;
+            credit_ok <= 1'b0;
+        end else begin
+            seq_push  <= ev_trig;
+            seq_pop   <= take_head;
+            seq_count <= seq_count_now;
+            seq_any_q <= seq_count_next != 3'd0;
+            credits   <= credits_next;
+            credit_ok <= credits_next < CREDITS;
         end
+    end
 
-    assign trig_valid  = seq_valid;
-    assign trig_kind   = seq_kind;
-    assign trig_flow   = seq_flow;
-    assign trig_length = seq_length;
-    assign trig_time   = seq_time;
+    assign seq_any         = seq_any_q;
+    assign seq_head_retime = seq_retime_q;
+    assign seq_head_flow   = seq_flow_q;
+    assign seq_near     = seq_near_q;
+    assign seq_kind_0   = seq_entry[0][56:53];
+    assign seq_flow_0   = seq_entry[0][52:43];
+    assign seq_length_0 = seq_entry[0][42:32];
+    assign seq_time_0   = seq_entry[0][31:0];
 
     // =======================================================================
     // Write stage and outputs, age 8
@@ -898,6 +1123,7 @@ module flow_engine (
     reg  [19:0] out_last;
     reg  [1:0]  out_port;
     reg  [11:0] out_window;
+    reg  [31:0] out_late;
     reg  [31:0] out_now;
 
     always @(posedge clk or negedge rst_n) begin
@@ -916,13 +1142,16 @@ module flow_engine (
         end
     end
 
+    // E + W of a new or re-timed head, for its release time below
+    wire [31:0] late_from_a = c_time + {12'd0, cfg7[C_WINDOW +: 12], 8'd0};
+    wire [31:0] late_from_f = finish_7[51:20] + {12'd0, cfg7[C_WINDOW +: 12], 8'd0};
+
     always @(posedge clk) begin
         pol_8            <= pol_next;
         pol_9            <= pol_8;
         pol_10           <= pol_9;
         que_8            <= que_next;
         que_9            <= que_8;
-        que_10           <= que_9;
         out_cause_flags  <= ev_cause_flags;
         out_conform      <= conform_q;
         out_stat_admit   <= ev_stat_admit;
@@ -937,10 +1166,12 @@ module flow_engine (
         out_last         <= last_7;
         out_port         <= cfg7[C_PORT +: 2];
         out_window       <= cfg7[C_WINDOW +: 12];
+        out_late         <= d_hu_ok & a_later_7 ? late_from_a : late_from_f;
         out_now          <= now_7;
     end
 
-    // admission cause, and release time R = max(E, D - W) of the new head
+    // admission cause, and release time R = max(E, D - W) of the new head,
+    // compared as E + W against D with E + W formed in age 7
     wire [1:0]  out_cause = out_cause_flags[2]                  ? 2'd3
                           : (out_cause_flags[1] | ~out_conform) ? 2'd1
                           : ~out_cause_flags[0]                 ? 2'd2 : 2'd0;
@@ -948,16 +1179,19 @@ module flow_engine (
     wire [31:0] out_eligible  = que_8[Q_ELIG +: 32];
     wire [31:0] out_deadline  = pol_8[P_FINISH + 20 +: 32];
     wire [31:0] early         = out_deadline - {12'd0, out_window, 8'd0};
-    wire [31:0] release_time  = $signed(out_eligible - early) < 0 ? early : out_eligible;
+    wire [31:0] release_time  = $signed(out_late - out_deadline) < 0 ? early : out_eligible;
 
-    // Large discard counts leave in several events. Only a fill can stop a
-    // flow, so one fill at a time is let into the pipeline (fill_busy covers
-    // ages 0 to 8) and none while a count is draining.
+    // Large discard counts leave in several events, in the cycles that no
+    // other event takes. Only a fill can stop a flow, so one fill at a time
+    // is let into the pipeline (fill_busy covers its issue to age 8) and
+    // none while a count is draining.
     reg         drain_valid;
     reg  [9:0]  drain_flow;
     reg  [15:0] drain_count;
 
-    wire [15:0] stat_first = out_stat_count > 16'd2047 ? 16'd2047 : out_stat_count;
+    wire        stat_big   = out_stat_count[15:11] != 5'd0;
+    wire        drain_big  = drain_count[15:11] != 5'd0;
+    wire [10:0] stat_first = stat_big ? 11'd2047 : out_stat_count[10:0];
 
     assign drain_busy = drain_valid | fill_busy;
 
@@ -976,11 +1210,11 @@ module flow_engine (
             flow_stopped <= out_stop;
             if (out_stat) begin
                 st_valid <= 1'b1;
-                if (out_stat_count > 16'd2047)
+                if (stat_big)
                     drain_valid <= 1'b1;
             end else if (drain_valid) begin
                 st_valid <= 1'b1;
-                if (drain_count <= 16'd2047)
+                if (!drain_big)
                     drain_valid <= 1'b0;
             end else begin
                 st_valid <= 1'b0;
@@ -1009,17 +1243,20 @@ module flow_engine (
         hd_deadline   <= out_deadline;
         hd_length     <= out_length;
 
+        if (out_stat & out_stop) begin
+            drain_flow  <= op_flow[8];
+            drain_count <= stat_big ? out_stat_count - 16'd2047 : 16'd0;
+        end
+
         if (out_stat) begin
             st_flow     <= op_flow[8];
             st_kind     <= out_stat_kind;
-            st_length   <= stat_first[10:0];
-            drain_flow  <= op_flow[8];
-            drain_count <= out_stat_count - stat_first;
+            st_length   <= stat_first;
         end else if (drain_valid) begin
             st_flow     <= drain_flow;
             st_kind     <= ST_DISCARD;
-            st_length   <= drain_count > 16'd2047 ? 11'd2047 : drain_count[10:0];
-            drain_count <= drain_count > 16'd2047 ? drain_count - 16'd2047 : 16'd0;
+            st_length   <= drain_big ? 11'd2047 : drain_count[10:0];
+            drain_count <= drain_big ? drain_count - 16'd2047 : 16'd0;
         end
     end
 
@@ -1032,14 +1269,14 @@ module flow_engine (
     // k, decides, and only then issues the write, so the configuration table
     // is written only by writes that are accepted. Admissions of the flow
     // wait meanwhile, which keeps the flow's liveness fixed.
-    localparam [2:0] H_IDLE = 3'd0, H_PROBE = 3'd1, H_PROBE_WAIT = 3'd2,
-                     H_SUM = 3'd3, H_CHECK = 3'd4, H_DECIDE = 3'd5, H_WRITE = 3'd6,
-                     H_WRITE_WAIT = 3'd7;
+    localparam [3:0] H_IDLE = 4'd0, H_PROBE = 4'd1, H_PROBE_WAIT = 4'd2, H_SELECT = 4'd3,
+                     H_SUM = 4'd4, H_CHECK = 4'd5, H_DECIDE = 4'd6, H_WRITE = 4'd7,
+                     H_WRITE_WAIT = 4'd8;
 
     localparam [2:0] CMD_READ = 3'd1, CMD_CONFIG = 3'd2, CMD_RATE = 3'd3,
                      CMD_CLEAR = 3'd4;
 
-    reg  [2:0]       h_state;
+    reg  [3:0]       h_state;
     reg  [2:0]       h_command;
     reg  [3:0]       h_wait;
     reg  [9:0]       flow_number;
@@ -1058,18 +1295,28 @@ module flow_engine (
     reg  [CFG_W-1:0] probe_config;
     reg  [27:0]      probe_refill;
     reg              probe_live;
+    reg  [1:0]       sum_select;
+    reg  [9:0]       port_sum;
+    reg              port_same;
     reg  [10:0]      sum_port;
     reg  [11:0]      sum_line;
     reg  [12:0]      burst_min;
-    reg  [9:0]       new_sum_old, new_sum_new;
-    reg              check_rates, check_moved;
+    reg              burst_low;
+    reg  [19:0]      burst_value;
+    reg  [9:0]       new_sum_old;
+    reg  [10:0]      port_total;
+    reg  [11:0]      line_total;
+    reg              check_moved;
     reg  [19:0]      check_burst;
     reg  [CFG_W-1:0] write_config;
     reg  [3:0]       write_kind;
     reg              write_enabling;
     reg  [9:0]       rate_sum [0:3];
+    reg              sums_armed;
+    reg  [3:0]       sum_old_port, sum_new_port;
 
     assign host_request  = h_state == H_PROBE | h_state == H_WRITE;
+    assign host_trigger  = h_state == H_WRITE & write_kind == OP_RATE;
     assign host_kind     = h_state == H_PROBE ? OP_READ : write_kind;
     assign host_flow     = flow_number;
     assign host_block    = h_state != H_IDLE;
@@ -1086,7 +1333,7 @@ module flow_engine (
     reg             clear_done, clear_ok;
 
     always @(posedge clk) begin
-        read_pol    <= pol_op;
+        read_pol    <= {finish_7, level_7};
         read_que    <= que_7;
         read_config <= cfg7;
         read_refill <= refill_7;
@@ -1116,18 +1363,48 @@ module flow_engine (
     // the write being decided
     wire        w_rate   = h_command == CMD_RATE;
     wire [1:0]  w_port   = w_rate ? p_port : reg_port;
-    wire [10:0] w_port_base = {1'b0, rate_sum[w_port]} - (w_port == p_port ? {2'd0, p_k} : 11'd0);
+    wire [10:0] w_port_base = {1'b0, port_sum} - (port_same ? {2'd0, p_k} : 11'd0);
     wire [11:0] w_line_base = {1'b0, line_rate} - {3'd0, p_k};
     wire [12:0] w_bmin   = 13'd3084 + {1'b0, probe_refill[27:16]} + {12'd0, |probe_refill[15:0]};
-    wire [19:0] w_burst  = w_rate ? probe_config[C_BURST +: 20] : reg_burst;
+    wire [19:0] w_burst  = burst_value;
     wire        w_moved  = reg_port != p_port | reg_k != p_k
                          | reg_base != probe_config[C_BASE +: 14]
                          | reg_size != probe_config[C_SIZE +: 14];
 
+    // port sum of the write, read in H_SUM a cycle after its port is known
+    always @(posedge clk) begin
+        port_sum     <= rate_sum[sum_select];
+        port_same    <= sum_select == p_port;
+        sum_old_port <= 4'd1 << p_port;
+        sum_new_port <= 4'd1 << w_port;
+    end
+
+    // The port sums change with the write at its issue. The new port is
+    // written last, as it may equal the old one.
+    integer n;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (n = 0; n < 4; n = n + 1)
+                rate_sum[n] <= 10'd0;
+        end else if (take_host & sums_armed) begin
+            for (n = 0; n < 4; n = n + 1)
+                if (sum_new_port[n])
+                    rate_sum[n] <= port_total[9:0];
+                else if (sum_old_port[n])
+                    rate_sum[n] <= new_sum_old;
+        end
+
     wire        command_write = bus_we & bus_addr == 8'h01;
     wire [2:0]  command_code  = bus_wdata[2:0];
+    // registered a cycle after CONFIG0, which is never written in the cycle
+    // before a command
+    reg         reg_k_over;
+
+    always @(posedge clk)
+        reg_k_over <= reg_k > 9'd500;
+
     wire        command_bad   = command_code == 3'd0 || command_code > CMD_CLEAR ||
-                                ((command_code == CMD_CONFIG || command_code == CMD_RATE) && reg_k > 9'd500);
+                                ((command_code == CMD_CONFIG || command_code == CMD_RATE) && reg_k_over);
 
     task finish_command;
         input       refused;
@@ -1152,10 +1429,7 @@ module flow_engine (
             status_refused <= 1'b0;
             status_cause   <= 3'd0;
             command_done   <= 1'b0;
-            rate_sum[0]    <= 10'd0;
-            rate_sum[1]    <= 10'd0;
-            rate_sum[2]    <= 10'd0;
-            rate_sum[3]    <= 10'd0;
+            sums_armed     <= 1'b0;
             write_kind     <= OP_READ;
             write_enabling <= 1'b0;
         end else begin
@@ -1191,46 +1465,54 @@ module flow_engine (
                 H_PROBE_WAIT: begin
                     if (read_done) begin
                         probe_config <= read_config;
+                        sum_select   <= h_command == CMD_RATE ? read_config[C_PORT +: 2] : reg_port;
+                        burst_value  <= h_command == CMD_RATE ? read_config[C_BURST +: 20] : reg_burst;
                         probe_refill <= read_refill;
                         probe_live   <= read_que[Q_FRAMES +: 16] != 16'd0
                                       | read_que[Q_PENDING +: 8] != 8'd0
                                       | read_que[Q_HEAD +: 2] != HEAD_NONE;
-                        h_state      <= H_SUM;
+                        h_state      <= H_SELECT;
                     end
+                end
+
+                H_SELECT: begin
+                    burst_min <= w_bmin;
+                    h_state   <= H_SUM;
                 end
 
                 H_SUM: begin
                     sum_port    <= w_port_base;
                     sum_line    <= w_line_base;
-                    burst_min   <= w_bmin;
+                    burst_low   <= w_burst < {7'd0, burst_min};
                     check_moved <= w_moved;
                     h_state     <= H_CHECK;
                 end
 
                 H_CHECK: begin
-                    check_rates <= sum_port + {2'd0, reg_k} > 11'd500
-                                || sum_line + {3'd0, reg_k} > 12'd1240;
+                    port_total  <= sum_port + {2'd0, reg_k};
+                    line_total  <= sum_line + {3'd0, reg_k};
                     new_sum_old <= rate_sum[p_port] - {1'b0, p_k};
-                    new_sum_new <= sum_port[9:0] + {1'b0, reg_k};
-                    check_burst <= w_burst < {7'd0, burst_min} ? {7'd0, burst_min} : w_burst;
+                    check_burst <= burst_low ? {7'd0, burst_min} : w_burst;
                     h_state     <= H_DECIDE;
                 end
 
+                // the write is prepared whether or not it is refused
                 H_DECIDE: begin
+                    write_kind     <= h_command == CMD_CONFIG ? OP_CONFIG : OP_RATE;
+                    write_enabling <= h_command == CMD_CONFIG & reg_enable & ~probe_config[C_ENABLE];
+                    write_config   <= h_command == CMD_CONFIG ?
+                        {reg_size, reg_base, reg_window, check_burst, reg_enable, reg_port, reg_k} :
+                        {probe_config[CFG_W-1:C_BURST+20], check_burst,
+                         probe_config[C_BURST-1:C_K+9], reg_k};
                     if (h_command == CMD_READ)
                         finish_command(1'b0, 3'd0);
                     else if (h_command == CMD_CONFIG && probe_live && check_moved)
                         finish_command(1'b1, 3'd3);
-                    else if (check_rates)
+                    else if (port_total > 11'd500 || line_total > 12'd1240)
                         finish_command(1'b1, 3'd4);
                     else begin
-                        write_kind     <= h_command == CMD_CONFIG ? OP_CONFIG : OP_RATE;
-                        write_enabling <= h_command == CMD_CONFIG & reg_enable & ~probe_config[C_ENABLE];
-                        write_config   <= h_command == CMD_CONFIG ?
-                            {reg_size, reg_base, reg_window, check_burst, reg_enable, reg_port, reg_k} :
-                            {probe_config[CFG_W-1:C_BURST+20], check_burst,
-                             probe_config[C_BURST-1:C_K+9], reg_k};
-                        h_state        <= H_WRITE;
+                        sums_armed <= 1'b1;
+                        h_state    <= H_WRITE;
                     end
                 end
 
@@ -1239,10 +1521,7 @@ module flow_engine (
                         flow_time <= now;
                         h_wait    <= 4'd0;
                         h_state   <= H_WRITE_WAIT;
-                        if (write_kind != OP_CLEAR) begin
-                            rate_sum[p_port] <= new_sum_old;
-                            rate_sum[w_port] <= new_sum_new;
-                        end
+                        sums_armed <= 1'b0;
                     end
                 end
 

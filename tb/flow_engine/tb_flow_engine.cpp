@@ -35,6 +35,7 @@ struct Expect {
     int flow = 0;
     Fields fields;
     int line = 0;
+    int command = -1;    // host command of the step, for release=cmd
 };
 
 struct Step {
@@ -176,10 +177,15 @@ class Bench {
     long cycle() const { return cycle_ - start_; }
 
     void run(const std::vector<Step>& steps) {
+        int commands = 0;
         for (const auto& step : steps) {
             std::string where = name_ + ":" + std::to_string(step.line);
             Request request{step.cycle, step.flow, step.args, where};
-            for (const auto& e : step.expects) {
+            bool host = step.op != "adm" && step.op != "cm" && step.op != "df" &&
+                        step.op != "gr" && step.op != "wait";
+            for (auto e : step.expects) {
+                if (host)
+                    e.command = commands;
                 if (e.kind == "adm")
                     adm_results_.push_back(e);
                 else if (e.kind == "hd")
@@ -200,8 +206,10 @@ class Bench {
                 for (const auto& e : step.expects)
                     if (e.kind == "host")
                         own = e;
-                host_.push_back(HostStep{step.op, request, own});
+                host_.push_back(HostStep{step.op, request, own, commands});
             }
+            if (host)
+                ++commands;
         }
         long last = 0;
         for (const auto& step : steps)
@@ -218,6 +226,15 @@ class Bench {
         std::string op;
         Request request;
         Expect expect;
+        int index;
+    };
+
+    // a head release to be compared with the FLOW_TIME of its command
+    struct Release {
+        std::string where;
+        int command;
+        long offset;
+        uint32_t got;
     };
 
     std::string name_;
@@ -231,6 +248,8 @@ class Bench {
     std::deque<Expect> adm_results_;
     std::map<int, std::deque<Expect>> heads_, reads_, stats_;
     std::deque<Expect> stops_;
+    std::map<int, uint32_t> flow_time_;
+    std::vector<Release> releases_;
 
     long last_level_ = -1;
 
@@ -365,6 +384,13 @@ class Bench {
                 if (got < low || got > high)
                     fail(where, "head span " + std::to_string(got) + ", expected " + span);
             }
+            if (e.fields.has("release")) {
+                std::string text = e.fields.values.at("release");
+                if (text.compare(0, 3, "cmd") != 0 || e.command < 0)
+                    fail(where, "release expected as cmd or cmd+N of a host step");
+                long offset = text.size() > 3 ? std::stol(text.substr(3)) : 0;
+                releases_.push_back(Release{where, e.command, offset, top_->hd_release});
+            }
         }
         if (top_->hd_remove && top_->hd_valid)
             fail(name_, "head remove");
@@ -467,6 +493,10 @@ class Bench {
         }
         bus(3, 0x01, true, command);
         uint32_t status = wait_done(3, where);
+        flow_time_[step.index] = bus(3, 0x03, false);
+        if (trace)
+            std::printf("%6ld        command %d flow %d issued at now=%u\n", cycle(), command, r.flow,
+                        flow_time_[step.index]);
         bool refused = status & 4;
         int cause = (status >> 4) & 7;
         if (want.has("refused")) {
@@ -533,6 +563,15 @@ class Bench {
                  "expected admission result did not appear");
         if (!stops_.empty())
             fail(name_ + ":" + std::to_string(stops_.front().line), "expected stop did not appear");
+        for (const auto& r : releases_) {
+            auto found = flow_time_.find(r.command);
+            if (found == flow_time_.end())
+                fail(r.where, "head release checked against a command that did not run");
+            uint32_t want = found->second + static_cast<uint32_t>(r.offset);
+            if (r.got != want)
+                fail(r.where, "head release " + std::to_string(r.got) + ", expected FLOW_TIME " +
+                              std::to_string(found->second) + (r.offset ? " + " + std::to_string(r.offset) : ""));
+        }
     }
 };
 

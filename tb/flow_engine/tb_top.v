@@ -131,6 +131,22 @@ module tb_top (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // Two operations on one flow must never issue in adjacent cycles.
+    reg [3:0] last_kind;
+    reg [9:0] last_flow;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            last_kind <= 4'd0;
+        else
+            last_kind <= flow_engine.arb_kind;
+
+    always @(posedge clk) begin
+        last_flow <= flow_engine.arb_flow;
+        if (flow_engine.arb_kind != 4'd0 && last_kind != 4'd0 && flow_engine.arb_flow == last_flow)
+            $fatal(1, "operations on flow %0d issued in adjacent cycles", last_flow);
+    end
+
     flow_stats flow_stats (
         .clk          (clk),
         .rst_n        (rst_n),
