@@ -548,20 +548,34 @@ cache           queue         2 x 43  length and time of the next two descriptor
 =============== ============= ======= ===============================================================
 
 Every operation behaves as if it were applied to the record whole in the cycle
-it is issued, in issue order. An operation is chosen one cycle before its
-issue. In its issue cycle it reads the configuration (72 bits), and a host
-write writes it, so a rate write changes the rate seen by every operation
-issued after it. The policer part (88 bits) and the queue part (247 bits) are
-read at age 4 and written at age 8, four cycles after the read. Refills write
-only the policer part.
+it is issued, in issue order, and ``now`` of every operation is its issue
+cycle. In its issue cycle an operation reads the configuration (72 bits), and
+a host write writes it, so a rate write changes the rate seen by every
+operation issued after it. Refills write only the policer part.
 
-An operation on a flow whose record is still in flight takes its operand from
-the bypass network. The policer part is bypassed from the four operations
-issued before it. The queue part is bypassed from the operations two and four
-cycles older only, because the operations one and three cycles older than an
-operation in an odd cycle are refills. The pipeline never stalls, and two
-operations on one flow in consecutive cycles are allowed. The timing of the
-engine is not yet closed (section 9.7).
+Refills take the even cycles and every other operation the odd cycles. The
+operation of an odd cycle is chosen in the even cycle before it. An operation
+on a flow that is refilled in the cycle before or after it waits for a later
+odd cycle, so two operations on one flow never issue in adjacent cycles. The
+record is read in age 3 and written back in age 8. An operation takes its
+record from the operations two to five cycles older. The policer part of the
+three oldest is merged in age 5 and that of the newest in age 6. The queue
+part of the operations four and two cycles older is merged in age 5, the newer
+one as it leaves its age 7. Compares and sums are formed in age 6 and selected
+in age 7. The pipeline never stalls.
+
+Each of the admission, commit, fill and grant ports has a one-entry request
+register. Its ready is high while the register is empty or issues in that
+cycle. A request is a candidate from the cycle after it is taken. Priority is
+head update, host, fill, commit, grant, admission, among the candidates not
+held by a refill neighbour. Head updates wait in a FIFO of four. A commit,
+fill, grant or rate write holds one of four credits from its issue until its
+age 7 triggers nothing, or until the head update it triggered issues. None of
+them issues without a free credit. A descriptor fill marked bad stops a
+running flow whether or not a fetch is outstanding, and any fill clears an
+outstanding fetch. Clear stopped is decided at its own issue. A re-time takes
+E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8) the
+engine reaches 169.75, 170.56 and 171.03 MHz on seeds 1 to 3.
 
 The product P = (L + 20) x T(k) is formed in three LUT stages before the
 record is read, from the operation's length and T(k), which the rate ROM
@@ -1580,10 +1594,10 @@ their causes in ``tests/known_misses.txt``.
   up to 190 us late.
 * The full-length runs ``make long-egress-offset`` and
   ``make long-port-starvation`` are not written yet and fail as pending.
-* The flow state engine out of context. It reaches 132.0, 136.6 and 119.8 MHz
-  on seeds 1 to 3 at grade 8 against 167 MHz (section 9.9). The critical paths
-  are the policer loop, whose conform compare drives about 84 loads
-  (8.35 ns), and the issue arbiter.
+* The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
+  on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %. Its
+  worst paths are the product adder and the host command write enable. The
+  two-cycle loop has not yet been placed and routed in the whole design.
 * The whole design on core_clk. The first full place and route found the
   frame word path critical, from the block RAM of the queue manager's frame
   buffer into the encapsulator. That interface is being given a registered
@@ -1674,7 +1688,7 @@ rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     n
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
 sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                     not run       \-     \-     \-
 secded72         flow/ooc_sram.sh      core_clk      180.0                     not run       314    354    0
-flow_engine      flow/ooc_fse.sh       core_clk      132.0, 136.6, 119.8       not run       4,735  5,338  25
+flow_engine      flow/ooc_fse.sh       core_clk      169.75, 170.56, 171.03    not run       6,844  6,065  25
 flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
 queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
                                                      186.5
@@ -2497,8 +2511,8 @@ table.
 ================ ============ =============== ==========
 Model            States       Time (s)        Limit (s)
 ================ ============ =============== ==========
-flow_messages    2,428,598    69 to 100       300
-flow_pipeline    11,858,084   131 to 196      300
+flow_messages    6,139,760    190             300
+flow_pipeline    991,866      8               300
 ================ ============ =============== ==========
 
 Both models are cut to stay within the limit. The message model holds one

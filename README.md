@@ -44,12 +44,13 @@ full design are recorded under [runs/](runs/).
 | Item | Figure | Commit and run |
 | --- | --- | --- |
 | Reference model unit tests | 43 passed, 0 failed; each of five planted errors makes them fail | dac2e2e, `make -C model test planted` |
-| Murphi message model | passes, 2,428,598 states, 69 to 100 s | cee32d1, `make model` |
-| Murphi pipeline model | passes, 11,858,084 states, 131 to 196 s (limit 300 s) | cee32d1, `make model` |
+| Murphi message model | passes, 6,139,760 states, 190 s | 42162c6, `make model` |
+| Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
 | Unit benches | 11 benches pass, among them independent benches of the host, line and port units (86, 41 and 49 cases) | 3db932b, `make test-units` |
 | Top-level cases | 13 of 14 pass against the model, among them the rate change under traffic; the other is a listed miss below | 0ac9df0, `make test-top` |
-| CI on a clean clone | `make ci` passes in 434 s (lint, constraints, flow settings, model tests, 11 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 3db932b, `.ci/run` |
+| CI on a clean clone | `make ci` passes in 347 s (lint, constraints, flow settings, model tests, 11 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 42162c6, `.ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
+| Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz (120 to 137 before the two-cycle loop) | 42162c6, flow/ooc_fse.sh |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
 | Synthesis of the whole design | 25,128 LUT4, 3,878 CCU2C, 298 DPR16X4, 26,281 FF, 118 DP16KD, 0 MULT18X18D | 9cf85df with the changes listed in runs/2026-12-21-pnr2 |
 | Clocks other than core_clk | meet their constraints on three seeds (sram_bus_clk 167.6 to 182.8 MHz at 133.33) | second full run, runs/2026-12-21-pnr2 |
@@ -58,8 +59,7 @@ full design are recorded under [runs/](runs/).
 
 | Item | State | Where |
 | --- | --- | --- |
-| core_clk at 125 MHz, grade 8 | 106.0 to 114.7 MHz on three seeds, limited by the flow state engine and its head output into the scheduler (95 and 101 MHz in the first run) | runs/2026-12-21-pnr2 |
-| Flow state engine out of context | 120 to 137 MHz against 167 MHz | cee32d1, flow/ooc_fse.sh |
+| core_clk at 125 MHz, grade 8 | 106.0 to 114.7 MHz on three seeds, limited by the flow state engine and its head output into the scheduler (95 and 101 MHz in the first run); the engine's two-cycle loop of 42162c6 is not yet placed and routed in the full design | runs/2026-12-21-pnr2 |
 | Scheduler out of context | below 167 MHz; the committed version was not timed alone, and working versions reached 87 to 151 MHz | c4ce7bf, flow/ooc_sched.sh |
 | Full-port flow of 64-byte frames | listed miss top_short_frames_full_port: the scheduler RTL still limits grant-ahead to two frames, not 384 words | tests/known_misses.txt |
 | 100 ms window at k = 100 to 500 | missed in the scheduler reference by up to 548 bytes beyond one frame | doc/spec.rst section 9.7 |
