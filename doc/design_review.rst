@@ -139,8 +139,7 @@ following table.
        record, and a grant installs the next head in the pipeline.
        Descriptors are fetched one at a time, by a grant or by the fill
        before it (section 4.6).
-     - top_short_frames_full_port, a listed miss, because the scheduler RTL
-       still limits grant-ahead to two frames (190 us late)
+     - top_short_frames_full_port (passes, 19.5 us worst lateness)
    * - 10
      - A full 512-word frame FIFO holds 13.2 us of line, against the 4 us the
        latency budget carried for it.
@@ -381,11 +380,10 @@ The faults in the following table were shown by the line testbench
        frames leave up to 3,260 us late.
      - serious
      - Grants ahead are limited to 384 encapsulated words instead of two
-       frames (section 4.9). The scheduler RTL still has the two-frame limit.
-       The reference gives 96 us late with the fix, still above 50 us
-       (section 9.7).
-     - ``model/tools/scheduler_runs.cpp``, and top_short_frames_full_port,
-       a listed miss until the RTL change
+       frames (section 4.9). The reference gives 96 us late with the fix,
+       still above 50 us (section 9.7).
+     - ``model/tools/scheduler_runs.cpp``, and top_short_frames_full_port
+       (passes, 19.5 us worst lateness in 0.89 ms)
    * - 24
      - In the case of row 6 a port booked to its full 1 Gb/s has a cap
        bucket one frame deep. While the bucket sits full behind another

@@ -417,7 +417,8 @@ Address  Register             Bits    Access Reset Description
 16'h060F LATE_FRAMES_3        [31:0]  RO     0     port 3
 16'h0610 LATE_THRESHOLD       [31:0]  RW     0     lateness in cycles above which a grant is late
 16'h0611 LATENESS_MAX         [31:0]  RW     0     largest grant cycle minus D seen, in cycles
-16'h0612 OUTSTANDING          [1:0]   RO     0     grants not yet started by the encapsulator
+16'h0612 OUTSTANDING          [6:0]   RO     0     grants not yet started by the encapsulator
+\                             [25:16] RO     0     their encapsulated words, at most 384
 ======== ==================== ======= ====== ===== ==============================================
 
 Lateness is the grant cycle minus the head's deadline D, compared modulo 2^32

@@ -857,9 +857,10 @@ alone. The lateness bound of this arbiter is derived in section 9.4.
 A granted frame is read into the frame FIFO and starts only when it is
 complete, so it never underruns. The frames granted and not yet started hold
 at most 384 encapsulated words (two maximum frames), and one grant is always
-allowed when none is outstanding. A count of two frames would leave the line
-idle while a maximum frame is read behind two short ones, so a full-port flow
-of 64-byte frames falls behind. The encapsulator sends a header word followed
+allowed when none is outstanding. Grants also stop at 64 frames outstanding,
+a limit that frames of 64 bytes or more never reach within 384 words. A count
+of two frames would leave the line idle while a maximum frame is read behind
+two short ones, so a full-port flow of 64-byte frames falls behind. The encapsulator sends a header word followed
 by the frame in ceil(L / 8) words, the last one padded with zero bytes, and an
 idle word (all zero) when no complete frame is waiting.
 
@@ -1589,9 +1590,9 @@ their causes in ``tests/known_misses.txt``.
 * Lateness of a k = 500 flow of 64-byte frames beside maximum frames. The
   scheduler reference measures 96 us with the specified grant-ahead of 384
   words (section 9.4), above the 50 us target and above the bound derived for
-  a port with a single flow. The RTL scheduler still limits grant-ahead to two
-  frames, and the top-level case top_short_frames_full_port fails with frames
-  up to 190 us late.
+  a port with a single flow. The top-level case top_short_frames_full_port,
+  0.89 ms of such traffic, passes with 19.5 us worst lateness, which does not
+  reach the reference's worst phase.
 * The full-length runs ``make long-egress-offset`` and
   ``make long-port-starvation`` are not written yet and fail as pending.
 * The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
@@ -2552,8 +2553,6 @@ murphi_refill_after_rate.txt       4.4     the same rule, seen by a refill right
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 14 cases. Thirteen pass. The case
-top_short_frames_full_port fails and is listed in section 9.7 and in
-``tests/known_misses.txt``. The worst lateness of each
-passing case lies between 2.6 and 14.0 us, measured at deframing as section
-9.4 describes. The bench simulates two states only (section 9.8).
+Verilator against the reference model in 14 cases, and every case passes.
+The worst lateness of each case lies between 1.5 and 19.5 us, measured at
+deframing as section 9.4 describes. The bench simulates two states only (section 9.8).

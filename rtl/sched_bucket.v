@@ -4,7 +4,9 @@
 
 module sched_bucket #(
     parameter FIXED_RATE  = 0,
-    parameter LEVEL_WIDTH = 25
+    parameter DEPTH       = 1542,
+    parameter FLOOR       = 0,
+    parameter LEVEL_WIDTH = 14
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -112,15 +114,19 @@ module sched_bucket #(
     // =======================================================================
     // The fill's whole bytes, less the charge, form a delta in the next
     // cycle, which reaches the level in the cycle after. At the depth the
-    // level stops at exactly 1,542 bytes: in the cycle after, the old
-    // fraction and bytes in flight are dropped, and only the last charge and
-    // fill are applied. The distance to the depth, 1,541 - level, is kept
-    // beside the level, so that reaching the depth is the sign of one
-    // subtraction.
-    localparam signed [LEVEL_WIDTH-1:0] FULL_LEVEL  = 1542;
-    localparam signed [LEVEL_WIDTH-1:0] FLOOR_LEVEL = -(1 << (LEVEL_WIDTH - 2));
+    // level stops exactly there: in the cycle after, the old fraction and
+    // bytes in flight are dropped, and only the last charge and fill are
+    // applied. The distances to the depth, DEPTH - 1 - level, and to the
+    // floor, level + FLOOR, are kept beside the level, so that reaching
+    // either is the sign of one addition. At the floor the level stops at
+    // -FLOOR bytes and keeps its fraction.
+    localparam signed [LEVEL_WIDTH-1:0] FULL_LEVEL  = DEPTH;
     localparam signed [LEVEL_WIDTH-1:0] FULL_ROOM   = -1;
-    localparam signed [LEVEL_WIDTH-1:0] FLOOR_ROOM  = 1541 + (1 << (LEVEL_WIDTH - 2));
+    localparam signed [LEVEL_WIDTH-1:0] EMPTY_ROOM  = DEPTH - 1;
+    localparam signed [LEVEL_WIDTH-1:0] FLOOR_LEVEL = -FLOOR;
+    localparam signed [LEVEL_WIDTH-1:0] FLOOR_ROOM  = DEPTH - 1 + FLOOR;
+    localparam signed [LEVEL_WIDTH-1:0] FULL_ABOVE  = DEPTH + FLOOR;
+    localparam signed [LEVEL_WIDTH-1:0] EMPTY_ABOVE = FLOOR;
 
     reg  [26:0] fraction;
     reg  [2:0]  bytes;
@@ -128,24 +134,20 @@ module sched_bucket #(
     reg  signed [11:0] charge_back;
     reg         full;
     reg  signed [LEVEL_WIDTH-1:0] room;
+    reg  signed [LEVEL_WIDTH-1:0] above;
 
     reg  [29:0] fill_last;
     wire [29:0] fraction_sum = (full ? fill_last : {3'd0, fraction}) + fill;
     wire [10:0] charge_now   = charge_en ? charge : 11'd0;
 
     wire signed [11:0] change = full ? charge_back : delta;
+    wire signed [LEVEL_WIDTH-1:0] change_wide = {{(LEVEL_WIDTH-12){change[11]}}, change};
 
-    // Both stay within LEVEL_WIDTH bits between the floor and the depth
-    wire signed [LEVEL_WIDTH-1:0] level_sum = level + {{(LEVEL_WIDTH-12){change[11]}}, change};
-    wire signed [LEVEL_WIDTH-1:0] room_sum  = room - {{(LEVEL_WIDTH-12){change[11]}}, change};
+    wire signed [LEVEL_WIDTH-1:0] level_sum = level + change_wide;
+    wire signed [LEVEL_WIDTH-1:0] room_sum  = room - change_wide;
+    wire signed [LEVEL_WIDTH-1:0] above_sum = above + change_wide;
     wire at_depth    = room_sum[LEVEL_WIDTH-1];
-
-    // The floor of a rate bucket is a guard against wrapping, reached only
-    // when a port gets far more than its guaranteed rate: a level within
-    // 2,048 bytes of it that is about to fall stops there. A fixed-rate
-    // bucket is charged only with credit and needs none.
-    wire near_floor  = (level[LEVEL_WIDTH-1:11] == FLOOR_LEVEL[LEVEL_WIDTH-1:11]);
-    wire below_floor = (FIXED_RATE == 0) & near_floor & change[11];
+    wire below_floor = (FLOOR != 0) & above_sum[LEVEL_WIDTH-1];
 
     assign credit = ~level[LEVEL_WIDTH-1];
 
@@ -158,7 +160,8 @@ module sched_bucket #(
             charge_back <= 12'sd0;
             full        <= 1'b0;
             level       <= {LEVEL_WIDTH{1'b0}};
-            room        <= 1541;
+            room        <= EMPTY_ROOM;
+            above       <= EMPTY_ABOVE;
         end else begin
             fraction    <= fraction_sum[26:0];
             bytes       <= fraction_sum[29:27];
@@ -169,12 +172,15 @@ module sched_bucket #(
             if (at_depth) begin
                 level <= FULL_LEVEL;
                 room  <= FULL_ROOM;
+                above <= FULL_ABOVE;
             end else if (below_floor) begin
                 level <= FLOOR_LEVEL;
                 room  <= FLOOR_ROOM;
+                above <= {LEVEL_WIDTH{1'b0}};
             end else begin
                 level <= level_sum;
                 room  <= room_sum;
+                above <= above_sum;
             end
         end
     end

@@ -7,6 +7,8 @@ module sched_place (
     input  wire [23:0] release_granule,
     input  wire [23:0] deadline_granule,
     input  wire [23:0] release_pointer,
+    input  wire [14:0] slot_plus_one,
+    input  wire [14:0] slot_plus_far,
     input  wire        next_slot_fine,
     input  wire        force_deadline,
     input  wire [23:0] key_low,
@@ -27,19 +29,19 @@ module sched_place (
     wire [23:0] release_ahead = release_granule - release_pointer;
     wire [23:0] above_low     = deadline_granule - key_low;
     wire [23:0] below_high    = key_high - deadline_granule;
+    wire [14:0] slot_beyond   = release_granule[23:9] - slot_plus_far;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [14:0] slot_ahead    = release_granule[23:9] - release_pointer[23:9];
 
-    reg         past, next_fine, clamp_low, clamp_high;
-    reg  [14:0] slot_distance;
+    reg         past, slot_now, slot_near, clamp_low, clamp_high;
     reg  [12:0] release_low;
     reg  [3:0]  slot_current;
     reg  [23:0] deadline_q, low_q, high_q;
 
     always @(posedge clk) begin
-        past          <= force_deadline | release_ahead[23];
-        next_fine     <= next_slot_fine;
-        slot_distance <= slot_ahead;
+        past         <= force_deadline | release_ahead[23];
+        slot_now     <= (release_granule[23:9] == release_pointer[23:9]) |
+                        ((release_granule[23:9] == slot_plus_one) & next_slot_fine);
+        slot_near    <= slot_beyond[14];
         clamp_low    <= above_low[23];
         clamp_high   <= below_high[23];
         release_low  <= release_granule[12:0];
@@ -54,9 +56,6 @@ module sched_place (
     // =======================================================================
     // The deadline key is kept within the window given. Release granules
     // already scanned go straight to the deadline calendar.
-    wire slot_now  = (slot_distance == 15'd0) | ((slot_distance == 15'd1) & next_fine);
-    wire slot_near = (slot_distance <= 15'd16);
-
     always @* begin
         if (clamp_low)
             key = low_q;

@@ -84,11 +84,15 @@ module scheduler (
     localparam [5:0] S_MIGRATE_START = 6'd30;
     localparam [5:0] S_MIGRATE_READ  = 6'd31;
     localparam [5:0] S_PLACE_HOLD    = 6'd32;
+    localparam [5:0] S_SCAN_READ     = 6'd33;
+    localparam [5:0] S_PLACE_TAKE    = 6'd34;
+    localparam [5:0] S_CAND_READ     = 6'd35;
+    localparam [5:0] S_SEARCH_TEST   = 6'd36;
 
     localparam [10:0] LAYER1_EXTRA = 11'd20;
 
     // =======================================================================
-    // Helpers
+    // Functions
     // =======================================================================
     // Index of a one-hot word
     function [5:0] index_of;
@@ -137,19 +141,81 @@ module scheduler (
     // =======================================================================
     // Input register
     // =======================================================================
-    // A head whose deadline lies before its release time is released at its
-    // deadline, and one more than 8,191 granules (16.8 ms) before its
-    // deadline is released at that distance, so the gap fits its field.
-    wire [23:0] hd_gap = hd_deadline[31:8] - hd_release[31:8];
-
+    // The head is registered without logic in front, because the flow state
+    // engine's outputs reach it across the die.
     reg         in_valid;
     reg  [9:0]  in_flow;
     reg         in_remove;
     reg  [1:0]  in_port;
     reg  [10:0] in_length;
     reg  [31:0] in_deadline;
-    reg  [23:0] in_release;
-    reg  [12:0] in_gap;
+    reg  [31:0] in_release_time;
+
+    // A head is released at the first granule boundary at or after R, so
+    // its release granule is R / 256 rounded up. The gap from there to the
+    // deadline granule is kept as a signed field. A head whose release
+    // granule lies more than one after its deadline granule is released one
+    // after it, and one more than 4,095 granules (8.4 ms) before its
+    // deadline is released at that distance.
+    wire        release_odd = |in_release_time[7:0];
+    wire [23:0] release_up  = in_release_time[31:8] + {23'd0, release_odd};
+
+    // Deadline granule less the rounded-up release granule, in one carry
+    // chain
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] gap_wide    = {in_deadline[31:8], ~release_odd} - {in_release_time[31:8], 1'b1};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Second register, with the sums for the release granule and gap. A head
+    // of the flow whose grant is taken is marked void on its way to the FIFO.
+    reg         timed_valid;
+    reg         timed_void;
+    reg  [9:0]  timed_flow;
+    reg         timed_remove;
+    reg  [1:0]  timed_port;
+    reg  [10:0] timed_length;
+    reg  [31:0] timed_deadline;
+    reg  [23:0] timed_gap_wide;
+    reg  [23:0] timed_release_up;
+    reg  [23:0] timed_after_deadline;
+    reg  [23:0] timed_before_deadline;
+
+    always @(posedge clk) begin
+        timed_flow            <= in_flow;
+        timed_remove          <= in_remove;
+        timed_port            <= in_port;
+        timed_length          <= in_length;
+        timed_deadline        <= in_deadline;
+        timed_gap_wide        <= gap_wide[24:1];
+        timed_release_up      <= release_up;
+        timed_after_deadline  <= in_deadline[31:8] + 24'd1;
+        timed_before_deadline <= in_deadline[31:8] - 24'd4095;
+    end
+
+    // Third register, with the release granule and gap chosen
+    wire        gap_below = timed_gap_wide[23] & ~(&timed_gap_wide[22:0]);
+    wire        gap_above = ~timed_gap_wide[23] & (|timed_gap_wide[22:12]);
+
+    reg         ready_valid;
+    reg         ready_void;
+    reg  [9:0]  ready_flow;
+    reg         ready_remove;
+    reg  [1:0]  ready_port;
+    reg  [10:0] ready_length;
+    reg  [31:0] ready_deadline;
+    reg  [23:0] ready_release;
+    reg  [12:0] ready_gap;
+
+    always @(posedge clk) begin
+        ready_flow     <= timed_flow;
+        ready_remove   <= timed_remove;
+        ready_port     <= timed_port;
+        ready_length   <= timed_length;
+        ready_deadline <= timed_deadline;
+        ready_release  <= gap_below ? timed_after_deadline :
+                          gap_above ? timed_before_deadline : timed_release_up;
+        ready_gap      <= gap_below ? 13'h1FFF : gap_above ? 13'd4095 : timed_gap_wide[12:0];
+    end
 
     // The handshake is registered once and everything but gr_valid itself
     // follows the registered copy, taken, one cycle later
@@ -164,28 +230,27 @@ module scheduler (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid <= 1'b0;
+            in_valid    <= 1'b0;
+            timed_valid <= 1'b0;
+            timed_void  <= 1'b0;
+            ready_valid <= 1'b0;
+            ready_void  <= 1'b0;
         end else begin
-            in_valid <= hd_valid;
+            in_valid    <= hd_valid;
+            timed_valid <= in_valid;
+            timed_void  <= taken & (in_flow == gr_flow);
+            ready_valid <= timed_valid;
+            ready_void  <= timed_void | (taken & (timed_flow == gr_flow));
         end
     end
 
     always @(posedge clk) begin
-        in_flow     <= hd_flow;
-        in_remove   <= hd_remove;
-        in_port     <= hd_port;
-        in_length   <= hd_length;
-        in_deadline <= hd_deadline;
-        if (hd_gap[23]) begin
-            in_release <= hd_deadline[31:8];
-            in_gap     <= 13'd0;
-        end else if (hd_gap > 24'd8191) begin
-            in_release <= hd_deadline[31:8] - 24'd8191;
-            in_gap     <= 13'd8191;
-        end else begin
-            in_release <= hd_release[31:8];
-            in_gap     <= hd_gap[12:0];
-        end
+        in_flow         <= hd_flow;
+        in_remove       <= hd_remove;
+        in_port         <= hd_port;
+        in_length       <= hd_length;
+        in_deadline     <= hd_deadline;
+        in_release_time <= hd_release;
     end
 
     // =======================================================================
@@ -195,9 +260,9 @@ module scheduler (
     // is taken is voided, because the flow state engine issued it before
     // the grant and it describes the frame just granted. The voiding acts
     // in the cycle after the handshake, on the entries held in that cycle,
-    // which include the one offered in the handshake cycle. Whether an entry
-    // is of the granted flow is registered a cycle ahead; gr_flow is set at
-    // least a cycle before its grant can be taken.
+    // which include the one offered in the handshake cycle. Whether a FIFO
+    // entry is of the granted flow is registered a cycle ahead; gr_flow is
+    // set at least a cycle before its grant can be taken and held after it.
     reg  [82:0] fifo_mem  [0:7];
     reg  [9:0]  fifo_flow [0:7];
     reg  [7:0]  fifo_void;
@@ -206,7 +271,7 @@ module scheduler (
     reg  [3:0]  fifo_count;
     reg         fifo_full;
     reg         fifo_any;
-    wire        fifo_push  = in_valid & ~fifo_full;
+    wire        fifo_push  = ready_valid & ~fifo_full;
 
     reg         stage_valid;
     reg         stage_settled;
@@ -228,20 +293,24 @@ module scheduler (
     reg         overflow;
     integer     f;
 
-    reg         in_of_grant;
+    // Compared a cycle ahead, which holds because gr_flow is set a cycle
+    // before its grant can be taken
+    reg         ready_of_grant;
+    always @(posedge clk)
+        ready_of_grant <= (timed_flow == gr_flow);
     reg  [7:0]  fifo_of_grant;
 
     always @(posedge clk) begin
-        in_of_grant <= (hd_flow == gr_flow);
         for (f = 0; f < 8; f = f + 1)
-            fifo_of_grant[f] <= (fifo_push && fifo_wr == f[2:0]) ? (in_flow == gr_flow)
+            fifo_of_grant[f] <= (fifo_push && fifo_wr == f[2:0]) ? ready_of_grant
                                                                   : (fifo_flow[f] == gr_flow);
     end
 
     always @(posedge clk) begin
         if (fifo_push) begin
-            fifo_mem[fifo_wr]  <= {in_remove, in_port, in_length, in_deadline, in_release, in_gap};
-            fifo_flow[fifo_wr] <= in_flow;
+            fifo_mem[fifo_wr]  <= {ready_remove, ready_port, ready_length, ready_deadline,
+                                   ready_release, ready_gap};
+            fifo_flow[fifo_wr] <= ready_flow;
         end
         if (stage_load)
             stage_data <= fifo_mem[fifo_rd];
@@ -268,9 +337,9 @@ module scheduler (
             fifo_any   <= (fifo_count_next != 4'd0);
             if (fifo_push) begin
                 fifo_wr                  <= fifo_wr + 3'd1;
-                fifo_void[fifo_wr]  <= taken & in_of_grant;
+                fifo_void[fifo_wr]  <= ready_void | (taken & ready_of_grant);
             end
-            if (in_valid & fifo_full)
+            if (ready_valid & fifo_full)
                 overflow <= 1'b1;
             else if (bus_we && bus_addr == 8'h13 && bus_wdata[0])
                 overflow <= 1'b0;
@@ -292,8 +361,8 @@ module scheduler (
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (in_valid && fifo_full)
-            $display("%t scheduler: head FIFO overflow, flow %0d lost", $time, in_flow);
+        if (ready_valid && fifo_full)
+            $display("%t scheduler: head FIFO overflow, flow %0d lost", $time, ready_flow);
 `endif
 
     // =======================================================================
@@ -403,6 +472,7 @@ module scheduler (
     (* fsm_encoding = "one-hot" *)
     reg  [5:0]  state;
     reg  [9:0]  init_count;
+    reg         init_last;
 
     // Operation and its entry
     reg  [9:0]  op_flow;
@@ -433,6 +503,7 @@ module scheduler (
     reg  [5:0]  search_bit;
     reg  [5:0]  search_word_index;
     reg  [63:0] search_masked;
+    reg         search_found;
     reg  [63:0] summary_all;
     reg  [63:0] summary_pick;
     reg         summary_any;
@@ -494,7 +565,12 @@ module scheduler (
     wire [1:0]  op_port_next = (state == S_UNLINK && (unlink_return == RET_RELEASE ||
                                                      unlink_return == RET_MIGRATE)) ? info_port : op_port;
 
+    // Slots one and 17 ahead of the scan, for the placement's compares
+    reg  [14:0] slot_plus_one, slot_plus_far;
+
     always @(posedge clk) begin
+        slot_plus_one <= release_pointer[23:9] + 15'd1;
+        slot_plus_far <= release_pointer[23:9] + 15'd17;
         key_low     <= now_granule - 24'd256;
         key_high    <= now_granule + 24'd3071;
         op_busy     <= cand_valid[op_port_next];
@@ -506,6 +582,8 @@ module scheduler (
         .release_granule  (place_release),
         .deadline_granule (place_deadline),
         .release_pointer  (release_pointer),
+        .slot_plus_one    (slot_plus_one),
+        .slot_plus_far    (slot_plus_far),
         .next_slot_fine   (migrated | (place_op & (unlink_return == RET_MIGRATE))),
         .force_deadline   (place_op & (unlink_return == RET_RELEASE)),
         .key_low          (key_low),
@@ -526,7 +604,9 @@ module scheduler (
     reg  [1:0]  arb_port;
     reg         arb_any;
     reg  [2:0]  quiet;
-    reg  [1:0]  outstanding;
+    reg  [6:0]  outstanding;
+    reg  [9:0]  granted_words;
+    reg  [3:0]  grant_room;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] pair_01 = cand_deadline[1] - cand_deadline[0];
@@ -537,12 +617,28 @@ module scheduler (
     wire [31:0] pair_23 = cand_deadline[3] - cand_deadline[2];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [3:0]  level_one = cand_valid & guaranteed_credit & cap_credit;
+    // A port's first entry is due when its deadline has passed
+    reg  [3:0]  due;
+    genvar      due_port;
+    generate
+        for (due_port = 0; due_port < 4; due_port = due_port + 1) begin : g_due
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [31:0] left = now - cand_deadline[due_port];
+            /* verilator lint_on UNUSEDSIGNAL */
+            always @(posedge clk)
+                due[due_port] <= ~left[31];
+        end
+    endgenerate
+
+    wire [3:0]  level_one = cand_valid & cap_credit & (guaranteed_credit | due);
     wire [3:0]  level_two = cand_valid & cap_credit;
     reg  [3:0]  eligible;
+    reg         eligible_first;
 
-    always @(posedge clk)
-        eligible <= (level_one != 4'd0) ? level_one : level_two;
+    always @(posedge clk) begin
+        eligible       <= (level_one != 4'd0) ? level_one : level_two;
+        eligible_first <= (level_one != 4'd0);
+    end
 
     always @* begin
         winner[0] = eligible[0] & (~eligible[1] | ~later[0]) & (~eligible[2] | ~later[1]) &
@@ -558,13 +654,31 @@ module scheduler (
     wire [1:0]  winner_port = winner[0] ? 2'd0 : winner[1] ? 2'd1 : winner[2] ? 2'd2 : 2'd3;
     reg  [9:0]  arb_flow;
     reg  [11:0] arb_index;
+    reg         arb_first;
+    reg         arb_room;
+
+    // Encapsulated words of each candidate, a header and the frame words,
+    // registered
+    reg  [8:0]  cand_words [0:3];
+    genvar      word_port;
+    generate
+        for (word_port = 0; word_port < 4; word_port = word_port + 1) begin : g_words
+            wire [8:0] frame_words = cand_length[word_port][10:3] + {7'd0, |cand_length[word_port][2:0]};
+            always @(posedge clk)
+                cand_words[word_port] <= frame_words + 9'd1;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         later     <= {pair_23[31], pair_13[31], pair_12[31], pair_03[31], pair_02[31], pair_01[31]};
         arb_any   <= (winner != 4'd0);
         arb_port  <= winner_port;
-        arb_flow  <= cand_flow[winner_port];
-        arb_index <= cand_key[winner_port][11:0];
+        arb_flow  <= ({10{winner[0]}} & cand_flow[0]) | ({10{winner[1]}} & cand_flow[1]) |
+                     ({10{winner[2]}} & cand_flow[2]) | ({10{winner[3]}} & cand_flow[3]);
+        arb_index <= ({12{winner[0]}} & cand_key[0][11:0]) | ({12{winner[1]}} & cand_key[1][11:0]) |
+                     ({12{winner[2]}} & cand_key[2][11:0]) | ({12{winner[3]}} & cand_key[3][11:0]);
+        arb_first <= eligible_first;
+        arb_room  <= |(winner & grant_room);
     end
 
     // =======================================================================
@@ -597,10 +711,23 @@ module scheduler (
         if (!rst_n)
             grant_go <= 1'b0;
         else
-            grant_go <= arb_any & (quiet == 3'd4) & ~gr_valid & ~start_grant & (outstanding != 2'd2);
+            grant_go <= arb_any & (quiet == 3'd4) & ~gr_valid & ~start_grant & arb_room;
     wire head_go       = stage_valid & ~stage_drop & pre_ready;
     wire scan_blocked  = (release_pointer[8:0] == 9'h1FF) & ~migrated;
-    wire scan_go       = scan_due & ~scan_moved & ~scan_blocked;
+    // The scan and migration conditions are registered as well, so a move of
+    // the scan blocks decisions for two cycles and a change of a coarse list
+    // for one
+    reg  scan_ready, scan_moved_before, coarse_next_valid, coarse_changed;
+    always @(posedge clk) begin
+        scan_ready        <= scan_due & ~scan_blocked;
+        scan_moved_before <= scan_moved;
+        coarse_next_valid <= coarse_valid[slot_next];
+        coarse_changed    <= (link_empty_now & (target_kind == LIST_COARSE)) |
+                             (unlink_now & (unlink_kind == LIST_COARSE));
+    end
+    wire scan_settling = scan_moved | scan_moved_before;
+
+    wire scan_go       = scan_ready & ~scan_settling;
 
     wire start_grant   = idle & grant_go;
     wire start_head    = idle & ~grant_go & head_go;
@@ -608,16 +735,17 @@ module scheduler (
     wire idle_free     = idle & ~grant_go & ~stage_valid;
     wire start_scan    = idle_free & scan_go;
     // The next slot and the scan due flag are registers, one cycle behind the
-    // scan position, so neither is used in the cycle after the scan moved
-    wire migrate_due   = idle_free & ~scan_go & ~migrated & ~scan_moved;
-    wire start_migrate = migrate_due & coarse_valid[slot_next];
-    wire mark_migrated = migrate_due & ~coarse_valid[slot_next];
+    // scan position
+    wire migrate_due   = idle_free & ~scan_go & ~migrated & ~scan_settling & ~coarse_changed;
+    wire start_migrate = migrate_due & coarse_next_valid;
+    wire mark_migrated = migrate_due & ~coarse_next_valid;
 
     // The next head may start in the tail write of an insert, unless it is
     // the same flow, a grant is waiting, or the insert can still change the
     // candidate of the head's port
-    wire grant_wanted  = arb_any & ~gr_valid & (outstanding != 2'd2);
+    wire grant_wanted  = arb_any & ~gr_valid & arb_room;
     wire link_last     = (state == S_TAIL_WRITE) | ((state == S_TAIL_WAIT) & target_was_empty);
+    wire link_reads    = (state == S_TAIL_WRITE) | (state == S_TAIL_WAIT);
     wire start_overlap = link_last & head_go & ~grant_wanted & ~stage_of_op & ~stage_port_busy;
     wire start_any_head = start_head | start_overlap;
 
@@ -645,7 +773,10 @@ module scheduler (
     // =======================================================================
     // Two read copies of the coarse heads: one for the link target and one
     // for the list an unlink starts from, captured when the unlink starts
-    wire [9:0]  coarse_q        = coarse_first[target_index[3:0]];
+    // The head of the target's coarse list, a cycle behind the target
+    reg  [9:0]  coarse_q;
+    always @(posedge clk)
+        coarse_q <= coarse_first[target_index[3:0]];
     wire [9:0]  coarse_source_q = coarse_source[(state == S_HEAD_CHECK) ? info_index[3:0] : slot_next];
     reg  [9:0]  coarse_head;
 
@@ -687,15 +818,30 @@ module scheduler (
         endcase
     end
 
+    // Which candidates are the operation's flow, registered
+    reg  [3:0]  cand_is_op;
+    integer     g;
+    always @(posedge clk)
+        for (g = 0; g < 4; g = g + 1)
+            cand_is_op[g] <= (cand_flow[g] == op_flow);
+
     // The reads of an unlink are tested and kept in one cycle, and the
-    // writes follow in the next
+    // writes follow in the next. The flow of a new candidate, from the unlink
+    // or from the search, is kept for its entry read.
     reg         unlink_alone;
     reg         unlink_is_head;
     reg  [63:0] unlink_word;
     reg  [9:0]  unlink_next;
     reg  [9:0]  unlink_after;
     reg  [9:0]  unlink_before;
+    reg  [9:0]  cand_read_flow;
     wire        unlink_now = (state == S_UNLINK);
+
+    always @(posedge clk)
+        if (state == S_UNLINK)
+            cand_read_flow <= unlink_next;
+        else if (state == S_FIRST_LOAD)
+            cand_read_flow <= first_q;
 
     always @(posedge clk) begin
         if (state == S_UNLINK_TEST) begin
@@ -795,19 +941,15 @@ module scheduler (
                 end
             end
 
-            S_SCAN_CHECK: begin
-                next_a_addr  = fine_q[9:0];
-                prev_a_addr  = fine_q[9:0];
-                info_rd_addr = fine_q[9:0];
+            S_SCAN_READ: begin
                 fine_rd_addr = release_pointer[9:0];
             end
 
+            // Only an unlink uses these reads
             S_HEAD_CHECK: begin
-                if (present) begin
-                    fine_rd_addr  = info_index[9:0];
-                    first_rd_addr = {info_port, info_index};
-                    map_rd_addr   = {info_port, info_index[11:6]};
-                end
+                fine_rd_addr  = info_index[9:0];
+                first_rd_addr = {info_port, info_index};
+                map_rd_addr   = {info_port, info_index[11:6]};
             end
 
             S_TAIL_WRITE: begin
@@ -843,7 +985,6 @@ module scheduler (
                     end
                     default: ;
                 endcase
-                info_rd_addr = unlink_next;
             end
 
             S_MAP_READ: begin
@@ -854,15 +995,18 @@ module scheduler (
                 first_rd_addr = {unlink_port, search_granule};
             end
 
-            S_FIRST_LOAD: begin
-                info_rd_addr = first_q;
+            // The new candidate's entry, from either source, is read here
+            S_CAND_READ: begin
+                info_rd_addr = cand_read_flow;
             end
 
             default: ;
         endcase
 
-        // Reads of a head that may start in the last cycle of a link
-        if (link_last) begin
+        // Reads of a head that may start in the last cycle of a link. They
+        // are issued in both link cycles, because a read in the first is
+        // never used, and this keeps the address select short.
+        if (link_reads) begin
             info_rd_addr  = stage_flow;
             fine_rd_addr  = pre_index[9:0];
             first_rd_addr = {stage_port, pre_index};
@@ -1061,6 +1205,7 @@ module scheduler (
         if (!rst_n) begin
             state             <= S_INIT;
             init_count        <= 10'd0;
+            init_last         <= 1'b0;
             op_flow           <= 10'd0;
             op_remove         <= 1'b0;
             op_port           <= 2'd0;
@@ -1082,6 +1227,7 @@ module scheduler (
             search_bit        <= 6'd0;
             search_word_index <= 6'd0;
             search_masked     <= 64'd0;
+            search_found      <= 1'b0;
             summary_all       <= 64'd0;
             summary_above     <= 64'd0;
             summary_pick      <= 64'd0;
@@ -1129,7 +1275,8 @@ module scheduler (
                 // -----------------------------------------------------------
                 S_INIT: begin
                     init_count <= init_count + 10'd1;
-                    if (init_count == 10'd1023) begin
+                    init_last  <= (init_count == 10'd1022);
+                    if (init_last) begin
                         state           <= S_IDLE;
                         release_pointer <= now_granule;
                         migrated        <= 1'b1;
@@ -1144,7 +1291,6 @@ module scheduler (
                         unlink_port      <= arb_port;
                         unlink_index     <= grant_index;
                         unlink_return    <= RET_GRANT;
-                        unlink_candidate <= 1'b1;
                         gr_valid         <= 1'b1;
                         gr_flow          <= grant_flow;
                         state            <= S_UNLINK_WAIT;
@@ -1167,11 +1313,13 @@ module scheduler (
                     unlink_kind      <= LIST_COARSE;
                     unlink_index     <= {8'd0, slot_next};
                     unlink_return    <= RET_MIGRATE;
-                    unlink_candidate <= 1'b0;
                     state            <= S_MIGRATE_READ;
                 end
 
                 S_MIGRATE_READ: state <= S_UNLINK_WAIT;
+
+                // The entry is read from op_flow in this cycle
+                S_SCAN_READ: state <= S_UNLINK_WAIT;
 
                 // -----------------------------------------------------------
                 S_SCAN_WAIT: state <= S_SCAN_CHECK;
@@ -1187,8 +1335,7 @@ module scheduler (
                         unlink_kind      <= LIST_FINE;
                         unlink_index     <= {2'b00, release_pointer[9:0]};
                         unlink_return    <= RET_RELEASE;
-                        unlink_candidate <= 1'b0;
-                        state            <= S_UNLINK_WAIT;
+                        state            <= S_SCAN_READ;
                     end
                 end
 
@@ -1200,8 +1347,6 @@ module scheduler (
                         unlink_kind      <= info_kind;
                         unlink_port      <= info_port;
                         unlink_index     <= info_index;
-                        unlink_candidate <= (info_kind == LIST_DEADLINE) & cand_valid[info_port] &
-                                            (cand_flow[info_port] == op_flow);
                         state            <= S_UNLINK_WAIT;
                     end else if (op_remove) begin
                         state <= S_IDLE;
@@ -1215,10 +1360,14 @@ module scheduler (
                 // -----------------------------------------------------------
                 S_PLACE: state <= S_PLACE_LOAD;
 
-                S_PLACE_LOAD: begin
-                    target_kind  <= place_kind;
-                    target_index <= place_index;
-                    target_key   <= place_key;
+                // The placement reaches the pre registers at the end of this
+                // cycle and the target in the next
+                S_PLACE_LOAD: state <= S_PLACE_TAKE;
+
+                S_PLACE_TAKE: begin
+                    target_kind  <= pre_kind;
+                    target_index <= pre_index;
+                    target_key   <= pre_key;
                     state        <= S_LINK_READ;
                 end
 
@@ -1236,7 +1385,15 @@ module scheduler (
                 S_TAIL_WRITE: state <= start_overlap ? S_HEAD_WAIT : S_IDLE;
 
                 // -----------------------------------------------------------
-                S_UNLINK_WAIT: state <= S_UNLINK_TEST;
+                // Whether the entry is its port's candidate. A granted entry
+                // is by construction; for a head the flow has been in
+                // op_flow for long enough for the registered match.
+                S_UNLINK_WAIT: begin
+                    unlink_candidate <= (unlink_return == RET_GRANT) |
+                                        ((unlink_kind == LIST_DEADLINE) & cand_valid[unlink_port] &
+                                         cand_is_op[unlink_port]);
+                    state            <= S_UNLINK_TEST;
+                end
                 S_UNLINK_TEST: state <= S_UNLINK;
 
                 S_UNLINK: begin
@@ -1248,13 +1405,13 @@ module scheduler (
                         op_length   <= info_length;
                         op_deadline <= info_deadline;
                         op_gap      <= info_gap;
-                        op_release  <= info_deadline[31:8] - {11'd0, info_gap};
+                        op_release  <= info_deadline[31:8] - {{11{info_gap[12]}}, info_gap};
                         op_remove   <= 1'b0;
                     end
 
                     if (unlink_kind == LIST_DEADLINE && unlink_candidate) begin
                         if (!unlink_alone) begin
-                            state <= S_CAND_WAIT;
+                            state <= S_CAND_READ;
                         end else begin
                             search_word       <= unlink_word;
                             search_bit        <= unlink_index[5:0];
@@ -1272,11 +1429,16 @@ module scheduler (
                 S_SEARCH: begin
                     search_masked <= search_word & search_above;
                     summary_all   <= summary_word;
-                    state         <= S_SEARCH_PICK;
+                    state         <= S_SEARCH_TEST;
+                end
+
+                S_SEARCH_TEST: begin
+                    search_found <= (search_masked != 64'd0);
+                    state        <= S_SEARCH_PICK;
                 end
 
                 S_SEARCH_PICK: begin
-                    if (search_masked != 64'd0) begin
+                    if (search_found) begin
                         state <= S_SEARCH_FOUND;
                     end else begin
                         summary_above <= summary_all & search_above;
@@ -1314,13 +1476,14 @@ module scheduler (
 
                 S_MAP_SCAN: begin
                     search_masked <= map_q;
-                    state         <= S_SEARCH_PICK;
+                    state         <= S_SEARCH_TEST;
                 end
 
                 S_FIRST_READ: state <= S_FIRST_WAIT;
                 S_FIRST_WAIT: state <= S_FIRST_LOAD;
 
-                S_FIRST_LOAD: state <= S_CAND_WAIT;
+                S_FIRST_LOAD: state <= S_CAND_READ;
+                S_CAND_READ:  state <= S_CAND_WAIT;
                 S_CAND_WAIT:  state <= S_CAND_LOAD;
                 S_CAND_LOAD:  state <= finish_to_idle ? S_IDLE : S_PLACE;
 
@@ -1355,11 +1518,14 @@ module scheduler (
     // =======================================================================
     // Port buckets
     // =======================================================================
+    // The guaranteed bucket is charged only for a grant of the first level
     reg  [1:0]  gr_port;
     reg  [10:0] gr_charge;
     reg  [31:0] gr_deadline;
+    reg         gr_first;
+    reg  [8:0]  gr_words;
 
-    wire signed [24:0] guaranteed_level [0:3];
+    wire signed [13:0] guaranteed_level [0:3];
     wire signed [13:0] cap_level        [0:3];
 
     genvar port;
@@ -1367,17 +1533,17 @@ module scheduler (
         for (port = 0; port < 4; port = port + 1) begin : g_port
             wire charge = taken & (gr_port == port);
 
-            sched_bucket u_guaranteed (
+            sched_bucket #(.DEPTH(1542), .FLOOR(1542)) u_guaranteed (
                 .clk       (clk),
                 .rst_n     (rst_n),
                 .rate      (port_rate[10 * port +: 10]),
-                .charge_en (charge),
+                .charge_en (charge & gr_first),
                 .charge    (gr_charge),
                 .level     (guaranteed_level[port]),
                 .credit    (guaranteed_credit[port])
             );
 
-            sched_bucket #(.FIXED_RATE(1), .LEVEL_WIDTH(14)) u_cap (
+            sched_bucket #(.FIXED_RATE(1), .DEPTH(3084)) u_cap (
                 .clk       (clk),
                 .rst_n     (rst_n),
                 .rate      (10'd500),
@@ -1394,6 +1560,8 @@ module scheduler (
             gr_port     <= arb_port;
             gr_charge   <= cand_length[arb_port] + LAYER1_EXTRA;
             gr_deadline <= cand_deadline[arb_port];
+            gr_first    <= arb_first;
+            gr_words    <= cand_words[arb_port];
         end
     end
 
@@ -1403,6 +1571,38 @@ module scheduler (
     reg  [31:0] late_threshold;
     reg  [31:0] lateness_max;
     reg         start_error;
+
+    // Frames granted and not started, with their encapsulated words in
+    // grant order. Frames start in grant order, so a start returns the words
+    // of the oldest grant. Grants also stop at 64 frames, which 384 words
+    // reach only with frames of 40 bytes or less. A start is registered, and
+    // the word count follows a grant or start a cycle late. Whether each port's candidate fits is
+    // registered, and arbitration picks the port's flag.
+    reg  [5:0]  granted_write, granted_read;
+    reg  [8:0]  granted_fifo [0:63];
+    reg  [9:0]  words_change;
+
+    reg  [9:0]  room_left;
+    always @(posedge clk)
+        room_left <= 10'd384 - granted_words;
+
+    genvar room_port;
+    generate
+        for (room_port = 0; room_port < 4; room_port = room_port + 1) begin : g_room
+            always @(posedge clk)
+                grant_room[room_port] <= (outstanding == 7'd0) |
+                                         (({1'b0, cand_words[room_port]} <= room_left) &
+                                          (outstanding != 7'd64));
+        end
+    endgenerate
+    reg         start_seen;
+    reg         outstanding_any;
+    wire        frame_start   = start_seen & outstanding_any;
+    wire [8:0]  started_words = granted_fifo[granted_read];
+
+    always @(posedge clk)
+        if (taken)
+            granted_fifo[granted_write] <= gr_words;
 
     // Lateness is taken for the handshake cycle and judged in the cycles after
     reg         sample_valid, judge_valid;
@@ -1456,7 +1656,13 @@ module scheduler (
         if (!rst_n) begin
             sample_valid   <= 1'b0;
             judge_valid    <= 1'b0;
-            outstanding    <= 2'd0;
+            outstanding    <= 7'd0;
+            outstanding_any <= 1'b0;
+            start_seen     <= 1'b0;
+            granted_words  <= 10'd0;
+            words_change   <= 10'd0;
+            granted_write  <= 6'd0;
+            granted_read   <= 6'd0;
             late_threshold <= 32'd0;
             lateness_max   <= 32'd0;
             late_frame     <= 1'b0;
@@ -1465,12 +1671,23 @@ module scheduler (
             sample_valid <= taken;
             judge_valid  <= sample_valid;
 
-            case ({taken, enc_start})
-                2'b10: outstanding <= outstanding + 2'd1;
-                2'b01: if (outstanding != 2'd0) outstanding <= outstanding - 2'd1;
-                default: ;
-            endcase
-            if (enc_start && !taken && outstanding == 2'd0)
+            words_change  <= (taken ? {1'b0, gr_words} : 10'd0) -
+                             (frame_start ? {1'b0, started_words} : 10'd0);
+            granted_words <= granted_words + words_change;
+            start_seen <= enc_start;
+            if (taken & ~frame_start) begin
+                outstanding     <= outstanding + 7'd1;
+                outstanding_any <= 1'b1;
+            end else if (frame_start & ~taken) begin
+                outstanding     <= outstanding - 7'd1;
+                outstanding_any <= (outstanding != 7'd1);
+            end
+            if (taken)
+                granted_write <= granted_write + 6'd1;
+            if (frame_start)
+                granted_read <= granted_read + 6'd1;
+
+            if (start_seen && !taken && !outstanding_any)
                 start_error <= 1'b1;
             else if (bus_we && bus_addr == 8'h13 && bus_wdata[1])
                 start_error <= 1'b0;
@@ -1503,14 +1720,14 @@ module scheduler (
             if (bus_re) begin
                 case (bus_addr)
                     8'h00, 8'h01, 8'h02, 8'h03:
-                        bus_rdata <= {{7{guaranteed_level[bus_addr[1:0]][24]}}, guaranteed_level[bus_addr[1:0]]};
+                        bus_rdata <= {{18{guaranteed_level[bus_addr[1:0]][13]}}, guaranteed_level[bus_addr[1:0]]};
                     8'h04, 8'h05, 8'h06, 8'h07:
                         bus_rdata <= {{18{cap_level[bus_addr[1:0]][13]}}, cap_level[bus_addr[1:0]]};
                     8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F:
                         bus_rdata <= count_read;
                     8'h10:   bus_rdata <= late_threshold;
                     8'h11:   bus_rdata <= lateness_max;
-                    8'h12:   bus_rdata <= {30'd0, outstanding};
+                    8'h12:   bus_rdata <= {6'd0, granted_words, 9'd0, outstanding};
                     8'h13:   bus_rdata <= {30'd0, start_error, overflow};
                     default: bus_rdata <= 32'd0;
                 endcase

@@ -13,16 +13,18 @@ module tb_sched_bucket #(
     logic [9:0]  rate = '0;
     logic        charge_en = 1'b0;
     logic [10:0] charge = '0;
-    localparam integer WIDTH = CAP ? 14 : 25;
-    logic signed [WIDTH-1:0] level;
+    localparam integer DEPTH_BYTES = CAP ? 3084 : 1542;
+    localparam integer FLOOR_BYTES = CAP ? 0 : 1542;
+    logic signed [13:0] level;
     logic        credit;
 
     always #4 clk = ~clk;
 
-    sched_bucket #(.FIXED_RATE(CAP), .LEVEL_WIDTH(WIDTH)) dut (.*);
+    sched_bucket #(.FIXED_RATE(CAP), .DEPTH(DEPTH_BYTES), .FLOOR(FLOOR_BYTES)) dut (.*);
 
     // Model: I(k) added every cycle from the cycle after a rate change, in
-    // 2^-27 bytes, capped at 1,542 bytes and floored at -2^23 bytes
+    // 2^-27 bytes, capped at the depth and, for the guaranteed bucket,
+    // floored at -1,542 bytes by a charge
     longint model = 0;
     // The fixed-rate bucket fills from the first cycle after reset
     longint unsigned step_value = CAP ? (longint'(500) * 64'd17592010123) >> 16 : 0;
@@ -30,6 +32,7 @@ module tb_sched_bucket #(
     int     checks = 0;
     int     full_charges = 0;
     int     races = 0;
+    int     floors = 0;
     longint race_worst = 0;
     int     capped_ago = 100;
     bit     capped = 1'b0;
@@ -40,8 +43,8 @@ module tb_sched_bucket #(
         return (longint'(k) * 64'd17592010123) >> 16;
     endfunction
 
-    localparam longint DEPTH = 1542 * (64'd1 << 27);
-    localparam longint FLOOR = CAP ? -(64'd1 << 40) : -(64'd1 << 50);
+    localparam longint DEPTH = longint'(DEPTH_BYTES) << 27;
+    localparam longint FLOOR = -(longint'(FLOOR_BYTES) << 27);
 
     // The level follows the model, one cycle late, exactly once 20 cycles
     // have passed since the last rate change and three since the last
@@ -49,8 +52,9 @@ module tb_sched_bucket #(
     // the edge where the fill crosses it; those cycles, where the bytes in
     // flight already reach the depth, are not compared. A charge within
     // three cycles of the model first reaching the depth races the bucket's
-    // own detection; the difference is checked against 5 bytes and the
-    // model taken over from the bucket.
+    // own detection, and a charge to the floor drops the model's fraction
+    // but not the bucket's. In both cases the difference is checked against
+    // 5 bytes and the model taken over from the bucket.
     logic [9:0] rate_q = '0;
     int quiet_rate = 0;
     int quiet_charge = 0;
@@ -62,13 +66,13 @@ module tb_sched_bucket #(
         quiet_charge <= charge_en ? 0 : quiet_charge + 1;
         rate_q       <= rate;
         if (rst_n) begin
-            if (charge_en && level == 1542)
+            if (charge_en && level == DEPTH_BYTES)
                 full_charges++;
             if (charge_en && capped_ago < 3)
                 race_pending = 1'b1;
 
             if (quiet_rate > 24 && quiet_charge > 3 &&
-                !(!dut.full && level + dut.delta + dut.bytes >= 1542)) begin
+                !(!dut.full && level + dut.delta + dut.bytes >= DEPTH_BYTES)) begin
                 checks++;
                 if (race_pending && !dut.full) begin
                     held_total = ((longint'(level) + longint'(dut.delta) + longint'(dut.bytes)) << 27) +
@@ -98,7 +102,11 @@ module tb_sched_bucket #(
             capped_ago <= (next >= DEPTH && !capped) ? 0 : capped_ago + 1;
             capped     <= (next >= DEPTH);
             if (next >= DEPTH) next = DEPTH;
-            if (next < FLOOR)  next = FLOOR;
+            if (FLOOR_BYTES != 0 && next < FLOOR) begin
+                next = FLOOR;
+                floors++;
+                race_pending = 1'b1;
+            end
             model      <= next;
             step_value <= fill_of(CAP ? 500 : rate);
             cycle      <= cycle + 1;
@@ -129,7 +137,7 @@ module tb_sched_bucket #(
             int wait_cycles;
             int density;
             wait_cycles = 30 + $urandom_range(20000);
-            density     = $urandom_range(3);
+            density     = $urandom_range(4);
             if ($urandom_range(2) == 0)
                 rate = $urandom_range(1023);
             for (int c = 0; c < wait_cycles; c++) begin
@@ -137,19 +145,19 @@ module tb_sched_bucket #(
                 @(negedge clk);
                 want = (density == 1) ? ($urandom_range(2999) == 0) :
                        (density == 2) ? ($urandom_range(299) == 0) :
-                       (density == 3) ? (level == 1542 && $urandom_range(49) == 0) : 1'b0;
+                       (density == 3) ? (level == DEPTH_BYTES && $urandom_range(49) == 0) :
+                       (density == 4) ? ($urandom_range(29) == 0) : 1'b0;
                 // The cap bucket is charged only with credit and not within
                 // four cycles of the last charge, as the arbiter does. The
-                // guaranteed bucket is kept within a few frames of its depth,
-                // well away from its floor, which is a guard and not exact.
-                charge_en = want && (!CAP || (credit && quiet_charge > 3)) &&
-                            (model > -(longint'(3000) << 27));
+                // guaranteed bucket is charged in any state, as a due port's
+                // first-level grants do, down to its floor.
+                charge_en = want && (!CAP || (credit && quiet_charge > 3));
                 charge    = 84 + $urandom_range(1458);
             end
             charge_en = 1'b0;
         end
-        $display("bucket bench (%s): %0d checks, %0d charges at the depth, %0d races up to %0.2f bytes, %0d errors",
-                 CAP ? "cap" : "guaranteed", checks, full_charges, races,
+        $display("bucket bench (%s): %0d checks, %0d charges at the depth, %0d to the floor, %0d races up to %0.2f bytes, %0d errors",
+                 CAP ? "cap" : "guaranteed", checks, full_charges, floors, races,
                  real'(race_worst) / real'(64'd1 << 27), errors);
         if (errors == 0) $display("PASS"); else $display("FAIL");
         $finish;

@@ -88,6 +88,16 @@ module tb_scheduler;
         return d[31];
     endfunction
 
+    // First granule boundary at or after a time
+    function automatic bit [31:0] boundary(input bit [31:0] t);
+        bit [31:0] up = t + 32'd255;
+        return {up[31:8], 8'd0};
+    endfunction
+
+    function automatic int frame_words(input int length);
+        return 1 + (length + 7) / 8;
+    endfunction
+
     // =======================================================================
     // Flow state engine model
     // =======================================================================
@@ -159,25 +169,68 @@ module tb_scheduler;
     // =======================================================================
     // Grant checks
     // =======================================================================
-    logic [3:0] credit_one [0:2];
-    logic [3:0] credit_two [0:2];
+    // Port flags as the arbiter sees them: cap credit, and guaranteed
+    // credit or a first entry whose deadline has passed. A flag counts as
+    // set or clear for a decision only when it held for the three samples
+    // around it.
+    logic [3:0] credit_one [0:3];
+    logic [3:0] credit_two [0:3];
+    logic [3:0] due_now;
+
+    always @* begin
+        for (int p = 0; p < 4; p++) begin
+            bit [31:0] left;
+            left = now - dut.cand_deadline[p];
+            due_now[p] = dut.cand_valid[p] && !left[31];
+        end
+    end
 
     always @(posedge clk) begin
-        credit_one[0] <= dut.guaranteed_credit & dut.cap_credit;
+        credit_one[0] <= (dut.guaranteed_credit | due_now) & dut.cap_credit;
         credit_two[0] <= dut.cap_credit;
-        credit_one[1] <= credit_one[0];
-        credit_two[1] <= credit_two[0];
-        credit_one[2] <= credit_one[1];
-        credit_two[2] <= credit_two[1];
+        for (int k = 1; k < 4; k++) begin
+            credit_one[k] <= credit_one[k - 1];
+            credit_two[k] <= credit_two[k - 1];
+        end
     end
+
+    function automatic bit held_set(input logic [3:0] flags [0:3], input int p);
+        return flags[1][p] && flags[2][p] && flags[3][p];
+    endfunction
+
+    function automatic bit held_clear(input logic [3:0] flags [0:3], input int p);
+        return !flags[1][p] && !flags[2][p] && !flags[3][p];
+    endfunction
 
     logic gr_valid_q = 1'b0;
     always @(posedge clk) gr_valid_q <= gr_valid;
 
+    // Encapsulated words granted and not yet started, at most 384 unless
+    // nothing is outstanding
+    int in_flight [$];
+    int in_flight_words = 0;
+    always @(posedge clk) begin
+        if (rst_n && gr_valid && gr_ready) begin
+            int words;
+            words = frame_words(dut.gr_charge - 20);
+            if (in_flight.size() != 0 && in_flight_words + words > 384)
+                fail($sformatf("grant of flow %0d (%0d words) with %0d words outstanding",
+                               gr_flow, words, in_flight_words));
+        end
+        if (enc_start && in_flight.size() != 0) begin
+            in_flight_words -= in_flight[0];
+            void'(in_flight.pop_front());
+        end
+        if (rst_n && gr_valid && gr_ready) begin
+            in_flight.push_back(frame_words(dut.gr_charge - 20));
+            in_flight_words += frame_words(dut.gr_charge - 20);
+        end
+    end
+
     // Decision checks against entries settled for at least 600 cycles and
     // released at least one granule ago
     function automatic bit settled(input int flow, input bit [31:0] at);
-        bit [31:0] ready = {entry[flow].release_time[31:8], 8'd0} + 32'd512;
+        bit [31:0] ready = boundary(entry[flow].release_time) + 32'd256;
         return entry[flow].present && (cycle - entry[flow].inserted > 600) &&
                !time_before(at, ready);
     endfunction
@@ -200,10 +253,10 @@ module tb_scheduler;
                 skipped++;
                 entry[g].present = 1'b0;
             end else begin
-                if (time_before(now, {entry[g].release_time[31:8], 8'd0}))
-                    fail($sformatf("flow %0d granted at %h before its release granule %h",
+                if (time_before(now, entry[g].release_time))
+                    fail($sformatf("flow %0d granted at %h before its release time %h",
                                    g, now, entry[g].release_time));
-                if (!credit_two[2][p])
+                if (held_clear(credit_two, p))
                     fail($sformatf("flow %0d granted to port %0d without cap credit", g, p));
                 if (check_order) begin
                     for (int o = 0; o < 1024; o++) begin
@@ -216,7 +269,9 @@ module tb_scheduler;
                                 fail($sformatf("flow %0d (granule %h) granted before flow %0d (granule %h) of port %0d",
                                                g, key, o, entry[o].deadline[31:8], p));
                             if (diff[23] && q != p &&
-                                (credit_one[2][q] || (!credit_one[2][p] && credit_two[2][q])))
+                                ((held_set(credit_one, q) &&
+                                  (held_set(credit_one, p) || held_clear(credit_one, p))) ||
+                                 (held_clear(credit_one, p) && held_set(credit_two, q))))
                                 fail($sformatf("port %0d flow %0d (granule %h) granted before port %0d flow %0d (granule %h)",
                                                p, g, key, q, o, entry[o].deadline[31:8]));
                         end
@@ -245,6 +300,7 @@ module tb_scheduler;
     int     linked [0:3];
     int     unlinked_present = 0, releases = 0, searches = 0, word_searches = 0, overlaps = 0;
     int     cand_refresh = 0, port_emptied = 0;
+    int     first_level = 0, first_level_due = 0, room_waits = 0;
     initial foreach (linked[i]) linked[i] = 0;
     always @(posedge clk) begin
         if (dut.fifo_count + dut.stage_valid > fifo_peak)
@@ -262,6 +318,9 @@ module tb_scheduler;
         if (dut.state == dut.S_CAND_WAIT && dut.unlink_alone == 1'b0) cand_refresh++;
         if (dut.state == dut.S_SEARCH_WORD && !dut.summary_any) port_emptied++;
         if (dut.start_overlap) overlaps++;
+        if (dut.start_grant && dut.arb_first) first_level++;
+        if (dut.start_grant && dut.arb_first && !dut.guaranteed_credit[dut.arb_port]) first_level_due++;
+        if (dut.arb_any && dut.quiet == 3'd4 && !gr_valid && !dut.grant_room[dut.arb_port]) room_waits++;
     end
 
     // =======================================================================
@@ -336,14 +395,16 @@ module tb_scheduler;
         grant_cycle.delete();
     endtask
 
-    // Two frames on port 1 take both grant slots while the line is held
+    // Two maximum frames on port 1 take all 384 words of grant-ahead while
+    // the line is held
     task automatic block_line();
         line_hold = 1'b1;
-        send_head(900, 1, now - 10, now - 5, 64);
-        send_head(901, 1, now - 10, now - 4, 64);
+        send_head(900, 1, now - 300, now - 290, 1522);
+        send_head(901, 1, now - 300, now - 289, 1522);
         wait_cycles(40);
-        if (dut.outstanding != 2'd2)
-            fail("line block: two grants not outstanding");
+        if (dut.outstanding != 7'd2 || dut.granted_words != 10'd384)
+            fail($sformatf("line block: %0d grants and %0d words outstanding",
+                           dut.outstanding, dut.granted_words));
     endtask
 
     task automatic release_line();
@@ -400,29 +461,30 @@ module tb_scheduler;
         port_rate[9:0] = 10'd500;
         wait_cycles(3000);
         block_line();
-        send_head(10, 0, now - 100, ahead(40), 200);
-        send_head(11, 0, now - 100, ahead(30), 200);
-        send_head(12, 0, now - 100, granule_at(10) + 200, 200);
-        send_head(13, 0, now - 100, ahead(20), 200);
-        send_head(14, 0, now - 100, granule_at(10) + 50, 200);
-        send_head(15, 0, now - 100, ahead(5), 200);
+        send_head(10, 0, now - 300, ahead(40), 200);
+        send_head(11, 0, now - 300, ahead(30), 200);
+        send_head(12, 0, now - 300, granule_at(10) + 200, 200);
+        send_head(13, 0, now - 300, ahead(20), 200);
+        send_head(14, 0, now - 300, granule_at(10) + 50, 200);
+        send_head(15, 0, now - 300, ahead(5), 200);
         release_line();
         expect_grants("edf one port", '{15, 12, 14, 13, 11, 10});
 
         // -------------------------------------------------------------------
-        // Release timing: a head released 20 granules ahead is not granted
-        // before its release granule starts and is granted soon after.
+        // Release timing: a head released 20 granules ahead, between two
+        // boundaries, is not granted before R and is granted soon after the
+        // next boundary.
         begin
             bit [31:0] release_at;
-            release_at = ahead(20);
+            release_at = granule_at(20) + 32'd1;
             send_head(20, 0, release_at, release_at + 5000, 100);
             wait_grants(1, 20000);
             expect_grants("release", '{20});
-            if (time_before(grant_time_of_last, {release_at[31:8], 8'd0}))
-                fail("release: granted before the release granule");
-            if (!time_before(grant_time_of_last, {release_at[31:8], 8'd0} + 32'd300))
-                fail($sformatf("release: granted %0d cycles after the release granule",
-                               grant_time_of_last - {release_at[31:8], 8'd0}));
+            if (time_before(grant_time_of_last, boundary(release_at)))
+                fail("release: granted before the first boundary after R");
+            if (!time_before(grant_time_of_last, boundary(release_at) + 32'd300))
+                fail($sformatf("release: granted %0d cycles after the first boundary after R",
+                               grant_time_of_last - boundary(release_at)));
         end
 
         // -------------------------------------------------------------------
@@ -434,9 +496,9 @@ module tb_scheduler;
             send_head(22, 1, release_at - 256 * 700, release_at + 1000, 64);
             wait_grants(2, 500000);
             expect_grants("far release", '{22, 21});
-            if (time_before(grant_time_of_last, {release_at[31:8], 8'd0}))
-                fail("far release: granted before the release granule");
-            if (!time_before(grant_time_of_last, {release_at[31:8], 8'd0} + 32'd300))
+            if (time_before(grant_time_of_last, boundary(release_at)))
+                fail("far release: granted before R");
+            if (!time_before(grant_time_of_last, boundary(release_at) + 32'd300))
                 fail("far release: granted late");
         end
 
@@ -444,7 +506,7 @@ module tb_scheduler;
         // Coarse wheel: three heads in one slot, others spread over the
         // 16.8 ms span, and one 17.6 ms ahead, beyond it, which is moved on
         // once more before its release. Each is granted within 300 cycles
-        // of the start of its release granule and not before.
+        // of the first boundary after its R and not before.
         begin
             int        far_flow [8];
             bit [31:0] far_release [8];
@@ -465,7 +527,7 @@ module tb_scheduler;
                     fail($sformatf("coarse wheel: flow %0d never granted", far_flow[i]));
                 end else begin
                     bit [31:0] start;
-                    start = {far_release[i][31:8], 8'd0};
+                    start = boundary(far_release[i]);
                     if (grant_log[i] != far_flow[i])
                         fail($sformatf("coarse wheel: grant %0d is flow %0d", i, grant_log[i]));
                     if (time_before(grant_time_of_last, start) ||
@@ -482,22 +544,23 @@ module tb_scheduler;
         // -------------------------------------------------------------------
         // Replace and remove: 31 is re-timed to the front, 32 is removed
         block_line();
-        send_head(30, 0, now - 10, ahead(10), 100);
-        send_head(31, 0, now - 10, ahead(30), 100);
-        send_head(32, 0, now - 10, ahead(5), 100);
-        send_head(33, 0, now - 10, ahead(20), 100);
-        send_head(31, 0, now - 10, ahead(2), 100);
+        send_head(30, 0, now - 300, ahead(10), 100);
+        send_head(31, 0, now - 300, ahead(30), 100);
+        send_head(32, 0, now - 300, ahead(5), 100);
+        send_head(33, 0, now - 300, ahead(20), 100);
+        send_head(31, 0, now - 300, ahead(2), 100);
         send_remove(32);
         release_line();
         expect_grants("replace and remove", '{31, 30, 33});
 
         // -------------------------------------------------------------------
         // Two ports and buckets. Port 2 has no guaranteed rate and port 3 has
-        // 100 steps (0.2 bytes per cycle). Both cap buckets are full. 40 wins
-        // at level one by deadline and leaves port 2's guaranteed bucket
-        // negative. 42 and 43 follow at level one although 41 is earlier,
-        // until port 3's guaranteed bucket is negative too. Then 41 and 44
-        // go at level two by deadline.
+        // 100 steps (0.2 bytes per cycle). Both cap buckets are full and no
+        // deadline passes during the test. 40 wins at level one by deadline
+        // and leaves port 2's guaranteed bucket negative. 42 and 43 follow at
+        // level one although 41 is earlier, until port 3's guaranteed bucket
+        // is negative too. Then 41 and 44 go at level two by deadline and
+        // leave the guaranteed buckets alone.
         port_rate = {10'd100, 10'd0, 10'd0, 10'd500};
         wait_cycles(8000);
         bus_read(8'h02, level);
@@ -505,22 +568,38 @@ module tb_scheduler;
         bus_read(8'h03, level);
         if (level != 32'd1542) fail($sformatf("bucket: port 3 guaranteed level %0d, 1542 expected", level));
         bus_read(8'h06, level);
-        if (level != 32'd1542) fail($sformatf("bucket: port 2 cap level %0d, 1542 expected", level));
+        if (level != 32'd3084) fail($sformatf("bucket: port 2 cap level %0d, 3084 expected", level));
         block_line();
-        send_head(40, 2, now - 10, ahead(3), 1000);
-        send_head(41, 2, now - 10, ahead(4), 1000);
-        send_head(42, 3, now - 10, ahead(8), 1000);
-        send_head(43, 3, now - 10, ahead(9), 1000);
-        send_head(44, 3, now - 10, ahead(10), 1000);
+        send_head(40, 2, now - 300, ahead(300), 1000);
+        send_head(41, 2, now - 300, ahead(310), 1000);
+        send_head(42, 3, now - 300, ahead(320), 1000);
+        send_head(43, 3, now - 300, ahead(330), 1000);
+        send_head(44, 3, now - 300, ahead(340), 1000);
         release_line();
         expect_grants("buckets", '{40, 42, 43, 41, 44});
         bus_read(8'h02, level);
         $display("%0d buckets: port 2 guaranteed level %0d", cycle, $signed(level));
-        if (level != 32'hFFFF_F808) fail($sformatf("bucket: port 2 guaranteed level %0d, -2040 expected", $signed(level)));
+        if (level != 32'hFFFF_FC04) fail($sformatf("bucket: port 2 guaranteed level %0d, -1020 expected", $signed(level)));
         bus_read(8'h0A, value);
         if (value != 32'd2) fail($sformatf("GRANTS_2 %0d, 2 expected", value));
         bus_read(8'h0B, value);
         if (value != 32'd3) fail($sformatf("GRANTS_3 %0d, 3 expected", value));
+
+        // -------------------------------------------------------------------
+        // Passed deadlines and the floor. Port 2's guaranteed bucket stays
+        // negative, but its heads are due, so they compete at level one and
+        // go before port 3's later one. Their charges stop at -1,542 bytes.
+        wait_cycles(6000);
+        bus_read(8'h03, level);
+        if ($signed(level) < 0) fail($sformatf("due: port 3 guaranteed level %0d", $signed(level)));
+        block_line();
+        send_head(46, 2, now - 1000, now - 256, 300);
+        send_head(47, 2, now - 1000, now - 200, 300);
+        send_head(48, 3, now - 300, ahead(100), 300);
+        release_line();
+        expect_grants("due", '{46, 47, 48});
+        bus_read(8'h02, level);
+        if (level != 32'hFFFF_F9FA) fail($sformatf("due: port 2 guaranteed level %0d, -1542 expected", $signed(level)));
 
         // -------------------------------------------------------------------
         // Lateness monitor: a head 10 granules late
@@ -535,6 +614,7 @@ module tb_scheduler;
         if (level < 32'd2560 || level > 32'd2700) fail($sformatf("LATENESS_MAX %0d", level));
         bus_read(8'h12, level);
         if (level != 32'd0) fail($sformatf("OUTSTANDING %0d", level));
+        if (dut.granted_words != 10'd0) fail($sformatf("%0d words outstanding", dut.granted_words));
 
         // -------------------------------------------------------------------
         // Head burst: 300 heads, one every burst_gap cycles, with the line
@@ -581,6 +661,8 @@ module tb_scheduler;
                  cycle, linked[1], linked[2], linked[3], unlinked_present, releases);
         $display("%0d coverage: candidate refresh in granule %0d, searches %0d, across words %0d, port emptied %0d",
                  cycle, cand_refresh, searches, word_searches, port_emptied);
+        $display("%0d coverage: first-level grants %0d (%0d due with negative guaranteed credit), cycles waiting for grant-ahead room %0d",
+                 cycle, first_level, first_level_due, room_waits);
         $display("%0d scheduler bench: %0d grants, %0d not checked after a replace, %0d after a remove, %0d errors",
                  cycle, grant_count, skipped, raced, errors);
         if (errors == 0) $display("PASS");
