@@ -741,6 +741,15 @@ the issue slot until its last word, and writes can then stall for about 400 to
 Reads are limited to 32 outstanding and to 512 data words reserved in the
 queue manager's frame buffer, and fills to 16 reserved entries.
 
+Every SRAM command passes through an 8-entry command queue whose output
+register drives ``cmd_valid``, so ``cmd_valid`` never depends on
+``cmd_ready`` and a command spends two cycles in the queue. A commit is
+presented to the flow state engine only after the previous one has been
+taken. The frame words leave the data buffer through a plain register and a
+two-entry skid buffer, and the encapsulator registers every ``fw_*`` input,
+so the frame word interface carries no logic between the two units. These
+registers make the read path 5 cycles (40 ns) longer than a direct path.
+
 The queue manager testbench (tb/qm/run.sh) offered frames on all four ports
 with the line taking its full payload. The measured rates are listed in the
 following table, in words per core cycle except the controller load, which is
@@ -1523,8 +1532,8 @@ Policer and per-flow statistics              20       configuration 1,024 x 72 (
                                                       record 1,024 x 88 (5), rate ROM 512 x 57 (2),
                                                       statistics 1,024 x 224 (13)
 Queue manager, SRAM controller, SECDED       24       queue part of the record 1,024 x 247 (14), queue         17
-                                                      manager buffers (3), command FIFO 16 x 93 and read
-                                                      FIFO 32 x 72 in distributed RAM (0)
+                                                      manager buffers (3), command FIFOs 8 x 93 and 16 x
+                                                      93 and read FIFO 32 x 72 in distributed RAM (0)
 Slot scheduler and container mapper          20       calendars (12, estimate)                                 12
 Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
 LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
@@ -1652,6 +1661,11 @@ from a choice made elsewhere in this document.
   its flow still has data words to issue (section 4.6). In a directed case of
   the queue manager testbench with three grants ahead and the encapsulator
   held, a descriptor was held for about 1,060 cycles.
+* ``df_ready`` of the flow state engine depends on ``df_valid``, so the
+  descriptor fill forms a combinational path from the queue manager through
+  the engine and back, and ``qw_ready`` depends on ``sram_ready`` through one
+  LUT. Neither is a loop of state, but both lengthen the paths that timing
+  must close.
 * A grant or a descriptor fill that the flow does not expect is ignored and
   not reported (section 4.4), so a fault in the scheduler or the queue manager
   that sends one is not seen by the host.
@@ -2345,6 +2359,11 @@ fw_flow, fw_length                           flow and L, valid with fw_first
 fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
 =========================== ===== ========== ==============================================
+
+Both ends of the frame word interface are registered (section 4.6). The
+encapsulator holds ``fw_ready`` low while 509 or more frame FIFO words or 6 or
+more frame entries are in use, which leaves room for the words already in
+the registers.
 
 The scheduler adds 1 + ceil(L / 8) words for each grant and subtracts them at
 the matching ``enc_start`` (frames start in grant order). It grants only while
