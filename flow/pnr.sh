@@ -30,7 +30,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --placer static --seed "$seed" --threads 2 \
     --textcfg "$build/mapper.config" \
     --write "$build/routed.json" \
-    --report "$build/pnr_report.json" \
+    --report "$build/pnr_report.json" --detailed-timing-report \
     --log "$build/pnr.log" || status=$?
 
 if [ -f "$build/routed.json" ]; then

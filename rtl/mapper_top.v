@@ -110,6 +110,36 @@ module mapper_top (
     wire [9:1]    bus_ack;
     wire [31:0]   now;
 
+    // Every unit takes the bus through its own register slice, because the
+    // shared address and data would otherwise run from the host interface
+    // into the decode of every unit in one cycle across the die.
+    wire [7:0]    unit_addr  [1:9];
+    wire [31:0]   unit_wdata [1:9];
+    wire [9:1]    unit_we;
+    wire [9:1]    unit_re;
+
+    genvar block;
+    generate
+        for (block = 1; block <= 9; block = block + 1) begin : g_bus_stage
+            if (block != 2 && block != 8) begin : g_stage
+                localparam STROBES = (block == 1 || block == 7) ? 2 : 1;
+
+                bus_stage #(.STROBES(STROBES)) stage (
+                    .clk       (core_clk),
+                    .rst_n     ((block == 9) ? rst_host_n : rst_core_n),
+                    .in_addr   (bus_addr),
+                    .in_wdata  (bus_wdata),
+                    .in_we     (bus_we[block +: STROBES]),
+                    .in_re     (bus_re[block +: STROBES]),
+                    .out_addr  (unit_addr[block]),
+                    .out_wdata (unit_wdata[block]),
+                    .out_we    (unit_we[block +: STROBES]),
+                    .out_re    (unit_re[block +: STROBES])
+                );
+            end
+        end
+    endgenerate
+
     // =======================================================================
     // RGMII receive, MAC and receive FIFOs
     // =======================================================================
@@ -239,10 +269,10 @@ module mapper_top (
         .qw_addr         (qw_addr),
         .qw_base         (qw_base),
         .qw_end          (qw_end),
-        .bus_addr        (bus_addr),
-        .bus_wdata       (bus_wdata),
-        .bus_we          (bus_we[2:1]),
-        .bus_re          (bus_re[2:1]),
+        .bus_addr        (unit_addr[1]),
+        .bus_wdata       (unit_wdata[1]),
+        .bus_we          (unit_we[2:1]),
+        .bus_re          (unit_re[2:1]),
         .bus_rdata       (ingress_rdata),
         .bus_ack         (ingress_ack),
         .tables_clearing (ingress_clearing)
@@ -348,10 +378,10 @@ module mapper_top (
         .st_flow       (fse_st_flow),
         .st_kind       (fse_st_kind),
         .st_length     (fse_st_length),
-        .bus_addr      (bus_addr),
-        .bus_wdata     (bus_wdata),
-        .bus_we        (bus_we[3]),
-        .bus_re        (bus_re[3]),
+        .bus_addr      (unit_addr[3]),
+        .bus_wdata     (unit_wdata[3]),
+        .bus_we        (unit_we[3]),
+        .bus_re        (unit_re[3]),
         .bus_rdata     (bus_rdata[32*3 +: 32]),
         .bus_ack       (bus_ack[3]),
         .clearing      (fse_clearing),
@@ -380,10 +410,10 @@ module mapper_top (
         .qm_flow      (qm_st_flow),
         .qm_kind      (qm_st_kind),
         .qm_length    (qm_st_length),
-        .bus_addr     (bus_addr),
-        .bus_wdata    (bus_wdata),
-        .bus_we       (bus_we[4]),
-        .bus_re       (bus_re[4]),
+        .bus_addr     (unit_addr[4]),
+        .bus_wdata    (unit_wdata[4]),
+        .bus_we       (unit_we[4]),
+        .bus_re       (unit_re[4]),
         .bus_rdata    (bus_rdata[32*4 +: 32]),
         .bus_ack      (bus_ack[4]),
         .clearing     (stats_clearing),
@@ -488,10 +518,10 @@ module mapper_top (
         .st_flow            (qm_st_flow),
         .st_kind            (qm_st_kind),
         .st_length          (qm_st_length),
-        .bus_addr           (bus_addr),
-        .bus_wdata          (bus_wdata),
-        .bus_we             (bus_we[5]),
-        .bus_re             (bus_re[5]),
+        .bus_addr           (unit_addr[5]),
+        .bus_wdata          (unit_wdata[5]),
+        .bus_we             (unit_we[5]),
+        .bus_re             (unit_re[5]),
         .bus_rdata          (bus_rdata[32*5 +: 32]),
         .bus_ack            (bus_ack[5]),
         .clearing           (qm_clearing),
@@ -552,10 +582,10 @@ module mapper_top (
         .gr_flow     (gr_flow),
         .port_rate   (port_rate),
         .enc_start   (enc_start),
-        .bus_addr    (bus_addr),
-        .bus_wdata   (bus_wdata),
-        .bus_we      (bus_we[6]),
-        .bus_re      (bus_re[6]),
+        .bus_addr    (unit_addr[6]),
+        .bus_wdata   (unit_wdata[6]),
+        .bus_we      (unit_we[6]),
+        .bus_re      (unit_re[6]),
         .bus_rdata   (bus_rdata[32*6 +: 32]),
         .bus_ack     (bus_ack[6]),
         .late_frame  (late_frame),
@@ -689,12 +719,12 @@ module mapper_top (
         .tx_rdi_sent         (tx_rdi_sent),
         .line_stat_addr      (line_stat_addr),
         .line_stat_data      (line_stat_data),
-        .bus_addr            (bus_addr),
-        .bus_wdata           (bus_wdata),
-        .line_bus_we         (bus_we[7]),
-        .line_bus_re         (bus_re[7]),
-        .bus_we              (bus_we[8]),
-        .bus_re              (bus_re[8]),
+        .bus_addr            (unit_addr[7]),
+        .bus_wdata           (unit_wdata[7]),
+        .line_bus_we         (unit_we[7]),
+        .line_bus_re         (unit_re[7]),
+        .bus_we              (unit_we[8]),
+        .bus_re              (unit_re[8]),
         .bus_rdata           (demapper_rdata),
         .bus_ack             (demapper_ack),
         .clearing            (demapper_clearing),
@@ -807,10 +837,10 @@ module mapper_top (
     mdio_master mdio_master (
         .clk           (core_clk),
         .rst_n         (rst_host_n),
-        .bus_addr      (bus_addr),
-        .bus_wdata     (bus_wdata),
-        .bus_we        (bus_we[9]),
-        .bus_re        (bus_re[9]),
+        .bus_addr      (unit_addr[9]),
+        .bus_wdata     (unit_wdata[9]),
+        .bus_we        (unit_we[9]),
+        .bus_re        (unit_re[9]),
         .bus_rdata     (bus_rdata[32*9 +: 32]),
         .bus_ack       (bus_ack[9]),
         .mdc           (mdc),

@@ -293,11 +293,7 @@ module scheduler (
     reg         overflow;
     integer     f;
 
-    // Compared a cycle ahead, which holds because gr_flow is set a cycle
-    // before its grant can be taken
-    reg         ready_of_grant;
-    always @(posedge clk)
-        ready_of_grant <= (timed_flow == gr_flow);
+    wire        ready_of_grant = (ready_flow == gr_flow);
     reg  [7:0]  fifo_of_grant;
 
     always @(posedge clk) begin

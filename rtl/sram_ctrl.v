@@ -458,6 +458,8 @@ module sram_ctrl #(
         end
     end
 
+    integer entry;
+
     always @(posedge sram_clk) begin
         if (!queue_rst_n) begin
             rq_valid   <= {DEPTH{1'b0}};
@@ -484,9 +486,9 @@ module sram_ctrl #(
             w_tail     <= {{(DEPTH-1){1'b0}}, 1'b1};
             read_entered  <= 1'b0;
             write_entered <= 1'b0;
-            for (e = 0; e < DEPTH; e = e + 1) begin
-                rq_addr[e] <= 20'd0;
-                wq_addr[e] <= 20'd0;
+            for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                rq_addr[entry] <= 20'd0;
+                wq_addr[entry] <= 20'd0;
             end
         end else begin
             rq_valid   <= rq_valid_next;
@@ -511,11 +513,11 @@ module sram_ctrl #(
             end
 
             // enqueue
-            for (e = 0; e < DEPTH; e = e + 1) begin
-                if (enq_read & r_tail[e])
-                    rq_addr[e] <= disp_addr;
-                if (enq_write & w_tail[e])
-                    wq_addr[e] <= disp_addr;
+            for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                if (enq_read & r_tail[entry])
+                    rq_addr[entry] <= disp_addr;
+                if (enq_write & w_tail[entry])
+                    wq_addr[entry] <= disp_addr;
             end
             read_entered  <= enq_read;
             write_entered <= enq_write;
