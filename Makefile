@@ -16,13 +16,13 @@ STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
 .PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
-        model check-constraints check-flow faults clean
+        model check-constraints check-flow check-hold faults clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 ci:
-	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow test-model test-units test-top pack faults
+	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold test-model test-units test-top pack faults
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -74,6 +74,11 @@ check-constraints:
 
 check-flow:
 	python3 scripts/check_flow.py flow Makefile
+
+# The hold check of every routed run, tried on a small design with planted
+# hold times, a wrong grade and an unmodelled cell
+check-hold:
+	python3 scripts/hold_check.py --self-test --build $(B)/hold_selftest
 
 faults:
 	BUILD=$(B) python3 scripts/faults.py run --jobs 3

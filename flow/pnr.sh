@@ -36,6 +36,8 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
 if [ -f "$build/routed.json" ]; then
     python3 "$repo/scripts/placement_png.py" --config "$build/mapper.config" \
         --netlist "$build/routed.json" --out "$build/placement.png" > "$build/placement.txt"
+    python3 "$repo/scripts/hold_check.py" --json "$build/routed.json" --speed "$speed" \
+        --report "$build/hold_report.txt" --log "$build/hold.log"
 fi
 
 [ "$status" -eq 0 ] || exit "$status"
