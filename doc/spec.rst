@@ -2460,7 +2460,11 @@ or one ``wr_ack`` unless a reset intervenes (section 2.3).
 
 The host interface decodes the word address. Bits [15:8] select a unit's
 block and bits [7:0] go to the unit. Every block has its own strobes, read data
-and acknowledge, and all blocks share the address and write data. The signals
+and acknowledge, and all blocks share the address and write data. Each unit
+takes the address, write data and strobes through a register slice of its
+own (``bus_stage``) that loads only with that unit's strobes, so the shared
+signals reach every unit from a register placed beside it. The slice adds
+one cycle to every access. The signals
 of one block are listed in the following table, with directions seen from the
 unit. The ingress unit serves blocks 8'h01 and 8'h02 and has two bits of
 ``bus_we`` and ``bus_re``, bit 0 for block 8'h01 and bit 1 for block 8'h02.
@@ -2575,3 +2579,37 @@ The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
 Verilator against the reference model in 14 cases, and every case passes.
 The worst lateness of each case lies between 1.5 and 19.5 us, measured at
 deframing as section 9.4 describes. The bench simulates two states only (section 9.8).
+
+13.3 Hold check
+---------------
+
+nextpnr-ecp5 takes the route of a global clock as zero delay and reports no
+hold figure for this design, so ``scripts/hold_check.py`` bounds the hold
+slack of every routed run. It loads the routed netlist into nextpnr and walks
+every register input back through combinational cells to the registers of
+its own clock that launch it. The arrival is bounded below by the minimum
+clock to output of the launching register from the Trellis timing database
+and the minimum delays of the pips routed on the way, with every
+combinational cell taken at zero. The required time is the hold time of the
+capture pin at the maximum corner plus the clock skew, which is the capture
+register's clock route less the launch register's, both at the maximum
+corner. The check fails on a negative bound and on a register input or cell
+that it cannot classify. The treatment of particular cells is listed in the
+following table.
+
+======================================= ==============================================================
+Case                                    Treatment
+======================================= ==============================================================
+ODDRX1F, ODDRX2F and OREG data inputs   hold time 0 ps, which the database does not give
+I/O cell LSR without SRMODE             synchronous, hold time 0 ps
+DP16KD in 36-bit mode                   RSTB timed on CLKB
+MULT18X18D and any unmodelled cell      unclassified, which fails the check
+input tied to a constant                counted, not judged
+======================================= ==============================================================
+
+The check leaves out the pad inputs into I/O registers and the output pads,
+which section 10 budgets, the edge clock to system clock transfer inside
+IDDRX2F and ODDRX2F, asynchronous resets, and paths between clocks, which
+are listed but not judged. Paths from one edge of sram_bus_clk to the other
+are listed and not judged. The global network's spine and tap skew is not in
+nextpnr's device data, so the worst bound is the margin left for that skew.
