@@ -2,7 +2,9 @@
 // host_if.v : SPI access, register bus master and global block
 // ===========================================================================
 
-module host_if (
+module host_if #(
+    parameter             STAGE_DELAY = 0
+) (
     input  wire           clk,
     input  wire           rst_n,
 
@@ -57,7 +59,10 @@ module host_if (
 
     localparam [31:0] DEVICE_ID     = 32'h4D41_5043;
     localparam [31:0] VERSION       = 32'h0001_0000;
-    localparam [6:0]  TIMEOUT       = 7'd64;
+    // The acknowledge window of 64 edges is counted at the unit, so the
+    // cycles of the register slices and of the returning acknowledge
+    // register are added here.
+    localparam [6:0]  TIMEOUT       = 7'd65 + STAGE_DELAY;
     localparam        LED_STRETCH   = 22;
 
     // -----------------------------------------------------------------------
@@ -132,8 +137,18 @@ module host_if (
     reg        wait_write;
     reg        bus_error;
 
-    wire       wait_ack   = bus_ack[wait_block];
-    wire [31:0] wait_data = bus_rdata[32*wait_block +: 32];
+    // The acknowledges and read data of every block are registered as they
+    // arrive from across the die, before the block is selected.
+    reg  [9:1]    ack_seen;
+    reg  [319:32] rdata_seen;
+
+    always @(posedge clk) begin
+        ack_seen   <= bus_ack;
+        rdata_seen <= bus_rdata;
+    end
+
+    wire       wait_ack   = ack_seen[wait_block];
+    wire [31:0] wait_data = rdata_seen[32*wait_block +: 32];
 
     reg         global_write;
     reg  [31:0] global_read;
@@ -331,11 +346,15 @@ module host_if (
     // LED 1 stays lit for 2^22 cycles (34 ms) after any traffic, so single
     // frames are visible.
     reg [LED_STRETCH-1:0] activity_count;
+    reg                   traffic_seen;
+
+    always @(posedge clk)
+        traffic_seen <= traffic;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             activity_count <= {LED_STRETCH{1'b0}};
-        else if (traffic)
+        else if (traffic_seen)
             activity_count <= {LED_STRETCH{1'b1}};
         else if (activity_count != {LED_STRETCH{1'b0}})
             activity_count <= activity_count - 1'b1;

@@ -790,7 +790,9 @@ module mapper_top (
                            scheduler_clearing | encapsulator_clearing | demapper_clearing;
     wire traffic         = |(rxq_valid & rxq_ready) | (|eg_valid);
 
-    host_if host_if (
+    host_if #(
+        .STAGE_DELAY (1)
+    ) host_if (
         .clk                (core_clk),
         .rst_n              (rst_host_n),
         .spi_sck            (spi_sck),

@@ -81,6 +81,8 @@ module mdio_master (
     wire [7:0]  half_length = (divider < DIVIDER_MIN) ? DIVIDER_MIN : divider;
     wire        half_done   = half_count == half_length;
 
+    reg         line_out, line_oe;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame      <= 64'd0;
@@ -90,8 +92,8 @@ module mdio_master (
             reading    <= 1'b0;
             frame_end  <= 1'b0;
             mdc        <= 1'b0;
-            mdio_out   <= 1'b1;
-            mdio_oe    <= 1'b0;
+            line_out   <= 1'b1;
+            line_oe    <= 1'b0;
         end else begin
             frame_end <= 1'b0;
 
@@ -103,16 +105,16 @@ module mdio_master (
                 bit_index  <= 6'd0;
                 half_count <= 8'd0;
                 mdc        <= 1'b0;
-                mdio_out   <= 1'b1;
-                mdio_oe    <= 1'b1;
+                line_out   <= 1'b1;
+                line_oe    <= 1'b1;
             end else if (busy) begin
                 half_count <= half_done ? 8'd0 : half_count + 8'd1;
 
                 // low half: the bit is on the pin from its first cycle
                 if (!mdc) begin
                     if (half_count == 8'd0) begin
-                        mdio_out <= frame[63];
-                        mdio_oe  <= drive[63];
+                        line_out <= frame[63];
+                        line_oe  <= drive[63];
                     end
                     if (half_done) begin
                         mdc   <= 1'b1;
@@ -123,12 +125,24 @@ module mdio_master (
                     mdc       <= 1'b0;
                     bit_index <= bit_index + 6'd1;
                     if (bit_index == 6'd63) begin
-                        mdio_oe   <= 1'b0;
-                        mdio_out  <= 1'b1;
+                        line_oe   <= 1'b0;
+                        line_out  <= 1'b1;
                         frame_end <= 1'b1;
                     end
                 end
             end
+        end
+    end
+
+    // The pin registers take the line state a cycle later with no enable,
+    // so they can sit in the I/O cells away from the frame logic.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mdio_out <= 1'b1;
+            mdio_oe  <= 1'b0;
+        end else begin
+            mdio_out <= line_out;
+            mdio_oe  <= line_oe;
         end
     end
 

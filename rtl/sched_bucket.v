@@ -43,6 +43,9 @@ module sched_bucket #(
             // a doubled fill, so the bucket holds what it would have with the
             // new rate from the cycle after the change. Whether a cycle's
             // fill would have stayed shows in the full flag two cycles later.
+            // The rate is taken into a register first, because it arrives
+            // from the flow state engine's sum without one.
+            reg  [9:0]  rate_in;
             reg  [9:0]  rate_q;
             reg  [9:0]  rate_bits;
             reg  [34:0] product;
@@ -68,9 +71,9 @@ module sched_bucket #(
                     held      <= 4'd0;
                     catch_up  <= 4'd0;
                     increment <= 29'd0;
-                end else if (rate != rate_q) begin
-                    rate_q    <= rate;
-                    rate_bits <= rate;
+                end else if (rate_in != rate_q) begin
+                    rate_q    <= rate_in;
+                    rate_bits <= rate_in;
                     product   <= 35'd0;
                     step     <= 4'd0;
                     busy     <= 1'b1;
@@ -97,6 +100,9 @@ module sched_bucket #(
                     catch_up <= catch_up - 4'd1;
                 end
             end
+
+            always @(posedge clk)
+                rate_in <= rate;
 
             always @* begin
                 if (busy)

@@ -1616,11 +1616,18 @@ module scheduler (
         judge_late      <= ~sample_lateness[31] & (sample_lateness > late_threshold);
     end
 
+    // Host writes are decoded here and applied a cycle later, which keeps
+    // the address decode out of the lateness compare
+    reg         max_write, threshold_write, status_write;
+    reg  [31:0] write_data;
+
+    always @(posedge clk)
+        write_data <= bus_wdata;
+
     // A host write and a larger value in the same cycle: the write applies
     // first, then the larger value
-    wire        max_write = bus_we && bus_addr == 8'h11;
     wire        max_above = judge_valid & ~judge_lateness[31] &
-                            (judge_lateness > (max_write ? bus_wdata : lateness_max));
+                            (judge_lateness > (max_write ? write_data : lateness_max));
 
     // Grant and late frame counters, GRANTS_p at p and LATE_FRAMES_p at 4 + p.
     // A counter is read in one cycle and written in the next. Two copies give
@@ -1663,7 +1670,14 @@ module scheduler (
             lateness_max   <= 32'd0;
             late_frame     <= 1'b0;
             start_error    <= 1'b0;
+            max_write       <= 1'b0;
+            threshold_write <= 1'b0;
+            status_write    <= 1'b0;
         end else begin
+            max_write       <= bus_we && bus_addr == 8'h11;
+            threshold_write <= bus_we && bus_addr == 8'h10;
+            status_write    <= bus_we && bus_addr == 8'h13;
+
             sample_valid <= taken;
             judge_valid  <= sample_valid;
 
@@ -1685,18 +1699,18 @@ module scheduler (
 
             if (start_seen && !taken && !outstanding_any)
                 start_error <= 1'b1;
-            else if (bus_we && bus_addr == 8'h13 && bus_wdata[1])
+            else if (status_write && write_data[1])
                 start_error <= 1'b0;
 
             late_frame <= count_late;
 
-            if (bus_we && bus_addr == 8'h10)
-                late_threshold <= bus_wdata;
+            if (threshold_write)
+                late_threshold <= write_data;
 
             if (max_above)
                 lateness_max <= judge_lateness;
             else if (max_write)
-                lateness_max <= bus_wdata;
+                lateness_max <= write_data;
         end
     end
 

@@ -22,7 +22,8 @@ module tb_sched_bucket #(
 
     sched_bucket #(.FIXED_RATE(CAP), .DEPTH(DEPTH_BYTES), .FLOOR(FLOOR_BYTES)) dut (.*);
 
-    // Model: I(k) added every cycle from the cycle after a rate change, in
+    // Model: I(k) added every cycle from the second cycle after a rate
+    // change, because the bucket registers its rate input, in
     // 2^-27 bytes, capped at the depth and, for the guaranteed bucket,
     // floored at -1,542 bytes by a charge
     longint model = 0;
@@ -108,7 +109,7 @@ module tb_sched_bucket #(
                 race_pending = 1'b1;
             end
             model      <= next;
-            step_value <= fill_of(CAP ? 500 : rate);
+            step_value <= fill_of(CAP ? 500 : rate_q);
             cycle      <= cycle + 1;
         end
     end
