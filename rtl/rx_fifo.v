@@ -92,9 +92,19 @@ module rx_fifo (
     wire [DEPTH_LOG2-1:0] mem_addr = wr_close ? status_ptr[DEPTH_LOG2-1:0] : wr_ptr[DEPTH_LOG2-1:0];
     wire [71:0]    mem_data = wr_close ? {2'b10, 6'd0, wr_status} : wr_entry;
 
+    // The write is registered once before the block RAM, which can lie far
+    // from the MAC. It lands at the edge where the published pointer can
+    // first move past it, and the reader sees that pointer only after its
+    // synchronizer.
+    reg                    mem_write;
+    reg [DEPTH_LOG2-1:0]   mem_write_addr;
+    reg [71:0]             mem_write_data;
+
     always @(posedge wr_clk) begin
-        if (take_close | take_data)
-            mem[mem_addr] <= mem_data;
+        mem_write_addr <= mem_addr;
+        mem_write_data <= mem_data;
+        if (mem_write)
+            mem[mem_write_addr] <= mem_write_data;
     end
 
     // The published pointer steps by one per cycle up to the committed
@@ -116,7 +126,10 @@ module rx_fifo (
             // empty after reset, and gated by the reset itself
             room_open    <= 1'b1;
             room_data    <= 1'b1;
+            mem_write    <= 1'b0;
         end else begin
+            mem_write <= take_close | take_data;
+
             if (take_open) begin
                 status_ptr <= wr_ptr;
                 wr_ptr     <= wr_ptr + 1'b1;
