@@ -395,3 +395,42 @@ The faults in the following table were shown by the line testbench
        384-word grant limit of row 23 the reference gives 13.5 us.
      - ``model/tools/scheduler_runs.cpp``, and ``make -C model test``,
        case finding6_port_starvation (passes)
+
+6 Faults Found in Place and Route and the Top-Level Cases
+=========================================================
+
+The faults in the following table were found in the full place and route
+runs recorded under ``runs/`` and in the top-level cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The register bus address and write data are shared by every unit.
+       Synthesis merged the units' identical address decodes, and the
+       address ran from the host interface across the die into the
+       scheduler's lateness compare, 8.9 to 9.4 ns on all four seeds of a
+       run against the 8 ns of core_clk.
+     - serious
+     - Every unit takes the bus through a register slice of its own, loaded
+       by its own strobes, and the host interface registers the returning
+       acknowledges and read data (section 12.11). The acknowledge window
+       is still counted at the unit.
+     - runs/2026-12-21-pnr3 and -pnr4, ``tb/vhost/run.sh`` case
+       case_timeout (passes), and the 14 top-level cases (pass)
+   * - 26
+     - A scheduler revision compared the flow of a head entering its input
+       FIFO with the grant one cycle early, to shorten a path. An entry
+       pushed in the cycle a new grant appeared was compared with the
+       previous grant, so a stale head of the granted flow stayed, and 11
+       and 39 admitted frames were never sent.
+     - serious
+     - The compare is made against the current grant (section 4.7). The
+       scheduler's own bench did not see the fault.
+     - top_reset_rx and top_stalls (pass)
