@@ -575,8 +575,10 @@ commit and descriptor fetch            A commit while an older frame of the flow
                                        order. A grant while a fetch is in flight issues no fetch, and the
                                        fill issues the next one.
 two host commands                      A command written while FLOW_STATUS busy is 1 is refused (cause 1).
-rate write and port buckets            port_rate changes in the rate write's issue cycle. The guaranteed
-                                       bucket fills at the new sum from the next cycle.
+rate write and port buckets            port_rate changes in the rate write's issue cycle. The scheduler
+                                       registers it on entry, so the guaranteed bucket fills at the new
+                                       sum from the second cycle after the issue, made up within 25
+                                       cycles (Mapper Card FPGA Datasheet, section 4.8).
 descriptor error and host command      They apply in issue order. A clear stopped is accepted only if
                                        frames and pending are zero at its issue cycle.
 table write and lookup                 A host table access takes a cycle in which no frame is looked up,

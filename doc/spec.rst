@@ -832,7 +832,11 @@ rate steps of its flows, and a cap bucket filled at k = 500. Both count layer
 1 bytes with the same 10 ppm margin. In every core cycle the guaranteed bucket
 gains 32 x I(R_p) and the cap bucket 32 x I(500), in units of 2^-32 byte. The
 guaranteed bucket has a depth of 1,542 bytes and the cap bucket a depth of
-3,084 bytes. A port booked to its full 1 Gb/s would otherwise lose cap fill in
+3,084 bytes. The scheduler registers R_p on entry and multiplies a new value
+out over 10 cycles, in which the guaranteed bucket does not fill. The held
+fill is then added back at twice the rate, so from 25 cycles after a change
+the bucket holds what it would have held at the new rate from the second
+cycle after the change. A port booked to its full 1 Gb/s would otherwise lose cap fill in
 every cycle in which its bucket sits full behind another port's frame, and it
 could never catch up. The cap bucket is charged L + 20 for every grant towards
 the port. The guaranteed bucket is charged L + 20 only for a grant of the
