@@ -419,6 +419,8 @@ Address  Register             Bits    Access Reset Description
 16'h0611 LATENESS_MAX         [31:0]  RW     0     largest grant cycle minus D seen, in cycles
 16'h0612 OUTSTANDING          [6:0]   RO     0     grants not yet started by the encapsulator
 \                             [25:16] RO     0     their encapsulated words, at most 384
+16'h0613 SCHEDULER_STATUS     [0]     W1C    0     head FIFO overflow, a head was lost
+\                             [1]     W1C    0     encapsulator start without a granted frame
 ======== ==================== ======= ====== ===== ==============================================
 
 Lateness is the grant cycle minus the head's deadline D, compared modulo 2^32
