@@ -317,17 +317,30 @@ module host_if #(
     // -----------------------------------------------------------------------
     // Global block read
     // -----------------------------------------------------------------------
+    // Status from other units is registered before the read select
+    reg  [6:0] reset_seen;
+    reg  [6:0] clock_seen;
+    reg  [9:0] alarm_seen;
+    reg        clearing_seen;
+
+    always @(posedge clk) begin
+        reset_seen    <= reset_active;
+        clock_seen    <= clock_state;
+        alarm_seen    <= alarm_state;
+        clearing_seen <= tables_clearing;
+    end
+
     always @(*) begin
         case (access_addr[7:0])
             8'h00:   global_read = DEVICE_ID;
             8'h01:   global_read = VERSION;
             8'h02:   global_read = {25'd0, soft_reset};
-            8'h03:   global_read = {23'd0, tables_clearing, 1'b0, reset_active};
-            8'h04:   global_read = {25'd0, clock_state};
+            8'h03:   global_read = {23'd0, clearing_seen, 1'b0, reset_seen};
+            8'h04:   global_read = {25'd0, clock_seen};
             8'h05:   global_read = {14'd0, int_status};
             8'h06:   global_read = {14'd0, int_enable};
             8'h07:   global_read = {14'd0, int_pending};
-            8'h08:   global_read = {22'd0, alarm_state};
+            8'h08:   global_read = {22'd0, alarm_seen};
             8'h09:   global_read = now;
             8'h0A:   global_read = {error_flag, 14'd0, error_write, error_addr};
             8'h0B:   global_read = scratch;

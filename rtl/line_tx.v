@@ -149,20 +149,30 @@ module line_tx (
             next_word = gear_bits[19:0];
     end
 
-    // Even line words cover BIP bits 0 to 3 of each lane, odd ones bits 4 to 7
+    // Even line words cover BIP bits 0 to 3 of each lane, odd ones bits 4 to
+    // 7. The parity is taken from a registered copy of the line word, a
+    // cycle behind the word select, and the frame end is delayed to match.
+    // bip_sent is first sent in word 5 of the next frame, well after it is
+    // updated.
     reg [39:0] bip_next;
+    reg [19:0] bip_word;
+    reg        word_odd;
+    reg        bip_end;
 
     always @(*) begin
         for (bip_lane = 0; bip_lane < 5; bip_lane = bip_lane + 1) begin
             bip_next[8*bip_lane +: 8] = bip_sum[8*bip_lane +: 8] ^
-                (word_index[0] ? {next_word[4*bip_lane +: 4], 4'd0}
-                               : {4'd0, next_word[4*bip_lane +: 4]});
+                (word_odd ? {bip_word[4*bip_lane +: 4], 4'd0}
+                          : {4'd0, bip_word[4*bip_lane +: 4]});
         end
     end
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_word   <= 20'd0;
+            bip_word    <= 20'd0;
+            word_odd    <= 1'b0;
+            bip_end     <= 1'b0;
             bip_sum     <= 40'd0;
             bip_sent    <= 40'd0;
             frame_count <= 8'd0;
@@ -170,12 +180,17 @@ module line_tx (
             frame_rdi   <= 1'b0;
         end else begin
             line_word <= next_word;
+            bip_word  <= next_word;
+            word_odd  <= word_index[0];
+            bip_end   <= frame_end;
             if (frame_end) begin
-                bip_sum     <= 40'd0;
-                bip_sent    <= bip_next;
                 frame_count <= frame_count + 8'd1;
                 frame_fho   <= fho_next;
                 frame_rdi   <= rdi;
+            end
+            if (bip_end) begin
+                bip_sum  <= 40'd0;
+                bip_sent <= bip_next;
             end else begin
                 bip_sum <= bip_next;
             end
