@@ -1593,45 +1593,65 @@ module flow_engine (
         end
 
     // register read
+    // The word is chosen within its group of eight in one cycle and the
+    // group in the next, so reads are acknowledged a cycle after writes.
+    reg  [31:0] read_group_word [0:3];
+    reg  [1:0]  read_group;
+    reg         read_step;
+
+    always @(posedge clk) begin
+        case (bus_addr[2:0])
+            3'd0:    read_group_word[0] <= {22'd0, flow_number};
+            3'd2:    read_group_word[0] <= {25'd0, status_cause, 1'b0, status_refused, status_done, status_busy};
+            3'd3:    read_group_word[0] <= flow_time;
+            3'd4:    read_group_word[0] <= {reg_enable, 13'd0, reg_port, 7'd0, reg_k};
+            3'd5:    read_group_word[0] <= {12'd0, reg_burst};
+            3'd6:    read_group_word[0] <= {20'd0, reg_window};
+            3'd7:    read_group_word[0] <= {2'd0, reg_size, 2'd0, reg_base};
+            default: read_group_word[0] <= 32'd0;
+        endcase
+        case (bus_addr[2:0])
+            3'd0:    read_group_word[1] <= {2'd0, shown_que[Q_CCOUNT +: 2], 1'b0, shown_que[Q_HLEN +: 11],
+                                            10'd0, shown_que[Q_HEAD +: 2], 3'd0, shown_que[Q_STOPPED]};
+            3'd1:    read_group_word[1] <= shown_pol[P_LEVEL +: 32];
+            3'd2:    read_group_word[1] <= {28'd0, shown_pol[P_LEVEL + 32 +: 4]};
+            3'd3:    read_group_word[1] <= shown_pol[P_FINISH +: 32];
+            3'd4:    read_group_word[1] <= {12'd0, shown_pol[P_FINISH + 32 +: 20]};
+            3'd5:    read_group_word[1] <= shown_que[Q_ELIG +: 32];
+            3'd6:    read_group_word[1] <= {8'd0, shown_que[Q_PENDING +: 8], shown_que[Q_FRAMES +: 16]};
+            default: read_group_word[1] <= {12'd0, shown_que[Q_USED +: 20]};
+        endcase
+        case (bus_addr[2:0])
+            3'd0:    read_group_word[2] <= {12'd0, shown_que[Q_WPTR +: 20]};
+            3'd1:    read_group_word[2] <= {12'd0, shown_que[Q_RPTR +: 20]};
+            3'd2:    read_group_word[2] <= shown_que[Q_C0TIME +: 32];
+            3'd3:    read_group_word[2] <= {21'd0, shown_que[Q_C0LEN +: 11]};
+            3'd4:    read_group_word[2] <= shown_que[Q_C1TIME +: 32];
+            3'd5:    read_group_word[2] <= {21'd0, shown_que[Q_C1LEN +: 11]};
+            default: read_group_word[2] <= 32'd0;
+        endcase
+        case (bus_addr[2:0])
+            3'd0:    read_group_word[3] <= {22'd0, rate_sum[0]};
+            3'd1:    read_group_word[3] <= {22'd0, rate_sum[1]};
+            3'd2:    read_group_word[3] <= {22'd0, rate_sum[2]};
+            3'd3:    read_group_word[3] <= {22'd0, rate_sum[3]};
+            3'd4:    read_group_word[3] <= {21'd0, line_rate};
+            default: read_group_word[3] <= 32'd0;
+        endcase
+        read_group <= (bus_addr[7:3] == 5'd4) ? 2'd3 : bus_addr[4:3];
+    end
+
+    wire read_mapped = (bus_addr[7:5] == 3'd0 && bus_addr[4:3] != 2'd3) || bus_addr[7:3] == 5'd4;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_step <= 1'b0;
             bus_ack   <= 1'b0;
             bus_rdata <= 32'd0;
         end else begin
-            bus_ack   <= bus_we | bus_re;
-            bus_rdata <= 32'd0;
-            if (bus_re) begin
-                case (bus_addr)
-                    8'h00: bus_rdata <= {22'd0, flow_number};
-                    8'h02: bus_rdata <= {25'd0, status_cause, 1'b0, status_refused, status_done, status_busy};
-                    8'h03: bus_rdata <= flow_time;
-                    8'h04: bus_rdata <= {reg_enable, 13'd0, reg_port, 7'd0, reg_k};
-                    8'h05: bus_rdata <= {12'd0, reg_burst};
-                    8'h06: bus_rdata <= {20'd0, reg_window};
-                    8'h07: bus_rdata <= {2'd0, reg_size, 2'd0, reg_base};
-                    8'h08: bus_rdata <= {2'd0, shown_que[Q_CCOUNT +: 2], 1'b0, shown_que[Q_HLEN +: 11],
-                                         10'd0, shown_que[Q_HEAD +: 2], 3'd0, shown_que[Q_STOPPED]};
-                    8'h09: bus_rdata <= shown_pol[P_LEVEL +: 32];
-                    8'h0A: bus_rdata <= {28'd0, shown_pol[P_LEVEL + 32 +: 4]};
-                    8'h0B: bus_rdata <= shown_pol[P_FINISH +: 32];
-                    8'h0C: bus_rdata <= {12'd0, shown_pol[P_FINISH + 32 +: 20]};
-                    8'h0D: bus_rdata <= shown_que[Q_ELIG +: 32];
-                    8'h0E: bus_rdata <= {8'd0, shown_que[Q_PENDING +: 8], shown_que[Q_FRAMES +: 16]};
-                    8'h0F: bus_rdata <= {12'd0, shown_que[Q_USED +: 20]};
-                    8'h10: bus_rdata <= {12'd0, shown_que[Q_WPTR +: 20]};
-                    8'h11: bus_rdata <= {12'd0, shown_que[Q_RPTR +: 20]};
-                    8'h12: bus_rdata <= shown_que[Q_C0TIME +: 32];
-                    8'h13: bus_rdata <= {21'd0, shown_que[Q_C0LEN +: 11]};
-                    8'h14: bus_rdata <= shown_que[Q_C1TIME +: 32];
-                    8'h15: bus_rdata <= {21'd0, shown_que[Q_C1LEN +: 11]};
-                    8'h20: bus_rdata <= {22'd0, rate_sum[0]};
-                    8'h21: bus_rdata <= {22'd0, rate_sum[1]};
-                    8'h22: bus_rdata <= {22'd0, rate_sum[2]};
-                    8'h23: bus_rdata <= {22'd0, rate_sum[3]};
-                    8'h24: bus_rdata <= {21'd0, line_rate};
-                    default: ;
-                endcase
-            end
+            read_step <= bus_re & read_mapped;
+            bus_ack   <= bus_we | (bus_re & ~read_mapped) | read_step;
+            bus_rdata <= read_step ? read_group_word[read_group] : 32'd0;
         end
     end
 

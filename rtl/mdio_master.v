@@ -78,7 +78,10 @@ module mdio_master (
     reg         reading;
     reg         frame_end;
 
-    wire [7:0]  half_length = (divider < DIVIDER_MIN) ? DIVIDER_MIN : divider;
+    reg  [7:0]  half_length;
+    always @(posedge clk)
+        half_length <= (divider < DIVIDER_MIN) ? DIVIDER_MIN : divider;
+
     wire        half_done   = half_count == half_length;
 
     reg         line_out, line_oe;

@@ -765,9 +765,19 @@ module queue_manager (
     // Reserved room
     // =======================================================================
     // Each count is formed without this cycle's issue, and the issue only
-    // selects between two results, since it arrives late in the cycle.
+    // selects between two results, since it arrives late in the cycle. A
+    // frame word taken by the encapsulator frees its room a cycle later,
+    // because fw_ready comes from across the die.
+    reg        fw_taken;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            fw_taken <= 1'b0;
+        else
+            fw_taken <= fw_take;
+
     wire [5:0] reads_kept = reads_out - {5'd0, answer};
-    wire [9:0] data_kept  = data_used - {9'd0, fw_take};
+    wire [9:0] data_kept  = data_used - {9'd0, fw_taken};
     wire [4:0] fill_kept  = fill_used - {4'd0, fill_take};
 
     always @(posedge clk or negedge rst_n) begin
