@@ -54,9 +54,13 @@ module cdc_fifo #(
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_sync;
 
-    wire wr_full = wr_gray == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1],
-                                rd_gray_sync[DEPTH_LOG2-2:0]};
+    // Full is a register, formed from the pointer after this cycle's push
+    // and the read pointer as last seen. The read pointer only advances, so
+    // the flag can stay set a cycle longer than needed but never clears
+    // early, and the push needs no compare in front of the memory enables.
+    reg  wr_full;
     wire wr_push = wr_valid & wr_ready;
+    wire [DEPTH_LOG2:0] wr_gray_next = wr_push ? wr_gray_inc : wr_gray;
     wire [DEPTH_LOG2:0] wr_bin_inc_next = wr_bin_inc + 1'b1;
 
     assign wr_ready = wr_side_rst_n & ~wr_full;
@@ -74,9 +78,12 @@ module cdc_fifo #(
             wr_gray_inc  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
             rd_gray_meta <= {(DEPTH_LOG2+1){1'b0}};
             rd_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
+            wr_full      <= 1'b0;
         end else begin
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
+            wr_full      <= wr_gray_next == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1],
+                                             rd_gray_sync[DEPTH_LOG2-2:0]};
             if (wr_push) begin
                 wr_bin      <= wr_bin_inc[DEPTH_LOG2-1:0];
                 wr_gray     <= wr_gray_inc;
