@@ -44,11 +44,20 @@ module rgmii_rx_io (
     // ------------------------------------------------------------------
     // GMII byte
     // ------------------------------------------------------------------
-    // The falling edge carries RX_DV xor RX_ER.
+    // The falling edge carries RX_DV xor RX_ER. The byte is registered twice:
+    // the first register sits by the pins and the second by the MAC, which
+    // its receive FIFO's block RAM can draw far across the die.
+    reg  [7:0] pin_data;
+    reg        pin_dv;
+    reg        pin_er;
+
     always @(posedge rx_clk) begin
-        gmii_data <= {fall_data, rise_data};
-        gmii_dv   <= rise_ctl;
-        gmii_er   <= rise_ctl ^ fall_ctl;
+        pin_data  <= {fall_data, rise_data};
+        pin_dv    <= rise_ctl;
+        pin_er    <= rise_ctl ^ fall_ctl;
+        gmii_data <= pin_data;
+        gmii_dv   <= pin_dv;
+        gmii_er   <= pin_er;
     end
 
 endmodule
