@@ -1582,8 +1582,8 @@ the flow state engine and the statistics take 6,027 LUT4 together
 
 The arithmetic of this section, the models, the testbenches and the
 place-and-route runs leave the following gaps, each with its cause. Every
-target stays as stated. The two failing top-level cases are also listed with
-their causes in ``tests/known_misses.txt``.
+target stays as stated. Every failing case is also listed with its cause in
+``tests/known_misses.txt``.
 
 * The 100 ms window. The worst-case error derived in section 9.5 is above one
   maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
@@ -1609,13 +1609,25 @@ their causes in ``tests/known_misses.txt``.
 * The full-length runs ``make long-egress-offset`` and
   ``make long-port-starvation`` are not written yet and fail as pending.
 * The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
-  on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %. Its
-  worst paths are the product adder and the host command write enable. The
-  two-cycle loop has not yet been placed and routed in the whole design.
-* The whole design on core_clk. The first full place and route found the
-  frame word path critical, from the block RAM of the queue manager's frame
-  buffer into the encapsulator. That interface is being given a registered
-  output stage.
+  on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
+  the scheduler 166.06, 169.78 and 157.55 MHz.
+* Every clock on two seeds at grade 8. The sixth full place and route
+  (runs/2026-12-21-pnr6) meets every clock and hold on seed 3, with core_clk
+  at 126.74 MHz. Seed 2 meets core_clk but misses rgmii_rxc[2] at
+  122.00 MHz, and seeds 1 and 4 miss core_clk at 103.47 and 113.97 MHz,
+  limited by the guaranteed buckets' rate change enables.
+* Speed grade 7. On the netlist of the sixth run, seed 1 reaches 86.48 MHz
+  on core_clk, limited by the same bucket path, and 374 endpoints arrive
+  after 8 ns. Every other clock meets.
+* The scheduler against its independent testbench (tb/vsched). A head whose
+  release granule is passed while another head of the same boundary is
+  moved and granted is never granted until a re-time re-inserts it. The
+  release scan takes about 14.5 cycles per released head and no grant is
+  made meanwhile, so 32 heads at one boundary wait up to 1,049 cycles,
+  beyond the 256 cycles that section 9.4 counts. The count of granted words
+  drifts, so grants can exceed 384 words. A charge reaches a bucket about two
+  cycles after the grant, and fill lost at the depth meanwhile leaves the
+  level 4 to 5 bytes low.
 * Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
   demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
   are an EBR clock-to-output followed by one route. Closing them needs the

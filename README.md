@@ -29,7 +29,8 @@ make ci                                # the test command run by .ci/run
 | `make model` | Murphi models (outside CI) |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pack` | nextpnr-ecp5 packing for the device |
-| `make pnr SEED=n` | full place and route on one seed |
+| `make pnr SEED=n` | full place and route on one seed, with the hold check of `scripts/hold_check.py` |
+| `make check-hold` | self-test of the hold check on a small design |
 | `make release` | every full-size result from committed files: models, tests, synthesis, four seeds, full-length runs |
 
 A stage reruns only when the content of its inputs changes.
@@ -46,27 +47,28 @@ full design are recorded under [runs/](runs/).
 | Reference model unit tests | 43 passed, 0 failed; each of five planted errors makes them fail | dac2e2e, `make -C model test planted` |
 | Murphi message model | passes, 6,139,760 states, 190 s | 42162c6, `make model` |
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
-| Unit benches | 11 benches pass, among them independent benches of the host, line and port units (86, 41 and 49 cases) | 3db932b, `make test-units` |
-| Top-level cases | 13 of 14 pass against the model, among them the rate change under traffic; the other is a listed miss below | 0ac9df0, `make test-top` |
-| CI on a clean clone | `make ci` passes in 347 s (lint, constraints, flow settings, model tests, 11 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 42162c6, `.ci/run` |
+| Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes with its listed misses (below) | 9920ae8, `make test-units` |
+| Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 28717d8, `make test-top` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
-| Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz (120 to 137 before the two-cycle loop) | 42162c6, flow/ooc_fse.sh |
+| Hold | every clock 0.315 ns worst bound on all four seeds of the third to sixth runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | ca1ed62 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr6 |
+| Every clock on one seed | seed 3 meets every clock (core_clk 126.74 MHz, sram_bus_clk 183.59, line_rx_sclk 181.03, rgmii_rxc 153.14 worst) with hold, and ecppack writes the bitstream | ca1ed62, runs/2026-12-21-pnr6 |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
-| Synthesis of the whole design | 25,128 LUT4, 3,878 CCU2C, 298 DPR16X4, 26,281 FF, 118 DP16KD, 0 MULT18X18D | 9cf85df with the changes listed in runs/2026-12-21-pnr2 |
-| Clocks other than core_clk | meet their constraints on three seeds (sram_bus_clk 167.6 to 182.8 MHz at 133.33) | second full run, runs/2026-12-21-pnr2 |
+| Use after placement | 37,448 TRELLIS_COMB, 28,008 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | ca1ed62, runs/2026-12-21-pnr6 |
+| Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz | 42162c6, flow/ooc_fse.sh |
 
 ### Open
 
 | Item | State | Where |
 | --- | --- | --- |
-| core_clk at 125 MHz, grade 8 | 106.0 to 114.7 MHz on three seeds, limited by the flow state engine and its head output into the scheduler (95 and 101 MHz in the first run); the engine's two-cycle loop of 42162c6 is not yet placed and routed in the full design | runs/2026-12-21-pnr2 |
-| Scheduler out of context | below 167 MHz; the committed version was not timed alone, and working versions reached 87 to 151 MHz | c4ce7bf, flow/ooc_sched.sh |
-| Full-port flow of 64-byte frames | listed miss top_short_frames_full_port: the scheduler RTL still limits grant-ahead to two frames, not 384 words | tests/known_misses.txt |
+| Every clock on a second seed, grade 8 | seed 2 meets core_clk (125.85 MHz) but misses rgmii_rxc[2] (122.00); seeds 1 and 4 miss core_clk (103.47, 113.97), limited by the guaranteed buckets' rate change enables | ca1ed62, runs/2026-12-21-pnr6 |
+| Scheduler faults | the independent bench fails release_race (a head never granted until re-timed), release_burst (14.5 cycles per released head, no grants meanwhile), grant_ahead (the word count drifts past 384) and bucket_charges (charges two cycles late at the depth) | tests/known_misses.txt |
+| Scheduler out of context | 166.06, 169.78, 157.55 MHz on seeds 1 to 3 against 167 MHz | 5485cd7, flow/ooc_sched.sh |
+| Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
 | 100 ms window at k = 100 to 500 | missed in the scheduler reference by up to 548 bytes beyond one frame | doc/spec.rst section 9.7 |
-| Hold slack | nextpnr-ecp5 0.11.1 reports no hold analysis; not checked | runs/ |
 | Full-length runs (review findings 1, 6, 8, 10) | `make long-egress-offset`, `long-port-starvation`, `long-window` fail as pending | Makefile |
-| Grade 7 | not run | |
-| Release checks | four seeds, line coverage, netlist smoke test, Icarus four-state run and the bitstream of a closed design not run | |
+| Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
+| Grade 7 | core_clk 86.48 MHz on seed 1, limited by the same bucket path; every other clock met | ca1ed62, runs/2026-12-21-pnr6 |
+| Release checks | line coverage, netlist smoke test and Icarus four-state run not run | |
 
 The specification lists every figure not met in section 9.7 and the known
 limitations in section 9.8.
