@@ -96,13 +96,22 @@ model:
 release:
 	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS)
 
+# Every seed runs in parallel. The release rule is that the committed seed
+# (SEED) and at least one other meet every clock and hold; every seed is
+# reported either way.
 pnr-seeds: synth
 	@mkdir -p $(B)/pnr
-	status=0; pids=""; for seed in $(SEEDS); do \
-	    flow/pnr.sh $(B)/synth $(B)/pnr/seed$$seed $$seed $(SPEED) > $(B)/pnr/seed$$seed.out 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "Max frequency for clock.*core_clk" $(B)/pnr/seed*/pnr.log | tail -n 4; exit $$status
+	for seed in $(SEEDS); do \
+	    ( flow/pnr.sh $(B)/synth $(B)/pnr/seed$$seed $$seed $(SPEED) > $(B)/pnr/seed$$seed.out 2>&1; \
+	      echo $$? > $(B)/pnr/seed$$seed.rc ) & \
+	done; wait; \
+	met=0; committed=1; for seed in $(SEEDS); do \
+	    rc=$$(cat $(B)/pnr/seed$$seed.rc 2>/dev/null || echo missing); \
+	    echo "seed $$seed: $$([ "$$rc" = 0 ] && echo met || echo "failed ($$rc)")"; \
+	    grep -h "Max frequency for clock.*core_clk" $(B)/pnr/seed$$seed/pnr.log 2>/dev/null | tail -n 1; \
+	    if [ "$$rc" = 0 ]; then [ "$$seed" = "$(SEED)" ] && committed=0 || met=$$((met + 1)); fi; \
+	done; \
+	[ $$committed = 0 ] && [ $$met -ge 1 ] || { echo "pnr-seeds: seed $(SEED) and one other must meet every clock and hold"; exit 1; }
 
 clean:
 	rm -rf $(B)
