@@ -16,6 +16,7 @@ module sched_bucket #(
     input  wire               charge_en,
     input  wire [10:0]        charge,
     output reg  signed [LEVEL_WIDTH-1:0] level,
+    output reg  signed [LEVEL_WIDTH-1:0] reading,
     output wire               credit
 );
 
@@ -46,7 +47,7 @@ module sched_bucket #(
             // The rate is taken into a register first, because it arrives
             // from the flow state engine's sum without one.
             reg  [9:0]  rate_in;
-            reg  [9:0]  rate_q;
+            reg         rate_changed;
             reg  [9:0]  rate_bits;
             reg  [34:0] product;
             reg  [3:0]  step;
@@ -62,7 +63,6 @@ module sched_bucket #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    rate_q    <= 10'd0;
                     rate_bits <= 10'd0;
                     product   <= 35'd0;
                     step      <= 4'd0;
@@ -71,8 +71,7 @@ module sched_bucket #(
                     held      <= 4'd0;
                     catch_up  <= 4'd0;
                     increment <= 29'd0;
-                end else if (rate_in != rate_q) begin
-                    rate_q    <= rate_in;
+                end else if (rate_changed) begin
                     rate_bits <= rate_in;
                     product   <= 35'd0;
                     step     <= 4'd0;
@@ -101,8 +100,18 @@ module sched_bucket #(
                 end
             end
 
+            // A change is flagged in the cycle the new rate enters, so the
+            // enables of the multiply-out come from one register. The flag
+            // is set by reset, so the rate in force is multiplied out after
+            // every reset.
             always @(posedge clk)
                 rate_in <= rate;
+
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    rate_changed <= 1'b1;
+                else
+                    rate_changed <= rate != rate_in;
 
             always @* begin
                 if (busy)
@@ -156,6 +165,28 @@ module sched_bucket #(
     wire below_floor = (FLOOR != 0) & above_sum[LEVEL_WIDTH-1];
 
     assign credit = ~level[LEVEL_WIDTH-1];
+
+    // Register reads take the level with the change and bytes in flight.
+    // The level alone trails the fill by three cycles, which at a full port
+    // is more than a read may lag. The sum is limited to the depth in a
+    // second register, because the compare does not fit behind the two
+    // additions, and the register bus samples it a cycle after the strobe.
+    wire [LEVEL_WIDTH-1:0] bytes_ahead = {{(LEVEL_WIDTH-3){1'b0}}, full ? 3'd0 : bytes};
+    reg  signed [LEVEL_WIDTH-1:0] reading_sum;
+    reg         reading_floor;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reading_sum   <= {LEVEL_WIDTH{1'b0}};
+            reading_floor <= 1'b0;
+            reading       <= {LEVEL_WIDTH{1'b0}};
+        end else begin
+            reading_sum   <= level_sum + $signed(bytes_ahead);
+            reading_floor <= below_floor;
+            reading       <= (reading_sum > FULL_LEVEL) ? FULL_LEVEL :
+                             reading_floor              ? FLOOR_LEVEL : reading_sum;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

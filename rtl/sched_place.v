@@ -10,7 +10,6 @@ module sched_place (
     input  wire [14:0] slot_plus_one,
     input  wire [14:0] slot_plus_far,
     input  wire        next_slot_fine,
-    input  wire        force_deadline,
     input  wire [23:0] key_low,
     input  wire [23:0] key_high,
     output reg  [1:0]  kind,
@@ -38,7 +37,7 @@ module sched_place (
     reg  [23:0] deadline_q, low_q, high_q;
 
     always @(posedge clk) begin
-        past         <= force_deadline | release_ahead[23];
+        past         <= release_ahead[23];
         slot_now     <= (release_granule[23:9] == release_pointer[23:9]) |
                         ((release_granule[23:9] == slot_plus_one) & next_slot_fine);
         slot_near    <= slot_beyond[14];

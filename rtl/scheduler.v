@@ -383,12 +383,14 @@ module scheduler (
     reg  [10:0] fine_data;
     wire [10:0] fine_q;
 
-    reg  [13:0] first_rd_addr, first_wr_addr;
+    reg  [13:0] first_wr_addr;
+    wire [13:0] first_rd_addr;
     reg         first_write;
     reg  [9:0]  first_data;
     wire [9:0]  first_q;
 
-    reg  [7:0]  map_rd_addr, map_wr_addr;
+    reg  [7:0]  map_wr_addr;
+    wire [7:0]  map_rd_addr;
     reg         map_write;
     reg  [63:0] map_data;
     wire [63:0] map_q;
@@ -581,13 +583,34 @@ module scheduler (
         .slot_plus_one    (slot_plus_one),
         .slot_plus_far    (slot_plus_far),
         .next_slot_fine   (migrated | (place_op & (unlink_return == RET_MIGRATE))),
-        .force_deadline   (place_op & (unlink_return == RET_RELEASE)),
         .key_low          (key_low),
         .key_high         (key_high),
         .kind             (place_kind),
         .index            (place_index),
         .key              (place_key)
     );
+
+    // A released head always goes to its deadline calendar, so its key is
+    // clamped here from the entry read for the unlink, and the release skips
+    // the placement
+    reg  [23:0] release_granule, release_low, release_high;
+    reg         release_clamp_low, release_clamp_high;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] release_above_low  = info_deadline[31:8] - key_low;
+    wire [23:0] release_below_high = key_high - info_deadline[31:8];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        release_granule    <= info_deadline[31:8];
+        release_low        <= key_low;
+        release_high       <= key_high;
+        release_clamp_low  <= release_above_low[23];
+        release_clamp_high <= release_below_high[23];
+    end
+
+    wire [23:0] release_key = release_clamp_low  ? release_low  :
+                              release_clamp_high ? release_high : release_granule;
 
     // =======================================================================
     // Arbiter
@@ -653,6 +676,14 @@ module scheduler (
     reg         arb_first;
     reg         arb_room;
 
+    // The winner is registered once more beside grant_go, so that a grant
+    // takes the port whose room was tested. The winner can change in any
+    // cycle with the bucket credits.
+    reg  [1:0]  go_port;
+    reg  [9:0]  go_flow;
+    reg  [11:0] go_index;
+    reg         go_first;
+
     // Encapsulated words of each candidate, a header and the frame words,
     // registered
     reg  [8:0]  cand_words [0:3];
@@ -675,6 +706,10 @@ module scheduler (
                      ({12{winner[2]}} & cand_key[2][11:0]) | ({12{winner[3]}} & cand_key[3][11:0]);
         arb_first <= eligible_first;
         arb_room  <= |(winner & grant_room);
+        go_port   <= arb_port;
+        go_flow   <= arb_flow;
+        go_index  <= arb_index;
+        go_first  <= arb_first;
     end
 
     // =======================================================================
@@ -694,11 +729,12 @@ module scheduler (
 
     // Flow comparisons for the stage entry, one cycle old. The stage and the
     // operation registers are stable for longer than that when they count.
-    reg  stage_of_grant, stage_of_op, stage_port_busy;
+    reg  stage_of_grant, stage_of_op, stage_port_busy, stage_fine_busy;
     always @(posedge clk) begin
         stage_of_grant  <= (stage_flow == gr_flow);
         stage_of_op     <= (stage_flow == op_flow);
         stage_port_busy <= (stage_port == op_port) & (target_kind == LIST_DEADLINE);
+        stage_fine_busy <= (stage_release[9:0] == target_index[9:0]) & (target_kind == LIST_FINE);
     end
 
     wire stage_drop    = stage_valid & stage_settled & (stage_void | ((gr_valid | taken) & stage_of_grant));
@@ -738,24 +774,31 @@ module scheduler (
 
     // The next head may start in the tail write of an insert, unless it is
     // the same flow, a grant is waiting, or the insert can still change the
-    // candidate of the head's port
+    // candidate of the head's port. A head whose release granule is the fine
+    // list being linked waits too, because its read of the list head meets
+    // the write that fills an empty list and returns the old contents.
     wire grant_wanted  = arb_any & ~gr_valid & arb_room;
     wire link_last     = (state == S_TAIL_WRITE) | ((state == S_TAIL_WAIT) & target_was_empty);
     wire link_reads    = (state == S_TAIL_WRITE) | (state == S_TAIL_WAIT);
-    wire start_overlap = link_last & head_go & ~grant_wanted & ~stage_of_op & ~stage_port_busy;
+    wire start_overlap = link_last & head_go & ~grant_wanted & ~stage_of_op & ~stage_port_busy &
+                         ~stage_fine_busy;
     wire start_any_head = start_head | start_overlap;
 
     assign stage_pop = start_any_head | start_drop;
 
     // The placement takes two cycles. Its result for the stage entry is used
     // once two cycles have passed without a change of the entry or the scan
-    // position. A scan move is seen a cycle late, which the second of the
-    // two cycles covers. A move of the key window by one granule meanwhile
-    // changes nothing for a valid head.
-    wire place_quiet = stage_valid & ~stage_load & ~stage_pop & ~scan_moved & ~place_op;
+    // position. The pointer moves at the end of the scan check, so that cycle
+    // counts as a change as well as the one after it. Without it a head that
+    // arrives during the release scan of its own granule is linked into that
+    // granule after the scan has left it, and is never released. A move of
+    // the key window by one granule meanwhile changes nothing for a valid
+    // head.
+    wire place_quiet = stage_valid & ~stage_load & ~stage_pop & ~scan_moved & ~place_op &
+                       (state != S_SCAN_CHECK);
 
-    wire [9:0]  grant_flow  = arb_flow;
-    wire [11:0] grant_index = arb_index;
+    wire [9:0]  grant_flow  = go_flow;
+    wire [11:0] grant_index = go_index;
 
     // One-hot masks of the target and unlink granules in their map words,
     // a cycle behind the indices, which are set two cycles before their use
@@ -903,9 +946,9 @@ module scheduler (
         info_rd_addr = op_flow;    info_wr_addr = op_flow; info_write = 1'b0; info_data = link_entry;
         fine_rd_addr = target_index[9:0]; fine_wr_addr = target_index[9:0];
         fine_write   = 1'b0;       fine_data = {1'b1, op_flow};
-        first_rd_addr = {op_port, target_index}; first_wr_addr = {op_port, target_index};
+        first_wr_addr = {op_port, target_index};
         first_write  = 1'b0;       first_data = op_flow;
-        map_rd_addr  = {op_port, target_index[11:6]}; map_wr_addr = {op_port, target_index[11:6]};
+        map_wr_addr  = {op_port, target_index[11:6]};
         map_write    = 1'b0;       map_data = map_q | target_bit;
 
         case (state)
@@ -924,17 +967,10 @@ module scheduler (
             // Reads have no effect, so idle issues those of every operation
             // it may start, chosen by registered conditions only
             S_IDLE: begin
-                next_a_addr  = grant_flow;
-                prev_a_addr  = grant_flow;
-                info_rd_addr = stage_flow;
-                fine_rd_addr = stage_valid ? pre_index[9:0] : release_pointer[9:0];
-                if (grant_go) begin
-                    first_rd_addr = {arb_port, grant_index};
-                    map_rd_addr   = {arb_port, grant_index[11:6]};
-                end else begin
-                    first_rd_addr = {stage_port, pre_index};
-                    map_rd_addr   = {stage_port, pre_index[11:6]};
-                end
+                next_a_addr   = grant_flow;
+                prev_a_addr   = grant_flow;
+                info_rd_addr  = stage_flow;
+                fine_rd_addr  = stage_valid ? pre_index[9:0] : release_pointer[9:0];
             end
 
             S_SCAN_READ: begin
@@ -944,8 +980,6 @@ module scheduler (
             // Only an unlink uses these reads
             S_HEAD_CHECK: begin
                 fine_rd_addr  = info_index[9:0];
-                first_rd_addr = {info_port, info_index};
-                map_rd_addr   = {info_port, info_index[11:6]};
             end
 
             S_TAIL_WRITE: begin
@@ -983,14 +1017,6 @@ module scheduler (
                 endcase
             end
 
-            S_MAP_READ: begin
-                map_rd_addr = {unlink_port, search_word_index};
-            end
-
-            S_FIRST_READ: begin
-                first_rd_addr = {unlink_port, search_granule};
-            end
-
             // The new candidate's entry, from either source, is read here
             S_CAND_READ: begin
                 info_rd_addr = cand_read_flow;
@@ -1005,8 +1031,6 @@ module scheduler (
         if (link_reads) begin
             info_rd_addr  = stage_flow;
             fine_rd_addr  = pre_index[9:0];
-            first_rd_addr = {stage_port, pre_index};
-            map_rd_addr   = {stage_port, pre_index[11:6]};
         end
 
         // Link writes, the same for every caller
@@ -1026,6 +1050,27 @@ module scheduler (
         if (link_now)
             prev_a_addr = target_first;
     end
+
+    // First-flow and map read addresses, as a flat select on the one-hot
+    // state. They reach every block RAM of their tables, so the select is
+    // kept flat and apart, and the granule of a grant, read in its start
+    // cycle, comes last.
+    wire       read_stage  = idle | link_reads;
+    wire       read_info   = (state == S_HEAD_CHECK);
+    wire       read_search = (state == S_FIRST_READ);
+    wire       read_map    = (state == S_MAP_READ);
+
+    (* keep *) wire [13:0] first_read_kept = read_stage  ? {stage_port, pre_index} :
+                                             read_info   ? {info_port, info_index} :
+                                             read_search ? {unlink_port, search_granule} :
+                                                           {op_port, target_index};
+    (* keep *) wire [7:0]  map_read_kept   = read_stage  ? {stage_port, pre_index[11:6]} :
+                                             read_info   ? {info_port, info_index[11:6]} :
+                                             read_map    ? {unlink_port, search_word_index} :
+                                                           {op_port, target_index[11:6]};
+
+    assign first_rd_addr = start_grant ? {go_port, grant_index} : first_read_kept;
+    assign map_rd_addr   = start_grant ? {go_port, grant_index[11:6]} : map_read_kept;
 
     // Coarse wheel heads
     wire       coarse_write   = (link_empty_now & (target_kind == LIST_COARSE)) |
@@ -1284,7 +1329,7 @@ module scheduler (
                     if (start_grant) begin
                         op_flow          <= grant_flow;
                         unlink_kind      <= LIST_DEADLINE;
-                        unlink_port      <= arb_port;
+                        unlink_port      <= go_port;
                         unlink_index     <= grant_index;
                         unlink_return    <= RET_GRANT;
                         gr_valid         <= 1'b1;
@@ -1415,7 +1460,8 @@ module scheduler (
                             state             <= S_SEARCH;
                         end
                     end else begin
-                        state <= finish_to_idle ? S_IDLE : S_PLACE;
+                        state <= finish_to_idle                 ? S_IDLE      :
+                                 (unlink_return == RET_RELEASE) ? S_LINK_READ : S_PLACE;
                     end
                 end
 
@@ -1487,6 +1533,14 @@ module scheduler (
             endcase
 
 
+            // A released head takes its clamped deadline key here, apart from
+            // the unlink's other branches, to keep the key's load enable short
+            if (unlink_now && unlink_return == RET_RELEASE) begin
+                target_kind  <= LIST_DEADLINE;
+                target_index <= release_key[11:0];
+                target_key   <= release_key;
+            end
+
             // List heads kept in registers
             if (link_empty_now && target_kind == LIST_COARSE)
                 coarse_valid[target_index[3:0]] <= 1'b1;
@@ -1523,6 +1577,10 @@ module scheduler (
 
     wire signed [13:0] guaranteed_level [0:3];
     wire signed [13:0] cap_level        [0:3];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [13:0] guaranteed_state [0:3];
+    wire signed [13:0] cap_state        [0:3];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar port;
     generate
@@ -1535,7 +1593,8 @@ module scheduler (
                 .rate      (port_rate[10 * port +: 10]),
                 .charge_en (charge & gr_first),
                 .charge    (gr_charge),
-                .level     (guaranteed_level[port]),
+                .level     (guaranteed_state[port]),
+                .reading   (guaranteed_level[port]),
                 .credit    (guaranteed_credit[port])
             );
 
@@ -1545,7 +1604,8 @@ module scheduler (
                 .rate      (10'd500),
                 .charge_en (charge),
                 .charge    (gr_charge),
-                .level     (cap_level[port]),
+                .level     (cap_state[port]),
+                .reading   (cap_level[port]),
                 .credit    (cap_credit[port])
             );
         end
@@ -1553,11 +1613,11 @@ module scheduler (
 
     always @(posedge clk) begin
         if (start_grant) begin
-            gr_port     <= arb_port;
-            gr_charge   <= cand_length[arb_port] + LAYER1_EXTRA;
-            gr_deadline <= cand_deadline[arb_port];
-            gr_first    <= arb_first;
-            gr_words    <= cand_words[arb_port];
+            gr_port     <= go_port;
+            gr_charge   <= cand_length[go_port] + LAYER1_EXTRA;
+            gr_deadline <= cand_deadline[go_port];
+            gr_first    <= go_first;
+            gr_words    <= cand_words[go_port];
         end
     end
 
@@ -1571,12 +1631,12 @@ module scheduler (
     // Frames granted and not started, with their encapsulated words in
     // grant order. Frames start in grant order, so a start returns the words
     // of the oldest grant. Grants also stop at 64 frames, which 384 words
-    // reach only with frames of 40 bytes or less. A start is registered, and
-    // the word count follows a grant or start a cycle late. Whether each port's candidate fits is
-    // registered, and arbitration picks the port's flag.
+    // reach only with frames of 40 bytes or less. A start is registered.
+    // The frame and word counts change in the same cycle, so OUTSTANDING
+    // never shows one without the other. Whether each port's candidate fits
+    // is registered, and arbitration picks the port's flag.
     reg  [5:0]  granted_write, granted_read;
     reg  [8:0]  granted_fifo [0:63];
-    reg  [9:0]  words_change;
 
     reg  [9:0]  room_left;
     always @(posedge clk)
@@ -1634,6 +1694,8 @@ module scheduler (
     // the increment and the bus their own read port, so a read in the cycle
     // of an increment returns the old value. The two increments of a grant
     // are two cycles apart and grants at least eight, so they never meet.
+    reg         read_strobe, access_strobe;
+    reg  [7:0]  read_address;
     reg  [31:0] count_inc [0:7];
     reg  [31:0] count_bus [0:7];
     reg         count_write;
@@ -1643,7 +1705,7 @@ module scheduler (
     wire [2:0]  count_index = taken ? {1'b0, gr_port} : {1'b1, judge_port};
     wire [2:0]  count_target = clearing ? init_count[2:0] : count_index_q;
     wire [31:0] count_data   = clearing ? 32'd0 : count_value + 32'd1;
-    wire [31:0] count_read   = count_bus[bus_addr[2:0]];
+    wire [31:0] count_read   = count_bus[read_address[2:0]];
 
     always @(posedge clk) begin
         count_write   <= taken | count_late;
@@ -1663,7 +1725,6 @@ module scheduler (
             outstanding_any <= 1'b0;
             start_seen     <= 1'b0;
             granted_words  <= 10'd0;
-            words_change   <= 10'd0;
             granted_write  <= 6'd0;
             granted_read   <= 6'd0;
             late_threshold <= 32'd0;
@@ -1681,9 +1742,8 @@ module scheduler (
             sample_valid <= taken;
             judge_valid  <= sample_valid;
 
-            words_change  <= (taken ? {1'b0, gr_words} : 10'd0) -
+            granted_words <= granted_words + (taken ? {1'b0, gr_words} : 10'd0) -
                              (frame_start ? {1'b0, started_words} : 10'd0);
-            granted_words <= granted_words + words_change;
             start_seen <= enc_start;
             if (taken & ~frame_start) begin
                 outstanding     <= outstanding + 7'd1;
@@ -1718,21 +1778,32 @@ module scheduler (
     // Register bus
     // =======================================================================
     // 8'h13 is a status word: bit 0 head FIFO overflow, bit 1 encapsulator
-    // start without a grant, both cleared by writing 1.
+    // start without a grant, both cleared by writing 1. Every access is
+    // acknowledged two cycles after its strobe, and a read takes its value
+    // in the cycle after the strobe, when the bucket readings of that cycle
+    // are registered.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bus_ack   <= 1'b0;
-            bus_rdata <= 32'd0;
+            read_strobe   <= 1'b0;
+            access_strobe <= 1'b0;
+            read_address  <= 8'd0;
+            bus_ack       <= 1'b0;
+            bus_rdata     <= 32'd0;
         end else begin
-            bus_ack <= bus_re | bus_we;
+            read_strobe   <= bus_re;
+            access_strobe <= bus_re | bus_we;
+            if (bus_re)
+                read_address <= bus_addr;
+            bus_ack <= access_strobe;
 
             bus_rdata <= 32'd0;
-            if (bus_re) begin
-                case (bus_addr)
+            if (read_strobe) begin
+                case (read_address)
                     8'h00, 8'h01, 8'h02, 8'h03:
-                        bus_rdata <= {{18{guaranteed_level[bus_addr[1:0]][13]}}, guaranteed_level[bus_addr[1:0]]};
+                        bus_rdata <= {{18{guaranteed_level[read_address[1:0]][13]}},
+                                      guaranteed_level[read_address[1:0]]};
                     8'h04, 8'h05, 8'h06, 8'h07:
-                        bus_rdata <= {{18{cap_level[bus_addr[1:0]][13]}}, cap_level[bus_addr[1:0]]};
+                        bus_rdata <= {{18{cap_level[read_address[1:0]][13]}}, cap_level[read_address[1:0]]};
                     8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F:
                         bus_rdata <= count_read;
                     8'h10:   bus_rdata <= late_threshold;

@@ -16,6 +16,7 @@ module tb_sched_bucket #(
     localparam integer DEPTH_BYTES = CAP ? 3084 : 1542;
     localparam integer FLOOR_BYTES = CAP ? 0 : 1542;
     logic signed [13:0] level;
+    logic signed [13:0] reading;
     logic        credit;
 
     always #4 clk = ~clk;
@@ -60,9 +61,14 @@ module tb_sched_bucket #(
     int quiet_rate = 0;
     int quiet_charge = 0;
 
+    longint whole_last [2] = '{0, 0};
+    bit     whole_valid [2] = '{1'b0, 1'b0};
+
     always @(posedge clk) begin
         longint current, next, whole, held_total, deviation;
+        bit     whole_checked;
         current = model;
+        whole_checked = 1'b0;
         quiet_rate   <= (rate != rate_q) ? 0 : quiet_rate + 1;
         quiet_charge <= charge_en ? 0 : quiet_charge + 1;
         rate_q       <= rate;
@@ -97,6 +103,14 @@ module tb_sched_bucket #(
                     if (errors < 10)
                         $display("%0d ERROR level %0d, model %0d (rate %0d)", cycle, level, whole, rate);
                 end
+                // The register reading is the level with its bytes in flight,
+                // two cycles later
+                if (whole_valid[1] && longint'(reading) != whole_last[1]) begin
+                    errors++;
+                    if (errors < 10)
+                        $display("%0d ERROR reading %0d, model %0d (rate %0d)", cycle, reading, whole_last[1], rate);
+                end
+                whole_checked = 1'b1;
             end
 
             next = current + step_value - (charge_en ? longint'(charge) << 27 : 0);
@@ -108,6 +122,10 @@ module tb_sched_bucket #(
                 floors++;
                 race_pending = 1'b1;
             end
+            whole_valid[1] = whole_valid[0] && whole_checked;
+            whole_last[1]  = whole_last[0];
+            whole_valid[0] = whole_checked;
+            whole_last[0]  = whole;
             model      <= next;
             step_value <= fill_of(CAP ? 500 : rate_q);
             cycle      <= cycle + 1;

@@ -318,8 +318,8 @@ module tb_scheduler;
         if (dut.state == dut.S_CAND_WAIT && dut.unlink_alone == 1'b0) cand_refresh++;
         if (dut.state == dut.S_SEARCH_WORD && !dut.summary_any) port_emptied++;
         if (dut.start_overlap) overlaps++;
-        if (dut.start_grant && dut.arb_first) first_level++;
-        if (dut.start_grant && dut.arb_first && !dut.guaranteed_credit[dut.arb_port]) first_level_due++;
+        if (dut.start_grant && dut.go_first) first_level++;
+        if (dut.start_grant && dut.go_first && !dut.guaranteed_credit[dut.go_port]) first_level_due++;
         if (dut.arb_any && dut.quiet == 3'd4 && !gr_valid && !dut.grant_room[dut.arb_port]) room_waits++;
     end
 
