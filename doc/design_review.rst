@@ -434,3 +434,32 @@ runs recorded under ``runs/`` and in the top-level cases.
      - The compare is made against the current grant (section 4.7). The
        scheduler's own bench did not see the fault.
      - top_reset_rx and top_stalls (pass)
+   * - 27
+     - A head is placed in the release calendar two cycles before its link
+       is written. A head arriving while the release scan was leaving its
+       granule went into that granule after the scan, and one starting while
+       the previous head was still being linked into the same empty list
+       overwrote it. Either head was never granted until a re-time moved it.
+     - serious
+     - The scan's move counts as a change of the scan position, and an early
+       start into the list being written is blocked (section 4.8).
+     - ``tb/vsched/run.sh``, cases release_race and random_seed_1 and 2
+       (pass)
+   * - 28
+     - The grant-ahead room flag was registered a cycle after the winning
+       port. When the winner changed in that cycle, a 145-word frame was
+       granted with 302 words outstanding, and the 10-bit word count later
+       wrapped, so grants ran far past 384 words.
+     - serious
+     - The winner is registered beside the grant decision (section 4.9).
+     - ``tb/vsched/run.sh``, cases grant_ahead and random_seed_5 (pass)
+   * - 29
+     - The release scan takes 11 to 12 cycles per head and keeps priority
+       over grants. Thirty-two heads released at one boundary are granted
+       368 to 948 cycles after it, beyond the 256 cycles that the latency
+       budget counts for release.
+     - moderate
+     - Not fixed. The bound holds for at most 21 heads at one boundary
+       (section 9.7).
+     - ``tb/vsched/run.sh``, cases release_burst and random_idle_seed_1,
+       2 and 5, listed misses

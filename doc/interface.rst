@@ -423,6 +423,11 @@ Address  Register             Bits    Access Reset Description
 \                             [1]     W1C    0     encapsulator start without a granted frame
 ======== ==================== ======= ====== ===== ==============================================
 
+A level read shows the bucket as it stood in the cycle before the strobe,
+with the bytes still in its pipeline, and every read of the block is
+acknowledged two cycles after the strobe. The frame and word counts of
+``OUTSTANDING`` change in the same cycle.
+
 Lateness is the grant cycle minus the head's deadline D, compared modulo 2^32
 as a signed value. ``LATENESS_MAX`` keeps only positive values and saturates at
 2^31 - 1. A host write sets it, so writing zero restarts the measurement. Both

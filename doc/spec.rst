@@ -839,7 +839,8 @@ the bucket holds what it would have held at the new rate from the second
 cycle after the change. A port booked to its full 1 Gb/s would otherwise lose cap fill in
 every cycle in which its bucket sits full behind another port's frame, and it
 could never catch up. The cap bucket is charged L + 20 for every grant towards
-the port. The guaranteed bucket is charged L + 20 only for a grant of the
+the port. Both buckets are charged in the cycle after the grant's
+handshake. The guaranteed bucket is charged L + 20 only for a grant of the
 first level below, and it never falls below -1,542 bytes.
 
 When the encapsulator has room, the arbiter grants in two levels.
@@ -1610,7 +1611,7 @@ target stays as stated. Every failing case is also listed with its cause in
   ``make long-port-starvation`` are not written yet and fail as pending.
 * The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
   on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
-  the scheduler 166.06, 169.78 and 157.55 MHz.
+  the scheduler 166.31, 162.47 and 166.92 MHz.
 * Every clock on two seeds at grade 8. The sixth full place and route
   (runs/2026-12-21-pnr6) meets every clock and hold on seed 3, with core_clk
   at 126.74 MHz. Seed 2 meets core_clk but misses rgmii_rxc[2] at
@@ -1619,15 +1620,15 @@ target stays as stated. Every failing case is also listed with its cause in
 * Speed grade 7. On the netlist of the sixth run, seed 1 reaches 86.48 MHz
   on core_clk, limited by the same bucket path, and 374 endpoints arrive
   after 8 ns. Every other clock meets.
-* The scheduler against its independent testbench (tb/vsched). A head whose
-  release granule is passed while another head of the same boundary is
-  moved and granted is never granted until a re-time re-inserts it. The
-  release scan takes about 14.5 cycles per released head and no grant is
-  made meanwhile, so 32 heads at one boundary wait up to 1,049 cycles,
-  beyond the 256 cycles that section 9.4 counts. The count of granted words
-  drifts, so grants can exceed 384 words. A charge reaches a bucket about two
-  cycles after the grant, and fill lost at the depth meanwhile leaves the
-  level 4 to 5 bytes low.
+* The scheduler's release time at a crowded boundary. The release scan
+  takes 11 to 12 cycles per head and keeps priority over grants while its
+  granule has heads, so the first grant after a boundary with N released
+  heads comes about 12 N + 10 cycles after it. The 256 cycles that section
+  9.4 counts for release hold for at most 21 heads at one boundary. The
+  independent testbench (tb/vsched) measured 368 to 948 cycles for 32 heads
+  and idle arbiter stretches of up to 88 cycles while a head was grantable,
+  against its own limit of 29 cycles (cases release_burst and
+  random_idle_seed_1, 2 and 5).
 * Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
   demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
   are an EBR clock-to-output followed by one route. Closing them needs the
@@ -1723,8 +1724,11 @@ flow_engine      flow/ooc_fse.sh       core_clk      169.75, 170.56, 171.03    n
 flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
 queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
                                                      186.5
+scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    not run       8,244  4,615  19
 ================ ===================== ============= ========================= ============= ====== ====== =====
 
+The scheduler figures are those of the version before its bucket rate
+change flag (9ef0692), and its LUT column counts logic cells after packing.
 The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
