@@ -458,7 +458,7 @@ runs recorded under ``runs/`` and in the top-level cases.
        over grants. Thirty-two heads released at one boundary are granted
        368 to 948 cycles after it, beyond the 256 cycles that the latency
        budget counts for release.
-     - moderate
+     - serious
      - Not fixed. The bound holds for at most 21 heads at one boundary
        (section 9.7).
      - ``tb/vsched/run.sh``, cases release_burst and random_idle_seed_1,
