@@ -433,7 +433,9 @@ runs recorded under ``runs/`` and in the top-level cases.
      - serious
      - The compare is made against the current grant (section 4.7). The
        scheduler's own bench did not see the fault.
-     - top_reset_rx and top_stalls (pass)
+     - top_reset_rx and top_stalls (pass). With the fault planted in a
+       copy of the RTL, ``tb/vsched/run.sh`` fails release_race and
+       random_seed_1 as well.
    * - 27
      - A head is placed in the release calendar two cycles before its link
        is written. A head arriving while the release scan was leaving its
