@@ -119,11 +119,11 @@ clean:
 # ---------------------------------------------------------------------------
 # Full-length runs (release, outside CI)
 # ---------------------------------------------------------------------------
-# Each names the review finding whose failing case it runs. A run that is not
-# written yet fails with the word pending, so it can never pass unseen.
+# Each runs the case of a review finding on the top-level bench at full
+# length (findings 1, 6, 8 and b), 40 minutes or more each. A failing item
+# passes only if it is listed in tests/known_misses.txt under the target.
 LONG_RUNS := long-egress-offset long-port-starvation long-window
 
 .PHONY: $(LONG_RUNS)
 $(LONG_RUNS):
-	@echo "$@: pending, the full-length top-level run is not written yet"
-	@exit 1
+	python3 scripts/expect.py $@ -- python3 tb/top/long/run.py $@ $(B)/$@

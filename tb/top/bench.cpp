@@ -38,7 +38,9 @@ constexpr uint16_t kFlowPortData  = 0x0801;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram"};
+    "drain", "reference", "register", "sram", "far", "sample"};
+
+std::string record_directory;
 
 struct Options {
     const mapper::ExtraLine& line;
@@ -105,6 +107,11 @@ struct Options {
 
 }  // namespace
 
+void set_record_directory(const std::string& directory)
+{
+    record_directory = directory;
+}
+
 // ---------------------------------------------------------------------------
 // Construction
 // ---------------------------------------------------------------------------
@@ -140,8 +147,11 @@ Bench::Bench(const std::string& path) : path_(path)
             scoreboard_->drop_frame(port, bytes, time);
         };
     }
-    framer_->on_frame = [this](const mapper::DropFrame& frame, uint64_t time) {
-        scoreboard_->line_frame(frame, time, cycle_);
+    framer_->on_frame = [this](const mapper::DropFrame& frame, uint64_t time, uint64_t early) {
+        scoreboard_->line_frame(frame, time, cycle_, early);
+    };
+    framer_->on_far_frame = [this](const mapper::DropFrame& frame, uint64_t time) {
+        scoreboard_->far_frame(frame, time);
     };
 
     // RDI goes out while the receiver has an alarm and not once it has been
@@ -166,6 +176,18 @@ Bench::Bench(const std::string& path) : path_(path)
 
     build_stimulus();
 
+    if (!record_directory.empty()) {
+        const size_t slash = path.rfind('/');
+        std::string name = slash == std::string::npos ? path : path.substr(slash + 1);
+        if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0)
+            name.resize(name.size() - 4);
+        const std::string file = record_directory + "/" + name + ".rec";
+        record_ = std::fopen(file.c_str(), "w");
+        if (!record_)
+            throw std::runtime_error("cannot write " + file);
+        scoreboard_->record = record_;
+    }
+
     context_ = std::make_unique<VerilatedContext>();
     context_->fatalOnError(false);
     top_ = std::make_unique<Vmapper_top>(context_.get(), "top");
@@ -187,6 +209,8 @@ Bench::~Bench()
 {
     if (top_)
         top_->final();
+    if (record_)
+        std::fclose(record_);
 }
 
 uint64_t Bench::cycle_time(uint64_t cycle) const
@@ -232,6 +256,28 @@ void Bench::build_stimulus()
             if (pad < 2500 || pad > 4000)
                 options.fail("sram: pad delay outside 2,500 to 4,000 ps");
             sram_->set_pad_delay(pad * kPs);
+        } else if (keyword == "far") {
+            options.only({"flow", "port", "k", "length", "ppm", "at"});
+            FramerModel::FarEnd far;
+            far.flow = int(options.number("flow", 0, true));
+            far.port = int(options.number("port", 0, true));
+            far.step = int(options.number("k", 500));
+            far.length = int(options.number("length", 1522));
+            far.ppm = options.real("ppm", 0.0);
+            if (far.flow < 0 || far.flow >= mapper::kFlows || far.port < 0 || far.port > 3 ||
+                far.step < 1 || far.step > mapper::kMaxStep || far.length < 64 ||
+                far.length > 1522)
+                options.fail("far: value out of range");
+            if (std::fabs(far.ppm) > 200.0)
+                options.fail("far: offset beyond 200 ppm");
+            if (framer_->far_end())
+                options.fail("far: one far end only");
+            framer_->set_far_end(far);
+        } else if (keyword == "sample") {
+            options.only({"every", "clear", "at"});
+            (void)options.word(0);
+            if (options.number("every", 0, true) < 100)
+                options.fail("sample: every= below 100 cycles");
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
@@ -386,8 +432,23 @@ void Bench::soft_reset(int bit, uint64_t length)
                      [](const Timed& a, const Timed& b) { return a.cycle < b.cycle; });
 }
 
+// A register read in mid-run, optionally cleared by a write of zero
+void Bench::sample_register(uint16_t address, bool clear)
+{
+    spi_->read(address, [this, address](uint32_t value, uint64_t time) {
+        if (record_)
+            std::fprintf(record_, "sample %llu %u %u\n", (unsigned long long)(time / kPs),
+                         unsigned(address), value);
+    });
+    if (clear)
+        spi_->write(address, 0);
+}
+
 void Bench::start_traffic()
 {
+    if (record_)
+        std::fprintf(record_, "start %llu %llu\n", (unsigned long long)(time_ / kPs),
+                     (unsigned long long)cycle_);
     traffic_start_ = cycle_;
     traffic_started_ = true;
     timed_.clear();
@@ -399,7 +460,7 @@ void Bench::start_traffic()
         const std::string& keyword = line.keyword;
 
         if (keyword == "send") {
-            options.only({"at", "length", "count", "gap", "vid", "dscp", "error", "ipv6"});
+            options.only({"at", "length", "count", "gap", "pace", "vid", "dscp", "error", "ipv6"});
             const int port = options.word(0);
             if (port < 0 || port > 3)
                 options.fail("send: port out of range");
@@ -407,6 +468,15 @@ void Bench::start_traffic()
             const int length = int(options.number("length", 0, true));
             const uint64_t count = options.number("count", 1);
             const uint64_t gap = options.number("gap", uint64_t(length + 20));
+            // pace=K spaces the frames at the contract of K steps less the
+            // 10 ppm margin, (L + 20) x 500 / K x 1.00001 cycles.
+            const double pace = options.real("pace", 0.0);
+            if (options.has("pace") && (pace < 1.0 || pace > 500.0 || options.has("gap")))
+                options.fail("send: pace is 1 to 500 and excludes gap");
+            const long double spacing = options.has("pace")
+                ? (long double)(length + 20) * 500.0L / pace * 1.00001L * kCycle
+                : (long double)gap * kCycle;
+            const uint64_t first = cycle_time(cycle_ + at);
             const std::string error = options.text("error", "none");
             LineError kind = LineError::none;
             if (error == "fcs")
@@ -442,8 +512,20 @@ void Bench::start_traffic()
                     bytes.resize(bytes.size() - 4);
                     mapper::append_fcs(bytes);
                 }
-                phys_[size_t(port)]->send(cycle_time(cycle_ + at + index * gap), bytes, kind);
+                phys_[size_t(port)]->send(first + uint64_t(std::llround(index * spacing)), bytes,
+                                          kind);
             }
+        } else if (keyword == "far") {
+            framer_->far_traffic(cycle_time(cycle_ + options.number("at", 0)),
+                                 cycle_time(cycle_ + traffic_.end));
+        } else if (keyword == "sample") {
+            const uint16_t address = uint16_t(options.word(0));
+            const bool clear = options.number("clear", 0) != 0;
+            const uint64_t every = options.number("every", 0, true);
+            for (uint64_t at = options.number("at", every); at < traffic_.end; at += every)
+                timed_.push_back(Timed{at, [this, address, clear]() {
+                    sample_register(address, clear);
+                }});
         } else if (keyword == "line_fault") {
             options.only({"at", "kind", "length", "lane"});
             const uint64_t at = cycle_time(cycle_ + options.number("at", 0, true));
@@ -725,8 +807,15 @@ bool Bench::run()
         if (!last_.rst_core_n)
             report_.fail(time_, "core never left reset");
 
+        // About twice the SPI time of each flow command and table entry
+        uint64_t allowed = 20000 * kUs;
+        for (const mapper::HostInput& host : traffic_.hosts)
+            allowed += host.time == 0 ? 150 * kUs : 0;
+        for (const mapper::ExtraLine& line : traffic_.extra)
+            if (line.keyword == "untagged" || line.keyword == "vlan" || line.keyword == "dscp")
+                allowed += 30 * kUs;
         start_configuration();
-        loop_until([this]() { return configured_; }, time_ + 20000 * kUs);
+        loop_until([this]() { return configured_; }, time_ + allowed);
         if (!configured_)
             report_.fail(time_, "configuration did not complete");
         start_traffic();
@@ -738,8 +827,14 @@ bool Bench::run()
         for (const mapper::ExtraLine& line : traffic_.extra)
             if (line.keyword == "drain")
                 drain = uint64_t(std::stoull(line.words.at(0)));
-        loop_until([this]() { return scoreboard_->drained() && spi_->idle(); },
-                   time_ + drain * kCycle);
+        // The drain test walks every flow, so it is made once per core cycle.
+        uint64_t tested = ~uint64_t(0);
+        loop_until([this, &tested]() {
+            if (tested == cycle_)
+                return false;
+            tested = cycle_;
+            return scoreboard_->drained() && spi_->idle();
+        }, time_ + drain * kCycle);
         if (!report_.failed())
             scoreboard_->finish(time_);
 
@@ -796,6 +891,12 @@ bool Bench::run()
     } catch (const std::exception& error) {
         report_.fail(time_, std::string("harness: ") + error.what());
     }
+    if (record_) {
+        std::fprintf(record_, "end %llu %s %s\n", (unsigned long long)(time_ / kPs),
+                     report_.failed() ? "fail" : "pass",
+                     report_.failed() ? report_.first().c_str() : summary().c_str());
+        std::fflush(record_);
+    }
     return !report_.failed();
 }
 
@@ -810,7 +911,10 @@ std::string Bench::summary() const
          << " line alarms, worst lateness "
          << (scoreboard_->worst_lateness == INT64_MIN ? 0.0
                                                       : double(scoreboard_->worst_lateness) / 125.0)
-         << " us, " << double(time_) / double(kUs) << " us";
+         << " us (" << (scoreboard_->worst_pin_lateness == INT64_MIN
+                            ? 0.0
+                            : double(scoreboard_->worst_pin_lateness) / 125.0)
+         << " us at the line pins), " << double(time_) / double(kUs) << " us";
     return text.str();
 }
 

@@ -5,6 +5,7 @@
 #define TOP_BENCH_H
 
 #include <cstdint>
+#include <cstdio>
 #include <functional>
 #include <memory>
 #include <string>
@@ -43,6 +44,9 @@ struct Peek {
     uint64_t qw_data = 0;
 };
 
+// Directory for the per-case record files of the long runs, empty for none
+void set_record_directory(const std::string& directory);
+
 class Bench {
 public:
     explicit Bench(const std::string& path);
@@ -67,6 +71,7 @@ private:
     void poll_reset_status(std::function<void()> done);
     void start_traffic();
     void soft_reset(int bit, uint64_t length);
+    void sample_register(uint16_t address, bool clear);
     void loop_until(const std::function<bool()>& stop, uint64_t limit);
     void step();
     void read_peek(Peek& peek) const;
@@ -124,6 +129,9 @@ private:
     uint64_t write_first_ = 0;
     long     line_alarms_ = 0;
     std::vector<uint64_t> alarm_due_;
+
+    // Record file of the long runs
+    std::FILE* record_ = nullptr;
 };
 
 }  // namespace bench

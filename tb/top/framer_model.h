@@ -8,7 +8,11 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <memory>
+#include <utility>
+#include <vector>
 
+#include "card.h"
 #include "demapper.h"
 #include "line_format.h"
 #include "pins.h"
@@ -31,10 +35,32 @@ public:
     // One more bit of delay on a lane from time on
     void slip(uint64_t time, int lane);
 
-    // Every frame deframed from the line output, with its header
-    std::function<void(const mapper::DropFrame& frame, uint64_t time)> on_frame;
+    // Every frame deframed from the line output, with its header. early is
+    // the number of core cycles by which the end of its last payload word
+    // on the line pins precedes time.
+    std::function<void(const mapper::DropFrame& frame, uint64_t time, uint64_t early)> on_frame;
     // Every line frame deframed, with its RDI bit
     std::function<void(bool rdi, uint64_t time)> on_line_frame;
+
+    // Far end: instead of the loopback, the line input carries the containers
+    // of a far card, built by the reference model on the far card's own
+    // clock, whose period is 8 ns x (1 + ppm x 10^-6). One flow at k steps
+    // is offered frames of length bytes back to back at the far card's
+    // 1 Gb/s from start to end (bench times).
+    struct FarEnd {
+        int    flow   = 0;
+        int    port   = 0;
+        int    step   = 500;
+        int    length = 1522;
+        double ppm    = 0.0;
+    };
+    void set_far_end(const FarEnd& far);
+    void far_traffic(uint64_t start, uint64_t end);
+    bool far_end() const { return far_ != nullptr; }
+
+    // Every frame the far card sends, at the time its last word is driven
+    std::function<void(const mapper::DropFrame& frame, uint64_t time)> on_far_frame;
+    long far_frames = 0;
 
     uint64_t next_time() const override;
     void     drive(uint64_t now, Vmapper_top& top) override;
@@ -58,6 +84,8 @@ private:
 
     uint64_t lane_delay(int lane) const;
     void     capture_bit(uint64_t now, uint8_t lanes);
+    uint64_t far_time(uint64_t cycle) const;
+    void     far_line_frame();
 
     Report& report_;
     uint64_t delay_ = 3 * kNs;
@@ -75,6 +103,17 @@ private:
     int last_data_ = -1;
     std::deque<Fault> faults_;
     uint64_t clock_stopped_until_ = 0;
+
+    // Far card and the line words it has built
+    FarEnd                        far_setup_;
+    std::unique_ptr<mapper::Card> far_;
+    long double                   far_period_ = 8.0L * kNs;
+    uint64_t                      far_built_ = 0;
+    std::vector<std::pair<uint64_t, uint32_t>> far_words_;
+    mapper::LineDeframer          far_deframer_;
+    mapper::Demapper              far_demapper_;
+    int                           far_clock_ = 0;
+    std::array<int, mapper::kLanes> far_level_{};
 };
 
 }  // namespace bench

@@ -5,6 +5,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <iterator>
 
 namespace bench {
 
@@ -35,7 +36,12 @@ double RgmiiPhy::period() const
 
 void RgmiiPhy::send(uint64_t time, const std::vector<uint8_t>& bytes, LineError error)
 {
-    queue_.push_back(Queued{time, bytes, error});
+    // Kept in time order, so that frames given by several send lines
+    // interleave; frames of one time keep the order in which they were given.
+    auto place = queue_.end();
+    while (place != queue_.begin() && std::prev(place)->time > time)
+        --place;
+    queue_.insert(place, Queued{time, bytes, error});
 }
 
 void RgmiiPhy::start_now()

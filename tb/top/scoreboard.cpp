@@ -462,13 +462,20 @@ void Scoreboard::sram_error(uint32_t address, bool descriptor, int bits)
 // ---------------------------------------------------------------------------
 // Line output and drop-direction output
 // ---------------------------------------------------------------------------
-void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint64_t cycle)
+void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint64_t cycle,
+                            uint64_t early)
 {
     line_frames_checked += 1;
     if (!line_[size_t(frame.flow)].empty() && line_[size_t(frame.flow)].front().timed) {
         const int64_t late = int64_t(cycle) -
             int64_t(absolute(cycle, line_[size_t(frame.flow)].front().deadline));
         worst_lateness = std::max(worst_lateness, late);
+        worst_pin_lateness = std::max(worst_pin_lateness, late - int64_t(early));
+        if (record)
+            std::fprintf(record, "line %llu %d %d %lld %lld %llu\n",
+                         (unsigned long long)(time / kPs), frame.flow,
+                         routes_[size_t(frame.flow)].second, (long long)late,
+                         (long long)(late - int64_t(early)), (unsigned long long)(int64_t(cycle) - late));
     }
     sent_sequence_[size_t(frame.flow)] = frame.sequence;
     auto& expected = line_[size_t(frame.flow)];
@@ -515,6 +522,22 @@ void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint6
     }
 }
 
+void Scoreboard::far_frame(const mapper::DropFrame& frame, uint64_t time)
+{
+    const auto& route = routes_[size_t(frame.flow)];
+    if (!route.first)
+        return;
+    Expected drop;
+    drop.bytes = frame.bytes;
+    drop.flow = frame.flow;
+    drop.line_time = time;
+    drop_[size_t(route.second)].push_back(drop);
+    if (record)
+        std::fprintf(record, "far %llu %d %d\n", (unsigned long long)(time / kPs), frame.flow,
+                     frame.length);
+    check_early(time, false);
+}
+
 void Scoreboard::drop_frame(int port, const std::vector<uint8_t>& bytes, uint64_t time)
 {
     drop_frames_checked += 1;
@@ -547,8 +570,12 @@ bool Scoreboard::match_drop(int port, const std::vector<uint8_t>& bytes, uint64_
         lost_in_faults += 1;
         entry = expected.erase(entry);
     }
-    expected.erase(std::find_if(expected.begin(), expected.end(),
-                                [&](const Expected& entry) { return entry.bytes == bytes; }));
+    const auto matched = std::find_if(expected.begin(), expected.end(),
+                                      [&](const Expected& entry) { return entry.bytes == bytes; });
+    if (record)
+        std::fprintf(record, "drop %llu %d %d %zu\n", (unsigned long long)(time / kPs), port,
+                     matched->flow, bytes.size());
+    expected.erase(matched);
     return true;
 }
 

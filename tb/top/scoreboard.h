@@ -6,6 +6,7 @@
 
 #include <climits>
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 #include <map>
 #include <vector>
@@ -63,9 +64,16 @@ public:
     // -----------------------------------------------------------------------
     // Outputs
     // -----------------------------------------------------------------------
-    // cycle is the core cycle in which the framer has deframed the frame
-    void line_frame(const mapper::DropFrame& frame, uint64_t time, uint64_t cycle);
+    // cycle is the core cycle in which the framer has deframed the frame,
+    // early the cycles by which its end on the line pins precedes that
+    void line_frame(const mapper::DropFrame& frame, uint64_t time, uint64_t cycle,
+                    uint64_t early = 0);
     void drop_frame(int port, const std::vector<uint8_t>& bytes, uint64_t time);
+    // Frame of a far card on the line input, expected at its flow's port
+    void far_frame(const mapper::DropFrame& frame, uint64_t time);
+
+    // Per-frame lines for the long runs: lateness and egress departures
+    std::FILE* record = nullptr;
 
     // -----------------------------------------------------------------------
     // Resets and line faults
@@ -89,6 +97,7 @@ public:
     // Core cycle of deframing minus the card's deadline D, which is at most
     // one line frame and the loop delay above the lateness at the line pins
     int64_t worst_lateness = INT64_MIN;
+    int64_t worst_pin_lateness = INT64_MIN;
     long lost_in_faults = 0;
 
 private:

@@ -53,7 +53,7 @@ std::string base_name(const std::string& path)
 
 void usage()
 {
-    std::fprintf(stderr, "usage: top_tb [-j JOBS] [-t SECONDS] CASE... | top_tb --selftest\n");
+    std::fprintf(stderr, "usage: top_tb [-j JOBS] [-t SECONDS] [-r DIRECTORY] CASE... | top_tb --selftest\n");
 }
 
 }  // namespace
@@ -71,6 +71,8 @@ int main(int argc, char** argv)
             jobs = std::max(1, std::atoi(argv[++index]));
         else if (std::strcmp(argv[index], "-t") == 0 && index + 1 < argc)
             seconds = unsigned(std::atoi(argv[++index]));
+        else if (std::strcmp(argv[index], "-r") == 0 && index + 1 < argc)
+            bench::set_record_directory(argv[++index]);
         else if (argv[index][0] == '-') {
             usage();
             return 2;

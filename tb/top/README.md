@@ -66,7 +66,7 @@ Times are core cycles after the configuration has been written.
 | `untagged P flow=F` or `map=M` | untagged entry of port P |
 | `vlan P vid=V flow=F` or `map=M` | VLAN table entry |
 | `dscp M dscp=D flow=F` | DSCP map entry |
-| `send P at=T length=L [count=N] [gap=G] [vid=V] [dscp=D] [ipv6=1] [error=fcs,runt,oversize,rx_er]` | frames into port P |
+| `send P at=T length=L [count=N] [gap=G] [pace=K] [vid=V] [dscp=D] [ipv6=1] [error=fcs,runt,oversize,rx_er]` | frames into port P, G cycles apart, or with `pace` at the contract of K steps less the 10 ppm margin |
 | `phy P ppm=X [drift=Y]` | receive clock offset and drift in ppm per ms |
 | `reference ppm=X` | reference clock offset |
 | `sram pad=PS` | FPGA clock to pad on the SRAM pins, 2,500 (fast) to 4,000 (slow, the default) |
@@ -76,18 +76,135 @@ Times are core cycles after the configuration has been written.
 | `sram_error at=T target=data,descriptor bits=1,2` | bit errors in the next stored word of that kind |
 | `drain C` | cycles allowed for the card to empty after the run |
 | `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
+| `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
+| `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
+
+Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
+a fast clock. Frames given to one port by several `send` lines are sent in
+time order.
 
 When a receive domain leaves reset, its PHY starts a frame at the next byte,
 and when the core leaves reset every PHY does, so the first cycle after each
 reset meets traffic.
 
-## 4 Running
+## 4 Far End
+
+With `far`, the framer model no longer loops the line back. The reference
+model's card (`model/src/card.*`) builds the line of a far card that sends
+one flow F at k steps (default 500) towards port P, offered frames of L bytes
+back to back at the far card's 1 Gb/s from T cycles after the traffic start to
+the end of the run. The far card counts its own clock, whose period is 8 ns
+scaled by its offset, and its line words are driven onto `line_rx_*` with the
+forwarded clock half a unit interval after each data transition. Each frame
+it sends is expected at the port that the card's flow-to-port table gives
+for F, byte for byte and in order. The card's own line output is still
+captured and checked.
+
+## 5 Measurements
+
+Lateness is taken when the framer has deframed a frame, and again at the
+line pins, dated from the position of the frame's last payload word in its
+line frame. The case line gives the worst of both.
+
+With `-r DIRECTORY`, each case writes `DIRECTORY/NAME.rec`, one line per
+event, with times in ps of simulated time. The lines are listed in the
+following table.
+
+| Line | Fields |
+|---|---|
+| `start` | time and core cycle of the traffic start |
+| `line` | time of deframing, flow, destination port, lateness at deframing and at the line pins in core cycles, deadline D as a core cycle |
+| `drop` | time the frame's end left the egress port, port, flow, length |
+| `far` | time the far card's frame ended on the line input, flow, length |
+| `sample` | time of the read, register address, value |
+| `end` | time, `pass` or `fail`, the case line or the first failure |
+
+The full-length runs use these records (section 7).
+
+## 6 Running
 
 ```
 make -C tb/top ci          # primitive check, bus model self-test, every case
 make -C tb/top cases JOBS=4
 build/model/top/obj/top_tb -j 4 tests/cases/top_basic.txt
+build/model/top/obj/top_tb -r build/records tests/cases/long_egress_offset_spec.txt
 ```
 
 The build fails while a module that `mapper_top` instantiates is missing.
 `OVERRIDES` names files that replace the `rtl/` files of the same name.
+
+## 7 Full-Length Runs
+
+`long/run.py TARGET BUILD` builds the bench in `BUILD/top`, fails if the case
+files differ from what `long/make_cases.py` writes, runs the target's cases in
+parallel with their records in `BUILD/TARGET` and evaluates the records. It
+prints one line per measured item and ends with `TARGET: PASS` or
+`TARGET: FAIL`. A case that fails on the bench, times out, crashes or leaves
+a record without its `end` line fails the target. `--from DIRECTORY`
+evaluates the records of an earlier run. The targets are listed in the
+following table.
+
+| Target | Cases | Processes | Measured | Passes when |
+|---|---|---|---|---|
+| `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first` | 3 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
+| `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | peak of `HIGH_WATER` of port 1 in each 1 ms, and its fitted slope | the first shows no slope above three standard errors and no peak above 964 words, the second shows the expected gain within 25 % |
+| `long-window` | `long_window_k2` to `_k500` | 5 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+
+### 7.1 Port starvation
+
+The case of review finding 6 has 500 flows at k = 1 with 1,522-byte frames
+towards port 0, 240 at k = 1 with 1,482-byte frames towards port 2 and one at
+k = 500 towards port 1. The k = 500 client sends back to back on ingress
+port 3 from the start, on a PHY clock 10 ppm slow. The slow flows come
+tagged on ingress ports 0 to 2 at 1 Gb/s each, so their first frames, 1.13 MB
+of layer 1 bytes, take 3.0 ms to arrive and cannot be eligible at once by
+arrival alone. The three cases arrange them as follows.
+
+* `aligned` puts every slow head's eligible time on one cycle T0. Each slow
+  flow first sends a frame whose length (745 to 1,231 bytes) places its
+  deadline A + (L + 20) x T(1) on T0, which becomes the flow's F. Its
+  1,482 or 1,522-byte frame arrives before T0 and becomes head with
+  E = max(F, A) = T0, so all 740 heads are eligible within about one
+  calendar granule, as in the finding. Two more frames per flow follow one
+  and two contract periods after T0.
+* `together` sends the first frames of port 0's flows on ingress ports 0 and 1
+  and those of port 2's on ingress port 2, so both sets of heads arrive in the
+  same 3.0 ms, and their deadlines spread with their arrivals.
+* `port2_first` sends the flows of port 2 first on every ingress port.
+
+In the last two, each slow flow sends three frames one contract period
+apart. The configuration takes about 55 ms of simulated time and the traffic
+22 to 27 ms.
+
+### 7.2 Egress offset
+
+Both ends of a loopback share the card's clocks, so a far card with its own
+clock is simulated by the reference model (section 4). The far card sends
+one flow at k = 500 of 1,522-byte frames, offered at its own 1 Gb/s, so its
+cap bucket sets the rate, towards port 1. In `spec` the card's reference is
+4.6 ppm slow and the far clock 4.6 ppm fast, the worst case of the assumed
+oscillators. In `finding` they are 100 ppm slow and 100 ppm fast, the case of
+the review finding, which gains 190 ppm of 1 Gb/s, 2.94 words per ms of the
+card's core time. `HIGH_WATER` is read and restarted every 100 us for 40 ms.
+The peak of each 1 ms is a level at a fixed phase of the arrival pattern,
+and a straight line is fitted to the peaks from the second to the last but
+one millisecond.
+
+The run covers 40 ms, against about 0.58 s for the finding's case to fill the
+16 KiB FIFO, so the time to fill is extrapolated from the fitted slope. The fit
+resolves about 1.5 ppm, so it shows that the spec case gains less than that,
+not the 0.8 ppm margin itself. The far end follows the reference model's
+shaper, so the card's own cap bucket rate is not part of this run.
+
+### 7.3 Delivered rate over 100 ms
+
+Flow 0 runs at k steps on ingress port 0, paced at its contract less the
+10 ppm margin, with 1,522-byte frames and the recommended release window.
+Flow 1 at 500 - k shares egress port 0, flow 2 at k = 500 goes to port 1 and
+flow 3 at k = 240 to port 2, so the line is fully booked. Flows 1 to 3 are
+offered 1 Gb/s in turns of 30 ms on and 30 ms off, which makes windows that
+open quiet and close loaded as well as the reverse, since 100 ms is not a
+multiple of the 60 ms period. The run offers traffic for 250 ms, so every
+window of datasheet section 9.5 that starts in the first 150 ms is counted,
+which includes two that do not overlap. The five rates run in parallel and
+took about 40 minutes at 100 us of simulated time per second.
