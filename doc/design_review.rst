@@ -12,10 +12,10 @@ Mapper Card Design Review
 The faults below were found in the plan before design work began, each shown
 on a concrete case. The rows follow sections 1 to 10 of the Design Review of
 the Mapper Card Plan. Section numbers in the Fix column refer to the Mapper
-Card FPGA Datasheet. A full-length run marked pending is a make target that
-fails with the word pending until it is written. A case marked as a listed
-miss fails on the design as it stands and is kept, with its cause, in
-``tests/known_misses.txt`` and in section 9.7 of the datasheet.
+Card FPGA Datasheet. A full-length run is a make target outside CI. A case
+marked as a listed miss fails on the design as it stands and is kept, with
+its cause, in ``tests/known_misses.txt`` and in section 9.7 of the
+datasheet.
 
 The faults, their fixes and the tests that cover them are listed in the
 following table.
@@ -40,7 +40,9 @@ following table.
        (sections 1 and 9.2). The window budget carries 125 bytes per 100 ms at
        k = 500 (section 9.5). Locking either end to the line clock was not
        taken, because a line failure would then disturb the core clock.
-     - ``make long-egress-offset`` (pending)
+     - ``make long-egress-offset`` (passes on ca1ed62: no gain with the
+       far end 9.2 ppm fast over 38 ms, and 2.98 words/ms gained with it
+       200 ppm fast, against 2.94 expected)
    * - 2
      - A flow at k = 1 holds a GCRA TAT 6.2 ms ahead of its arrivals (52 ms at
        k = 5 with a 64 KiB burst). The host writes k = 500 and the client
@@ -104,7 +106,10 @@ following table.
        28.8 us for this case, with a term still open for ports that mix very
        different frame times (section 9.7).
      - ``make -C model test``, case finding6_port_starvation (passes,
-       13.5 us late at most), and ``make long-port-starvation`` (pending)
+       13.5 us late at most), and ``make long-port-starvation`` (on
+       ca1ed62 the k = 500 port is at most 14.1 us late at the pins in two
+       arrangements; the aligned arrangement stops at a lost frame, section
+       9.7)
    * - 7
      - A flow at k = 1 idle for 10 ms receives a 64-byte frame. A deadline
        taken from the stored TAT falls 9.66 ms in the past. In a circular
@@ -128,7 +133,7 @@ following table.
        exceeds one frame and is listed as not met (section 9.7).
      - ``make -C model test``, cases window_error_measure and
        release_window (pass), and ``make long-window`` at k = 2, 10, 100,
-       250 and 500 (pending)
+       250 and 500 (passes at k = 2; k = 10 to 500 are listed misses)
    * - 9
      - A k = 500 flow of 64-byte frames needs a grant every 672 ns. When the
        next head waited for the grant's burst to return its descriptor, the
@@ -147,7 +152,8 @@ following table.
      - The frames granted ahead hold at most 384 encapsulated words, two
        maximum frames, and the budget carries 14.9 us for blocking and
        grant-ahead (sections 4.9 and 9.4).
-     - the latency measurement of the long runs (pending). The scheduler
+     - the latency measurement of the long runs (at most 14.1 us at the
+       pins in ``make long-port-starvation``). The scheduler
        reference ``model/tools/scheduler_runs.cpp`` measures it, 13.5 us in
        the case of row 6.
 
@@ -188,8 +194,8 @@ the following table were found.
        then does not hold together with the latency bound, and the gap is
        listed as open (section 9.7).
      - ``make -C model test``, cases release_window and
-       window_error_measure (pass). ``make long-window`` is pending, and the
-       gap stays open.
+       window_error_measure (pass). ``make long-window`` misses at k = 10
+       to 500, and the gap stays open.
    * - c
      - With T(k) rounded up, the scheduler ran slightly slower than the
        policer, so a queue fed at its contract grew without limit.

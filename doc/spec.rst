@@ -1594,8 +1594,20 @@ target stays as stated. Every failing case is also listed with its cause in
   because W below P for many slow flows adds up to one frame per flow to X.
   The scheduler reference measured errors beyond one frame at k = 100, 250 and
   500, and at k = 500 with 64-byte frames (section 9.5), before the present
-  grant-ahead and cap bucket rules. The full-length run (``make long-window``)
-  is not written yet and fails as pending.
+  grant-ahead and cap bucket rules. The full-length run (``make long-window``,
+  on ca1ed62, every 100 ms window starting in the first 150 ms) measured the
+  errors in the following table. The card misses at k = 10, where the
+  reference model stays within one frame.
+  ===== ======== ================ ===================== ======================
+  k     Frames   Window positions Card (bytes)          Reference model (bytes)
+  ===== ======== ================ ===================== ======================
+  2     81       195              -656 to +886          -656 to +886
+  10    405      973              -1,738 to +1,346      -196 to +1,346
+  100   4,053    9,727            -1,960 to +1,124      -1,960 to +1,124
+  250   10,132   24,315           -1,816 to +1,268      -1,816 to +1,268
+  500   20,265   48,627           -2,090 to +994        -2,090 to +994
+  ===== ======== ================ ===================== ======================
+
 * Lateness on a fully booked line for a port that mixes flows of very
   different frame times. The credit term of section 9.4 reaches 2.92 ms for a
   port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
@@ -1607,8 +1619,16 @@ target stays as stated. Every failing case is also listed with its cause in
   a port with a single flow. The top-level case top_short_frames_full_port,
   0.89 ms of such traffic, passes with 19.5 us worst lateness, which does not
   reach the reference's worst phase.
-* The full-length runs ``make long-egress-offset`` and
-  ``make long-port-starvation`` are not written yet and fail as pending.
+* The full-length run of review finding 6 (``make long-port-starvation``,
+  on ca1ed62). With the slow flows' arrivals spread over 3 ms, the k = 500
+  port is at most 14.1 us late at the line pins against the bound of
+  28.8 us. In the arrangement that makes every head eligible at one time, a
+  good 1,482-byte frame received on port 2 was never admitted 3.7 ms into
+  the traffic, with no overflow, unclassified or refused count, and the run
+  stopped there. The cause has not been found.
+* The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
+  over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
+  and it shows the finding's 0.5 s fill only by extrapolation.
 * The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
   on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
   the scheduler 166.31, 162.47 and 166.92 MHz.

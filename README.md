@@ -32,6 +32,7 @@ make ci                                # the test command run by .ci/run
 | `make pnr SEED=n` | full place and route on one seed, with the hold check of `scripts/hold_check.py` |
 | `make check-hold` | self-test of the hold check on a small design |
 | `make release` | every full-size result from committed files: models, tests, synthesis, four seeds, full-length runs |
+| `make long-window` and the other `long-*` targets | full-length runs of the review findings on the top-level bench, 40 minutes or more each |
 
 A stage reruns only when the content of its inputs changes.
 
@@ -47,27 +48,30 @@ full design are recorded under [runs/](runs/).
 | Reference model unit tests | 43 passed, 0 failed; each of five planted errors makes them fail | dac2e2e, `make -C model test planted` |
 | Murphi message model | passes, 6,139,760 states, 190 s | 42162c6, `make model` |
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
-| Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes with its listed misses (below) | 9920ae8, `make test-units` |
-| Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 28717d8, `make test-top` |
+| Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes 16 of 17 directed cases and every random order check, with four listed misses (below) | 9ef0692, `make test-units` |
+| Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 9ef0692, `make test-top` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
-| Hold | every clock 0.315 ns worst bound on all four seeds of the third to sixth runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | ca1ed62 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr6 |
-| Every clock on one seed | seed 3 meets every clock (core_clk 126.74 MHz, sram_bus_clk 183.59, line_rx_sclk 181.03, rgmii_rxc 153.14 worst) with hold, and ecppack writes the bitstream | ca1ed62, runs/2026-12-21-pnr6 |
+| Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
+| Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
-| Use after placement | 37,448 TRELLIS_COMB, 28,008 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | ca1ed62, runs/2026-12-21-pnr6 |
+| Use after placement | 38,021 TRELLIS_COMB, 28,289 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | 9ef0692, runs/2026-12-21-pnr7 |
 | Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz | 42162c6, flow/ooc_fse.sh |
+| Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | ca1ed62, `make long-egress-offset` |
+| Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.1 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | ca1ed62, `make long-port-starvation` |
+| 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | ca1ed62, `make long-window` |
 
 ### Open
 
 | Item | State | Where |
 | --- | --- | --- |
-| Every clock on a second seed, grade 8 | seed 2 meets core_clk (125.85 MHz) but misses rgmii_rxc[2] (122.00); seeds 1 and 4 miss core_clk (103.47, 113.97), limited by the guaranteed buckets' rate change enables | ca1ed62, runs/2026-12-21-pnr6 |
-| Scheduler faults | the independent bench fails release_race (a head never granted until re-timed), release_burst (14.5 cycles per released head, no grants meanwhile), grant_ahead (the word count drifts past 384) and bucket_charges (charges two cycles late at the depth) | tests/known_misses.txt |
-| Scheduler out of context | 166.06, 169.78, 157.55 MHz on seeds 1 to 3 against 167 MHz | 5485cd7, flow/ooc_sched.sh |
+| Scheduler release at a crowded boundary | the release scan takes 11 to 12 cycles per head and keeps priority over grants; 32 heads at one boundary are granted 368 to 948 cycles after it, beyond the 256 cycles of the latency budget (listed misses release_burst, random_idle_seed_1, 2, 5) | 9ef0692, tests/known_misses.txt |
+| Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
 | Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
-| 100 ms window at k = 100 to 500 | missed in the scheduler reference by up to 548 bytes beyond one frame | doc/spec.rst section 9.7 |
-| Full-length runs (review findings 1, 6, 8, 10) | `make long-egress-offset`, `long-port-starvation`, `long-window` fail as pending | Makefile |
+| 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | ca1ed62, `make long-window` |
+| Port starvation (finding 6), aligned heads | a good 1,482-byte frame received on port 2 is never admitted 3.7 ms into the traffic, with no overflow, unclassified or refused count; cause not found | ca1ed62, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
-| Grade 7 | core_clk 86.48 MHz on seed 1, limited by the same bucket path; every other clock met | ca1ed62, runs/2026-12-21-pnr6 |
+| Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
+| Grade 7 | core_clk 86.48 MHz on seed 1 of the sixth run; every other clock met | ca1ed62, runs/2026-12-21-pnr6 |
 | Release checks | line coverage, netlist smoke test and Icarus four-state run not run | |
 
 The specification lists every figure not met in section 9.7 and the known
