@@ -1632,14 +1632,13 @@ target stays as stated. Every failing case is also listed with its cause in
 * The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
   on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
   the scheduler 166.31, 162.47 and 166.92 MHz.
-* Every clock on two seeds at grade 8. The sixth full place and route
-  (runs/2026-12-21-pnr6) meets every clock and hold on seed 3, with core_clk
-  at 126.74 MHz. Seed 2 meets core_clk but misses rgmii_rxc[2] at
-  122.00 MHz, and seeds 1 and 4 miss core_clk at 103.47 and 113.97 MHz,
-  limited by the guaranteed buckets' rate change enables.
-* Speed grade 7. On the netlist of the sixth run, seed 1 reaches 86.48 MHz
-  on core_clk, limited by the same bucket path, and 374 endpoints arrive
-  after 8 ns. Every other clock meets.
+* Every seed at grade 8. The seventh full place and route
+  (runs/2026-12-21-pnr7, 9ef0692) meets every clock and hold on seeds 1, 2
+  and 4, which satisfies the release rule. Seed 3 reaches 121.55 MHz on
+  core_clk, limited by the statistics unit's event FIFO load enable.
+* Speed grade 7. On the netlist of the seventh run (9ef0692) core_clk
+  reaches 103.83 and 111.74 MHz on seeds 1 and 2, with 127 endpoints after
+  8 ns on seed 2 spread over five units. Every other clock meets.
 * The scheduler's release time at a crowded boundary. The release scan
   takes 11 to 12 cycles per head and keeps priority over grants while its
   granule has heads, so the first grant after a boundary with N released

@@ -71,7 +71,7 @@ full design are recorded under [runs/](runs/).
 | Port starvation (finding 6), aligned heads | a good 1,482-byte frame received on port 2 is never admitted 3.7 ms into the traffic, with no overflow, unclassified or refused count; cause not found | ca1ed62, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
 | Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
-| Grade 7 | core_clk 86.48 MHz on seed 1 of the sixth run; every other clock met | ca1ed62, runs/2026-12-21-pnr6 |
+| Grade 7 | core_clk 103.83 and 111.74 MHz on seeds 1 and 2; every other clock met | 9ef0692, runs/2026-12-21-pnr7 |
 | Release checks | line coverage, netlist smoke test and Icarus four-state run not run | |
 
 The specification lists every figure not met in section 9.7 and the known

@@ -31,6 +31,12 @@ arrives after 7.79 ns.
 The hold check passed on every seed with 0.315 ns on every clock
 (`hold_seed1.txt`).
 
+At speed grade 7 the same netlist reaches 103.83 and 111.74 MHz on core_clk
+on seeds 1 and 2 (86.48 MHz in the sixth run), and every other clock meets
+(`fmax_grade7.txt`). On seed 2, 127 endpoints arrive after 8 ns, spread
+over the host interface, the statistics unit, the scheduler, the engine and
+the queue manager (`late_endpoints_grade7_seed2.txt`).
+
 Use after placement (seed 1, `utilisation_seed1.txt`): 38,021 TRELLIS_COMB,
 28,289 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D, against the
 estimate of about 50,400 LUTs and 136 EBR. The picture shows seed 1.
