@@ -40,7 +40,7 @@ following table.
        (sections 1 and 9.2). The window budget carries 125 bytes per 100 ms at
        k = 500 (section 9.5). Locking either end to the line clock was not
        taken, because a line failure would then disturb the core clock.
-     - ``make long-egress-offset`` (passes on ca1ed62: no gain with the
+     - ``make long-egress-offset`` (passes on 9ef0692: no gain with the
        far end 9.2 ppm fast over 38 ms, and 2.98 words/ms gained with it
        200 ppm fast, against 2.94 expected)
    * - 2
@@ -107,9 +107,9 @@ following table.
        different frame times (section 9.7).
      - ``make -C model test``, case finding6_port_starvation (passes,
        13.5 us late at most), and ``make long-port-starvation`` (on
-       ca1ed62 the k = 500 port is at most 14.1 us late at the pins in two
-       arrangements; the aligned arrangement stops at a lost frame, section
-       9.7)
+       9ef0692 the k = 500 port is at most 14.2 us late at the pins in two
+       arrangements; with all heads eligible in one granule it is 83.1 us
+       late, a listed miss, section 9.7)
    * - 7
      - A flow at k = 1 idle for 10 ms receives a 64-byte frame. A deadline
        taken from the stored TAT falls 9.66 ms in the past. In a circular
@@ -152,8 +152,8 @@ following table.
      - The frames granted ahead hold at most 384 encapsulated words, two
        maximum frames, and the budget carries 14.9 us for blocking and
        grant-ahead (sections 4.9 and 9.4).
-     - the latency measurement of the long runs (at most 14.1 us at the
-       pins in ``make long-port-starvation``). The scheduler
+     - the latency measurement of the long runs (at most 14.2 us at the
+       pins in ``make long-port-starvation`` with spread arrivals). The scheduler
        reference ``model/tools/scheduler_runs.cpp`` measures it, 13.5 us in
        the case of row 6.
 

@@ -1620,12 +1620,15 @@ target stays as stated. Every failing case is also listed with its cause in
   0.89 ms of such traffic, passes with 19.5 us worst lateness, which does not
   reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
-  on ca1ed62). With the slow flows' arrivals spread over 3 ms, the k = 500
-  port is at most 14.1 us late at the line pins against the bound of
-  28.8 us. In the arrangement that makes every head eligible at one time, a
-  good 1,482-byte frame received on port 2 was never admitted 3.7 ms into
-  the traffic, with no overflow, unclassified or refused count, and the run
-  stopped there. The cause has not been found.
+  on 9ef0692). With the slow flows' arrivals spread over 3 ms, the k = 500
+  port is at most 14.2 us late at the line pins against the bound of
+  28.8 us. In the arrangement that makes all 740 slow heads eligible in one
+  granule, the k = 500 flow is up to 83.1 us late at the pins and port 0's
+  flows up to 82.9 us, and one frame leaves 88 us late at deframing. This is
+  consistent with the release scan above, which needs about 71 us for 740
+  heads. On ca1ed62, before the scheduler's lost-head faults were fixed, the
+  same arrangement stopped where a good frame on port 2 was not admitted;
+  that did not recur on 9ef0692, and its cause was not confirmed.
 * The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
   over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
   and it shows the finding's 0.5 s fill only by extrapolation.

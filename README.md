@@ -56,8 +56,8 @@ full design are recorded under [runs/](runs/).
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
 | Use after placement | 38,021 TRELLIS_COMB, 28,289 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | 9ef0692, runs/2026-12-21-pnr7 |
 | Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz | 42162c6, flow/ooc_fse.sh |
-| Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | ca1ed62, `make long-egress-offset` |
-| Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.1 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | ca1ed62, `make long-port-starvation` |
+| Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
+| Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
 | 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | ca1ed62, `make long-window` |
 
 ### Open
@@ -68,7 +68,7 @@ full design are recorded under [runs/](runs/).
 | Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
 | Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
 | 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | ca1ed62, `make long-window` |
-| Port starvation (finding 6), aligned heads | a good 1,482-byte frame received on port 2 is never admitted 3.7 ms into the traffic, with no overflow, unclassified or refused count; cause not found | ca1ed62, `make long-port-starvation` |
+| Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; listed misses | 9ef0692, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
 | Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
 | Grade 7 | core_clk 103.83 and 111.74 MHz on seeds 1 and 2; every other clock met | 9ef0692, runs/2026-12-21-pnr7 |
