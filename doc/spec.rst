@@ -1595,7 +1595,8 @@ target stays as stated. Every failing case is also listed with its cause in
   The scheduler reference measured errors beyond one frame at k = 100, 250 and
   500, and at k = 500 with 64-byte frames (section 9.5), before the present
   grant-ahead and cap bucket rules. The full-length run (``make long-window``,
-  on ca1ed62, every 100 ms window starting in the first 150 ms) measured the
+  on 9ef0692 and ca1ed62 with the same figures, every 100 ms window starting
+  in the first 150 ms) measured the
   errors in the following table. The card misses at k = 10, where the
   reference model stays within one frame.
   ===== ======== ================ ===================== ======================

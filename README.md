@@ -50,6 +50,7 @@ full design are recorded under [runs/](runs/).
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
 | Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes 16 of 17 directed cases and every random order check, with four listed misses (below) | 9ef0692, `make test-units` |
 | Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 9ef0692, `make test-top` |
+| CI on a clean clone | `make ci` passes in 322 s (lint, constraints, flow settings, hold check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 33b433a, `.ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
 | Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
 | Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
@@ -58,7 +59,7 @@ full design are recorded under [runs/](runs/).
 | Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz | 42162c6, flow/ooc_fse.sh |
 | Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
 | Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
-| 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | ca1ed62, `make long-window` |
+| 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | 9ef0692 (same figures on ca1ed62), `make long-window` |
 
 ### Open
 
@@ -67,7 +68,7 @@ full design are recorded under [runs/](runs/).
 | Scheduler release at a crowded boundary | the release scan takes 11 to 12 cycles per head and keeps priority over grants; 32 heads at one boundary are granted 368 to 948 cycles after it, beyond the 256 cycles of the latency budget (listed misses release_burst, random_idle_seed_1, 2, 5) | 9ef0692, tests/known_misses.txt |
 | Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
 | Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
-| 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | ca1ed62, `make long-window` |
+| 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | 9ef0692 (same figures on ca1ed62), `make long-window` |
 | Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; listed misses | 9ef0692, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
 | Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
