@@ -481,37 +481,53 @@ lane l is late, and is valid while in frame.
 ====================================
 
 The flow-to-port table, the demapper's counters and the egress counters are
-listed in the following table. Each egress port p has eight registers starting
-at 16'h0810 + 8p.
+listed in the following table. Each egress port p has seven registers starting
+at 16'h0810 + 8p and three starting at 16'h0830 + 4p.
 
 ================== ==================== ======= ====== ===== ==============================================
 Address            Register             Bits    Access Reset Description
 ================== ==================== ======= ====== ===== ==============================================
 16'h0800           FLOW_PORT_INDEX      [9:0]   RW     0     flow
 16'h0801           FLOW_PORT_DATA       [15]    RW     0     enable, frames of the flow are delivered
+\                                       [2]     RW     0     hold, frames of the flow leave at their playout time
 \                                       [1:0]   RW     0     egress port
 16'h0802           RECEIVED_FRAMES      [31:0]  RO     0     headers with a good CRC and length
 16'h0803           HEADER_CRC_ERRORS    [31:0]  RO     0     headers with a CRC error
 16'h0804           LENGTH_ERRORS        [31:0]  RO     0     good CRC, length outside 64 to 1,522
 16'h0805           SEQUENCE_ERRORS      [31:0]  RO     0     frames whose sequence number was not the expected one
 16'h0806           DISABLED_DISCARDS    [31:0]  RO     0     frames of a disabled flow
+16'h0807           HOLD_DELAY           [15:0]  RW     6500  playout delay H in core cycles
+16'h0808           STAMP_RANGE_ERRORS   [31:0]  RO     0     held frames whose stamp was the out-of-range code
 16'h0810 + 8p      TX_FRAMES            [31:0]  RO     0     frames sent by port p
 16'h0811 + 8p      TX_BYTES_LO          [31:0]  RO     0     bytes L sent, bits [31:0]
 16'h0812 + 8p      TX_BYTES_HI          [15:0]  RO     0     bits [47:32]
 16'h0813 + 8p      ERRORED_FRAMES       [31:0]  RO     0     frames sent with the FCS inverted
-16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress FIFO,
+16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress buffer,
                                                                 overruns included
 16'h0815 + 8p      SQUELCH_DISCARDS     [31:0]  RO     0     frames cut or refused because line_ok was low
-16'h0816 + 8p      HIGH_WATER           [11:0]  RW     0     highest egress FIFO level in words,
+16'h0816 + 8p      HIGH_WATER           [12:0]  RW     0     highest egress buffer level in words,
                                                                 uncommitted words included
+16'h0830 + 4p      HELD_FRAMES          [31:0]  RO     0     frames of port p sent from a held queue
+16'h0831 + 4p      HELD_LATE            [31:0]  RO     0     held frames already due when committed,
+                                                                sent at once
+16'h0832 + 4p      HOLD_QUEUE_FULL      [31:0]  RO     0     held frames put in the shared queue because
+                                                                no held queue was free
 ================== ==================== ======= ====== ===== ==============================================
 
-The demapper keeps the next expected sequence number of every flow, zero after
+The demapper keeps the next expected sequence number (modulo 4,096) of every flow, zero after
 a core reset. The number is checked on every header with a good CRC and
 length, including those of disabled flows and of frames that are discarded. A
 frame whose number differs is counted and the expectation is set to its number
 plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
 host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
+
+The host sets the hold bit only for flows at k >= 50 and for at most ten flows
+of one egress port, the rule that bounds the egress buffer (Mapper Card FPGA
+Datasheet, section 6.3). A write of ``FLOW_PORT_DATA`` that changes the
+hold bit under traffic takes effect at the next header of the flow, and the
+flow's frames keep their order across it. A write of ``HOLD_DELAY`` takes
+effect at the next header of every held flow, so the held flows can leave once
+out of their fixed offset.
 
 A header with a CRC error is counted only in ``HEADER_CRC_ERRORS`` and a header
 with a good CRC and a bad length only in ``LENGTH_ERRORS``. A frame is counted

@@ -26,7 +26,7 @@ each encapsulated frame and no slot map is agreed between the ends.
 
 Every rate is counted on the card's own core clock and runs 10 ppm below
 nominal. The board reference is assumed to be a +/-4.6 ppm oscillator, so a
-far end whose clock is up to 9.2 ppm faster never gains in an egress FIFO.
+far end whose clock is up to 9.2 ppm faster never gains in an egress buffer.
 
 The register map, the indirect table access and the outcome of colliding
 requests are given in the Mapper Card Host Interface document.
@@ -52,7 +52,7 @@ Encapsulator                                 1       core_clk         ``encapsul
 Container mapper and line transmitter        1       core_clk, eclk   ``line_tx``           none
 Line receiver and deframer                   1       line_rx_clk      ``line_rx``           lane alignment state
 Demapper                                     1       core_clk         ``demapper``          flow to port table
-Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress FIFO 2,048 x 72
+Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress buffer 4,096 x 72
 Host interface, registers, MDIO              1       core_clk         ``host_if``           register file
 Clock and reset control                      1       all              ``clock_reset``       none
 ============================================ ======= ================ ===================== =================================
@@ -312,8 +312,9 @@ rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being 
                 followed by zero words, so the ring stays consistent and the frame reaches its far end with
                 a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
-                squelches the drop direction and aborts the frame being written into an egress FIFO
-                (counted as a squelch discard). The local transmitter sends RDI. After the release the
+                squelches the drop direction and aborts the frame being written into an egress buffer
+                (counted as a squelch discard). The held frames already committed leave at once in
+                playout order (section 6.3). The local transmitter sends RDI. After the release the
                 receiver realigns as in section 8.
 rst_host        Every domain is reset, since rst_host is a source of rst_core and the other resets follow
                 reset_n. Every register returns to its reset value.
@@ -827,6 +828,12 @@ granule. A head is released at the first granule boundary at or after R. The
 deadline order is floor(D / 256) and, within one value, the order of
 insertion.
 
+The release moves the heads of a granule into their deadline calendars in a
+pipeline that takes one head per cycle. A grant never waits for a release,
+and grants continue from the heads already in the deadline calendars while a
+release runs. With all 1,024 flows due at one boundary, the last head is in its
+deadline calendar within 1,100 cycles (8.8 us) of the boundary.
+
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
 rate steps of its flows, and a cap bucket filled at k = 500. Both count layer
 1 bytes with the same 10 ppm margin. In every core cycle the guaranteed bucket
@@ -877,6 +884,28 @@ of two frames would leave the line idle while a maximum frame is read behind
 two short ones, so a full-port flow of 64-byte frames falls behind. The encapsulator sends a header word followed
 by the frame in ceil(L / 8) words, the last one padded with zero bytes, and an
 idle word (all zero) when no complete frame is waiting.
+
+Each header carries a stamp, the signed time from its own departure to the
+frame's deadline. The departure time Ts is the core cycle in which the line
+transmitter forms the line word that carries the header's first bit, and the
+stamp is
+
+  stamp = floor((D - Ts) / 4),
+
+a 14-bit two's complement value in units of 4 core cycles (32 ns). D - Ts is
+formed on the low 24 bits of both times and read as a signed value, so it
+cannot alias within 67 ms. A difference outside -32,764 to +32,764 cycles
+(about 262 us either way) is sent as 14'h2000, the most negative code, which
+means out of range. The floor adds at most 3 cycles of spread, and no
+absolute time is carried, so no wrap of a counter at either end can move a
+stamp. The stamp is inside the CRC like every other field.
+
+The encapsulator keeps the deadlines of the granted frames in a FIFO of 64
+entries, one per outstanding grant. It pushes ``gr_deadline``, the low 24
+bits of the granted head's D, at every grant handshake and pops it when the
+frame starts, because frames start in grant order. The line transmitter's
+schedule of payload word takes is fixed (section 12.7), so the encapsulator
+knows Ts of a header before the word is taken.
 
 The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
 words between ``fw_first`` and ``fw_last``, and does not check the count. The
@@ -1016,9 +1045,11 @@ Bits        Field               Meaning
 [15:0]      crc                 CRC-16 over bits [63:16]
 [25:16]     flow                flow number
 [36:26]     length              L, 64 to 1,522
-[52:37]     sequence            per-flow sequence number, from 0 after reset
-[53]        errored             an uncorrectable SRAM error hit the frame
-[63:54]     reserved            zero
+[48:37]     sequence            per-flow sequence number, modulo 4,096, from
+                                0 after reset
+[49]        errored             an uncorrectable SRAM error hit the frame
+[63:50]     stamp               time from the header's departure to the
+                                frame's deadline, section 4.9
 =========== =================== ============================================
 
 The idle word is all zero. It can never pass as a header, because the CRC of
@@ -1083,11 +1114,48 @@ a length error. Either drops delineation until the next FHO. The sequence
 number is checked on every good header, including those of disabled flows and
 of frames that are discarded.
 
-The frame is written into its port's egress FIFO and committed at its end. The
-line cannot be held back, so the demapper starts a frame only if ``eg_free``
-is at least ceil(L / 8) + 4 words, because ``eg_free`` lags the writes by up to
-3 cycles. A frame that does not meet this rule, or whose flow is disabled, is
-discarded and counted.
+The frame is written into its port's egress buffer and committed at its
+end. The line cannot be held back, so the demapper starts a frame only if
+``eg_free`` is at least ceil(L / 8) + 5 words, the frame, its descriptor word
+and the 3 cycles by which ``eg_free`` lags the writes. A frame that does not
+meet this rule, or whose flow is disabled, is discarded and counted.
+
+The transmitter sends one line word per core cycle and the framer carries the
+line bit-transparently, so the position of a received word gives the sender's
+core time shifted by a constant transit delay. The demapper counts the
+received line time modulo 2^18 as
+
+  Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)
+
+for payload word w (0 to 309) of the n-th line frame received, with n counted
+at every ``dw_frame_start`` from any origin. Tr of a header is the received
+time of the line word that carries its first bit, so Tr = Ts + transit for
+every header. The sender time now, ``sender_now`` (18 bits), is loaded with Tr
+of every payload word as the word is taken from the line receive FIFO and
+advances by one in every core cycle in between. It follows the sender's clock
+with the jitter of the FIFO read, a few cycles, and is shared by the four
+egress ports.
+
+Each flow has a hold bit in the flow-to-port table. For a frame of a held flow
+the demapper forms the playout time
+
+  Tp = Tr + 4 x stamp + H (modulo 2^18),
+
+which is D + transit + H in the sender's time. H is the register
+``HOLD_DELAY``, reset to 6,500 cycles (52.0 us). A frame that meets the
+latency target has left the line output by D + 50 us. The receive path to the
+commit in the egress buffer (lane deskew of up to 23 line words, the line
+receive FIFO, the demapper stages) takes less than 0.5 us, and the stamp floor
+and the jitter of ``sender_now`` add less than 0.1 us, so with 1.4 us of margin
+every conforming frame is complete in the egress buffer before its playout
+time. ``HOLD_DELAY`` is at most 65,535 cycles, which keeps Tp within the signed
+range of the 18-bit time for every stamp in range.
+
+A held frame whose stamp is the out-of-range code is due at once and counted in
+``STAMP_RANGE_ERRORS``. The demapper keeps one bit per flow, set when a good
+header of the flow arrives with the hold bit clear and cleared when one arrives
+with it set, and 1 after a core reset. A held frame that finds this bit set
+carries a barrier to its egress port (section 6.3).
 
 While ``line_ok`` is low, delineation continues and every frame is refused. A
 frame being written when ``line_ok`` falls is cut with ``eg_abort``. Refused
@@ -1101,20 +1169,72 @@ whole new entry.
 6.3 Egress port
 ---------------
 
+Each egress port stores its frames in one circular buffer of 4,096 words of 72
+bits (32 KiB of data). Frames are written in arrival order, each as a
+descriptor word followed by ceil(L / 8) data words. The descriptor word holds
+the length, the errored flag, whether the frame is held, Tp and the link to
+the next frame of its queue. Frames can leave out of arrival order, so the
+space of a sent frame is reclaimed only when every older frame has been sent.
+
+A port has eleven queues. The shared queue holds the frames of flows without
+the hold bit in arrival order. Ten held queues are bound to flows as frames
+arrive: a held frame joins the queue bound to its flow, or binds a free queue
+to it, and a queue is freed when it becomes empty. A frame whose hold bit is
+clear but whose flow still has a bound queue joins that queue and is due at
+once, so the flow's order is kept. If all ten held queues are bound to other
+flows, a held frame goes to the shared queue as unheld and is counted in
+``HOLD_QUEUE_FULL``. A held frame is due when sender_now - Tp, read as a signed
+18-bit value, is zero or more. Once due, a queue head stays due, so the wrap of
+the 18-bit time cannot make a late frame look early.
+
+When the MAC can start a frame after its gap, the port chooses as follows.
+
+1. If any held queue head is due, the due head with the earliest Tp starts.
+2. Otherwise the head of the shared queue, of length Ls, starts if no held
+   queue head falls due within Ls + 32 byte times. That is the Ls + 20 byte
+   times of the frame on the wire with its preamble and gap, and 12 byte times
+   that cover the registered comparison of the held heads against
+   sender_now.
+
+A held frame therefore waits only for the frame already on the wire and for
+other held frames due at the same time, and a held flow leaves the port at a
+fixed offset from its deadlines. A held frame that is already due when its
+last word is committed is sent at once and counted in ``HELD_LATE``. A held
+frame with a barrier does not start while the shared queue holds a frame that
+arrived before it, so a flow whose hold bit is set under traffic is never
+reordered. A change of the hold bit in either direction can move the flow by
+up to H plus one frame time.
+
+The host sets the hold bit only for flows at k >= 50, at most ten on one port.
+The buffer then holds the worst case with a margin of about 1.4 KB. A held
+frame at k = 50 released at E on an idle line arrives up to P = 123.4 us
+before D and leaves at D + H, or one frame time later when it is blocked, which
+is 188 us at most. In that time the port receives at most 1 Gb/s plus the cap
+bucket depth of 3,084 bytes and two frames closed up by the grant-ahead
+(3,084 bytes), about 29.7 KB, to which the waiting frame itself and the
+descriptor words add 1.7 KB. A frame that finds the buffer full is dropped
+with an ``eg_overrun`` pulse and counted as a full discard.
+
+While ``line_ok`` is low, every held frame counts as due, so the held frames
+already committed leave at once in Tp order. They are complete frames that
+conform to their contracts. New frames are refused as in section 6.2, and
+after realignment the frames that follow take their playout times from the new
+received time. A reset of the line receive domain alone acts in the same way,
+since ``line_ok`` falls with it. A reset of rst_core clears the buffers and
+queues with the rest of the core.
+
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
 the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. The gap
 is exactly 12 bytes when the next frame was complete at least 16 cycles before
-the previous frame ended. An errored frame is
-sent with its FCS inverted. The inversion needs a delay line of 4 bytes, which
-adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte times on
-the wire, the same count the policer charges.
+the previous frame ended. An errored frame is sent with its FCS inverted. The
+inversion needs a delay line of 4 bytes, which adds 4 cycles of latency. A
+frame therefore takes exactly L + 20 byte times on the wire, the same count
+the policer charges.
 
 ``eg_free`` is a register and reads one word below the room of the previous
-cycle, so it is never optimistic. It reads 2,047 on an empty FIFO and 0 while
-the egress port is in reset. A frame that nevertheless finds the egress FIFO
-full is dropped with an ``eg_overrun`` pulse and counted as a full discard.
-The high-water mark counts the words of the frame being written as well as
-committed words.
+cycle, so it is never optimistic. It reads 4,095 on an empty buffer and 0
+while the egress port is in reset. The high-water mark counts the words of the
+frame being written as well as committed words.
 
 7 Host Interface
 ================
@@ -1199,9 +1319,10 @@ alignment lost, clock running   the next FAW check is at most one line frame    
 =============================== ================================================ =============
 
 Both times lie well inside the 100 us that the requirements allow. When the
-alarm rises, the demapper aborts the frame being written into an egress FIFO
+alarm rises, the demapper aborts the frame being written into an egress buffer
 and discards every payload word until the line is in frame again, and each cut
-frame is counted as a squelch discard. The transmitter sets RDI in the next
+frame is counted as a squelch discard. The held frames already in the egress
+buffers leave at once (section 6.3). The transmitter sets RDI in the next
 overhead it sends while ``TX_CONTROL[0]`` is set (section 6.1), and the
 interrupt source LINE_ALARM_SET is raised.
 
@@ -1302,9 +1423,11 @@ receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting wh
                              port delivers 600 bytes (75 words), and 2 entries never filled
 frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
                              the following granted frame filling as the first drains
-egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 bytes), two     964           2.1 x
-                             frames closed up by the sending frame FIFO (3,084 bytes) and one
-                             frame being written (1,542 bytes), 7,710 bytes in all
+egress buffer  4,096 x 72    a held frame at k = 50 waiting 188 us from its arrival to its       3,930         1.04 x
+                             departure, with 1 Gb/s of arrivals behind it, the cap bucket
+                             depth (3,084 bytes), two frames closed up by the sending frame
+                             FIFO (3,084 bytes), the waiting frame and descriptor words
+                             (section 6.3), 31.4 KB in all
 ============== ============= ================================================================== ============= =========
 
 The receive FIFO stores at most 510 entries (section 4.2), so 2 of its 512
@@ -1319,7 +1442,9 @@ at most 2.7 us (338 cycles) with the writes at their peak of 62.3 M words per
 second, so the line never waits. The FIFO adds at most two frames ahead
 of any frame, 9.9 us, which the latency budget carries.
 
-The egress FIFO does not gain over time from the clock offset between the two
+Without held flows the egress buffer needs 964 words, the cap bucket depth,
+two frames closed up by the sending frame FIFO and one frame being written.
+The egress buffer does not gain over time from the clock offset between the two
 ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
 faster than the far MAC's, so arrivals stay 0.8 ppm below the far MAC's drain
 of exactly L + 20 byte times per frame.
@@ -2401,6 +2526,9 @@ fw_first, fw_last           1                frame bounds
 fw_flow, fw_length                           flow and L, valid with fw_first
 fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
+gr_deadline                 24    SCH to ENC low 24 bits of the integer D of the head offered with
+                                             gr_valid, taken by the encapsulator at each grant handshake
+now                         32    to ENC     core time, the time base of D
 =========================== ===== ========== ==============================================
 
 Both ends of the frame word interface are registered (section 4.6). The
@@ -2458,10 +2586,18 @@ eg_data           64    in        frame data word
 eg_first, eg_last 1     in        frame bounds
 eg_length         11    in        L, valid with eg_first
 eg_errored        1     in        invert the FCS, valid with eg_first
+eg_flow           10    in        flow, valid with eg_first
+eg_hold           1     in        hold bit of the flow, valid with eg_first
+eg_barrier        1     in        valid with eg_first, the frame must not pass the
+                                  shared queue's older frames (section 6.2)
+eg_stamp_ok       1     in        valid with eg_first, the stamp is in range
+eg_playout        18    in        Tp, valid with eg_first
 eg_abort[p]       1     in        one-cycle pulse, drop the frame being written
-eg_free[p]        12    out       free words, registered, one word below the
+sender_now        18    in        sender time, section 6.2
+line_ok           1     in        low makes every held frame due
+eg_free[p]        13    out       free words, registered, one word below the
                                   room of the previous cycle, 0 in reset
-eg_overrun[p]     1     out       one-cycle pulse, a frame found the FIFO full
+eg_overrun[p]     1     out       one-cycle pulse, a frame found the buffer full
                                   and was dropped
 ================= ===== ========= ==============================================
 
