@@ -16,13 +16,13 @@ STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
 .PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
-        model check-constraints check-flow check-hold faults clean
+        model check-constraints check-flow check-hold check-cdc faults clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 ci:
-	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold test-model test-units test-top pack faults
+	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold check-cdc test-model test-units test-top pack faults
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -79,6 +79,11 @@ check-flow:
 # hold times, a wrong grade and an unmodelled cell
 check-hold:
 	python3 scripts/hold_check.py --self-test --build $(B)/hold_selftest
+
+# The crossing check of every routed run, tried on a small two-clock design
+# with an unlisted crossing, a skewed Gray bit and broken lists
+check-cdc:
+	python3 scripts/cdc_check.py --self-test --build $(B)/cdc_selftest
 
 faults:
 	BUILD=$(B) python3 scripts/faults.py run --jobs 3

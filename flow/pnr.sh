@@ -21,8 +21,8 @@ python3 "$repo/scripts/check_pins.py" \
     --top "$repo/rtl/mapper_top.v" \
     --netlist "$synth/mapper.json" > "$build/check_pins.txt"
 
-# A timing failure still leaves the routed design, so the picture is drawn
-# and the status of nextpnr is returned at the end.
+# A timing failure still leaves the routed design, so the picture is drawn,
+# both checks run, and the status of nextpnr is returned at the end.
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$synth/mapper.json" \
@@ -33,12 +33,18 @@ nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --report "$build/pnr_report.json" --detailed-timing-report \
     --log "$build/pnr.log" || status=$?
 
+checks=0
 if [ -f "$build/routed.json" ]; then
     python3 "$repo/scripts/placement_png.py" --config "$build/mapper.config" \
         --netlist "$build/routed.json" --out "$build/placement.png" > "$build/placement.txt"
     python3 "$repo/scripts/hold_check.py" --json "$build/routed.json" --speed "$speed" \
-        --report "$build/hold_report.txt" --log "$build/hold.log"
+        --report "$build/hold_report.txt" --log "$build/hold.log" || checks=1
+    python3 "$repo/scripts/cdc_check.py" --json "$build/routed.json" \
+        --netlist "$synth/mapper.json" --list "$repo/constraints/crossings.txt" \
+        --lpf "$repo/constraints/mapper.lpf" --pnr-log "$build/pnr.log" --speed "$speed" \
+        --report "$build/cdc_report.txt" --log "$build/cdc.log" || checks=1
 fi
 
 [ "$status" -eq 0 ] || exit "$status"
+[ "$checks" -eq 0 ] || exit 1
 ecppack --compress "$build/mapper.config" "$build/mapper.bit"
