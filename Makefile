@@ -15,14 +15,28 @@ B       := $(abspath $(BUILD))
 STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
-.PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
+.PHONY: ci ci-stages lint test test-model test-units test-top synth pack pnr pnr-seeds release \
         model check-constraints check-flow check-hold check-cdc faults clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
+CI_STAGES := lint check-constraints check-flow check-hold check-cdc test-model test-units \
+             test-top pack faults
+
+# Each stage leaves its verdict in $(B)/ci, which .ci/run counts.
 ci:
-	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold check-cdc test-model test-units test-top pack faults
+	@mkdir -p $(B)/ci && rm -f $(B)/ci/*.result
+	$(MAKE) -k -j $(JOBS) $(addprefix ci-stage-,$(CI_STAGES))
+
+ci-stages:
+	@echo $(CI_STAGES)
+
+ci-stage-%:
+	@$(MAKE) $*; status=$$?; \
+	if [ $$status = 0 ]; then verdict=passed; else verdict=failed; fi; \
+	echo "$$verdict" > $(B)/ci/$*.result; \
+	echo "ci: stage $* $$verdict"; exit $$status
 
 # ---------------------------------------------------------------------------
 # Lint
