@@ -270,8 +270,9 @@ were designed, and the specification was changed to fix them.
      - serious
      - The published pointer steps one entry per rx_clk cycle up to the
        committed pointer (sections 2.2 and 4.2).
-     - no simulation shows the mis-sample. The routed bound of section 2.2
-       is required for this crossing as for the others.
+     - no simulation shows the mis-sample. ``scripts/cdc_check.py`` bounds
+       the pointer's bit delays and bus skew in every routed run
+       (``rx_write_pointer``, section 2.2).
 
 4 Faults Found by the Protocol Models
 =====================================

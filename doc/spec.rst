@@ -217,11 +217,195 @@ each side of a crossing    reset state of the other   two-register synchronizers
                            side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
 ========================== ========================== =============================================================
 
-The routed delay from the launching register to the first synchronizer
-register of every Gray-coded pointer and every level must be less than the
-period of the faster clock of the pair (7.5 ns for core_clk and sram_clk,
-8 ns otherwise), so that a pointer never changes by more than one code between
-two samples. The release timing run reports this bound for every crossing.
+Each register-to-register crossing is of one of the kinds in the following
+table, which also gives the bound that its routed delay must meet. The delay
+of a path is the clock to output of its launching register, the routed nets
+and cells at the maximum corner and the setup time of the capturing input.
+The clock routes are left out of it, because the phase between two unrelated
+clocks is arbitrary, except in the bus skew and in the phase kind.
+
+======== =========================================================== ===============================================
+Kind     Structure                                                   Bound
+======== =========================================================== ===============================================
+gray     Gray-coded pointer or count, one code per source cycle,     delay of every bit and skew across the bus, each
+         register to register into a two-register synchronizer       below the smaller period of the two clocks
+level    level or independent bits into a two-register synchronizer  delay below the smaller period
+toggle   toggle into a two-register synchronizer                     delay below the smaller period
+data     data held by the structure and loaded only after a          delay below two destination periods
+         synchronized pointer, toggle or answer
+phase    launch and capture on two outputs of PLL B                  delay with both clock routes below the time
+                                                                     between the launch and capture edges
+stopped  changed only while the destination clock is stopped         delay below 160 ns
+reset    asynchronous assertion into a reset synchronizer, release   not bounded
+         through its two registers
+control  stop input of an ECLKSYNCB, which gates its edge clock      not bounded
+ebr      block RAM written on one clock and read on the other        no routed path
+======== =========================================================== ===============================================
+
+The bus skew is the spread of the bits' arrival times at their first
+synchronizer registers, with each launch and capture clock route included.
+A Gray bus whose skew stays below the source period is sampled as a code
+that the source held. The bound on the delay of each bit is stricter than
+that rule needs and is kept from the first issue of this section. The data
+bound follows from the FIFOs and copies. The write and its pointer or toggle leave on one source edge, the
+first synchronizer register can take the new value at the first destination
+edge after it, and the data register loads two destination edges later. The
+stopped bound is the four ref_clk cycles between the stop of the edge clock
+and a change of the divider or gearing cell resets, and again before the
+restart. The phase bounds are 7.031 ns from an sram_clk edge to the next
+sram_rd_clk edge and 4.219 ns from an sram_rd_clk edge to the next falling
+edge of sram_clk (section 10.5). Their hold is met by construction, because
+the capture edge before each launch comes at least 0.469 ns earlier.
+
+The crossings of the design are listed in the following table, with the
+number of destination registers of each instance. ``constraints/crossings.txt``
+lists the same crossings by their register names, and the register counts
+must match. A register that synthesis renamed is listed there by the source
+line of its always block.
+
+======================= ========================= ================================ ================================ ======= =====
+Crossing                From, to                  Source                           Destination                      Kind    Regs
+======================= ========================= ================================ ================================ ======= =====
+``rx_write_pointer``    rx_clk[p], core_clk       ``rx_fifo`` publish_gray         publish_meta                     gray    10
+``rx_read_pointer``     core_clk, rx_clk[p]       ``rx_fifo`` rd_gray              rd_gray_meta                     gray    10
+``rx_storage``          rx_clk[p], core_clk       ``rx_fifo`` mem, port A          mem, port B                      ebr     2
+``rx_activity``         rx_clk[p], core_clk       monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``rx_reset_state``      rx_clk[p], core_clk       rst_rx_n[p]                      ``host_if`` reset_sync_in meta   level   1
+``rx_reset_to_core``    rx_clk[p], core_clk       rst_rx_n[p]                      ``rx_fifo`` rd_reset             reset   2
+``rx_reset``            core_clk, rx_clk[p]       rx_clk_ok, soft reset, rst_core  rx_domain_reset, ``rx_fifo``     reset   4
+                                                                                   wr_reset
+``sram_command_write``  core_clk, sram_clk        ``cmd_fifo`` wr_gray             wr_gray_meta                     gray    5
+``sram_command_read``   sram_clk, core_clk        ``cmd_fifo`` rd_gray             rd_gray_meta                     gray    5
+``sram_command_data``   core_clk, sram_clk        ``cmd_fifo`` mem                 out_data                         data    93
+``sram_read_write``     sram_clk, core_clk        ``read_fifo`` wr_gray            wr_gray_meta                     gray    6
+``sram_read_read``      core_clk, sram_clk        ``read_fifo`` rd_gray            rd_gray_meta                     gray    6
+``sram_read_data``      sram_clk, core_clk        ``read_fifo`` mem                out_data                         data    72
+``sram_acknowledge``    sram_clk, core_clk        ``sram_ctrl`` ack_gray           ack_sync meta                    gray    8
+``sram_count_request``  core_clk, sram_clk        capture_request                  request_sync meta                level   1
+``sram_count_answer``   sram_clk, core_clk        capture_answer                   answer_sync meta                 level   1
+``sram_counts``         sram_clk, core_clk        copy_cycles and the other copies ``queue_manager`` bus_rdata      data    32
+``sram_core_ready``     sram_clk, core_clk        rst_sram_n                       core_reset_sync meta             level   1
+``sram_queue_ready``    core_clk, sram_clk        rst_core                         sram_reset_sync meta             level   1
+``sram_reset_state``    sram_clk, core_clk        rst_sram_n                       ``host_if`` reset_sync_in meta   level   1
+``sram_reset_to_core``  sram_clk, core_clk        rst_sram_n                       ``cdc_fifo`` wr_reset            reset   2
+``sram_reset``          core_clk, sram_clk        soft reset, rst_core             sram_reset, ``cdc_fifo``         reset   4
+                                                                                   rd_reset
+``sram_write_data``     sram_clk, sram_rd_clk     drive_data_1                     DQ output registers              phase   72
+``sram_drive_enable``   sram_clk, sram_rd_clk     drive_1                          DQ tristate registers            phase   72
+``sram_read_capture``   sram_rd_clk, sram_clk     DQ input registers               read_fall                        phase   72
+``line_write_pointer``  line_rx_clk, core_clk     ``payload_fifo`` wr_gray         wr_gray_meta                     gray    4
+``line_read_pointer``   core_clk, line_rx_clk     ``payload_fifo`` rd_gray         rd_gray_meta                     gray    4
+``line_payload``        line_rx_clk, core_clk     ``payload_fifo`` mem             out_data                         data    74
+``line_counter_toggle`` line_rx_clk, core_clk     copy_toggle                      status_sync meta[0]              toggle  1
+``line_status``         line_rx_clk, core_clk     in_frame, rst_line_rx            status_sync meta[2:1]            level   2
+``line_counters``       line_rx_clk, core_clk     copy                             copy_core                        data    226
+``line_activity``       line_rx_clk, core_clk     monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``line_reset_state``    line_rx_clk, core_clk     rst_line_rx_n                    ``host_if`` reset_sync_in meta   level   1
+``line_reset_to_core``  line_rx_clk, core_clk     rst_line_rx_n                    ``payload_fifo`` rd_reset        reset   2
+``line_reset``          core_clk, line_rx_clk     line_clk_ok, soft reset,         line_rx_reset, ``payload_fifo``  reset   4
+                                                  rst_core                         wr_reset
+``gearing_request``     core_clk, ref_clk         line_request                     ref_sync meta                    level   1
+``gearing_done``        ref_clk, core_clk         start_done[1]                    start_done_sync meta             level   1
+``host_reset``          ref_clk, core_clk         start_done[0]                    host_reset                       reset   2
+``tx_eclk_stop``        ref_clk, tx_eclk          eclk_stop[0]                     tx_eclk_sync STOP                control 1
+``tx_eclk90_stop``      ref_clk, tx_eclk90        eclk_stop[0]                     tx_eclk90_sync STOP              control 1
+``line_eclk_stop``      ref_clk, line_rx_eclk     eclk_stop[1]                     rx_eclk_sync STOP                control 1
+``tx_divider_reset``    ref_clk, tx_eclk          tx_io_rst                        core_divider RST                 stopped 1
+``tx_gearing_reset``    ref_clk, core_clk         tx_io_rst                        ODDRX2F LSR of bank 7            stopped 6
+``line_divider_reset``  ref_clk, line_rx_eclk     line_io_rst                      line_divider RST                 stopped 1
+``line_gearing_reset``  ref_clk, line_rx_clk      line_io_rst                      IDDRX2F LSR of bank 6            stopped 5
+======================= ========================= ================================ ================================ ======= =====
+
+Synthesis merges the read side reset synchronizer of the command FIFO with
+the write side one of the read data FIFO, because both run on sram_clk from
+the same joint reset, and likewise on core_clk. ``sram_reset`` and
+``sram_reset_to_core`` therefore count one synchronizer pair where the RTL
+has two.
+
+``scripts/cdc_check.py`` runs after every place and route (``flow/pnr.sh``,
+report ``cdc_report.txt``). It loads the routed design into nextpnr-ecp5,
+follows every register input back through combinational cells to the
+registers that launch it, and takes every path whose launch and capture
+clocks differ as a crossing, together with every block RAM whose two ports
+run on different clocks. It fails on a crossing that matches no entry of the
+list, on a bound exceeded, on a Gray path through a combinational cell, on a
+register count that differs from the list, on a list entry that matches
+nothing, and on a clock pair that nextpnr reports as a cross-domain path
+with a longer delay than the check found. Register inputs fed only by pins
+or PLL lock outputs are counted and not judged, so the pin synchronizers of
+the first table are not bounded by the check. ``make check-cdc`` tries the
+check on a small two-clock design (``tests/cases/cdc_pair.v``) with an
+unlisted crossing, a Gray bit delayed through twenty gates, a register count,
+a bound and an entry that do not fit, a line that does not parse and missing
+inputs, and each of these fails the check. ``make check-constraints``
+compares the names of the list with the rows of this section, and the
+self-test shows that comparison failing on a copy of this document with one
+row removed.
+
+The routed figures of the committed seed are listed in the following table,
+in ns, from ``make pnr SEED=1`` at grade 8 on commit 2cb0b56, checked by
+``scripts/cdc_check.py`` and ``constraints/crossings.txt`` of commit 836c248.
+Where a crossing has one instance per port the worst instance is shown. Every crossing meets its
+bound, and no crossing path is left unlisted among the 1,091 that the check
+found. The cross-domain delay that nextpnr gives for each of its 17 clock
+pairs is at most that of the check.
+
+======================= ======= ======= ======== ========
+Crossing                Delay   Skew    Bound    Slack
+======================= ======= ======= ======== ========
+``rx_write_pointer``    1.320   0.558   7.999    6.679
+``rx_read_pointer``     1.415   0.630   7.999    6.584
+``rx_storage``          \-      \-      \-       \-
+``rx_activity``         0.971   \-      7.999    7.028
+``rx_reset_state``      1.353   \-      7.999    6.646
+``rx_reset_to_core``    2.466   \-      \-       \-
+``rx_reset``            3.311   \-      \-       \-
+``sram_command_write``  1.341   0.702   7.499    6.158
+``sram_command_read``   1.123   0.323   7.499    6.376
+``sram_command_data``   0.835   \-      14.998   14.163
+``sram_read_write``     1.163   0.395   7.499    6.336
+``sram_read_read``      1.316   0.548   7.499    6.183
+``sram_read_data``      2.027   \-      15.998   13.971
+``sram_acknowledge``    1.163   0.401   7.499    6.336
+``sram_count_request``  0.777   \-      7.499    6.722
+``sram_count_answer``   1.189   \-      7.499    6.310
+``sram_counts``         4.267   \-      15.998   11.731
+``sram_core_ready``     1.595   \-      7.499    5.904
+``sram_queue_ready``    4.181   \-      7.499    3.318
+``sram_reset_state``    1.417   \-      7.499    6.082
+``sram_reset_to_core``  4.122   \-      \-       \-
+``sram_reset``          5.156   \-      \-       \-
+``sram_write_data``     2.021   \-      7.031    5.010
+``sram_drive_enable``   5.224   \-      7.031    1.807
+``sram_read_capture``   1.675   \-      4.219    2.544
+``line_write_pointer``  1.145   0.376   7.999    6.854
+``line_read_pointer``   1.115   0.483   7.999    6.884
+``line_payload``        0.835   \-      15.998   15.163
+``line_counter_toggle`` 0.971   \-      7.999    7.028
+``line_status``         3.302   \-      7.999    4.697
+``line_counters``       1.894   \-      15.998   14.104
+``line_activity``       0.922   \-      7.999    7.077
+``line_reset_state``    0.853   \-      7.999    7.146
+``line_reset_to_core``  2.045   \-      \-       \-
+``line_reset``          2.470   \-      \-       \-
+``gearing_request``     0.937   \-      7.999    7.062
+``gearing_done``        1.170   \-      7.999    6.829
+``host_reset``          2.522   \-      \-       \-
+``tx_eclk_stop``        1.371   \-      \-       \-
+``tx_eclk90_stop``      1.371   \-      \-       \-
+``line_eclk_stop``      1.396   \-      \-       \-
+``tx_divider_reset``    1.024   \-      160.000  158.976
+``tx_gearing_reset``    2.752   \-      160.000  157.248
+``line_divider_reset``  1.047   \-      160.000  158.953
+``line_gearing_reset``  1.479   \-      160.000  158.521
+======================= ======= ======= ======== ========
+
+The check takes the global clock routes as nextpnr stores them, without the
+spine and tap skew that nextpnr's device data leaves out (section 13.3). It
+times the I/O register outputs at the larger of 0.50 ns, the figure that
+nextpnr uses, and the Trellis database figure. Its cell delays come from the
+Trellis timing database at the maximum corner, and a cell arc that the
+database leaves out takes the slowest arc into the same output.
 
 2.3 Resets
 ----------

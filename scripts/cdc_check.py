@@ -1239,6 +1239,32 @@ def self_test(build):
     expect("slow_gray_bit", 1, "bus skew .* over its bound", json_path=routed,
            crossing_list=good_list, netlist=netlist, pnr_log=log)
 
+    # The list and section 2.2 of the specification must name the same
+    # crossings.
+    spec = os.path.join(REPO, "doc", "spec.rst")
+    real_list = os.path.join(REPO, "constraints", "crossings.txt")
+    with open(spec) as handle:
+        spec_text = handle.read()
+    first = re.search(r"^``([a-z0-9_]+)``\s", spec_text.split("2.2 Crossings", 1)[1], re.M)
+    for label_text, wanted, text_of in (
+            ("doc_match", 0, spec_text),
+            ("doc_row_missing", 1, re.sub(r"^``%s``\s.*\n" % first.group(1), "", spec_text,
+                                          flags=re.M)),
+            ("doc_no_section", 2, spec_text.replace("2.2 Crossings", "2.2 Transfers"))):
+        copy = os.path.join(build, label_text + ".rst")
+        with open(copy, "w") as handle:
+            handle.write(text_of)
+        with open(os.devnull, "w") as quiet:
+            saved, sys.stdout = sys.stdout, quiet
+            try:
+                status = doc_check(copy, real_list)
+            finally:
+                sys.stdout = saved
+        verdict = "ok" if status == wanted else "FAILED"
+        print("%-18s exit %d, expected %d  %s" % (label_text, status, wanted, verdict))
+        if status != wanted:
+            failures.append(label_text)
+
     print("self-test %s" % ("failed: " + ", ".join(failures) if failures else "passed"))
     return 1 if failures else 0
 
