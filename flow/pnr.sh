@@ -22,7 +22,8 @@ python3 "$repo/scripts/check_pins.py" \
     --netlist "$synth/mapper.json" > "$build/check_pins.txt"
 
 # A timing failure still leaves the routed design, so the picture is drawn,
-# both checks run, and the status of nextpnr is returned at the end.
+# the checks and the I/O timing report run, and the status of nextpnr is
+# returned at the end.
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$synth/mapper.json" \
@@ -43,6 +44,9 @@ if [ -f "$build/routed.json" ]; then
         --netlist "$synth/mapper.json" --list "$repo/constraints/crossings.txt" \
         --lpf "$repo/constraints/mapper.lpf" --pnr-log "$build/pnr.log" --speed "$speed" \
         --report "$build/cdc_report.txt" --log "$build/cdc.log" || checks=1
+    python3 "$repo/scripts/io_timing.py" --json "$build/routed.json" \
+        --lpf "$repo/constraints/mapper.lpf" --speed "$speed" \
+        --report "$build/io_timing.txt" --log "$build/io_timing.log" || checks=1
 fi
 
 [ "$status" -eq 0 ] || exit "$status"
