@@ -1961,6 +1961,40 @@ External Interface Description and the constraint examples. They are assumed
 to hold at the lower rates used here, and must be checked against the data
 sheet for speed grades 8 and 7.
 
+The routed figures of the FPGA side come from ``scripts/io_timing.py``, which
+runs after every place and route (``flow/pnr.sh``, report ``io_timing.txt``).
+It times every I/O register from its clock root, a PLL output or a clock
+ball, to its ball, with the clock and pad nets as routed and the I/O cell
+and buffer delays of the Trellis timing database at its minimum and maximum
+corners. Its figures are those of nextpnr's device model, in which a global
+or edge clock route is a sum of fixed segment delays without spine and tap
+skew, and the DELAYG of a line receive lane has no delay. A budget therefore
+takes, for each term that both sources give for the same path, the worse of
+the routed and the assumed figure, and the routed terms of the committed seed
+are listed in the following table (``make pnr SEED=1`` at grade 8 on commit
+2cb0b56, report of ``scripts/io_timing.py`` of commit 4ebdc11). Each figure
+is the worst over the pins and ports of its interface.
+
+==================================================== ================== ==========
+Routed term, seed 1                                  Value (ns)         Used
+==================================================== ================== ==========
+RGMII receive, setup and hold needed at the balls    0.06, 0.55         no
+RGMII transmit, TXD and TX_CTL against TXC at balls  -0.03 to +0.03     no
+line transmit, data against the forwarded clock      +0.14 to +0.16     no
+line receive, setup and hold needed, no DELAYG       -0.02, 0.40        no
+SRAM, sram_clk or sram_rd_clk to any output ball     2.53 to 3.10       no
+SRAM, command and write data against the SRAM clock  -0.02 to +0.57     late side
+SRAM, read data setup and hold needed at the balls   1.35, -0.69        setup
+==================================================== ================== ==========
+
+The RGMII clock enters on its ball and reaches the capture registers 1.18 to
+1.23 ns later in this model. The two edge clocks of bank 7 reach their
+ODDRX2F cells with 0.40 ns (tx_eclk) and 0.25 ns (tx_eclk90), which makes the
+data leave 0.15 ns late against the forwarded clock. The SRAM address and
+WE_N leave from OREG cells (1.018 ns clock to output) and the SRAM clock from
+an ODDRX1F (0.743 ns), so the command lags the clock by 0.28 ns before the
+spread of the buffer corners.
+
 10.1 RGMII receive
 ------------------
 
@@ -1979,9 +2013,11 @@ required at the FPGA pins, GDDRX1 centred capture      -0.60       -0.60       a
 slack                                                  0.50        0.50        derived
 ====================================================== =========== =========== ==========
 
-The port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from
-1.2 ns before to 1.2 ns after each RXC edge, the assumed PHY figure of the
-first row.
+The routed design needs 0.06 ns of setup and 0.55 ns of hold at the balls,
+inside the data sheet figure of the third row, which the budget keeps. The
+port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from 1.2 ns
+before to 1.2 ns after each RXC edge, the assumed PHY figure of the first
+row.
 
 10.2 RGMII transmit
 -------------------
@@ -2000,6 +2036,10 @@ GDDRX1 aligned output skew of data against clock       +/-0.30     assumed
 board skew of TXD and TX_CTL against TXC               +/-0.10     assumed
 slack                                                  0.10        derived
 ====================================================== =========== ==========
+
+In the routed design TXC and the data leave through the same ODDRX1F path on
+core_clk and differ by the buffer corners alone (-0.03 to +0.03 ns), inside
+the assumed +/-0.30 ns.
 
 10.3 LVDS line transmit
 -----------------------
@@ -2026,7 +2066,11 @@ slack                                                  0.34        0.34        d
 ====================================================== =========== =========== ==========
 
 The 90-degree offset is four eighths of a 500 MHz VCO cycle of PLL A. Its
-error against the data path is not separated from the output skew above.
+error against the data path is not separated from the output skew above. The
+routed design sends the data 0.14 to 0.16 ns after the forwarded clock's own
+path, so the clock edge leaves 0.84 to 0.86 ns after the data transition. That
+shift takes 0.16 ns from the setup side and gives 0.14 ns to the hold side,
+inside the assumed +/-0.16 ns of the second row.
 
 10.4 LVDS line receive
 ----------------------
@@ -2048,6 +2092,13 @@ required at the FPGA pins, GDDRX2 centred capture      -0.32       -0.32       a
 slack                                                  0.28        0.28        derived
 ====================================================== =========== =========== ==========
 
+The routed figure of this path (-0.02 ns setup, 0.40 ns hold at the balls)
+leaves out the delay of the DELAYG in ECLK_CENTERED mode, which the database
+does not give, so it is not the path that the capture uses and the budget
+keeps the data sheet figure. The data lanes reach their IDDRX2F 0.49 ns after
+their balls and the forwarded clock reaches the edge clock pins 0.79 ns after
+its ball without that delay.
+
 10.5 SRAM
 ---------
 
@@ -2061,19 +2112,29 @@ DQ cells run on sram_rd_clk (section 4.10), and the SRAM clock leaves from an
 ODDRX1F of sram_clk, inverted, so the SRAM samples each command half a period
 after it leaves and clock and command share the same output path.
 
-The figures that the budget assumes are listed in the following table.
+The figures that the budget uses are listed in the following table. The
+SRAM side is assumed throughout. On the FPGA side the worse of the routed and
+the assumed figure is taken, which is the routed one for the late side of
+the output skew and for the input register setup.
 
 ====================================================== ======================== ==========
 Figure                                                 Value (ns)               Source
 ====================================================== ======================== ==========
 FPGA I/O register clock to pad                         2.5 minimum, 4.0 maximum assumed
-pin skew of output against output, with board          +/-0.6 (0.5 and 0.1)     assumed
+pin skew of an output against the SRAM clock, FPGA     -0.5 to +0.57            assumed, routed
+board skew of an output against the SRAM clock         +/-0.1                   assumed
 board flight time, each way                            0.5                      assumed
 SRAM setup and hold (tS, tH)                           1.5, 0.5                 assumed
 SRAM clock to output maximum, output hold minimum      4.0, 1.5                 assumed
 SRAM clock to low and high impedance (tCLZ, tCHZ)      1.0 minimum, 3.0 maximum assumed
-FPGA input register setup and hold                     0.7, 0.7                 assumed
+FPGA input register setup before the sram_rd_clk edge  1.35                     routed
+FPGA input register hold after the sram_rd_clk edge    0.7                      assumed
 ====================================================== ======================== ==========
+
+The routed clock to pad of every SRAM output (2.53 to 3.10 ns) lies inside
+the assumed range. The routed input figures are taken at the balls against
+the sram_rd_clk edge at the PLL output, so the clock's own insertion is in
+them.
 
 The paths are budgeted as the following table shows, with time zero at the
 sram_clk edge that loads the command into the pin registers.
@@ -2081,17 +2142,18 @@ sram_clk edge that loads the command into the pin registers.
 ====================================================== =========== =========== ==========
 Path                                                   Setup (ns)  Hold (ns)   Source
 ====================================================== =========== =========== ==========
-command and WE_N at the SRAM                           1.65        2.65        derived
-write data at the SRAM                                 2.12        2.18        derived
-read data at the FPGA input registers                  0.98        0.92        derived
+command and WE_N at the SRAM                           1.58        2.65        derived
+write data at the SRAM                                 2.05        2.18        derived
+read data at the FPGA input registers                  0.33        0.92        derived
 ====================================================== =========== =========== ==========
 
-The command leaves with the SRAM clock through the same output path and
-arrives half a period (3.75 ns) before the inverted clock edge, so its setup is
-3.75 - 0.6 - 1.5 = 1.65 ns and its hold 3.75 - 0.6 - 0.5 = 2.65 ns. Write data
-is launched on sram_rd_clk 4.22 ns before the SRAM edge that takes it and is
-held for one period, so its setup is 4.22 - 0.6 - 1.5 = 2.12 ns and its hold
-7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
+The command leaves with the SRAM clock and arrives half a period (3.75 ns)
+before the inverted clock edge, up to 0.67 ns later and 0.6 ns earlier than
+the clock, so its setup is 3.75 - 0.67 - 1.5 = 1.58 ns and its hold
+3.75 - 0.6 - 0.5 = 2.65 ns. Write data is launched on sram_rd_clk 4.22 ns
+before the SRAM edge that takes it and is held for one period, with the same
+skew against the clock, so its setup is 4.22 - 0.67 - 1.5 = 2.05 ns and its
+hold 7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
 
 The read window at the FPGA pins opens at the latest at 20.35 ns, with the
 slowest clock pin (4.0 ns), the inverted half period (3.75 ns), the flight
@@ -2101,29 +2163,36 @@ earliest at 23.65 ns, with the fastest clock pin (2.5 ns), two periods and the
 minimum output hold (1.5 ns) instead. The window is 3.3 ns wide and centred at
 22.0 ns. The nearest phase step of sram_rd_clk is 45 steps of 7.5 degrees
 (337.5 degrees, 7.031 ns), which captures at 15.0 + 7.031 = 22.03 ns and
-leaves 22.03 - 20.35 - 0.7 = 0.98 ns of setup and 23.65 - 22.03 - 0.7 =
+leaves 22.03 - 20.35 - 1.35 = 0.33 ns of setup and 23.65 - 22.03 - 0.7 =
 0.92 ns of hold.
+
+With the routed setup the usable window runs from 21.70 to 22.95 ns, and the
+capture lies 0.30 ns before its centre. Two more phase steps (47, 7.344 ns,
+22.34 ns) would centre it with 0.64 ns of setup and 0.61 ns of hold. The
+phase stays at 45 steps, because the routed setup rests on nextpnr's model of
+the clock network, and the SRAM testbench below passes from 6.0 to 7.4 ns.
 
 The PLL B phase (``SRAM_RD_PHASE`` of ``clock_reset``) and the controller's
 matching setting (``RD_PHASE_STEPS`` of ``sram_ctrl``) must come from one
 constant in ``mapper_top``, because the controller chooses its retiming edges
-from the phase. The phase must be recomputed from the routed clock-to-pin
-delays of the placed design.
+from the phase.
 
 The SRAM testbench (tb/sram/run.sh) models these figures. At the slow corner
 (4.0 ns clock to pad) it passes with the capture phase anywhere from 6.0 to
 7.4 ns.
 
 The crossings between sram_clk and sram_rd_clk are timed as synchronous paths.
-Their budgets and the routed delays of the SRAM controller placed on its SRAM
-balls (flow/ooc_sram.sh, run pins, seed 1, grade 8) are listed in the following
-table.
+Their budgets and the routed delays of the whole design (section 2.2, seed 1)
+are listed in the following table. Each routed delay includes the clock
+routes, and the controller placed alone on its SRAM balls (flow/ooc_sram.sh,
+run pins, seed 1) gave 1.55 and 5.07 ns for the first and third rows.
 
 ====================================================== =========== =========== ==========
 Path                                                   Budget (ns) Routed (ns) Slack (ns)
 ====================================================== =========== =========== ==========
-capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.55        2.67
-sram_clk to the DQ output cells on sram_rd_clk         7.03        5.07        1.96
+capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.68        2.54
+sram_clk to the DQ output registers on sram_rd_clk     7.03        2.02        5.01
+sram_clk to the DQ tristate registers on sram_rd_clk   7.03        5.22        1.81
 ====================================================== =========== =========== ==========
 
 The bus turnaround uses tCLZ and tCHZ. Because the SRAM drives every cycle that
