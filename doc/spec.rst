@@ -2511,6 +2511,67 @@ status_led   1   B5   7    R11C0_PIOC   -             LVCMOS25
 ============ === ==== ==== ============ ============= ========
 
 
+11.6 Floorplan
+--------------
+
+The die has 126 tile columns and 95 tile rows, counted from the upper left
+corner as in the Trellis database. The SRAM banks take the top edge (bank 0
+in columns 4 to 65 and bank 1 in columns 69 to 121) and the upper right edge
+(bank 2, rows 11 to 44). The RGMII ports 0 and 1 sit on the lower right edge
+(bank 3, rows 47 to 92), the line transmitter and RGMII port 3 on the upper
+left edge (bank 7, rows 11 to 44), and the line receiver, RGMII port 2 and the
+host pins on the lower left edge (bank 6, rows 47 to 92).
+
+No unit carries a placement constraint. The balls are fixed by the LPF
+(section 11.5), and PLL A is fixed in the upper left corner (``BEL`` attribute
+in ``clock_reset``), next to the ref_clk ball and bank 7, because the placer
+would otherwise give that site to PLL B. The placer puts PLL B in the lower
+left corner, the two edge clock synchronizers, the bridge and both CLKDIVF in
+the left edge clock tile at row 46, and the global buffers of every clock but
+the receive clocks of ports 0 and 1 in the left buffer tile. Seeds 1, 2 and 4
+of the seventh full place and route meet every clock without region
+constraints (``runs/2026-12-21-pnr7``), so none are used.
+
+The units of the committed seed sit as the following table shows, from
+``scripts/placement_png.py`` on ``make pnr SEED=1`` at grade 8 on commit
+2cb0b56 (picture and table in ``runs/2026-12-21-crossings``). Each range
+holds the middle 80 % of the unit's cells in that direction, counting only
+cells whose unit is known from an RTL name or from the source line of a file
+with one instance.
+
+==================== ======= ========= ======== ================================================
+Unit                 Cells   Columns   Rows     Position
+==================== ======= ========= ======== ================================================
+``sram_ctrl``        3,864   58-122    3-32     under the top SRAM balls and beside bank 2
+``queue_manager``    3,322   38-84     5-27     beside the SRAM controller, towards the core
+``flow_engine``      8,887   33-75     16-38    centre, upper half
+``scheduler``        7,945   54-108    16-65    centre and right, between engine and ports
+``ingress``          4,320   53-78     35-74    centre, between the receive paths and engine
+``receive[0]``       542     80-105    43-50    right half, towards bank 3
+``receive[1]``       540     73-99     41-48    right half, towards bank 3
+``receive[2]``       541     29-60     44-52    left half, towards bank 6
+``receive[3]``       539     27-47     42-48    left half, towards bank 7
+``encapsulator``     931     17-32     15-24    upper left, beside the line transmitter
+``line_tx``          347     4-19      8-15     upper left corner, at the bank 7 line balls
+``line_rx``          2,822   5-36      66-81    lower left, below the bank 6 line balls
+``demapper``         1,824   39-62     72-91    bottom centre
+``transmit[0..3]``   162-165 13-67     60-92    bottom centre and left, with the demapper
+``flow_stats``       2,176   74-92     71-83    lower right
+``host_if``          765     52-74     39-56    centre
+``clocks``           331     6-53      48-65    left, near the edge clock tile
+==================== ======= ========= ======== ================================================
+
+The egress ports of ports 0 and 1 sit next to the demapper, which writes
+their buffers, 59 or more columns from their bank 3 balls. Their TXD, TX_CTL
+and TXC leave from ODDRX1F in the I/O cells, so the long net is a single
+registered core_clk hop, which the seed meets with the rest of core_clk
+(128.30 MHz). The receive paths of ports 2 and 3 reach from their banks
+towards the centre, where the ingress unit reads their FIFOs.
+
+The placement picture of the committed seed, with each cell in the colour
+of its unit, is ``runs/2026-12-21-crossings/placement_seed1.png``. Cells
+whose unit is not known are drawn in the colour of their name's prefix.
+
 12 Unit Interfaces
 ==================
 
