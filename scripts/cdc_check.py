@@ -933,7 +933,10 @@ def analyse(context, lines):
 
     title = "Clock crossings of the routed design, speed grade %s" % speed
     lines += [title, "=" * len(title)]
-    lines.append("%-16s %s" % ("List", os.environ.get("CDC_LIST")))
+    list_path = os.environ.get("CDC_LIST", "")
+    if list_path.startswith(REPO + os.sep):
+        list_path = os.path.relpath(list_path, REPO)
+    lines.append("%-16s %s" % ("List", list_path))
     lines.append("%-16s %s" % ("Delay", "clock to output, routed nets and cells at the maximum"
                                 " corner, plus setup"))
     lines.append("%-16s %s" % ("Phase paths", "launch clock route added, capture clock route"
