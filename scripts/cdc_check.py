@@ -652,10 +652,15 @@ class Analysis:
             on_path.discard(current)
         return memo[node]
 
+    def fed(self, cell, port):
+        # A distributed RAM output is launched by its write clock and also
+        # follows its read address.
+        return any(port in sinks for sinks in cell.model.arcs.values())
+
     def domains(self, node):
         def leaf(current):
             cell = self.design.cells[current[0]]
-            if current[1] in cell.model.launches:
+            if current[1] in cell.model.launches and not self.fed(cell, current[1]):
                 return frozenset([self.launch_root(cell, current[1])])
             if current[1] in cell.model.sources:
                 return frozenset(["<%s>" % cell.model.sources[current[1]]])
@@ -665,6 +670,9 @@ class Analysis:
 
         def combine(current, pending):
             result = set()
+            cell = self.design.cells[current[0]]
+            if current[1] in cell.model.launches:
+                result.add(self.launch_root(cell, current[1]))
             for driver, _, _, _ in pending:
                 result |= self.domain_memo[driver] if driver is not None else {"<%s>" % PIN}
             return frozenset(result)
@@ -680,20 +688,24 @@ class Analysis:
             return any(root != capture_root and not root.startswith("<")
                        for root in self.domain_memo[current])
 
+        def launched(cell, current):
+            if current[1] not in cell.model.launches:
+                return {}
+            if self.launch_root(cell, current[1]) == capture_root:
+                return {}
+            low, high = cell.model.launches[current[1]][1]
+            return {current: (high, low, 0)}
+
         def leaf(current):
             cell = self.design.cells[current[0]]
-            if current[1] in cell.model.launches:
-                root = self.launch_root(cell, current[1])
-                if root == capture_root:
-                    return {}
-                low, high = cell.model.launches[current[1]][1]
-                return {current: (high, low, 0)}
+            if current[1] in cell.model.launches and not self.fed(cell, current[1]):
+                return launched(cell, current)
             if not foreign(current):
                 return {}
             return None
 
         def combine(current, pending):
-            result = {}
+            result = launched(self.design.cells[current[0]], current)
             for driver, net_name, port, (cell_low, cell_high) in pending:
                 if driver is None:
                     continue
@@ -1236,6 +1248,10 @@ def self_test(build):
 
     netlist, routed, log = place_and_route("cdc_pair_unlisted", "-DCDC_UNLISTED")
     expect("unlisted", 1, "not in the list", json_path=routed, crossing_list=good_list,
+           netlist=netlist, pnr_log=log)
+
+    netlist, routed, log = place_and_route("cdc_pair_read_address", "-DCDC_READ_ADDRESS")
+    expect("read_address", 1, "not in the list", json_path=routed, crossing_list=good_list,
            netlist=netlist, pnr_log=log)
 
     netlist, routed, log = place_and_route("cdc_pair_slow_bit", "-DCDC_SLOW_BIT")

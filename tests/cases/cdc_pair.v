@@ -106,10 +106,18 @@ module cdc_pair (
         end
     end
 
+`ifdef CDC_READ_ADDRESS
+    // The distributed RAM read with a write-side address
+    always @(posedge clk_b) begin
+        if (pop)
+            read_data <= storage[write_bin[3:0]];
+    end
+`else
     always @(posedge clk_b) begin
         if (pop)
             read_data <= storage[read_bin[3:0]];
     end
+`endif
 
 `ifdef CDC_UNLISTED
     // A write-side register sampled without a synchronizer
