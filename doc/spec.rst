@@ -335,17 +335,18 @@ with a longer delay than the check found. Register inputs fed only by pins
 or PLL lock outputs are counted and not judged, so the pin synchronizers of
 the first table are not bounded by the check. ``make check-cdc`` tries the
 check on a small two-clock design (``tests/cases/cdc_pair.v``) with an
-unlisted crossing, a Gray bit delayed through twenty gates, a register count,
-a bound and an entry that do not fit, a line that does not parse and missing
-inputs, and each of these fails the check. ``make check-constraints``
+unlisted crossing, a distributed RAM read with an address from the other
+clock, a Gray bit delayed through twenty gates, a register count, a bound and
+an entry that do not fit, a line that does not parse and missing inputs, and
+each of these fails the check. ``make check-constraints``
 compares the names of the list with the rows of this section, and the
 self-test shows that comparison failing on a copy of this document with one
 row removed.
 
 The routed figures of the committed seed are listed in the following table,
-in ns, from ``make pnr SEED=1`` at grade 8 on commit 2cb0b56, checked by
-``scripts/cdc_check.py`` and ``constraints/crossings.txt`` of commit 836c248.
-Where a crossing has one instance per port the worst instance is shown. Every crossing meets its
+in ns, from ``make pnr SEED=1`` at grade 8 with the flow, check and list of
+commit 3ef3b06 (``runs/2026-12-21-crossings``). Where a crossing has one
+instance per port the worst instance is shown. Every crossing meets its
 bound, and no crossing path is left unlisted among the 1,091 that the check
 found. The cross-domain delay that nextpnr gives for each of its 17 clock
 pairs is at most that of the check.
@@ -1971,9 +1972,9 @@ or edge clock route is a sum of fixed segment delays without spine and tap
 skew, and the DELAYG of a line receive lane has no delay. A budget therefore
 takes, for each term that both sources give for the same path, the worse of
 the routed and the assumed figure, and the routed terms of the committed seed
-are listed in the following table (``make pnr SEED=1`` at grade 8 on commit
-2cb0b56, report of ``scripts/io_timing.py`` of commit 4ebdc11). Each figure
-is the worst over the pins and ports of its interface.
+are listed in the following table (``make pnr SEED=1`` at grade 8 with the
+flow of commit 3ef3b06, ``runs/2026-12-21-crossings``). Each figure is the
+worst over the pins and ports of its interface.
 
 ==================================================== ================== ==========
 Routed term, seed 1                                  Value (ns)         Used
@@ -2533,9 +2534,9 @@ of the seventh full place and route meet every clock without region
 constraints (``runs/2026-12-21-pnr7``), so none are used.
 
 The units of the committed seed sit as the following table shows, from
-``scripts/placement_png.py`` on ``make pnr SEED=1`` at grade 8 on commit
-2cb0b56 (picture and table in ``runs/2026-12-21-crossings``). Each range
-holds the middle 80 % of the unit's cells in that direction, counting only
+``scripts/placement_png.py`` on ``make pnr SEED=1`` at grade 8 with the flow
+of commit 3ef3b06 (picture and table in ``runs/2026-12-21-crossings``). Each
+range holds the middle 80 % of the unit's cells in that direction, counting only
 cells whose unit is known from an RTL name or from the source line of a file
 with one instance.
 

@@ -29,8 +29,9 @@ make ci                                # the test command run by .ci/run
 | `make model` | Murphi models (outside CI) |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pack` | nextpnr-ecp5 packing for the device |
-| `make pnr SEED=n` | full place and route on one seed, with the hold check of `scripts/hold_check.py` |
+| `make pnr SEED=n` | full place and route on one seed, with the hold check of `scripts/hold_check.py`, the crossing check of `scripts/cdc_check.py` and the I/O timing report of `scripts/io_timing.py` |
 | `make check-hold` | self-test of the hold check on a small design |
+| `make check-cdc` | self-test of the crossing check on a small two-clock design |
 | `make release` | every full-size result from committed files: models, tests, synthesis, four seeds, full-length runs |
 | `make long-window` and the other `long-*` targets | full-length runs of the review findings on the top-level bench, 40 minutes or more each |
 
@@ -52,6 +53,8 @@ full design are recorded under [runs/](runs/).
 | Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 9ef0692, `make test-top` |
 | CI on a clean clone | `make ci` passes in 322 s (lint, constraints, flow settings, hold check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 33b433a, `.ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
+| Clock crossings | all 45 crossings of `constraints/crossings.txt` within their bounds on seed 1, 1,091 crossing paths and none unlisted; worst slack 1.81 ns (SRAM drive enable into the DQ cells); the check fails on an unlisted crossing, a skewed Gray bit and broken lists | 3ef3b06, `make pnr SEED=1`, runs/2026-12-21-crossings |
+| Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns (RGMII transmit skew, assumed figures) and 0.33 ns (SRAM read setup, routed input figure) | 3ef3b06, `make pnr SEED=1`, runs/2026-12-21-crossings |
 | Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
 | Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
@@ -71,6 +74,9 @@ full design are recorded under [runs/](runs/).
 | 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | 9ef0692 (same figures on ca1ed62), `make long-window` |
 | Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; listed misses | 9ef0692, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
+| Crossing check on other seeds and grade 7 | run on seed 1 only; pin synchronizers (SPI, MDIO, interrupts) and PLL lock inputs are counted, not bounded | doc/spec.rst section 2.2 |
+| Routed I/O figures | nextpnr's clock network model has fixed segment delays and no spine or tap skew, and the line receive DELAYG has no delay in the database, so the data sheet figures stay in the RGMII and line budgets | doc/spec.rst section 10 |
+| SRAM read capture | with the routed input setup the capture at 45 phase steps lies 0.30 ns before the centre of the read window; 47 steps would centre it, not changed | doc/spec.rst section 10.5 |
 | Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
 | Grade 7 | core_clk 103.83 and 111.74 MHz on seeds 1 and 2; every other clock met | 9ef0692, runs/2026-12-21-pnr7 |
 | Release checks | line coverage, netlist smoke test and Icarus four-state run not run | |
