@@ -245,16 +245,18 @@ class Timing:
         return (min(min(entry["rising"][0], entry["falling"][0]) for entry in values),
                 max(max(entry["rising"][2], entry["falling"][2]) for entry in values))
 
-    def setup(self, key, clock, pin):
+    def window(self, key, clock, pin):
+        """Setup and hold time of a register input."""
         entries = [entry for entry in self.database.entries(key) if entry["type"] == "SetupHold"]
-        exact = [entry["setup"][2] for entry in entries
+        exact = [entry for entry in entries
                  if entry["clock"][1] == clock and entry["pin"] == pin]
-        if exact:
-            return max(exact)
-        # A pin without its own entry takes the largest setup of the cell.
-        if not entries:
+        # A pin without its own entry takes the largest figures of the cell.
+        if not exact:
+            exact = entries
+        if not exact:
             raise CheckError("timing database %s has no setup times" % key)
-        return max(entry["setup"][2] for entry in entries)
+        return (max(entry["setup"][2] for entry in exact),
+                max(entry["hold"][2] for entry in exact))
 
 
 def model_ff(cell, timing):
@@ -266,7 +268,7 @@ def model_ff(cell, timing):
         if port in ("DI", "M", "CE", "LSR"):
             kind = ASYNC if port == "LSR" and cell.params.get("SRMODE") == "ASYNC" else SYNC
             pin = {"DI": "DI0", "M": "M0"}.get(port, port)
-            model.endpoints[port] = ("CLK", kind, timing.setup("SLOGICB", "CLK", pin))
+            model.endpoints[port] = ("CLK", kind, timing.window("SLOGICB", "CLK", pin))
         else:
             model.unclassified.append(port)
     for port in cell.outputs:
@@ -291,7 +293,7 @@ def model_comb(cell, timing):
                 continue
             if port in ("WD", "WRE") or re.match(r"WAD[0-3]$", port):
                 pin = "WD0" if port == "WD" else port
-                model.endpoints[port] = ("WCK", SYNC, timing.setup("SDPRAME", "WCK", pin))
+                model.endpoints[port] = ("WCK", SYNC, timing.window("SDPRAME", "WCK", pin))
             elif port in ("A", "B", "C", "D"):
                 model.arcs[port] = {"F": timing.delay("SDPRAME", "RAD", "F")}
             else:
@@ -363,7 +365,7 @@ def model_ebr(cell, timing):
             clock = "CLK" + side
         kind = ASYNC if port.startswith("RST") and \
             cell.params.get("RESETMODE", "SYNC") == "ASYNC" else SYNC
-        model.endpoints[port] = (clock, kind, timing.setup(key, "CLK" + side, port))
+        model.endpoints[port] = (clock, kind, timing.window(key, "CLK" + side, port))
     for port in cell.outputs:
         side = port.rstrip("0123456789")[-1:]
         if not port.startswith("DO") or side not in ("A", "B"):
@@ -380,19 +382,17 @@ IOLOGIC_KEYS = {"IDDRX1_ODDRX1": ("IOLOGIC:MODE=IDDRX1F", "IOLOGIC:MODE=ODDRX1F"
                 "ODDRXN": ("IOLOGIC:MODE=ODDRX2F",)}
 
 
-def iologic_setup(timing, mode, port):
-    keys = IOLOGIC_KEYS.get(mode, ())
-    values = []
-    for key in keys:
-        entries = [entry for entry in timing.database.entries(key)
-                   if entry["type"] == "SetupHold"]
-        values += [entry["setup"][2] for entry in entries if entry["pin"] == port]
-    if values:
-        return max(values)
-    # The database gives setup times for few I/O register pins, so every
-    # other pin takes the largest setup of any I/O register mode.
-    return max(entry["setup"][2] for keys_of in IOLOGIC_KEYS.values() for key in keys_of
-               for entry in timing.database.entries(key) if entry["type"] == "SetupHold")
+def iologic_window(timing, mode, port):
+    entries = [entry for key in IOLOGIC_KEYS.get(mode, ())
+               for entry in timing.database.entries(key)
+               if entry["type"] == "SetupHold" and entry["pin"] == port]
+    # The database gives figures for few I/O register pins, so every other
+    # pin takes the largest of any I/O register mode.
+    if not entries:
+        entries = [entry for keys_of in IOLOGIC_KEYS.values() for key in keys_of
+                   for entry in timing.database.entries(key) if entry["type"] == "SetupHold"]
+    return (max(entry["setup"][2] for entry in entries),
+            max(entry["hold"][2] for entry in entries))
 
 
 # nextpnr-ecp5 0.11.1 times every I/O register output at 0.50 ns or more,
@@ -415,10 +415,10 @@ def model_iologic(cell, timing):
             continue
         if port == "LSR":
             kind = ASYNC if cell.params.get("SRMODE") == "ASYNC" else SYNC
-            model.endpoints[port] = ("CLK", kind, iologic_setup(timing, mode, port))
+            model.endpoints[port] = ("CLK", kind, iologic_window(timing, mode, port))
         elif port in ("CE", "SLIP", "MOVE", "LOADN", "DIRECTION") or \
                 port.startswith("TXDATA") or port.startswith("TSDATA"):
-            model.endpoints[port] = ("CLK", SYNC, iologic_setup(timing, mode, port))
+            model.endpoints[port] = ("CLK", SYNC, iologic_window(timing, mode, port))
         else:
             model.unclassified.append(port)
     for port in cell.outputs:
@@ -455,7 +455,7 @@ def model_clocking(cell, timing):
     model = Model()
     for port in cell.inputs:
         if port not in CLOCK_CELLS[cell.type]:
-            model.endpoints[port] = (None, CONTROL, 0)
+            model.endpoints[port] = (None, CONTROL, (0, 0))
     for port in cell.outputs:
         model.sources[port] = PLL if port == "LOCK" else CLOCK
     return model
@@ -730,7 +730,7 @@ class Analysis:
         pins = {}
         for cell in self.design.cells.values():
             model = cell.model
-            for port, (clock_port, kind, setup) in model.endpoints.items():
+            for port, (clock_port, kind, (setup, hold)) in model.endpoints.items():
                 net_name = cell.inputs[port]
                 if net_name in self.design.constants:
                     continue
@@ -757,7 +757,7 @@ class Analysis:
                         "launch": launch, "capture": (cell.name, port), "kind": kind,
                         "source_root": launch_clock[0], "destination_root": capture[0],
                         "high": high + route_high, "low": low + route_low, "depth": depth,
-                        "setup": setup, "launch_clock": launch_clock[1:],
+                        "setup": setup, "hold": hold, "launch_clock": launch_clock[1:],
                         "capture_clock": capture[1:],
                         "launch_edge": launch_cell.model.clocks.get(clock_port_of_launch, "rise"),
                         "capture_edge": model.clocks.get(clock_port, "rise"),
@@ -770,7 +770,8 @@ class Analysis:
                         "launch": (cell.name, "CLKA"), "capture": (cell.name, "CLKB"),
                         "kind": "block RAM", "source_root": root_a[0],
                         "destination_root": root_b[0], "high": 0, "low": 0, "depth": 0,
-                        "setup": 0, "launch_clock": root_a[1:], "capture_clock": root_b[1:],
+                        "setup": 0, "hold": 0, "launch_clock": root_a[1:],
+                        "capture_clock": root_b[1:],
                         "launch_edge": "rise", "capture_edge": "rise"})
         return found, pins
 
@@ -843,10 +844,16 @@ def judge(crossing_list, design, names, found):
                 late = [path["launch_clock"][1] + path["high"] - path["capture_clock"][1]
                         for path in paths]
                 skew = max(late) - min(early)
+            hold_slack = None
             for path in paths:
                 if entry.kind == "phase":
                     path["arrival"] = (path["launch_clock"][1] + path["high"] + path["setup"]
                                        - path["capture_clock"][0])
+                    # The capture edge before the launch lies one destination
+                    # period before the bound's edge.
+                    early = (destination_period - bound + path["launch_clock"][0] + path["low"]
+                             - path["capture_clock"][1] - path["hold"])
+                    hold_slack = early if hold_slack is None else min(hold_slack, early)
                 else:
                     path["arrival"] = path["high"] + path["setup"]
                 if entry.kind == "gray" and path["depth"]:
@@ -860,7 +867,7 @@ def judge(crossing_list, design, names, found):
                                 % (entry.name, label(key), registers, entry.registers))
             slowest = max(paths, key=lambda path: path["arrival"])
             group = {"key": key, "paths": paths, "bound": bound, "skew": skew,
-                     "slowest": slowest, "registers": registers,
+                     "slowest": slowest, "registers": registers, "hold": hold_slack,
                      "clocks": (source_clock, destination_clock)}
             if bound is not None:
                 if slowest["arrival"] > bound:
@@ -870,6 +877,9 @@ def judge(crossing_list, design, names, found):
                 if skew is not None and skew > bound:
                     problems.append("%s%s: bus skew %s ns, over its bound of %s ns"
                                     % (entry.name, label(key), ns(skew), ns(bound)))
+                if hold_slack is not None and hold_slack < 0:
+                    problems.append("%s%s: hold slack %s ns against the capture edge before "
+                                    "the launch" % (entry.name, label(key), ns(hold_slack)))
             if worst is None or margin(group) < margin(worst):
                 worst = group
             entry.groups[key] = group
@@ -952,7 +962,8 @@ def analyse(context, lines):
     lines.append("%-16s %s" % ("Delay", "clock to output, routed nets and cells at the maximum"
                                 " corner, plus setup"))
     lines.append("%-16s %s" % ("Phase paths", "launch clock route added, capture clock route"
-                                " at its minimum taken off"))
+                                " at its minimum taken off; hold against the capture edge"
+                                " before the launch, at the minimum corner"))
     lines.append("%-16s %s" % ("Bounds", "gray, level, toggle: the smaller period; data: N"
                                 " destination periods; phase, stopped: as listed"))
     lines.append("")
@@ -991,10 +1002,11 @@ def analyse(context, lines):
         path = worst["slowest"]
         launch_cell = design.cells[path["launch"][0]]
         capture_cell = design.cells[path["capture"][0]]
-        lines.append("  %s%s: %s -> %s.%s, %s, %d cells" % (
+        lines.append("  %s%s: %s -> %s.%s, %s, %d cells%s" % (
             entry.name, label(worst["key"]), names.label(launch_cell, path["launch"][1]),
             names.label(capture_cell), path["capture"][1], ns(path["arrival"]),
-            path["depth"]))
+            path["depth"], ", hold slack %s" % ns(worst["hold"])
+            if worst["hold"] is not None else ""))
 
     # Unlisted
     lines.append("")
