@@ -247,15 +247,18 @@ synchronizer registers, with each launch and capture clock route included.
 A Gray bus whose skew stays below the source period is sampled as a code
 that the source held. The bound on the delay of each bit is stricter than
 that rule needs and is kept from the first issue of this section. The data
-bound follows from the FIFOs and copies. The write and its pointer or toggle leave on one source edge, the
-first synchronizer register can take the new value at the first destination
-edge after it, and the data register loads two destination edges later. The
-stopped bound is the four ref_clk cycles between the stop of the edge clock
-and a change of the divider or gearing cell resets, and again before the
-restart. The phase bounds are 7.031 ns from an sram_clk edge to the next
-sram_rd_clk edge and 4.219 ns from an sram_rd_clk edge to the next falling
-edge of sram_clk (section 10.5). Their hold is met by construction, because
-the capture edge before each launch comes at least 0.469 ns earlier.
+bound follows from the FIFOs and copies. The write and its pointer or toggle
+leave on one source edge, the first synchronizer register can take the new
+value at the first destination edge after it, and the data register loads
+two destination edges later. The stopped bound is the four ref_clk cycles
+between the stop of the edge clock and a change of the divider or gearing
+cell resets, and again before the restart. The phase bounds are 7.031 ns
+from an sram_clk edge to the next sram_rd_clk edge and 4.219 ns from an
+sram_rd_clk edge to the next falling edge of sram_clk (section 10.5). A
+phase path must also hold against the capture edge before its launch, which
+comes 0.468 and 3.280 ns earlier. Its earliest arrival (the launch clock
+route, clock to output and nets at the minimum corner) must come after that
+edge's latest capture clock route plus the hold time.
 
 The crossings of the design are listed in the following table, with the
 number of destination registers of each instance. ``constraints/crossings.txt``
@@ -328,17 +331,20 @@ follows every register input back through combinational cells to the
 registers that launch it, and takes every path whose launch and capture
 clocks differ as a crossing, together with every block RAM whose two ports
 run on different clocks. It fails on a crossing that matches no entry of the
-list, on a bound exceeded, on a Gray path through a combinational cell, on a
-register count that differs from the list, on a list entry that matches
-nothing, and on a clock pair that nextpnr reports as a cross-domain path
-with a longer delay than the check found. Register inputs fed only by pins
+list, on a bound exceeded, on a phase path that does not hold, on a Gray path
+through a combinational cell, on a register count that differs from the
+list, on a list entry that matches nothing, and on a clock pair that nextpnr
+reports as a cross-domain path with a longer delay than the check found. Register inputs fed only by pins
 or PLL lock outputs are counted and not judged, so the pin synchronizers of
 the first table are not bounded by the check. ``make check-cdc`` tries the
 check on a small two-clock design (``tests/cases/cdc_pair.v``) with an
 unlisted crossing, a distributed RAM read with an address from the other
 clock, a Gray bit delayed through twenty gates, a register count, a bound and
 an entry that do not fit, a line that does not parse and missing inputs, and
-each of these fails the check. ``make check-constraints``
+each of these fails the check. The small design has no clocks at a fixed
+phase, so the phase rules have no case there. Their hold rule was seen to
+fail once on the routed design with sram_rd_clk listed at 5.5 ns
+(``runs/2026-12-21-crossings``). ``make check-constraints``
 compares the names of the list with the rows of this section, and the
 self-test shows that comparison failing on a copy of this document with one
 row removed.
@@ -349,7 +355,9 @@ commit 3ef3b06 (``runs/2026-12-21-crossings``). Where a crossing has one
 instance per port the worst instance is shown. Every crossing meets its
 bound, and no crossing path is left unlisted among the 1,091 that the check
 found. The cross-domain delay that nextpnr gives for each of its 17 clock
-pairs is at most that of the check.
+pairs is at most that of the check. The hold slack of the phase paths is
+1.20 ns for the write data, 2.34 ns for the drive enable and 3.81 ns for the
+read capture, from the same routed design and the check of commit 34638c8.
 
 ======================= ======= ======= ======== ========
 Crossing                Delay   Skew    Bound    Slack

@@ -13,7 +13,12 @@ The hold check passed, and ecppack wrote the bitstream.
 
 `scripts/cdc_check.py` found 1,091 paths between registers of different
 clocks and matched every one to one of the 45 entries of
-`constraints/crossings.txt`. Every entry met its bound (`cdc_seed1.txt`).
+`constraints/crossings.txt`. Every entry met its bound. The check was run
+again on the same routed design with the hold rule of the phase paths added
+(commit 34638c8), which gave the same table and hold slacks of 1.20, 2.34
+and 3.81 ns (`cdc_seed1.txt` is that report). With sram_rd_clk listed at
+5.5 ns instead of 7.499 ns the same check failed on the write data, with a
+hold slack of -0.795 ns, as it should.
 
 ```
 sram_drive_enable   phase   sram_clk > sram_rd_clk    72    72    5.224        -    7.031    1.807
@@ -45,6 +50,7 @@ registers.
 | Gray bus skew | not stated | worst 0.70 ns against 7.50 ns |
 | crossings not in the list | not checked | none among 1,091 paths |
 | phase paths between sram_clk and sram_rd_clk | unit run only (1.55 and 5.07 ns) | 1.68, 2.02 and 5.22 ns in the whole design |
+| hold of the phase paths | not checked | 1.20 ns or more |
 
 ## I/O timing
 
