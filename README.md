@@ -51,9 +51,9 @@ full design are recorded under [runs/](runs/).
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
 | Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes 16 of 17 directed cases and every random order check, with four listed misses (below) | 9ef0692, `make test-units` |
 | Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 9ef0692, `make test-top` |
-| CI on a clean clone | `make ci` passes in 322 s (lint, constraints, flow settings, hold check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 33b433a, `.ci/run` |
+| CI on a clean clone | `make ci` passes its 10 stages in 799 s with three jobs (lint, constraints with the crossing list against spec section 2.2, flow settings, hold check self-test, crossing check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults); `.ci/run` counts the stages from their verdicts | bdaf7c0, `OMP_NUM_THREADS=3 .ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
-| Clock crossings | all 45 crossings of `constraints/crossings.txt` within their bounds on seed 1, 1,091 crossing paths and none unlisted; worst slack 1.81 ns (SRAM drive enable into the DQ cells); the check fails on an unlisted crossing, a skewed Gray bit and broken lists | 3ef3b06, `make pnr SEED=1`, runs/2026-12-21-crossings |
+| Clock crossings | all 45 crossings of `constraints/crossings.txt` within their bounds on seed 1, 1,091 crossing paths and none unlisted; worst slack 1.81 ns (SRAM drive enable into the DQ cells), phase path hold slack 1.20 ns or more; the check fails on an unlisted crossing, a RAM read address from the other clock, a skewed Gray bit and broken lists | 3ef3b06 `make pnr SEED=1`, hold rule 34638c8, runs/2026-12-21-crossings |
 | Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns (RGMII transmit skew, assumed figures) and 0.33 ns (SRAM read setup, routed input figure) | 3ef3b06, `make pnr SEED=1`, runs/2026-12-21-crossings |
 | Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
 | Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
