@@ -217,11 +217,204 @@ each side of a crossing    reset state of the other   two-register synchronizers
                            side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
 ========================== ========================== =============================================================
 
-The routed delay from the launching register to the first synchronizer
-register of every Gray-coded pointer and every level must be less than the
-period of the faster clock of the pair (7.5 ns for core_clk and sram_clk,
-8 ns otherwise), so that a pointer never changes by more than one code between
-two samples. The release timing run reports this bound for every crossing.
+Each register-to-register crossing is of one of the kinds in the following
+table, which also gives the bound that its routed delay must meet. The delay
+of a path is the clock to output of its launching register, the routed nets
+and cells at the maximum corner and the setup time of the capturing input.
+The clock routes are left out of it, because the phase between two unrelated
+clocks is arbitrary, except in the bus skew and in the phase kind.
+
+======== =========================================================== ===============================================
+Kind     Structure                                                   Bound
+======== =========================================================== ===============================================
+gray     Gray-coded pointer or count, one code per source cycle,     delay of every bit and skew across the bus, each
+         register to register into a two-register synchronizer       below the smaller period of the two clocks
+level    level or independent bits into a two-register synchronizer  delay below the smaller period
+toggle   toggle into a two-register synchronizer                     delay below the smaller period
+data     data held by the structure and loaded only after a          delay below two destination periods
+         synchronized pointer, toggle or answer
+phase    launch and capture on two outputs of PLL B                  delay with both clock routes below the time
+                                                                     between the launch and capture edges
+stopped  changed only while the destination clock is stopped         delay below 160 ns
+reset    asynchronous assertion into a reset synchronizer, release   not bounded
+         through its two registers
+control  stop input of an ECLKSYNCB, which gates its edge clock      not bounded
+ebr      block RAM written on one clock and read on the other        no routed path
+======== =========================================================== ===============================================
+
+The bus skew is the spread of the bits' arrival times at their first
+synchronizer registers, with each launch and capture clock route included.
+A Gray bus whose skew stays below the source period is sampled as a code
+that the source held. The bound on the delay of each bit is stricter than
+that rule needs and is kept from the first issue of this section. The data
+bound follows from the FIFOs and copies. The write and its pointer or toggle
+leave on one source edge, the first synchronizer register can take the new
+value at the first destination edge after it, and the data register loads
+two destination edges later. The stopped bound is the four ref_clk cycles
+between the stop of the edge clock and a change of the divider or gearing
+cell resets, and again before the restart. The phase bounds are 7.031 ns
+from an sram_clk edge to the next sram_rd_clk edge and 4.219 ns from an
+sram_rd_clk edge to the next falling edge of sram_clk (section 10.5). A
+phase path must also hold against the capture edge before its launch, which
+comes 0.468 and 3.280 ns earlier. Its earliest arrival (the launch clock
+route, clock to output and nets at the minimum corner) must come after that
+edge's latest capture clock route plus the hold time.
+
+The crossings of the design are listed in the following table, with the
+number of destination registers of each instance. ``constraints/crossings.txt``
+lists the same crossings by their register names, and the register counts
+must match. A register that synthesis renamed is listed there by the source
+line of its always block.
+
+======================= ========================= ================================ ================================ ======= =====
+Crossing                From, to                  Source                           Destination                      Kind    Regs
+======================= ========================= ================================ ================================ ======= =====
+``rx_write_pointer``    rx_clk[p], core_clk       ``rx_fifo`` publish_gray         publish_meta                     gray    10
+``rx_read_pointer``     core_clk, rx_clk[p]       ``rx_fifo`` rd_gray              rd_gray_meta                     gray    10
+``rx_storage``          rx_clk[p], core_clk       ``rx_fifo`` mem, port A          mem, port B                      ebr     2
+``rx_activity``         rx_clk[p], core_clk       monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``rx_reset_state``      rx_clk[p], core_clk       rst_rx_n[p]                      ``host_if`` reset_sync_in meta   level   1
+``rx_reset_to_core``    rx_clk[p], core_clk       rst_rx_n[p]                      ``rx_fifo`` rd_reset             reset   2
+``rx_reset``            core_clk, rx_clk[p]       rx_clk_ok, soft reset, rst_core  rx_domain_reset, ``rx_fifo``     reset   4
+                                                                                   wr_reset
+``sram_command_write``  core_clk, sram_clk        ``cmd_fifo`` wr_gray             wr_gray_meta                     gray    5
+``sram_command_read``   sram_clk, core_clk        ``cmd_fifo`` rd_gray             rd_gray_meta                     gray    5
+``sram_command_data``   core_clk, sram_clk        ``cmd_fifo`` mem                 out_data                         data    93
+``sram_read_write``     sram_clk, core_clk        ``read_fifo`` wr_gray            wr_gray_meta                     gray    6
+``sram_read_read``      core_clk, sram_clk        ``read_fifo`` rd_gray            rd_gray_meta                     gray    6
+``sram_read_data``      sram_clk, core_clk        ``read_fifo`` mem                out_data                         data    72
+``sram_acknowledge``    sram_clk, core_clk        ``sram_ctrl`` ack_gray           ack_sync meta                    gray    8
+``sram_count_request``  core_clk, sram_clk        capture_request                  request_sync meta                level   1
+``sram_count_answer``   sram_clk, core_clk        capture_answer                   answer_sync meta                 level   1
+``sram_counts``         sram_clk, core_clk        copy_cycles and the other copies ``queue_manager`` bus_rdata      data    32
+``sram_core_ready``     sram_clk, core_clk        rst_sram_n                       core_reset_sync meta             level   1
+``sram_queue_ready``    core_clk, sram_clk        rst_core                         sram_reset_sync meta             level   1
+``sram_reset_state``    sram_clk, core_clk        rst_sram_n                       ``host_if`` reset_sync_in meta   level   1
+``sram_reset_to_core``  sram_clk, core_clk        rst_sram_n                       ``cdc_fifo`` wr_reset            reset   2
+``sram_reset``          core_clk, sram_clk        soft reset, rst_core             sram_reset, ``cdc_fifo``         reset   4
+                                                                                   rd_reset
+``sram_write_data``     sram_clk, sram_rd_clk     drive_data_1                     DQ output registers              phase   72
+``sram_drive_enable``   sram_clk, sram_rd_clk     drive_1                          DQ tristate registers            phase   72
+``sram_read_capture``   sram_rd_clk, sram_clk     DQ input registers               read_fall                        phase   72
+``line_write_pointer``  line_rx_clk, core_clk     ``payload_fifo`` wr_gray         wr_gray_meta                     gray    4
+``line_read_pointer``   core_clk, line_rx_clk     ``payload_fifo`` rd_gray         rd_gray_meta                     gray    4
+``line_payload``        line_rx_clk, core_clk     ``payload_fifo`` mem             out_data                         data    74
+``line_counter_toggle`` line_rx_clk, core_clk     copy_toggle                      status_sync meta[0]              toggle  1
+``line_status``         line_rx_clk, core_clk     in_frame, rst_line_rx            status_sync meta[2:1]            level   2
+``line_counters``       line_rx_clk, core_clk     copy                             copy_core                        data    226
+``line_activity``       line_rx_clk, core_clk     monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``line_reset_state``    line_rx_clk, core_clk     rst_line_rx_n                    ``host_if`` reset_sync_in meta   level   1
+``line_reset_to_core``  line_rx_clk, core_clk     rst_line_rx_n                    ``payload_fifo`` rd_reset        reset   2
+``line_reset``          core_clk, line_rx_clk     line_clk_ok, soft reset,         line_rx_reset, ``payload_fifo``  reset   4
+                                                  rst_core                         wr_reset
+``gearing_request``     core_clk, ref_clk         line_request                     ref_sync meta                    level   1
+``gearing_done``        ref_clk, core_clk         start_done[1]                    start_done_sync meta             level   1
+``host_reset``          ref_clk, core_clk         start_done[0]                    host_reset                       reset   2
+``tx_eclk_stop``        ref_clk, tx_eclk          eclk_stop[0]                     tx_eclk_sync STOP                control 1
+``tx_eclk90_stop``      ref_clk, tx_eclk90        eclk_stop[0]                     tx_eclk90_sync STOP              control 1
+``line_eclk_stop``      ref_clk, line_rx_eclk     eclk_stop[1]                     rx_eclk_sync STOP                control 1
+``tx_divider_reset``    ref_clk, tx_eclk          tx_io_rst                        core_divider RST                 stopped 1
+``tx_gearing_reset``    ref_clk, core_clk         tx_io_rst                        ODDRX2F LSR of bank 7            stopped 6
+``line_divider_reset``  ref_clk, line_rx_eclk     line_io_rst                      line_divider RST                 stopped 1
+``line_gearing_reset``  ref_clk, line_rx_clk      line_io_rst                      IDDRX2F LSR of bank 6            stopped 5
+======================= ========================= ================================ ================================ ======= =====
+
+Synthesis merges the read side reset synchronizer of the command FIFO with
+the write side one of the read data FIFO, because both run on sram_clk from
+the same joint reset, and likewise on core_clk. ``sram_reset`` and
+``sram_reset_to_core`` therefore count one synchronizer pair where the RTL
+has two.
+
+``scripts/cdc_check.py`` runs after every place and route (``flow/pnr.sh``,
+report ``cdc_report.txt``). It loads the routed design into nextpnr-ecp5,
+follows every register input back through combinational cells to the
+registers that launch it, and takes every path whose launch and capture
+clocks differ as a crossing, together with every block RAM whose two ports
+run on different clocks. It fails on a crossing that matches no entry of the
+list, on a bound exceeded, on a phase path that does not hold, on a Gray path
+through a combinational cell, on a register count that differs from the
+list, on a list entry that matches nothing, and on a clock pair that nextpnr
+reports as a cross-domain path with a longer delay than the check found. Register inputs fed only by pins
+or PLL lock outputs are counted and not judged, so the pin synchronizers of
+the first table are not bounded by the check. ``make check-cdc`` tries the
+check on a small two-clock design (``tests/cases/cdc_pair.v``) with an
+unlisted crossing, a distributed RAM read with an address from the other
+clock, a Gray bit delayed through twenty gates, a register count, a bound and
+an entry that do not fit, a line that does not parse and missing inputs, and
+each of these fails the check. The small design has no clocks at a fixed
+phase, so the phase rules have no case there. Their hold rule was seen to
+fail once on the routed design with sram_rd_clk listed at 5.5 ns
+(``runs/2026-12-21-crossings``). ``make check-constraints``
+compares the names of the list with the rows of this section, and the
+self-test shows that comparison failing on a copy of this document with one
+row removed.
+
+The routed figures of the committed seed are listed in the following table,
+in ns, from ``make pnr SEED=1`` at grade 8 with the flow, check and list of
+commit 3ef3b06 (``runs/2026-12-21-crossings``). Where a crossing has one
+instance per port the worst instance is shown. Every crossing meets its
+bound, and no crossing path is left unlisted among the 1,091 that the check
+found. The cross-domain delay that nextpnr gives for each of its 17 clock
+pairs is at most that of the check. The hold slack of the phase paths is
+1.20 ns for the write data, 2.34 ns for the drive enable and 3.81 ns for the
+read capture, from the same routed design and the check of commit 34638c8.
+
+======================= ======= ======= ======== ========
+Crossing                Delay   Skew    Bound    Slack
+======================= ======= ======= ======== ========
+``rx_write_pointer``    1.320   0.558   7.999    6.679
+``rx_read_pointer``     1.415   0.630   7.999    6.584
+``rx_storage``          \-      \-      \-       \-
+``rx_activity``         0.971   \-      7.999    7.028
+``rx_reset_state``      1.353   \-      7.999    6.646
+``rx_reset_to_core``    2.466   \-      \-       \-
+``rx_reset``            3.311   \-      \-       \-
+``sram_command_write``  1.341   0.702   7.499    6.158
+``sram_command_read``   1.123   0.323   7.499    6.376
+``sram_command_data``   0.835   \-      14.998   14.163
+``sram_read_write``     1.163   0.395   7.499    6.336
+``sram_read_read``      1.316   0.548   7.499    6.183
+``sram_read_data``      2.027   \-      15.998   13.971
+``sram_acknowledge``    1.163   0.401   7.499    6.336
+``sram_count_request``  0.777   \-      7.499    6.722
+``sram_count_answer``   1.189   \-      7.499    6.310
+``sram_counts``         4.267   \-      15.998   11.731
+``sram_core_ready``     1.595   \-      7.499    5.904
+``sram_queue_ready``    4.181   \-      7.499    3.318
+``sram_reset_state``    1.417   \-      7.499    6.082
+``sram_reset_to_core``  4.122   \-      \-       \-
+``sram_reset``          5.156   \-      \-       \-
+``sram_write_data``     2.021   \-      7.031    5.010
+``sram_drive_enable``   5.224   \-      7.031    1.807
+``sram_read_capture``   1.675   \-      4.219    2.544
+``line_write_pointer``  1.145   0.376   7.999    6.854
+``line_read_pointer``   1.115   0.483   7.999    6.884
+``line_payload``        0.835   \-      15.998   15.163
+``line_counter_toggle`` 0.971   \-      7.999    7.028
+``line_status``         3.302   \-      7.999    4.697
+``line_counters``       1.894   \-      15.998   14.104
+``line_activity``       0.922   \-      7.999    7.077
+``line_reset_state``    0.853   \-      7.999    7.146
+``line_reset_to_core``  2.045   \-      \-       \-
+``line_reset``          2.470   \-      \-       \-
+``gearing_request``     0.937   \-      7.999    7.062
+``gearing_done``        1.170   \-      7.999    6.829
+``host_reset``          2.522   \-      \-       \-
+``tx_eclk_stop``        1.371   \-      \-       \-
+``tx_eclk90_stop``      1.371   \-      \-       \-
+``line_eclk_stop``      1.396   \-      \-       \-
+``tx_divider_reset``    1.024   \-      160.000  158.976
+``tx_gearing_reset``    2.752   \-      160.000  157.248
+``line_divider_reset``  1.047   \-      160.000  158.953
+``line_gearing_reset``  1.479   \-      160.000  158.521
+======================= ======= ======= ======== ========
+
+The check takes the global clock routes as nextpnr stores them, without the
+spine and tap skew that nextpnr's device data leaves out (section 13.3). It
+times the I/O register outputs at the larger of 0.50 ns, the figure that
+nextpnr uses, and the Trellis database figure. Its cell delays come from the
+Trellis timing database at the maximum corner, and a cell arc that the
+database leaves out takes the slowest arc into the same output.
 
 2.3 Resets
 ----------
@@ -1902,6 +2095,40 @@ External Interface Description and the constraint examples. They are assumed
 to hold at the lower rates used here, and must be checked against the data
 sheet for speed grades 8 and 7.
 
+The routed figures of the FPGA side come from ``scripts/io_timing.py``, which
+runs after every place and route (``flow/pnr.sh``, report ``io_timing.txt``).
+It times every I/O register from its clock root, a PLL output or a clock
+ball, to its ball, with the clock and pad nets as routed and the I/O cell
+and buffer delays of the Trellis timing database at its minimum and maximum
+corners. Its figures are those of nextpnr's device model, in which a global
+or edge clock route is a sum of fixed segment delays without spine and tap
+skew, and the DELAYG of a line receive lane has no delay. A budget therefore
+takes, for each term that both sources give for the same path, the worse of
+the routed and the assumed figure, and the routed terms of the committed seed
+are listed in the following table (``make pnr SEED=1`` at grade 8 with the
+flow of commit 3ef3b06, ``runs/2026-12-21-crossings``). Each figure is the
+worst over the pins and ports of its interface.
+
+==================================================== ================== ==========
+Routed term, seed 1                                  Value (ns)         Used
+==================================================== ================== ==========
+RGMII receive, setup and hold needed at the balls    0.06, 0.55         no
+RGMII transmit, TXD and TX_CTL against TXC at balls  -0.03 to +0.03     no
+line transmit, data against the forwarded clock      +0.14 to +0.16     no
+line receive, setup and hold needed, no DELAYG       -0.02, 0.40        no
+SRAM, sram_clk or sram_rd_clk to any output ball     2.53 to 3.10       no
+SRAM, command and write data against the SRAM clock  -0.02 to +0.57     late side
+SRAM, read data setup and hold needed at the balls   1.35, -0.69        setup
+==================================================== ================== ==========
+
+The RGMII clock enters on its ball and reaches the capture registers 1.18 to
+1.23 ns later in this model. The two edge clocks of bank 7 reach their
+ODDRX2F cells with 0.40 ns (tx_eclk) and 0.25 ns (tx_eclk90), which makes the
+data leave 0.15 ns late against the forwarded clock. The SRAM address and
+WE_N leave from OREG cells (1.018 ns clock to output) and the SRAM clock from
+an ODDRX1F (0.743 ns), so the command lags the clock by 0.28 ns before the
+spread of the buffer corners.
+
 10.1 RGMII receive
 ------------------
 
@@ -1920,9 +2147,11 @@ required at the FPGA pins, GDDRX1 centred capture      -0.60       -0.60       a
 slack                                                  0.50        0.50        derived
 ====================================================== =========== =========== ==========
 
-The port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from
-1.2 ns before to 1.2 ns after each RXC edge, the assumed PHY figure of the
-first row.
+The routed design needs 0.06 ns of setup and 0.55 ns of hold at the balls,
+inside the data sheet figure of the third row, which the budget keeps. The
+port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from 1.2 ns
+before to 1.2 ns after each RXC edge, the assumed PHY figure of the first
+row.
 
 10.2 RGMII transmit
 -------------------
@@ -1941,6 +2170,10 @@ GDDRX1 aligned output skew of data against clock       +/-0.30     assumed
 board skew of TXD and TX_CTL against TXC               +/-0.10     assumed
 slack                                                  0.10        derived
 ====================================================== =========== ==========
+
+In the routed design TXC and the data leave through the same ODDRX1F path on
+core_clk and differ by the buffer corners alone (-0.03 to +0.03 ns), inside
+the assumed +/-0.30 ns.
 
 10.3 LVDS line transmit
 -----------------------
@@ -1967,7 +2200,11 @@ slack                                                  0.34        0.34        d
 ====================================================== =========== =========== ==========
 
 The 90-degree offset is four eighths of a 500 MHz VCO cycle of PLL A. Its
-error against the data path is not separated from the output skew above.
+error against the data path is not separated from the output skew above. The
+routed design sends the data 0.14 to 0.16 ns after the forwarded clock's own
+path, so the clock edge leaves 0.84 to 0.86 ns after the data transition. That
+shift takes 0.16 ns from the setup side and gives 0.14 ns to the hold side,
+inside the assumed +/-0.16 ns of the second row.
 
 10.4 LVDS line receive
 ----------------------
@@ -1989,6 +2226,13 @@ required at the FPGA pins, GDDRX2 centred capture      -0.32       -0.32       a
 slack                                                  0.28        0.28        derived
 ====================================================== =========== =========== ==========
 
+The routed figure of this path (-0.02 ns setup, 0.40 ns hold at the balls)
+leaves out the delay of the DELAYG in ECLK_CENTERED mode, which the database
+does not give, so it is not the path that the capture uses and the budget
+keeps the data sheet figure. The data lanes reach their IDDRX2F 0.49 ns after
+their balls and the forwarded clock reaches the edge clock pins 0.79 ns after
+its ball without that delay.
+
 10.5 SRAM
 ---------
 
@@ -2002,19 +2246,29 @@ DQ cells run on sram_rd_clk (section 4.10), and the SRAM clock leaves from an
 ODDRX1F of sram_clk, inverted, so the SRAM samples each command half a period
 after it leaves and clock and command share the same output path.
 
-The figures that the budget assumes are listed in the following table.
+The figures that the budget uses are listed in the following table. The
+SRAM side is assumed throughout. On the FPGA side the worse of the routed and
+the assumed figure is taken, which is the routed one for the late side of
+the output skew and for the input register setup.
 
 ====================================================== ======================== ==========
 Figure                                                 Value (ns)               Source
 ====================================================== ======================== ==========
 FPGA I/O register clock to pad                         2.5 minimum, 4.0 maximum assumed
-pin skew of output against output, with board          +/-0.6 (0.5 and 0.1)     assumed
+pin skew of an output against the SRAM clock, FPGA     -0.5 to +0.57            assumed, routed
+board skew of an output against the SRAM clock         +/-0.1                   assumed
 board flight time, each way                            0.5                      assumed
 SRAM setup and hold (tS, tH)                           1.5, 0.5                 assumed
 SRAM clock to output maximum, output hold minimum      4.0, 1.5                 assumed
 SRAM clock to low and high impedance (tCLZ, tCHZ)      1.0 minimum, 3.0 maximum assumed
-FPGA input register setup and hold                     0.7, 0.7                 assumed
+FPGA input register setup before the sram_rd_clk edge  1.35                     routed
+FPGA input register hold after the sram_rd_clk edge    0.7                      assumed
 ====================================================== ======================== ==========
+
+The routed clock to pad of every SRAM output (2.53 to 3.10 ns) lies inside
+the assumed range. The routed input figures are taken at the balls against
+the sram_rd_clk edge at the PLL output, so the clock's own insertion is in
+them.
 
 The paths are budgeted as the following table shows, with time zero at the
 sram_clk edge that loads the command into the pin registers.
@@ -2022,17 +2276,18 @@ sram_clk edge that loads the command into the pin registers.
 ====================================================== =========== =========== ==========
 Path                                                   Setup (ns)  Hold (ns)   Source
 ====================================================== =========== =========== ==========
-command and WE_N at the SRAM                           1.65        2.65        derived
-write data at the SRAM                                 2.12        2.18        derived
-read data at the FPGA input registers                  0.98        0.92        derived
+command and WE_N at the SRAM                           1.58        2.65        derived
+write data at the SRAM                                 2.05        2.18        derived
+read data at the FPGA input registers                  0.33        0.92        derived
 ====================================================== =========== =========== ==========
 
-The command leaves with the SRAM clock through the same output path and
-arrives half a period (3.75 ns) before the inverted clock edge, so its setup is
-3.75 - 0.6 - 1.5 = 1.65 ns and its hold 3.75 - 0.6 - 0.5 = 2.65 ns. Write data
-is launched on sram_rd_clk 4.22 ns before the SRAM edge that takes it and is
-held for one period, so its setup is 4.22 - 0.6 - 1.5 = 2.12 ns and its hold
-7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
+The command leaves with the SRAM clock and arrives half a period (3.75 ns)
+before the inverted clock edge, up to 0.67 ns later and 0.6 ns earlier than
+the clock, so its setup is 3.75 - 0.67 - 1.5 = 1.58 ns and its hold
+3.75 - 0.6 - 0.5 = 2.65 ns. Write data is launched on sram_rd_clk 4.22 ns
+before the SRAM edge that takes it and is held for one period, with the same
+skew against the clock, so its setup is 4.22 - 0.67 - 1.5 = 2.05 ns and its
+hold 7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
 
 The read window at the FPGA pins opens at the latest at 20.35 ns, with the
 slowest clock pin (4.0 ns), the inverted half period (3.75 ns), the flight
@@ -2042,29 +2297,36 @@ earliest at 23.65 ns, with the fastest clock pin (2.5 ns), two periods and the
 minimum output hold (1.5 ns) instead. The window is 3.3 ns wide and centred at
 22.0 ns. The nearest phase step of sram_rd_clk is 45 steps of 7.5 degrees
 (337.5 degrees, 7.031 ns), which captures at 15.0 + 7.031 = 22.03 ns and
-leaves 22.03 - 20.35 - 0.7 = 0.98 ns of setup and 23.65 - 22.03 - 0.7 =
+leaves 22.03 - 20.35 - 1.35 = 0.33 ns of setup and 23.65 - 22.03 - 0.7 =
 0.92 ns of hold.
+
+With the routed setup the usable window runs from 21.70 to 22.95 ns, and the
+capture lies 0.30 ns before its centre. Two more phase steps (47, 7.344 ns,
+22.34 ns) would centre it with 0.64 ns of setup and 0.61 ns of hold. The
+phase stays at 45 steps, because the routed setup rests on nextpnr's model of
+the clock network, and the SRAM testbench below passes from 6.0 to 7.4 ns.
 
 The PLL B phase (``SRAM_RD_PHASE`` of ``clock_reset``) and the controller's
 matching setting (``RD_PHASE_STEPS`` of ``sram_ctrl``) must come from one
 constant in ``mapper_top``, because the controller chooses its retiming edges
-from the phase. The phase must be recomputed from the routed clock-to-pin
-delays of the placed design.
+from the phase.
 
 The SRAM testbench (tb/sram/run.sh) models these figures. At the slow corner
 (4.0 ns clock to pad) it passes with the capture phase anywhere from 6.0 to
 7.4 ns.
 
 The crossings between sram_clk and sram_rd_clk are timed as synchronous paths.
-Their budgets and the routed delays of the SRAM controller placed on its SRAM
-balls (flow/ooc_sram.sh, run pins, seed 1, grade 8) are listed in the following
-table.
+Their budgets and the routed delays of the whole design (section 2.2, seed 1)
+are listed in the following table. Each routed delay includes the clock
+routes, and the controller placed alone on its SRAM balls (flow/ooc_sram.sh,
+run pins, seed 1) gave 1.55 and 5.07 ns for the first and third rows.
 
 ====================================================== =========== =========== ==========
 Path                                                   Budget (ns) Routed (ns) Slack (ns)
 ====================================================== =========== =========== ==========
-capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.55        2.67
-sram_clk to the DQ output cells on sram_rd_clk         7.03        5.07        1.96
+capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.68        2.54
+sram_clk to the DQ output registers on sram_rd_clk     7.03        2.02        5.01
+sram_clk to the DQ tristate registers on sram_rd_clk   7.03        5.22        1.81
 ====================================================== =========== =========== ==========
 
 The bus turnaround uses tCLZ and tCHZ. Because the SRAM drives every cycle that
@@ -2382,6 +2644,67 @@ status_led   0   A5   7    R11C0_PIOB   ULC_GPLL0C_IN LVCMOS25
 status_led   1   B5   7    R11C0_PIOC   -             LVCMOS25
 ============ === ==== ==== ============ ============= ========
 
+
+11.6 Floorplan
+--------------
+
+The die has 126 tile columns and 95 tile rows, counted from the upper left
+corner as in the Trellis database. The SRAM banks take the top edge (bank 0
+in columns 4 to 65 and bank 1 in columns 69 to 121) and the upper right edge
+(bank 2, rows 11 to 44). The RGMII ports 0 and 1 sit on the lower right edge
+(bank 3, rows 47 to 92), the line transmitter and RGMII port 3 on the upper
+left edge (bank 7, rows 11 to 44), and the line receiver, RGMII port 2 and the
+host pins on the lower left edge (bank 6, rows 47 to 92).
+
+No unit carries a placement constraint. The balls are fixed by the LPF
+(section 11.5), and PLL A is fixed in the upper left corner (``BEL`` attribute
+in ``clock_reset``), next to the ref_clk ball and bank 7, because the placer
+would otherwise give that site to PLL B. The placer puts PLL B in the lower
+left corner, the two edge clock synchronizers, the bridge and both CLKDIVF in
+the left edge clock tile at row 46, and the global buffers of every clock but
+the receive clocks of ports 0 and 1 in the left buffer tile. Seeds 1, 2 and 4
+of the seventh full place and route meet every clock without region
+constraints (``runs/2026-12-21-pnr7``), so none are used.
+
+The units of the committed seed sit as the following table shows, from
+``scripts/placement_png.py`` on ``make pnr SEED=1`` at grade 8 with the flow
+of commit 3ef3b06 (picture and table in ``runs/2026-12-21-crossings``). Each
+range holds the middle 80 % of the unit's cells in that direction, counting only
+cells whose unit is known from an RTL name or from the source line of a file
+with one instance.
+
+==================== ======= ========= ======== ================================================
+Unit                 Cells   Columns   Rows     Position
+==================== ======= ========= ======== ================================================
+``sram_ctrl``        3,864   58-122    3-32     under the top SRAM balls and beside bank 2
+``queue_manager``    3,322   38-84     5-27     beside the SRAM controller, towards the core
+``flow_engine``      8,887   33-75     16-38    centre, upper half
+``scheduler``        7,945   54-108    16-65    centre and right, between engine and ports
+``ingress``          4,320   53-78     35-74    centre, between the receive paths and engine
+``receive[0]``       542     80-105    43-50    right half, towards bank 3
+``receive[1]``       540     73-99     41-48    right half, towards bank 3
+``receive[2]``       541     29-60     44-52    left half, towards bank 6
+``receive[3]``       539     27-47     42-48    left half, towards bank 7
+``encapsulator``     931     17-32     15-24    upper left, beside the line transmitter
+``line_tx``          347     4-19      8-15     upper left corner, at the bank 7 line balls
+``line_rx``          2,822   5-36      66-81    lower left, below the bank 6 line balls
+``demapper``         1,824   39-62     72-91    bottom centre
+``transmit[0..3]``   162-165 13-67     60-92    bottom centre and left, with the demapper
+``flow_stats``       2,176   74-92     71-83    lower right
+``host_if``          765     52-74     39-56    centre
+``clocks``           331     6-53      48-65    left, near the edge clock tile
+==================== ======= ========= ======== ================================================
+
+The egress ports of ports 0 and 1 sit next to the demapper, which writes
+their buffers, 59 or more columns from their bank 3 balls. Their TXD, TX_CTL
+and TXC leave from ODDRX1F in the I/O cells, so the long net is a single
+registered core_clk hop, which the seed meets with the rest of core_clk
+(128.30 MHz). The receive paths of ports 2 and 3 reach from their banks
+towards the centre, where the ingress unit reads their FIFOs.
+
+The placement picture of the committed seed, with each cell in the colour
+of its unit, is ``runs/2026-12-21-crossings/placement_seed1.png``. Cells
+whose unit is not known are drawn in the colour of their name's prefix.
 
 12 Unit Interfaces
 ==================
