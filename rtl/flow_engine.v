@@ -73,7 +73,8 @@ module flow_engine (
 
     output wire         clearing,
     output reg          flow_stopped,
-    output reg          command_done
+    output reg          command_done,
+    output reg          unexpected
 );
 
     // =======================================================================
@@ -787,7 +788,7 @@ module flow_engine (
     reg              k_refill, k_admit, k_commit, k_clear;
     reg              d_adm_room, d_cause3, d_rate0;
     reg              d_cm_keep, d_gr_ok, d_gr_move, d_gr_fetch;
-    reg              d_fl_ok, d_fl_stop, d_fl_chain;
+    reg              d_fl_ok, d_fl_stop, d_fl_chain, d_fl_bad;
     reg              d_hu_ok, d_rt_ok, d_rw_sched, d_ring_zero;
     reg              d_place, d_place_head, d_place_c0, d_place_c1;
     reg              d_pending_dec, d_q_sched, d_q_wait;
@@ -818,6 +819,7 @@ module flow_engine (
         d_gr_move     <= gr_move;
         d_gr_fetch    <= gr_ok & ~q_stopped & ~q_fetch & gt_cache;
         d_fl_ok       <= fl_ok;
+        d_fl_bad      <= b_bad;
         d_fl_stop     <= fl_stop;
         d_fl_chain    <= fl_place & on_chip != 2'd2 & gt_chip;
         d_hu_ok       <= b_kind == OP_HEAD & q_wait & hlen_match;
@@ -1263,6 +1265,35 @@ module flow_engine (
     assign hd_remove = 1'b0;
 
     // =======================================================================
+    // Unexpected grants and fills
+    // =======================================================================
+    // A grant to a flow whose head is not in the scheduler, and a fill that
+    // is neither marked bad nor answers a fetch, change nothing. They are
+    // counted from the age 7 decisions, outside the record loop.
+    reg         stray_grant;
+    reg         stray_fill;
+    reg  [31:0] unexpected_grants;
+    reg  [31:0] unexpected_fills;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stray_grant       <= 1'b0;
+            stray_fill        <= 1'b0;
+            unexpected        <= 1'b0;
+            unexpected_grants <= 32'd0;
+            unexpected_fills  <= 32'd0;
+        end else begin
+            stray_grant <= kind_7 == OP_GRANT & ~d_gr_ok;
+            stray_fill  <= kind_7 == OP_FILL & ~d_fl_ok & ~d_fl_bad;
+            unexpected  <= stray_grant | stray_fill;
+            if (stray_grant)
+                unexpected_grants <= unexpected_grants + 32'd1;
+            if (stray_fill)
+                unexpected_fills <= unexpected_fills + 32'd1;
+        end
+    end
+
+    // =======================================================================
     // Host commands
     // =======================================================================
     // A write command first reads the record, and the rate table at the new
@@ -1636,6 +1667,8 @@ module flow_engine (
             3'd2:    read_group_word[3] <= {22'd0, rate_sum[2]};
             3'd3:    read_group_word[3] <= {22'd0, rate_sum[3]};
             3'd4:    read_group_word[3] <= {21'd0, line_rate};
+            3'd5:    read_group_word[3] <= unexpected_grants;
+            3'd6:    read_group_word[3] <= unexpected_fills;
             default: read_group_word[3] <= 32'd0;
         endcase
         read_group <= (bus_addr[7:3] == 5'd4) ? 2'd3 : bus_addr[4:3];

@@ -4,7 +4,7 @@
 
 BUILD   ?= ../../build/fse/tb
 RTL     := ../../rtl
-CASES   ?= $(sort $(wildcard ../../tests/cases/murphi_*.txt))
+CASES   ?= $(sort $(wildcard ../../tests/cases/murphi_*.txt ../../tests/cases/fse_*.txt))
 SOURCES := tb_top.v $(RTL)/flow_engine.v $(RTL)/flow_stats.v $(RTL)/rate_rom.v
 
 .PHONY: all run clean

@@ -73,7 +73,7 @@ std::vector<Step> read_case(const std::string& path) {
     std::string text;
     int number = 0;
     const std::vector<std::string> ops = {"config", "rate", "clear", "read", "stats",
-                                          "adm", "cm", "df", "gr", "wait"};
+                                          "counters", "adm", "cm", "df", "gr", "wait"};
     while (std::getline(file, text)) {
         ++number;
         std::string where = path + ":" + std::to_string(number);
@@ -92,7 +92,7 @@ std::vector<Step> read_case(const std::string& path) {
             known |= op == step.op;
         if (!known)
             fail(where, "unknown operation " + step.op);
-        if (step.op != "wait" && !(in >> step.flow))
+        if (step.op != "wait" && step.op != "counters" && !(in >> step.flow))
             fail(where, "missing flow");
         std::string next;
         step.args = parse_fields(in, next);
@@ -252,6 +252,9 @@ class Bench {
     std::vector<Release> releases_;
 
     long last_level_ = -1;
+    long unexpected_events_ = 0;
+    long grants_counted_ = 0;
+    long fills_counted_ = 0;
 
     bool busy() const {
         return !adm_.empty() || !cm_.empty() || !df_.empty() || !gr_.empty() || !host_.empty();
@@ -440,6 +443,8 @@ class Bench {
                       top_->st_length);
             }
         }
+        if (top_->unexpected)
+            ++unexpected_events_;
         if (top_->flow_stopped) {
             if (trace)
                 std::printf("%6ld now=%-6u stopped\n", cycle(), now_);
@@ -463,6 +468,20 @@ class Bench {
         std::string where = r.where;
         if (trace)
             std::printf("%6ld now=%-6u host %s flow %d\n", cycle(), now_, step.op.c_str(), r.flow);
+
+        // The two counters, and one interrupt event for each count
+        if (step.op == "counters") {
+            uint32_t grants = bus(3, 0x25, false);
+            uint32_t fills = bus(3, 0x26, false);
+            check(where, "unexpected grants", want, "grants", grants);
+            check(where, "unexpected fills", want, "fills", fills);
+            if (unexpected_events_ != long(grants) + long(fills))
+                fail(where, std::to_string(unexpected_events_) + " unexpected events for " +
+                            std::to_string(grants + fills) + " counts");
+            grants_counted_ = grants;
+            fills_counted_ = fills;
+            return;
+        }
 
         if (step.op == "stats") {
             bus(4, 0x00, true, r.flow);
@@ -563,6 +582,15 @@ class Bench {
                  "expected admission result did not appear");
         if (!stops_.empty())
             fail(name_ + ":" + std::to_string(stops_.front().line), "expected stop did not appear");
+
+        // no unexpected grant or fill beyond those a case reads back
+        uint32_t grants = bus(3, 0x25, false);
+        uint32_t fills = bus(3, 0x26, false);
+        if (grants != grants_counted_ || fills != fills_counted_ ||
+            unexpected_events_ != grants_counted_ + fills_counted_)
+            fail(name_, std::to_string(grants) + " unexpected grants and " + std::to_string(fills) +
+                        " unexpected fills at the end, " + std::to_string(unexpected_events_) +
+                        " events");
         for (const auto& r : releases_) {
             auto found = flow_time_.find(r.command);
             if (found == flow_time_.end())

@@ -66,7 +66,8 @@ module tb_top (
     output wire         stats_clearing,
     output wire         flow_stopped,
     output wire         flow_done,
-    output wire         stats_done
+    output wire         stats_done,
+    output wire         unexpected
 );
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -127,7 +128,8 @@ module tb_top (
         .bus_ack       (bus_ack[3]),
         .clearing      (fse_clearing),
         .flow_stopped  (flow_stopped),
-        .command_done  (flow_done)
+        .command_done  (flow_done),
+        .unexpected    (unexpected)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
