@@ -50,6 +50,9 @@ module host_if #(
     input  wire           egress_discard,
     input  wire           late_frame,
     input  wire [3:0]     phy_interrupt,
+    input  wire           rx_frame_lost,
+    input  wire           rx_boundary,
+    input  wire           flow_unexpected,
     input  wire           traffic,
 
     output reg            irq,
@@ -246,7 +249,10 @@ module host_if #(
         end
     end
 
-    wire [17:0] int_event = {
+    wire [20:0] int_event = {
+        flow_unexpected,
+        rx_boundary,
+        rx_frame_lost,
         phy_interrupt,
         line_rdi & ~rdi_last,
         bus_error,
@@ -268,22 +274,22 @@ module host_if #(
     // Global block registers
     // -----------------------------------------------------------------------
     reg  [6:0]  soft_reset;
-    reg  [17:0] int_status;
-    reg  [17:0] int_enable;
+    reg  [20:0] int_status;
+    reg  [20:0] int_enable;
     reg  [15:0] error_addr;
     reg         error_write;
     reg         error_flag;
     reg  [31:0] scratch;
 
-    wire [17:0] int_pending = int_status & int_enable;
+    wire [20:0] int_pending = int_status & int_enable;
     wire        write_status = global_write && bus_addr == 8'h05;
     wire        write_error  = global_write && bus_addr == 8'h0A;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             soft_reset  <= 7'd0;
-            int_status  <= 18'd0;
-            int_enable  <= 18'd0;
+            int_status  <= 21'd0;
+            int_enable  <= 21'd0;
             error_addr  <= 16'd0;
             error_write <= 1'b0;
             error_flag  <= 1'b0;
@@ -293,14 +299,14 @@ module host_if #(
             if (global_write) begin
                 case (bus_addr)
                     8'h02: soft_reset <= bus_wdata[6:0];
-                    8'h06: int_enable <= bus_wdata[17:0];
+                    8'h06: int_enable <= bus_wdata[20:0];
                     8'h0B: scratch    <= bus_wdata;
                     default: ;
                 endcase
             end
 
             // clearing write first, so an event in the same cycle stays
-            int_status <= (int_status & ~(write_status ? bus_wdata[17:0] : 18'd0)) | int_event;
+            int_status <= (int_status & ~(write_status ? bus_wdata[20:0] : 21'd0)) | int_event;
 
             if (bus_error) begin
                 error_addr  <= {error_block, bus_addr};
@@ -337,9 +343,9 @@ module host_if #(
             8'h02:   global_read = {25'd0, soft_reset};
             8'h03:   global_read = {23'd0, clearing_seen, 1'b0, reset_seen};
             8'h04:   global_read = {25'd0, clock_seen};
-            8'h05:   global_read = {14'd0, int_status};
-            8'h06:   global_read = {14'd0, int_enable};
-            8'h07:   global_read = {14'd0, int_pending};
+            8'h05:   global_read = {11'd0, int_status};
+            8'h06:   global_read = {11'd0, int_enable};
+            8'h07:   global_read = {11'd0, int_pending};
             8'h08:   global_read = {22'd0, alarm_seen};
             8'h09:   global_read = now;
             8'h0A:   global_read = {error_flag, 14'd0, error_write, error_addr};

@@ -11,6 +11,7 @@ module ingress (
     output wire [3:0]   rxq_ready,
     input  wire [287:0] rxq_entry,
     input  wire [3:0]   rxq_flush,
+    input  wire [3:0]   rxq_lost,
 
     // admission
     output reg          adm_valid,
@@ -48,7 +49,9 @@ module ingress (
     output reg  [31:0]  bus_rdata,
     output reg          bus_ack,
 
-    output reg          tables_clearing
+    output reg          tables_clearing,
+    output reg          loss_event,
+    output reg          boundary_event
 );
 
     // ------------------------------------------------------------------
@@ -63,6 +66,17 @@ module ingress (
             2'd1:    port_data = entries[135:72];
             2'd2:    port_data = entries[207:144];
             default: port_data = entries[279:216];
+        endcase
+    endfunction
+
+    function [1:0] port_type;
+        input [287:0] entries;
+        input [1:0]   port;
+        case (port)
+            2'd0:    port_type = entries[71:70];
+            2'd1:    port_type = entries[143:142];
+            2'd2:    port_type = entries[215:214];
+            default: port_type = entries[287:286];
         endcase
     endfunction
 
@@ -216,6 +230,10 @@ module ingress (
     wire         st_bad        = |fe_status[15:11];
     wire [7:0]   st_words      = st_length[10:3] + {7'd0, |st_length[2:0]};
 
+    // entry taken by the front end
+    wire         fe_take       = fe_state == FE_STATUS && rxq_valid[fe_port];
+    wire         fe_is_status  = port_type(rxq_entry, fe_port) == 2'b10;
+
     // Back end and hold register, seen by the arbiter
     reg          be_active;
     reg  [1:0]   be_port;
@@ -328,10 +346,17 @@ module ingress (
                         fe_state   <= FE_STATUS;
                     end
                 end
-                // a reset of the port's FIFO can take the status word away
+                // A reset of the port's FIFO can take the status word away.
+                // Any other entry at a frame boundary is discarded, one per
+                // cycle, until a status word comes.
                 FE_STATUS: begin
                     fe_status <= port_status(rxq_entry, fe_port);
-                    fe_state  <= rxq_valid[fe_port] ? FE_DECODE : FE_PICK;
+                    if (!rxq_valid[fe_port])
+                        fe_state <= FE_PICK;
+                    else if (fe_is_status)
+                        fe_state <= FE_DECODE;
+                    else
+                        fe_pop_bit <= 4'b0001 << fe_port;
                 end
                 FE_DECODE: begin
                     fe_blank   <= tables_clearing;
@@ -445,6 +470,9 @@ module ingress (
     wire         stream_room = be_first ? out_empty : ~skid_valid;
     wire         be_want     = be_active & (~be_stream | stream_room);
     wire         be_pop      = be_want & (be_flushed | |(rxq_valid & be_port_bit));
+    wire         be_take     = be_pop & ~be_flushed;
+    wire [1:0]   be_type     = port_type(rxq_entry, be_port);
+    wire         be_mismatch = be_take & (be_type != {1'b0, be_final});
     wire         be_end      = be_pop & be_final;
     wire         be_load     = hold_valid & ~be_active;
 
@@ -529,6 +557,14 @@ module ingress (
                 be_flushed <= 1'b1;
                 be_pop_bit <= 4'd0;
             end
+
+            // A word of the wrong type before the last one ends the reads
+            // of the frame, which is then finished with zero words. The
+            // front end finds the next status word.
+            if (be_mismatch && !be_final) begin
+                be_flushed <= 1'b1;
+                be_pop_bit <= 4'd0;
+            end
         end
     end
 
@@ -539,8 +575,10 @@ module ingress (
     reg          skid_first;
     reg          skid_last;
 
+    // a status word met inside a frame goes out as a zero word
     wire         in_valid = be_pop & be_stream;
-    wire [63:0]  in_data  = be_flushed ? 64'd0 : port_data(rxq_entry, be_port);
+    wire         in_zero  = be_flushed | be_type[1];
+    wire [63:0]  in_data  = in_zero ? 64'd0 : port_data(rxq_entry, be_port);
     wire         out_free = ~qw_valid | qw_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -603,6 +641,8 @@ module ingress (
     reg  [127:0] count_overflow;
     reg  [127:0] count_unclassified;
     reg  [127:0] count_refused;
+    reg  [127:0] count_lost;
+    reg  [127:0] count_boundary;
     integer      p;
 
     // Events are registered as one-hot port enables before the counters,
@@ -615,9 +655,18 @@ module ingress (
     reg  [3:0]   inc_overflow;
     reg  [3:0]   inc_unclassified;
     reg  [3:0]   inc_refused;
+    reg  [3:0]   inc_lost;
+    reg  [3:0]   inc_boundary;
     reg  [10:0]  inc_length;
 
     wire [3:0]   fe_port_bit = 4'b0001 << fe_port;
+
+    // A port whose boundary was lost is counted once, however many entries
+    // are discarded before its next status word.
+    reg  [3:0]   searching;
+    wire [3:0]   stray_bit    = fe_take & ~fe_is_status ? fe_port_bit : 4'd0;
+    wire [3:0]   found_bit    = fe_take &  fe_is_status ? fe_port_bit : 4'd0;
+    wire [3:0]   mismatch_bit = be_mismatch ? be_port_bit : 4'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -629,7 +678,12 @@ module ingress (
             inc_overflow     <= 4'd0;
             inc_unclassified <= 4'd0;
             inc_refused      <= 4'd0;
+            inc_lost         <= 4'd0;
+            inc_boundary     <= 4'd0;
             inc_length       <= 11'd0;
+            searching        <= 4'd0;
+            loss_event       <= 1'b0;
+            boundary_event   <= 1'b0;
         end else begin
             inc_good         <= ev_good         ? fe_port_bit : 4'd0;
             inc_fcs_error    <= ev_fcs_error    ? fe_port_bit : 4'd0;
@@ -639,7 +693,12 @@ module ingress (
             inc_overflow     <= ev_overflow     ? fe_port_bit : 4'd0;
             inc_unclassified <= ev_unclassified ? fe_port_bit : 4'd0;
             inc_refused      <= ev_refused      ? fe_port_bit : 4'd0;
+            inc_lost         <= rxq_lost;
+            inc_boundary     <= (stray_bit & ~searching) | mismatch_bit;
             inc_length       <= st_length;
+            searching        <= (searching & ~found_bit) | stray_bit | mismatch_bit;
+            loss_event       <= |(inc_overflow | inc_lost);
+            boundary_event   <= |inc_boundary;
         end
     end
 
@@ -654,6 +713,8 @@ module ingress (
             count_overflow     <= 128'd0;
             count_unclassified <= 128'd0;
             count_refused      <= 128'd0;
+            count_lost         <= 128'd0;
+            count_boundary     <= 128'd0;
         end else begin
             for (p = 0; p < 4; p = p + 1) begin
                 if (inc_good[p]) begin
@@ -674,6 +735,10 @@ module ingress (
                     count_unclassified[32*p +: 32] <= count_unclassified[32*p +: 32] + 32'd1;
                 if (inc_refused[p])
                     count_refused[32*p +: 32] <= count_refused[32*p +: 32] + 32'd1;
+                if (inc_lost[p])
+                    count_lost[32*p +: 32] <= count_lost[32*p +: 32] + 32'd1;
+                if (inc_boundary[p])
+                    count_boundary[32*p +: 32] <= count_boundary[32*p +: 32] + 32'd1;
             end
         end
     end
@@ -732,7 +797,7 @@ module ingress (
 
     // VLAN table enables are registered, decided in the cycle before from
     // the FE_STATUS state that always precedes a lookup.
-    wire         fe_vlan_next    = fe_state == FE_STATUS && rxq_valid[fe_port];
+    wire         fe_vlan_next    = fe_take && fe_is_status;
     wire         vlan_read_next  = vlan_read_wait  & ~fe_vlan_next;
     wire         vlan_write_next = vlan_write_wait & ~fe_vlan_next;
     wire [3:0]   vlan_read_bits  = fe_vlan_next   ? (4'b0001 << fe_port) :
@@ -767,38 +832,38 @@ module ingress (
 
     // Counter reads take three stages: the port, the register within the
     // port, then the read data.
-    reg  [319:0] counter_stage;
+    reg  [383:0] counter_stage;
     reg          counter_pending;
     reg  [31:0]  counter_result;
     reg          counter_ready;
     reg  [3:0]   counter_select;
-    reg  [319:0] counter_pick;
+    reg  [383:0] counter_pick;
     reg  [31:0]  counter_word;
     wire [15:0]  bytes_upper = port_bytes_upper(count_bytes, bus_port);
 
     always @* begin
         case (bus_port)
-            2'd0: counter_pick = {count_refused[31:0],    count_unclassified[31:0], count_overflow[31:0],
-                                  count_rx_error[31:0],   count_oversize[31:0],     count_runt[31:0],
-                                  count_fcs_error[31:0],  16'd0, bytes_high[15:0],  count_bytes[31:0],
-                                  count_good[31:0]};
-            2'd1: counter_pick = {count_refused[63:32],   count_unclassified[63:32], count_overflow[63:32],
-                                  count_rx_error[63:32],  count_oversize[63:32],     count_runt[63:32],
-                                  count_fcs_error[63:32], 16'd0, bytes_high[31:16],  count_bytes[79:48],
-                                  count_good[63:32]};
-            2'd2: counter_pick = {count_refused[95:64],   count_unclassified[95:64], count_overflow[95:64],
-                                  count_rx_error[95:64],  count_oversize[95:64],     count_runt[95:64],
-                                  count_fcs_error[95:64], 16'd0, bytes_high[47:32],  count_bytes[127:96],
-                                  count_good[95:64]};
-            default: counter_pick = {count_refused[127:96],   count_unclassified[127:96], count_overflow[127:96],
-                                     count_rx_error[127:96],  count_oversize[127:96],     count_runt[127:96],
-                                     count_fcs_error[127:96], 16'd0, bytes_high[63:48],   count_bytes[175:144],
-                                     count_good[127:96]};
+            2'd0:    counter_pick = {count_boundary[31:0], count_lost[31:0], count_refused[31:0],
+                                     count_unclassified[31:0], count_overflow[31:0], count_rx_error[31:0],
+                                     count_oversize[31:0], count_runt[31:0], count_fcs_error[31:0],
+                                     16'd0, bytes_high[15:0], count_bytes[31:0], count_good[31:0]};
+            2'd1:    counter_pick = {count_boundary[63:32], count_lost[63:32], count_refused[63:32],
+                                     count_unclassified[63:32], count_overflow[63:32], count_rx_error[63:32],
+                                     count_oversize[63:32], count_runt[63:32], count_fcs_error[63:32],
+                                     16'd0, bytes_high[31:16], count_bytes[79:48], count_good[63:32]};
+            2'd2:    counter_pick = {count_boundary[95:64], count_lost[95:64], count_refused[95:64],
+                                     count_unclassified[95:64], count_overflow[95:64], count_rx_error[95:64],
+                                     count_oversize[95:64], count_runt[95:64], count_fcs_error[95:64],
+                                     16'd0, bytes_high[47:32], count_bytes[127:96], count_good[95:64]};
+            default: counter_pick = {count_boundary[127:96], count_lost[127:96], count_refused[127:96],
+                                     count_unclassified[127:96], count_overflow[127:96], count_rx_error[127:96],
+                                     count_oversize[127:96], count_runt[127:96], count_fcs_error[127:96],
+                                     16'd0, bytes_high[63:48], count_bytes[175:144], count_good[127:96]};
         endcase
     end
 
     always @* begin
-        if (counter_select < 4'd10)
+        if (counter_select < 4'd12)
             counter_word = counter_stage[32*counter_select +: 32];
         else
             counter_word = 32'd0;
@@ -834,7 +899,7 @@ module ingress (
         if (!rst_n) begin
             bus_ack         <= 1'b0;
             bus_rdata       <= 32'd0;
-            counter_stage   <= 320'd0;
+            counter_stage   <= 384'd0;
             counter_pending <= 1'b0;
             counter_result  <= 32'd0;
             counter_ready   <= 1'b0;

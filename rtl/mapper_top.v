@@ -147,6 +147,7 @@ module mapper_top (
     wire [3:0]   rxq_ready;
     wire [287:0] rxq_entry;
     wire [3:0]   rxq_flush;
+    wire [3:0]   rxq_lost;
 
     genvar port;
     generate
@@ -204,7 +205,8 @@ module mapper_top (
                 .rxq_valid   (rxq_valid[port]),
                 .rxq_ready   (rxq_ready[port]),
                 .rxq_entry   (rxq_entry[72*port +: 72]),
-                .rxq_flush   (rxq_flush[port])
+                .rxq_flush   (rxq_flush[port]),
+                .rxq_lost    (rxq_lost[port])
             );
         end
     endgenerate
@@ -239,6 +241,8 @@ module mapper_top (
     wire [31:0] ingress_rdata;
     wire        ingress_ack;
     wire        ingress_clearing;
+    wire        rx_frame_lost;
+    wire        rx_boundary;
 
     ingress ingress (
         .clk             (core_clk),
@@ -247,6 +251,7 @@ module mapper_top (
         .rxq_ready       (rxq_ready),
         .rxq_entry       (rxq_entry),
         .rxq_flush       (rxq_flush),
+        .rxq_lost        (rxq_lost),
         .adm_valid       (adm_valid),
         .adm_ready       (adm_ready),
         .adm_flow        (adm_flow),
@@ -275,7 +280,9 @@ module mapper_top (
         .bus_re          (unit_re[2:1]),
         .bus_rdata       (ingress_rdata),
         .bus_ack         (ingress_ack),
-        .tables_clearing (ingress_clearing)
+        .tables_clearing (ingress_clearing),
+        .loss_event      (rx_frame_lost),
+        .boundary_event  (rx_boundary)
     );
 
     assign bus_rdata[32*1 +: 32] = ingress_rdata;
@@ -328,6 +335,7 @@ module mapper_top (
     wire        fse_clearing;
     wire        flow_stopped;
     wire        flow_done;
+    wire        flow_unexpected;
 
     flow_engine flow_engine (
         .clk           (core_clk),
@@ -386,7 +394,8 @@ module mapper_top (
         .bus_ack       (bus_ack[3]),
         .clearing      (fse_clearing),
         .flow_stopped  (flow_stopped),
-        .command_done  (flow_done)
+        .command_done  (flow_done),
+        .unexpected    (flow_unexpected)
     );
 
     // =======================================================================
@@ -830,6 +839,9 @@ module mapper_top (
         .egress_discard     (egress_discard),
         .late_frame         (late_frame),
         .phy_interrupt      (phy_interrupt),
+        .rx_frame_lost      (rx_frame_lost),
+        .rx_boundary        (rx_boundary),
+        .flow_unexpected    (flow_unexpected),
         .traffic            (traffic),
         .irq                (irq),
         .now                (now),

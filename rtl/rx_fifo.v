@@ -21,7 +21,8 @@ module rx_fifo (
     output wire        rxq_valid,
     input  wire        rxq_ready,
     output wire [71:0] rxq_entry,
-    output wire        rxq_flush
+    output wire        rxq_flush,
+    output reg         rxq_lost
 );
 
     localparam DEPTH_LOG2 = 9;
@@ -74,6 +75,7 @@ module rx_fifo (
 
     reg            room_open;
     reg            room_data;
+    reg            lost_toggle;
 
     wire [PTR-1:0] used = wr_ptr - rd_seen;
 
@@ -86,6 +88,12 @@ module rx_fifo (
     wire           take_open  = wr_open & wr_can_open;
     wire           take_close = wr_close & wr_side_rst_n & frame_open;
     wire           take_data  = wr_valid & wr_room & ~wr_close;
+
+    // A frame refused at its SFD leaves no entry, so it toggles lost_toggle
+    // for the reader to count. Two SFDs are at least four rx_clk cycles
+    // apart, so the reader's synchronizer sees every toggle.
+    wire           take_lost  = wr_open & ~wr_can_open & wr_side_rst_n;
+
     wire [PTR-1:0] rewind_ptr = status_ptr + 1'b1;
 
     // The writer never raises open, data and close in one cycle.
@@ -127,8 +135,11 @@ module rx_fifo (
             room_open    <= 1'b1;
             room_data    <= 1'b1;
             mem_write    <= 1'b0;
+            lost_toggle  <= 1'b0;
         end else begin
             mem_write <= take_close | take_data;
+            if (take_lost)
+                lost_toggle <= ~lost_toggle;
 
             if (take_open) begin
                 status_ptr <= wr_ptr;
@@ -172,6 +183,9 @@ module rx_fifo (
     reg  [71:0]    out_data;
     reg            spare_valid;
     reg  [71:0]    spare_data;
+    (* async_reg = "true" *) reg lost_meta;
+    (* async_reg = "true" *) reg lost_sync;
+    reg            lost_seen;
 
     // The RAM output is copied into a plain register first, because the
     // block RAM clock-to-out leaves little of the cycle. Each stage moves on
@@ -206,6 +220,10 @@ module rx_fifo (
             copy_valid   <= 1'b0;
             out_valid    <= 1'b0;
             spare_valid  <= 1'b0;
+            lost_meta    <= 1'b0;
+            lost_sync    <= 1'b0;
+            lost_seen    <= 1'b0;
+            rxq_lost     <= 1'b0;
         end else begin
             // both pointers are converted a cycle late, which only makes
             // the FIFO look fuller to the writer and emptier to the reader
@@ -218,6 +236,12 @@ module rx_fifo (
             copy_valid   <= ram_move | (copy_valid & ~copy_move);
             out_valid    <= copy_move | spare_valid | (out_valid & ~pop);
             spare_valid  <= copy_move ? ~to_out : (spare_valid & ~pop);
+
+            // lost frames, one pulse per toggle
+            lost_meta    <= lost_toggle;
+            lost_sync    <= lost_meta;
+            lost_seen    <= lost_sync;
+            rxq_lost     <= lost_sync ^ lost_seen;
         end
     end
 

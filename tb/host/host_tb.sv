@@ -62,7 +62,8 @@ module host_tb;
         .line_ok(line_ok), .line_oof(1'b0), .line_rdi(line_rdi),
         .flow_stopped(1'b0), .sram_uncorrectable(1'b0), .sram_corrected(1'b0),
         .flow_done(flow_done), .stats_done(1'b0), .mdio_done(mdio_done), .egress_discard(1'b0),
-        .late_frame(1'b0), .phy_interrupt(phy_interrupt), .traffic(1'b0),
+        .late_frame(1'b0), .phy_interrupt(phy_interrupt), .rx_frame_lost(1'b0),
+        .rx_boundary(1'b0), .flow_unexpected(1'b0), .traffic(1'b0),
         .irq(irq), .now(now), .status_led(status_led));
 
     mdio_master mdio_unit (

@@ -52,6 +52,7 @@ module ports_tb;
     wire [3:0]   rxq_ready;
     wire [287:0] rxq_entry;
     wire [3:0]   rxq_flush;
+    wire [3:0]   rxq_lost;
 
     generate
         for (gp = 0; gp < 4; gp = gp + 1) begin : port
@@ -108,7 +109,8 @@ module ports_tb;
                 .rxq_valid   (rxq_valid[gp]),
                 .rxq_ready   (rxq_ready[gp]),
                 .rxq_entry   (rxq_entry[72*gp +: 72]),
-                .rxq_flush   (rxq_flush[gp])
+                .rxq_flush   (rxq_flush[gp]),
+                .rxq_lost    (rxq_lost[gp])
             );
         end
     endgenerate
@@ -152,6 +154,7 @@ module ports_tb;
         .rxq_ready       (rxq_ready),
         .rxq_entry       (rxq_entry),
         .rxq_flush       (rxq_flush),
+        .rxq_lost        (rxq_lost),
         .adm_valid       (adm_valid),
         .adm_ready       (adm_ready),
         .adm_flow        (adm_flow),
@@ -180,7 +183,9 @@ module ports_tb;
         .bus_re          (bus_re),
         .bus_rdata       (bus_rdata),
         .bus_ack         (bus_ack),
-        .tables_clearing (tables_clearing)
+        .tables_clearing (tables_clearing),
+        .loss_event      (),
+        .boundary_event  ()
     );
 
     reg  [3:0]  eg_valid = 4'd0;
@@ -963,6 +968,7 @@ module ports_tb;
         int start_count;
         bit [31:0] good_before [4];
         bit [31:0] overflow_before [4];
+        bit [31:0] lost_before [4];
 
         $timeformat(-9, 0, " ns", 12);
         for (int p = 0; p < 4; p++) begin
@@ -1017,6 +1023,8 @@ module ports_tb;
             good_before[p] = value;
             read_reg(1, 8'(16 * p + 7), value);
             overflow_before[p] = value;
+            read_reg(1, 8'(16 * p + 10), value);
+            lost_before[p] = value;
         end
         qw_block = 1;
         fork
@@ -1032,9 +1040,13 @@ module ports_tb;
             good_before[p] = value - good_before[p];
             read_reg(1, 8'(16 * p + 7), value);
             overflow_before[p] = value - overflow_before[p];
-            $display("port %0d: %0d good, %0d cut of 12", p, good_before[p], overflow_before[p]);
-            if (overflow_before[p] == 0 || good_before[p] + overflow_before[p] != 12)
-                fail($sformatf("port %0d overflow accounting %0d + %0d", p, good_before[p], overflow_before[p]));
+            read_reg(1, 8'(16 * p + 10), value);
+            lost_before[p] = value - lost_before[p];
+            $display("port %0d: %0d good, %0d cut, %0d lost of 12", p, good_before[p], overflow_before[p],
+                     lost_before[p]);
+            if (overflow_before[p] == 0 || good_before[p] + overflow_before[p] + lost_before[p] != 12)
+                fail($sformatf("port %0d overflow accounting %0d + %0d + %0d", p, good_before[p],
+                               overflow_before[p], lost_before[p]));
         end
         check_settled("phase 1b");
         rebaseline();

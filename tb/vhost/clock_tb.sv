@@ -127,6 +127,9 @@ module clock_tb;
         .egress_discard     (1'b0),
         .late_frame         (1'b0),
         .phy_interrupt      (4'd0),
+        .rx_frame_lost      (1'b0),
+        .rx_boundary        (1'b0),
+        .flow_unexpected    (1'b0),
         .traffic            (1'b0),
         .irq                (),
         .now                (),
@@ -436,7 +439,7 @@ module clock_tb;
                              domain_name[domain]));
         foreach (falls_before[i])
             falls_before[i] = falls[i];
-        reg_write(INT_STATUS, 32'h3_FFFF);
+        reg_write(INT_STATUS, 32'h1F_FFFF);
 
         stop_clock(domain, stopped);
         wait_lost(domain, stopped, lost);
@@ -464,7 +467,7 @@ module clock_tb;
         check(others_quiet(domain, falls_before), "another domain was reset");
         expect_read(CLOCK_STATUS, 32'h7F, "CLOCK_STATUS after the return");
         expect_read(ALARM_STATUS, 32'h0, "ALARM_STATUS after the return");
-        reg_write(INT_STATUS, 32'h3_FFFF);
+        reg_write(INT_STATUS, 32'h1F_FFFF);
         case_end();
     endtask
 
@@ -485,7 +488,7 @@ module clock_tb;
         check(released - started >= RELEASE_MIN && released - started <= RELEASE_MAX,
               $sformatf("released %0.1f ns after the final return", released - started));
         check(rises[4] == rises_before + 1, "released more than once");
-        reg_write(INT_STATUS, 32'h3_FFFF);
+        reg_write(INT_STATUS, 32'h1F_FFFF);
         case_end();
     endtask
 

@@ -45,7 +45,7 @@ module host_tb;
     reg        traffic         = 1'b0;
 
     // one-cycle event inputs, indexed by their INT_STATUS bit
-    reg  [11:0] event_in = 12'd0;
+    reg  [20:0] event_in = 21'd0;
 
     wire        soft_rst_core;
     wire        soft_rst_sram;
@@ -100,6 +100,9 @@ module host_tb;
         .egress_discard     (event_in[10]),
         .late_frame         (event_in[11]),
         .phy_interrupt      (phy_interrupt),
+        .rx_frame_lost      (event_in[18]),
+        .rx_boundary        (event_in[19]),
+        .flow_unexpected    (event_in[20]),
         .traffic            (traffic),
         .irq                (irq),
         .now                (now),
@@ -247,7 +250,7 @@ module host_tb;
 
     task automatic clear_interrupts();
         reg_write(BUS_ERROR, 32'h8000_0000);
-        reg_write(INT_STATUS, 32'h0003_FFFF);
+        reg_write(INT_STATUS, 32'h001F_FFFF);
     endtask
 
     // frame started a fixed time after a clock edge, so its decode cycle
@@ -427,7 +430,7 @@ module host_tb;
         reg_write(SCRATCH, 32'h0);
         expect_read(SCRATCH, 32'h0, "SCRATCH zero");
         reg_write(INT_ENABLE, 32'hFFFF_FFFF);
-        expect_read(INT_ENABLE, 32'h0003_FFFF, "INT_ENABLE ones");
+        expect_read(INT_ENABLE, 32'h001F_FFFF, "INT_ENABLE ones");
         reg_write(INT_ENABLE, 32'h0002_A5A5);
         expect_read(INT_ENABLE, 32'h0002_A5A5, "INT_ENABLE pattern");
         reg_write(INT_ENABLE, 32'h0);
@@ -596,7 +599,7 @@ module host_tb;
         case_begin("every interrupt source sets only its own INT_STATUS bit");
         clear_interrupts();
         expect_read(INT_STATUS, 32'h0, "before the sources");
-        for (int source = 0; source < 18; source++) begin
+        for (int source = 0; source < 21; source++) begin
             trigger(source);
             expect_read(INT_STATUS, 32'd1 << source, $sformatf("source %0d", source));
             reg_write(INT_STATUS, 32'd1 << source);
@@ -639,7 +642,7 @@ module host_tb;
         expect_read(INT_STATUS, 32'h884, "three sources");
         reg_write(INT_STATUS, 32'h0);
         expect_read(INT_STATUS, 32'h884, "write of zero");
-        reg_write(INT_STATUS, 32'h3_F77B);
+        reg_write(INT_STATUS, 32'h1F_F77B);
         expect_read(INT_STATUS, 32'h884, "write of ones to clear bits");
         reg_write(INT_STATUS, 32'h80);
         expect_read(INT_STATUS, 32'h804, "bit 7 cleared");
@@ -942,7 +945,7 @@ module host_tb;
         logic [31:0] value;
         case_begin("host reset in mid-frame and mid-access, frame in the first cycle after");
         reg_write(SCRATCH, 32'h5555_AAAA);
-        reg_write(INT_ENABLE, 32'h3_FFFF);
+        reg_write(INT_ENABLE, 32'h1F_FFFF);
         reg_write(SOFT_RESET, 32'h7F);
         pulse_event(4);
 

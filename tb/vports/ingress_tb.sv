@@ -35,6 +35,26 @@ module ingress_tb;
     wire [3:0]   rxq_ready;
     wire [287:0] rxq_entry;
     wire [3:0]   rxq_flush;
+    wire [3:0]   rxq_lost;
+
+    // A port with inject set is read from a scripted entry queue in place
+    // of its FIFO, which then sees no reads.
+    logic [3:0]  inject = 4'b0000;
+    bit   [71:0] script[4][$];
+    logic [3:0]  script_valid = 4'b0000;
+    logic [71:0] script_entry[4];
+
+    // The queue acts as a FIFO output register with random empty cycles.
+    always @(posedge core_clk)
+        for (int i = 0; i < 4; i++) begin
+            bit next_valid;
+            next_valid = script_valid[i] && !(inject[i] && rxq_ready[i]);
+            if (!next_valid && script[i].size() != 0 && $urandom % 4 != 0) begin
+                script_entry[i] <= script[i].pop_front();
+                next_valid = 1'b1;
+            end
+            script_valid[i] <= next_valid;
+        end
 
     genvar p;
     generate
@@ -52,6 +72,15 @@ module ingress_tb;
             wire        fifo_close;
             wire        fifo_drop;
             wire [63:0] fifo_status;
+            wire        head_valid;
+            wire [71:0] head_entry;
+            wire        head_flush;
+            wire        head_lost;
+
+            assign rxq_valid[p]         = inject[p] ? script_valid[p] : head_valid;
+            assign rxq_entry[72*p +: 72] = inject[p] ? script_entry[p] : head_entry;
+            assign rxq_flush[p]         = ~inject[p] & head_flush;
+            assign rxq_lost[p]          = ~inject[p] & head_lost;
 
             rgmii_phy phy (.rxc(rxc[p]), .rxd(rxd), .rx_ctl(rx_ctl));
 
@@ -93,10 +122,11 @@ module ingress_tb;
                 .wr_status   (fifo_status),
                 .rd_clk      (core_clk),
                 .rd_rst_n    (rst_core_n),
-                .rxq_valid   (rxq_valid[p]),
-                .rxq_ready   (rxq_ready[p]),
-                .rxq_entry   (rxq_entry[72*p +: 72]),
-                .rxq_flush   (rxq_flush[p])
+                .rxq_valid   (head_valid),
+                .rxq_ready   (rxq_ready[p] & ~inject[p]),
+                .rxq_entry   (head_entry),
+                .rxq_flush   (head_flush),
+                .rxq_lost    (head_lost)
             );
         end
     endgenerate
@@ -131,6 +161,8 @@ module ingress_tb;
     bus_if       bus (.clk(core_clk));
     clock_if     clock (.clk(core_clk));
     wire         tables_clearing;
+    wire         loss_event;
+    wire         boundary_event;
 
     ingress dut (
         .clk             (core_clk),
@@ -139,6 +171,7 @@ module ingress_tb;
         .rxq_ready       (rxq_ready),
         .rxq_entry       (rxq_entry),
         .rxq_flush       (rxq_flush),
+        .rxq_lost        (rxq_lost),
         .adm_valid       (adm_valid),
         .adm_ready       (adm_ready),
         .adm_flow        (adm_flow),
@@ -167,8 +200,21 @@ module ingress_tb;
         .bus_re          (bus.re),
         .bus_rdata       (bus.rdata),
         .bus_ack         (bus.ack),
-        .tables_clearing (tables_clearing)
+        .tables_clearing (tables_clearing),
+        .loss_event      (loss_event),
+        .boundary_event  (boundary_event)
     );
+
+    // interrupt events of the unit
+    int loss_events;
+    int boundary_events;
+
+    always @(posedge core_clk) begin
+        if (loss_event)
+            loss_events++;
+        if (boundary_event)
+            boundary_events++;
+    end
 
     // =======================================================================
     // Classifier, counter and expected frame model
@@ -802,6 +848,180 @@ module ingress_tb;
         end_case();
     endtask
 
+    // A stalled admission holds every receive FIFO far beyond its size.
+    // Each port stores whole frames, cuts a few and refuses the rest at
+    // their SFD, and every frame not admitted is counted once, in
+    // FIFO_OVERFLOWS or FIFO_LOST.
+    task automatic case_sustained();
+        int     frames = 140;
+        longint cut_before[4];
+        longint lost_before[4];
+        begin_case($sformatf("sustained overflow, %0d frames per port against a stalled admission: each admitted or counted once",
+                             frames));
+        adm_ready_mode = 0;
+        qw_ready_mode  = 1;
+        cause_mode     = 0;
+        latency_min    = 2;
+        latency_max    = 6;
+        loss_events    = 0;
+        model.overflow_mode = 1'b1;
+        model.split_losses  = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+            set_untagged(i, 16'h8000 | 16'(80 + i));
+            cut_before[i]  = model.counts[i][OVERFLOWS];
+            lost_before[i] = model.counts[i][LOST];
+        end
+        for (int n = 0; n < frames; n++)
+            for (int i = 0; i < 4; i++)
+                send(i, make_frame(64 + n % 8, 0, 0, 16'h0800, 6'd1));
+        while (!model.phys_idle())
+            tick.cycles(16);
+        core_cycles(200);
+        adm_ready_mode = 1;
+        settle();
+        check_drained();
+        model.overflow_mode = 1'b0;
+        check_counters();
+        model.split_losses = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            longint cut  = model.counts[i][OVERFLOWS] - cut_before[i];
+            longint lost = model.counts[i][LOST] - lost_before[i];
+            $display("      port %0d: %0d admitted, %0d cut, %0d lost", i, frames - cut - lost, cut, lost);
+            expect_that(cut > 0 && lost >= 59,
+                        $sformatf("port %0d: %0d cut and %0d lost", i, cut, lost));
+        end
+        expect_that(loss_events > 0, "no loss event for the interrupt");
+        end_case();
+
+        begin_case("after a sustained overflow every port finds its next frame, nothing more lost");
+        loss_events = 0;
+        qw_ready_mode = 2;
+        for (int i = 0; i < 4; i++)
+            set_vlan(i, 0, '{16'h8000 | 16'(80 + i)});
+        for (int n = 0; n < 10; n++)
+            for (int i = 0; i < 4; i++)
+                send(i, make_frame(64 + 97 * n, n % 2, 12'd0, 16'h0800, 6'd1));
+        settle();
+        check_drained();
+        check_counters();
+        expect_that(loss_events == 0, $sformatf("%0d loss events", loss_events));
+        end_case();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Scripted FIFO contents
+    // -----------------------------------------------------------------------
+    // Entries of frame f as a FIFO holds them: a status word stating the
+    // given length, then the given number of data words, of which the one
+    // at last_at is marked last.
+    task automatic script_frame(input int index, input frame f, input int stated, input int words,
+                                input int last_at);
+        bit [63:0] status = {28'd0, 6'(f.ip ? f.dscp : 6'd0), f.ip, f.vid, f.has_tag, 5'd0,
+                             11'(stated)};
+        script[index].push_back({2'b10, 6'd0, status});
+        for (int w = 0; w < words; w++) begin
+            bit [63:0] data = 64'd0;
+            int        valid = w == words - 1 ? (f.length() - 1) % 8 + 1 : 8;
+            for (int b = 0; b < 8; b++)
+                if (8 * w + b < f.length())
+                    data[8*b +: 8] = f.bytes[8*w + b];
+            script[index].push_back({w == last_at ? 2'b01 : 2'b00, 3'd0, 3'(valid - 1), data});
+        end
+    endtask
+
+    function automatic frame first_bytes(input frame f, input int length);
+        frame copy = new();
+        copy.bytes   = f.bytes[0:length - 1];
+        copy.id      = f.id;
+        copy.has_tag = f.has_tag;
+        copy.vid     = f.vid;
+        copy.ip      = f.ip;
+        copy.dscp    = f.dscp;
+        return copy;
+    endfunction
+
+    task automatic expect_admitted(input int index, input frame f);
+        model.classify(index, f);
+        model.expected[index].push_back(f);
+    endtask
+
+    // Every port is read from a script with its boundary lost in four
+    // ways: data words where a status word belongs, a frame with more
+    // data words than its status states, one with fewer whose last word is
+    // marked, and one with fewer whose next status word is taken as data.
+    task automatic case_boundary();
+        begin_case("lost boundaries: next status word found without a reset, each loss counted once");
+        adm_ready_mode  = 1;
+        qw_ready_mode   = 2;
+        cause_mode      = 0;
+        latency_min     = 1;
+        latency_max     = 6;
+        boundary_events = 0;
+        for (int i = 0; i < 4; i++)
+            set_untagged(i, 16'h8000 | 16'(60 + i));
+        inject = 4'b1111;
+        for (int i = 0; i < 4; i++) begin
+            frame stray  = make_frame(80, 0, 0, 16'h0806);
+            frame first  = make_frame(64, 0, 0, 16'h0806);
+            frame longer = make_frame(128, 0, 0, 16'h0806);
+            frame after  = make_frame(100, 0, 0, 16'h0806);
+            frame marked = make_frame(200, 0, 0, 16'h0806);
+            frame big    = make_frame(1522, 0, 0, 16'h0806);
+            frame short  = make_frame(300, 0, 0, 16'h0806);
+            frame eaten  = make_frame(64, 0, 0, 16'h0806);
+            frame last   = make_frame(64 + i, 0, 0, 16'h0806);
+            frame stated;
+
+            // three data words of no frame, then a whole frame
+            for (int w = 8; w < 11; w++)
+                script[i].push_back({w == 10 ? 2'b01 : 2'b00, 3'd0, 3'd7, 64'(w) * 64'h0101_0101_0101_0101});
+            script_frame(i, first, 64, 8, 7);
+            expect_admitted(i, first);
+
+            // status states 100 bytes, 16 data words follow
+            script_frame(i, longer, 100, 16, 15);
+            expect_admitted(i, first_bytes(longer, 100));
+            script_frame(i, after, 100, 13, 12);
+            expect_admitted(i, after);
+
+            // status states 200 bytes, the fifth data word is marked last
+            script_frame(i, marked, 200, 5, 4);
+            marked.zero_tail = 1'b1;
+            expect_admitted(i, marked);
+            script_frame(i, big, 1522, 191, 190);
+            expect_admitted(i, big);
+
+            // status states 300 bytes, six unmarked words, then the next
+            // frame, whose status word is read as data and which is lost
+            script_frame(i, short, 300, 6, -1);
+            short.zero_tail = 1'b1;
+            expect_admitted(i, short);
+            script_frame(i, eaten, 64, 8, 7);
+            script_frame(i, last, 64 + i, last.words(), last.words() - 1);
+            expect_admitted(i, last);
+            model.counts[i][BOUNDARY] += 4;
+        end
+        while (script[0].size() + script[1].size() + script[2].size() + script[3].size() != 0)
+            tick.cycles(16);
+        settle();
+        check_drained();
+        check_counters();
+        expect_that(boundary_events > 0, "no boundary event for the interrupt");
+        inject = 4'b0000;
+        end_case();
+
+        begin_case("after the lost boundaries the receive FIFOs are read as before");
+        boundary_events = 0;
+        for (int i = 0; i < 4; i++)
+            for (int n = 0; n < 5; n++)
+                send(i, make_frame(64 + 300 * n, 0, 0, 16'h0800, 6'd3));
+        settle();
+        check_drained();
+        check_counters();
+        expect_that(boundary_events == 0, $sformatf("%0d boundary events", boundary_events));
+        end_case();
+    endtask
+
     task automatic case_line_rate();
         int frames = 1000;
         begin_case($sformatf("4 ports x %0d 64-byte frames back to back at +/-100 ppm, no loss",
@@ -812,6 +1032,8 @@ module ingress_tb;
         cause_mode     = 0;
         qw_ready_mode  = 1;
         measure_lag    = 1'b1;
+        loss_events     = 0;
+        boundary_events = 0;
         foreach (lag_max[i])
             lag_max[i] = 0.0;
         for (int i = 0; i < 4; i++)
@@ -829,6 +1051,9 @@ module ingress_tb;
             expect_that(lag_max[i] < 4 * 84 * 8.0,
                         $sformatf("port %0d: admission delay reached %0.1f ns", i, lag_max[i]));
         end
+        expect_that(loss_events == 0 && boundary_events == 0,
+                    $sformatf("%0d loss and %0d boundary events at line rate", loss_events,
+                              boundary_events));
         end_case();
     endtask
 
@@ -957,12 +1182,12 @@ module ingress_tb;
     endtask
 
     task automatic case_counter_coverage();
-        string names[10] = '{"GOOD_FRAMES", "GOOD_BYTES_LO", "GOOD_BYTES_HI", "FCS_ERRORS",
-                             "RUNTS", "OVERSIZE", "RX_ERRORS", "FIFO_OVERFLOWS",
-                             "UNCLASSIFIED", "FLOW_REFUSED"};
+        string names[REGISTERS] = '{"GOOD_FRAMES", "GOOD_BYTES_LO", "GOOD_BYTES_HI", "FCS_ERRORS",
+                                    "RUNTS", "OVERSIZE", "RX_ERRORS", "FIFO_OVERFLOWS",
+                                    "UNCLASSIFIED", "FLOW_REFUSED", "FIFO_LOST", "BOUNDARY_ERRORS"};
         begin_case("every counter of block 8'h01 counted on every port");
         for (int i = 0; i < 4; i++)
-            for (int r = 0; r < 10; r++)
+            for (int r = 0; r < REGISTERS; r++)
                 if (r != 2)
                     expect_that(model.seen[i][r],
                                 $sformatf("port %0d %s never seen above zero", i, names[r]));
@@ -1006,6 +1231,8 @@ module ingress_tb;
         case_errored();
         case_handshake();
         case_overflow();
+        case_sustained();
+        case_boundary();
         case_line_rate();
         case_rx_reset();
         case_counter_coverage();

@@ -47,6 +47,7 @@ module rx_tb;
     logic       rxq_ready = 1'b0;
     wire [71:0] rxq_entry;
     wire        rxq_flush;
+    wire        rxq_lost;
 
     rgmii_rx_io rx_io (
         .rx_clk       (rx_clk),
@@ -89,7 +90,8 @@ module rx_tb;
         .rxq_valid   (rxq_valid),
         .rxq_ready   (rxq_ready),
         .rxq_entry   (rxq_entry),
-        .rxq_flush   (rxq_flush)
+        .rxq_flush   (rxq_flush),
+        .rxq_lost    (rxq_lost)
     );
 
     // CRC unit on its own
@@ -125,6 +127,18 @@ module rx_tb;
     always @(posedge rx_clk)
         if (phy.record)
             gmii_seen.push_back({gmii_er, gmii_dv, gmii_data});
+
+    // frames refused at their SFD, as the MAC and the reader see them
+    int lost_pulses;
+    int refused_opens;
+
+    always @(posedge core_clk)
+        if (rxq_lost)
+            lost_pulses++;
+
+    always @(posedge rx_clk)
+        if (fifo_open && !fifo_can_open && rst_rx_n && rst_core_n)
+            refused_opens++;
 
     // =======================================================================
     // Reset monitors
@@ -212,8 +226,10 @@ module rx_tb;
         expect_that(reset_violations == 0,
                     $sformatf("%0d cycles with a transfer offered in reset", reset_violations));
         expect_that(reset_transfers == 0, "entry taken in reset");
+        expect_that(lost_pulses == 0, $sformatf("%0d frames counted lost around a reset", lost_pulses));
         reset_violations = 0;
         reset_transfers  = 0;
+        lost_pulses      = 0;
     endfunction
 
     // =======================================================================
@@ -489,6 +505,68 @@ module rx_tb;
         end_case();
     endtask
 
+    // Against a stalled reader the FIFO stores whole frames, then cuts
+    // frames while an entry is left for their status word, and refuses the
+    // rest at their SFD. Each refused frame gives exactly one lost pulse.
+    task automatic case_sustained();
+        frame list[$];
+        bit   overflow[$];
+        int   sent = 140;
+        int   stored;
+        int   whole;
+        int   k;
+        begin_case($sformatf("sustained overflow: %0d frames against a stalled reader, each stored, cut or counted lost once",
+                             sent));
+        ready_mode = 0;
+        lost_pulses = 0;
+        refused_opens = 0;
+        tick.cycles(4);
+        for (int i = 0; i < sent; i++)
+            list.push_back(make_frame(64, 0, 0, 16'h0800, 6'(i)));
+        foreach (list[i])
+            phy.source.push_frame(list[i]);
+        drain();
+        expect_that(entries.size() == 0, "entries read while the reader was stalled");
+        ready_mode = 1;
+        drain();
+
+        // whole frames first, then cut frames, each a status entry alone
+        k = 0;
+        while (k < entries.size() && entries[k][71:70] == 2'b10) begin
+            bit cut = entries[k][15];
+            stored++;
+            if (!cut)
+                whole++;
+            overflow.push_back(cut);
+            k += cut ? 1 : 1 + (entries[k][10:0] + 7) / 8;
+        end
+        foreach (overflow[i])
+            if (i > 0 && overflow[i - 1])
+                expect_that(overflow[i], $sformatf("frame %0d stored whole after a cut frame", i));
+        $display("      %0d whole, %0d cut, %0d lost, %0d lost pulses", whole, stored - whole,
+                 sent - stored, lost_pulses);
+        expect_that(sent - stored >= 59, $sformatf("only %0d frames lost", sent - stored));
+        expect_that(stored > whole, "no frame was cut");
+        expect_that(lost_pulses == sent - stored,
+                    $sformatf("%0d lost pulses for %0d frames without a status entry", lost_pulses,
+                              sent - stored));
+        expect_that(refused_opens == lost_pulses,
+                    $sformatf("%0d opens refused, %0d lost pulses", refused_opens, lost_pulses));
+        list = list[0:stored - 1];
+        check_all(list, overflow);
+        end_case();
+
+        begin_case("after a sustained overflow the next frames are whole and nothing is counted lost");
+        list.delete();
+        lost_pulses = 0;
+        list.push_back(make_frame(64));
+        list.push_back(make_frame(1522));
+        list.push_back(make_frame(300, 1, 12'd5));
+        send_and_check(list);
+        expect_that(lost_pulses == 0, $sformatf("%0d lost pulses", lost_pulses));
+        end_case();
+    endtask
+
     task automatic case_rx_reset();
         frame list[$];
         frame held;
@@ -599,6 +677,7 @@ module rx_tb;
         case_visible_complete();
         case_random();
         case_full();
+        case_sustained();
         case_rx_reset();
         case_core_reset();
 

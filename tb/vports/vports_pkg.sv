@@ -447,7 +447,8 @@ package vports_pkg;
     // =======================================================================
     // counts[port][register] in the register order of block 8'h01
     localparam int GOOD = 0, BYTES = 1, FCS = 3, RUNTS = 4, OVERSIZE = 5,
-                   RX_ERRORS = 6, OVERFLOWS = 7, UNCLASSIFIED = 8, REFUSED = 9;
+                   RX_ERRORS = 6, OVERFLOWS = 7, UNCLASSIFIED = 8, REFUSED = 9,
+                   LOST = 10, BOUNDARY = 11, REGISTERS = 12;
 
     // One admission as the flow state engine answered it
     class admission;
@@ -465,10 +466,13 @@ package vports_pkg;
         bit [15:0]  untagged[4];
         bit [15:0]  vlan[4][4096];
         bit [15:0]  dscp_map[16][64];
-        longint     counts[4][10];
-        bit         seen[4][10];
+        longint     counts[4][REGISTERS];
+        bit         seen[4][REGISTERS];
         frame       expected[4][$];
         bit         overflow_mode;
+        // frames passed over are counted in counts[OVERFLOWS], and the
+        // registers may split them between FIFO_OVERFLOWS and FIFO_LOST
+        bit         split_losses;
         burst_queue phys[4];
         case_log    log;
 
@@ -583,16 +587,35 @@ package vports_pkg;
 
         // Reads every counter of block 8'h01, _LO before _HI.
         task check_counters(bus_host host);
-            string     names[10] = '{"GOOD_FRAMES", "GOOD_BYTES_LO", "GOOD_BYTES_HI", "FCS_ERRORS",
-                                     "RUNTS", "OVERSIZE", "RX_ERRORS", "FIFO_OVERFLOWS",
-                                     "UNCLASSIFIED", "FLOW_REFUSED"};
+            string     names[REGISTERS] = '{"GOOD_FRAMES", "GOOD_BYTES_LO", "GOOD_BYTES_HI",
+                                            "FCS_ERRORS", "RUNTS", "OVERSIZE", "RX_ERRORS",
+                                            "FIFO_OVERFLOWS", "UNCLASSIFIED", "FLOW_REFUSED",
+                                            "FIFO_LOST", "BOUNDARY_ERRORS"};
             bit [31:0] value;
             bit [31:0] high;
+            bit [31:0] cut;
             for (int i = 0; i < 4; i++)
-                for (int r = 0; r < 10; r++) begin
+                for (int r = 0; r < REGISTERS; r++) begin
                     if (r == 2)
                         continue;
                     host.read(1, 8'(16 * i + r), value);
+                    if (r == OVERFLOWS)
+                        cut = value;
+                    if (split_losses && r == OVERFLOWS) begin
+                        if (value != 0)
+                            seen[i][r] = 1'b1;
+                        continue;
+                    end
+                    if (split_losses && r == LOST) begin
+                        log.check(64'(cut) + 64'(value) == 64'(counts[i][OVERFLOWS] + counts[i][LOST]),
+                                  $sformatf("port %0d FIFO_OVERFLOWS %0d and FIFO_LOST %0d, expected %0d in all",
+                                            i, cut, value, counts[i][OVERFLOWS] + counts[i][LOST]));
+                        counts[i][OVERFLOWS] = cut;
+                        counts[i][LOST]      = value;
+                        if (value != 0)
+                            seen[i][r] = 1'b1;
+                        continue;
+                    end
                     if (r == BYTES) begin
                         host.read(1, 8'(16 * i + 2), high);
                         log.check({high, value} == 64'(counts[i][r]),
