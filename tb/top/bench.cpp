@@ -35,10 +35,17 @@ constexpr uint16_t kConfig2      = 0x0306;
 constexpr uint16_t kConfig3      = 0x0307;
 constexpr uint16_t kFlowPortIndex = 0x0800;
 constexpr uint16_t kFlowPortData  = 0x0801;
+constexpr uint16_t kGoodFrames    = 0x0100;
+constexpr uint16_t kFifoOverflows = 0x0107;
+constexpr uint16_t kUnclassified  = 0x0108;
+constexpr uint16_t kFifoLost      = 0x010A;
+constexpr uint16_t kBoundary      = 0x010B;
+constexpr uint16_t kStrayGrants   = 0x0325;
+constexpr uint16_t kStrayFills    = 0x0326;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss"};
 
 std::string record_directory;
 
@@ -278,6 +285,12 @@ void Bench::build_stimulus()
             (void)options.word(0);
             if (options.number("every", 0, true) < 100)
                 options.fail("sample: every= below 100 cycles");
+        } else if (keyword == "loss") {
+            options.only({"at_least", "account"});
+            const int port = options.word(0);
+            if (port < 0 || port > 3)
+                options.fail("loss: port out of range");
+            scoreboard_->allow_loss(port);
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
@@ -421,12 +434,15 @@ void Bench::start_configuration()
     });
 }
 
+// Resets of several domains may overlap, so each write keeps the bits of
+// the others.
 void Bench::soft_reset(int bit, uint64_t length)
 {
-    spi_->write(kSoftReset, 1u << bit);
+    soft_bits_ |= 1u << bit;
+    spi_->write(kSoftReset, soft_bits_);
     timed_.push_back(Timed{cycle_ - traffic_start_ + length, [this, bit]() {
-        spi_->write(kSoftReset, 0);
-        (void)bit;
+        soft_bits_ &= ~(1u << bit);
+        spi_->write(kSoftReset, soft_bits_);
     }});
     std::stable_sort(timed_.begin() + long(next_timed_), timed_.end(),
                      [](const Timed& a, const Timed& b) { return a.cycle < b.cycle; });
@@ -704,7 +720,10 @@ void Bench::core_edge()
     }
     last_rst_core_ = peek.rst_core_n;
 
+    if (!last_rst_sram_ && peek.rst_sram_n && sram_reset_cycle_ != 0)
+        scoreboard_->sram_release(cycle_ - sram_reset_cycle_);
     if (last_rst_sram_ && !peek.rst_sram_n && configured_) {
+        sram_reset_cycle_ = cycle_;
         scoreboard_->sram_reset(time_);
         resets_seen_ += 1;
     }
@@ -845,6 +864,17 @@ bool Bench::run()
                                     " us after its deadline");
 
         // Registers read over SPI once the card is idle
+        auto read_register = [&](uint16_t address, uint32_t* value) {
+            bool done = false;
+            spi_->read(address, [&](uint32_t data, uint64_t) {
+                done = true;
+                *value = data;
+            });
+            loop_until([&]() { return done; }, time_ + 100 * kUs);
+            if (!done)
+                report_.fail(time_, "register read did not complete");
+            return done;
+        };
         for (const mapper::ExtraLine& line : traffic_.extra) {
             if (line.keyword != "register" || report_.failed())
                 continue;
@@ -854,23 +884,62 @@ bool Bench::run()
             const uint64_t mask = options.number("mask", 0xFFFFFFFF);
             const uint64_t value = options.number("value", 0);
             const bool compare = options.has("value");
-            bool done = false;
-            spi_->read(address, [&](uint32_t data, uint64_t time) {
-                done = true;
-                char text[96];
-                if (compare && (data & mask) != value) {
-                    std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",
-                                  address, data, (unsigned long long)value, (unsigned long long)mask);
-                    report_.fail(time, text);
-                } else if (!compare && data < at_least) {
-                    std::snprintf(text, sizeof(text), "register %04x reads %u, expected at least %llu",
-                                  address, data, (unsigned long long)at_least);
-                    report_.fail(time, text);
-                }
-            });
-            loop_until([&]() { return done; }, time_ + 100 * kUs);
-            if (!done)
-                report_.fail(time_, "register read did not complete");
+            uint32_t data = 0;
+            if (!read_register(address, &data))
+                break;
+            char text[96];
+            if (compare && (data & mask) != value) {
+                std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",
+                              address, data, (unsigned long long)value, (unsigned long long)mask);
+                report_.fail(time_, text);
+            } else if (!compare && data < at_least) {
+                std::snprintf(text, sizeof(text), "register %04x reads %u, expected at least %llu",
+                              address, data, (unsigned long long)at_least);
+                report_.fail(time_, text);
+            }
+        }
+
+        // Every frame received on a port with loss allowed was admitted or
+        // counted once, as a cut or lost frame or as unclassified.
+        for (const mapper::ExtraLine& line : traffic_.extra) {
+            if (line.keyword != "loss" || report_.failed())
+                continue;
+            const Options options{line, path_};
+            const int port = options.word(0);
+            const bool account = options.number("account", 1) != 0;
+            const uint16_t base = uint16_t(16 * port);
+            uint32_t good = 0, cut = 0, unclassified = 0, lost = 0;
+            if (!read_register(uint16_t(kGoodFrames + base), &good) ||
+                !read_register(uint16_t(kFifoOverflows + base), &cut) ||
+                !read_register(uint16_t(kUnclassified + base), &unclassified) ||
+                !read_register(uint16_t(kFifoLost + base), &lost))
+                break;
+            const long received = scoreboard_->received[size_t(port)];
+            const long requested = scoreboard_->requested[size_t(port)];
+            char text[160];
+            std::snprintf(text, sizeof(text), "port %d: %ld received, %ld admitted, %u cut, %u lost",
+                          port, received, requested, cut, lost);
+            losses_ += std::string("; ") + text + (account ? "" : " (not held to a count)");
+            if (account && (received != long(good) + long(cut) + long(lost) ||
+                            requested != long(good) - long(unclassified)))
+                report_.fail(time_, std::string(text) + ", " + std::to_string(good) +
+                                        " good and " + std::to_string(unclassified) +
+                                        " unclassified counted");
+            else if (lost < options.number("at_least", 0))
+                report_.fail(time_, std::string(text) + ", fewer lost than the case needs");
+        }
+
+        // No unexpected grant or fill and no lost frame boundary in any case
+        const std::vector<std::pair<uint16_t, const char*>> zero_counts = {
+            {kStrayGrants, "UNEXPECTED_GRANTS"}, {kStrayFills, "UNEXPECTED_FILLS"},
+            {kBoundary, "BOUNDARY_ERRORS of port 0"}, {kBoundary + 16, "BOUNDARY_ERRORS of port 1"},
+            {kBoundary + 32, "BOUNDARY_ERRORS of port 2"}, {kBoundary + 48, "BOUNDARY_ERRORS of port 3"}};
+        for (const auto& count : zero_counts) {
+            uint32_t data = 0;
+            if (report_.failed() || !read_register(count.first, &data))
+                break;
+            if (data != 0)
+                report_.fail(time_, std::string(count.second) + " reads " + std::to_string(data));
         }
         if (!framer_->deframer().in_frame())
             report_.fail(time_, "line output not in frame at the end");
@@ -915,6 +984,9 @@ std::string Bench::summary() const
                             ? 0.0
                             : double(scoreboard_->worst_pin_lateness) / 125.0)
          << " us at the line pins), " << double(time_) / double(kUs) << " us";
+    if (scoreboard_->waited_for_sram != 0)
+        text << ", " << scoreboard_->waited_for_sram << " frames timed from the end of an SRAM reset";
+    text << losses_;
     return text.str();
 }
 

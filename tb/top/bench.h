@@ -110,6 +110,8 @@ private:
     bool     reconfigure_ = false;
 
     // Reset and line fault tracking
+    uint32_t soft_bits_ = 0;
+    uint64_t sram_reset_cycle_ = 0;
     int      last_rst_rx_ = 0xF;
     int      last_rst_line_ = 1;
     int      last_rst_core_ = 1;
@@ -132,6 +134,9 @@ private:
 
     // Record file of the long runs
     std::FILE* record_ = nullptr;
+
+    // Receive loss accounting of the ports with loss allowed, for the summary
+    std::string losses_;
 };
 
 }  // namespace bench

@@ -82,6 +82,7 @@ void Scoreboard::ingress_start(int port, const std::vector<uint8_t>& bytes, Line
 {
     if (receiver_in_reset || error != LineError::none)
         return;
+    received[size_t(port)] += 1;
     Ingress frame;
     frame.bytes = bytes;
     frame.flow = classify(port, bytes);
@@ -122,6 +123,7 @@ void Scoreboard::admission_request(uint64_t cycle, int flow, int length, int por
     request.flow = flow;
     request.length = length;
     request.port = port;
+    requested[size_t(port)] += 1;
     while (!queue.empty()) {
         const Ingress frame = queue.front();
         if (matches(frame, flow) && int(frame.bytes.size()) == length) {
@@ -134,7 +136,7 @@ void Scoreboard::admission_request(uint64_t cycle, int flow, int length, int por
                 history_[size_t(port)].pop_front();
             break;
         }
-        if (!matches(frame, -1) && !frame.maybe) {
+        if (!matches(frame, -1) && !frame.maybe && !lossy_[size_t(port)]) {
             report_.fail(cycle * kCycle,
                          "admission from port " + std::to_string(port) + " of " + flow_name(flow) +
                              ", " + std::to_string(length) + " bytes, expected " +
@@ -144,7 +146,7 @@ void Scoreboard::admission_request(uint64_t cycle, int flow, int length, int por
         }
         queue.pop_front();
     }
-    if (!request.known && !report_.failed())
+    if (!request.known && !report_.failed() && !lossy_[size_t(port)])
         report_.fail(cycle * kCycle, "admission of " + flow_name(flow) + " from port " +
                                          std::to_string(port) + " with no frame received");
     requests_.push_back(request);
@@ -354,10 +356,17 @@ void Scoreboard::process(const Event& event)
     case stop_kind:
         model_.stop(event.cycle, event.flow, nullptr);
         doubtful_flow_[size_t(event.flow)] = true;
+        stopped_at_[size_t(event.flow)] = event.cycle;
         heads_[size_t(event.flow)] = mapper::HeadTiming();
         break;
     case head_kind: {
         const mapper::HeadTiming& expected = heads_[size_t(event.flow)];
+        // The fill that stops a flow is seen when it is taken, and a head
+        // update issued before the fill can still leave the engine after it.
+        const bool in_flight = doubtful_flow_[size_t(event.flow)] &&
+                               event.cycle <= stopped_at_[size_t(event.flow)] + 16;
+        if (!expected.valid && in_flight)
+            break;
         heads_checked += 1;
         if (!expected.valid) {
             report_.fail(when, "head update of " + flow_name(event.flow) + " the model did not make");
@@ -467,15 +476,17 @@ void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint6
 {
     line_frames_checked += 1;
     if (!line_[size_t(frame.flow)].empty() && line_[size_t(frame.flow)].front().timed) {
-        const int64_t late = int64_t(cycle) -
-            int64_t(absolute(cycle, line_[size_t(frame.flow)].front().deadline));
+        const uint64_t allowance = line_[size_t(frame.flow)].front().allowance;
+        const int64_t deadline = int64_t(absolute(cycle, line_[size_t(frame.flow)].front().deadline));
+        const int64_t late = int64_t(cycle) - deadline - int64_t(allowance);
+        waited_for_sram += allowance != 0;
         worst_lateness = std::max(worst_lateness, late);
         worst_pin_lateness = std::max(worst_pin_lateness, late - int64_t(early));
         if (record)
             std::fprintf(record, "line %llu %d %d %lld %lld %llu\n",
                          (unsigned long long)(time / kPs), frame.flow,
                          routes_[size_t(frame.flow)].second, (long long)late,
-                         (long long)(late - int64_t(early)), (unsigned long long)(int64_t(cycle) - late));
+                         (long long)(late - int64_t(early)), (unsigned long long)deadline);
     }
     sent_sequence_[size_t(frame.flow)] = frame.sequence;
     auto& expected = line_[size_t(frame.flow)];
@@ -619,6 +630,8 @@ void Scoreboard::core_reset(uint64_t time)
         queue.clear();
     for (auto& queue : history_)
         queue.clear();
+    std::fill(received.begin(), received.end(), 0);
+    std::fill(requested.begin(), requested.end(), 0);
     requests_.clear();
     for (auto& queue : line_)
         queue.clear();
@@ -679,6 +692,13 @@ void Scoreboard::sram_reset(uint64_t time)
             doubtful_flow_[size_t(flow)] = true;
 }
 
+void Scoreboard::sram_release(uint64_t length)
+{
+    for (auto& flow : line_)
+        for (Expected& entry : flow)
+            entry.allowance = std::max(entry.allowance, length);
+}
+
 void Scoreboard::line_loss(uint64_t from, uint64_t until)
 {
     loss_windows_.emplace_back(from, until);
@@ -726,7 +746,7 @@ void Scoreboard::finish(uint64_t time)
         report_.fail(time, "admission requests without a result");
     for (int port = 0; port < 4; ++port)
         for (const Ingress& frame : ingress_[size_t(port)])
-            if (!classified_as(port, frame, -1) && !frame.maybe) {
+            if (!classified_as(port, frame, -1) && !frame.maybe && !lossy_[size_t(port)]) {
                 report_.fail(time, "frame received on port " + std::to_string(port) +
                                        " for " + flow_name(frame.flow) + " never admitted");
                 return;

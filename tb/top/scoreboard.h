@@ -45,6 +45,13 @@ public:
     // -----------------------------------------------------------------------
     void ingress_start(int port, const std::vector<uint8_t>& bytes, LineError error,
                        bool receiver_in_reset, uint64_t time);
+    // Frames of the port may be lost in its receive FIFO, so a frame that is
+    // never admitted is no failure.
+    void allow_loss(int port) { lossy_[size_t(port)] = true; }
+    // Good frames received outside a reset, and admission requests, per port
+    // since the last core reset
+    std::vector<long> received = std::vector<long>(4, 0);
+    std::vector<long> requested = std::vector<long>(4, 0);
     // Classifies every frame that has ended by time with the tables then
     void ingress_tick(uint64_t time);
     void admission_request(uint64_t cycle, int flow, int length, int port);
@@ -81,6 +88,10 @@ public:
     void core_reset(uint64_t time);
     void receiver_reset(int port, uint64_t time);
     void sram_reset(uint64_t time);
+    // Every frame in the card when the SRAM domain leaves reset may have
+    // waited for it, so the length of the reset is added to its bound.
+    void sram_release(uint64_t length);
+    long waited_for_sram = 0;
     void line_loss(uint64_t from, uint64_t until);
 
     // Runs every held event up to cycle, then the final checks
@@ -129,6 +140,7 @@ private:
         int                  port = 0;
         bool                 identified = false;
         bool                 timed = false;
+        uint64_t             allowance = 0;
         uint32_t             deadline = 0;
     };
     struct Reservation {
@@ -166,6 +178,7 @@ private:
     std::vector<std::pair<bool, int>> routes_ = std::vector<std::pair<bool, int>>(1024, {false, 0});
 
     std::vector<std::deque<Ingress>> ingress_ = std::vector<std::deque<Ingress>>(4);
+    std::vector<bool> lossy_ = std::vector<bool>(4, false);
     std::vector<std::deque<Ingress>> history_ = std::vector<std::deque<Ingress>>(4);
     std::deque<Request> requests_;
     std::vector<std::deque<Expected>> line_ = std::vector<std::deque<Expected>>(1024);
@@ -173,6 +186,7 @@ private:
     std::vector<int> sent_sequence_ = std::vector<int>(1024, -1);
     std::vector<std::deque<uint64_t>> waiting_ = std::vector<std::deque<uint64_t>>(1024);
     std::vector<bool> doubtful_flow_ = std::vector<bool>(1024, false);
+    std::vector<uint64_t> stopped_at_ = std::vector<uint64_t>(1024, 0);
     std::vector<std::deque<Reservation>> reservations_ = std::vector<std::deque<Reservation>>(1024);
     // Reservations open at a core reset stay valid a little longer, because
     // a write already decided in the SRAM controller can still leave.

@@ -44,7 +44,9 @@ the following table.
 | each frame on the line output: flow, sequence, errored flag, bytes | the admitted frames of the flow in order, bytes not compared for an errored frame |
 | each frame at an egress port: bytes, FCS inverted when errored | the frames of the flows routed to the port, in flow order |
 | line alarm within 100 us of a line fault, line in frame at the end | the requirements' recovery bound |
-| lateness of each frame, deframing cycle minus the card's D | 50 us, which the deframing delay of up to one line frame counts against |
+| lateness of each frame, deframing cycle minus the card's D | 50 us, which the deframing delay of up to one line frame counts against, plus the length of an SRAM reset for a frame in the card when that reset ends |
+| `UNEXPECTED_GRANTS`, `UNEXPECTED_FILLS` and `BOUNDARY_ERRORS` of every port at the end | zero |
+| frames received on a port given in a `loss` line | admitted or counted once: received = `GOOD_FRAMES` + `FIFO_OVERFLOWS` + `FIFO_LOST`, admission requests = `GOOD_FRAMES` - `UNCLASSIFIED` |
 | BIP-8, header and sequence errors on the line output, RDI | none, RDI only during and just after a line alarm |
 
 A frame is classified with the tables at its end, or with a table written
@@ -53,7 +55,11 @@ it was. A frame may be missing at an egress port only if it left on the line
 within 40 us of a line alarm, or was cut by a core reset. After a core reset the expectations are cleared and
 the configuration is written again. After an SRAM reset or an uncorrectable
 descriptor, a flow is followed by what it sends on the line until a clear
-stopped command.
+stopped command. The fill that stops a flow is seen when the engine takes it,
+so a head update of that flow that leaves within 16 cycles after it was
+issued before the fill and is not checked. A frame of a port given in a
+`loss` line may be missing, since the port can lose frames in its receive
+FIFO.
 
 ## 3 Cases
 
@@ -72,10 +78,11 @@ Times are core cycles after the configuration has been written.
 | `sram pad=PS` | FPGA clock to pad on the SRAM pins, 2,500 (fast) to 4,000 (slow, the default) |
 | `line [delay=PS] skew=a,b,c,d,e` | loop delay and lane skew in bits |
 | `line_fault at=T kind=clock length=C` or `kind=slip lane=L` | line faults |
-| `reset at=T domain=core,sram,rx0..rx3,line [length=C]` | soft reset of one domain |
+| `reset at=T domain=core,sram,rx0..rx3,line [length=C]` | soft reset of one domain, which may overlap the resets of others |
 | `sram_error at=T target=data,descriptor bits=1,2` | bit errors in the next stored word of that kind |
 | `drain C` | cycles allowed for the card to empty after the run |
 | `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
+| `loss P [at_least=N] [account=0]` | frames of port P may be lost in its receive FIFO; at the end every frame received on P is held to the count above, and `FIFO_LOST` of P must be at least N (`account=0` leaves out the count, for a port that is reset) |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
 
