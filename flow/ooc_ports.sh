@@ -2,11 +2,15 @@
 # ===========================================================================
 # ooc_ports.sh : per-module timing of the port units
 # ===========================================================================
+# Usage: flow/ooc_ports.sh [module...]   (default: every port unit)
+# SEED selects the placer seed (default 1), OUT_DIR the build folder.
 set -eu
 
 export TMPDIR=/tmp
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/ports/ooc
+out=${OUT_DIR:-$root/build/ports/ooc}
+seed=${SEED:-1}
+modules=${*:-mac_rx rx_fifo ingress egress_port rgmii_rx_io rgmii_tx_io}
 mkdir -p "$out"
 
 sources=""
@@ -27,6 +31,7 @@ target=${OOC_TARGET_MHZ:-167}
 run_module() {
     top=$1
     mode=$2
+    rm -f "$out/$top.json" "$out/$top.report.json"
 
     yosys -q -l "$out/$top.yosys.log" \
         -p "read_verilog $sources" \
@@ -45,7 +50,7 @@ run_module() {
 
     # shellcheck disable=SC2086
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --freq "$target" \
-        --placer static --threads 2 $placement \
+        --placer static --seed "$seed" --threads 2 $placement \
         --json "$out/$top.json" --report "$out/$top.report.json" \
         --log "$out/$top.nextpnr.log" --quiet 2> "$out/$top.nextpnr.err" || true
 }
@@ -53,21 +58,22 @@ run_module() {
 # ---------------------------------------------------------------------------
 # Modules
 # ---------------------------------------------------------------------------
-run_module mac_rx      ooc
-run_module rx_fifo     ooc
-run_module ingress     ooc
-run_module egress_port ooc
-run_module rgmii_rx_io pins
-run_module rgmii_tx_io pins
+for module in $modules; do
+    case $module in
+        mac_rx|rx_fifo|ingress|egress_port) run_module "$module" ooc ;;
+        rgmii_rx_io|rgmii_tx_io)            run_module "$module" pins ;;
+        *) echo "ooc_ports.sh: unknown module $module"; exit 1 ;;
+    esac
+done
 
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
-python3 - "$out" "$target" <<'EOF'
+python3 - "$out" "$target" $modules <<'EOF'
 import json, os, sys
 
 out, target = sys.argv[1], float(sys.argv[2])
-modules = ["mac_rx", "rx_fifo", "ingress", "egress_port", "rgmii_rx_io", "rgmii_tx_io"]
+modules = sys.argv[3:]
 failed = False
 lines = ["%-12s %-10s %9s %7s %6s %4s" % ("module", "clock", "Fmax MHz", "LUT4", "FF", "EBR")]
 for module in modules:

@@ -102,16 +102,6 @@ module ingress (
         endcase
     endfunction
 
-    function [15:0] port_bytes_upper;
-        input [191:0] counts;
-        input [1:0]   port;
-        case (port)
-            2'd0:    port_bytes_upper = counts[47:32];
-            2'd1:    port_bytes_upper = counts[95:80];
-            2'd2:    port_bytes_upper = counts[143:128];
-            default: port_bytes_upper = counts[191:176];
-        endcase
-    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------
@@ -749,6 +739,7 @@ module ingress (
     // Strobes are registered first, so a counter is sampled one cycle
     // after its read strobe.
     reg  [7:0]   access_addr;
+    reg  [3:0]   access_port;
     reg  [15:0]  access_wdata;
     reg  [1:0]   access_we;
     reg  [1:0]   access_re;
@@ -761,6 +752,7 @@ module ingress (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_addr  <= 8'd0;
+            access_port  <= 4'd0;
             access_wdata <= 16'd0;
             access_we    <= 2'd0;
             access_re    <= 2'd0;
@@ -771,6 +763,7 @@ module ingress (
             hit_dscp_data  <= 1'b0;
         end else begin
             access_addr  <= bus_addr;
+            access_port  <= 4'b0001 << bus_addr[5:4];
             access_wdata <= bus_wdata[15:0];
             access_we    <= bus_we;
             access_re    <= bus_re;
@@ -792,7 +785,6 @@ module ingress (
     reg          map_write_wait;
     reg  [1:0]   map_read_stage;
 
-    wire [1:0]   bus_port    = access_addr[5:4];
     wire         port_block  = access_addr[7:6] == 2'b00;
 
     // VLAN table enables are registered, decided in the cycle before from
@@ -839,27 +831,24 @@ module ingress (
     reg  [3:0]   counter_select;
     reg  [383:0] counter_pick;
     reg  [31:0]  counter_word;
-    wire [15:0]  bytes_upper = port_bytes_upper(count_bytes, bus_port);
+
+    // The port is picked by a one-hot select registered with the address,
+    // which keeps the 384-bit pick to an AND-OR of registers.
+    reg  [383:0] port_words [0:3];
+    integer      q;
+    integer      r;
 
     always @* begin
-        case (bus_port)
-            2'd0:    counter_pick = {count_boundary[31:0], count_lost[31:0], count_refused[31:0],
-                                     count_unclassified[31:0], count_overflow[31:0], count_rx_error[31:0],
-                                     count_oversize[31:0], count_runt[31:0], count_fcs_error[31:0],
-                                     16'd0, bytes_high[15:0], count_bytes[31:0], count_good[31:0]};
-            2'd1:    counter_pick = {count_boundary[63:32], count_lost[63:32], count_refused[63:32],
-                                     count_unclassified[63:32], count_overflow[63:32], count_rx_error[63:32],
-                                     count_oversize[63:32], count_runt[63:32], count_fcs_error[63:32],
-                                     16'd0, bytes_high[31:16], count_bytes[79:48], count_good[63:32]};
-            2'd2:    counter_pick = {count_boundary[95:64], count_lost[95:64], count_refused[95:64],
-                                     count_unclassified[95:64], count_overflow[95:64], count_rx_error[95:64],
-                                     count_oversize[95:64], count_runt[95:64], count_fcs_error[95:64],
-                                     16'd0, bytes_high[47:32], count_bytes[127:96], count_good[95:64]};
-            default: counter_pick = {count_boundary[127:96], count_lost[127:96], count_refused[127:96],
-                                     count_unclassified[127:96], count_overflow[127:96], count_rx_error[127:96],
-                                     count_oversize[127:96], count_runt[127:96], count_fcs_error[127:96],
-                                     16'd0, bytes_high[63:48], count_bytes[175:144], count_good[127:96]};
-        endcase
+        for (q = 0; q < 4; q = q + 1)
+            port_words[q] = {count_boundary[32*q +: 32], count_lost[32*q +: 32],
+                             count_refused[32*q +: 32], count_unclassified[32*q +: 32],
+                             count_overflow[32*q +: 32], count_rx_error[32*q +: 32],
+                             count_oversize[32*q +: 32], count_runt[32*q +: 32],
+                             count_fcs_error[32*q +: 32], 16'd0, bytes_high[16*q +: 16],
+                             count_bytes[48*q +: 32], count_good[32*q +: 32]};
+        counter_pick = {384{1'b0}};
+        for (q = 0; q < 4; q = q + 1)
+            counter_pick = counter_pick | ({384{access_port[q]}} & port_words[q]);
     end
 
     always @* begin
@@ -915,8 +904,9 @@ module ingress (
             if (access_re[0]) begin
                 counter_stage  <= counter_pick;
                 counter_select <= port_block ? access_addr[3:0] : 4'hF;
-                if (port_block && access_addr[3:0] == 4'h1)
-                    bytes_high[16*bus_port +: 16] <= bytes_upper;
+                for (r = 0; r < 4; r = r + 1)
+                    if (port_block && access_addr[3:0] == 4'h1 && access_port[r])
+                        bytes_high[16*r +: 16] <= count_bytes[48*r + 32 +: 16];
             end
 
             direct_pending <= access_re[1] & ~table_access;
