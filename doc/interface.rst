@@ -86,9 +86,9 @@ Address  Register       Bits    Access Reset     Description
 \                       [1]     RO     live      PLL B locked
 \                       [5:2]   RO     live      rx_clk[p] running, port p at bit 2 + p
 \                       [6]     RO     live      line_rx_clk running
-16'h0005 INT_STATUS     [17:0]  W1C    0         latched interrupt sources, section 2.1
-16'h0006 INT_ENABLE     [17:0]  RW     0         interrupt enables, bits as in INT_STATUS
-16'h0007 INT_PENDING    [17:0]  RO     0         INT_STATUS and INT_ENABLE
+16'h0005 INT_STATUS     [20:0]  W1C    0         latched interrupt sources, section 2.1
+16'h0006 INT_ENABLE     [20:0]  RW     0         interrupt enables, bits as in INT_STATUS
+16'h0007 INT_PENDING    [20:0]  RO     0         INT_STATUS and INT_ENABLE
 16'h0008 ALARM_STATUS   [0]     RO     live      line alarm (line_ok low)
 \                       [1]     RO     live      line receiver out of frame
 \                       [2]     RO     live      line clock lost
@@ -135,6 +135,12 @@ Bit    Source                Event
 12     BUS_ERROR             a register access failed
 13     REMOTE_DEFECT         RDI received from the far end (asserted)
 17:14  PHY_INT               level, phy_int_n[p] low, port p at bit 14 + p
+18     RX_FRAME_LOST         a receive FIFO cut a frame or refused one at its
+                             SFD, on any port (FIFO_OVERFLOWS or FIFO_LOST)
+19     RX_BOUNDARY           the ingress unit lost a frame boundary on any
+                             port and searched for the next status word
+20     FLOW_UNEXPECTED       the flow state engine counted an unexpected grant
+                             or descriptor fill
 ====== ===================== ==============================================
 
 3 MAC Ports and Ingress Counters (8'h01)
@@ -158,19 +164,27 @@ Address            Register              Bits    Access Reset Description
 16'h0107 + 16p     FIFO_OVERFLOWS        [31:0]  RO     0     frames cut by a full receive FIFO
 16'h0108 + 16p     UNCLASSIFIED          [31:0]  RO     0     good frames with a disabled table or map entry
 16'h0109 + 16p     FLOW_REFUSED          [31:0]  RO     0     good frames refused because the flow is disabled or stopped
+16'h010A + 16p     FIFO_LOST             [31:0]  RO     0     frames refused at their SFD, no receive FIFO entry free
+                                                                for the status word
+16'h010B + 16p     BOUNDARY_ERRORS       [31:0]  RO     0     frame boundaries lost and found again, one count per
+                                                                search for a status word
 ================== ===================== ======= ====== ===== ============================================
 
 A frame with several error flags is counted once, in the first of
 ``FIFO_OVERFLOWS``, ``RX_ERRORS``, ``RUNTS``, ``OVERSIZE`` and ``FCS_ERRORS``
 whose flag it carries. Good frames include the unclassified and refused ones.
 Frames refused by the policer or for lack of buffer space are counted per flow
-in block 8'h04. A frame cut off by a reset of its receive domain leaves no
-status word and is not counted. A frame whose status word the ingress unit had
-already read when the reset came is counted as good, although its data are
-lost (Mapper Card FPGA Datasheet, section 9.8). A frame that finds no receive
-FIFO entry for its status word is not counted at all. Against a stalled
-reader this happens after about three consecutive cut frames (Mapper Card FPGA
-Datasheet, section 4.2).
+in block 8'h04. A frame that finds no receive FIFO entry for its status word
+is counted only in ``FIFO_LOST``. Every frame received while the port and the
+core are out of reset is therefore counted exactly once, in ``GOOD_FRAMES``,
+``FIFO_OVERFLOWS``, ``FIFO_LOST`` or one of the error counters.
+``BOUNDARY_ERRORS`` stays at zero unless the entries of a receive FIFO are
+corrupted, and a frame lost while the ingress unit searches for a status word
+is not counted as a frame (Mapper Card FPGA Datasheet, section 4.3). A frame
+cut off by a reset of its receive domain or of the core leaves no status word
+and is not counted. A frame whose status word the ingress unit had already
+read when the reset came is counted as good, although its data are lost
+(Mapper Card FPGA Datasheet, section 9.8).
 
 Each port has its own holding register for ``GOOD_BYTES_HI``. A counter
 increment lands one cycle after its event, and a counter read is acknowledged
@@ -226,47 +240,49 @@ set of data registers, as the following table shows. The data registers map
 every field of the flow record (Mapper Card FPGA Datasheet, section 4.4)
 except head_words, fetch_ptr and fetching, which the host cannot read.
 
-======== =============== ======= ====== ===== =========================================================
-Address  Register        Bits    Access Reset Description
-======== =============== ======= ====== ===== =========================================================
-16'h0300 FLOW_NUMBER     [9:0]   RW     0     flow addressed by the next command
-16'h0301 FLOW_COMMAND    [2:0]   WO     0     1 read, 2 write configuration, 3 rate write, 4 clear stopped
-16'h0302 FLOW_STATUS     [0]     RO     0     busy, a command is in progress
-\                        [1]     RO     0     done, the last command completed
-\                        [2]     RO     0     refused, the last command had no effect
-\                        [6:4]   RO     0     refusal cause, table below
-16'h0303 FLOW_TIME       [31:0]  RO     0     issue cycle of the operation that applied the last command
-16'h0304 CONFIG0         [8:0]   RW     0     k, rate step 0 to 500
-\                        [17:16] RW     0     port, destination port at the far end
-\                        [31]    RW     0     enable
-16'h0305 CONFIG1         [19:0]  RW     0     burst, B in bytes
-16'h0306 CONFIG2         [11:0]  RW     0     window, W in units of 256 cycles
-16'h0307 CONFIG3         [13:0]  RW     0     base, region base in units of 64 words
-\                        [29:16] RW     0     size, region size in units of 64 words
-16'h0308 STATE0          [0]     RO     0     stopped
-\                        [5:4]   RO     0     head, 0 none, 1 waiting for head update, 2 in the scheduler
-\                        [26:16] RO     0     head_length
-\                        [29:28] RO     0     cache_count
-16'h0309 LEVEL_LO        [31:0]  RO     0     level [31:0], bucket level in 2^-16 bytes
-16'h030A LEVEL_HI        [3:0]   RO     0     level [35:32]
-16'h030B FINISH_LO       [31:0]  RO     0     finish [31:0], F in 2^-20 cycles
-16'h030C FINISH_HI       [19:0]  RO     0     finish [51:32]
-16'h030D ELIGIBLE        [31:0]  RO     0     eligible, E of the waiting head
-16'h030E QUEUE           [15:0]  RO     0     frames, committed frames with head and cache
-\                        [23:16] RO     0     pending, admitted frames not yet committed
-16'h030F USED            [19:0]  RO     0     used, reserved words in the region
-16'h0310 WRITE_PTR       [19:0]  RO     0     write_ptr, word offset of the next descriptor
-16'h0311 READ_PTR        [19:0]  RO     0     read_ptr, word offset of the head's descriptor
-16'h0312 CACHE0_TIME     [31:0]  RO     0     cache entry 0 (next after the head), admission time
-16'h0313 CACHE0_LENGTH   [10:0]  RO     0     cache entry 0, length
-16'h0314 CACHE1_TIME     [31:0]  RO     0     cache entry 1, admission time
-16'h0315 CACHE1_LENGTH   [10:0]  RO     0     cache entry 1, length
-16'h0320 PORT_RATE_0     [9:0]   RO     0     port_rate[0], sum of k of the flows towards port 0
-16'h0321 PORT_RATE_1     [9:0]   RO     0     port_rate[1]
-16'h0322 PORT_RATE_2     [9:0]   RO     0     port_rate[2]
-16'h0323 PORT_RATE_3     [9:0]   RO     0     port_rate[3]
-16'h0324 LINE_RATE       [10:0]  RO     0     sum of the four port_rate values
-======== =============== ======= ====== ===== =========================================================
+======== ================= ======= ====== ===== =========================================================
+Address  Register          Bits    Access Reset Description
+======== ================= ======= ====== ===== =========================================================
+16'h0300 FLOW_NUMBER       [9:0]   RW     0     flow addressed by the next command
+16'h0301 FLOW_COMMAND      [2:0]   WO     0     1 read, 2 write configuration, 3 rate write, 4 clear stopped
+16'h0302 FLOW_STATUS       [0]     RO     0     busy, a command is in progress
+\                          [1]     RO     0     done, the last command completed
+\                          [2]     RO     0     refused, the last command had no effect
+\                          [6:4]   RO     0     refusal cause, table below
+16'h0303 FLOW_TIME         [31:0]  RO     0     issue cycle of the operation that applied the last command
+16'h0304 CONFIG0           [8:0]   RW     0     k, rate step 0 to 500
+\                          [17:16] RW     0     port, destination port at the far end
+\                          [31]    RW     0     enable
+16'h0305 CONFIG1           [19:0]  RW     0     burst, B in bytes
+16'h0306 CONFIG2           [11:0]  RW     0     window, W in units of 256 cycles
+16'h0307 CONFIG3           [13:0]  RW     0     base, region base in units of 64 words
+\                          [29:16] RW     0     size, region size in units of 64 words
+16'h0308 STATE0            [0]     RO     0     stopped
+\                          [5:4]   RO     0     head, 0 none, 1 waiting for head update, 2 in the scheduler
+\                          [26:16] RO     0     head_length
+\                          [29:28] RO     0     cache_count
+16'h0309 LEVEL_LO          [31:0]  RO     0     level [31:0], bucket level in 2^-16 bytes
+16'h030A LEVEL_HI          [3:0]   RO     0     level [35:32]
+16'h030B FINISH_LO         [31:0]  RO     0     finish [31:0], F in 2^-20 cycles
+16'h030C FINISH_HI         [19:0]  RO     0     finish [51:32]
+16'h030D ELIGIBLE          [31:0]  RO     0     eligible, E of the waiting head
+16'h030E QUEUE             [15:0]  RO     0     frames, committed frames with head and cache
+\                          [23:16] RO     0     pending, admitted frames not yet committed
+16'h030F USED              [19:0]  RO     0     used, reserved words in the region
+16'h0310 WRITE_PTR         [19:0]  RO     0     write_ptr, word offset of the next descriptor
+16'h0311 READ_PTR          [19:0]  RO     0     read_ptr, word offset of the head's descriptor
+16'h0312 CACHE0_TIME       [31:0]  RO     0     cache entry 0 (next after the head), admission time
+16'h0313 CACHE0_LENGTH     [10:0]  RO     0     cache entry 0, length
+16'h0314 CACHE1_TIME       [31:0]  RO     0     cache entry 1, admission time
+16'h0315 CACHE1_LENGTH     [10:0]  RO     0     cache entry 1, length
+16'h0320 PORT_RATE_0       [9:0]   RO     0     port_rate[0], sum of k of the flows towards port 0
+16'h0321 PORT_RATE_1       [9:0]   RO     0     port_rate[1]
+16'h0322 PORT_RATE_2       [9:0]   RO     0     port_rate[2]
+16'h0323 PORT_RATE_3       [9:0]   RO     0     port_rate[3]
+16'h0324 LINE_RATE         [10:0]  RO     0     sum of the four port_rate values
+16'h0325 UNEXPECTED_GRANTS [31:0]  RO     0     grants to a flow whose head was not in the scheduler
+16'h0326 UNEXPECTED_FILLS  [31:0]  RO     0     descriptor fills neither marked bad nor answering a fetch
+======== ================= ======= ====== ===== =========================================================
 
 A command is written to ``FLOW_COMMAND`` and runs as one host operation of the
 flow state engine on the flow in ``FLOW_NUMBER``. It is applied at one issue

@@ -202,6 +202,8 @@ line_rx_clk, core_clk      in frame, RDI received     two-register synchronizers
 line_rx_clk, core_clk      receive counters, skew     copy taken at line word 500 of every line frame and held,
                                                       announced by a toggle through a two-register synchronizer
 rx_clk[p], core_clk        activity toggle            as for line_rx_clk
+rx_clk[p], core_clk        lost frame                 toggle per frame refused at its SFD, at least four rx_clk
+                                                      cycles apart, two-register synchronizer (``rxq_lost``)
 core_clk, tx_eclk          line transmit words        ODDRX2F fed from CLKDIVF and ECLKSYNCB of one edge clock
 core_clk, tx_eclk90        forwarded clock pattern    constant 1010 into an ODDRX2F on tx_eclk90, no data changes
 line_rx_eclk, line_rx_clk  line receive bits          IDDRX2F fed from ECLKSYNCB and CLKDIVF of one edge clock
@@ -303,7 +305,10 @@ rst_sram        The SRAM controller's queues are flushed while either domain is 
                 descriptor fill marked bad, and the frame is then committed, so the stopped flow discards
                 and counts it. The rest of a frame cut by the reset is taken from the ingress unit and
                 dropped. The queue manager issues no new SRAM command until this recovery has ended, and no
-                SRAM write is issued from the sixth edge of the reset until its release.
+                SRAM write is issued from the sixth edge of the reset until its release. The queue manager
+                takes no frame word meanwhile, so the ingress unit stops reading and the receive FIFOs can
+                overflow (section 4.2). A frame in the card when the reset ends can leave late by up to the
+                length of the reset.
 rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being received and the frames
                 held in the FIFO are lost. They are not counted, except a frame whose status word the
                 ingress unit had already read, which stays counted as good (section 9.8). The ingress unit
@@ -393,7 +398,7 @@ none or any number of 0x55 bytes before the SFD     the frame is received
 ER asserted during the preamble                     the frame is marked rx_error
 bytes beyond byte 1,522                             not written to the FIFO, the frame is marked oversize
 SFD within 2 cycles of the previous frame's end     the frame is dropped, since no PHY sends so short a gap
-no receive FIFO entry free for the status word      the frame is lost and not counted (section 9.8)
+no receive FIFO entry free for the status word      the frame is not written and is counted as lost (section 4.2)
 =================================================== ===========================================================
 
 Bytes are packed little-endian into 64-bit words: the first byte of the
@@ -425,13 +430,24 @@ registered, so this limit holds three entries back, and because the read side
 prefetches into its output pipeline the FIFO still stores 510 entries. The
 first data word refused for lack of room cuts the frame, which is then closed
 with drop and marked with the overflow flag. The length field of a cut frame
-is the full received length. A frame that finds no free entry for its status
-word at its SFD is not opened, so it is lost and not counted.
+is the full received length.
 
-Against a reader that stays stalled, only about three consecutive frames can be
-cut and counted. Each cut frame keeps one entry for its status word, and after
-about three of them no entry is left to open the next frame, so the frames that
-follow are lost without a status word (section 9.8).
+A frame is opened at its SFD only while an entry is free for its status word.
+A frame that finds none is refused and leaves no entry. The writer then
+toggles a lost-frame bit, which reaches core_clk through a two-register
+synchronizer as ``rxq_lost``, and the ingress unit counts one lost frame per
+toggle in ``FIFO_LOST``. Two SFDs are at least four rx_clk cycles apart, so the
+synchronizer sees every toggle. A frame refused while either side of the FIFO
+is in reset is not counted, and neither is a frame cut off by such a reset.
+
+Against a reader that stays stalled, the FIFO stores whole frames until it is
+full. It then cuts each frame that still finds an entry for its status word,
+which keeps only that entry, and refuses the frames after the last one.
+Every frame lost in a sustained overflow is therefore counted once, in
+``FIFO_OVERFLOWS`` or in ``FIFO_LOST``. The port testbench (tb/vports/run.sh on
+e05b669) sent 140 frames of 64 bytes against a stalled reader. The FIFO stored
+57 whole frames, cut 2 and refused 81, and the reader saw exactly 81
+``rxq_lost`` pulses.
 
 Each entry is 72 bits, as the following table shows.
 
@@ -481,10 +497,43 @@ read out of the receive FIFO and discarded.
 
 While the classifier tables are cleared after a core reset, a lookup finds a
 disabled entry and the frame is counted as unclassified. A host access to a
-VLAN or DSCP table waits for a cycle without a lookup, at most 2 cycles. The
-ingress unit expects a status word at the head of each FIFO at every frame
-boundary and has no means of finding the next frame short of a reset
-(section 9.8).
+VLAN or DSCP table waits for a cycle without a lookup, at most 2 cycles.
+
+The ingress unit reads each frame as its status word and the data words that
+the status word implies, ceil(L / 8) for a frame without an error flag and
+none for a frame with one. The receiver writes exactly these entries for every
+frame it closes, by the same rules. A refused frame leaves no entry, and a
+reset of the FIFO clears both of its pointers together, so the first entry
+after a reset is the status word of a frame opened after the release. The
+ingress unit learns of the reset through ``rxq_flush`` within three cycles of
+its start and then takes no more entries for the frames it holds, while an
+entry of a new frame becomes visible no earlier than ten cycles after the
+release. In normal operation every frame boundary thus falls where the
+ingress unit expects it.
+
+The ingress unit still checks the type of every entry it reads, so that a
+fault in the stored entries, such as an upset in a block RAM, cannot lose the
+boundary for good. The rules are listed in the following table.
+
+======================== ===================== =============================================================
+Entry read               Type expected         Action on another type
+======================== ===================== =============================================================
+at a frame boundary      status word           the entry is discarded, and entries are discarded at one per
+                                               cycle until a status word comes
+inside a frame           data word             the reads of the frame end, and its remaining words are sent
+                                               as zero words
+last word of a frame     last data word        the frame ends as stated, and the rest of it is discarded at
+                                               the next boundary
+======================== ===================== =============================================================
+
+A status word read inside a frame is sent as a zero word, and its own frame is
+lost, since its data words are discarded at the next boundary. Each such loss
+of the boundary is counted once in the port's ``BOUNDARY_ERRORS``, however many
+entries are discarded before the next status word. A frame finished with zero
+words reaches the far end with a bad FCS. The port testbench (tb/vports/run.sh
+on e05b669) read all four ports from scripted entries with the boundary lost in
+four ways each. Every later frame was admitted whole, and each port counted
+four boundary errors.
 
 4.4 Flow state engine
 ---------------------
@@ -574,8 +623,8 @@ age 7 triggers nothing, or until the head update it triggered issues. None of
 them issues without a free credit. A descriptor fill marked bad stops a
 running flow whether or not a fetch is outstanding, and any fill clears an
 outstanding fetch. Clear stopped is decided at its own issue. A re-time takes
-E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8) the
-engine reaches 169.75, 170.56 and 171.03 MHz on seeds 1 to 3.
+E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8, on
+95c27ae) the engine reaches 177.21, 175.32 and 169.92 MHz on seeds 1 to 3.
 
 The product P = (L + 20) x T(k) is formed in three LUT stages before the
 record is read, from the operation's length and T(k), which the rate ROM
@@ -587,8 +636,13 @@ cycles after its trigger. A head update carries L and applies only if the
 flow's head is still waiting for its update and has that length. The re-time
 that follows a rate write applies only to a head in the scheduler with that
 length. A grant to a flow whose head is not in the scheduler, and a fill that
-is neither marked bad nor answers a fetch in flight, are ignored and not
-reported.
+is neither marked bad nor answers a fetch in flight, change nothing in the
+record. Neither can occur while the scheduler and the queue manager work as
+specified, so each is counted, in ``UNEXPECTED_GRANTS`` or
+``UNEXPECTED_FILLS``, and raises the ``FLOW_UNEXPECTED`` interrupt source. The
+counts are taken from the decisions of age 7 through two registers, outside
+the loop that closes on the record. A fill marked bad is expected at any time
+(section 2.3) and is not counted.
 
 A host command that writes the record is carried out in two steps. The engine
 first reads the record, and I(k) of the new k from the rate ROM, from which
@@ -1633,9 +1687,9 @@ target stays as stated. Every failing case is also listed with its cause in
 * The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
   over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
   and it shows the finding's 0.5 s fill only by extrapolation.
-* The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
-  on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
-  the scheduler 166.31, 162.47 and 166.92 MHz.
+* The flow state engine out of context reaches 177.21, 175.32 and 169.92 MHz
+  on seeds 1 to 3 at grade 8 against 167 MHz (95c27ae), a margin of 1.7 to
+  6.1 %, and the scheduler 166.31, 162.47 and 166.92 MHz.
 * Every seed at grade 8. The seventh full place and route
   (runs/2026-12-21-pnr7, 9ef0692) meets every clock and hold on seeds 1, 2
   and 4, which satisfies the release rule. Seed 3 reaches 121.55 MHz on
@@ -1677,19 +1731,14 @@ from a choice made elsewhere in this document.
   the board has none.
 * The clock monitors assume gigabit operation. A PHY linked at 10 or 100 Mb/s
   has its receive clock counted as lost, and the port receives nothing.
-* A frame that finds no receive FIFO entry for its status word is lost and
-  not counted in any register.
-* Sustained receive FIFO overflow loses frames without a count. Against a
-  stalled reader only about three consecutive cut frames are opened and
-  counted (section 4.2). In a run of the port testbench (tb/vports/run.sh)
-  with 59 frames against a stalled reader, port 0 counted 3 overflows and lost
-  4 frames without a status word.
 * A frame whose status word the ingress unit has already read when its receive
   FIFO is reset stays counted as good, although its data are lost and, if it
   was admitted, it is completed with zero words.
-* The ingress unit relies on a status word at the head of each receive FIFO at
-  every frame boundary. It has no way to find the next frame again short of a
-  reset of the port or the core.
+* A frame lost while the ingress unit searches for the next status word
+  (section 4.3) is not counted as a frame. ``BOUNDARY_ERRORS`` counts each
+  search once, and the entry types themselves carry no check, so a fault that
+  turns a data word into a status word is read as a frame until the search
+  that follows.
 * The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
   words per frame, and the payload bits have no check of their own on the
   line. A disturbance of the line that has not yet caused out-of-frame
@@ -1706,9 +1755,6 @@ from a choice made elsewhere in this document.
   the engine and back, and ``qw_ready`` depends on ``sram_ready`` through one
   LUT. Neither is a loop of state, but both lengthen the paths that timing
   must close.
-* A grant or a descriptor fill that the flow does not expect is ignored and
-  not reported (section 4.4), so a fault in the scheduler or the queue manager
-  that sends one is not seen by the host.
 * A payload that repeats the FAW and lane number at the same place in every
   line frame cannot be told from the real FAW, and the receiver may align to
   it (section 6.1).
@@ -1733,17 +1779,17 @@ line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    2
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
 demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9       156.9         1,841  1,231  2
-mac_rx           flow/ooc_ports.sh     rx_clk        223.0                     not run       465    229    \-
-rx_fifo          flow/ooc_ports.sh     core_clk      192.1                     not run       354    358    2
-rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                     not run       \-     \-     \-
-ingress          flow/ooc_ports.sh     core_clk      178.5                     not run       3,610  2,656  13
+mac_rx           flow/ooc_ports.sh     rx_clk        218.4, 219.2, 204.3       not run       465    229    \-
+rx_fifo          flow/ooc_ports.sh     core_clk      195.7, 194.0, 180.3       not run       348    445    2
+rx_fifo          flow/ooc_ports.sh     rx_clk        195.5, 195.2, 188.5       not run       \-     \-     \-
+ingress          flow/ooc_ports.sh     core_clk      180.1, 177.9, 187.0       not run       4,138  2,994  13
 egress_port      flow/ooc_ports.sh     core_clk      195.8                     not run       416    320    8
 rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
 rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
 sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                     not run       \-     \-     \-
 secded72         flow/ooc_sram.sh      core_clk      180.0                     not run       314    354    0
-flow_engine      flow/ooc_fse.sh       core_clk      169.75, 170.56, 171.03    not run       6,844  6,065  25
+flow_engine      flow/ooc_fse.sh       core_clk      177.21, 175.32, 169.92    not run       5,301  6,264  25
 flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
 queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
                                                      186.5
@@ -1752,17 +1798,22 @@ scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    n
 
 The scheduler figures are those of the version before its bucket rate
 change flag (9ef0692), and its LUT column counts logic cells after packing.
-The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
+The mac_rx, rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds
+1 to 3, the ingress unit on 450b29f and the other two on e05b669, and the
+flow_engine figures from flow/ooc_fse.sh on 95c27ae
+(runs/2026-12-21-ooc-receive). The egress_port and RGMII I/O runs of
+flow/ooc_ports.sh and the runs of flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
 1 and 2 for line_rx. The LUT column counts TRELLIS_COMB cells after packing,
 except for flow_engine and flow_stats, where it gives LUT4 cells after
-synthesis. These two units also use 750 and 134 CCU2C carry cells, and
+synthesis. These two units also use 663 and 134 CCU2C carry cells, and
 line_rx uses 39 DPR16X4 distributed RAMs. The RGMII I/O wrappers are placed on
 the pins of port 0, because nextpnr packs IDDRX1F and ODDRX1F only next to
 constrained pins. A combined run of the four receive FIFOs with the ingress
-unit, the receive path of the add direction, reaches 171.4 MHz on core_clk, a
-margin of 2.6 % over the target.
+unit, the receive path of the add direction, reached 171.4 MHz on core_clk, a
+margin of 2.6 % over the target, before the receive loss counters and has not
+been repeated since.
 
 10 Interface Timing
 ===================
@@ -2301,6 +2352,8 @@ rxq_ready[p]      1     in        entry taken
 rxq_entry[p]      72    out       entry as in section 4.2
 rxq_flush[p]      1     out       the FIFO's read side is in reset, through a
                                   two-register synchronizer
+rxq_lost[p]       1     out       one-cycle pulse for a frame refused at its SFD
+                                  for lack of a status entry
 ================= ===== ========= ==============================================
 
 The ingress unit uses ``rxq_flush[p]`` to complete an admitted frame of port p
@@ -2615,13 +2668,39 @@ murphi_rate_before_head_update.txt 4.4     a rate write updates the configuratio
 murphi_refill_after_rate.txt       4.4     the same rule, seen by a refill right after the rate write
 ================================== ======= ==============================================================
 
+The message model treats a grant or a fill that the flow does not expect as an
+error, and it finds none. The flow state engine testbench reads
+``UNEXPECTED_GRANTS`` and ``UNEXPECTED_FILLS`` at the end of every case and
+requires zero unless the case expects a count. The case fse_unexpected.txt
+sends two such grants and two such fills, and a fill marked bad to an idle
+flow, and shows each count and one interrupt event per count.
+
 13.2 Top-level testbench
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 14 cases, and every case passes.
-The worst lateness of each case lies between 1.5 and 19.5 us, measured at
-deframing as section 9.4 describes. The bench simulates two states only (section 9.8).
+Verilator against the reference model in 16 cases, and every case passes
+(``make test-top`` on 9d87190). The worst lateness of each case lies between
+1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
+is in the card when an SRAM reset ends is held to that bound plus the length
+of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
+stall the ingress unit by holding the SRAM domain in reset and hold every
+frame received on a port to the counts of section 4.2, as the following table
+shows.
+
+===================== ====== ========= ========== ===== ======= =====================================
+Case                  Port   Received  Admitted   Cut   Lost    Frames
+===================== ====== ========= ========== ===== ======= =====================================
+top_lost_overflow     0      460       330        12    118     64 bytes, 120 us stall
+top_lost_overflow     1      24        16         8     0       1,522 bytes, the same stall
+top_lost_rx_reset     1      410       227        3     180     64 bytes, 160 us stall
+top_lost_rx_reset     0      431       258        2     110     port reset in the stall, frames in the
+                                                                FIFO at the reset not counted
+===================== ====== ========= ========== ===== ======= =====================================
+
+Every case also ends with ``UNEXPECTED_GRANTS``, ``UNEXPECTED_FILLS`` and the
+``BOUNDARY_ERRORS`` of every port read as zero. The bench simulates two states
+only (section 9.8).
 
 13.3 Hold check
 ---------------
