@@ -2680,7 +2680,7 @@ flow, and shows each count and one interrupt event per count.
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
 Verilator against the reference model in 16 cases, and every case passes
-(``make test-top`` on 9d87190). The worst lateness of each case lies between
+(``make test-top`` on e73dd1f). The worst lateness of each case lies between
 1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
 is in the card when an SRAM reset ends is held to that bound plus the length
 of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset

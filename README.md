@@ -49,14 +49,15 @@ full design are recorded under [runs/](runs/).
 | Murphi message model | passes, 6,139,760 states, 190 s | 42162c6, `make model` |
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
 | Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes 16 of 17 directed cases and every random order check, with four listed misses (below) | 9ef0692, `make test-units` |
-| Top-level cases | 14 of 14 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness) and the rate change under traffic | 9ef0692, `make test-top` |
+| Top-level cases | 16 of 16 pass against the model, among them the full-port flow of 64-byte frames (19.5 us worst lateness), the rate change under traffic and two sustained receive FIFO overflows in which every frame is admitted or counted once (118 and 180 frames lost on one port) | e73dd1f, `make test-top` |
 | CI on a clean clone | `make ci` passes in 322 s (lint, constraints, flow settings, hold check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults) | 33b433a, `.ci/run` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
 | Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
 | Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
 | Use after placement | 38,021 TRELLIS_COMB, 28,289 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | 9ef0692, runs/2026-12-21-pnr7 |
-| Flow state engine out of context | 169.75, 170.56, 171.03 MHz on seeds 1 to 3 against 167 MHz | 42162c6, flow/ooc_fse.sh |
+| Flow state engine out of context | 177.21, 175.32, 169.92 MHz on seeds 1 to 3 against 167 MHz | 95c27ae, flow/ooc_fse.sh, runs/2026-12-21-ooc-receive |
+| Receive path out of context | ingress 180.1, 177.9, 187.0 MHz, receive FIFO 180.3 MHz or more on both clocks, MAC 204.3 MHz or more, seeds 1 to 3 against 167 MHz | 450b29f and e05b669, flow/ooc_ports.sh, runs/2026-12-21-ooc-receive |
 | Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
 | Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
 | 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | 9ef0692 (same figures on ca1ed62), `make long-window` |
