@@ -537,8 +537,10 @@ frame whose number differs is counted and the expectation is set to its number
 plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
 host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
 
-The host sets the hold bit only for flows at k >= 50 and for at most ten flows
-of one egress port, the rule that bounds the egress buffer (Mapper Card FPGA
+The host sets the hold bit only for flows at k >= 50 and only where the stay
+of section 6.3 fits the egress buffer (for example up to six held flows at
+k >= 100 on one port with the reset ``HOLD_DELAY``), the rule that bounds the
+egress buffer (Mapper Card FPGA
 Datasheet, section 6.3). A write of ``FLOW_PORT_DATA`` that changes the
 hold bit under traffic takes effect at the next header of the flow, and the
 flow's frames keep their order across it. A write of ``HOLD_DELAY`` takes

@@ -515,8 +515,8 @@ rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being 
                 a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
                 squelches the drop direction and aborts the frame being written into an egress buffer
-                (counted as a squelch discard). The held frames already committed leave at once in
-                playout order (section 6.3). The local transmitter sends RDI. After the release the
+                (counted as a squelch discard). The held frames already committed leave at their own
+                times (section 6.3). The local transmitter sends RDI. After the release the
                 receiver realigns as in section 8.
 rst_host        Every domain is reset, since rst_host is a source of rst_core and the other resets follow
                 reset_n. Every register returns to its reset value.
@@ -1378,8 +1378,10 @@ received line time modulo 2^18 as
 
   Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)
 
-for payload word w (0 to 309) of the n-th line frame received, with n counted
-at every ``dw_frame_start`` from any origin. Tr of a header is the received
+for payload word w (0 to 309) of the n-th line frame received. The term
+1,000 n is an 18-bit accumulator that advances by 1,000 at every
+``dw_frame_start`` from any origin, because a narrower frame count would make
+the received time jump at its own wrap. Tr of a header is the received
 time of the line word that carries its first bit, so Tr = Ts + transit for
 every header. The sender time now, ``sender_now`` (18 bits), is loaded with Tr
 of every payload word as the word is taken from the line receive FIFO and
@@ -1403,9 +1405,10 @@ time. ``HOLD_DELAY`` is at most 65,535 cycles, which keeps Tp within the signed
 range of the 18-bit time for every stamp in range.
 
 A held frame whose stamp is the out-of-range code is due at once and counted in
-``STAMP_RANGE_ERRORS``. The demapper keeps one bit per flow, set when a good
-header of the flow arrives with the hold bit clear and cleared when one arrives
-with it set, and 1 after a core reset. A held frame that finds this bit set
+``STAMP_RANGE_ERRORS``. The demapper keeps one bit per flow, set when a frame
+of the flow is written into its egress buffer with the hold bit clear and
+cleared when one is written with it set, and 1 after a core reset. A refused
+or cut frame leaves the bit as it was. A held frame that finds this bit set
 carries a barrier to its egress port (section 6.3).
 
 While ``line_ok`` is low, delineation continues and every frame is refused. A
@@ -1434,45 +1437,71 @@ to it, and a queue is freed when it becomes empty. A frame whose hold bit is
 clear but whose flow still has a bound queue joins that queue and is due at
 once, so the flow's order is kept. If all ten held queues are bound to other
 flows, a held frame goes to the shared queue as unheld and is counted in
-``HOLD_QUEUE_FULL``. A held frame is due when sender_now - Tp, read as a signed
-18-bit value, is zero or more. Once due, a queue head stays due, so the wrap of
-the 18-bit time cannot make a late frame look early.
+``HOLD_QUEUE_FULL``. When a held frame is committed, its playout time is moved
+into the port's own core time as Tp - sender_now + now, with the difference
+read as a signed 18-bit value, and the frame is due from that cycle on. Once
+due, a queue head stays due, so the wrap of the 18-bit time cannot make a late
+frame look early. Because the due time is local, a frame already committed
+keeps it whatever the line does afterwards.
 
 When the MAC can start a frame after its gap, the port chooses as follows.
 
 1. If any held queue head is due, the due head with the earliest Tp starts.
 2. Otherwise the head of the shared queue, of length Ls, starts if no held
-   queue head falls due within Ls + 32 byte times. That is the Ls + 20 byte
-   times of the frame on the wire with its preamble and gap, and 12 byte times
-   that cover the registered comparison of the held heads against
-   sender_now.
+   queue head falls due within Ls + 32 byte times, or if it has already been
+   passed over for 1,542 byte times. Ls + 32 is the Ls + 20 byte times of the
+   frame on the wire with its preamble and gap, and 12 byte times that cover
+   the registered comparison of the held heads against the time.
 
-A held frame therefore waits only for the frame already on the wire and for
-other held frames due at the same time, and a held flow leaves the port at a
-fixed offset from its deadlines. A held frame that is already due when its
+A held head with a barrier counts as neither due nor falling due until its
+barrier clears.
+
+A held frame therefore waits only for the frame already on the wire, for
+other held frames due before it and, after a shared frame has been passed
+over for a maximum frame time, for that shared frame. Without such meetings a
+held flow leaves the port at a fixed offset from its deadlines. The deferral
+limit keeps the shared queue served when held frames fall due closer together
+than a maximum shared frame, as a held flow at k = 250 of maximum frames does,
+and on a fully booked port. A held frame that is already due when its
 last word is committed is sent at once and counted in ``HELD_LATE``. A held
 frame with a barrier does not start while the shared queue holds a frame that
 arrived before it, so a flow whose hold bit is set under traffic is never
 reordered. A change of the hold bit in either direction can move the flow by
 up to H plus one frame time.
 
-The host sets the hold bit only for flows at k >= 50, at most ten on one port.
-The buffer then holds the worst case with a margin of about 1.4 KB. A held
-frame at k = 50 released at E on an idle line arrives up to P = 123.4 us
-before D and leaves at D + H, or one frame time later when it is blocked, which
-is 188 us at most. In that time the port receives at most 1 Gb/s plus the cap
-bucket depth of 3,084 bytes and two frames closed up by the grant-ahead
-(3,084 bytes), about 29.7 KB, to which the waiting frame itself and the
-descriptor words add 1.7 KB. A frame that finds the buffer full is dropped
-with an ``eg_overrun`` pulse and counted as a full discard.
+Space is reclaimed in arrival order, so the buffer must hold everything that
+arrives while its oldest frame stays. A held frame of a flow at rate step k
+arrives at the earliest P(k) = 1,542 / (k x 250,000) s before D, when it was
+released at E on an idle line, and is due H after D. It can then wait for one
+frame on the wire or one deferred shared frame and for one frame of each other
+held flow due before it, and it occupies its space until its own last byte
+has left. With n held flows on the port, the lowest of them at k_min, it stays
+at most
 
-While ``line_ok`` is low, every held frame counts as due, so the held frames
-already committed leave at once in Tp order. They are complete frames that
-conform to their contracts. New frames are refused as in section 6.2, and
-after realignment the frames that follow take their playout times from the new
-received time. A reset of the line receive domain alone acts in the same way,
-since ``line_ok`` falls with it. A reset of rst_core clears the buffers and
-queues with the rest of the core.
+  S = P(k_min) + H + (n + 1) x 12.34 us.
+
+In that time the port receives at most 1 Gb/s plus the cap bucket depth
+(3,084 bytes) and two frames closed up by the grant-ahead (3,084 bytes). A
+frame takes no more buffer bytes than its L + 20 bytes of contract, so with the
+waiting frame itself the need is 125 x S + 7,710 bytes (S in us), and S must
+not exceed 200.4 us for the 32 KiB. The host sets the hold bit only where this
+holds. With H at 52 us it allows up to six held flows at k >= 100 on one
+port, or one held flow at k >= 50. A held flow at k = 50 beside a held flow at
+k = 450 gives S = 212.4 us, 1.5 KB beyond the buffer in the worst coincidence
+of bursts (section 9.7).
+
+A queue stays bound to its flow until the flow's last queued frame has left,
+up to H plus one frame time after the hold bit is cleared, so a host that
+moves the hold from one flow to another on a port at the limit above waits
+that long. A frame that finds the buffer full is dropped with an
+``eg_overrun`` pulse and counted as a full discard.
+
+A loss of the line does not move the held frames already committed, because
+their due times are local. They leave at their own times while new frames are
+refused as in section 6.2, and after realignment the frames that follow take
+their playout times from the new received time. A reset of the line receive
+domain alone acts in the same way, since ``line_ok`` falls with it. A reset of
+rst_core clears the buffers and queues with the rest of the core.
 
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
 the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. The gap
@@ -1573,7 +1602,7 @@ Both times lie well inside the 100 us that the requirements allow. When the
 alarm rises, the demapper aborts the frame being written into an egress buffer
 and discards every payload word until the line is in frame again, and each cut
 frame is counted as a squelch discard. The held frames already in the egress
-buffers leave at once (section 6.3). The transmitter sets RDI in the next
+buffers leave at their own times (section 6.3). The transmitter sets RDI in the next
 overhead it sends while ``TX_CONTROL[0]`` is set (section 6.1), and the
 interrupt source LINE_ALARM_SET is raised.
 
@@ -1674,11 +1703,10 @@ receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting wh
                              port delivers 600 bytes (75 words), and 2 entries never filled
 frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
                              the following granted frame filling as the first drains
-egress buffer  4,096 x 72    a held frame at k = 50 waiting 188 us from its arrival to its       3,930         1.04 x
-                             departure, with 1 Gb/s of arrivals behind it, the cap bucket
+egress buffer  4,096 x 72    the oldest frame, held, staying S = 200.4 us, the limit of the     4,096         1.0 x
+                             host rule, with 1 Gb/s of arrivals behind it, the cap bucket
                              depth (3,084 bytes), two frames closed up by the sending frame
-                             FIFO (3,084 bytes), the waiting frame and descriptor words
-                             (section 6.3), 31.4 KB in all
+                             FIFO (3,084 bytes) and the waiting frame (section 6.3)
 ============== ============= ================================================================== ============= =========
 
 The receive FIFO stores at most 510 entries (section 4.2), so 2 of its 512
@@ -2974,7 +3002,6 @@ eg_stamp_ok       1     in        valid with eg_first, the stamp is in range
 eg_playout        18    in        Tp, valid with eg_first
 eg_abort[p]       1     in        one-cycle pulse, drop the frame being written
 sender_now        18    in        sender time, section 6.2
-line_ok           1     in        low makes every held frame due
 eg_free[p]        13    out       free words, registered, one word below the
                                   room of the previous cycle, 0 in reset
 eg_overrun[p]     1     out       one-cycle pulse, a frame found the buffer full
