@@ -472,3 +472,280 @@ runs recorded under ``runs/`` and in the top-level cases.
        (section 9.7).
      - ``tb/vsched/run.sh``, cases release_burst and random_idle_seed_1,
        2 and 5, listed misses
+
+7 Faults in the Revision for Release, Departure Smoothing and Arbitration
+=========================================================================
+
+The revision moves heads into the deadline calendars at one per cycle, stamps
+each header with the time from its departure to its deadline, holds the frames
+of selected flows at the far egress port until a fixed playout delay after
+their deadlines, and keeps a waiting port's guaranteed credit up to three
+maximum frames. Rows R1 to R5 follow the review of the revision in the Design
+Review of the Mapper Card Plan, and were fixed in the plan before the
+datasheet was written. Rows R6 to R16 were found afterwards in the datasheet
+sections that carry the revision (sections 2.3, 4.8, 4.9, 5.3, 6.2, 6.3, 9.2,
+12.6 and 12.9), in the budgets that it left as they were (sections 9.4 to
+9.6) and in section 10 of the Mapper Card Host Interface document.
+
+Every case of rows R6 to R16 was worked by hand from the rules as those
+sections state them, and its figures are that arithmetic. The release bound of
+1,100 cycles with grants continuing, the stamp range and resolution for flows
+at k >= 50, H against the latency target at a frame's last word, and the
+credit limit of three maximum frames against finding 6, rows 23 and 24 and the
+credit cases were worked through as well, and no failing case was found for
+them. The credit limit rests on the reference model's measurements of those
+cases, which were read and not run again. The tests named for rows R1, R2, R4
+and R5 were not yet in the repository when this section was written, so no
+result is given for them.
+
+The faults, their fixes and the tests that cover them are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one first-in first-out queue per egress port, a held frame at the
+       head stops everything behind it. Far port 0 carries two held flows at
+       k = 50 and k = 450. A k = 50 frame released at E on a quiet line
+       reaches the head some 118 us before its deadline and has to wait about
+       158 us for D + H. About 17.8 KB of the k = 450 flow queue behind it and
+       leave up to 120 us past their playout times, and every restart of the
+       k = 50 flow from idle shifts the k = 450 flow by about 115 us (13 KB).
+     - serious
+     - A queue for each held flow, up to ten, beside the shared first-in
+       first-out queue in a 32 KiB buffer. The port sends the due held frame
+       with the earliest playout time and starts a shared frame only when no
+       held frame falls due before it ends (section 6.3).
+     - top_hold case of a held k = 50 flow starting from idle beside a held
+       k = 450 flow on one port, ``make long-hold-mix`` at full length, and
+       ``tb/vegress``
+   * - R2
+     - A stamp holding D in 32-cycle units modulo 1,024 wraps every 32,768
+       cycles, while a receiver that takes the sender's time from the frame
+       count wraps every 256,000. At each wrap of the frame count the
+       receiver's time moves 6,144 cycles (49 us) against the stamps, so held
+       flows jump by multiples of 16.4 us every 2 ms, and a frame more than
+       139 us late reads as early and is held again.
+     - serious
+     - The stamp is the signed time from the header's own departure to D. The
+       receiver adds it to the received position of the header word, and no
+       absolute time is carried (sections 4.9 and 6.2).
+     - ``tb/vstamp``, and top_hold cases across several wraps of the frame
+       count and of the received time with a held k = 500 flow, and with a
+       stamp far out of range
+   * - R3
+     - With T(k) rounded up, T(500) = 1,048,587 and the scheduler serves
+       0.49 ppm less than the policer admits, so a full-port queue grows by
+       61 bytes per second for as long as it runs.
+     - serious
+     - None needed in the datasheet, which already rounds T(k) down and keeps
+       20 fraction bits in F (section 4.7). The plan's text was corrected.
+     - ``make -C model test``, case finding3_scheduler_never_slower over every
+       k from 1 to 500 (passes on dab0d52)
+   * - R4
+     - The latency budget with the release term reaches about 45 to 47 us at a
+       frame's last word, so a frame within budget can be complete at the far
+       end about 52 us after D. With H = 40 us such a k = 500 frame leaves 10
+       to 12 us behind its steady slot, and a 100 ms window holds 8,105
+       frames, 2,090 bytes short.
+     - serious
+     - H is derived from the latency target at the frame's last word and the
+       receive path to the egress commit, 6,500 cycles (52 us), and the
+       buffer is sized with that H (sections 6.2 and 9.2).
+     - ``make long-hold-loaded``, a held k = 500 flow with the sender loaded
+       to its lateness bound by the other ports, which must show no held
+       frame past its playout time
+   * - R5
+     - At k = 494 with 1,522-byte frames, 8,008.994 frames fall in a 100 ms
+       window after the 10 ppm margin and the rounding of T(k). A window that
+       opens in the wrong 73 ns of a frame period holds 8,008 frames, 1,664
+       bytes short, with no spread of departures at all. At k = 489 the
+       shortfall is 1,566 bytes. None of the five test rates shows this.
+     - serious
+     - The target stays. The model scans every k and L for the pairs that
+       miss in some phase, the datasheet keeps the arithmetic, and k = 494
+       joins the full-length runs as a listed miss.
+     - the model's window scan (``make test-model``), and
+       ``make long-window`` at k = 494, expected to miss with its arithmetic
+   * - R6
+     - Rule 2 of section 6.3 starves the shared queue. Port 0 carries a held
+       flow at k = 250 and an unheld flow at k = 10, both of 1,522-byte
+       frames. The held frames fall due every 3,084 byte times and take 1,542
+       on the wire, so the MAC never sees more than 1,542 byte times before
+       the next held frame is due, and a 1,522-byte shared frame needs
+       Ls + 32 = 1,554. It never starts. Space is reclaimed in arrival order,
+       so the buffer fills behind it in about 0.5 ms, and frames of both flows
+       are discarded from then on. A maximum shared frame starves beside any
+       held flow from k = 250 up, beside a held k = 100 flow of frames up to
+       368 bytes, beside a held k = 50 flow of frames up to 152 bytes, and
+       behind five held k = 50 flows of maximum frames with evenly spaced
+       deadlines. On a fully booked port the guard also loses service. Beside
+       a held k = 100 flow, each gap of 6,168 byte times takes three maximum
+       shared frames, and an unheld k = 400 flow needs four.
+     - serious
+     - Bound the deferral. A shared head that has been passed over for one
+       maximum frame time (1,542 byte times) starts at the next moment when
+       no held head is due. A held frame can then wait for one shared frame
+       (12.3 us), which sections 6.3 and 9.2 must carry, together with the
+       spread it adds to held flows that share a port with unheld flows.
+     - none yet
+   * - R7
+     - Section 9.2 sizes the buffer with one frame time of blocking, but a
+       held frame waits for every held frame due before it. Port 0 has ten
+       held flows at k = 50. Flow X (1,522-byte frames) wakes at t = 0 on an
+       idle port, and nine flows of 1,250-byte frames wake with it on the four
+       ingress ports and are admitted 0.2 to 21.5 us later. Their deadlines
+       (101.8 to 123.1 us) all precede X's (123.4 us), but X leaves the
+       sender first. At the far port the nine frames are due from 153.8 us and
+       leave back to back until 245.2 us, so X, due at 175.4 us, is sent from
+       245.2 to 257.6 us. No space behind X is reclaimed for 257 us, in which
+       the port receives 1 Gb/s, about 4,010 words. A 1,250-byte frame needs
+       162 free words to start, so a conforming frame is discarded before X
+       has left, and the bursts that section 9.2 adds make the shortfall
+       about 770 words larger. With ten held flows due together the blocking
+       reaches ten frames (123 us), and the method of section 9.2 then needs
+       about 45 KB.
+     - serious
+     - Not settled. The time a held frame stays must include the wait behind
+       the other held frames of its port, up to one frame of each held flow.
+       With arrival-order reclaim, 32 KiB then holds the derivation for at
+       most two held flows on a port. Either the host rule is cut to that, or
+       space is reclaimed frame by frame and the need is derived again from
+       the frames actually stored.
+     - none yet
+   * - R8
+     - A held frame with a barrier can stop its port for good. Flows f and g
+       at k = 100 go to port 0 without the hold bit, and the host sets f's
+       hold bit. The next frame B of f arrives with a barrier while g's frame
+       S, which arrived just before it, waits behind the frame on the wire.
+       The line is lost, so every held frame counts as due. Rule 1 of section
+       6.3 picks B, which may not start while S is queued, and rule 2 is
+       never reached, so S does not start either. B stays due when the line
+       returns, the port sends nothing more, and once its buffer is full every
+       frame for port 0 is discarded until a core reset. The same happens
+       with the line up whenever a barrier frame is due at its commit (a stamp
+       out of range, a frame later than H, or a small ``HOLD_DELAY``).
+     - serious
+     - A head whose barrier is still in force counts as not due in rule 1 and
+       is left out of the look-ahead of rule 2, so the shared queue drains
+       first. The demapper clears the flow's bit only when the barrier frame
+       is written into the buffer, not when the frame is refused or cut, so a
+       later held frame cannot pass an unheld frame still queued.
+     - none yet
+   * - R9
+     - After a short line loss the held frames still queued are timed in the
+       wrong time base. Port 0 has ten held flows at k = 50 of 1,522-byte
+       frames, so about 14 held frames are stored, which take 173 us to send.
+       The line loses alignment with the clock running, and line_ok is low for
+       8 to 16.3 us (section 8), in which the MAC sends at most two frames.
+       When line_ok rises, a queued frame is due again only by sender_now
+       against its Tp, and sender_now now follows the new alignment. The count
+       n has not advanced for the line frames missed while out of frame, so
+       the new time lags by 1,000 cycles per missed line frame, and the queued
+       frames leave 8 to 16 us after their playout times, about 25 us or more
+       after a clock loss. If n starts again at in-frame, which section 6.2
+       allows, they can wait up to 2^17 cycles (1.05 ms), the buffer fills
+       behind them in about 0.26 ms, and conforming frames are discarded.
+     - serious
+     - Decide each held frame's due time once, at its commit, as a local core
+       cycle (the commit cycle plus Tp less sender_now), so that no later jump
+       of sender_now can move it. The clock offset moves such a time by less
+       than 0.01 cycles in 1 ms. Frames committed before line_ok fell stay
+       due until they are sent.
+     - none yet. The top_hold case of line loss and realignment shows it only
+       if held frames stay queued behind their heads across an outage
+       shorter than the drain of the buffer.
+   * - R10
+     - Section 9.4 still adds its terms up to 28.81 us without the release
+       pipeline, which section 4.8 now allows 1,100 cycles (8.8 us) after the
+       granule boundary. The sum is 37.61 us, the room left for the credit
+       term falls from 21.2 to 12.4 us, and the row of one k = 499 and one
+       k = 1 flow comes to 49.9 us. The spread S of section 9.5 still uses
+       28.8 us. The full-length starvation run checks every frame against
+       28.81 us (``tb/top/long/run.py``), so a design that meets the new bound
+       can be reported as a miss.
+     - minor
+     - Carry the 8.80 us term in section 9.4, the 37.61 us sum in section 9.5
+       and in the limit of the starvation run.
+     - ``make long-port-starvation``, once its limit follows section 9.4
+   * - R11
+     - Section 9.6 still lists the egress storage as 2,048 x 72, 8 blocks per
+       port. At 4,096 x 72 a port takes 16 blocks, the demapper and egress row
+       66 blocks against its budget of 32, and the total 146 of the 208
+       blocks, 10 above the requirements' estimate of 136.
+     - minor
+     - Update the table and record the excess over the estimate.
+     - the block count after placement of the next full run
+   * - R12
+     - The host rule of at most ten held flows per port does not prevent
+       ``HOLD_QUEUE_FULL``. Port 0 has ten held flows at k = 50, and the host
+       replaces one of them by a new flow with the rate-change procedure. The
+       old flow's last frames keep its queue bound until their playout times,
+       up to P + H (175 us) after they arrive, so the new flow's first frames
+       find no free queue, go to the shared queue unheld and leave up to
+       175 us early, more than one frame of the window at k = 50. The order of
+       the flow across the fallback is then not kept either.
+     - minor
+     - The host rule counts a flow as held until H plus one frame time (about
+       176 us at k = 50) after its hold bit is cleared, and section 6.3 and
+       the host interface document say so.
+     - none yet
+   * - R13
+     - ``HOLD_DELAY`` accepts up to 65,535 cycles (524 us), but the buffer rule
+       of section 6.3 holds only up to about 7,900 cycles, the 6,500 plus the
+       1.4 KB margin at 1 Gb/s. With H = 20,000 cycles (160 us), a held k = 50
+       frame beside 450 steps of unheld traffic stays up to 296 us, and about
+       43 KB arrive against 32 KiB.
+     - minor
+     - State the largest H that the buffer rule allows, derived again with
+       row R7, or limit the register to it.
+     - none yet
+   * - R14
+     - A change of the hold bit moves a flow by up to H plus one frame time,
+       and section 9.5 counts every 100 ms window within one period of
+       constant contract, which a hold-bit change does not end. Setting the
+       bit of a k = 50 flow moves its departures about 170 us later (2.1 KB),
+       and of a k = 500 flow alone on its port about 55 us (6.9 KB), so every
+       window across the change misses by more than one frame.
+     - minor
+     - Leave windows that span a hold-bit change out of the target, as those
+       that span a rate change, or list the miss in section 9.7.
+     - ``make long-window``, case with the hold bit set under traffic at
+       k = 50, which must expect the miss in the windows across the change
+   * - R15
+     - Section 6.2 gives Tr = 1,000 n + 8 + floor(64 w / 20) modulo 2^18 with
+       n counted from any origin. A count n narrower than 15 bits breaks it,
+       because 1,000 x 2^b is a multiple of 2^18 only from b = 15 up. An 8-bit
+       n, as wide as the frame count that the overhead carries, makes Tr jump
+       by 6,144 cycles (49 us) every 256 line frames, the fault of row R2.
+     - minor
+     - Define Tr as an 18-bit count that advances by 1,000 at each
+       ``dw_frame_start`` and by the word offsets within the frame, so that no
+       width of n enters.
+     - the top_hold wrap case of row R2 for an 8-bit count, none yet for wider
+       ones
+   * - R16
+     - The latency target is taken at the line output of the sending card
+       (section 9.4). A held frame leaves the far egress port at D + H plus the
+       line transit, at least 52 us after D by design, so under a reading of
+       the target at the far egress port every held frame misses it. The
+       datasheet does not say which reading applies to held flows.
+     - minor
+     - State in section 9.4 that the target applies at the sending line output,
+       and give the drop-direction delay of a held flow, D + H plus the transit
+       and the frame on the wire.
+     - none, a statement of the datasheet
+
+The same review of the revision noted three minor points. The 4.6 ppm
+oscillator offset costs a further 57 bytes per window at k = 500 and belongs
+in the window arithmetic. The EBR estimate rises above the requirements'
+figure, which row R11 puts at 146 blocks. A hold-bit change under traffic can
+move a flow by up to H plus one frame time, which section 6.3 states and row
+R14 prices in the window.
