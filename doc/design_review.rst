@@ -613,12 +613,15 @@ following table.
        reaches ten frames (123 us), and the method of section 9.2 then needs
        about 45 KB.
      - serious
-     - Not settled. The time a held frame stays must include the wait behind
-       the other held frames of its port, up to one frame of each held flow.
-       With arrival-order reclaim, 32 KiB then holds the derivation for at
-       most two held flows on a port. Either the host rule is cut to that, or
-       space is reclaimed frame by frame and the need is derived again from
-       the frames actually stored.
+     - The stay rule of section 6.3. The oldest frame stays at most
+       S = P(k_min) + H + (n + 1) x 12.34 us, which covers one frame of each
+       other held flow, one frame on the wire or one deferred shared frame and
+       its own wire time, and S must not exceed 200.4 us for the 32 KiB with
+       arrival-order reclaim. With H at 52 us that allows six held flows at
+       k >= 100 on a port or one at k >= 50. The case of row R1, two held
+       flows at k = 50 and k = 450, exceeds it by 1.5 KB in the worst
+       coincidence of bursts and is listed in section 9.7. Reclaiming space
+       frame by frame would lift the limit and is not done.
      - none yet
    * - R8
      - A held frame with a barrier can stop its port for good. Flows f and g
