@@ -1446,23 +1446,27 @@ keeps it whatever the line does afterwards.
 
 When the MAC can start a frame after its gap, the port chooses as follows.
 
-1. If any held queue head is due, the due head with the earliest Tp starts.
-2. Otherwise the head of the shared queue, of length Ls, starts if no held
-   queue head falls due within Ls + 32 byte times, or if it has already been
-   passed over for 1,542 byte times. Ls + 32 is the Ls + 20 byte times of the
-   frame on the wire with its preamble and gap, and 12 byte times that cover
-   the registered comparison of the held heads against the time.
+1. A shared queue head that has been passed over for 1,542 byte times
+   starts.
+2. Otherwise, if any held queue head is due, the due head with the earliest
+   due time starts.
+3. Otherwise the shared queue head, of length Ls, starts if no held queue head
+   falls due within Ls + 20 - 32 byte times.
 
 A held head with a barrier counts as neither due nor falling due until its
-barrier clears.
+barrier clears. Rule 3 lets a shared frame delay a held frame by up to 32 byte
+times, which covers the floor of the stamp and the jitter of sender_now, so
+that on a fully booked port the shared frames fill the gaps between held
+frames exactly. Four maximum frames of an unheld flow at k = 400 fill the
+6,168 byte times between the maximum frames of a held flow at k = 100, for
+example, and any idle time on such a port would be lost for good.
 
 A held frame therefore waits only for the frame already on the wire, for
-other held frames due before it and, after a shared frame has been passed
-over for a maximum frame time, for that shared frame. Without such meetings a
-held flow leaves the port at a fixed offset from its deadlines. The deferral
-limit keeps the shared queue served when held frames fall due closer together
-than a maximum shared frame, as a held flow at k = 250 of maximum frames does,
-and on a fully booked port. A held frame that is already due when its
+other held frames due before it, for up to 32 byte times of a shared frame
+and, after a shared frame has been passed over for a maximum frame time, for
+that shared frame. Without such meetings a held flow leaves the port at a fixed
+offset from its deadlines. The deferral limit keeps the shared queue served
+when the gaps between held frames do not fit its frames. A held frame that is already due when its
 last word is committed is sent at once and counted in ``HELD_LATE``. A held
 frame with a barrier does not start while the shared queue holds a frame that
 arrived before it, so a flow whose hold bit is set under traffic is never
