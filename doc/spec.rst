@@ -1466,9 +1466,11 @@ other held frames due before it, for up to 32 byte times of a shared frame
 and, after a shared frame has been passed over for a maximum frame time, for
 that shared frame. Without such meetings a held flow leaves the port at a fixed
 offset from its deadlines. The deferral limit keeps the shared queue served
-when the gaps between held frames do not fit its frames. A held frame that is already due when its
-last word is committed is sent at once and counted in ``HELD_LATE``. A held
-frame with a barrier does not start while the shared queue holds a frame that
+when the gaps between held frames do not fit its frames.
+
+A held frame whose Tp is already earlier than sender_now when its last word is
+committed is due at once and counted in ``HELD_LATE``. A held frame with a
+barrier does not start while the shared queue holds a frame that
 arrived before it, so a flow whose hold bit is set under traffic is never
 reordered. A change of the hold bit in either direction can move the flow by
 up to H plus one frame time.
