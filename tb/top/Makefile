@@ -7,6 +7,8 @@ VERILATOR  ?= verilator
 SECONDS    ?= 300
 # Files that stand in for rtl/ files of the same name, and extra files
 OVERRIDES  ?=
+# Further Verilator options (--coverage-line for make coverage)
+VEXTRA     ?=
 
 ROOT       := $(abspath ../..)
 OUT        := $(abspath $(BUILD))
@@ -21,7 +23,7 @@ RTL        := $(filter-out $(addprefix $(ROOT)/rtl/,$(notdir $(OVERRIDES))), \
 
 VFLAGS := --cc --exe --build --timing --timescale 1ns/1fs --pins-inout-enables \
           --top-module mapper_top -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-          -Wno-MULTITOP -j $(JOBS) -Mdir $(OUT)/obj -o top_tb \
+          -Wno-MULTITOP -j $(JOBS) -Mdir $(OUT)/obj -o top_tb $(VEXTRA) \
           -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/src -I$(abspath .)" \
           -LDFLAGS "$(MODEL_OUT)/libmapper_model.a"
 

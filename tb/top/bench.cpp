@@ -45,7 +45,7 @@ constexpr uint16_t kStrayFills    = 0x0326;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "loss"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write"};
 
 std::string record_directory;
 
@@ -291,6 +291,10 @@ void Bench::build_stimulus()
             if (port < 0 || port > 3)
                 options.fail("loss: port out of range");
             scoreboard_->allow_loss(port);
+        } else if (keyword == "write") {
+            options.only({"at", "value"});
+            (void)options.word(0);
+            (void)options.number("value", 0, true);
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
@@ -571,6 +575,11 @@ void Bench::start_traffic()
             const uint64_t length = options.number("length", 1000);
             timed_.push_back(Timed{options.number("at", 0, true),
                                    [this, bit, length]() { soft_reset(bit, length); }});
+        } else if (keyword == "write") {
+            const uint16_t address = uint16_t(options.word(0));
+            const uint32_t value = uint32_t(options.number("value", 0, true));
+            timed_.push_back(Timed{options.number("at", 0),
+                                   [this, address, value]() { spi_->write(address, value); }});
         } else if (keyword == "sram_error") {
             options.only({"at", "target", "bits"});
             const bool descriptor = options.text("target", "data") == "descriptor";

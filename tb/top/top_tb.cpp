@@ -13,8 +13,13 @@
 
 #include "bench.h"
 #include "selftest.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
+
+std::string coverage_directory;
 
 struct Child {
     pid_t       pid = 0;
@@ -41,6 +46,16 @@ std::string base_name(const std::string& path)
         bench::Bench bench(path);
         passed = bench.run();
         line = passed ? bench.summary() : bench.report().first();
+#if VM_COVERAGE
+        // The child leaves by _exit, so its counts are written here.
+        if (!coverage_directory.empty()) {
+            std::string name = base_name(path);
+            if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0)
+                name.resize(name.size() - 4);
+            Verilated::threadContextp()->coveragep()->write(coverage_directory + "/" + name +
+                                                            ".dat");
+        }
+#endif
     } catch (const std::exception& error) {
         line = error.what();
     }
@@ -53,7 +68,8 @@ std::string base_name(const std::string& path)
 
 void usage()
 {
-    std::fprintf(stderr, "usage: top_tb [-j JOBS] [-t SECONDS] [-r DIRECTORY] CASE... | top_tb --selftest\n");
+    std::fprintf(stderr, "usage: top_tb [-j JOBS] [-t SECONDS] [-r DIRECTORY] [-c DIRECTORY] CASE... | "
+                         "top_tb --selftest\n");
 }
 
 }  // namespace
@@ -73,12 +89,21 @@ int main(int argc, char** argv)
             seconds = unsigned(std::atoi(argv[++index]));
         else if (std::strcmp(argv[index], "-r") == 0 && index + 1 < argc)
             bench::set_record_directory(argv[++index]);
+        else if (std::strcmp(argv[index], "-c") == 0 && index + 1 < argc)
+            coverage_directory = argv[++index];
         else if (argv[index][0] == '-') {
             usage();
             return 2;
         } else
             paths.push_back(argv[index]);
     }
+#if !VM_COVERAGE
+    if (!coverage_directory.empty()) {
+        std::fprintf(stderr, "top_tb: -c needs a bench built with --coverage-line\n");
+        std::printf("0 passed, 1 failed\n");
+        return 1;
+    }
+#endif
     if (paths.empty()) {
         usage();
         std::printf("0 passed, 1 failed\n");
