@@ -32,11 +32,12 @@ module sched_bucket #(
     // =======================================================================
     // Fill per cycle
     // =======================================================================
-    reg  [29:0] fill;
+    wire [29:0] fill;
+    reg         full;
 
     generate
         if (FIXED_RATE != 0) begin : g_fixed
-            always @* fill = {1'b0, FULL_PORT};
+            assign fill = {1'b0, FULL_PORT};
         end else begin : g_rate
             // A new rate is multiplied out one bit per cycle, low bit first,
             // while the fill stops for those 10 cycles. The held cycles in
@@ -113,14 +114,9 @@ module sched_bucket #(
                 else
                     rate_changed <= rate != rate_in;
 
-            always @* begin
-                if (busy)
-                    fill = 30'd0;
-                else if (catch_up != 4'd0)
-                    fill = {increment, 1'b0};
-                else
-                    fill = {1'b0, increment};
-            end
+            assign fill = busy                ? 30'd0 :
+                          catch_up != 4'd0    ? {increment, 1'b0} :
+                                                {1'b0, increment};
         end
     endgenerate
 
@@ -147,7 +143,6 @@ module sched_bucket #(
     reg  [2:0]  bytes;
     reg  signed [11:0] delta;
     reg  signed [11:0] charge_back;
-    reg         full;
     reg  signed [LEVEL_WIDTH-1:0] room;
     reg  signed [LEVEL_WIDTH-1:0] above;
 

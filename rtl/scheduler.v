@@ -738,7 +738,11 @@ module scheduler (
     end
 
     wire stage_drop    = stage_valid & stage_settled & (stage_void | ((gr_valid | taken) & stage_of_grant));
+    reg         target_was_empty;
+    wire        unlink_now = (state == S_UNLINK);
+    wire        link_empty_now = (state == S_TAIL_WAIT) & target_was_empty;
     reg  grant_go;
+    wire start_grant   = idle & grant_go;
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             grant_go <= 1'b0;
@@ -761,7 +765,6 @@ module scheduler (
 
     wire scan_go       = scan_ready & ~scan_settling;
 
-    wire start_grant   = idle & grant_go;
     wire start_head    = idle & ~grant_go & head_go;
     wire start_drop    = idle & ~grant_go & stage_drop;
     wire idle_free     = idle & ~grant_go & ~stage_valid;
@@ -874,7 +877,6 @@ module scheduler (
     reg  [9:0]  unlink_after;
     reg  [9:0]  unlink_before;
     reg  [9:0]  cand_read_flow;
-    wire        unlink_now = (state == S_UNLINK);
 
     always @(posedge clk)
         if (state == S_UNLINK)
@@ -898,11 +900,9 @@ module scheduler (
     // is written one cycle later from the registered test
     // The occupancy of a deadline granule, from its map word, is registered
     // in the check
-    reg         target_was_empty;
     wire        target_occupied = |(map_q & target_bit);
     wire        target_empty_now = (target_kind == LIST_DEADLINE) ? ~target_occupied : target_empty;
     wire        link_now       = (state == S_HEAD_CHECK & ~present & ~op_remove) | (state == S_LINK_CHECK);
-    wire        link_empty_now = (state == S_TAIL_WAIT) & target_was_empty;
     wire        link_done      = link_empty_now | (state == S_TAIL_WRITE);
     wire        link_deadline  = link_done & (target_kind == LIST_DEADLINE);
 
