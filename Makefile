@@ -16,13 +16,14 @@ STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
 .PHONY: ci ci-stages lint test test-model test-units test-top synth pack pnr pnr-seeds release \
-        model check-constraints check-flow check-hold check-cdc faults clean
+        model check-constraints check-flow check-hold check-cdc faults clean coverage netlist-smoke \
+        four-state
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 CI_STAGES := lint check-constraints check-flow check-hold check-cdc test-model test-units \
-             test-top pack faults
+             test-top pack faults four-state
 
 # Each stage leaves its verdict in $(B)/ci, which .ci/run counts.
 ci:
@@ -111,10 +112,11 @@ model:
 	$(MAKE) -C murphi all BUILD=$(B)/murphi
 
 # Every full-size result from committed files: models, tests, synthesis, place
-# and route on four seeds and the full-length runs. It fails while any of them
-# fails or is pending.
+# and route on four seeds, the full-length runs, line coverage, the netlist
+# smoke test and the four-state run. It fails while any of them fails or is
+# pending.
 release:
-	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS)
+	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS) coverage netlist-smoke four-state
 
 # Every seed runs in parallel. The release rule is that the committed seed
 # (SEED) and at least one other meet every clock and hold; every seed is
@@ -135,6 +137,30 @@ pnr-seeds: synth
 
 clean:
 	rm -rf $(B)
+
+# ---------------------------------------------------------------------------
+# Release checks of the testbench and the netlist
+# ---------------------------------------------------------------------------
+TOP_CASES := $(sort $(wildcard tests/cases/top_*.txt))
+
+# Line coverage of rtl/ by every top-level case, held against the explained
+# blocks in tests/coverage_explained.txt
+coverage:
+	$(MAKE) -C tb/top all BUILD=$(B)/coverage/top JOBS=$(JOBS) VEXTRA=--coverage-line
+	rm -rf $(B)/coverage/counts
+	mkdir -p $(B)/coverage/counts
+	python3 scripts/expect.py top -- $(B)/coverage/top/obj/top_tb -j $(JOBS) -t 600 \
+	    -c $(B)/coverage/counts $(TOP_CASES)
+	python3 scripts/coverage.py --rtl rtl --counts $(B)/coverage/counts \
+	    --explained tests/coverage_explained.txt --report $(B)/coverage/report.txt $(TOP_CASES)
+
+# top_basic on the netlist of flow/synth.tcl, in lockstep with the RTL
+netlist-smoke: synth
+	$(MAKE) -C tb/netlist run BUILD=$(B)/netlist NETLIST=$(B)/synth/mapper.json JOBS=$(JOBS)
+
+# Icarus run through every reset, with a planted register without reset
+four-state:
+	tb/fourstate/four_state.sh $(B)/fourstate
 
 # ---------------------------------------------------------------------------
 # Full-length runs (release, outside CI)
