@@ -1,15 +1,10 @@
 // ===========================================================================
 // dp16kd.v : behavioural DP16KD block RAM for netlist simulation
 // ===========================================================================
-// The array is 1,024 words of 18 bits, each two 9-bit bytes, loaded from
-// INITVAL_00 to INITVAL_3F (16 words of 20 bits each, 18 used). Widths of 9,
-// 18 and 36 bits use the whole byte. Widths of 1, 2 and 4 bits use the 16
-// data bits of a word only, so they meet the wider widths in no fixed bit;
-// the model refuses two ports of different width for that reason. The 36-bit
-// mode writes through port A and reads through port B, with the lower 18
-// bits on DIA and DOA. In the 18 and 36-bit modes the low address bits are
-// byte write enables. Only the settings that the design's netlist uses are
-// modelled, and any other stops the run at time zero.
+// Only the settings that the design's netlist uses are modelled, and any
+// other stops the run at time zero. Widths below 9 bits use the 16 data bits
+// of a word and so share no fixed bit with the wider widths, which is why
+// the two ports of a block must have the same width.
 module DP16KD (
     input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
     input  DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -252,7 +247,8 @@ module DP16KD (
             port_a <= 18'd0;
         else if (CEA && select_a) begin
             if (WIDE) begin
-                // 512 words of 36 bits, byte enables on ADA[3:0]
+                // 512 words of 36 bits, the lower half on DIA and DOA, byte
+                // enables on ADA[3:0]
                 if (WEA) begin
                     if (addr_a[0]) words[{addr_a[13:5], 1'b0}][8:0]  <= data_a[8:0];
                     if (addr_a[1]) words[{addr_a[13:5], 1'b0}][17:9] <= data_a[17:9];
