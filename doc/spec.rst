@@ -3142,8 +3142,9 @@ flow, and shows each count and one interrupt event per count.
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 16 cases, and every case passes
-(``make test-top`` on e73dd1f). The worst lateness of each case lies between
+Verilator against the reference model in 20 cases. Nineteen pass, and
+top_cov_stats_bytes is a listed miss (section 13.5) (``make test-top`` on
+c2eddac). The worst lateness of each case lies between
 1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
 is in the card when an SRAM reset ends is held to that bound plus the length
 of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
@@ -3220,3 +3221,238 @@ long-window            bytes in every 100 ms window starting in the first    250
                        150 ms at k = 2, 10, 100, 250 and 500, with the
                        other ports 30 ms on and 30 ms off
 ====================== ===================================================== ====================
+
+13.5 Line coverage
+------------------
+
+``make coverage`` builds the top-level testbench with Verilator line
+coverage (``--coverage-line``) and runs every case in
+``tests/cases/top_*.txt``, the listed misses included. Each case writes its
+own counts, and ``scripts/coverage.py`` adds them up over the cases and over
+the instances of a module. A line of ``rtl/*.v`` is covered when every
+coverage point on it has counted, which is how ``verilator_coverage``
+counts it, so a line with an untaken branch or ternary arm is uncovered.
+Lines without a coverage point, such as declarations and unconditional
+continuous assignments, are not counted. Runs of uncovered lines form
+blocks, and every block has an entry with its reason in
+``tests/coverage_explained.txt``, matched by file, number of lines and the
+text of its first line, so that an entry follows its block when lines move.
+The target fails below 90 %, on a block without an entry and on an entry
+without its block. After every run the script repeats the analysis with an
+entry added, with one entry left out and with a minimum of 100 %, and fails
+unless each of these fails. The report in ``build/coverage/report.txt`` lists
+every uncovered line with the kinds of its points that never counted.
+
+Three files are left out of the figure, as the following table shows. The
+simulation-only overflow messages of ``flow_stats.v`` and ``scheduler.v``
+are counted, and their lines are explained as uncovered.
+
+============= ====== ==========================================================
+File          Lines  Reason
+============= ====== ==========================================================
+rate_rom.v    513    the table of scripts/gen_rate_rom.py, an initial block that
+                     runs once at time zero in every case
+crc16.v       22     constant functions that form the XOR masks at elaboration
+                     and never run in simulation
+secded72.v    0      continuous assignments only, which carry no coverage point
+============= ====== ==========================================================
+
+Four top-level cases were written for coverage. They are listed in the
+following table, and they use the bench's ``write`` command for the
+registers that the scoreboard does not follow.
+
+========================= ===================================================
+Case                      Content
+========================= ===================================================
+top_cov_registers         every register block read and written under
+                          traffic: scratch, interrupt enable, a bus error and
+                          its clear, MDIO write and read frames and a refused
+                          command, table read-back, a flow record read,
+                          PORT_RATE, statistics, SRAM counters, scheduler and
+                          line registers, egress port counters
+top_cov_paths             last words of 3, 5 and 7 bytes, a flow refused for
+                          an overbooked port, a region move refused while the
+                          flow has a frame queued, a full ring, a disabled
+                          route, unknown command codes, k above 500, a frame
+                          of 2,100 bytes, lanes early against lane 0, unused
+                          addresses
+top_cov_sweep             flow, statistics and table accesses inside the
+                          clearing sweeps after three core resets
+top_cov_stats_bytes       layer 1 byte count of the per-flow statistics,
+                          a listed miss (below)
+========================= ===================================================
+
+The coverage cases found one fault. The flow state engine sends a length of
+1 in ``st_length`` with every admission event, where section 12.12 gives L,
+so CONFORM_BYTES counts 21 bytes per frame (105 for five frames of 100
+bytes, where 600 is due), and POLICED_BYTES takes the same path. The case stays as a listed miss in
+``tests/known_misses.txt`` until the engine is corrected. The queue
+manager's statistics input of ``flow_stats`` is never used, because the
+queue manager ties its ``st_valid`` low, and the flush input of four of the
+five ``qm_fifo`` instances is tied low.
+
+The result on commit c2eddac (``make coverage``, 1.7 minutes on four cores
+with the build of the coverage bench) is listed in the following table by
+module. The executed column counts the lines on which at least one point
+counted.
+
+================ ======= ======= ======= ========
+Module           Covered Lines   Percent Executed
+================ ======= ======= ======= ========
+bus_stage        12      12      100.00  12
+cdc_fifo         46      47      97.87   47
+clock_reset      55      55      100.00  55
+crc32            6       6       100.00  6
+demapper         305     316     96.52   308
+egress_port      124     128     96.88   126
+encapsulator     151     151     100.00  151
+flow_engine      657     681     96.48   667
+flow_stats       140     153     91.50   147
+host_if          126     126     100.00  126
+ingress          491     504     97.42   499
+line_rx          267     284     94.01   275
+line_tx          82      82      100.00  82
+mac_rx           103     113     91.15   106
+mapper_top       3       3       100.00  3
+mdio_master      96      96      100.00  96
+qm_fifo          28      35      80.00   35
+queue_manager    291     293     99.32   292
+rate_rom         2       2       100.00  2
+reset_sync       4       4       100.00  4
+rgmii_rx_io      7       7       100.00  7
+rgmii_tx_io      9       9       100.00  9
+rx_fifo          92      92      100.00  92
+sched_bucket     79      84      94.05   81
+sched_link_ram   8       8       100.00  8
+sched_place      29      29      100.00  29
+sched_ram        5       5       100.00  5
+scheduler        701     738     94.99   712
+spi_slave        46      47      97.87   47
+sram_ctrl        286     293     97.61   288
+sync_bits        3       3       100.00  3
+total            4,254   4,406   96.55   4,320
+================ ======= ======= ======= ========
+
+The 63 uncovered blocks are explained in ``tests/coverage_explained.txt``.
+Most of them need a fault that the bench's models cannot produce (a header
+with a good CRC and a bad length, a malformed preamble, an egress FIFO
+overrun, a lost frame boundary in a receive FIFO, a flow stop of more than
+2,047 frames) or an SPI access faster than SPI allows. Toggle, expression and FSM coverage were not measured.
+
+13.6 Netlist smoke test
+-----------------------
+
+``make netlist-smoke`` takes the netlist that ``flow/synth.tcl`` writes
+after ``synth_ecp5``, converts it to Verilog with Yosys and simulates it in
+Verilator 5.046 on the ECP5 cell models that Yosys installs:
+``common_sim.vh`` (LUT4, TRELLIS_FF, TRELLIS_DPR16X4), ``ccu2c_sim.vh`` and,
+for the three tri-state buffers of the netlist, ``simcells.v``. Yosys
+installs only a black box of DP16KD, so ``tb/netlist/dp16kd.v`` models the
+settings that the netlist uses: equal widths of 1, 2, 4, 9 or 18 bits on
+both ports, the 36-bit pseudo dual-port mode, no output register, the
+NORMAL and READBEFOREWRITE write modes and either reset mode. Any other
+setting stops the run at time zero. The installed TRELLIS_IO model tests T
+against z, which Verilator cannot simulate on a top-level pin, so
+``tb/netlist/trellis_io.v`` replaces it. The clock and DDR primitives that
+the RTL instantiates keep the models of ``tb/prims/ecp5_prims.v``.
+
+The netlist keeps few of the internal names that the top-level testbench
+reads, because the admission, commit and grant handshakes are absorbed into
+LUTs, so the netlist runs in lockstep with the RTL. The unchanged testbench
+drives the RTL and checks it against the reference model, and at every
+evaluation the netlist receives the same inputs and each of its outputs is
+compared with the RTL's, the ``__out`` half of an inout only where its
+enable is set. The run stops at the first difference. Both models take an
+unknown as 0 (``--x-assign 0 --x-initial 0``). The results are listed in the
+following table.
+
+=============================================== =============================
+Item                                            Result
+=============================================== =============================
+case                                            top_basic, passes
+evaluations with every output equal             1,180,526
+build: synthesis, netlist model, bench          3.7, 12.2 and 1.0 min (3 jobs)
+simulation of top_basic                         36 s
+planted fault: one header CRC LUT of the        caught at 183,010 ns,
+encapsulator with INIT 16'h6996 made 16'h9669   line_tx_data differs
+=============================================== =============================
+
+The figures are from ``make netlist-smoke`` on commit c2eddac. The planted
+fault was run once with the bench of f44e011 on the netlist of 2cb0b56, by
+editing the netlist text by hand. The run checks the pins only and in two
+states, with zero delays, so it shows neither the netlist's internal signals
+nor its timing, and the DP16KD model gives the old data when both ports meet
+on one address. Only top_basic is run.
+
+13.7 Four-state run
+-------------------
+
+``make four-state`` (``tb/fourstate/four_state.sh``) runs the RTL in
+Icarus Verilog with the models of ``tb/prims/ecp5_prims.v`` and the SRAM
+model of the SRAM controller testbench, placed on its balls with 3.25 ns
+clock to pad and 0.5 ns each way. The bench holds ``reset_n`` low for 1 us,
+waits until every domain is out of reset, writes one flow at k = 400 from
+RGMII port 0 to egress port 0 over SPI and sends frames of 64 to 302 bytes
+into port 0 until the end. The line is looped back on a framer clock that
+runs from power-up. Each domain is then reset alone through SOFT_RESET, in
+the order core, sram, rx0 to rx3 and line_rx, and finally all together.
+Each reset is held for 2 us, its release is awaited, and the configuration
+is written again after a core reset.
+
+From the release of the power-up reset to the end, every change of the
+watched outputs is checked for an unknown bit (x or z). The outputs are
+listed in the following table. A data bus is watched only while its enable
+is high, and an open-drain or released pin through a pull-up in the bench.
+
+=========================== ===================================================
+Output                      Watched
+=========================== ===================================================
+rgmii_txc, rgmii_tx_ctl     always
+rgmii_txd                   while TX_CTL of its port is high
+phy_reset_n, mdc            always
+mdio                        always, with a pull-up
+line_tx_data, line_tx_clk   always
+sram_dq output enables      always, at the card's I/O registers
+sram_dq                     while the card drives it, at its I/O registers
+sram_a, sram_clk, sram_we_n always
+spi_miso                    while spi_cs_n is low, with a pull-up
+host_irq_n                  always, with a pull-up
+status_led                  always
+=========================== ===================================================
+
+The SRAM model drives DQ unknown outside its valid window, so DQ is watched
+at the card's I/O registers, not on the pins, and the model's own checks of
+unknown or late address, WE_N and write data count as failures. The
+results on commit c2eddac are listed in the following table.
+
+=============================================== =============================
+Item                                            Result
+=============================================== =============================
+simulated time                                  598 us
+output changes checked                          640,084
+unknown outputs                                 0
+SRAM pin errors                                 0
+frames into port 0, out of egress port 0        212, 88
+line in frame at the end                        yes
+run time, Icarus Verilog 13                     374 s, 7.7 min with the
+                                                planted run
+planted register without reset on status_led    found at 11.1 us
+=============================================== =============================
+
+The planted fault, applied by the script to a copy of ``host_if.v``, removes
+the reset of the LED stretch counter, and the run must report status_led
+unknown. Two faults were found while the run was built and are fixed in
+4d7646b: Icarus rejected signals used before their declaration in
+``scheduler.v`` and ``sched_bucket.v``, and it never ran the
+``always @*`` block that gave the fixed-rate cap buckets their constant
+fill, so the fill stayed unknown and the scheduler granted nothing.
+
+The clock activity monitors of ``clock_reset.v`` reset their toggle counter
+through a synchronizer clocked by the monitored clock, so a receive clock
+that first runs after ``reset_n`` rises never resets its counter. In a
+four-state simulation the count then stays unknown and the domain is never
+released, which a first version of the bench showed with the line clock
+taken from the card's own transmit clock. The device sets every register at
+configuration, so it is not affected, but the run covers only clocks that
+run from power-up. The run does not reset rst_host alone, stop a clock,
+use MDIO or send traffic on ports 1 to 3.

@@ -84,6 +84,7 @@ Times are core cycles after the configuration has been written.
 | `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
 | `loss P [at_least=N] [account=0]` | frames of port P may be lost in its receive FIFO; at the end every frame received on P is held to the count above, and `FIFO_LOST` of P must be at least N (`account=0` leaves out the count, for a port that is reset) |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
+| `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
@@ -138,7 +139,10 @@ build/model/top/obj/top_tb -r build/records tests/cases/long_egress_offset_spec.
 ```
 
 The build fails while a module that `mapper_top` instantiates is missing.
-`OVERRIDES` names files that replace the `rtl/` files of the same name.
+`OVERRIDES` names files that replace the `rtl/` files of the same name, and
+`VEXTRA` adds Verilator options. With `VEXTRA=--coverage-line` the bench
+takes `-c DIRECTORY`, and each case writes its line coverage counts to
+`DIRECTORY/NAME.dat` (`make coverage`).
 
 ## 7 Full-Length Runs
 
