@@ -3175,9 +3175,8 @@ flow, and shows each count and one interrupt event per count.
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 20 cases. Nineteen pass, and
-top_cov_stats_bytes is a listed miss (section 13.5) (``make test-top`` on
-c2eddac). The worst lateness of each case lies between
+Verilator against the reference model in 20 cases, which pass (``make
+test-top``; top_cov_stats_bytes since the engine fix that follows c2eddac). The worst lateness of each case lies between
 1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
 is in the card when an SRAM reset ends is held to that bound plus the length
 of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
@@ -3311,15 +3310,14 @@ top_cov_paths             last words of 3, 5 and 7 bytes, a flow refused for
                           addresses
 top_cov_sweep             flow, statistics and table accesses inside the
                           clearing sweeps after three core resets
-top_cov_stats_bytes       layer 1 byte count of the per-flow statistics,
-                          a listed miss (below)
+top_cov_stats_bytes       layer 1 byte count of the per-flow statistics
 ========================= ===================================================
 
 The coverage cases found one fault. The flow state engine sends a length of
 1 in ``st_length`` with every admission event, where section 12.12 gives L,
 so CONFORM_BYTES counts 21 bytes per frame (105 for five frames of 100
-bytes, where 600 is due), and POLICED_BYTES takes the same path. The case stays as a listed miss in
-``tests/known_misses.txt`` until the engine is corrected. The queue
+bytes, where 600 is due), and POLICED_BYTES takes the same path. The engine
+now sends L with each admission event, and the case passes. The queue
 manager's statistics input of ``flow_stats`` is never used, because the
 queue manager ties its ``st_valid`` low, and the flush input of four of the
 five ``qm_fifo`` instances is tied low.

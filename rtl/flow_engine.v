@@ -1011,7 +1011,7 @@ module flow_engine (
     wire        ev_stat         = (k_admit & ~d_cause3) | (k_commit & ~d_cm_keep)
                                 | (d_fl_stop & n_stop_count != 16'd0);
     wire        ev_stat_admit   = k_admit;
-    wire [15:0] ev_stat_count   = d_fl_stop ? n_stop_count : 16'd1;
+    wire [15:0] ev_stat_count   = d_fl_stop ? n_stop_count : k_admit ? {5'd0, c_length} : 16'd1;
     wire        ev_stop         = d_fl_stop;
     wire        ev_trig         = d_place_head | d_gr_move | d_rw_sched;
     wire [3:0]  ev_trig_kind    = d_rw_sched ? OP_RETIME : OP_HEAD;
