@@ -20,6 +20,7 @@ module scheduler (
     output reg          gr_valid,
     input  wire         gr_ready,
     output reg  [9:0]   gr_flow,
+    output wire [23:0]  gr_deadline,
     input  wire [39:0]  port_rate,
 
     // Encapsulator
@@ -1571,7 +1572,7 @@ module scheduler (
     // The guaranteed bucket is charged only for a grant of the first level
     reg  [1:0]  gr_port;
     reg  [10:0] gr_charge;
-    reg  [31:0] gr_deadline;
+    reg  [31:0] grant_deadline;
     reg         gr_first;
     reg  [8:0]  gr_words;
 
@@ -1581,6 +1582,8 @@ module scheduler (
     wire signed [13:0] guaranteed_state [0:3];
     wire signed [13:0] cap_state        [0:3];
     /* verilator lint_on UNUSEDSIGNAL */
+
+    assign gr_deadline = grant_deadline[23:0];
 
     genvar port;
     generate
@@ -1615,7 +1618,7 @@ module scheduler (
         if (start_grant) begin
             gr_port     <= go_port;
             gr_charge   <= cand_length[go_port] + LAYER1_EXTRA;
-            gr_deadline <= cand_deadline[go_port];
+            grant_deadline <= cand_deadline[go_port];
             gr_first    <= go_first;
             gr_words    <= cand_words[go_port];
         end
@@ -1669,7 +1672,7 @@ module scheduler (
 
     always @(posedge clk) begin
         now_last        <= now;
-        sample_lateness <= now_last - gr_deadline;
+        sample_lateness <= now_last - grant_deadline;
         sample_port     <= gr_port;
         judge_lateness  <= sample_lateness;
         judge_port      <= sample_port;

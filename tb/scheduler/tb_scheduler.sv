@@ -29,6 +29,7 @@ module tb_scheduler;
     logic        gr_valid;
     logic        gr_ready = 1'b1;
     logic [9:0]  gr_flow;
+    logic [23:0] gr_deadline;
     logic [39:0] port_rate = '0;
     logic        enc_start = 1'b0;
     logic [7:0]  bus_addr = '0;
