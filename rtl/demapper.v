@@ -20,15 +20,24 @@ module demapper (
     output reg           eg_last,
     output reg  [10:0]   eg_length,
     output reg           eg_errored,
+    output reg  [9:0]    eg_flow,
+    output reg           eg_hold,
+    output reg           eg_barrier,
+    output reg           eg_stamp_ok,
+    output reg  [17:0]   eg_playout,
     output reg  [3:0]    eg_abort,
-    input  wire [47:0]   eg_free,
+    output reg  [17:0]   sender_now,
+    input  wire [51:0]   eg_free,
     input  wire [3:0]    eg_overrun,
     input  wire [127:0]  eg_tx_frames,
     input  wire [191:0]  eg_tx_bytes,
     input  wire [127:0]  eg_tx_errored,
-    input  wire [47:0]   eg_high_water,
+    input  wire [51:0]   eg_high_water,
     output reg  [3:0]    eg_high_water_write,
-    output reg  [11:0]   eg_high_water_data,
+    output reg  [12:0]   eg_high_water_data,
+    input  wire [127:0]  eg_held_frames,
+    input  wire [127:0]  eg_held_late,
+    input  wire [127:0]  eg_hold_queue_full,
 
     // Line transmitter and receiver
     output wire          tx_rdi,
@@ -63,25 +72,27 @@ module demapper (
     // read port, used by the word in stage 1 and otherwise by the host. Host
     // reads and writes take cycles without a word in stage 1, so a lookup
     // never meets a write and sees the whole old or the whole new entry.
+    // A port entry is {enable, hold, port}.
     (* no_rw_check *)
-    reg  [2:0]  port_table [0:1023];
+    reg  [3:0]  port_table [0:1023];
     // A header is read and its sequence written back at least nine words
-    // before the next header, so read and write never meet on one entry
+    // before the next header, so read and write never meet on one entry. An
+    // entry is {previous header held, expected sequence}.
     (* no_rw_check *)
-    reg  [15:0] sequence_table [0:1023];
+    reg  [12:0] sequence_table [0:1023];
     reg  [10:0] clear_index;
 
     assign clearing = ~clear_index[10];
 
     reg         port_write;
     reg  [9:0]  port_write_addr;
-    reg  [2:0]  port_write_data;
+    reg  [3:0]  port_write_data;
     reg  [9:0]  port_read_addr;
-    reg  [2:0]  port_entry;
+    reg  [3:0]  port_entry;
     reg         seq_write;
     reg  [9:0]  seq_write_addr;
-    reg  [15:0] seq_write_data;
-    reg  [15:0] seq_expected;
+    reg  [12:0] seq_write_data;
+    reg  [12:0] seq_expected;
 
     always @(posedge clk) begin
         if (port_write)
@@ -116,6 +127,38 @@ module demapper (
 
     always @(posedge clk)
         seq_expected <= sequence_table[word1[25:16]];
+
+    // =======================================================================
+    // Received line time
+    // =======================================================================
+    // Payload word w of a line frame was formed by the sender 8 + 16w/5 line
+    // words after the frame start (rounded down), so the offset grows by
+    // 3, 3, 3, 3, 4. time1 is that time for the word in stage 1, counted
+    // modulo 2^18 from any origin, and sender_now runs on from it.
+    reg  [17:0] frame_base;
+    reg  [2:0]  word_phase;
+    reg  [17:0] time1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_base <= 18'd0;
+            word_phase <= 3'd0;
+            time1      <= 18'd0;
+            sender_now <= 18'd0;
+        end else begin
+            if (dw_valid) begin
+                if (dw_frame_start) begin
+                    frame_base <= frame_base + 18'd1000;
+                    time1      <= frame_base + 18'd1008;
+                    word_phase <= 3'd1;
+                end else begin
+                    time1      <= time1 + ((word_phase == 3'd0) ? 18'd4 : 18'd3);
+                    word_phase <= (word_phase == 3'd4) ? 3'd0 : word_phase + 3'd1;
+                end
+            end
+            sender_now <= valid1 ? time1 + 18'd1 : sender_now + 18'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (seq_write)
@@ -153,6 +196,10 @@ module demapper (
     reg         zero2;
     reg         length_ok2;
     reg  [8:0]  words2;
+    reg  [17:0] time2;
+
+    always @(posedge clk)
+        time2 <= time1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -181,8 +228,9 @@ module demapper (
     // =======================================================================
     // Stage 3, lookups
     // =======================================================================
-    // Free space is checked against the frame plus four words, because
-    // eg_free trails the words already written by up to three cycles.
+    // Free space is checked against the frame, its descriptor word and four
+    // words more, because eg_free trails the words already written by up to
+    // three cycles.
     reg         valid3;
     reg  [63:0] word3;
     reg         start3;
@@ -194,9 +242,15 @@ module demapper (
     reg         fho_zero3;
     reg         fho_one3;
     reg  [8:0]  words3;
-    reg  [2:0]  entry3;
-    reg  [15:0] seq_expected3;
+    reg  [3:0]  entry3;
+    reg  [12:0] seq_expected3;
     reg  [3:0]  fits3;
+    reg  [17:0] time_delay3;
+    reg  [15:0] hold_delay;
+
+    // Playout time without the stamp, Tr of the word plus H
+    always @(posedge clk)
+        time_delay3 <= time2 + {2'd0, hold_delay};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,8 +265,8 @@ module demapper (
             fho_zero3  <= 1'b0;
             fho_one3   <= 1'b0;
             words3     <= 9'd0;
-            entry3     <= 3'd0;
-            seq_expected3 <= 16'd0;
+            entry3     <= 4'd0;
+            seq_expected3 <= 13'd0;
             fits3      <= 4'd0;
         end else begin
             valid3     <= valid2 & ~clearing;
@@ -229,7 +283,7 @@ module demapper (
             entry3     <= port_entry;
             seq_expected3 <= seq_expected;
             for (fit_port = 0; fit_port < 4; fit_port = fit_port + 1)
-                fits3[fit_port] <= eg_free[12*fit_port +: 12] >= {3'd0, words2} + 12'd4;
+                fits3[fit_port] <= eg_free[13*fit_port +: 13] >= {4'd0, words2} + 13'd5;
         end
     end
 
@@ -254,6 +308,9 @@ module demapper (
     wire        skipped   = take & delineated & ~fresh & ~words_zero;
     wire        is_header = boundary & header_ok3;
     wire [1:0]  head_port = entry3[1:0];
+    wire        head_hold = entry3[2];
+    wire [13:0] stamp3    = word3[63:50];
+    wire        stamp_ok3 = stamp3 != 14'h2000;
     wire        cut       = delivering & ~line_ok4;
 
     // Counter events
@@ -262,6 +319,7 @@ module demapper (
     reg         length_event;
     reg         sequence_event;
     reg         disabled_event;
+    reg         stamp_event;
     reg  [3:0]  full_event;
     reg  [3:0]  squelch_event;
 
@@ -281,10 +339,16 @@ module demapper (
             eg_last        <= 1'b0;
             eg_length      <= 11'd0;
             eg_errored     <= 1'b0;
+            eg_flow        <= 10'd0;
+            eg_hold        <= 1'b0;
+            eg_barrier     <= 1'b0;
+            eg_stamp_ok    <= 1'b0;
+            eg_playout     <= 18'd0;
             eg_abort       <= 4'd0;
             seq_write      <= 1'b0;
             seq_write_addr <= 10'd0;
-            seq_write_data <= 16'd0;
+            seq_write_data <= 13'd0;
+            stamp_event    <= 1'b0;
             received_event <= 1'b0;
             crc_event      <= 1'b0;
             length_event   <= 1'b0;
@@ -304,6 +368,7 @@ module demapper (
             length_event   <= 1'b0;
             sequence_event <= 1'b0;
             disabled_event <= 1'b0;
+            stamp_event    <= 1'b0;
             full_event     <= 4'd0;
             squelch_event  <= 4'd0;
             discard_event  <= 1'b0;
@@ -312,7 +377,7 @@ module demapper (
                 clear_index    <= clear_index + 11'd1;
                 seq_write      <= 1'b1;
                 seq_write_addr <= clear_index[9:0];
-                seq_write_data <= 16'd0;
+                seq_write_data <= 13'd0;
             end
 
             if (!line_ok4)
@@ -372,9 +437,9 @@ module demapper (
                 words_zero     <= 1'b0;
                 seq_write      <= 1'b1;
                 seq_write_addr <= word3[25:16];
-                seq_write_data <= word3[52:37] + 16'd1;
-                sequence_event <= seq_expected3 != word3[52:37];
-                if (!entry3[2]) begin
+                seq_write_data <= {head_hold, word3[48:37] + 12'd1};
+                sequence_event <= seq_expected3[11:0] != word3[48:37];
+                if (!entry3[3]) begin
                     disabled_event <= 1'b1;
                     discard_event  <= 1'b1;
                 end else if (!line_ok4) begin
@@ -388,7 +453,13 @@ module demapper (
                     deliver_port  <= head_port;
                     first_pending <= 1'b1;
                     eg_length     <= word3[36:26];
-                    eg_errored    <= word3[53];
+                    eg_errored    <= word3[49];
+                    eg_flow       <= word3[25:16];
+                    eg_hold       <= head_hold;
+                    eg_barrier    <= head_hold & ~seq_expected3[12];
+                    eg_stamp_ok   <= stamp_ok3;
+                    eg_playout    <= time_delay3 + {{2{stamp3[13]}}, stamp3, 2'b00};
+                    stamp_event   <= head_hold & ~stamp_ok3;
                 end
             end
 
@@ -405,6 +476,7 @@ module demapper (
     reg [31:0]  length_count;
     reg [31:0]  sequence_count;
     reg [31:0]  disabled_count;
+    reg [31:0]  stamp_count;
     reg [127:0] full_count;
     reg [127:0] squelch_count;
 
@@ -415,6 +487,7 @@ module demapper (
             length_count   <= 32'd0;
             sequence_count <= 32'd0;
             disabled_count <= 32'd0;
+            stamp_count    <= 32'd0;
             full_count     <= 128'd0;
             squelch_count  <= 128'd0;
         end else begin
@@ -423,6 +496,7 @@ module demapper (
             length_count   <= length_count   + {31'd0, length_event};
             sequence_count <= sequence_count + {31'd0, sequence_event};
             disabled_count <= disabled_count + {31'd0, disabled_event};
+            stamp_count    <= stamp_count    + {31'd0, stamp_event};
             for (count_port = 0; count_port < 4; count_port = count_port + 1) begin
                 full_count[32*count_port +: 32]    <= full_count[32*count_port +: 32] +
                     {31'd0, full_event[count_port] | eg_overrun[count_port]};
@@ -448,19 +522,22 @@ module demapper (
     reg         access_write;
     reg  [7:0]  access_addr;
     reg         access_enable;
-    reg  [11:0] access_value;
+    reg  [15:0] access_value;
     reg  [9:0]  flow_index;
     reg  [1:0]  tx_control;
     reg  [15:0] bytes_high;
     reg  [31:0] direct_data;
     reg         table_read;
-    reg  [2:0]  table_entry;
+    reg  [3:0]  table_entry;
 
-    // Egress port p has eight registers from 8'h10 + 8p
+    // Egress port p has eight registers from 8'h10 + 8p and three held
+    // queue counters from 8'h30 + 4p
     wire [1:0]  access_port  = {access_addr[5], access_addr[3]};
+    wire [1:0]  held_port    = access_addr[3:2];
     wire        table_access = ~access_line & (access_addr == 8'h01);
     wire        port_space   = ~access_line & (access_addr[7:6] == 2'b00) &
-                               (access_addr[5:4] != 2'b00);
+                               (access_addr[5:4] != 2'b00) & (access_addr[5:4] != 2'b11);
+    wire        held_space   = ~access_line & (access_addr[7:4] == 4'h3);
 
     assign tx_rdi = (tx_control[0] & ~line_ok) | tx_control[1];
 
@@ -476,6 +553,7 @@ module demapper (
     // port and of the block, then the final source. The upper byte count is
     // taken at the same edge as the lower one, so a _LO and _HI pair agrees.
     reg [127:0] port_field;
+    reg [127:0] held_field;
     reg [63:0]  port_high;
     reg [31:0]  block_field;
     integer     field_port;
@@ -490,9 +568,15 @@ module demapper (
                 3'd3:    port_field[32*field_port +: 32] <= eg_tx_errored[32*field_port +: 32];
                 3'd4:    port_field[32*field_port +: 32] <= full_count[32*field_port +: 32];
                 3'd5:    port_field[32*field_port +: 32] <= squelch_count[32*field_port +: 32];
-                3'd6:    port_field[32*field_port +: 32] <= {20'd0,
-                                                             eg_high_water[12*field_port +: 12]};
+                3'd6:    port_field[32*field_port +: 32] <= {19'd0,
+                                                             eg_high_water[13*field_port +: 13]};
                 default: port_field[32*field_port +: 32] <= 32'd0;
+            endcase
+            case (access_addr[1:0])
+                2'd0:    held_field[32*field_port +: 32] <= eg_held_frames[32*field_port +: 32];
+                2'd1:    held_field[32*field_port +: 32] <= eg_held_late[32*field_port +: 32];
+                2'd2:    held_field[32*field_port +: 32] <= eg_hold_queue_full[32*field_port +: 32];
+                default: held_field[32*field_port +: 32] <= 32'd0;
             endcase
         end
 
@@ -503,6 +587,8 @@ module demapper (
             8'h04:   block_field <= length_count;
             8'h05:   block_field <= sequence_count;
             8'h06:   block_field <= disabled_count;
+            8'h07:   block_field <= {16'd0, hold_delay};
+            8'h08:   block_field <= stamp_count;
             default: block_field <= 32'd0;
         endcase
     end
@@ -516,6 +602,8 @@ module demapper (
             endcase
         end else if (port_space)
             direct_data = port_field[32*access_port +: 32];
+        else if (held_space)
+            direct_data = held_field[32*held_port +: 32];
         else
             direct_data = block_field;
     end
@@ -527,19 +615,20 @@ module demapper (
             access_write        <= 1'b0;
             access_addr         <= 8'd0;
             access_enable       <= 1'b0;
-            access_value        <= 12'd0;
+            access_value        <= 16'd0;
+            hold_delay          <= 16'd6500;
             flow_index          <= 10'd0;
             tx_control          <= 2'b01;
             bytes_high          <= 16'd0;
             bus_rdata           <= 32'd0;
             bus_ack             <= 1'b0;
-            table_entry         <= 3'd0;
+            table_entry         <= 4'd0;
             port_write          <= 1'b0;
             port_write_addr     <= 10'd0;
-            port_write_data     <= 3'd0;
+            port_write_data     <= 4'd0;
             line_stat_addr      <= 5'd0;
             eg_high_water_write <= 4'd0;
-            eg_high_water_data  <= 12'd0;
+            eg_high_water_data  <= 13'd0;
         end else begin
             bus_ack             <= 1'b0;
             port_write          <= 1'b0;
@@ -548,7 +637,7 @@ module demapper (
             if (clearing) begin
                 port_write      <= 1'b1;
                 port_write_addr <= clear_index[9:0];
-                port_write_data <= 3'd0;
+                port_write_data <= 4'd0;
             end
 
             case (access_state)
@@ -558,7 +647,7 @@ module demapper (
                         access_write  <= bus_we | line_bus_we;
                         access_addr   <= bus_addr;
                         access_enable <= bus_wdata[15];
-                        access_value  <= bus_wdata[11:0];
+                        access_value  <= bus_wdata[15:0];
                         access_state  <= ACCESS_READ;
                     end
 
@@ -579,7 +668,7 @@ module demapper (
                     if (access_write && !valid1) begin
                         port_write      <= 1'b1;
                         port_write_addr <= flow_index;
-                        port_write_data <= {access_enable, access_value[1:0]};
+                        port_write_data <= {access_enable, access_value[2:0]};
                         flow_index      <= flow_index + 10'd1;
                         bus_rdata       <= 32'd0;
                         bus_ack         <= 1'b1;
@@ -595,7 +684,7 @@ module demapper (
                 end
 
                 ACCESS_ENTRY: begin
-                    bus_rdata    <= {16'd0, table_entry[2], 13'd0, table_entry[1:0]};
+                    bus_rdata    <= {16'd0, table_entry[3], 12'd0, table_entry[2:0]};
                     bus_ack      <= 1'b1;
                     flow_index   <= flow_index + 10'd1;
                     access_state <= ACCESS_IDLE;
@@ -610,9 +699,11 @@ module demapper (
                             tx_control <= access_value[1:0];
                         if (!access_line && access_addr == 8'h00)
                             flow_index <= access_value[9:0];
+                        if (!access_line && access_addr == 8'h07)
+                            hold_delay <= access_value;
                         if (port_space && access_addr[2:0] == 3'd6) begin
                             eg_high_water_write[access_port] <= 1'b1;
-                            eg_high_water_data <= access_value;
+                            eg_high_water_data <= access_value[12:0];
                         end
                     end else if (port_space && access_addr[2:0] == 3'd1) begin
                         bytes_high <= port_high[16*access_port +: 16];

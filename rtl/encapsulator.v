@@ -16,8 +16,11 @@ module encapsulator (
     input  wire [10:0] fw_length,
     input  wire        fw_errored,
 
-    // Scheduler
+    // Scheduler and core time
+    input  wire        gr_take,
+    input  wire [23:0] gr_deadline,
     output reg         enc_start,
+    input  wire [23:0] now,
 
     // Container mapper
     input  wire        pw_ready,
@@ -185,22 +188,54 @@ module encapsulator (
     end
 
     // =======================================================================
+    // Deadline FIFO
+    // =======================================================================
+    // One deadline per grant, in grant order. Frames start in grant order and
+    // at most 64 grants are outstanding, so the head belongs to the oldest
+    // frame not yet started.
+    (* no_rw_check *)
+    reg  [23:0] deadline_mem [0:63];
+    reg  [6:0]  deadline_wr_ptr;
+    reg  [6:0]  deadline_rd_ptr;
+    reg  [23:0] deadline_head;
+    wire        header_taken;
+
+    always @(posedge clk) begin
+        if (gr_take)
+            deadline_mem[deadline_wr_ptr[5:0]] <= gr_deadline;
+        deadline_head <= deadline_mem[deadline_rd_ptr[5:0]];
+    end
+
+    // A frame started without a deadline pops nothing, and its header
+    // carries the out-of-range stamp
+    wire deadline_any = deadline_wr_ptr != deadline_rd_ptr;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            deadline_wr_ptr <= 7'd0;
+            deadline_rd_ptr <= 7'd0;
+        end else begin
+            deadline_wr_ptr <= deadline_wr_ptr + {6'd0, gr_take};
+            deadline_rd_ptr <= deadline_rd_ptr + {6'd0, header_taken & deadline_any};
+        end
+
+    // =======================================================================
     // Sequence table
     // =======================================================================
     // Every entry is cleared after reset before the first header is built.
     (* no_rw_check *)
-    reg  [15:0] sequence_mem [0:1023];
+    reg  [11:0] sequence_mem [0:1023];
     reg  [10:0] clear_index;
 
     assign clearing = ~clear_index[10];
 
     reg         prep_read;
-    reg  [15:0] prep_sequence;
+    reg  [11:0] prep_sequence;
     reg  [21:0] prep_info;
 
     reg         seq_write;
     reg  [9:0]  seq_write_addr;
-    reg  [15:0] seq_write_data;
+    reg  [11:0] seq_write_data;
 
     wire [21:0] info_head = info_mem[info_rd_ptr[2:0]];
 
@@ -214,35 +249,41 @@ module encapsulator (
     // Header build
     // =======================================================================
     // One header is built at a time, from the oldest complete frame, into a
-    // single slot that the output empties when it starts the frame.
+    // single slot that the output empties when it starts the frame. The
+    // fields below the stamp are fixed here, and the stamp is added by the
+    // free-running pipeline that follows.
     localparam PREP_IDLE  = 3'd0;
     localparam PREP_READ  = 3'd1;
     localparam PREP_CRC   = 3'd2;
     localparam PREP_WORD  = 3'd3;
-    localparam PREP_READY = 3'd4;
+    localparam PREP_STAMP = 3'd4;
+    localparam PREP_READY = 3'd5;
 
     reg  [2:0]  prep_state;
-    reg  [47:0] prep_fields;
+    reg  [33:0] prep_fields;
+    reg  [23:0] prep_deadline;
+    reg         prep_deadline_ok;
     reg  [15:0] crc_high;
     reg  [15:0] crc_low;
-    reg  [63:0] header_word;
+    reg  [33:0] header_fields;
+    reg  [15:0] header_crc;
     reg  [7:0]  header_words;
     wire [15:0] crc_high_next;
     wire [15:0] crc_low_next;
-    wire        header_taken;
 
-    // The CRC is linear, so the two halves of the fields are taken apart, the
-    // upper one from the initial value and the lower one from zero, and the
-    // results are combined a cycle later.
+    // The CRC is linear, so the two halves of the fixed fields are taken
+    // apart, the upper one from the initial value and the lower one from
+    // zero, and the results are combined a cycle later. The stamp bits count
+    // as zero here.
     crc16 #(.WIDTH(48)) crc_upper (
         .seed (16'hFFFF),
-        .data ({prep_fields[47:24], 24'd0}),
+        .data ({14'd0, prep_fields[33:17], 17'd0}),
         .crc  (crc_high_next)
     );
 
     crc16 #(.WIDTH(48)) crc_lower (
         .seed (16'h0000),
-        .data ({24'd0, prep_fields[23:0]}),
+        .data ({31'd0, prep_fields[16:0]}),
         .crc  (crc_low_next)
     );
 
@@ -250,19 +291,22 @@ module encapsulator (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            prep_state     <= PREP_IDLE;
-            prep_read      <= 1'b0;
-            prep_info      <= 22'd0;
-            prep_fields    <= 48'd0;
-            info_rd_ptr    <= 4'd0;
-            clear_index    <= 11'd0;
-            seq_write      <= 1'b0;
-            seq_write_addr <= 10'd0;
-            seq_write_data <= 16'd0;
-            crc_high       <= 16'd0;
-            crc_low        <= 16'd0;
-            header_word    <= 64'd0;
-            header_words   <= 8'd0;
+            prep_state       <= PREP_IDLE;
+            prep_read        <= 1'b0;
+            prep_info        <= 22'd0;
+            prep_fields      <= 34'd0;
+            prep_deadline    <= 24'd0;
+            prep_deadline_ok <= 1'b0;
+            info_rd_ptr      <= 4'd0;
+            clear_index      <= 11'd0;
+            seq_write        <= 1'b0;
+            seq_write_addr   <= 10'd0;
+            seq_write_data   <= 12'd0;
+            crc_high         <= 16'd0;
+            crc_low          <= 16'd0;
+            header_fields    <= 34'd0;
+            header_crc       <= 16'd0;
+            header_words     <= 8'd0;
         end else begin
             prep_read <= 1'b0;
             seq_write <= 1'b0;
@@ -271,7 +315,7 @@ module encapsulator (
                 clear_index    <= clear_index + 11'd1;
                 seq_write      <= 1'b1;
                 seq_write_addr <= clear_index[9:0];
-                seq_write_data <= 16'd0;
+                seq_write_data <= 12'd0;
             end
 
             case (prep_state)
@@ -283,24 +327,30 @@ module encapsulator (
                     end
                 PREP_READ:
                     if (!prep_read) begin
-                        prep_fields <= {10'd0, prep_info[21], prep_sequence,
-                                        prep_length, prep_info[9:0]};
-                        info_rd_ptr <= info_rd_ptr + 4'd1;
-                        prep_state  <= PREP_CRC;
+                        prep_fields      <= {prep_info[21], prep_sequence, prep_length,
+                                             prep_info[9:0]};
+                        prep_deadline    <= deadline_head;
+                        prep_deadline_ok <= deadline_any;
+                        info_rd_ptr      <= info_rd_ptr + 4'd1;
+                        prep_state       <= PREP_CRC;
                     end
                 PREP_CRC: begin
                     seq_write      <= 1'b1;
                     seq_write_addr <= prep_fields[9:0];
-                    seq_write_data <= prep_fields[36:21] + 16'd1;
+                    seq_write_data <= prep_fields[32:21] + 12'd1;
                     crc_high       <= crc_high_next;
                     crc_low        <= crc_low_next;
                     prep_state     <= PREP_WORD;
                 end
                 PREP_WORD: begin
-                    header_word    <= {prep_fields, crc_high ^ crc_low};
-                    header_words   <= prep_length[10:3] + {7'd0, prep_length[2:0] != 3'd0};
-                    prep_state <= PREP_READY;
+                    header_fields <= prep_fields;
+                    header_crc    <= crc_high ^ crc_low;
+                    header_words  <= prep_length[10:3] + {7'd0, prep_length[2:0] != 3'd0};
+                    prep_state    <= PREP_STAMP;
                 end
+                // The stamp pipeline holds the new deadline from here on
+                PREP_STAMP:
+                    prep_state <= PREP_READY;
                 default:
                     if (header_taken)
                         prep_state <= PREP_IDLE;
@@ -309,6 +359,45 @@ module encapsulator (
     end
 
     wire header_ready = prep_state == PREP_READY;
+
+    // =======================================================================
+    // Stamp
+    // =======================================================================
+    // The header on show is rebuilt in every cycle for a take in the cycle
+    // it is shown, so no look-ahead of pw_ready is needed. The pipeline is
+    // free-running: time_ahead leads now by the five registers between it
+    // and pw_word plus one, the line word that carries the header's first bit
+    // being formed in the cycle after the take.
+    localparam [23:0] TIME_LEAD   = 24'd6;
+    localparam [13:0] STAMP_RANGE = 14'h2000;
+
+    reg  [23:0] time_ahead;
+    reg  [23:0] stamp_diff;
+    reg         stamp_diff_ok;
+    reg  [13:0] stamp;
+    reg  [63:0] header_live;
+    wire [15:0] stamp_crc;
+
+    // Within -32,764 to +32,764 cycles the quarter fits 14 bits without the
+    // out-of-range code
+    wire diff_high_zero = stamp_diff[23:15] == 9'h000;
+    wire diff_high_one  = stamp_diff[23:15] == 9'h1FF;
+    wire diff_in_range  = (diff_high_zero & (stamp_diff[14:0] <= 15'd32764)) |
+                          (diff_high_one  & (stamp_diff[14:0] >= 15'd4));
+
+    crc16 #(.WIDTH(48)) crc_stamp (
+        .seed (16'h0000),
+        .data ({stamp, 34'd0}),
+        .crc  (stamp_crc)
+    );
+
+    always @(posedge clk) begin
+        time_ahead    <= now + TIME_LEAD;
+        stamp_diff    <= prep_deadline - time_ahead;
+        stamp_diff_ok <= prep_deadline_ok;
+        stamp         <= (stamp_diff_ok & diff_in_range) ? stamp_diff[15:2] : STAMP_RANGE;
+        header_live   <= {stamp, header_fields, header_crc ^ stamp_crc};
+    end
 
     // =======================================================================
     // Payload word output
@@ -337,13 +426,15 @@ module encapsulator (
         end else begin
             enc_start <= header_taken;
 
-            // Word on show
+            // Word on show, a header refreshed with its stamp in every cycle
             if (head_pop) begin
                 pw_word     <= head_first;
                 pw_boundary <= 1'b0;
             end else if (show_next) begin
-                pw_word     <= header_ready ? header_word : 64'd0;
+                pw_word     <= header_ready ? header_live : 64'd0;
                 pw_boundary <= 1'b1;
+            end else if (showing_header) begin
+                pw_word     <= header_live;
             end
 
             // Frame position

@@ -318,6 +318,7 @@ module mapper_top (
     wire        gr_valid;
     wire        gr_ready;
     wire [9:0]  gr_flow;
+    wire [23:0] gr_deadline;
     wire [39:0] port_rate;
 
     wire        fse_st_valid;
@@ -580,6 +581,7 @@ module mapper_top (
         .gr_valid    (gr_valid),
         .gr_ready    (gr_ready),
         .gr_flow     (gr_flow),
+        .gr_deadline (gr_deadline),
         .port_rate   (port_rate),
         .enc_start   (enc_start),
         .bus_addr    (unit_addr[6]),
@@ -613,7 +615,10 @@ module mapper_top (
         .fw_flow     (fw_flow),
         .fw_length   (fw_length),
         .fw_errored  (fw_errored),
+        .gr_take     (gr_valid & gr_ready),
+        .gr_deadline (gr_deadline),
         .enc_start   (enc_start),
+        .now         (now[23:0]),
         .pw_ready    (pw_ready),
         .pw_word     (pw_word),
         .pw_boundary (pw_boundary),
@@ -677,15 +682,24 @@ module mapper_top (
     wire         eg_last;
     wire [10:0]  eg_length;
     wire         eg_errored;
+    wire [9:0]   eg_flow;
+    wire         eg_hold;
+    wire         eg_barrier;
+    wire         eg_stamp_ok;
+    wire [17:0]  eg_playout;
     wire [3:0]   eg_abort;
-    wire [47:0]  eg_free;
+    wire [17:0]  sender_now;
+    wire [51:0]  eg_free;
     wire [3:0]   eg_overrun;
     wire [127:0] eg_tx_frames;
     wire [191:0] eg_tx_bytes;
     wire [127:0] eg_tx_errored;
-    wire [47:0]  eg_high_water;
+    wire [51:0]  eg_high_water;
     wire [3:0]   eg_high_water_write;
-    wire [11:0]  eg_high_water_data;
+    wire [12:0]  eg_high_water_data;
+    wire [127:0] eg_held_frames;
+    wire [127:0] eg_held_late;
+    wire [127:0] eg_hold_queue_full;
 
     wire [31:0]  demapper_rdata;
     wire         demapper_ack;
@@ -706,7 +720,13 @@ module mapper_top (
         .eg_last             (eg_last),
         .eg_length           (eg_length),
         .eg_errored          (eg_errored),
+        .eg_flow             (eg_flow),
+        .eg_hold             (eg_hold),
+        .eg_barrier          (eg_barrier),
+        .eg_stamp_ok         (eg_stamp_ok),
+        .eg_playout          (eg_playout),
         .eg_abort            (eg_abort),
+        .sender_now          (sender_now),
         .eg_free             (eg_free),
         .eg_overrun          (eg_overrun),
         .eg_tx_frames        (eg_tx_frames),
@@ -715,6 +735,9 @@ module mapper_top (
         .eg_high_water       (eg_high_water),
         .eg_high_water_write (eg_high_water_write),
         .eg_high_water_data  (eg_high_water_data),
+        .eg_held_frames      (eg_held_frames),
+        .eg_held_late        (eg_held_late),
+        .eg_hold_queue_full  (eg_hold_queue_full),
         .tx_rdi              (tx_rdi),
         .tx_rdi_sent         (tx_rdi_sent),
         .line_stat_addr      (line_stat_addr),
@@ -750,15 +773,25 @@ module mapper_top (
                 .eg_last          (eg_last),
                 .eg_length        (eg_length),
                 .eg_errored       (eg_errored),
+                .eg_flow          (eg_flow),
+                .eg_hold          (eg_hold),
+                .eg_barrier       (eg_barrier),
+                .eg_stamp_ok      (eg_stamp_ok),
+                .eg_playout       (eg_playout),
                 .eg_abort         (eg_abort[port]),
-                .eg_free          (eg_free[12*port +: 12]),
+                .eg_free          (eg_free[13*port +: 13]),
                 .eg_overrun       (eg_overrun[port]),
+                .sender_now       (sender_now),
+                .line_ok          (line_ok),
                 .gmii_data        (gmii_data),
                 .gmii_en          (gmii_en),
                 .tx_frames        (eg_tx_frames[32*port +: 32]),
                 .tx_bytes         (eg_tx_bytes[48*port +: 48]),
                 .tx_errored       (eg_tx_errored[32*port +: 32]),
-                .high_water       (eg_high_water[12*port +: 12]),
+                .held_frames      (eg_held_frames[32*port +: 32]),
+                .held_late        (eg_held_late[32*port +: 32]),
+                .hold_queue_full  (eg_hold_queue_full[32*port +: 32]),
+                .high_water       (eg_high_water[13*port +: 13]),
                 .high_water_write (eg_high_water_write[port]),
                 .high_water_data  (eg_high_water_data)
             );

@@ -197,7 +197,7 @@ void Card::payload_word(uint64_t now)
             sending_words_[0] =
                 make_header(encapsulator_.next_header(input.flow, input.length, input.errored));
         }
-        result.sequence = int((sending_words_[0] >> 37) & 0xFFFF);
+        result.sequence = int((sending_words_[0] >> 37) & 0xFFF);
         result.line_start = now;
         scheduler_.frame_started(input.length);
         word = sending_words_[0];

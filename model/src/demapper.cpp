@@ -42,7 +42,7 @@ void Demapper::boundary_word(uint64_t word)
     received += 1;
     if (header.sequence != expected_[size_t(header.flow)])
         sequence_errors += 1;
-    expected_[size_t(header.flow)] = (header.sequence + 1) & 0xFFFF;
+    expected_[size_t(header.flow)] = (header.sequence + 1) & 0xFFF;
     header_ = header;
     remaining_ = (header.length + 7) / 8;
     body_.clear();

@@ -29,8 +29,9 @@ uint64_t make_header(const Header& header)
     uint64_t word = 0;
     word |= uint64_t(header.flow & 0x3FF) << 16;
     word |= uint64_t(header.length & 0x7FF) << 26;
-    word |= uint64_t(header.sequence & 0xFFFF) << 37;
-    word |= uint64_t(header.errored ? 1 : 0) << 53;
+    word |= uint64_t(header.sequence & 0xFFF) << 37;
+    word |= uint64_t(header.errored ? 1 : 0) << 49;
+    word |= uint64_t(header.stamp & 0x3FFF) << 50;
     return word | header_crc(word);
 }
 
@@ -47,8 +48,9 @@ HeaderCheck check_header(uint64_t word, Header* header)
     Header fields;
     fields.flow = int((word >> 16) & 0x3FF);
     fields.length = int((word >> 26) & 0x7FF);
-    fields.sequence = int((word >> 37) & 0xFFFF);
-    fields.errored = ((word >> 53) & 1) != 0;
+    fields.sequence = int((word >> 37) & 0xFFF);
+    fields.errored = ((word >> 49) & 1) != 0;
+    fields.stamp = int((word >> 50) & 0x3FFF);
     if (fields.length < kMinLength || fields.length > kMaxLength)
         return HeaderCheck::length;
     if (header)
@@ -81,7 +83,7 @@ Header Encapsulator::next_header(int flow, int length, bool errored)
     header.length = length;
     header.sequence = sequence_[flow];
     header.errored = errored;
-    sequence_[flow] = (sequence_[flow] + 1) & 0xFFFF;
+    sequence_[flow] = (sequence_[flow] + 1) & 0xFFF;
     return header;
 }
 

@@ -15,6 +15,7 @@ struct Header {
     int  length   = 0;
     int  sequence = 0;
     bool errored  = false;
+    int  stamp    = 0;  // 14-bit code as sent, 0x2000 out of range
 };
 
 // CRC-16 over header bits [63:16], bit 63 first

@@ -114,24 +114,24 @@ TEST(header_fields_and_checks)
     Header header;
     header.flow = 1023;
     header.length = 1522;
-    header.sequence = 0xBEEF;
+    header.sequence = 0xBEF;
     header.errored = true;
     const uint64_t word = make_header(header);
     CHECK_EQ((word >> 16) & 0x3FF, uint64_t(1023));
     CHECK_EQ((word >> 26) & 0x7FF, uint64_t(1522));
-    CHECK_EQ((word >> 37) & 0xFFFF, uint64_t(0xBEEF));
-    CHECK_EQ((word >> 53) & 1, uint64_t(1));
-    CHECK_EQ(word >> 54, uint64_t(0));
+    CHECK_EQ((word >> 37) & 0xFFF, uint64_t(0xBEF));
+    CHECK_EQ((word >> 49) & 1, uint64_t(1));
+    CHECK_EQ(word >> 50, uint64_t(0));
 
     Header parsed;
     CHECK(parse_header(word, &parsed));
-    CHECK_EQ(parsed.sequence, 0xBEEF);
+    CHECK_EQ(parsed.sequence, 0xBEF);
     for (int bit = 0; bit < 64; ++bit)
         CHECK_MSG(!parse_header(word ^ (uint64_t(1) << bit), nullptr),
                   "single-bit error at bit " + std::to_string(bit) + " accepted");
 
-    // Idle word, lengths out of range, and reserved bits, which the receiver
-    // does not check
+    // Idle word, lengths out of range, and stamp bits, which the header
+    // check does not judge
     CHECK(header_crc(0) != 0);
     CHECK(!parse_header(0, nullptr));
     CHECK(check_header(0, nullptr) == HeaderCheck::crc);
@@ -157,9 +157,9 @@ TEST(encapsulated_frame_words)
     const std::vector<uint64_t> second = encapsulator.encapsulate(5, bytes, false);
     const std::vector<uint64_t> other = encapsulator.encapsulate(6, bytes, false);
     CHECK_EQ(first.size(), size_t(1 + 9));
-    CHECK_EQ((first[0] >> 37) & 0xFFFF, uint64_t(0));
-    CHECK_EQ((second[0] >> 37) & 0xFFFF, uint64_t(1));
-    CHECK_EQ((other[0] >> 37) & 0xFFFF, uint64_t(0));
+    CHECK_EQ((first[0] >> 37) & 0xFFF, uint64_t(0));
+    CHECK_EQ((second[0] >> 37) & 0xFFF, uint64_t(1));
+    CHECK_EQ((other[0] >> 37) & 0xFFF, uint64_t(0));
     CHECK_EQ(first[1] & 0xFF, uint64_t(bytes[0]));
     CHECK_EQ(first[9] >> 40, uint64_t(0));
     CHECK_EQ((first[9] >> 32) & 0xFF, uint64_t(bytes[68]));

@@ -16,9 +16,9 @@ module line_smoke_tb;
     integer lane_bits [0:4];
     integer clock_bits;
 
-    // Header of the first frame (flow 3, L = 64, sequence 0), with its CRC
-    // computed outside the design
-    localparam [63:0] FIRST_HEADER = 64'h0000_0001_0003_0943;
+    // Header of the first frame (flow 3, L = 64, sequence 0, deadline out of
+    // the stamp's range), with its CRC computed outside the design
+    localparam [63:0] FIRST_HEADER = 64'h8000_0001_0003_DD63;
 
     integer errors;
 
@@ -37,6 +37,11 @@ module line_smoke_tb;
     wire core_rst_n;
 
     reset_sync core_reset (.clk(core_clk), .arst_n(reset_n), .rst_n(core_rst_n));
+
+    reg  [23:0] now = 24'd0;
+
+    always @(posedge core_clk)
+        now <= now + 24'd1;
 
     // =======================================================================
     // Line loopback with lane skew
@@ -83,6 +88,8 @@ module line_smoke_tb;
     reg  [10:0] fw_length = 11'd0;
     reg         fw_errored = 1'b0;
     wire        enc_start;
+    reg         gr_take = 1'b0;
+    reg  [23:0] gr_deadline = 24'd0;
     wire        pw_ready;
     wire [63:0] pw_word;
     wire        pw_boundary;
@@ -101,7 +108,10 @@ module line_smoke_tb;
         .fw_flow     (fw_flow),
         .fw_length   (fw_length),
         .fw_errored  (fw_errored),
+        .gr_take     (gr_take),
+        .gr_deadline (gr_deadline),
         .enc_start   (enc_start),
+        .now         (now),
         .pw_ready    (pw_ready),
         .pw_word     (pw_word),
         .pw_boundary (pw_boundary),
@@ -159,8 +169,14 @@ module line_smoke_tb;
     wire        eg_last;
     wire [10:0] eg_length;
     wire        eg_errored;
+    wire [9:0]  eg_flow;
+    wire        eg_hold;
+    wire        eg_barrier;
+    wire        eg_stamp_ok;
+    wire [17:0] eg_playout;
+    wire [17:0] sender_now;
     wire [3:0]  eg_abort;
-    reg  [47:0] eg_free = {4{12'd2048}};
+    reg  [51:0] eg_free = {4{13'd4095}};
     reg  [7:0]  bus_addr = 8'd0;
     reg  [31:0] bus_wdata = 32'd0;
     reg         line_bus_we = 1'b0;
@@ -172,14 +188,14 @@ module line_smoke_tb;
     wire        demap_clearing;
     wire        discard_event;
     wire [3:0]  high_water_write;
-    wire [11:0] high_water_data;
+    wire [12:0] high_water_data;
     reg  [127:0] eg_tx_frames = {32'd4004, 32'd3003, 32'd2002, 32'd1001};
     reg  [191:0] eg_tx_bytes  = {48'h0004_0000_0004, 48'h1234_5678_9ABC,
                                  48'h0002_0000_0002, 48'h0001_0000_0001};
 
     // Egress high water writes seen by the ports
     reg  [3:0]  high_water_seen = 4'd0;
-    reg  [11:0] high_water_value = 12'd0;
+    reg  [12:0] high_water_value = 13'd0;
 
     always @(posedge core_clk)
         if (high_water_write != 4'd0) begin
@@ -201,15 +217,24 @@ module line_smoke_tb;
         .eg_last             (eg_last),
         .eg_length           (eg_length),
         .eg_errored          (eg_errored),
+        .eg_flow             (eg_flow),
+        .eg_hold             (eg_hold),
+        .eg_barrier          (eg_barrier),
+        .eg_stamp_ok         (eg_stamp_ok),
+        .eg_playout          (eg_playout),
         .eg_abort            (eg_abort),
+        .sender_now          (sender_now),
         .eg_free             (eg_free),
         .eg_overrun          (4'd0),
         .eg_tx_frames        (eg_tx_frames),
         .eg_tx_bytes         (eg_tx_bytes),
         .eg_tx_errored       (128'd0),
-        .eg_high_water       ({12'd44, 12'd33, 12'd22, 12'd11}),
+        .eg_high_water       ({13'd4444, 13'd33, 13'd22, 13'd11}),
         .eg_high_water_write (high_water_write),
         .eg_high_water_data  (high_water_data),
+        .eg_held_frames      ({32'd704, 32'd703, 32'd702, 32'd701}),
+        .eg_held_late        ({32'd714, 32'd713, 32'd712, 32'd711}),
+        .eg_hold_queue_full  ({32'd724, 32'd723, 32'd722, 32'd721}),
         .tx_rdi              (tx_rdi),
         .tx_rdi_sent         (tx_rdi_sent),
         .line_stat_addr      (line_stat_addr),
@@ -233,13 +258,20 @@ module line_smoke_tb;
     reg  [9:0]  frame_flow    [0:MAX_FRAMES-1];
     reg  [10:0] frame_length  [0:MAX_FRAMES-1];
     reg         frame_errored [0:MAX_FRAMES-1];
+    reg  [23:0] frame_deadline[0:MAX_FRAMES-1];
+    reg  [13:0] frame_stamp   [0:MAX_FRAMES-1];
+    reg         frame_in_range[0:MAX_FRAMES-1];
     real        frame_start   [0:MAX_FRAMES-1];
     integer     frames_made;
     integer     frames_started;
 
-    // Flow f goes to port f mod 4, flow 9 is disabled
+    // Flow f goes to port f mod 4, flow 9 is disabled, flows 5 to 8 are held
     function automatic integer flow_port(input integer flow);
         flow_port = flow % 4;
+    endfunction
+
+    function automatic bit flow_held(input integer flow);
+        flow_held = flow >= 5 && flow <= 8;
     endfunction
 
     function automatic bit flow_enabled(input integer flow);
@@ -293,13 +325,18 @@ module line_smoke_tb;
         integer w;
         integer words;
         if (index == 0) begin
-            frame_flow[index]    = 10'd3;
-            frame_length[index]  = 11'd64;
-            frame_errored[index] = 1'b0;
+            frame_flow[index]     = 10'd3;
+            frame_length[index]   = 11'd64;
+            frame_errored[index]  = 1'b0;
+            frame_deadline[index] = now + 24'h40_0000;
         end else begin
-            frame_flow[index]    = $unsigned($random(seed)) % 10;
-            frame_length[index]  = 64 + $unsigned($random(seed)) % 1459;
-            frame_errored[index] = ($unsigned($random(seed)) % 8) == 0;
+            frame_flow[index]     = $unsigned($random(seed)) % 10;
+            frame_length[index]   = 64 + $unsigned($random(seed)) % 1459;
+            frame_errored[index]  = ($unsigned($random(seed)) % 8) == 0;
+            // mostly within the stamp's range, one in ten far outside it
+            frame_deadline[index] = ($unsigned($random(seed)) % 10 == 0) ?
+                                    now + 24'd60000 + $unsigned($random(seed)) % 1000000 :
+                                    now - 24'd12000 + $unsigned($random(seed)) % 40000;
         end
         words = (frame_length[index] + 7) / 8;
         for (w = 0; w < words; w = w + 1)
@@ -339,6 +376,10 @@ module line_smoke_tb;
             @(posedge core_clk);
             if (traffic_on && outstanding < 2 && frames_made < MAX_FRAMES) begin
                 make_frame(frames_made);
+                gr_take     <= 1'b1;
+                gr_deadline <= frame_deadline[frames_made];
+                @(posedge core_clk);
+                gr_take     <= 1'b0;
                 outstanding = outstanding + 1;
                 frames_made = frames_made + 1;
                 send_frame(frames_made - 1);
@@ -353,6 +394,12 @@ module line_smoke_tb;
     integer     got_words  [0:3];
     reg  [10:0] got_length [0:3];
     reg         got_errored[0:3];
+    reg  [9:0]  got_flow   [0:3];
+    reg         got_hold   [0:3];
+    reg         got_barrier[0:3];
+    reg         got_stamp_ok[0:3];
+    reg  [17:0] got_playout[0:3];
+    reg  [17:0] got_now    [0:3];
     reg         got_open   [0:3];
     integer     next_frame [0:3];
     integer     delivered  [0:3];
@@ -392,6 +439,7 @@ module line_smoke_tb;
                     delivered[port] = delivered[port] + 1;
                     next_frame[port] = index + 1;
                     done = 1'b1;
+                    check_playout(port, index);
                 end else if (loss_allowed(index) && got_length[port] == frame_length[index]) begin
                     // Payload bits hit by a line disturbance have no check
                     // of their own, so such a frame arrives with bad data
@@ -413,6 +461,110 @@ module line_smoke_tb;
         end
     endtask
 
+    // The playout time less H and the deadline is the transit time of the
+    // line less (D - Ts) mod 4, so it may spread over four values only
+    // while the line stays aligned. A frame's header reached the demapper
+    // a few cycles before its first data word, so sender_now runs a little
+    // ahead of the header's received time there.
+    integer    hold_delay = 6500;
+    reg [17:0] offset_low;
+    reg [17:0] offset_high;
+    reg        offset_seen = 1'b0;
+    integer    lead_low = 1000;
+    integer    lead_high = -1000;
+    integer    stamp_range_held = 0;
+    integer    range_frames = 0;
+    integer    barriers = 0;
+    reg        flow_seen_held [0:9];
+
+    // A realignment restarts the count of line frames, and with it the
+    // received time
+    always @(negedge line_ok)
+        offset_seen = 1'b0;
+
+    task automatic check_playout(input integer port, input integer index);
+        reg [17:0] offset;
+        reg [17:0] lead;
+        reg [13:0] stamp;
+        reg        in_range;
+        in_range = frame_in_range[index];
+        if (got_flow[port] !== frame_flow[index] || got_hold[port] !== flow_held(frame_flow[index])) begin
+            $display("ERROR: frame %0d flow %0d hold %0d at the port", index, got_flow[port], got_hold[port]);
+            errors = errors + 1;
+        end
+        if (got_barrier[port] !== (flow_held(frame_flow[index]) & ~flow_seen_held[frame_flow[index]])) begin
+            $display("ERROR: frame %0d barrier %0d", index, got_barrier[port]);
+            errors = errors + 1;
+        end
+        barriers = barriers + got_barrier[port];
+        if (flow_held(frame_flow[index]))
+            flow_seen_held[frame_flow[index]] = 1'b1;
+        if (!in_range) begin
+            range_frames = range_frames + 1;
+            if (got_stamp_ok[port]) begin
+                $display("ERROR: frame %0d with its deadline out of range has a stamp", index);
+                errors = errors + 1;
+            end
+            stamp_range_held = stamp_range_held + flow_held(frame_flow[index]);
+        end else if (!got_stamp_ok[port]) begin
+            $display("ERROR: frame %0d within range has the out-of-range code", index);
+            errors = errors + 1;
+        end else begin
+            offset = got_playout[port] - 18'(hold_delay) - frame_deadline[index][17:0];
+            stamp  = stamp_of(index);
+            lead   = got_now[port] - (got_playout[port] - 18'(hold_delay) -
+                     {{2{stamp[13]}}, stamp, 2'b00});
+            if ($signed(lead) < lead_low)
+                lead_low = $signed(lead);
+            if ($signed(lead) > lead_high)
+                lead_high = $signed(lead);
+            if (!offset_seen) begin
+                offset_low  = offset;
+                offset_high = offset;
+                offset_seen = 1'b1;
+            end else begin
+                if ($signed(offset - offset_low) < 0)
+                    offset_low = offset;
+                if ($signed(offset - offset_high) > 0)
+                    offset_high = offset;
+                if (offset_high - offset_low > 18'd3) begin
+                    $display("ERROR: frame %0d playout offset %0d, earlier ones %0d to %0d", index,
+                             offset, offset_low, offset_high);
+                    errors = errors + 1;
+                    offset_seen = 1'b0;
+                end
+            end
+        end
+    endtask
+
+    // Stamp of every header as the mapper takes it, against the deadline
+    // and the take cycle, Ts being the cycle after the take
+    integer     headers_taken = 0;
+    integer     stamp_errors = 0;
+
+    always @(posedge core_clk) begin : stamp_check
+        reg [23:0] diff;
+        reg [13:0] expected;
+        if (core_rst_n && pw_ready && pw_boundary && pw_word != 64'd0) begin
+            diff = frame_deadline[headers_taken] - (now + 24'd1);
+            frame_in_range[headers_taken] = $signed(diff) >= -32764 && $signed(diff) <= 32764;
+            expected = frame_in_range[headers_taken] ? diff[15:2] : 14'h2000;
+            frame_stamp[headers_taken] = pw_word[63:50];
+            if (pw_word[63:50] !== expected) begin
+                if (stamp_errors < 5)
+                    $display("ERROR: header %0d stamp %h, expected %h (D - Ts = %0d)", headers_taken,
+                             pw_word[63:50], expected, $signed(diff));
+                stamp_errors = stamp_errors + 1;
+                errors = errors + 1;
+            end
+            headers_taken = headers_taken + 1;
+        end
+    end
+
+    function automatic [13:0] stamp_of(input integer index);
+        stamp_of = frame_stamp[index];
+    endfunction
+
     integer p;
 
     always @(posedge core_clk) begin : egress
@@ -422,10 +574,16 @@ module line_smoke_tb;
                 got_open[port] = 1'b0;
             else if (eg_valid[port]) begin
                 if (eg_first) begin
-                    got_open[port]    = 1'b1;
-                    got_words[port]   = 0;
-                    got_length[port]  = eg_length;
-                    got_errored[port] = eg_errored;
+                    got_open[port]     = 1'b1;
+                    got_words[port]    = 0;
+                    got_length[port]   = eg_length;
+                    got_errored[port]  = eg_errored;
+                    got_flow[port]     = eg_flow;
+                    got_hold[port]     = eg_hold;
+                    got_barrier[port]  = eg_barrier;
+                    got_stamp_ok[port] = eg_stamp_ok;
+                    got_playout[port]  = eg_playout;
+                    got_now[port]      = sender_now;
                 end
                 if (!got_open[port]) begin
                     $display("ERROR: port %0d word outside a frame", port);
@@ -591,11 +749,15 @@ module line_smoke_tb;
         write_reg(1'b0, 8'h00, 32'd0);
         for (flow = 0; flow < 10; flow = flow + 1) begin
             flow_to = flow_port(flow);
-            write_reg(1'b0, 8'h01, {16'd0, flow_enabled(flow), 13'd0, flow_to});
+            write_reg(1'b0, 8'h01, {16'd0, flow_enabled(flow), 12'd0, flow_held(flow), flow_to});
         end
         write_reg(1'b0, 8'h00, 32'd3);
         expect_reg(1'b0, 8'h01, 32'h0000_8003, "FLOW_PORT_DATA[3]");
         expect_reg(1'b0, 8'h00, 32'd4, "FLOW_PORT_INDEX");
+        write_reg(1'b0, 8'h00, 32'd6);
+        expect_reg(1'b0, 8'h01, 32'h0000_8006, "FLOW_PORT_DATA[6]");
+        for (flow = 0; flow < 10; flow = flow + 1)
+            flow_seen_held[flow] = 1'b0;
 
         $display("PHASE registers");
         expect_reg(1'b1, 8'h00, 32'd1, "TX_CONTROL");
@@ -603,14 +765,21 @@ module line_smoke_tb;
         expect_reg(1'b1, 8'h00, 32'd2, "TX_CONTROL written");
         write_reg(1'b1, 8'h00, 32'd1);
         expect_reg(1'b1, 8'h30, 32'd0, "block 07 unused address");
-        expect_reg(1'b0, 8'h07, 32'd0, "block 08 unused address");
+        expect_reg(1'b0, 8'h09, 32'd0, "block 08 unused address");
+        expect_reg(1'b0, 8'h3F, 32'd0, "block 08 unused held address");
+        expect_reg(1'b0, 8'h07, 32'd6500, "HOLD_DELAY");
+        expect_reg(1'b0, 8'h30, 32'd701, "HELD_FRAMES_0");
+        expect_reg(1'b0, 8'h35, 32'd712, "HELD_LATE_1");
+        expect_reg(1'b0, 8'h3A, 32'd723, "HOLD_QUEUE_FULL_2");
+        expect_reg(1'b0, 8'h3C, 32'd704, "HELD_FRAMES_3");
+        expect_reg(1'b0, 8'h2E, 32'd4444, "HIGH_WATER_3");
         expect_reg(1'b0, 8'h28, 32'd4004, "TX_FRAMES_3");
         expect_reg(1'b0, 8'h21, 32'h5678_9ABC, "TX_BYTES_LO_2");
         expect_reg(1'b0, 8'h22, 32'h0000_1234, "TX_BYTES_HI_2");
         expect_reg(1'b0, 8'h1E, 32'd22, "HIGH_WATER_1");
         write_reg(1'b0, 8'h2E, 32'd0);
         repeat (2) @(posedge core_clk);
-        if (high_water_seen !== 4'b1000 || high_water_value !== 12'd0) begin
+        if (high_water_seen !== 4'b1000 || high_water_value !== 13'd0) begin
             $display("ERROR: HIGH_WATER_3 write reached ports %b", high_water_seen);
             errors = errors + 1;
         end
@@ -636,11 +805,20 @@ module line_smoke_tb;
         expect_reg(1'b0, 8'h03, 32'd0, "HEADER_CRC_ERRORS");
         expect_reg(1'b0, 8'h05, 32'd0, "SEQUENCE_ERRORS");
 
+        $display("PHASE playout delay written");
+        traffic_on = 1'b0;
+        #40000;
+        write_reg(1'b0, 8'h07, 32'd9000);
+        hold_delay = 9000;
+        expect_reg(1'b0, 8'h07, 32'd9000, "HOLD_DELAY written");
+        traffic_on = 1'b1;
+        #40000;
+
         $display("PHASE egress full on port 1");
         open_window(1);
-        eg_free[12 +: 12] = 12'd20;
+        eg_free[13 +: 13] = 13'd20;
         #30000;
-        eg_free[12 +: 12] = 12'd2048;
+        eg_free[13 +: 13] = 13'd4095;
         close_window(0.0);
         read_reg(1'b0, 8'h1C, value);
         if (value == 0) begin
@@ -696,6 +874,20 @@ module line_smoke_tb;
         $display("       RECEIVED_FRAMES = %0d of %0d started", value, frames_started);
         read_reg(1'b0, 8'h05, value);
         $display("       SEQUENCE_ERRORS = %0d", value);
+        read_reg(1'b0, 8'h08, value);
+        $display("       STAMP_RANGE_ERRORS = %0d, held frames delivered out of range %0d", value,
+                 stamp_range_held);
+        if (value < stamp_range_held || stamp_range_held == 0) begin
+            $display("ERROR: STAMP_RANGE_ERRORS below the held frames delivered out of range");
+            errors = errors + 1;
+        end
+        $display("       stamps checked %0d, out of range %0d, barriers %0d, sender_now lead %0d to %0d",
+                 headers_taken, range_frames, barriers, lead_low, lead_high);
+        if (lead_high - lead_low > 8 || lead_low < 0) begin
+            $display("ERROR: sender_now at the first data word %0d to %0d cycles after the header's time",
+                     lead_low, lead_high);
+            errors = errors + 1;
+        end
         for (flow = 0; flow < 4; flow = flow + 1) begin
             read_reg(1'b0, 8'h15 + 8 * flow, value);
             $display("       SQUELCH_DISCARDS_%0d = %0d", flow, value);

@@ -190,7 +190,7 @@ module ports_tb;
     reg  [10:0] eg_length [4];
     reg  [3:0]  eg_errored = 4'd0;
     reg  [3:0]  eg_abort = 4'd0;
-    wire [11:0] eg_free [4];
+    wire [12:0] eg_free [4];
     wire [3:0]  eg_overrun;
     wire [15:0] rgmii_txd;
     wire [3:0]  rgmii_tx_ctl;
@@ -198,7 +198,7 @@ module ports_tb;
     wire [31:0] tx_frames [4];
     wire [47:0] tx_bytes [4];
     wire [31:0] tx_errored [4];
-    wire [11:0] high_water [4];
+    wire [12:0] high_water [4];
 
     generate
         for (gp = 0; gp < 4; gp = gp + 1) begin : egress
@@ -214,17 +214,27 @@ module ports_tb;
                 .eg_last          (eg_last[gp]),
                 .eg_length        (eg_length[gp]),
                 .eg_errored       (eg_errored[gp]),
+                .eg_flow          (10'd0),
+                .eg_hold          (1'b0),
+                .eg_barrier       (1'b0),
+                .eg_stamp_ok      (1'b1),
+                .eg_playout       (18'd0),
                 .eg_abort         (eg_abort[gp]),
                 .eg_free          (eg_free[gp]),
                 .eg_overrun       (eg_overrun[gp]),
+                .sender_now       (18'd0),
+                .line_ok          (1'b1),
                 .gmii_data        (gmii_data),
                 .gmii_en          (gmii_en),
                 .tx_frames        (tx_frames[gp]),
                 .tx_bytes         (tx_bytes[gp]),
                 .tx_errored       (tx_errored[gp]),
+                .held_frames      (),
+                .held_late        (),
+                .hold_queue_full  (),
                 .high_water       (high_water[gp]),
                 .high_water_write (1'b0),
-                .high_water_data  (12'd0)
+                .high_water_data  (13'd0)
             );
 
             rgmii_tx_io tx_io (
@@ -605,7 +615,7 @@ module ports_tb;
                     word_count = (fr.data.size() + 7) / 8;
                     egress_sent[gp]++;
                     abort_this = egress_sent[gp] % 7 == 3;
-                    if (eg_free[gp] < word_count) begin
+                    if (eg_free[gp] < word_count + 5) begin
                         egress_full[gp]++;
                     end else begin
                         words = fr.data;

@@ -172,7 +172,7 @@ void Scoreboard::admission_done(uint64_t cycle, uint32_t time, int cause, uint32
         expected.admitted = cycle;
         expected.port = request.port;
         expected.doubtful = request.doubtful;
-        sequence_[size_t(request.flow)] = (sequence_[size_t(request.flow)] + 1) & 0xFFFF;
+        sequence_[size_t(request.flow)] = (sequence_[size_t(request.flow)] + 1) & 0xFFF;
         line_[size_t(request.flow)].push_back(expected);
         waiting_[size_t(request.flow)].push_back(expected.id);
 
@@ -389,7 +389,7 @@ void Scoreboard::process(const Event& event)
             doubtful_flow_[size_t(event.flow)]) {
             doubtful_flow_[size_t(event.flow)] = false;
             auto& line = line_[size_t(event.flow)];
-            int sequence = (sent_sequence_[size_t(event.flow)] + 1) & 0xFFFF;
+            int sequence = (sent_sequence_[size_t(event.flow)] + 1) & 0xFFF;
             line.erase(std::remove_if(line.begin(), line.end(),
                                       [&](const Expected& entry) {
                                           return entry.admitted < event.cycle;
@@ -397,7 +397,7 @@ void Scoreboard::process(const Event& event)
                        line.end());
             for (Expected& entry : line) {
                 entry.sequence = sequence;
-                sequence = (sequence + 1) & 0xFFFF;
+                sequence = (sequence + 1) & 0xFFF;
             }
             sequence_[size_t(event.flow)] = sequence;
         }

@@ -309,12 +309,12 @@ int run_demapper_bench(uint64_t seed)
         own_traffic(6);
         plant(48, 5);
         plant(49, -2);
-        plant(50, 0x8000);
+        plant(50, 0x800);
         plant(51, 1);
 
-        // A flow that reaches 65,535 continues at 0 without an error
+        // A flow that reaches 4,095 continues at 0 without an error
         own_traffic(3);
-        factory.set_sequence(52, 0xFFFF);
+        factory.set_sequence(52, 0xFFF);
         for (int index = 0; index < 3; ++index)
             queue.push(factory.make(52, 64 + int(random() % 100), false));
         own_traffic(6);
@@ -325,7 +325,7 @@ int run_demapper_bench(uint64_t seed)
                      format("SEQUENCE_ERRORS counted %u for 5 planted breaks",
                             bench.read(8, kSequenceErrors) - before));
         check.note("a gap, a repeat, a jump by half the range, a skip of one, a jump to "
-                   "65,535 and its wrap");
+                   "4,095 and its wrap");
     }
 
     // -----------------------------------------------------------------------
@@ -384,8 +384,9 @@ int run_demapper_bench(uint64_t seed)
             const SentFrame& frame = factory.frame(serial);
             const int port = frame.flow % 4;
             const int words = (frame.length + 7) / 8;
-            // the demapper keeps four words of margin for the lag of eg_free
-            const bool fits = uint64_t(words) + 4 <= free_words[port];
+            // the demapper keeps a descriptor word and four words of margin
+            // for the lag of eg_free
+            const bool fits = uint64_t(words) + 5 <= free_words[port];
             discards[port] += !fits;
             const int count = seen.count(serial) ? seen[serial] : 0;
             check.expect(count == (fits ? 1 : 0),

@@ -18,7 +18,7 @@ SentFrame& FrameFactory::make(int flow, int length, bool errored, Fault fault)
     frame.errored = errored;
     frame.fault = fault;
     frame.sequence = sequence_[size_t(flow)];
-    sequence_[size_t(flow)] = (frame.sequence + 1) & 0xFFFF;
+    sequence_[size_t(flow)] = (frame.sequence + 1) & 0xFFF;
 
     frame.bytes.resize(size_t(length));
     for (auto& byte : frame.bytes)

@@ -44,7 +44,7 @@ public:
 
     SentFrame& make(int flow, int length, bool errored, Fault fault = Fault::none);
     // Next sequence number of a flow, to plant gaps and repeats
-    void set_sequence(int flow, int value) { sequence_[size_t(flow)] = value & 0xFFFF; }
+    void set_sequence(int flow, int value) { sequence_[size_t(flow)] = value & 0xFFF; }
     int  sequence(int flow) const { return sequence_[size_t(flow)]; }
 
     SentFrame&       frame(uint32_t serial) { return frames_[serial]; }

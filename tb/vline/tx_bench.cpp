@@ -279,6 +279,9 @@ int run_tx_bench(uint64_t seed)
 
             // Header
             mapper::Header header = model.next_header(frame.flow, frame.length, frame.errored);
+            // no grant deadline reaches the encapsulator here, so every
+            // header carries the out-of-range stamp
+            header.stamp = 0x2000;
             const uint64_t expected = mapper::make_header(header);
             roles[position] = Role::header;
             headers.expect(word.word == expected,
@@ -531,7 +534,7 @@ int run_tx_bench(uint64_t seed)
             const mapper::Header header =
                 model.next_header(frame.flow, frame.length, frame.errored);
             sequence_errors += header.sequence != expected_sequence[size_t(frame.flow)];
-            expected_sequence[size_t(frame.flow)] = (header.sequence + 1) & 0xFFFF;
+            expected_sequence[size_t(frame.flow)] = (header.sequence + 1) & 0xFFF;
         }
         const uint32_t counts[4] = {bench.read(8, 0x02), bench.read(8, 0x03), bench.read(8, 0x04),
                                     bench.read(8, 0x05)};

@@ -33,16 +33,16 @@ module egress_tb;
     logic [10:0] eg_length;
     logic        eg_errored;
     logic        eg_abort;
-    wire  [11:0] eg_free;
+    wire  [12:0] eg_free;
     wire         eg_overrun;
     wire  [7:0]  gmii_data;
     wire         gmii_en;
     wire  [31:0] tx_frames;
     wire  [47:0] tx_bytes;
     wire  [31:0] tx_errored;
-    wire  [11:0] high_water;
+    wire  [12:0] high_water;
     logic        high_water_write;
-    logic [11:0] high_water_data;
+    logic [12:0] high_water_data;
     wire  [3:0]  txd;
     wire         tx_ctl;
     wire         txc;
@@ -56,14 +56,24 @@ module egress_tb;
         .eg_last          (eg_last),
         .eg_length        (eg_length),
         .eg_errored       (eg_errored),
+        .eg_flow          (10'd0),
+        .eg_hold          (1'b0),
+        .eg_barrier       (1'b0),
+        .eg_stamp_ok      (1'b1),
+        .eg_playout       (18'd0),
         .eg_abort         (eg_abort),
         .eg_free          (eg_free),
         .eg_overrun       (eg_overrun),
+        .sender_now       (18'd0),
+        .line_ok          (1'b1),
         .gmii_data        (gmii_data),
         .gmii_en          (gmii_en),
         .tx_frames        (tx_frames),
         .tx_bytes         (tx_bytes),
         .tx_errored       (tx_errored),
+        .held_frames      (),
+        .held_late        (),
+        .hold_queue_full  (),
         .high_water       (high_water),
         .high_water_write (high_water_write),
         .high_water_data  (high_water_data)
@@ -135,7 +145,7 @@ module egress_tb;
         eg_length        = 11'd0;
         eg_errored       = 1'b0;
         high_water_write = 1'b0;
-        high_water_data  = 12'd0;
+        high_water_data  = 13'd0;
         forever begin
             @(posedge core_clk);
             #0.2;
@@ -154,14 +164,14 @@ module egress_tb;
             // free space against the words still stored
             if (rst_core_n) begin
                 popped_upper = started_words + 2 < committed_words ? started_words + 2 : committed_words;
-                if (eg_free > 2048 - (written_live - popped_upper)) begin
+                if (eg_free > 4096 - (written_live - popped_upper)) begin
                     if (free_violations == 0)
                         free_violation = $sformatf("eg_free %0d with %0d words written, %0d started at the pins",
                                                    eg_free, written_live, started_words);
                     free_violations++;
                 end
             end else begin
-                if (eg_free != 12'd0) begin
+                if (eg_free != 13'd0) begin
                     if (free_violations == 0)
                         free_violation = $sformatf("eg_free %0d in reset", eg_free);
                     free_violations++;
@@ -179,7 +189,7 @@ module egress_tb;
                     writing_job = null;
                     continue;
                 end
-                if (writing_job.f.words() > eg_free) begin
+                if (writing_job.f.words() + 5 > eg_free) begin
                     discarded++;
                     writing_job = null;
                     continue;
@@ -547,13 +557,13 @@ module egress_tb;
             #0.2;
             eg_valid = 1'b0;
             eg_first = 1'b0;
-            if (eg_free > 2048 - (n + 1))
+            if (eg_free > 4096 - (n + 1))
                 ok_high = 1'b0;
             tick.cycles(2);
             #0.2;
-            if (eg_free > 2048 - (n + 1))
+            if (eg_free > 4095 - (n + 1))
                 ok_high = 1'b0;
-            if (eg_free + 2 < 2048 - (n + 1))
+            if (eg_free + 2 < 4095 - (n + 1))
                 ok_low = 1'b0;
         end
         expect_that(ok_high, "eg_free above the free words");
@@ -566,7 +576,7 @@ module egress_tb;
         eg_abort = 1'b0;
         manual   = 1'b0;
         tick.cycles(3);
-        expect_that(eg_free >= 12'd2047 && eg_free <= 12'd2048,
+        expect_that(eg_free >= 13'd4094 && eg_free <= 13'd4095,
                     $sformatf("eg_free %0d after the open frame was aborted", eg_free));
         check_clean();
         check_counters();
@@ -584,38 +594,38 @@ module egress_tb;
         while (jobs.size() != 0)
             tick.cycles(1);
         expect_that(discarded > discarded_before, "no frame was refused, the FIFO never filled");
-        expect_that(high_water > 12'd1800, $sformatf("high_water %0d after filling", high_water));
+        expect_that(high_water > 13'd3800, $sformatf("high_water %0d after filling", high_water));
         drain();
         check_clean();
         check_counters();
         $display("      %0d of 40 frames refused by eg_free, high_water %0d", discarded - discarded_before,
                  high_water);
-        expect_that(eg_free >= 12'd2047, $sformatf("eg_free %0d after the FIFO drained", eg_free));
+        expect_that(eg_free >= 13'd4094, $sformatf("eg_free %0d after the FIFO drained", eg_free));
         end_case();
 
         begin_case("high_water: host write lands first, a larger level then applies");
         @(posedge core_clk);
         #0.2;
         high_water_write = 1'b1;
-        high_water_data  = 12'd0;
+        high_water_data  = 13'd0;
         @(posedge core_clk);
         #0.2;
         high_water_write = 1'b0;
         tick.cycles(3);
-        expect_that(high_water == 12'd0, $sformatf("high_water %0d after writing zero when empty", high_water));
+        expect_that(high_water == 13'd0, $sformatf("high_water %0d after writing zero when empty", high_water));
         @(posedge core_clk);
         #0.2;
         high_water_write = 1'b1;
-        high_water_data  = 12'd1000;
+        high_water_data  = 13'd1000;
         @(posedge core_clk);
         #0.2;
         high_water_write = 1'b0;
         tick.cycles(3);
-        expect_that(high_water == 12'd1000, $sformatf("high_water %0d after writing 1000", high_water));
+        expect_that(high_water == 13'd1000, $sformatf("high_water %0d after writing 1000", high_water));
         queue_frame(make_frame(1522));
         queue_frame(make_frame(1522));
         drain();
-        expect_that(high_water == 12'd1000, $sformatf("high_water %0d, level never above 1000", high_water));
+        expect_that(high_water == 13'd1000, $sformatf("high_water %0d, level never above 1000", high_water));
         end_case();
     endtask
 
