@@ -33,4 +33,20 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 "$out/obj/ports_tb" +verilator+seed+${SEED:-1} | tee "$out/run.log"
-grep -q '^PASS$' "$out/run.log"
+status=0
+grep -q '^PASS$' "$out/run.log" || status=1
+
+# ---------------------------------------------------------------------------
+# Egress buffer and playout queues
+# ---------------------------------------------------------------------------
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module playout_tb -Mdir "$out/playout" -o playout_tb \
+    "$rtl/egress_port.v" "$root/tb/ports/playout_tb.sv" > "$out/playout_build.log" 2>&1 || {
+    tail -40 "$out/playout_build.log"
+    exit 1
+}
+
+timeout 300 "$out/playout/playout_tb" +verilator+seed+${SEED:-1} > "$out/playout.log" 2>&1 || status=1
+grep -E "^(PASS|FAIL|ERROR)|^[0-9]+ passed" "$out/playout.log"
+grep -Eq '^[0-9]+ passed, 0 failed$' "$out/playout.log" || status=1
+exit $status
