@@ -257,7 +257,8 @@ module encapsulator (
     localparam PREP_CRC   = 3'd2;
     localparam PREP_WORD  = 3'd3;
     localparam PREP_STAMP = 3'd4;
-    localparam PREP_READY = 3'd5;
+    localparam PREP_WAIT  = 3'd5;
+    localparam PREP_READY = 3'd6;
 
     reg  [2:0]  prep_state;
     reg  [33:0] prep_fields;
@@ -350,6 +351,8 @@ module encapsulator (
                 end
                 // The stamp pipeline holds the new deadline from here on
                 PREP_STAMP:
+                    prep_state <= PREP_WAIT;
+                PREP_WAIT:
                     prep_state <= PREP_READY;
                 default:
                     if (header_taken)
@@ -365,25 +368,29 @@ module encapsulator (
     // =======================================================================
     // The header on show is rebuilt in every cycle for a take in the cycle
     // it is shown, so no look-ahead of pw_ready is needed. The pipeline is
-    // free-running: time_ahead leads now by the five registers between it
-    // and pw_word plus one, the line word that carries the header's first bit
-    // being formed in the cycle after the take.
-    localparam [23:0] TIME_LEAD   = 24'd6;
+    // free-running: time_ahead leads now by the six registers from it to
+    // pw_word and one more, because the line word that carries the header's
+    // first bit is formed in the cycle after the take.
+    localparam [23:0] TIME_LEAD   = 24'd7;
     localparam [13:0] STAMP_RANGE = 14'h2000;
 
     reg  [23:0] time_ahead;
     reg  [23:0] stamp_diff;
     reg         stamp_diff_ok;
+    reg  [13:0] stamp_quarter;
+    reg         stamp_quarter_ok;
+    reg         diff_high_zero;
+    reg         diff_high_one;
+    reg         diff_low_top;
+    reg         diff_low_bottom;
     reg  [13:0] stamp;
     reg  [63:0] header_live;
     wire [15:0] stamp_crc;
 
     // Within -32,764 to +32,764 cycles the quarter fits 14 bits without the
     // out-of-range code
-    wire diff_high_zero = stamp_diff[23:15] == 9'h000;
-    wire diff_high_one  = stamp_diff[23:15] == 9'h1FF;
-    wire diff_in_range  = (diff_high_zero & (stamp_diff[14:0] <= 15'd32764)) |
-                          (diff_high_one  & (stamp_diff[14:0] >= 15'd4));
+    wire diff_in_range = stamp_quarter_ok & ((diff_high_zero & diff_low_top) |
+                                             (diff_high_one & diff_low_bottom));
 
     crc16 #(.WIDTH(48)) crc_stamp (
         .seed (16'h0000),
@@ -392,11 +399,17 @@ module encapsulator (
     );
 
     always @(posedge clk) begin
-        time_ahead    <= now + TIME_LEAD;
-        stamp_diff    <= prep_deadline - time_ahead;
-        stamp_diff_ok <= prep_deadline_ok;
-        stamp         <= (stamp_diff_ok & diff_in_range) ? stamp_diff[15:2] : STAMP_RANGE;
-        header_live   <= {stamp, header_fields, header_crc ^ stamp_crc};
+        time_ahead       <= now + TIME_LEAD;
+        stamp_diff       <= prep_deadline - time_ahead;
+        stamp_diff_ok    <= prep_deadline_ok;
+        stamp_quarter    <= stamp_diff[15:2];
+        stamp_quarter_ok <= stamp_diff_ok;
+        diff_high_zero   <= stamp_diff[23:15] == 9'h000;
+        diff_high_one    <= stamp_diff[23:15] == 9'h1FF;
+        diff_low_top     <= stamp_diff[14:0] <= 15'd32764;
+        diff_low_bottom  <= stamp_diff[14:0] >= 15'd4;
+        stamp            <= diff_in_range ? stamp_quarter : STAMP_RANGE;
+        header_live      <= {stamp, header_fields, header_crc ^ stamp_crc};
     end
 
     // =======================================================================
