@@ -482,35 +482,50 @@ lane l is late, and is valid while in frame.
 
 The flow-to-port table, the demapper's counters and the egress counters are
 listed in the following table. Each egress port p has eight registers starting
-at 16'h0810 + 8p.
+at 16'h0810 + 8p and three held queue counters starting at 16'h0830 + 4p.
 
 ================== ==================== ======= ====== ===== ==============================================
 Address            Register             Bits    Access Reset Description
 ================== ==================== ======= ====== ===== ==============================================
 16'h0800           FLOW_PORT_INDEX      [9:0]   RW     0     flow
 16'h0801           FLOW_PORT_DATA       [15]    RW     0     enable, frames of the flow are delivered
+\                                       [2]     RW     0     hold, frames of the flow leave at their
+                                                                playout time
 \                                       [1:0]   RW     0     egress port
 16'h0802           RECEIVED_FRAMES      [31:0]  RO     0     headers with a good CRC and length
 16'h0803           HEADER_CRC_ERRORS    [31:0]  RO     0     headers with a CRC error
 16'h0804           LENGTH_ERRORS        [31:0]  RO     0     good CRC, length outside 64 to 1,522
 16'h0805           SEQUENCE_ERRORS      [31:0]  RO     0     frames whose sequence number was not the expected one
 16'h0806           DISABLED_DISCARDS    [31:0]  RO     0     frames of a disabled flow
+16'h0807           HOLD_DELAY           [15:0]  RW     6,500 playout delay H in core cycles
+16'h0808           STAMP_RANGE_ERRORS   [31:0]  RO     0     held frames started towards their port
+                                                                with the out-of-range stamp
 16'h0810 + 8p      TX_FRAMES            [31:0]  RO     0     frames sent by port p
 16'h0811 + 8p      TX_BYTES_LO          [31:0]  RO     0     bytes L sent, bits [31:0]
 16'h0812 + 8p      TX_BYTES_HI          [15:0]  RO     0     bits [47:32]
 16'h0813 + 8p      ERRORED_FRAMES       [31:0]  RO     0     frames sent with the FCS inverted
-16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress FIFO,
+16'h0814 + 8p      FULL_DISCARDS        [31:0]  RO     0     frames that did not fit in the egress buffer,
                                                                 overruns included
 16'h0815 + 8p      SQUELCH_DISCARDS     [31:0]  RO     0     frames cut or refused because line_ok was low
-16'h0816 + 8p      HIGH_WATER           [11:0]  RW     0     highest egress FIFO level in words,
+16'h0816 + 8p      HIGH_WATER           [12:0]  RW     0     highest egress buffer level in words,
                                                                 uncommitted words included
+16'h0830 + 4p      HELD_FRAMES          [31:0]  RO     0     frames of port p sent from a held queue
+16'h0831 + 4p      HELD_LATE            [31:0]  RO     0     held frames already due at commit, sent at
+                                                                once
+16'h0832 + 4p      HOLD_QUEUE_FULL      [31:0]  RO     0     held frames put in the shared queue, no held
+                                                                queue free
 ================== ==================== ======= ====== ===== ==============================================
 
-The demapper keeps the next expected sequence number of every flow, zero after
-a core reset. The number is checked on every header with a good CRC and
-length, including those of disabled flows and of frames that are discarded. A
-frame whose number differs is counted and the expectation is set to its number
-plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
+The demapper keeps the next expected sequence number of every flow, 12 bits
+wrapping from 4,095 to 0, zero after a core reset. The number is checked on
+every header with a good CRC and length, including those of disabled flows
+and of frames that are discarded. A frame whose number differs is counted and
+the expectation is set to its number plus one. A write to ``HOLD_DELAY``
+applies to the headers that reach the demapper's third stage after it, and
+the frames already queued keep their playout times. The hold bit is read with
+the flow's entry at the header, and its meaning for the egress ports, the
+rule of at most ten held flows per port and the effect of a change under
+traffic are given in the Mapper Card FPGA Datasheet, section 6.3. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
 host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
 
 A header with a CRC error is counted only in ``HEADER_CRC_ERRORS`` and a header

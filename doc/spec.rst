@@ -26,7 +26,7 @@ each encapsulated frame and no slot map is agreed between the ends.
 
 Every rate is counted on the card's own core clock and runs 10 ppm below
 nominal. The board reference is assumed to be a +/-4.6 ppm oscillator, so a
-far end whose clock is up to 9.2 ppm faster never gains in an egress FIFO.
+far end whose clock is up to 9.2 ppm faster never gains in an egress buffer.
 
 The register map, the indirect table access and the outcome of colliding
 requests are given in the Mapper Card Host Interface document.
@@ -48,11 +48,12 @@ Per-flow statistics                          1       core_clk         ``flow_sta
 Queue manager and SECDED                     1       core_clk         ``queue_manager``     SRAM command and data FIFOs
 SRAM controller                              1       sram_clk         ``sram_ctrl``         none
 Slot scheduler                               1       core_clk         ``scheduler``         eligibility and deadline calendars
-Encapsulator                                 1       core_clk         ``encapsulator``      frame FIFO 512 x 72, sequence table
+Encapsulator                                 1       core_clk         ``encapsulator``      frame FIFO 512 x 72, deadline FIFO
+                                                                                            64 x 24, sequence table
 Container mapper and line transmitter        1       core_clk, eclk   ``line_tx``           none
 Line receiver and deframer                   1       line_rx_clk      ``line_rx``           lane alignment state
 Demapper                                     1       core_clk         ``demapper``          flow to port table
-Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress FIFO 2,048 x 72
+Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress buffer 4,096 x 72, queues
 Host interface, registers, MDIO              1       core_clk         ``host_if``           register file
 Clock and reset control                      1       all              ``clock_reset``       none
 ============================================ ======= ================ ===================== =================================
@@ -312,9 +313,10 @@ rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being 
                 followed by zero words, so the ring stays consistent and the frame reaches its far end with
                 a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
-                squelches the drop direction and aborts the frame being written into an egress FIFO
-                (counted as a squelch discard). The local transmitter sends RDI. After the release the
-                receiver realigns as in section 8.
+                squelches the drop direction and aborts the frame being written into an egress buffer
+                (counted as a squelch discard). The held frames already queued leave at once (section
+                6.3). The local transmitter sends RDI. After the release the receiver realigns as in
+                section 8.
 rst_host        Every domain is reset, since rst_host is a source of rst_core and the other resets follow
                 reset_n. Every register returns to its reset value.
 =============== ===========================================================================================
@@ -883,6 +885,37 @@ words between ``fw_first`` and ``fw_last``, and does not check the count. The
 header carries its own CRC, but the payload words have no check of their own
 on the line (section 9.8).
 
+Every header carries a stamp, the time from the header's own departure to the
+frame's deadline D (section 4.7) in units of 4 core cycles, which the far end
+turns into a playout time (section 6.2). The stamp is
+
+  stamp = floor((D - Ts) / 4),
+
+where Ts is the core cycle in which the line transmitter forms the line word
+that carries the header's first bit, the cycle after the header word is taken
+(section 12.7). D - Ts is taken from the low 24 bits of both as a signed
+value, so it cannot alias within 67 ms. When it lies outside -32,764 to
++32,764 cycles, the stamp is 14'h2000, the most negative code, which means out
+of range. The range is about +/-262 us, and the resolution of 32 ns adds at
+most 3 cycles of spread. No absolute time is carried, so no wrap of a counter
+at either end can move a playout time.
+
+The deadline of every grant is written into a FIFO of 64 entries at the grant
+handshake (``gr_deadline``, section 12.6) and read when the encapsulator
+starts the frame. Frames start in grant order and at most 64 grants are
+outstanding, so deadlines and frames pair up. A frame started with the FIFO
+empty pops nothing and carries the out-of-range code. The header on show is
+rebuilt in every cycle by a free-running pipeline, with the stamp for a take
+in that cycle, so the encapsulator needs no notice of the cycle in which the
+mapper will take it. The fixed fields and their CRC are prepared once per
+frame, and the stamp's share of the CRC is added in the pipeline, because the
+CRC is linear.
+
+The encapsulator testbench (tb/line/run.sh) checks the stamp of every header
+against D and the take cycle, 414 headers under random ``pw_ready``, among
+them headers taken in chosen cycles at D - Ts = +/-32,764, +/-32,765, 32,767,
++/-32,768, 0, -1, 3, -4, -5 and the two 24-bit extremes.
+
 4.10 SRAM controller
 --------------------
 
@@ -1016,9 +1049,11 @@ Bits        Field               Meaning
 [15:0]      crc                 CRC-16 over bits [63:16]
 [25:16]     flow                flow number
 [36:26]     length              L, 64 to 1,522
-[52:37]     sequence            per-flow sequence number, from 0 after reset
-[53]        errored             an uncorrectable SRAM error hit the frame
-[63:54]     reserved            zero
+[48:37]     sequence            per-flow sequence number, 12 bits, from 0
+                                after reset
+[49]        errored             an uncorrectable SRAM error hit the frame
+[63:50]     stamp               floor((D - Ts) / 4), 14-bit two's complement,
+                                14'h2000 out of range (section 4.9)
 =========== =================== ============================================
 
 The idle word is all zero. It can never pass as a header, because the CRC of
@@ -1083,11 +1118,65 @@ a length error. Either drops delineation until the next FHO. The sequence
 number is checked on every good header, including those of disabled flows and
 of frames that are discarded.
 
-The frame is written into its port's egress FIFO and committed at its end. The
-line cannot be held back, so the demapper starts a frame only if ``eg_free``
-is at least ceil(L / 8) + 4 words, because ``eg_free`` lags the writes by up to
-3 cycles. A frame that does not meet this rule, or whose flow is disabled, is
-discarded and counted.
+The frame is written into its port's egress buffer and committed at its end.
+The line cannot be held back, so the demapper starts a frame only if
+``eg_free`` is at least ceil(L / 8) + 5 words: the frame, its descriptor word
+and four words more, because ``eg_free`` lags the writes by up to 3 cycles. A
+frame that does not meet this rule, or whose flow is disabled, is discarded
+and counted.
+
+The demapper knows the sender's time from the line itself. The transmitter
+sends one line word per core cycle and the framer carries the line bit for
+bit, so payload word w of a line frame was formed by the sender 8 + floor(64 w
+/ 20) line words after the line frame began. The received time of that word is
+
+  Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)   modulo 2^18,
+
+where n counts the line frames (``dw_frame_start``) from an arbitrary origin,
+and the offset advances by 3, 3, 3, 3 and 4 words. The received time of a
+header is Tr of its payload word, which is Ts plus a constant transit delay.
+``sender_now``, the estimate of the sender's time that the four egress ports
+share, is Tr + 1 in the cycle after a payload word is taken from the line
+receive FIFO and advances by one in every cycle in between. It jitters with
+the read timing of the FIFO by a few cycles. The playout time of a frame is
+
+  Tp = Tr(header) + 4 stamp + H   modulo 2^18,
+
+where H is ``HOLD_DELAY`` in core cycles. Since Tr(header) = Ts + transit,
+Tp = D + transit + H in the sender's time, less (D - Ts) mod 4. A realignment
+of the line moves the origin of n, so frames received after it have a new
+transit (section 6.3).
+
+H covers the lateness target and the receive path, as the following table
+shows, so a frame that meets the target is complete in the egress buffer
+before its playout time. H may be set up to 65,535 cycles, which keeps
+Tp - ``sender_now`` inside the signed 18-bit range for every stamp in range.
+
+======================================================================= =========
+Term                                                                    Time
+======================================================================= =========
+lateness target at the last bit of the encapsulated frame on the line   50.0 us
+receive path to the egress commit: lane deskew of up to 23 line words,  0.5 us
+the line receive FIFO, the demapper stages and the commit
+floor of the stamp and jitter of ``sender_now``                         0.1 us
+margin                                                                  1.4 us
+H, reset value of ``HOLD_DELAY`` (6,500 cycles)                         52.0 us
+======================================================================= =========
+
+Each flow has a hold bit in the flow-to-port table. The expected-sequence
+table keeps, beside the 12-bit expected sequence number, whether the flow's
+previous good header was held, clear after a core reset. Both are written at
+every good header, including those of disabled flows and of discarded frames.
+A frame goes to its port with the hold bit of its flow, and with the barrier
+bit when the hold bit is set and the flow's previous frame arrived with it
+clear or none has arrived since reset. ``STAMP_RANGE_ERRORS`` counts the held
+frames started towards their port with the out-of-range stamp.
+
+The line testbench (tb/line/run.sh) loops the line back with lane skew, line
+clock loss and a bit slip. Between realignments Tp - H - D of the frames with
+a stamp in range spread over at most four values, as the floor of the stamp
+allows, and ``sender_now`` at a frame's first data word lay 6 to 7 cycles after
+the received time of its header.
 
 While ``line_ok`` is low, delineation continues and every frame is refused. A
 frame being written when ``line_ok`` falls is cut with ``eg_abort``. Refused
@@ -1101,20 +1190,123 @@ whole new entry.
 6.3 Egress port
 ---------------
 
-The MAC transmitter starts only complete frames, sends 7 preamble bytes and
-the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. The gap
-is exactly 12 bytes when the next frame was complete at least 16 cycles before
-the previous frame ended. An errored frame is
-sent with its FCS inverted. The inversion needs a delay line of 4 bytes, which
-adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte times on
-the wire, the same count the policer charges.
+Each egress port keeps its frames in one circular buffer of 4,096 words of 72
+bits (32 KiB of data, 16 EBR). A frame is written in arrival order as one
+descriptor word followed by ceil(L / 8) data words, and is committed with its
+last word. The descriptor holds what the port needs to queue and send the
+frame, as the following table shows. The link and the sent flag are written
+later, each into its own 9-bit columns of the word.
 
-``eg_free`` is a register and reads one word below the room of the previous
-cycle, so it is never optimistic. It reads 2,047 on an empty FIFO and 0 while
-the egress port is in reset. A frame that nevertheless finds the egress FIFO
-full is dropped with an ``eg_overrun`` pulse and counted as a full discard.
-The high-water mark counts the words of the frame being written as well as
-committed words.
+=========== =================== ================================================
+Bits        Field               Meaning
+=========== =================== ================================================
+[10:0]      length              L
+[11]        errored             invert the FCS
+[29:12]     playout             Tp (section 6.2)
+[30]        due                 due at once: the stamp is out of range, or the
+                                hold bit is clear
+[31]        barrier             ``eg_barrier`` of the frame, with the hold bit set
+[43:32]     arrival             arrival number of the frame at the port, modulo
+                                4,096
+[56:45]     link                descriptor of the next frame of the same queue
+[57]        link valid          the link has been written
+[63]        sent                every data word has been read out
+=========== =================== ================================================
+
+Queue 0 is the shared first-in first-out queue of the frames whose flow has
+the hold bit clear. Ten held queues are bound to flows as they are needed. A
+held frame joins the held queue bound to its flow, or binds a free one, and a
+queue is unbound when it becomes empty. A frame whose hold bit is clear joins
+its flow's held queue while one is still bound, marked due at once, so the
+flow keeps its order. Each queue keeps the address of its head and tail and
+the head's fields, and the link of the head to the frame behind it. The queue
+is chosen in three registered steps after the commit, and a new head's fields
+are read from its descriptor, so a committed frame can start from about 12
+cycles after its last word.
+
+A held head is due once ``sender_now`` has reached its playout time, that is
+when (``sender_now`` - Tp) modulo 2^18, read as a signed value, is not
+negative. Once seen due it stays due until it leaves, so a wrap of the 18-bit
+time never makes a late frame look early. The port visits the ten held heads
+one per cycle in rounds of twelve cycles. A round marks the heads that have
+become due and yields the due head with the earliest playout time and whether
+a head falls due within the window of the shared head. A round during which a
+head changed is not used, and the result of a round is dropped at the next
+change, so a decision never rests on a head that has left. When the MAC can
+start a frame, after the 12-byte gap, the port chooses as follows.
+
+1. The due held head with the earliest playout time, if a held head is due.
+2. Otherwise the shared head of length Ls, if no held head falls due within
+   Ls + 56 byte times. The 56 are the 32 of the frame's preamble, gap and
+   following gap and 24 more for the age of the round's result. While no held
+   queue is bound the shared head starts at once.
+3. Otherwise the port waits.
+
+A held frame therefore leaves at its playout time, behind the frame on the
+wire and the held frames due before it, and a round adds up to 24 cycles. A
+held frame that is already due when it is committed is counted in
+``HELD_LATE`` and leaves at once. A frame marked due at once leaves at once
+and is not counted late. ``HELD_FRAMES`` counts the frames that leave from a
+held queue.
+
+The MAC transmitter starts only complete frames, sends 7 preamble bytes and
+the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. While
+no held queue is bound, the gap is exactly 12 bytes when the next frame was
+complete at least 16 cycles before the previous frame ended. An errored frame
+is sent with its FCS inverted. The inversion needs a delay line of 4 bytes,
+which adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte
+times on the wire, the same count the policer charges. The data words are
+read two ahead of the word on the wire, and the frame's sent flag is written
+after its last read.
+
+Space is reclaimed in arrival order. The free pointer passes a frame only
+when its sent flag and those of all older frames are set, so a held frame
+that waits keeps the space of every frame that arrived after it. ``eg_free``
+is a register and reads one word below the room of the previous cycle, so it
+is never optimistic. It reads 4,095 on an empty buffer and 0 while the egress
+port is in reset. The room check of a written word is registered too and is
+up to three words short: a first word is written only while 4,092 words or
+fewer were in use in the cycle before, any other word while 4,093 or fewer
+were, and a frame started by the demapper's rule never meets this limit. A
+frame that nevertheless finds no room is dropped with an ``eg_overrun`` pulse
+and counted as a full discard. The high-water mark counts the words of the
+frame being written, descriptors and frames sent but not yet reclaimed.
+
+The buffer holds the held flows of a port when the host gives the hold bit
+only to flows of k = 50 or more, and to at most ten flows per port. A held
+k = 50 frame released at E reaches the far end P = 123.4 us before its
+deadline and leaves at D + H, with one frame of blocking about 188 us after
+it arrived. The port receives at most 1 Gb/s in that time, 23.5 KB, plus the
+cap bucket depth (3,084 bytes) and two frames closed up by the grant-ahead
+(3,084 bytes), 29.7 KB of layer 1 bytes in all. A frame takes at most 192
+words per 1,541 byte times, so these arrivals take 29.6 KB of the buffer,
+and with the held frame itself (1,536 bytes) 31.2 KB of the 32,768 bytes.
+
+A frame of a flow whose hold bit is set while the flow's previous frame
+arrived with it clear carries the barrier. A barrier head does not start
+while the shared queue holds a frame that arrived before it, and meanwhile it
+counts neither as due nor as due soon, so the shared frame it waits for is
+never held back for it. The order of a flow is therefore kept across a change
+of its hold bit in either direction, and the change can move the flow's
+departures by up to H plus one frame time. When all ten held queues are bound
+to other flows, a held frame goes to the shared queue as a frame without the
+hold bit and is counted in ``HOLD_QUEUE_FULL``. The order of that flow is then
+not kept across the fallback (section 9.8).
+
+While ``line_ok`` is low, every held head counts as due, so the held frames
+already queued leave at once in playout order, since they are complete and
+conforming, and the demapper refuses new frames (section 6.2). After a
+realignment the frames use the new received time, and the frames queued
+before it have left or leave late. A reset of the line receive domain alone
+lowers ``line_ok`` and acts as a loss of the line. A core reset clears the
+buffer and every queue.
+
+The port testbench (tb/ports/run.sh, ``playout_tb``) checks every frame byte
+for byte and the order of every flow, that no held frame leaves before its
+playout time, the rules above in 14 cases of held, shared, late, out-of-range,
+barrier, line loss, overrun, reset and random traffic, and in every cycle that
+``eg_free`` never exceeds the words known to be free. A held flow beside
+maximum shared frames left at most 27 cycles after its playout times.
 
 7 Host Interface
 ================
@@ -1199,7 +1391,7 @@ alignment lost, clock running   the next FAW check is at most one line frame    
 =============================== ================================================ =============
 
 Both times lie well inside the 100 us that the requirements allow. When the
-alarm rises, the demapper aborts the frame being written into an egress FIFO
+alarm rises, the demapper aborts the frame being written into an egress buffer
 and discards every payload word until the line is in frame again, and each cut
 frame is counted as a squelch discard. The transmitter sets RDI in the next
 overhead it sends while ``TX_CONTROL[0]`` is set (section 6.1), and the
@@ -1302,9 +1494,9 @@ receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting wh
                              port delivers 600 bytes (75 words), and 2 entries never filled
 frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
                              the following granted frame filling as the first drains
-egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 bytes), two     964           2.1 x
-                             frames closed up by the sending frame FIFO (3,084 bytes) and one
-                             frame being written (1,542 bytes), 7,710 bytes in all
+egress buffer  4,096 x 72    a held k = 50 frame waiting about 188 us at 1 Gb/s of arrivals,    3,892         1.05 x
+                             the cap bucket depth and two frames closed up by the sending
+                             frame FIFO (section 6.3), 31,136 bytes in all
 ============== ============= ================================================================== ============= =========
 
 The receive FIFO stores at most 510 entries (section 4.2), so 2 of its 512
@@ -1319,8 +1511,10 @@ at most 2.7 us (338 cycles) with the writes at their peak of 62.3 M words per
 second, so the line never waits. The FIFO adds at most two frames ahead
 of any frame, 9.9 us, which the latency budget carries.
 
-The egress FIFO does not gain over time from the clock offset between the two
-ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
+Without held frames the egress buffer needs 964 words: the cap bucket depth
+and overshoot above 1 Gb/s (3,084 bytes), two frames closed up by the sending
+frame FIFO (3,084 bytes) and one frame being written (1,542 bytes). It does
+not gain over time from the clock offset between the two ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
 faster than the far MAC's, so arrivals stay 0.8 ppm below the far MAC's drain
 of exactly L + 20 byte times per frame.
 
@@ -1540,20 +1734,34 @@ Queue manager, SRAM controller, SECDED       24       queue part of the record 1
                                                       manager buffers (3), command FIFOs 8 x 93 and 16 x
                                                       93 and read FIFO 32 x 72 in distributed RAM (0)
 Slot scheduler and container mapper          20       calendars (12, estimate)                                 12
-Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
+Encapsulator                                 6        frame FIFO 512 x 72 (2), deadline FIFO 64 x 24 (1),      4
+                                                      sequence table 1,024 x 12 (1)
 LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
-Demapper and egress buffers (4)              32       egress FIFO 2,048 x 72 (8 per port), flow-to-port and    34
-                                                      expected sequence 1,024 x 19 (2)
+Demapper and egress buffers (4)              32       egress buffer 4,096 x 72 (16 per port), flow-to-port     66
+                                                      1,024 x 4 and expected sequence 1,024 x 13 (2)
 Host registers, clock and reset control      2        registers in flip-flops                                  0
-total                                        136                                                               114
+total                                        136                                                               147
 ============================================ ======== ======================================================== ========
 
 The blocks of the flow state engine (25), the statistics (13) and the queue
 manager (3) are those of their out-of-context runs (section 9.9), and the
 calendars are still an estimate. Two rows exceed their budget, the policer and
-statistics by four blocks and the demapper and egress buffers by two. The
-total stays 22 blocks under the budget and 94 under the device. The LUT budget
-of the requirements is listed in the following table with the largest
+statistics by four blocks and the demapper and egress buffers by 34, because
+each port keeps its held frames in a 32 KiB buffer (section 6.3). The total is
+11 blocks above the budget and 61 under the device. Synthesis of the whole
+design (``make synth``) gives the figures in the following table, before and
+after the held queues and the stamp.
+
+=========================== ================ ================
+Cell                        2cb0b56          fb2bcc5
+=========================== ================ ================
+LUT4                        25,838           34,532
+CCU2C                       4,167            5,317
+TRELLIS_FF                  28,526           37,478
+DP16KD                      118              151
+=========================== ================ ================
+
+The LUT budget of the requirements is listed in the following table with the largest
 contributors of each unit. These are planning figures, and the out-of-context
 synthesis of each unit replaces them.
 
@@ -1568,7 +1776,8 @@ Queue manager, SRAM controller, SECDED       7,000    SECDED encoder and decoder
 Slot scheduler and container mapper          8,000    calendar search per port, port buckets, two-level arbiter, gearbox
 Encapsulator                                 3,500    CRC-16 over 48 bits, frame FIFO control
 LVDS line transmit and receive (2)           5,000    FAW search over four offsets per lane, deskew, BIP-8, gearboxes
-Demapper and egress buffers (4)              7,200    header checks, egress FIFO control, MAC transmitters, counters
+Demapper and egress buffers (4)              7,200    header checks, egress buffer control, queue state and playout
+                                                      scan, MAC transmitters, counters
 Host registers, clock and reset control      2,000    SPI slave, register decode, MDIO master, reset synchronizers
 total                                        50,400   60 % of the device
 ============================================ ======== =====================================================================
@@ -1576,7 +1785,8 @@ total                                        50,400   60 % of the device
 The multiplier budget is zero, so the product (L + 20) x T(k), 11 by 29 bits,
 is built in LUTs, and the flow state engine uses no MULT18X18D. Out of context
 the flow state engine and the statistics take 6,027 LUT4 together
-(section 9.9), above the 4,500 of their row.
+(section 9.9), above the 4,500 of their row, and the four egress ports and the
+demapper 15,292 logic cells, above the 7,200 of theirs (section 9.7).
 
 9.7 Figures not met
 -------------------
@@ -1652,11 +1862,21 @@ target stays as stated. Every failing case is also listed with its cause in
   and idle arbiter stretches of up to 88 cycles while a head was grantable,
   against its own limit of 29 cycles (cases release_burst and
   random_idle_seed_1, 2 and 5).
-* Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
-  demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
-  are an EBR clock-to-output followed by one route. Closing them needs the
-  DP16KD output register (REGMODE OUTREG), which yosys does not infer, so the
-  RAMs must be instantiated or the read registered in another way.
+* Speed grade 7 out of context. The encapsulator reaches 148.9 MHz and the
+  demapper 165.5 MHz on seed 1 against the 166.7 MHz target (section 9.9).
+  The encapsulator's path runs from ``pw_ready`` through the prefetch slot
+  select into the word registers and is 78 % routing. The egress port reaches
+  142.7 and 143.0 MHz on seeds 2 and 3.
+* Out of context the egress ports and the demapper take 4 x 3,206 + 2,468 =
+  15,292 logic cells against the 7,200 LUTs of their row in the
+  requirements' budget (section 9.6). Most of the port's logic is the state
+  of its eleven queues, their selection and the read and write pipelines of
+  the buffer. The egress port meets 167 MHz on all three seeds with 1.1 to
+  2.4 % of margin.
+* No top-level case sets a hold bit yet. The held queues, the stamp and the
+  playout times are checked by the unit testbenches only (sections 4.9, 6.2
+  and 6.3), and the full-length runs that would show their effect on the
+  100 ms window (section 9.5) have not been run.
 * The SRAM controller placed on its SRAM balls (flow/ooc_sram.sh, run pins,
   seed 1, grade 8) reaches 165.3 MHz on core_clk against 167 MHz. The cause
   has not been analysed. The same unit without its I/O cells reaches
@@ -1714,6 +1934,28 @@ from a choice made elsewhere in this document.
   it (section 6.1).
 * The top-level testbench simulates two states only, so it cannot show the
   high impedance of ``host_irq_n`` and ``spi_miso``.
+* When all ten held queues of a port are bound to other flows, a held frame
+  goes to the shared queue and is counted in ``HOLD_QUEUE_FULL``. The order of
+  its flow is not kept across that fallback: a later frame of the flow can
+  find a free held queue and leave before it. The host's rule of at most ten
+  held flows per port prevents this (section 6.3).
+* A barrier head counts neither as due nor as due soon while an older frame
+  waits in the shared queue. Were it counted, a barrier head that is due would
+  keep the shared head from starting under the first selection rule, and the
+  shared head is the frame it waits for, so the port would stall. The barrier
+  head can therefore wait behind shared frames of other flows that arrived
+  before it, by up to the shared queue's content.
+* A held head is seen due up to one scan round (12 cycles) after its playout
+  time and starts up to one round after that, so a round adds up to 24 cycles
+  of spread to the departures of held frames.
+* A head that stays due for more than 2^17 cycles (1.05 ms) keeps its due
+  mark but loses its rank among due heads, because its lateness wraps. The
+  buffer drains in about 0.3 ms at 1 Gb/s, so this needs a stalled port.
+* ``HELD_LATE`` is decided two cycles after a frame's last word, so a frame
+  that falls due within those cycles is counted either way.
+* The barrier compares arrival numbers modulo 4,096, which holds while fewer
+  than 2,048 frames arrive at a port as a barrier frame waits, about 1.4 ms
+  of minimum frames.
 
 9.9 Out-of-context results
 --------------------------
@@ -1726,18 +1968,18 @@ grade 8 run. A dash marks a figure that the run does not report.
 ================ ===================== ============= ========================= ============= ====== ====== =====
 Unit             Run                   Clock         Grade 8, seeds 1/2/3      Grade 7       LUT    FF     EBR
 ================ ===================== ============= ========================= ============= ====== ====== =====
-encapsulator     flow/ooc_line.sh      core_clk      184.4, 188.8, 190.1       164.1         875    650    3
+encapsulator     flow/ooc_line.sh      core_clk      171.6, 183.3, 181.6       148.9         1,028  914    4
 line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0       180.0         677    246    \-
 line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    226.19,       2,898  1,960  \-
                                                                                230.73
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
-demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9       156.9         1,841  1,231  2
+demapper         flow/ooc_line.sh      core_clk      191.4, 183.4, 189.4       165.5         2,468  1,530  2
 mac_rx           flow/ooc_ports.sh     rx_clk        223.0                     not run       465    229    \-
 rx_fifo          flow/ooc_ports.sh     core_clk      192.1                     not run       354    358    2
 rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                     not run       \-     \-     \-
 ingress          flow/ooc_ports.sh     core_clk      178.5                     not run       3,610  2,656  13
-egress_port      flow/ooc_ports.sh     core_clk      195.8                     not run       416    320    8
+egress_port      flow/ooc_egress.sh    core_clk      169.2, 171.0, 168.9       142.7, 143.0  3,206  2,499  16
 rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
 rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
@@ -1752,6 +1994,11 @@ scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    n
 
 The scheduler figures are those of the version before its bucket rate
 change flag (9ef0692), and its LUT column counts logic cells after packing.
+The encapsulator figures are those of fb2bcc5, and the demapper and egress
+port figures those of 4c214c7, whose two units are unchanged in fb2bcc5.
+flow/ooc_egress.sh runs its three seeds side by side and passes when two of
+them meet the target. Its grade 7 figures are of seeds 2 and 3, because the
+placement of seed 1 did not converge within the run's 20 minutes.
 The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
@@ -2401,6 +2648,9 @@ fw_first, fw_last           1                frame bounds
 fw_flow, fw_length                           flow and L, valid with fw_first
 fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
+gr_deadline                 24    SCH to ENC low 24 bits of D of the head offered with gr_valid,
+                                             taken into the deadline FIFO at the grant handshake
+now                         24    to ENC     core time ``now``, bits [23:0]
 =========================== ===== ========== ==============================================
 
 Both ends of the frame word interface are registered (section 4.6). The
@@ -2429,6 +2679,13 @@ word. ``pw_ready`` is therefore high in exactly 310 cycles of every line frame,
 at least three cycles apart. The mapper reads the length field of every
 header it takes to find FHO (section 5.2).
 
+A word taken in cycle t starts at bit 0, 4, 8, 12 or 16 of the line word
+formed in cycle t + 1, which is therefore the cycle Ts of a header taken in
+cycle t. Only the value of ``pw_word`` in a cycle with ``pw_ready`` counts. A
+header on show is refreshed in every cycle with the stamp for a take in that
+cycle, so its stamp and CRC can change from one cycle to the next while it
+waits, and the mapper needs no other signal for the stamp.
+
 12.8 Line receiver to demapper
 ------------------------------
 
@@ -2447,8 +2704,9 @@ line_ok           1     out       in frame and line clock present; low squelches
 
 The line cannot be held back, so the demapper checks the free space before it
 starts a frame and discards a frame that does not fit (section 6.2). The
-signals are listed in the following table. ``eg_valid`` and ``eg_abort`` are
-separate for each port, and the other inputs are shared by the four ports.
+signals are listed in the following table. ``eg_valid``, ``eg_abort``,
+``eg_free`` and ``eg_overrun`` are separate for each port, and the other
+inputs are shared by the four ports.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
@@ -2458,12 +2716,27 @@ eg_data           64    in        frame data word
 eg_first, eg_last 1     in        frame bounds
 eg_length         11    in        L, valid with eg_first
 eg_errored        1     in        invert the FCS, valid with eg_first
+eg_flow           10    in        flow, valid with eg_first, binds the held queues
+eg_hold           1     in        the flow's hold bit at the header, valid with
+                                  eg_first
+eg_barrier        1     in        valid with eg_first: the hold bit is set and
+                                  the flow's previous frame arrived with it
+                                  clear, or none has arrived since reset
+eg_stamp_ok       1     in        valid with eg_first: the stamp is not the
+                                  out-of-range code
+eg_playout        18    in        Tp, valid with eg_first
 eg_abort[p]       1     in        one-cycle pulse, drop the frame being written
-eg_free[p]        12    out       free words, registered, one word below the
+sender_now        18    in        sender time estimate (section 6.2)
+line_ok           1     in        low: every held frame counts as due
+eg_free[p]        13    out       free words, registered, one word below the
                                   room of the previous cycle, 0 in reset
-eg_overrun[p]     1     out       one-cycle pulse, a frame found the FIFO full
+eg_overrun[p]     1     out       one-cycle pulse, a frame found the buffer full
                                   and was dropped
 ================= ===== ========= ==============================================
+
+The counters ``held_frames``, ``held_late`` and ``hold_queue_full`` (32 bits
+each) are outputs of each egress port and are read through the demapper's
+register block, as are the transmit counters.
 
 12.10 SRAM controller, core side
 --------------------------------

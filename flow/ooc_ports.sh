@@ -10,7 +10,7 @@ out=$root/build/ports/ooc
 mkdir -p "$out"
 
 sources=""
-for file in reset_sync sync_bits crc32 rgmii_rx_io mac_rx rx_fifo ingress egress_port rgmii_tx_io; do
+for file in reset_sync sync_bits crc32 rgmii_rx_io mac_rx rx_fifo ingress rgmii_tx_io; do
     sources="$sources $root/rtl/$file.v"
 done
 
@@ -56,7 +56,6 @@ run_module() {
 run_module mac_rx      ooc
 run_module rx_fifo     ooc
 run_module ingress     ooc
-run_module egress_port ooc
 run_module rgmii_rx_io pins
 run_module rgmii_tx_io pins
 
@@ -67,7 +66,7 @@ python3 - "$out" "$target" <<'EOF'
 import json, os, sys
 
 out, target = sys.argv[1], float(sys.argv[2])
-modules = ["mac_rx", "rx_fifo", "ingress", "egress_port", "rgmii_rx_io", "rgmii_tx_io"]
+modules = ["mac_rx", "rx_fifo", "ingress", "rgmii_rx_io", "rgmii_tx_io"]
 failed = False
 lines = ["%-12s %-10s %9s %7s %6s %4s" % ("module", "clock", "Fmax MHz", "LUT4", "FF", "EBR")]
 for module in modules:
