@@ -200,15 +200,17 @@ module encapsulator (
     reg  [23:0] deadline_head;
     wire        header_taken;
 
+    // A frame started without a deadline pops nothing, and its header
+    // carries the out-of-range stamp. The head is read at the pointer after
+    // the pop, so it is ready in the cycle after a start.
+    wire       deadline_any  = deadline_wr_ptr != deadline_rd_ptr;
+    wire [6:0] deadline_next = deadline_rd_ptr + {6'd0, header_taken & deadline_any};
+
     always @(posedge clk) begin
         if (gr_take)
             deadline_mem[deadline_wr_ptr[5:0]] <= gr_deadline;
-        deadline_head <= deadline_mem[deadline_rd_ptr[5:0]];
+        deadline_head <= deadline_mem[deadline_next[5:0]];
     end
-
-    // A frame started without a deadline pops nothing, and its header
-    // carries the out-of-range stamp
-    wire deadline_any = deadline_wr_ptr != deadline_rd_ptr;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -216,7 +218,7 @@ module encapsulator (
             deadline_rd_ptr <= 7'd0;
         end else begin
             deadline_wr_ptr <= deadline_wr_ptr + {6'd0, gr_take};
-            deadline_rd_ptr <= deadline_rd_ptr + {6'd0, header_taken & deadline_any};
+            deadline_rd_ptr <= deadline_next;
         end
 
     // =======================================================================
@@ -256,36 +258,23 @@ module encapsulator (
     localparam PREP_READ  = 3'd1;
     localparam PREP_CRC   = 3'd2;
     localparam PREP_WORD  = 3'd3;
-    localparam PREP_STAMP = 3'd4;
-    localparam PREP_WAIT  = 3'd5;
-    localparam PREP_READY = 3'd6;
+    localparam PREP_READY = 3'd4;
 
     reg  [2:0]  prep_state;
     reg  [33:0] prep_fields;
     reg  [23:0] prep_deadline;
     reg         prep_deadline_ok;
-    reg  [15:0] crc_high;
-    reg  [15:0] crc_low;
     reg  [33:0] header_fields;
     reg  [15:0] header_crc;
     reg  [7:0]  header_words;
-    wire [15:0] crc_high_next;
-    wire [15:0] crc_low_next;
+    wire [15:0] crc_fixed;
 
-    // The CRC is linear, so the two halves of the fixed fields are taken
-    // apart, the upper one from the initial value and the lower one from
-    // zero, and the results are combined a cycle later. The stamp bits count
-    // as zero here.
-    crc16 #(.WIDTH(48)) crc_upper (
+    // The CRC of the fixed fields counts the stamp bits as zero, and the
+    // stamp's share is added later, because the CRC is linear
+    crc16 #(.WIDTH(48)) crc_fields (
         .seed (16'hFFFF),
-        .data ({14'd0, prep_fields[33:17], 17'd0}),
-        .crc  (crc_high_next)
-    );
-
-    crc16 #(.WIDTH(48)) crc_lower (
-        .seed (16'h0000),
-        .data ({31'd0, prep_fields[16:0]}),
-        .crc  (crc_low_next)
+        .data ({14'd0, prep_fields}),
+        .crc  (crc_fixed)
     );
 
     wire [10:0] prep_length = prep_info[20:10];
@@ -303,8 +292,6 @@ module encapsulator (
             seq_write        <= 1'b0;
             seq_write_addr   <= 10'd0;
             seq_write_data   <= 12'd0;
-            crc_high         <= 16'd0;
-            crc_low          <= 16'd0;
             header_fields    <= 34'd0;
             header_crc       <= 16'd0;
             header_words     <= 8'd0;
@@ -320,39 +307,34 @@ module encapsulator (
             end
 
             case (prep_state)
+                // The deadline enters the stamp pipeline here, five cycles
+                // ahead of the first header it serves
                 PREP_IDLE:
                     if (!clearing && info_used != 4'd0) begin
-                        prep_read  <= 1'b1;
-                        prep_info  <= info_head;
-                        prep_state <= PREP_READ;
+                        prep_read        <= 1'b1;
+                        prep_info        <= info_head;
+                        prep_deadline    <= deadline_head;
+                        prep_deadline_ok <= deadline_any;
+                        prep_state       <= PREP_READ;
                     end
                 PREP_READ:
                     if (!prep_read) begin
-                        prep_fields      <= {prep_info[21], prep_sequence, prep_length,
-                                             prep_info[9:0]};
-                        prep_deadline    <= deadline_head;
-                        prep_deadline_ok <= deadline_any;
-                        info_rd_ptr      <= info_rd_ptr + 4'd1;
-                        prep_state       <= PREP_CRC;
+                        prep_fields <= {prep_info[21], prep_sequence, prep_length,
+                                        prep_info[9:0]};
+                        info_rd_ptr <= info_rd_ptr + 4'd1;
+                        prep_state  <= PREP_CRC;
                     end
                 PREP_CRC: begin
                     seq_write      <= 1'b1;
                     seq_write_addr <= prep_fields[9:0];
                     seq_write_data <= prep_fields[32:21] + 12'd1;
-                    crc_high       <= crc_high_next;
-                    crc_low        <= crc_low_next;
+                    header_fields  <= prep_fields;
+                    header_crc     <= crc_fixed;
+                    header_words   <= prep_length[10:3] + {7'd0, prep_length[2:0] != 3'd0};
                     prep_state     <= PREP_WORD;
                 end
-                PREP_WORD: begin
-                    header_fields <= prep_fields;
-                    header_crc    <= crc_high ^ crc_low;
-                    header_words  <= prep_length[10:3] + {7'd0, prep_length[2:0] != 3'd0};
-                    prep_state    <= PREP_STAMP;
-                end
-                // The stamp pipeline holds the new deadline from here on
-                PREP_STAMP:
-                    prep_state <= PREP_WAIT;
-                PREP_WAIT:
+                // header_live takes the new fields
+                PREP_WORD:
                     prep_state <= PREP_READY;
                 default:
                     if (header_taken)
