@@ -862,6 +862,33 @@ module playout_tb;
         end_case($sformatf("400 frames, %0d sent, HELD_FRAMES %0d, HELD_LATE %0d, worst lateness %0d",
                            sent_count, held_frames, held_late, worst_lateness()));
 
+        // ---------------------------------------------------------------
+        // A held flow of short frames at 500 Mb/s falls due every 168 byte
+        // times, so a maximum shared frame never finds its window free and
+        // waits for the held flow to stop, on a port loaded to 60 %
+        begin_case("shared_beside_short_held_frames");
+        reset_port();
+        begin
+            automatic int unsigned start_at = cycle + 2000;
+            automatic int worst_wait = 0;
+            for (int n = 0; n < 300; n++)
+                schedule(make_frame(1, 64, 1, start_at + 3000 + n * 168), start_at + n * 168);
+            for (int n = 0; n < 3; n++)
+                schedule(make_frame(2, 1522, 0, 0), start_at + 100 + 15420 * n);
+            write_plan();
+            drain();
+            check_frames(60);
+            foreach (frames[i])
+                if (frames[i].flow == 2 && frames[i].started &&
+                    int'(frames[i].start_cycle - frames[i].commit_cycle) > worst_wait)
+                    worst_wait = int'(frames[i].start_cycle - frames[i].commit_cycle);
+            if (worst_wait > 4000)
+                fail($sformatf("a shared frame waited %0d cycles on a port loaded to 60 %%",
+                               worst_wait));
+            end_case($sformatf("shared frames waited up to %0d cycles, held lateness up to %0d",
+                               worst_wait, worst_lateness()));
+        end
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

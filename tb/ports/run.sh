@@ -33,8 +33,15 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 "$out/obj/ports_tb" +verilator+seed+${SEED:-1} | tee "$out/run.log"
+# the smoke bench's verdict as a case line, so a listed miss of the playout
+# bench below cannot hide it
 status=0
-grep -q '^PASS$' "$out/run.log" || status=1
+if grep -q '^PASS$' "$out/run.log"; then
+    echo "PASS ports_smoke"
+else
+    echo "FAIL ports_smoke"
+    status=1
+fi
 
 # ---------------------------------------------------------------------------
 # Egress buffer and playout queues
