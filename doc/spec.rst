@@ -1753,13 +1753,17 @@ design (``make synth``) gives the figures in the following table, before and
 after the held queues and the stamp.
 
 =========================== ================ ================
-Cell                        2cb0b56          fb2bcc5
+Cell                        2cb0b56          71a724f
 =========================== ================ ================
-LUT4                        25,838           34,532
-CCU2C                       4,167            5,317
-TRELLIS_FF                  28,526           37,478
+LUT4                        25,838           34,553
+CCU2C                       4,167            5,316
+TRELLIS_FF                  28,526           37,444
 DP16KD                      118              151
 =========================== ================ ================
+
+Packing 71a724f for the device (``make pack``) gives 49,714 logic cells (59 %
+of the device), 37,207 flip-flops and 151 of the 208 DP16KD. Packing was not
+run on 2cb0b56.
 
 The LUT budget of the requirements is listed in the following table with the largest
 contributors of each unit. These are planning figures, and the out-of-context
@@ -1862,10 +1866,11 @@ target stays as stated. Every failing case is also listed with its cause in
   and idle arbiter stretches of up to 88 cycles while a head was grantable,
   against its own limit of 29 cycles (cases release_burst and
   random_idle_seed_1, 2 and 5).
-* Speed grade 7 out of context. The encapsulator reaches 148.9 MHz and the
+* Speed grade 7 out of context. The encapsulator reaches 154.1 MHz and the
   demapper 165.5 MHz on seed 1 against the 166.7 MHz target (section 9.9).
-  The encapsulator's path runs from ``pw_ready`` through the prefetch slot
-  select into the word registers and is 78 % routing. The egress port reaches
+  On an earlier version of the encapsulator with the same prefetch the
+  critical path ran from ``pw_ready`` through the prefetch slot select into
+  the word registers and was 78 % routing. The egress port reaches
   142.7 and 143.0 MHz on seeds 2 and 3.
 * Out of context the egress ports and the demapper take 4 x 3,206 + 2,468 =
   15,292 logic cells against the 7,200 LUTs of their row in the
@@ -1934,6 +1939,21 @@ from a choice made elsewhere in this document.
   it (section 6.1).
 * The top-level testbench simulates two states only, so it cannot show the
   high impedance of ``host_irq_n`` and ``spi_miso``.
+* The second selection rule of section 6.3 starves the shared queue beside a
+  held flow of short frames. A held flow of 64-byte frames at 500 Mb/s falls
+  due every 168 byte times, so a 1,522-byte shared frame, whose window is
+  1,578 byte times, never starts while the flow sends, although the port is
+  loaded to 60 %. In the port testbench such shared frames waited 37,548
+  cycles, until the held flow stopped (case shared_beside_short_held_frames,
+  a listed miss). With a held flow that never stops, the shared frames fill
+  the buffer and are discarded. Serving the shared frame after a bounded wait
+  would move the held frames by up to one frame time.
+* A realignment moves the origin of the received time by the line frames
+  missed during the outage, 1,000 cycles each (section 6.2). Held frames
+  still queued when ``line_ok`` returns keep playout times of the old origin,
+  so they leave that much later, about 44 us after a lane slip, unless the
+  port sent them while the line was down. This follows from the rules and was
+  not simulated.
 * When all ten held queues of a port are bound to other flows, a held frame
   goes to the shared queue and is counted in ``HOLD_QUEUE_FULL``. The order of
   its flow is not kept across that fallback: a later frame of the flow can
@@ -1968,7 +1988,7 @@ grade 8 run. A dash marks a figure that the run does not report.
 ================ ===================== ============= ========================= ============= ====== ====== =====
 Unit             Run                   Clock         Grade 8, seeds 1/2/3      Grade 7       LUT    FF     EBR
 ================ ===================== ============= ========================= ============= ====== ====== =====
-encapsulator     flow/ooc_line.sh      core_clk      171.6, 183.3, 181.6       148.9         1,028  914    4
+encapsulator     flow/ooc_line.sh      core_clk      173.6, 183.8, 184.3       154.1         1,015  880    4
 line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0       180.0         677    246    \-
 line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    226.19,       2,898  1,960  \-
                                                                                230.73
@@ -1994,8 +2014,8 @@ scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    n
 
 The scheduler figures are those of the version before its bucket rate
 change flag (9ef0692), and its LUT column counts logic cells after packing.
-The encapsulator figures are those of fb2bcc5, and the demapper and egress
-port figures those of 4c214c7, whose two units are unchanged in fb2bcc5.
+The encapsulator figures are those of 71a724f, and the demapper and egress
+port figures those of 4c214c7, whose two units are unchanged in 71a724f.
 flow/ooc_egress.sh runs its three seeds side by side and passes when two of
 them meet the target. Its grade 7 figures are of seeds 2 and 3, because the
 placement of seed 1 did not converge within the run's 20 minutes.
