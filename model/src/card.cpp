@@ -35,6 +35,8 @@ Card::Card(const CardTiming& timing)
     scheduler_.set_grant_limit(timing.grant_limit);
     scheduler_.set_word_limit(timing.grant_word_limit);
     scheduler_.set_depths(timing.guaranteed_depth, timing.cap_depth);
+    scheduler_.set_credit_limit(timing.credit_limit);
+    scheduler_.set_release_latency(timing.release_latency);
     std::fill(line_payload_, line_payload_ + kPayloadWords, 0);
     std::fill(line_boundary_, line_boundary_ + kPayloadWords, false);
 }

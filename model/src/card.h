@@ -29,6 +29,8 @@ struct CardTiming {
     int  grant_word_limit      = Scheduler::kGrantWords;
     int  guaranteed_depth      = kPortBucketBytes;
     int  cap_depth             = 2 * kPortBucketBytes;
+    int  credit_limit          = Scheduler::kCreditLimit;
+    int  release_latency       = Scheduler::kReleaseLatency;
     bool build_line            = false;
 };
 

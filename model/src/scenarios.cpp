@@ -86,7 +86,10 @@ Scenario ScenarioBuilder::build(uint64_t end)
 // ---------------------------------------------------------------------------
 Scenario finding_six(bool port_two_first, int fast_length, int periods)
 {
-    ScenarioBuilder builder(port_two_first ? "finding 6, port 2 first" : "finding 6, port 0 first");
+    std::string name = port_two_first ? "finding 6, port 2 first" : "finding 6, port 0 first";
+    if (fast_length != 1522)
+        name += ", k = 500 at " + std::to_string(fast_length);
+    ScenarioBuilder builder(name);
     const uint64_t slow = uint64_t(1542) * 500;
     const uint64_t end = uint64_t(periods) * slow + 200000;
 
@@ -110,6 +113,7 @@ Scenario finding_six(bool port_two_first, int fast_length, int periods)
             builder.contract_source(flow, 1, length, 1, uint64_t(periods) * slow);
     }
     builder.contract_source(740, 500, fast_length, 1, end);
+    builder.watch(740);
     return builder.build(end);
 }
 
@@ -157,6 +161,51 @@ Scenario all_ports_burst(int periods)
             flow += 1;
         }
     }
+    return builder.build(end);
+}
+
+Scenario credit_mixed_lengths(int periods)
+{
+    ScenarioBuilder builder("credit, k = 1 at 1,522 and 64 bytes");
+    builder.timing().write_cycles_per_word = 0;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = uint64_t(periods) * slow + 200000;
+
+    builder.flow(0, 0, 1);
+    builder.flow(1, 0, 1);
+    builder.contract_source(0, 1, 1522, 1, end - 200000);
+    builder.contract_source(1, 1, 64, 1, end - 200000);
+    builder.watch(1);
+
+    const int others[][2] = {{1, 500}, {2, 500}, {3, 238}};
+    int flow = 2;
+    for (const auto& other : others) {
+        builder.flow(flow, other[0], other[1], -1, true, 2048);
+        builder.line_rate_source(flow, 1522, 1, end - 200000);
+        flow += 1;
+    }
+    return builder.build(end);
+}
+
+Scenario credit_fast_beside_slow(int periods)
+{
+    ScenarioBuilder builder("credit, k = 400 beside 100 at k = 1");
+    builder.timing().write_cycles_per_word = 0;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = uint64_t(periods) * slow + 200000;
+
+    builder.flow(0, 0, 400, -1, true, 2048);
+    builder.line_rate_source(0, 1522, 1, end - 200000);
+    builder.watch(0);
+    for (int flow = 1; flow <= 100; ++flow) {
+        builder.flow(flow, 0, 1);
+        builder.contract_source(flow, 1, 1522, 1, end - 200000);
+    }
+
+    builder.flow(101, 1, 500, -1, true, 2048);
+    builder.line_rate_source(101, 1522, 1, end - 200000);
+    builder.flow(102, 2, 240, -1, true, 2048);
+    builder.line_rate_source(102, 1522, 1, end - 200000);
     return builder.build(end);
 }
 

@@ -19,6 +19,7 @@ struct Scenario {
     std::vector<HostInput>  hosts;
     std::vector<FrameInput> frames;
     uint64_t                end = 0;
+    int                     watch = -1;
 
     void load(Card& card) const;
 };
@@ -43,6 +44,7 @@ public:
     void line_rate_source(int flow, int length, uint64_t start, uint64_t end);
 
     Scenario build(uint64_t end);
+    void watch(int flow) { scenario_.watch = flow; }
 
 private:
     Scenario           scenario_;
@@ -60,6 +62,13 @@ Scenario three_ports_booked(int periods = 2);
 
 // Every port's flows waking together with two-frame bursts
 Scenario all_ports_burst(int periods = 3);
+
+// Credit cases on a fully booked line, the other ports' flows backlogged
+// with maximum frames: port 0 with two k = 1 flows of 1,522 and 64-byte
+// frames, or with a k = 400 flow beside 100 flows at k = 1 whose first
+// frames arrive together.
+Scenario credit_mixed_lengths(int periods = 3);
+Scenario credit_fast_beside_slow(int periods = 3);
 
 struct WindowCase {
     int      step        = 500;

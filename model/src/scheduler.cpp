@@ -34,7 +34,26 @@ void Scheduler::set_depths(int guaranteed, int cap)
 
 void Scheduler::bring_up(Bucket& bucket, uint64_t now)
 {
-    const int64_t depth = bucket.depth;
+    bring_up_to(bucket, now, bucket.depth);
+}
+
+// While a port has a head in its deadline calendar, its guaranteed credit is
+// kept up to the credit limit, so that service the port was due and could not
+// take behind other frames is not lost.
+void Scheduler::bring_up_guaranteed(int port, uint64_t now)
+{
+    Bucket& bucket = guaranteed_[port];
+#ifdef PLANT_ERROR_CREDIT
+    const bool waiting = false;
+#else
+    const bool waiting = !deadlines_[port].empty();
+#endif
+    const int64_t limit = int64_t(credit_limit_) << kPortBucketShift;
+    bring_up_to(bucket, now, waiting && limit > bucket.depth ? limit : bucket.depth);
+}
+
+void Scheduler::bring_up_to(Bucket& bucket, uint64_t now, int64_t depth)
+{
     if (now <= bucket.time)
         return;
     if (bucket.fill != 0) {
@@ -47,13 +66,13 @@ void Scheduler::bring_up(Bucket& bucket, uint64_t now)
 
 void Scheduler::set_port_rate(uint64_t now, int port, int step)
 {
-    bring_up(guaranteed_[port], now);
+    bring_up_guaranteed(port, now);
     guaranteed_[port].fill = port_fill_per_cycle(step);
 }
 
 int64_t Scheduler::guaranteed_level(int port, uint64_t now)
 {
-    bring_up(guaranteed_[port], now);
+    bring_up_guaranteed(port, now);
     return guaranteed_[port].level;
 }
 
@@ -66,18 +85,24 @@ int64_t Scheduler::cap_level(int port, uint64_t now)
 // ---------------------------------------------------------------------------
 // Calendars
 // ---------------------------------------------------------------------------
-void Scheduler::remove_flow(int flow)
+void Scheduler::remove_flow(uint64_t now, int flow)
 {
     Location& location = where_[flow];
-    if (location.calendar == 0)
+    if (location.calendar == 0) {
         eligibility_.erase(location.key);
-    else if (location.calendar > 0)
-        deadlines_[location.calendar - 1].erase(location.key);
+    } else if (location.calendar == kReleasing) {
+        releasing_[size_t(location.key.second - release_first_)].live = false;
+    } else if (location.calendar > 0) {
+        const int port = location.calendar - 1;
+        bring_up_guaranteed(port, now);
+        deadlines_[port].erase(location.key);
+    }
     location.calendar = -1;
 }
 
-void Scheduler::enter_deadline(const Entry& entry)
+void Scheduler::enter_deadline(uint64_t now, const Entry& entry)
 {
+    bring_up_guaranteed(entry.port, now);
     const Key key(entry.deadline >> kGranuleShift, order_++);
     deadlines_[entry.port].emplace(key, entry);
     where_[entry.flow] = Location{entry.port + 1, key};
@@ -87,7 +112,7 @@ void Scheduler::update_head(uint64_t now, const HeadTiming& head)
 {
     if (!head.valid)
         return;
-    remove_flow(head.flow);
+    remove_flow(now, head.flow);
     if (head.remove)
         return;
 
@@ -103,7 +128,7 @@ void Scheduler::update_head(uint64_t now, const HeadTiming& head)
     const uint64_t granule = uint64_t(1) << kGranuleShift;
     const uint64_t slot = (entry.release + granule - 1) >> kGranuleShift;
     if ((slot << kGranuleShift) <= now) {
-        enter_deadline(entry);
+        enter_deadline(now, entry);
         return;
     }
     const Key key(slot, order_++);
@@ -113,21 +138,43 @@ void Scheduler::update_head(uint64_t now, const HeadTiming& head)
 
 void Scheduler::advance(uint64_t now)
 {
+    // Open granules: their heads join the release pipeline in calendar order
     while (!eligibility_.empty()) {
         auto first = eligibility_.begin();
-        if ((first->first.first << kGranuleShift) > now)
+        const uint64_t boundary = first->first.first << kGranuleShift;
+        if (boundary > now)
             break;
-        const Entry entry = first->second;
+        Releasing release;
+        release.entry = first->second;
+        release.due = boundary + uint64_t(release_latency_);
+#ifndef PLANT_ERROR_RELEASE
+        if (!releasing_.empty())
+            release.due = std::max(release.due, releasing_.back().due + 1);
+#endif
+        const uint64_t number = release_first_ + releasing_.size();
+        where_[release.entry.flow] = Location{kReleasing, Key(0, number)};
+        releasing_.push_back(release);
         eligibility_.erase(first);
-        enter_deadline(entry);
+    }
+
+    // Release pipeline, one head per cycle
+    while (!releasing_.empty() && releasing_.front().due <= now) {
+        const Releasing release = releasing_.front();
+        releasing_.pop_front();
+        release_first_ += 1;
+        if (release.live)
+            enter_deadline(release.due, release.entry);
     }
 }
 
 uint64_t Scheduler::next_release_time() const
 {
-    if (eligibility_.empty())
-        return std::numeric_limits<uint64_t>::max();
-    return eligibility_.begin()->first.first << kGranuleShift;
+    uint64_t next = std::numeric_limits<uint64_t>::max();
+    if (!eligibility_.empty())
+        next = eligibility_.begin()->first.first << kGranuleShift;
+    if (!releasing_.empty())
+        next = std::min(next, releasing_.front().due);
+    return next;
 }
 
 bool Scheduler::has_released() const
@@ -173,6 +220,7 @@ int Scheduler::arbitrate(uint64_t now)
     if (word_limit_ > 0 && outstanding_ > 0 && outstanding_words_ + words > word_limit_)
         return -1;
     outstanding_words_ += words;
+    bring_up_guaranteed(chosen, now);
     deadlines_[chosen].erase(first);
     where_[entry.flow].calendar = -1;
 

@@ -38,13 +38,78 @@ TEST(release_at_granule_boundary)
     scheduler.advance(1023);
     CHECK(!scheduler.has_released());
     CHECK_EQ(scheduler.next_release_time(), uint64_t(1024));
+
+    // The granule opens at 1,024 and its first head leaves the release
+    // pipeline kReleaseLatency cycles later.
+    const uint64_t first = 1024 + Scheduler::kReleaseLatency;
     scheduler.advance(1024);
+    CHECK(!scheduler.has_released());
+    CHECK_EQ(scheduler.next_release_time(), first);
+    scheduler.advance(first - 1);
+    CHECK(!scheduler.has_released());
+    scheduler.advance(first);
     CHECK(scheduler.has_released());
-    CHECK_EQ(scheduler.arbitrate(1024), 1);
+    CHECK_EQ(scheduler.arbitrate(first), 1);
 
     // A release time already past enters the deadline calendar at once.
     scheduler.update_head(2000, head(2, 0, 1700, 9000));
     CHECK(scheduler.has_released());
+}
+
+TEST(release_pipeline_one_per_cycle)
+{
+    // Every flow eligible in one granule: the last head reaches its deadline
+    // calendar within 1,100 cycles of the boundary, and grants go on from
+    // the heads already released while the rest follow.
+    Scheduler scheduler;
+    scheduler.set_word_limit(0);
+    for (int flow = 0; flow < kFlows; ++flow)
+        scheduler.update_head(1, head(flow, flow % kPorts, 2000, 900000 + uint32_t(flow), 64));
+    const uint64_t boundary = 2048;
+    std::vector<uint64_t> granted(kFlows, 0);
+    long grants = 0;
+    uint64_t last_release = 0;
+    for (uint64_t now = boundary; now < boundary + 1200; ++now) {
+        const bool before = scheduler.has_waiting();
+        scheduler.advance(now);
+        if (before && !scheduler.has_waiting())
+            last_release = now;
+        const int flow = scheduler.arbitrate(now);
+        if (flow >= 0) {
+            granted[size_t(flow)] = now;
+            grants += 1;
+            scheduler.frame_started(64);
+        }
+    }
+    CHECK(!scheduler.has_waiting());
+    CHECK_MSG(last_release > 0 && last_release < boundary + 1100,
+              "last head released at " + std::to_string(last_release));
+    CHECK_EQ(last_release, boundary + Scheduler::kReleaseLatency + kFlows - 1);
+
+    // Grants start with the first head out and go on at the rate the cap
+    // buckets allow while the release runs.
+    CHECK_EQ(granted[0], boundary + Scheduler::kReleaseLatency);
+    long during = 0;
+    for (uint64_t time : granted)
+        during += time > 0 && time < last_release ? 1 : 0;
+    CHECK_MSG(during >= 40, std::to_string(during) + " grants during the release");
+}
+
+TEST(release_pipeline_voids_retimed_head)
+{
+    // A head re-timed while it is in the release pipeline leaves no stale
+    // entry behind; its pipeline slot is still taken.
+    Scheduler scheduler;
+    scheduler.set_grant_limit(10);
+    scheduler.update_head(1, head(1, 0, 1000, 5000));
+    scheduler.update_head(1, head(2, 1, 1000, 6000));
+    scheduler.advance(1024);
+    scheduler.update_head(1030, head(1, 0, 900, 7000));
+    CHECK(scheduler.has_released());
+    scheduler.advance(1024 + Scheduler::kReleaseLatency + 1);
+    CHECK_EQ(scheduler.arbitrate(1200), 2);
+    CHECK_EQ(scheduler.arbitrate(1201), 1);
+    CHECK_EQ(scheduler.arbitrate(1202), -1);
 }
 
 TEST(first_in_first_out_within_granule)
@@ -114,6 +179,34 @@ TEST(guaranteed_level_first)
     scheduler.update_head(700000, head(200, 2, 0, 650000));
     CHECK_EQ(scheduler.arbitrate(700001), 102);
     CHECK_EQ(scheduler.granted_level(), 1);
+}
+
+TEST(guaranteed_credit_kept_while_waiting)
+{
+    // Port 0 at 1 Gb/s holds a head that the grant limit keeps back. Its
+    // credit passes the one-frame depth and stops at three frames; once
+    // the port has no head left, it falls back to the depth.
+    Scheduler scheduler;
+    scheduler.set_grant_limit(1);
+    scheduler.set_port_rate(0, 0, 500);
+    scheduler.set_port_rate(0, 1, 500);
+    scheduler.update_head(1, head(1, 1, 0, 100));
+    scheduler.update_head(1, head(2, 0, 0, 900000));
+    CHECK_EQ(scheduler.arbitrate(2), 1);
+    CHECK_EQ(scheduler.arbitrate(3), -1);
+
+    const int64_t byte = int64_t(1) << kPortBucketShift;
+    CHECK(scheduler.guaranteed_level(0, 1600) > 1542 * byte);
+    CHECK_EQ(scheduler.guaranteed_level(0, 10000), int64_t(Scheduler::kCreditLimit) * byte);
+    scheduler.frame_started(1522);
+    CHECK_EQ(scheduler.arbitrate(10001), 2);
+    CHECK_EQ(scheduler.guaranteed_level(0, 10001), int64_t(Scheduler::kCreditLimit - 1542) * byte);
+    CHECK_EQ(scheduler.guaranteed_level(0, 10002), 1542 * byte);
+
+    // With no head at all the credit stops at the depth.
+    Scheduler idle;
+    idle.set_port_rate(0, 0, 500);
+    CHECK_EQ(idle.guaranteed_level(0, 10000), 1542 * byte);
 }
 
 TEST(grant_limit_words)
@@ -244,6 +337,45 @@ TEST(finding6_port_starvation)
         CHECK(lateness.frames > 4000);
         CHECK_MSG(lateness.worst <= 6250, "lateness above 50 us");
     }
+}
+
+// ---------------------------------------------------------------------------
+// Port arbiter: fully booked ports and the credit cases against 50 us
+// ---------------------------------------------------------------------------
+namespace {
+
+Lateness run_lateness(Scenario scenario, int credit_limit)
+{
+    scenario.timing.credit_limit = credit_limit;
+    Card card(scenario.timing);
+    scenario.load(card);
+    card.run(scenario.end);
+    return line_lateness(card.frames(), scenario.end - 200000);
+}
+
+}  // namespace
+
+TEST(arbiter_booked_port_keeps_credit)
+{
+    const Scenario cases[] = {finding_six(true, 64), finding_six(false, 64),
+                              finding_six(true, 700), credit_mixed_lengths(),
+                              credit_fast_beside_slow()};
+    for (const Scenario& scenario : cases) {
+        const Lateness lateness = run_lateness(scenario, Scheduler::kCreditLimit);
+        std::ostringstream text;
+        text << scenario.name << ": worst " << double(lateness.worst) / 125.0 << " us, flow "
+             << lateness.worst_flow;
+        check::note(text.str());
+        CHECK_EQ(lateness.missing, 0L);
+        CHECK_MSG(lateness.worst <= 6250, scenario.name + ": lateness above 50 us");
+    }
+
+    // With the credit held at one frame, port 0 loses the service it could
+    // not take behind the grant-ahead words and never catches up under its
+    // cap.
+    const Lateness before = run_lateness(finding_six(true, 64), 0);
+    check::note("credit held at the depth: worst " + std::to_string(before.worst) + " cycles");
+    CHECK(before.worst > 6250);
 }
 
 // ---------------------------------------------------------------------------

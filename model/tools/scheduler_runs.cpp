@@ -17,11 +17,10 @@ namespace {
 constexpr int64_t kLatenessLimit = 6250;
 constexpr int64_t kWindowLimit   = kMaxLayerOne;
 
-// Arbiter settings: as the format states, with a cap bucket of two maximum
-// frames, and with that cap and grants limited to 384 words not started
-enum Rule { format_rule, deep_cap, deep_cap_words };
-const char* const rule_names[] = {"format", "cap 3084", "cap+words"};
-const Rule rules[] = {format_rule, deep_cap, deep_cap_words};
+// The arbiter as the format states it, and with the guaranteed credit held
+// at one frame while the port waits, the rule before the credit was kept
+enum Rule { format_rule, depth_only };
+const char* const rule_names[] = {"format", "depth only"};
 
 int misses = 0;
 int cases  = 0;
@@ -29,12 +28,8 @@ int cases  = 0;
 Card run(const Scenario& scenario, Rule rule)
 {
     CardTiming timing = scenario.timing;
-    if (rule != format_rule)
-        timing.cap_depth = 2 * kMaxLayerOne;
-    if (rule == deep_cap_words) {
-        timing.grant_limit = 1000;
-        timing.grant_word_limit = 384;
-    }
+    if (rule == depth_only)
+        timing.credit_limit = 0;
     Card card(timing);
     scenario.load(card);
     card.run(scenario.end);
@@ -48,15 +43,23 @@ void lateness_row(const Scenario& scenario, Rule rule)
     const bool miss = lateness.worst > kLatenessLimit || lateness.missing > 0;
     cases += 1;
     misses += miss && rule == format_rule ? 1 : 0;
-    std::printf("%-34s %-10s %8ld %10lld %9.1f %8ld  %s\n", scenario.name.c_str(),
+    char watched[32] = "-";
+    if (scenario.watch >= 0) {
+        const Lateness flow = line_lateness(card.frames(), scenario.end - 200000, scenario.watch,
+                                            scenario.watch);
+        std::snprintf(watched, sizeof watched, "%d: %.1f", scenario.watch,
+                      double(flow.worst) / 125.0);
+    }
+    std::printf("%-38s %-10s %8ld %10lld %9.1f %6d %8ld %-12s %s\n", scenario.name.c_str(),
                 rule_names[rule], lateness.frames, (long long)lateness.worst,
-                double(lateness.worst) / 125.0, lateness.missing, miss ? "MISS" : "met");
+                double(lateness.worst) / 125.0, lateness.worst_flow, lateness.missing,
+                watched, miss ? "MISS" : "met");
 }
 
-void window_row(const WindowCase& setup, Rule rule)
+void window_row(const WindowCase& setup)
 {
     const Scenario scenario = window_case(setup);
-    const Card card = run(scenario, rule);
+    const Card card = run(scenario, format_rule);
 
     // Windows from the flow's first departure to the end of its traffic
     uint64_t first = kNever;
@@ -68,11 +71,11 @@ void window_row(const WindowCase& setup, Rule rule)
     const Lateness lateness = line_lateness(card.frames(), last, 0, 0);
     const bool miss = error.low < -kWindowLimit || error.high > kWindowLimit;
     cases += 1;
-    misses += miss && rule == format_rule ? 1 : 0;
-    std::printf("%4d %6d %-8s %6d %-10s %8ld %8lld %8lld %9.1f  %s\n", setup.step,
-                setup.length, setup.greedy ? "1 Gb/s" : "contract", setup.background,
-                rule_names[rule], error.deliveries, (long long)error.low,
-                (long long)error.high, double(lateness.worst) / 125.0, miss ? "MISS" : "met");
+    misses += miss ? 1 : 0;
+    std::printf("%4d %6d %-8s %6d %8ld %8lld %8lld %9.1f  %s\n", setup.step, setup.length,
+                setup.greedy ? "1 Gb/s" : "contract", setup.background, error.deliveries,
+                (long long)error.low, (long long)error.high, double(lateness.worst) / 125.0,
+                miss ? "MISS" : "met");
 }
 
 }  // namespace
@@ -84,21 +87,22 @@ int main(int argc, char** argv)
     // -----------------------------------------------------------------------
     // Lateness against 50 us
     // -----------------------------------------------------------------------
-    std::printf("%-34s %-10s %8s %10s %9s %8s\n", "case", "arbiter", "frames", "worst cyc",
-                "worst us", "missing");
+    std::printf("%-38s %-10s %8s %10s %9s %6s %8s %-12s\n", "case", "arbiter", "frames",
+                "worst cyc", "worst us", "flow", "missing", "watched us");
     const std::vector<Scenario> scenarios = {
-        finding_six(true), finding_six(false), finding_six(true, 64),
-        three_ports_booked(), all_ports_burst(),
+        finding_six(true),        finding_six(false),       finding_six(true, 64),
+        finding_six(false, 64),   finding_six(true, 700),   three_ports_booked(),
+        all_ports_burst(),        credit_mixed_lengths(),   credit_fast_beside_slow(),
     };
     for (const Scenario& scenario : scenarios)
-        for (Rule rule : rules)
+        for (Rule rule : {format_rule, depth_only})
             lateness_row(scenario, rule);
 
     // -----------------------------------------------------------------------
     // Delivered-rate window error, 100 ms windows
     // -----------------------------------------------------------------------
-    std::printf("\n%4s %6s %-8s %6s %-10s %8s %8s %8s %9s\n", "k", "L", "source", "other",
-                "arbiter", "frames", "low B", "high B", "late us");
+    std::printf("\n%4s %6s %-8s %6s %8s %8s %8s %9s\n", "k", "L", "source", "other", "frames",
+                "low B", "high B", "late us");
     for (int step : {2, 10, 100, 250, 500}) {
         for (int length : {1522, 700, 64}) {
             if (length != 1522 && step != kMaxStep)
@@ -114,8 +118,7 @@ int main(int argc, char** argv)
                     setup.background = background;
                     if (quick)
                         setup.run_cycles = 16000000;
-                    for (Rule rule : rules)
-                        window_row(setup, rule);
+                    window_row(setup);
                 }
             }
         }
