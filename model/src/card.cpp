@@ -29,9 +29,25 @@ static std::vector<uint8_t> frame_bytes(const FrameInput& input)
     return build_frame(content);
 }
 
-Card::Card(const CardTiming& timing)
-    : timing_(timing), egress_queue_(kPorts), in_flight_(kPorts, 0)
+Card::Card(const CardTiming& timing) : timing_(timing)
 {
+    // The far end is this card: sender_now is the core time less the line
+    // delay, on the received time's own origin.
+    const uint64_t delay = uint64_t(timing.line_delay);
+    const uint32_t origin = timing.receive_origin;
+    for (int port = 0; port < kPorts; ++port) {
+        egress_.emplace_back([delay, origin](uint64_t time) {
+            return uint32_t(time - delay + origin) & kTimeMask;
+        });
+        egress_.back().set_shared_guard(timing.shared_guard);
+        egress_.back().on_sent = [this](const EgressPort::Sent& sent) {
+            FrameResult& result = frames_[sent.tag];
+            result.delivered = sent.end;
+            result.held = sent.held;
+            result.held_late = sent.late;
+        };
+    }
+    demapper_.set_hold_delay(timing.hold_delay);
     scheduler_.set_grant_limit(timing.grant_limit);
     scheduler_.set_word_limit(timing.grant_word_limit);
     scheduler_.set_depths(timing.guaranteed_depth, timing.cap_depth);
@@ -68,8 +84,8 @@ void Card::host_operation(uint64_t now, const HostInput& host)
     case HostKind::configure:
         refusal = flow_table_.configure(now, host.flow, host.config, &head);
         if (refusal == Refusal::none) {
-            demapper_.set_route(host.flow, host.config.enable, host.config.port);
-            routes_[size_t(host.flow)] = {host.config.enable, host.config.port};
+            demapper_.set_route(host.flow, host.config.enable, host.config.port, host.hold);
+            routes_[size_t(host.flow)] = Route{host.config.enable, host.config.port, host.hold};
         }
         break;
     case HostKind::rate:
@@ -79,8 +95,8 @@ void Card::host_operation(uint64_t now, const HostInput& host)
         refusal = flow_table_.clear_stop(now, host.flow);
         break;
     case HostKind::route:
-        demapper_.set_route(host.flow, host.enable, int(host.value));
-        routes_[size_t(host.flow)] = {host.enable, int(host.value)};
+        demapper_.set_route(host.flow, host.enable, int(host.value), host.hold);
+        routes_[size_t(host.flow)] = Route{host.enable, int(host.value), host.hold};
         break;
     case HostKind::stop:
         flow_table_.stop(now, host.flow, &head);
@@ -192,14 +208,18 @@ void Card::payload_word(uint64_t now)
         sending_frame_ = ready_[next_ready_++];
         FrameResult& result = frames_[sending_frame_];
         const FrameInput& input = result.input;
+
+        // The header's first bit leaves in the line word of this cycle.
+        result.stamp = stamp_code(result.deadline, now);
         if (input.content) {
-            sending_words_ = encapsulator_.encapsulate(input.flow, frame_bytes(input), input.errored);
+            sending_words_ = encapsulator_.encapsulate(input.flow, frame_bytes(input),
+                                                       input.errored, result.stamp);
         } else {
             sending_words_.assign(size_t(1 + data_words(input.length)), 0);
-            sending_words_[0] =
-                make_header(encapsulator_.next_header(input.flow, input.length, input.errored));
+            sending_words_[0] = make_header(
+                encapsulator_.next_header(input.flow, input.length, input.errored, result.stamp));
         }
-        result.sequence = int((sending_words_[0] >> 37) & 0xFFFF);
+        result.sequence = int((sending_words_[0] >> 37) & kSequenceMask);
         result.line_start = now;
         scheduler_.frame_started(input.length);
         word = sending_words_[0];
@@ -246,33 +266,35 @@ void Card::line_frame_end(uint64_t now)
 void Card::arrive_far_end(uint64_t now, size_t index)
 {
     FrameResult& result = frames_[index];
-    const auto& route = routes_[size_t(result.input.flow)];
-    if (!route.first) {
+    const Route& route = routes_[size_t(result.input.flow)];
+    if (!route.enable) {
         result.route_drop = true;
         return;
     }
-    const int port = route.second;
+    const int port = route.port;
     result.port = port;
-    const int words = data_words(result.input.length);
-    const uint64_t arrival = now + uint64_t(timing_.line_delay);
 
-    // Egress FIFO words still held when the frame arrives
-    auto& queue = egress_queue_[size_t(port)];
-    size_t& first = in_flight_[size_t(port)];
-    int held = 0;
-    while (first < queue.size() && queue[first].first <= arrival)
-        ++first;
-    for (size_t entry = first; entry < queue.size(); ++entry)
-        held += queue[entry].second;
-    if (held + words > timing_.egress_fifo_words) {
+    EgressFrame frame;
+    frame.tag = index;
+    frame.flow = result.input.flow;
+    frame.length = result.input.length;
+    frame.hold = route.hold;
+    frame.stamp_ok = result.stamp != kStampOutOfRange;
+    frame.barrier = route.hold && previous_clear_[size_t(frame.flow)];
+    previous_clear_[size_t(frame.flow)] = !route.hold;
+    const uint32_t received = uint32_t(result.line_start + timing_.receive_origin) & kTimeMask;
+    frame.playout = playout_time(received, result.stamp, timing_.hold_delay);
+    if (frame.hold && !frame.stamp_ok)
+        stamp_range_errors += 1;
+
+    // Header word and last word at the far end, one line delay later
+    const uint64_t delay = uint64_t(timing_.line_delay);
+    EgressPort& egress = egress_[size_t(port)];
+    if (!egress.start_frame(result.line_start + delay, frame)) {
         result.egress_drop = true;
         return;
     }
-
-    const uint64_t start = std::max(arrival, port_free_[port]);
-    result.delivered = start + 8 + uint64_t(result.input.length) - 1;
-    port_free_[port] = start + uint64_t(result.input.length) + kLayerOneExtra;
-    queue.emplace_back(result.delivered, words);
+    egress.commit(now + delay);
 }
 
 // ---------------------------------------------------------------------------
@@ -353,6 +375,8 @@ void Card::run(uint64_t end)
         now = next_event(now);
     }
     current_ = std::min(now, end + 1);
+    for (EgressPort& egress : egress_)
+        egress.advance(end + 1);
 }
 
 }  // namespace mapper

@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "demapper.h"
+#include "egress.h"
 #include "encapsulator.h"
 #include "flow_state.h"
 #include "line_format.h"
@@ -24,7 +25,9 @@ struct CardTiming {
     int  read_cycles_per_word  = 2;
     int  frame_fifo_words      = 512;
     int  line_delay            = 64;
-    int  egress_fifo_words     = 2048;
+    int  hold_delay            = kHoldDelay;
+    uint32_t receive_origin    = 0;
+    int  shared_guard          = 12;
     int  grant_limit           = Scheduler::kMaxOutstanding;
     int  grant_word_limit      = Scheduler::kGrantWords;
     int  guaranteed_depth      = kPortBucketBytes;
@@ -52,6 +55,7 @@ struct HostInput {
     FlowConfig config;
     uint64_t   value  = 0;
     bool       enable = false;
+    bool       hold   = false;
 };
 
 constexpr uint64_t kNever = ~uint64_t(0);
@@ -70,8 +74,11 @@ struct FrameResult {
     uint64_t   line_end   = kNever;
     uint64_t   delivered  = kNever;
     int        sequence   = -1;
+    int        stamp      = 0;
     bool       egress_drop = false;
     bool       route_drop  = false;
+    bool       held        = false;
+    bool       held_late   = false;
 };
 
 class Card {
@@ -88,6 +95,7 @@ public:
     const std::vector<DropFrame>& drop_output() const { return drop_output_; }
     const std::vector<std::pair<HostInput, Refusal>>& host_results() const { return host_results_; }
     const FlowTable& flow_table() const { return flow_table_; }
+    const EgressCounters& egress_counters(int port) const { return egress_[size_t(port)].counters(); }
 
     // Every line word in order, when build_line is set
     std::function<void(uint64_t time, uint32_t word)> line_observer;
@@ -97,6 +105,7 @@ public:
     long     idle_words     = 0;
     long     idle_waiting   = 0;
     long     idle_blocked   = 0;
+    long     stamp_range_errors = 0;
 
 private:
     struct Granted {
@@ -158,10 +167,14 @@ private:
     int      line_index_ = 0;
 
     // Far-end flow-to-port table and egress ports
-    std::vector<std::pair<bool, int>> routes_ = std::vector<std::pair<bool, int>>(kFlows, {false, 0});
-    uint64_t port_free_[kPorts] = {0, 0, 0, 0};
-    std::vector<std::vector<std::pair<uint64_t, int>>> egress_queue_;
-    std::vector<size_t> in_flight_;
+    struct Route {
+        bool enable = false;
+        int  port   = 0;
+        bool hold   = false;
+    };
+    std::vector<Route>      routes_ = std::vector<Route>(kFlows);
+    std::vector<bool>       previous_clear_ = std::vector<bool>(kFlows, true);
+    std::vector<EgressPort> egress_;
 };
 
 }  // namespace mapper

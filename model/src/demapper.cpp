@@ -3,6 +3,7 @@
 // ===========================================================================
 #include "demapper.h"
 
+#include "egress.h"
 #include "rates.h"
 
 namespace mapper {
@@ -16,11 +17,11 @@ std::vector<uint8_t> drop_bytes(const std::vector<uint8_t>& frame, bool errored)
     return bytes;
 }
 
-Demapper::Demapper() : routes_(kFlows), expected_(kFlows, 0) {}
+Demapper::Demapper() : routes_(kFlows), expected_(kFlows, 0), previous_clear_(kFlows, true) {}
 
-void Demapper::set_route(int flow, bool enable, int port)
+void Demapper::set_route(int flow, bool enable, int port, bool hold)
 {
-    routes_[size_t(flow)] = Route{enable, port};
+    routes_[size_t(flow)] = Route{enable, port, hold};
 }
 
 void Demapper::boundary_word(uint64_t word)
@@ -42,8 +43,14 @@ void Demapper::boundary_word(uint64_t word)
     received += 1;
     if (header.sequence != expected_[size_t(header.flow)])
         sequence_errors += 1;
-    expected_[size_t(header.flow)] = (header.sequence + 1) & 0xFFFF;
+    expected_[size_t(header.flow)] = (header.sequence + 1) & kSequenceMask;
     header_ = header;
+    header_word_ = position_;
+    header_frame_ = line_frame_;
+    const Route& route = routes_[size_t(header.flow)];
+    header_hold_ = route.hold;
+    header_barrier_ = route.hold && previous_clear_[size_t(header.flow)];
+    previous_clear_[size_t(header.flow)] = !route.hold;
     remaining_ = (header.length + 7) / 8;
     body_.clear();
     state_ = State::body;
@@ -59,6 +66,9 @@ void Demapper::push(const PayloadWord& word, bool line_ok)
     }
 
     if (word.frame_start) {
+        if (counting_)
+            line_frame_ += 1;
+        counting_ = true;
         position_ = 0;
         first_header_ = word.first_header;
         if (state_ == State::hunting)
@@ -91,7 +101,17 @@ void Demapper::push(const PayloadWord& word, bool line_ok)
             frame.sequence = header_.sequence;
             frame.length = header_.length;
             frame.errored = header_.errored;
+            frame.stamp = header_.stamp;
             frame.bytes = drop_bytes(unpack_bytes(body_, header_.length), header_.errored);
+            frame.line_frame = header_frame_;
+            frame.header_word = header_word_;
+            frame.received = received_time(header_frame_, header_word_);
+            frame.hold = header_hold_;
+            frame.barrier = header_barrier_;
+            frame.stamp_ok = header_.stamp != kStampOutOfRange;
+            frame.playout = playout_time(frame.received, header_.stamp, hold_delay_);
+            if (frame.hold && !frame.stamp_ok)
+                stamp_range_errors += 1;
             output_.push_back(frame);
             delivered += 1;
         }

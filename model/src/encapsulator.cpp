@@ -3,9 +3,28 @@
 // ===========================================================================
 #include "encapsulator.h"
 
+#include "line_format.h"
 #include "rates.h"
 
 namespace mapper {
+
+int stamp_code(uint64_t deadline, uint64_t departure)
+{
+    const uint32_t low = uint32_t(deadline - departure) & 0xFFFFFF;
+    const int32_t difference = int32_t(low << 8) >> 8;
+    if (difference < -kStampRange || difference > kStampRange)
+        return kStampOutOfRange;
+#ifdef PLANT_ERROR_STAMP
+    return difference / 4;
+#else
+    return difference >> 2;
+#endif
+}
+
+uint64_t header_departure(uint64_t frame_start, int payload_word)
+{
+    return frame_start + uint64_t(payload_start_word(payload_word));
+}
 
 uint16_t header_crc(uint64_t word)
 {
@@ -29,8 +48,9 @@ uint64_t make_header(const Header& header)
     uint64_t word = 0;
     word |= uint64_t(header.flow & 0x3FF) << 16;
     word |= uint64_t(header.length & 0x7FF) << 26;
-    word |= uint64_t(header.sequence & 0xFFFF) << 37;
-    word |= uint64_t(header.errored ? 1 : 0) << 53;
+    word |= uint64_t(header.sequence & kSequenceMask) << 37;
+    word |= uint64_t(header.errored ? 1 : 0) << 49;
+    word |= uint64_t(header.stamp & ((1 << kStampBits) - 1)) << 50;
     return word | header_crc(word);
 }
 
@@ -47,8 +67,9 @@ HeaderCheck check_header(uint64_t word, Header* header)
     Header fields;
     fields.flow = int((word >> 16) & 0x3FF);
     fields.length = int((word >> 26) & 0x7FF);
-    fields.sequence = int((word >> 37) & 0xFFFF);
-    fields.errored = ((word >> 53) & 1) != 0;
+    fields.sequence = int((word >> 37) & kSequenceMask);
+    fields.errored = ((word >> 49) & 1) != 0;
+    fields.stamp = int(int64_t(word) >> 50);
     if (fields.length < kMinLength || fields.length > kMaxLength)
         return HeaderCheck::length;
     if (header)
@@ -74,22 +95,23 @@ std::vector<uint8_t> unpack_bytes(const std::vector<uint64_t>& words, int length
 
 Encapsulator::Encapsulator() : sequence_(kFlows, 0) {}
 
-Header Encapsulator::next_header(int flow, int length, bool errored)
+Header Encapsulator::next_header(int flow, int length, bool errored, int stamp)
 {
     Header header;
     header.flow = flow;
     header.length = length;
     header.sequence = sequence_[flow];
     header.errored = errored;
-    sequence_[flow] = (sequence_[flow] + 1) & 0xFFFF;
+    header.stamp = stamp;
+    sequence_[flow] = (sequence_[flow] + 1) & kSequenceMask;
     return header;
 }
 
 std::vector<uint64_t> Encapsulator::encapsulate(int flow, const std::vector<uint8_t>& bytes,
-                                                bool errored)
+                                                bool errored, int stamp)
 {
     std::vector<uint64_t> words;
-    words.push_back(make_header(next_header(flow, int(bytes.size()), errored)));
+    words.push_back(make_header(next_header(flow, int(bytes.size()), errored, stamp)));
     for (uint64_t word : pack_words(bytes))
         words.push_back(word);
     return words;

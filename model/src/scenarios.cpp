@@ -75,6 +75,13 @@ void ScenarioBuilder::line_rate_source(int flow, int length, uint64_t start, uin
         frame(time, flow, length);
 }
 
+void ScenarioBuilder::hold(int flow, bool hold)
+{
+    for (HostInput& host : scenario_.hosts)
+        if (host.flow == flow && host.kind == HostKind::configure)
+            host.hold = hold;
+}
+
 Scenario ScenarioBuilder::build(uint64_t end)
 {
     scenario_.end = end;
@@ -221,6 +228,7 @@ Scenario window_case(const WindowCase& setup)
     const uint64_t end = window_traffic_end(setup);
 
     builder.flow(0, 0, setup.step, setup.window, true, 1024);
+    builder.hold(0, setup.hold);
     if (setup.greedy)
         builder.line_rate_source(0, setup.length, 1, end);
     else

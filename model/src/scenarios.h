@@ -46,6 +46,9 @@ public:
     Scenario build(uint64_t end);
     void watch(int flow) { scenario_.watch = flow; }
 
+    // Far-end hold bit of a flow already configured
+    void hold(int flow, bool hold);
+
 private:
     Scenario           scenario_;
     std::set<uint64_t> used_;
@@ -76,6 +79,7 @@ struct WindowCase {
     bool     greedy      = false;
     int      window      = -1;
     int      background  = 1522;
+    bool     hold        = false;
     uint64_t on_cycles   = 6250000;
     uint64_t run_cycles  = 43750000;
 };
@@ -85,7 +89,8 @@ struct WindowCase {
 // flows that switch between idle and 1 Gb/s every on_cycles: flow 1 at
 // 500 - k on port 0, flow 2 at k = 500 on port 1 with background-length
 // frames, flow 3 at k = 240 on port 2. The run goes on for two frame times
-// and 1 ms, so that every frame offered has left.
+// and 1 ms, so that every frame offered has left. With hold, flow 0 has the
+// hold bit at the far end.
 Scenario window_case(const WindowCase& setup);
 uint64_t window_traffic_end(const WindowCase& setup);
 

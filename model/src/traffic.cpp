@@ -118,6 +118,10 @@ TrafficCase read_traffic(const std::string& path, const std::vector<std::string>
             timing.read_latency = int(take(reader, options, "read_latency", uint64_t(timing.read_latency)));
             timing.read_cycles_per_word = int(take(reader, options, "read_cycles_per_word", uint64_t(timing.read_cycles_per_word)));
             timing.line_delay = int(take(reader, options, "line_delay", uint64_t(timing.line_delay)));
+            timing.hold_delay = int(take(reader, options, "hold_delay", uint64_t(timing.hold_delay)));
+            timing.receive_origin = uint32_t(take(reader, options, "receive_origin", timing.receive_origin));
+            if (timing.hold_delay > 65535 || timing.receive_origin > kTimeMask)
+                reader.fail("timing: hold_delay or receive_origin out of range");
             timing.build_line = take(reader, options, "build_line", timing.build_line ? 1 : 0) != 0;
             finish(reader, options);
         } else if (keyword == "flow") {
@@ -132,6 +136,7 @@ TrafficCase read_traffic(const std::string& path, const std::vector<std::string>
             host.config.window = int(take(reader, options, "window", ~uint64_t(0)));
             host.config.base = int(take(reader, options, "base", 0));
             host.config.size = int(take(reader, options, "size", 256));
+            host.hold = take(reader, options, "hold", 0) != 0;
             const uint64_t level = take(reader, options, "level", ~uint64_t(0));
             finish(reader, options);
             if (host.config.window < 0)
@@ -165,6 +170,7 @@ TrafficCase read_traffic(const std::string& path, const std::vector<std::string>
             } else if (keyword == "route") {
                 host.kind = HostKind::route;
                 host.enable = take(reader, options, "enable", 1) != 0;
+                host.hold = take(reader, options, "hold", 0) != 0;
                 host.value = take(reader, options, "port", 0, true);
             } else if (keyword == "clear") {
                 host.kind = HostKind::clear;

@@ -114,33 +114,96 @@ TEST(header_fields_and_checks)
     Header header;
     header.flow = 1023;
     header.length = 1522;
-    header.sequence = 0xBEEF;
+    header.sequence = 0xBEF;
     header.errored = true;
+    header.stamp = -3;
     const uint64_t word = make_header(header);
     CHECK_EQ((word >> 16) & 0x3FF, uint64_t(1023));
     CHECK_EQ((word >> 26) & 0x7FF, uint64_t(1522));
-    CHECK_EQ((word >> 37) & 0xFFFF, uint64_t(0xBEEF));
-    CHECK_EQ((word >> 53) & 1, uint64_t(1));
-    CHECK_EQ(word >> 54, uint64_t(0));
+    CHECK_EQ((word >> 37) & 0xFFF, uint64_t(0xBEF));
+    CHECK_EQ((word >> 49) & 1, uint64_t(1));
+    CHECK_EQ(word >> 50, uint64_t(0x3FFD));
 
     Header parsed;
     CHECK(parse_header(word, &parsed));
-    CHECK_EQ(parsed.sequence, 0xBEEF);
+    CHECK_EQ(parsed.sequence, 0xBEF);
+    CHECK_EQ(parsed.errored, true);
+    CHECK_EQ(parsed.stamp, -3);
     for (int bit = 0; bit < 64; ++bit)
         CHECK_MSG(!parse_header(word ^ (uint64_t(1) << bit), nullptr),
                   "single-bit error at bit " + std::to_string(bit) + " accepted");
 
-    // Idle word, lengths out of range, and reserved bits, which the receiver
-    // does not check
+    // The sequence wraps at 12 bits and the stamp keeps its sign.
+    header.sequence = 0x1234;
+    header.stamp = 8191;
+    CHECK(parse_header(make_header(header), &parsed));
+    CHECK_EQ(parsed.sequence, 0x234);
+    CHECK_EQ(parsed.stamp, 8191);
+    header.stamp = kStampOutOfRange;
+    CHECK_EQ(make_header(header) >> 50, uint64_t(0x2000));
+    CHECK(parse_header(make_header(header), &parsed));
+    CHECK_EQ(parsed.stamp, kStampOutOfRange);
+
+    // Idle word and lengths out of range
     CHECK(header_crc(0) != 0);
     CHECK(!parse_header(0, nullptr));
     CHECK(check_header(0, nullptr) == HeaderCheck::crc);
-    uint64_t reserved = (word & ~uint64_t(0xFFFF)) | (uint64_t(1) << 60);
-    CHECK(parse_header(reserved | header_crc(reserved), nullptr));
     header.length = 63;
     CHECK(check_header(make_header(header), nullptr) == HeaderCheck::length);
     header.length = 1523;
     CHECK(!parse_header(make_header(header), nullptr));
+}
+
+TEST(header_crc_covers_stamp)
+{
+    Header header;
+    header.flow = 5;
+    header.length = 64;
+    header.sequence = 1;
+    header.stamp = 1;
+    const uint64_t word = make_header(header);
+    CHECK_EQ(word & ~uint64_t(0xFFFF), uint64_t(0x0004002100050000));
+    uint8_t bytes[6];
+    for (int index = 0; index < 6; ++index)
+        bytes[index] = uint8_t(word >> (8 * (7 - index)));
+    CHECK_EQ(uint16_t(word), crc16_bytes(bytes, 6));
+    for (int bit = 50; bit < 64; ++bit)
+        CHECK(!parse_header(word ^ (uint64_t(1) << bit), nullptr));
+}
+
+TEST(stamp_range_and_rounding)
+{
+    // floor((D - Ts) / 4), rounded towards minus infinity
+    CHECK_EQ(stamp_code(1000, 1000), 0);
+    CHECK_EQ(stamp_code(1003, 1000), 0);
+    CHECK_EQ(stamp_code(1004, 1000), 1);
+    CHECK_EQ(stamp_code(999, 1000), -1);
+    CHECK_EQ(stamp_code(997, 1000), -1);
+    CHECK_EQ(stamp_code(996, 1000), -1);
+    CHECK_EQ(stamp_code(995, 1000), -2);
+    CHECK_EQ(stamp_code(1000 - 13, 1000), -4);
+
+    // Range edges at +/-32,764 cycles
+    const uint64_t ts = 5000000;
+    CHECK_EQ(stamp_code(ts + 32764, ts), 8191);
+    CHECK_EQ(stamp_code(ts + 32765, ts), kStampOutOfRange);
+    CHECK_EQ(stamp_code(ts - 32764, ts), -8191);
+    CHECK_EQ(stamp_code(ts - 32765, ts), kStampOutOfRange);
+    CHECK_EQ(stamp_code(ts - 32768, ts), kStampOutOfRange);
+    CHECK_EQ(stamp_code(ts + 1000000, ts), kStampOutOfRange);
+
+    // The difference is taken over the low 24 bits, so neither the wrap of
+    // D at 2^32 nor anything above bit 23 moves it.
+    CHECK_EQ(stamp_code(uint32_t(0x00000010), uint32_t(0xFFFFFFF0)), 8);
+    CHECK_EQ(stamp_code(uint64_t(0x7) << 24 | 100, 96), 1);
+    CHECK_EQ(stamp_code(96, uint64_t(0x3) << 24 | 100), -1);
+    CHECK_EQ(stamp_code(uint64_t(1) << 23, 0), kStampOutOfRange);
+
+    // Departure of the header's first bit in its line frame
+    CHECK_EQ(header_departure(7000, 0), uint64_t(7008));
+    CHECK_EQ(header_departure(7000, 1), uint64_t(7011));
+    CHECK_EQ(header_departure(7000, 5), uint64_t(7024));
+    CHECK_EQ(header_departure(7000, 309), uint64_t(7996));
 }
 
 TEST(encapsulated_frame_words)
@@ -157,9 +220,9 @@ TEST(encapsulated_frame_words)
     const std::vector<uint64_t> second = encapsulator.encapsulate(5, bytes, false);
     const std::vector<uint64_t> other = encapsulator.encapsulate(6, bytes, false);
     CHECK_EQ(first.size(), size_t(1 + 9));
-    CHECK_EQ((first[0] >> 37) & 0xFFFF, uint64_t(0));
-    CHECK_EQ((second[0] >> 37) & 0xFFFF, uint64_t(1));
-    CHECK_EQ((other[0] >> 37) & 0xFFFF, uint64_t(0));
+    CHECK_EQ((first[0] >> 37) & 0xFFF, uint64_t(0));
+    CHECK_EQ((second[0] >> 37) & 0xFFF, uint64_t(1));
+    CHECK_EQ((other[0] >> 37) & 0xFFF, uint64_t(0));
     CHECK_EQ(first[1] & 0xFF, uint64_t(bytes[0]));
     CHECK_EQ(first[9] >> 40, uint64_t(0));
     CHECK_EQ((first[9] >> 32) & 0xFF, uint64_t(bytes[68]));

@@ -312,6 +312,13 @@ TEST(card_pacing_and_loopback)
         CHECK(found != card.drop_output().end());
         CHECK(found->bytes == expected);
         CHECK_EQ(found->port, frame.input.flow);
+
+        // The header's position on the line gives Ts, and with D the stamp.
+        const uint64_t departure = header_departure(
+            card.first_deframed + uint64_t(kLineFrameWords) * found->line_frame, found->header_word);
+        CHECK_EQ(departure, frame.line_start);
+        CHECK_EQ(found->stamp, stamp_code(frame.deadline, departure));
+        CHECK_EQ(found->stamp, frame.stamp);
         compared += 1;
     }
     CHECK(compared + 5 >= accepted);

@@ -91,15 +91,16 @@ int main(int argc, char** argv)
             header.length = frame.input.length;
             header.sequence = frame.sequence;
             header.errored = frame.input.errored;
+            header.stamp = frame.stamp;
             const long long late = (long long)frame.line_end - (long long)frame.deadline;
             worst = std::max(worst, late);
             on_line += 1;
             std::printf("line %d %d %d %d header=%016llx grant=%llu start=%llu end=%llu "
-                        "deadline=%llu late=%lld\n",
+                        "deadline=%llu late=%lld stamp=%d\n",
                         header.flow, header.sequence, header.length, header.errored ? 1 : 0,
                         (unsigned long long)make_header(header), (unsigned long long)frame.grant,
                         (unsigned long long)frame.line_start, (unsigned long long)frame.line_end,
-                        (unsigned long long)frame.deadline, late);
+                        (unsigned long long)frame.deadline, late, header.stamp);
         }
 
         // Drop output
@@ -121,13 +122,18 @@ int main(int argc, char** argv)
                 auto found = through_line.find({frame.input.flow, frame.sequence});
                 if (found == through_line.end() || found->second->bytes != bytes)
                     mismatches += 1;
+                else if (found->second->stamp != frame.stamp ||
+                         header_departure(card.first_deframed + uint64_t(kLineFrameWords) *
+                                                                    found->second->line_frame,
+                                          found->second->header_word) != frame.line_start)
+                    mismatches += 1;
             }
             std::vector<uint8_t> tail(bytes.end() - 4, bytes.end());
-            std::printf("drop %d %d %d %d fcs=%s delivered=%llu %s=%s\n", frame.port,
+            std::printf("drop %d %d %d %d fcs=%s delivered=%llu held=%d %s=%s\n", frame.port,
                         frame.input.flow, frame.sequence, frame.input.length,
                         frame.input.errored ? "inverted" : "good",
-                        (unsigned long long)frame.delivered, print_bytes ? "bytes" : "tail",
-                        hex(print_bytes ? bytes : tail).c_str());
+                        (unsigned long long)frame.delivered, frame.held ? 1 : 0,
+                        print_bytes ? "bytes" : "tail", hex(print_bytes ? bytes : tail).c_str());
         }
 
         std::printf("summary frames=%zu accepted=%ld policer=%ld buffer=%ld disabled=%ld "

@@ -50,15 +50,19 @@ void lateness_row(const Scenario& scenario, Rule rule)
         std::snprintf(watched, sizeof watched, "%d: %.1f", scenario.watch,
                       double(flow.worst) / 125.0);
     }
-    std::printf("%-38s %-10s %8ld %10lld %9.1f %6d %8ld %-12s %s\n", scenario.name.c_str(),
+    std::printf("%-40s %-10s %8ld %10lld %9.1f %6d %8ld %-12s %s\n", scenario.name.c_str(),
                 rule_names[rule], lateness.frames, (long long)lateness.worst,
                 double(lateness.worst) / 125.0, lateness.worst_flow, lateness.missing,
                 watched, miss ? "MISS" : "met");
 }
 
-void window_row(const WindowCase& setup)
+// Without the guard, a shared frame starts whenever no held head is due,
+// the alternative to the format's selection rule
+void window_row(const WindowCase& setup, bool no_guard)
 {
-    const Scenario scenario = window_case(setup);
+    Scenario scenario = window_case(setup);
+    if (no_guard)
+        scenario.timing.shared_guard = -1;
     const Card card = run(scenario, format_rule);
 
     // Windows from the flow's first departure to the end of its traffic
@@ -69,11 +73,15 @@ void window_row(const WindowCase& setup)
     const uint64_t last = window_traffic_end(setup);
     const WindowError error = window_error(card.frames(), 0, setup.step, first, last);
     const Lateness lateness = line_lateness(card.frames(), last, 0, 0);
-    const bool miss = error.low < -kWindowLimit || error.high > kWindowLimit;
+    long dropped = 0;
+    for (const FrameResult& frame : card.frames())
+        dropped += frame.egress_drop ? 1 : 0;
+    const bool miss = error.low < -kWindowLimit || error.high > kWindowLimit || dropped > 0;
     cases += 1;
-    misses += miss ? 1 : 0;
-    std::printf("%4d %6d %-8s %6d %8ld %8lld %8lld %9.1f  %s\n", setup.step, setup.length,
-                setup.greedy ? "1 Gb/s" : "contract", setup.background, error.deliveries,
+    misses += miss && !no_guard ? 1 : 0;
+    std::printf("%4d %6d %-8s %6d %-9s %7ld %8ld %8lld %8lld %9.1f  %s\n", setup.step,
+                setup.length, setup.greedy ? "1 Gb/s" : "contract", setup.background,
+                !setup.hold ? "-" : no_guard ? "no guard" : "held", dropped, error.deliveries,
                 (long long)error.low, (long long)error.high, double(lateness.worst) / 125.0,
                 miss ? "MISS" : "met");
 }
@@ -87,7 +95,7 @@ int main(int argc, char** argv)
     // -----------------------------------------------------------------------
     // Lateness against 50 us
     // -----------------------------------------------------------------------
-    std::printf("%-38s %-10s %8s %10s %9s %6s %8s %-12s\n", "case", "arbiter", "frames",
+    std::printf("%-40s %-10s %8s %10s %9s %6s %8s %-12s\n", "case", "arbiter", "frames",
                 "worst cyc", "worst us", "flow", "missing", "watched us");
     const std::vector<Scenario> scenarios = {
         finding_six(true),        finding_six(false),       finding_six(true, 64),
@@ -101,8 +109,8 @@ int main(int argc, char** argv)
     // -----------------------------------------------------------------------
     // Delivered-rate window error, 100 ms windows
     // -----------------------------------------------------------------------
-    std::printf("\n%4s %6s %-8s %6s %8s %8s %8s %9s\n", "k", "L", "source", "other", "frames",
-                "low B", "high B", "late us");
+    std::printf("\n%4s %6s %-8s %6s %-9s %7s %8s %8s %8s %9s\n", "k", "L", "source", "other",
+                "hold", "dropped", "frames", "low B", "high B", "late us");
     for (int step : {2, 10, 100, 250, 500}) {
         for (int length : {1522, 700, 64}) {
             if (length != 1522 && step != kMaxStep)
@@ -111,14 +119,17 @@ int main(int argc, char** argv)
                 if (greedy && step == kMaxStep)
                     continue;
                 for (int background : {1522, 64}) {
-                    WindowCase setup;
-                    setup.step = step;
-                    setup.length = length;
-                    setup.greedy = greedy;
-                    setup.background = background;
-                    if (quick)
-                        setup.run_cycles = 16000000;
-                    window_row(setup);
+                    for (int hold = 0; hold < 3; ++hold) {
+                        WindowCase setup;
+                        setup.step = step;
+                        setup.length = length;
+                        setup.greedy = greedy;
+                        setup.background = background;
+                        setup.hold = hold > 0;
+                        if (quick)
+                            setup.run_cycles = 16000000;
+                        window_row(setup, hold == 2);
+                    }
                 }
             }
         }
