@@ -14,6 +14,7 @@ OBJECTS  := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY  := $(BUILD)/libmapper_model.a
 TOOL     := $(BUILD)/mapper_model
 RUNS     := $(BUILD)/scheduler_runs
+SCAN     := $(BUILD)/window_scan
 TESTER   := $(BUILD)/model_tests
 
 PLANT_FLAGS := -std=c++17 -O1
@@ -21,9 +22,9 @@ PLANTS   := PLANT_ERROR_TIME PLANT_ERROR_CRC PLANT_ERROR_PARITY PLANT_ERROR_POLI
             PLANT_ERROR_STALE PLANT_ERROR_CREDIT PLANT_ERROR_RELEASE PLANT_ERROR_STAMP \
             PLANT_ERROR_YIELD
 
-.PHONY: all test planted figures clean
+.PHONY: all test planted figures window-scan clean
 
-all: $(LIBRARY) $(TOOL) $(TESTER) $(RUNS)
+all: $(LIBRARY) $(TOOL) $(TESTER) $(RUNS) $(SCAN)
 
 # ---------------------------------------------------------------------------
 # Library and tools
@@ -41,14 +42,24 @@ $(TOOL): tools/mapper_model.cpp $(LIBRARY)
 $(RUNS): tools/scheduler_runs.cpp $(LIBRARY)
 	$(CXX) $(CXXFLAGS) -Isrc $< $(LIBRARY) -o $@
 
+$(SCAN): tools/window_scan.cpp $(LIBRARY)
+	$(CXX) $(CXXFLAGS) -Isrc $< $(LIBRARY) -o $@
+
 $(TESTER): $(TESTS) tests/check.h $(LIBRARY)
 	$(CXX) $(CXXFLAGS) -Isrc -DCASE_DIRECTORY='"$(abspath ../tests/cases)"' $(TESTS) $(LIBRARY) -o $@
 
 # ---------------------------------------------------------------------------
 # Unit tests
 # ---------------------------------------------------------------------------
-test: $(TESTER) $(TOOL)
+# The committed window scan must match a fresh one, and a listing with one
+# line changed must not.
+test: $(TESTER) $(TOOL) $(SCAN)
 	$(TESTER)
+	$(SCAN) --check window_scan.txt
+	@sed '20s/ 1[0-9][0-9][0-9] / 1 /' window_scan.txt > $(BUILD)/window_scan_changed.txt; \
+	if $(SCAN) --check $(BUILD)/window_scan_changed.txt 2>/dev/null; then \
+	  echo "window_scan: a changed listing passed the check"; exit 1; \
+	else echo "window_scan: a changed listing fails the check, as it must"; fi
 
 # Every planted error must make the unit tests fail.
 planted:
@@ -65,6 +76,9 @@ planted:
 
 figures: $(RUNS)
 	$(RUNS)
+
+window-scan: $(SCAN)
+	$(SCAN) > window_scan.txt
 
 clean:
 	rm -rf $(BUILD)
