@@ -60,6 +60,7 @@ test: $(TESTER) $(TOOL) $(SCAN)
 	if $(SCAN) --check $(BUILD)/window_scan_changed.txt 2>/dev/null; then \
 	  echo "window_scan: a changed listing passed the check"; exit 1; \
 	else echo "window_scan: a changed listing fails the check, as it must"; fi
+	python3 ../scripts/expect.py window-scan -- $(SCAN) --verdict
 
 # Every planted error must make the unit tests fail.
 planted:

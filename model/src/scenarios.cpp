@@ -216,6 +216,32 @@ Scenario credit_fast_beside_slow(int periods)
     return builder.build(end);
 }
 
+Scenario booked_port_variant(int slow_step, int slow_length, int fast_length, int third_length,
+                             int read_cycles)
+{
+    ScenarioBuilder builder("variant " + std::to_string(slow_step) + "/" +
+                            std::to_string(slow_length) + " " + std::to_string(fast_length) +
+                            " " + std::to_string(third_length) + " read " +
+                            std::to_string(read_cycles));
+    builder.timing().write_cycles_per_word = 0;
+    builder.timing().read_cycles_per_word = read_cycles;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = 3 * slow + 200000;
+
+    int flow = 0;
+    for (int index = 0; index < 500 / slow_step; ++index, ++flow) {
+        builder.flow(flow, 0, slow_step);
+        builder.contract_source(flow, slow_step, slow_length, 1, 3 * slow);
+    }
+    for (int index = 0; index < 240; ++index, ++flow) {
+        builder.flow(flow, 2, 1);
+        builder.contract_source(flow, 1, third_length, 1, 3 * slow);
+    }
+    builder.flow(flow, 1, 500, -1, true, 1024);
+    builder.contract_source(flow, 500, fast_length, 1, end);
+    return builder.build(end);
+}
+
 uint64_t window_traffic_end(const WindowCase& setup)
 {
     const uint64_t frame_time = uint64_t(setup.length + kLayerOneExtra) * 500 / uint64_t(setup.step);

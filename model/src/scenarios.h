@@ -73,6 +73,12 @@ Scenario all_ports_burst(int periods = 3);
 Scenario credit_mixed_lengths(int periods = 3);
 Scenario credit_fast_beside_slow(int periods = 3);
 
+// Finding 6 with other lengths: port 0 booked to 500 by flows at slow_step,
+// port 2 by 240 flows at k = 1, port 1 by one flow at k = 500, all first
+// frames together, SRAM reads at read_cycles per word
+Scenario booked_port_variant(int slow_step, int slow_length, int fast_length, int third_length,
+                             int read_cycles);
+
 struct WindowCase {
     int      step        = 500;
     int      length      = 1522;

@@ -3,6 +3,7 @@
 // ===========================================================================
 #include <algorithm>
 #include <cstdio>
+#include <cstdint>
 #include <cstdlib>
 #include <string>
 #include <vector>
@@ -88,8 +89,51 @@ void window_row(const WindowCase& setup, bool no_guard)
 
 }  // namespace
 
+// Variants of finding 6 over frame lengths, slow rates and read speed
+int stress()
+{
+    std::vector<Scenario> variants;
+    const int lengths[] = {64, 200, 700, 1522};
+    for (int slow_step : {1, 5})
+        for (int slow_length : lengths)
+            for (int fast_length : lengths)
+                for (int third_length : lengths)
+                    variants.push_back(
+                        booked_port_variant(slow_step, slow_length, fast_length, third_length, 2));
+    for (int read_cycles : {2, 3})
+        for (int slow_step : {1, 2})
+            for (int slow_length : {1522, 1300})
+                for (int fast_length : lengths)
+                    for (int third_length : {1400, 1482, 1500, 1521})
+                        variants.push_back(booked_port_variant(slow_step, slow_length, fast_length,
+                                                               third_length, read_cycles));
+
+    int over[2] = {0, 0};
+    int64_t worst[2] = {INT64_MIN, INT64_MIN};
+    std::string worst_name[2];
+    for (const Scenario& scenario : variants) {
+        for (Rule rule : {format_rule, depth_only}) {
+            const Card card = run(scenario, rule);
+            const Lateness lateness = line_lateness(card.frames(), scenario.end - 200000);
+            if (lateness.worst > kLatenessLimit || lateness.missing > 0)
+                over[rule] += 1;
+            if (lateness.worst > worst[rule]) {
+                worst[rule] = lateness.worst;
+                worst_name[rule] = scenario.name;
+            }
+        }
+    }
+    for (Rule rule : {format_rule, depth_only})
+        std::printf("%zu variants, %-10s %3d over 50 us, worst %.1f us (%s)\n", variants.size(),
+                    rule_names[rule], over[rule], double(worst[rule]) / 125.0,
+                    worst_name[rule].c_str());
+    return over[format_rule] == 0 ? 0 : 1;
+}
+
 int main(int argc, char** argv)
 {
+    if (argc > 1 && std::string(argv[1]) == "--stress")
+        return stress();
     const bool quick = argc > 1 && std::string(argv[1]) == "--quick";
 
     // -----------------------------------------------------------------------

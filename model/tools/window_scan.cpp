@@ -154,14 +154,31 @@ int check(const char* path)
     return 0;
 }
 
+// One case line for the listed misses: the target stays unmet while any
+// pair is listed.
+int verdict()
+{
+    const std::vector<Pair> pairs = scan();
+    if (pairs.empty()) {
+        std::printf("PASS window_scan_pairs\n");
+        return 0;
+    }
+    std::printf("FAIL window_scan_pairs: %zu pairs of k and L short by more than one frame "
+                "with no spread (model/window_scan.txt)\n",
+                pairs.size());
+    return 1;
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
 {
     if (argc == 3 && std::strcmp(argv[1], "--check") == 0)
         return check(argv[2]);
+    if (argc == 2 && std::strcmp(argv[1], "--verdict") == 0)
+        return verdict();
     if (argc != 1) {
-        std::fprintf(stderr, "usage: window_scan [--check FILE]\n");
+        std::fprintf(stderr, "usage: window_scan [--check FILE | --verdict]\n");
         return 2;
     }
     std::fputs(listing().c_str(), stdout);

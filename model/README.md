@@ -7,7 +7,8 @@
 The reference model is the bit-exact statement of the card's format in C++17.
 It is built as a library (`libmapper_model.a`) that the top-level testbench
 links, a command-line tool that turns a traffic case into expected outputs,
-and a program that measures the scheduler's lateness and delivered rate.
+a program that measures the scheduler's lateness and delivered rate, and a
+scan of the rate and length pairs that miss the 100 ms window with no spread.
 
 ## 1 Contents
 
@@ -17,10 +18,11 @@ The library is made of the units in the following table.
 |---|---|
 | `src/rates.*` | T(k), I(k), port bucket fill, minimum burst, recommended release window |
 | `src/flow_state.*` | flow records, policer, head timing (E, D, F, R), host commands and their refusals |
-| `src/scheduler.*` | eligibility and deadline calendars, guaranteed and cap buckets, two-level arbiter |
-| `src/encapsulator.*` | header word and its CRC-16, per-flow sequence numbers, frame words |
+| `src/scheduler.*` | eligibility and deadline calendars, release pipeline, guaranteed and cap buckets, two-level arbiter |
+| `src/encapsulator.*` | header word and its CRC-16, stamp, per-flow sequence numbers, frame words |
 | `src/line_format.*` | line frame, overhead, BIP-8, 64 to 20-bit gearbox, deframer with lane alignment and deskew |
-| `src/demapper.*` | delineation from the FHO, header checks, drop-direction frames with the FCS inverted when errored |
+| `src/demapper.*` | delineation from the FHO, header checks and position, drop-direction frames with the FCS inverted when errored |
+| `src/egress.*` | received time and playout time, egress buffer with its shared and held queues, selection rule |
 | `src/ethernet.*` | Ethernet FCS and the deterministic frame contents used by the cases |
 | `src/card.*` | event simulation of the add path, the line loopback and the far-end egress MACs |
 | `src/measure.*` | line lateness and the 100 ms window error |
@@ -34,7 +36,43 @@ are a reference for the bounds and not a cycle match of the RTL. The
 testbench therefore compares policer decisions in admission order, the frames
 of each flow in sequence order and the frames of each egress port per flow.
 
-## 2 Build and Run
+The card simulation releases the heads of an opened granule one per cycle,
+the first 76 cycles after the boundary, which is the slowest the release
+bound of 1,100 cycles for 1,024 heads allows. Its far end is the same card:
+sender_now is the core time less the line delay, exactly, so the jitter of
+the line receive FIFO is not modelled, and line_ok stays high.
+
+## 2 Header Stamp in the Testbench
+
+The header carries the sequence number in bits [48:37] (12 bits, so every
+sequence count wraps at 4,096), the errored flag in bit 49 and the stamp in
+bits [63:50], all under the CRC. `stamp_code(D, Ts)` gives the stamp from the
+frame's deadline D and the core cycle Ts in which the transmitter forms the
+line word carrying the header's first bit. Only the low 24 bits of D - Ts
+count, so the full deadline from the head update (`hd_deadline`) can be
+passed as it is. A bench that checks the line output exactly takes the steps
+below.
+
+1. D is the deadline of the head update that the frame was granted from,
+   which the scoreboard already keeps for the lateness check.
+2. The model's `Demapper` reports, with each deframed frame, the line frame n
+   (counted from the first line frame after in-frame) and the payload word w
+   of its header. `header_departure(C0 + 1,000 x n, w)` is Ts, where C0 is the
+   core cycle in which the transmitter formed word 0 of line frame n = 0. C0
+   is the core cycle of that word at the line pins less the transmitter's
+   fixed output latency.
+3. The expected stamp `stamp_code(D, Ts)` must equal `DropFrame::stamp`. A
+   bench that also reads `pw_ready` can take Ts as the take cycle of the
+   header plus one, and check that both ways agree for every header, which
+   fixes the output latency once.
+
+The unit test `card_pacing_and_loopback` does the same on the model's own
+loopback, and `mapper_model --line` counts a stamp or position that disagrees
+as a mismatch. `DropFrame` also carries what the demapper gives the egress
+port with `eg_first`: `received` (Tr of the header), `hold`, `barrier`,
+`stamp_ok` and `playout` (Tp with the demapper's `HOLD_DELAY`).
+
+## 3 Build and Run
 
 Every output goes to `$(BUILD)`, which is `../build/model` unless given.
 
@@ -43,6 +81,8 @@ make -C model            # library, tool, tests and scheduler runs
 make -C model test       # unit tests, last line "N passed, N failed"
 make -C model planted    # each planted error must make the tests fail
 make -C model figures    # lateness and window figures, a few minutes
+make -C model window-scan   # regenerates window_scan.txt
+build/model/scheduler_runs --stress   # 256 variants of finding 6, 5 minutes
 build/model/mapper_model [--line] [--bytes] tests/cases/model_basic.txt
 ```
 
@@ -57,7 +97,7 @@ target with the arbiter as the format states it. The other two arbiter
 columns are settings under study (a cap bucket of two maximum frames, and
 grants limited to 384 words not started instead of two frames).
 
-## 3 Case Files
+## 4 Case Files
 
 A case file holds one command per line, and `#` starts a comment. Times are
 core cycles. An admission cycle must be odd, because refills own the even
@@ -65,15 +105,15 @@ cycles.
 
 | Command | Meaning |
 |---|---|
-| `flow F port=P k=K [burst=B] [window=W] [base=N] [size=N] [enable=0] [at=T]` | configuration write; W defaults to the recommended window |
+| `flow F port=P k=K [burst=B] [window=W] [base=N] [size=N] [enable=0] [hold=1] [at=T]` | configuration write, and the far-end entry with its hold bit; W defaults to the recommended window |
 | `rate F k=K at=T` | rate write |
 | `stop F at=T` | descriptor error: the flow stops and discards its frames |
 | `clear F at=T` | clear stopped |
-| `route F port=P [enable=0] at=T` | far-end flow-to-port entry |
+| `route F port=P [enable=0] [hold=1] at=T` | far-end flow-to-port entry |
 | `burst F bytes=B at=T`, `level F bytes=N at=T` | direct writes, model only |
 | `frame T F L [errored=1] [seed=S]` | one admission of a frame of L bytes |
 | `frames flow=F length=L start=T gap=G count=N` | N admissions G cycles apart |
-| `timing name=value ...` | latencies of the card simulation |
+| `timing name=value ...` | latencies of the card simulation, `hold_delay` (H) and `receive_origin` (origin of the received time) |
 | `run T` | simulate up to cycle T (required) |
 
 An unknown command or option, a missing field or a value out of range stops
@@ -81,7 +121,8 @@ the tool with the file name and line.
 
 The tool prints one `host` line per command with its refusal cause, one
 `admit` line per admission with its cause, one `line` line per frame sent
-with its header, grant, line times, deadline and lateness, one `drop` line per
-frame delivered at the far end, and a `summary` line. With `--line` it also
+with its header, grant, line times, deadline, lateness and stamp, one `drop`
+line per frame delivered at the far end with its hold state, and a `summary`
+line. Frames still held at the end of the run are not delivered. With `--line` it also
 prints every 20-bit line word and checks that the deframed drop output equals
 the frames sent, exiting with status 1 on any mismatch.
