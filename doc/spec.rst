@@ -1362,12 +1362,19 @@ L1 - r x w bytes to the demand that falls due within any interval, compared
 with the fluid schedule, where L1 = L + 20 and r is the flow's rate. Summed
 over the flows, this excess is X. The contracts add up to no more than the
 line, so plain earliest-deadline-first service completes every frame within
-(X + blocking) / C of its deadline. The two-level arbiter departs from it only
-while a port's guaranteed credit is negative. Such a port has been served ahead
-of its guaranteed fluid, and the credit is repaid within the port's average
-frame time Pbar_p = (sum over its flows of L1max) / rho_p, where rho_p is the
-port's guaranteed rate. A frame whose own P is at least Pbar_p loses nothing by
-this, and a frame with a shorter P can lose up to Pbar_p - P.
+(X + blocking) / C of its deadline.
+
+The two-level arbiter departs from plain earliest-deadline-first service in
+two ways. A port whose guaranteed credit is negative competes at the first
+level only once the deadline of its first entry has passed. From its deadline
+on, such a frame ranks ahead of every frame not yet due, so it waits only for
+due frames with earlier deadlines and for the frames already granted, which
+the terms below count. The cap bucket, on the other hand, holds every port to
+1 Gb/s, so a port booked to its full rate can never make up service that it
+has once lost. Its guaranteed credit must therefore survive the time the port
+waits behind the frames granted ahead and behind earlier deadlines, and the
+guaranteed bucket keeps up to three maximum frames (4,626 bytes) while the
+port has a head in its deadline calendar (section 4.8).
 
 The terms of the bound are listed in the following table. The release windows
 are those recommended in section 9.5, with which only flows at k >= 250 have
@@ -1378,63 +1385,85 @@ Term                             Derivation                                     
 ================================ =============================================================== ==========
 deadline granule                 FIFO order within 256 cycles                                    2.05 us
 release granule                  a head is released up to 256 cycles after R                     2.05 us
+release pipeline                 the heads of one granule reach their deadline calendars one     8.80 us
+                                 per cycle, all 1,024 within 1,100 cycles of the boundary
 blocking and grant-ahead         the frame on the line and two granted ahead, each at most       14.87 us
                                  192 words at 310 words per 1,000 cycles (619 cycles)
 early release excess X / C       at most 4 x (1,542 - 0.5 x 1,792) = 2,584 bytes, at k = 250     8.34 us
 SRAM read start                  first word of a frame not hidden by grant-ahead (assumed)       1.00 us
 mapper, gearbox and pins         overhead words and output pipeline                              0.50 us
-sum without the credit term                                                                      28.81 us
-credit term                      max(0, Pbar_p - P), table below                                 0 and up
+credit term                      a frame without credit competes from its deadline on            0
+bound                                                                                            37.61 us
 ================================ =============================================================== ==========
 
-The credit term depends on the mix of flows on a port, as the following
-examples show. A port whose flows all carry one frame length at one rate has no
-credit term, and neither does a flow whose frame time is at least the port's
-average.
+The bound leaves 12.4 us of the 50 us target. The credit term of the earlier
+derivation, max(0, Pbar_p - P) with Pbar_p the port's average frame time,
+assumed that a frame of a port without credit waits until the credit is
+repaid, and it reached 2.92 ms for a port with two k = 1 flows of 1,522 and
+64-byte frames and 1.23 ms for a k = 400 flow beside 100 flows at k = 1. The
+passed-deadline test ends that wait at the frame's own deadline. The term is
+zero under two conditions, which are checked by the measurements below and
+not proven in closed form. First, the frames that ports with credit are
+granted while a frame of a port without credit is not yet due delay the due
+frames by no more than the early release and blocking terms. Second, no port
+booked to 1 Gb/s waits with credit for longer than the credit limit allows,
+3,084 byte times beyond one frame. With no limit at all, the highest credit
+of a waiting port was 4,084 bytes in the first five cases below and 32 of the
+variants that follow them (a run on 7819d91 with the limit removed, not
+committed). A port that
+loses credit beyond the limit stays late by that amount for as long as it
+stays fully booked, because its cap allows no catching up.
 
-=============================================================== ============== ==============
-Port                                                            Credit term    Bound
-=============================================================== ============== ==============
-500 flows at k = 1, 1,522-byte frames                           0              28.8 us
-240 flows at k = 1, 1,482-byte frames                           0              28.8 us
-one flow at k = 500                                             0              28.8 us
-one flow at k = 499 and one at k = 1, maximum frames            12.3 us        41.1 us
-one flow at k = 400 and 100 flows at k = 1, maximum frames      1.23 ms        over 50 us
-two flows at k = 1, one of 1,522-byte and one of 64-byte frames 2.92 ms        over 50 us
-=============================================================== ============== ==============
+The scheduler reference measured the lateness listed in the following table
+(``make -C model figures`` on ccf96ae). It assumes an SRAM read latency of 40
+cycles, reads at 0.5 word per cycle, a commit 40 cycles after a frame's last
+word, the recommended release windows, grant-ahead of 384 words, a cap bucket
+two frames deep and the slowest release pipeline the rule allows, with the
+first head of a granule 76 cycles after its boundary. The first column keeps
+the guaranteed credit at one frame, the rule before section 4.8 kept it for a
+waiting port, and the second is the rule of section 4.8. The last two rows
+are the credit cases above, on a fully booked line whose other ports carry
+backlogged flows of maximum frames.
 
-The first three rows are the ports of the case in which one port has 500 flows
-at k = 1, another 240 flows at k = 1 and the third one flow at k = 500, with
-every head eligible at once. Without the guaranteed level, that case would
-leave the first port 1.34 ms late. The last two rows exceed the budget while
-the line has no spare capacity for the second level, and are listed in
-section 9.7.
+====================================================================== ================ ================
+Case                                                                   Credit at one    Credit kept
+                                                                       frame            while waiting
+====================================================================== ================ ================
+500, 240 and one flow on three ports as above, port 2 first            13.9 us          14.0 us
+the same, port 0 first                                                 14.1 us          14.1 us
+the same with the k = 500 flow at 64-byte frames, port 2 first         96.4 us          14.2 us
+the same, port 0 first                                                 99.3 us          15.0 us
+the same with the k = 500 flow at 700-byte frames, port 2 first        205.0 us         11.2 us
+three ports booked by slow flows                                       -6.9 us          -6.9 us
+every port booked to k = 310, mixed lengths, two-frame bursts          13.3 us          13.3 us
+two k = 1 flows of 1,522 and 64-byte frames on one port, the other     15.6 us          15.6 us
+ports at k = 500, 500 and 238
+a k = 400 flow beside 100 flows at k = 1 on one port, the other ports  20.5 us          20.5 us
+at k = 500 and 240
+====================================================================== ================ ================
 
-The latency budget against the 50 us target is therefore 28.8 us plus the
-credit term, which leaves 21.2 us for the credit term.
+The short-frame flow of the third row is at most 19.4 us late under either
+rule. The late frames of the first column are port 0's slow flows, whose
+lateness grows by about 4,200 cycles with every 6.17 ms period of their
+traffic. Port 0 is booked to 1 Gb/s. Its credit reaches the one-frame depth
+while it waits behind the grant-ahead words, which hold about fifteen granted
+64-byte frames and a frame of port 2, and in the first column the credit it
+cannot take is dropped. The earlier reference (instant release, on 2cb0b56,
+with counters added for the run and not committed) dropped 17,403 bytes of
+port 0's credit over the run, and the cap fill that port 0 then lost,
+12,778 bytes, equals its final lateness of 96.1 us. In the same runs a cap
+bucket of 6,168 bytes left 16 us of it and a grant-ahead of 600 words made it
+207 us, so neither is the cause. In the credit cases the 64-byte flow is
+served from spare capacity and leaves up to 309.9 us before its deadline, and
+the k = 400 flow is the latest flow of its case. Section 13.2 gives the
+lateness measured by the top-level testbench.
 
-The scheduler reference (model/tools/scheduler_runs.cpp) measured the lateness
-listed in the following table. It assumes an SRAM read latency of 40 cycles,
-reads at 0.5 word per cycle, a commit 40 cycles after a frame's last word and
-the recommended release windows. In the first row the two-frame figures are
-taken with a cap bucket one frame deep and the 384-word figure with the cap
-bucket two frames deep, which are the rules of sections 4.8 and 4.9.
-
-============================================================== ====================== ==============
-Case                                                           Two frames granted     384 words
-                                                               ahead                  granted ahead
-============================================================== ====================== ==============
-500, 240 and one flow on three ports as above                  43.2 us (port 2        13.5 us
-                                                               first), 46.9 us (port
-                                                               0 first)
-a k = 500 flow of 64-byte frames beside maximum frames         3,260 us               96 us
-every port booked to k = 310, mixed lengths, two-frame bursts  661 us                 13.7 us
-============================================================== ====================== ==============
-
-The 96 us of the second row misses the 50 us target. It also exceeds the
-28.8 us derived above for a port with a single flow, so the derivation does
-not yet account for this case (section 9.7). Section 13.2 gives the lateness
-measured by the top-level testbench.
+The same reference ran 256 variants of the first row with the three ports'
+frame lengths drawn from 64, 200, 700 and 1,522 bytes (and 1,300 to 1,521
+bytes for ports 0 and 2), port 0's flows at k = 1, 2 or 5 and reads at 2 or 3
+cycles per word (``scheduler_runs --stress`` on d158803). With the credit kept
+while a port waits, no variant was later than 17.2 us. With the credit at one
+frame, 54 variants exceeded 50 us, the worst at 1,383 us.
 
 9.5 Delivered rate over 100 ms
 ------------------------------
@@ -1451,16 +1480,22 @@ end just before one cover every case. The window error is the count minus the
 contract, k x 25,000 bytes, and the target is an error of at most 1,542 bytes
 either way.
 
-Three terms make up the error. The rate margin costs m = 10 ppm of the
-contract, 125 bytes at k = 500. Counting whole frames can add or remove up to
-one frame. The departures do not keep a fixed offset from the fluid schedule.
-A frame leaves between w before its deadline and the lateness bound after it,
-and the far end adds up to V of egress queueing. A window that opens at the
-earliest offset and closes at the latest loses r x S bytes, where
-S = w + 28.8 us + V and r is the flow's rate. V is 24.7 us (3,084 bytes at
-1 Gb/s) on a port shared with other flows and zero for a flow alone on its
-port, which is always the case at k = 500. The worst error is therefore
-1,542 + m + r x S bytes short or 1,542 + r x S - m bytes over.
+Three terms make up the error. The rate margin m is what the departure rate
+falls short of the contract over a window. A steady flow leaves at its
+policer's rate, I(k) / 2^27 bytes per cycle, which is 10 ppm below the
+contract and, because T(k) is rounded down, never above the rate of the
+deadline spacing (section 4.7). The card's clock may also run up to 4.6 ppm
+slow against the clock that measures the window, so m reaches 14.6 ppm of the
+contract, 182.6 bytes at k = 500. Counting whole frames can add or remove up
+to one frame. Finally, the departures do not keep a fixed offset from the
+fluid schedule. A frame of a flow without the hold bit leaves between w before
+its deadline and the lateness bound of section 9.4 after it, and the far end
+adds up to V of egress queueing. A window that opens at the earliest offset
+and closes at the latest loses r x S bytes, where S = w + 37.6 us + V and r is
+the flow's rate. V is 24.7 us (3,084 bytes at 1 Gb/s) on a port shared with
+other flows and zero for a flow alone on its port, which is always the case
+at k = 500. The worst error is therefore 1,542 + m + r x S bytes short or
+1,542 + r x S - m bytes over.
 
 The release window trades these terms against lateness. A window W >= P
 releases at E and makes r x w one whole frame at any k, because r x P = L1. A
@@ -1471,53 +1506,98 @@ together, which with W = 0 arrive as 154 KB due at once and are up to 497 us
 late. The recommended windows in units of 256 cycles are therefore
 W = ceil(3,012 / k) for k < 250, which releases every frame at E, and
 W = ceil(1,506 / k) for k >= 250, which halves the spread of the few fast
-flows at a cost of 8.3 us in the lateness budget. The resulting bounds are
-listed in the following table.
+flows at a cost of 8.3 us in the lateness budget. The resulting bounds for a
+flow without the hold bit are listed in the following table.
 
 ======= =========== ===== ============ ============== ============ =============
-k       Contract    W     m (bytes)    r x w (bytes)  r x (28.8    Worst short
+k       Contract    W     m (bytes)    r x w (bytes)  r x (37.6    Worst short
         (bytes)                                       us + V)      (bytes)
 ======= =========== ===== ============ ============== ============ =============
-1       25,000      3012  0.2          1,542          13           3,098
-2       50,000      1506  0.5          1,542          27           3,111
-10      250,000     302   2.5          1,542          134          3,220
-100     2,500,000   31    25           1,542          1,337        4,446
-250     6,250,000   7     62.5         896            3,342        5,842
-500     12,500,000  4     125          1,024          3,600        6,291
+1       25,000      3012  0.4          1,542          16           3,100
+2       50,000      1506  0.8          1,542          31           3,116
+10      250,000     302   3.7          1,542          156          3,243
+100     2,500,000   31    36.5         1,542          1,558        4,678
+250     6,250,000   7     91.3         896            3,894        6,423
+500     12,500,000  4     182.6        1,024          4,700        7,449
 ======= =========== ===== ============ ============== ============ =============
 
 The worst case exceeds one frame at every k, so the literal target is not
-guaranteed by the arithmetic. Counting whole frames alone can use the full
-frame, and any spread of departures then adds to it. The target is met when a
-flow's departures keep a steady offset over the window and its frames are of
-one length. With zero spread and contract c, the window then holds either
-n = floor((c - m) / L1) or n + 1 frames, so it is at most c - n x L1 short and
-(n + 1) x L1 - c over. At k = 500 with 1,522-byte frames that is 548 bytes short
-and 994 bytes over. The full-length runs report the measured worst error per
-k, and section 9.7 lists the gap.
+guaranteed by the arithmetic for a flow without the hold bit. A flow with the
+hold bit leaves the far egress port at D + H plus the receive path, less the
+stamp's floor of up to 3 cycles (section 5.3), whatever its lateness at the
+sender, as long as that lateness stays below H. Its spread S is then 24 ns,
+and only where the playout times of two held flows of one port meet does one
+of them wait, for at most the frame on the wire and the other held frames due
+at the same time. A held flow whose playout times meet no other therefore
+keeps a steady offset.
+
+With zero spread, the window holds floor(n) or ceil(n) frames, where n is
+12,500,000 cycles times the departure rate over L1. The margin makes
+n x L1 < c, so a window is never more than one frame over, and its worst
+phase is c - floor(n) x L1 short, which is m plus the fraction of n times
+L1. At k = 500 with 1,522-byte frames n is 8,106.237 with the clock 4.6 ppm
+slow, and the window is at most 548 bytes short and 994 bytes over. At
+k = 494 with 1,522-byte frames, n is 8,008.999 at the policer's rate and
+8,008.962 with the clock 4.6 ppm slow, so the worst phase holds 8,008 frames,
+12,348,336 bytes, 1,664 bytes short. A pair of k and L misses in this way when
+the fraction of n times L1 exceeds 1,542 - m, which needs a large L1 and a
+fraction close to one.
+
+The model scans every k from 1 to 500 and every L from 64 to 1,522 for such
+pairs (``model/tools/window_scan.cpp``, whose listing ``model/window_scan.txt``
+is generated by ``make -C model window-scan`` and checked against a fresh scan
+by ``make test-model``). The scan on ccf96ae lists 1,864 pairs, all with
+L >= 1,348 and k >= 29. Of these, 843 miss on a nominal clock too, and 1,760
+also miss with departures at the deadline spacing (L + 20) x T(k) instead of
+the policer's rate. The worst pairs are listed in the following table.
+
+======= ======= ============= ========== ============ ============
+k       L       Frames per    Fewest     Margin m     Short
+                window        frames     (bytes)      (bytes)
+======= ======= ============= ========== ============ ============
+460     1,517   7,481.9987    7,481      168.0        1,703
+483     1,518   7,850.9907    7,850      176.4        1,700
+471     1,520   7,645.9922    7,645      172.0        1,700
+471     1,509   7,700.9994    7,700      172.0        1,700
+480     1,522   7,781.9875    7,781      175.2        1,698
+494     1,522   8,008.9622    8,008      180.3        1,664
+489     1,522   7,927.8998    7,927      178.5        1,566
+======= ======= ============= ========== ============ ============
 
 The measurement assumes a client that shapes to its contract less the 10 ppm
 margin. A client that sends at exactly k x 2 Mb/s gains on its policer, and at
 k = 500 it loses a frame about every 1.25 s (section 4.5).
 
-The scheduler reference (model/tools/scheduler_runs.cpp) measured the window
-error over 100 ms windows in runs of 350 ms. The flow sent at its contract,
-with 1,522-byte frames unless stated, while the other traffic switched between
-idle and 1 Gb/s every 50 ms. The runs were made before the grant-ahead limit
-of 384 words and the cap bucket of two frames were specified. The results are
-listed in the following table.
+The scheduler reference (``make -C model figures`` on ccf96ae) measured the
+window error over 100 ms windows in runs of 350 ms. The flow sent at its
+contract with 1,522-byte frames unless stated, while the other traffic on its
+port and on two more ports switched between idle and 1 Gb/s every 50 ms. The
+flow was measured without the hold bit, with it, and with it under a selection
+rule that starts a shared frame whenever no held frame is due (no guard). The
+results are listed in the following table.
 
-========================== ==================== ============
-Flow                       Window error (bytes) Target
-========================== ==================== ============
-k = 2                      -656 to +886         met
-k = 10                     -196 to +1,346       met
-k = 100                    -1,960 to +1,124     missed
-k = 250                    -1,816 to +1,268     missed
-k = 500                    -2,090 to +994       missed
-k = 500, 700-byte frames   -1,520 to +640       met
-k = 500, 64-byte frames    -1,556 to -44        missed
-========================== ==================== ============
+========================== ==================== ======================= ====================
+Flow                       Without hold (bytes) Held (bytes)            Held, no guard
+                                                                        (bytes)
+========================== ==================== ======================= ====================
+k = 2                      -656 to +886         -656 to +886            -656 to +886
+k = 10                     -196 to +1,346       -196 to +1,346          -196 to +1,346
+k = 100                    -1,960 to +1,124     1,726 frames dropped    -418 to +1,124
+k = 250                    -1,816 to +1,268     3,936 frames dropped    -1,816 to +1,268
+k = 500                    -2,090 to +994       -548 to +994            -548 to +994
+k = 500, 700-byte frames   -2,240 to +640       -800 to -80             -800 to -80
+k = 500, 64-byte frames    -1,724 to +40        -128 to -44             -128 to -44
+========================== ==================== ======================= ====================
+
+A held flow alone on its port meets the target at k = 500 with the zero-spread
+figures above. At k = 100 and 250 the held flow shares its port with a flow at
+the rest of the port's rate, and the selection rule then drops frames: a
+shared frame of length Ls starts only if no held head falls due within
+Ls + 32 byte times, so a gap between held frames shorter than that is left
+idle. A held k = 250 flow of 1,522-byte frames leaves gaps of 1,542 byte times,
+which never take a shared maximum frame, and the shared traffic fills the
+buffer (section 9.7). Without the guard nothing is dropped, and the held flow
+then waits behind shared frames as a flow without the hold bit does.
 
 9.6 Resources
 -------------
@@ -1586,19 +1666,20 @@ place-and-route runs leave the following gaps, each with its cause. Every
 target stays as stated. Every failing case is also listed with its cause in
 ``tests/known_misses.txt``.
 
-* The 100 ms window. The worst-case error derived in section 9.5 is above one
-  maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
-  k = 500. The margin alone takes 125 bytes at k = 500, counting whole frames
-  can take one frame, and the spread of departures adds r x S. The release
-  window cannot close the gap at low rates without breaking the latency bound,
-  because W below P for many slow flows adds up to one frame per flow to X.
-  The scheduler reference measured errors beyond one frame at k = 100, 250 and
-  500, and at k = 500 with 64-byte frames (section 9.5), before the present
-  grant-ahead and cap bucket rules. The full-length run (``make long-window``,
-  on 9ef0692 and ca1ed62 with the same figures, every 100 ms window starting
-  in the first 150 ms) measured the
-  errors in the following table. The card misses at k = 10, where the
-  reference model stays within one frame.
+* The 100 ms window. For a flow without the hold bit the worst-case error
+  derived in section 9.5 is above one maximum frame at every rate, from
+  3,100 bytes at k = 1 to 7,449 bytes at k = 500. Counting whole frames can
+  take one frame, the margin takes up to 182.6 bytes at k = 500, and the
+  spread of departures adds r x S. The release window cannot close the gap at
+  low rates without breaking the latency bound, because W below P for many
+  slow flows adds up to one frame per flow to X. The scheduler reference
+  measured errors beyond one frame at k = 100, 250 and 500 and at k = 500
+  with 700 and 64-byte frames (section 9.5). The full-length run
+  (``make long-window``, on 9ef0692 and ca1ed62 with the same figures, every
+  100 ms window starting in the first 150 ms) measured the errors in the
+  following table. The card misses at k = 10, where the reference model
+  stays within one frame. These runs were made without the hold bit.
+
   ===== ======== ================ ===================== ======================
   k     Frames   Window positions Card (bytes)          Reference model (bytes)
   ===== ======== ================ ===================== ======================
@@ -1609,17 +1690,27 @@ target stays as stated. Every failing case is also listed with its cause in
   500   20,265   48,627           -2,090 to +994        -2,090 to +994
   ===== ======== ================ ===================== ======================
 
-* Lateness on a fully booked line for a port that mixes flows of very
-  different frame times. The credit term of section 9.4 reaches 2.92 ms for a
-  port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
-  k = 400 flow sharing its port with 100 flows at k = 1. Such frames then
-  depend on spare line capacity at the second level.
-* Lateness of a k = 500 flow of 64-byte frames beside maximum frames. The
-  scheduler reference measures 96 us with the specified grant-ahead of 384
-  words (section 9.4), above the 50 us target and above the bound derived for
-  a port with a single flow. The top-level case top_short_frames_full_port,
-  0.89 ms of such traffic, passes with 19.5 us worst lateness, which does not
-  reach the reference's worst phase.
+* The 100 ms window with no spread. Even a flow whose departures keep a
+  steady offset misses for 1,864 pairs of k and L, all with L >= 1,348
+  (``model/window_scan.txt``, section 9.5). The worst is k = 460 with
+  1,517-byte frames, 1,703 bytes short, and k = 494 with 1,522-byte frames is
+  1,664 bytes short. The hold bit cannot help these pairs.
+* Held flows beside shared traffic. With the selection rule of the egress
+  port, a shared frame starts only if no held head falls due within its
+  length plus 32 byte times. A port that carries a held flow and shared
+  traffic at the rest of the port's rate leaves the gaps between held frames
+  idle when they are shorter than that, and its buffer overflows. The
+  scheduler reference dropped 1,726 frames on such a port with a held
+  k = 100 flow and 3,936 with a held k = 250 flow in 350 ms (section 9.5).
+  Without the guard nothing was dropped, but a held flow then waits behind
+  shared frames.
+* The port arbiter rule of section 4.8 in the RTL. The scheduler reference
+  meets the lateness bound in every case of section 9.4 with the guaranteed
+  credit kept while a port waits. With the credit held at one frame, the
+  rule the RTL scheduler implements on 2cb0b56, frames of that table are up
+  to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
+  96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which
+  does not reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
   on 9ef0692). With the slow flows' arrivals spread over 3 ms, the k = 500
   port is at most 14.2 us late at the line pins against the bound of
