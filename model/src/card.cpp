@@ -266,7 +266,12 @@ void Card::line_frame_end(uint64_t now)
 void Card::arrive_far_end(uint64_t now, size_t index)
 {
     FrameResult& result = frames_[index];
-    const Route& route = routes_[size_t(result.input.flow)];
+    const int flow = result.input.flow;
+    const Route& route = routes_[size_t(flow)];
+
+    // The barrier bit follows every good header, of disabled flows too.
+    const bool barrier = route.hold && previous_clear_[size_t(flow)];
+    previous_clear_[size_t(flow)] = !route.hold;
     if (!route.enable) {
         result.route_drop = true;
         return;
@@ -276,12 +281,11 @@ void Card::arrive_far_end(uint64_t now, size_t index)
 
     EgressFrame frame;
     frame.tag = index;
-    frame.flow = result.input.flow;
+    frame.flow = flow;
     frame.length = result.input.length;
     frame.hold = route.hold;
     frame.stamp_ok = result.stamp != kStampOutOfRange;
-    frame.barrier = route.hold && previous_clear_[size_t(frame.flow)];
-    previous_clear_[size_t(frame.flow)] = !route.hold;
+    frame.barrier = barrier;
     const uint32_t received = uint32_t(result.line_start + timing_.receive_origin) & kTimeMask;
     frame.playout = playout_time(received, result.stamp, timing_.hold_delay);
     if (frame.hold && !frame.stamp_ok)
