@@ -15,14 +15,28 @@ B       := $(abspath $(BUILD))
 STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
-.PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
-        model check-constraints check-flow check-hold faults clean
+.PHONY: ci ci-stages lint test test-model test-units test-top synth pack pnr pnr-seeds release \
+        model check-constraints check-flow check-hold check-cdc faults clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
+CI_STAGES := lint check-constraints check-flow check-hold check-cdc test-model test-units \
+             test-top pack faults
+
+# Each stage leaves its verdict in $(B)/ci, which .ci/run counts.
 ci:
-	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold test-model test-units test-top pack faults
+	@mkdir -p $(B)/ci && rm -f $(B)/ci/*.result
+	$(MAKE) -k -j $(JOBS) $(addprefix ci-stage-,$(CI_STAGES))
+
+ci-stages:
+	@echo $(CI_STAGES)
+
+ci-stage-%:
+	@$(MAKE) $*; status=$$?; \
+	if [ $$status = 0 ]; then verdict=passed; else verdict=failed; fi; \
+	echo "$$verdict" > $(B)/ci/$*.result; \
+	echo "ci: stage $* $$verdict"; exit $$status
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -71,6 +85,7 @@ pnr: synth
 
 check-constraints:
 	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v --doc doc/spec.rst
+	python3 scripts/cdc_check.py --doc doc/spec.rst --list constraints/crossings.txt
 
 check-flow:
 	python3 scripts/check_flow.py flow Makefile
@@ -79,6 +94,11 @@ check-flow:
 # hold times, a wrong grade and an unmodelled cell
 check-hold:
 	python3 scripts/hold_check.py --self-test --build $(B)/hold_selftest
+
+# The crossing check of every routed run, tried on a small two-clock design
+# with an unlisted crossing, a skewed Gray bit and broken lists
+check-cdc:
+	python3 scripts/cdc_check.py --self-test --build $(B)/cdc_selftest
 
 faults:
 	BUILD=$(B) python3 scripts/faults.py run --jobs 3
