@@ -40,6 +40,7 @@ Card::Card(const CardTiming& timing) : timing_(timing)
             return uint32_t(time - delay + origin) & kTimeMask;
         });
         egress_.back().set_shared_guard(timing.shared_guard);
+        egress_.back().set_deferral_limit(timing.deferral_limit);
         egress_.back().on_sent = [this](const EgressPort::Sent& sent) {
             FrameResult& result = frames_[sent.tag];
             result.delivered = sent.end;
@@ -269,9 +270,12 @@ void Card::arrive_far_end(uint64_t now, size_t index)
     const int flow = result.input.flow;
     const Route& route = routes_[size_t(flow)];
 
-    // The barrier bit follows every good header, of disabled flows too.
+    // The barrier bit changes only with a frame written into a buffer, so a
+    // refused frame cannot let a later held frame pass an unheld one.
     const bool barrier = route.hold && previous_clear_[size_t(flow)];
+#ifdef PLANT_ERROR_BARRIER
     previous_clear_[size_t(flow)] = !route.hold;
+#endif
     if (!route.enable) {
         result.route_drop = true;
         return;
@@ -286,6 +290,7 @@ void Card::arrive_far_end(uint64_t now, size_t index)
     frame.hold = route.hold;
     frame.stamp_ok = result.stamp != kStampOutOfRange;
     frame.barrier = barrier;
+    result.barrier = barrier;
     const uint32_t received = uint32_t(result.line_start + timing_.receive_origin) & kTimeMask;
     frame.playout = playout_time(received, result.stamp, timing_.hold_delay);
     if (frame.hold && !frame.stamp_ok)
@@ -299,6 +304,7 @@ void Card::arrive_far_end(uint64_t now, size_t index)
         return;
     }
     egress.commit(now + delay);
+    previous_clear_[size_t(flow)] = !route.hold;
 }
 
 // ---------------------------------------------------------------------------

@@ -28,6 +28,7 @@ struct CardTiming {
     int  hold_delay            = kHoldDelay;
     uint32_t receive_origin    = 0;
     int  shared_guard          = 12;
+    int  deferral_limit        = kDeferralLimit;
     int  grant_limit           = Scheduler::kMaxOutstanding;
     int  grant_word_limit      = Scheduler::kGrantWords;
     int  guaranteed_depth      = kPortBucketBytes;
@@ -79,6 +80,7 @@ struct FrameResult {
     bool       route_drop  = false;
     bool       held        = false;
     bool       held_late   = false;
+    bool       barrier     = false;
 };
 
 class Card {

@@ -50,7 +50,9 @@ void Demapper::boundary_word(uint64_t word)
     const Route& route = routes_[size_t(header.flow)];
     header_hold_ = route.hold;
     header_barrier_ = route.hold && previous_clear_[size_t(header.flow)];
+#ifdef PLANT_ERROR_BARRIER
     previous_clear_[size_t(header.flow)] = !route.hold;
+#endif
     remaining_ = (header.length + 7) / 8;
     body_.clear();
     state_ = State::body;
@@ -112,6 +114,7 @@ void Demapper::push(const PayloadWord& word, bool line_ok)
             frame.playout = playout_time(frame.received, header_.stamp, hold_delay_);
             if (frame.hold && !frame.stamp_ok)
                 stamp_range_errors += 1;
+            previous_clear_[size_t(header_.flow)] = !header_hold_;
             output_.push_back(frame);
             delivered += 1;
         }

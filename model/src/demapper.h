@@ -68,6 +68,9 @@ private:
 
     std::vector<Route>     routes_;
     std::vector<int>       expected_;
+    // Changed by each complete frame of an enabled flow. This class has no
+    // egress buffer, so a frame that a full buffer would refuse still counts
+    // as written here; the card's far end applies that refusal too.
     std::vector<bool>      previous_clear_;
     int                    hold_delay_ = 6500;
     uint64_t               line_frame_ = 0;

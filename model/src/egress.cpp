@@ -33,6 +33,11 @@ bool playout_due(uint32_t sender_now, uint32_t playout)
     return signed_time(sender_now - playout) >= 0;
 }
 
+bool playout_passed(uint32_t sender_now, uint32_t playout)
+{
+    return signed_time(playout - sender_now) < 0;
+}
+
 uint32_t cycles_to_playout(uint32_t sender_now, uint32_t playout)
 {
     const int32_t ahead = signed_time(playout - sender_now);
@@ -107,28 +112,22 @@ void EgressPort::commit(uint64_t time)
 
     // A frame of a flow whose hold bit is clear, or whose stamp is out of
     // range, keeps its place in the flow's held queue and is due at once.
+    // Any other held frame takes its due time in the port's own time here,
+    // so that a later jump of sender_now cannot move it.
     if (queue > 0) {
+        const uint32_t sender = sender_now_(time);
         if (!frame.hold || !frame.stamp_ok) {
             stored.at_once = true;
             stored.due = time;
-        } else if (playout_due(sender_now_(time), frame.playout)) {
-            stored.at_once = true;
-            stored.late = true;
-            stored.due = time;
-            counters_.held_late += 1;
         } else {
-            stored.due = time + cycles_to_playout(sender_now_(time), frame.playout);
+            stored.due = time + cycles_to_playout(sender, frame.playout);
+            stored.late = playout_passed(sender, frame.playout);
+            stored.at_once = stored.late;
+            if (stored.late)
+                counters_.held_late += 1;
         }
     }
     queues_[queue].push_back(stored.order);
-    if (next_try_ > time)
-        next_try_ = std::max(mac_free_, time);
-}
-
-void EgressPort::set_line_ok(uint64_t time, bool ok)
-{
-    advance(time);
-    line_ok_ = ok;
     if (next_try_ > time)
         next_try_ = std::max(mac_free_, time);
 }
@@ -141,11 +140,32 @@ bool EgressPort::blocked(const Stored& frame) const
     return frame.frame.barrier && !queues_[0].empty() && queues_[0].front() < frame.order;
 }
 
+uint64_t EgressPort::due_time(const Stored& frame, uint64_t now) const
+{
+#ifdef PLANT_ERROR_LOCAL
+    if (!frame.at_once)
+        return now + cycles_to_playout(sender_now_(now), frame.frame.playout);
+#endif
+    (void)now;
+    return frame.due;
+}
+
 bool EgressPort::try_start(uint64_t now, uint64_t* retry)
 {
     *retry = ~uint64_t(0);
 
-    // Due held heads first, earliest playout time first
+    // Shared head passed over from its first chance
+    Stored* shared = queues_[0].empty() ? nullptr : &at(queues_[0].front());
+#ifdef PLANT_ERROR_DEFER
+    if (shared)
+        shared->passed = now;
+#else
+    if (shared && shared->passed == ~uint64_t(0))
+        shared->passed = now;
+#endif
+
+    // Due held heads, earliest due time first. A head held back by its
+    // barrier is neither due nor looked ahead at.
     int chosen = -1;
     uint64_t earliest = ~uint64_t(0);
     for (int queue = 1; queue <= kHeldQueues; ++queue) {
@@ -154,28 +174,33 @@ bool EgressPort::try_start(uint64_t now, uint64_t* retry)
         const Stored& head = at(queues_[queue].front());
         if (blocked(head))
             continue;
-        const bool due = head.at_once || head.due <= now || !line_ok_;
-        if (due && (chosen < 0 || head.due < earliest)) {
+        const uint64_t due = due_time(head, now);
+        if (due > now) {
+            *retry = std::min(*retry, due);
+            continue;
+        }
+        if (chosen < 0 || head.due < earliest) {
             chosen = queue;
             earliest = head.due;
         }
-        if (!due)
-            *retry = std::min(*retry, head.due);
     }
     if (chosen > 0) {
         send(now, chosen);
         return true;
     }
-    if (queues_[0].empty())
+    if (!shared)
         return false;
 
-    // A shared frame starts only if no held head falls due before it and
-    // the gap behind it have passed.
-    const Stored& shared = at(queues_[0].front());
-    const uint64_t clear = now + uint64_t(shared.frame.length) + 20 + uint64_t(shared_guard_);
+    // Shared head: no held head due before it and its gap have passed, or
+    // passed over for the deferral limit
 #ifndef PLANT_ERROR_YIELD
-    if (shared_guard_ >= 0 && *retry < clear)
+    const uint64_t clear = now + uint64_t(shared->frame.length) + 20 + uint64_t(shared_guard_);
+    const bool deferred = deferral_limit_ >= 0 && now - shared->passed >= uint64_t(deferral_limit_);
+    if (shared_guard_ >= 0 && *retry < clear && !deferred) {
+        if (deferral_limit_ >= 0)
+            *retry = std::min(*retry, shared->passed + uint64_t(deferral_limit_));
         return false;
+    }
 #endif
     send(now, 0);
     return true;

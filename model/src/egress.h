@@ -21,6 +21,7 @@ constexpr int      kHoldDelay       = 6500;
 constexpr int      kHeldQueues      = 10;
 constexpr int      kEgressWords     = 4096;
 constexpr int      kEgressStartRoom = 5;
+constexpr int      kDeferralLimit   = 1542;
 
 // Tr of payload word w of the n-th line frame received since in-frame
 uint32_t received_time(uint64_t line_frame, int payload_word);
@@ -30,6 +31,9 @@ uint32_t playout_time(uint32_t received, int stamp, int hold_delay);
 
 // (sender_now - Tp) read as a signed 18-bit value is not negative
 bool playout_due(uint32_t sender_now, uint32_t playout);
+
+// (Tp - sender_now) read as a signed 18-bit value is negative: HELD_LATE
+bool playout_passed(uint32_t sender_now, uint32_t playout);
 
 // Cycles from sender_now until Tp, 0 when already due
 uint32_t cycles_to_playout(uint32_t sender_now, uint32_t playout);
@@ -65,14 +69,16 @@ public:
     // next held head falls due, 12 in the format; negative for no guard
     void set_shared_guard(int bytes) { shared_guard_ = bytes; }
 
+    // Byte times after which a passed-over shared head starts whenever no
+    // held head is due, 1,542 in the format; negative for no limit
+    void set_deferral_limit(int bytes) { deferral_limit_ = bytes; }
+
     // Header word at time: false when the frame does not fit and is dropped
     bool start_frame(uint64_t time, const EgressFrame& frame);
 
-    // Last word of the frame started last, written at time
+    // Last word of the frame started last, written at time. A held frame's
+    // due time is fixed here in the port's own time.
     void commit(uint64_t time);
-
-    // line_ok from time on
-    void set_line_ok(uint64_t time, bool ok);
 
     // Every decision of the MAC before time
     void advance(uint64_t time);
@@ -101,9 +107,11 @@ private:
         uint64_t    due       = 0;
         uint64_t    committed = 0;
         uint64_t    sent      = ~uint64_t(0);
+        uint64_t    passed    = ~uint64_t(0);
     };
 
     bool     blocked(const Stored& frame) const;
+    uint64_t due_time(const Stored& frame, uint64_t now) const;
     bool     try_start(uint64_t now, uint64_t* retry);
     void     send(uint64_t now, int queue);
     Stored&  at(uint64_t order) { return stored_[size_t(order - first_order_)]; }
@@ -116,10 +124,10 @@ private:
     std::deque<uint64_t> queues_[kHeldQueues + 1];
     int                 bound_[kHeldQueues + 1];
     bool                writing_ = false;
-    bool                line_ok_ = true;
     uint64_t            mac_free_ = 0;
     uint64_t            next_try_ = ~uint64_t(0);
     int                 shared_guard_ = 12;
+    int                 deferral_limit_ = kDeferralLimit;
     EgressCounters      counters_;
 };
 

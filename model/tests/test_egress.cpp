@@ -70,6 +70,10 @@ TEST(received_and_playout_time)
     CHECK(playout_due(262143, 262100));
     CHECK(playout_due(5, 262100));
     CHECK(!playout_due(262000, 5));
+    CHECK(playout_passed(7461, 7460));
+    CHECK(!playout_passed(7460, 7460));
+    CHECK(playout_passed(5, 262100));
+    CHECK(!playout_passed(262000, 5));
     CHECK_EQ(cycles_to_playout(262000, 5), uint32_t(149));
     CHECK_EQ(cycles_to_playout(10, 5), uint32_t(0));
 }
@@ -105,16 +109,19 @@ TEST(held_frame_late_at_commit)
     CHECK(port.sent[1].late);
     CHECK_EQ(port.port.counters().held_late, 1L);
 
-    // Due in the commit cycle counts as late too.
+    // Due in the commit cycle itself: sent at once, but Tp has not passed,
+    // so it is not counted late.
     CHECK(port.write(2, 8000, 9000, 7, 64, true, 9000));
     port.port.advance(20000);
-    CHECK_EQ(port.port.counters().held_late, 2L);
+    CHECK_EQ(port.sent[2].start, uint64_t(9000));
+    CHECK(!port.sent[2].late);
+    CHECK_EQ(port.port.counters().held_late, 1L);
 
     // An out-of-range stamp is due at once and is not counted late.
     CHECK(port.write(3, 12000, 12200, 7, 64, true, 50000, false));
     port.port.advance(20000);
     CHECK_EQ(port.sent[3].start, uint64_t(12200));
-    CHECK_EQ(port.port.counters().held_late, 2L);
+    CHECK_EQ(port.port.counters().held_late, 1L);
 }
 
 TEST(shared_frame_yields_to_held_frame)
@@ -144,6 +151,58 @@ TEST(shared_frame_yields_to_held_frame)
     held.port.advance(20000);
     CHECK_EQ(held.sent[1].start, uint64_t(600 + 1500 + 31));
     CHECK(held.order == std::vector<size_t>({1, 2}));
+}
+
+TEST(shared_frame_deferral_limit)
+{
+    // Passed over since its first chance at 600, the shared frame starts
+    // 1,542 byte times later although a held frame falls due within its
+    // length, and that held frame waits behind it.
+    Port port;
+    CHECK(port.write(2, 100, 200, 7, 64, true, 1500));
+    CHECK(port.write(3, 300, 400, 7, 64, true, 2200));
+    CHECK(port.write(1, 500, 600, 9, 1522, false));
+    port.port.advance(20000);
+    CHECK(port.order == std::vector<size_t>({2, 1, 3}));
+    CHECK_EQ(port.sent[2].start, uint64_t(1500));
+    CHECK_EQ(port.sent[1].start, uint64_t(600 + kDeferralLimit));
+    CHECK_EQ(port.sent[3].start, uint64_t(600 + kDeferralLimit + 1542));
+
+    // A held head due when the limit runs out still goes first, and the
+    // shared frame starts at the next moment when none is due.
+    Port due;
+    CHECK(due.write(2, 100, 200, 7, 64, true, 1500));
+    CHECK(due.write(3, 250, 300, 7, 64, true, 600 + kDeferralLimit));
+    CHECK(due.write(4, 350, 400, 7, 64, true, 3000));
+    CHECK(due.write(1, 500, 600, 9, 1522, false));
+    due.port.advance(20000);
+    CHECK(due.order == std::vector<size_t>({2, 3, 1, 4}));
+    CHECK_EQ(due.sent[1].start, uint64_t(600 + kDeferralLimit + 84));
+    CHECK_EQ(due.sent[4].start, uint64_t(600 + kDeferralLimit + 84 + 1542));
+
+    // Held frames of 1,522 bytes due every 2,500 byte times leave gaps of
+    // 958, too short for the shared frame. With the limit it starts after
+    // the first held frame, and the second waits 584 byte times for it.
+    // Without a limit it waits until the held frames stop.
+    for (bool limit : {true, false}) {
+        Port gaps;
+        if (!limit)
+            gaps.port.set_deferral_limit(-1);
+        for (int index = 0; index < 8; ++index)
+            CHECK(gaps.write(size_t(10 + index), 100 + 20 * uint64_t(index),
+                             110 + 20 * uint64_t(index), 7, 1522, true,
+                             2000 + 2500 * uint32_t(index)));
+        CHECK(gaps.write(1, 400, 600, 9, 1522, false));
+        gaps.port.advance(40000);
+        if (limit) {
+            CHECK_EQ(gaps.sent[1].start, uint64_t(2000 + 1542));
+            CHECK_EQ(gaps.sent[11].start, uint64_t(2000 + 2 * 1542));
+            CHECK_EQ(gaps.sent[12].start, uint64_t(7000));
+        } else {
+            CHECK_EQ(gaps.sent[1].start, uint64_t(2000 + 7 * 2500 + 1542));
+            CHECK_EQ(gaps.sent[11].start, uint64_t(4500));
+        }
+    }
 }
 
 TEST(held_heads_by_playout_time)
@@ -207,16 +266,77 @@ TEST(hold_bit_changes_keep_order)
     CHECK_EQ(barrier.sent[3].start, uint64_t(300 + 2 * 1542));
 }
 
-TEST(line_down_sends_held_frames)
+TEST(barrier_head_neither_due_nor_looked_ahead)
 {
+    // Review finding R8: the barrier frame of flow 7 is already due at its
+    // commit while an older shared frame of flow 9 waits behind the frame on
+    // the wire. The shared frame leaves first, then the barrier frame.
     Port port;
-    CHECK(port.write(1, 100, 300, 1, 64, true, 9000));
-    CHECK(port.write(2, 400, 600, 2, 64, true, 8000));
-    port.port.set_line_ok(1000, false);
-    port.port.advance(5000);
-    CHECK(port.order == std::vector<size_t>({2, 1}));
-    CHECK_EQ(port.sent[2].start, uint64_t(1000));
-    CHECK_EQ(port.sent[1].start, uint64_t(1000 + 84));
+    CHECK(port.write(1, 100, 300, 8, 1522, false));
+    CHECK(port.write(2, 400, 600, 9, 1522, false));
+    CHECK(port.write(3, 700, 900, 7, 64, true, 800, true, true));
+    port.port.advance(20000);
+    CHECK(port.order == std::vector<size_t>({1, 2, 3}));
+    CHECK_EQ(port.sent[2].start, uint64_t(300 + 1542));
+    CHECK_EQ(port.sent[3].start, uint64_t(300 + 2 * 1542));
+    CHECK_EQ(port.port.counters().held_late, 1L);
+
+    // A blocked head due soon does not hold the shared frame back either.
+    Port ahead;
+    CHECK(ahead.write(1, 100, 300, 8, 1522, false));
+    CHECK(ahead.write(2, 400, 600, 9, 1522, false));
+    CHECK(ahead.write(3, 700, 900, 7, 64, true, 2000, true, true));
+    ahead.port.advance(20000);
+    CHECK(ahead.order == std::vector<size_t>({1, 2, 3}));
+    CHECK_EQ(ahead.sent[2].start, uint64_t(300 + 1542));
+}
+
+TEST(due_time_fixed_at_commit)
+{
+    // Review finding R9: sender_now jumps by 100,000 cycles at cycle 5,000,
+    // as after a realignment. Frames committed before the jump keep their
+    // local due times, and a frame committed after it takes the new time.
+    const uint64_t jump = 5000;
+    EgressPort port([jump](uint64_t time) {
+        return uint32_t(time + (time >= jump ? 100000 : 0)) & kTimeMask;
+    });
+    std::map<size_t, EgressPort::Sent> sent;
+    port.on_sent = [&](const EgressPort::Sent& frame) { sent[frame.tag] = frame; };
+    auto write = [&](size_t tag, uint64_t first, uint64_t last, int flow, uint32_t playout) {
+        EgressFrame frame;
+        frame.tag = tag;
+        frame.flow = flow;
+        frame.length = 64;
+        frame.hold = true;
+        frame.playout = playout & kTimeMask;
+        CHECK(port.start_frame(first, frame));
+        port.commit(last);
+    };
+    write(1, 100, 200, 1, 8000);
+    write(2, 300, 400, 2, 9000);
+    write(3, 6000, 6100, 3, 100000 + 7000);
+    port.advance(20000);
+    CHECK_EQ(sent[1].start, uint64_t(8000));
+    CHECK_EQ(sent[2].start, uint64_t(9000));
+    CHECK_EQ(sent[3].start, uint64_t(7000));
+    CHECK_EQ(port.counters().held_late, 0L);
+
+    // A jump back in time does not make a frame late or early either.
+    EgressPort back([jump](uint64_t time) {
+        return uint32_t(time + 200000 - (time >= jump ? 4000 : 0)) & kTimeMask;
+    });
+    std::map<size_t, EgressPort::Sent> back_sent;
+    back.on_sent = [&](const EgressPort::Sent& frame) { back_sent[frame.tag] = frame; };
+    EgressFrame frame;
+    frame.tag = 4;
+    frame.flow = 4;
+    frame.length = 64;
+    frame.hold = true;
+    frame.playout = (200000 + 6000) & kTimeMask;
+    CHECK(back.start_frame(100, frame));
+    back.commit(200);
+    back.advance(20000);
+    CHECK_EQ(back_sent[4].start, uint64_t(6000));
 }
 
 TEST(egress_buffer_start_rule)
@@ -303,4 +423,113 @@ TEST(held_flow_keeps_steady_offset)
             CHECK_EQ(card.stamp_range_errors, 0L);
         }
     }
+}
+
+TEST(held_flow_beside_shared_traffic)
+{
+    // Review finding R6: a held k = 250 flow and an unheld k = 10 flow of
+    // 1,522-byte frames on one far port. The held frames fall due every
+    // 3,084 byte times and leave 1,542 between them, less than a shared
+    // frame needs. With the deferral limit nothing is dropped, and a held
+    // frame waits for at most one shared frame. Without it the shared frame
+    // never starts and the buffer fills behind it.
+    const int64_t offset = kHoldDelay + 64 + 8 + 1522 - 1;
+    for (bool limit : {true, false}) {
+        ScenarioBuilder builder("held beside shared");
+        if (!limit)
+            builder.timing().deferral_limit = -1;
+        builder.flow(0, 0, 250, -1, true, 1024);
+        builder.hold(0, true);
+        builder.contract_source(0, 250, 1522, 1, 2500000);
+        builder.flow(1, 0, 10, -1, true, 1024);
+        builder.contract_source(1, 10, 1522, 1, 2500000);
+        Scenario scenario = builder.build(2700000);
+        Card card(scenario.timing);
+        scenario.load(card);
+        card.run(scenario.end);
+
+        int64_t low = INT64_MAX;
+        int64_t high = INT64_MIN;
+        long held = 0;
+        long shared = 0;
+        long dropped = 0;
+        for (const FrameResult& frame : card.frames()) {
+            dropped += frame.egress_drop ? 1 : 0;
+            if (frame.delivered == kNever)
+                continue;
+            if (frame.input.flow == 1) {
+                shared += 1;
+                continue;
+            }
+            const int64_t late = int64_t(frame.delivered) - int64_t(frame.deadline);
+            low = std::min(low, late);
+            high = std::max(high, late);
+            held += 1;
+        }
+        std::ostringstream text;
+        text << (limit ? "deferral limit" : "no limit") << ": " << held << " held, " << shared
+             << " shared, " << dropped << " dropped, held offset " << low << " to " << high;
+        check::note(text.str());
+        if (limit) {
+            CHECK(held > 800);
+            CHECK(shared > 30);
+            CHECK_EQ(dropped, 0L);
+            CHECK(low >= offset - 3);
+            CHECK(high <= offset + kDeferralLimit);
+            CHECK(high > offset);
+        } else {
+            CHECK(dropped > 0);
+        }
+    }
+}
+
+TEST(barrier_bit_follows_written_frames)
+{
+    // Review finding R8: frames of flow 0 go to the shared queue, then the
+    // far end disables the flow and sets its hold bit. The frames that are
+    // not written leave the bit as it was, so the first held frame written
+    // afterwards still carries the barrier.
+    ScenarioBuilder builder("barrier bit");
+    builder.flow(0, 0, 100, -1, true, 1024);
+    builder.contract_source(0, 100, 1522, 1, 500000);
+    Scenario scenario = builder.build(700000);
+    HostInput route;
+    route.kind = HostKind::route;
+    route.flow = 0;
+    route.time = 100001;
+    route.enable = false;
+    route.hold = true;
+    scenario.hosts.push_back(route);
+    route.time = 200001;
+    route.enable = true;
+    scenario.hosts.push_back(route);
+
+    Card card(scenario.timing);
+    scenario.load(card);
+    card.run(scenario.end);
+    long unheld = 0;
+    long refused = 0;
+    long barriers = 0;
+    long held = 0;
+    for (const FrameResult& frame : card.frames()) {
+        if (frame.route_drop) {
+            refused += 1;
+            CHECK_EQ(held, 0L);
+            continue;
+        }
+        if (frame.delivered == kNever)
+            continue;
+        if (!frame.held) {
+            CHECK_EQ(held, 0L);
+            unheld += 1;
+            continue;
+        }
+        barriers += frame.barrier ? 1 : 0;
+        CHECK_EQ(frame.barrier, held == 0);
+        held += 1;
+    }
+    CHECK(unheld > 5);
+    CHECK(refused > 5);
+    CHECK(held > 5);
+    CHECK_EQ(barriers, 1L);
 }

@@ -457,6 +457,54 @@ TEST(demapper_delineation)
     CHECK(lost >= 1);
 }
 
+TEST(demapper_barrier_bit)
+{
+    // Review finding R8: the per-flow bit changes only with a frame that is
+    // written, not with one of a disabled flow or one cut by line_ok.
+    Encapsulator encapsulator;
+    Demapper demapper;
+    bool started = false;
+    auto send = [&](bool line_ok_at_end) {
+        FrameContent content;
+        content.length = 200;
+        content.seed = uint32_t(encapsulator.sequence(5) + 1);
+        const auto words = encapsulator.encapsulate(5, build_frame(content), false);
+        for (size_t index = 0; index < words.size(); ++index) {
+            PayloadWord word;
+            word.word = words[index];
+            word.frame_start = !started;
+            started = true;
+            const bool last = index + 1 == words.size();
+            demapper.push(word, last ? line_ok_at_end : true);
+        }
+        if (!line_ok_at_end)
+            started = false;
+        const std::vector<DropFrame> frames = demapper.take();
+        return frames.empty() ? -1 : frames.front().barrier ? 1 : 0;
+    };
+
+    demapper.set_route(5, true, 1, false);
+    CHECK_EQ(send(true), 0);
+    demapper.set_route(5, true, 1, true);
+    CHECK_EQ(send(false), -1);
+    CHECK_EQ(demapper.cut_frames, 1L);
+    CHECK_EQ(send(true), 1);
+    CHECK_EQ(send(true), 0);
+
+    demapper.set_route(5, false, 1, false);
+    CHECK_EQ(send(true), -1);
+    demapper.set_route(5, true, 1, true);
+    CHECK_EQ(send(true), 0);
+
+    demapper.set_route(5, true, 1, false);
+    CHECK_EQ(send(true), 0);
+    demapper.set_route(5, false, 1, true);
+    CHECK_EQ(send(true), -1);
+    demapper.set_route(5, true, 1, true);
+    CHECK_EQ(send(true), 1);
+    CHECK_EQ(demapper.disabled_frames, 2L);
+}
+
 TEST(line_round_trip)
 {
     Encapsulator encapsulator;
