@@ -11,16 +11,18 @@ HEADERS  := $(wildcard src/*.h)
 TESTS    := $(wildcard tests/*.cpp)
 
 OBJECTS  := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
+TEST_OBJECTS := $(TESTS:tests/%.cpp=$(BUILD)/obj/tests/%.o)
+TEST_FLAGS   := -Isrc -DCASE_DIRECTORY='"$(abspath ../tests/cases)"'
 LIBRARY  := $(BUILD)/libmapper_model.a
 TOOL     := $(BUILD)/mapper_model
 RUNS     := $(BUILD)/scheduler_runs
 SCAN     := $(BUILD)/window_scan
 TESTER   := $(BUILD)/model_tests
 
-PLANT_FLAGS := -std=c++17 -O1
 PLANTS   := PLANT_ERROR_TIME PLANT_ERROR_CRC PLANT_ERROR_PARITY PLANT_ERROR_POLICER \
             PLANT_ERROR_STALE PLANT_ERROR_CREDIT PLANT_ERROR_RELEASE PLANT_ERROR_STAMP \
             PLANT_ERROR_YIELD PLANT_ERROR_DEFER PLANT_ERROR_LOCAL PLANT_ERROR_BARRIER
+PLANT_RESULTS := $(PLANTS:%=$(BUILD)/planted/%.txt)
 
 .PHONY: all test planted figures window-scan clean
 
@@ -45,8 +47,12 @@ $(RUNS): tools/scheduler_runs.cpp $(LIBRARY)
 $(SCAN): tools/window_scan.cpp $(LIBRARY)
 	$(CXX) $(CXXFLAGS) -Isrc $< $(LIBRARY) -o $@
 
-$(TESTER): $(TESTS) tests/check.h $(LIBRARY)
-	$(CXX) $(CXXFLAGS) -Isrc -DCASE_DIRECTORY='"$(abspath ../tests/cases)"' $(TESTS) $(LIBRARY) -o $@
+$(BUILD)/obj/tests/%.o: tests/%.cpp tests/check.h $(HEADERS)
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS) $(TEST_FLAGS) -c $< -o $@
+
+$(TESTER): $(TEST_OBJECTS) $(LIBRARY)
+	$(CXX) $(CXXFLAGS) $(TEST_OBJECTS) $(LIBRARY) -o $@
 
 # ---------------------------------------------------------------------------
 # Unit tests
@@ -62,18 +68,34 @@ test: $(TESTER) $(TOOL) $(SCAN)
 	else echo "window_scan: a changed listing fails the check, as it must"; fi
 	python3 ../scripts/expect.py window-scan -- $(SCAN) --verdict
 
-# Every planted error must make the unit tests fail.
-planted:
-	@status=0; \
-	for plant in $(PLANTS); do \
-	  $(MAKE) -j2 --no-print-directory BUILD=$(BUILD)/planted/$$plant \
-	    CXXFLAGS="$(PLANT_FLAGS) -D$$plant" $(BUILD)/planted/$$plant/model_tests >/dev/null || exit 1; \
-	  if $(BUILD)/planted/$$plant/model_tests > $(BUILD)/planted/$$plant/result.txt 2>&1; then \
-	    echo "$$plant: tests passed, planted error not caught"; status=1; \
-	  else \
-	    echo "$$plant: caught, $$(tail -n 1 $(BUILD)/planted/$$plant/result.txt)"; \
+# Every planted error must make the unit tests fail. A plant rebuilds only
+# the sources that name it and links them with the objects of the plain
+# build; a plant named in a header is refused, because the sources that
+# include it would keep the plain objects.
+planted: $(PLANT_RESULTS)
+	@cat $(PLANT_RESULTS)
+	@! grep -qv ': caught,' $(PLANT_RESULTS)
+
+$(BUILD)/planted/%.txt: $(OBJECTS) $(TEST_OBJECTS) Makefile
+	@mkdir -p $(BUILD)/planted/$*
+	@if grep -qw $* $(HEADERS) tests/check.h; then \
+	  echo "$*: named in a header, not run" > $@; exit 0; \
+	fi; \
+	objects=""; \
+	for source in $(SOURCES) $(TESTS); do \
+	  object=$(BUILD)/obj/$${source#src/}; object=$${object%.cpp}.o; \
+	  if grep -qw $* $$source; then \
+	    object=$(BUILD)/planted/$*/$$(echo $$source | tr / _); object=$${object%.cpp}.o; \
+	    $(CXX) $(CXXFLAGS) $(TEST_FLAGS) -D$* -c $$source -o $$object || exit 1; \
 	  fi; \
-	done; exit $$status
+	  objects="$$objects $$object"; \
+	done; \
+	$(CXX) $(CXXFLAGS) $$objects -o $(BUILD)/planted/$*/model_tests || exit 1; \
+	if $(BUILD)/planted/$*/model_tests > $(BUILD)/planted/$*/result.txt 2>&1; then \
+	  echo "$*: tests passed, planted error not caught" > $@; \
+	else \
+	  echo "$*: caught, $$(tail -n 1 $(BUILD)/planted/$*/result.txt)" > $@; \
+	fi
 
 figures: $(RUNS)
 	$(RUNS)
