@@ -59,8 +59,9 @@ $(TESTER): $(TEST_OBJECTS) $(LIBRARY)
 # ---------------------------------------------------------------------------
 # The committed window scan must match a fresh one, and a listing with one
 # line changed must not.
-test: $(TESTER) $(TOOL) $(SCAN)
+test: $(TESTER) $(TOOL) $(SCAN) $(RUNS)
 	$(TESTER)
+	python3 ../scripts/expect.py model-held -- $(RUNS) --held
 	$(SCAN) --check window_scan.txt
 	@sed '20s/ 1[0-9][0-9][0-9] / 1 /' window_scan.txt > $(BUILD)/window_scan_changed.txt; \
 	if $(SCAN) --check $(BUILD)/window_scan_changed.txt 2>/dev/null; then \

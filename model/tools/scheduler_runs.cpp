@@ -57,20 +57,32 @@ void lateness_row(const Scenario& scenario, Rule rule)
                 watched, miss ? "MISS" : "met");
 }
 
-// Without the guard, a shared frame starts whenever no held head is due,
-// the alternative to the format's selection rule
-void window_row(const WindowCase& setup, bool no_guard)
+// Held flows under the format's selection rule, and under the rule before
+// the deferral limit, with which a shared frame waits for as long as held
+// frames fall due closer together than its length
+enum Hold { unheld, held, held_no_limit };
+const char* const hold_names[] = {"-", "held", "no limit"};
+
+void window_row(const WindowCase& setup, Hold hold)
 {
     Scenario scenario = window_case(setup);
-    if (no_guard)
-        scenario.timing.shared_guard = -1;
+    if (hold == held_no_limit)
+        scenario.timing.deferral_limit = -1;
     const Card card = run(scenario, format_rule);
 
-    // Windows from the flow's first departure to the end of its traffic
+    // Windows from the flow's first departure to the end of its traffic,
+    // and the spread of its departures against its deadlines
     uint64_t first = kNever;
-    for (const FrameResult& frame : card.frames())
-        if (frame.input.flow == 0)
-            first = std::min(first, frame.delivered);
+    int64_t earliest = INT64_MAX;
+    int64_t latest = INT64_MIN;
+    for (const FrameResult& frame : card.frames()) {
+        if (frame.input.flow != 0 || frame.delivered == kNever)
+            continue;
+        first = std::min(first, frame.delivered);
+        const int64_t offset = int64_t(frame.delivered) - int64_t(frame.deadline);
+        earliest = std::min(earliest, offset);
+        latest = std::max(latest, offset);
+    }
     const uint64_t last = window_traffic_end(setup);
     const WindowError error = window_error(card.frames(), 0, setup.step, first, last);
     const Lateness lateness = line_lateness(card.frames(), last, 0, 0);
@@ -79,12 +91,12 @@ void window_row(const WindowCase& setup, bool no_guard)
         dropped += frame.egress_drop ? 1 : 0;
     const bool miss = error.low < -kWindowLimit || error.high > kWindowLimit || dropped > 0;
     cases += 1;
-    misses += miss && !no_guard ? 1 : 0;
-    std::printf("%4d %6d %-8s %6d %-9s %7ld %8ld %8lld %8lld %9.1f  %s\n", setup.step,
+    misses += miss && hold != held_no_limit ? 1 : 0;
+    std::printf("%4d %6d %-8s %6d %-9s %7ld %8ld %8lld %8lld %9.1f %9.1f  %s\n", setup.step,
                 setup.length, setup.greedy ? "1 Gb/s" : "contract", setup.background,
-                !setup.hold ? "-" : no_guard ? "no guard" : "held", dropped, error.deliveries,
-                (long long)error.low, (long long)error.high, double(lateness.worst) / 125.0,
-                miss ? "MISS" : "met");
+                hold_names[hold], dropped, error.deliveries, (long long)error.low,
+                (long long)error.high, double(lateness.worst) / 125.0,
+                double(latest - earliest) / 125.0, miss ? "MISS" : "met");
 }
 
 }  // namespace
@@ -130,10 +142,73 @@ int stress()
     return over[format_rule] == 0 ? 0 : 1;
 }
 
+// One held flow of maximum frames beside an unheld flow on one far port,
+// 6 ms from cold. A case passes when nothing is dropped and every held frame
+// leaves within one shared frame (1,542 byte times) of its playout time.
+int held_cases()
+{
+    struct HeldCase {
+        const char* name;
+        int         held_step;
+        int         shared_step;
+        bool        greedy;
+    };
+    const HeldCase held_cases[] = {
+        {"held_k250_beside_k10", 250, 10, false},
+        {"held_k250_beside_k250_full_port", 250, 250, true},
+        {"held_k100_beside_k400_full_port", 100, 400, true},
+        {"held_k50_beside_k450_full_port", 50, 450, true},
+    };
+    const int64_t offset = kHoldDelay + CardTiming().line_delay + 8 + 1522 - 1;
+    const uint64_t end = 750000;
+    int failed = 0;
+    for (const HeldCase& setup : held_cases) {
+        ScenarioBuilder builder(setup.name);
+        builder.flow(0, 0, setup.held_step, -1, true, 1024);
+        builder.hold(0, true);
+        builder.contract_source(0, setup.held_step, 1522, 1, end);
+        builder.flow(1, 0, setup.shared_step, -1, true, 2048);
+        if (setup.greedy)
+            builder.line_rate_source(1, 1522, 1, end);
+        else
+            builder.contract_source(1, setup.shared_step, 1522, 1, end);
+        const Scenario scenario = builder.build(end + 100000);
+        Card card(scenario.timing);
+        scenario.load(card);
+        card.run(scenario.end);
+
+        long dropped = 0;
+        long shared = 0;
+        int64_t low = INT64_MAX;
+        int64_t high = INT64_MIN;
+        for (const FrameResult& frame : card.frames()) {
+            dropped += frame.egress_drop ? 1 : 0;
+            if (frame.delivered == kNever)
+                continue;
+            if (frame.input.flow == 1) {
+                shared += 1;
+                continue;
+            }
+            const int64_t late = int64_t(frame.delivered) - int64_t(frame.deadline);
+            low = std::min(low, late);
+            high = std::max(high, late);
+        }
+        const bool pass = dropped == 0 && low >= offset - 3 && high <= offset + kDeferralLimit;
+        failed += pass ? 0 : 1;
+        std::printf("%s %s: %ld dropped, %ld shared frames sent, held frames %lld to %lld "
+                    "cycles after their playout times\n",
+                    pass ? "PASS" : "FAIL", setup.name, dropped, shared,
+                    (long long)(low - offset), (long long)(high - offset));
+    }
+    return failed == 0 ? 0 : 1;
+}
+
 int main(int argc, char** argv)
 {
     if (argc > 1 && std::string(argv[1]) == "--stress")
         return stress();
+    if (argc > 1 && std::string(argv[1]) == "--held")
+        return held_cases();
     const bool quick = argc > 1 && std::string(argv[1]) == "--quick";
 
     // -----------------------------------------------------------------------
@@ -153,8 +228,8 @@ int main(int argc, char** argv)
     // -----------------------------------------------------------------------
     // Delivered-rate window error, 100 ms windows
     // -----------------------------------------------------------------------
-    std::printf("\n%4s %6s %-8s %6s %-9s %7s %8s %8s %8s %9s\n", "k", "L", "source", "other",
-                "hold", "dropped", "frames", "low B", "high B", "late us");
+    std::printf("\n%4s %6s %-8s %6s %-9s %7s %8s %8s %8s %9s %9s\n", "k", "L", "source", "other",
+                "hold", "dropped", "frames", "low B", "high B", "late us", "spread us");
     for (int step : {2, 10, 100, 250, 500}) {
         for (int length : {1522, 700, 64}) {
             if (length != 1522 && step != kMaxStep)
@@ -163,16 +238,16 @@ int main(int argc, char** argv)
                 if (greedy && step == kMaxStep)
                     continue;
                 for (int background : {1522, 64}) {
-                    for (int hold = 0; hold < 3; ++hold) {
+                    for (Hold hold : {unheld, held, held_no_limit}) {
                         WindowCase setup;
                         setup.step = step;
                         setup.length = length;
                         setup.greedy = greedy;
                         setup.background = background;
-                        setup.hold = hold > 0;
+                        setup.hold = hold != unheld;
                         if (quick)
                             setup.run_cycles = 16000000;
-                        window_row(setup, hold == 2);
+                        window_row(setup, hold);
                     }
                 }
             }
