@@ -617,6 +617,9 @@ void Bench::read_peek(Peek& peek) const
     peek.rst_rx_n = root->mapper_top__DOT__rst_rx_n;
     peek.rst_line_rx_n = root->mapper_top__DOT__rst_line_rx_n;
     peek.line_ok = root->mapper_top__DOT__line_ok;
+    peek.pw_ready = root->mapper_top__DOT__pw_ready;
+    peek.pw_boundary = root->mapper_top__DOT__pw_boundary;
+    peek.pw_word = root->mapper_top__DOT__pw_word;
     peek.adm_valid = root->mapper_top__DOT__adm_valid;
     peek.adm_ready = root->mapper_top__DOT__adm_ready;
     peek.adm_flow = root->mapper_top__DOT__adm_flow;
@@ -678,6 +681,8 @@ void Bench::core_edge()
                               peek.hd_length, peek.hd_remove != 0);
         if (peek.df_valid && peek.df_ready && peek.df_bad)
             scoreboard_->head(cycle, peek.df_flow, 0, 0, 0, true);
+        if (peek.pw_ready && peek.pw_boundary && peek.pw_word != 0)
+            scoreboard_->header_taken(cycle, peek.pw_word);
         if (peek.qw_valid && peek.qw_ready) {
             if (peek.qw_first) {
                 write_beat_ = 1;
@@ -975,7 +980,8 @@ std::string Bench::summary() const
     text << scoreboard_->admissions << " admissions, " << scoreboard_->accepted << " accepted, "
          << scoreboard_->line_frames_checked << " line frames, "
          << scoreboard_->drop_frames_checked << " drop frames, " << scoreboard_->heads_checked
-         << " heads, " << scoreboard_->lost_in_faults << " lost in faults, "
+         << " heads, " << scoreboard_->stamps_checked << " stamps, "
+         << scoreboard_->lost_in_faults << " lost in faults, "
          << sram_->writes << " SRAM writes, " << resets_seen_ << " resets, " << line_alarms_
          << " line alarms, worst lateness "
          << (scoreboard_->worst_lateness == INT64_MIN ? 0.0

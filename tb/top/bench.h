@@ -42,6 +42,8 @@ struct Peek {
     int      qw_valid = 0, qw_ready = 0, qw_first = 0, qw_flow = 0;
     int      df_valid = 0, df_ready = 0, df_flow = 0, df_bad = 0;
     uint64_t qw_data = 0;
+    int      pw_ready = 0, pw_boundary = 0;
+    uint64_t pw_word = 0;
 };
 
 // Directory for the per-case record files of the long runs, empty for none

@@ -174,7 +174,8 @@ void Scoreboard::admission_done(uint64_t cycle, uint32_t time, int cause, uint32
         expected.admitted = cycle;
         expected.port = request.port;
         expected.doubtful = request.doubtful;
-        sequence_[size_t(request.flow)] = (sequence_[size_t(request.flow)] + 1) & 0xFFFF;
+        sequence_[size_t(request.flow)] =
+            (sequence_[size_t(request.flow)] + 1) & mapper::kSequenceMask;
         line_[size_t(request.flow)].push_back(expected);
         waiting_[size_t(request.flow)].push_back(expected.id);
 
@@ -398,7 +399,7 @@ void Scoreboard::process(const Event& event)
             doubtful_flow_[size_t(event.flow)]) {
             doubtful_flow_[size_t(event.flow)] = false;
             auto& line = line_[size_t(event.flow)];
-            int sequence = (sent_sequence_[size_t(event.flow)] + 1) & 0xFFFF;
+            int sequence = (sent_sequence_[size_t(event.flow)] + 1) & mapper::kSequenceMask;
             line.erase(std::remove_if(line.begin(), line.end(),
                                       [&](const Expected& entry) {
                                           return entry.admitted < event.cycle;
@@ -406,7 +407,7 @@ void Scoreboard::process(const Event& event)
                        line.end());
             for (Expected& entry : line) {
                 entry.sequence = sequence;
-                sequence = (sequence + 1) & 0xFFFF;
+                sequence = (sequence + 1) & mapper::kSequenceMask;
             }
             sequence_[size_t(event.flow)] = sequence;
         }
@@ -488,6 +489,7 @@ void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint6
                          routes_[size_t(frame.flow)].second, (long long)late,
                          (long long)(late - int64_t(early)), (unsigned long long)deadline);
     }
+    check_stamp(frame, time);
     sent_sequence_[size_t(frame.flow)] = frame.sequence;
     auto& expected = line_[size_t(frame.flow)];
     if (doubtful_flow_[size_t(frame.flow)]) {
@@ -531,6 +533,75 @@ void Scoreboard::line_frame(const mapper::DropFrame& frame, uint64_t time, uint6
         drop_[size_t(route.second)].push_back(drop);
         check_early(time, false);
     }
+}
+
+void Scoreboard::header_taken(uint64_t cycle, uint64_t word)
+{
+    takes_.push_back(Take{word, cycle + 1, core_resets_});
+    if (takes_.size() > 4096)
+        takes_.pop_front();
+}
+
+// The header's departure Ts is its take cycle plus one. The stamp must be
+// floor((D - Ts) / 4) with D from the head update the frame was granted
+// from, and Ts must agree with the header's position on the line,
+// C0 + 1,000 n + 8 + floor(64 w / 20), for one C0 between core resets.
+void Scoreboard::check_stamp(const mapper::DropFrame& frame, uint64_t time)
+{
+    mapper::Header header;
+    header.flow = frame.flow;
+    header.length = frame.length;
+    header.sequence = frame.sequence;
+    header.errored = frame.errored;
+    header.stamp = frame.stamp;
+    const uint64_t word = mapper::make_header(header);
+    const std::string name = "header of " + flow_name(frame.flow) + " sequence " +
+                             std::to_string(frame.sequence);
+
+    auto take = std::find_if(takes_.begin(), takes_.end(),
+                             [word](const Take& entry) { return entry.word == word; });
+    if (take == takes_.end()) {
+        report_.fail(time, name + " on the line was never taken by the line transmitter");
+        return;
+    }
+
+    // Headers taken before a core reset may never reach the capture, and
+    // so may those taken before it first found the line frame.
+    for (auto skipped = takes_.begin(); skipped != take; ++skipped)
+        if (skipped->epoch == take->epoch && take->epoch == matched_epoch_) {
+            report_.fail(time, "a header taken at Ts = " + std::to_string(skipped->departure) +
+                                   " was not seen on the line");
+            return;
+        }
+    const Take found = *take;
+    takes_.erase(takes_.begin(), take + 1);
+    matched_epoch_ = found.epoch;
+
+    const uint64_t position = mapper::header_departure(uint64_t(mapper::kLineFrameWords) *
+                                                           frame.line_frame,
+                                                       frame.header_word);
+    if (origin_epoch_ != found.epoch) {
+        origin_epoch_ = found.epoch;
+        origin_ = found.departure - position;
+    } else if (found.departure - position != origin_) {
+        report_.fail(time, name + " taken for Ts = " + std::to_string(found.departure) +
+                               ", its position on the line (line frame " +
+                               std::to_string(frame.line_frame) + ", word " +
+                               std::to_string(frame.header_word) + ") gives " +
+                               std::to_string(origin_ + position));
+        return;
+    }
+
+    const auto& expected = line_[size_t(frame.flow)];
+    if (expected.empty() || !expected.front().timed || doubtful_flow_[size_t(frame.flow)])
+        return;
+    const uint32_t deadline = expected.front().deadline;
+    const int stamp = mapper::stamp_code(deadline, found.departure);
+    stamps_checked += 1;
+    if (stamp != frame.stamp)
+        report_.fail(time, name + ": stamp " + std::to_string(frame.stamp) + ", expected " +
+                               std::to_string(stamp) + " for D = " + std::to_string(deadline) +
+                               " and Ts = " + std::to_string(found.departure));
 }
 
 void Scoreboard::far_frame(const mapper::DropFrame& frame, uint64_t time)
@@ -656,6 +727,7 @@ void Scoreboard::core_reset(uint64_t time)
     loss_windows_.emplace_back(time > 40 * kUs ? time - 40 * kUs : 0, time + 40 * kUs);
     core_reset_time_ = time;
     core_reset_seen_ = true;
+    core_resets_ += 1;
 }
 
 void Scoreboard::receiver_reset(int port, uint64_t time)

@@ -75,6 +75,9 @@ public:
     // early the cycles by which its end on the line pins precedes that
     void line_frame(const mapper::DropFrame& frame, uint64_t time, uint64_t cycle,
                     uint64_t early = 0);
+    // Header word taken by the line transmitter (pw_ready with pw_boundary)
+    // in core cycle cycle
+    void header_taken(uint64_t cycle, uint64_t word);
     void drop_frame(int port, const std::vector<uint8_t>& bytes, uint64_t time);
     // Frame of a far card on the line input, expected at its flow's port
     void far_frame(const mapper::DropFrame& frame, uint64_t time);
@@ -104,6 +107,7 @@ public:
     long line_frames_checked = 0;
     long drop_frames_checked = 0;
     long heads_checked = 0;
+    long stamps_checked = 0;
 
     // Core cycle of deframing minus the card's deadline D, which is at most
     // one line frame and the loop delay above the lateness at the line pins
@@ -205,6 +209,19 @@ private:
     };
     std::vector<std::deque<Early>> early_ = std::vector<std::deque<Early>>(4);
     bool match_drop(int port, const std::vector<uint8_t>& bytes, uint64_t time);
+
+    // Headers taken and not yet seen on the line, in take order
+    struct Take {
+        uint64_t word = 0;
+        uint64_t departure = 0;
+        long     epoch = 0;
+    };
+    std::deque<Take> takes_;
+    long     core_resets_ = 0;
+    long     matched_epoch_ = -1;
+    long     origin_epoch_ = -1;
+    uint64_t origin_ = 0;
+    void check_stamp(const mapper::DropFrame& frame, uint64_t time);
     void check_early(uint64_t time, bool final);
 
     std::deque<Event> events_;

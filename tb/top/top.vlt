@@ -37,8 +37,11 @@ public_flat_rd -module "mapper_top" -var "hd_deadline"
 public_flat_rd -module "mapper_top" -var "hd_length"
 public_flat_rd -module "mapper_top" -var "hd_remove"
 
-// Line state
+// Line state, and the payload words the line transmitter takes
 public_flat_rd -module "mapper_top" -var "line_ok"
+public_flat_rd -module "mapper_top" -var "pw_ready"
+public_flat_rd -module "mapper_top" -var "pw_word"
+public_flat_rd -module "mapper_top" -var "pw_boundary"
 
 // Frame write interface, for the identity of each admitted frame
 public_flat_rd -module "mapper_top" -var "qw_valid"
