@@ -1759,6 +1759,14 @@ Lateness is measured this way in the model. The top-level testbench measures
 it at the deframer output of its line loopback, so its figures read up to one
 line frame plus the loop delay high.
 
+The target is read at the line output of the sending card, for every flow. A
+flow with the hold bit is delayed at the far end by design. Its frame starts
+at the far egress port at its playout time, D + H plus the transit of the
+line, and its last byte leaves L + 7 byte times later, so with ``HOLD_DELAY``
+at its reset value a maximum frame leaves the far port 64.2 us plus the
+transit after D (section 9.5 adds the spread). This delay is not counted
+against the latency target.
+
 The line serves at least C = 2,480 layer 1 bytes per 1,000 cycles (310 MB/s),
 because an encapsulated frame of at most L + 15 bytes stands for L + 20 bytes of
 contract. A head released at R = D - w, with w = min(W, P), adds at most
@@ -1819,15 +1827,15 @@ loses credit beyond the limit stays late by that amount for as long as it
 stays fully booked, because its cap allows no catching up.
 
 The scheduler reference measured the lateness listed in the following table
-(``make -C model figures`` on ccf96ae). It assumes an SRAM read latency of 40
-cycles, reads at 0.5 word per cycle, a commit 40 cycles after a frame's last
-word, the recommended release windows, grant-ahead of 384 words, a cap bucket
-two frames deep and the slowest release pipeline the rule allows, with the
-first head of a granule 76 cycles after its boundary. The first column keeps
-the guaranteed credit at one frame, the rule before section 4.8 kept it for a
-waiting port, and the second is the rule of section 4.8. The last two rows
-are the credit cases above, on a fully booked line whose other ports carry
-backlogged flows of maximum frames.
+(``make -C model figures`` on ccf96ae, and the same figures on eae7b59). It
+assumes an SRAM read latency of 40 cycles, reads at 0.5 word per cycle, a
+commit 40 cycles after a frame's last word, the recommended release windows,
+grant-ahead of 384 words, a cap bucket two frames deep and the slowest release
+pipeline the rule allows, with the first head of a granule 76 cycles after its
+boundary. The first column keeps the guaranteed credit at one frame, the rule
+before section 4.8 kept it for a waiting port, and the second is the rule of
+section 4.8. The last two rows are the credit cases above, on a fully booked
+line whose other ports carry backlogged flows of maximum frames.
 
 ====================================================================== ================ ================
 Case                                                                   Credit at one    Credit kept
@@ -1878,11 +1886,17 @@ offers at least its contract without pause, every frame of the flow is counted
 whole, as L + 20 bytes, at the core cycle in which its last byte (the end of
 the FCS) leaves the egress MAC of the drop direction. A window is any interval
 of 100 ms (12,500,000 core cycles) that lies within one period of constant
-contract, starting no earlier than the flow's first departure. Since the count
-changes only at departures, windows that start at a departure and windows that
-end just before one cover every case. The window error is the count minus the
-contract, k x 25,000 bytes, and the target is an error of at most 1,542 bytes
-either way.
+contract and constant hold bit at the far end, starting no earlier than the
+flow's first departure. Since the count changes only at departures, windows
+that start at a departure and windows that end just before one cover every
+case. The window error is the count minus the contract, k x 25,000 bytes, and
+the target is an error of at most 1,542 bytes either way.
+
+A change of the hold bit moves the flow's departures by up to H plus one frame
+time (section 6.3), about 170 us (2.1 KB) at k = 50 and 55 us (6.9 KB) for a
+flow alone on its port at k = 500. A window across the change therefore
+misses by more than one frame, and it is left out of the target as a window
+across a rate change is.
 
 Three terms make up the error. The rate margin m is what the departure rate
 falls short of the contract over a window. A steady flow leaves at its
@@ -1929,11 +1943,15 @@ The worst case exceeds one frame at every k, so the literal target is not
 guaranteed by the arithmetic for a flow without the hold bit. A flow with the
 hold bit leaves the far egress port at D + H plus the receive path, less the
 stamp's floor of up to 3 cycles (section 5.3), whatever its lateness at the
-sender, as long as that lateness stays below H. Its spread S is then 24 ns,
-and only where the playout times of two held flows of one port meet does one
-of them wait, for at most the frame on the wire and the other held frames due
-at the same time. A held flow whose playout times meet no other therefore
-keeps a steady offset.
+sender, as long as that lateness stays below H. Alone on its port its spread S
+is then 24 ns. A held frame waits only for the frame on the wire, for the held
+frames of other flows due before it and for a shared frame that has reached
+the deferral limit of section 6.3, and each of these needs other traffic on
+the port. Beside unheld traffic one shared frame of up to 1,542 byte times can
+delay it, so S = 12.36 us, r x S is about 155, 309 and 773 bytes at k = 50,
+100 and 250, and the worst case becomes 1,542 + m + r x S short, or 2,406
+bytes at k = 250. A held flow whose playout times meet no other frame keeps a
+steady offset.
 
 With zero spread, the window holds floor(n) or ceil(n) frames, where n is
 12,500,000 cycles times the departure rate over L1. The margin makes
@@ -1972,36 +1990,51 @@ The measurement assumes a client that shapes to its contract less the 10 ppm
 margin. A client that sends at exactly k x 2 Mb/s gains on its policer, and at
 k = 500 it loses a frame about every 1.25 s (section 4.5).
 
-The scheduler reference (``make -C model figures`` on ccf96ae) measured the
+The scheduler reference (``make -C model figures`` on eae7b59) measured the
 window error over 100 ms windows in runs of 350 ms. The flow sent at its
-contract with 1,522-byte frames unless stated, while the other traffic on its
-port and on two more ports switched between idle and 1 Gb/s every 50 ms. The
-flow was measured without the hold bit, with it, and with it under a selection
-rule that starts a shared frame whenever no held frame is due (no guard). The
-results are listed in the following table.
+contract or at 1 Gb/s with 1,522-byte frames unless stated, while the other
+traffic on its port (at the rest of the port's rate) and on two more ports
+switched between idle and 1 Gb/s every 50 ms. The flow was measured without
+the hold bit, with it under the selection rule of section 6.3, and with it
+under the same rule without the deferral limit, which was the rule before
+it. Each entry is the range over the four runs of its row (two sources, and
+maximum or 64-byte frames on the second port). The results are listed in the
+following table.
 
-========================== ==================== ======================= ====================
-Flow                       Without hold (bytes) Held (bytes)            Held, no guard
-                                                                        (bytes)
-========================== ==================== ======================= ====================
+========================== ==================== ======================= =======================
+Flow                       Without hold (bytes) Held (bytes)            Held, no deferral
+                                                                        limit (bytes)
+========================== ==================== ======================= =======================
 k = 2                      -656 to +886         -656 to +886            -656 to +886
 k = 10                     -196 to +1,346       -196 to +1,346          -196 to +1,346
-k = 100                    -1,960 to +1,124     1,726 frames dropped    -418 to +1,124
-k = 250                    -1,816 to +1,268     3,936 frames dropped    -1,816 to +1,268
+k = 100                    -1,960 to +1,124     1,879 to 2,317 frames   1,526 to 1,872 frames
+                                                dropped                 dropped
+k = 250                    -1,816 to +1,268     -274 to +1,268          3,936 frames dropped
 k = 500                    -2,090 to +994       -548 to +994            -548 to +994
 k = 500, 700-byte frames   -2,240 to +640       -800 to -80             -800 to -80
 k = 500, 64-byte frames    -1,724 to +40        -128 to -44             -128 to -44
-========================== ==================== ======================= ====================
+========================== ==================== ======================= =======================
 
-A held flow alone on its port meets the target at k = 500 with the zero-spread
-figures above. At k = 100 and 250 the held flow shares its port with a flow at
-the rest of the port's rate, and the selection rule then drops frames: a
-shared frame of length Ls starts only if no held head falls due within
-Ls + 32 byte times, so a gap between held frames shorter than that is left
-idle. A held k = 250 flow of 1,522-byte frames leaves gaps of 1,542 byte times,
-which never take a shared maximum frame, and the shared traffic fills the
-buffer (section 9.7). Without the guard nothing is dropped, and the held flow
-then waits behind shared frames as a flow without the hold bit does.
+The hold bit at k = 2 and 10 lies outside the host rule of section 6.3. A
+frame released at E reaches the far end more than the stamp's range before D,
+so every frame carries the out-of-range code, is due at once and leaves as it
+would without the hold bit. At k = 500 the held flow is alone on its port and
+meets the target with the zero-spread figures above, and the spread of its
+departures against D stayed below 0.05 us in every run.
+
+At k = 250 the held flow shares its port with an unheld flow at k = 250. The
+deferral limit lets each shared maximum frame start in the gap after a held
+frame, nothing is dropped, the window stays within one frame and the held
+departures spread by 12.3 us, one shared frame. Without the limit the gaps of
+1,542 byte times never take a shared maximum frame, and the shared traffic
+fills the buffer. At k = 100 the unheld flow at k = 400 needs four shared
+maximum frames in every gap of 6,168 byte times between held frames, and the
+look-ahead admits three. The fourth is passed over until its deferral limit
+ends just as the next held frame falls due, so the port idles for 1,542 of
+every 7,710 byte times and frames are dropped under either rule (section 9.7).
+The same run on ccf96ae with a rule that starts a shared frame whenever no
+held head is due, with no look-ahead at all, dropped nothing and measured -418
+to +1,124 bytes at k = 100 and -1,816 to +1,268 bytes at k = 250.
 
 9.6 Resources
 -------------
@@ -2082,7 +2115,13 @@ target stays as stated. Every failing case is also listed with its cause in
   (``make long-window``, on 9ef0692 and ca1ed62 with the same figures, every
   100 ms window starting in the first 150 ms) measured the errors in the
   following table. The card misses at k = 10, where the reference model
-  stays within one frame. These runs were made without the hold bit.
+  stays within one frame. These runs were made without the hold bit. With
+  the hold bit the scheduler reference meets the target at k = 250 beside an
+  unheld k = 250 flow and at k = 500 with 1,522, 700 and 64-byte frames
+  (``make -C model figures`` on eae7b59), but the arithmetic of section 9.5
+  still allows 2,406 bytes short for a held k = 250 flow that can wait for a
+  shared frame, and at k = 100 beside an unheld k = 400 flow the port drops
+  frames (the item on held flows below).
 
   ===== ======== ================ ===================== ======================
   k     Frames   Window positions Card (bytes)          Reference model (bytes)
@@ -2099,18 +2138,28 @@ target stays as stated. Every failing case is also listed with its cause in
   (``model/window_scan.txt``, section 9.5). The worst is k = 460 with
   1,517-byte frames, 1,703 bytes short, and k = 494 with 1,522-byte frames is
   1,664 bytes short. The hold bit cannot help these pairs.
-* Held flows beside shared traffic. With the selection rule of the egress
-  port, a shared frame starts only if no held head falls due within its
-  length plus 32 byte times. A port that carries a held flow and shared
-  traffic at the rest of the port's rate leaves the gaps between held frames
-  idle when they are shorter than that, and its buffer overflows. The
-  scheduler reference dropped 1,726 frames on such a port with a held
-  k = 100 flow and 3,936 with a held k = 250 flow in 350 ms (section 9.5).
-  Without the guard nothing was dropped, but a held flow then waits behind
-  shared frames.
+* Held flows on a fully booked port. With the deferral limit of section 6.3
+  a held k = 250 flow of maximum frames beside an unheld flow at k = 10 or
+  k = 250 loses nothing. A port booked to its full rate has no capacity to
+  spare, however, so any time the selection rule leaves the MAC idle while
+  shared frames wait is lost for good. Before each held frame the look-ahead
+  can leave up to Ls + 31 byte times idle, and the deferral limit ends that
+  only after 1,542 byte times, by which the held frame may itself be due. A
+  held k = 100 flow of maximum frames leaves gaps of 6,168 byte times, of
+  which the look-ahead lets three maximum shared frames use 4,626, and the
+  fourth waits for the next held frame. The port then idles for 1,542 of every
+  7,710 byte times, and the unheld k = 400 flow beside it overflows the
+  buffer. The scheduler reference dropped 1,879 to 2,317 frames in 350 ms in
+  that arrangement (``make -C model figures`` on eae7b59, section 9.5), and
+  ``scheduler_runs --held`` drops 79 frames in 6 ms for the same pair and 31
+  for a held k = 50 flow beside an unheld k = 450 flow (cases
+  held_k100_beside_k400_full_port and held_k50_beside_k450_full_port). A rule
+  without look-ahead dropped nothing in the window runs of ccf96ae, at the
+  cost of a held frame waiting for the shared frame on the wire at any load.
 * The port arbiter rule of section 4.8 in the RTL. The scheduler reference
   meets the lateness bound in every case of section 9.4 with the guaranteed
-  credit kept while a port waits. With the credit held at one frame, the
+  credit kept while a port waits (``make -C model figures`` on ccf96ae, and
+  the same figures on eae7b59). With the credit held at one frame, the
   rule the RTL scheduler implements on 2cb0b56, frames of that table are up
   to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
   96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which

@@ -42,6 +42,18 @@ bound of 1,100 cycles for 1,024 heads allows. Its far end is the same card:
 sender_now is the core time less the line delay, exactly, so the jitter of
 the line receive FIFO is not modelled, and line_ok stays high.
 
+The egress port follows the selection rule of the format: a due held head
+first, then the shared head if no held head falls due within Ls + 32 byte
+times or if it has been passed over for 1,542 byte times (the deferral
+limit). A held head with a barrier is neither due nor looked ahead at. A
+held frame's due time is fixed at its commit in the port's own time, so a
+later jump of sender_now does not move it, and the port has no line_ok
+input. `CardTiming::deferral_limit = -1` gives the rule without the limit,
+which the tests use to show the starving it causes. The far end's per-flow
+barrier bit changes only with a frame written into a buffer. The `Demapper`
+class has no egress buffer and counts every complete frame of an enabled
+flow as written.
+
 ## 2 Header Stamp in the Testbench
 
 The header carries the sequence number in bits [48:37] (12 bits, so every
@@ -78,24 +90,38 @@ Every output goes to `$(BUILD)`, which is `../build/model` unless given.
 
 ```
 make -C model            # library, tool, tests and scheduler runs
-make -C model test       # unit tests, last line "N passed, N failed"
+make -C model test       # unit tests, held-flow cases, window scan check
 make -C model planted    # each planted error must make the tests fail
 make -C model figures    # lateness and window figures, a few minutes
 make -C model window-scan   # regenerates window_scan.txt
 build/model/scheduler_runs --stress   # 256 variants of finding 6, 5 minutes
+build/model/scheduler_runs --held     # held flows beside shared traffic, 1 s
 build/model/mapper_model [--line] [--bytes] tests/cases/model_basic.txt
 ```
 
-`make planted` rebuilds the tests once for each of `PLANT_ERROR_TIME` (T(k)
-one unit high), `PLANT_ERROR_CRC` (header CRC seeded with zero),
-`PLANT_ERROR_PARITY` (BIP-8 over nibbles), `PLANT_ERROR_POLICER` (conform
-test one byte lenient) and `PLANT_ERROR_STALE` (no clamp of a stale F), and
-fails unless every one of them makes the tests fail.
+`make planted` rebuilds the tests once for each planted error, recompiling
+only the sources that name it, and fails unless every one of them makes the
+tests fail. The errors are `PLANT_ERROR_TIME` (T(k) one unit high),
+`PLANT_ERROR_CRC` (header CRC seeded with zero), `PLANT_ERROR_PARITY` (BIP-8
+over nibbles), `PLANT_ERROR_POLICER` (conform test one byte lenient),
+`PLANT_ERROR_STALE` (no clamp of a stale F), `PLANT_ERROR_CREDIT` (guaranteed
+credit held at one frame), `PLANT_ERROR_RELEASE` (the whole granule
+released in one cycle), `PLANT_ERROR_STAMP` (stamp rounded towards zero),
+`PLANT_ERROR_YIELD` (no look-ahead for the shared frame), `PLANT_ERROR_DEFER`
+(pass-over time restarted at every decision), `PLANT_ERROR_LOCAL` (due time
+taken from sender_now at every decision) and `PLANT_ERROR_BARRIER` (barrier
+bit changed by every good header). `make -j3 test planted` takes about 65 s from an empty build folder.
+
+`make test` also runs `scheduler_runs --held`, one held flow of maximum
+frames beside an unheld flow on one port, whose failing cases are held
+against `tests/known_misses.txt` (suite model-held), and checks the window
+scan listing (suite window-scan).
 
 `make figures` exits with a non-zero status while any case misses its
-target with the arbiter as the format states it. The other two arbiter
-columns are settings under study (a cap bucket of two maximum frames, and
-grants limited to 384 words not started instead of two frames).
+target under the rules of the format (on eae7b59, 14 of 84 cases miss, all
+listed in section 9.7 of the datasheet). The lateness rows repeat each case
+with the guaranteed credit held at one frame, and the window rows repeat each
+held flow without the deferral limit, for comparison only.
 
 ## 4 Case Files
 
