@@ -1873,9 +1873,10 @@ lateness measured by the top-level testbench.
 The same reference ran 256 variants of the first row with the three ports'
 frame lengths drawn from 64, 200, 700 and 1,522 bytes (and 1,300 to 1,521
 bytes for ports 0 and 2), port 0's flows at k = 1, 2 or 5 and reads at 2 or 3
-cycles per word (``scheduler_runs --stress`` on d158803). With the credit kept
-while a port waits, no variant was later than 17.2 us. With the credit at one
-frame, 54 variants exceeded 50 us, the worst at 1,383 us.
+cycles per word (``scheduler_runs --stress`` on d158803, and the same on
+eae7b59). With the credit kept while a port waits, no variant was later than
+17.2 us. With the credit at one frame, 54 variants exceeded 50 us, the worst
+at 1,383 us.
 
 9.5 Delivered rate over 100 ms
 ------------------------------
