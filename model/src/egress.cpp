@@ -191,11 +191,12 @@ bool EgressPort::try_start(uint64_t now, uint64_t* retry)
     if (!shared)
         return false;
 
-    // Shared head: no held head due before it and its gap have passed, or
-    // passed over for the deferral limit
+    // Shared head, if no held head falls due before it and its gap end, or
+    // once passed over for the deferral limit
 #ifndef PLANT_ERROR_YIELD
     const uint64_t clear = now + uint64_t(shared->frame.length) + 20 + uint64_t(shared_guard_);
-    const bool deferred = deferral_limit_ >= 0 && now - shared->passed >= uint64_t(deferral_limit_);
+    const bool deferred =
+        deferral_limit_ >= 0 && now - shared->passed >= uint64_t(deferral_limit_);
     if (shared_guard_ >= 0 && *retry < clear && !deferred) {
         if (deferral_limit_ >= 0)
             *retry = std::min(*retry, shared->passed + uint64_t(deferral_limit_));
