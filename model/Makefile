@@ -21,7 +21,8 @@ TESTER   := $(BUILD)/model_tests
 
 PLANTS   := PLANT_ERROR_TIME PLANT_ERROR_CRC PLANT_ERROR_PARITY PLANT_ERROR_POLICER \
             PLANT_ERROR_STALE PLANT_ERROR_CREDIT PLANT_ERROR_RELEASE PLANT_ERROR_STAMP \
-            PLANT_ERROR_YIELD PLANT_ERROR_DEFER PLANT_ERROR_LOCAL PLANT_ERROR_BARRIER
+            PLANT_ERROR_YIELD PLANT_ERROR_DEFER PLANT_ERROR_ORDER PLANT_ERROR_LOCAL \
+            PLANT_ERROR_BARRIER
 PLANT_RESULTS := $(PLANTS:%=$(BUILD)/planted/%.txt)
 
 .PHONY: all test planted figures window-scan clean

@@ -39,8 +39,9 @@ Card::Card(const CardTiming& timing) : timing_(timing)
         egress_.emplace_back([delay, origin](uint64_t time) {
             return uint32_t(time - delay + origin) & kTimeMask;
         });
-        egress_.back().set_shared_guard(timing.shared_guard);
+        egress_.back().set_shared_tolerance(timing.shared_tolerance);
         egress_.back().set_deferral_limit(timing.deferral_limit);
+        egress_.back().set_deferral_first(timing.deferral_first);
         egress_.back().on_sent = [this](const EgressPort::Sent& sent) {
             FrameResult& result = frames_[sent.tag];
             result.delivered = sent.end;

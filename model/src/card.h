@@ -27,8 +27,9 @@ struct CardTiming {
     int  line_delay            = 64;
     int  hold_delay            = kHoldDelay;
     uint32_t receive_origin    = 0;
-    int  shared_guard          = 12;
+    int  shared_tolerance      = kSharedTolerance;
     int  deferral_limit        = kDeferralLimit;
+    bool deferral_first        = true;
     int  grant_limit           = Scheduler::kMaxOutstanding;
     int  grant_word_limit      = Scheduler::kGrantWords;
     int  guaranteed_depth      = kPortBucketBytes;

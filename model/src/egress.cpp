@@ -154,7 +154,7 @@ bool EgressPort::try_start(uint64_t now, uint64_t* retry)
 {
     *retry = ~uint64_t(0);
 
-    // Shared head passed over from its first chance
+    // Shared head passed over from its first decision
     Stored* shared = queues_[0].empty() ? nullptr : &at(queues_[0].front());
 #ifdef PLANT_ERROR_DEFER
     if (shared)
@@ -163,6 +163,17 @@ bool EgressPort::try_start(uint64_t now, uint64_t* retry)
     if (shared && shared->passed == ~uint64_t(0))
         shared->passed = now;
 #endif
+    const bool deferred =
+        shared && deferral_limit_ >= 0 && now - shared->passed >= uint64_t(deferral_limit_);
+#ifdef PLANT_ERROR_ORDER
+    const bool deferred_first = false;
+#else
+    const bool deferred_first = deferral_first_;
+#endif
+    if (deferred && deferred_first) {
+        send(now, 0);
+        return true;
+    }
 
     // Due held heads, earliest due time first. A head held back by its
     // barrier is neither due nor looked ahead at.
@@ -191,13 +202,11 @@ bool EgressPort::try_start(uint64_t now, uint64_t* retry)
     if (!shared)
         return false;
 
-    // Shared head, if no held head falls due before it and its gap end, or
-    // once passed over for the deferral limit
+    // Shared head, if no held head falls due within Ls + 20 less the
+    // tolerance
 #ifndef PLANT_ERROR_YIELD
-    const uint64_t clear = now + uint64_t(shared->frame.length) + 20 + uint64_t(shared_guard_);
-    const bool deferred =
-        deferral_limit_ >= 0 && now - shared->passed >= uint64_t(deferral_limit_);
-    if (shared_guard_ >= 0 && *retry < clear && !deferred) {
+    const int64_t ahead = int64_t(shared->frame.length) + 20 - shared_tolerance_;
+    if (!deferred && ahead > 0 && *retry < now + uint64_t(ahead)) {
         if (deferral_limit_ >= 0)
             *retry = std::min(*retry, shared->passed + uint64_t(deferral_limit_));
         return false;

@@ -22,6 +22,7 @@ constexpr int      kHeldQueues      = 10;
 constexpr int      kEgressWords     = 4096;
 constexpr int      kEgressStartRoom = 5;
 constexpr int      kDeferralLimit   = 1542;
+constexpr int      kSharedTolerance = 32;
 
 // Tr of payload word w of the n-th line frame received since in-frame
 uint32_t received_time(uint64_t line_frame, int payload_word);
@@ -65,13 +66,17 @@ public:
     // function of it
     explicit EgressPort(std::function<uint32_t(uint64_t)> sender_now);
 
-    // Byte times beyond L + 20 that a shared frame must leave before the
-    // next held head falls due, 12 in the format; negative for no guard
-    void set_shared_guard(int bytes) { shared_guard_ = bytes; }
+    // Byte times by which a shared frame may delay the next held head, so
+    // that the look-ahead is Ls + 20 less this; 32 in the format
+    void set_shared_tolerance(int bytes) { shared_tolerance_ = bytes; }
 
-    // Byte times after which a passed-over shared head starts whenever no
-    // held head is due, 1,542 in the format; negative for no limit
+    // Byte times after which a passed-over shared head starts, 1,542 in the
+    // format; negative for no limit
     void set_deferral_limit(int bytes) { deferral_limit_ = bytes; }
+
+    // A deferred shared head starts ahead of due held heads, as in the
+    // format; false makes it wait until none is due
+    void set_deferral_first(bool first) { deferral_first_ = first; }
 
     // Header word at time: false when the frame does not fit and is dropped
     bool start_frame(uint64_t time, const EgressFrame& frame);
@@ -126,8 +131,9 @@ private:
     bool                writing_ = false;
     uint64_t            mac_free_ = 0;
     uint64_t            next_try_ = ~uint64_t(0);
-    int                 shared_guard_ = 12;
+    int                 shared_tolerance_ = kSharedTolerance;
     int                 deferral_limit_ = kDeferralLimit;
+    bool                deferral_first_ = true;
     EgressCounters      counters_;
 };
 

@@ -127,7 +127,7 @@ TEST(held_frame_late_at_commit)
 TEST(shared_frame_yields_to_held_frame)
 {
     // A shared frame of length Ls starts only when no held head falls due
-    // within Ls + 32 byte times.
+    // within Ls + 20 - 32 byte times.
     Port port;
     CHECK(port.write(1, 100, 300, 7, 1522, true, 2000));
     CHECK(port.write(2, 400, 600, 9, 1500, false));
@@ -136,26 +136,82 @@ TEST(shared_frame_yields_to_held_frame)
     CHECK_EQ(port.sent[2].start, uint64_t(2000 + 1542));
     CHECK(port.order == std::vector<size_t>({1, 2}));
 
-    // Due just beyond the shared frame and its gap: the shared frame goes.
+    // Due 32 byte times before the shared frame and its gap end: the shared
+    // frame goes, and the held frame waits those 32 byte times.
     Port clear;
-    CHECK(clear.write(1, 100, 300, 7, 1522, true, 600 + 1500 + 32));
+    CHECK(clear.write(1, 100, 300, 7, 1522, true, 600 + 1520 - kSharedTolerance));
     CHECK(clear.write(2, 400, 600, 9, 1500, false));
     clear.port.advance(20000);
     CHECK_EQ(clear.sent[2].start, uint64_t(600));
-    CHECK_EQ(clear.sent[1].start, uint64_t(600 + 1500 + 32));
+    CHECK_EQ(clear.sent[1].start, uint64_t(600 + 1520));
 
     // Due one byte time earlier: the shared frame waits.
     Port held;
-    CHECK(held.write(1, 100, 300, 7, 1522, true, 600 + 1500 + 31));
+    CHECK(held.write(1, 100, 300, 7, 1522, true, 600 + 1520 - kSharedTolerance - 1));
     CHECK(held.write(2, 400, 600, 9, 1500, false));
     held.port.advance(20000);
-    CHECK_EQ(held.sent[1].start, uint64_t(600 + 1500 + 31));
+    CHECK_EQ(held.sent[1].start, uint64_t(600 + 1520 - kSharedTolerance - 1));
     CHECK(held.order == std::vector<size_t>({1, 2}));
+
+    // The same pair under the look-ahead of Ls + 32 byte times
+    Port wide;
+    wide.port.set_shared_tolerance(-12);
+    CHECK(wide.write(1, 100, 300, 7, 1522, true, 600 + 1531));
+    CHECK(wide.write(2, 400, 600, 9, 1500, false));
+    wide.port.advance(20000);
+    CHECK(wide.order == std::vector<size_t>({1, 2}));
+}
+
+TEST(shared_frames_fill_booked_gaps)
+{
+    // Held maximum frames due every 7,710 byte times, the rate of k = 100,
+    // leave gaps of 6,168 that take exactly four shared maximum frames. The
+    // held due times are up to 3 byte times early, as the floor of the stamp
+    // makes them. The port never idles while shared frames wait, and no held
+    // frame waits more than those 3 byte times.
+    const uint64_t first = 10000;
+    auto held_due = [first](int index) {
+        return first + 7710 * uint64_t(index) - uint64_t(index % 4);
+    };
+    for (bool format : {true, false}) {
+        Port port;
+        if (!format) {
+            port.port.set_shared_tolerance(-12);
+            port.port.set_deferral_first(false);
+        }
+        for (int index = 0; index < 4; ++index)
+            CHECK(port.write(size_t(100 + index), 100 + 20 * uint64_t(index),
+                             110 + 20 * uint64_t(index), 7, 1522, true,
+                             uint32_t(held_due(index))));
+        for (int index = 0; index < 12; ++index)
+            CHECK(port.write(size_t(index), first + 10 + 20 * uint64_t(index),
+                             first + 20 + 20 * uint64_t(index), 9, 1522, false));
+        port.port.advance(80000);
+        CHECK_EQ(port.sent.size(), size_t(16));
+        if (format) {
+            for (size_t position = 0; position < port.order.size(); ++position)
+                CHECK_EQ(port.sent[port.order[position]].start, first + 1542 * position);
+            for (int index = 0; index < 4; ++index) {
+                const EgressPort::Sent& held = port.sent[size_t(100 + index)];
+                CHECK(held.start >= held_due(index));
+                CHECK(held.start <= held_due(index) + 3);
+            }
+            const std::vector<size_t> gap(port.order.begin() + 1, port.order.begin() + 6);
+            CHECK(gap == std::vector<size_t>({0, 1, 2, 3, 101}));
+        } else {
+            // Under the look-ahead of Ls + 32, with a deferred head that waits
+            // while a held head is due, the fourth frame of each gap is passed
+            // over and the port idles for 1,541 byte times in every gap.
+            for (int index = 1; index < 4; ++index)
+                CHECK_EQ(port.sent[size_t(100 + index)].start, held_due(index));
+            CHECK_EQ(port.sent[11].start, held_due(3) + 3 * 1542);
+        }
+    }
 }
 
 TEST(shared_frame_deferral_limit)
 {
-    // Passed over since its first chance at 600, the shared frame starts
+    // Passed over since its first decision at 600, the shared frame starts
     // 1,542 byte times later although a held frame falls due within its
     // length, and that held frame waits behind it.
     Port port;
@@ -168,17 +224,39 @@ TEST(shared_frame_deferral_limit)
     CHECK_EQ(port.sent[1].start, uint64_t(600 + kDeferralLimit));
     CHECK_EQ(port.sent[3].start, uint64_t(600 + kDeferralLimit + 1542));
 
-    // A held head due when the limit runs out still goes first, and the
-    // shared frame starts at the next moment when none is due.
-    Port due;
-    CHECK(due.write(2, 100, 200, 7, 64, true, 1500));
-    CHECK(due.write(3, 250, 300, 7, 64, true, 600 + kDeferralLimit));
-    CHECK(due.write(4, 350, 400, 7, 64, true, 3000));
-    CHECK(due.write(1, 500, 600, 9, 1522, false));
-    due.port.advance(20000);
-    CHECK(due.order == std::vector<size_t>({2, 3, 1, 4}));
-    CHECK_EQ(due.sent[1].start, uint64_t(600 + kDeferralLimit + 84));
-    CHECK_EQ(due.sent[4].start, uint64_t(600 + kDeferralLimit + 84 + 1542));
+    // A held head due when the limit runs out waits for the deferred shared
+    // frame, which goes first. With the deferred head after the due held
+    // heads, the held frame goes first instead.
+    for (bool first : {true, false}) {
+        Port due;
+        due.port.set_deferral_first(first);
+        CHECK(due.write(2, 100, 200, 7, 64, true, 1500));
+        CHECK(due.write(3, 250, 300, 7, 64, true, 600 + kDeferralLimit));
+        CHECK(due.write(4, 350, 400, 7, 64, true, 3000));
+        CHECK(due.write(1, 500, 600, 9, 1522, false));
+        due.port.advance(20000);
+        if (first) {
+            CHECK(due.order == std::vector<size_t>({2, 1, 3, 4}));
+            CHECK_EQ(due.sent[1].start, uint64_t(600 + kDeferralLimit));
+            CHECK_EQ(due.sent[3].start, uint64_t(600 + kDeferralLimit + 1542));
+            CHECK_EQ(due.sent[4].start, uint64_t(600 + kDeferralLimit + 1542 + 84));
+        } else {
+            CHECK(due.order == std::vector<size_t>({2, 3, 1, 4}));
+            CHECK_EQ(due.sent[1].start, uint64_t(600 + kDeferralLimit + 84));
+            CHECK_EQ(due.sent[4].start, uint64_t(600 + kDeferralLimit + 84 + 1542));
+        }
+    }
+
+    // The next shared head counts from its own first decision, so a held
+    // frame waits for one deferred shared frame and not for a second.
+    Port next;
+    CHECK(next.write(2, 100, 200, 7, 64, true, 1500));
+    CHECK(next.write(3, 300, 400, 7, 64, true, 2200));
+    CHECK(next.write(1, 500, 600, 9, 1522, false));
+    CHECK(next.write(5, 700, 800, 9, 1522, false));
+    next.port.advance(20000);
+    CHECK(next.order == std::vector<size_t>({2, 1, 3, 5}));
+    CHECK_EQ(next.sent[3].start, uint64_t(600 + kDeferralLimit + 1542));
 
     // Held frames of 1,522 bytes due every 2,500 byte times leave gaps of
     // 958, too short for the shared frame. With the limit it starts after
@@ -427,20 +505,32 @@ TEST(held_flow_keeps_steady_offset)
 
 TEST(held_flow_beside_shared_traffic)
 {
-    // Review finding R6: a held k = 250 flow and an unheld k = 10 flow of
-    // 1,522-byte frames on one far port. The held frames fall due every
-    // 3,084 byte times and leave 1,542 between them, less than a shared
-    // frame needs. With the deferral limit nothing is dropped, and a held
-    // frame waits for at most one shared frame. Without it the shared frame
-    // never starts and the buffer fills behind it.
-    const int64_t offset = kHoldDelay + 64 + 8 + 1522 - 1;
-    for (bool limit : {true, false}) {
+    // A held k = 250 flow and an unheld k = 10 flow on one far port. With
+    // maximum held frames, due every 3,084 byte times, each gap of 1,542
+    // takes one shared maximum frame within the tolerance of 32 byte times.
+    // Under the look-ahead of Ls + 32 the shared frame waits for the
+    // deferral limit instead, and a held frame then waits behind it. With
+    // 64-byte held frames, due every 168 byte times, only the deferral limit
+    // lets a shared frame start, and without it the stuck shared frame keeps
+    // the held frames' space from being reclaimed.
+    enum Rule { format, wide_look_ahead, no_limit };
+    const char* const rule_names[] = {"format", "look-ahead Ls + 32", "no deferral limit"};
+    struct Setup {
+        int  held_length;
+        Rule rule;
+    };
+    for (const Setup setup : {Setup{1522, format}, Setup{1522, wide_look_ahead},
+                              Setup{64, format}, Setup{64, no_limit}}) {
         ScenarioBuilder builder("held beside shared");
-        if (!limit)
+        if (setup.rule == wide_look_ahead) {
+            builder.timing().shared_tolerance = -12;
+            builder.timing().deferral_first = false;
+        }
+        if (setup.rule == no_limit)
             builder.timing().deferral_limit = -1;
         builder.flow(0, 0, 250, -1, true, 1024);
         builder.hold(0, true);
-        builder.contract_source(0, 250, 1522, 1, 2500000);
+        builder.contract_source(0, 250, setup.held_length, 1, 2500000);
         builder.flow(1, 0, 10, -1, true, 1024);
         builder.contract_source(1, 10, 1522, 1, 2500000);
         Scenario scenario = builder.build(2700000);
@@ -450,35 +540,56 @@ TEST(held_flow_beside_shared_traffic)
 
         int64_t low = INT64_MAX;
         int64_t high = INT64_MIN;
+        uint64_t last_held = 0;
         long held = 0;
-        long shared = 0;
         long dropped = 0;
         for (const FrameResult& frame : card.frames()) {
             dropped += frame.egress_drop ? 1 : 0;
-            if (frame.delivered == kNever)
+            if (frame.delivered == kNever || frame.input.flow != 0)
                 continue;
-            if (frame.input.flow == 1) {
-                shared += 1;
-                continue;
-            }
             const int64_t late = int64_t(frame.delivered) - int64_t(frame.deadline);
             low = std::min(low, late);
             high = std::max(high, late);
+            last_held = std::max(last_held, frame.delivered);
             held += 1;
         }
+        long shared = 0;
+        long shared_beside = 0;
+        for (const FrameResult& frame : card.frames()) {
+            if (frame.delivered == kNever || frame.input.flow != 1)
+                continue;
+            shared += 1;
+            shared_beside += frame.delivered < last_held ? 1 : 0;
+        }
+        const int64_t offset = kHoldDelay + 64 + 8 + setup.held_length - 1;
         std::ostringstream text;
-        text << (limit ? "deferral limit" : "no limit") << ": " << held << " held, " << shared
-             << " shared, " << dropped << " dropped, held offset " << low << " to " << high;
+        text << "held L = " << setup.held_length << ", " << rule_names[setup.rule] << ": " << held
+             << " held, " << shared << " shared, " << shared_beside
+             << " of them while held frames leave, " << dropped << " dropped, held offset "
+             << low - offset << " to " << high - offset;
         check::note(text.str());
-        if (limit) {
-            CHECK(held > 800);
-            CHECK(shared > 30);
+        CHECK(held > 800);
+        CHECK(low >= offset - 3);
+        if (setup.rule != no_limit)
             CHECK_EQ(dropped, 0L);
-            CHECK(low >= offset - 3);
+        switch (setup.rule) {
+        case format:
+            CHECK(shared_beside > 30);
+            if (setup.held_length == 1522)
+                CHECK(high <= offset + kSharedTolerance);
+            else
+                CHECK(high > offset + kSharedTolerance);
             CHECK(high <= offset + kDeferralLimit);
-            CHECK(high > offset);
-        } else {
+            break;
+        case wide_look_ahead:
+            CHECK(shared_beside > 30);
+            CHECK(high > offset + kSharedTolerance);
+            CHECK(high <= offset + kDeferralLimit);
+            break;
+        case no_limit:
             CHECK(dropped > 0);
+            CHECK(shared < 30);
+            break;
         }
     }
 }

@@ -58,16 +58,18 @@ void lateness_row(const Scenario& scenario, Rule rule)
 }
 
 // Held flows under the format's selection rule, and under the rule before
-// the deferral limit, with which a shared frame waits for as long as held
-// frames fall due closer together than its length
-enum Hold { unheld, held, held_no_limit };
-const char* const hold_names[] = {"-", "held", "no limit"};
+// it: a look-ahead of Ls + 32 byte times, and a deferred shared head that
+// waits while a held head is due
+enum Hold { unheld, held, held_previous };
+const char* const hold_names[] = {"-", "held", "previous"};
 
 void window_row(const WindowCase& setup, Hold hold)
 {
     Scenario scenario = window_case(setup);
-    if (hold == held_no_limit)
-        scenario.timing.deferral_limit = -1;
+    if (hold == held_previous) {
+        scenario.timing.shared_tolerance = -12;
+        scenario.timing.deferral_first = false;
+    }
     const Card card = run(scenario, format_rule);
 
     // Windows from the flow's first departure to the end of its traffic,
@@ -91,7 +93,7 @@ void window_row(const WindowCase& setup, Hold hold)
         dropped += frame.egress_drop ? 1 : 0;
     const bool miss = error.low < -kWindowLimit || error.high > kWindowLimit || dropped > 0;
     cases += 1;
-    misses += miss && hold != held_no_limit ? 1 : 0;
+    misses += miss && hold != held_previous ? 1 : 0;
     std::printf("%4d %6d %-8s %6d %-9s %7ld %8ld %8lld %8lld %9.1f %9.1f  %s\n", setup.step,
                 setup.length, setup.greedy ? "1 Gb/s" : "contract", setup.background,
                 hold_names[hold], dropped, error.deliveries, (long long)error.low,
@@ -142,9 +144,9 @@ int stress()
     return over[format_rule] == 0 ? 0 : 1;
 }
 
-// One held flow of maximum frames beside an unheld flow on one far port,
-// 6 ms from cold. A case passes when nothing is dropped and every held frame
-// leaves within one shared frame (1,542 byte times) of its playout time.
+// One held flow of maximum frames beside an unheld flow on one far port, or
+// alone, 6 ms from cold. A case passes when nothing is dropped and every held
+// frame leaves within one shared frame (1,542 byte times) of its playout time.
 int held_cases()
 {
     struct HeldCase {
@@ -158,6 +160,7 @@ int held_cases()
         {"held_k250_beside_k250_full_port", 250, 250, true},
         {"held_k100_beside_k400_full_port", 100, 400, true},
         {"held_k50_beside_k450_full_port", 50, 450, true},
+        {"held_k500_alone", 500, 0, false},
     };
     const int64_t offset = kHoldDelay + CardTiming().line_delay + 8 + 1522 - 1;
     const uint64_t end = 750000;
@@ -167,11 +170,13 @@ int held_cases()
         builder.flow(0, 0, setup.held_step, -1, true, 1024);
         builder.hold(0, true);
         builder.contract_source(0, setup.held_step, 1522, 1, end);
-        builder.flow(1, 0, setup.shared_step, -1, true, 2048);
-        if (setup.greedy)
-            builder.line_rate_source(1, 1522, 1, end);
-        else
-            builder.contract_source(1, setup.shared_step, 1522, 1, end);
+        if (setup.shared_step > 0) {
+            builder.flow(1, 0, setup.shared_step, -1, true, 2048);
+            if (setup.greedy)
+                builder.line_rate_source(1, 1522, 1, end);
+            else
+                builder.contract_source(1, setup.shared_step, 1522, 1, end);
+        }
         const Scenario scenario = builder.build(end + 100000);
         Card card(scenario.timing);
         scenario.load(card);
@@ -179,6 +184,7 @@ int held_cases()
 
         long dropped = 0;
         long shared = 0;
+        long held = 0;
         int64_t low = INT64_MAX;
         int64_t high = INT64_MIN;
         for (const FrameResult& frame : card.frames()) {
@@ -192,12 +198,20 @@ int held_cases()
             const int64_t late = int64_t(frame.delivered) - int64_t(frame.deadline);
             low = std::min(low, late);
             high = std::max(high, late);
+            held += 1;
         }
-        const bool pass = dropped == 0 && low >= offset - 3 && high <= offset + kDeferralLimit;
+
+        // Each flow must deliver 95 % of its contract over the run, 2 Mb/s
+        // per rate step being one byte every 500 cycles.
+        const double frames_per_step = double(end) / (500.0 * 1542.0);
+        const bool delivered = held >= long(0.95 * frames_per_step * setup.held_step) &&
+                               shared >= long(0.95 * frames_per_step * setup.shared_step);
+        const bool pass = delivered && dropped == 0 && low >= offset - 3 &&
+                          high <= offset + kDeferralLimit;
         failed += pass ? 0 : 1;
-        std::printf("%s %s: %ld dropped, %ld shared frames sent, held frames %lld to %lld "
-                    "cycles after their playout times\n",
-                    pass ? "PASS" : "FAIL", setup.name, dropped, shared,
+        std::printf("%s %s: %ld dropped, %ld held and %ld shared frames sent, held frames %lld "
+                    "to %lld cycles after their playout times\n",
+                    pass ? "PASS" : "FAIL", setup.name, dropped, held, shared,
                     (long long)(low - offset), (long long)(high - offset));
     }
     return failed == 0 ? 0 : 1;
@@ -238,7 +252,7 @@ int main(int argc, char** argv)
                 if (greedy && step == kMaxStep)
                     continue;
                 for (int background : {1522, 64}) {
-                    for (Hold hold : {unheld, held, held_no_limit}) {
+                    for (Hold hold : {unheld, held, held_previous}) {
                         WindowCase setup;
                         setup.step = step;
                         setup.length = length;

@@ -42,14 +42,18 @@ bound of 1,100 cycles for 1,024 heads allows. Its far end is the same card:
 sender_now is the core time less the line delay, exactly, so the jitter of
 the line receive FIFO is not modelled, and line_ok stays high.
 
-The egress port follows the selection rule of the format: a due held head
-first, then the shared head if no held head falls due within Ls + 32 byte
-times or if it has been passed over for 1,542 byte times (the deferral
-limit). A held head with a barrier is neither due nor looked ahead at. A
-held frame's due time is fixed at its commit in the port's own time, so a
-later jump of sender_now does not move it, and the port has no line_ok
-input. `CardTiming::deferral_limit = -1` gives the rule without the limit,
-which the tests use to show the starving it causes. The far end's per-flow
+The egress port follows the selection rule of the format. A shared head
+passed over for 1,542 byte times starts first (the deferral limit), then the
+due held head with the earliest due time, and otherwise the shared head if no
+held head falls due within Ls + 20 - 32 byte times. A held head with a
+barrier is neither due nor looked ahead at. A held frame's due time is fixed
+at its commit in the port's own time, so a later jump of sender_now does not
+move it, and the port has no line_ok input. The decisions are exact in byte
+times, with no pipeline latency of the RTL. `CardTiming::shared_tolerance =
+-12` with `deferral_first = false` gives the rule before, a look-ahead of
+Ls + 32 and a deferred head that waits while a held head is due, and
+`deferral_limit = -1` removes the limit. The tests use them to show the idle
+time and the starving that these rules cause. The far end's per-flow
 barrier bit changes only with a frame written into a buffer. The `Demapper`
 class has no egress buffer and counts every complete frame of an enabled
 flow as written.
@@ -108,14 +112,15 @@ over nibbles), `PLANT_ERROR_POLICER` (conform test one byte lenient),
 credit held at one frame), `PLANT_ERROR_RELEASE` (the whole granule
 released in one cycle), `PLANT_ERROR_STAMP` (stamp rounded towards zero),
 `PLANT_ERROR_YIELD` (no look-ahead for the shared frame), `PLANT_ERROR_DEFER`
-(pass-over time restarted at every decision), `PLANT_ERROR_LOCAL` (due time
+(pass-over time restarted at every decision), `PLANT_ERROR_ORDER` (a deferred
+shared head waits while a held head is due), `PLANT_ERROR_LOCAL` (due time
 taken from sender_now at every decision) and `PLANT_ERROR_BARRIER` (barrier
 bit changed by every good header). `make -j3 test planted` takes about 65 s from an empty build folder.
 
 `make test` also runs `scheduler_runs --held`, one held flow of maximum
-frames beside an unheld flow on one port, whose failing cases are held
-against `tests/known_misses.txt` (suite model-held), and checks the window
-scan listing (suite window-scan).
+frames beside an unheld flow on one port or alone, whose failing cases are
+held against `tests/known_misses.txt` (suite model-held), and checks the
+window scan listing (suite window-scan).
 
 `make figures` exits with a non-zero status while any case misses its
 target under the rules of the format (on eae7b59, 14 of 84 cases miss, all
