@@ -480,7 +480,9 @@ TEST(held_flow_keeps_steady_offset)
             int64_t low = INT64_MAX;
             int64_t high = INT64_MIN;
             long count = 0;
+            long dropped = 0;
             for (const FrameResult& frame : card.frames()) {
+                dropped += frame.egress_drop ? 1 : 0;
                 if (frame.input.flow != 0 || frame.delivered == kNever)
                     continue;
                 CHECK(frame.held);
@@ -491,9 +493,12 @@ TEST(held_flow_keeps_steady_offset)
             }
             std::ostringstream text;
             text << (beside ? "beside k = 50" : "alone") << ", origin " << origin << ": "
-                 << count << " frames, offset " << low << " to " << high << " cycles";
+                 << count << " frames, offset " << low << " to " << high << " cycles, "
+                 << dropped << " dropped, high water " << card.egress_counters(0).high_water
+                 << " words";
             check::note(text.str());
             CHECK(count > 1700);
+            CHECK_EQ(dropped, 0L);
             CHECK(low >= offset - 3);
             CHECK(high <= offset + (beside ? 1542 : 0));
             CHECK_EQ(card.egress_counters(0).held_late, 0L);
