@@ -1885,7 +1885,7 @@ loses credit beyond the limit stays late by that amount for as long as it
 stays fully booked, because its cap allows no catching up.
 
 The scheduler reference measured the lateness listed in the following table
-(``make -C model figures`` on ccf96ae, and the same figures on eae7b59). It
+(``make -C model figures`` on ccf96ae, and the same figures on 9aa6caf). It
 assumes an SRAM read latency of 40 cycles, reads at 0.5 word per cycle, a
 commit 40 cycles after a frame's last word, the recommended release windows,
 grant-ahead of 384 words, a cap bucket two frames deep and the slowest release
@@ -1932,7 +1932,7 @@ The same reference ran 256 variants of the first row with the three ports'
 frame lengths drawn from 64, 200, 700 and 1,522 bytes (and 1,300 to 1,521
 bytes for ports 0 and 2), port 0's flows at k = 1, 2 or 5 and reads at 2 or 3
 cycles per word (``scheduler_runs --stress`` on d158803, and the same on
-eae7b59). With the credit kept while a port waits, no variant was later than
+9aa6caf). With the credit kept while a port waits, no variant was later than
 17.2 us. With the credit at one frame, 54 variants exceeded 50 us, the worst
 at 1,383 us.
 
@@ -2003,14 +2003,20 @@ guaranteed by the arithmetic for a flow without the hold bit. A flow with the
 hold bit leaves the far egress port at D + H plus the receive path, less the
 stamp's floor of up to 3 cycles (section 5.3), whatever its lateness at the
 sender, as long as that lateness stays below H. Alone on its port its spread S
-is then 24 ns. A held frame waits only for the frame on the wire, for the held
-frames of other flows due before it and for a shared frame that has reached
-the deferral limit of section 6.3, and each of these needs other traffic on
-the port. Beside unheld traffic one shared frame of up to 1,542 byte times can
-delay it, so S = 12.36 us, r x S is about 155, 309 and 773 bytes at k = 50,
-100 and 250, and the worst case becomes 1,542 + m + r x S short, or 2,406
-bytes at k = 250. A held flow whose playout times meet no other frame keeps a
-steady offset.
+is then 24 ns. Beside unheld traffic a held frame can also wait for up to 32
+byte times of a shared frame under the third selection rule of section 6.3,
+and for a whole shared frame that has reached the deferral limit. A shared
+frame reaches that limit only where a gap between held frames is shorter than
+a maximum frame time (1,542 byte times). The frames of one flow fall due at
+least one frame time at its rate apart, so a held flow of maximum frames at
+k <= 250 leaves gaps of at least 1,542 byte times, its S is at most 35 cycles
+(0.28 us) and r x S stays below 18 bytes. A held flow with shorter gaps, such
+as one of 64-byte frames, can wait for a whole shared frame, so S = 12.36 us,
+r x S is about 155, 309 and 773 bytes at k = 50, 100 and 250, and the worst
+case becomes 1,542 + m + r x S short, or 2,406 bytes at k = 250. The held
+frames of other flows due before a held frame add to its wait in the same
+way. A held flow whose playout times meet no other frame keeps a steady
+offset.
 
 With zero spread, the window holds floor(n) or ceil(n) frames, where n is
 12,500,000 cycles times the departure rate over L1. The margin makes
@@ -2049,26 +2055,27 @@ The measurement assumes a client that shapes to its contract less the 10 ppm
 margin. A client that sends at exactly k x 2 Mb/s gains on its policer, and at
 k = 500 it loses a frame about every 1.25 s (section 4.5).
 
-The scheduler reference (``make -C model figures`` on eae7b59) measured the
+The scheduler reference (``make -C model figures`` on 9aa6caf) measured the
 window error over 100 ms windows in runs of 350 ms. The flow sent at its
 contract or at 1 Gb/s with 1,522-byte frames unless stated, while the other
 traffic on its port (at the rest of the port's rate) and on two more ports
 switched between idle and 1 Gb/s every 50 ms. The flow was measured without
 the hold bit, with it under the selection rule of section 6.3, and with it
-under the same rule without the deferral limit, which was the rule before
-it. Each entry is the range over the four runs of its row (two sources, and
-maximum or 64-byte frames on the second port). The results are listed in the
-following table.
+under the rule before, in which a shared frame needed Ls + 32 byte times
+before the next held frame fell due and a shared frame at the deferral limit
+waited while a held frame was due. Each entry is the range over the four runs
+of its row (two sources, and maximum or 64-byte frames on the second port).
+The results are listed in the following table.
 
 ========================== ==================== ======================= =======================
-Flow                       Without hold (bytes) Held (bytes)            Held, no deferral
-                                                                        limit (bytes)
+Flow                       Without hold (bytes) Held (bytes)            Held, rule before
+                                                                        (bytes)
 ========================== ==================== ======================= =======================
 k = 2                      -656 to +886         -656 to +886            -656 to +886
 k = 10                     -196 to +1,346       -196 to +1,346          -196 to +1,346
-k = 100                    -1,960 to +1,124     1,879 to 2,317 frames   1,526 to 1,872 frames
-                                                dropped                 dropped
-k = 250                    -1,816 to +1,268     -274 to +1,268          3,936 frames dropped
+k = 100                    -1,960 to +1,124     -418 to +1,124          1,879 to 2,317 frames
+                                                                        dropped
+k = 250                    -1,816 to +1,268     -274 to +1,268          -274 to +1,268
 k = 500                    -2,090 to +994       -548 to +994            -548 to +994
 k = 500, 700-byte frames   -2,240 to +640       -800 to -80             -800 to -80
 k = 500, 64-byte frames    -1,724 to +40        -128 to -44             -128 to -44
@@ -2078,22 +2085,28 @@ The hold bit at k = 2 and 10 lies outside the host rule of section 6.3. A
 frame released at E reaches the far end more than the stamp's range before D,
 so every frame carries the out-of-range code, is due at once and leaves as it
 would without the hold bit. At k = 500 the held flow is alone on its port and
-meets the target with the zero-spread figures above, and the spread of its
-departures against D stayed below 0.05 us in every run.
+meets the target with the zero-spread figures above. Under the rule of
+section 6.3 the spread of the held departures against D stayed below 0.05 us
+in every run at k = 100, 250 and 500.
 
-At k = 250 the held flow shares its port with an unheld flow at k = 250. The
-deferral limit lets each shared maximum frame start in the gap after a held
-frame, nothing is dropped, the window stays within one frame and the held
-departures spread by 12.3 us, one shared frame. Without the limit the gaps of
-1,542 byte times never take a shared maximum frame, and the shared traffic
-fills the buffer. At k = 100 the unheld flow at k = 400 needs four shared
-maximum frames in every gap of 6,168 byte times between held frames, and the
-look-ahead admits three. The fourth is passed over until its deferral limit
-ends just as the next held frame falls due, so the port idles for 1,542 of
-every 7,710 byte times and frames are dropped under either rule (section 9.7).
-The same run on ccf96ae with a rule that starts a shared frame whenever no
-held head is due, with no look-ahead at all, dropped nothing and measured -418
-to +1,124 bytes at k = 100 and -1,816 to +1,268 bytes at k = 250.
+At k = 100 and 250 the held flow shares its port with an unheld flow at the
+rest of the port's rate, so the port is booked to 1 Gb/s. Every gap between
+held frames then takes whole shared maximum frames within the 32 byte times of
+the third selection rule, four in the gaps of 6,168 byte times at k = 100 and
+one in the gaps of 1,542 at k = 250, so nothing is dropped and the window
+stays within one frame. Runs of 6 ms from cold (``scheduler_runs --held`` on
+9aa6caf, part of ``make test-model``) give the same result for held k = 100
+beside unheld k = 400, held k = 50 beside unheld k = 450, held k = 250 beside
+unheld k = 250 or k = 10 and held k = 500 alone. Nothing is dropped, and every
+held frame leaves 0 to 3 cycles ahead of D + H plus the receive path, by the
+floor of its stamp. Under the rule before, at k = 100 the look-ahead admitted
+three shared frames to each gap, and the fourth was passed over until its
+deferral limit ended just as the next held frame fell due. The port then idled
+for 1,541 of every 7,710 byte times and the unheld flow overflowed the buffer,
+and the 6 ms runs of the first two pairs dropped 79 and 31 frames (a run with
+the rule before as the default, not committed). At k = 250 the same rule
+started each shared frame only at its deferral limit, after the next held
+frame, and the held departures spread by 12.3 us, one shared frame.
 
 9.6 Resources
 -------------
@@ -2195,12 +2208,13 @@ target stays as stated. Every failing case is also listed with its cause in
   100 ms window starting in the first 150 ms) measured the errors in the
   following table. The card misses at k = 10, where the reference model
   stays within one frame. These runs were made without the hold bit. With
-  the hold bit the scheduler reference meets the target at k = 250 beside an
-  unheld k = 250 flow and at k = 500 with 1,522, 700 and 64-byte frames
-  (``make -C model figures`` on eae7b59), but the arithmetic of section 9.5
-  still allows 2,406 bytes short for a held k = 250 flow that can wait for a
-  shared frame, and at k = 100 beside an unheld k = 400 flow the port drops
-  frames (the item on held flows below).
+  the hold bit the scheduler reference meets the target at k = 100 and 250
+  beside an unheld flow that books the rest of the port and at k = 500 with
+  1,522, 700 and 64-byte frames (``make -C model figures`` on 9aa6caf). The
+  arithmetic of section 9.5 still allows 2,406 bytes short for a held
+  k = 250 flow whose gaps are too short for a shared frame, such as a flow of
+  64-byte frames, and no window run has measured such a flow beside shared
+  traffic.
 
   ===== ======== ================ ===================== ======================
   k     Frames   Window positions Card (bytes)          Reference model (bytes)
@@ -2217,28 +2231,18 @@ target stays as stated. Every failing case is also listed with its cause in
   (``model/window_scan.txt``, section 9.5). The worst is k = 460 with
   1,517-byte frames, 1,703 bytes short, and k = 494 with 1,522-byte frames is
   1,664 bytes short. The hold bit cannot help these pairs.
-* Held flows on a fully booked port. With the deferral limit of section 6.3
-  a held k = 250 flow of maximum frames beside an unheld flow at k = 10 or
-  k = 250 loses nothing. A port booked to its full rate has no capacity to
-  spare, however, so any time the selection rule leaves the MAC idle while
-  shared frames wait is lost for good. Before each held frame the look-ahead
-  can leave up to Ls + 31 byte times idle, and the deferral limit ends that
-  only after 1,542 byte times, by which the held frame may itself be due. A
-  held k = 100 flow of maximum frames leaves gaps of 6,168 byte times, of
-  which the look-ahead lets three maximum shared frames use 4,626, and the
-  fourth waits for the next held frame. The port then idles for 1,542 of every
-  7,710 byte times, and the unheld k = 400 flow beside it overflows the
-  buffer. The scheduler reference dropped 1,879 to 2,317 frames in 350 ms in
-  that arrangement (``make -C model figures`` on eae7b59, section 9.5), and
-  ``scheduler_runs --held`` drops 79 frames in 6 ms for the same pair and 31
-  for a held k = 50 flow beside an unheld k = 450 flow (cases
-  held_k100_beside_k400_full_port and held_k50_beside_k450_full_port). A rule
-  without look-ahead dropped nothing in the window runs of ccf96ae, at the
-  cost of a held frame waiting for the shared frame on the wire at any load.
+* Two held flows beyond the stay rule. A held flow at k = 50 beside a held
+  flow at k = 450 exceeds the stay rule of section 6.3 by 1.5 KB in the worst
+  coincidence of bursts. The reference model's case of that pair, with the
+  k = 50 flow sending from idle for 2.4 ms in every 5.6 ms (unit test
+  held_flow_keeps_steady_offset, on 2ebded8), dropped nothing, its buffer
+  reached 3,072 of 4,096 words, and the k = 450 flow left up to 1,371 cycles
+  after its playout times behind frames of the other flow. The case does not
+  construct the worst coincidence, and no window run has measured the pair.
 * The port arbiter rule of section 4.8 in the RTL. The scheduler reference
   meets the lateness bound in every case of section 9.4 with the guaranteed
   credit kept while a port waits (``make -C model figures`` on ccf96ae, and
-  the same figures on eae7b59). With the credit held at one frame, the
+  the same figures on 9aa6caf). With the credit held at one frame, the
   rule the RTL scheduler implements on 2cb0b56, frames of that table are up
   to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
   96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which

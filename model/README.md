@@ -123,10 +123,11 @@ held against `tests/known_misses.txt` (suite model-held), and checks the
 window scan listing (suite window-scan).
 
 `make figures` exits with a non-zero status while any case misses its
-target under the rules of the format (on eae7b59, 14 of 84 cases miss, all
-listed in section 9.7 of the datasheet). The lateness rows repeat each case
-with the guaranteed credit held at one frame, and the window rows repeat each
-held flow without the deferral limit, for comparison only.
+target under the rules of the format (on 9aa6caf, 10 of 84 cases miss, all
+flows without the hold bit and listed in section 9.7 of the datasheet). The
+lateness rows repeat each case with the guaranteed credit held at one frame,
+and the window rows repeat each held flow under the selection rule before,
+for comparison only.
 
 ## 4 Case Files
 
