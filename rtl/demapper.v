@@ -516,6 +516,7 @@ module demapper (
     localparam ACCESS_DATA  = 3'd4;
     localparam ACCESS_ENTRY = 3'd5;
     localparam ACCESS_ACK   = 3'd6;
+    localparam ACCESS_WAIT  = 3'd7;
 
     reg  [2:0]  access_state;
     reg         access_line;
@@ -651,8 +652,8 @@ module demapper (
                         access_state  <= ACCESS_READ;
                     end
 
-                // Line receiver registers and the read fields arrive a cycle
-                // later
+                // Line receiver registers arrive two cycles later and the
+                // read fields one
                 ACCESS_READ: begin
                     line_stat_addr <= access_addr[4:0];
                     if (table_access)
@@ -662,6 +663,9 @@ module demapper (
                 end
 
                 ACCESS_LINE:
+                    access_state <= ACCESS_WAIT;
+
+                ACCESS_WAIT:
                     access_state <= ACCESS_ACK;
 
                 ACCESS_TABLE:

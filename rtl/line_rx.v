@@ -676,20 +676,26 @@ module line_rx (
     // =======================================================================
     // Register read
     // =======================================================================
+    // The address comes from the demapper across the die, so it is
+    // registered here and the demapper waits a cycle more for the data.
     // Skews are sign-extended from 8 bits and read as zero out of frame.
+    reg [4:0] stat_addr_q;
     reg [7:0] skew_byte;
+
+    always @(posedge core_clk)
+        stat_addr_q <= stat_addr;
 
     always @(*) begin
         skew_byte = 8'd0;
         for (count_lane = 1; count_lane < 5; count_lane = count_lane + 1)
-            if (stat_addr[2:0] == count_lane[2:0])
+            if (stat_addr_q[2:0] == count_lane[2:0])
                 skew_byte = copy_core[192 + 8*(count_lane-1) +: 8];
         if (!copy_core[224])
             skew_byte = 8'd0;
     end
 
     always @(posedge core_clk) begin
-        case (stat_addr)
+        case (stat_addr_q)
             5'h04:   stat_data <= {27'd0, rx_reset_core, far_rdi_core, ~line_ok,
                                    line_clk_ok, in_frame_core};
             5'h05:   stat_data <= copy_core[31:0];

@@ -883,7 +883,9 @@ module line_smoke_tb;
         end
         $display("       stamps checked %0d, out of range %0d, barriers %0d, sender_now lead %0d to %0d",
                  headers_taken, range_frames, barriers, lead_low, lead_high);
-        if (lead_high - lead_low > 8 || lead_low < 0) begin
+        // A header in the last payload word of a line frame meets its first
+        // data word only after the next overhead, up to 12 line words later
+        if (lead_high - lead_low > 16 || lead_low < 0) begin
             $display("ERROR: sender_now at the first data word %0d to %0d cycles after the header's time",
                      lead_low, lead_high);
             errors = errors + 1;
