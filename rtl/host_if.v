@@ -129,9 +129,32 @@ module host_if #(
     localparam STATE_WAIT = 1'b1;
 
     wire [7:0] access_block = access_addr[15:8];
-    wire       block_global = access_block == 8'h00;
-    wire       block_exists = access_block <= 8'h09;
-    wire       block_reset  = access_block != 8'h09 && !rst_core_n;
+
+    // The access is decoded a cycle after the SPI slave offers it, because
+    // the decode enables every bus register. The access fields stay put
+    // until the next SPI access, microseconds later.
+    // The core reset is taken in the cycle of the decision, so that an
+    // access in the first cycle after it ends is served.
+    reg        access_go;
+    reg        block_global;
+    reg        block_missing;
+    reg        block_core;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_go     <= 1'b0;
+            block_global  <= 1'b0;
+            block_missing <= 1'b0;
+            block_core    <= 1'b0;
+        end else begin
+            access_go     <= access_valid;
+            block_global  <= access_block == 8'h00;
+            block_missing <= access_block > 8'h09;
+            block_core    <= access_block != 8'h09;
+        end
+    end
+
+    wire       block_refused = block_missing || (block_core && !rst_core_n);
 
     reg        state;
     reg  [7:0] error_block;
@@ -180,7 +203,7 @@ module host_if #(
 
             case (state)
                 STATE_IDLE: begin
-                    if (access_valid) begin
+                    if (access_go) begin
                         bus_addr    <= access_addr[7:0];
                         bus_wdata   <= access_wdata;
                         error_block <= access_block;
@@ -190,7 +213,7 @@ module host_if #(
                             global_write <= access_write;
                             read_valid   <= !access_write;
                             read_data    <= global_read;
-                        end else if (!block_exists || block_reset) begin
+                        end else if (block_refused) begin
                             bus_error  <= 1'b1;
                             read_valid <= !access_write;
                             read_data  <= 32'd0;
