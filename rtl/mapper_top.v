@@ -318,6 +318,10 @@ module mapper_top (
     wire        gr_valid;
     wire        gr_ready;
     wire [9:0]  gr_flow;
+    // Deadline of the offered grant, for the encapsulator's deadline FIFO
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] gr_deadline;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [39:0] port_rate;
 
     wire        fse_st_valid;
@@ -580,6 +584,7 @@ module mapper_top (
         .gr_valid    (gr_valid),
         .gr_ready    (gr_ready),
         .gr_flow     (gr_flow),
+        .gr_deadline (gr_deadline),
         .port_rate   (port_rate),
         .enc_start   (enc_start),
         .bus_addr    (unit_addr[6]),

@@ -11,15 +11,14 @@ module scheduler (
     input  wire         hd_valid,
     input  wire [9:0]   hd_flow,
     input  wire [1:0]   hd_port,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  hd_release,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0]  hd_deadline,
     input  wire [10:0]  hd_length,
     input  wire         hd_remove,
     output reg          gr_valid,
     input  wire         gr_ready,
     output reg  [9:0]   gr_flow,
+    output wire [23:0]  gr_deadline,
     input  wire [39:0]  port_rate,
 
     // Encapsulator
@@ -41,102 +40,47 @@ module scheduler (
     // =======================================================================
     // Constants
     // =======================================================================
-    localparam [1:0] LIST_NONE     = 2'd0;
-    localparam [1:0] LIST_FINE     = 2'd1;
-    localparam [1:0] LIST_COARSE   = 2'd2;
-    localparam [1:0] LIST_DEADLINE = 2'd3;
+    localparam [1:0] LIST_PAST      = 2'd0;
+    localparam [1:0] LIST_FINE      = 2'd1;
+    localparam [1:0] LIST_COARSE    = 2'd2;
 
-    localparam [1:0] RET_HEAD      = 2'd0;
-    localparam [1:0] RET_GRANT     = 2'd1;
-    localparam [1:0] RET_RELEASE   = 2'd2;
-    localparam [1:0] RET_MIGRATE   = 2'd3;
+    localparam [2:0] LOC_NONE       = 3'd0;
+    localparam [2:0] LOC_FINE       = 3'd1;
+    localparam [2:0] LOC_COARSE     = 3'd2;
+    localparam [2:0] LOC_PAST       = 3'd3;
+    localparam [2:0] LOC_DEADLINE   = 3'd4;
 
-    localparam [5:0] S_INIT        = 6'd0;
-    localparam [5:0] S_IDLE        = 6'd1;
-    localparam [5:0] S_HEAD_WAIT   = 6'd2;
-    localparam [5:0] S_HEAD_CHECK  = 6'd3;
-    localparam [5:0] S_PLACE       = 6'd4;
-    localparam [5:0] S_LINK_READ   = 6'd5;
-    localparam [5:0] S_LINK_WAIT   = 6'd6;
-    localparam [5:0] S_LINK_CHECK  = 6'd7;
-    localparam [5:0] S_TAIL_WAIT   = 6'd8;
-    localparam [5:0] S_TAIL_WRITE  = 6'd9;
-    localparam [5:0] S_UNLINK_WAIT = 6'd10;
-    localparam [5:0] S_UNLINK      = 6'd11;
-    localparam [5:0] S_CAND_WAIT   = 6'd12;
-    localparam [5:0] S_CAND_LOAD   = 6'd13;
-    localparam [5:0] S_SEARCH      = 6'd14;
-    localparam [5:0] S_SEARCH_PICK = 6'd15;
-    localparam [5:0] S_SEARCH_WORD = 6'd16;
-    localparam [5:0] S_MAP_READ    = 6'd17;
-    localparam [5:0] S_MAP_WAIT    = 6'd18;
-    localparam [5:0] S_MAP_SCAN    = 6'd19;
-    localparam [5:0] S_FIRST_READ  = 6'd20;
-    localparam [5:0] S_FIRST_WAIT  = 6'd21;
-    localparam [5:0] S_FIRST_LOAD  = 6'd22;
-    localparam [5:0] S_SCAN_WAIT   = 6'd23;
-    localparam [5:0] S_SCAN_CHECK  = 6'd24;
-    localparam [5:0] S_PLACE_LOAD  = 6'd25;
-    localparam [5:0] S_SEARCH_SUM  = 6'd26;
-    localparam [5:0] S_UNLINK_TEST = 6'd27;
-    localparam [5:0] S_SEARCH_FOUND = 6'd28;
-    localparam [5:0] S_SEARCH_NEXT = 6'd29;
-    localparam [5:0] S_MIGRATE_START = 6'd30;
-    localparam [5:0] S_MIGRATE_READ  = 6'd31;
-    localparam [5:0] S_PLACE_HOLD    = 6'd32;
-    localparam [5:0] S_SCAN_READ     = 6'd33;
-    localparam [5:0] S_PLACE_TAKE    = 6'd34;
-    localparam [5:0] S_CAND_READ     = 6'd35;
-    localparam [5:0] S_SEARCH_TEST   = 6'd36;
+    localparam [2:0] SOURCE_NONE    = 3'd0;
+    localparam [2:0] SOURCE_FINE    = 3'd1;
+    localparam [2:0] SOURCE_COARSE  = 3'd2;
+    localparam [2:0] SOURCE_PENDING = 3'd3;
+    localparam [2:0] SOURCE_WALK    = 3'd4;
+
+    localparam [4:0] C_INIT            = 5'd0;
+    localparam [4:0] C_IDLE            = 5'd1;
+    localparam [4:0] C_HEAD_WAIT       = 5'd2;
+    localparam [4:0] C_HEAD_CHECK      = 5'd3;
+    localparam [4:0] C_EXCL_DRAIN      = 5'd4;
+    localparam [4:0] C_EXCL_READ       = 5'd5;
+    localparam [4:0] C_EXCL_WAIT       = 5'd6;
+    localparam [4:0] C_EXCL_CHECK      = 5'd7;
+    localparam [4:0] C_EXCL_DEADLINE   = 5'd8;
+    localparam [4:0] C_UNLINK_READ     = 5'd9;
+    localparam [4:0] C_UNLINK_WAIT     = 5'd10;
+    localparam [4:0] C_UNLINK_NEAR     = 5'd11;
+    localparam [4:0] C_UNLINK_WAIT_FAR = 5'd12;
+    localparam [4:0] C_UNLINK_FAR      = 5'd13;
+    localparam [4:0] C_PLACE           = 5'd15;
+    localparam [4:0] C_PLACE_TAKE      = 5'd16;
+    localparam [4:0] C_PLACE_WAIT      = 5'd17;
+    localparam [4:0] C_PLACE_COMMIT    = 5'd18;
+    localparam [4:0] C_SPLICE_WAIT     = 5'd19;
+    localparam [4:0] C_SPLICE_JOIN     = 5'd20;
+    localparam [4:0] C_SPLICE_SECOND   = 5'd21;
+    localparam [4:0] C_MIGRATE_WAIT    = 5'd22;
+    localparam [4:0] C_MIGRATE_TAKE    = 5'd23;
 
     localparam [10:0] LAYER1_EXTRA = 11'd20;
-
-    // =======================================================================
-    // Functions
-    // =======================================================================
-    // Index of a one-hot word
-    function [5:0] index_of;
-        input [63:0] one_hot;
-        reg   [63:0] pattern;
-        integer b, i;
-        begin
-            for (b = 0; b < 6; b = b + 1) begin
-                for (i = 0; i < 64; i = i + 1)
-                    pattern[i] = i[b];
-                index_of[b] = |(one_hot & pattern);
-            end
-        end
-    endfunction
-
-    // Bits above a position, from 3-bit predecodes
-    function [63:0] above;
-        input [5:0] position;
-        reg   [7:0] group_above, group_at, bit_above;
-        integer i;
-        begin
-            for (i = 0; i < 8; i = i + 1) begin
-                group_above[i] = (i[2:0] > position[5:3]);
-                group_at[i]    = (i[2:0] == position[5:3]);
-                bit_above[i]   = (i[2:0] > position[2:0]);
-            end
-            for (i = 0; i < 64; i = i + 1)
-                above[i] = group_above[i / 8] | (group_at[i / 8] & bit_above[i % 8]);
-        end
-    endfunction
-
-    function [63:0] bit_of;
-        input [5:0] position;
-        reg   [7:0] group_at, bit_at;
-        integer i;
-        begin
-            for (i = 0; i < 8; i = i + 1) begin
-                group_at[i] = (i[2:0] == position[5:3]);
-                bit_at[i]   = (i[2:0] == position[2:0]);
-            end
-            for (i = 0; i < 64; i = i + 1)
-                bit_of[i] = group_at[i / 8] & bit_at[i % 8];
-        end
-    endfunction
 
     // =======================================================================
     // Input register
@@ -152,8 +96,7 @@ module scheduler (
     reg  [31:0] in_release_time;
 
     // A head is released at the first granule boundary at or after R, so
-    // its release granule is R / 256 rounded up. The gap from there to the
-    // deadline granule is kept as a signed field. A head whose release
+    // its release granule is R / 256 rounded up. A head whose release
     // granule lies more than one after its deadline granule is released one
     // after it, and one more than 4,095 granules (8.4 ms) before its
     // deadline is released at that distance.
@@ -166,7 +109,7 @@ module scheduler (
     wire [24:0] gap_wide    = {in_deadline[31:8], ~release_odd} - {in_release_time[31:8], 1'b1};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Second register, with the sums for the release granule and gap. A head
+    // Second register, with the sums for the release granule. A head
     // of the flow whose grant is taken is marked void on its way to the FIFO.
     reg         timed_valid;
     reg         timed_void;
@@ -192,7 +135,7 @@ module scheduler (
         timed_before_deadline <= in_deadline[31:8] - 24'd4095;
     end
 
-    // Third register, with the release granule and gap chosen
+    // Third register, with the release granule chosen
     wire        gap_below = timed_gap_wide[23] & ~(&timed_gap_wide[22:0]);
     wire        gap_above = ~timed_gap_wide[23] & (|timed_gap_wide[22:12]);
 
@@ -204,7 +147,6 @@ module scheduler (
     reg  [10:0] ready_length;
     reg  [31:0] ready_deadline;
     reg  [23:0] ready_release;
-    reg  [12:0] ready_gap;
 
     always @(posedge clk) begin
         ready_flow     <= timed_flow;
@@ -214,7 +156,6 @@ module scheduler (
         ready_deadline <= timed_deadline;
         ready_release  <= gap_below ? timed_after_deadline :
                           gap_above ? timed_before_deadline : timed_release_up;
-        ready_gap      <= gap_below ? 13'h1FFF : gap_above ? 13'd4095 : timed_gap_wide[12:0];
     end
 
     // The handshake is registered once and everything but gr_valid itself
@@ -263,7 +204,7 @@ module scheduler (
     // which include the one offered in the handshake cycle. Whether a FIFO
     // entry is of the granted flow is registered a cycle ahead; gr_flow is
     // set at least a cycle before its grant can be taken and held after it.
-    reg  [82:0] fifo_mem  [0:7];
+    reg  [69:0] fifo_mem  [0:7];
     reg  [9:0]  fifo_flow [0:7];
     reg  [7:0]  fifo_void;
     reg  [2:0]  fifo_wr;
@@ -277,12 +218,13 @@ module scheduler (
     reg         stage_settled;
     reg         stage_void;
     reg  [9:0]  stage_flow;
-    reg  [82:0] stage_data;
+    reg  [69:0] stage_data;
 
-    wire        stage_remove   = stage_data[82];
-    wire [1:0]  stage_port     = stage_data[81:80];
-    wire [31:0] stage_deadline = stage_data[68:37];
-    wire [23:0] stage_release  = stage_data[36:13];
+    wire        stage_remove   = stage_data[69];
+    wire [1:0]  stage_port     = stage_data[68:67];
+    wire [10:0] stage_length   = stage_data[66:56];
+    wire [31:0] stage_deadline = stage_data[55:24];
+    wire [23:0] stage_release  = stage_data[23:0];
 
     wire        stage_pop;
     // The stage is refilled in the cycle after a pop, so that the refill
@@ -305,7 +247,7 @@ module scheduler (
     always @(posedge clk) begin
         if (fifo_push) begin
             fifo_mem[fifo_wr]  <= {ready_remove, ready_port, ready_length, ready_deadline,
-                                   ready_release, ready_gap};
+                                   ready_release};
             fifo_flow[fifo_wr] <= ready_flow;
         end
         if (stage_load)
@@ -360,75 +302,61 @@ module scheduler (
         if (ready_valid && fifo_full)
             $display("%t scheduler: head FIFO overflow, flow %0d lost", $time, ready_flow);
 `endif
-
     // =======================================================================
-    // List RAMs
+    // Eligibility lists
     // =======================================================================
-    // Every calendar granule is a circular doubly linked list of flows, and a
-    // flow is in at most one list. NEXT and PREV hold the links, INFO the
-    // entry, and the head RAMs the first flow of each granule.
-    reg  [9:0]  next_a_addr, next_a_data, next_b_addr, next_b_data;
-    reg         next_a_write, next_b_write;
-    reg  [9:0]  prev_a_addr, prev_a_data, prev_b_addr, prev_b_data;
-    reg         prev_a_write, prev_b_write;
-    wire [9:0]  next_q, prev_q;
+    // Every list of the eligibility calendar, and the two release lists, is
+    // kept in arrival order with a record of its first, second, last and
+    // second last flow. NEXT of a flow holds the flow two places behind it
+    // and PREV the flow one place before it, so that a walk of the list
+    // issues one NEXT read in every cycle although each read takes two.
+    // Record: {valid, first, second, last, second last}.
+    reg  [9:0]  enext_addr, enext_data;
+    reg         enext_write;
+    wire [9:0]  enext_q;
+    wire [9:0]  walk_next_q;
+    wire [9:0]  walk_address;
 
-    reg  [9:0]  info_rd_addr, info_wr_addr;
-    reg         info_write;
-    reg  [71:0] info_data;
-    wire [71:0] info_q;
+    reg  [9:0]  eprev_rd_addr, eprev_wr_addr, eprev_data;
+    reg         eprev_write;
+    wire [9:0]  eprev_q;
 
     reg  [9:0]  fine_rd_addr, fine_wr_addr;
     reg         fine_write;
-    reg  [10:0] fine_data;
-    wire [10:0] fine_q;
+    reg  [40:0] fine_data;
+    wire [40:0] fine_q;
 
-    reg  [13:0] first_wr_addr;
-    wire [13:0] first_rd_addr;
-    reg         first_write;
-    reg  [9:0]  first_data;
-    wire [9:0]  first_q;
+    reg  [9:0]  loc_addr;
+    reg         loc_write;
+    reg  [16:0] loc_data;
+    wire [16:0] loc_q;
 
-    reg  [7:0]  map_wr_addr;
-    wire [7:0]  map_rd_addr;
-    reg         map_write;
-    reg  [63:0] map_data;
-    wire [63:0] map_q;
+    reg         entry_write;
+    wire [44:0] entry_q;
 
-    sched_link_ram u_next (
+    sched_link_ram #(.WIDTH(10), .ADDR_WIDTH(10)) u_next (
         .clk       (clk),
-        .a_addr    (next_a_addr),
-        .a_wr_en   (next_a_write),
-        .a_wr_data (next_a_data),
-        .a_rd_data (next_q),
-        .b_addr    (next_b_addr),
-        .b_wr_en   (next_b_write),
-        .b_wr_data (next_b_data)
+        .a_addr    (enext_addr),
+        .a_wr_en   (enext_write),
+        .a_wr_data (enext_data),
+        .a_rd_data (enext_q),
+        .b_addr    (walk_address),
+        .b_wr_en   (1'b0),
+        .b_wr_data (10'd0),
+        .b_rd_data (walk_next_q)
     );
 
-    sched_link_ram u_prev (
-        .clk       (clk),
-        .a_addr    (prev_a_addr),
-        .a_wr_en   (prev_a_write),
-        .a_wr_data (prev_a_data),
-        .a_rd_data (prev_q),
-        .b_addr    (prev_b_addr),
-        .b_wr_en   (prev_b_write),
-        .b_wr_data (prev_b_data)
-    );
-
-    // Entry: list kind, list index, port, length, release gap, deadline
-    sched_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_info (
+    sched_ram #(.WIDTH(10), .ADDR_WIDTH(10)) u_prev (
         .clk     (clk),
-        .rd_addr (info_rd_addr),
-        .rd_data (info_q),
-        .wr_en   (info_write),
-        .wr_addr (info_wr_addr),
-        .wr_data (info_data)
+        .rd_addr (eprev_rd_addr),
+        .rd_data (eprev_q),
+        .wr_en   (eprev_write),
+        .wr_addr (eprev_wr_addr),
+        .wr_data (eprev_data)
     );
 
-    // Eligibility calendar, fine wheel: valid and first flow per granule
-    sched_ram #(.WIDTH(11), .ADDR_WIDTH(10)) u_fine (
+    // Fine wheel records, one per granule of the current and next slot
+    sched_ram #(.WIDTH(41), .ADDR_WIDTH(10)) u_fine (
         .clk     (clk),
         .rd_addr (fine_rd_addr),
         .rd_data (fine_q),
@@ -437,38 +365,50 @@ module scheduler (
         .wr_data (fine_data)
     );
 
-    // Deadline calendars: first flow per granule, port in the upper bits
-    sched_ram #(.WIDTH(10), .ADDR_WIDTH(14)) u_first (
-        .clk     (clk),
-        .rd_addr (first_rd_addr),
-        .rd_data (first_q),
-        .wr_en   (first_write),
-        .wr_addr (first_wr_addr),
-        .wr_data (first_data)
+    // Where each flow's entry is: {state, granule}. Port A takes the
+    // deadline calendar placements, port B the sequencer.
+    wire        placed_valid;
+    wire [9:0]  placed_flow;
+    wire [13:0] placed_granule;
+
+    sched_link_ram #(.WIDTH(17), .ADDR_WIDTH(10)) u_loc (
+        .clk       (clk),
+        .a_addr    (placed_flow),
+        .a_wr_en   (placed_valid),
+        .a_wr_data ({LOC_DEADLINE, placed_granule}),
+        .a_rd_data (),
+        .b_addr    (loc_addr),
+        .b_wr_en   (loc_write),
+        .b_wr_data (loc_data),
+        .b_rd_data (loc_q)
     );
 
-    // Deadline calendars: occupied granules, 64 per word
-    sched_ram #(.WIDTH(64), .ADDR_WIDTH(8)) u_map (
+    // Port, deadline and length of each entry, for the release walk
+    sched_ram #(.WIDTH(45), .ADDR_WIDTH(10)) u_entry (
         .clk     (clk),
-        .rd_addr (map_rd_addr),
-        .rd_data (map_q),
-        .wr_en   (map_write),
-        .wr_addr (map_wr_addr),
-        .wr_data (map_data)
+        .rd_addr (walk_address),
+        .rd_data (entry_q),
+        .wr_en   (entry_write),
+        .wr_addr (op_flow),
+        .wr_data ({op_port, op_deadline, op_length})
     );
 
-    wire [1:0]  info_kind     = info_q[71:70];
-    wire [11:0] info_index    = info_q[69:58];
-    wire [1:0]  info_port     = info_q[57:56];
-    wire [10:0] info_length   = info_q[55:45];
-    wire [12:0] info_gap      = info_q[44:32];
-    wire [31:0] info_deadline = info_q[31:0];
+    // Coarse wheel records, in distributed RAM
+    reg  [40:0] coarse_record [0:15];
+    reg  [3:0]  coarse_addr;
+    reg         coarse_write;
+    reg  [40:0] coarse_data;
+    wire [40:0] coarse_q = coarse_record[coarse_addr];
+
+    always @(posedge clk)
+        if (coarse_write)
+            coarse_record[coarse_addr] <= coarse_data;
 
     // =======================================================================
     // Sequencer state
     // =======================================================================
     (* fsm_encoding = "one-hot" *)
-    reg  [5:0]  state;
+    reg  [4:0]  state;
     reg  [9:0]  init_count;
     reg         init_last;
 
@@ -479,138 +419,938 @@ module scheduler (
     reg  [10:0] op_length;
     reg  [31:0] op_deadline;
     reg  [23:0] op_release;
-    reg  [12:0] op_gap;
+    reg         op_void;
+    reg         op_migrate;
+    reg  [1:0]  op_kind;
+    reg  [9:0]  op_index;
+    reg  [13:0] op_granule;
+    reg         exclusive;
+    reg         unlink_sent;
+    reg         unlink_finished;
+    reg         deadline_op;
+    reg         placed_seen;
+    reg  [13:0] placed_at;
+    reg         splice_resume;
+    reg  [4:0]  splice_return;
 
-    // Target list of a link
-    reg  [1:0]  target_kind;
-    reg  [11:0] target_index;
-    reg  [23:0] target_key;
-    reg  [63:0] target_bit;
-    reg  [9:0]  link_first;
+    // Record of an unlink and its neighbours of the flow, two before,
+    // one before, one behind and two behind
+    reg  [2:0]  record_source;
+    reg  [3:0]  record_index;
+    reg  [40:0] record;
+    reg  [9:0]  near_before, near_behind;
 
-    // Source list of an unlink
-    reg  [1:0]  unlink_kind;
-    reg  [1:0]  unlink_port;
-    reg  [11:0] unlink_index;
-    reg  [63:0] unlink_bit;
-    reg  [1:0]  unlink_return;
-    reg         unlink_candidate;
+    // Second NEXT write of a splice
+    reg  [9:0]  splice_address, splice_data;
 
-    // Search for the next occupied granule
-    reg  [63:0] search_word;
-    reg  [5:0]  search_bit;
-    reg  [5:0]  search_word_index;
-    reg  [63:0] search_masked;
-    reg         search_found;
-    reg  [63:0] summary_all;
-    reg  [63:0] summary_pick;
-    reg         summary_any;
-    reg  [11:0] search_granule;
-
-    // Eligibility calendar. Slot s of 512 granules is in the coarse wheel at
-    // s mod 16 until it is moved to the fine wheel, one slot ahead of the
-    // scan.
+    // Release pointer: the next granule of the fine wheel to be released.
+    // Slot s of 512 granules is in the coarse wheel at s mod 16 until it is
+    // moved to the fine wheel, one slot ahead of the pointer.
     reg  [23:0] release_pointer;
     reg         migrated;
-    reg  [15:0] coarse_valid;
-    reg  [9:0]  coarse_first  [0:15];
-    reg  [9:0]  coarse_source [0:15];
 
-    // Deadline calendars, per port
-    reg  [255:0] map_summary;
-    reg  [3:0]   cand_valid;
-    reg  [9:0]   cand_flow     [0:3];
-    reg  [23:0]  cand_key      [0:3];
-    reg  [31:0]  cand_deadline [0:3];
-    reg  [10:0]  cand_length   [0:3];
+    // Release lists: pending holds heads released while the walk is busy,
+    // in release order, and the walk takes it whole once its own list ends
+    reg  [40:0] pending;
 
     wire [23:0] now_granule = now[31:8];
-    reg  [3:0]  slot_next;
-    reg         scan_moved;
-    wire        idle        = (state == S_IDLE);
-
-    assign clearing = (state == S_INIT);
+    wire        idle        = (state == C_IDLE);
 
     // =======================================================================
     // Placement
     // =======================================================================
-    // In idle cycles the head at the FIFO output is placed, and the result is
-    // used in the next cycle if nothing moved in between. Otherwise the
-    // operation's own entry is placed.
-    wire        place_op       = (state == S_PLACE);
-    wire [23:0] place_release  = place_op ? op_release : stage_release;
-    wire [23:0] place_deadline = place_op ? op_deadline[31:8] : stage_deadline[31:8];
+    // The head at the FIFO output is placed while it waits, and an
+    // operation's own entry is placed in C_PLACE
+    wire        place_op      = (state == C_PLACE);
+    wire [23:0] place_release = place_op ? op_release : stage_release;
+    wire [1:0]  place_kind;
+    wire [9:0]  place_index;
+    wire [13:0] place_granule;
+
+    reg  [14:0] slot_plus_one, slot_plus_far;
+    reg  [23:0] key_low, key_high;
 
     // Deadline keys are kept between 256 granules before and 3,071 after the
-    // current granule. A head inserted into a deadline calendar lies at most
-    // P or W after its release, 3,013 granules at most, so the window leaves
-    // 768 granules (1.6 ms) of lateness before two keys could share an
-    // index in the 4,096-granule calendar.
-    reg  [23:0] key_low, key_high;
-    reg  [23:0] op_cand_key;
-    reg         op_busy;
-
-    wire [1:0]  place_kind;
-    wire [11:0] place_index;
-    wire [23:0] place_key;
-    reg  [1:0]  pre_kind;
-    reg  [11:0] pre_index;
-    reg  [23:0] pre_key;
-    reg         pre_ready;
-    reg         pre_quiet;
-
-    // A release or migration takes its port from the entry in the unlink
-    wire [1:0]  op_port_next = (state == S_UNLINK && (unlink_return == RET_RELEASE ||
-                                                     unlink_return == RET_MIGRATE)) ? info_port : op_port;
-
-    // Slots one and 17 ahead of the scan, for the placement's compares
-    reg  [14:0] slot_plus_one, slot_plus_far;
-
+    // current granule. A head released into a deadline calendar lies at most
+    // P or W before its deadline, 3,013 granules at most, so the window
+    // leaves 768 granules (1.6 ms) of lateness before two keys could share
+    // an index in the 4,096-granule calendar.
     always @(posedge clk) begin
         slot_plus_one <= release_pointer[23:9] + 15'd1;
         slot_plus_far <= release_pointer[23:9] + 15'd17;
-        key_low     <= now_granule - 24'd256;
-        key_high    <= now_granule + 24'd3071;
-        op_busy     <= cand_valid[op_port_next];
-        op_cand_key <= cand_key[op_port_next];
+        key_low       <= now_granule - 24'd256;
+        key_high      <= now_granule + 24'd3071;
     end
 
     sched_place u_place (
-        .clk              (clk),
-        .release_granule  (place_release),
-        .deadline_granule (place_deadline),
-        .release_pointer  (release_pointer),
-        .slot_plus_one    (slot_plus_one),
-        .slot_plus_far    (slot_plus_far),
-        .next_slot_fine   (migrated | (place_op & (unlink_return == RET_MIGRATE))),
-        .key_low          (key_low),
-        .key_high         (key_high),
-        .kind             (place_kind),
-        .index            (place_index),
-        .key              (place_key)
+        .clk             (clk),
+        .release_granule (place_release),
+        .release_pointer (release_pointer),
+        .slot_plus_one   (slot_plus_one),
+        .slot_plus_far   (slot_plus_far),
+        .next_slot_fine  (migrated | (place_op & op_migrate)),
+        .kind            (place_kind),
+        .index           (place_index),
+        .granule         (place_granule)
     );
 
-    // A released head always goes to its deadline calendar, so its key is
-    // clamped here from the entry read for the unlink, and the release skips
-    // the placement
-    reg  [23:0] release_granule, release_low, release_high;
-    reg         release_clamp_low, release_clamp_high;
+    // The result for the stage entry is used once the entry and the pointer
+    // have been stable for the cycle that the placement registers, and the
+    // cycle before it, in which the slot compares follow the pointer
+    wire        pointer_moving;
+    reg         pointer_moved;
+    reg         place_ready;
 
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            pointer_moved <= 1'b1;
+            place_ready   <= 1'b0;
+        end else begin
+            pointer_moved <= pointer_moving;
+            place_ready   <= stage_valid & ~stage_load & ~place_op & ~pointer_moving & ~pointer_moved;
+        end
+
+    // =======================================================================
+    // Deadline calendars
+    // =======================================================================
+    wire        walk_valid;
+    reg  [9:0]  walk_flow;
+
+    reg         ins_valid;
+    reg  [9:0]  ins_flow;
+    reg  [1:0]  ins_port;
+    reg  [23:0] ins_key;
+    reg  [31:0] ins_deadline;
+    reg  [10:0] ins_length;
+    wire        ins_idle;
+
+    wire        pop_ready;
+    wire        unlink_ready, unlink_done, deadline_quiet, deadline_clearing, refreshing;
+    wire        unlink_waiting = deadline_op & ~unlink_sent & ~op_void;
+    wire        unlink_start   = unlink_waiting & unlink_ready;
+    wire [3:0]  cand_valid, cand_ready;
+    wire [39:0] cand_flow_bits;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] release_above_low  = info_deadline[31:8] - key_low;
-    wire [23:0] release_below_high = key_high - info_deadline[31:8];
+    wire [95:0] cand_key_bits;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [127:0] cand_deadline_bits;
+    wire [43:0] cand_length_bits;
+    wire [35:0] cand_words_bits;
+    wire        start_grant;
+    wire [1:0]  go_port;
 
-    always @(posedge clk) begin
-        release_granule    <= info_deadline[31:8];
-        release_low        <= key_low;
-        release_high       <= key_high;
-        release_clamp_low  <= release_above_low[23];
-        release_clamp_high <= release_below_high[23];
+    sched_deadline u_deadline (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clearing       (deadline_clearing),
+        .ins_valid      (ins_valid),
+        .ins_flow       (ins_flow),
+        .ins_port       (ins_port),
+        .ins_key        (ins_key),
+        .ins_deadline   (ins_deadline),
+        .ins_length     (ins_length),
+        .ins_idle       (ins_idle),
+        .placed_valid   (placed_valid),
+        .placed_flow    (placed_flow),
+        .placed_granule (placed_granule),
+        .info_write     (entry_write),
+        .info_flow      (op_flow),
+        .info_deadline  (op_deadline),
+        .info_length    (op_length),
+        .pop_ready      (pop_ready),
+        .pop_start      (start_grant),
+        .pop_port       (go_port),
+        .unlink_ready   (unlink_ready),
+        .unlink_start   (unlink_start),
+        .unlink_waiting (unlink_waiting),
+        .unlink_flow    (op_flow),
+        .unlink_granule (op_granule),
+        .unlink_done    (unlink_done),
+        .quiet          (deadline_quiet),
+        .refreshing     (refreshing),
+        .cand_valid     (cand_valid),
+        .cand_ready     (cand_ready),
+        .cand_flow      (cand_flow_bits),
+        .cand_key       (cand_key_bits),
+        .cand_deadline  (cand_deadline_bits),
+        .cand_length    (cand_length_bits),
+        .cand_words     (cand_words_bits)
+    );
+
+    wire [9:0]  cand_flow     [0:3];
+    wire [31:0] cand_deadline [0:3];
+    wire [10:0] cand_length   [0:3];
+    wire [8:0]  cand_words    [0:3];
+    genvar      cand_port;
+    generate
+        for (cand_port = 0; cand_port < 4; cand_port = cand_port + 1) begin : g_cand
+            assign cand_flow[cand_port]     = cand_flow_bits[10 * cand_port +: 10];
+            assign cand_deadline[cand_port] = cand_deadline_bits[32 * cand_port +: 32];
+            assign cand_length[cand_port]   = cand_length_bits[11 * cand_port +: 11];
+            assign cand_words[cand_port]    = cand_words_bits[9 * cand_port +: 9];
+        end
+    endgenerate
+
+    // =======================================================================
+    // Release walk
+    // =======================================================================
+    // The walk list is read one flow per cycle: the first two from its
+    // record, and every later one from the NEXT read that its predecessor
+    // two places ahead issued. Up to two flows that are already known wait
+    // in ahead_first and ahead_second, while the walk stops or starts.
+    // A read is useful when its flow is not one of the last two.
+    reg         walk_list;
+    reg  [9:0]  ahead_first, ahead_second, walk_last, walk_last_prev;
+    reg  [1:0]  ahead_count;
+    reg         useful_one, useful_two;
+    wire        walk_pause;
+    wire        pending_busy;
+    wire        walk_drained = ~useful_one & ~useful_two;
+
+    wire        walk_from_ahead = walk_list & ~walk_pause & (ahead_count != 2'd0);
+    wire        walk_from_read  = walk_list & ~walk_pause & (ahead_count == 2'd0) & useful_two;
+    assign      walk_valid      = walk_from_ahead | walk_from_read;
+    always @* walk_flow = walk_from_ahead ? ahead_first : walk_next_q;
+    assign      walk_address    = walk_flow;
+
+    wire        walk_end  = walk_valid & (walk_flow == walk_last);
+    wire        walk_take = ~walk_list & pending[40] & ~pending_busy & ~walk_pause;
+
+    // Writes of the sequencer into the release lists
+    reg         pending_write, walk_write;
+    reg  [40:0] record_new;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_list      <= 1'b0;
+            ahead_first    <= 10'd0;
+            ahead_second   <= 10'd0;
+            ahead_count    <= 2'd0;
+            walk_last      <= 10'd0;
+            walk_last_prev <= 10'd0;
+            useful_one     <= 1'b0;
+            useful_two     <= 1'b0;
+            pending        <= 41'd0;
+        end else begin
+            useful_one <= walk_valid & ~walk_end & (walk_flow != walk_last_prev);
+            useful_two <= useful_one & ~walk_end;
+
+            if (walk_from_ahead) begin
+                ahead_first  <= (ahead_count == 2'd2) ? ahead_second : walk_next_q;
+                ahead_second <= walk_next_q;
+                ahead_count  <= ahead_count - 2'd1 + {1'b0, useful_two};
+            end else if (!walk_from_read && useful_two) begin
+                if (ahead_count == 2'd0)
+                    ahead_first <= walk_next_q;
+                else
+                    ahead_second <= walk_next_q;
+                ahead_count <= ahead_count + 2'd1;
+            end
+            if (walk_end) begin
+                walk_list   <= 1'b0;
+                ahead_count <= 2'd0;
+            end
+
+            if (walk_write) begin
+                walk_list      <= record_new[40];
+                ahead_first    <= record_new[39:30];
+                ahead_second   <= record_new[29:20];
+                ahead_count    <= ~record_new[40] ? 2'd0 :
+                                  (record_new[39:30] == record_new[19:10]) ? 2'd1 : 2'd2;
+                walk_last      <= record_new[19:10];
+                walk_last_prev <= record_new[9:0];
+            end else if (walk_take) begin
+                walk_list      <= 1'b1;
+                ahead_first    <= pending[39:30];
+                ahead_second   <= pending[29:20];
+                ahead_count    <= (pending[39:30] == pending[19:10]) ? 2'd1 : 2'd2;
+                walk_last      <= pending[19:10];
+                walk_last_prev <= pending[9:0];
+            end
+
+            if (pending_write)
+                pending <= record_new;
+            else if (walk_take)
+                pending <= 41'd0;
+        end
     end
 
-    wire [23:0] release_key = release_clamp_low  ? release_low  :
-                              release_clamp_high ? release_high : release_granule;
+    wire [40:0] walk_record = {walk_list, ahead_first, ahead_second, walk_last, walk_last_prev};
+
+    // Entry of each walked flow, and its deadline key kept within the window
+    reg         walk_one_valid, walk_two_valid;
+    reg  [9:0]  walk_one_flow, walk_two_flow;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] walk_above_low  = entry_q[42:19] - key_low;
+    wire [23:0] walk_below_high = key_high - entry_q[42:19];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_one_valid <= 1'b0;
+            walk_two_valid <= 1'b0;
+            ins_valid      <= 1'b0;
+        end else begin
+            walk_one_valid <= walk_valid;
+            walk_two_valid <= walk_one_valid;
+            ins_valid      <= walk_two_valid | inject;
+        end
+    end
+
+    always @(posedge clk) begin
+        walk_one_flow <= walk_flow;
+        walk_two_flow <= walk_one_flow;
+        if (inject) begin
+            ins_flow     <= op_flow;
+            ins_port     <= op_port;
+            ins_deadline <= op_deadline;
+            ins_length   <= op_length;
+            ins_key      <= op_above_low[23]  ? key_low  :
+                            op_below_high[23] ? key_high : op_deadline[31:8];
+        end else begin
+            ins_flow     <= walk_two_flow;
+            ins_port     <= entry_q[44:43];
+            ins_deadline <= entry_q[42:11];
+            ins_length   <= entry_q[10:0];
+            ins_key      <= walk_above_low[23]  ? key_low  :
+                            walk_below_high[23] ? key_high : entry_q[42:19];
+        end
+    end
+
+    wire        release_drained = walk_drained & ~walk_one_valid & ~walk_two_valid & ins_idle;
+
+    // =======================================================================
+    // Operation select
+    // =======================================================================
+    // The scan is due when the release pointer has reached the current
+    // granule. The last granule of a slot waits until the next slot has
+    // moved to the fine wheel.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] scan_lag = now_granule - release_pointer;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         scan_ready;
+    always @(posedge clk)
+        scan_ready <= ~scan_lag[23] & ~((release_pointer[8:0] == 9'h1FF) & ~migrated);
+
+    // A head of the flow offered a grant is dropped. The compare is made
+    // in the cycle itself, because drops are taken in any state.
+    wire        stage_of_grant     = (gr_valid | taken) & (gr_flow == stage_flow);
+    wire        stage_of_grant_now = stage_of_grant | (start_grant & (grant_flow == stage_flow));
+
+    wire stage_drop   = stage_valid & stage_settled & (stage_void | stage_of_grant);
+    wire head_go      = stage_valid & ~stage_drop & place_ready;
+    wire start_splice = idle & scan_ready & ~pointer_moved;
+
+    // A splice may also run while the sequencer waits for a drain or an
+    // unlink, and returns to the wait
+    wire unlink_over  = unlink_done | unlink_finished;
+    wire wait_splice  = scan_ready & ~pointer_moved &
+                        (((state == C_EXCL_DRAIN) & ~(release_drained & ~none_pending)) |
+                         ((state == C_EXCL_DEADLINE) & ~unlink_over & ~(op_void & ~unlink_sent)));
+    wire start_head   = idle & ~start_splice & head_go;
+    wire migrate_due  = idle & ~start_splice & ~head_go & ~migrated & ~pointer_moved;
+    wire [3:0]  slot_next = release_pointer[12:9] + 4'd1;
+
+    assign stage_pop = start_head | (stage_drop & ~start_head);
+
+    // The sequencer's operation is void once its flow is offered a grant
+    wire        op_of_grant = ((gr_valid | taken) & (gr_flow == op_flow)) |
+                              (start_grant & (grant_flow == op_flow));
+
+    // =======================================================================
+    // Decisions
+    // =======================================================================
+    // The pop of a grant leaves LOC of its flow to be written; it waits for
+    // a cycle in which the sequencer does not use the port, and a read in
+    // between sees it
+    reg         none_pending, none_written;
+    reg  [9:0]  none_flow, none_written_flow;
+    reg         loc_busy;
+    wire        none_now = none_pending & ~loc_busy;
+
+    wire        loc_cleared = (none_pending & (none_flow == op_flow)) |
+                              (none_written & (none_written_flow == op_flow));
+    wire [2:0]  loc_state   = loc_cleared ? LOC_NONE : placed_seen ? LOC_DEADLINE : loc_q[16:14];
+    wire [13:0] loc_granule = placed_seen ? placed_at : loc_q[13:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] loc_ahead   = loc_granule - release_pointer[13:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        loc_released = loc_ahead[13];
+
+    // Target record of an append, from the fine wheel, the coarse wheel or
+    // the pending list
+    wire [40:0] target = (op_kind == LIST_FINE)   ? fine_q :
+                         (op_kind == LIST_COARSE) ? coarse_q : pending;
+    wire        target_empty = ~target[40];
+    wire        target_one   = target[40] & (target[39:30] == target[19:10]);
+    wire [40:0] target_new   = target_empty ? {1'b1, op_flow, op_flow, op_flow, op_flow} :
+                               target_one   ? {1'b1, target[39:30], op_flow, op_flow, target[39:30]} :
+                                              {1'b1, target[39:20], op_flow, target[19:10]};
+
+    wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & (loc_state == LOC_NONE);
+    wire        place_commit = ((state == C_PLACE_COMMIT) & ~op_void) |
+                               ((state == C_EXCL_DEADLINE) & unlink_over & ~op_remove &
+                                (op_kind == LIST_PAST));
+    wire        append_now   = head_commit | place_commit;
+
+    // A released head goes straight to the deadline calendars while the
+    // walk is idle
+    wire        walk_idle    = ~walk_list & ~pending[40] & ~walk_valid & ~walk_one_valid & ~walk_two_valid;
+    wire        inject       = append_now & (op_kind == LIST_PAST) & walk_idle;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] op_above_low  = op_deadline[31:8] - key_low;
+    wire [23:0] op_below_high = key_high - op_deadline[31:8];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Unlink: a fine record arrives with the reads of the flow one before,
+    // and the flow's place in its list is found from it in the same cycle
+    wire [40:0] record_view  = (record_source == SOURCE_FINE) ? fine_q : record;
+    wire        record_one   = record_view[39:30] == record_view[19:10];
+    wire        found_first  = record_view[40] & (record_view[39:30] == op_flow);
+    wire        found_second = record_view[40] & ~record_one & (record_view[29:20] == op_flow);
+    wire        found_last   = record_view[40] & (record_view[19:10] == op_flow);
+    wire        found_prev   = record_view[40] & ~record_one & (record_view[9:0] == op_flow);
+    wire [9:0]  n1 = found_first ? record_view[29:20] : enext_q;
+
+    // Whether the flow is first is known before its fine record arrives,
+    // because PREV of the first flow of a fine list is the flow itself
+    wire        early_first  = (record_source == SOURCE_FINE) ? (near_before == op_flow)
+                                                              : (record[40] & (record[39:30] == op_flow));
+
+    always @* begin
+        if (found_first & found_last)
+            record_new = 41'd0;
+        else
+            record_new = {1'b1,
+                          found_first ? n1 : record_view[39:30],
+                          found_first ? near_behind : found_second ? n1 : record_view[29:20],
+                          found_last  ? near_before : record_view[19:10],
+                          found_last  ? eprev_q : found_prev ? near_before : record_view[9:0]};
+        if (state == C_SPLICE_JOIN)
+            record_new = ~pending[40] ? fine_q :
+                         {1'b1, pending[39:30],
+                          (pending[39:30] == pending[19:10]) ? fine_q[39:30] : pending[29:20],
+                          fine_q[19:10],
+                          (fine_q[39:30] == fine_q[19:10]) ? pending[19:10] : fine_q[9:0]};
+        else if (append_now)
+            record_new = target_new;
+    end
+
+    // Writes of the release lists. The walk does not take the pending list
+    // while a splice writes it.
+    always @* begin
+        pending_write = (append_now & (op_kind == LIST_PAST) & ~inject) |
+                        ((state == C_SPLICE_JOIN) & fine_q[40]) |
+                        ((state == C_UNLINK_FAR) & (record_source == SOURCE_PENDING));
+        walk_write    = (state == C_UNLINK_FAR) & (record_source == SOURCE_WALK);
+    end
+    assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) | pending_write;
+    assign walk_pause     = exclusive | (state == C_INIT);
+    assign pointer_moving = ((state == C_SPLICE_JOIN) | (state == C_INIT) |
+                             (migrate_due & ~coarse_q[40]));
+
+    // =======================================================================
+    // RAM control
+    // =======================================================================
+    always @* begin
+        enext_addr    = op_flow;
+        enext_write   = 1'b0;
+        enext_data    = op_flow;
+        eprev_rd_addr = op_flow;
+        eprev_write   = 1'b0;
+        eprev_wr_addr = op_flow;
+        eprev_data    = target[19:10];
+        fine_rd_addr  = place_index;
+        fine_write    = 1'b0;
+        fine_wr_addr  = op_index;
+        fine_data     = record_new;
+        loc_addr      = op_flow;
+        loc_write     = 1'b0;
+        loc_data      = {LOC_NONE, 14'd0};
+        loc_busy      = 1'b0;
+        coarse_addr   = op_index[3:0];
+        coarse_write  = 1'b0;
+        coarse_data   = record_new;
+        entry_write   = 1'b0;
+
+        case (state)
+            C_INIT: begin
+                fine_write   = 1'b1;
+                fine_wr_addr = init_count;
+                fine_data    = 41'd0;
+                loc_addr     = init_count;
+                loc_write    = 1'b1;
+                loc_busy     = 1'b1;
+                coarse_addr  = init_count[3:0];
+                coarse_write = 1'b1;
+                coarse_data  = 41'd0;
+            end
+
+            C_IDLE: begin
+                if (start_splice) begin
+                    fine_rd_addr = release_pointer[9:0];
+                end else if (start_head) begin
+                    // The links are read in case the entry must be unlinked
+                    loc_addr      = stage_flow;
+                    loc_busy      = 1'b1;
+                    enext_addr    = stage_flow;
+                    eprev_rd_addr = stage_flow;
+                end else if (migrate_due) begin
+                    coarse_addr = slot_next;
+                    enext_addr  = coarse_q[39:30];
+                    loc_addr    = coarse_q[39:30];
+                    loc_busy    = 1'b1;
+                end
+            end
+
+            // An unlink reads the links of the flow one before and its
+            // record, a commit overrides below
+            C_HEAD_CHECK: begin
+                loc_busy      = 1'b1;
+                enext_addr    = eprev_q;
+                eprev_rd_addr = eprev_q;
+                fine_rd_addr  = loc_granule[9:0];
+                coarse_addr   = loc_granule[12:9];
+            end
+
+            C_PLACE_COMMIT: loc_busy = 1'b1;
+
+            C_UNLINK_NEAR: begin
+                enext_addr    = eprev_q;
+                eprev_rd_addr = eprev_q;
+                fine_rd_addr  = op_granule[9:0];
+                coarse_addr   = record_index;
+            end
+
+            C_UNLINK_WAIT_FAR: begin
+                // One before now links to two behind. If the flow is among
+                // the last two, the link is not used.
+                enext_addr  = near_before;
+                enext_write = ~early_first;
+                enext_data  = near_behind;
+            end
+
+            C_UNLINK_FAR: begin
+                // Two before now links to one behind, which links back to
+                // one before, or to itself as the new first
+                enext_addr    = eprev_q;
+                enext_write   = ~found_first & ~found_second & ~found_last;
+                enext_data    = n1;
+                eprev_wr_addr = n1;
+                eprev_write   = ~found_last;
+                eprev_data    = found_first ? n1 : near_before;
+                fine_wr_addr  = op_granule[9:0];
+                fine_write    = (record_source == SOURCE_FINE);
+                coarse_addr   = record_index;
+                coarse_write  = (record_source == SOURCE_COARSE);
+                loc_write     = op_remove;
+                loc_busy      = op_remove;
+            end
+
+            C_EXCL_READ: loc_busy = 1'b1;
+
+            C_EXCL_DEADLINE: begin
+                loc_write = unlink_over & op_remove;
+                loc_busy  = unlink_over & op_remove;
+                if (wait_splice)
+                    fine_rd_addr = release_pointer[9:0];
+            end
+
+            C_EXCL_DRAIN: if (wait_splice) fine_rd_addr = release_pointer[9:0];
+
+            C_PLACE_TAKE: fine_rd_addr = place_index;
+
+            C_SPLICE_JOIN: begin
+                enext_addr    = pending[9:0];
+                enext_write   = pending[40] & (pending[39:30] != pending[19:10]);
+                enext_data    = fine_q[39:30];
+                eprev_wr_addr = fine_q[39:30];
+                eprev_write   = fine_q[40] & pending[40];
+                eprev_data    = pending[19:10];
+                fine_wr_addr  = release_pointer[9:0];
+                fine_write    = 1'b1;
+                fine_data     = 41'd0;
+            end
+
+            C_SPLICE_SECOND: begin
+                enext_addr  = splice_address;
+                enext_write = 1'b1;
+                enext_data  = splice_data;
+            end
+
+            C_MIGRATE_TAKE: begin
+                coarse_addr  = slot_next;
+                coarse_write = 1'b1;
+                coarse_data  = (record[39:30] == record[19:10]) ? 41'd0 :
+                               {1'b1, record[29:20], enext_q, record[19:0]};
+            end
+
+            default: ;
+        endcase
+
+        // Append: the old second last links to the flow, which links back
+        // to the old last
+        if (append_now) begin
+            enext_addr    = target[9:0];
+            enext_write   = ~target_empty & ~target_one;
+            enext_data    = op_flow;
+            eprev_wr_addr = op_flow;
+            eprev_write   = 1'b1;
+            eprev_data    = target_empty ? op_flow : target[19:10];
+            fine_wr_addr  = op_index;
+            fine_write    = (op_kind == LIST_FINE);
+            coarse_addr   = op_index[3:0];
+            coarse_write  = (op_kind == LIST_COARSE);
+            loc_write     = 1'b1;
+            loc_busy      = 1'b1;
+            loc_data      = {(op_kind == LIST_FINE)   ? LOC_FINE :
+                             (op_kind == LIST_COARSE) ? LOC_COARSE : LOC_PAST, op_granule};
+            entry_write   = ~op_migrate;
+        end
+
+        if (none_now & ~loc_busy) begin
+            loc_addr  = none_flow;
+            loc_write = 1'b1;
+            loc_data  = {LOC_NONE, 14'd0};
+        end
+    end
+
+    // =======================================================================
+    // Sequencer
+    // =======================================================================
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            none_pending      <= 1'b0;
+            none_written      <= 1'b0;
+            none_flow         <= 10'd0;
+            none_written_flow <= 10'd0;
+        end else begin
+            none_written      <= none_now;
+            none_written_flow <= none_flow;
+            if (start_grant) begin
+                none_pending <= 1'b1;
+                none_flow    <= grant_flow;
+            end else if (none_now) begin
+                none_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= C_INIT;
+            init_count      <= 10'd0;
+            init_last       <= 1'b0;
+            op_flow         <= 10'd0;
+            op_remove       <= 1'b0;
+            op_port         <= 2'd0;
+            op_length       <= 11'd0;
+            op_deadline     <= 32'd0;
+            op_release      <= 24'd0;
+            op_void         <= 1'b0;
+            op_migrate      <= 1'b0;
+            op_kind         <= LIST_PAST;
+            op_index        <= 10'd0;
+            op_granule      <= 14'd0;
+            exclusive       <= 1'b0;
+            unlink_sent     <= 1'b0;
+            unlink_finished <= 1'b0;
+            deadline_op     <= 1'b0;
+            placed_seen     <= 1'b0;
+            placed_at       <= 14'd0;
+            splice_resume   <= 1'b0;
+            splice_return   <= C_IDLE;
+            record_source   <= SOURCE_NONE;
+            record_index    <= 4'd0;
+            record          <= 41'd0;
+            near_before     <= 10'd0;
+            near_behind     <= 10'd0;
+            splice_address  <= 10'd0;
+            splice_data     <= 10'd0;
+            release_pointer <= 24'd0;
+            migrated        <= 1'b1;
+        end else begin
+            if (op_of_grant)
+                op_void <= 1'b1;
+            if (unlink_done && state != C_EXCL_DEADLINE)
+                unlink_finished <= 1'b1;
+            if (unlink_start)
+                unlink_sent <= 1'b1;
+
+            // The head's flow reaching a deadline calendar during its
+            // operation, which starts from idle
+            if (placed_valid && placed_flow == (idle ? stage_flow : op_flow) && (!idle || start_head)) begin
+                placed_seen <= 1'b1;
+                placed_at   <= placed_granule;
+            end else if (idle) begin
+                placed_seen <= 1'b0;
+            end
+
+            case (state)
+                // -----------------------------------------------------------
+                C_INIT: begin
+                    init_count <= init_count + 10'd1;
+                    init_last  <= (init_count == 10'd1022);
+                    if (init_last) begin
+                        state           <= C_IDLE;
+                        release_pointer <= now_granule;
+                        migrated        <= 1'b1;
+                    end
+                end
+
+                // -----------------------------------------------------------
+                C_IDLE: begin
+                    if (start_splice) begin
+                        state <= C_SPLICE_WAIT;
+                    end else if (start_head) begin
+                        op_flow     <= stage_flow;
+                        op_remove   <= stage_remove;
+                        op_port     <= stage_port;
+                        op_length   <= stage_length;
+                        op_deadline <= stage_deadline;
+                        op_release  <= stage_release;
+                        op_void     <= stage_of_grant_now;
+                        op_migrate  <= 1'b0;
+                        op_kind     <= place_kind;
+                        op_index    <= place_index;
+                        op_granule  <= place_granule;
+                        state       <= C_HEAD_WAIT;
+                    end else if (migrate_due) begin
+                        if (!coarse_q[40]) begin
+                            migrated <= 1'b1;
+                        end else begin
+                            op_flow    <= coarse_q[39:30];
+                            op_remove  <= 1'b0;
+                            op_void    <= 1'b0;
+                            op_migrate <= 1'b1;
+                            record     <= coarse_q;
+                            state      <= C_MIGRATE_WAIT;
+                        end
+                    end
+                end
+
+                // -----------------------------------------------------------
+                C_HEAD_WAIT: state <= C_HEAD_CHECK;
+
+                C_HEAD_CHECK: begin
+                    state <= C_IDLE;
+                    if (!op_void) begin
+                        case (loc_state)
+                            LOC_FINE: begin
+                                if (loc_released) begin
+                                    exclusive <= 1'b1;
+                                    state     <= C_EXCL_DRAIN;
+                                end else begin
+                                    record_source <= SOURCE_FINE;
+                                    op_granule    <= loc_granule;
+                                    near_before   <= eprev_q;
+                                    near_behind   <= enext_q;
+                                    state         <= C_UNLINK_WAIT_FAR;
+                                end
+                            end
+                            LOC_COARSE: begin
+                                record_source <= SOURCE_COARSE;
+                                record_index  <= loc_granule[12:9];
+                                record        <= coarse_q;
+                                near_before   <= eprev_q;
+                                near_behind   <= enext_q;
+                                state         <= C_UNLINK_WAIT_FAR;
+                            end
+                            LOC_PAST: begin
+                                exclusive <= 1'b1;
+                                state     <= C_EXCL_DRAIN;
+                            end
+                            // The walk stops, and the unlink waits until the
+                            // heads taken from it are in the calendars
+                            LOC_DEADLINE: begin
+                                exclusive   <= 1'b1;
+                                deadline_op <= 1'b1;
+                                op_granule  <= loc_granule;
+                                unlink_sent <= 1'b0;
+                                state       <= C_EXCL_DEADLINE;
+                            end
+                            default: ;
+                        endcase
+                    end
+                end
+
+                // -----------------------------------------------------------
+                // The walk stops and every head already taken from it
+                // reaches its deadline calendar before the entry is looked
+                // up again
+                C_EXCL_DRAIN: begin
+                    if (wait_splice) begin
+                        splice_resume <= 1'b1;
+                        splice_return <= C_EXCL_DRAIN;
+                        state         <= C_SPLICE_WAIT;
+                    end else if (placed_seen && !op_void) begin
+                        op_granule  <= placed_at;
+                        deadline_op <= 1'b1;
+                        unlink_sent <= 1'b0;
+                        state       <= C_EXCL_DEADLINE;
+                    end else if (release_drained && !none_pending) begin
+                        state <= C_EXCL_READ;
+                    end
+                end
+                C_EXCL_READ:  state <= C_EXCL_WAIT;
+                C_EXCL_WAIT:  state <= C_EXCL_CHECK;
+
+                C_EXCL_CHECK: begin
+                    if (op_void) begin
+                        exclusive <= 1'b0;
+                        state     <= C_IDLE;
+                    end else begin
+                        case (loc_state)
+                            LOC_DEADLINE: begin
+                                op_granule  <= loc_granule;
+                                deadline_op <= 1'b1;
+                                unlink_sent <= 1'b0;
+                                state       <= C_EXCL_DEADLINE;
+                            end
+                            LOC_FINE, LOC_PAST: begin
+                                // The head waits in one of the release lists
+                                // or in the fine wheel
+                                if (loc_state == LOC_FINE && !loc_released) begin
+                                    record_source <= SOURCE_FINE;
+                                    op_granule    <= loc_granule;
+                                    exclusive     <= 1'b0;
+                                end else if (pending[40] && (pending[39:30] == op_flow || pending[29:20] == op_flow ||
+                                                             pending[19:10] == op_flow || pending[9:0] == op_flow)) begin
+                                    record_source <= SOURCE_PENDING;
+                                    record        <= pending;
+                                end else if (walk_list && (ahead_first == op_flow || ahead_second == op_flow ||
+                                                           walk_last == op_flow || walk_last_prev == op_flow)) begin
+                                    record_source <= SOURCE_WALK;
+                                    record        <= walk_record;
+                                end else begin
+                                    record_source <= SOURCE_NONE;
+                                    record        <= 41'd0;
+                                end
+                                state <= C_UNLINK_READ;
+                            end
+                            LOC_COARSE: begin
+                                record_source <= SOURCE_COARSE;
+                                record_index  <= loc_granule[12:9];
+                                exclusive     <= 1'b0;
+                                state         <= C_UNLINK_READ;
+                            end
+                            default: begin
+                                exclusive <= 1'b0;
+                                state     <= op_remove ? C_IDLE : C_PLACE;
+                            end
+                        endcase
+                    end
+                end
+
+                C_EXCL_DEADLINE: begin
+                    if (op_void && !unlink_sent && !unlink_start) begin
+                        exclusive   <= 1'b0;
+                        deadline_op <= 1'b0;
+                        state       <= C_IDLE;
+                    end else if (unlink_over) begin
+                        exclusive       <= 1'b0;
+                        deadline_op     <= 1'b0;
+                        unlink_finished <= 1'b0;
+                        state           <= (op_remove || op_kind == LIST_PAST) ? C_IDLE : C_PLACE;
+                    end else if (wait_splice) begin
+                        splice_resume <= 1'b1;
+                        splice_return <= C_EXCL_DEADLINE;
+                        state         <= C_SPLICE_WAIT;
+                    end
+                end
+
+                // -----------------------------------------------------------
+                // Unlink from a list: reads of the flow's own links, then of
+                // the flow one before it, then the writes
+                C_UNLINK_READ: state <= C_UNLINK_WAIT;
+                C_UNLINK_WAIT: state <= C_UNLINK_NEAR;
+
+                C_UNLINK_NEAR: begin
+                    if (record_source == SOURCE_COARSE)
+                        record <= coarse_q;
+                    near_before <= eprev_q;
+                    near_behind <= enext_q;
+                    state       <= C_UNLINK_WAIT_FAR;
+                end
+
+                C_UNLINK_WAIT_FAR: state <= C_UNLINK_FAR;
+
+                C_UNLINK_FAR: begin
+                    exclusive <= 1'b0;
+                    state     <= op_remove ? C_IDLE : C_PLACE;
+                end
+
+                // -----------------------------------------------------------
+                C_PLACE:      state <= C_PLACE_TAKE;
+
+                C_PLACE_TAKE: begin
+                    op_kind    <= place_kind;
+                    op_index   <= place_index;
+                    op_granule <= place_granule;
+                    state      <= C_PLACE_WAIT;
+                end
+
+                C_PLACE_WAIT:   state <= C_PLACE_COMMIT;
+                C_PLACE_COMMIT: state <= C_IDLE;
+
+                // -----------------------------------------------------------
+                // The fine list of the pointer joins the pending list. When
+                // both hold two or more, the old last links to the new
+                // second in a second cycle.
+                C_SPLICE_WAIT: state <= C_SPLICE_JOIN;
+
+                C_SPLICE_JOIN: begin
+                    release_pointer <= release_pointer + 24'd1;
+                    if (release_pointer[8:0] == 9'h1FF)
+                        migrated <= 1'b0;
+                    splice_address <= pending[19:10];
+                    splice_data    <= fine_q[29:20];
+                    if (fine_q[40] && pending[40] && fine_q[39:30] != fine_q[19:10]) begin
+                        state <= C_SPLICE_SECOND;
+                    end else begin
+                        splice_resume <= 1'b0;
+                        state         <= splice_resume ? splice_return : C_IDLE;
+                    end
+                end
+
+                C_SPLICE_SECOND: begin
+                    splice_resume <= 1'b0;
+                    state         <= splice_resume ? splice_return : C_IDLE;
+                end
+
+                // -----------------------------------------------------------
+                // The first head of the next slot's coarse list is placed
+                // again, now with the fine wheel open to that slot
+                C_MIGRATE_WAIT: state <= C_MIGRATE_TAKE;
+
+                C_MIGRATE_TAKE: begin
+                    op_release <= release_pointer +
+                                  {10'd0, loc_q[13:0] - release_pointer[13:0]};
+                    state      <= C_PLACE;
+                end
+
+                default: state <= C_IDLE;
+            endcase
+        end
+    end
+
+    assign clearing = (state == C_INIT) | deadline_clearing;
+
+`ifndef SYNTHESIS
+    // PREV of the first flow of a fine list is the flow itself
+    always @(posedge clk)
+        if (state == C_UNLINK_FAR && record_source == SOURCE_FINE && found_first != early_first)
+            $display("%t scheduler: flow %0d found first %0d in its record, %0d from PREV", $time,
+                     op_flow, found_first, early_first);
+`endif
+
+    // Everything placed and every release finished, for the benches
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire settled = idle & ~stage_valid & ~fifo_any & ~walk_list & ~pending[40] & release_drained &
+                   ~walk_one_valid & deadline_quiet & ~none_pending;
+    /* verilator lint_on UNUSEDSIGNAL */
+
 
     // =======================================================================
     // Arbiter
@@ -621,7 +1361,7 @@ module scheduler (
     reg  [5:0]  later;
     reg  [3:0]  winner;
     reg  [1:0]  arb_port;
-    reg         arb_any;
+
     reg  [2:0]  quiet;
     reg  [6:0]  outstanding;
     reg  [9:0]  granted_words;
@@ -652,12 +1392,9 @@ module scheduler (
     wire [3:0]  level_one = cand_valid & cap_credit & (guaranteed_credit | due);
     wire [3:0]  level_two = cand_valid & cap_credit;
     reg  [3:0]  eligible;
-    reg         eligible_first;
 
-    always @(posedge clk) begin
-        eligible       <= (level_one != 4'd0) ? level_one : level_two;
-        eligible_first <= (level_one != 4'd0);
-    end
+    always @(posedge clk)
+        eligible <= (level_one != 4'd0) ? level_one : level_two;
 
     always @* begin
         winner[0] = eligible[0] & (~eligible[1] | ~later[0]) & (~eligible[2] | ~later[1]) &
@@ -671,899 +1408,55 @@ module scheduler (
     end
 
     wire [1:0]  winner_port = winner[0] ? 2'd0 : winner[1] ? 2'd1 : winner[2] ? 2'd2 : 2'd3;
-    reg  [9:0]  arb_flow;
-    reg  [11:0] arb_index;
-    reg         arb_first;
-    reg         arb_room;
 
-    // The winner is registered once more beside grant_go, so that a grant
-    // takes the port whose room was tested. The winner can change in any
-    // cycle with the bucket credits.
-    reg  [1:0]  go_port;
-    reg  [9:0]  go_flow;
-    reg  [11:0] go_index;
-    reg         go_first;
-
-    // Encapsulated words of each candidate, a header and the frame words,
-    // registered
-    reg  [8:0]  cand_words [0:3];
-    genvar      word_port;
-    generate
-        for (word_port = 0; word_port < 4; word_port = word_port + 1) begin : g_words
-            wire [8:0] frame_words = cand_length[word_port][10:3] + {7'd0, |cand_length[word_port][2:0]};
-            always @(posedge clk)
-                cand_words[word_port] <= frame_words + 9'd1;
-        end
-    endgenerate
-
+    // The grant takes the winner's candidate as it stands when the grant
+    // starts, and checks its room and readiness again then, because a
+    // candidate can change in any cycle while a release runs
     always @(posedge clk) begin
-        later     <= {pair_23[31], pair_13[31], pair_12[31], pair_03[31], pair_02[31], pair_01[31]};
-        arb_any   <= (winner != 4'd0);
-        arb_port  <= winner_port;
-        arb_flow  <= ({10{winner[0]}} & cand_flow[0]) | ({10{winner[1]}} & cand_flow[1]) |
-                     ({10{winner[2]}} & cand_flow[2]) | ({10{winner[3]}} & cand_flow[3]);
-        arb_index <= ({12{winner[0]}} & cand_key[0][11:0]) | ({12{winner[1]}} & cand_key[1][11:0]) |
-                     ({12{winner[2]}} & cand_key[2][11:0]) | ({12{winner[3]}} & cand_key[3][11:0]);
-        arb_first <= eligible_first;
-        arb_room  <= |(winner & grant_room);
-        go_port   <= arb_port;
-        go_flow   <= arb_flow;
-        go_index  <= arb_index;
-        go_first  <= arb_first;
+        later    <= {pair_23[31], pair_13[31], pair_12[31], pair_03[31], pair_02[31], pair_01[31]};
+        arb_port <= winner_port;
     end
 
-    // =======================================================================
-    // Operation select
-    // =======================================================================
-    // A grant needs four idle cycles without a grant in flight, so that the
-    // registered arbitration matches the candidates and the bucket charges.
-    // The scan is due when the release pointer has reached the current
-    // granule, registered, and not decided in the cycle after the pointer
-    // moved
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] scan_lag = now_granule - release_pointer;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg         scan_due;
-    always @(posedge clk)
-        scan_due <= ~scan_lag[23];
-
-    // Flow comparisons for the stage entry, one cycle old. The stage and the
-    // operation registers are stable for longer than that when they count.
-    reg  stage_of_grant, stage_of_op, stage_port_busy, stage_fine_busy;
-    always @(posedge clk) begin
-        stage_of_grant  <= (stage_flow == gr_flow);
-        stage_of_op     <= (stage_flow == op_flow);
-        stage_port_busy <= (stage_port == op_port) & (target_kind == LIST_DEADLINE);
-        stage_fine_busy <= (stage_release[9:0] == target_index[9:0]) & (target_kind == LIST_FINE);
-    end
-
-    wire stage_drop    = stage_valid & stage_settled & (stage_void | ((gr_valid | taken) & stage_of_grant));
-    reg  grant_go;
+    // A grant needs four cycles without a grant in flight, so that the
+    // registered arbitration follows the bucket charges, and two cycles
+    // without a candidate being replaced, so that it follows every port's
+    // candidate
+    reg         grant_go;
+    reg  [1:0]  refresh_quiet;
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            grant_go <= 1'b0;
-        else
-            grant_go <= arb_any & (quiet == 3'd4) & ~gr_valid & ~start_grant & arb_room;
-    wire head_go       = stage_valid & ~stage_drop & pre_ready;
-    wire scan_blocked  = (release_pointer[8:0] == 9'h1FF) & ~migrated;
-    // The scan and migration conditions are registered as well, so a move of
-    // the scan blocks decisions for two cycles and a change of a coarse list
-    // for one
-    reg  scan_ready, scan_moved_before, coarse_next_valid, coarse_changed;
-    always @(posedge clk) begin
-        scan_ready        <= scan_due & ~scan_blocked;
-        scan_moved_before <= scan_moved;
-        coarse_next_valid <= coarse_valid[slot_next];
-        coarse_changed    <= (link_empty_now & (target_kind == LIST_COARSE)) |
-                             (unlink_now & (unlink_kind == LIST_COARSE));
-    end
-    wire scan_settling = scan_moved | scan_moved_before;
-
-    wire scan_go       = scan_ready & ~scan_settling;
-
-    wire start_grant   = idle & grant_go;
-    wire start_head    = idle & ~grant_go & head_go;
-    wire start_drop    = idle & ~grant_go & stage_drop;
-    wire idle_free     = idle & ~grant_go & ~stage_valid;
-    wire start_scan    = idle_free & scan_go;
-    // The next slot and the scan due flag are registers, one cycle behind the
-    // scan position
-    wire migrate_due   = idle_free & ~scan_go & ~migrated & ~scan_settling & ~coarse_changed;
-    wire start_migrate = migrate_due & coarse_next_valid;
-    wire mark_migrated = migrate_due & ~coarse_next_valid;
-
-    // The next head may start in the tail write of an insert, unless it is
-    // the same flow, a grant is waiting, or the insert can still change the
-    // candidate of the head's port. A head whose release granule is the fine
-    // list being linked waits too, because its read of the list head meets
-    // the write that fills an empty list and returns the old contents.
-    wire grant_wanted  = arb_any & ~gr_valid & arb_room;
-    wire link_last     = (state == S_TAIL_WRITE) | ((state == S_TAIL_WAIT) & target_was_empty);
-    wire link_reads    = (state == S_TAIL_WRITE) | (state == S_TAIL_WAIT);
-    wire start_overlap = link_last & head_go & ~grant_wanted & ~stage_of_op & ~stage_port_busy &
-                         ~stage_fine_busy;
-    wire start_any_head = start_head | start_overlap;
-
-    assign stage_pop = start_any_head | start_drop;
-
-    // The placement takes two cycles. Its result for the stage entry is used
-    // once two cycles have passed without a change of the entry or the scan
-    // position. The pointer moves at the end of the scan check, so that cycle
-    // counts as a change as well as the one after it. Without it a head that
-    // arrives during the release scan of its own granule is linked into that
-    // granule after the scan has left it, and is never released. A move of
-    // the key window by one granule meanwhile changes nothing for a valid
-    // head.
-    wire place_quiet = stage_valid & ~stage_load & ~stage_pop & ~scan_moved & ~place_op &
-                       (state != S_SCAN_CHECK);
-
-    wire [9:0]  grant_flow  = go_flow;
-    wire [11:0] grant_index = go_index;
-
-    // One-hot masks of the target and unlink granules in their map words,
-    // a cycle behind the indices, which are set two cycles before their use
-    always @(posedge clk) begin
-        target_bit <= bit_of(target_index[5:0]);
-        unlink_bit <= bit_of(unlink_index[5:0]);
-    end
-
-    // =======================================================================
-    // Link and unlink decisions
-    // =======================================================================
-    // Two read copies of the coarse heads: one for the link target and one
-    // for the list an unlink starts from, captured when the unlink starts
-    // The head of the target's coarse list, a cycle behind the target
-    reg  [9:0]  coarse_q;
-    always @(posedge clk)
-        coarse_q <= coarse_first[target_index[3:0]];
-    wire [9:0]  coarse_source_q = coarse_source[(state == S_HEAD_CHECK) ? info_index[3:0] : slot_next];
-    reg  [9:0]  coarse_head;
-
-    always @(posedge clk) begin
-        slot_next       <= release_pointer[12:9] + 4'd1;
-        // The release pointer or the migrated flag changed in the last cycle
-        scan_moved      <= (state == S_SCAN_CHECK) | mark_migrated | (state == S_INIT);
-        if (state == S_HEAD_CHECK || state == S_MIGRATE_START)
-            coarse_head <= coarse_source_q;
-    end
-
-    reg         target_empty;
-    reg  [9:0]  target_first;
-    always @* begin
-        case (target_kind)
-            LIST_FINE: begin
-                target_empty = ~fine_q[10];
-                target_first = fine_q[9:0];
-            end
-            LIST_COARSE: begin
-                target_empty = ~coarse_valid[target_index[3:0]];
-                target_first = coarse_q;
-            end
-            default: begin
-                target_empty = 1'b1;
-                target_first = first_q;
-            end
-        endcase
-    end
-
-    wire [71:0] link_entry = {target_kind, target_index, op_port, op_length, op_gap, op_deadline};
-
-    reg  [9:0]  unlink_first;
-    always @* begin
-        case (unlink_kind)
-            LIST_FINE:   unlink_first = fine_q[9:0];
-            LIST_COARSE: unlink_first = coarse_head;
-            default:     unlink_first = first_q;
-        endcase
-    end
-
-    // Which candidates are the operation's flow, registered
-    reg  [3:0]  cand_is_op;
-    integer     g;
-    always @(posedge clk)
-        for (g = 0; g < 4; g = g + 1)
-            cand_is_op[g] <= (cand_flow[g] == op_flow);
-
-    // The reads of an unlink are tested and kept in one cycle, and the
-    // writes follow in the next. The flow of a new candidate, from the unlink
-    // or from the search, is kept for its entry read.
-    reg         unlink_alone;
-    reg         unlink_is_head;
-    reg  [63:0] unlink_word;
-    reg  [9:0]  unlink_next;
-    reg  [9:0]  unlink_after;
-    reg  [9:0]  unlink_before;
-    reg  [9:0]  cand_read_flow;
-    wire        unlink_now = (state == S_UNLINK);
-
-    always @(posedge clk)
-        if (state == S_UNLINK)
-            cand_read_flow <= unlink_next;
-        else if (state == S_FIRST_LOAD)
-            cand_read_flow <= first_q;
-
-    always @(posedge clk) begin
-        if (state == S_UNLINK_TEST) begin
-            unlink_alone   <= (next_q == op_flow);
-            unlink_is_head <= (unlink_first == op_flow);
-            unlink_word    <= map_q & ~unlink_bit;
-            unlink_next    <= (first_q == op_flow) ? next_q : first_q;
-            unlink_after   <= next_q;
-            unlink_before  <= prev_q;
+        if (!rst_n) begin
+            grant_go      <= 1'b0;
+            refresh_quiet <= 2'd0;
+        end else begin
+            grant_go      <= (winner != 4'd0) & (quiet == 3'd4) & (refresh_quiet == 2'd2) &
+                             ~gr_valid & ~start_grant & ~grant_taken & |(winner & grant_room);
+            refresh_quiet <= refreshing ? 2'd0 : (refresh_quiet == 2'd2) ? 2'd2 : refresh_quiet + 2'd1;
         end
-    end
-    wire        present        = (info_kind != LIST_NONE);
+    assign      go_port = arb_port;
 
-    // The tail of the target list is read in any case, and an empty target
-    // is written one cycle later from the registered test
-    // The occupancy of a deadline granule, from its map word, is registered
-    // in the check
-    reg         target_was_empty;
-    wire        target_occupied = |(map_q & target_bit);
-    wire        target_empty_now = (target_kind == LIST_DEADLINE) ? ~target_occupied : target_empty;
-    wire        link_now       = (state == S_HEAD_CHECK & ~present & ~op_remove) | (state == S_LINK_CHECK);
-    wire        link_empty_now = (state == S_TAIL_WAIT) & target_was_empty;
-    wire        link_done      = link_empty_now | (state == S_TAIL_WRITE);
-    wire        link_deadline  = link_done & (target_kind == LIST_DEADLINE);
-
-    // Occupied words of the deadline calendars
-    reg         summary_set;
-    reg  [7:0]  summary_set_index;
-    // A word that a link fills is marked one cycle later, before any search
-    // can read it. A word that an unlink empties is cleared one cycle later;
-    // the search, which may read the summary in that cycle, masks it.
-    reg         summary_clear;
-    reg  [7:0]  summary_clear_index;
-    wire [7:0]  summary_index  = summary_clear ? summary_clear_index : summary_set_index;
-    wire [63:0] summary_word_hit;
-    wire [63:0] summary_word   = map_summary[64 * unlink_port +: 64] &
-                                 ~((summary_clear && summary_clear_index[7:6] == unlink_port) ?
-                                   summary_word_hit : 64'd0);
+    wire [9:0]  grant_flow = cand_flow[go_port];
+    assign      start_grant = grant_go & pop_ready & cand_ready[go_port] & grant_room[go_port] &
+                              ~none_pending;
+    assign      gr_deadline = grant_deadline[23:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            summary_clear       <= 1'b0;
-            summary_clear_index <= 8'd0;
-            summary_set         <= 1'b0;
-            summary_set_index   <= 8'd0;
+            gr_valid <= 1'b0;
+            gr_flow  <= 10'd0;
+            quiet    <= 3'd0;
         end else begin
-            summary_set         <= link_empty_now & (target_kind == LIST_DEADLINE);
-            summary_set_index   <= {op_port, target_index[11:6]};
-            summary_clear       <= unlink_now & (unlink_kind == LIST_DEADLINE) & unlink_alone &
-                                   (unlink_word == 64'd0);
-            summary_clear_index <= {unlink_port, unlink_index[11:6]};
-        end
-    end
-
-    // =======================================================================
-    // RAM control
-    // =======================================================================
-    always @* begin
-        next_a_addr  = op_flow;    next_a_write = 1'b0; next_a_data = op_flow;
-        next_b_addr  = op_flow;    next_b_write = 1'b0; next_b_data = link_first;
-        prev_a_addr  = op_flow;    prev_a_write = 1'b0; prev_a_data = op_flow;
-        prev_b_addr  = link_first; prev_b_write = 1'b0; prev_b_data = op_flow;
-        info_rd_addr = op_flow;    info_wr_addr = op_flow; info_write = 1'b0; info_data = link_entry;
-        fine_rd_addr = target_index[9:0]; fine_wr_addr = target_index[9:0];
-        fine_write   = 1'b0;       fine_data = {1'b1, op_flow};
-        first_wr_addr = {op_port, target_index};
-        first_write  = 1'b0;       first_data = op_flow;
-        map_wr_addr  = {op_port, target_index[11:6]};
-        map_write    = 1'b0;       map_data = map_q | target_bit;
-
-        case (state)
-            S_INIT: begin
-                info_wr_addr = init_count;
-                info_write   = 1'b1;
-                info_data    = 72'd0;
-                fine_wr_addr = init_count;
-                fine_write   = 1'b1;
-                fine_data    = 11'd0;
-                map_wr_addr  = init_count[7:0];
-                map_write    = 1'b1;
-                map_data     = 64'd0;
-            end
-
-            // Reads have no effect, so idle issues those of every operation
-            // it may start, chosen by registered conditions only
-            S_IDLE: begin
-                next_a_addr   = grant_flow;
-                prev_a_addr   = grant_flow;
-                info_rd_addr  = stage_flow;
-                fine_rd_addr  = stage_valid ? pre_index[9:0] : release_pointer[9:0];
-            end
-
-            S_SCAN_READ: begin
-                fine_rd_addr = release_pointer[9:0];
-            end
-
-            // Only an unlink uses these reads
-            S_HEAD_CHECK: begin
-                fine_rd_addr  = info_index[9:0];
-            end
-
-            S_TAIL_WRITE: begin
-                next_a_addr  = prev_q;     next_a_write = 1'b1; next_a_data = op_flow;
-                next_b_write = 1'b1;
-                prev_a_write = 1'b1;       prev_a_data  = prev_q;
-                prev_b_write = 1'b1;
-                info_write   = 1'b1;
-            end
-
-            S_UNLINK: begin
-                if (!unlink_alone) begin
-                    next_a_addr  = unlink_before; next_a_write = 1'b1; next_a_data = unlink_after;
-                    prev_a_addr  = unlink_after;  prev_a_write = 1'b1; prev_a_data = unlink_before;
-                end
-                if (unlink_return == RET_HEAD || unlink_return == RET_GRANT) begin
-                    info_write = 1'b1;
-                    info_data  = 72'd0;
-                end
-                case (unlink_kind)
-                    LIST_FINE: begin
-                        fine_wr_addr = unlink_index[9:0];
-                        fine_write   = unlink_alone | unlink_is_head;
-                        fine_data    = {~unlink_alone, unlink_after};
-                    end
-                    LIST_DEADLINE: begin
-                        first_wr_addr = {unlink_port, unlink_index};
-                        first_write   = ~unlink_alone & unlink_is_head;
-                        first_data    = unlink_after;
-                        map_wr_addr   = {unlink_port, unlink_index[11:6]};
-                        map_write     = unlink_alone;
-                        map_data      = unlink_word;
-                    end
-                    default: ;
-                endcase
-            end
-
-            // The new candidate's entry, from either source, is read here
-            S_CAND_READ: begin
-                info_rd_addr = cand_read_flow;
-            end
-
-            default: ;
-        endcase
-
-        // Reads of a head that may start in the last cycle of a link. They
-        // are issued in both link cycles, because a read in the first is
-        // never used, and this keeps the address select short.
-        if (link_reads) begin
-            info_rd_addr  = stage_flow;
-            fine_rd_addr  = pre_index[9:0];
-        end
-
-        // Link writes, the same for every caller
-        if (link_empty_now) begin
-            next_a_write = 1'b1;
-            prev_a_write = 1'b1;
-            info_write   = 1'b1;
-            case (target_kind)
-                LIST_FINE:     fine_write = 1'b1;
-                LIST_DEADLINE: begin
-                    first_write = 1'b1;
-                    map_write   = 1'b1;
-                end
-                default: ;
-            endcase
-        end
-        if (link_now)
-            prev_a_addr = target_first;
-    end
-
-    // First-flow and map read addresses, as a flat select on the one-hot
-    // state. They reach every block RAM of their tables, so the select is
-    // kept flat and apart, and the granule of a grant, read in its start
-    // cycle, comes last.
-    wire       read_stage  = idle | link_reads;
-    wire       read_info   = (state == S_HEAD_CHECK);
-    wire       read_search = (state == S_FIRST_READ);
-    wire       read_map    = (state == S_MAP_READ);
-
-    (* keep *) wire [13:0] first_read_kept = read_stage  ? {stage_port, pre_index} :
-                                             read_info   ? {info_port, info_index} :
-                                             read_search ? {unlink_port, search_granule} :
-                                                           {op_port, target_index};
-    (* keep *) wire [7:0]  map_read_kept   = read_stage  ? {stage_port, pre_index[11:6]} :
-                                             read_info   ? {info_port, info_index[11:6]} :
-                                             read_map    ? {unlink_port, search_word_index} :
-                                                           {op_port, target_index[11:6]};
-
-    assign first_rd_addr = start_grant ? {go_port, grant_index} : first_read_kept;
-    assign map_rd_addr   = start_grant ? {go_port, grant_index[11:6]} : map_read_kept;
-
-    // Coarse wheel heads
-    wire       coarse_write   = (link_empty_now & (target_kind == LIST_COARSE)) |
-                                (unlink_now & (unlink_kind == LIST_COARSE) & ~unlink_alone & unlink_is_head);
-    wire [3:0] coarse_address = unlink_now ? unlink_index[3:0] : target_index[3:0];
-    wire [9:0] coarse_data    = unlink_now ? unlink_after : op_flow;
-
-    always @(posedge clk) begin
-        if (coarse_write) begin
-            coarse_first[coarse_address]  <= coarse_data;
-            coarse_source[coarse_address] <= coarse_data;
-        end
-    end
-
-    // One mask and one priority encoder serve the steps of the search
-    wire [63:0] search_above  = above(state == S_SEARCH ? search_bit : search_word_index);
-    reg  [63:0] summary_above;
-    // The lowest set bit is isolated with the carry chain in one cycle and
-    // encoded in the next
-    wire [63:0] lowest_input  = (state == S_SEARCH_WORD) ? summary_pick : search_masked;
-    reg  [63:0] lowest_bit;
-    always @(posedge clk)
-        lowest_bit <= lowest_input & (~lowest_input + 64'd1);
-    wire [5:0]  search_lowest = index_of(lowest_bit);
-
-    // Occupied words, one enable per bit from the port and word decodes
-    assign summary_word_hit = bit_of(summary_index[5:0]);
-    genvar word;
-    generate
-        for (word = 0; word < 256; word = word + 1) begin : g_summary
-            localparam integer WORD_PORT = word / 64;
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    map_summary[word] <= 1'b0;
-                else if ((summary_set | summary_clear) && summary_index[7:6] == WORD_PORT[1:0] &&
-                         summary_word_hit[word % 64])
-                    map_summary[word] <= summary_set;
-            end
-        end
-    endgenerate
-
-    // =======================================================================
-    // Candidates
-    // =======================================================================
-    // The first entry of each port's earliest granule, with its deadline and
-    // length, and the key bounds that keep the port's entries within one
-    // calendar turn. Every update goes through one write port.
-    // The key of a granule found by the search, in two steps while its head
-    // is read
-    reg  [23:0] search_base;
-    reg  [11:0] search_offset;
-    reg  [23:0] search_key;
-    always @(posedge clk) begin
-        search_base   <= cand_key[unlink_port];
-        search_offset <= search_granule - cand_key[unlink_port][11:0];
-        search_key    <= search_base + {12'd0, search_offset};
-    end
-    // A link into a deadline calendar updates the candidate in the cycle
-    // after it, from comparisons made while the link waited for its reads
-    reg         cand_link;
-    reg         link_first_cand;
-    reg  [1:0]  link_port;
-    reg  [9:0]  link_flow;
-    reg  [23:0] link_key;
-    reg  [31:0] link_deadline_time;
-    reg  [10:0] link_length;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cand_link       <= 1'b0;
-            link_first_cand <= 1'b0;
-        end else begin
-            cand_link       <= link_deadline;
-            link_first_cand <= ~op_busy | key_before(target_key, op_cand_key);
-        end
-    end
-
-    always @(posedge clk) begin
-        if (link_deadline) begin
-            link_port          <= op_port;
-            link_flow          <= op_flow;
-            link_key           <= target_key;
-            link_deadline_time <= op_deadline;
-            link_length        <= op_length;
-        end
-    end
-
-    reg  [1:0]  cand_port;
-    reg         cand_valid_en, cand_valid_d;
-    reg         cand_flow_en,  cand_key_en, cand_entry_en;
-    reg  [9:0]  cand_flow_d;
-    reg  [23:0] cand_key_d;
-    reg  [31:0] cand_deadline_d;
-    reg  [10:0] cand_length_d;
-
-    always @* begin
-        cand_port       = unlink_port;
-        cand_valid_en   = 1'b0;
-        cand_valid_d    = 1'b1;
-        cand_flow_en    = 1'b0;
-        cand_key_en     = 1'b0;
-        cand_entry_en   = 1'b0;
-        cand_flow_d     = first_q;
-        cand_key_d      = search_key;
-        cand_deadline_d = info_deadline;
-        cand_length_d   = info_length;
-        if (cand_link) begin
-            cand_port       = link_port;
-            cand_valid_en   = link_first_cand;
-            cand_flow_en    = link_first_cand;
-            cand_key_en     = link_first_cand;
-            cand_entry_en   = link_first_cand;
-            cand_flow_d     = link_flow;
-            cand_key_d      = link_key;
-            cand_deadline_d = link_deadline_time;
-            cand_length_d   = link_length;
-        end else begin
-            case (state)
-                S_UNLINK: begin
-                    cand_flow_en = (unlink_kind == LIST_DEADLINE) & unlink_candidate & ~unlink_alone;
-                    cand_flow_d  = unlink_next;
-                end
-                S_SEARCH_WORD: begin
-                    cand_valid_en = ~summary_any;
-                    cand_valid_d  = 1'b0;
-                end
-                S_FIRST_LOAD: begin
-                    cand_flow_en = 1'b1;
-                    cand_key_en  = 1'b1;
-                end
-                S_CAND_LOAD:  cand_entry_en = 1'b1;
-                default: ;
-            endcase
-        end
-    end
-
-
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_cand
-            localparam [1:0] SLOT_PORT = slot;
-            wire selected = (cand_port == SLOT_PORT);
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    cand_valid[slot]    <= 1'b0;
-                    cand_flow[slot]     <= 10'd0;
-                    cand_key[slot]      <= 24'd0;
-                    cand_deadline[slot] <= 32'd0;
-                    cand_length[slot]   <= 11'd0;
-                end else if (selected) begin
-                    if (cand_valid_en)
-                        cand_valid[slot] <= cand_valid_d;
-                    if (cand_flow_en)
-                        cand_flow[slot] <= cand_flow_d;
-                    if (cand_key_en)
-                        cand_key[slot] <= cand_key_d;
-                    if (cand_entry_en) begin
-                        cand_deadline[slot] <= cand_deadline_d;
-                        cand_length[slot]   <= cand_length_d;
-                    end
-                end
-            end
-        end
-    endgenerate
-
-    // =======================================================================
-    // Sequencer
-    // =======================================================================
-    wire finish_to_idle = (unlink_return == RET_GRANT) | ((unlink_return == RET_HEAD) & op_remove);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state             <= S_INIT;
-            init_count        <= 10'd0;
-            init_last         <= 1'b0;
-            op_flow           <= 10'd0;
-            op_remove         <= 1'b0;
-            op_port           <= 2'd0;
-            op_length         <= 11'd0;
-            op_deadline       <= 32'd0;
-            op_release        <= 24'd0;
-            op_gap            <= 13'd0;
-            target_kind       <= LIST_NONE;
-            target_index      <= 12'd0;
-            target_key        <= 24'd0;
-            link_first        <= 10'd0;
-            target_was_empty  <= 1'b0;
-            unlink_kind       <= LIST_NONE;
-            unlink_port       <= 2'd0;
-            unlink_index      <= 12'd0;
-            unlink_return     <= RET_HEAD;
-            unlink_candidate  <= 1'b0;
-            search_word       <= 64'd0;
-            search_bit        <= 6'd0;
-            search_word_index <= 6'd0;
-            search_masked     <= 64'd0;
-            search_found      <= 1'b0;
-            summary_all       <= 64'd0;
-            summary_above     <= 64'd0;
-            summary_pick      <= 64'd0;
-            summary_any       <= 1'b0;
-            search_granule    <= 12'd0;
-            release_pointer   <= 24'd0;
-            migrated          <= 1'b1;
-            coarse_valid      <= 16'd0;
-            pre_kind          <= LIST_NONE;
-            pre_index         <= 12'd0;
-            pre_key           <= 24'd0;
-            pre_ready         <= 1'b0;
-            pre_quiet         <= 1'b0;
-            quiet             <= 3'd0;
-            gr_valid          <= 1'b0;
-            gr_flow           <= 10'd0;
-        end else begin
-            pre_kind  <= place_kind;
-            pre_index <= place_index;
-            pre_key   <= place_key;
-            pre_quiet <= place_quiet;
-            pre_ready <= pre_quiet & place_quiet;
-
-            if (grant_taken)
+            if (start_grant) begin
+                gr_valid <= 1'b1;
+                gr_flow  <= grant_flow;
+            end else if (grant_taken) begin
                 gr_valid <= 1'b0;
-
-            // A head operation may start in any idle cycle and in the last
-            // cycle of a link, so its registers are loaded in all of them.
-            // The other operations started from idle override op_flow.
-            if (idle || link_last) begin
-                op_flow       <= stage_flow;
-                op_remove     <= stage_remove;
-                op_port       <= stage_port;
-                op_length     <= stage_data[79:69];
-                op_deadline   <= stage_deadline;
-                op_release    <= stage_release;
-                op_gap        <= stage_data[12:0];
-                target_kind   <= pre_kind;
-                target_index  <= pre_index;
-                target_key    <= pre_key;
-                unlink_return <= RET_HEAD;
             end
-
-            case (state)
-                // -----------------------------------------------------------
-                S_INIT: begin
-                    init_count <= init_count + 10'd1;
-                    init_last  <= (init_count == 10'd1022);
-                    if (init_last) begin
-                        state           <= S_IDLE;
-                        release_pointer <= now_granule;
-                        migrated        <= 1'b1;
-                    end
-                end
-
-                // -----------------------------------------------------------
-                S_IDLE: begin
-                    if (start_grant) begin
-                        op_flow          <= grant_flow;
-                        unlink_kind      <= LIST_DEADLINE;
-                        unlink_port      <= go_port;
-                        unlink_index     <= grant_index;
-                        unlink_return    <= RET_GRANT;
-                        gr_valid         <= 1'b1;
-                        gr_flow          <= grant_flow;
-                        state            <= S_UNLINK_WAIT;
-                    end else if (start_head) begin
-                        state <= S_HEAD_WAIT;
-                    end else if (start_scan) begin
-                        state <= S_SCAN_WAIT;
-                    end else if (start_migrate) begin
-                        state <= S_MIGRATE_START;
-                    end else if (mark_migrated) begin
-                        migrated <= 1'b1;
-                    end
-                end
-
-                // -----------------------------------------------------------
-                // The entry is read from op_flow, the default address, in the
-                // next cycle
-                S_MIGRATE_START: begin
-                    op_flow          <= coarse_source_q;
-                    unlink_kind      <= LIST_COARSE;
-                    unlink_index     <= {8'd0, slot_next};
-                    unlink_return    <= RET_MIGRATE;
-                    state            <= S_MIGRATE_READ;
-                end
-
-                S_MIGRATE_READ: state <= S_UNLINK_WAIT;
-
-                // The entry is read from op_flow in this cycle
-                S_SCAN_READ: state <= S_UNLINK_WAIT;
-
-                // -----------------------------------------------------------
-                S_SCAN_WAIT: state <= S_SCAN_CHECK;
-
-                S_SCAN_CHECK: begin
-                    if (!fine_q[10]) begin
-                        release_pointer <= release_pointer + 24'd1;
-                        if (release_pointer[8:0] == 9'h1FF)
-                            migrated <= 1'b0;
-                        state <= S_IDLE;
-                    end else begin
-                        op_flow          <= fine_q[9:0];
-                        unlink_kind      <= LIST_FINE;
-                        unlink_index     <= {2'b00, release_pointer[9:0]};
-                        unlink_return    <= RET_RELEASE;
-                        state            <= S_SCAN_READ;
-                    end
-                end
-
-                // -----------------------------------------------------------
-                S_HEAD_WAIT: state <= S_HEAD_CHECK;
-
-                S_HEAD_CHECK: begin
-                    if (present) begin
-                        unlink_kind      <= info_kind;
-                        unlink_port      <= info_port;
-                        unlink_index     <= info_index;
-                        state            <= S_UNLINK_WAIT;
-                    end else if (op_remove) begin
-                        state <= S_IDLE;
-                    end else begin
-                        link_first       <= target_first;
-                        target_was_empty <= target_empty_now;
-                        state            <= S_TAIL_WAIT;
-                    end
-                end
-
-                // -----------------------------------------------------------
-                S_PLACE: state <= S_PLACE_LOAD;
-
-                // The placement reaches the pre registers at the end of this
-                // cycle and the target in the next
-                S_PLACE_LOAD: state <= S_PLACE_TAKE;
-
-                S_PLACE_TAKE: begin
-                    target_kind  <= pre_kind;
-                    target_index <= pre_index;
-                    target_key   <= pre_key;
-                    state        <= S_LINK_READ;
-                end
-
-                S_LINK_READ: state <= S_LINK_WAIT;
-                S_LINK_WAIT: state <= S_LINK_CHECK;
-
-                S_LINK_CHECK: begin
-                    link_first       <= target_first;
-                    target_was_empty <= target_empty_now;
-                    state            <= S_TAIL_WAIT;
-                end
-
-                S_TAIL_WAIT:  state <= ~target_was_empty ? S_TAIL_WRITE :
-                                       start_overlap     ? S_HEAD_WAIT  : S_IDLE;
-                S_TAIL_WRITE: state <= start_overlap ? S_HEAD_WAIT : S_IDLE;
-
-                // -----------------------------------------------------------
-                // Whether the entry is its port's candidate. A granted entry
-                // is by construction; for a head the flow has been in
-                // op_flow for long enough for the registered match.
-                S_UNLINK_WAIT: begin
-                    unlink_candidate <= (unlink_return == RET_GRANT) |
-                                        ((unlink_kind == LIST_DEADLINE) & cand_valid[unlink_port] &
-                                         cand_is_op[unlink_port]);
-                    state            <= S_UNLINK_TEST;
-                end
-                S_UNLINK_TEST: state <= S_UNLINK;
-
-                S_UNLINK: begin
-                    if (unlink_kind == LIST_COARSE && unlink_alone)
-                        coarse_valid[unlink_index[3:0]] <= 1'b0;
-
-                    if (unlink_return == RET_RELEASE || unlink_return == RET_MIGRATE) begin
-                        op_port     <= info_port;
-                        op_length   <= info_length;
-                        op_deadline <= info_deadline;
-                        op_gap      <= info_gap;
-                        op_release  <= info_deadline[31:8] - {{11{info_gap[12]}}, info_gap};
-                        op_remove   <= 1'b0;
-                    end
-
-                    if (unlink_kind == LIST_DEADLINE && unlink_candidate) begin
-                        if (!unlink_alone) begin
-                            state <= S_CAND_READ;
-                        end else begin
-                            search_word       <= unlink_word;
-                            search_bit        <= unlink_index[5:0];
-                            search_word_index <= unlink_index[11:6];
-                            state             <= S_SEARCH;
-                        end
-                    end else begin
-                        state <= finish_to_idle                 ? S_IDLE      :
-                                 (unlink_return == RET_RELEASE) ? S_LINK_READ : S_PLACE;
-                    end
-                end
-
-                // -----------------------------------------------------------
-                // Next occupied granule after the emptied one, in circular
-                // order: the rest of its word, then the following words
-                S_SEARCH: begin
-                    search_masked <= search_word & search_above;
-                    summary_all   <= summary_word;
-                    state         <= S_SEARCH_TEST;
-                end
-
-                S_SEARCH_TEST: begin
-                    search_found <= (search_masked != 64'd0);
-                    state        <= S_SEARCH_PICK;
-                end
-
-                S_SEARCH_PICK: begin
-                    if (search_found) begin
-                        state <= S_SEARCH_FOUND;
-                    end else begin
-                        summary_above <= summary_all & search_above;
-                        state         <= S_SEARCH_SUM;
-                    end
-                end
-
-                S_SEARCH_SUM: begin
-                    summary_pick <= (summary_above != 64'd0) ? summary_above : summary_all;
-                    summary_any  <= (summary_all != 64'd0);
-                    state        <= S_SEARCH_WORD;
-                end
-
-                S_SEARCH_FOUND: begin
-                    search_granule <= {search_word_index, search_lowest};
-                    state          <= S_FIRST_READ;
-                end
-
-                S_SEARCH_WORD: begin
-                    if (summary_any)
-                        state <= S_SEARCH_NEXT;
-                    else
-                        state <= finish_to_idle ? S_IDLE : S_PLACE_HOLD;
-                end
-
-                S_PLACE_HOLD: state <= S_PLACE;
-
-                S_SEARCH_NEXT: begin
-                    search_word_index <= search_lowest;
-                    state             <= S_MAP_READ;
-                end
-
-                S_MAP_READ: state <= S_MAP_WAIT;
-                S_MAP_WAIT: state <= S_MAP_SCAN;
-
-                S_MAP_SCAN: begin
-                    search_masked <= map_q;
-                    state         <= S_SEARCH_TEST;
-                end
-
-                S_FIRST_READ: state <= S_FIRST_WAIT;
-                S_FIRST_WAIT: state <= S_FIRST_LOAD;
-
-                S_FIRST_LOAD: state <= S_CAND_READ;
-                S_CAND_READ:  state <= S_CAND_WAIT;
-                S_CAND_WAIT:  state <= S_CAND_LOAD;
-                S_CAND_LOAD:  state <= finish_to_idle ? S_IDLE : S_PLACE;
-
-                default: state <= S_IDLE;
-            endcase
-
-
-            // A released head takes its clamped deadline key here, apart from
-            // the unlink's other branches, to keep the key's load enable short
-            if (unlink_now && unlink_return == RET_RELEASE) begin
-                target_kind  <= LIST_DEADLINE;
-                target_index <= release_key[11:0];
-                target_key   <= release_key;
-            end
-
-            // List heads kept in registers
-            if (link_empty_now && target_kind == LIST_COARSE)
-                coarse_valid[target_index[3:0]] <= 1'b1;
-
-            // Quiet cycles for the arbiter
-            if (!idle || gr_valid || taken || cand_link)
+            if (gr_valid || taken)
                 quiet <= 3'd0;
             else if (quiet != 3'd4)
                 quiet <= quiet + 3'd1;
         end
     end
-
-    function key_before;
-        input [23:0] first_key;
-        input [23:0] second_key;
-        /* verilator lint_off UNUSEDSIGNAL */
-        reg   [23:0] difference;
-        /* verilator lint_on UNUSEDSIGNAL */
-        begin
-            difference = first_key - second_key;
-            key_before = difference[23];
-        end
-    endfunction
 
     // =======================================================================
     // Port buckets
@@ -1571,7 +1464,7 @@ module scheduler (
     // The guaranteed bucket is charged only for a grant of the first level
     reg  [1:0]  gr_port;
     reg  [10:0] gr_charge;
-    reg  [31:0] gr_deadline;
+    reg  [31:0] grant_deadline;
     reg         gr_first;
     reg  [8:0]  gr_words;
 
@@ -1615,8 +1508,8 @@ module scheduler (
         if (start_grant) begin
             gr_port     <= go_port;
             gr_charge   <= cand_length[go_port] + LAYER1_EXTRA;
-            gr_deadline <= cand_deadline[go_port];
-            gr_first    <= go_first;
+            grant_deadline <= cand_deadline[go_port];
+            gr_first    <= level_one[go_port];
             gr_words    <= cand_words[go_port];
         end
     end
@@ -1669,7 +1562,7 @@ module scheduler (
 
     always @(posedge clk) begin
         now_last        <= now;
-        sample_lateness <= now_last - gr_deadline;
+        sample_lateness <= now_last - grant_deadline;
         sample_port     <= gr_port;
         judge_lateness  <= sample_lateness;
         judge_port      <= sample_port;
@@ -1817,3 +1710,1009 @@ module scheduler (
     end
 
 endmodule
+
+// ===========================================================================
+// Deadline calendars
+// ===========================================================================
+// The module is kept in this file so that every bench and flow of the
+// scheduler builds from the same list of files.
+/* verilator lint_off DECLFILENAME */
+// Every port has 4,096 granules, each a singly linked list of flows with its
+// first and last flow in FIRST and LAST. The earliest occupied granule of a
+// port is its current granule, whose first flow is held in a register and
+// is the port's candidate. Released heads are appended by a pipeline that
+// takes one head in every cycle and never waits. Pops, searches and unlinks
+// run in a sequencer beside it on their own RAM ports.
+//
+// A granule is occupied when its bits in SET and CLR differ. SET is written
+// only by the append pipeline and CLR only by the sequencer, so neither
+// waits for the other.
+
+module sched_deadline (
+    input  wire          clk,
+    input  wire          rst_n,
+    output wire          clearing,
+
+    // Released heads, from registers of the caller
+    input  wire          ins_valid,
+    input  wire [9:0]    ins_flow,
+    input  wire [1:0]    ins_port,
+    input  wire [23:0]   ins_key,
+    input  wire [31:0]   ins_deadline,
+    input  wire [10:0]   ins_length,
+    output wire          ins_idle,
+    output wire          placed_valid,
+    output wire [9:0]    placed_flow,
+    output wire [13:0]   placed_granule,
+
+    // Entry table
+    input  wire          info_write,
+    input  wire [9:0]    info_flow,
+    input  wire [31:0]   info_deadline,
+    input  wire [10:0]   info_length,
+
+    // Grants and unlinks
+    output wire          pop_ready,
+    input  wire          pop_start,
+    input  wire [1:0]    pop_port,
+    output wire          unlink_ready,
+    input  wire          unlink_start,
+    input  wire          unlink_waiting,
+    input  wire [9:0]    unlink_flow,
+    input  wire [13:0]   unlink_granule,
+    output reg           unlink_done,
+    output wire          quiet,
+    output wire          refreshing,
+
+    // Candidates. A candidate is ready two cycles after it changes, once
+    // the caller's registers of its length have followed.
+    output wire [3:0]    cand_valid,
+    output wire [3:0]    cand_ready,
+    output wire [39:0]   cand_flow,
+    output wire [95:0]   cand_key,
+    output wire [127:0]  cand_deadline,
+    output wire [43:0]   cand_length,
+    output wire [35:0]   cand_words
+);
+
+    // =======================================================================
+    // Functions
+    // =======================================================================
+    function key_before;
+        input [23:0] first_key;
+        input [23:0] second_key;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [23:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            difference = first_key - second_key;
+            key_before = difference[23];
+        end
+    endfunction
+
+    function [5:0] index_of;
+        input [63:0] one_hot;
+        reg   [63:0] pattern;
+        integer b, i;
+        begin
+            for (b = 0; b < 6; b = b + 1) begin
+                for (i = 0; i < 64; i = i + 1)
+                    pattern[i] = i[b];
+                index_of[b] = |(one_hot & pattern);
+            end
+        end
+    endfunction
+
+    // Bits above a position, from 3-bit predecodes
+    function [63:0] above;
+        input [5:0] position;
+        reg   [7:0] group_above, group_at, bit_above;
+        integer i;
+        begin
+            for (i = 0; i < 8; i = i + 1) begin
+                group_above[i] = (i[2:0] > position[5:3]);
+                group_at[i]    = (i[2:0] == position[5:3]);
+                bit_above[i]   = (i[2:0] > position[2:0]);
+            end
+            for (i = 0; i < 64; i = i + 1)
+                above[i] = group_above[i / 8] | (group_at[i / 8] & bit_above[i % 8]);
+        end
+    endfunction
+
+    function [63:0] bit_of;
+        input [5:0] position;
+        reg   [7:0] group_at, bit_at;
+        integer i;
+        begin
+            for (i = 0; i < 8; i = i + 1) begin
+                group_at[i] = (i[2:0] == position[5:3]);
+                bit_at[i]   = (i[2:0] == position[2:0]);
+            end
+            for (i = 0; i < 64; i = i + 1)
+                bit_of[i] = group_at[i / 8] & bit_at[i % 8];
+        end
+    endfunction
+
+    function [8:0] words_of;
+        input [10:0] length;
+        begin
+            words_of = {1'b0, length[10:3]} + {8'd0, |length[2:0]} + 9'd1;
+        end
+    endfunction
+
+    // =======================================================================
+    // Append pipeline
+    // =======================================================================
+    // Stage 0 is the caller's register. LAST, SET and CLR are read there and
+    // return in stage 2. Stage 3 decides from them and from the four older
+    // heads whose writes the reads did not see, and stage 4 writes.
+    reg  [7:1]  stage_valid;
+    reg  [9:0]  stage_flow     [1:7];
+    reg  [13:0] stage_granule  [1:7];
+    reg  [23:0] stage_key      [1:4];
+    reg  [31:0] stage_deadline [1:4];
+    reg  [10:0] stage_length   [1:4];
+    reg  [7:4]  stage_created;
+    reg  [9:0]  stage_last     [4:6];
+    reg  [63:0] stage_word     [4:7];
+
+    // Stage 3 copies of the reads
+    reg         raw_occupied;
+    reg  [9:0]  raw_last;
+    reg  [63:0] raw_set;
+
+    // Which older heads share the granule or the SET word, found in stage 2
+    // against stages 3 to 6 and used in stage 3 against stages 4 to 7
+    reg  [4:1]  granule_match, word_match;
+
+    wire [9:0]  stage_flow_4 = stage_flow[4];
+    integer     s;
+
+    // =======================================================================
+    // RAMs
+    // =======================================================================
+    reg  [13:0] last_wr_addr;
+    reg  [9:0]  last_wr_data;
+    reg         last_write;
+    wire [9:0]  last_q;
+
+    reg  [9:0]  prev_wr_addr, prev_wr_data;
+    reg         prev_write;
+    wire [9:0]  prev_q;
+
+    reg  [7:0]  set_wr_addr;
+    reg  [63:0] set_wr_data;
+    reg         set_write;
+    wire [63:0] set_q, set_search_q;
+    reg  [7:0]  search_word_addr;
+
+    reg  [7:0]  clear_wr_addr;
+    reg  [63:0] clear_wr_data;
+    reg         clear_write;
+    wire [63:0] clear_q, clear_search_q;
+
+    reg  [13:0] first_b_addr;
+    reg         first_b_write;
+    reg  [9:0]  first_b_data;
+    wire [9:0]  first_q;
+    reg  [13:0] first_a_addr;
+    reg         first_a_write;
+
+    reg  [9:0]  next_a_addr, next_b_addr;
+    reg         next_a_write, next_b_write;
+    reg  [10:0] next_a_data, next_b_data;
+    wire [10:0] next_q;
+
+    reg  [9:0]  info_rd_addr;
+    wire [42:0] info_q;
+
+    wire [13:0] ins_granule = {ins_port, ins_key[11:0]};
+    wire [7:0]  ins_word    = {ins_port, ins_key[11:6]};
+
+    sched_ram #(.WIDTH(10), .ADDR_WIDTH(14)) u_last (
+        .clk     (clk),
+        .rd_addr (ins_granule),
+        .rd_data (last_q),
+        .wr_en   (last_write),
+        .wr_addr (last_wr_addr),
+        .wr_data (last_wr_data)
+    );
+
+    sched_ram #(.WIDTH(10), .ADDR_WIDTH(10)) u_prev (
+        .clk     (clk),
+        .rd_addr (unlink_flow),
+        .rd_data (prev_q),
+        .wr_en   (prev_write),
+        .wr_addr (prev_wr_addr),
+        .wr_data (prev_wr_data)
+    );
+
+    // SET, one copy for the append pipeline and one for searches
+    sched_ram #(.WIDTH(64), .ADDR_WIDTH(8)) u_set (
+        .clk     (clk),
+        .rd_addr (ins_word),
+        .rd_data (set_q),
+        .wr_en   (set_write),
+        .wr_addr (set_wr_addr),
+        .wr_data (set_wr_data)
+    );
+
+    sched_ram #(.WIDTH(64), .ADDR_WIDTH(8)) u_set_search (
+        .clk     (clk),
+        .rd_addr (search_word_addr),
+        .rd_data (set_search_q),
+        .wr_en   (set_write),
+        .wr_addr (set_wr_addr),
+        .wr_data (set_wr_data)
+    );
+
+    // CLR, the same two copies
+    sched_ram #(.WIDTH(64), .ADDR_WIDTH(8)) u_clear (
+        .clk     (clk),
+        .rd_addr (ins_word),
+        .rd_data (clear_q),
+        .wr_en   (clear_write),
+        .wr_addr (clear_wr_addr),
+        .wr_data (clear_wr_data)
+    );
+
+    sched_ram #(.WIDTH(64), .ADDR_WIDTH(8)) u_clear_search (
+        .clk     (clk),
+        .rd_addr (search_word_addr),
+        .rd_data (clear_search_q),
+        .wr_en   (clear_write),
+        .wr_addr (clear_wr_addr),
+        .wr_data (clear_wr_data)
+    );
+
+    // FIRST: port A appends, port B the sequencer
+    sched_link_ram #(.WIDTH(10), .ADDR_WIDTH(14)) u_first (
+        .clk       (clk),
+        .a_addr    (first_a_addr),
+        .a_wr_en   (first_a_write),
+        .a_wr_data (stage_flow_4),
+        .a_rd_data (),
+        .b_addr    (first_b_addr),
+        .b_wr_en   (first_b_write),
+        .b_wr_data (first_b_data),
+        .b_rd_data (first_q)
+    );
+
+    // NEXT: valid bit and next flow. Port A appends, port B the sequencer.
+    sched_link_ram #(.WIDTH(11), .ADDR_WIDTH(10)) u_next (
+        .clk       (clk),
+        .a_addr    (next_a_addr),
+        .a_wr_en   (next_a_write),
+        .a_wr_data (next_a_data),
+        .a_rd_data (),
+        .b_addr    (next_b_addr),
+        .b_wr_en   (next_b_write),
+        .b_wr_data (next_b_data),
+        .b_rd_data (next_q)
+    );
+
+    // Deadline and length of every flow's entry
+    sched_ram #(.WIDTH(43), .ADDR_WIDTH(10)) u_info (
+        .clk     (clk),
+        .rd_addr (info_rd_addr),
+        .rd_data (info_q),
+        .wr_en   (info_write),
+        .wr_addr (info_flow),
+        .wr_data ({info_deadline, info_length})
+    );
+
+
+    // =======================================================================
+    // Append pipeline stages
+    // =======================================================================
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage_valid <= 7'd0;
+        else
+            stage_valid <= {stage_valid[6:1], ins_valid};
+    end
+
+    always @(posedge clk) begin
+        stage_flow[1]     <= ins_flow;
+        stage_granule[1]  <= ins_granule;
+        stage_key[1]      <= ins_key;
+        stage_deadline[1] <= ins_deadline;
+        stage_length[1]   <= ins_length;
+        for (s = 2; s <= 7; s = s + 1) begin
+            stage_flow[s]    <= stage_flow[s - 1];
+            stage_granule[s] <= stage_granule[s - 1];
+        end
+        for (s = 2; s <= 4; s = s + 1) begin
+            stage_key[s]      <= stage_key[s - 1];
+            stage_deadline[s] <= stage_deadline[s - 1];
+            stage_length[s]   <= stage_length[s - 1];
+        end
+        for (s = 5; s <= 7; s = s + 1) begin
+            stage_created[s] <= stage_created[s - 1];
+            stage_word[s]    <= stage_word[s - 1];
+        end
+        stage_last[5] <= stage_last[4];
+        stage_last[6] <= stage_last[5];
+
+        raw_occupied <= |((set_q ^ clear_q) & bit_of(stage_key[2][5:0]));
+        raw_last     <= last_q;
+        raw_set      <= set_q;
+        for (s = 1; s <= 4; s = s + 1) begin
+            granule_match[s] <= stage_valid[2 + s] & (stage_granule[2 + s] == stage_granule[2]);
+            word_match[s]    <= stage_valid[2 + s] &
+                                (stage_granule[2 + s][13:6] == stage_granule[2][13:6]);
+        end
+    end
+
+    // Stage 3: the youngest older head of the granule gives its last flow
+    reg         decide_occupied;
+    reg  [9:0]  decide_last;
+    reg  [63:0] decide_word;
+
+    always @* begin
+        decide_occupied = raw_occupied | (|granule_match);
+        decide_last     = granule_match[1] ? stage_flow[4] :
+                          granule_match[2] ? stage_flow[5] :
+                          granule_match[3] ? stage_flow[6] :
+                          granule_match[4] ? stage_flow[7] : raw_last;
+        decide_word     = (word_match[1] & stage_created[4]) ? stage_word[4] :
+                          (word_match[2] & stage_created[5]) ? stage_word[5] :
+                          (word_match[3] & stage_created[6]) ? stage_word[6] :
+                          (word_match[4] & stage_created[7]) ? stage_word[7] : raw_set;
+    end
+
+    always @(posedge clk) begin
+        stage_created[4] <= ~decide_occupied;
+        stage_last[4]    <= decide_last;
+        stage_word[4]    <= decide_word ^ bit_of(stage_key[3][5:0]);
+    end
+
+    wire        append_valid   = stage_valid[4];
+    wire        append_created = stage_created[4];
+    wire [13:0] append_granule = stage_granule[4];
+    wire [1:0]  append_port    = stage_granule[4][13:12];
+    wire [23:0] append_key     = stage_key[4];
+
+    assign ins_idle       = ~ins_valid & (stage_valid == 7'd0);
+    assign placed_valid   = append_valid;
+    assign placed_flow    = stage_flow[4];
+    assign placed_granule = append_granule;
+
+    // =======================================================================
+    // Sequencer
+    // =======================================================================
+    localparam [4:0] D_INIT         = 5'd0;
+    localparam [4:0] D_IDLE         = 5'd1;
+    localparam [4:0] D_POP_WAIT     = 5'd2;
+    localparam [4:0] D_POP_CHECK    = 5'd3;
+    localparam [4:0] D_LOAD_WAIT    = 5'd4;
+    localparam [4:0] D_LOAD_TAKE    = 5'd5;
+    localparam [4:0] D_WORD_WAIT    = 5'd6;
+    localparam [4:0] D_WORD_CHECK   = 5'd7;
+    localparam [4:0] D_WORD_PICK    = 5'd8;
+    localparam [4:0] D_SUMMARY      = 5'd9;
+    localparam [4:0] D_SUMMARY_PICK = 5'd10;
+    localparam [4:0] D_SUMMARY_NEXT = 5'd11;
+    localparam [4:0] D_FIRST_WAIT   = 5'd12;
+    localparam [4:0] D_FIRST_TAKE   = 5'd13;
+    localparam [4:0] D_UNLINK_WAIT  = 5'd14;
+    localparam [4:0] D_UNLINK_CHECK = 5'd15;
+    localparam [4:0] D_UNLINK_CLEAR = 5'd16;
+    localparam [4:0] D_FIRST_READ   = 5'd17;
+
+    (* fsm_encoding = "one-hot" *)
+    reg  [4:0]  state;
+    reg  [9:0]  init_count;
+    reg         init_last;
+
+    // Per port
+    reg  [3:0]  cur_valid;
+    reg  [23:0] cur_key   [0:3];
+    reg  [9:0]  cur_first [0:3];
+    reg  [3:0]  searching;
+    reg  [3:0]  loaded;
+    reg  [1:0]  settle    [0:3];
+    reg  [3:0]  best_valid;
+    reg  [23:0] best_key      [0:3];
+    reg  [9:0]  best_flow     [0:3];
+    reg  [31:0] best_deadline [0:3];
+    reg  [10:0] best_length   [0:3];
+    reg  [31:0] entry_deadline [0:3];
+    reg  [10:0] entry_length   [0:3];
+    reg  [8:0]  entry_words    [0:3];
+    reg  [63:0] summary [0:3];
+
+    // Operation
+    reg  [1:0]  op_port;
+    reg  [9:0]  op_flow;
+    reg  [13:0] op_granule;
+    reg  [23:0] search_start;
+    reg  [5:0]  search_word;
+    reg         search_first;
+    reg  [63:0] search_masked;
+    reg  [63:0] search_lowest;
+    reg  [63:0] summary_pick;
+    reg         summary_any;
+    reg  [11:0] found_index;
+    reg         unlink_emptied;
+    reg  [23:0] found_key;
+
+    // NEXT of a popped flow is cleared once the heads that may still append
+    // behind it have passed the write stage
+    reg         wipe_pending;
+    reg  [9:0]  wipe_flow;
+    reg  [2:0]  wipe_wait;
+    wire        wipe_now = wipe_pending & (wipe_wait == 3'd0) & (state == D_IDLE);
+
+    assign clearing     = (state == D_INIT);
+    assign pop_ready    = (state == D_IDLE) & ~wipe_pending;
+
+    // Work waiting for a port: a search, a better granule from the append
+    // pipeline, or the entry of a new candidate
+    wire [3:0]  resolvable;
+    genvar      port_index;
+    generate
+        for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : g_work
+            assign resolvable[port_index] =
+                best_valid[port_index] & ~searching[port_index] &
+                (~cur_valid[port_index] | key_before(best_key[port_index], cur_key[port_index]));
+        end
+    endgenerate
+    wire [3:0]  need_load = cur_valid & ~loaded & ~searching;
+    wire [3:0]  work      = searching | need_load;
+
+    // Ports take turns, so that one port's work cannot hold off the others
+    reg  [1:0]  work_last;
+    wire [2:0]  work_turn = {work[work_last + 2'd3], work[work_last + 2'd2], work[work_last + 2'd1]};
+    wire [1:0]  work_step = work_turn[0] ? 2'd1 : work_turn[1] ? 2'd2 : work_turn[2] ? 2'd3 : 2'd0;
+    wire [1:0]  work_port = work_last + work_step;
+    wire        work_start = (state == D_IDLE) & ~wipe_now & ~pop_start & ~unlink_start &
+                             (~unlink_waiting | unlink_best) & (work != 4'd0);
+
+    // A better granule is taken in the cycle it is found, beside the
+    // sequencer, for any port that the sequencer does not hold. Taking it
+    // writes the old current granule's first flow back to FIRST, so it also
+    // waits for that port. A candidate is replaced at most every third
+    // cycle, so that it is ready to be granted in between even while a
+    // release brings a better one in every cycle.
+    reg  [3:0]  port_held;
+    integer     held;
+    always @* begin
+        for (held = 0; held < 4; held = held + 1)
+            port_held[held] = ((state != D_IDLE) & (op_port == held[1:0])) |
+                              (pop_start & (pop_port == held[1:0])) |
+                              (unlink_start & (unlink_granule[13:12] == held[1:0])) |
+                              (work_start & (work_port == held[1:0]));
+    end
+    wire        first_busy = (state == D_FIRST_READ) | (state == D_UNLINK_CHECK) |
+                             ((state == D_IDLE) & unlink_start);
+    reg  [3:0]  settled;
+    always @* begin
+        for (held = 0; held < 4; held = held + 1)
+            settled[held] = (settle[held] == 2'd2);
+    end
+    wire [3:0]  resolve_ok = resolvable & ~port_held & (~cur_valid | ({4{~first_busy}} & settled));
+    reg  [1:0]  resolve_last;
+    wire [2:0]  resolve_turn = {resolve_ok[resolve_last + 2'd3], resolve_ok[resolve_last + 2'd2],
+                                resolve_ok[resolve_last + 2'd1]};
+    wire [1:0]  resolve_step = resolve_turn[0] ? 2'd1 : resolve_turn[1] ? 2'd2 : resolve_turn[2] ? 2'd3 : 2'd0;
+    wire [1:0]  resolve_port = resolve_last + resolve_step;
+    wire        resolve_now  = (resolve_ok != 4'd0);
+
+    // An unlink goes ahead of searches and entry loads that wait, which
+    // take the state it leaves. It waits while its flow is the first of a
+    // better granule not yet taken, and that port's work then goes ahead.
+    wire [1:0]  unlink_port = unlink_granule[13:12];
+    wire        unlink_best = best_valid[unlink_port] & (best_flow[unlink_port] == unlink_flow);
+    assign unlink_ready = (state == D_IDLE) & ~wipe_pending & ~pop_start & ~unlink_best & ins_idle;
+    assign quiet        = (state == D_IDLE) & (work == 4'd0) & (resolvable == 4'd0) & ~wipe_pending;
+
+    // A candidate is being replaced after a pop, a search or an unlink of a
+    // current granule. The switch to a better granule from a release is not
+    // counted, so that releases never hold grants off.
+    wire        unlinking   = (state == D_UNLINK_WAIT) | (state == D_UNLINK_CHECK) | (state == D_UNLINK_CLEAR);
+    assign refreshing   = ((state != D_IDLE) & ~(unlinking & ~unlink_current)) |
+                          (searching != 4'd0) | (need_load != 4'd0);
+
+    // -----------------------------------------------------------------------
+    // Forwarding from the append pipeline to the sequencer's reads, which
+    // are issued two cycles before their data is used
+    // -----------------------------------------------------------------------
+    // NEXT of the popped flow: appends behind it in stages 4 to 6
+    reg  [10:0] popped_next;
+    always @* begin
+        popped_next = next_q;
+        if (stage_valid[6] & ~stage_created[6] & (stage_last[6] == op_flow))
+            popped_next = {1'b1, stage_flow[6]};
+        if (stage_valid[5] & ~stage_created[5] & (stage_last[5] == op_flow))
+            popped_next = {1'b1, stage_flow[5]};
+        if (stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow))
+            popped_next = {1'b1, stage_flow[4]};
+    end
+
+    // Heads of the current granule still before the write stage, oldest
+    // first; the oldest will append behind the popped flow if it was last
+    wire [13:0] op_current = {op_port, cur_key[op_port][11:0]};
+    reg         pending_any;
+    reg  [9:0]  pending_flow;
+    always @* begin
+        pending_any  = 1'b1;
+        pending_flow = ins_flow;
+        if (stage_valid[3] & (stage_granule[3] == op_current))
+            pending_flow = stage_flow[3];
+        else if (stage_valid[2] & (stage_granule[2] == op_current))
+            pending_flow = stage_flow[2];
+        else if (stage_valid[1] & (stage_granule[1] == op_current))
+            pending_flow = stage_flow[1];
+        else if (~(ins_valid & (ins_granule == op_current)))
+            pending_any = 1'b0;
+    end
+
+    // SET word of a search
+    reg  [63:0] search_set;
+    always @* begin
+        search_set = set_search_q;
+        if (stage_valid[6] & stage_created[6] & (stage_granule[6][13:6] == search_word_addr))
+            search_set = stage_word[6];
+        if (stage_valid[5] & stage_created[5] & (stage_granule[5][13:6] == search_word_addr))
+            search_set = stage_word[5];
+        if (stage_valid[4] & stage_created[4] & (stage_granule[4][13:6] == search_word_addr))
+            search_set = stage_word[4];
+    end
+    wire [63:0] search_occupied = search_set ^ clear_search_q;
+
+    // After a pop or an unlink empties the current granule, the rest of its
+    // word is searched at once from the reads of that operation
+    wire [63:0] emptied_word    = search_occupied ^ bit_of(search_start[5:0]);
+
+    // FIRST of a found granule
+    wire [13:0] found_granule = {op_port, found_index};
+    reg  [9:0]  found_first;
+    always @* begin
+        found_first = first_q;
+        if (stage_valid[6] & stage_created[6] & (stage_granule[6] == found_granule))
+            found_first = stage_flow[6];
+        if (stage_valid[5] & stage_created[5] & (stage_granule[5] == found_granule))
+            found_first = stage_flow[5];
+        if (stage_valid[4] & stage_created[4] & (stage_granule[4] == found_granule))
+            found_first = stage_flow[4];
+    end
+
+    // Lowest set bit, isolated in one cycle and encoded in the next
+    wire [63:0] lowest_input = (state == D_SUMMARY_PICK) ? summary_pick : search_masked;
+    always @(posedge clk)
+        search_lowest <= lowest_input & (~lowest_input + 64'd1);
+    wire [5:0]  lowest_index = index_of(search_lowest);
+
+    // -----------------------------------------------------------------------
+    // Unlink decisions
+    // -----------------------------------------------------------------------
+    wire        unlink_current = cur_valid[op_port] & (cur_key[op_port][11:0] == op_granule[11:0]);
+    wire [9:0]  unlink_first   = unlink_current ? cur_first[op_port] : first_q;
+    wire        unlink_is_first = (unlink_first == op_flow);
+    wire        unlink_is_last  = ~next_q[10];
+
+    // -----------------------------------------------------------------------
+    // RAM control
+    // -----------------------------------------------------------------------
+    wire [63:0] op_bit = bit_of(op_granule[5:0]);
+
+    always @* begin
+        last_write    = append_valid;
+        last_wr_addr  = append_granule;
+        last_wr_data  = stage_flow[4];
+        prev_write    = append_valid;
+        prev_wr_addr  = stage_flow[4];
+        prev_wr_data  = stage_last[4];
+        set_write     = append_valid & append_created;
+        set_wr_addr   = append_granule[13:6];
+        set_wr_data   = stage_word[4];
+        first_a_write = append_valid & append_created;
+        first_a_addr  = append_granule;
+        next_a_write  = append_valid & ~append_created;
+        next_a_addr   = stage_last[4];
+        next_a_data   = {1'b1, stage_flow[4]};
+
+        clear_write   = 1'b0;
+        clear_wr_addr = op_granule[13:6];
+        clear_wr_data = clear_search_q ^ op_bit;
+        first_b_addr  = op_granule;
+        first_b_write = 1'b0;
+        first_b_data  = op_flow;
+        next_b_addr   = op_flow;
+        next_b_write  = 1'b0;
+        next_b_data   = 11'd0;
+        info_rd_addr  = (state == D_POP_CHECK) ? (popped_next[10] ? popped_next[9:0] : pending_flow)
+                                               : cur_first[work_port];
+
+        case (state)
+            D_INIT: begin
+                set_write     = 1'b1;
+                set_wr_addr   = init_count[7:0];
+                set_wr_data   = 64'd0;
+                clear_write   = 1'b1;
+                clear_wr_addr = init_count[7:0];
+                clear_wr_data = 64'd0;
+                next_a_write  = 1'b1;
+                next_a_addr   = init_count;
+                next_a_data   = 11'd0;
+            end
+
+            D_IDLE: begin
+                if (wipe_now) begin
+                    next_b_addr  = wipe_flow;
+                    next_b_write = 1'b1;
+                end else if (pop_start) begin
+                    next_b_addr  = cur_first[pop_port];
+                end else if (unlink_start) begin
+                    next_b_addr  = unlink_flow;
+                    first_b_addr = unlink_granule;
+                end
+            end
+
+            D_POP_CHECK: begin
+                // An emptied granule is cleared here, where no head of it is
+                // before the write stage
+                clear_write   = ~popped_next[10] & ~pending_any;
+                clear_wr_addr = op_current[13:6];
+                clear_wr_data = clear_search_q ^ bit_of(op_current[5:0]);
+            end
+
+            D_UNLINK_CHECK: begin
+                if (unlink_is_first & unlink_is_last) begin
+                    clear_write = 1'b1;
+                end else if (unlink_is_first) begin
+                    first_b_write = ~unlink_current;
+                    first_b_data  = next_q[9:0];
+                end else if (unlink_is_last) begin
+                    last_write    = 1'b1;
+                    last_wr_addr  = op_granule;
+                    last_wr_data  = prev_q;
+                    next_b_addr   = prev_q;
+                    next_b_write  = 1'b1;
+                    next_b_data   = 11'd0;
+                end else begin
+                    next_b_addr   = prev_q;
+                    next_b_write  = 1'b1;
+                    next_b_data   = next_q;
+                    prev_write    = 1'b1;
+                    prev_wr_addr  = next_q[9:0];
+                    prev_wr_data  = prev_q;
+                end
+            end
+
+            D_UNLINK_CLEAR: begin
+                next_b_addr  = op_flow;
+                next_b_write = 1'b1;
+            end
+
+            D_FIRST_READ: first_b_addr = {op_port, search_word, lowest_index};
+
+            default: ;
+        endcase
+
+        // The current granule that a better one replaces goes back to FIRST
+        if (resolve_now & cur_valid[resolve_port]) begin
+            first_b_addr  = {resolve_port, cur_key[resolve_port][11:0]};
+            first_b_write = 1'b1;
+            first_b_data  = cur_first[resolve_port];
+        end
+    end
+
+    // Search and CLR word reads
+    always @* begin
+        case (state)
+            D_IDLE:         search_word_addr = pop_start    ? {pop_port, cur_key[pop_port][11:6]} :
+                                               unlink_start ? unlink_granule[13:6] :
+                                                              {work_port, cur_key[work_port][11:6]};
+            D_SUMMARY_NEXT: search_word_addr = {op_port, lowest_index};
+            default:        search_word_addr = {op_port, search_word};
+        endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // State
+    // -----------------------------------------------------------------------
+    integer     p;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state        <= D_INIT;
+            init_count   <= 10'd0;
+            init_last    <= 1'b0;
+            cur_valid    <= 4'd0;
+            searching    <= 4'd0;
+            loaded       <= 4'd0;
+            best_valid   <= 4'd0;
+            op_port      <= 2'd0;
+            work_last    <= 2'd3;
+            resolve_last <= 2'd3;
+            op_flow      <= 10'd0;
+            op_granule   <= 14'd0;
+            search_start <= 24'd0;
+            search_word  <= 6'd0;
+            search_first <= 1'b0;
+            search_masked <= 64'd0;
+            summary_pick <= 64'd0;
+            summary_any  <= 1'b0;
+            found_index  <= 12'd0;
+            unlink_emptied <= 1'b0;
+            found_key    <= 24'd0;
+            wipe_pending <= 1'b0;
+            wipe_flow    <= 10'd0;
+            wipe_wait    <= 3'd0;
+            unlink_done  <= 1'b0;
+            for (p = 0; p < 4; p = p + 1) begin
+                cur_key[p]        <= 24'd0;
+                cur_first[p]      <= 10'd0;
+                settle[p]         <= 2'd0;
+                best_key[p]       <= 24'd0;
+                best_flow[p]      <= 10'd0;
+                best_deadline[p]  <= 32'd0;
+                best_length[p]    <= 11'd0;
+                entry_deadline[p] <= 32'd0;
+                entry_length[p]   <= 11'd0;
+                entry_words[p]    <= 9'd0;
+                summary[p]        <= 64'd0;
+            end
+        end else begin
+            unlink_done <= 1'b0;
+
+            for (p = 0; p < 4; p = p + 1)
+                if (settle[p] != 2'd2)
+                    settle[p] <= settle[p] + 2'd1;
+
+            if (wipe_pending && wipe_wait != 3'd0)
+                wipe_wait <= wipe_wait - 3'd1;
+            if (wipe_now)
+                wipe_pending <= 1'b0;
+
+            case (state)
+                // -----------------------------------------------------------
+                D_INIT: begin
+                    init_count <= init_count + 10'd1;
+                    init_last  <= (init_count == 10'd1022);
+                    if (init_last)
+                        state <= D_IDLE;
+                end
+
+                // -----------------------------------------------------------
+                D_IDLE: begin
+                    if (wipe_now) begin
+                        // NEXT port taken for the wipe
+                    end else if (pop_start) begin
+                        op_port            <= pop_port;
+                        op_flow            <= cur_first[pop_port];
+                        loaded[pop_port]   <= 1'b0;
+                        search_start       <= cur_key[pop_port];
+                        search_word        <= cur_key[pop_port][11:6];
+                        search_first       <= 1'b1;
+                        state              <= D_POP_WAIT;
+                    end else if (unlink_start) begin
+                        op_port      <= unlink_granule[13:12];
+                        op_flow      <= unlink_flow;
+                        op_granule   <= unlink_granule;
+                        search_start <= cur_key[unlink_port];
+                        search_word  <= unlink_granule[11:6];
+                        search_first <= 1'b1;
+                        state        <= D_UNLINK_WAIT;
+                    end else if (unlink_waiting && !unlink_best) begin
+                        // Held for the unlink
+                    end else if (searching[work_port]) begin
+                        work_last    <= work_port;
+                        op_port      <= work_port;
+                        search_start <= cur_key[work_port];
+                        search_word  <= cur_key[work_port][11:6];
+                        search_first <= 1'b1;
+                        state        <= D_WORD_WAIT;
+                    end else if (need_load[work_port]) begin
+                        work_last <= work_port;
+                        op_port <= work_port;
+                        op_flow <= cur_first[work_port];
+                        state   <= D_LOAD_WAIT;
+                    end
+                end
+
+                // -----------------------------------------------------------
+                D_POP_WAIT: begin
+                    op_granule <= op_current;
+                    state      <= D_POP_CHECK;
+                end
+
+                D_POP_CHECK: begin
+                    wipe_pending <= 1'b1;
+                    wipe_flow    <= op_flow;
+                    wipe_wait    <= 3'd4;
+                    if (popped_next[10] || pending_any) begin
+                        cur_first[op_port] <= popped_next[10] ? popped_next[9:0] : pending_flow;
+                        op_flow            <= popped_next[10] ? popped_next[9:0] : pending_flow;
+                        state              <= D_LOAD_WAIT;
+                    end else begin
+                        cur_valid[op_port] <= 1'b0;
+                        searching[op_port] <= 1'b1;
+                        search_masked      <= emptied_word & above(search_start[5:0]);
+                        if (emptied_word == 64'd0)
+                            summary[op_port][search_word] <= 1'b0;
+                        state              <= D_WORD_PICK;
+                    end
+                end
+
+                // -----------------------------------------------------------
+                D_LOAD_WAIT: state <= D_LOAD_TAKE;
+
+                D_LOAD_TAKE: begin
+                    // The entry read two cycles ago, unless the candidate moved
+                    if (cur_first[op_port] == op_flow && cur_valid[op_port] && !searching[op_port]) begin
+                        entry_deadline[op_port] <= info_q[42:11];
+                        entry_length[op_port]   <= info_q[10:0];
+                        entry_words[op_port]    <= words_of(info_q[10:0]);
+                        loaded[op_port]         <= 1'b1;
+                        settle[op_port]         <= 2'd0;
+                    end
+                    state <= D_IDLE;
+                end
+
+                // -----------------------------------------------------------
+                // Next occupied granule after the emptied one, in circular
+                // order: the rest of its word, then the following words
+                D_WORD_WAIT: state <= D_WORD_CHECK;
+
+                D_WORD_CHECK: begin
+                    search_masked <= search_first ? (search_occupied & above(search_start[5:0]))
+                                                  : search_occupied;
+                    if (search_occupied == 64'd0)
+                        summary[op_port][search_word] <= 1'b0;
+                    state <= D_WORD_PICK;
+                end
+
+                D_WORD_PICK: begin
+                    if (search_masked != 64'd0) begin
+                        state <= D_FIRST_READ;
+                    end else begin
+                        summary_pick <= ((summary[op_port] & above(search_word)) != 64'd0) ?
+                                        (summary[op_port] & above(search_word)) : summary[op_port];
+                        summary_any  <= (summary[op_port] != 64'd0);
+                        state        <= D_SUMMARY;
+                    end
+                    found_index <= {search_word, 6'd0};
+                end
+
+                D_SUMMARY: begin
+                    if (summary_any) begin
+                        state <= D_SUMMARY_PICK;
+                    end else begin
+                        searching[op_port] <= 1'b0;
+                        state              <= D_IDLE;
+                    end
+                end
+
+                D_SUMMARY_PICK: state <= D_SUMMARY_NEXT;
+
+                D_SUMMARY_NEXT: begin
+                    search_word  <= lowest_index;
+                    search_first <= 1'b0;
+                    state        <= D_WORD_WAIT;
+                end
+
+                D_FIRST_READ: begin
+                    found_index <= {search_word, lowest_index};
+                    state       <= D_FIRST_WAIT;
+                end
+
+                D_FIRST_WAIT: begin
+                    found_key <= search_start + {12'd0, found_index - search_start[11:0]};
+                    state     <= D_FIRST_TAKE;
+                end
+
+                D_FIRST_TAKE: begin
+                    searching[op_port] <= 1'b0;
+                    cur_valid[op_port] <= 1'b1;
+                    best_valid[op_port] <= 1'b0;
+                    if (best_valid[op_port] && key_before(best_key[op_port], found_key)) begin
+                        cur_key[op_port]        <= best_key[op_port];
+                        cur_first[op_port]      <= best_flow[op_port];
+                        entry_deadline[op_port] <= best_deadline[op_port];
+                        entry_length[op_port]   <= best_length[op_port];
+                        entry_words[op_port]    <= words_of(best_length[op_port]);
+                        loaded[op_port]         <= 1'b1;
+                        settle[op_port]         <= 2'd0;
+                    end else begin
+                        cur_key[op_port]   <= found_key;
+                        cur_first[op_port] <= found_first;
+                        loaded[op_port]    <= 1'b0;
+                    end
+                    state <= D_IDLE;
+                end
+
+                // -----------------------------------------------------------
+                D_UNLINK_WAIT: state <= D_UNLINK_CHECK;
+
+                D_UNLINK_CHECK: begin
+                    unlink_emptied <= unlink_current & unlink_is_first & unlink_is_last;
+                    if (unlink_current && unlink_is_first) begin
+                        if (unlink_is_last) begin
+                            cur_valid[op_port] <= 1'b0;
+                            searching[op_port] <= 1'b1;
+                            search_masked      <= emptied_word & above(search_start[5:0]);
+                            if (emptied_word == 64'd0)
+                                summary[op_port][search_word] <= 1'b0;
+                        end else begin
+                            cur_first[op_port] <= next_q[9:0];
+                        end
+                        loaded[op_port] <= 1'b0;
+                    end
+                    state <= D_UNLINK_CLEAR;
+                end
+
+                D_UNLINK_CLEAR: begin
+                    unlink_done <= 1'b1;
+                    state       <= unlink_emptied ? D_WORD_PICK : D_IDLE;
+                end
+
+                default: state <= D_IDLE;
+            endcase
+
+            // Resolver
+            if (resolve_now) begin
+                resolve_last                 <= resolve_port;
+                cur_valid[resolve_port]      <= 1'b1;
+                cur_key[resolve_port]        <= best_key[resolve_port];
+                cur_first[resolve_port]      <= best_flow[resolve_port];
+                entry_deadline[resolve_port] <= best_deadline[resolve_port];
+                entry_length[resolve_port]   <= best_length[resolve_port];
+                entry_words[resolve_port]    <= words_of(best_length[resolve_port]);
+                loaded[resolve_port]         <= 1'b1;
+                settle[resolve_port]         <= 2'd0;
+                best_valid[resolve_port]     <= 1'b0;
+            end
+
+            // A better granule that the current one has reached is dropped
+            for (p = 0; p < 4; p = p + 1)
+                if (best_valid[p] && cur_valid[p] && !key_before(best_key[p], cur_key[p]))
+                    best_valid[p] <= 1'b0;
+
+            // An append to an earlier granule, or to a port without a
+            // current granule, is remembered as the better granule
+            if (append_valid &&
+                (!cur_valid[append_port] || key_before(append_key, cur_key[append_port])) &&
+                (!best_valid[append_port] || key_before(append_key, best_key[append_port]))) begin
+                best_valid[append_port]    <= 1'b1;
+                best_key[append_port]      <= append_key;
+                best_flow[append_port]     <= stage_flow[4];
+                best_deadline[append_port] <= stage_deadline[4];
+                best_length[append_port]   <= stage_length[4];
+            end
+
+            // Occupied words
+            if (append_valid && append_created)
+                summary[append_port][append_granule[11:6]] <= 1'b1;
+        end
+    end
+
+    // =======================================================================
+    // Outputs
+    // =======================================================================
+    genvar out_port;
+    generate
+        for (out_port = 0; out_port < 4; out_port = out_port + 1) begin : g_out
+            assign cand_valid[out_port]                 = cur_valid[out_port] & loaded[out_port];
+            assign cand_ready[out_port]                 = cur_valid[out_port] & loaded[out_port] &
+                                                          (settle[out_port] == 2'd2);
+            assign cand_flow[10 * out_port +: 10]       = cur_first[out_port];
+            assign cand_key[24 * out_port +: 24]        = cur_key[out_port];
+            assign cand_deadline[32 * out_port +: 32]   = entry_deadline[out_port];
+            assign cand_length[11 * out_port +: 11]     = entry_length[out_port];
+            assign cand_words[9 * out_port +: 9]        = entry_words[out_port];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // A flow appended while its NEXT still waits to be wiped would keep a
+    // stale successor
+    always @(posedge clk)
+        if (append_valid && wipe_pending && stage_flow[4] == wipe_flow)
+            $display("%t sched_deadline: flow %0d appended before its NEXT was wiped", $time, wipe_flow);
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */

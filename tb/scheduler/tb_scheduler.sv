@@ -29,6 +29,7 @@ module tb_scheduler;
     logic        gr_valid;
     logic        gr_ready = 1'b1;
     logic [9:0]  gr_flow;
+    logic [23:0] gr_deadline;
     logic [39:0] port_rate = '0;
     logic        enc_start = 1'b0;
     logic [7:0]  bus_addr = '0;
@@ -205,6 +206,13 @@ module tb_scheduler;
     logic gr_valid_q = 1'b0;
     always @(posedge clk) gr_valid_q <= gr_valid;
 
+    // gr_deadline carries the low 24 bits of D of the offered head, unless
+    // the head was replaced just before the grant
+    always @(posedge clk)
+        if (rst_n && gr_valid && entry[gr_flow].present && cycle - entry[gr_flow].inserted >= 40 &&
+            gr_deadline != entry[gr_flow].deadline[23:0])
+            fail($sformatf("gr_deadline %h for flow %0d, D %h", gr_deadline, gr_flow, entry[gr_flow].deadline));
+
     // Encapsulated words granted and not yet started, at most 384 unless
     // nothing is outstanding
     int in_flight [$];
@@ -296,31 +304,39 @@ module tb_scheduler;
     // =======================================================================
     int     fifo_peak = 0;
     longint busy_cycles = 0;
-    int     heads_started = 0, grants_started = 0, scans_started = 0, migrations_started = 0;
-    int     linked [0:3];
-    int     unlinked_present = 0, releases = 0, searches = 0, word_searches = 0, overlaps = 0;
-    int     cand_refresh = 0, port_emptied = 0;
-    int     first_level = 0, first_level_due = 0, room_waits = 0;
-    initial foreach (linked[i]) linked[i] = 0;
+    int     heads_started = 0, grants_started = 0, splices = 0, migrations_started = 0;
+    int     appended [0:2];
+    int     injected = 0, unlinked [0:4], exclusive_ops = 0, deadline_unlinks = 0;
+    int     resolutions = 0, searches = 0, word_searches = 0, port_emptied = 0, pop_next = 0;
+    int     first_level = 0, first_level_due = 0, room_waits = 0, placed_count = 0;
+    bit     exclusive_q = 1'b0;
+    initial begin
+        foreach (appended[i]) appended[i] = 0;
+        foreach (unlinked[i]) unlinked[i] = 0;
+    end
     always @(posedge clk) begin
         if (dut.fifo_count + dut.stage_valid > fifo_peak)
             fifo_peak = dut.fifo_count + dut.stage_valid;
         if (!dut.idle && !dut.clearing) busy_cycles++;
         if (dut.start_head)    heads_started++;
         if (dut.start_grant)   grants_started++;
-        if (dut.start_scan)    scans_started++;
-        if (dut.start_migrate) migrations_started++;
-        if (dut.link_empty_now || dut.state == dut.S_TAIL_WRITE) linked[dut.target_kind]++;
-        if (dut.state == dut.S_UNLINK && dut.unlink_return == dut.RET_HEAD) unlinked_present++;
-        if (dut.state == dut.S_UNLINK && dut.unlink_return == dut.RET_RELEASE) releases++;
-        if (dut.state == dut.S_SEARCH) searches++;
-        if (dut.state == dut.S_MAP_READ) word_searches++;
-        if (dut.state == dut.S_CAND_WAIT && dut.unlink_alone == 1'b0) cand_refresh++;
-        if (dut.state == dut.S_SEARCH_WORD && !dut.summary_any) port_emptied++;
-        if (dut.start_overlap) overlaps++;
-        if (dut.start_grant && dut.go_first) first_level++;
-        if (dut.start_grant && dut.go_first && !dut.guaranteed_credit[dut.go_port]) first_level_due++;
-        if (dut.arb_any && dut.quiet == 3'd4 && !gr_valid && !dut.grant_room[dut.arb_port]) room_waits++;
+        if (dut.state == dut.C_SPLICE_JOIN && dut.fine_q[40]) splices++;
+        if (dut.state == dut.C_MIGRATE_TAKE) migrations_started++;
+        if (dut.append_now) appended[dut.op_kind]++;
+        if (dut.inject) injected++;
+        if (dut.state == dut.C_UNLINK_FAR) unlinked[dut.record_source]++;
+        if (dut.exclusive && !exclusive_q) exclusive_ops++;
+        exclusive_q = dut.exclusive;
+        if (dut.unlink_done) deadline_unlinks++;
+        if (dut.placed_valid) placed_count++;
+        if (dut.u_deadline.resolve_now) resolutions++;
+        if (dut.u_deadline.state == dut.u_deadline.D_WORD_CHECK) searches++;
+        if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY_NEXT) word_searches++;
+        if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY && !dut.u_deadline.summary_any) port_emptied++;
+        if (dut.u_deadline.state == dut.u_deadline.D_POP_CHECK && dut.u_deadline.popped_next[10]) pop_next++;
+        if (dut.start_grant && dut.level_one[dut.go_port]) first_level++;
+        if (dut.start_grant && dut.level_one[dut.go_port] && !dut.guaranteed_credit[dut.go_port]) first_level_due++;
+        if (dut.grant_go && !dut.start_grant && !dut.grant_room[dut.go_port]) room_waits++;
     end
 
     // =======================================================================
@@ -351,8 +367,7 @@ module tb_scheduler;
 
     task automatic wait_idle(input int limit);
         int n = 0;
-        while ((!dut.idle || dut.stage_valid || dut.fifo_count != 0 || gr_valid ||
-                pending_delay.size() != 0 || line_busy != 0) && n < limit) begin
+        while ((!dut.settled || gr_valid || pending_delay.size() != 0 || line_busy != 0) && n < limit) begin
             @(negedge clk);
             n++;
         end
@@ -504,17 +519,26 @@ module tb_scheduler;
 
         // -------------------------------------------------------------------
         // Coarse wheel: three heads in one slot, others spread over the
-        // 16.8 ms span, and one 17.6 ms ahead, beyond it, which is moved on
-        // once more before its release. Each is granted within 300 cycles
-        // of the first boundary after its R and not before.
+        // 16.8 ms span, and one 17.6 ms ahead, beyond it, which is released
+        // at the last granule of the sixteenth slot after the pointer's.
+        // Each is granted within 300 cycles of the first boundary after its
+        // R, or after that granule, and not before.
         begin
             int        far_flow [8];
             bit [31:0] far_release [8];
             int        far_granules [8] = '{700, 1030, 1100, 1200, 2600, 6000, 8500, 9000};
             foreach (far_flow[i]) begin
+                bit [23:0] pointer, last_reached, granule;
                 far_flow[i]    = 60 + i;
                 far_release[i] = ahead(far_granules[i]);
                 send_head(far_flow[i], 1, far_release[i], far_release[i] + 256 * 50, 64);
+                pointer      = dut.release_pointer;
+                last_reached = {pointer[23:9] + 15'd16, 9'h1FF};
+                granule      = boundary(far_release[i]) >> 8;
+                if ($signed(granule - last_reached) > 0) begin
+                    far_release[i] = {last_reached, 8'd0};
+                    entry[far_flow[i]].release_time = far_release[i] - 32'd255;
+                end
             end
             foreach (far_flow[i]) begin
                 int n;
@@ -644,6 +668,50 @@ module tb_scheduler;
         end
 
         // -------------------------------------------------------------------
+        // Release of every flow at one boundary. 1,024 heads wait in one
+        // granule of the fine wheel, first spread over the ports and
+        // deadlines, then all on port 0 with falling deadlines, so that
+        // every head is the new candidate. The line runs, and grants go on
+        // during the walk. The deadline order within a walk is the release
+        // order, so the order checks are off here.
+        port_rate = {10'd250, 10'd250, 10'd250, 10'd250};
+        wait_cycles(4000);
+        for (int variant = 0; variant < 2; variant++) begin
+            bit [31:0] release_at;
+            int        placed_start, grants_start, walk_grants;
+            longint    last_placed;
+            check_order = 1'b0;
+            release_at  = granule_at(24);
+            for (int i = 0; i < 1024; i++) begin
+                bit [31:0] deadline;
+                deadline = (variant == 0) ? release_at + 256 * (8 + (i * 97) % 1000) + (i % 256)
+                                          : release_at + 256 * (8 + 1023 - i);
+                send_head(i, (variant == 0) ? i % 4 : 0, release_at - 10 - (i % 200), deadline, 64);
+                wait_cycles(2);
+            end
+            if (!time_before(now, release_at))
+                fail("release of 1,024: the heads were not all sent before the boundary");
+            while (time_before(now, release_at)) @(negedge clk);
+            placed_start = placed_count;
+            grants_start = grant_count;
+            last_placed  = -1;
+            for (int n = 0; n < 20000 && placed_count - placed_start < 1024; n++) begin
+                @(negedge clk);
+                if (placed_count - placed_start == 1024) last_placed = now - release_at;
+            end
+            walk_grants = grant_count - grants_start;
+            $display("%0d release of 1,024 heads (%s): the last reached its deadline calendar %0d cycles after the boundary, %0d grants meanwhile",
+                     cycle, (variant == 0) ? "four ports" : "one port, falling deadlines", last_placed, walk_grants);
+            if (last_placed < 0 || last_placed > 1100)
+                fail($sformatf("release of 1,024: last head %0d cycles after the boundary", last_placed));
+            if (walk_grants == 0)
+                fail("release of 1,024: no grant during the walk");
+            wait_empty(3000000);
+            grant_log.delete();
+            check_order = 1'b1;
+        end
+
+        // -------------------------------------------------------------------
         // Random traffic on two ports with replaces, removes, late and far
         // heads. Every decision is checked against the settled entries.
         port_rate = {10'd0, 10'd0, 10'd250, 10'd250};
@@ -654,13 +722,14 @@ module tb_scheduler;
         bus_read(8'h13, value);
         if (value != 32'd0) fail($sformatf("status %h", value));
 
-        $display("%0d operations: %0d heads (%0d overlapped), %0d grants, %0d scans, %0d migrations, %0d busy cycles",
-                 cycle, heads_started + overlaps, overlaps, grants_started, scans_started, migrations_started,
-                 busy_cycles);
-        $display("%0d coverage: links fine %0d coarse %0d deadline %0d, replaced or removed %0d, released %0d",
-                 cycle, linked[1], linked[2], linked[3], unlinked_present, releases);
-        $display("%0d coverage: candidate refresh in granule %0d, searches %0d, across words %0d, port emptied %0d",
-                 cycle, cand_refresh, searches, word_searches, port_emptied);
+        $display("%0d operations: %0d heads, %0d grants, %0d splices, %0d migrations, %0d busy cycles",
+                 cycle, heads_started, grants_started, splices, migrations_started, busy_cycles);
+        $display("%0d coverage: appends released %0d fine %0d coarse %0d, of them straight to the calendars %0d",
+                 cycle, appended[0], appended[1], appended[2], injected);
+        $display("%0d coverage: unlinks fine %0d coarse %0d pending %0d walk %0d inside a release list %0d, from a deadline calendar %0d, exclusive %0d",
+                 cycle, unlinked[1], unlinked[2], unlinked[3], unlinked[4], unlinked[0], deadline_unlinks, exclusive_ops);
+        $display("%0d coverage: placements %0d, better granules taken %0d, pops to the next flow %0d, searches %0d, across words %0d, port emptied %0d",
+                 cycle, placed_count, resolutions, pop_next, searches, word_searches, port_emptied);
         $display("%0d coverage: first-level grants %0d (%0d due with negative guaranteed credit), cycles waiting for grant-ahead room %0d",
                  cycle, first_level, first_level_due, room_waits);
         $display("%0d scheduler bench: %0d grants, %0d not checked after a replace, %0d after a remove, %0d errors",
