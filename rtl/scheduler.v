@@ -537,6 +537,7 @@ module scheduler (
     wire [43:0] cand_length_bits;
     wire [35:0] cand_words_bits;
     wire        start_grant;
+    reg         grant_go;
     wire [1:0]  go_port;
 
     sched_deadline u_deadline (
@@ -559,6 +560,7 @@ module scheduler (
         .info_length    (op_length),
         .pop_ready      (pop_ready),
         .pop_start      (start_grant),
+        .pop_soon       (grant_go),
         .pop_port       (go_port),
         .unlink_ready   (unlink_ready),
         .unlink_start   (unlink_start),
@@ -747,10 +749,14 @@ module scheduler (
     wire unlink_over  = unlink_done | unlink_finished;
     wire wait_splice  = scan_ready & ~pointer_moved &
                         (((state == C_EXCL_DRAIN) & ~(release_drained & ~none_pending)) |
-                         ((state == C_EXCL_DEADLINE) & ~unlink_over & ~(op_void & ~unlink_sent)));
-    wire start_head   = idle & ~start_splice & head_go;
-    wire migrate_due  = idle & ~start_splice & ~head_go & ~migrated & ~pointer_moved;
-    wire [3:0]  slot_next = release_pointer[12:9] + 4'd1;
+                         ((state == C_EXCL_DEADLINE) & ~(unlink_over & ~none_pending) & ~(op_void & ~unlink_sent)));
+    // The reads issued in idle are chosen by registers only, so a head
+    // starts only when no splice is due and no LOC write waits
+    wire start_head   = idle & ~scan_ready & head_go & ~none_pending;
+    wire migrate_due  = idle & ~scan_ready & ~stage_valid & ~migrated & ~pointer_moved & ~none_pending;
+    reg  [3:0]  slot_next;
+    always @(posedge clk)
+        slot_next <= release_pointer[12:9] + 4'd1;
 
     assign stage_pop = start_head | (stage_drop & ~start_head);
 
@@ -766,8 +772,11 @@ module scheduler (
     // between sees it
     reg         none_pending, none_written;
     reg  [9:0]  none_flow, none_written_flow;
-    reg         loc_busy;
-    wire        none_now = none_pending & ~loc_busy;
+    // A pop's LOC write takes every cycle in which the sequencer leaves the
+    // port, chosen by the state alone
+    wire        loc_used = (state == C_INIT) | (state == C_HEAD_CHECK) | (state == C_PLACE_COMMIT) |
+                           (state == C_UNLINK_FAR) | (state == C_EXCL_READ);
+    wire        none_now = none_pending & ~loc_used;
 
     wire        loc_cleared = (none_pending & (none_flow == op_flow)) |
                               (none_written & (none_written_flow == op_flow));
@@ -780,8 +789,12 @@ module scheduler (
 
     // Target record of an append, from the fine wheel, the coarse wheel or
     // the pending list
+    reg  [40:0] coarse_target;
+    always @(posedge clk)
+        if (state == C_HEAD_WAIT || state == C_PLACE_WAIT)
+            coarse_target <= coarse_q;
     wire [40:0] target = (op_kind == LIST_FINE)   ? fine_q :
-                         (op_kind == LIST_COARSE) ? coarse_q : pending;
+                         (op_kind == LIST_COARSE) ? coarse_target : pending;
     wire        target_empty = ~target[40];
     wire        target_one   = target[40] & (target[39:30] == target[19:10]);
     wire [40:0] target_new   = target_empty ? {1'b1, op_flow, op_flow, op_flow, op_flow} :
@@ -791,7 +804,7 @@ module scheduler (
     wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & (loc_state == LOC_NONE);
     wire        place_commit = ((state == C_PLACE_COMMIT) & ~op_void) |
                                ((state == C_EXCL_DEADLINE) & unlink_over & ~op_remove &
-                                (op_kind == LIST_PAST));
+                                (op_kind == LIST_PAST) & ~none_pending);
     wire        append_now   = head_commit | place_commit;
 
     // A released head goes straight to the deadline calendars while the
@@ -868,7 +881,6 @@ module scheduler (
         loc_addr      = op_flow;
         loc_write     = 1'b0;
         loc_data      = {LOC_NONE, 14'd0};
-        loc_busy      = 1'b0;
         coarse_addr   = op_index[3:0];
         coarse_write  = 1'b0;
         coarse_data   = record_new;
@@ -881,40 +893,34 @@ module scheduler (
                 fine_data    = 41'd0;
                 loc_addr     = init_count;
                 loc_write    = 1'b1;
-                loc_busy     = 1'b1;
                 coarse_addr  = init_count[3:0];
                 coarse_write = 1'b1;
                 coarse_data  = 41'd0;
             end
 
+            // Reads for whichever operation may start: the splice's record
+            // or the stage head's target record, and the head's LOC and
+            // links or those of the next coarse list's first flow. The links
+            // are read in case the entry must be unlinked.
             C_IDLE: begin
-                if (start_splice) begin
-                    fine_rd_addr = release_pointer[9:0];
-                end else if (start_head) begin
-                    // The links are read in case the entry must be unlinked
-                    loc_addr      = stage_flow;
-                    loc_busy      = 1'b1;
-                    enext_addr    = stage_flow;
-                    eprev_rd_addr = stage_flow;
-                end else if (migrate_due) begin
-                    coarse_addr = slot_next;
-                    enext_addr  = coarse_q[39:30];
-                    loc_addr    = coarse_q[39:30];
-                    loc_busy    = 1'b1;
-                end
+                fine_rd_addr  = scan_ready ? release_pointer[9:0] : place_index;
+                coarse_addr   = slot_next;
+                loc_addr      = stage_valid ? stage_flow : coarse_q[39:30];
+                enext_addr    = stage_valid ? stage_flow : coarse_q[39:30];
+                eprev_rd_addr = stage_flow;
             end
+
+            C_HEAD_WAIT, C_PLACE_WAIT: coarse_addr = op_index[3:0];
 
             // An unlink reads the links of the flow one before and its
             // record, a commit overrides below
             C_HEAD_CHECK: begin
-                loc_busy      = 1'b1;
                 enext_addr    = eprev_q;
                 eprev_rd_addr = eprev_q;
                 fine_rd_addr  = loc_granule[9:0];
                 coarse_addr   = loc_granule[12:9];
             end
 
-            C_PLACE_COMMIT: loc_busy = 1'b1;
 
             C_UNLINK_NEAR: begin
                 enext_addr    = eprev_q;
@@ -945,14 +951,11 @@ module scheduler (
                 coarse_addr   = record_index;
                 coarse_write  = (record_source == SOURCE_COARSE);
                 loc_write     = op_remove;
-                loc_busy      = op_remove;
             end
 
-            C_EXCL_READ: loc_busy = 1'b1;
 
             C_EXCL_DEADLINE: begin
-                loc_write = unlink_over & op_remove;
-                loc_busy  = unlink_over & op_remove;
+                loc_write = unlink_over & op_remove & ~none_pending;
                 if (wait_splice)
                     fine_rd_addr = release_pointer[9:0];
             end
@@ -1003,13 +1006,12 @@ module scheduler (
             coarse_addr   = op_index[3:0];
             coarse_write  = (op_kind == LIST_COARSE);
             loc_write     = 1'b1;
-            loc_busy      = 1'b1;
             loc_data      = {(op_kind == LIST_FINE)   ? LOC_FINE :
                              (op_kind == LIST_COARSE) ? LOC_COARSE : LOC_PAST, op_granule};
             entry_write   = ~op_migrate;
         end
 
-        if (none_now & ~loc_busy) begin
+        if (none_now) begin
             loc_addr  = none_flow;
             loc_write = 1'b1;
             loc_data  = {LOC_NONE, 14'd0};
@@ -1248,7 +1250,7 @@ module scheduler (
                         exclusive   <= 1'b0;
                         deadline_op <= 1'b0;
                         state       <= C_IDLE;
-                    end else if (unlink_over) begin
+                    end else if (unlink_over && !none_pending) begin
                         exclusive       <= 1'b0;
                         deadline_op     <= 1'b0;
                         unlink_finished <= 1'b0;
@@ -1376,16 +1378,17 @@ module scheduler (
     wire [31:0] pair_23 = cand_deadline[3] - cand_deadline[2];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // A port's first entry is due when its deadline has passed
-    reg  [3:0]  due;
+    // A port's first entry is due when its deadline has passed. The test is
+    // made in the cycle of the eligibility, so that it belongs to the
+    // candidate it is combined with.
+    wire [3:0]  due;
     genvar      due_port;
     generate
         for (due_port = 0; due_port < 4; due_port = due_port + 1) begin : g_due
             /* verilator lint_off UNUSEDSIGNAL */
             wire [31:0] left = now - cand_deadline[due_port];
             /* verilator lint_on UNUSEDSIGNAL */
-            always @(posedge clk)
-                due[due_port] <= ~left[31];
+            assign due[due_port] = ~left[31];
         end
     endgenerate
 
@@ -1421,7 +1424,6 @@ module scheduler (
     // registered arbitration follows the bucket charges, and two cycles
     // without a candidate being replaced, so that it follows every port's
     // candidate
-    reg         grant_go;
     reg  [1:0]  refresh_quiet;
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -1754,6 +1756,7 @@ module sched_deadline (
     // Grants and unlinks
     output wire          pop_ready,
     input  wire          pop_start,
+    input  wire          pop_soon,
     input  wire [1:0]    pop_port,
     output wire          unlink_ready,
     input  wire          unlink_start,
@@ -2149,13 +2152,20 @@ module sched_deadline (
 
     // Work waiting for a port: a search, a better granule from the append
     // pipeline, or the entry of a new candidate
+    // The key compare of a better granule is registered. It is used only
+    // while neither key has changed for a cycle, which the settle count and
+    // best_steady show.
     wire [3:0]  resolvable;
+    reg  [3:0]  better, best_steady;
     genvar      port_index;
     generate
         for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : g_work
+            always @(posedge clk)
+                better[port_index] <= key_before(best_key[port_index], cur_key[port_index]);
             assign resolvable[port_index] =
                 best_valid[port_index] & ~searching[port_index] &
-                (~cur_valid[port_index] | key_before(best_key[port_index], cur_key[port_index]));
+                (~cur_valid[port_index] | (better[port_index] & best_steady[port_index] &
+                                           (settle[port_index] == 2'd2)));
         end
     endgenerate
     wire [3:0]  need_load = cur_valid & ~loaded & ~searching;
@@ -2166,8 +2176,6 @@ module sched_deadline (
     wire [2:0]  work_turn = {work[work_last + 2'd3], work[work_last + 2'd2], work[work_last + 2'd1]};
     wire [1:0]  work_step = work_turn[0] ? 2'd1 : work_turn[1] ? 2'd2 : work_turn[2] ? 2'd3 : 2'd0;
     wire [1:0]  work_port = work_last + work_step;
-    wire        work_start = (state == D_IDLE) & ~wipe_now & ~pop_start & ~unlink_start &
-                             (~unlink_waiting | unlink_best) & (work != 4'd0);
 
     // A better granule is taken in the cycle it is found, beside the
     // sequencer, for any port that the sequencer does not hold. Taking it
@@ -2175,23 +2183,21 @@ module sched_deadline (
     // waits for that port. A candidate is replaced at most every third
     // cycle, so that it is ready to be granted in between even while a
     // release brings a better one in every cycle.
+    // Ports the sequencer holds or may take in this cycle, from registers:
+    // the port of its operation, the port of a grant about to start, the
+    // port of a waiting unlink and ports with work of their own
     reg  [3:0]  port_held;
     integer     held;
     always @* begin
         for (held = 0; held < 4; held = held + 1)
             port_held[held] = ((state != D_IDLE) & (op_port == held[1:0])) |
-                              (pop_start & (pop_port == held[1:0])) |
-                              (unlink_start & (unlink_granule[13:12] == held[1:0])) |
-                              (work_start & (work_port == held[1:0]));
+                              (pop_soon & (pop_port == held[1:0])) |
+                              (unlink_waiting & (unlink_granule[13:12] == held[1:0])) |
+                              ((state == D_IDLE) & work[held]);
     end
     wire        first_busy = (state == D_FIRST_READ) | (state == D_UNLINK_CHECK) |
-                             ((state == D_IDLE) & unlink_start);
-    reg  [3:0]  settled;
-    always @* begin
-        for (held = 0; held < 4; held = held + 1)
-            settled[held] = (settle[held] == 2'd2);
-    end
-    wire [3:0]  resolve_ok = resolvable & ~port_held & (~cur_valid | ({4{~first_busy}} & settled));
+                             ((state == D_IDLE) & unlink_waiting);
+    wire [3:0]  resolve_ok = resolvable & ~port_held & (~cur_valid | {4{~first_busy}});
     reg  [1:0]  resolve_last;
     wire [2:0]  resolve_turn = {resolve_ok[resolve_last + 2'd3], resolve_ok[resolve_last + 2'd2],
                                 resolve_ok[resolve_last + 2'd1]};
@@ -2424,6 +2430,7 @@ module sched_deadline (
             searching    <= 4'd0;
             loaded       <= 4'd0;
             best_valid   <= 4'd0;
+            best_steady  <= 4'd0;
             op_port      <= 2'd0;
             work_last    <= 2'd3;
             resolve_last <= 2'd3;
@@ -2682,6 +2689,11 @@ module sched_deadline (
                 best_deadline[append_port] <= stage_deadline[4];
                 best_length[append_port]   <= stage_length[4];
             end
+
+            for (p = 0; p < 4; p = p + 1)
+                best_steady[p] <= 1'b1;
+            if (append_valid)
+                best_steady[append_port] <= 1'b0;
 
             // Occupied words
             if (append_valid && append_created)
