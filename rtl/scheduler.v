@@ -525,9 +525,9 @@ module scheduler (
     wire        ins_idle;
 
     wire        pop_ready;
-    wire        unlink_ready, unlink_done, deadline_quiet, deadline_clearing, refreshing;
+    wire        unlink_accepted, unlink_done, deadline_quiet, deadline_clearing, refreshing;
     wire        unlink_waiting = deadline_op & ~unlink_sent & ~op_void;
-    wire        unlink_start   = unlink_waiting & unlink_ready;
+
     wire [3:0]  cand_valid, cand_ready;
     wire [39:0] cand_flow_bits;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -538,6 +538,7 @@ module scheduler (
     wire [35:0] cand_words_bits;
     wire        start_grant;
     reg         grant_go;
+    wire        release_quiet;
     wire [1:0]  go_port;
 
     sched_deadline u_deadline (
@@ -562,9 +563,9 @@ module scheduler (
         .pop_start      (start_grant),
         .pop_soon       (grant_go),
         .pop_port       (go_port),
-        .unlink_ready   (unlink_ready),
-        .unlink_start   (unlink_start),
         .unlink_waiting (unlink_waiting),
+        .release_quiet  (release_quiet),
+        .unlink_accepted(unlink_accepted),
         .unlink_flow    (op_flow),
         .unlink_granule (op_granule),
         .unlink_done    (unlink_done),
@@ -720,7 +721,8 @@ module scheduler (
         end
     end
 
-    wire        release_drained = walk_drained & ~walk_one_valid & ~walk_two_valid & ins_idle;
+    assign      release_quiet   = walk_drained & ~walk_one_valid & ~walk_two_valid;
+    wire        release_drained = release_quiet & ins_idle;
 
     // =======================================================================
     // Operation select
@@ -858,7 +860,8 @@ module scheduler (
                         ((state == C_UNLINK_FAR) & (record_source == SOURCE_PENDING));
         walk_write    = (state == C_UNLINK_FAR) & (record_source == SOURCE_WALK);
     end
-    assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) | pending_write;
+    assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) | (state == C_HEAD_CHECK) |
+                            (state == C_PLACE_COMMIT) | (state == C_EXCL_DEADLINE) | (state == C_UNLINK_FAR);
     assign walk_pause     = exclusive | (state == C_INIT);
     assign pointer_moving = ((state == C_SPLICE_JOIN) | (state == C_INIT) |
                              (migrate_due & ~coarse_q[40]));
@@ -1077,7 +1080,7 @@ module scheduler (
                 op_void <= 1'b1;
             if (unlink_done && state != C_EXCL_DEADLINE)
                 unlink_finished <= 1'b1;
-            if (unlink_start)
+            if (unlink_accepted)
                 unlink_sent <= 1'b1;
 
             // The head's flow reaching a deadline calendar during its
@@ -1246,7 +1249,7 @@ module scheduler (
                 end
 
                 C_EXCL_DEADLINE: begin
-                    if (op_void && !unlink_sent && !unlink_start) begin
+                    if (op_void && !unlink_sent && !unlink_accepted) begin
                         exclusive   <= 1'b0;
                         deadline_op <= 1'b0;
                         state       <= C_IDLE;
@@ -1758,9 +1761,9 @@ module sched_deadline (
     input  wire          pop_start,
     input  wire          pop_soon,
     input  wire [1:0]    pop_port,
-    output wire          unlink_ready,
-    input  wire          unlink_start,
     input  wire          unlink_waiting,
+    input  wire          release_quiet,
+    output reg           unlink_accepted,
     input  wire [9:0]    unlink_flow,
     input  wire [13:0]   unlink_granule,
     output reg           unlink_done,
@@ -2148,7 +2151,7 @@ module sched_deadline (
     wire        wipe_now = wipe_pending & (wipe_wait == 3'd0) & (state == D_IDLE);
 
     assign clearing     = (state == D_INIT);
-    assign pop_ready    = (state == D_IDLE) & ~wipe_pending;
+    assign pop_ready    = (state == D_IDLE) & ~wipe_pending & ~unlink_accepted;
 
     // Work waiting for a port: a search, a better granule from the append
     // pipeline, or the entry of a new candidate
@@ -2196,7 +2199,7 @@ module sched_deadline (
                               ((state == D_IDLE) & work[held]);
     end
     wire        first_busy = (state == D_FIRST_READ) | (state == D_UNLINK_CHECK) |
-                             ((state == D_IDLE) & unlink_waiting);
+                             ((state == D_IDLE) & (unlink_waiting | unlink_accepted));
     wire [3:0]  resolve_ok = resolvable & ~port_held & (~cur_valid | {4{~first_busy}});
     reg  [1:0]  resolve_last;
     wire [2:0]  resolve_turn = {resolve_ok[resolve_last + 2'd3], resolve_ok[resolve_last + 2'd2],
@@ -2210,7 +2213,15 @@ module sched_deadline (
     // better granule not yet taken, and that port's work then goes ahead.
     wire [1:0]  unlink_port = unlink_granule[13:12];
     wire        unlink_best = best_valid[unlink_port] & (best_flow[unlink_port] == unlink_flow);
-    assign unlink_ready = (state == D_IDLE) & ~wipe_pending & ~pop_start & ~unlink_best & ins_idle;
+    // The unlink is accepted from registers, in the cycle after its
+    // conditions hold, and a grant waits meanwhile
+    wire        unlink_start = unlink_accepted;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            unlink_accepted <= 1'b0;
+        else
+            unlink_accepted <= (state == D_IDLE) & ~wipe_pending & unlink_waiting & ~unlink_best &
+                               ins_idle & release_quiet & ~pop_start & ~unlink_accepted;
     assign quiet        = (state == D_IDLE) & (work == 4'd0) & (resolvable == 4'd0) & ~wipe_pending;
 
     // A candidate is being replaced after a pop, a search or an unlink of a
@@ -2344,15 +2355,17 @@ module sched_deadline (
                 next_a_data   = 11'd0;
             end
 
+            // The reads of a pop are issued whenever a grant is about to
+            // start, from registers
             D_IDLE: begin
-                if (wipe_now) begin
-                    next_b_addr  = wipe_flow;
-                    next_b_write = 1'b1;
-                end else if (pop_start) begin
-                    next_b_addr  = cur_first[pop_port];
-                end else if (unlink_start) begin
+                if (unlink_start) begin
                     next_b_addr  = unlink_flow;
                     first_b_addr = unlink_granule;
+                end else if (wipe_now) begin
+                    next_b_addr  = wipe_flow;
+                    next_b_write = 1'b1;
+                end else begin
+                    next_b_addr  = cur_first[pop_port];
                 end
             end
 
@@ -2408,8 +2421,8 @@ module sched_deadline (
     // Search and CLR word reads
     always @* begin
         case (state)
-            D_IDLE:         search_word_addr = pop_start    ? {pop_port, cur_key[pop_port][11:6]} :
-                                               unlink_start ? unlink_granule[13:6] :
+            D_IDLE:         search_word_addr = unlink_start ? unlink_granule[13:6] :
+                                               pop_soon     ? {pop_port, cur_key[pop_port][11:6]} :
                                                               {work_port, cur_key[work_port][11:6]};
             D_SUMMARY_NEXT: search_word_addr = {op_port, lowest_index};
             default:        search_word_addr = {op_port, search_word};
@@ -2485,7 +2498,15 @@ module sched_deadline (
 
                 // -----------------------------------------------------------
                 D_IDLE: begin
-                    if (wipe_now) begin
+                    if (unlink_start) begin
+                        op_port      <= unlink_granule[13:12];
+                        op_flow      <= unlink_flow;
+                        op_granule   <= unlink_granule;
+                        search_start <= cur_key[unlink_port];
+                        search_word  <= unlink_granule[11:6];
+                        search_first <= 1'b1;
+                        state        <= D_UNLINK_WAIT;
+                    end else if (wipe_now) begin
                         // NEXT port taken for the wipe
                     end else if (pop_start) begin
                         op_port            <= pop_port;
@@ -2495,17 +2516,9 @@ module sched_deadline (
                         search_word        <= cur_key[pop_port][11:6];
                         search_first       <= 1'b1;
                         state              <= D_POP_WAIT;
-                    end else if (unlink_start) begin
-                        op_port      <= unlink_granule[13:12];
-                        op_flow      <= unlink_flow;
-                        op_granule   <= unlink_granule;
-                        search_start <= cur_key[unlink_port];
-                        search_word  <= unlink_granule[11:6];
-                        search_first <= 1'b1;
-                        state        <= D_UNLINK_WAIT;
                     end else if (unlink_waiting && !unlink_best) begin
                         // Held for the unlink
-                    end else if (searching[work_port]) begin
+                    end else if (searching[work_port] && !pop_soon) begin
                         work_last    <= work_port;
                         op_port      <= work_port;
                         search_start <= cur_key[work_port];
