@@ -2265,15 +2265,21 @@ module sched_deadline (
             pending_any = 1'b0;
     end
 
-    // SET word of a search
+    // SET word of a search, against the address read two cycles ago
+    reg  [7:0]  search_read_one, search_read_two;
+    always @(posedge clk) begin
+        search_read_one <= search_word_addr;
+        search_read_two <= search_read_one;
+    end
+
     reg  [63:0] search_set;
     always @* begin
         search_set = set_search_q;
-        if (stage_valid[6] & stage_created[6] & (stage_granule[6][13:6] == search_word_addr))
+        if (stage_valid[6] & stage_created[6] & (stage_granule[6][13:6] == search_read_two))
             search_set = stage_word[6];
-        if (stage_valid[5] & stage_created[5] & (stage_granule[5][13:6] == search_word_addr))
+        if (stage_valid[5] & stage_created[5] & (stage_granule[5][13:6] == search_read_two))
             search_set = stage_word[5];
-        if (stage_valid[4] & stage_created[4] & (stage_granule[4][13:6] == search_word_addr))
+        if (stage_valid[4] & stage_created[4] & (stage_granule[4][13:6] == search_read_two))
             search_set = stage_word[4];
     end
     wire [63:0] search_occupied = search_set ^ clear_search_q;
