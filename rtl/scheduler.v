@@ -1861,6 +1861,7 @@ module sched_deadline (
     reg  [7:4]  stage_created;
     reg  [9:0]  stage_last     [4:6];
     reg  [63:0] stage_word     [4:7];
+    reg  [8:0]  stage_words;
 
     // Stage 3 copies of the reads
     reg         raw_occupied;
@@ -2069,6 +2070,7 @@ module sched_deadline (
 
     always @(posedge clk) begin
         stage_created[4] <= ~decide_occupied;
+        stage_words      <= words_of(stage_length[3]);
         stage_last[4]    <= decide_last;
         stage_word[4]    <= decide_word ^ bit_of(stage_key[3][5:0]);
     end
@@ -2105,6 +2107,9 @@ module sched_deadline (
     localparam [4:0] D_UNLINK_CHECK = 5'd15;
     localparam [4:0] D_UNLINK_CLEAR = 5'd16;
     localparam [4:0] D_FIRST_READ   = 5'd17;
+    localparam [4:0] D_POP_RETRY    = 5'd18;
+    localparam [4:0] D_UNLINK_APPLY = 5'd19;
+    localparam [4:0] D_FIRST_APPLY  = 5'd20;
 
     (* fsm_encoding = "one-hot" *)
     reg  [4:0]  state;
@@ -2123,6 +2128,7 @@ module sched_deadline (
     reg  [9:0]  best_flow     [0:3];
     reg  [31:0] best_deadline [0:3];
     reg  [10:0] best_length   [0:3];
+    reg  [8:0]  best_words    [0:3];
     reg  [31:0] entry_deadline [0:3];
     reg  [10:0] entry_length   [0:3];
     reg  [8:0]  entry_words    [0:3];
@@ -2140,12 +2146,18 @@ module sched_deadline (
     reg  [63:0] summary_pick;
     reg         summary_any;
     reg  [11:0] found_index;
-    reg         unlink_emptied;
+    reg         unlink_first_q, unlink_last_q, unlink_current_q;
+    reg  [10:0] unlink_next;
+    reg  [9:0]  unlink_prev;
+    reg         word_empty, above_any, best_wins;
+    reg  [63:0] summary_above, summary_all;
+    reg  [9:0]  found_first_q;
     reg  [23:0] found_key;
 
     // NEXT of a popped flow is cleared once the heads that may still append
     // behind it have passed the write stage
     reg         wipe_pending;
+    reg         first_update;
     reg  [9:0]  wipe_flow;
     reg  [2:0]  wipe_wait;
     wire        wipe_now = wipe_pending & (wipe_wait == 3'd0) & (state == D_IDLE);
@@ -2171,6 +2183,20 @@ module sched_deadline (
                                            (settle[port_index] == 2'd2)));
         end
     endgenerate
+    // An append to an earlier granule, or to a port without a current
+    // granule, is remembered as the better granule. Each port compares the
+    // append's key with its own keys, so no port select comes before the
+    // compares.
+    wire [3:0]  append_better;
+    generate
+        for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : g_better
+            assign append_better[port_index] =
+                append_valid & (append_port == port_index) &
+                (~cur_valid[port_index] | key_before(append_key, cur_key[port_index])) &
+                (~best_valid[port_index] | key_before(append_key, best_key[port_index]));
+        end
+    endgenerate
+
     wire [3:0]  need_load = cur_valid & ~loaded & ~searching;
     wire [3:0]  work      = searching | need_load;
 
@@ -2180,10 +2206,16 @@ module sched_deadline (
     wire [1:0]  work_step = work_turn[0] ? 2'd1 : work_turn[1] ? 2'd2 : work_turn[2] ? 2'd3 : 2'd0;
     wire [1:0]  work_port = work_last + work_step;
 
+    // The sequencer takes the port chosen in the cycle before, and checks
+    // that its work is still there
+    reg  [1:0]  work_pick;
+    always @(posedge clk)
+        work_pick <= work_port;
+
     // A better granule is taken in the cycle it is found, beside the
-    // sequencer, for any port that the sequencer does not hold. Taking it
-    // writes the old current granule's first flow back to FIRST, so it also
-    // waits for that port. A candidate is replaced at most every third
+    // sequencer, for every port that the sequencer does not hold. FIRST of
+    // the current granule is kept up to date by the pops, so the switch
+    // touches registers only. A candidate is replaced at most every third
     // cycle, so that it is ready to be granted in between even while a
     // release brings a better one in every cycle.
     // Ports the sequencer holds or may take in this cycle, from registers:
@@ -2198,15 +2230,7 @@ module sched_deadline (
                               (unlink_waiting & (unlink_granule[13:12] == held[1:0])) |
                               ((state == D_IDLE) & work[held]);
     end
-    wire        first_busy = (state == D_FIRST_READ) | (state == D_UNLINK_CHECK) |
-                             ((state == D_IDLE) & (unlink_waiting | unlink_accepted));
-    wire [3:0]  resolve_ok = resolvable & ~port_held & (~cur_valid | {4{~first_busy}});
-    reg  [1:0]  resolve_last;
-    wire [2:0]  resolve_turn = {resolve_ok[resolve_last + 2'd3], resolve_ok[resolve_last + 2'd2],
-                                resolve_ok[resolve_last + 2'd1]};
-    wire [1:0]  resolve_step = resolve_turn[0] ? 2'd1 : resolve_turn[1] ? 2'd2 : resolve_turn[2] ? 2'd3 : 2'd0;
-    wire [1:0]  resolve_port = resolve_last + resolve_step;
-    wire        resolve_now  = (resolve_ok != 4'd0);
+    wire [3:0]  resolve_ok = resolvable & ~port_held;
 
     // An unlink goes ahead of searches and entry loads that wait, which
     // take the state it leaves. It waits while its flow is the first of a
@@ -2227,7 +2251,8 @@ module sched_deadline (
     // A candidate is being replaced after a pop, a search or an unlink of a
     // current granule. The switch to a better granule from a release is not
     // counted, so that releases never hold grants off.
-    wire        unlinking   = (state == D_UNLINK_WAIT) | (state == D_UNLINK_CHECK) | (state == D_UNLINK_CLEAR);
+    wire        unlinking   = (state == D_UNLINK_WAIT) | (state == D_UNLINK_CHECK) |
+                              (state == D_UNLINK_APPLY) | (state == D_UNLINK_CLEAR);
     assign refreshing   = ((state != D_IDLE) & ~(unlinking & ~unlink_current)) |
                           (searching != 4'd0) | (need_load != 4'd0);
 
@@ -2235,58 +2260,52 @@ module sched_deadline (
     // Forwarding from the append pipeline to the sequencer's reads, which
     // are issued two cycles before their data is used
     // -----------------------------------------------------------------------
-    // NEXT of the popped flow: appends behind it in stages 4 to 6
-    reg  [10:0] popped_next;
-    always @* begin
-        popped_next = next_q;
-        if (stage_valid[6] & ~stage_created[6] & (stage_last[6] == op_flow))
-            popped_next = {1'b1, stage_flow[6]};
-        if (stage_valid[5] & ~stage_created[5] & (stage_last[5] == op_flow))
-            popped_next = {1'b1, stage_flow[5]};
-        if (stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow))
-            popped_next = {1'b1, stage_flow[4]};
+    // NEXT of the popped flow: appends behind it that are in stages 4 to 6
+    // at the check, found a cycle ahead in stages 3 to 5
+    wire        behind_4 = stage_valid[3] & decide_occupied & (decide_last == op_flow);
+    wire        behind_5 = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
+    wire        behind_6 = stage_valid[5] & ~stage_created[5] & (stage_last[5] == op_flow);
+    reg         behind_any;
+    reg  [9:0]  behind_flow;
+    always @(posedge clk) begin
+        behind_any  <= behind_4 | behind_5 | behind_6;
+        behind_flow <= behind_4 ? stage_flow[3] : behind_5 ? stage_flow[4] : stage_flow[5];
     end
+    wire [10:0] popped_next = behind_any ? {1'b1, behind_flow} : next_q;
 
-    // Heads of the current granule still before the write stage, oldest
-    // first; the oldest will append behind the popped flow if it was last
+    // Heads of the current granule still before the write stage. If the
+    // popped flow was the last, the oldest of them appends behind it and
+    // becomes the first.
     wire [13:0] op_current = {op_port, cur_key[op_port][11:0]};
-    reg         pending_any;
-    reg  [9:0]  pending_flow;
-    always @* begin
-        pending_any  = 1'b1;
-        pending_flow = ins_flow;
-        if (stage_valid[3] & (stage_granule[3] == op_current))
-            pending_flow = stage_flow[3];
-        else if (stage_valid[2] & (stage_granule[2] == op_current))
-            pending_flow = stage_flow[2];
-        else if (stage_valid[1] & (stage_granule[1] == op_current))
-            pending_flow = stage_flow[1];
-        else if (~(ins_valid & (ins_granule == op_current)))
-            pending_any = 1'b0;
-    end
+    wire        pending_any = (stage_valid[3] & (stage_granule[3] == op_granule)) |
+                              (stage_valid[2] & (stage_granule[2] == op_granule)) |
+                              (stage_valid[1] & (stage_granule[1] == op_granule)) |
+                              (ins_valid & (ins_granule == op_granule));
+    wire        refill_now  = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
 
-    // SET word of a search, against the address read two cycles ago
-    reg  [7:0]  search_read_one, search_read_two;
+    // SET word of a search, with the appends since its read, found a cycle
+    // ahead against the address read then
+    reg  [7:0]  search_read_one;
+    reg  [6:4]  word_hit;
     always @(posedge clk) begin
         search_read_one <= search_word_addr;
-        search_read_two <= search_read_one;
+        word_hit[4]     <= stage_valid[3] & ~decide_occupied &
+                           (stage_granule[3][13:6] == search_read_one);
+        word_hit[5]     <= stage_valid[4] & stage_created[4] &
+                           (stage_granule[4][13:6] == search_read_one);
+        word_hit[6]     <= stage_valid[5] & stage_created[5] &
+                           (stage_granule[5][13:6] == search_read_one);
     end
 
-    reg  [63:0] search_set;
-    always @* begin
-        search_set = set_search_q;
-        if (stage_valid[6] & stage_created[6] & (stage_granule[6][13:6] == search_read_two))
-            search_set = stage_word[6];
-        if (stage_valid[5] & stage_created[5] & (stage_granule[5][13:6] == search_read_two))
-            search_set = stage_word[5];
-        if (stage_valid[4] & stage_created[4] & (stage_granule[4][13:6] == search_read_two))
-            search_set = stage_word[4];
-    end
+    wire [63:0] search_set = word_hit[4] ? stage_word[4] :
+                             word_hit[5] ? stage_word[5] :
+                             word_hit[6] ? stage_word[6] : set_search_q;
     wire [63:0] search_occupied = search_set ^ clear_search_q;
 
-    // After a pop or an unlink empties the current granule, the rest of its
-    // word is searched at once from the reads of that operation
+    // After a pop empties the current granule, the rest of its word is
+    // searched at once from the reads of the pop
     wire [63:0] emptied_word    = search_occupied ^ bit_of(search_start[5:0]);
+    wire [63:0] summary_view    = summary[op_port] & ~(bit_of(search_word) & {64{word_empty}});
 
     // FIRST of a found granule
     wire [13:0] found_granule = {op_port, found_index};
@@ -2345,8 +2364,8 @@ module sched_deadline (
         next_b_addr   = op_flow;
         next_b_write  = 1'b0;
         next_b_data   = 11'd0;
-        info_rd_addr  = (state == D_POP_CHECK) ? (popped_next[10] ? popped_next[9:0] : pending_flow)
-                                               : cur_first[work_port];
+        info_rd_addr  = (state == D_POP_CHECK) ? popped_next[9:0] :
+                        (state == D_POP_RETRY) ? stage_flow[4] : cur_first[work_pick];
 
         case (state)
             D_INIT: begin
@@ -2379,30 +2398,30 @@ module sched_deadline (
                 // An emptied granule is cleared here, where no head of it is
                 // before the write stage
                 clear_write   = ~popped_next[10] & ~pending_any;
-                clear_wr_addr = op_current[13:6];
-                clear_wr_data = clear_search_q ^ bit_of(op_current[5:0]);
+                clear_wr_addr = op_granule[13:6];
+                clear_wr_data = clear_search_q ^ bit_of(op_granule[5:0]);
             end
 
-            D_UNLINK_CHECK: begin
-                if (unlink_is_first & unlink_is_last) begin
+            D_UNLINK_APPLY: begin
+                if (unlink_first_q & unlink_last_q) begin
                     clear_write = 1'b1;
-                end else if (unlink_is_first) begin
-                    first_b_write = ~unlink_current;
-                    first_b_data  = next_q[9:0];
-                end else if (unlink_is_last) begin
+                end else if (unlink_first_q) begin
+                    first_b_write = 1'b1;
+                    first_b_data  = unlink_next[9:0];
+                end else if (unlink_last_q) begin
                     last_write    = 1'b1;
                     last_wr_addr  = op_granule;
-                    last_wr_data  = prev_q;
-                    next_b_addr   = prev_q;
+                    last_wr_data  = unlink_prev;
+                    next_b_addr   = unlink_prev;
                     next_b_write  = 1'b1;
                     next_b_data   = 11'd0;
                 end else begin
-                    next_b_addr   = prev_q;
+                    next_b_addr   = unlink_prev;
                     next_b_write  = 1'b1;
-                    next_b_data   = next_q;
+                    next_b_data   = unlink_next;
                     prev_write    = 1'b1;
-                    prev_wr_addr  = next_q[9:0];
-                    prev_wr_data  = prev_q;
+                    prev_wr_addr  = unlink_next[9:0];
+                    prev_wr_data  = unlink_prev;
                 end
             end
 
@@ -2413,15 +2432,12 @@ module sched_deadline (
 
             D_FIRST_READ: first_b_addr = {op_port, search_word, lowest_index};
 
+            // FIRST of the granule follows its pops
+            D_LOAD_WAIT: first_b_write = first_update;
+
             default: ;
         endcase
 
-        // The current granule that a better one replaces goes back to FIRST
-        if (resolve_now & cur_valid[resolve_port]) begin
-            first_b_addr  = {resolve_port, cur_key[resolve_port][11:0]};
-            first_b_write = 1'b1;
-            first_b_data  = cur_first[resolve_port];
-        end
     end
 
     // Search and CLR word reads
@@ -2429,7 +2445,7 @@ module sched_deadline (
         case (state)
             D_IDLE:         search_word_addr = unlink_start ? unlink_granule[13:6] :
                                                pop_soon     ? {pop_port, cur_key[pop_port][11:6]} :
-                                                              {work_port, cur_key[work_port][11:6]};
+                                                              {work_pick, cur_key[work_pick][11:6]};
             D_SUMMARY_NEXT: search_word_addr = {op_port, lowest_index};
             default:        search_word_addr = {op_port, search_word};
         endcase
@@ -2452,7 +2468,6 @@ module sched_deadline (
             best_steady  <= 4'd0;
             op_port      <= 2'd0;
             work_last    <= 2'd3;
-            resolve_last <= 2'd3;
             op_flow      <= 10'd0;
             op_granule   <= 14'd0;
             search_start <= 24'd0;
@@ -2462,9 +2477,20 @@ module sched_deadline (
             summary_pick <= 64'd0;
             summary_any  <= 1'b0;
             found_index  <= 12'd0;
-            unlink_emptied <= 1'b0;
+            unlink_first_q <= 1'b0;
+            unlink_last_q  <= 1'b0;
+            unlink_current_q <= 1'b0;
+            unlink_next    <= 11'd0;
+            unlink_prev    <= 10'd0;
+            word_empty     <= 1'b0;
+            above_any      <= 1'b0;
+            best_wins      <= 1'b0;
+            summary_above  <= 64'd0;
+            summary_all    <= 64'd0;
+            found_first_q  <= 10'd0;
             found_key    <= 24'd0;
             wipe_pending <= 1'b0;
+            first_update <= 1'b0;
             wipe_flow    <= 10'd0;
             wipe_wait    <= 3'd0;
             unlink_done  <= 1'b0;
@@ -2476,6 +2502,7 @@ module sched_deadline (
                 best_flow[p]      <= 10'd0;
                 best_deadline[p]  <= 32'd0;
                 best_length[p]    <= 11'd0;
+                best_words[p]     <= 9'd0;
                 entry_deadline[p] <= 32'd0;
                 entry_length[p]   <= 11'd0;
                 entry_words[p]    <= 9'd0;
@@ -2524,17 +2551,17 @@ module sched_deadline (
                         state              <= D_POP_WAIT;
                     end else if (unlink_waiting && !unlink_best) begin
                         // Held for the unlink
-                    end else if (searching[work_port] && !pop_soon) begin
-                        work_last    <= work_port;
-                        op_port      <= work_port;
-                        search_start <= cur_key[work_port];
-                        search_word  <= cur_key[work_port][11:6];
+                    end else if (searching[work_pick] && !pop_soon) begin
+                        work_last    <= work_pick;
+                        op_port      <= work_pick;
+                        search_start <= cur_key[work_pick];
+                        search_word  <= cur_key[work_pick][11:6];
                         search_first <= 1'b1;
                         state        <= D_WORD_WAIT;
-                    end else if (need_load[work_port]) begin
-                        work_last <= work_port;
-                        op_port <= work_port;
-                        op_flow <= cur_first[work_port];
+                    end else if (need_load[work_pick]) begin
+                        work_last <= work_pick;
+                        op_port   <= work_pick;
+                        op_flow   <= cur_first[work_pick];
                         state   <= D_LOAD_WAIT;
                     end
                 end
@@ -2549,22 +2576,38 @@ module sched_deadline (
                     wipe_pending <= 1'b1;
                     wipe_flow    <= op_flow;
                     wipe_wait    <= 3'd4;
-                    if (popped_next[10] || pending_any) begin
-                        cur_first[op_port] <= popped_next[10] ? popped_next[9:0] : pending_flow;
-                        op_flow            <= popped_next[10] ? popped_next[9:0] : pending_flow;
+                    if (popped_next[10]) begin
+                        first_update       <= 1'b1;
+                        cur_first[op_port] <= popped_next[9:0];
+                        op_flow            <= popped_next[9:0];
                         state              <= D_LOAD_WAIT;
+                    end else if (pending_any) begin
+                        state              <= D_POP_RETRY;
                     end else begin
                         cur_valid[op_port] <= 1'b0;
                         searching[op_port] <= 1'b1;
                         search_masked      <= emptied_word & above(search_start[5:0]);
-                        if (emptied_word == 64'd0)
-                            summary[op_port][search_word] <= 1'b0;
+                        word_empty         <= (emptied_word == 64'd0);
                         state              <= D_WORD_PICK;
                     end
                 end
 
+                // The popped flow was the last, and a head of the granule
+                // still in the pipeline appends behind it within four cycles
+                D_POP_RETRY: begin
+                    if (refill_now) begin
+                        first_update       <= 1'b1;
+                        cur_first[op_port] <= stage_flow[4];
+                        op_flow            <= stage_flow[4];
+                        state              <= D_LOAD_WAIT;
+                    end
+                end
+
                 // -----------------------------------------------------------
-                D_LOAD_WAIT: state <= D_LOAD_TAKE;
+                D_LOAD_WAIT: begin
+                    first_update <= 1'b0;
+                    state        <= D_LOAD_TAKE;
+                end
 
                 D_LOAD_TAKE: begin
                     // The entry read two cycles ago, unless the candidate moved
@@ -2586,24 +2629,29 @@ module sched_deadline (
                 D_WORD_CHECK: begin
                     search_masked <= search_first ? (search_occupied & above(search_start[5:0]))
                                                   : search_occupied;
-                    if (search_occupied == 64'd0)
-                        summary[op_port][search_word] <= 1'b0;
-                    state <= D_WORD_PICK;
+                    word_empty    <= (search_occupied == 64'd0);
+                    state         <= D_WORD_PICK;
                 end
 
+                // An empty word leaves the summary here, and the summary
+                // read beside it leaves that word out
                 D_WORD_PICK: begin
+                    if (word_empty)
+                        summary[op_port][search_word] <= 1'b0;
                     if (search_masked != 64'd0) begin
                         state <= D_FIRST_READ;
                     end else begin
-                        summary_pick <= ((summary[op_port] & above(search_word)) != 64'd0) ?
-                                        (summary[op_port] & above(search_word)) : summary[op_port];
-                        summary_any  <= (summary[op_port] != 64'd0);
-                        state        <= D_SUMMARY;
+                        summary_above <= summary_view & above(search_word);
+                        summary_all   <= summary_view;
+                        above_any     <= ((summary_view & above(search_word)) != 64'd0);
+                        summary_any   <= (summary_view != 64'd0);
+                        state         <= D_SUMMARY;
                     end
                     found_index <= {search_word, 6'd0};
                 end
 
                 D_SUMMARY: begin
+                    summary_pick <= above_any ? summary_above : summary_all;
                     if (summary_any) begin
                         state <= D_SUMMARY_PICK;
                     end else begin
@@ -2631,20 +2679,28 @@ module sched_deadline (
                 end
 
                 D_FIRST_TAKE: begin
+                    best_wins     <= best_valid[op_port] & key_before(best_key[op_port], found_key);
+                    found_first_q <= found_first;
+                    state         <= D_FIRST_APPLY;
+                end
+
+                // A better granule found meanwhile can only be earlier, and
+                // one not taken here stays for the resolver
+                D_FIRST_APPLY: begin
                     searching[op_port] <= 1'b0;
                     cur_valid[op_port] <= 1'b1;
-                    best_valid[op_port] <= 1'b0;
-                    if (best_valid[op_port] && key_before(best_key[op_port], found_key)) begin
+                    if (best_wins) begin
+                        best_valid[op_port]     <= 1'b0;
                         cur_key[op_port]        <= best_key[op_port];
                         cur_first[op_port]      <= best_flow[op_port];
                         entry_deadline[op_port] <= best_deadline[op_port];
                         entry_length[op_port]   <= best_length[op_port];
-                        entry_words[op_port]    <= words_of(best_length[op_port]);
+                        entry_words[op_port]    <= best_words[op_port];
                         loaded[op_port]         <= 1'b1;
                         settle[op_port]         <= 2'd0;
                     end else begin
                         cur_key[op_port]   <= found_key;
-                        cur_first[op_port] <= found_first;
+                        cur_first[op_port] <= found_first_q;
                         loaded[op_port]    <= 1'b0;
                     end
                     state <= D_IDLE;
@@ -2654,16 +2710,23 @@ module sched_deadline (
                 D_UNLINK_WAIT: state <= D_UNLINK_CHECK;
 
                 D_UNLINK_CHECK: begin
-                    unlink_emptied <= unlink_current & unlink_is_first & unlink_is_last;
-                    if (unlink_current && unlink_is_first) begin
-                        if (unlink_is_last) begin
+                    unlink_first_q   <= unlink_is_first;
+                    unlink_last_q    <= unlink_is_last;
+                    unlink_current_q <= unlink_current;
+                    unlink_next      <= next_q;
+                    unlink_prev      <= prev_q;
+                    state            <= D_UNLINK_APPLY;
+                end
+
+                // An emptied current granule is searched for its successor
+                // as after a pop
+                D_UNLINK_APPLY: begin
+                    if (unlink_current_q && unlink_first_q) begin
+                        if (unlink_last_q) begin
                             cur_valid[op_port] <= 1'b0;
                             searching[op_port] <= 1'b1;
-                            search_masked      <= emptied_word & above(search_start[5:0]);
-                            if (emptied_word == 64'd0)
-                                summary[op_port][search_word] <= 1'b0;
                         end else begin
-                            cur_first[op_port] <= next_q[9:0];
+                            cur_first[op_port] <= unlink_next[9:0];
                         end
                         loaded[op_port] <= 1'b0;
                     end
@@ -2672,42 +2735,41 @@ module sched_deadline (
 
                 D_UNLINK_CLEAR: begin
                     unlink_done <= 1'b1;
-                    state       <= unlink_emptied ? D_WORD_PICK : D_IDLE;
+                    state       <= D_IDLE;
                 end
 
                 default: state <= D_IDLE;
             endcase
 
             // Resolver
-            if (resolve_now) begin
-                resolve_last                 <= resolve_port;
-                cur_valid[resolve_port]      <= 1'b1;
-                cur_key[resolve_port]        <= best_key[resolve_port];
-                cur_first[resolve_port]      <= best_flow[resolve_port];
-                entry_deadline[resolve_port] <= best_deadline[resolve_port];
-                entry_length[resolve_port]   <= best_length[resolve_port];
-                entry_words[resolve_port]    <= words_of(best_length[resolve_port]);
-                loaded[resolve_port]         <= 1'b1;
-                settle[resolve_port]         <= 2'd0;
-                best_valid[resolve_port]     <= 1'b0;
-            end
+            for (p = 0; p < 4; p = p + 1)
+                if (resolve_ok[p]) begin
+                    cur_valid[p]      <= 1'b1;
+                    cur_key[p]        <= best_key[p];
+                    cur_first[p]      <= best_flow[p];
+                    entry_deadline[p] <= best_deadline[p];
+                    entry_length[p]   <= best_length[p];
+                    entry_words[p]    <= best_words[p];
+                    loaded[p]         <= 1'b1;
+                    settle[p]         <= 2'd0;
+                    best_valid[p]     <= 1'b0;
+                end
 
             // A better granule that the current one has reached is dropped
             for (p = 0; p < 4; p = p + 1)
                 if (best_valid[p] && cur_valid[p] && !key_before(best_key[p], cur_key[p]))
                     best_valid[p] <= 1'b0;
 
-            // An append to an earlier granule, or to a port without a
-            // current granule, is remembered as the better granule
-            if (append_valid &&
-                (!cur_valid[append_port] || key_before(append_key, cur_key[append_port])) &&
-                (!best_valid[append_port] || key_before(append_key, best_key[append_port]))) begin
-                best_valid[append_port]    <= 1'b1;
-                best_key[append_port]      <= append_key;
-                best_flow[append_port]     <= stage_flow[4];
-                best_deadline[append_port] <= stage_deadline[4];
-                best_length[append_port]   <= stage_length[4];
-            end
+            // Better granules from the append pipeline
+            for (p = 0; p < 4; p = p + 1)
+                if (append_better[p]) begin
+                    best_valid[p]    <= 1'b1;
+                    best_key[p]      <= append_key;
+                    best_flow[p]     <= stage_flow[4];
+                    best_deadline[p] <= stage_deadline[4];
+                    best_length[p]   <= stage_length[4];
+                    best_words[p]    <= stage_words;
+                end
 
             for (p = 0; p < 4; p = p + 1)
                 best_steady[p] <= 1'b1;

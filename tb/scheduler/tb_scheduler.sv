@@ -329,7 +329,7 @@ module tb_scheduler;
         exclusive_q = dut.exclusive;
         if (dut.unlink_done) deadline_unlinks++;
         if (dut.placed_valid) placed_count++;
-        if (dut.u_deadline.resolve_now) resolutions++;
+        resolutions += $countones(dut.u_deadline.resolve_ok);
         if (dut.u_deadline.state == dut.u_deadline.D_WORD_CHECK) searches++;
         if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY_NEXT) word_searches++;
         if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY && !dut.u_deadline.summary_any) port_emptied++;
