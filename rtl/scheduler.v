@@ -73,12 +73,13 @@ module scheduler (
     localparam [4:0] C_PLACE           = 5'd15;
     localparam [4:0] C_PLACE_TAKE      = 5'd16;
     localparam [4:0] C_PLACE_WAIT      = 5'd17;
-    localparam [4:0] C_PLACE_COMMIT    = 5'd18;
+    localparam [4:0] C_PLACE_CHECK     = 5'd18;
     localparam [4:0] C_SPLICE_WAIT     = 5'd19;
     localparam [4:0] C_SPLICE_JOIN     = 5'd20;
     localparam [4:0] C_SPLICE_SECOND   = 5'd21;
     localparam [4:0] C_MIGRATE_WAIT    = 5'd22;
     localparam [4:0] C_MIGRATE_TAKE    = 5'd23;
+    localparam [4:0] C_UNLINK_FOUND    = 5'd24;
 
     localparam [10:0] LAYER1_EXTRA = 11'd20;
 
@@ -197,19 +198,19 @@ module scheduler (
     // =======================================================================
     // Head FIFO
     // =======================================================================
-    // Eight entries and an output stage. An entry of the flow whose grant
+    // Sixteen entries and an output stage. An entry of the flow whose grant
     // is taken is voided, because the flow state engine issued it before
     // the grant and it describes the frame just granted. The voiding acts
     // in the cycle after the handshake, on the entries held in that cycle,
     // which include the one offered in the handshake cycle. Whether a FIFO
     // entry is of the granted flow is registered a cycle ahead; gr_flow is
     // set at least a cycle before its grant can be taken and held after it.
-    reg  [69:0] fifo_mem  [0:7];
-    reg  [9:0]  fifo_flow [0:7];
-    reg  [7:0]  fifo_void;
-    reg  [2:0]  fifo_wr;
-    reg  [2:0]  fifo_rd;
-    reg  [3:0]  fifo_count;
+    reg  [69:0] fifo_mem  [0:15];
+    reg  [9:0]  fifo_flow [0:15];
+    reg  [15:0] fifo_void;
+    reg  [3:0]  fifo_wr;
+    reg  [3:0]  fifo_rd;
+    reg  [4:0]  fifo_count;
     reg         fifo_full;
     reg         fifo_any;
     wire        fifo_push  = ready_valid & ~fifo_full;
@@ -230,17 +231,17 @@ module scheduler (
     // The stage is refilled in the cycle after a pop, so that the refill
     // does not wait for the sequencer's decision
     wire        stage_load = ~stage_valid & fifo_any;
-    wire [3:0]  fifo_count_next = fifo_count + {3'd0, fifo_push} - {3'd0, stage_load};
+    wire [4:0]  fifo_count_next = fifo_count + {4'd0, fifo_push} - {4'd0, stage_load};
 
     reg         overflow;
     integer     f;
 
     wire        ready_of_grant = (ready_flow == gr_flow);
-    reg  [7:0]  fifo_of_grant;
+    reg  [15:0] fifo_of_grant;
 
     always @(posedge clk) begin
-        for (f = 0; f < 8; f = f + 1)
-            fifo_of_grant[f] <= (fifo_push && fifo_wr == f[2:0]) ? ready_of_grant
+        for (f = 0; f < 16; f = f + 1)
+            fifo_of_grant[f] <= (fifo_push && fifo_wr == f[3:0]) ? ready_of_grant
                                                                   : (fifo_flow[f] == gr_flow);
     end
 
@@ -256,12 +257,12 @@ module scheduler (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_wr     <= 3'd0;
-            fifo_rd     <= 3'd0;
-            fifo_count  <= 4'd0;
+            fifo_wr     <= 4'd0;
+            fifo_rd     <= 4'd0;
+            fifo_count  <= 5'd0;
             fifo_full   <= 1'b0;
             fifo_any    <= 1'b0;
-            fifo_void   <= 8'd0;
+            fifo_void   <= 16'd0;
             stage_valid <= 1'b0;
             stage_settled <= 1'b0;
             stage_void  <= 1'b0;
@@ -271,10 +272,10 @@ module scheduler (
             if (taken)
                 fifo_void <= fifo_void | fifo_of_grant;
             fifo_count <= fifo_count_next;
-            fifo_full  <= fifo_count_next[3];
-            fifo_any   <= (fifo_count_next != 4'd0);
+            fifo_full  <= fifo_count_next[4];
+            fifo_any   <= (fifo_count_next != 5'd0);
             if (fifo_push) begin
-                fifo_wr                  <= fifo_wr + 3'd1;
+                fifo_wr                  <= fifo_wr + 4'd1;
                 fifo_void[fifo_wr]  <= ready_void | (taken & ready_of_grant);
             end
             if (ready_valid & fifo_full)
@@ -284,7 +285,7 @@ module scheduler (
 
             stage_settled <= ~stage_load;
             if (stage_load) begin
-                fifo_rd     <= fifo_rd + 3'd1;
+                fifo_rd     <= fifo_rd + 4'd1;
                 stage_valid <= 1'b1;
                 stage_flow  <= fifo_flow[fifo_rd];
                 stage_void  <= fifo_void[fifo_rd] | (taken & fifo_of_grant[fifo_rd]);
@@ -393,16 +394,24 @@ module scheduler (
         .wr_data ({op_port, op_deadline, op_length})
     );
 
-    // Coarse wheel records, in distributed RAM
+    // Coarse wheel records, in distributed RAM. The record of the next
+    // slot is read into a register for its migration, and the sequencer
+    // reads the others at a register address.
     reg  [40:0] coarse_record [0:15];
     reg  [3:0]  coarse_addr;
     reg         coarse_write;
     reg  [40:0] coarse_data;
-    wire [40:0] coarse_q = coarse_record[coarse_addr];
+    wire [3:0]  coarse_read;
+    wire [40:0] coarse_q = coarse_record[coarse_read];
+    reg  [40:0] coarse_head;
+    reg         coarse_head_ok;
+    wire [3:0]  slot_next_read;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (coarse_write)
             coarse_record[coarse_addr] <= coarse_data;
+        coarse_head <= coarse_record[slot_next_read];
+    end
 
     // =======================================================================
     // Sequencer state
@@ -431,7 +440,7 @@ module scheduler (
     reg         placed_seen;
     reg  [13:0] placed_at;
     reg         splice_resume;
-    reg  [4:0]  splice_return;
+    reg         splice_deadline;
 
     // Record of an unlink and its neighbours of the flow, two before,
     // one before, one behind and two behind
@@ -701,10 +710,11 @@ module scheduler (
         end
     end
 
+    // The two sources never meet, so the walk's register picks the data
     always @(posedge clk) begin
         walk_one_flow <= walk_flow;
         walk_two_flow <= walk_one_flow;
-        if (inject) begin
+        if (!walk_two_valid) begin
             ins_flow     <= op_flow;
             ins_port     <= op_port;
             ins_deadline <= op_deadline;
@@ -742,8 +752,10 @@ module scheduler (
     wire        stage_of_grant     = (gr_valid | taken) & (gr_flow == stage_flow);
     wire        stage_of_grant_now = stage_of_grant | (start_grant & (grant_flow == stage_flow));
 
+    // A head of the flow being granted in this cycle still starts, and its
+    // operation is void from the start
     wire stage_drop   = stage_valid & stage_settled & (stage_void | stage_of_grant);
-    wire head_go      = stage_valid & ~stage_drop & place_ready;
+    wire head_go      = stage_valid & ~stage_void & place_ready;
     wire start_splice = idle & scan_ready & ~pointer_moved;
 
     // A splice may also run while the sequencer waits for a drain or an
@@ -755,12 +767,22 @@ module scheduler (
     // The reads issued in idle are chosen by registers only, so a head
     // starts only when no splice is due and no LOC write waits
     wire start_head   = idle & ~scan_ready & head_go & ~none_pending;
-    wire migrate_due  = idle & ~scan_ready & ~stage_valid & ~migrated & ~pointer_moved & ~none_pending;
+    wire migrate_due  = idle & ~scan_ready & ~stage_valid & ~migrated & ~pointer_moved & ~none_pending &
+                        coarse_head_ok;
     reg  [3:0]  slot_next;
     always @(posedge clk)
         slot_next <= release_pointer[12:9] + 4'd1;
+    assign slot_next_read = slot_next;
 
-    assign stage_pop = start_head | (stage_drop & ~start_head);
+    // The next slot's record is read in the cycle after a move of the
+    // pointer and after every write
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            coarse_head_ok <= 1'b0;
+        else
+            coarse_head_ok <= ~coarse_write & ~pointer_moving & ~pointer_moved;
+
+    assign stage_pop = start_head | stage_drop;
 
     // The sequencer's operation is void once its flow is offered a grant
     wire        op_of_grant = ((gr_valid | taken) & (gr_flow == op_flow)) |
@@ -776,13 +798,14 @@ module scheduler (
     reg  [9:0]  none_flow, none_written_flow;
     // A pop's LOC write takes every cycle in which the sequencer leaves the
     // port, chosen by the state alone
-    wire        loc_used = (state == C_INIT) | (state == C_HEAD_CHECK) | (state == C_PLACE_COMMIT) |
+    wire        loc_used = (state == C_INIT) | (state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) |
                            (state == C_UNLINK_FAR) | (state == C_EXCL_READ);
     wire        none_now = none_pending & ~loc_used;
 
     wire        loc_cleared = (none_pending & (none_flow == op_flow)) |
                               (none_written & (none_written_flow == op_flow));
     wire [2:0]  loc_state   = loc_cleared ? LOC_NONE : placed_seen ? LOC_DEADLINE : loc_q[16:14];
+    wire        loc_none    = (loc_state == LOC_NONE);
     wire [13:0] loc_granule = placed_seen ? placed_at : loc_q[13:0];
     /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0] loc_ahead   = loc_granule - release_pointer[13:0];
@@ -804,7 +827,7 @@ module scheduler (
                                               {1'b1, target[39:20], op_flow, target[19:10]};
 
     wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & (loc_state == LOC_NONE);
-    wire        place_commit = ((state == C_PLACE_COMMIT) & ~op_void) |
+    wire        place_commit = ((state == C_PLACE_CHECK) & ~op_void) |
                                ((state == C_EXCL_DEADLINE) & unlink_over & ~op_remove &
                                 (op_kind == LIST_PAST) & ~none_pending);
     wire        append_now   = head_commit | place_commit;
@@ -833,15 +856,30 @@ module scheduler (
     wire        early_first  = (record_source == SOURCE_FINE) ? (near_before == op_flow)
                                                               : (record[40] & (record[39:30] == op_flow));
 
-    always @* begin
+    // The record and links after the unlink are found in C_UNLINK_FOUND
+    // and written from registers in C_UNLINK_FAR
+    reg         unlink_first, unlink_second, unlink_last;
+    reg  [9:0]  unlink_link, unlink_two_before;
+    reg  [40:0] unlink_record;
+
+    always @(posedge clk) begin
+        unlink_first      <= found_first;
+        unlink_second     <= found_second;
+        unlink_last       <= found_last;
+        unlink_link       <= n1;
+        unlink_two_before <= eprev_q;
         if (found_first & found_last)
-            record_new = 41'd0;
+            unlink_record <= 41'd0;
         else
-            record_new = {1'b1,
-                          found_first ? n1 : record_view[39:30],
-                          found_first ? near_behind : found_second ? n1 : record_view[29:20],
-                          found_last  ? near_before : record_view[19:10],
-                          found_last  ? eprev_q : found_prev ? near_before : record_view[9:0]};
+            unlink_record <= {1'b1,
+                              found_first ? n1 : record_view[39:30],
+                              found_first ? near_behind : found_second ? n1 : record_view[29:20],
+                              found_last  ? near_before : record_view[19:10],
+                              found_last  ? eprev_q : found_prev ? near_before : record_view[9:0]};
+    end
+
+    always @* begin
+        record_new = unlink_record;
         if (state == C_SPLICE_JOIN)
             record_new = ~pending[40] ? fine_q :
                          {1'b1, pending[39:30],
@@ -861,14 +899,18 @@ module scheduler (
         walk_write    = (state == C_UNLINK_FAR) & (record_source == SOURCE_WALK);
     end
     assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) | (state == C_HEAD_CHECK) |
-                            (state == C_PLACE_COMMIT) | (state == C_EXCL_DEADLINE) | (state == C_UNLINK_FAR);
+                            (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE) |
+                            (state == C_UNLINK_FOUND) | (state == C_UNLINK_FAR);
     assign walk_pause     = exclusive | (state == C_INIT);
     assign pointer_moving = ((state == C_SPLICE_JOIN) | (state == C_INIT) |
-                             (migrate_due & ~coarse_q[40]));
+                             (migrate_due & ~coarse_head[40]));
 
     // =======================================================================
     // RAM control
     // =======================================================================
+    assign coarse_read = (state == C_UNLINK_NEAR) ? record_index :
+                         (state == C_HEAD_CHECK)  ? loc_granule[12:9] : op_index[3:0];
+
     always @* begin
         enext_addr    = op_flow;
         enext_write   = 1'b0;
@@ -907,29 +949,26 @@ module scheduler (
             // are read in case the entry must be unlinked.
             C_IDLE: begin
                 fine_rd_addr  = scan_ready ? release_pointer[9:0] : place_index;
-                coarse_addr   = slot_next;
-                loc_addr      = stage_valid ? stage_flow : coarse_q[39:30];
-                enext_addr    = stage_valid ? stage_flow : coarse_q[39:30];
+                loc_addr      = stage_valid ? stage_flow : coarse_head[39:30];
+                enext_addr    = stage_valid ? stage_flow : coarse_head[39:30];
                 eprev_rd_addr = stage_flow;
             end
 
-            C_HEAD_WAIT, C_PLACE_WAIT: coarse_addr = op_index[3:0];
-
             // An unlink reads the links of the flow one before and its
-            // record, a commit overrides below
+            // record. LOC alone chooses the NEXT address between them and
+            // the append's.
             C_HEAD_CHECK: begin
-                enext_addr    = eprev_q;
+                enext_addr    = loc_none ? target[9:0] : eprev_q;
                 eprev_rd_addr = eprev_q;
                 fine_rd_addr  = loc_granule[9:0];
-                coarse_addr   = loc_granule[12:9];
             end
 
+            C_PLACE_CHECK: enext_addr = target[9:0];
 
             C_UNLINK_NEAR: begin
                 enext_addr    = eprev_q;
                 eprev_rd_addr = eprev_q;
                 fine_rd_addr  = op_granule[9:0];
-                coarse_addr   = record_index;
             end
 
             C_UNLINK_WAIT_FAR: begin
@@ -943,12 +982,12 @@ module scheduler (
             C_UNLINK_FAR: begin
                 // Two before now links to one behind, which links back to
                 // one before, or to itself as the new first
-                enext_addr    = eprev_q;
-                enext_write   = ~found_first & ~found_second & ~found_last;
-                enext_data    = n1;
-                eprev_wr_addr = n1;
-                eprev_write   = ~found_last;
-                eprev_data    = found_first ? n1 : near_before;
+                enext_addr    = unlink_two_before;
+                enext_write   = ~unlink_first & ~unlink_second & ~unlink_last;
+                enext_data    = unlink_link;
+                eprev_wr_addr = unlink_link;
+                eprev_write   = ~unlink_last;
+                eprev_data    = unlink_first ? unlink_link : near_before;
                 fine_wr_addr  = op_granule[9:0];
                 fine_write    = (record_source == SOURCE_FINE);
                 coarse_addr   = record_index;
@@ -958,7 +997,8 @@ module scheduler (
 
 
             C_EXCL_DEADLINE: begin
-                loc_write = unlink_over & op_remove & ~none_pending;
+                enext_addr = target[9:0];
+                loc_write  = unlink_over & op_remove & ~none_pending;
                 if (wait_splice)
                     fine_rd_addr = release_pointer[9:0];
             end
@@ -998,7 +1038,6 @@ module scheduler (
         // Append: the old second last links to the flow, which links back
         // to the old last
         if (append_now) begin
-            enext_addr    = target[9:0];
             enext_write   = ~target_empty & ~target_one;
             enext_data    = op_flow;
             eprev_wr_addr = op_flow;
@@ -1065,7 +1104,7 @@ module scheduler (
             placed_seen     <= 1'b0;
             placed_at       <= 14'd0;
             splice_resume   <= 1'b0;
-            splice_return   <= C_IDLE;
+            splice_deadline <= 1'b0;
             record_source   <= SOURCE_NONE;
             record_index    <= 4'd0;
             record          <= 41'd0;
@@ -1122,14 +1161,14 @@ module scheduler (
                         op_granule  <= place_granule;
                         state       <= C_HEAD_WAIT;
                     end else if (migrate_due) begin
-                        if (!coarse_q[40]) begin
+                        if (!coarse_head[40]) begin
                             migrated <= 1'b1;
                         end else begin
-                            op_flow    <= coarse_q[39:30];
+                            op_flow    <= coarse_head[39:30];
                             op_remove  <= 1'b0;
                             op_void    <= 1'b0;
                             op_migrate <= 1'b1;
-                            record     <= coarse_q;
+                            record     <= coarse_head;
                             state      <= C_MIGRATE_WAIT;
                         end
                     end
@@ -1186,9 +1225,9 @@ module scheduler (
                 // up again
                 C_EXCL_DRAIN: begin
                     if (wait_splice) begin
-                        splice_resume <= 1'b1;
-                        splice_return <= C_EXCL_DRAIN;
-                        state         <= C_SPLICE_WAIT;
+                        splice_resume   <= 1'b1;
+                        splice_deadline <= 1'b0;
+                        state           <= C_SPLICE_WAIT;
                     end else if (placed_seen && !op_void) begin
                         op_granule  <= placed_at;
                         deadline_op <= 1'b1;
@@ -1259,9 +1298,9 @@ module scheduler (
                         unlink_finished <= 1'b0;
                         state           <= (op_remove || op_kind == LIST_PAST) ? C_IDLE : C_PLACE;
                     end else if (wait_splice) begin
-                        splice_resume <= 1'b1;
-                        splice_return <= C_EXCL_DEADLINE;
-                        state         <= C_SPLICE_WAIT;
+                        splice_resume   <= 1'b1;
+                        splice_deadline <= 1'b1;
+                        state           <= C_SPLICE_WAIT;
                     end
                 end
 
@@ -1279,7 +1318,8 @@ module scheduler (
                     state       <= C_UNLINK_WAIT_FAR;
                 end
 
-                C_UNLINK_WAIT_FAR: state <= C_UNLINK_FAR;
+                C_UNLINK_WAIT_FAR: state <= C_UNLINK_FOUND;
+                C_UNLINK_FOUND:    state <= C_UNLINK_FAR;
 
                 C_UNLINK_FAR: begin
                     exclusive <= 1'b0;
@@ -1296,8 +1336,8 @@ module scheduler (
                     state      <= C_PLACE_WAIT;
                 end
 
-                C_PLACE_WAIT:   state <= C_PLACE_COMMIT;
-                C_PLACE_COMMIT: state <= C_IDLE;
+                C_PLACE_WAIT:  state <= C_PLACE_CHECK;
+                C_PLACE_CHECK: state <= C_IDLE;
 
                 // -----------------------------------------------------------
                 // The fine list of the pointer joins the pending list. When
@@ -1315,13 +1355,15 @@ module scheduler (
                         state <= C_SPLICE_SECOND;
                     end else begin
                         splice_resume <= 1'b0;
-                        state         <= splice_resume ? splice_return : C_IDLE;
+                        state         <= ~splice_resume  ? C_IDLE :
+                                         splice_deadline ? C_EXCL_DEADLINE : C_EXCL_DRAIN;
                     end
                 end
 
                 C_SPLICE_SECOND: begin
                     splice_resume <= 1'b0;
-                    state         <= splice_resume ? splice_return : C_IDLE;
+                    state         <= ~splice_resume  ? C_IDLE :
+                                     splice_deadline ? C_EXCL_DEADLINE : C_EXCL_DRAIN;
                 end
 
                 // -----------------------------------------------------------
@@ -1345,9 +1387,9 @@ module scheduler (
 `ifndef SYNTHESIS
     // PREV of the first flow of a fine list is the flow itself
     always @(posedge clk)
-        if (state == C_UNLINK_FAR && record_source == SOURCE_FINE && found_first != early_first)
+        if (state == C_UNLINK_FAR && record_source == SOURCE_FINE && unlink_first != early_first)
             $display("%t scheduler: flow %0d found first %0d in its record, %0d from PREV", $time,
-                     op_flow, found_first, early_first);
+                     op_flow, unlink_first, early_first);
 `endif
 
     // Everything placed and every release finished, for the benches
