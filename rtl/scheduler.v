@@ -401,8 +401,8 @@ module scheduler (
     reg  [3:0]  coarse_addr;
     reg         coarse_write;
     reg  [40:0] coarse_data;
-    wire [3:0]  coarse_read;
-    wire [40:0] coarse_q = coarse_record[coarse_read];
+    wire [40:0] coarse_q      = coarse_record[op_index[3:0]];
+    wire [40:0] coarse_unlink = coarse_record[record_index];
     reg  [40:0] coarse_head;
     reg         coarse_head_ok;
     wire [3:0]  slot_next_read;
@@ -732,7 +732,12 @@ module scheduler (
     end
 
     assign      release_quiet   = walk_drained & ~walk_one_valid & ~walk_two_valid;
-    wire        release_drained = release_quiet & ins_idle;
+    // Registered, with the walk's output and an injection of the same
+    // cycle, because nothing enters the pipeline while the sequencer waits
+    // for it to drain
+    reg         release_drained;
+    always @(posedge clk)
+        release_drained <= release_quiet & ins_idle & ~walk_valid & ~inject;
 
     // =======================================================================
     // Operation select
@@ -775,12 +780,15 @@ module scheduler (
     assign slot_next_read = slot_next;
 
     // The next slot's record is read in the cycle after a move of the
-    // pointer and after every write
+    // pointer and after every state that may write a record
+    wire        coarse_writer = (state == C_INIT) | (state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) |
+                                (state == C_EXCL_DEADLINE) | (state == C_UNLINK_FAR) |
+                                (state == C_MIGRATE_TAKE);
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             coarse_head_ok <= 1'b0;
         else
-            coarse_head_ok <= ~coarse_write & ~pointer_moving & ~pointer_moved;
+            coarse_head_ok <= ~coarse_writer & ~pointer_moving & ~pointer_moved;
 
     assign stage_pop = start_head | stage_drop;
 
@@ -802,8 +810,13 @@ module scheduler (
                            (state == C_UNLINK_FAR) | (state == C_EXCL_READ);
     wire        none_now = none_pending & ~loc_used;
 
-    wire        loc_cleared = (none_pending & (none_flow == op_flow)) |
-                              (none_written & (none_written_flow == op_flow));
+    // A NONE write of the operation's flow since its LOC read, taken from
+    // the cycle before. A grant of the flow that starts in the last cycle
+    // voids the operation instead.
+    reg         loc_cleared;
+    always @(posedge clk)
+        loc_cleared <= (none_pending & (none_flow == op_flow)) |
+                       (none_written & (none_written_flow == op_flow));
     wire [2:0]  loc_state   = loc_cleared ? LOC_NONE : placed_seen ? LOC_DEADLINE : loc_q[16:14];
     wire        loc_none    = (loc_state == LOC_NONE);
     wire [13:0] loc_granule = placed_seen ? placed_at : loc_q[13:0];
@@ -853,8 +866,9 @@ module scheduler (
 
     // Whether the flow is first is known before its fine record arrives,
     // because PREV of the first flow of a fine list is the flow itself
-    wire        early_first  = (record_source == SOURCE_FINE) ? (near_before == op_flow)
-                                                              : (record[40] & (record[39:30] == op_flow));
+    wire        early_first  = (record_source == SOURCE_FINE)   ? (near_before == op_flow) :
+                               (record_source == SOURCE_COARSE) ? (coarse_unlink[40] & (coarse_unlink[39:30] == op_flow))
+                                                                : (record[40] & (record[39:30] == op_flow));
 
     // The record and links after the unlink are found in C_UNLINK_FOUND
     // and written from registers in C_UNLINK_FAR
@@ -886,7 +900,7 @@ module scheduler (
                           (pending[39:30] == pending[19:10]) ? fine_q[39:30] : pending[29:20],
                           fine_q[19:10],
                           (fine_q[39:30] == fine_q[19:10]) ? pending[19:10] : fine_q[9:0]};
-        else if (append_now)
+        else if ((state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE))
             record_new = target_new;
     end
 
@@ -908,9 +922,6 @@ module scheduler (
     // =======================================================================
     // RAM control
     // =======================================================================
-    assign coarse_read = (state == C_UNLINK_NEAR) ? record_index :
-                         (state == C_HEAD_CHECK)  ? loc_granule[12:9] : op_index[3:0];
-
     always @* begin
         enext_addr    = op_flow;
         enext_write   = 1'b0;
@@ -1196,7 +1207,6 @@ module scheduler (
                             LOC_COARSE: begin
                                 record_source <= SOURCE_COARSE;
                                 record_index  <= loc_granule[12:9];
-                                record        <= coarse_q;
                                 near_before   <= eprev_q;
                                 near_behind   <= enext_q;
                                 state         <= C_UNLINK_WAIT_FAR;
@@ -1311,14 +1321,16 @@ module scheduler (
                 C_UNLINK_WAIT: state <= C_UNLINK_NEAR;
 
                 C_UNLINK_NEAR: begin
-                    if (record_source == SOURCE_COARSE)
-                        record <= coarse_q;
                     near_before <= eprev_q;
                     near_behind <= enext_q;
                     state       <= C_UNLINK_WAIT_FAR;
                 end
 
-                C_UNLINK_WAIT_FAR: state <= C_UNLINK_FOUND;
+                C_UNLINK_WAIT_FAR: begin
+                    if (record_source == SOURCE_COARSE)
+                        record <= coarse_unlink;
+                    state <= C_UNLINK_FOUND;
+                end
                 C_UNLINK_FOUND:    state <= C_UNLINK_FAR;
 
                 C_UNLINK_FAR: begin
@@ -2186,12 +2198,11 @@ module sched_deadline (
     reg  [63:0] search_masked;
     reg  [63:0] search_lowest;
     reg  [63:0] summary_pick;
-    reg         summary_any;
     reg  [11:0] found_index;
     reg         unlink_first_q, unlink_last_q, unlink_current_q;
     reg  [10:0] unlink_next;
     reg  [9:0]  unlink_prev;
-    reg         word_empty, above_any, best_wins;
+    reg         word_empty, best_wins;
     reg  [63:0] summary_above, summary_all;
     reg  [9:0]  found_first_q;
     reg  [23:0] found_key;
@@ -2278,7 +2289,11 @@ module sched_deadline (
     // take the state it leaves. It waits while its flow is the first of a
     // better granule not yet taken, and that port's work then goes ahead.
     wire [1:0]  unlink_port = unlink_granule[13:12];
-    wire        unlink_best = best_valid[unlink_port] & (best_flow[unlink_port] == unlink_flow);
+    // Registered: while an unlink waits for the pipeline to drain, no
+    // append changes the better granules
+    reg         unlink_best;
+    always @(posedge clk)
+        unlink_best <= best_valid[unlink_port] & (best_flow[unlink_port] == unlink_flow);
     // The unlink is accepted from registers, in the cycle after its
     // conditions hold, and a grant waits meanwhile
     wire        unlink_start = unlink_accepted;
@@ -2517,7 +2532,6 @@ module sched_deadline (
             search_first <= 1'b0;
             search_masked <= 64'd0;
             summary_pick <= 64'd0;
-            summary_any  <= 1'b0;
             found_index  <= 12'd0;
             unlink_first_q <= 1'b0;
             unlink_last_q  <= 1'b0;
@@ -2525,7 +2539,6 @@ module sched_deadline (
             unlink_next    <= 11'd0;
             unlink_prev    <= 10'd0;
             word_empty     <= 1'b0;
-            above_any      <= 1'b0;
             best_wins      <= 1'b0;
             summary_above  <= 64'd0;
             summary_all    <= 64'd0;
@@ -2685,16 +2698,14 @@ module sched_deadline (
                     end else begin
                         summary_above <= summary_view & above(search_word);
                         summary_all   <= summary_view;
-                        above_any     <= ((summary_view & above(search_word)) != 64'd0);
-                        summary_any   <= (summary_view != 64'd0);
                         state         <= D_SUMMARY;
                     end
                     found_index <= {search_word, 6'd0};
                 end
 
                 D_SUMMARY: begin
-                    summary_pick <= above_any ? summary_above : summary_all;
-                    if (summary_any) begin
+                    summary_pick <= (summary_above != 64'd0) ? summary_above : summary_all;
+                    if (summary_all != 64'd0) begin
                         state <= D_SUMMARY_PICK;
                     end else begin
                         searching[op_port] <= 1'b0;

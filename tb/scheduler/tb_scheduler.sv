@@ -332,7 +332,7 @@ module tb_scheduler;
         resolutions += $countones(dut.u_deadline.resolve_ok);
         if (dut.u_deadline.state == dut.u_deadline.D_WORD_CHECK) searches++;
         if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY_NEXT) word_searches++;
-        if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY && !dut.u_deadline.summary_any) port_emptied++;
+        if (dut.u_deadline.state == dut.u_deadline.D_SUMMARY && dut.u_deadline.summary_all == 64'd0) port_emptied++;
         if (dut.u_deadline.state == dut.u_deadline.D_POP_CHECK && dut.u_deadline.popped_next[10]) pop_next++;
         if (dut.start_grant && dut.level_one[dut.go_port]) first_level++;
         if (dut.start_grant && dut.level_one[dut.go_port] && !dut.guaranteed_credit[dut.go_port]) first_level_due++;
