@@ -311,7 +311,9 @@ module scheduler (
     // second last flow. NEXT of a flow holds the flow two places behind it
     // and PREV the flow one place before it, so that a walk of the list
     // issues one NEXT read in every cycle although each read takes two.
-    // Record: {valid, first, second, last, second last}.
+    // Record: {two or more, valid, first, second, last, second last}. The
+    // first bit spares the compare of first and last wherever a record is
+    // used.
     reg  [9:0]  enext_addr, enext_data;
     reg         enext_write;
     wire [9:0]  enext_q;
@@ -324,8 +326,8 @@ module scheduler (
 
     reg  [9:0]  fine_rd_addr, fine_wr_addr;
     reg         fine_write;
-    reg  [40:0] fine_data;
-    wire [40:0] fine_q;
+    reg  [41:0] fine_data;
+    wire [41:0] fine_q;
 
     reg  [9:0]  loc_addr;
     reg         loc_write;
@@ -357,7 +359,7 @@ module scheduler (
     );
 
     // Fine wheel records, one per granule of the current and next slot
-    sched_ram #(.WIDTH(41), .ADDR_WIDTH(10)) u_fine (
+    sched_ram #(.WIDTH(42), .ADDR_WIDTH(10)) u_fine (
         .clk     (clk),
         .rd_addr (fine_rd_addr),
         .rd_data (fine_q),
@@ -397,13 +399,13 @@ module scheduler (
     // Coarse wheel records, in distributed RAM. The record of the next
     // slot is read into a register for its migration, and the sequencer
     // reads the others at a register address.
-    reg  [40:0] coarse_record [0:15];
+    reg  [41:0] coarse_record [0:15];
     reg  [3:0]  coarse_addr;
     reg         coarse_write;
-    reg  [40:0] coarse_data;
-    wire [40:0] coarse_q      = coarse_record[op_index[3:0]];
-    wire [40:0] coarse_unlink = coarse_record[record_index];
-    reg  [40:0] coarse_head;
+    reg  [41:0] coarse_data;
+    wire [41:0] coarse_q      = coarse_record[op_index[3:0]];
+    wire [41:0] coarse_unlink = coarse_record[record_index];
+    reg  [41:0] coarse_head;
     reg         coarse_head_ok;
     wire [3:0]  slot_next_read;
 
@@ -446,7 +448,7 @@ module scheduler (
     // one before, one behind and two behind
     reg  [2:0]  record_source;
     reg  [3:0]  record_index;
-    reg  [40:0] record;
+    reg  [41:0] record;
     reg  [9:0]  near_before, near_behind;
 
     // Second NEXT write of a splice
@@ -460,7 +462,7 @@ module scheduler (
 
     // Release lists: pending holds heads released while the walk is busy,
     // in release order, and the walk takes it whole once its own list ends
-    reg  [40:0] pending;
+    reg  [41:0] pending;
 
     wire [23:0] now_granule = now[31:8];
     wire        idle        = (state == C_IDLE);
@@ -539,9 +541,9 @@ module scheduler (
 
     wire [3:0]  cand_valid, cand_ready;
     wire [39:0] cand_flow_bits;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [95:0] cand_key_bits;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [9:0]  grant_flow;
+    reg  [23:0] grant_key;
     wire [127:0] cand_deadline_bits;
     wire [43:0] cand_length_bits;
     wire [35:0] cand_words_bits;
@@ -572,6 +574,8 @@ module scheduler (
         .pop_start      (start_grant),
         .pop_soon       (grant_go),
         .pop_port       (go_port),
+        .pop_flow       (grant_flow),
+        .pop_key        (grant_key),
         .unlink_waiting (unlink_waiting),
         .release_quiet  (release_quiet),
         .unlink_accepted(unlink_accepted),
@@ -630,7 +634,7 @@ module scheduler (
 
     // Writes of the sequencer into the release lists
     reg         pending_write, walk_write;
-    reg  [40:0] record_new;
+    reg  [41:0] record_new;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -642,7 +646,7 @@ module scheduler (
             walk_last_prev <= 10'd0;
             useful_one     <= 1'b0;
             useful_two     <= 1'b0;
-            pending        <= 41'd0;
+            pending        <= 42'd0;
         end else begin
             useful_one <= walk_valid & ~walk_end & (walk_flow != walk_last_prev);
             useful_two <= useful_one & ~walk_end;
@@ -667,15 +671,14 @@ module scheduler (
                 walk_list      <= record_new[40];
                 ahead_first    <= record_new[39:30];
                 ahead_second   <= record_new[29:20];
-                ahead_count    <= ~record_new[40] ? 2'd0 :
-                                  (record_new[39:30] == record_new[19:10]) ? 2'd1 : 2'd2;
+                ahead_count    <= ~record_new[40] ? 2'd0 : record_new[41] ? 2'd2 : 2'd1;
                 walk_last      <= record_new[19:10];
                 walk_last_prev <= record_new[9:0];
             end else if (walk_take) begin
                 walk_list      <= 1'b1;
                 ahead_first    <= pending[39:30];
                 ahead_second   <= pending[29:20];
-                ahead_count    <= (pending[39:30] == pending[19:10]) ? 2'd1 : 2'd2;
+                ahead_count    <= pending[41] ? 2'd2 : 2'd1;
                 walk_last      <= pending[19:10];
                 walk_last_prev <= pending[9:0];
             end
@@ -683,11 +686,12 @@ module scheduler (
             if (pending_write)
                 pending <= record_new;
             else if (walk_take)
-                pending <= 41'd0;
+                pending <= 42'd0;
         end
     end
 
-    wire [40:0] walk_record = {walk_list, ahead_first, ahead_second, walk_last, walk_last_prev};
+    wire [41:0] walk_record = {walk_list & (ahead_first != walk_last), walk_list, ahead_first, ahead_second,
+                               walk_last, walk_last_prev};
 
     // Entry of each walked flow, and its deadline key kept within the window
     reg         walk_one_valid, walk_two_valid;
@@ -818,7 +822,7 @@ module scheduler (
         loc_cleared <= (none_pending & (none_flow == op_flow)) |
                        (none_written & (none_written_flow == op_flow));
     wire [2:0]  loc_state   = loc_cleared ? LOC_NONE : placed_seen ? LOC_DEADLINE : loc_q[16:14];
-    wire        loc_none    = (loc_state == LOC_NONE);
+    wire        loc_none    = loc_cleared | (~placed_seen & (loc_q[16:14] == LOC_NONE));
     wire [13:0] loc_granule = placed_seen ? placed_at : loc_q[13:0];
     /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0] loc_ahead   = loc_granule - release_pointer[13:0];
@@ -827,19 +831,19 @@ module scheduler (
 
     // Target record of an append, from the fine wheel, the coarse wheel or
     // the pending list
-    reg  [40:0] coarse_target;
+    reg  [41:0] coarse_target;
     always @(posedge clk)
         if (state == C_HEAD_WAIT || state == C_PLACE_WAIT)
             coarse_target <= coarse_q;
-    wire [40:0] target = (op_kind == LIST_FINE)   ? fine_q :
+    wire [41:0] target = (op_kind == LIST_FINE)   ? fine_q :
                          (op_kind == LIST_COARSE) ? coarse_target : pending;
     wire        target_empty = ~target[40];
-    wire        target_one   = target[40] & (target[39:30] == target[19:10]);
-    wire [40:0] target_new   = target_empty ? {1'b1, op_flow, op_flow, op_flow, op_flow} :
-                               target_one   ? {1'b1, target[39:30], op_flow, op_flow, target[39:30]} :
-                                              {1'b1, target[39:20], op_flow, target[19:10]};
+    wire        target_one   = target[40] & ~target[41];
+    wire [41:0] target_new   = target_empty ? {2'b01, op_flow, op_flow, op_flow, op_flow} :
+                               target_one   ? {2'b11, target[39:30], op_flow, op_flow, target[19:10]} :
+                                              {2'b11, target[39:20], op_flow, target[19:10]};
 
-    wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & (loc_state == LOC_NONE);
+    wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & loc_none;
     wire        place_commit = ((state == C_PLACE_CHECK) & ~op_void) |
                                ((state == C_EXCL_DEADLINE) & unlink_over & ~op_remove &
                                 (op_kind == LIST_PAST) & ~none_pending);
@@ -856,8 +860,8 @@ module scheduler (
 
     // Unlink: a fine record arrives with the reads of the flow one before,
     // and the flow's place in its list is found from it in the same cycle
-    wire [40:0] record_view  = (record_source == SOURCE_FINE) ? fine_q : record;
-    wire        record_one   = record_view[39:30] == record_view[19:10];
+    wire [41:0] record_view  = (record_source == SOURCE_FINE) ? fine_q : record;
+    wire        record_one   = ~record_view[41];
     wire        found_first  = record_view[40] & (record_view[39:30] == op_flow);
     wire        found_second = record_view[40] & ~record_one & (record_view[29:20] == op_flow);
     wire        found_last   = record_view[40] & (record_view[19:10] == op_flow);
@@ -870,36 +874,41 @@ module scheduler (
                                (record_source == SOURCE_COARSE) ? (coarse_unlink[40] & (coarse_unlink[39:30] == op_flow))
                                                                 : (record[40] & (record[39:30] == op_flow));
 
-    // The record and links after the unlink are found in C_UNLINK_FOUND
-    // and written from registers in C_UNLINK_FAR
-    reg         unlink_first, unlink_second, unlink_last;
+    // The flow's place in its record is found in C_UNLINK_FOUND, and the
+    // record and links after the unlink are written from registers in
+    // C_UNLINK_FAR
+    reg         unlink_first, unlink_second, unlink_last, unlink_prev, unlink_multi;
     reg  [9:0]  unlink_link, unlink_two_before;
-    reg  [40:0] unlink_record;
+    reg  [39:0] unlink_view;
+    reg         early_first_q;
 
     always @(posedge clk) begin
         unlink_first      <= found_first;
         unlink_second     <= found_second;
         unlink_last       <= found_last;
+        unlink_prev       <= found_prev;
+        unlink_multi      <= record_view[41] & (record_view[29:20] != record_view[19:10]);
         unlink_link       <= n1;
         unlink_two_before <= eprev_q;
-        if (found_first & found_last)
-            unlink_record <= 41'd0;
-        else
-            unlink_record <= {1'b1,
-                              found_first ? n1 : record_view[39:30],
-                              found_first ? near_behind : found_second ? n1 : record_view[29:20],
-                              found_last  ? near_before : record_view[19:10],
-                              found_last  ? eprev_q : found_prev ? near_before : record_view[9:0]};
+        unlink_view       <= record_view[39:0];
+        early_first_q     <= early_first;
     end
+
+    wire [41:0] unlink_record = (unlink_first & unlink_last) ? 42'd0 :
+        {unlink_multi, 1'b1,
+         unlink_first ? unlink_link : unlink_view[39:30],
+         unlink_first ? near_behind : unlink_second ? unlink_link : unlink_view[29:20],
+         unlink_last  ? near_before : unlink_view[19:10],
+         unlink_last  ? unlink_two_before : unlink_prev ? near_before : unlink_view[9:0]};
 
     always @* begin
         record_new = unlink_record;
         if (state == C_SPLICE_JOIN)
             record_new = ~pending[40] ? fine_q :
-                         {1'b1, pending[39:30],
-                          (pending[39:30] == pending[19:10]) ? fine_q[39:30] : pending[29:20],
+                         {2'b11, pending[39:30],
+                          pending[41] ? pending[29:20] : fine_q[39:30],
                           fine_q[19:10],
-                          (fine_q[39:30] == fine_q[19:10]) ? pending[19:10] : fine_q[9:0]};
+                          fine_q[41]  ? fine_q[9:0] : pending[19:10]};
         else if ((state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE))
             record_new = target_new;
     end
@@ -946,12 +955,12 @@ module scheduler (
             C_INIT: begin
                 fine_write   = 1'b1;
                 fine_wr_addr = init_count;
-                fine_data    = 41'd0;
+                fine_data    = 42'd0;
                 loc_addr     = init_count;
                 loc_write    = 1'b1;
                 coarse_addr  = init_count[3:0];
                 coarse_write = 1'b1;
-                coarse_data  = 41'd0;
+                coarse_data  = 42'd0;
             end
 
             // Reads for whichever operation may start: the splice's record
@@ -982,11 +991,11 @@ module scheduler (
                 fine_rd_addr  = op_granule[9:0];
             end
 
-            C_UNLINK_WAIT_FAR: begin
+            C_UNLINK_FOUND: begin
                 // One before now links to two behind. If the flow is among
                 // the last two, the link is not used.
                 enext_addr  = near_before;
-                enext_write = ~early_first;
+                enext_write = ~early_first_q;
                 enext_data  = near_behind;
             end
 
@@ -1007,27 +1016,27 @@ module scheduler (
             end
 
 
+            // The splice's record is read in case a splice is due
             C_EXCL_DEADLINE: begin
-                enext_addr = target[9:0];
-                loc_write  = unlink_over & op_remove & ~none_pending;
-                if (wait_splice)
-                    fine_rd_addr = release_pointer[9:0];
+                enext_addr   = target[9:0];
+                loc_write    = unlink_over & op_remove & ~none_pending;
+                fine_rd_addr = release_pointer[9:0];
             end
 
-            C_EXCL_DRAIN: if (wait_splice) fine_rd_addr = release_pointer[9:0];
+            C_EXCL_DRAIN: fine_rd_addr = release_pointer[9:0];
 
             C_PLACE_TAKE: fine_rd_addr = place_index;
 
             C_SPLICE_JOIN: begin
                 enext_addr    = pending[9:0];
-                enext_write   = pending[40] & (pending[39:30] != pending[19:10]);
+                enext_write   = pending[40] & pending[41];
                 enext_data    = fine_q[39:30];
                 eprev_wr_addr = fine_q[39:30];
                 eprev_write   = fine_q[40] & pending[40];
                 eprev_data    = pending[19:10];
                 fine_wr_addr  = release_pointer[9:0];
                 fine_write    = 1'b1;
-                fine_data     = 41'd0;
+                fine_data     = 42'd0;
             end
 
             C_SPLICE_SECOND: begin
@@ -1039,8 +1048,8 @@ module scheduler (
             C_MIGRATE_TAKE: begin
                 coarse_addr  = slot_next;
                 coarse_write = 1'b1;
-                coarse_data  = (record[39:30] == record[19:10]) ? 41'd0 :
-                               {1'b1, record[29:20], enext_q, record[19:0]};
+                coarse_data  = ~record[41] ? 42'd0 :
+                               {record[29:20] != record[19:10], 1'b1, record[29:20], enext_q, record[19:0]};
             end
 
             default: ;
@@ -1118,7 +1127,7 @@ module scheduler (
             splice_deadline <= 1'b0;
             record_source   <= SOURCE_NONE;
             record_index    <= 4'd0;
-            record          <= 41'd0;
+            record          <= 42'd0;
             near_before     <= 10'd0;
             near_behind     <= 10'd0;
             splice_address  <= 10'd0;
@@ -1279,7 +1288,7 @@ module scheduler (
                                     record        <= walk_record;
                                 end else begin
                                     record_source <= SOURCE_NONE;
-                                    record        <= 41'd0;
+                                    record        <= 42'd0;
                                 end
                                 state <= C_UNLINK_READ;
                             end
@@ -1363,7 +1372,7 @@ module scheduler (
                         migrated <= 1'b0;
                     splice_address <= pending[19:10];
                     splice_data    <= fine_q[29:20];
-                    if (fine_q[40] && pending[40] && fine_q[39:30] != fine_q[19:10]) begin
+                    if (fine_q[40] && pending[40] && fine_q[41]) begin
                         state <= C_SPLICE_SECOND;
                     end else begin
                         splice_resume <= 1'b0;
@@ -1399,9 +1408,9 @@ module scheduler (
 `ifndef SYNTHESIS
     // PREV of the first flow of a fine list is the flow itself
     always @(posedge clk)
-        if (state == C_UNLINK_FAR && record_source == SOURCE_FINE && unlink_first != early_first)
+        if (state == C_UNLINK_FAR && record_source == SOURCE_FINE && unlink_first != early_first_q)
             $display("%t scheduler: flow %0d found first %0d in its record, %0d from PREV", $time,
-                     op_flow, unlink_first, early_first);
+                     op_flow, unlink_first, early_first_q);
 `endif
 
     // Everything placed and every release finished, for the benches
@@ -1493,7 +1502,13 @@ module scheduler (
         end
     assign      go_port = arb_port;
 
-    wire [9:0]  grant_flow = cand_flow[go_port];
+    // The candidate of the port to be granted, registered with the port.
+    // A grant starts only from a candidate that has not changed for two
+    // cycles, so the copies equal the candidate then.
+    always @(posedge clk) begin
+        grant_flow <= cand_flow[winner_port];
+        grant_key  <= cand_key_bits[24 * winner_port +: 24];
+    end
     assign      start_grant = grant_go & pop_ready & cand_ready[go_port] & grant_room[go_port] &
                               ~none_pending;
     assign      gr_deadline = grant_deadline[23:0];
@@ -1815,6 +1830,8 @@ module sched_deadline (
     input  wire          pop_start,
     input  wire          pop_soon,
     input  wire [1:0]    pop_port,
+    input  wire [9:0]    pop_flow,
+    input  wire [23:0]   pop_key,
     input  wire          unlink_waiting,
     input  wire          release_quiet,
     output reg           unlink_accepted,
@@ -1825,7 +1842,7 @@ module sched_deadline (
     output wire          refreshing,
 
     // Candidates. A candidate is ready two cycles after it changes, once
-    // the caller's registers of its length have followed.
+    // the caller's registers of its length and flow have followed.
     output wire [3:0]    cand_valid,
     output wire [3:0]    cand_ready,
     output wire [39:0]   cand_flow,
@@ -2447,7 +2464,7 @@ module sched_deadline (
                     next_b_addr  = wipe_flow;
                     next_b_write = 1'b1;
                 end else begin
-                    next_b_addr  = cur_first[pop_port];
+                    next_b_addr  = pop_flow;
                 end
             end
 
@@ -2501,7 +2518,7 @@ module sched_deadline (
     always @* begin
         case (state)
             D_IDLE:         search_word_addr = unlink_start ? unlink_granule[13:6] :
-                                               pop_soon     ? {pop_port, cur_key[pop_port][11:6]} :
+                                               pop_soon     ? {pop_port, pop_key[11:6]} :
                                                               {work_pick, cur_key[work_pick][11:6]};
             D_SUMMARY_NEXT: search_word_addr = {op_port, lowest_index};
             default:        search_word_addr = {op_port, search_word};
@@ -2598,10 +2615,10 @@ module sched_deadline (
                         // NEXT port taken for the wipe
                     end else if (pop_start) begin
                         op_port            <= pop_port;
-                        op_flow            <= cur_first[pop_port];
+                        op_flow            <= pop_flow;
                         loaded[pop_port]   <= 1'b0;
-                        search_start       <= cur_key[pop_port];
-                        search_word        <= cur_key[pop_port][11:6];
+                        search_start       <= pop_key;
+                        search_word        <= pop_key[11:6];
                         search_first       <= 1'b1;
                         state              <= D_POP_WAIT;
                     end else if (unlink_waiting && !unlink_best) begin
