@@ -629,7 +629,11 @@ module scheduler (
     always @* walk_flow = walk_from_ahead ? ahead_first : walk_next_q;
     assign      walk_address    = walk_flow;
 
-    wire        walk_end  = walk_valid & (walk_flow == walk_last);
+    // Compares of both sources of the walk's flow, selected after
+    wire        walk_end      = walk_from_ahead ? (ahead_first == walk_last) :
+                                walk_from_read & (walk_next_q == walk_last);
+    wire        walk_not_prev = walk_from_ahead ? (ahead_first != walk_last_prev) :
+                                (walk_next_q != walk_last_prev);
     wire        walk_take = ~walk_list & pending[40] & ~pending_busy & ~walk_pause;
 
     // Writes of the sequencer into the release lists
@@ -648,7 +652,7 @@ module scheduler (
             useful_two     <= 1'b0;
             pending        <= 42'd0;
         end else begin
-            useful_one <= walk_valid & ~walk_end & (walk_flow != walk_last_prev);
+            useful_one <= walk_valid & ~walk_end & walk_not_prev;
             useful_two <= useful_one & ~walk_end;
 
             if (walk_from_ahead) begin
@@ -1934,7 +1938,8 @@ module sched_deadline (
     reg  [63:0] stage_word     [4:7];
     reg  [8:0]  stage_words;
 
-    // Stage 3 copies of the reads
+    // Stage 3 copies of the reads, with the granule's bit decoded in stage 2
+    reg  [63:0] raw_bit;
     reg         raw_occupied;
     reg  [9:0]  raw_last;
     reg  [63:0] raw_set;
@@ -2112,7 +2117,8 @@ module sched_deadline (
         stage_last[5] <= stage_last[4];
         stage_last[6] <= stage_last[5];
 
-        raw_occupied <= |((set_q ^ clear_q) & bit_of(stage_key[2][5:0]));
+        raw_bit      <= bit_of(stage_key[1][5:0]);
+        raw_occupied <= |((set_q ^ clear_q) & raw_bit);
         raw_last     <= last_q;
         raw_set      <= set_q;
         for (s = 1; s <= 4; s = s + 1) begin
@@ -2336,7 +2342,11 @@ module sched_deadline (
     // -----------------------------------------------------------------------
     // NEXT of the popped flow: appends behind it that are in stages 4 to 6
     // at the check, found a cycle ahead in stages 3 to 5
-    wire        behind_4 = stage_valid[3] & decide_occupied & (decide_last == op_flow);
+    wire        behind_4 = stage_valid[3] & decide_occupied &
+                           (granule_match[1] ? (stage_flow[4] == op_flow) :
+                            granule_match[2] ? (stage_flow[5] == op_flow) :
+                            granule_match[3] ? (stage_flow[6] == op_flow) :
+                            granule_match[4] ? (stage_flow[7] == op_flow) : (raw_last == op_flow));
     wire        behind_5 = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
     wire        behind_6 = stage_valid[5] & ~stage_created[5] & (stage_last[5] == op_flow);
     reg         behind_any;
@@ -2403,7 +2413,16 @@ module sched_deadline (
     // -----------------------------------------------------------------------
     // Unlink decisions
     // -----------------------------------------------------------------------
-    wire        unlink_current = cur_valid[op_port] & (cur_key[op_port][11:0] == op_granule[11:0]);
+    // Whether a loaded entry is still the candidate's, from the cycle before
+    reg         load_current;
+    always @(posedge clk)
+        load_current <= (cur_first[op_port] == op_flow) & cur_valid[op_port] & ~searching[op_port];
+
+    // Whether the unlinked flow is in the current granule, registered in
+    // the wait. The sequencer holds the port, so the current granule stays.
+    reg         unlink_current;
+    always @(posedge clk)
+        unlink_current <= cur_valid[op_port] & (cur_key[op_port][11:0] == op_granule[11:0]);
     wire [9:0]  unlink_first   = unlink_current ? cur_first[op_port] : first_q;
     wire        unlink_is_first = (unlink_first == op_flow);
     wire        unlink_is_last  = ~next_q[10];
@@ -2683,7 +2702,7 @@ module sched_deadline (
 
                 D_LOAD_TAKE: begin
                     // The entry read two cycles ago, unless the candidate moved
-                    if (cur_first[op_port] == op_flow && cur_valid[op_port] && !searching[op_port]) begin
+                    if (load_current) begin
                         entry_deadline[op_port] <= info_q[42:11];
                         entry_length[op_port]   <= info_q[10:0];
                         entry_words[op_port]    <= words_of(info_q[10:0]);
