@@ -1096,12 +1096,12 @@ module scheduler (
         end else begin
             none_written      <= none_now;
             none_written_flow <= none_flow;
-            if (start_grant) begin
+            if (!none_pending)
+                none_flow <= grant_flow;
+            if (start_grant)
                 none_pending <= 1'b1;
-                none_flow    <= grant_flow;
-            end else if (none_now) begin
+            else if (none_now)
                 none_pending <= 1'b0;
-            end
         end
     end
 
@@ -1523,12 +1523,12 @@ module scheduler (
             gr_flow  <= 10'd0;
             quiet    <= 3'd0;
         end else begin
-            if (start_grant) begin
+            if (grant_go && !gr_valid)
+                gr_flow <= grant_flow;
+            if (start_grant)
                 gr_valid <= 1'b1;
-                gr_flow  <= grant_flow;
-            end else if (grant_taken) begin
+            else if (grant_taken)
                 gr_valid <= 1'b0;
-            end
             if (gr_valid || taken)
                 quiet <= 3'd0;
             else if (quiet != 3'd4)
@@ -1582,8 +1582,10 @@ module scheduler (
         end
     endgenerate
 
+    // The grant's operands are taken in every cycle in which a grant may
+    // start, and hold while it is offered
     always @(posedge clk) begin
-        if (start_grant) begin
+        if (grant_go && !gr_valid) begin
             gr_port     <= go_port;
             gr_charge   <= cand_length[go_port] + LAYER1_EXTRA;
             grant_deadline <= cand_deadline[go_port];
@@ -2236,7 +2238,8 @@ module sched_deadline (
     reg         first_update;
     reg  [9:0]  wipe_flow;
     reg  [2:0]  wipe_wait;
-    wire        wipe_now = wipe_pending & (wipe_wait == 3'd0) & (state == D_IDLE);
+    reg         wipe_elapsed;
+    wire        wipe_now = wipe_elapsed & (state == D_IDLE);
 
     assign clearing     = (state == D_INIT);
     assign pop_ready    = (state == D_IDLE) & ~wipe_pending & ~unlink_accepted;
@@ -2388,8 +2391,16 @@ module sched_deadline (
 
     // After a pop empties the current granule, the rest of its word is
     // searched at once from the reads of the pop
-    wire [63:0] emptied_word    = search_occupied ^ bit_of(search_start[5:0]);
-    wire [63:0] summary_view    = summary[op_port] & ~(bit_of(search_word) & {64{word_empty}});
+    wire [63:0] emptied_word    = search_occupied ^ start_bit;
+    wire [63:0] summary_view    = summary[op_port] & ~(word_bit & {64{word_empty}});
+
+    // Decodes of the search's start and word, a cycle after they are set
+    reg  [63:0] start_bit, start_above, word_bit;
+    always @(posedge clk) begin
+        start_bit   <= bit_of(search_start[5:0]);
+        start_above <= above(search_start[5:0]);
+        word_bit    <= bit_of(search_word);
+    end
 
     // FIRST of a found granule
     wire [13:0] found_granule = {op_port, found_index};
@@ -2584,6 +2595,7 @@ module sched_deadline (
             first_update <= 1'b0;
             wipe_flow    <= 10'd0;
             wipe_wait    <= 3'd0;
+            wipe_elapsed <= 1'b0;
             unlink_done  <= 1'b0;
             for (p = 0; p < 4; p = p + 1) begin
                 cur_key[p]        <= 24'd0;
@@ -2608,6 +2620,7 @@ module sched_deadline (
 
             if (wipe_pending && wipe_wait != 3'd0)
                 wipe_wait <= wipe_wait - 3'd1;
+            wipe_elapsed <= wipe_pending & ~wipe_now & ((wipe_wait == 3'd1) | wipe_elapsed);
             if (wipe_now)
                 wipe_pending <= 1'b0;
 
@@ -2632,17 +2645,21 @@ module sched_deadline (
                         state        <= D_UNLINK_WAIT;
                     end else if (wipe_now) begin
                         // NEXT port taken for the wipe
-                    end else if (pop_start) begin
-                        op_port            <= pop_port;
-                        op_flow            <= pop_flow;
-                        loaded[pop_port]   <= 1'b0;
-                        search_start       <= pop_key;
-                        search_word        <= pop_key[11:6];
-                        search_first       <= 1'b1;
-                        state              <= D_POP_WAIT;
+                    end else if (pop_soon) begin
+                        // The pop's operands are taken while a grant is
+                        // about to start, and the pop starts with it
+                        op_port      <= pop_port;
+                        op_flow      <= pop_flow;
+                        search_start <= pop_key;
+                        search_word  <= pop_key[11:6];
+                        search_first <= 1'b1;
+                        if (pop_start) begin
+                            loaded[pop_port] <= 1'b0;
+                            state            <= D_POP_WAIT;
+                        end
                     end else if (unlink_waiting && !unlink_best) begin
                         // Held for the unlink
-                    end else if (searching[work_pick] && !pop_soon) begin
+                    end else if (searching[work_pick]) begin
                         work_last    <= work_pick;
                         op_port      <= work_pick;
                         search_start <= cur_key[work_pick];
@@ -2677,10 +2694,10 @@ module sched_deadline (
                     end else begin
                         cur_valid[op_port] <= 1'b0;
                         searching[op_port] <= 1'b1;
-                        search_masked      <= emptied_word & above(search_start[5:0]);
-                        word_empty         <= (emptied_word == 64'd0);
                         state              <= D_WORD_PICK;
                     end
+                    search_masked <= emptied_word & start_above;
+                    word_empty    <= (emptied_word == 64'd0);
                 end
 
                 // The popped flow was the last, and a head of the granule
@@ -2718,7 +2735,7 @@ module sched_deadline (
                 D_WORD_WAIT: state <= D_WORD_CHECK;
 
                 D_WORD_CHECK: begin
-                    search_masked <= search_first ? (search_occupied & above(search_start[5:0]))
+                    search_masked <= search_first ? (search_occupied & start_above)
                                                   : search_occupied;
                     word_empty    <= (search_occupied == 64'd0);
                     state         <= D_WORD_PICK;
@@ -2728,7 +2745,7 @@ module sched_deadline (
                 // read beside it leaves that word out
                 D_WORD_PICK: begin
                     if (word_empty)
-                        summary[op_port][search_word] <= 1'b0;
+                        summary[op_port] <= summary[op_port] & ~word_bit;
                     if (search_masked != 64'd0) begin
                         state <= D_FIRST_READ;
                     end else begin
