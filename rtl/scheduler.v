@@ -205,7 +205,7 @@ module scheduler (
     // which include the one offered in the handshake cycle. Whether a FIFO
     // entry is of the granted flow is registered a cycle ahead; gr_flow is
     // set at least a cycle before its grant can be taken and held after it.
-    reg  [69:0] fifo_mem  [0:15];
+    reg  [79:0] fifo_mem  [0:15];
     reg  [9:0]  fifo_flow [0:15];
     reg  [15:0] fifo_void;
     reg  [3:0]  fifo_wr;
@@ -218,9 +218,9 @@ module scheduler (
     reg         stage_valid;
     reg         stage_settled;
     reg         stage_void;
-    reg  [9:0]  stage_flow;
-    reg  [69:0] stage_data;
+    reg  [79:0] stage_data;
 
+    wire [9:0]  stage_flow     = stage_data[79:70];
     wire        stage_remove   = stage_data[69];
     wire [1:0]  stage_port     = stage_data[68:67];
     wire [10:0] stage_length   = stage_data[66:56];
@@ -247,7 +247,7 @@ module scheduler (
 
     always @(posedge clk) begin
         if (fifo_push) begin
-            fifo_mem[fifo_wr]  <= {ready_remove, ready_port, ready_length, ready_deadline,
+            fifo_mem[fifo_wr]  <= {ready_flow, ready_remove, ready_port, ready_length, ready_deadline,
                                    ready_release};
             fifo_flow[fifo_wr] <= ready_flow;
         end
@@ -266,7 +266,6 @@ module scheduler (
             stage_valid <= 1'b0;
             stage_settled <= 1'b0;
             stage_void  <= 1'b0;
-            stage_flow  <= 10'd0;
             overflow    <= 1'b0;
         end else begin
             if (taken)
@@ -287,7 +286,6 @@ module scheduler (
             if (stage_load) begin
                 fifo_rd     <= fifo_rd + 4'd1;
                 stage_valid <= 1'b1;
-                stage_flow  <= fifo_flow[fifo_rd];
                 stage_void  <= fifo_void[fifo_rd] | (taken & fifo_of_grant[fifo_rd]);
             end else begin
                 if (stage_pop)
@@ -562,6 +560,8 @@ module scheduler (
         .ins_key        (ins_key),
         .ins_deadline   (ins_deadline),
         .ins_length     (ins_length),
+        .ins_next_valid (ins_next_valid),
+        .ins_next_granule(ins_next_granule),
         .ins_idle       (ins_idle),
         .placed_valid   (placed_valid),
         .placed_flow    (placed_flow),
@@ -706,6 +706,17 @@ module scheduler (
     wire [23:0] walk_below_high = key_high - entry_q[42:19];
     /* verilator lint_on UNUSEDSIGNAL */
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] op_above_low  = op_deadline[31:8] - key_low;
+    wire [23:0] op_below_high = key_high - op_deadline[31:8];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [23:0] walk_key = walk_above_low[23]  ? key_low  :
+                           walk_below_high[23] ? key_high : entry_q[42:19];
+    wire [23:0] op_key   = op_above_low[23]  ? key_low  :
+                           op_below_high[23] ? key_high : op_deadline[31:8];
+    wire        ins_next_valid   = walk_two_valid | inject;
+    wire [13:0] ins_next_granule = walk_two_valid ? {entry_q[44:43], walk_key[11:0]} : {op_port, op_key[11:0]};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             walk_one_valid <= 1'b0;
@@ -714,7 +725,7 @@ module scheduler (
         end else begin
             walk_one_valid <= walk_valid;
             walk_two_valid <= walk_one_valid;
-            ins_valid      <= walk_two_valid | inject;
+            ins_valid      <= ins_next_valid;
         end
     end
 
@@ -727,15 +738,13 @@ module scheduler (
             ins_port     <= op_port;
             ins_deadline <= op_deadline;
             ins_length   <= op_length;
-            ins_key      <= op_above_low[23]  ? key_low  :
-                            op_below_high[23] ? key_high : op_deadline[31:8];
+            ins_key      <= op_key;
         end else begin
             ins_flow     <= walk_two_flow;
             ins_port     <= entry_q[44:43];
             ins_deadline <= entry_q[42:11];
             ins_length   <= entry_q[10:0];
-            ins_key      <= walk_above_low[23]  ? key_low  :
-                            walk_below_high[23] ? key_high : entry_q[42:19];
+            ins_key      <= walk_key;
         end
     end
 
@@ -835,12 +844,15 @@ module scheduler (
 
     // Target record of an append, from the fine wheel, the coarse wheel or
     // the pending list
-    reg  [41:0] coarse_target;
+    // A coarse or pending target is taken in the cycle before the append,
+    // and the walk leaves the pending list alone meanwhile. The deadline
+    // exclusive path appends to the pending list as it stands.
+    reg  [41:0] target_early;
     always @(posedge clk)
         if (state == C_HEAD_WAIT || state == C_PLACE_WAIT)
-            coarse_target <= coarse_q;
-    wire [41:0] target = (op_kind == LIST_FINE)   ? fine_q :
-                         (op_kind == LIST_COARSE) ? coarse_target : pending;
+            target_early <= (op_kind == LIST_COARSE) ? coarse_q : pending;
+    wire [41:0] target = (op_kind == LIST_FINE)      ? fine_q  :
+                         (state == C_EXCL_DEADLINE) ? pending : target_early;
     wire        target_empty = ~target[40];
     wire        target_one   = target[40] & ~target[41];
     wire [41:0] target_new   = target_empty ? {2'b01, op_flow, op_flow, op_flow, op_flow} :
@@ -857,10 +869,6 @@ module scheduler (
     // walk is idle
     wire        walk_idle    = ~walk_list & ~pending[40] & ~walk_valid & ~walk_one_valid & ~walk_two_valid;
     wire        inject       = append_now & (op_kind == LIST_PAST) & walk_idle;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] op_above_low  = op_deadline[31:8] - key_low;
-    wire [23:0] op_below_high = key_high - op_deadline[31:8];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Unlink: a fine record arrives with the reads of the flow one before,
     // and the flow's place in its list is found from it in the same cycle
@@ -925,7 +933,8 @@ module scheduler (
                         ((state == C_UNLINK_FAR) & (record_source == SOURCE_PENDING));
         walk_write    = (state == C_UNLINK_FAR) & (record_source == SOURCE_WALK);
     end
-    assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) | (state == C_HEAD_CHECK) |
+    assign pending_busy   = (state == C_SPLICE_JOIN) | (state == C_SPLICE_SECOND) |
+                            (state == C_HEAD_WAIT) | (state == C_PLACE_WAIT) | (state == C_HEAD_CHECK) |
                             (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE) |
                             (state == C_UNLINK_FOUND) | (state == C_UNLINK_FAR);
     assign walk_pause     = exclusive | (state == C_INIT);
@@ -1820,6 +1829,8 @@ module sched_deadline (
     input  wire [23:0]   ins_key,
     input  wire [31:0]   ins_deadline,
     input  wire [10:0]   ins_length,
+    input  wire          ins_next_valid,
+    input  wire [13:0]   ins_next_granule,
     output wire          ins_idle,
     output wire          placed_valid,
     output wire [9:0]    placed_flow,
@@ -1873,16 +1884,32 @@ module sched_deadline (
         end
     endfunction
 
-    function [5:0] index_of;
-        input [63:0] one_hot;
-        reg   [63:0] pattern;
-        integer b, i;
+    // Index of the lowest set bit, by groups of four and sixteen
+    function [5:0] lowest_of;
+        input [63:0] bits;
+        reg   [15:0] any_four;
+        reg   [31:0] low_four;
+        reg   [2:0]  any_sixteen;
+        reg   [15:0] low_sixteen;
+        integer g, h;
         begin
-            for (b = 0; b < 6; b = b + 1) begin
-                for (i = 0; i < 64; i = i + 1)
-                    pattern[i] = i[b];
-                index_of[b] = |(one_hot & pattern);
+            for (g = 0; g < 16; g = g + 1) begin
+                any_four[g]        = |bits[4 * g +: 4];
+                low_four[2 * g +: 2] = bits[4 * g]     ? 2'd0 :
+                                       bits[4 * g + 1] ? 2'd1 :
+                                       bits[4 * g + 2] ? 2'd2 : 2'd3;
             end
+            for (h = 0; h < 3; h = h + 1)
+                any_sixteen[h] = |any_four[4 * h +: 4];
+            for (h = 0; h < 4; h = h + 1) begin
+                low_sixteen[4 * h +: 4] = any_four[4 * h]     ? {2'd0, low_four[8 * h +: 2]}     :
+                                          any_four[4 * h + 1] ? {2'd1, low_four[8 * h + 2 +: 2]} :
+                                          any_four[4 * h + 2] ? {2'd2, low_four[8 * h + 4 +: 2]} :
+                                                                {2'd3, low_four[8 * h + 6 +: 2]};
+            end
+            lowest_of = any_sixteen[0] ? {2'd0, low_sixteen[3:0]}  :
+                        any_sixteen[1] ? {2'd1, low_sixteen[7:4]}  :
+                        any_sixteen[2] ? {2'd2, low_sixteen[11:8]} : {2'd3, low_sixteen[15:12]};
         end
     endfunction
 
@@ -2221,7 +2248,7 @@ module sched_deadline (
     reg  [5:0]  search_word;
     reg         search_first;
     reg  [63:0] search_masked;
-    reg  [63:0] search_lowest;
+    reg  [5:0]  lowest_index;
     reg  [63:0] summary_pick;
     reg  [11:0] found_index;
     reg         unlink_first_q, unlink_last_q, unlink_current_q;
@@ -2364,29 +2391,34 @@ module sched_deadline (
     // popped flow was the last, the oldest of them appends behind it and
     // becomes the first.
     wire [13:0] op_current = {op_port, cur_key[op_port][11:0]};
-    wire        pending_any = (stage_valid[3] & (stage_granule[3] == op_granule)) |
-                              (stage_valid[2] & (stage_granule[2] == op_granule)) |
-                              (stage_valid[1] & (stage_granule[1] == op_granule)) |
-                              (ins_valid & (ins_granule == op_granule));
+    // Found a cycle ahead, for the heads then in stages 0 to 2 and the head
+    // then entering stage 0
+    reg         pending_early, pending_entering;
+    always @(posedge clk) begin
+        pending_early    <= (stage_valid[2] & (stage_granule[2] == op_current)) |
+                            (stage_valid[1] & (stage_granule[1] == op_current)) |
+                            (ins_valid & (ins_granule == op_current));
+        pending_entering <= ins_next_valid & (ins_next_granule == op_current);
+    end
+    wire        pending_any = pending_early | pending_entering;
     wire        refill_now  = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
 
     // SET word of a search, with the appends since its read, found a cycle
     // ahead against the address read then
     reg  [7:0]  search_read_one;
-    reg  [6:4]  word_hit;
+    reg         word_forward;
+    reg  [63:0] word_forwarded;
+    wire        word_hit_4 = stage_valid[3] & ~decide_occupied & (stage_granule[3][13:6] == search_read_one);
+    wire        word_hit_5 = stage_valid[4] & stage_created[4] & (stage_granule[4][13:6] == search_read_one);
+    wire        word_hit_6 = stage_valid[5] & stage_created[5] & (stage_granule[5][13:6] == search_read_one);
     always @(posedge clk) begin
         search_read_one <= search_word_addr;
-        word_hit[4]     <= stage_valid[3] & ~decide_occupied &
-                           (stage_granule[3][13:6] == search_read_one);
-        word_hit[5]     <= stage_valid[4] & stage_created[4] &
-                           (stage_granule[4][13:6] == search_read_one);
-        word_hit[6]     <= stage_valid[5] & stage_created[5] &
-                           (stage_granule[5][13:6] == search_read_one);
+        word_forward    <= word_hit_4 | word_hit_5 | word_hit_6;
+        word_forwarded  <= word_hit_4 ? (decide_word ^ bit_of(stage_key[3][5:0])) :
+                           word_hit_5 ? stage_word[4] : stage_word[5];
     end
 
-    wire [63:0] search_set = word_hit[4] ? stage_word[4] :
-                             word_hit[5] ? stage_word[5] :
-                             word_hit[6] ? stage_word[6] : set_search_q;
+    wire [63:0] search_set = word_forward ? word_forwarded : set_search_q;
     wire [63:0] search_occupied = search_set ^ clear_search_q;
 
     // After a pop empties the current granule, the rest of its word is
@@ -2415,11 +2447,10 @@ module sched_deadline (
             found_first = stage_flow[4];
     end
 
-    // Lowest set bit, isolated in one cycle and encoded in the next
+    // Lowest set bit, encoded into a register
     wire [63:0] lowest_input = (state == D_SUMMARY_PICK) ? summary_pick : search_masked;
     always @(posedge clk)
-        search_lowest <= lowest_input & (~lowest_input + 64'd1);
-    wire [5:0]  lowest_index = index_of(search_lowest);
+        lowest_index <= lowest_of(lowest_input);
 
     // -----------------------------------------------------------------------
     // Unlink decisions
