@@ -560,8 +560,8 @@ module scheduler (
         .ins_key        (ins_key),
         .ins_deadline   (ins_deadline),
         .ins_length     (ins_length),
-        .ins_next_valid (ins_next_valid),
-        .ins_next_granule(ins_next_granule),
+        .ins_next_hit   (ins_next_hit),
+        .pop_granule    (pop_granule),
         .ins_idle       (ins_idle),
         .placed_valid   (placed_valid),
         .placed_flow    (placed_flow),
@@ -715,7 +715,17 @@ module scheduler (
     wire [23:0] op_key   = op_above_low[23]  ? key_low  :
                            op_below_high[23] ? key_high : op_deadline[31:8];
     wire        ins_next_valid   = walk_two_valid | inject;
-    wire [13:0] ins_next_granule = walk_two_valid ? {entry_q[44:43], walk_key[11:0]} : {op_port, op_key[11:0]};
+
+    // Whether the next head is of the granule being popped, with the three
+    // keys compared before the clamp picks one
+    wire [13:0] pop_granule;
+    wire        walk_hit = walk_above_low[23]  ? ({entry_q[44:43], key_low[11:0]}  == pop_granule) :
+                           walk_below_high[23] ? ({entry_q[44:43], key_high[11:0]} == pop_granule) :
+                                                 ({entry_q[44:43], entry_q[30:19]} == pop_granule);
+    wire        op_hit   = op_above_low[23]  ? ({op_port, key_low[11:0]}  == pop_granule) :
+                           op_below_high[23] ? ({op_port, key_high[11:0]} == pop_granule) :
+                                               ({op_port, op_deadline[19:8]} == pop_granule);
+    wire        ins_next_hit = walk_two_valid ? walk_hit : (inject & op_hit);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1829,8 +1839,8 @@ module sched_deadline (
     input  wire [23:0]   ins_key,
     input  wire [31:0]   ins_deadline,
     input  wire [10:0]   ins_length,
-    input  wire          ins_next_valid,
-    input  wire [13:0]   ins_next_granule,
+    input  wire          ins_next_hit,
+    output wire [13:0]   pop_granule,
     output wire          ins_idle,
     output wire          placed_valid,
     output wire [9:0]    placed_flow,
@@ -2390,16 +2400,16 @@ module sched_deadline (
     // Heads of the current granule still before the write stage. If the
     // popped flow was the last, the oldest of them appends behind it and
     // becomes the first.
-    wire [13:0] op_current = {op_port, cur_key[op_port][11:0]};
     // Found a cycle ahead, for the heads then in stages 0 to 2 and the head
-    // then entering stage 0
+    // then entering stage 0, which the caller compares
     reg         pending_early, pending_entering;
     always @(posedge clk) begin
-        pending_early    <= (stage_valid[2] & (stage_granule[2] == op_current)) |
-                            (stage_valid[1] & (stage_granule[1] == op_current)) |
-                            (ins_valid & (ins_granule == op_current));
-        pending_entering <= ins_next_valid & (ins_next_granule == op_current);
+        pending_early    <= (stage_valid[2] & (stage_granule[2] == op_granule)) |
+                            (stage_valid[1] & (stage_granule[1] == op_granule)) |
+                            (ins_valid & (ins_granule == op_granule));
+        pending_entering <= ins_next_hit;
     end
+    assign pop_granule = op_granule;
     wire        pending_any = pending_early | pending_entering;
     wire        refill_now  = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
 
@@ -2681,6 +2691,7 @@ module sched_deadline (
                         // about to start, and the pop starts with it
                         op_port      <= pop_port;
                         op_flow      <= pop_flow;
+                        op_granule   <= {pop_port, pop_key[11:0]};
                         search_start <= pop_key;
                         search_word  <= pop_key[11:6];
                         search_first <= 1'b1;
@@ -2706,10 +2717,7 @@ module sched_deadline (
                 end
 
                 // -----------------------------------------------------------
-                D_POP_WAIT: begin
-                    op_granule <= op_current;
-                    state      <= D_POP_CHECK;
-                end
+                D_POP_WAIT: state <= D_POP_CHECK;
 
                 D_POP_CHECK: begin
                     wipe_pending <= 1'b1;
