@@ -697,6 +697,17 @@ module scheduler (
     wire [41:0] walk_record = {walk_list & (ahead_first != walk_last), walk_list, ahead_first, ahead_second,
                                walk_last, walk_last_prev};
 
+    // Whether the flow of an exclusive operation is named in a release
+    // list's record, a cycle before its check. The walk is stopped and the
+    // pending list unchanged then.
+    reg         in_pending, in_walk;
+    always @(posedge clk) begin
+        in_pending <= pending[40] & ((pending[39:30] == op_flow) | (pending[29:20] == op_flow) |
+                                     (pending[19:10] == op_flow) | (pending[9:0] == op_flow));
+        in_walk    <= walk_list & ((ahead_first == op_flow) | (ahead_second == op_flow) |
+                                   (walk_last == op_flow) | (walk_last_prev == op_flow));
+    end
+
     // Entry of each walked flow, and its deadline key kept within the window
     reg         walk_one_valid, walk_two_valid;
     reg  [9:0]  walk_one_flow, walk_two_flow;
@@ -1301,12 +1312,10 @@ module scheduler (
                                     record_source <= SOURCE_FINE;
                                     op_granule    <= loc_granule;
                                     exclusive     <= 1'b0;
-                                end else if (pending[40] && (pending[39:30] == op_flow || pending[29:20] == op_flow ||
-                                                             pending[19:10] == op_flow || pending[9:0] == op_flow)) begin
+                                end else if (in_pending) begin
                                     record_source <= SOURCE_PENDING;
                                     record        <= pending;
-                                end else if (walk_list && (ahead_first == op_flow || ahead_second == op_flow ||
-                                                           walk_last == op_flow || walk_last_prev == op_flow)) begin
+                                end else if (in_walk) begin
                                     record_source <= SOURCE_WALK;
                                     record        <= walk_record;
                                 end else begin
@@ -1976,9 +1985,10 @@ module sched_deadline (
     reg  [9:0]  stage_last     [4:6];
     reg  [63:0] stage_word     [4:7];
     reg  [8:0]  stage_words;
+    reg  [63:0] append_word_bit;
 
     // Stage 3 copies of the reads, with the granule's bit decoded in stage 2
-    reg  [63:0] raw_bit;
+    reg  [63:0] raw_bit, decide_bit;
     reg         raw_occupied;
     reg  [9:0]  raw_last;
     reg  [63:0] raw_set;
@@ -2157,6 +2167,7 @@ module sched_deadline (
         stage_last[6] <= stage_last[5];
 
         raw_bit      <= bit_of(stage_key[1][5:0]);
+        decide_bit   <= raw_bit;
         raw_occupied <= |((set_q ^ clear_q) & raw_bit);
         raw_last     <= last_q;
         raw_set      <= set_q;
@@ -2187,8 +2198,9 @@ module sched_deadline (
     always @(posedge clk) begin
         stage_created[4] <= ~decide_occupied;
         stage_words      <= words_of(stage_length[3]);
+        append_word_bit  <= bit_of(stage_granule[3][11:6]);
         stage_last[4]    <= decide_last;
-        stage_word[4]    <= decide_word ^ bit_of(stage_key[3][5:0]);
+        stage_word[4]    <= decide_word ^ decide_bit;
     end
 
     wire        append_valid   = stage_valid[4];
@@ -2346,7 +2358,26 @@ module sched_deadline (
                               (unlink_waiting & (unlink_granule[13:12] == held[1:0])) |
                               ((state == D_IDLE) & work[held]);
     end
-    wire [3:0]  resolve_ok = resolvable & ~port_held;
+
+    // The choice is registered and confirmed in the next cycle. A port not
+    // held then cannot be taken by the sequencer in that cycle, a switch
+    // or an append in that cycle clears best_valid or best_steady, and a
+    // grant about to start holds it again. A port without a current
+    // granule takes the better granule as it stands.
+    reg  [3:0]  resolve_early;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            resolve_early <= 4'd0;
+        else
+            resolve_early <= resolvable & ~port_held;
+
+    reg  [3:0]  resolve_ok;
+    integer     confirm;
+    always @*
+        for (confirm = 0; confirm < 4; confirm = confirm + 1)
+            resolve_ok[confirm] = resolve_early[confirm] & best_valid[confirm] &
+                                  (best_steady[confirm] | ~cur_valid[confirm]) &
+                                  ~(pop_soon & (pop_port == confirm[1:0]));
 
     // An unlink goes ahead of searches and entry loads that wait, which
     // take the state it leaves. It waits while its flow is the first of a
@@ -2424,7 +2455,7 @@ module sched_deadline (
     always @(posedge clk) begin
         search_read_one <= search_word_addr;
         word_forward    <= word_hit_4 | word_hit_5 | word_hit_6;
-        word_forwarded  <= word_hit_4 ? (decide_word ^ bit_of(stage_key[3][5:0])) :
+        word_forwarded  <= word_hit_4 ? (decide_word ^ decide_bit) :
                            word_hit_5 ? stage_word[4] : stage_word[5];
     end
 
@@ -2783,8 +2814,6 @@ module sched_deadline (
                 // An empty word leaves the summary here, and the summary
                 // read beside it leaves that word out
                 D_WORD_PICK: begin
-                    if (word_empty)
-                        summary[op_port] <= summary[op_port] & ~word_bit;
                     if (search_masked != 64'd0) begin
                         state <= D_FIRST_READ;
                     end else begin
@@ -2922,8 +2951,12 @@ module sched_deadline (
                 best_steady[append_port] <= 1'b0;
 
             // Occupied words
-            if (append_valid && append_created)
-                summary[append_port][append_granule[11:6]] <= 1'b1;
+            // An empty word found by a search leaves, a created granule
+            // enters, and the entry wins for one word
+            for (p = 0; p < 4; p = p + 1)
+                summary[p] <= (summary[p] & ~(word_bit & {64{(state == D_WORD_PICK) & word_empty &
+                                                              (op_port == p[1:0])}})) |
+                               (append_word_bit & {64{append_valid & append_created & (append_port == p[1:0])}});
         end
     end
 
