@@ -2237,7 +2237,6 @@ module sched_deadline (
     localparam [4:0] D_FIRST_READ   = 5'd17;
     localparam [4:0] D_POP_RETRY    = 5'd18;
     localparam [4:0] D_UNLINK_APPLY = 5'd19;
-    localparam [4:0] D_FIRST_APPLY  = 5'd20;
 
     (* fsm_encoding = "one-hot" *)
     reg  [4:0]  state;
@@ -2276,9 +2275,8 @@ module sched_deadline (
     reg         unlink_first_q, unlink_last_q, unlink_current_q;
     reg  [10:0] unlink_next;
     reg  [9:0]  unlink_prev;
-    reg         word_empty, best_wins;
+    reg         word_empty, best_wins, best_renewed, renewed_wins;
     reg  [63:0] summary_above, summary_all;
-    reg  [9:0]  found_first_q;
     reg  [23:0] found_key;
 
     // NEXT of a popped flow is cleared once the heads that may still append
@@ -2348,14 +2346,15 @@ module sched_deadline (
     // release brings a better one in every cycle.
     // Ports the sequencer holds or may take in this cycle, from registers:
     // the port of its operation, the port of a grant about to start, the
-    // port of a waiting unlink and ports with work of their own
+    // port of an unlink that starts and ports with work of their own. An
+    // unlink that waits for the pipeline to drain does not hold its port.
     reg  [3:0]  port_held;
     integer     held;
     always @* begin
         for (held = 0; held < 4; held = held + 1)
             port_held[held] = ((state != D_IDLE) & (op_port == held[1:0])) |
                               (pop_soon & (pop_port == held[1:0])) |
-                              (unlink_waiting & (unlink_granule[13:12] == held[1:0])) |
+                              (unlink_accepted & (unlink_granule[13:12] == held[1:0])) |
                               ((state == D_IDLE) & work[held]);
     end
 
@@ -2363,7 +2362,8 @@ module sched_deadline (
     // held then cannot be taken by the sequencer in that cycle, a switch
     // or an append in that cycle clears best_valid or best_steady, and a
     // grant about to start holds it again. A port without a current
-    // granule takes the better granule as it stands.
+    // granule takes the better granule in the cycle it may, with no grant
+    // to race.
     reg  [3:0]  resolve_early;
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -2375,9 +2375,10 @@ module sched_deadline (
     integer     confirm;
     always @*
         for (confirm = 0; confirm < 4; confirm = confirm + 1)
-            resolve_ok[confirm] = resolve_early[confirm] & best_valid[confirm] &
-                                  (best_steady[confirm] | ~cur_valid[confirm]) &
-                                  ~(pop_soon & (pop_port == confirm[1:0]));
+            resolve_ok[confirm] = cur_valid[confirm] ?
+                                  (resolve_early[confirm] & best_valid[confirm] & best_steady[confirm] &
+                                   ~(pop_soon & (pop_port == confirm[1:0]))) :
+                                  (resolvable[confirm] & ~port_held[confirm]);
 
     // An unlink goes ahead of searches and entry loads that wait, which
     // take the state it leaves. It waits while its flow is the first of a
@@ -2476,17 +2477,19 @@ module sched_deadline (
     end
 
     // FIRST of a found granule
+    // FIRST of a found granule, with creates of it since the read found a
+    // cycle ahead
     wire [13:0] found_granule = {op_port, found_index};
-    reg  [9:0]  found_first;
-    always @* begin
-        found_first = first_q;
-        if (stage_valid[6] & stage_created[6] & (stage_granule[6] == found_granule))
-            found_first = stage_flow[6];
-        if (stage_valid[5] & stage_created[5] & (stage_granule[5] == found_granule))
-            found_first = stage_flow[5];
-        if (stage_valid[4] & stage_created[4] & (stage_granule[4] == found_granule))
-            found_first = stage_flow[4];
+    wire        found_hit_4 = stage_valid[3] & ~decide_occupied & (stage_granule[3] == found_granule);
+    wire        found_hit_5 = stage_valid[4] & stage_created[4] & (stage_granule[4] == found_granule);
+    wire        found_hit_6 = stage_valid[5] & stage_created[5] & (stage_granule[5] == found_granule);
+    reg         found_forward;
+    reg  [9:0]  found_forwarded;
+    always @(posedge clk) begin
+        found_forward   <= found_hit_4 | found_hit_5 | found_hit_6;
+        found_forwarded <= found_hit_4 ? stage_flow[3] : found_hit_5 ? stage_flow[4] : stage_flow[5];
     end
+    wire [9:0]  found_first = found_forward ? found_forwarded : first_q;
 
     // Lowest set bit, encoded into a register
     wire [63:0] lowest_input = (state == D_SUMMARY_PICK) ? summary_pick : search_masked;
@@ -2659,9 +2662,10 @@ module sched_deadline (
             unlink_prev    <= 10'd0;
             word_empty     <= 1'b0;
             best_wins      <= 1'b0;
+            best_renewed   <= 1'b0;
+            renewed_wins   <= 1'b0;
             summary_above  <= 64'd0;
             summary_all    <= 64'd0;
-            found_first_q  <= 10'd0;
             found_key    <= 24'd0;
             wipe_pending <= 1'b0;
             first_update <= 1'b0;
@@ -2842,28 +2846,29 @@ module sched_deadline (
                     state        <= D_WORD_WAIT;
                 end
 
+                // The found granule follows the start in circular order, so
+                // its key is the start's with the index in place, one
+                // round of 4,096 on if the index is below the start's
                 D_FIRST_READ: begin
                     found_index <= {search_word, lowest_index};
+                    found_key   <= {search_start[23:12] + {11'd0, ({search_word, lowest_index} < search_start[11:0])},
+                                    search_word, lowest_index};
                     state       <= D_FIRST_WAIT;
                 end
 
+                // The better granule is compared with the found one, and an
+                // append that replaces it in this cycle is compared too
                 D_FIRST_WAIT: begin
-                    found_key <= search_start + {12'd0, found_index - search_start[11:0]};
-                    state     <= D_FIRST_TAKE;
+                    best_wins    <= best_valid[op_port] & key_before(best_key[op_port], found_key);
+                    best_renewed <= append_better[op_port];
+                    renewed_wins <= key_before(append_key, found_key);
+                    state        <= D_FIRST_TAKE;
                 end
 
                 D_FIRST_TAKE: begin
-                    best_wins     <= best_valid[op_port] & key_before(best_key[op_port], found_key);
-                    found_first_q <= found_first;
-                    state         <= D_FIRST_APPLY;
-                end
-
-                // A better granule found meanwhile can only be earlier, and
-                // one not taken here stays for the resolver
-                D_FIRST_APPLY: begin
                     searching[op_port] <= 1'b0;
                     cur_valid[op_port] <= 1'b1;
-                    if (best_wins) begin
+                    if (best_renewed ? renewed_wins : best_wins) begin
                         best_valid[op_port]     <= 1'b0;
                         cur_key[op_port]        <= best_key[op_port];
                         cur_first[op_port]      <= best_flow[op_port];
@@ -2874,7 +2879,7 @@ module sched_deadline (
                         settle[op_port]         <= 2'd0;
                     end else begin
                         cur_key[op_port]   <= found_key;
-                        cur_first[op_port] <= found_first_q;
+                        cur_first[op_port] <= found_first;
                         loaded[op_port]    <= 1'b0;
                     end
                     state <= D_IDLE;
