@@ -638,7 +638,7 @@ module scheduler (
 
     // Writes of the sequencer into the release lists
     reg         pending_write, walk_write;
-    reg  [41:0] record_new;
+    reg  [41:0] pending_new;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -672,12 +672,12 @@ module scheduler (
             end
 
             if (walk_write) begin
-                walk_list      <= record_new[40];
-                ahead_first    <= record_new[39:30];
-                ahead_second   <= record_new[29:20];
-                ahead_count    <= ~record_new[40] ? 2'd0 : record_new[41] ? 2'd2 : 2'd1;
-                walk_last      <= record_new[19:10];
-                walk_last_prev <= record_new[9:0];
+                walk_list      <= unlink_record[40];
+                ahead_first    <= unlink_record[39:30];
+                ahead_second   <= unlink_record[29:20];
+                ahead_count    <= ~unlink_record[40] ? 2'd0 : unlink_record[41] ? 2'd2 : 2'd1;
+                walk_last      <= unlink_record[19:10];
+                walk_last_prev <= unlink_record[9:0];
             end else if (walk_take) begin
                 walk_list      <= 1'b1;
                 ahead_first    <= pending[39:30];
@@ -688,7 +688,7 @@ module scheduler (
             end
 
             if (pending_write)
-                pending <= record_new;
+                pending <= pending_new;
             else if (walk_take)
                 pending <= 42'd0;
         end
@@ -793,7 +793,7 @@ module scheduler (
     // A head of the flow offered a grant is dropped. The compare is made
     // in the cycle itself, because drops are taken in any state.
     wire        stage_of_grant     = (gr_valid | taken) & (gr_flow == stage_flow);
-    wire        stage_of_grant_now = stage_of_grant | (start_grant & (grant_flow == stage_flow));
+
 
     // A head of the flow being granted in this cycle still starts, and its
     // operation is void from the start
@@ -830,9 +830,11 @@ module scheduler (
 
     assign stage_pop = start_head | stage_drop;
 
-    // The sequencer's operation is void once its flow is offered a grant
-    wire        op_of_grant = ((gr_valid | taken) & (gr_flow == op_flow)) |
-                              (start_grant & (grant_flow == op_flow));
+    // The sequencer's operation is void once its flow is offered a grant.
+    // A grant that starts in the cycle is seen in the next one, which is in
+    // time, because an append needs LOC to show no entry, and a grant of a
+    // flow needs its entry
+    wire        op_of_grant = (gr_valid | taken) & (gr_flow == op_flow);
 
     // =======================================================================
     // Decisions
@@ -872,13 +874,12 @@ module scheduler (
     always @(posedge clk)
         if (state == C_HEAD_WAIT || state == C_PLACE_WAIT)
             target_early <= (op_kind == LIST_COARSE) ? coarse_q : pending;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [41:0] target = (op_kind == LIST_FINE)      ? fine_q  :
                          (state == C_EXCL_DEADLINE) ? pending : target_early;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        target_empty = ~target[40];
     wire        target_one   = target[40] & ~target[41];
-    wire [41:0] target_new   = target_empty ? {2'b01, op_flow, op_flow, op_flow, op_flow} :
-                               target_one   ? {2'b11, target[39:30], op_flow, op_flow, target[19:10]} :
-                                              {2'b11, target[39:20], op_flow, target[19:10]};
 
     wire        head_commit  = (state == C_HEAD_CHECK) & ~op_void & ~op_remove & loc_none;
     wire        place_commit = ((state == C_PLACE_CHECK) & ~op_void) |
@@ -934,16 +935,33 @@ module scheduler (
          unlink_last  ? near_before : unlink_view[19:10],
          unlink_last  ? unlink_two_before : unlink_prev ? near_before : unlink_view[9:0]};
 
+    // Records to write, one set for each of the fine wheel, the coarse
+    // wheel and the pending list. An append takes the target of its own
+    // kind, which for the coarse wheel is the copy taken in the wait state.
+    function [41:0] appended;
+        input [41:10] list;
+        input [9:0]   flow;
+        begin
+            appended = ~list[40] ? {2'b01, flow, flow, flow, flow} :
+                       ~list[41] ? {2'b11, list[39:30], flow, flow, list[19:10]} :
+                                   {2'b11, list[39:20], flow, list[19:10]};
+        end
+    endfunction
+
+    wire        commit_state = (state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE);
+    wire [41:0] fine_new     = commit_state ? appended(fine_q[41:10], op_flow) : unlink_record;
+    wire [41:0] coarse_new   = commit_state ? appended(target_early[41:10], op_flow) : unlink_record;
+
     always @* begin
-        record_new = unlink_record;
+        pending_new = unlink_record;
         if (state == C_SPLICE_JOIN)
-            record_new = ~pending[40] ? fine_q :
-                         {2'b11, pending[39:30],
-                          pending[41] ? pending[29:20] : fine_q[39:30],
-                          fine_q[19:10],
-                          fine_q[41]  ? fine_q[9:0] : pending[19:10]};
-        else if ((state == C_HEAD_CHECK) | (state == C_PLACE_CHECK) | (state == C_EXCL_DEADLINE))
-            record_new = target_new;
+            pending_new = ~pending[40] ? fine_q :
+                          {2'b11, pending[39:30],
+                           pending[41] ? pending[29:20] : fine_q[39:30],
+                           fine_q[19:10],
+                           fine_q[41]  ? fine_q[9:0] : pending[19:10]};
+        else if (commit_state)
+            pending_new = appended(pending[41:10], op_flow);
     end
 
     // Writes of the release lists. The walk does not take the pending list
@@ -976,13 +994,13 @@ module scheduler (
         fine_rd_addr  = place_index;
         fine_write    = 1'b0;
         fine_wr_addr  = op_index;
-        fine_data     = record_new;
+        fine_data     = fine_new;
         loc_addr      = op_flow;
         loc_write     = 1'b0;
         loc_data      = {LOC_NONE, 14'd0};
         coarse_addr   = op_index[3:0];
         coarse_write  = 1'b0;
-        coarse_data   = record_new;
+        coarse_data   = coarse_new;
         entry_write   = 1'b0;
 
         case (state)
@@ -1208,7 +1226,7 @@ module scheduler (
                         op_length   <= stage_length;
                         op_deadline <= stage_deadline;
                         op_release  <= stage_release;
-                        op_void     <= stage_of_grant_now;
+                        op_void     <= stage_of_grant;
                         op_migrate  <= 1'b0;
                         op_kind     <= place_kind;
                         op_index    <= place_index;
@@ -1903,29 +1921,33 @@ module sched_deadline (
         end
     endfunction
 
-    // Index of the lowest set bit, by groups of four and sixteen
-    function [5:0] lowest_of;
+    // Lowest set bit within each group of four: {any, index}
+    function [47:0] lowest_fours;
         input [63:0] bits;
-        reg   [15:0] any_four;
-        reg   [31:0] low_four;
+        integer g;
+        begin
+            for (g = 0; g < 16; g = g + 1)
+                lowest_fours[3 * g +: 3] = {|bits[4 * g +: 4],
+                                            bits[4 * g]     ? 2'd0 :
+                                            bits[4 * g + 1] ? 2'd1 :
+                                            bits[4 * g + 2] ? 2'd2 : 2'd3};
+        end
+    endfunction
+
+    // Index of the lowest set bit from the groups of four
+    function [5:0] lowest_of;
+        input [47:0] fours;
         reg   [2:0]  any_sixteen;
         reg   [15:0] low_sixteen;
-        integer g, h;
+        integer h;
         begin
-            for (g = 0; g < 16; g = g + 1) begin
-                any_four[g]        = |bits[4 * g +: 4];
-                low_four[2 * g +: 2] = bits[4 * g]     ? 2'd0 :
-                                       bits[4 * g + 1] ? 2'd1 :
-                                       bits[4 * g + 2] ? 2'd2 : 2'd3;
-            end
             for (h = 0; h < 3; h = h + 1)
-                any_sixteen[h] = |any_four[4 * h +: 4];
-            for (h = 0; h < 4; h = h + 1) begin
-                low_sixteen[4 * h +: 4] = any_four[4 * h]     ? {2'd0, low_four[8 * h +: 2]}     :
-                                          any_four[4 * h + 1] ? {2'd1, low_four[8 * h + 2 +: 2]} :
-                                          any_four[4 * h + 2] ? {2'd2, low_four[8 * h + 4 +: 2]} :
-                                                                {2'd3, low_four[8 * h + 6 +: 2]};
-            end
+                any_sixteen[h] = fours[12 * h + 2] | fours[12 * h + 5] | fours[12 * h + 8] | fours[12 * h + 11];
+            for (h = 0; h < 4; h = h + 1)
+                low_sixteen[4 * h +: 4] = fours[12 * h + 2] ? {2'd0, fours[12 * h +: 2]}     :
+                                          fours[12 * h + 5] ? {2'd1, fours[12 * h + 3 +: 2]} :
+                                          fours[12 * h + 8] ? {2'd2, fours[12 * h + 6 +: 2]} :
+                                                              {2'd3, fours[12 * h + 9 +: 2]};
             lowest_of = any_sixteen[0] ? {2'd0, low_sixteen[3:0]}  :
                         any_sixteen[1] ? {2'd1, low_sixteen[7:4]}  :
                         any_sixteen[2] ? {2'd2, low_sixteen[11:8]} : {2'd3, low_sixteen[15:12]};
@@ -2270,7 +2292,6 @@ module sched_deadline (
     reg         search_first;
     reg  [63:0] search_masked;
     reg  [5:0]  lowest_index;
-    reg  [63:0] summary_pick;
     reg  [11:0] found_index;
     reg         unlink_first_q, unlink_last_q, unlink_current_q;
     reg  [10:0] unlink_next;
@@ -2362,8 +2383,8 @@ module sched_deadline (
     // held then cannot be taken by the sequencer in that cycle, a switch
     // or an append in that cycle clears best_valid or best_steady, and a
     // grant about to start holds it again. A port without a current
-    // granule takes the better granule in the cycle it may, with no grant
-    // to race.
+    // granule takes the better granule in the cycle it may. It has no
+    // candidate to grant and no entry to load.
     reg  [3:0]  resolve_early;
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -2378,7 +2399,9 @@ module sched_deadline (
             resolve_ok[confirm] = cur_valid[confirm] ?
                                   (resolve_early[confirm] & best_valid[confirm] & best_steady[confirm] &
                                    ~(pop_soon & (pop_port == confirm[1:0]))) :
-                                  (resolvable[confirm] & ~port_held[confirm]);
+                                  (best_valid[confirm] & ~searching[confirm] &
+                                   ~((state != D_IDLE) & (op_port == confirm[1:0])) &
+                                   ~(unlink_accepted & (unlink_granule[13:12] == confirm[1:0])));
 
     // An unlink goes ahead of searches and entry loads that wait, which
     // take the state it leaves. It waits while its flow is the first of a
@@ -2414,11 +2437,23 @@ module sched_deadline (
     // -----------------------------------------------------------------------
     // NEXT of the popped flow: appends behind it that are in stages 4 to 6
     // at the check, found a cycle ahead in stages 3 to 5
+    // The flow compares are made a cycle earlier still, against the flow
+    // the pop takes when it starts
+    wire [9:0]  flow_ahead = (state == D_IDLE) ? pop_flow : op_flow;
+    reg  [7:4]  last_match;
+    reg         raw_last_match;
+    always @(posedge clk) begin
+        last_match[4]  <= (stage_flow[3] == flow_ahead);
+        last_match[5]  <= (stage_flow[4] == flow_ahead);
+        last_match[6]  <= (stage_flow[5] == flow_ahead);
+        last_match[7]  <= (stage_flow[6] == flow_ahead);
+        raw_last_match <= (last_q == flow_ahead);
+    end
     wire        behind_4 = stage_valid[3] & decide_occupied &
-                           (granule_match[1] ? (stage_flow[4] == op_flow) :
-                            granule_match[2] ? (stage_flow[5] == op_flow) :
-                            granule_match[3] ? (stage_flow[6] == op_flow) :
-                            granule_match[4] ? (stage_flow[7] == op_flow) : (raw_last == op_flow));
+                           (granule_match[1] ? last_match[4] :
+                            granule_match[2] ? last_match[5] :
+                            granule_match[3] ? last_match[6] :
+                            granule_match[4] ? last_match[7] : raw_last_match);
     wire        behind_5 = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
     wire        behind_6 = stage_valid[5] & ~stage_created[5] & (stage_last[5] == op_flow);
     reg         behind_any;
@@ -2443,7 +2478,9 @@ module sched_deadline (
     end
     assign pop_granule = op_granule;
     wire        pending_any = pending_early | pending_entering;
-    wire        refill_now  = stage_valid[4] & ~stage_created[4] & (stage_last[4] == op_flow);
+    reg         refill_now;
+    always @(posedge clk)
+        refill_now <= behind_4;
 
     // SET word of a search, with the appends since its read, found a cycle
     // ahead against the address read then
@@ -2464,9 +2501,10 @@ module sched_deadline (
     wire [63:0] search_occupied = search_set ^ clear_search_q;
 
     // After a pop empties the current granule, the rest of its word is
-    // searched at once from the reads of the pop
-    wire [63:0] emptied_word    = search_occupied ^ start_bit;
+    // searched at once from the reads of the pop, without its own bit
     wire [63:0] summary_view    = summary[op_port] & ~(word_bit & {64{word_empty}});
+    wire [63:0] masked_next     = search_first ? (search_occupied & start_above) : search_occupied;
+    reg  [47:0] masked_fours, pick_fours;
 
     // Decodes of the search's start and word, a cycle after they are set
     reg  [63:0] start_bit, start_above, word_bit;
@@ -2491,10 +2529,10 @@ module sched_deadline (
     end
     wire [9:0]  found_first = found_forward ? found_forwarded : first_q;
 
-    // Lowest set bit, encoded into a register
-    wire [63:0] lowest_input = (state == D_SUMMARY_PICK) ? summary_pick : search_masked;
+    // Lowest set bit, encoded into a register from the groups of four,
+    // which are registered with the masked word and the summary pick
     always @(posedge clk)
-        lowest_index <= lowest_of(lowest_input);
+        lowest_index <= lowest_of((state == D_SUMMARY_PICK) ? pick_fours : masked_fours);
 
     // -----------------------------------------------------------------------
     // Unlink decisions
@@ -2653,7 +2691,8 @@ module sched_deadline (
             search_word  <= 6'd0;
             search_first <= 1'b0;
             search_masked <= 64'd0;
-            summary_pick <= 64'd0;
+            masked_fours <= 48'd0;
+            pick_fours   <= 48'd0;
             found_index  <= 12'd0;
             unlink_first_q <= 1'b0;
             unlink_last_q  <= 1'b0;
@@ -2770,8 +2809,9 @@ module sched_deadline (
                         searching[op_port] <= 1'b1;
                         state              <= D_WORD_PICK;
                     end
-                    search_masked <= emptied_word & start_above;
-                    word_empty    <= (emptied_word == 64'd0);
+                    search_masked <= masked_next;
+                    masked_fours  <= lowest_fours(masked_next);
+                    word_empty    <= ((search_occupied & ~start_bit) == 64'd0);
                 end
 
                 // The popped flow was the last, and a head of the granule
@@ -2809,8 +2849,8 @@ module sched_deadline (
                 D_WORD_WAIT: state <= D_WORD_CHECK;
 
                 D_WORD_CHECK: begin
-                    search_masked <= search_first ? (search_occupied & start_above)
-                                                  : search_occupied;
+                    search_masked <= masked_next;
+                    masked_fours  <= lowest_fours(masked_next);
                     word_empty    <= (search_occupied == 64'd0);
                     state         <= D_WORD_PICK;
                 end
@@ -2829,7 +2869,7 @@ module sched_deadline (
                 end
 
                 D_SUMMARY: begin
-                    summary_pick <= (summary_above != 64'd0) ? summary_above : summary_all;
+                    pick_fours <= lowest_fours((summary_above != 64'd0) ? summary_above : summary_all);
                     if (summary_all != 64'd0) begin
                         state <= D_SUMMARY_PICK;
                     end else begin
