@@ -827,6 +827,69 @@ granule. A head is released at the first granule boundary at or after R. The
 deadline order is floor(D / 256) and, within one value, the order of
 insertion.
 
+Heads arrive through a FIFO of 16 entries. A sequencer takes one head every
+three cycles and places it in the eligibility calendar, or, when its release
+granule has already opened, passes it to the deadline calendars. The
+eligibility calendar has a fine wheel of 1,024 granules, which covers the
+current slot of 512 granules and the next one, and a coarse wheel of 16
+slots. A release granule more than 16 slots ahead is taken as the last
+granule of the sixteenth slot. Each slot moves from the coarse wheel to the
+fine wheel, one head at a time, before the release pointer reaches it.
+
+Every list of the eligibility calendar is kept in arrival order with a record
+of its first, second, last and second last flow. NEXT of a flow names the
+flow two places behind it and PREV the flow one place before it, so a walk of
+a list issues one NEXT read in every cycle although each read returns two
+cycles later. At each granule boundary the list of the opening granule is
+joined to a pending list in two or three cycles. A walk takes the pending
+list whole when its own list ends, and sends one head per cycle, with its
+port, D and L read from an entry table, to the deadline calendars. A head
+whose release granule is open goes straight to the deadline calendars while
+no walk runs, and behind the pending list otherwise, so heads reach the
+deadline calendars in release order.
+
+Each port has a deadline calendar of 4,096 granules. A granule holds a singly
+linked list of flows with its first and last flow, and occupancy bits with a
+summary of 64 words give the earliest occupied granule. A released head is
+appended by a pipeline that takes one head in every cycle and never waits for
+the grant side. The key floor(D / 256) is kept between 256 granules before
+and 3,071 granules after the current one. The earliest occupied granule of a
+port holds the port's candidate, its first flow. A head appended to an
+earlier granule becomes the candidate once the current candidate has stood
+for two cycles, so that the arbiter sees a stable candidate at least every
+third cycle. Grants, and the searches for the next occupied granule after a
+pop, run beside the append pipeline on their own RAM ports. Grants therefore
+continue from the heads already in the deadline calendars while a release
+runs, and a head that the walk has not yet reached can be passed by a later
+deadline of its port.
+
+The last of N heads released at one boundary reaches its deadline calendar at
+most N + 12 cycles after the boundary, with the components in the following
+table.
+
+======================================================= ==========
+Step                                                    Cycles
+======================================================= ==========
+scan due, registered from ``now``                       1
+join of the opening granule's list to the pending list  2
+walk takes the pending list                             1
+first head sent                                         1
+entry read and key window                               3
+append pipeline to the calendar write                   4
+head in the calendar, in the cycle after the write      1
+each further head                                       1
+======================================================= ==========
+
+Three conditions add to the bound. An operation that the sequencer has
+started finishes first, at most 11 cycles for a head that moves within the
+eligibility calendar. Heads still in the release lists from earlier
+boundaries go first, one cycle each. A re-time or removal of a head that is in
+a release list or a deadline calendar stops the walk until the head is
+unlinked, 15 to 25 cycles. With all 1,024 flows released in one granule the
+last head reached its deadline calendar 1,036 cycles after the boundary in
+tb/scheduler (``tb/scheduler/run.sh``, on 1fd4c99), with 64 grants made
+meanwhile over four ports and 49 with all heads on one port.
+
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
 rate steps of its flows, and a cap bucket filled at k = 500. Both count layer
 1 bytes with the same 10 ppm margin. In every core cycle the guaranteed bucket

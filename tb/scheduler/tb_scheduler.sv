@@ -660,7 +660,7 @@ module tb_scheduler;
                 wait_cycles(gap - 2);
             end
             wait_cycles(200);
-            $display("%0d burst: one head per %0d cycles, FIFO peak %0d of 9, %0.1f busy cycles per head",
+            $display("%0d burst: one head per %0d cycles, FIFO peak %0d of 17, %0.1f busy cycles per head",
                      cycle, gap, fifo_peak, real'(busy_cycles - start_busy) / real'(heads_started - start_heads));
             release_line();
             wait_empty(2000000);
@@ -732,6 +732,7 @@ module tb_scheduler;
                  cycle, placed_count, resolutions, pop_next, searches, word_searches, port_emptied);
         $display("%0d coverage: first-level grants %0d (%0d due with negative guaranteed credit), cycles waiting for grant-ahead room %0d",
                  cycle, first_level, first_level_due, room_waits);
+        if (dut.overflow) fail("head FIFO overflow");
         $display("%0d scheduler bench: %0d grants, %0d not checked after a replace, %0d after a remove, %0d errors",
                  cycle, grant_count, skipped, raced, errors);
         if (errors == 0) $display("PASS");
