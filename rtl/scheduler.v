@@ -2058,7 +2058,7 @@ module sched_deadline (
     wire [10:0] next_q;
 
     reg  [9:0]  info_rd_addr;
-    wire [42:0] info_q;
+    wire [51:0] info_q;
 
     wire [13:0] ins_granule = {ins_port, ins_key[11:0]};
     wire [7:0]  ins_word    = {ins_port, ins_key[11:6]};
@@ -2145,14 +2145,14 @@ module sched_deadline (
         .b_rd_data (next_q)
     );
 
-    // Deadline and length of every flow's entry
-    sched_ram #(.WIDTH(43), .ADDR_WIDTH(10)) u_info (
+    // Deadline, length and words of every flow's entry
+    sched_ram #(.WIDTH(52), .ADDR_WIDTH(10)) u_info (
         .clk     (clk),
         .rd_addr (info_rd_addr),
         .rd_data (info_q),
         .wr_en   (info_write),
         .wr_addr (info_flow),
-        .wr_data ({info_deadline, info_length})
+        .wr_data ({info_deadline, info_length, words_of(info_length)})
     );
 
 
@@ -2678,11 +2678,6 @@ module sched_deadline (
             state        <= D_INIT;
             init_count   <= 10'd0;
             init_last    <= 1'b0;
-            cur_valid    <= 4'd0;
-            searching    <= 4'd0;
-            loaded       <= 4'd0;
-            best_valid   <= 4'd0;
-            best_steady  <= 4'd0;
             op_port      <= 2'd0;
             work_last    <= 2'd3;
             op_flow      <= 10'd0;
@@ -2712,26 +2707,10 @@ module sched_deadline (
             wipe_wait    <= 3'd0;
             wipe_elapsed <= 1'b0;
             unlink_done  <= 1'b0;
-            for (p = 0; p < 4; p = p + 1) begin
-                cur_key[p]        <= 24'd0;
-                cur_first[p]      <= 10'd0;
-                settle[p]         <= 2'd0;
-                best_key[p]       <= 24'd0;
-                best_flow[p]      <= 10'd0;
-                best_deadline[p]  <= 32'd0;
-                best_length[p]    <= 11'd0;
-                best_words[p]     <= 9'd0;
-                entry_deadline[p] <= 32'd0;
-                entry_length[p]   <= 11'd0;
-                entry_words[p]    <= 9'd0;
-                summary[p]        <= 64'd0;
-            end
+            for (p = 0; p < 4; p = p + 1)
+                summary[p] <= 64'd0;
         end else begin
             unlink_done <= 1'b0;
-
-            for (p = 0; p < 4; p = p + 1)
-                if (settle[p] != 2'd2)
-                    settle[p] <= settle[p] + 2'd1;
 
             if (wipe_pending && wipe_wait != 3'd0)
                 wipe_wait <= wipe_wait - 3'd1;
@@ -2769,10 +2748,8 @@ module sched_deadline (
                         search_start <= pop_key;
                         search_word  <= pop_key[11:6];
                         search_first <= 1'b1;
-                        if (pop_start) begin
-                            loaded[pop_port] <= 1'b0;
-                            state            <= D_POP_WAIT;
-                        end
+                        if (pop_start)
+                            state <= D_POP_WAIT;
                     end else if (unlink_waiting && !unlink_best) begin
                         // Held for the unlink
                     end else if (searching[work_pick]) begin
@@ -2798,16 +2775,13 @@ module sched_deadline (
                     wipe_flow    <= op_flow;
                     wipe_wait    <= 3'd4;
                     if (popped_next[10]) begin
-                        first_update       <= 1'b1;
-                        cur_first[op_port] <= popped_next[9:0];
-                        op_flow            <= popped_next[9:0];
-                        state              <= D_LOAD_WAIT;
+                        first_update <= 1'b1;
+                        op_flow      <= popped_next[9:0];
+                        state        <= D_LOAD_WAIT;
                     end else if (pending_any) begin
-                        state              <= D_POP_RETRY;
+                        state        <= D_POP_RETRY;
                     end else begin
-                        cur_valid[op_port] <= 1'b0;
-                        searching[op_port] <= 1'b1;
-                        state              <= D_WORD_PICK;
+                        state        <= D_WORD_PICK;
                     end
                     search_masked <= masked_next;
                     masked_fours  <= lowest_fours(masked_next);
@@ -2818,10 +2792,9 @@ module sched_deadline (
                 // still in the pipeline appends behind it within four cycles
                 D_POP_RETRY: begin
                     if (refill_now) begin
-                        first_update       <= 1'b1;
-                        cur_first[op_port] <= stage_flow[4];
-                        op_flow            <= stage_flow[4];
-                        state              <= D_LOAD_WAIT;
+                        first_update <= 1'b1;
+                        op_flow      <= stage_flow[4];
+                        state        <= D_LOAD_WAIT;
                     end
                 end
 
@@ -2831,17 +2804,7 @@ module sched_deadline (
                     state        <= D_LOAD_TAKE;
                 end
 
-                D_LOAD_TAKE: begin
-                    // The entry read two cycles ago, unless the candidate moved
-                    if (load_current) begin
-                        entry_deadline[op_port] <= info_q[42:11];
-                        entry_length[op_port]   <= info_q[10:0];
-                        entry_words[op_port]    <= words_of(info_q[10:0]);
-                        loaded[op_port]         <= 1'b1;
-                        settle[op_port]         <= 2'd0;
-                    end
-                    state <= D_IDLE;
-                end
+                D_LOAD_TAKE: state <= D_IDLE;
 
                 // -----------------------------------------------------------
                 // Next occupied granule after the emptied one, in circular
@@ -2870,12 +2833,7 @@ module sched_deadline (
 
                 D_SUMMARY: begin
                     pick_fours <= lowest_fours((summary_above != 64'd0) ? summary_above : summary_all);
-                    if (summary_all != 64'd0) begin
-                        state <= D_SUMMARY_PICK;
-                    end else begin
-                        searching[op_port] <= 1'b0;
-                        state              <= D_IDLE;
-                    end
+                    state <= (summary_all != 64'd0) ? D_SUMMARY_PICK : D_IDLE;
                 end
 
                 D_SUMMARY_PICK: state <= D_SUMMARY_NEXT;
@@ -2905,25 +2863,7 @@ module sched_deadline (
                     state        <= D_FIRST_TAKE;
                 end
 
-                D_FIRST_TAKE: begin
-                    searching[op_port] <= 1'b0;
-                    cur_valid[op_port] <= 1'b1;
-                    if (best_renewed ? renewed_wins : best_wins) begin
-                        best_valid[op_port]     <= 1'b0;
-                        cur_key[op_port]        <= best_key[op_port];
-                        cur_first[op_port]      <= best_flow[op_port];
-                        entry_deadline[op_port] <= best_deadline[op_port];
-                        entry_length[op_port]   <= best_length[op_port];
-                        entry_words[op_port]    <= best_words[op_port];
-                        loaded[op_port]         <= 1'b1;
-                        settle[op_port]         <= 2'd0;
-                    end else begin
-                        cur_key[op_port]   <= found_key;
-                        cur_first[op_port] <= found_first;
-                        loaded[op_port]    <= 1'b0;
-                    end
-                    state <= D_IDLE;
-                end
+                D_FIRST_TAKE: state <= D_IDLE;
 
                 // -----------------------------------------------------------
                 D_UNLINK_WAIT: state <= D_UNLINK_CHECK;
@@ -2939,18 +2879,7 @@ module sched_deadline (
 
                 // An emptied current granule is searched for its successor
                 // as after a pop
-                D_UNLINK_APPLY: begin
-                    if (unlink_current_q && unlink_first_q) begin
-                        if (unlink_last_q) begin
-                            cur_valid[op_port] <= 1'b0;
-                            searching[op_port] <= 1'b1;
-                        end else begin
-                            cur_first[op_port] <= unlink_next[9:0];
-                        end
-                        loaded[op_port] <= 1'b0;
-                    end
-                    state <= D_UNLINK_CLEAR;
-                end
+                D_UNLINK_APPLY: state <= D_UNLINK_CLEAR;
 
                 D_UNLINK_CLEAR: begin
                     unlink_done <= 1'b1;
@@ -2960,41 +2889,6 @@ module sched_deadline (
                 default: state <= D_IDLE;
             endcase
 
-            // Resolver
-            for (p = 0; p < 4; p = p + 1)
-                if (resolve_ok[p]) begin
-                    cur_valid[p]      <= 1'b1;
-                    cur_key[p]        <= best_key[p];
-                    cur_first[p]      <= best_flow[p];
-                    entry_deadline[p] <= best_deadline[p];
-                    entry_length[p]   <= best_length[p];
-                    entry_words[p]    <= best_words[p];
-                    loaded[p]         <= 1'b1;
-                    settle[p]         <= 2'd0;
-                    best_valid[p]     <= 1'b0;
-                end
-
-            // A better granule that the current one has reached is dropped
-            for (p = 0; p < 4; p = p + 1)
-                if (best_valid[p] && cur_valid[p] && !key_before(best_key[p], cur_key[p]))
-                    best_valid[p] <= 1'b0;
-
-            // Better granules from the append pipeline
-            for (p = 0; p < 4; p = p + 1)
-                if (append_better[p]) begin
-                    best_valid[p]    <= 1'b1;
-                    best_key[p]      <= append_key;
-                    best_flow[p]     <= stage_flow[4];
-                    best_deadline[p] <= stage_deadline[4];
-                    best_length[p]   <= stage_length[4];
-                    best_words[p]    <= stage_words;
-                end
-
-            for (p = 0; p < 4; p = p + 1)
-                best_steady[p] <= 1'b1;
-            if (append_valid)
-                best_steady[append_port] <= 1'b0;
-
             // Occupied words
             // An empty word found by a search leaves, a created granule
             // enters, and the entry wins for one word
@@ -3002,6 +2896,109 @@ module sched_deadline (
                 summary[p] <= (summary[p] & ~(word_bit & {64{(state == D_WORD_PICK) & word_empty &
                                                               (op_port == p[1:0])}})) |
                                (append_word_bit & {64{append_valid & append_created & (append_port == p[1:0])}});
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Candidates and better granules of each port
+    // -----------------------------------------------------------------------
+    // The sequencer's writes come from strobes registered in the state
+    // before the writing one, which always leads to it. The resolver's
+    // writes never meet them, because it leaves ports that the sequencer
+    // holds.
+    reg  [3:0]  pop_at, load_at, found_at, unlink_at;
+    integer     q;
+    always @(posedge clk)
+        for (q = 0; q < 4; q = q + 1) begin
+            pop_at[q]    <= (state == D_POP_WAIT)     & (op_port == q[1:0]);
+            load_at[q]   <= (state == D_LOAD_WAIT)    & (op_port == q[1:0]);
+            found_at[q]  <= (state == D_FIRST_WAIT)   & (op_port == q[1:0]);
+            unlink_at[q] <= (state == D_UNLINK_CHECK) & (op_port == q[1:0]);
+        end
+
+    wire        first_wins     = best_renewed ? renewed_wins : best_wins;
+    wire        unlink_takes   = unlink_current_q & unlink_first_q;
+    wire        summary_empty  = (state == D_SUMMARY) & (summary_all == 64'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_valid   <= 4'd0;
+            searching   <= 4'd0;
+            loaded      <= 4'd0;
+            best_valid  <= 4'd0;
+            best_steady <= 4'd0;
+            for (q = 0; q < 4; q = q + 1) begin
+                cur_key[q]        <= 24'd0;
+                cur_first[q]      <= 10'd0;
+                settle[q]         <= 2'd0;
+                best_key[q]       <= 24'd0;
+                best_flow[q]      <= 10'd0;
+                best_deadline[q]  <= 32'd0;
+                best_length[q]    <= 11'd0;
+                best_words[q]     <= 9'd0;
+                entry_deadline[q] <= 32'd0;
+                entry_length[q]   <= 11'd0;
+                entry_words[q]    <= 9'd0;
+            end
+        end else begin
+            for (q = 0; q < 4; q = q + 1) begin
+                // Current granule
+                if (found_at[q] | resolve_ok[q])
+                    cur_valid[q] <= 1'b1;
+                else if ((pop_at[q] & ~popped_next[10] & ~pending_any) |
+                         (unlink_at[q] & unlink_takes & unlink_last_q))
+                    cur_valid[q] <= 1'b0;
+
+                if (found_at[q] | resolve_ok[q])
+                    cur_key[q] <= (found_at[q] & ~first_wins) ? found_key : best_key[q];
+
+                if (pop_at[q] & popped_next[10])
+                    cur_first[q] <= popped_next[9:0];
+                else if ((state == D_POP_RETRY) & (op_port == q[1:0]) & refill_now)
+                    cur_first[q] <= stage_flow[4];
+                else if (unlink_at[q] & unlink_takes & ~unlink_last_q)
+                    cur_first[q] <= unlink_next[9:0];
+                else if (found_at[q] | resolve_ok[q])
+                    cur_first[q] <= (found_at[q] & ~first_wins) ? found_first : best_flow[q];
+
+                // Search for the next occupied granule
+                if ((pop_at[q] & ~popped_next[10] & ~pending_any) |
+                    (unlink_at[q] & unlink_takes & unlink_last_q))
+                    searching[q] <= 1'b1;
+                else if (found_at[q] | (summary_empty & (op_port == q[1:0])))
+                    searching[q] <= 1'b0;
+
+                // Entry of the candidate
+                if ((load_at[q] & load_current) | (found_at[q] & first_wins) | resolve_ok[q]) begin
+                    entry_deadline[q] <= load_at[q] ? info_q[51:20] : best_deadline[q];
+                    entry_length[q]   <= load_at[q] ? info_q[19:9]  : best_length[q];
+                    entry_words[q]    <= load_at[q] ? info_q[8:0]   : best_words[q];
+                    loaded[q]         <= 1'b1;
+                    settle[q]         <= 2'd0;
+                end else begin
+                    if ((pop_start & (pop_port == q[1:0])) | (found_at[q] & ~first_wins) |
+                        (unlink_at[q] & unlink_takes))
+                        loaded[q] <= 1'b0;
+                    if (settle[q] != 2'd2)
+                        settle[q] <= settle[q] + 2'd1;
+                end
+
+                // Better granule: taken, dropped once the current one has
+                // reached it, or replaced by an earlier append
+                if (append_better[q]) begin
+                    best_valid[q]    <= 1'b1;
+                    best_key[q]      <= append_key;
+                    best_flow[q]     <= stage_flow[4];
+                    best_deadline[q] <= stage_deadline[4];
+                    best_length[q]   <= stage_length[4];
+                    best_words[q]    <= stage_words;
+                end else if ((found_at[q] & first_wins) | resolve_ok[q] |
+                             (cur_valid[q] & ~key_before(best_key[q], cur_key[q]))) begin
+                    best_valid[q] <= 1'b0;
+                end
+
+                best_steady[q] <= ~(append_valid & (append_port == q[1:0]));
+            end
         end
     end
 
