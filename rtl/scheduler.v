@@ -886,6 +886,8 @@ module scheduler (
                                ((state == C_EXCL_DEADLINE) & unlink_over & ~op_remove &
                                 (op_kind == LIST_PAST) & ~none_pending);
     wire        append_now   = head_commit | place_commit;
+    wire [16:0] loc_commit   = {(op_kind == LIST_FINE)   ? LOC_FINE :
+                                (op_kind == LIST_COARSE) ? LOC_COARSE : LOC_PAST, op_granule};
 
     // A released head goes straight to the deadline calendars while the
     // walk is idle
@@ -990,7 +992,7 @@ module scheduler (
         eprev_rd_addr = op_flow;
         eprev_write   = 1'b0;
         eprev_wr_addr = op_flow;
-        eprev_data    = target[19:10];
+        eprev_data    = target_empty ? op_flow : target[19:10];
         fine_rd_addr  = place_index;
         fine_write    = 1'b0;
         fine_wr_addr  = op_index;
@@ -1033,9 +1035,13 @@ module scheduler (
                 enext_addr    = loc_none ? target[9:0] : eprev_q;
                 eprev_rd_addr = eprev_q;
                 fine_rd_addr  = loc_granule[9:0];
+                loc_data      = loc_commit;
             end
 
-            C_PLACE_CHECK: enext_addr = target[9:0];
+            C_PLACE_CHECK: begin
+                enext_addr = target[9:0];
+                loc_data   = loc_commit;
+            end
 
             C_UNLINK_NEAR: begin
                 enext_addr    = eprev_q;
@@ -1071,6 +1077,7 @@ module scheduler (
             // The splice's record is read in case a splice is due
             C_EXCL_DEADLINE: begin
                 enext_addr   = target[9:0];
+                loc_data     = op_remove ? {LOC_NONE, 14'd0} : loc_commit;
                 loc_write    = unlink_over & op_remove & ~none_pending;
                 fine_rd_addr = release_pointer[9:0];
             end
@@ -1109,20 +1116,15 @@ module scheduler (
 
         // Append: the old second last links to the flow, which links back
         // to the old last
+        // The addresses and data of an append are set by its states, so the
+        // decision drives the write enables only
         if (append_now) begin
-            enext_write   = ~target_empty & ~target_one;
-            enext_data    = op_flow;
-            eprev_wr_addr = op_flow;
-            eprev_write   = 1'b1;
-            eprev_data    = target_empty ? op_flow : target[19:10];
-            fine_wr_addr  = op_index;
-            fine_write    = (op_kind == LIST_FINE);
-            coarse_addr   = op_index[3:0];
-            coarse_write  = (op_kind == LIST_COARSE);
-            loc_write     = 1'b1;
-            loc_data      = {(op_kind == LIST_FINE)   ? LOC_FINE :
-                             (op_kind == LIST_COARSE) ? LOC_COARSE : LOC_PAST, op_granule};
-            entry_write   = ~op_migrate;
+            enext_write  = ~target_empty & ~target_one;
+            eprev_write  = 1'b1;
+            fine_write   = (op_kind == LIST_FINE);
+            coarse_write = (op_kind == LIST_COARSE);
+            loc_write    = 1'b1;
+            entry_write  = ~op_migrate;
         end
 
         if (none_now) begin
@@ -1249,8 +1251,11 @@ module scheduler (
                 // -----------------------------------------------------------
                 C_HEAD_WAIT: state <= C_HEAD_CHECK;
 
+                // The granule of LOC is taken in any case, because the
+                // operation no longer needs its placement after a commit
                 C_HEAD_CHECK: begin
-                    state <= C_IDLE;
+                    state      <= C_IDLE;
+                    op_granule <= loc_granule;
                     if (!op_void) begin
                         case (loc_state)
                             LOC_FINE: begin
@@ -1259,7 +1264,6 @@ module scheduler (
                                     state     <= C_EXCL_DRAIN;
                                 end else begin
                                     record_source <= SOURCE_FINE;
-                                    op_granule    <= loc_granule;
                                     near_before   <= eprev_q;
                                     near_behind   <= enext_q;
                                     state         <= C_UNLINK_WAIT_FAR;
@@ -1281,7 +1285,6 @@ module scheduler (
                             LOC_DEADLINE: begin
                                 exclusive   <= 1'b1;
                                 deadline_op <= 1'b1;
-                                op_granule  <= loc_granule;
                                 unlink_sent <= 1'b0;
                                 state       <= C_EXCL_DEADLINE;
                             end
@@ -2355,9 +2358,16 @@ module sched_deadline (
 
     // The sequencer takes the port chosen in the cycle before, and checks
     // that its work is still there
+    // A searching port's key stays until its search ends. A load whose
+    // flow moved in the cycle before is discarded by its check.
     reg  [1:0]  work_pick;
-    always @(posedge clk)
-        work_pick <= work_port;
+    reg  [23:0] work_key;
+    reg  [9:0]  work_first;
+    always @(posedge clk) begin
+        work_pick  <= work_port;
+        work_key   <= cur_key[work_port];
+        work_first <= cur_first[work_port];
+    end
 
     // A better granule is taken in the cycle it is found, beside the
     // sequencer, for every port that the sequencer does not hold. FIRST of
@@ -2582,7 +2592,7 @@ module sched_deadline (
         next_b_write  = 1'b0;
         next_b_data   = 11'd0;
         info_rd_addr  = (state == D_POP_CHECK) ? popped_next[9:0] :
-                        (state == D_POP_RETRY) ? stage_flow[4] : cur_first[work_pick];
+                        (state == D_POP_RETRY) ? stage_flow[4] : work_first;
 
         case (state)
             D_INIT: begin
@@ -2662,7 +2672,7 @@ module sched_deadline (
         case (state)
             D_IDLE:         search_word_addr = unlink_start ? unlink_granule[13:6] :
                                                pop_soon     ? {pop_port, pop_key[11:6]} :
-                                                              {work_pick, cur_key[work_pick][11:6]};
+                                                              {work_pick, work_key[11:6]};
             D_SUMMARY_NEXT: search_word_addr = {op_port, lowest_index};
             default:        search_word_addr = {op_port, search_word};
         endcase
@@ -2755,14 +2765,14 @@ module sched_deadline (
                     end else if (searching[work_pick]) begin
                         work_last    <= work_pick;
                         op_port      <= work_pick;
-                        search_start <= cur_key[work_pick];
-                        search_word  <= cur_key[work_pick][11:6];
+                        search_start <= work_key;
+                        search_word  <= work_key[11:6];
                         search_first <= 1'b1;
                         state        <= D_WORD_WAIT;
                     end else if (need_load[work_pick]) begin
                         work_last <= work_pick;
                         op_port   <= work_pick;
-                        op_flow   <= cur_first[work_pick];
+                        op_flow   <= work_first;
                         state   <= D_LOAD_WAIT;
                     end
                 end
@@ -2832,7 +2842,7 @@ module sched_deadline (
                 end
 
                 D_SUMMARY: begin
-                    pick_fours <= lowest_fours((summary_above != 64'd0) ? summary_above : summary_all);
+                    pick_fours <= (summary_above != 64'd0) ? lowest_fours(summary_above) : lowest_fours(summary_all);
                     state <= (summary_all != 64'd0) ? D_SUMMARY_PICK : D_IDLE;
                 end
 
