@@ -22,9 +22,12 @@ module egress_port (
     output reg  [12:0] eg_free,
     output reg         eg_overrun,
 
-    // Sender time and line state
+    // Sender time and line state. Due times are fixed at the commit in the
+    // port's own time, so line_ok no longer reaches the port's logic.
     input  wire [17:0] sender_now,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        line_ok,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // GMII towards rgmii_tx_io
     output reg  [7:0]  gmii_data,
@@ -48,12 +51,6 @@ module egress_port (
     localparam HELD   = 10;
 
     localparam [3:0]  GAP_BYTES    = 4'd12;
-    localparam [18:0] DUE_AT_ONCE  = 19'h1FFFF;
-
-    // A shared frame starts only if no held head falls due within its
-    // length plus 32 byte times. The 24 cycles more cover the age of the
-    // scan result when it is used.
-    localparam [17:0] WINDOW_EXTRA = 18'd56;
 
     // =======================================================================
     // Buffer
@@ -66,7 +63,7 @@ module egress_port (
     // written, and port B reads only frames already written.
     //
     // Descriptor word: [10:0] length, [11] errored, [29:12] playout time,
-    // [30] due at once, [31] barrier, [43:32] arrival number, [56:45] link to
+    // replaced at the commit by the due time in local_now, [30] due at once, [31] barrier, [43:32] arrival number, [56:45] link to
     // the next frame of the queue, [57] link valid, [63] sent.
     reg              a_we;
     reg  [ADDR-1:0]  a_addr;
@@ -75,6 +72,7 @@ module egress_port (
     reg  [ADDR-1:0]  b_addr;
     reg  [71:0]      b_data;
     wire             desc_grant;
+    wire             due_grant;
     wire             link_grant;
     wire             start_frame;
     wire             fetch_read;
@@ -137,8 +135,9 @@ module egress_port (
     wire [PTR-1:0]  data_at     = eg_first ? commit_ptr + 1'b1 : wr_ptr;
     wire [PTR-1:0]  data_after  = data_at + 1'b1;
 
+    wire            first_at_once = ~eg_stamp_ok | ~eg_hold;
     wire [71:0]     descriptor  = {8'd0, 1'b0, 5'd0, 1'b0, 12'd0, 1'b0, arrival_count,
-                                   eg_barrier & eg_hold, ~eg_stamp_ok | ~eg_hold,
+                                   eg_barrier & eg_hold, first_at_once,
                                    eg_playout, eg_errored, eg_length};
 
     reg  [PTR-1:0]  wr_next;
@@ -158,11 +157,15 @@ module egress_port (
         end
     end
 
-    // Data words go to port A a cycle after they arrive, the descriptor to
-    // port B ahead of every other access there
+    // Data words go to port A a cycle after they arrive. The descriptor is
+    // written to port B at the first word, so that a reclaim read never
+    // finds a stale sent flag, and its due time columns again at the commit.
     reg             desc_want;
     reg  [ADDR-1:0] desc_addr;
     reg  [71:0]     desc_word;
+    reg             due_want;
+    reg  [ADDR-1:0] due_addr;
+    reg  [71:0]     due_word;
 
     always @(posedge clk) begin
         a_addr <= data_at[ADDR-1:0];
@@ -179,6 +182,9 @@ module egress_port (
     reg             frame_hold;
     reg             frame_stamp_ok;
     reg  [17:0]     frame_playout;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [35:0]     frame_fields;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg             commit_go;
 
     always @(posedge clk)
@@ -188,6 +194,7 @@ module egress_port (
             frame_hold     <= eg_hold;
             frame_stamp_ok <= eg_stamp_ok;
             frame_playout  <= eg_playout;
+            frame_fields   <= descriptor[35:0];
         end
 
     always @(posedge clk or negedge rst_n) begin
@@ -230,13 +237,36 @@ module egress_port (
     end
 
     // =======================================================================
+    // Local time and due times
+    // =======================================================================
+    // A held frame's playout time is moved into the port's own time at its
+    // commit, as Tp - sender_now + local_now, so a later jump of sender_now
+    // leaves it alone. A frame due at once takes the commit cycle.
+    reg  [17:0]     local_now;
+    reg  [17:0]     sender_time;
+    reg  [17:0]     clock_offset;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            local_now    <= 18'd0;
+            sender_time  <= 18'd0;
+            clock_offset <= 18'd0;
+        end else begin
+            local_now    <= local_now + 18'd1;
+            sender_time  <= sender_now;
+            clock_offset <= local_now - sender_time;
+        end
+
+    // =======================================================================
     // Queue state
     // =======================================================================
     // Queue 0 is the shared first-in first-out queue and queues 1 to 10 are
     // the held queues. A held queue is bound to a flow while it holds a
     // frame. Each queue keeps its head's descriptor fields and the link to
-    // the frame behind it. Every change happens through one of four one-hot
-    // strobes: append, pop, fetch done and the scan's write-back.
+    // the frame behind it, and changes only by append, pop and fetch done.
+    // A held head is marked due for good in the cycle after local_now
+    // reaches its due time, so the wrap of the 18-bit time cannot make a
+    // late frame look early.
     wire [QUEUES-1:0]    append_hit;
     wire [ADDR-1:0]      append_desc;
     wire [9:0]           append_flow;
@@ -246,24 +276,30 @@ module egress_port (
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [71:0]          read_word;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [QUEUES-1:0]    due_mark;
-    reg  [QUEUES-1:0]    barrier_pass;
-    wire [QUEUES-1:0]    sample_hit;
+    reg  [17:0]          window_edge;
 
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [QUEUES-1:0]    q_bound;
     wire [QUEUES-1:0]    q_head_valid;
+    wire [QUEUES-1:0]    q_settled;
     wire [QUEUES-1:0]    q_fetch;
     wire [QUEUES-1:0]    q_due;
-    wire [QUEUES-1:0]    q_due_now;
-    wire [QUEUES-1:0]    q_barrier;
+    wire [QUEUES-1:0]    q_soon;
+    wire [QUEUES-1:0]    q_eligible;
     wire [QUEUES-1:0]    q_errored;
-    wire [QUEUES-1:0]    q_changed;
     wire [ADDR*QUEUES-1:0] q_head;
     wire [ADDR*QUEUES-1:0] q_tail;
-    wire [18*QUEUES-1:0] q_playout;
+    wire [18*QUEUES-1:0] q_due_time;
     wire [12*QUEUES-1:0] q_arrival;
     wire [11*QUEUES-1:0] q_length;
     wire [10*QUEUES-1:0] q_flow;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // A barrier head waits while the shared queue holds an older frame,
+    // and a shared queue whose head is not loaded yet counts as older
+    wire [11:0]          shared_arrival = q_arrival[11:0];
+    wire                 shared_loaded  = q_head_valid[0];
+    wire                 shared_bound   = q_bound[0];
 
     genvar queue;
     generate
@@ -276,22 +312,30 @@ module egress_port (
             reg  [ADDR-1:0] link;
             reg             link_valid;
             reg             head_valid;
+            reg  [3:0]      settle;
             reg             fetch;
-            reg  [17:0]     playout;
+            reg  [17:0]     due_time;
             reg             due;
-            reg             due_now;
+            reg             soon;
             reg             barrier;
+            reg             eligible;
             reg  [11:0]     arrival;
             reg  [10:0]     length;
             reg             errored;
             reg  [9:0]      flow;
-            reg             changed;
 
             wire append  = append_hit[queue];
             wire pop     = pop_hit[queue];
             wire loaded  = fetch_done[queue];
             wire empty   = ~bound;
-            wire change  = pop | loaded;
+            wire [8:0] count_next = count + {8'd0, append} - {8'd0, pop};
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [17:0] due_gap    = local_now - due_time;
+            wire [17:0] window_gap = due_time - window_edge;
+            wire [11:0] order_gap  = shared_arrival - arrival;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire        shared_older = shared_bound & (~shared_loaded | order_gap[11]);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -303,31 +347,35 @@ module egress_port (
                     link       <= {ADDR{1'b0}};
                     link_valid <= 1'b0;
                     head_valid <= 1'b0;
+                    settle     <= 4'd0;
                     fetch      <= 1'b0;
-                    playout    <= 18'd0;
+                    due_time   <= 18'd0;
                     due        <= 1'b0;
-                    due_now    <= 1'b0;
+                    soon       <= 1'b0;
                     barrier    <= 1'b0;
+                    eligible   <= 1'b0;
                     arrival    <= 12'd0;
                     length     <= 11'd0;
                     errored    <= 1'b0;
                     flow       <= 10'd0;
-                    changed    <= 1'b0;
                 end else begin
-                    changed <= (changed & ~sample_hit[queue]) | change;
+                    count  <= count_next;
+                    bound  <= count_next != 9'd0;
+                    single <= count_next == 9'd1;
+                    settle <= head_valid & ~pop ? {settle[2:0], 1'b1} : 4'd0;
 
-                    if (due_mark[queue] && !change)
+                    // Due, window and barrier of a loaded head
+                    if (head_valid && !due_gap[17])
                         due <= 1'b1;
-                    if (barrier_pass[queue] && !change)
+                    soon     <= head_valid & window_gap[17];
+                    eligible <= head_valid & ~barrier;
+                    if (head_valid && !shared_older)
                         barrier <= 1'b0;
 
-                    // Pops and appends never fall in one cycle
                     if (pop) begin
-                        count      <= count - 9'd1;
-                        bound      <= ~single;
-                        single     <= count == 9'd2;
                         head_valid <= 1'b0;
                         due        <= 1'b0;
+                        eligible   <= 1'b0;
                         if (!single) begin
                             head       <= link;
                             fetch      <= 1'b1;
@@ -341,8 +389,7 @@ module egress_port (
                         head_valid <= 1'b1;
                         fetch      <= 1'b0;
                         due        <= 1'b0;
-                        playout    <= read_word[29:12];
-                        due_now    <= read_word[30];
+                        due_time   <= read_word[29:12];
                         barrier    <= read_word[31];
                         arrival    <= read_word[43:32];
                         length     <= read_word[10:0];
@@ -352,17 +399,15 @@ module egress_port (
                             link <= read_word[56:45];
                     end
 
+                    // An append can meet a pop of the same queue
                     if (append) begin
-                        count  <= count + 9'd1;
-                        bound  <= 1'b1;
-                        single <= empty;
-                        tail   <= append_desc;
-                        flow  <= append_flow;
-                        if (empty) begin
+                        tail <= append_desc;
+                        flow <= append_flow;
+                        if (empty || (pop && single)) begin
                             head       <= append_desc;
                             fetch      <= 1'b1;
                             link_valid <= 1'b0;
-                        end else if (single) begin
+                        end else if (single || (pop && count == 9'd2)) begin
                             link       <= append_desc;
                             link_valid <= 1'b1;
                         end
@@ -370,26 +415,22 @@ module egress_port (
                 end
             end
 
-            assign q_bound[queue]                 = ~empty;
+            assign q_bound[queue]                 = bound;
             assign q_head_valid[queue]            = head_valid;
+            assign q_settled[queue]               = settle[3];
             assign q_fetch[queue]                 = fetch;
             assign q_due[queue]                   = due;
-            assign q_due_now[queue]               = due_now;
-            assign q_barrier[queue]               = barrier;
+            assign q_soon[queue]                  = soon;
+            assign q_eligible[queue]              = eligible;
             assign q_errored[queue]               = errored;
-            assign q_changed[queue]               = changed;
             assign q_head[ADDR*queue +: ADDR]     = head;
             assign q_tail[ADDR*queue +: ADDR]     = tail;
-            assign q_playout[18*queue +: 18]      = playout;
+            assign q_due_time[18*queue +: 18]     = due_time;
             assign q_arrival[12*queue +: 12]      = arrival;
             assign q_length[11*queue +: 11]       = length;
             assign q_flow[10*queue +: 10]         = flow;
         end
     endgenerate
-
-    // A head becomes valid only by a fetch and invalid only by a pop, so
-    // these are the only changes the scan and the selection can miss
-    wire any_change = start_frame | fetch_read;
 
     // =======================================================================
     // Commit
@@ -410,12 +451,11 @@ module egress_port (
     reg               link_want;
     reg  [ADDR-1:0]   link_addr;
     reg  [ADDR-1:0]   link_target;
-    reg  [17:0]       sender_time;
-    reg               line_up;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [17:0]       commit_wait  = sender_time - frame_playout;
+    wire [17:0]       commit_ahead = frame_playout - sender_time;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [17:0]       commit_due   = frame_fields[30] ? local_now : frame_playout + clock_offset;
     wire [HELD-1:0]   free_queues  = ~q_bound[QUEUES-1:1];
     wire              match_any    = |match_hit;
     wire              free_any     = |match_free;
@@ -445,6 +485,7 @@ module egress_port (
             match_free      <= {HELD{1'b0}};
             choose_go       <= 1'b0;
             choice_hit      <= {QUEUES{1'b0}};
+            due_want        <= 1'b0;
             link_want       <= 1'b0;
             link_addr       <= {ADDR{1'b0}};
             link_target     <= {ADDR{1'b0}};
@@ -454,7 +495,8 @@ module egress_port (
             match_go   <= commit_go;
             choose_go  <= match_go;
 
-            // Matching flow and the lowest free queue
+            // Due time written back, matching flow and the lowest free queue
+            due_want <= commit_go | (due_want & ~due_grant);
             if (commit_go) begin
                 for (held_index = 0; held_index < HELD; held_index = held_index + 1)
                     match_hit[held_index] <= q_bound[held_index + 1] &
@@ -485,248 +527,174 @@ module egress_port (
     // Fields carried to the append
     always @(posedge clk) begin
         if (commit_go) begin
-            commit_desc    <= frame_desc;
-            commit_flow    <= frame_flow;
-            commit_hold    <= frame_hold;
-            commit_late    <= frame_hold & frame_stamp_ok & ~commit_wait[17];
-        end
-    end
-
-    // =======================================================================
-    // Playout scan
-    // =======================================================================
-    // The held heads are visited one per cycle in rounds of twelve cycles,
-    // ten visits and two empty ones so that rounds never overlap. A visit
-    // marks a head due for good once sender_now has reached its playout
-    // time, and a round yields the due head with the earliest playout time
-    // and whether any head falls due within the window of the shared head.
-    // A round is used only if no head changed while it ran, and its result
-    // is dropped at the next change.
-    //
-    // A barrier head does not start while the shared queue holds an older
-    // frame, and it counts neither as due nor as due soon meanwhile, so the
-    // shared frame it waits for is never held back by it.
-    reg  [11:0]       scan_ring;
-    reg               s1_visit;
-    reg               s1_first;
-    reg               s1_last;
-    reg  [QUEUES-1:0] s1_queue;
-    reg               s1_valid;
-    reg  [17:0]       s1_playout;
-    reg               s1_due;
-    reg               s1_due_now;
-    reg               s1_barrier;
-    reg  [11:0]       s1_arrival;
-    reg               s2_visit;
-    reg               s2_first;
-    reg               s2_last;
-    reg  [QUEUES-1:0] s2_queue;
-    reg               s2_valid;
-    reg               s2_timed;
-    reg  [18:0]       s2_rank;
-    reg               s2_ahead;
-    reg               s2_due;
-    reg               s2_due_now;
-    reg               s2_barrier;
-    reg               s2_blocked;
-    reg  [17:0]       window_time;
-
-    reg               best_valid;
-    reg  [QUEUES-1:0] best_queue;
-    reg  [18:0]       best_late;
-    reg               soon_any;
-    reg               round_dirty;
-    reg               result_valid;
-    reg               result_due;
-    reg  [QUEUES-1:0] result_queue;
-    reg               result_soon;
-
-    // One-hot visit of queue i + 1 at ring bit i, bits 10 and 11 idle
-    wire              scan_visit = |scan_ring[9:0];
-    assign            sample_hit = {scan_ring[9:0], 1'b0};
-
-    reg               scan_valid;
-    reg  [17:0]       scan_playout;
-    reg               scan_due;
-    reg               scan_due_now;
-    reg               scan_barrier;
-    reg  [11:0]       scan_arrival;
-    integer           scan_slot;
-
-    always @* begin
-        scan_valid   = 1'b0;
-        scan_playout = 18'd0;
-        scan_due     = 1'b0;
-        scan_due_now = 1'b0;
-        scan_barrier = 1'b0;
-        scan_arrival = 12'd0;
-        for (scan_slot = 1; scan_slot < QUEUES; scan_slot = scan_slot + 1) begin
-            scan_valid   = scan_valid   | (sample_hit[scan_slot] & q_head_valid[scan_slot] &
-                                           q_bound[scan_slot]);
-            scan_playout = scan_playout | (q_playout[18*scan_slot +: 18] & {18{sample_hit[scan_slot]}});
-            scan_due     = scan_due     | (q_due[scan_slot] & sample_hit[scan_slot]);
-            scan_due_now = scan_due_now | (q_due_now[scan_slot] & sample_hit[scan_slot]);
-            scan_barrier = scan_barrier | (q_barrier[scan_slot] & sample_hit[scan_slot]);
-            scan_arrival = scan_arrival | (q_arrival[12*scan_slot +: 12] & {12{sample_hit[scan_slot]}});
-        end
-    end
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0]       shared_gap   = q_arrival[11:0] - s1_arrival;
-    wire [17:0]       ahead_gap    = window_time - s1_playout;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [17:0]       s1_late      = sender_time - s1_playout;
-    wire              shared_older = q_bound[0] & (~q_head_valid[0] | shared_gap[11]);
-
-    // Ties of rank go to the later visit
-    wire              s2_is_due    = s2_due | s2_due_now | s2_timed | ~line_up;
-    wire              s2_eligible  = s2_valid & ~s2_blocked;
-    wire              s2_soon      = s2_eligible & ~s2_is_due & ~s2_ahead;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [18:0]       rank_gap     = s2_rank - best_late;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire              s2_better    = ~best_valid | s2_first | ~rank_gap[18];
-    wire              s2_take      = s2_eligible & s2_is_due & s2_better;
-    wire              round_due    = s2_take | (best_valid & ~s2_first);
-    wire [QUEUES-1:0] round_queue  = s2_take ? s2_queue : best_queue;
-    wire              round_soon   = s2_soon | (soon_any & ~s2_first);
-
-    always @(posedge clk) begin
-        sender_time <= sender_now;
-        line_up     <= line_ok;
-        window_time <= sender_time + {7'd0, q_length[10:0]} + WINDOW_EXTRA;
-
-        s1_visit   <= scan_visit;
-        s1_first   <= scan_ring[0];
-        s1_last    <= scan_ring[9];
-        s1_queue   <= sample_hit;
-        s1_valid   <= scan_valid;
-        s1_playout <= scan_playout;
-        s1_due     <= scan_due;
-        s1_due_now <= scan_due_now;
-        s1_barrier <= scan_barrier;
-        s1_arrival <= scan_arrival;
-
-        s2_visit   <= s1_visit;
-        s2_first   <= s1_first;
-        s2_last    <= s1_last;
-        s2_queue   <= s1_queue;
-        s2_valid   <= s1_valid;
-        s2_timed   <= ~s1_late[17];
-        s2_rank    <= s1_due_now ? DUE_AT_ONCE : {s1_late[17], s1_late};
-        s2_ahead   <= ahead_gap[17];
-        s2_due     <= s1_due;
-        s2_due_now <= s1_due_now;
-        s2_barrier <= s1_barrier;
-        s2_blocked <= s1_barrier & shared_older;
-    end
-
-    wire write_back = s2_visit & s2_valid;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scan_ring    <= 12'd1;
-            best_valid   <= 1'b0;
-            best_queue   <= {QUEUES{1'b0}};
-            best_late    <= 19'd0;
-            soon_any     <= 1'b0;
-            round_dirty  <= 1'b1;
-            result_valid <= 1'b0;
-            result_due   <= 1'b0;
-            result_queue <= {QUEUES{1'b0}};
-            result_soon  <= 1'b0;
-            due_mark     <= {QUEUES{1'b0}};
-            barrier_pass <= {QUEUES{1'b0}};
-        end else begin
-            scan_ring <= {scan_ring[10:0], scan_ring[11]};
-
-            if (scan_ring[0])
-                round_dirty <= any_change;
-            else if (any_change)
-                round_dirty <= 1'b1;
-
-            // Write-back of the visit, unless the head changed since
-            due_mark     <= (write_back & s2_timed) ? s2_queue & ~q_changed : {QUEUES{1'b0}};
-            barrier_pass <= (write_back & s2_barrier & ~s2_blocked) ? s2_queue & ~q_changed
-                                                                    : {QUEUES{1'b0}};
-
-            if (s2_visit) begin
-                best_valid <= round_due;
-                best_queue <= round_queue;
-                if (s2_take)
-                    best_late <= s2_rank;
-                soon_any <= round_soon;
-            end
-
-            if (s2_visit && s2_last) begin
-                result_valid <= ~round_dirty & ~any_change;
-                result_due   <= round_due;
-                result_queue <= round_queue;
-                result_soon  <= round_soon;
-            end else if (any_change) begin
-                result_valid <= 1'b0;
-            end
+            commit_desc <= frame_desc;
+            commit_flow <= frame_flow;
+            commit_hold <= frame_hold;
+            commit_late <= frame_hold & frame_stamp_ok & commit_ahead[17];
+            due_addr    <= frame_desc;
+            due_word    <= {36'd0, frame_fields[35:30], commit_due, frame_fields[11:0]};
         end
     end
 
     // =======================================================================
     // Selection
     // =======================================================================
-    // A due held head goes first. Otherwise the shared head starts when no
-    // held head falls due within its window, and at once while no held
-    // queue is bound. The choice and the head's fields are registered, and
-    // a choice made in a cycle with a change is not used, so the queues are
-    // as the choice saw them when the frame starts.
-    wire              held_bound   = |q_bound[QUEUES-1:1];
-    wire              want_held    = result_valid & result_due;
-    wire              want_shared  = q_head_valid[0] &
-                                     (~held_bound | (result_valid & ~result_due & ~result_soon));
-    wire [QUEUES-1:0] want_queue   = want_held ? result_queue : {{(QUEUES-1){1'b0}}, 1'b1};
+    // Every held head is judged in every cycle, in three registered steps
+    // that the shared head's window keeps in step with: due and window
+    // flags, the earliest due head, its fields. A held head therefore starts
+    // exactly three cycles after local_now reaches its due time on a free
+    // MAC. The window edge is set so that a shared frame started in cycle t
+    // ends its gap no more than 32 byte times after the start of any held
+    // head then falling due: due time >= t - 3 + Ls + 20 - 32.
+    localparam [17:0] WINDOW_OFFSET = 18'h3FFF5;    // -11, the edge a cycle ahead
+    localparam [10:0] PASS_LIMIT    = 11'd1541;     // 1,542 byte times, a cycle ahead
+
     wire              mac_free;
-
-    reg               start_go;
-    reg  [QUEUES-1:0] start_queue;
-    reg  [ADDR-1:0]   start_head;
-    reg  [10:0]       start_length;
-    reg               start_errored;
-    reg  [ADDR-1:0]   want_head;
-    reg  [10:0]       want_length;
-    reg               want_errored;
-    integer           want_slot;
-
-    always @* begin
-        want_head    = {ADDR{1'b0}};
-        want_length  = 11'd0;
-        want_errored = 1'b0;
-        for (want_slot = 0; want_slot < QUEUES; want_slot = want_slot + 1) begin
-            want_head    = want_head    | (q_head[ADDR*want_slot +: ADDR] & {ADDR{want_queue[want_slot]}});
-            want_length  = want_length  | (q_length[11*want_slot +: 11] & {11{want_queue[want_slot]}});
-            want_errored = want_errored | (q_errored[want_slot] & want_queue[want_slot]);
-        end
-    end
-
-    assign            start_frame  = mac_free & start_go & ~choose_go;
-
-    always @(posedge clk) begin
-        start_queue   <= want_queue;
-        start_head    <= want_head;
-        start_length  <= want_length;
-        start_errored <= want_errored;
-    end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            start_go <= 1'b0;
+            window_edge <= 18'd0;
         else
-            start_go <= (want_held | want_shared) & ~any_change & ~start_frame;
+            window_edge <= local_now + {7'd0, q_length[10:0]} + WINDOW_OFFSET;
+
+    // Order of the held heads' due times, ties to the lower queue
+    reg  [HELD*HELD-1:0] first_of;
+
+    genvar row;
+    genvar other;
+    generate
+        for (row = 0; row < HELD; row = row + 1) begin : due_order
+            always @(posedge clk)
+                first_of[HELD*row + row] <= 1'b1;
+            for (other = row + 1; other < HELD; other = other + 1) begin : pair
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [17:0] gap = q_due_time[18*(other + 1) +: 18] - q_due_time[18*(row + 1) +: 18];
+                /* verilator lint_on UNUSEDSIGNAL */
+                always @(posedge clk) begin
+                    first_of[HELD*row + other] <= ~gap[17];
+                    first_of[HELD*other + row] <=  gap[17];
+                end
+            end
+        end
+    endgenerate
+
+    // Earliest due head, the window and heads not judged yet
+    wire [HELD-1:0]   held_ready   = q_due[QUEUES-1:1] & q_eligible[QUEUES-1:1];
+    wire              held_soon    = |(q_soon[QUEUES-1:1] & q_eligible[QUEUES-1:1]);
+    wire              held_pending = |(q_bound[QUEUES-1:1] & ~q_settled[QUEUES-1:1]);
+    reg  [HELD-1:0]   held_first;
+    integer           first_slot;
+    integer           other_slot;
+
+    always @* begin
+        for (first_slot = 0; first_slot < HELD; first_slot = first_slot + 1) begin
+            held_first[first_slot] = held_ready[first_slot];
+            for (other_slot = 0; other_slot < HELD; other_slot = other_slot + 1)
+                if (other_slot != first_slot)
+                    held_first[first_slot] = held_first[first_slot] &
+                                             (~held_ready[other_slot] |
+                                              first_of[HELD*first_slot + other_slot]);
+        end
+    end
+
+    reg  [HELD-1:0]   win_queue;
+    reg               win_valid;
+    reg               win_soon;
+    reg               win_pending;
+    reg  [QUEUES-1:0] pick_queue;
+    reg               pick_valid;
+    reg               pick_soon;
+    reg               pick_pending;
+    reg  [ADDR-1:0]   pick_head;
+    reg  [10:0]       pick_length;
+    reg               pick_errored;
+    reg  [ADDR-1:0]   win_head;
+    reg  [10:0]       win_length;
+    reg               win_errored;
+    integer           win_slot;
+
+    always @* begin
+        win_head    = {ADDR{1'b0}};
+        win_length  = 11'd0;
+        win_errored = 1'b0;
+        for (win_slot = 0; win_slot < HELD; win_slot = win_slot + 1) begin
+            win_head    = win_head    | (q_head[ADDR*(win_slot + 1) +: ADDR] & {ADDR{win_queue[win_slot]}});
+            win_length  = win_length  | (q_length[11*(win_slot + 1) +: 11] & {11{win_queue[win_slot]}});
+            win_errored = win_errored | (q_errored[win_slot + 1] & win_queue[win_slot]);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_queue    <= {HELD{1'b0}};
+            win_valid    <= 1'b0;
+            win_soon     <= 1'b0;
+            win_pending  <= 1'b0;
+            pick_queue   <= {QUEUES{1'b0}};
+            pick_valid   <= 1'b0;
+            pick_soon    <= 1'b0;
+            pick_pending <= 1'b0;
+            pick_head    <= {ADDR{1'b0}};
+            pick_length  <= 11'd0;
+            pick_errored <= 1'b0;
+        end else begin
+            win_queue    <= held_first;
+            win_valid    <= |held_ready;
+            win_soon     <= held_soon;
+            win_pending  <= held_pending;
+            pick_queue   <= {win_queue, 1'b0};
+            pick_valid   <= win_valid & ~start_frame;
+            pick_soon    <= win_soon;
+            pick_pending <= win_pending;
+            pick_head    <= win_head;
+            pick_length  <= win_length;
+            pick_errored <= win_errored;
+        end
+    end
+
+    // Shared head passed over, counted from the first cycle it could start
+    reg               passed_run;
+    reg  [10:0]       passed_count;
+    reg               deferred;
+    wire              shared_ready = q_head_valid[0] & q_settled[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            passed_run   <= 1'b0;
+            passed_count <= 11'd0;
+            deferred     <= 1'b0;
+        end else if (pop_hit[0]) begin
+            passed_run   <= 1'b0;
+            passed_count <= 11'd0;
+            deferred     <= 1'b0;
+        end else begin
+            if (shared_ready && mac_free && !passed_run) begin
+                passed_run   <= 1'b1;
+                passed_count <= 11'd1;
+            end else if (passed_run && !deferred) begin
+                passed_count <= passed_count + 11'd1;
+            end
+            deferred <= passed_run & (passed_count >= PASS_LIMIT);
+        end
+    end
+
+    // Rules in order: a deferred shared head, the earliest due held head,
+    // a shared head that no held head claims
+    wire              take_shared   = shared_ready &
+                                      (deferred | (~pick_valid & ~pick_soon & ~pick_pending));
+    assign            start_frame   = mac_free & (take_shared | pick_valid);
+    wire [QUEUES-1:0] start_queue   = take_shared ? {{(QUEUES-1){1'b0}}, 1'b1} : pick_queue;
+    wire [ADDR-1:0]   start_head    = take_shared ? q_head[ADDR-1:0] : pick_head;
+    wire [10:0]       start_length  = take_shared ? q_length[10:0] : pick_length;
+    wire              start_errored = take_shared ? q_errored[0] : pick_errored;
 
     assign pop_hit = start_frame ? start_queue : {QUEUES{1'b0}};
 
     // =======================================================================
     // Port B requests
     // =======================================================================
-    // One access per cycle, in the order: descriptor write, link write, MAC
-    // read, head fetch, sent write, reclaim read. A head fetch waits for a
+    // One access per cycle, in the order: descriptor write, due time write,
+    // link write, MAC read, head fetch, sent write, reclaim read. A head fetch waits for a
     // pending link write, so it always reads the links of every frame
     // appended before it.
     localparam [1:0] READ_MAC     = 2'd0;
@@ -747,9 +715,10 @@ module egress_port (
 
     wire             mac_want     = (mac_to_read != 9'd0) & (mac_space != 2'd0);
     wire             reclaim_want = ~reclaim_busy & reclaim_retry & (free_ptr != commit_ptr);
-    wire             write_first  = desc_want | link_want;
+    wire             write_first  = desc_want | due_want | link_want;
     assign           desc_grant   = desc_want;
-    assign           link_grant   = ~desc_want & link_want;
+    assign           due_grant    = ~desc_want & due_want;
+    assign           link_grant   = ~desc_want & ~due_want & link_want;
     wire             mac_grant    = ~write_first & mac_want;
     wire             fetch_grant  = ~write_first & ~mac_want & fetch_want;
     wire             sent_grant   = ~write_first & ~mac_want & ~fetch_want & sent_want;
@@ -767,9 +736,12 @@ module egress_port (
 
     always @(posedge clk) begin
         b_addr <= mac_addr;
-        b_data <= desc_want ? desc_word : {8'd0, 1'b1, 5'd0, 1'b1, link_target, 45'd0};
+        b_data <= desc_want ? desc_word :
+                  due_want  ? due_word  : {8'd0, 1'b1, 5'd0, 1'b1, link_target, 45'd0};
         if (desc_grant)
             b_addr <= desc_addr;
+        else if (due_grant)
+            b_addr <= due_addr;
         else if (link_grant)
             b_addr <= link_addr;
         else if (fetch_grant)
@@ -796,7 +768,8 @@ module egress_port (
             tag3_valid <= 1'b0;
             read_valid <= 1'b0;
         end else begin
-            b_we       <= desc_grant ? 8'hFF : link_grant ? 8'h60 : sent_grant ? 8'h80 : 8'h00;
+            b_we       <= desc_grant ? 8'hFF : due_grant ? 8'h0E : link_grant ? 8'h60 :
+                          sent_grant ? 8'h80 : 8'h00;
             tag1_valid <= mac_grant | fetch_grant | reclaim_grant;
             tag2_valid <= tag1_valid;
             tag3_valid <= tag2_valid;
