@@ -158,8 +158,8 @@ module egress_port (
     end
 
     // Data words go to port A a cycle after they arrive. The descriptor is
-    // written to port B at the first word, so that a reclaim read never
-    // finds a stale sent flag, and its due time columns again at the commit.
+    // written to port B at the first word, and its due time columns again at
+    // the commit.
     reg             desc_want;
     reg  [ADDR-1:0] desc_addr;
     reg  [71:0]     desc_word;
@@ -694,12 +694,11 @@ module egress_port (
     // Port B requests
     // =======================================================================
     // One access per cycle, in the order: descriptor write, due time write,
-    // link write, MAC read, head fetch, sent write, reclaim read. A head fetch waits for a
+    // link write, MAC read, head fetch. A head fetch waits for a
     // pending link write, so it always reads the links of every frame
     // appended before it.
     localparam [1:0] READ_MAC     = 2'd0;
     localparam [1:0] READ_FETCH   = 2'd1;
-    localparam [1:0] READ_RECLAIM = 2'd2;
 
     reg  [ADDR-1:0]  mac_addr;
     reg  [8:0]       mac_to_read;
@@ -708,22 +707,16 @@ module egress_port (
     reg              fetch_want;
     reg  [QUEUES-1:0] fetch_queue;
     reg  [ADDR-1:0]  fetch_addr;
-    reg              sent_want;
-    reg  [ADDR-1:0]  sent_addr;
-    reg              reclaim_busy;
-    reg              reclaim_retry;
+    reg              wire_busy;
+    reg  [ADDR-1:0]  wire_addr;
 
     wire             mac_want     = (mac_to_read != 9'd0) & (mac_space != 2'd0);
-    wire             reclaim_want = ~reclaim_busy & reclaim_retry & (free_ptr != commit_ptr);
     wire             write_first  = desc_want | due_want | link_want;
     assign           desc_grant   = desc_want;
     assign           due_grant    = ~desc_want & due_want;
     assign           link_grant   = ~desc_want & ~due_want & link_want;
     wire             mac_grant    = ~write_first & mac_want;
     wire             fetch_grant  = ~write_first & ~mac_want & fetch_want;
-    wire             sent_grant   = ~write_first & ~mac_want & ~fetch_want & sent_want;
-    wire             reclaim_grant = ~write_first & ~mac_want & ~fetch_want & ~sent_want &
-                                     reclaim_want;
 
     // Read tags through the command, column and bank registers
     reg              tag1_valid, tag2_valid, tag3_valid;
@@ -746,12 +739,8 @@ module egress_port (
             b_addr <= link_addr;
         else if (fetch_grant)
             b_addr <= fetch_addr;
-        else if (sent_grant)
-            b_addr <= sent_addr;
-        else if (reclaim_grant)
-            b_addr <= free_ptr[ADDR-1:0];
 
-        tag1_kind <= fetch_grant ? READ_FETCH : reclaim_grant ? READ_RECLAIM : READ_MAC;
+        tag1_kind <= fetch_grant ? READ_FETCH : READ_MAC;
         tag2_kind <= tag1_kind;
         tag3_kind <= tag2_kind;
         read_kind <= tag3_kind;
@@ -768,9 +757,8 @@ module egress_port (
             tag3_valid <= 1'b0;
             read_valid <= 1'b0;
         end else begin
-            b_we       <= desc_grant ? 8'hFF : due_grant ? 8'h0E : link_grant ? 8'h60 :
-                          sent_grant ? 8'h80 : 8'h00;
-            tag1_valid <= mac_grant | fetch_grant | reclaim_grant;
+            b_we       <= desc_grant ? 8'hFF : due_grant ? 8'h0E : link_grant ? 8'h60 : 8'h00;
+            tag1_valid <= mac_grant | fetch_grant;
             tag2_valid <= tag1_valid;
             tag3_valid <= tag2_valid;
             read_valid <= tag3_valid & (tag3_kind != READ_MAC);
@@ -829,30 +817,61 @@ module egress_port (
     // =======================================================================
     // Reclaim
     // =======================================================================
-    // The free pointer passes a frame only when it and every older frame
-    // have been read out, so space is reclaimed in arrival order. The oldest
-    // descriptor is read again after each sent write.
-    wire [8:0] reclaim_words = {1'b0, read_word[10:3]} + {8'd0, read_word[2:0] != 3'd0};
+    // Within a queue frames are in arrival order, so the oldest frame not
+    // yet sent is a queue head, the frame on the wire or the first frame
+    // still in the commit steps. The free pointer moves to the nearest of
+    // them in rounds of four cycles, and it never passes a frame that is
+    // still to be read because every candidate only moves forward.
+    localparam [12:0] NO_FRAME = 13'h1000;
+
+    reg  [1:0]       reclaim_phase;
+    reg  [13*(QUEUES+2)-1:0] reclaim_offset;
+    reg  [38:0]      reclaim_group;
+    reg  [12:0]      reclaim_min;
+    reg  [PTR-1:0]   queued_ptr;
+    reg  [PTR-1:0]   commit_end;
+
+    function automatic [12:0] nearer(input [12:0] first, input [12:0] second);
+        nearer = second < first ? second : first;
+    endfunction
+
+    integer          offset_slot;
+    wire [PTR-1:0]   queued_gap = queued_ptr - free_ptr;
+
+    always @(posedge clk) begin
+        if (commit_go)
+            commit_end <= commit_ptr;
+
+        for (offset_slot = 0; offset_slot < QUEUES; offset_slot = offset_slot + 1)
+            reclaim_offset[13*offset_slot +: 13] <=
+                q_bound[offset_slot] ? {1'b0, q_head[ADDR*offset_slot +: ADDR] - free_ptr[ADDR-1:0]}
+                                     : NO_FRAME;
+        reclaim_offset[13*QUEUES +: 13]     <= wire_busy ? {1'b0, wire_addr - free_ptr[ADDR-1:0]}
+                                                         : NO_FRAME;
+        reclaim_offset[13*(QUEUES+1) +: 13] <= queued_gap;
+
+        reclaim_group[12:0]  <= nearer(nearer(reclaim_offset[12:0],  reclaim_offset[25:13]),
+                                       nearer(reclaim_offset[38:26], reclaim_offset[51:39]));
+        reclaim_group[25:13] <= nearer(nearer(reclaim_offset[64:52], reclaim_offset[77:65]),
+                                       nearer(reclaim_offset[90:78], reclaim_offset[103:91]));
+        reclaim_group[38:26] <= nearer(nearer(nearer(reclaim_offset[116:104], reclaim_offset[129:117]),
+                                              nearer(reclaim_offset[142:130], reclaim_offset[155:143])),
+                                       reclaim_offset[168:156]);
+        reclaim_min          <= nearer(nearer(reclaim_group[12:0], reclaim_group[25:13]),
+                                       reclaim_group[38:26]);
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_ptr      <= {PTR{1'b0}};
-            reclaim_busy  <= 1'b0;
-            reclaim_retry <= 1'b0;
+            queued_ptr    <= {PTR{1'b0}};
+            reclaim_phase <= 2'd0;
         end else begin
-            if (reclaim_grant) begin
-                reclaim_busy  <= 1'b1;
-                reclaim_retry <= 1'b0;
-            end
-            if (read_valid && read_kind == READ_RECLAIM) begin
-                reclaim_busy <= 1'b0;
-                if (read_word[63]) begin
-                    free_ptr      <= free_ptr + {{(PTR-9){1'b0}}, reclaim_words} + 1'b1;
-                    reclaim_retry <= 1'b1;
-                end
-            end
-            if (sent_grant)
-                reclaim_retry <= 1'b1;
+            reclaim_phase <= reclaim_phase + 2'd1;
+            if (choose_go)
+                queued_ptr <= commit_end;
+            if (reclaim_phase == 2'd3)
+                free_ptr <= free_ptr + reclaim_min;
         end
     end
 
@@ -909,8 +928,8 @@ module egress_port (
             mac_addr    <= {ADDR{1'b0}};
             mac_to_read <= 9'd0;
             mac_space   <= 2'd2;
-            sent_want   <= 1'b0;
-            sent_addr   <= {ADDR{1'b0}};
+            wire_busy   <= 1'b0;
+            wire_addr   <= {ADDR{1'b0}};
             held_frames <= 32'd0;
         end else begin
             ahead_count <= ahead_count + {1'b0, mac_word} - {1'b0, load_word};
@@ -919,16 +938,15 @@ module egress_port (
             if (mac_grant) begin
                 mac_addr    <= mac_addr + 1'b1;
                 mac_to_read <= mac_to_read - 9'd1;
-                if (mac_to_read == 9'd1)
-                    sent_want <= 1'b1;
             end
-            if (sent_grant)
-                sent_want <= 1'b0;
+            if (frame_done)
+                wire_busy <= 1'b0;
 
             if (start_frame) begin
                 mac_addr    <= start_head + 1'b1;
                 mac_to_read <= start_words;
-                sent_addr   <= start_head;
+                wire_busy   <= 1'b1;
+                wire_addr   <= start_head;
                 bytes_left  <= start_length;
                 cur_errored <= start_errored;
                 if (!start_queue[0])

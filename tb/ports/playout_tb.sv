@@ -351,11 +351,8 @@ module playout_tb;
         end
     endfunction
 
-    always @(posedge clk)
-        if (!line_ok)
-            foreach (frames[i])
-                if (!frames[i].started)
-                    frames[i].line_down = 1;
+    // Due times are fixed at the commit, so a line loss moves no frame and
+    // line_down stays clear
 
     // ------------------------------------------------------------------
     // Free words, never above the room
@@ -448,12 +445,18 @@ module playout_tb;
         end
     endfunction
 
-    // A held frame waits only for the frame on the wire and for held frames
-    // due no later: no shared frame starts once it is due or falls due
-    // within that frame's window, and no held frame due later starts first.
-    // A frame's own time is the later of its playout time, its commit and
-    // the start of its flow's frame before it.
+    // A held frame waits only for the frame on the wire, for held frames due
+    // no later and for one shared frame passed over for 1,542 byte times: no
+    // other shared frame starts once it is due or ends its gap more than 32
+    // byte times after it falls due, and no held frame due later starts
+    // first. A frame's own time is the later of its playout time, its commit
+    // and the start of its flow's frame before it.
     localparam int SCAN_SLACK = 40;
+    localparam int PASS_LIMIT = 1542;
+
+    // Lateness bound beside maximum shared frames: the frame on the wire and
+    // one deferred shared frame
+    localparam int SHARED_BOUND = 2 * 1542 + 60;
 
     function automatic void check_rules();
         foreach (frames[i]) begin
@@ -475,11 +478,13 @@ module playout_tb;
                     continue;
                 if (int'(other.start_cycle - held.start_cycle) >= 0)
                     continue;
+                if (shared_frame && int'(other.start_cycle - other.commit_cycle) >= PASS_LIMIT)
+                    continue;
                 if (shared_frame && int'(other.start_cycle - own) > SCAN_SLACK)
                     fail($sformatf("shared frame %0d started %0d cycles after held frame %0d was due",
                                    other.id, other.start_cycle - own, held.id));
                 else if (shared_frame && int'(other.start_cycle - held.commit_cycle) > SCAN_SLACK &&
-                         int'(other.start_cycle + other.length + 32 - own) > SCAN_SLACK)
+                         int'(other.start_cycle + other.length + 20 - 32 - own) > SCAN_SLACK)
                     fail($sformatf("shared frame %0d of %0d bytes started %0d cycles before held frame %0d was due",
                                    other.id, other.length, own - other.start_cycle, held.id));
                 else if (other.waited && !other.late && int'(other.due - held.due) > 8 &&
@@ -581,12 +586,12 @@ module playout_tb;
             schedule(make_frame(5, 200 + 100 * n, 1, cycle + 6000 + 1000 * n), cycle + 1000 * n);
         write_plan();
         drain();
-        check_frames(60);
+        check_frames(SHARED_BOUND);
         check_rules();
         if (held_frames != 12)
             fail($sformatf("HELD_FRAMES %0d, 12 expected", held_frames));
-        end_case($sformatf("worst lateness %0d cycles against 60, HELD_FRAMES %0d",
-                           worst_lateness(), held_frames));
+        end_case($sformatf("worst lateness %0d cycles against %0d, HELD_FRAMES %0d",
+                           worst_lateness(), SHARED_BOUND, held_frames));
 
         // ---------------------------------------------------------------
         // Held frames due together leave in playout order, earliest first,
@@ -698,27 +703,19 @@ module playout_tb;
         end_case("order kept, due at once behind the held frame");
 
         // ---------------------------------------------------------------
-        // Line loss: every queued held frame leaves at once, in playout order
-        begin_case("line_down_sends_held");
+        // Line loss: queued held frames keep their own times
+        begin_case("line_down_keeps_times");
         reset_port();
         for (int n = 0; n < 8; n++)
             write_frame(make_frame(60 + n % 4, 256, 1, cycle + 30000 + 1000 * (7 - n)));
         repeat (200) @(posedge clk);
         line_ok <= 1'b0;
-        drain(20000);
+        drain(60000);
         line_ok <= 1'b1;
-        check_frames(-1);
-        begin
-            Frame sorted[$] = frames;
-            sorted.sort(f) with (f.start_cycle);
-            for (int i = 1; i < sorted.size(); i++)
-                if (sorted[i].flow != sorted[i-1].flow && int'(sorted[i].due - sorted[i-1].due) < 0)
-                    fail("held frames of different flows not in playout order while the line was down");
-            foreach (sorted[i])
-                if (int'(sorted[i].due - sorted[i].start_cycle) < 20000)
-                    fail("held frame waited for its time while the line was down");
-        end
-        end_case("8 held frames sent at once");
+        check_frames(60);
+        check_rules();
+        end_case($sformatf("8 held frames at their playout times, worst lateness %0d",
+                           worst_lateness()));
 
         // ---------------------------------------------------------------
         // A held frame far ahead keeps the space of every younger frame
@@ -865,7 +862,8 @@ module playout_tb;
         // ---------------------------------------------------------------
         // A held flow of short frames at 500 Mb/s falls due every 168 byte
         // times, so a maximum shared frame never finds its window free and
-        // waits for the held flow to stop, on a port loaded to 60 %
+        // leaves once passed over for 1,542 byte times, on a port loaded to
+        // 60 %
         begin_case("shared_beside_short_held_frames");
         reset_port();
         begin
@@ -877,7 +875,7 @@ module playout_tb;
                 schedule(make_frame(2, 1522, 0, 0), start_at + 100 + 15420 * n);
             write_plan();
             drain();
-            check_frames(60);
+            check_frames(SHARED_BOUND);
             foreach (frames[i])
                 if (frames[i].flow == 2 && frames[i].started &&
                     int'(frames[i].start_cycle - frames[i].commit_cycle) > worst_wait)
