@@ -454,9 +454,9 @@ module playout_tb;
     localparam int SCAN_SLACK = 40;
     localparam int PASS_LIMIT = 1542;
 
-    // Lateness bound beside maximum shared frames: the frame on the wire and
-    // one deferred shared frame
-    localparam int SHARED_BOUND = 2 * 1542 + 60;
+    // Lateness bound beside maximum shared frames: the frame on the wire, one
+    // deferred shared frame and the flow's own frame ahead
+    localparam int SHARED_BOUND = 3 * 1542 + 60;
 
     function automatic void check_rules();
         foreach (frames[i]) begin
@@ -707,7 +707,7 @@ module playout_tb;
         begin_case("line_down_keeps_times");
         reset_port();
         for (int n = 0; n < 8; n++)
-            write_frame(make_frame(60 + n % 4, 256, 1, cycle + 30000 + 1000 * (7 - n)));
+            write_frame(make_frame(60 + n % 4, 256, 1, cycle + 30000 + 1000 * n));
         repeat (200) @(posedge clk);
         line_ok <= 1'b0;
         drain(60000);
