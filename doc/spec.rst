@@ -1456,15 +1456,17 @@ the length, the errored flag, whether the frame is held, Tp and the link to
 the next frame of its queue. Frames can leave out of arrival order, so the
 space of a sent frame is reclaimed only when every older frame has been sent.
 
-The descriptor word is laid out as the following table shows. The link and
-the sent flag are written later, each into its own 9-bit columns of the word.
+The descriptor word is laid out as the following table shows. It is written
+with the first word of the frame. The due time replaces Tp at the commit, and
+the link is written later, each into its own 9-bit columns of the word.
 
 =========== =================== ================================================
 Bits        Field               Meaning
 =========== =================== ================================================
 [10:0]      length              L
 [11]        errored             invert the FCS
-[29:12]     playout             Tp (section 6.2)
+[29:12]     due time            Tp (section 6.2), replaced at the commit by
+                                the due time in the port's own time
 [30]        due                 due at once: the stamp is out of range, or the
                                 hold bit is clear
 [31]        barrier             ``eg_barrier`` of the frame, with the hold bit set
@@ -1472,7 +1474,6 @@ Bits        Field               Meaning
                                 4,096
 [56:45]     link                descriptor of the next frame of the same queue
 [57]        link valid          the link has been written
-[63]        sent                every data word has been read out
 =========== =================== ================================================
 
 A port has eleven queues. The shared queue holds the frames of flows without
@@ -1506,6 +1507,12 @@ frames exactly. Four maximum frames of an unheld flow at k = 400 fill the
 6,168 byte times between the maximum frames of a held flow at k = 100, for
 example, and any idle time on such a port would be lost for good.
 
+Every held head is judged in every cycle. On a free MAC the first preamble
+byte of a held frame leaves the GMII output exactly 9 cycles after its due
+time, the cycle in which sender_now, run on from the frame's last word,
+reaches Tp. Rules 1 and 3 are counted with the same delay, so their
+comparisons are exact in byte times.
+
 A held frame therefore waits only for the frame already on the wire, for
 other held frames due before it, for up to 32 byte times of a shared frame
 and, after a shared frame has been passed over for a maximum frame time, for
@@ -1520,8 +1527,11 @@ arrived before it, so a flow whose hold bit is set under traffic is never
 reordered. A change of the hold bit in either direction can move the flow by
 up to H plus one frame time.
 
-Space is reclaimed in arrival order, so the buffer must hold everything that
-arrives while its oldest frame stays. A held frame of a flow at rate step k
+Space is reclaimed in arrival order. Frames of one queue are in arrival
+order, so the oldest frame not yet sent is a queue head, the frame on the
+MAC or a frame still in the commit steps, and the free pointer moves to the
+oldest of these within 8 cycles of a change. The buffer must hold everything
+that arrives while its oldest frame stays. A held frame of a flow at rate step k
 arrives at the earliest P(k) = 1,542 / (k x 250,000) s before D, when it was
 released at E on an idle line, and is due H after D. It can then wait for one
 frame on the wire or one deferred shared frame and for one frame of each other
@@ -2340,40 +2350,30 @@ from a choice made elsewhere in this document.
   it (section 6.1).
 * The top-level testbench simulates two states only, so it cannot show the
   high impedance of ``host_irq_n`` and ``spi_miso``.
-* The second selection rule of section 6.3 starves the shared queue beside a
-  held flow of short frames. A held flow of 64-byte frames at 500 Mb/s falls
-  due every 168 byte times, so a 1,522-byte shared frame, whose window is
-  1,578 byte times, never starts while the flow sends, although the port is
-  loaded to 60 %. In the port testbench such shared frames waited 37,548
-  cycles, until the held flow stopped (case shared_beside_short_held_frames,
-  a listed miss). With a held flow that never stops, the shared frames fill
-  the buffer and are discarded. Serving the shared frame after a bounded wait
-  would move the held frames by up to one frame time.
-* A realignment moves the origin of the received time by the line frames
-  missed during the outage, 1,000 cycles each (section 6.2). Held frames
-  still queued when ``line_ok`` returns keep playout times of the old origin,
-  so they leave that much later, about 44 us after a lane slip, unless the
-  port sent them while the line was down. This follows from the rules and was
-  not simulated.
+* A shared head passed over for 1,542 byte times starts ahead of due held
+  frames (section 6.3), so beside a held flow of short frames the held frames
+  move by up to one maximum frame time. In the port testbench a held flow of
+  64-byte frames at 500 Mb/s beside maximum shared frames left its frames up
+  to 1,498 cycles after their playout times, and the shared frames waited up
+  to 1,621 cycles (case shared_beside_short_held_frames).
 * When all ten held queues of a port are bound to other flows, a held frame
   goes to the shared queue and is counted in ``HOLD_QUEUE_FULL``. The order of
   its flow is not kept across that fallback: a later frame of the flow can
-  find a free held queue and leave before it. The host's rule of at most ten
-  held flows per port prevents this (section 6.3).
+  find a free held queue and leave before it. The stay rule of section 6.3
+  allows at most six held flows per port, so it prevents this.
 * A barrier head counts neither as due nor as due soon while an older frame
   waits in the shared queue. Were it counted, a barrier head that is due would
-  keep the shared head from starting under the first selection rule, and the
-  shared head is the frame it waits for, so the port would stall. The barrier
+  hold the shared head back until its deferral limit, although the shared head
+  is the frame it waits for. The barrier
   head can therefore wait behind shared frames of other flows that arrived
   before it, by up to the shared queue's content.
-* A held head is seen due up to one scan round (12 cycles) after its playout
-  time and starts up to one round after that, so a round adds up to 24 cycles
-  of spread to the departures of held frames.
-* A head that stays due for more than 2^17 cycles (1.05 ms) keeps its due
-  mark but loses its rank among due heads, because its lateness wraps. The
-  buffer drains in about 0.3 ms at 1 Gb/s, so this needs a stalled port.
-* ``HELD_LATE`` is decided two cycles after a frame's last word, so a frame
-  that falls due within those cycles is counted either way.
+* Due times are ranked by their signed 18-bit difference, so two held heads
+  whose due times lie more than 2^17 cycles (1.05 ms) apart rank the wrong
+  way. The buffer drains in about 0.3 ms at 1 Gb/s, so this needs a stalled
+  port.
+* ``HELD_LATE`` is decided in the cycle after a frame's last word from the
+  sender time of the cycle before, so a frame that falls due within those
+  cycles is counted either way.
 * The barrier compares arrival numbers modulo 4,096, which holds while fewer
   than 2,048 frames arrive at a port as a barrier frame waits, about 1.4 ms
   of minimum frames.

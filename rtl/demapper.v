@@ -312,6 +312,12 @@ module demapper (
     wire [13:0] stamp3    = word3[63:50];
     wire        stamp_ok3 = stamp3 != 14'h2000;
     wire        cut       = delivering & ~line_ok4;
+    wire        accepted  = entry3[3] & line_ok4 & fits3[head_port];
+
+    // The hold history of a flow moves only with a frame written into its
+    // egress buffer. A cut frame puts back the bit it found.
+    reg         deliver_prior;
+    reg  [11:0] deliver_sequence;
 
     // Counter events
     reg         received_event;
@@ -342,6 +348,8 @@ module demapper (
             eg_flow        <= 10'd0;
             eg_hold        <= 1'b0;
             eg_barrier     <= 1'b0;
+            deliver_prior    <= 1'b0;
+            deliver_sequence <= 12'd0;
             eg_stamp_ok    <= 1'b0;
             eg_playout     <= 18'd0;
             eg_abort       <= 4'd0;
@@ -385,6 +393,9 @@ module demapper (
 
             // A frame being delivered is cut when line_ok falls
             if (cut) begin
+                seq_write      <= 1'b1;
+                seq_write_addr <= eg_flow;
+                seq_write_data <= {deliver_prior, deliver_sequence};
                 delivering    <= 1'b0;
                 eg_abort[deliver_port]      <= 1'b1;
                 squelch_event[deliver_port] <= 1'b1;
@@ -437,7 +448,7 @@ module demapper (
                 words_zero     <= 1'b0;
                 seq_write      <= 1'b1;
                 seq_write_addr <= word3[25:16];
-                seq_write_data <= {head_hold, word3[48:37] + 12'd1};
+                seq_write_data <= {accepted ? head_hold : seq_expected3[12], word3[48:37] + 12'd1};
                 sequence_event <= seq_expected3[11:0] != word3[48:37];
                 if (!entry3[3]) begin
                     disabled_event <= 1'b1;
@@ -455,6 +466,8 @@ module demapper (
                     eg_length     <= word3[36:26];
                     eg_errored    <= word3[49];
                     eg_flow       <= word3[25:16];
+                    deliver_prior    <= seq_expected3[12];
+                    deliver_sequence <= word3[48:37] + 12'd1;
                     eg_hold       <= head_hold;
                     eg_barrier    <= head_hold & ~seq_expected3[12];
                     eg_stamp_ok   <= stamp_ok3;
