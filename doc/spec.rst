@@ -1530,7 +1530,7 @@ up to H plus one frame time.
 Space is reclaimed in arrival order. Frames of one queue are in arrival
 order, so the oldest frame not yet sent is a queue head, the frame on the
 MAC or a frame still in the commit steps, and the free pointer moves to the
-oldest of these within 8 cycles of a change. The buffer must hold everything
+oldest of these within 13 cycles of a change. The buffer must hold everything
 that arrives while its oldest frame stays. A held frame of a flow at rate step k
 arrives at the earliest P(k) = 1,542 / (k x 250,000) s before D, when it was
 released at E on an idle line, and is due H after D. It can then wait for one

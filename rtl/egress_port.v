@@ -541,15 +541,17 @@ module egress_port (
     // =======================================================================
     // Every held head is judged in every cycle, in three registered steps
     // that the shared head's window keeps in step with: due and window
-    // flags, the earliest due head, its fields. A held head therefore starts
-    // exactly three cycles after local_now reaches its due time on a free
-    // MAC. The window edge is set so that a shared frame started in cycle t
-    // ends its gap no more than 32 byte times after the start of any held
-    // head then falling due: due time >= t - 3 + Ls + 20 - 32.
+    // flags, the earliest due head, its fields. A held head is therefore
+    // chosen exactly three cycles after local_now reaches its due time on a
+    // free MAC, and starts a cycle later. The window edge is set so that a
+    // shared frame chosen in cycle t ends its gap no more than 32 byte times
+    // after the start of any held head then falling due:
+    // due time >= t - 3 + Ls + 20 - 32.
     localparam [17:0] WINDOW_OFFSET = 18'h3FFF5;    // -11, the edge a cycle ahead
     localparam [10:0] PASS_LIMIT    = 11'd1541;     // 1,542 byte times, a cycle ahead
 
     wire              mac_free;
+    wire              mac_free_next;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -668,7 +670,7 @@ module egress_port (
             passed_count <= 11'd0;
             deferred     <= 1'b0;
         end else begin
-            if (shared_ready && mac_free && !passed_run) begin
+            if (shared_ready && mac_free_next && !passed_run) begin
                 passed_run   <= 1'b1;
                 passed_count <= 11'd1;
             end else if (passed_run && !deferred) begin
@@ -679,14 +681,32 @@ module egress_port (
     end
 
     // Rules in order: a deferred shared head, the earliest due held head,
-    // a shared head that no held head claims
+    // a shared head that no held head claims. The choice is made a cycle
+    // before the MAC becomes free and registered, so a pop starts from a
+    // register.
     wire              take_shared   = shared_ready &
                                       (deferred | (~pick_valid & ~pick_soon & ~pick_pending));
-    assign            start_frame   = mac_free & (take_shared | pick_valid);
-    wire [QUEUES-1:0] start_queue   = take_shared ? {{(QUEUES-1){1'b0}}, 1'b1} : pick_queue;
-    wire [ADDR-1:0]   start_head    = take_shared ? q_head[ADDR-1:0] : pick_head;
-    wire [10:0]       start_length  = take_shared ? q_length[10:0] : pick_length;
-    wire              start_errored = take_shared ? q_errored[0] : pick_errored;
+    wire              decide        = mac_free_next & (take_shared | pick_valid);
+    reg               start_go;
+    reg  [QUEUES-1:0] start_queue;
+    reg  [ADDR-1:0]   start_head;
+    reg  [10:0]       start_length;
+    reg               start_errored;
+
+    always @(posedge clk) begin
+        start_queue   <= take_shared ? {{(QUEUES-1){1'b0}}, 1'b1} : pick_queue;
+        start_head    <= take_shared ? q_head[ADDR-1:0] : pick_head;
+        start_length  <= take_shared ? q_length[10:0] : pick_length;
+        start_errored <= take_shared ? q_errored[0] : pick_errored;
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            start_go <= 1'b0;
+        else
+            start_go <= decide;
+
+    assign            start_frame   = start_go & mac_free;
 
     assign pop_hit = start_frame ? start_queue : {QUEUES{1'b0}};
 
@@ -820,13 +840,17 @@ module egress_port (
     // Within a queue frames are in arrival order, so the oldest frame not
     // yet sent is a queue head, the frame on the wire or the first frame
     // still in the commit steps. The free pointer moves to the nearest of
-    // them in rounds of four cycles, and it never passes a frame that is
-    // still to be read because every candidate only moves forward.
+    // them in rounds of eight cycles, one comparison per register in between,
+    // and it never passes a frame that is still to be read because every
+    // candidate only moves forward.
     localparam [12:0] NO_FRAME = 13'h1000;
+    localparam        OFFSETS  = QUEUES + 2;
 
-    reg  [1:0]       reclaim_phase;
-    reg  [13*(QUEUES+2)-1:0] reclaim_offset;
-    reg  [38:0]      reclaim_group;
+    reg  [2:0]       reclaim_phase;
+    reg  [13*OFFSETS-1:0] reclaim_offset;
+    reg  [13*7-1:0]  reclaim_level1;
+    reg  [13*4-1:0]  reclaim_level2;
+    reg  [13*2-1:0]  reclaim_level3;
     reg  [12:0]      reclaim_min;
     reg  [PTR-1:0]   queued_ptr;
     reg  [PTR-1:0]   commit_end;
@@ -850,27 +874,29 @@ module egress_port (
                                                          : NO_FRAME;
         reclaim_offset[13*(QUEUES+1) +: 13] <= queued_gap;
 
-        reclaim_group[12:0]  <= nearer(nearer(reclaim_offset[12:0],  reclaim_offset[25:13]),
-                                       nearer(reclaim_offset[38:26], reclaim_offset[51:39]));
-        reclaim_group[25:13] <= nearer(nearer(reclaim_offset[64:52], reclaim_offset[77:65]),
-                                       nearer(reclaim_offset[90:78], reclaim_offset[103:91]));
-        reclaim_group[38:26] <= nearer(nearer(nearer(reclaim_offset[116:104], reclaim_offset[129:117]),
-                                              nearer(reclaim_offset[142:130], reclaim_offset[155:143])),
-                                       reclaim_offset[168:156]);
-        reclaim_min          <= nearer(nearer(reclaim_group[12:0], reclaim_group[25:13]),
-                                       reclaim_group[38:26]);
+        for (offset_slot = 0; offset_slot < 6; offset_slot = offset_slot + 1)
+            reclaim_level1[13*offset_slot +: 13] <= nearer(reclaim_offset[26*offset_slot +: 13],
+                                                           reclaim_offset[26*offset_slot + 13 +: 13]);
+        reclaim_level1[78 +: 13] <= reclaim_offset[156 +: 13];
+        for (offset_slot = 0; offset_slot < 3; offset_slot = offset_slot + 1)
+            reclaim_level2[13*offset_slot +: 13] <= nearer(reclaim_level1[26*offset_slot +: 13],
+                                                           reclaim_level1[26*offset_slot + 13 +: 13]);
+        reclaim_level2[39 +: 13] <= reclaim_level1[78 +: 13];
+        reclaim_level3[0 +: 13]  <= nearer(reclaim_level2[0 +: 13], reclaim_level2[13 +: 13]);
+        reclaim_level3[13 +: 13] <= nearer(reclaim_level2[26 +: 13], reclaim_level2[39 +: 13]);
+        reclaim_min              <= nearer(reclaim_level3[0 +: 13], reclaim_level3[13 +: 13]);
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_ptr      <= {PTR{1'b0}};
             queued_ptr    <= {PTR{1'b0}};
-            reclaim_phase <= 2'd0;
+            reclaim_phase <= 3'd0;
         end else begin
-            reclaim_phase <= reclaim_phase + 2'd1;
+            reclaim_phase <= reclaim_phase + 3'd1;
             if (choose_go)
                 queued_ptr <= commit_end;
-            if (reclaim_phase == 2'd3)
+            if (reclaim_phase == 3'd7)
                 free_ptr <= free_ptr + reclaim_min;
         end
     end
@@ -901,7 +927,9 @@ module egress_port (
     wire        mac_word   = tag3_valid & (tag3_kind == READ_MAC);
     wire [2:0]  fill_slot  = {1'b0, ahead_count} - {2'd0, load_word};
 
-    assign mac_free = (tx_state == TX_IDLE) | gap_done;
+    assign mac_free      = (tx_state == TX_IDLE) | gap_done;
+    assign mac_free_next = (mac_free & ~start_frame) |
+                           ((tx_state == TX_GAP) & (tx_count == GAP_BYTES - 4'd2));
 
     wire [8:0]      start_words  = {1'b0, start_length[10:3]} + {8'd0, start_length[2:0] != 3'd0};
 
