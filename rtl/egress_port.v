@@ -451,6 +451,8 @@ module egress_port (
     reg               link_want;
     reg  [ADDR-1:0]   link_addr;
     reg  [ADDR-1:0]   link_target;
+    reg               full_count_go;
+    reg               late_count_go;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0]       commit_ahead = frame_playout - sender_time;
@@ -491,6 +493,8 @@ module egress_port (
             link_target     <= {ADDR{1'b0}};
             held_late       <= 32'd0;
             hold_queue_full <= 32'd0;
+            full_count_go   <= 1'b0;
+            late_count_go   <= 1'b0;
         end else begin
             match_go   <= commit_go;
             choose_go  <= match_go;
@@ -504,14 +508,15 @@ module egress_port (
                 match_free <= free_queues & (~free_queues + 1'b1);
             end
 
-            // Queue chosen
-            if (match_go) begin
+            // Queue chosen, counters a cycle later
+            if (match_go)
                 choice_hit <= {held_choice, ~to_held};
-                if (commit_hold && !to_held)
-                    hold_queue_full <= hold_queue_full + 32'd1;
-                if (commit_late && to_held)
-                    held_late <= held_late + 32'd1;
-            end
+            full_count_go <= match_go & commit_hold & ~to_held;
+            late_count_go <= match_go & commit_late & to_held;
+            if (full_count_go)
+                hold_queue_full <= hold_queue_full + 32'd1;
+            if (late_count_go)
+                held_late <= held_late + 32'd1;
 
             // Append, and a link from the queue's tail if it has one
             if (link_grant)
@@ -706,7 +711,8 @@ module egress_port (
         else
             start_go <= decide;
 
-    assign            start_frame   = start_go & mac_free;
+    // mac_free_next is exact, so the MAC is free in every start_go cycle
+    assign            start_frame   = start_go;
 
     assign pop_hit = start_frame ? start_queue : {QUEUES{1'b0}};
 

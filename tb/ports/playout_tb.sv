@@ -354,6 +354,12 @@ module playout_tb;
     // Due times are fixed at the commit, so a line loss moves no frame and
     // line_down stays clear
 
+    // A start is chosen a cycle ahead from the predicted free MAC and taken
+    // without a second look, so the prediction must hold in every start
+    always @(posedge clk)
+        if (rst_n && dut.start_frame && !dut.mac_free)
+            fail($sformatf("frame started at cycle %0d while the MAC was busy", cycle));
+
     // ------------------------------------------------------------------
     // Free words, never above the room
     // ------------------------------------------------------------------
