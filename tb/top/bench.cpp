@@ -45,7 +45,7 @@ constexpr uint16_t kStrayFills    = 0x0326;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "loss", "write"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold"};
 
 std::string record_directory;
 
@@ -298,8 +298,12 @@ void Bench::build_stimulus()
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
-            if (!options.has("at_least") && !options.has("value"))
-                options.fail("register: give at_least= or value=");
+        } else if (keyword == "hold") {
+            options.only({});
+            const int flow = options.word(0);
+            if (flow < 0 || flow >= mapper::kFlows)
+                options.fail("hold: flow out of range");
+            held_[size_t(flow)] = true;
         } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
                    keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
                    keyword == "sram_error" || keyword == "drain") {
@@ -346,6 +350,12 @@ void Bench::program_tables()
             });
         }
     }
+}
+
+// Flow-to-port entry with the hold bit of the case's hold lines
+uint32_t Bench::flow_port_entry(int flow, bool enable, int port) const
+{
+    return uint32_t((enable ? 0x8000 : 0) | (held_[size_t(flow)] ? 0x4 : 0) | port);
 }
 
 // ---------------------------------------------------------------------------
@@ -415,15 +425,15 @@ void Bench::start_configuration()
             const mapper::HostInput host = (*steps)[index];
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                spi_->write(kFlowPortData, flow_port_entry(host.flow, host.enable, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 (*next)(index + 1);
                 return;
             }
             if (host.kind == mapper::HostKind::configure) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.config.enable ? 0x8000 : 0) |
-                                                    host.config.port));
+                spi_->write(kFlowPortData,
+                            flow_port_entry(host.flow, host.config.enable, host.config.port));
                 scoreboard_->set_route(host.flow, host.config.enable, host.config.port);
             }
             const int code = host.kind == mapper::HostKind::configure ? 2
@@ -598,7 +608,7 @@ void Bench::start_traffic()
                 config.step = int(host.value);
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                spi_->write(kFlowPortData, flow_port_entry(host.flow, host.enable, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 return;
             }
@@ -901,6 +911,9 @@ bool Bench::run()
             uint32_t data = 0;
             if (!read_register(address, &data))
                 break;
+            if (record_)
+                std::fprintf(record_, "register %llu %u %u\n", (unsigned long long)(time_ / kPs),
+                             unsigned(address), data);
             char text[96];
             if (compare && (data & mask) != value) {
                 std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",

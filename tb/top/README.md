@@ -81,11 +81,12 @@ Times are core cycles after the configuration has been written.
 | `reset at=T domain=core,sram,rx0..rx3,line [length=C]` | soft reset of one domain, which may overlap the resets of others |
 | `sram_error at=T target=data,descriptor bits=1,2` | bit errors in the next stored word of that kind |
 | `drain C` | cycles allowed for the card to empty after the run |
-| `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
+| `register A [at_least=N]` or `mask=M value=V` | register read at the end of the case, and recorded |
 | `loss P [at_least=N] [account=0]` | frames of port P may be lost in its receive FIFO; at the end every frame received on P is held to the count above, and `FIFO_LOST` of P must be at least N (`account=0` leaves out the count, for a port that is reset) |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
+| `hold F` | every write of flow F's `FLOW_PORT_DATA` entry sets the hold bit [2] |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
 a fast clock. Frames given to one port by several `send` lines are sent in
@@ -125,6 +126,7 @@ following table.
 | `drop` | time the frame's end left the egress port, port, flow, length |
 | `far` | time the far card's frame ended on the line input, flow, length |
 | `sample` | time of the read, register address, value |
+| `register` | the same for a read at the end of the case |
 | `end` | time, `pass` or `fail`, the case line or the first failure |
 
 The full-length runs use these records (section 7).
