@@ -133,7 +133,7 @@ following table.
        exceeds one frame and is listed as not met (section 9.7).
      - ``make -C model test``, cases window_error_measure and
        release_window (pass), and ``make long-window`` at k = 2, 10, 100,
-       250 and 500 (passes at k = 2; k = 10 to 500 are listed misses)
+       250 and 500 (passes at k = 2 and 10; k = 100 to 500 are listed misses)
    * - 9
      - A k = 500 flow of 64-byte frames needs a grant every 672 ns. When the
        next head waited for the grant's burst to return its descriptor, the
@@ -194,7 +194,7 @@ the following table were found.
        then does not hold together with the latency bound, and the gap is
        listed as open (section 9.7).
      - ``make -C model test``, cases release_window and
-       window_error_measure (pass). ``make long-window`` misses at k = 10
+       window_error_measure (pass). ``make long-window`` misses at k = 100
        to 500, and the gap stays open.
    * - c
      - With T(k) rounded up, the scheduler ran slightly slower than the

@@ -315,8 +315,11 @@ def window(names, verdicts, directory):
             print(f"FAIL {name}: no departures of flow 0")
             good = False
             continue
+        # Windows lie between the first and the last departure. The client
+        # stops before the run ends, so a window reaching past its last
+        # frame would count a frame that was never offered.
         first = min(time for time, _ in departures)
-        last = start_cycle + run_length(name)
+        last = min(start_cycle + run_length(name), max(time for time, _ in departures) + 1)
         measured = window_error(departures, step, first, last)
         lateness = max((entry[4] for entry in record["line"] if entry[1] == 0), default=0)
         if measured is None:

@@ -69,7 +69,7 @@ full design are recorded under [runs/](runs/).
 | Receive path out of context | ingress 180.1, 177.9, 187.0 MHz, receive FIFO 180.3 MHz or more on both clocks, MAC 204.3 MHz or more, seeds 1 to 3 against 167 MHz | 450b29f and e05b669, flow/ooc_ports.sh, runs/2026-12-21-ooc-receive |
 | Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
 | Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
-| 100 ms window at k = 2 | -656 to +886 bytes against one frame (1,542), 195 window positions | 9ef0692 (same figures on ca1ed62), `make long-window` |
+| 100 ms window at k = 2 and 10 | -656 to +886 and -196 to +1,346 bytes against one frame (1,542), 192 and 968 window positions | 9ef0692, `make long-window`, windows ending by the flow's last departure |
 
 ### Open
 
@@ -78,7 +78,7 @@ full design are recorded under [runs/](runs/).
 | Scheduler release at a crowded boundary | the release scan takes 11 to 12 cycles per head and keeps priority over grants; 32 heads at one boundary are granted 368 to 948 cycles after it, beyond the 256 cycles of the latency budget (listed misses release_burst, random_idle_seed_1, 2, 5) | 9ef0692, tests/known_misses.txt |
 | Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
 | Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
-| 100 ms window at k = 10 to 500 | errors up to -1,738, -1,960, -1,816 and -2,090 bytes at k = 10, 100, 250 and 500 against one frame (1,542); listed misses | 9ef0692 (same figures on ca1ed62), `make long-window` |
+| 100 ms window at k = 100 to 500 | errors up to -1,960, -1,816 and -2,090 bytes at k = 100, 250 and 500 against one frame (1,542); listed misses | 9ef0692, `make long-window` |
 | Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; listed misses | 9ef0692, `make long-port-starvation` |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
 | Crossing check on other seeds and grade 7 | run on seed 1 only; pin synchronizers (SPI, MDIO, interrupts) and PLL lock inputs are counted, not bounded | doc/spec.rst section 2.2 |
