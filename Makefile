@@ -165,10 +165,11 @@ four-state:
 # ---------------------------------------------------------------------------
 # Full-length runs (release, outside CI)
 # ---------------------------------------------------------------------------
-# Each runs the case of a review finding on the top-level bench at full
-# length (findings 1, 6, 8 and b), 40 minutes or more each. A failing item
-# passes only if it is listed in tests/known_misses.txt under the target.
-LONG_RUNS := long-egress-offset long-port-starvation long-window
+# Each runs the cases of review findings on the top-level bench at full
+# length (findings 1, 6, 8, b, R1, R4 and R5), from 10 minutes to over an
+# hour each. A failing item passes only if it is listed in
+# tests/known_misses.txt under the target.
+LONG_RUNS := long-egress-offset long-port-starvation long-window long-hold-loaded long-hold-mix
 
 .PHONY: $(LONG_RUNS)
 $(LONG_RUNS):

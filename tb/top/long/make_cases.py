@@ -44,7 +44,7 @@ def port_starvation(arrangement):
     # Slow flows arrive tagged on ingress ports 0 to 2, VLAN flow + 1.
     if arrangement == "together":
         order = {0: list(range(0, 250)), 1: list(range(250, 500)), 2: list(range(500, 740))}
-    elif arrangement == "aligned":
+    elif arrangement in ("aligned", "repeated"):
         mixed = [flow for pair in zip(range(500, 740), range(0, 240)) for flow in pair]
         mixed += list(range(240, 500))
         order = {port: mixed[port::3] for port in range(3)}
@@ -62,6 +62,12 @@ def port_starvation(arrangement):
     if arrangement == "aligned":
         sends, end = aligned_sends(order)
         lines += sends
+    elif arrangement == "repeated":
+        # One frame length on both slow ports, so that every period's 740
+        # heads share one deadline
+        sends, start, period = repeated_alignment(order, REPEATED_PERIODS, lambda flow: 1522)
+        lines += sends
+        end = start + (REPEATED_PERIODS + 1) * period + 200000
     else:
         # First frames back to back on each port, then one frame per
         # contract period of each flow
@@ -84,14 +90,12 @@ TIME_PER_BYTE = 524293242 / 2 ** 20
 ADMISSION_DELAY = 48
 
 
-def aligned_sends(ports):
-    """Frames that make every slow head eligible at one cycle T0.
+def aligned_plan(ports, slow_length):
+    """First frames whose deadline, A + (L + 20) x T(1), falls on one cycle T0.
 
-    Each slow flow first sends a frame whose deadline, A + (L + 20) x T(1),
-    falls on T0. Its second frame, the head of the case, arrives before T0
-    and becomes head with E = max(F, A) = T0, so all 740 heads are eligible
-    together whatever their arrival. Two more frames follow one and two
-    contract periods after T0.
+    The second frame of each slow flow arrives before T0 and becomes head
+    with E = max(F, A) = T0, so every slow head is eligible together
+    whatever its arrival.
     """
     def plan(start):
         timing, heads, last = {}, {}, 0
@@ -104,7 +108,7 @@ def aligned_sends(ports):
                 at += length + 20
             for flow in ports[port]:
                 heads[flow] = (port, at)
-                at += (1522 if flow < 500 else 1482) + 20
+                at += slow_length(flow) + 20
             last = max(last, at)
         return timing, heads, last
 
@@ -118,6 +122,22 @@ def aligned_sends(ports):
     lengths = [entry[2] for entry in timing.values()]
     if min(lengths) < 64 or max(lengths) > 1522:
         raise SystemExit("make_cases.py: no aligned plan within 64 to 1,522 bytes")
+    return timing, heads, start
+
+
+def aligned_first(ports, length):
+    timing, _, start = aligned_plan(ports, lambda flow: length)
+    return timing, start
+
+
+def aligned_sends(ports):
+    """Frames that make every slow head eligible at one cycle T0.
+
+    Two more frames per slow flow follow one and two contract periods after
+    T0.
+    """
+    timing, heads, start = aligned_plan(ports, lambda flow: 1522 if flow < 500 else 1482)
+    lengths = [entry[2] for entry in timing.values()]
 
     lines = ["", f"# Every slow head becomes eligible at cycle {start}, and the first frames",
              f"# take {min(lengths)} to {max(lengths)} bytes to put their deadlines there."]
@@ -135,10 +155,14 @@ def aligned_sends(ports):
 
 
 # ---------------------------------------------------------------------------
-# Design review findings 8 and b: 100 ms windows
+# Design review findings 8, b and R5: 100 ms windows
 # ---------------------------------------------------------------------------
 WINDOW_MS = 250
 QUIET_MS = 30
+WINDOW_STEPS = (2, 10, 100, 250, 500, 494)
+
+# The host rule sets the hold bit from k = 50 upwards.
+HOLD_FROM = 50
 
 
 def window(step):
@@ -163,6 +187,8 @@ def window(step):
     if step < 500:
         lines.append("untagged 1 flow=1")
     lines += ["untagged 2 flow=2", "untagged 3 flow=3", ""]
+    if step >= HOLD_FROM:
+        lines += ["# Flow 0 leaves the far port at its playout time.", "hold 0", ""]
 
     spacing = 1542 * 500 / step * 1.00001
     count = int((end - 100) / spacing)
@@ -174,6 +200,172 @@ def window(step):
         for start in range(quiet, end, 2 * quiet):
             stop = min(end, start + quiet)
             lines.append(f"send {port} at={start} length=1522 count={(stop - start) // 1542}")
+    lines += ["", f"run {end}", "drain 200000"]
+    return name, lines
+
+
+# ---------------------------------------------------------------------------
+# Design review finding R4: held k = 500 flow behind a loaded sender
+# ---------------------------------------------------------------------------
+FAST_FLOW = 740
+SLOW_FLOWS = 740
+REFILL_PER_CYCLE = 4 / 2000 * (1 - 1e-5)
+SLOW_BURST = 2 * 1542 + 4
+HOLD_DELAY = 0x0807
+STAMP_RANGE_ERRORS = 0x0808
+
+
+def held_registers(port):
+    base = 0x0830 + 4 * port
+    return [
+        "# HELD_FRAMES, HELD_LATE and HOLD_QUEUE_FULL of the port, STAMP_RANGE_ERRORS",
+        "# and HOLD_DELAY, read once the card is idle",
+        f"register 0x{base:04X}",
+        f"register 0x{base + 1:04X}",
+        f"register 0x{base + 2:04X}",
+        f"register 0x{STAMP_RANGE_ERRORS:04X}",
+        f"register 0x{HOLD_DELAY:04X}",
+    ]
+
+
+def slow_length(flow):
+    return 1522 if flow < 500 else 1482
+
+
+# Periods of the repeated starvation arrangement
+REPEATED_PERIODS = 8
+
+
+def hold_loaded(label, periods, delay=None):
+    """Slow heads released together in every contract period.
+
+    The slow flows' first frames put F on one cycle T0 as in the aligned
+    arrangement of finding 6. Each later frame arrives before its flow's F,
+    so it becomes head with E = F, and every contract period of each slow
+    port starts with all its heads in one granule beside the held k = 500
+    flow. Each ingress port carries the flows of one slow port, so that its
+    frames keep that port's contract period.
+    """
+    name = f"long_hold_loaded{label}.txt"
+    text = "held k = 500 flow beside slow heads due together" if delay is None else \
+        f"held k = 500 flow, playout delay {delay} cycles"
+    lines = banner(name, text)
+    lines += [
+        "",
+        "# Flows 0 to 499 at k = 1 towards port 0, 500 to 739 at k = 1 towards",
+        "# port 2 and 740 at k = 500 towards port 1, 1,240 steps in all.",
+    ]
+    base = 0
+    for flow in range(SLOW_FLOWS):
+        lines.append(f"flow {flow} port={0 if flow < 500 else 2} k=1 base={base} size=13")
+        base += 13
+    lines.append(f"flow {FAST_FLOW} port=1 k=500 base={base} size=512")
+    order = {0: list(range(0, 250)), 1: list(range(250, 500)), 2: list(range(500, 740))}
+    lines.append("")
+    for port in range(3):
+        for flow in order[port]:
+            lines.append(f"vlan {port} vid={flow + 1} flow={flow}")
+    lines.append(f"untagged 3 flow={FAST_FLOW}")
+    lines += ["", f"hold {FAST_FLOW}"]
+    if delay is not None:
+        lines += [f"write 0x{HOLD_DELAY:04X} value={delay}"]
+
+    lines += ["", f"# Flow {FAST_FLOW}'s client sends at 1 Gb/s less 10 ppm on ingress port 3.",
+              "phy 3 ppm=10"]
+
+    # The heads of the last period have their deadlines one period later.
+    sends, start, longest = repeated_alignment(order, periods, slow_length)
+    lines += sends
+    end = start + (periods + 1) * longest + 200000
+    lines.append(f"send 3 at=100 length=1522 count={(end - 100) // 1542}")
+    lines += [""] + held_registers(1)
+    lines += ["", f"run {end}", "drain 200000"]
+    return name, lines
+
+
+def repeated_alignment(ports, periods, slow_length):
+    first, _, start = aligned_plan(ports, slow_length)
+    level = {flow: float(SLOW_BURST) for flow in range(SLOW_FLOWS)}
+    admitted = {flow: 0 for flow in range(SLOW_FLOWS)}
+
+    def admit(flow, at, length):
+        time = at + length + 8 + ADMISSION_DELAY
+        level[flow] = min(SLOW_BURST, level[flow] + (time - admitted[flow]) * REFILL_PER_CYCLE)
+        admitted[flow] = time
+        if level[flow] < length + 20 + 16:
+            raise SystemExit(f"make_cases.py: flow {flow} finds {level[flow]:.0f} bytes "
+                             f"at cycle {time}")
+        level[flow] -= length + 20
+
+    lines = ["", f"# Every slow head becomes eligible at cycle {start}, and again once in",
+             f"# every contract period of its port, for {periods} periods."]
+    for flow in sorted(first):
+        port, at, length = first[flow]
+        admit(flow, at, length)
+        lines.append(f"send {port} at={at} length={length} vid={flow + 1}")
+    longest = 0
+    for port in range(3):
+        length = slow_length(ports[port][0])
+        period = (length + 20) * TIME_PER_BYTE
+        lead = len(ports[port]) * (length + 20) + 10000
+        longest = max(longest, round(period))
+        for index in range(periods + 1):
+            at = start - lead + round(index * period)
+            for flow in ports[port]:
+                admit(flow, at, length)
+                lines.append(f"send {port} at={at} length={length} vid={flow + 1}")
+                at += length + 20
+    return lines, start, longest
+
+
+# ---------------------------------------------------------------------------
+# Design review finding R1: held k = 50 flow waking beside a held k = 450 flow
+# ---------------------------------------------------------------------------
+MIX_STEADY = 450
+MIX_WAKING = 50
+MIX_FRAMES = 6
+# Bursts start 299.03 frame times of the k = 450 flow apart, so the phase
+# between the two flows moves by about 53 cycles from one burst to the next.
+MIX_BURST_SPACING = 512345
+
+
+def hold_mix():
+    name = "long_hold_mix.txt"
+    end = WINDOW_MS * CYCLES_PER_MS
+    lines = banner(name, "held k = 50 flow waking beside a held k = 450 flow")
+    lines += [
+        "",
+        f"# Flow 0 at k = {MIX_STEADY} and flow 1 at k = {MIX_WAKING} share port 0, both held.",
+        "# Flow 2 at k = 500 goes to port 1 and flow 3 at k = 240 to port 2,",
+        "# switching between idle and 1 Gb/s every 30 ms as in the window cases.",
+        f"flow 0 port=0 k={MIX_STEADY} base=0 size=1024",
+        f"flow 1 port=0 k={MIX_WAKING} base=1024 size=2048",
+        "flow 2 port=1 k=500 base=3072 size=2048",
+        "flow 3 port=2 k=240 base=5120 size=2048",
+        "untagged 0 flow=0",
+        "untagged 1 flow=1",
+        "untagged 2 flow=2",
+        "untagged 3 flow=3",
+        "",
+        "hold 0",
+        "hold 1",
+        "",
+    ]
+    spacing = 1542 * 500 / MIX_STEADY * 1.00001
+    lines.append(f"send 0 at=100 length=1522 count={int((end - 100) / spacing)} pace={MIX_STEADY}")
+    lines.append("")
+    lines.append(f"# Flow 1 wakes from idle with {MIX_FRAMES} frames at its contract, "
+                 f"every {MIX_BURST_SPACING} cycles.")
+    burst = MIX_FRAMES * 1542 * 500 / MIX_WAKING * 1.00001
+    for start in range(CYCLES_PER_MS, end - round(burst), MIX_BURST_SPACING):
+        lines.append(f"send 1 at={start} length=1522 count={MIX_FRAMES} pace={MIX_WAKING}")
+    lines.append("")
+    quiet = QUIET_MS * CYCLES_PER_MS
+    for port in (2, 3):
+        for start in range(quiet, end, 2 * quiet):
+            stop = min(end, start + quiet)
+            lines.append(f"send {port} at={start} length=1522 count={(stop - start) // 1542}")
+    lines += [""] + held_registers(0)
     lines += ["", f"run {end}", "drain 200000"]
     return name, lines
 
@@ -203,8 +395,12 @@ def egress_offset(label, near_ppm, far_ppm, text):
 
 
 def cases():
-    result = [port_starvation(arrangement) for arrangement in ("aligned", "together", "port2_first")]
-    result += [window(step) for step in (2, 10, 100, 250, 500)]
+    result = [port_starvation(arrangement)
+              for arrangement in ("aligned", "together", "port2_first", "repeated")]
+    result += [window(step) for step in WINDOW_STEPS]
+    result.append(hold_loaded("", 24))
+    result.append(hold_loaded("_short", 3, delay=0))
+    result.append(hold_mix())
     result.append(egress_offset("spec", 4.6, -4.6, "far end 9.2 ppm fast, the worst case"))
     result.append(egress_offset("finding", 100, -100, "far end 200 ppm fast, the finding"))
     return result

@@ -153,15 +153,27 @@ files differ from what `long/make_cases.py` writes, runs the target's cases in
 parallel with their records in `BUILD/TARGET` and evaluates the records. It
 prints one line per measured item and ends with `TARGET: PASS` or
 `TARGET: FAIL`. A case that fails on the bench, times out, crashes or leaves
-a record without its `end` line fails the target. `--from DIRECTORY`
-evaluates the records of an earlier run. The targets are listed in the
-following table.
+a record without its `end` line fails the target, and so does a record
+without an expected register read or with a different number of frames of
+the measured flow on the line and at its port. `--from DIRECTORY` evaluates
+the records of an earlier run, and `--only NAMES` runs a subset of the
+target's cases. The targets are listed in the following table.
 
 | Target | Cases | Processes | Measured | Passes when |
 |---|---|---|---|---|
-| `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first` | 3 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
+| `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first`, `_repeated` | 4 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
 | `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | peak of `HIGH_WATER` of port 1 in each 1 ms, and its fitted slope | the first shows no slope above three standard errors and no peak above 964 words, the second shows the expected gain within 25 % |
-| `long-window` | `long_window_k2` to `_k500` | 5 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+| `long-window` | `long_window_k2`, `_k10`, `_k100`, `_k250`, `_k500`, `_k494` | 5 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+| `long-hold-loaded` | `long_hold_loaded`, `_short` | 2 | held-queue counters of port 1, departure offsets and windows of the held k = 500 flow | datasheet section 13.4 |
+| `long-hold-mix` | `long_hold_mix` | 1 | held-queue counters of port 0, departure offsets and windows of the held k = 450 flow | datasheet section 13.4 |
+
+Every case except the egress offset pair is also run on the reference
+model's card simulation (`long/model_case.cpp`, built against the model
+library), which takes each `send` line as admissions 8 + L + 48 cycles after
+the frame's first byte. Its lines start with `model` and give the worst
+lateness per port at the line and, for a measured flow, the window error and
+departure offsets, so that the card's figures stand beside the model's for
+the same traffic. The model does not yet hold frames at the far end.
 
 ### 7.1 Port starvation
 
@@ -171,7 +183,7 @@ k = 500 towards port 1. The k = 500 client sends back to back on ingress
 port 3 from the start, on a PHY clock 10 ppm slow. The slow flows come
 tagged on ingress ports 0 to 2 at 1 Gb/s each, so their first frames, 1.13 MB
 of layer 1 bytes, take 3.0 ms to arrive and cannot be eligible at once by
-arrival alone. The three cases arrange them as follows.
+arrival alone. The four cases arrange them as follows.
 
 * `aligned` puts every slow head's eligible time on one cycle T0. Each slow
   flow first sends a frame whose length (745 to 1,231 bytes) places its
@@ -184,10 +196,14 @@ arrival alone. The three cases arrange them as follows.
   and those of port 2's on ingress port 2, so both sets of heads arrive in the
   same 3.0 ms, and their deadlines spread with their arrivals.
 * `port2_first` sends the flows of port 2 first on every ingress port.
+* `repeated` aligns as `aligned`, with 1,522-byte frames on both slow ports,
+  and sends each later frame of a slow flow so that it arrives before the
+  flow's F. Every head then becomes head with E = F, so all 740 heads fall in
+  one granule with one deadline in each of nine contract periods.
 
-In the last two, each slow flow sends three frames one contract period
-apart. The configuration takes about 55 ms of simulated time and the traffic
-22 to 27 ms.
+In `together` and `port2_first`, each slow flow sends three frames one
+contract period apart. The configuration takes about 55 ms of simulated time
+and the traffic 22 to 27 ms, and 62 ms in `repeated`.
 
 ### 7.2 Egress offset
 
@@ -219,5 +235,27 @@ offered 1 Gb/s in turns of 30 ms on and 30 ms off, which makes windows that
 open quiet and close loaded as well as the reverse, since 100 ms is not a
 multiple of the 60 ms period. The run offers traffic for 250 ms, so every
 window of datasheet section 9.5 that starts in the first 150 ms is counted,
-which includes two that do not overlap. The five rates run in parallel and
-took about 40 minutes at 100 us of simulated time per second.
+which includes two that do not overlap. From k = 50 upwards flow 0 has the
+hold bit, as the host rule of datasheet section 6.3 asks. Windows end no
+later than the flow's last departure, because the client stops a little
+before the run does. The case at k = 494 is a rate at which a window cannot
+hold its contract to within one frame in every phase (datasheet section
+13.4).
+
+### 7.4 Held departures
+
+`long_hold_loaded` loads the sender of a held k = 500 flow (flow 740, egress
+port 1) with the slow flows of `repeated`, one slow port per ingress port, so
+that each slow port's heads fall in one granule in each of 25 contract
+periods while the k = 500 flow runs. The traffic lasts 160 ms. The flow's
+frames must all leave from a held queue, none late, at a steady offset from
+D, and its windows must hold. `long_hold_loaded_short` runs three periods
+with `HOLD_DELAY` set to 0, so every frame that is not early is late, and it
+must show a nonzero `HELD_LATE` and a spread of offsets.
+
+`long_hold_mix` puts a held k = 450 flow (flow 0, paced at its contract) and
+a held k = 50 flow (flow 1) on egress port 0. Flow 1 wakes from idle every
+512,345 cycles with six frames at its contract, which moves its phase against
+flow 0 by about 53 cycles each time. Flows 2 and 3 load the line as in the
+window cases for 250 ms. The frames of flow 0 are split into those with no
+frame of flow 1 sent in the preceding 15,420 cycles and the rest.
