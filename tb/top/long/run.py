@@ -63,7 +63,7 @@ TARGETS = {
                               "long_port_starvation_port2_first",
                               "long_port_starvation_repeated"], 4, 3600),
     "long-egress-offset": (["long_egress_offset_spec", "long_egress_offset_finding"], 2, 1800),
-    "long-window": ([f"long_window_k{step}" for step in (2, 10, 100, 250, 500, 494)], 5, 5400),
+    "long-window": ([f"long_window_k{step}" for step in (2, 10, 100, 250, 500, 494)], 3, 5400),
     "long-hold-loaded": (["long_hold_loaded", "long_hold_loaded_short"], 2, 5400),
     "long-hold-mix": (["long_hold_mix"], 1, 5400),
 }

@@ -36,7 +36,7 @@ make ci                                # the test command run by .ci/run
 | `make netlist-smoke` | top_basic on the synthesized netlist and the installed ECP5 cell models, in lockstep with the RTL |
 | `make four-state` | Icarus run from power-up through every domain reset under traffic, watching the outputs for unknown values |
 | `make release` | every full-size result from committed files: models, tests, synthesis, four seeds, full-length runs, coverage, netlist smoke test, four-state run |
-| `make long-window` and the other `long-*` targets | full-length runs of the review findings on the top-level bench, 40 minutes or more each |
+| `make long-window` and the other `long-*` targets | full-length runs of the review findings on the top-level bench beside the reference model, 7 to 72 minutes each (doc/spec.rst section 13.4) |
 
 A stage reruns only when the content of its inputs changes.
 
@@ -69,7 +69,7 @@ full design are recorded under [runs/](runs/).
 | Receive path out of context | ingress 180.1, 177.9, 187.0 MHz, receive FIFO 180.3 MHz or more on both clocks, MAC 204.3 MHz or more, seeds 1 to 3 against 167 MHz | 450b29f and e05b669, flow/ooc_ports.sh, runs/2026-12-21-ooc-receive |
 | Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
 | Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
-| 100 ms window at k = 2 and 10 | -656 to +886 and -196 to +1,346 bytes against one frame (1,542), 192 and 968 window positions | 9ef0692, `make long-window`, windows ending by the flow's last departure |
+| 100 ms window at k = 2 and 10 | -656 to +886 and -196 to +1,346 bytes against one frame (1,542), 192 and 968 window positions, the same as the reference model on the same traffic | 9ef0692, `make long-window`, windows ending by the flow's last departure |
 
 ### Open
 
@@ -78,8 +78,10 @@ full design are recorded under [runs/](runs/).
 | Scheduler release at a crowded boundary | the release scan takes 11 to 12 cycles per head and keeps priority over grants; 32 heads at one boundary are granted 368 to 948 cycles after it, beyond the 256 cycles of the latency budget (listed misses release_burst, random_idle_seed_1, 2, 5) | 9ef0692, tests/known_misses.txt |
 | Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
 | Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
-| 100 ms window at k = 100 to 500 | errors up to -1,960, -1,816 and -2,090 bytes at k = 100, 250 and 500 against one frame (1,542); listed misses | 9ef0692, `make long-window` |
-| Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; listed misses | 9ef0692, `make long-port-starvation` |
+| 100 ms window at k = 100 to 500 and 494 | errors up to -1,960, -1,816, -2,090 and -3,206 bytes at k = 100, 250, 500 and 494 against one frame (1,542), as the reference model on the same traffic; without held queues; listed misses | 9ef0692, `make long-window` |
+| Held departures (findings R1 and R4) | the RTL of 9ef0692 has no held queues, so `long-hold-loaded` and `long-hold-mix` fail; with held queues the k = 450 window of `long-hold-mix` is still expected to miss by one frame (2,652 bytes), because one k = 50 frame delays the next k = 450 frame by at least 10.97 us; listed misses | 9ef0692, doc/spec.rst section 13.4 |
+| Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; with the alignment repeated in every period, 477.3 and 746.3 us; listed misses | 9ef0692, `make long-port-starvation` |
+| Port arbiter, repeated alignment | the reference model leaves port 0 of `long_port_starvation_repeated` 143.3 us late: its contracts fill its 1 Gb/s cap, and the lateness it takes in ties with port 2's equal deadlines is never recovered | doc/spec.rst section 13.4 |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
 | Crossing check on other seeds and grade 7 | run on seed 1 only; pin synchronizers (SPI, MDIO, interrupts) and PLL lock inputs are counted, not bounded | doc/spec.rst section 2.2 |
 | Routed I/O figures | nextpnr's clock network model has fixed segment delays and no spine or tap skew, and the line receive DELAYG has no delay in the database, so the data sheet figures stay in the RGMII and line budgets | doc/spec.rst section 10 |

@@ -163,7 +163,7 @@ target's cases. The targets are listed in the following table.
 |---|---|---|---|---|
 | `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first`, `_repeated` | 4 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
 | `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | peak of `HIGH_WATER` of port 1 in each 1 ms, and its fitted slope | the first shows no slope above three standard errors and no peak above 964 words, the second shows the expected gain within 25 % |
-| `long-window` | `long_window_k2`, `_k10`, `_k100`, `_k250`, `_k500`, `_k494` | 5 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+| `long-window` | `long_window_k2`, `_k10`, `_k100`, `_k250`, `_k500`, `_k494` | 3 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
 | `long-hold-loaded` | `long_hold_loaded`, `_short` | 2 | held-queue counters of port 1, departure offsets and windows of the held k = 500 flow | datasheet section 13.4 |
 | `long-hold-mix` | `long_hold_mix` | 1 | held-queue counters of port 0, departure offsets and windows of the held k = 450 flow | datasheet section 13.4 |
 
