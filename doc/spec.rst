@@ -3559,8 +3559,8 @@ egress offset                   with the far card 9.2 ppm fast, no fitted slope 
                                 per ms
 window                          every window error within +/-1,542 bytes
 counters                        ``HELD_FRAMES`` equals the frames of the held flows at the port,
-                                ``HELD_LATE``, ``HOLD_QUEUE_FULL`` and ``STAMP_RANGE_ERRORS`` are zero and
-                                ``HOLD_DELAY`` reads 6,500
+                                ``HELD_LATE``, ``HOLD_QUEUE_FULL``, ``FULL_DISCARDS`` and
+                                ``STAMP_RANGE_ERRORS`` are zero and ``HOLD_DELAY`` reads 6,500
 long_hold_loaded.offset         the held flow's departure offsets lie within 0.1 us, the stamp floor and
                                 the jitter of sender_now (section 6.2)
 long_hold_mix.offset            the k = 450 flow's offsets lie within 0.1 us while the k = 50 flow is idle,
@@ -3593,6 +3593,10 @@ departures spread by 2.7 cycles, which the stamp floor alone can reach. The
 case is therefore expected to stay a listed miss (review finding R5). Both
 ends of the loopback share the card's clock, so the 4.6 ppm oscillator offset,
 which makes the same shortfall with no spread at all, is not part of the run.
+In the window cases at k = 100 and 250, flow 1 is not held and shares port 0,
+so a held frame of flow 0 can also wait for one deferred shared frame
+(section 6.3). That is within the 15.73 us that k = 100 allows and beyond the
+3.43 us of k = 250.
 
 The k = 450 flow of ``long_hold_mix`` cannot meet the window either while the
 k = 50 flow wakes beside it. Port 0 is booked to its full 1 Gb/s, so a k = 450
@@ -3604,7 +3608,9 @@ least 1,371 cycles (10.97 us) late. A window that opens while the k = 50 flow
 is idle and closes on such a frame therefore holds 7,294 frames, 2,652 bytes
 short. The selection rule of section 6.3 bounds the blocking between held
 flows by one maximum frame, and that exceeds the 8.87 us that the window
-allows at k = 450.
+allows at k = 450. The two held flows also lie beyond the stay rule of
+section 6.3 (S = 212.4 us against 200.4 us), so ``FULL_DISCARDS`` is read as
+well, and any frame lost to the buffer fails the bench.
 
 The load of ``long_hold_loaded`` puts 500 and 240 slow heads into one granule
 in every contract period of their ports, which is the release case of

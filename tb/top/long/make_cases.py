@@ -218,11 +218,12 @@ STAMP_RANGE_ERRORS = 0x0808
 def held_registers(port):
     base = 0x0830 + 4 * port
     return [
-        "# HELD_FRAMES, HELD_LATE and HOLD_QUEUE_FULL of the port, STAMP_RANGE_ERRORS",
-        "# and HOLD_DELAY, read once the card is idle",
+        "# HELD_FRAMES, HELD_LATE, HOLD_QUEUE_FULL and FULL_DISCARDS of the port,",
+        "# STAMP_RANGE_ERRORS and HOLD_DELAY, read once the card is idle",
         f"register 0x{base:04X}",
         f"register 0x{base + 1:04X}",
         f"register 0x{base + 2:04X}",
+        f"register 0x{0x0814 + 8 * port:04X}",
         f"register 0x{STAMP_RANGE_ERRORS:04X}",
         f"register 0x{HOLD_DELAY:04X}",
     ]

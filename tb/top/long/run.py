@@ -51,7 +51,7 @@ FRAME_LAYER_ONE = 1542
 HOLD_SPREAD_CYCLES = 12.5
 BLOCKING_CYCLES = 1542
 HOLD_DELAY_RESET = 6500
-HELD_FRAMES, HELD_LATE, HOLD_QUEUE_FULL = 0x0830, 0x0831, 0x0832
+HELD_FRAMES, HELD_LATE, HOLD_QUEUE_FULL, FULL_DISCARDS = 0x0830, 0x0831, 0x0832, 0x0814
 STAMP_RANGE_ERRORS, HOLD_DELAY = 0x0808, 0x0807
 
 # Sender lateness bound at the line pins, the 28.81 us of section 9.4 with
@@ -449,6 +449,7 @@ def window(names, verdicts, directory):
 def registers(record, name, port):
     wanted = {"HELD_FRAMES": HELD_FRAMES + 4 * port, "HELD_LATE": HELD_LATE + 4 * port,
               "HOLD_QUEUE_FULL": HOLD_QUEUE_FULL + 4 * port,
+              "FULL_DISCARDS": FULL_DISCARDS + 8 * port,
               "STAMP_RANGE_ERRORS": STAMP_RANGE_ERRORS, "HOLD_DELAY": HOLD_DELAY}
     values = {}
     for label, address in wanted.items():
@@ -459,7 +460,7 @@ def registers(record, name, port):
 
 
 def counters_item(item, values, frames, delay):
-    expected = {"HELD_FRAMES": frames, "HELD_LATE": 0, "HOLD_QUEUE_FULL": 0,
+    expected = {"HELD_FRAMES": frames, "HELD_LATE": 0, "HOLD_QUEUE_FULL": 0, "FULL_DISCARDS": 0,
                 "STAMP_RANGE_ERRORS": 0, "HOLD_DELAY": delay}
     wrong = [f"{label} {values[label]} (want {value})" for label, value in expected.items()
              if values[label] != value]
