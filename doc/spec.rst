@@ -3573,20 +3573,21 @@ model                           the reference model runs the case to the end
 A flow at a steady offset from its deadlines puts one of two frame counts in
 every window, and a spread of its departures can add a third. The counts for
 1,522-byte frames at the rates of the runs are listed in the following table,
-with the spread of departures that removes one more frame from a window.
+with the spread of departures that removes one more frame from a window or
+adds one.
 
-===== ================= ===================== ======================
-k     Frames per window Steady offset (bytes) Spread for one frame
-                                              fewer
-===== ================= ===================== ======================
-2     32.4251           -656 to +886          1,311 us
-10    162.1255          -196 to +1,346        77.40 us
-100   1,621.2550        -418 to +1,124        15.73 us
-250   4,053.1390        -274 to +1,268        3.43 us
-450   7,295.6475        -1,110 to +432        8.87 us
-494   8,009.0017        -122 to +1,420        21.6 ns (2.7 cycles)
-500   8,106.2781        -548 to +994          3.43 us
-===== ================= ===================== ======================
+===== ================= ===================== =============== ===============
+k     Frames per window Steady offset (bytes) Spread for one  Spread for one
+                                              frame fewer     frame more
+===== ================= ===================== =============== ===============
+2     32.4251           -656 to +886          1,311 us        1,773 us
+10    162.1255          -196 to +1,346        77.40 us        539.40 us
+100   1,621.2550        -418 to +1,124        15.73 us        45.95 us
+250   4,053.1390        -274 to +1,268        3.43 us         21.24 us
+450   7,295.6475        -1,110 to +432        8.87 us         4.83 us
+494   8,009.0017        -122 to +1,420        21.6 ns         12.46 us
+500   8,106.2781        -548 to +994          3.43 us         8.91 us
+===== ================= ===================== =============== ===============
 
 At k = 494 a window holds 8,008 frames, 1,664 bytes short, as soon as the
 departures spread by 2.7 cycles, which the stamp floor alone can reach. The
@@ -3606,9 +3607,11 @@ k = 450 frame is on the wire starts after it, and one that falls due in the
 idle cycles starts at once, so in both cases the next k = 450 frame starts at
 least 1,371 cycles (10.97 us) late. A window that opens while the k = 50 flow
 is idle and closes on such a frame therefore holds 7,294 frames, 2,652 bytes
-short. The selection rule of section 6.3 bounds the blocking between held
-flows by one maximum frame, and that exceeds the 8.87 us that the window
-allows at k = 450. The two held flows also lie beyond the stay rule of
+short. One that opens on a k = 450 frame delayed by more than 600 cycles and
+closes while the k = 50 flow is idle holds 7,297 frames, 1,974 bytes over. The selection rule
+of section 6.3 bounds the blocking between held flows by one maximum frame,
+and that exceeds both the 8.87 us and the 4.83 us that the window allows at
+k = 450. The two held flows also lie beyond the stay rule of
 section 6.3 (S = 212.4 us against 200.4 us), so ``FULL_DISCARDS`` is read as
 well, and any frame lost to the buffer fails the bench.
 

@@ -157,10 +157,13 @@ int main(int argc, char** argv)
                 throw std::runtime_error("no departure of flow " + std::to_string(flow));
             const mapper::WindowError error = mapper::window_error(
                 card.frames(), flow, step, first, std::min<uint64_t>(traffic.end, last + 1));
-            std::printf("model: flow %d, k = %d, %ld frames, window error %+lld to %+lld bytes "
-                        "(%ld positions), departure offset %.2f to %.2f us after D\n",
-                        flow, step, error.deliveries, (long long)error.low,
-                        (long long)error.high, error.windows_from, double(early) / 125.0,
+            std::printf("model: flow %d, k = %d, %ld frames, ", flow, step, error.deliveries);
+            if (error.windows_from == 0)
+                std::printf("no whole window");
+            else
+                std::printf("window error %+lld to %+lld bytes (%ld positions)",
+                            (long long)error.low, (long long)error.high, error.windows_from);
+            std::printf(", departure offset %.2f to %.2f us after D\n", double(early) / 125.0,
                         double(late) / 125.0);
         }
     } catch (const std::exception& error) {

@@ -528,12 +528,14 @@ def hold_mix(names, verdicts, directory):
                                  HOLD_DELAY_RESET) and good
 
             # A frame of the k = 450 flow is alone when no frame of the
-            # k = 50 flow left within one of its frame times before it.
+            # k = 50 flow left within two of its frame times before it. The
+            # delay that one k = 50 frame leaves decays by 171 cycles per
+            # k = 450 frame, which takes up to one k = 50 frame time.
             wakes = sorted(time for time, _, _ in waking)
             alone, beside = [], []
             for time, deadline, _ in frames:
                 index = bisect.bisect_right(wakes, time)
-                near = index > 0 and time - wakes[index - 1] <= waking_period
+                near = index > 0 and time - wakes[index - 1] <= 2 * waking_period
                 (beside if near else alone).append(time - deadline)
             if not alone:
                 raise Failure(f"{name}: no frame of flow {steady_flow} alone on the port")
