@@ -3626,7 +3626,7 @@ The results on the RTL of 9ef0692, which has neither held queues nor the
 release pipeline, are listed in the following table. The window cases at
 k = 2 to 500 and the first three starvation cases are the records of the run
 on 9ef0692, evaluated by the rules above. The other cases ran on the same RTL
-with the bench of 2616177. The model column gives the reference model on the
+with the bench of 419618e. The model column gives the reference model on the
 same traffic.
 
 =============================== =================================== ============================ ========
