@@ -45,7 +45,7 @@ constexpr uint16_t kStrayFills    = 0x0326;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write"};
 
 std::string record_directory;
 
@@ -298,12 +298,6 @@ void Bench::build_stimulus()
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
-        } else if (keyword == "hold") {
-            options.only({});
-            const int flow = options.word(0);
-            if (flow < 0 || flow >= mapper::kFlows)
-                options.fail("hold: flow out of range");
-            held_[size_t(flow)] = true;
         } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
                    keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
                    keyword == "sram_error" || keyword == "drain") {
@@ -352,10 +346,10 @@ void Bench::program_tables()
     }
 }
 
-// Flow-to-port entry with the hold bit of the case's hold lines
-uint32_t Bench::flow_port_entry(int flow, bool enable, int port) const
+// Flow-to-port entry with the hold bit of a flow or route line
+uint32_t Bench::flow_port_entry(bool enable, bool hold, int port) const
 {
-    return uint32_t((enable ? 0x8000 : 0) | (held_[size_t(flow)] ? 0x4 : 0) | port);
+    return uint32_t((enable ? 0x8000 : 0) | (hold ? 0x4 : 0) | port);
 }
 
 // ---------------------------------------------------------------------------
@@ -425,7 +419,7 @@ void Bench::start_configuration()
             const mapper::HostInput host = (*steps)[index];
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, flow_port_entry(host.flow, host.enable, int(host.value)));
+                spi_->write(kFlowPortData, flow_port_entry(host.enable, host.hold, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 (*next)(index + 1);
                 return;
@@ -433,7 +427,7 @@ void Bench::start_configuration()
             if (host.kind == mapper::HostKind::configure) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
                 spi_->write(kFlowPortData,
-                            flow_port_entry(host.flow, host.config.enable, host.config.port));
+                            flow_port_entry(host.config.enable, host.hold, host.config.port));
                 scoreboard_->set_route(host.flow, host.config.enable, host.config.port);
             }
             const int code = host.kind == mapper::HostKind::configure ? 2
@@ -608,7 +602,7 @@ void Bench::start_traffic()
                 config.step = int(host.value);
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, flow_port_entry(host.flow, host.enable, int(host.value)));
+                spi_->write(kFlowPortData, flow_port_entry(host.enable, host.hold, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 return;
             }

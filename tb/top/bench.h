@@ -79,7 +79,7 @@ private:
     void read_peek(Peek& peek) const;
     void core_edge();
     uint64_t cycle_time(uint64_t cycle) const;
-    uint32_t flow_port_entry(int flow, bool enable, int port) const;
+    uint32_t flow_port_entry(bool enable, bool hold, int port) const;
 
     std::string path_;
     mapper::TrafficCase traffic_;
@@ -134,9 +134,6 @@ private:
     uint64_t write_first_ = 0;
     long     line_alarms_ = 0;
     std::vector<uint64_t> alarm_due_;
-
-    // Flows whose flow-to-port entry carries the hold bit
-    std::vector<bool> held_ = std::vector<bool>(1024, false);
 
     // Record file of the long runs
     std::FILE* record_ = nullptr;

@@ -175,7 +175,7 @@ def window(step):
         "# k = 500 goes to port 1 and flow 3 at k = 240 to port 2, so the line is",
         "# fully booked. Flows 1 to 3 switch between idle and 1 Gb/s every",
         f"# {QUIET_MS} ms, so that windows open quiet and close loaded and the reverse.",
-        f"flow 0 port=0 k={step} base=0 size=1024",
+        f"flow 0 port=0 k={step} base=0 size=1024{' hold=1' if step >= HOLD_FROM else ''}",
     ]
     if step < 500:
         lines.append(f"flow 1 port=0 k={500 - step} base=1024 size=2048")
@@ -187,8 +187,6 @@ def window(step):
     if step < 500:
         lines.append("untagged 1 flow=1")
     lines += ["untagged 2 flow=2", "untagged 3 flow=3", ""]
-    if step >= HOLD_FROM:
-        lines += ["# Flow 0 leaves the far port at its playout time.", "hold 0", ""]
 
     spacing = 1542 * 500 / step * 1.00001
     count = int((end - 100) / spacing)
@@ -260,16 +258,15 @@ def hold_loaded(label, periods, delay=None):
     for flow in range(SLOW_FLOWS):
         lines.append(f"flow {flow} port={0 if flow < 500 else 2} k=1 base={base} size=13")
         base += 13
-    lines.append(f"flow {FAST_FLOW} port=1 k=500 base={base} size=512")
+    lines.append(f"flow {FAST_FLOW} port=1 k=500 base={base} size=512 hold=1")
     order = {0: list(range(0, 250)), 1: list(range(250, 500)), 2: list(range(500, 740))}
     lines.append("")
     for port in range(3):
         for flow in order[port]:
             lines.append(f"vlan {port} vid={flow + 1} flow={flow}")
     lines.append(f"untagged 3 flow={FAST_FLOW}")
-    lines += ["", f"hold {FAST_FLOW}"]
     if delay is not None:
-        lines += [f"write 0x{HOLD_DELAY:04X} value={delay}"]
+        lines += ["", f"write 0x{HOLD_DELAY:04X} value={delay}"]
 
     lines += ["", f"# Flow {FAST_FLOW}'s client sends at 1 Gb/s less 10 ppm on ingress port 3.",
               "phy 3 ppm=10"]
@@ -339,17 +336,14 @@ def hold_mix():
         f"# Flow 0 at k = {MIX_STEADY} and flow 1 at k = {MIX_WAKING} share port 0, both held.",
         "# Flow 2 at k = 500 goes to port 1 and flow 3 at k = 240 to port 2,",
         "# switching between idle and 1 Gb/s every 30 ms as in the window cases.",
-        f"flow 0 port=0 k={MIX_STEADY} base=0 size=1024",
-        f"flow 1 port=0 k={MIX_WAKING} base=1024 size=2048",
+        f"flow 0 port=0 k={MIX_STEADY} base=0 size=1024 hold=1",
+        f"flow 1 port=0 k={MIX_WAKING} base=1024 size=2048 hold=1",
         "flow 2 port=1 k=500 base=3072 size=2048",
         "flow 3 port=2 k=240 base=5120 size=2048",
         "untagged 0 flow=0",
         "untagged 1 flow=1",
         "untagged 2 flow=2",
         "untagged 3 flow=3",
-        "",
-        "hold 0",
-        "hold 1",
         "",
     ]
     spacing = 1542 * 500 / MIX_STEADY * 1.00001

@@ -19,10 +19,11 @@ namespace {
 // Admission after the preamble and the frame at one byte per cycle, and the
 // receive path, as make_cases.py assumes
 constexpr double kAdmissionDelay = 48.0;
+constexpr int    kHoldDelay      = 0x0807;
 
 const std::vector<std::string> kBenchKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "hold", "write"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write"};
 
 struct Send {
     double time;
@@ -46,7 +47,7 @@ int main(int argc, char** argv)
         return 2;
     }
     try {
-        const mapper::TrafficCase traffic = mapper::read_traffic(argv[1], kBenchKeywords);
+        mapper::TrafficCase traffic = mapper::read_traffic(argv[1], kBenchKeywords);
 
         // Classifier entries and PHY clocks
         std::map<int, int> untagged;
@@ -59,6 +60,10 @@ int main(int argc, char** argv)
                 tagged[{std::stoi(line.words.at(0)), option(line, "vid", 0)}] = option(line, "flow", 0);
             else if (line.keyword == "phy")
                 ppm[std::stoi(line.words.at(0)) & 3] = std::stod(line.options.at("ppm"));
+            else if (line.keyword == "write" && std::stoi(line.words.at(0), nullptr, 0) == kHoldDelay)
+                traffic.timing.hold_delay = option(line, "value", 0);
+            else if (line.keyword == "write")
+                throw std::runtime_error("a write of " + line.words.at(0) + " is not modelled here");
             else if (line.keyword == "far" || line.keyword == "dscp" || line.keyword == "reset" ||
                      line.keyword == "line_fault" || line.keyword == "sram_error")
                 throw std::runtime_error(line.keyword + " lines are not modelled here");

@@ -38,9 +38,10 @@ REFERENCE_LATENESS_US = 13.5
 # Contract periods of the repeated arrangement, as make_cases.py writes it
 REPEATED_PERIODS = 8
 
-# Egress FIFO need of the datasheet, section 9.2, and the cap bucket rate
+# Egress buffer need without held flows and its size, datasheet section 9.2,
+# and the cap bucket rate
 EGRESS_NEED_WORDS = 964
-EGRESS_FIFO_WORDS = 2048
+EGRESS_BUFFER_WORDS = 4096
 CAP_RATE = 134216385 * 32 / 2 ** 32
 FRAME_WORDS = 191
 FRAME_LAYER_ONE = 1542
@@ -324,7 +325,7 @@ def egress_offset(names, verdicts, directory):
         highest = max(value for _, value in samples)
         end_level = intercept + slope * points[-1][0]
         ppm = slope / (FRAME_WORDS / FRAME_LAYER_ONE * 1000 * CYCLES_PER_US) * 1e6
-        fill = (EGRESS_FIFO_WORDS - end_level) / slope / 1000 if slope > 0 else float("inf")
+        fill = (EGRESS_BUFFER_WORDS - end_level) / slope / 1000 if slope > 0 else float("inf")
         results[name] = (slope, sigma, expected, highest)
         print(f"{name}: far clock {(ratio - 1) * 1e6:.1f} ppm fast, {len(points)} ms of 1 ms "
               f"peaks, slope {slope:+.3f} +/- {sigma:.3f} words/ms ({ppm:+.1f} ppm of 1 Gb/s), "

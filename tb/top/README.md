@@ -65,7 +65,9 @@ FIFO.
 
 A case file in `tests/cases/top_*.txt` uses the model's `flow`, `rate`,
 `route`, `clear` and `run` commands and the commands in the following table.
-Times are core cycles after the configuration has been written.
+Times are core cycles after the configuration has been written. The `hold=1`
+option of a `flow` or `route` line sets the hold bit [2] of the flow's
+`FLOW_PORT_DATA` entry.
 
 | Command | Meaning |
 |---|---|
@@ -86,7 +88,6 @@ Times are core cycles after the configuration has been written.
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
-| `hold F` | every write of flow F's `FLOW_PORT_DATA` entry sets the hold bit [2] |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
 a fast clock. Frames given to one port by several `send` lines are sent in
@@ -173,7 +174,7 @@ library), which takes each `send` line as admissions 8 + L + 48 cycles after
 the frame's first byte. Its lines start with `model` and give the worst
 lateness per port at the line and, for a measured flow, the window error and
 departure offsets, so that the card's figures stand beside the model's for
-the same traffic. The model does not yet hold frames at the far end.
+the same traffic, with the hold bits of the case.
 
 ### 7.1 Port starvation
 
@@ -219,8 +220,8 @@ The peak of each 1 ms is a level at a fixed phase of the arrival pattern,
 and a straight line is fitted to the peaks from the second to the last but
 one millisecond.
 
-The run covers 40 ms, against about 0.58 s for the finding's case to fill the
-16 KiB FIFO, so the time to fill is extrapolated from the fitted slope. The fit
+The run covers 40 ms, against about 1.3 s for the finding's case to fill the
+32 KiB egress buffer, so the time to fill is extrapolated from the fitted slope. The fit
 resolves about 1.5 ppm, so it shows that the spec case gains less than that,
 not the 0.8 ppm margin itself. The far end follows the reference model's
 shaper, so the card's own cap bucket rate is not part of this run.
