@@ -289,6 +289,15 @@ def fit(points):
 
 
 def egress_offset(names, verdicts, directory):
+    """Far card arrivals against the egress MAC's drain.
+
+    The buffer reclaims whole frames, so its level moves in steps of 192
+    words, more than the finding's case gains in 40 ms. A frame's stay, from
+    its end on the line input to its end at the egress MAC, grows at the rate
+    the far end gains. Where the far end is slower, the MAC idles now and
+    then, and its mean departure period exceeds the L + 20 byte times of a
+    frame by the margin.
+    """
     results = {}
     good = True
     for name in names:
@@ -299,50 +308,60 @@ def egress_offset(names, verdicts, directory):
             continue
         near = float(case_option(name, "reference", "ppm", "0"))
         far = float(case_option(name, "far", "ppm", "0"))
-        period = core_period(name)
+        flow = int(case_option(name, "far", "flow", "0"))
+        port = int(case_option(name, "far", "port", "0"))
         ratio = (1 + near * 1e-6) / (1 + far * 1e-6)
-        expected = (CAP_RATE * ratio - 1) * FRAME_WORDS / FRAME_LAYER_ONE * 1000 * CYCLES_PER_US
-        expected = max(expected, 0.0)
+        expected = (CAP_RATE * ratio - 1) * 1e6
 
-        # Peak of each 1 ms, from 1 ms on, in words against ms of core time
-        samples = [(time / period / (1000 * CYCLES_PER_US), value)
-                   for time, _, value in record["sample"]]
-        if not samples:
-            print(f"FAIL {name}: no HIGH_WATER samples")
+        # From 1 ms on: stay in ns against arrival in ms, departures in ps
+        arrivals = [time for time, far_flow, _ in record["far"] if far_flow == flow]
+        departures = [time for time, drop_port, drop_flow, _ in record["drop"]
+                      if drop_flow == flow and drop_port == port]
+        if not arrivals or len(arrivals) != len(departures):
+            print(f"FAIL {name}: {len(arrivals)} frames from the far card and "
+                  f"{len(departures)} at port {port}")
             good = False
             continue
-        origin = samples[0][0]
-        peaks = {}
-        for time, value in samples:
-            block = int(time - origin)
-            peaks[block] = max(peaks.get(block, 0), value)
-        points = [(block + 0.5, value) for block, value in sorted(peaks.items())][1:-1]
-        if len(points) < 10:
-            print(f"FAIL {name}: {len(points)} ms of samples")
+        origin = arrivals[0]
+        stays = [((arrival - origin) / 1e9, (departure - arrival) / 1e3)
+                 for arrival, departure in zip(arrivals, departures)
+                 if arrival - origin >= 1e9]
+        leaving = [(index, departure) for index, departure in enumerate(departures)
+                   if departure - departures[0] >= 1e9]
+        samples = [value for _, _, value in record["sample"]]
+        if len(stays) < 1000 or len(leaving) < 1000 or not samples:
+            print(f"FAIL {name}: {len(stays)} frames after the first 1 ms, "
+                  f"{len(samples)} HIGH_WATER samples")
             good = False
             continue
-        slope, sigma, intercept = fit(points)
-        highest = max(value for _, value in samples)
-        end_level = intercept + slope * points[-1][0]
-        ppm = slope / (FRAME_WORDS / FRAME_LAYER_ONE * 1000 * CYCLES_PER_US) * 1e6
-        fill = (EGRESS_BUFFER_WORDS - end_level) / slope / 1000 if slope > 0 else float("inf")
-        results[name] = (slope, sigma, expected, highest)
-        print(f"{name}: far clock {(ratio - 1) * 1e6:.1f} ppm fast, {len(points)} ms of 1 ms "
-              f"peaks, slope {slope:+.3f} +/- {sigma:.3f} words/ms ({ppm:+.1f} ppm of 1 Gb/s), "
-              f"expected {expected:.3f}, peak {highest} words, "
-              f"full in {'never' if fill == float('inf') else f'{fill:.2f} s'} at this slope")
+        slope, sigma, _ = fit(stays)
+        spacing, spacing_sigma, _ = fit(leaving)
+        drain = FRAME_LAYER_ONE * core_period(name)
+        margin = (spacing / drain - 1) * 1e6
+        margin_sigma = spacing_sigma / drain * 1e6
+        highest = max(samples)
+        gain = max(slope, 0.0) * 1e-6 * FRAME_WORDS / FRAME_LAYER_ONE * 1000 * CYCLES_PER_US
+        fill = (EGRESS_BUFFER_WORDS - highest) / gain / 1000 if gain > 0 else float("inf")
+        results[name] = (slope, sigma, expected, highest, margin, margin_sigma)
+        print(f"{name}: far clock {(ratio - 1) * 1e6:.1f} ppm fast, {len(stays)} frames over "
+              f"{stays[-1][0] - stays[0][0]:.1f} ms, stay growing {slope:+.3f} +/- {sigma:.3f} "
+              f"ns/ms, far end {expected:+.3f} ppm against the drain by its rates, departures "
+              f"{margin:+.3f} +/- {margin_sigma:.3f} ppm slower than the drain, peak {highest} "
+              f"words, full in {'never' if fill == float('inf') else f'{fill:.2f} s'} at the "
+              f"stay's rate")
 
     if set(results) != {"long_egress_offset_spec", "long_egress_offset_finding"}:
         return False
     spec = results["long_egress_offset_spec"]
     finding = results["long_egress_offset_finding"]
-    spec_ok = spec[0] <= 3 * spec[1] and spec[3] <= EGRESS_NEED_WORDS
-    print(f"{'PASS' if spec_ok else 'FAIL'} long_egress_offset_spec: slope "
-          f"{spec[0]:+.3f} words/ms against 3 sigma {3 * spec[1]:.3f}, peak {spec[3]} words "
-          f"against the need of {EGRESS_NEED_WORDS}")
+    spec_ok = spec[0] <= 3 * spec[1] and spec[4] > 3 * spec[5] and spec[3] <= EGRESS_NEED_WORDS
+    print(f"{'PASS' if spec_ok else 'FAIL'} long_egress_offset_spec: stay growing "
+          f"{spec[0]:+.3f} ns/ms against 3 sigma {3 * spec[1]:.3f}, departures "
+          f"{spec[4]:+.3f} ppm slower than the drain against 3 sigma {3 * spec[5]:.3f}, peak "
+          f"{spec[3]} words against the need of {EGRESS_NEED_WORDS}")
     seen = finding[0] > 3 * finding[1] and abs(finding[0] - finding[2]) <= 0.25 * finding[2]
-    print(f"{'PASS' if seen else 'FAIL'} long_egress_offset_finding: gain of "
-          f"{finding[0]:+.3f} words/ms against {finding[2]:.3f} expected within 25 %, "
+    print(f"{'PASS' if seen else 'FAIL'} long_egress_offset_finding: stay growing "
+          f"{finding[0]:+.3f} ns/ms against {finding[2]:.3f} expected within 25 %, "
           f"3 sigma {3 * finding[1]:.3f}")
     return good and spec_ok and seen
 

@@ -163,7 +163,7 @@ target's cases. The targets are listed in the following table.
 | Target | Cases | Processes | Measured | Passes when |
 |---|---|---|---|---|
 | `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first`, `_repeated` | 4 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
-| `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | peak of `HIGH_WATER` of port 1 in each 1 ms, and its fitted slope | the first shows no slope above three standard errors and no peak above 964 words, the second shows the expected gain within 25 % |
+| `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | stay of each far frame in the egress buffer and its fitted slope, mean departure spacing, peak of `HIGH_WATER` of port 1 | the first shows no growth above three standard errors, departures slower than the MAC's drain and no peak above 964 words, the second shows the expected growth within 25 % |
 | `long-window` | `long_window_k2`, `_k10`, `_k100`, `_k250`, `_k500`, `_k494` | 3 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
 | `long-hold-loaded` | `long_hold_loaded`, `_short` | 2 | held-queue counters of port 1, departure offsets and windows of the held k = 500 flow | datasheet section 13.4 |
 | `long-hold-mix` | `long_hold_mix` | 1 | held-queue counters of port 0, departure offsets and windows of the held k = 450 flow | datasheet section 13.4 |
@@ -216,15 +216,22 @@ cap bucket sets the rate, towards port 1. In `spec` the card's reference is
 oscillators. In `finding` they are 100 ppm slow and 100 ppm fast, the case of
 the review finding, which gains 190 ppm of 1 Gb/s, 2.94 words per ms of the
 card's core time. `HIGH_WATER` is read and restarted every 100 us for 40 ms.
-The peak of each 1 ms is a level at a fixed phase of the arrival pattern,
-and a straight line is fitted to the peaks from the second to the last but
-one millisecond.
 
-The run covers 40 ms, against about 1.3 s for the finding's case to fill the
-32 KiB egress buffer, so the time to fill is extrapolated from the fitted slope. The fit
-resolves about 1.5 ppm, so it shows that the spec case gains less than that,
-not the 0.8 ppm margin itself. The far end follows the reference model's
-shaper, so the card's own cap bucket rate is not part of this run.
+The egress buffer reclaims whole frames, so its level moves in steps of 192
+words, more than the finding's case gains in 40 ms. The run therefore pairs
+each frame's end on the line input (`far`) with its end at the egress MAC
+(`drop`) and fits a straight line to this stay from the second millisecond
+on. In `finding` the stay grows at the far end's gain. The far card's
+arrivals are bunched by up to 10 us, so the fit resolves about 11 ppm
+(three standard errors) in 39 ms. In `spec` the mean spacing of the
+departures, fitted over the same time, shows how much slower than the MAC's
+L + 20 byte times per frame the far end sends. A buffer that gained would
+send back to back at exactly that spacing, as `finding` does. The spacing
+resolves about 0.02 ppm, but it rests on the few times the MAC finds the
+buffer empty (four gaps of 8 to 16 ns after the first millisecond on
+e2066a1), so it shows that the far end is slower, not by exactly how much.
+The far end follows the reference model's shaper, so the card's own cap
+bucket rate is not part of this run.
 
 ### 7.3 Delivered rate over 100 ms
 
