@@ -888,13 +888,22 @@ bool Bench::run()
                 done = true;
                 *value = data;
             });
-            loop_until([&]() { return done; }, time_ + 100 * kUs);
+            const uint64_t limit = time_ + 100 * kUs;
+            if (report_.failed()) {
+                while (!done && time_ < limit && !context_->gotFinish())
+                    step();
+            } else {
+                loop_until([&]() { return done; }, limit);
+            }
             if (!done)
                 report_.fail(time_, "register read did not complete");
             return done;
         };
+        // A case that has failed still reads and records its registers, for
+        // the full-length runs, but they no longer judge it.
+        const bool judge = !report_.failed();
         for (const mapper::ExtraLine& line : traffic_.extra) {
-            if (line.keyword != "register" || report_.failed())
+            if (line.keyword != "register")
                 continue;
             const Options options{line, path_};
             const uint16_t address = uint16_t(options.word(0));
@@ -909,7 +918,9 @@ bool Bench::run()
                 std::fprintf(record_, "register %llu %u %u\n", (unsigned long long)(time_ / kPs),
                              unsigned(address), data);
             char text[96];
-            if (compare && (data & mask) != value) {
+            if (!judge) {
+                continue;
+            } else if (compare && (data & mask) != value) {
                 std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",
                               address, data, (unsigned long long)value, (unsigned long long)mask);
                 report_.fail(time_, text);

@@ -83,7 +83,7 @@ option of a `flow` or `route` line sets the hold bit [2] of the flow's
 | `reset at=T domain=core,sram,rx0..rx3,line [length=C]` | soft reset of one domain, which may overlap the resets of others |
 | `sram_error at=T target=data,descriptor bits=1,2` | bit errors in the next stored word of that kind |
 | `drain C` | cycles allowed for the card to empty after the run |
-| `register A [at_least=N]` or `mask=M value=V` | register read at the end of the case, and recorded |
+| `register A [at_least=N]` or `mask=M value=V` | register read at the end of the case, and recorded; a case that has already failed still reads and records it |
 | `loss P [at_least=N] [account=0]` | frames of port P may be lost in its receive FIFO; at the end every frame received on P is held to the count above, and `FIFO_LOST` of P must be at least N (`account=0` leaves out the count, for a port that is reset) |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
