@@ -298,8 +298,6 @@ void Bench::build_stimulus()
         } else if (keyword == "register") {
             options.only({"at_least", "mask", "value"});
             (void)options.word(0);
-            if (!options.has("at_least") && !options.has("value"))
-                options.fail("register: give at_least= or value=");
         } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
                    keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
                    keyword == "sram_error" || keyword == "drain") {
@@ -346,6 +344,12 @@ void Bench::program_tables()
             });
         }
     }
+}
+
+// Flow-to-port entry with the hold bit of a flow or route line
+uint32_t Bench::flow_port_entry(bool enable, bool hold, int port) const
+{
+    return uint32_t((enable ? 0x8000 : 0) | (hold ? 0x4 : 0) | port);
 }
 
 // ---------------------------------------------------------------------------
@@ -415,15 +419,15 @@ void Bench::start_configuration()
             const mapper::HostInput host = (*steps)[index];
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                spi_->write(kFlowPortData, flow_port_entry(host.enable, host.hold, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 (*next)(index + 1);
                 return;
             }
             if (host.kind == mapper::HostKind::configure) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.config.enable ? 0x8000 : 0) |
-                                                    host.config.port));
+                spi_->write(kFlowPortData,
+                            flow_port_entry(host.config.enable, host.hold, host.config.port));
                 scoreboard_->set_route(host.flow, host.config.enable, host.config.port);
             }
             const int code = host.kind == mapper::HostKind::configure ? 2
@@ -598,7 +602,7 @@ void Bench::start_traffic()
                 config.step = int(host.value);
             if (host.kind == mapper::HostKind::route) {
                 spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                spi_->write(kFlowPortData, flow_port_entry(host.enable, host.hold, int(host.value)));
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 return;
             }
@@ -884,13 +888,22 @@ bool Bench::run()
                 done = true;
                 *value = data;
             });
-            loop_until([&]() { return done; }, time_ + 100 * kUs);
+            const uint64_t limit = time_ + 100 * kUs;
+            if (report_.failed()) {
+                while (!done && time_ < limit && !context_->gotFinish())
+                    step();
+            } else {
+                loop_until([&]() { return done; }, limit);
+            }
             if (!done)
                 report_.fail(time_, "register read did not complete");
             return done;
         };
+        // A case that has failed still reads and records its registers, for
+        // the full-length runs, but they no longer judge it.
+        const bool judge = !report_.failed();
         for (const mapper::ExtraLine& line : traffic_.extra) {
-            if (line.keyword != "register" || report_.failed())
+            if (line.keyword != "register")
                 continue;
             const Options options{line, path_};
             const uint16_t address = uint16_t(options.word(0));
@@ -901,8 +914,13 @@ bool Bench::run()
             uint32_t data = 0;
             if (!read_register(address, &data))
                 break;
+            if (record_)
+                std::fprintf(record_, "register %llu %u %u\n", (unsigned long long)(time_ / kPs),
+                             unsigned(address), data);
             char text[96];
-            if (compare && (data & mask) != value) {
+            if (!judge) {
+                continue;
+            } else if (compare && (data & mask) != value) {
                 std::snprintf(text, sizeof(text), "register %04x reads %08x, expected %08llx under %08llx",
                               address, data, (unsigned long long)value, (unsigned long long)mask);
                 report_.fail(time_, text);

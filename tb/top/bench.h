@@ -79,6 +79,7 @@ private:
     void read_peek(Peek& peek) const;
     void core_edge();
     uint64_t cycle_time(uint64_t cycle) const;
+    uint32_t flow_port_entry(bool enable, bool hold, int port) const;
 
     std::string path_;
     mapper::TrafficCase traffic_;

@@ -65,7 +65,9 @@ FIFO.
 
 A case file in `tests/cases/top_*.txt` uses the model's `flow`, `rate`,
 `route`, `clear` and `run` commands and the commands in the following table.
-Times are core cycles after the configuration has been written.
+Times are core cycles after the configuration has been written. The `hold=1`
+option of a `flow` or `route` line sets the hold bit [2] of the flow's
+`FLOW_PORT_DATA` entry.
 
 | Command | Meaning |
 |---|---|
@@ -81,7 +83,7 @@ Times are core cycles after the configuration has been written.
 | `reset at=T domain=core,sram,rx0..rx3,line [length=C]` | soft reset of one domain, which may overlap the resets of others |
 | `sram_error at=T target=data,descriptor bits=1,2` | bit errors in the next stored word of that kind |
 | `drain C` | cycles allowed for the card to empty after the run |
-| `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
+| `register A [at_least=N]` or `mask=M value=V` | register read at the end of the case, and recorded; a case that has already failed still reads and records it |
 | `loss P [at_least=N] [account=0]` | frames of port P may be lost in its receive FIFO; at the end every frame received on P is held to the count above, and `FIFO_LOST` of P must be at least N (`account=0` leaves out the count, for a port that is reset) |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
@@ -125,6 +127,7 @@ following table.
 | `drop` | time the frame's end left the egress port, port, flow, length |
 | `far` | time the far card's frame ended on the line input, flow, length |
 | `sample` | time of the read, register address, value |
+| `register` | the same for a read at the end of the case |
 | `end` | time, `pass` or `fail`, the case line or the first failure |
 
 The full-length runs use these records (section 7).
@@ -151,15 +154,27 @@ files differ from what `long/make_cases.py` writes, runs the target's cases in
 parallel with their records in `BUILD/TARGET` and evaluates the records. It
 prints one line per measured item and ends with `TARGET: PASS` or
 `TARGET: FAIL`. A case that fails on the bench, times out, crashes or leaves
-a record without its `end` line fails the target. `--from DIRECTORY`
-evaluates the records of an earlier run. The targets are listed in the
-following table.
+a record without its `end` line fails the target, and so does a record
+without an expected register read or with a different number of frames of
+the measured flow on the line and at its port. `--from DIRECTORY` evaluates
+the records of an earlier run, and `--only NAMES` runs a subset of the
+target's cases. The targets are listed in the following table.
 
 | Target | Cases | Processes | Measured | Passes when |
 |---|---|---|---|---|
-| `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first` | 3 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
-| `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | peak of `HIGH_WATER` of port 1 in each 1 ms, and its fitted slope | the first shows no slope above three standard errors and no peak above 964 words, the second shows the expected gain within 25 % |
-| `long-window` | `long_window_k2` to `_k500` | 5 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+| `long-port-starvation` | `long_port_starvation_aligned`, `_together`, `_port2_first`, `_repeated` | 4 | lateness of every frame at the line pins, per destination port | no frame is later than 28.81 us, the bound of datasheet section 9.4 |
+| `long-egress-offset` | `long_egress_offset_spec`, `_finding` | 2 | stay of each far frame in the egress buffer and its fitted slope, mean departure spacing, peak of `HIGH_WATER` of port 1 | the first shows no growth above three standard errors, departures slower than the MAC's drain and no peak above 964 words, the second shows the expected growth within 25 % |
+| `long-window` | `long_window_k2`, `_k10`, `_k100`, `_k250`, `_k500`, `_k494` | 3 | layer 1 bytes of flow 0 per 100 ms window at egress port 0 | the error stays within +/-1,542 bytes |
+| `long-hold-loaded` | `long_hold_loaded`, `_short` | 2 | held-queue counters of port 1, departure offsets and windows of the held k = 500 flow | datasheet section 13.4 |
+| `long-hold-mix` | `long_hold_mix` | 1 | held-queue counters of port 0, departure offsets and windows of the held k = 450 flow | datasheet section 13.4 |
+
+Every case except the egress offset pair is also run on the reference
+model's card simulation (`long/model_case.cpp`, built against the model
+library), which takes each `send` line as admissions 8 + L + 48 cycles after
+the frame's first byte. Its lines start with `model` and give the worst
+lateness per port at the line and, for a measured flow, the window error and
+departure offsets, so that the card's figures stand beside the model's for
+the same traffic, with the hold bits of the case.
 
 ### 7.1 Port starvation
 
@@ -169,7 +184,7 @@ k = 500 towards port 1. The k = 500 client sends back to back on ingress
 port 3 from the start, on a PHY clock 10 ppm slow. The slow flows come
 tagged on ingress ports 0 to 2 at 1 Gb/s each, so their first frames, 1.13 MB
 of layer 1 bytes, take 3.0 ms to arrive and cannot be eligible at once by
-arrival alone. The three cases arrange them as follows.
+arrival alone. The four cases arrange them as follows.
 
 * `aligned` puts every slow head's eligible time on one cycle T0. Each slow
   flow first sends a frame whose length (745 to 1,231 bytes) places its
@@ -182,10 +197,14 @@ arrival alone. The three cases arrange them as follows.
   and those of port 2's on ingress port 2, so both sets of heads arrive in the
   same 3.0 ms, and their deadlines spread with their arrivals.
 * `port2_first` sends the flows of port 2 first on every ingress port.
+* `repeated` aligns as `aligned`, with 1,522-byte frames on both slow ports,
+  and sends each later frame of a slow flow so that it arrives before the
+  flow's F. Every head then becomes head with E = F, so all 740 heads fall in
+  one granule with one deadline in each of nine contract periods.
 
-In the last two, each slow flow sends three frames one contract period
-apart. The configuration takes about 55 ms of simulated time and the traffic
-22 to 27 ms.
+In `together` and `port2_first`, each slow flow sends three frames one
+contract period apart. The configuration takes about 55 ms of simulated time
+and the traffic 22 to 27 ms, and 62 ms in `repeated`.
 
 ### 7.2 Egress offset
 
@@ -197,15 +216,22 @@ cap bucket sets the rate, towards port 1. In `spec` the card's reference is
 oscillators. In `finding` they are 100 ppm slow and 100 ppm fast, the case of
 the review finding, which gains 190 ppm of 1 Gb/s, 2.94 words per ms of the
 card's core time. `HIGH_WATER` is read and restarted every 100 us for 40 ms.
-The peak of each 1 ms is a level at a fixed phase of the arrival pattern,
-and a straight line is fitted to the peaks from the second to the last but
-one millisecond.
 
-The run covers 40 ms, against about 0.58 s for the finding's case to fill the
-16 KiB FIFO, so the time to fill is extrapolated from the fitted slope. The fit
-resolves about 1.5 ppm, so it shows that the spec case gains less than that,
-not the 0.8 ppm margin itself. The far end follows the reference model's
-shaper, so the card's own cap bucket rate is not part of this run.
+The egress buffer reclaims whole frames, so its level moves in steps of 192
+words, more than the finding's case gains in 40 ms. The run therefore pairs
+each frame's end on the line input (`far`) with its end at the egress MAC
+(`drop`) and fits a straight line to this stay from the second millisecond
+on. In `finding` the stay grows at the far end's gain. The far card's
+arrivals are bunched by up to 10 us, so the fit resolves about 11 ppm
+(three standard errors) in 39 ms. In `spec` the mean spacing of the
+departures, fitted over the same time, shows how much slower than the MAC's
+L + 20 byte times per frame the far end sends. A buffer that gained would
+send back to back at exactly that spacing, as `finding` does. The spacing
+resolves about 0.02 ppm, but it rests on the few times the MAC finds the
+buffer empty (four gaps of 8 to 16 ns after the first millisecond on
+e2066a1), so it shows that the far end is slower, not by exactly how much.
+The far end follows the reference model's shaper, so the card's own cap
+bucket rate is not part of this run.
 
 ### 7.3 Delivered rate over 100 ms
 
@@ -217,5 +243,27 @@ offered 1 Gb/s in turns of 30 ms on and 30 ms off, which makes windows that
 open quiet and close loaded as well as the reverse, since 100 ms is not a
 multiple of the 60 ms period. The run offers traffic for 250 ms, so every
 window of datasheet section 9.5 that starts in the first 150 ms is counted,
-which includes two that do not overlap. The five rates run in parallel and
-took about 40 minutes at 100 us of simulated time per second.
+which includes two that do not overlap. From k = 50 upwards flow 0 has the
+hold bit, as the host rule of datasheet section 6.3 asks. Windows end no
+later than the flow's last departure, because the client stops a little
+before the run does. The case at k = 494 is a rate at which a window cannot
+hold its contract to within one frame in every phase (datasheet section
+13.4).
+
+### 7.4 Held departures
+
+`long_hold_loaded` loads the sender of a held k = 500 flow (flow 740, egress
+port 1) with the slow flows of `repeated`, one slow port per ingress port, so
+that each slow port's heads fall in one granule in each of 25 contract
+periods while the k = 500 flow runs. The traffic lasts 160 ms. The flow's
+frames must all leave from a held queue, none late, at a steady offset from
+D, and its windows must hold. `long_hold_loaded_short` runs three periods
+with `HOLD_DELAY` set to 0, so every frame that is not early is late, and it
+must show a nonzero `HELD_LATE` and a spread of offsets.
+
+`long_hold_mix` puts a held k = 450 flow (flow 0, paced at its contract) and
+a held k = 50 flow (flow 1) on egress port 0. Flow 1 wakes from idle every
+512,345 cycles with six frames at its contract, which moves its phase against
+flow 0 by about 53 cycles each time. Flows 2 and 3 load the line as in the
+window cases for 250 ms. The frames of flow 0 are split into those with no
+frame of flow 1 sent in the preceding 15,420 cycles and the rest.
