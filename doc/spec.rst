@@ -1508,7 +1508,7 @@ frames exactly. Four maximum frames of an unheld flow at k = 400 fill the
 example, and any idle time on such a port would be lost for good.
 
 Every held head is judged in every cycle. On a free MAC the first preamble
-byte of a held frame leaves the GMII output exactly 9 cycles after its due
+byte of a held frame leaves the GMII output exactly 10 cycles after its due
 time, the cycle in which sender_now, run on from the frame's last word,
 reaches Tp. Rules 1 and 3 are counted with the same delay, so their
 comparisons are exact in byte times.
@@ -2395,12 +2395,12 @@ line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    2
                                                                                230.73
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
-demapper         flow/ooc_line.sh      core_clk      191.4, 183.4, 189.4       165.5         2,468  1,530  2
+demapper         flow/ooc_line.sh      core_clk      187.4                     not run       2,468  1,543  2
 mac_rx           flow/ooc_ports.sh     rx_clk        218.4, 219.2, 204.3       not run       465    229    \-
 rx_fifo          flow/ooc_ports.sh     core_clk      195.7, 194.0, 180.3       not run       348    445    2
 rx_fifo          flow/ooc_ports.sh     rx_clk        195.5, 195.2, 188.5       not run       \-     \-     \-
 ingress          flow/ooc_ports.sh     core_clk      180.1, 177.9, 187.0       not run       4,138  2,994  13
-egress_port      flow/ooc_egress.sh    core_clk      169.2, 171.0, 168.9       142.7, 143.0  3,206  2,499  16
+egress_port      flow/ooc_egress.sh    core_clk      160.2, 165.5, not routed  not run       5,162  2,983  16
 rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
 rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
@@ -2419,11 +2419,12 @@ The mac_rx, rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds
 1 to 3, the ingress unit on 450b29f and the other two on e05b669, and the
 flow_engine figures from flow/ooc_fse.sh on 95c27ae
 (runs/2026-12-21-ooc-receive). The encapsulator figures are those of 71a724f,
-and the demapper and egress port figures those of 4c214c7, whose two units
-are unchanged in 71a724f. flow/ooc_egress.sh runs its three seeds side by
-side and passes when two of them meet the target. Its grade 7 figures are of
-seeds 2 and 3, because the placement of seed 1 did not converge within the
-run's 20 minutes. The RGMII I/O runs of flow/ooc_ports.sh and the runs of
+and the demapper and egress port figures those of 559bd35, the demapper on
+seed 1 only. flow/ooc_egress.sh runs its three seeds side by side and passes
+when two of them meet the target. The egress port misses it on 559bd35, and
+seed 3 was not routed within the run's 20 minutes on a loaded machine. Its
+worst path runs from the registered start of a frame through the pop of a
+queue into the queue's count and the head fetch request. The RGMII I/O runs of flow/ooc_ports.sh and the runs of
 flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
