@@ -109,6 +109,9 @@ Bench::Bench() : random(20261221), top_(new Vvline_top)
     pins.direct_valid = 0;
     pins.direct_line_ok = 0;
     pins.eg_free = 0;
+    pins.gr_take = 0;
+    pins.gr_deadline = 0;
+    pins.now = 0;
     pins.bus_we = 0;
     pins.bus_re = 0;
     pins.line_bus_we = 0;
@@ -216,6 +219,7 @@ void Bench::step()
     if (top_->core_clk && !last_core_clk_) {
         last_core_clk_ = 1;
         core_cycles_ += 1;
+        top_->now = time_of(core_cycles_);
         for (size_t index = 0; index < agents_.size(); ++index)
             agents_[index]();
     } else if (!top_->core_clk) {

@@ -88,6 +88,11 @@ public:
     int64_t     now() const { return now_; }
     uint64_t    core_cycles() const { return core_cycles_; }
 
+    // The core time counter on the encapsulator's now input, 24 bits. It
+    // holds time_of(n) in the cycle after rising edge n.
+    uint32_t time_origin = 0;
+    uint32_t time_of(uint64_t cycle) const { return uint32_t(cycle + time_origin) & 0xFFFFFF; }
+
     // Agents run after every rising core_clk edge, in the order added
     void add_agent(std::function<void()> agent) { agents_.push_back(std::move(agent)); }
 

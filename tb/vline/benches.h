@@ -11,6 +11,7 @@ namespace vline {
 int run_tx_bench(uint64_t seed);
 int run_rx_bench(uint64_t seed);
 int run_demapper_bench(uint64_t seed);
+int run_stamp_bench(uint64_t seed);
 
 }  // namespace vline
 

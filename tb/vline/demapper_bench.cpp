@@ -19,8 +19,12 @@ constexpr int kCrcErrors      = 0x03;
 constexpr int kLengthErrors   = 0x04;
 constexpr int kSequenceErrors = 0x05;
 constexpr int kDisabled       = 0x06;
+constexpr int kHoldDelay      = 0x07;
+constexpr int kStampErrors    = 0x08;
 constexpr int kFull           = 0x14;
 constexpr int kSquelch        = 0x15;
+constexpr int kHeldFrames     = 0x30;
+constexpr int kHoldBit        = 0x4;
 
 // ---------------------------------------------------------------------------
 // Line receiver model on the demapper's input
@@ -35,6 +39,9 @@ public:
         mapper::PayloadWord word;
         bool                line_ok;
         int64_t             time;
+        uint64_t            cycle;
+        int64_t             frame;
+        int                 index;
     };
 
     bool back_to_back = false;
@@ -49,7 +56,9 @@ public:
             word.frame_start = index == 0;
             word.first_header = frame.fho;
             items_.push_back(word);
+            places_.push_back({added_, index});
         }
+        added_ += 1;
     }
     bool idle() const { return items_.empty(); }
 
@@ -65,12 +74,15 @@ public:
         if (items_.empty())
             return;
         const mapper::PayloadWord word = items_.front();
+        const std::pair<int64_t, int> place = places_.front();
         items_.pop_front();
+        places_.pop_front();
         pins.direct_valid = 1;
         pins.direct_word = word.word;
         pins.direct_frame_start = word.frame_start;
         pins.direct_fho = uint16_t(word.first_header);
-        presented.push_back(Presented{word, line_ok, bench_.now()});
+        presented.push_back(Presented{word, line_ok, bench_.now(), bench_.core_cycles(),
+                                      place.first, place.second});
         count_ += 1;
         if (back_to_back)
             wait_ = 0;
@@ -81,6 +93,8 @@ public:
 private:
     Bench&                           bench_;
     std::deque<mapper::PayloadWord>  items_;
+    std::deque<std::pair<int64_t, int>> places_;
+    int64_t                          added_ = 0;
     int                              wait_ = 0;
     uint64_t                         count_ = 0;
 };
@@ -104,7 +118,7 @@ int run_demapper_bench(uint64_t seed)
 
     bench.stop_framer_clock();
     bench.top().direct = 1;
-    bench.top().eg_free = 0xFFFFFFFFFFFFull;
+    bench.top().eg_free = kPlentyFree;
     bench.add_agent([&] { driver.tick(); });
     bench.add_agent([&] { egress.tick(); });
     bench.power_on_reset();
@@ -184,6 +198,47 @@ int run_demapper_bench(uint64_t seed)
                                                  wanted));
         }
         check.expect(bench.read(8, kPortIndex) == 50, "FLOW_PORT_INDEX not advanced by reads");
+        check.expect(!bench.bus_error, "a register access was not acknowledged");
+    }
+
+    // -----------------------------------------------------------------------
+    // Hold delay and the egress hold counters through the register bus
+    // -----------------------------------------------------------------------
+    {
+        Case check(report, "dm.hold_registers", "interface 10");
+        const uint32_t reset_value = bench.read(8, kHoldDelay);
+        check.expect(reset_value == 6500, format("HOLD_DELAY reads %u after reset", reset_value));
+        const uint32_t writes[] = {0, 65535, 0xFFFF0000u | 1234, 6500};
+        for (uint32_t value : writes) {
+            bench.write(8, kHoldDelay, value);
+            const uint32_t read = bench.read(8, kHoldDelay);
+            check.expect(read == (value & 0xFFFF),
+                         format("HOLD_DELAY reads %08x after writing %08x", read, value));
+        }
+        check.expect(bench.read(8, kStampErrors) == 0, "STAMP_RANGE_ERRORS not zero after reset");
+
+        // Each port's three counters carry their own pattern.
+        Vvline_top& pins = bench.top();
+        for (int port = 0; port < 4; ++port) {
+            pins.eg_held_frames[port] = 0x10000001u + 0x00100000u * uint32_t(port);
+            pins.eg_held_late[port] = 0x20000002u + 0x00010000u * uint32_t(port);
+            pins.eg_hold_queue_full[port] = 0x30000003u + 0x00001000u * uint32_t(port);
+        }
+        for (int port = 0; port < 4; ++port)
+            for (int counter = 0; counter < 3; ++counter) {
+                const uint32_t wanted = counter == 0 ? pins.eg_held_frames[port]
+                                      : counter == 1 ? pins.eg_held_late[port]
+                                                     : pins.eg_hold_queue_full[port];
+                const uint32_t read = bench.read(8, kHeldFrames + 4 * port + counter);
+                check.expect(read == wanted, format("register %02x reads %08x, port %d drives %08x",
+                                                    kHeldFrames + 4 * port + counter, read, port,
+                                                    wanted));
+            }
+        for (int port = 0; port < 4; ++port) {
+            pins.eg_held_frames[port] = 0;
+            pins.eg_held_late[port] = 0;
+            pins.eg_hold_queue_full[port] = 0;
+        }
         check.expect(!bench.bus_error, "a register access was not acknowledged");
     }
 
@@ -309,12 +364,12 @@ int run_demapper_bench(uint64_t seed)
         own_traffic(6);
         plant(48, 5);
         plant(49, -2);
-        plant(50, 0x8000);
+        plant(50, 0x800);
         plant(51, 1);
 
-        // A flow that reaches 65,535 continues at 0 without an error
+        // A flow that reaches 4,095 continues at 0 without an error
         own_traffic(3);
-        factory.set_sequence(52, 0xFFFF);
+        factory.set_sequence(52, kSequenceMask);
         for (int index = 0; index < 3; ++index)
             queue.push(factory.make(52, 64 + int(random() % 100), false));
         own_traffic(6);
@@ -325,7 +380,7 @@ int run_demapper_bench(uint64_t seed)
                      format("SEQUENCE_ERRORS counted %u for 5 planted breaks",
                             bench.read(8, kSequenceErrors) - before));
         check.note("a gap, a repeat, a jump by half the range, a skip of one, a jump to "
-                   "65,535 and its wrap");
+                   "4,095 and its wrap");
     }
 
     // -----------------------------------------------------------------------
@@ -352,17 +407,17 @@ int run_demapper_bench(uint64_t seed)
         delivered_before = egress.delivered.size();
 
         // Port 1 has room for 20 words, port 2 for none
-        const uint64_t free_words[4] = {0xFFF, 20, 0, 0xFFF};
+        const uint64_t free_words[4] = {0x1FFF, 20, 0, 0x1FFF};
         uint64_t free_bus = 0;
         for (int port = 0; port < 4; ++port)
-            free_bus |= free_words[port] << (12 * port);
+            free_bus |= free_words[port] << (13 * port);
         bench.top().eg_free = free_bus;
         uint32_t full_before[4];
         for (int port = 0; port < 4; ++port)
             full_before[port] = bench.read(8, kFull + 8 * port);
 
         std::vector<uint32_t> serials;
-        const int lengths[] = {160, 161, 153, 168, 128, 129, 64, 1522, 152, 159};
+        const int lengths[] = {160, 161, 153, 168, 128, 129, 64, 1522, 152, 159, 120, 113, 121};
         for (int round = 0; round < 3; ++round)
             for (int length : lengths)
                 for (int port = 0; port < 4; ++port) {
@@ -384,8 +439,8 @@ int run_demapper_bench(uint64_t seed)
             const SentFrame& frame = factory.frame(serial);
             const int port = frame.flow % 4;
             const int words = (frame.length + 7) / 8;
-            // the demapper keeps four words of margin for the lag of eg_free
-            const bool fits = uint64_t(words) + 4 <= free_words[port];
+            // the demapper keeps five words for the descriptor and the lag of eg_free
+            const bool fits = uint64_t(words) + 5 <= free_words[port];
             discards[port] += !fits;
             const int count = seen.count(serial) ? seen[serial] : 0;
             check.expect(count == (fits ? 1 : 0),
@@ -398,9 +453,9 @@ int run_demapper_bench(uint64_t seed)
                          format("FULL_DISCARDS of port %d counted %u, %d frames did not fit", port,
                                 counted, discards[port]));
         }
-        bench.top().eg_free = 0xFFFFFFFFFFFFull;
+        bench.top().eg_free = kPlentyFree;
         delivered_before = egress.delivered.size();
-        check.note("a frame of ceil(L/8) words fits in as many free words");
+        check.note("a frame of ceil(L/8) words needs five more free words");
     }
 
     // -----------------------------------------------------------------------
@@ -502,6 +557,171 @@ int run_demapper_bench(uint64_t seed)
         arrived.note(format("%d frames arrived while squelched", total));
         cut.close();
         arrived.close();
+    }
+
+    // -----------------------------------------------------------------------
+    // Hold bit, barrier, stamp range, playout time and sender time
+    // -----------------------------------------------------------------------
+    {
+        Case fields(report, "dm.hold_sideband", "datasheet 6.2 and 12.9, interface 10");
+        Case playout(report, "dm.playout_time", "datasheet 6.2");
+        Case sender(report, "dm.sender_now", "datasheet 6.2");
+        flush();
+        run_model();
+        expected.clear();
+        delivered_before = egress.delivered.size();
+        const size_t delivered_from = delivered_before;
+        const size_t presented_from = driver.presented.size();
+
+        // Flows 60 to 63 held, 64 to 67 not, none of them seen since reset
+        std::vector<bool> hold(1024, false);
+        std::vector<bool> clear_before(1024, true);
+        auto set_entry = [&](int flow, bool held) {
+            hold[size_t(flow)] = held;
+            bench.write(8, kPortIndex, uint32_t(flow));
+            bench.write(8, kPortData, 0x8000u | (held ? uint32_t(kHoldBit) : 0u) | uint32_t(flow % 4));
+            egress.routes[size_t(flow)] = Route{true, flow % 4};
+            model.set_route(flow, true, flow % 4);
+        };
+        for (int flow = 60; flow < 68; ++flow)
+            set_entry(flow, flow < 64);
+        bench.write(8, kPortIndex, 61);
+        const uint32_t entry = bench.read(8, kPortData);
+        fields.expect(entry == (0x8000u | kHoldBit | 1u),
+                      format("FLOW_PORT_DATA of flow 61 reads %08x", entry));
+
+        std::vector<uint64_t> sender_times;
+        std::vector<uint64_t> sender_cycles;
+        bool sampling = true;
+        bench.add_agent([&] {
+            if (!sampling)
+                return;
+            sender_times.push_back(bench.top().sender_now);
+            sender_cycles.push_back(bench.core_cycles());
+        });
+
+        struct Want {
+            bool     hold;
+            bool     barrier;
+            uint32_t delay;
+        };
+        std::map<uint32_t, Want> wanted;
+        int held_outside = 0;
+        const uint32_t stamp_errors_before = bench.read(8, kStampErrors);
+        auto segment = [&](int frames, uint32_t delay) {
+            bench.write(8, kHoldDelay, delay);
+            for (int index = 0; index < frames; ++index) {
+                const int flow = 60 + int(random() % 8);
+                const int pick = int(random() % 12);
+                const int stamp = pick == 0 ? kStampOutside
+                                : pick == 1 ? 0x1FFF
+                                : pick == 2 ? 0x2001
+                                : pick == 3 ? 0x3FFF
+                                            : int(random() % 16383) - 8191;
+                SentFrame& frame = factory.make(flow, random_length(random), false, Fault::none,
+                                                stamp);
+                const bool held = hold[size_t(flow)];
+                wanted[frame.serial] = Want{held, held && clear_before[size_t(flow)], delay};
+                clear_before[size_t(flow)] = !held;
+                held_outside += held && (stamp & 0x3FFF) == kStampOutside;
+                queue.push(frame);
+                if (random() % 4 == 0)
+                    queue.push_idle(1 + int(random() % 3));
+            }
+            flush();
+        };
+        segment(80, 6500);
+        set_entry(60, false);
+        set_entry(64, true);
+        segment(80, 0);
+        set_entry(60, true);
+        set_entry(65, true);
+        segment(80, 65535);
+        bench.write(8, kHoldDelay, 6500);
+        sampling = false;
+        compare(fields);
+
+        int64_t origin = -1;
+        int checked = 0;
+        int barriers = 0;
+        for (size_t index = delivered_from; index < egress.delivered.size(); ++index) {
+            const Delivered& frame = egress.delivered[index];
+            if (!frame.matches || !wanted.count(uint32_t(frame.serial)))
+                continue;
+            const SentFrame& sent = factory.frame(uint32_t(frame.serial));
+            const Want& want = wanted.at(uint32_t(frame.serial));
+            const bool stamp_ok = sent.stamp != kStampOutside;
+            fields.expect(frame.flow == sent.flow && frame.hold == want.hold &&
+                              frame.barrier == want.barrier && frame.stamp_ok == stamp_ok,
+                          format("frame %lld of flow %d: eg_flow %d, eg_hold %d, eg_barrier %d, "
+                                 "eg_stamp_ok %d, expected %d, %d, %d", (long long)frame.serial,
+                                 sent.flow, frame.flow, frame.hold, frame.barrier, frame.stamp_ok,
+                                 want.hold, want.barrier, stamp_ok));
+            barriers += want.barrier;
+            if (!stamp_ok)
+                continue;
+            const uint32_t base = (uint32_t(4 * stamp_value(sent.stamp)) + want.delay +
+                                   received_time(sent.header_frame, sent.header_word)) & kTimeMask;
+            const uint32_t residual = (frame.playout - base) & kTimeMask;
+            if (origin < 0)
+                origin = residual;
+            checked += 1;
+            playout.expect(residual == uint32_t(origin),
+                           format("frame %lld (line frame %lld, word %d, stamp %d, H %u): eg_playout "
+                                  "%u, expected %u", (long long)frame.serial,
+                                  (long long)sent.header_frame, sent.header_word,
+                                  stamp_value(sent.stamp), want.delay, frame.playout,
+                                  (base + uint32_t(origin)) & kTimeMask));
+        }
+        const uint32_t stamp_errors = bench.read(8, kStampErrors) - stamp_errors_before;
+        fields.expect(stamp_errors == uint32_t(held_outside),
+                      format("STAMP_RANGE_ERRORS counted %u, %d held frames with the code",
+                             stamp_errors, held_outside));
+        fields.expect(barriers >= 6, format("only %d barriers", barriers));
+        fields.note(format("%zu frames, %d barriers, %d held with the out-of-range code",
+                           wanted.size(), barriers, held_outside));
+        playout.expect(checked > 150, format("only %d playout times checked", checked));
+        playout.note(format("%d frames, H of 6,500, 0 and 65,535", checked));
+
+        // sender_now is loaded with Tr of each word a fixed number of cycles
+        // after the word is taken and counts up by one in between.
+        int best_latency = -1;
+        size_t best_errors = ~size_t(0);
+        uint32_t best_offset = 0;
+        for (int latency = 0; latency <= 6; ++latency) {
+            size_t word = presented_from;
+            size_t errors = 0;
+            int64_t offset = -1;
+            for (size_t sample = 0; sample < sender_cycles.size(); ++sample) {
+                const uint64_t cycle = sender_cycles[sample];
+                while (word + 1 < driver.presented.size() &&
+                       driver.presented[word + 1].cycle + uint64_t(latency) <= cycle)
+                    word += 1;
+                const auto& last = driver.presented[word];
+                if (last.cycle + uint64_t(latency) > cycle)
+                    continue;
+                const uint32_t value =
+                    (uint32_t(sender_times[sample]) - received_time(last.frame, last.index) -
+                     uint32_t(cycle - last.cycle)) & kTimeMask;
+                if (offset < 0)
+                    offset = value;
+                errors += value != uint32_t(offset);
+            }
+            if (errors < best_errors) {
+                best_errors = errors;
+                best_latency = latency;
+                best_offset = uint32_t(offset);
+            }
+        }
+        sender.expect(best_errors == 0,
+                      format("sender_now off its rule in %zu of %zu cycles at the best load delay "
+                             "of %d cycles", best_errors, sender_cycles.size(), best_latency));
+        sender.note(format("%zu cycles, loaded %d cycles after the word, offset %u",
+                           sender_cycles.size(), best_latency, best_offset));
+        delivered_before = egress.delivered.size();
+        fields.close();
+        playout.close();
+        sender.close();
     }
 
     {

@@ -12,7 +12,7 @@ int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
     if (argc < 2) {
-        std::fprintf(stderr, "usage: %s tx|rx|demapper [seed]\n", argv[0]);
+        std::fprintf(stderr, "usage: %s tx|rx|demapper|stamp [seed]\n", argv[0]);
         return 2;
     }
     const std::string bench = argv[1];
@@ -23,6 +23,8 @@ int main(int argc, char** argv)
         return vline::run_rx_bench(seed);
     if (bench == "demapper")
         return vline::run_demapper_bench(seed);
+    if (bench == "stamp")
+        return vline::run_stamp_bench(seed);
     std::fprintf(stderr, "unknown bench %s\n", bench.c_str());
     return 2;
 }

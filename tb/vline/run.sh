@@ -47,7 +47,7 @@ echo "build: $(( $(date +%s) - start )) s, RTL from $rtl"
 # Benches, each under a time limit
 # ---------------------------------------------------------------------------
 status=0
-for bench in tx rx demapper; do
+for bench in tx rx demapper stamp; do
     timeout 60 "$out/obj/vline_bench" "$bench" > "$out/$bench.txt" 2>&1
     code=$?
     cat "$out/$bench.txt"

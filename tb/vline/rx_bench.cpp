@@ -233,7 +233,7 @@ int run_rx_bench(uint64_t seed)
         model.set_route(flow, enable, flow % 4);
         bench.write(8, 0x01, (enable ? 0x8000u : 0u) | uint32_t(flow % 4));
     }
-    bench.top().eg_free = 0xFFFFFFFFFFFFull;
+    bench.top().eg_free = kPlentyFree;
     const bool started = bench.wait_for(in_frame_now, 60000);
 
     // -----------------------------------------------------------------------

@@ -40,6 +40,12 @@ void Egress::tick()
             open_[port] = true;
             length_[port] = pins.eg_length;
             errored_[port] = pins.eg_errored;
+            sideband_[port].flow = pins.eg_flow;
+            sideband_[port].hold = pins.eg_hold != 0;
+            sideband_[port].barrier = pins.eg_barrier != 0;
+            sideband_[port].stamp_ok = pins.eg_stamp_ok != 0;
+            sideband_[port].playout = pins.eg_playout;
+            sideband_[port].cycle = bench_.core_cycles();
             start_time_[port] = now;
             words_[port].clear();
             starts_.push_back(now);
@@ -49,7 +55,7 @@ void Egress::tick()
         }
         words_[port].push_back(pins.eg_data);
         if (pins.eg_last) {
-            Delivered frame;
+            Delivered frame = sideband_[port];
             frame.port = port;
             frame.length = length_[port];
             frame.errored = errored_[port];

@@ -28,6 +28,14 @@ struct Delivered {
     int64_t               last_time  = 0;
     int64_t               serial  = -1;
     bool                  matches = false;
+
+    // Sideband of eg_first and the core cycle it was seen in
+    int                   flow     = 0;
+    bool                  hold     = false;
+    bool                  barrier  = false;
+    bool                  stamp_ok = false;
+    uint32_t              playout  = 0;
+    uint64_t              cycle    = 0;
 };
 
 struct Abort {
@@ -64,6 +72,7 @@ private:
     bool          open_[4] = {false, false, false, false};
     int           length_[4] = {0, 0, 0, 0};
     bool          errored_[4] = {false, false, false, false};
+    Delivered     sideband_[4];
     int64_t       start_time_[4] = {0, 0, 0, 0};
     std::vector<uint64_t> words_[4];
     std::vector<int64_t>  starts_;

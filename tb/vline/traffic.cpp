@@ -8,7 +8,39 @@ namespace vline {
 // ---------------------------------------------------------------------------
 // Frames
 // ---------------------------------------------------------------------------
-SentFrame& FrameFactory::make(int flow, int length, bool errored, Fault fault)
+uint64_t header_word(int flow, int length, int sequence, bool errored, int stamp)
+{
+    uint64_t word = 0;
+    word |= uint64_t(flow & 0x3FF) << 16;
+    word |= uint64_t(length & 0x7FF) << 26;
+    word |= uint64_t(sequence & kSequenceMask) << 37;
+    word |= uint64_t(errored ? 1 : 0) << 49;
+    word |= uint64_t(stamp & 0x3FFF) << 50;
+    return word | mapper::header_crc(word);
+}
+
+// The difference is read as a signed 24-bit value, and floor division by 4
+// rounds negative values down.
+int stamp_code(uint32_t deadline, uint32_t departure)
+{
+    int32_t difference = int32_t((deadline - departure) << 8) >> 8;
+    if (difference < -kStampLimit || difference > kStampLimit)
+        return kStampOutside;
+    const int quarter = difference >= 0 ? difference / 4 : -((-difference + 3) / 4);
+    return quarter & 0x3FFF;
+}
+
+int stamp_value(int code)
+{
+    return (code & 0x2000) ? (code & 0x3FFF) - 0x4000 : code & 0x3FFF;
+}
+
+uint32_t received_time(int64_t frame, int word)
+{
+    return uint32_t(1000 * frame + mapper::kOverheadWords + 64 * word / 20) & kTimeMask;
+}
+
+SentFrame& FrameFactory::make(int flow, int length, bool errored, Fault fault, int stamp)
 {
     frames_.emplace_back();
     SentFrame& frame = frames_.back();
@@ -18,7 +50,8 @@ SentFrame& FrameFactory::make(int flow, int length, bool errored, Fault fault)
     frame.errored = errored;
     frame.fault = fault;
     frame.sequence = sequence_[size_t(flow)];
-    sequence_[size_t(flow)] = (frame.sequence + 1) & 0xFFFF;
+    frame.stamp = stamp & 0x3FFF;
+    sequence_[size_t(flow)] = (frame.sequence + 1) & kSequenceMask;
 
     frame.bytes.resize(size_t(length));
     for (auto& byte : frame.bytes)
@@ -27,18 +60,14 @@ SentFrame& FrameFactory::make(int flow, int length, bool errored, Fault fault)
         frame.bytes[size_t(index)] = uint8_t(frame.serial >> (8 * index));
     frame.words = mapper::pack_words(frame.bytes);
 
-    mapper::Header header;
-    header.flow = flow;
-    header.length = length;
-    header.sequence = frame.sequence;
-    header.errored = errored;
+    int field = length;
     switch (fault) {
-    case Fault::length_low:  header.length = 63;   break;
-    case Fault::length_high: header.length = 1523; break;
-    case Fault::length_zero: header.length = 0;    break;
+    case Fault::length_low:  field = 63;   break;
+    case Fault::length_high: field = 1523; break;
+    case Fault::length_zero: field = 0;    break;
     default: break;
     }
-    frame.header = mapper::make_header(header);
+    frame.header = header_word(flow, field, frame.sequence, errored, frame.stamp);
     if (fault == Fault::crc)
         frame.header ^= 1u << (random_() % 16);
     return frame;
@@ -108,9 +137,12 @@ PayloadFrame PayloadQueue::take(int64_t frame_index)
         payload.boundary[position] = entry.boundary;
         if (entry.boundary && payload.fho < 0)
             payload.fho = position;
-        if (entry.first >= 0)
-            factory_.frame(uint32_t(entry.first)).first_line_word =
-                base + mapper::payload_start_word(position);
+        if (entry.first >= 0) {
+            SentFrame& frame = factory_.frame(uint32_t(entry.first));
+            frame.first_line_word = base + mapper::payload_start_word(position);
+            frame.header_frame = frame_index;
+            frame.header_word = position;
+        }
         if (entry.last >= 0)
             factory_.frame(uint32_t(entry.last)).last_line_word =
                 base + mapper::kOverheadWords + (64 * position + 63) / 20;

@@ -27,24 +27,54 @@ struct SentFrame {
     int                  length   = 0;
     int                  sequence = 0;
     bool                 errored  = false;
+    int                  stamp    = 0;
     Fault                fault    = Fault::none;
     uint64_t             header   = 0;
     std::vector<uint8_t> bytes;
     std::vector<uint64_t> words;
 
-    // Source line word of the first header bit and of the last data bit
+    // Deadline D granted with the frame, low 24 bits
+    uint32_t deadline = 0;
+
+    // Source line word of the first header bit and of the last data bit,
+    // and the line frame and payload word of the header
     int64_t first_line_word = -1;
     int64_t last_line_word  = -1;
+    int64_t header_frame    = -1;
+    int     header_word     = -1;
 };
+
+// ---------------------------------------------------------------------------
+// Header word and stamp
+// ---------------------------------------------------------------------------
+constexpr int      kSequenceMask = 0xFFF;
+constexpr int      kStampLimit   = 32764;
+constexpr int      kStampOutside = 0x2000;
+constexpr uint32_t kTimeMask     = (1u << 18) - 1;
+
+// eg_free of four ports with every 13-bit field at its maximum
+constexpr uint64_t kPlentyFree   = (uint64_t(1) << 52) - 1;
+
+// Header of the datasheet layout, CRC-16 over bits 63 to 16
+uint64_t header_word(int flow, int length, int sequence, bool errored, int stamp);
+
+// Stamp code from D and Ts, both taken as their low 24 bits
+int stamp_code(uint32_t deadline, uint32_t departure);
+
+// Signed value of a 14-bit stamp code
+int stamp_value(int code);
+
+// Received line time of payload word w in line frame n, modulo 2^18
+uint32_t received_time(int64_t frame, int word);
 
 // Frame bytes: the serial in bytes 0 to 3, the rest random
 class FrameFactory {
 public:
     explicit FrameFactory(uint64_t seed) : random_(seed), sequence_(1024, 0) {}
 
-    SentFrame& make(int flow, int length, bool errored, Fault fault = Fault::none);
+    SentFrame& make(int flow, int length, bool errored, Fault fault = Fault::none, int stamp = 0);
     // Next sequence number of a flow, to plant gaps and repeats
-    void set_sequence(int flow, int value) { sequence_[size_t(flow)] = value & 0xFFFF; }
+    void set_sequence(int flow, int value) { sequence_[size_t(flow)] = value & kSequenceMask; }
     int  sequence(int flow) const { return sequence_[size_t(flow)]; }
 
     SentFrame&       frame(uint32_t serial) { return frames_[serial]; }

@@ -24,6 +24,9 @@ public:
     size_t pending() const { return pending_.size(); }
     double valid_chance = 0.9;
 
+    // Deadline granted with a frame, given the core time of the grant
+    std::function<uint32_t(const SentFrame&, uint32_t)> deadline_of;
+
     // Core cycle of the edge that took the last word of each frame
     std::map<uint32_t, uint64_t> completed;
 
@@ -36,14 +39,27 @@ public:
             if (word_ == frame.words.size()) {
                 completed[frame.serial] = bench_.core_cycles();
                 pending_.pop_front();
+                granted_ -= 1;
                 word_ = 0;
             }
             valid_ = false;
         }
         ready_before_ = pins.fw_ready != 0;
 
+        // Grants in frame order, up to two frames ahead of the words, each
+        // carrying the frame's deadline to the encapsulator's FIFO
+        pins.gr_take = 0;
+        if (granted_ < pending_.size() && granted_ < 3 && bench_.random() % 4 == 0) {
+            SentFrame& frame = factory_.frame(pending_[granted_]);
+            const uint32_t now = bench_.time_of(bench_.core_cycles());
+            frame.deadline = (deadline_of ? deadline_of(frame, now) : now) & 0xFFFFFF;
+            pins.gr_take = 1;
+            pins.gr_deadline = frame.deadline;
+            granted_ += 1;
+        }
+
         // Valid is held until the word is taken
-        if (!valid_ && !pending_.empty())
+        if (!valid_ && granted_ > 0 && !pending_.empty())
             valid_ = std::uniform_real_distribution<double>(0, 1)(bench_.random) < valid_chance;
         pins.fw_valid = valid_;
         if (!valid_)
@@ -71,9 +87,27 @@ private:
     FrameFactory&         factory_;
     std::deque<uint32_t>  pending_;
     size_t                word_ = 0;
+    size_t                granted_ = 0;
     bool                  valid_ = false;
     bool                  ready_before_ = false;
 };
+
+// Deadlines spread over the stamp range and beyond it, a third of them
+// within 200 cycles of the grant to exercise the rounding near zero
+uint32_t random_deadline(std::mt19937_64& random, uint32_t now)
+{
+    const int pick = int(random() % 9);
+    int offset = 0;
+    if (pick < 3)
+        offset = int(random() % 401) - 200;
+    else if (pick < 7)
+        offset = int(random() % 65001) - 30000;
+    else if (pick == 7)
+        offset = int(random() % 20) + 32700 + int(random() % 200);
+    else
+        offset = -int(random() % 20) - 32700 - int(random() % 200);
+    return (now + uint32_t(offset)) & 0xFFFFFF;
+}
 
 // ---------------------------------------------------------------------------
 // Payload words taken by the line transmitter
@@ -92,11 +126,17 @@ public:
     std::vector<uint64_t> starts;
     std::vector<std::pair<uint64_t, int>> rdi_sent;
 
+    // Core cycle after the take of each frame's header, by frame serial
+    std::map<uint32_t, uint64_t> header_cycle;
+
     void tick()
     {
         Vvline_top& pins = bench_.top();
-        if (ready_)
+        if (ready_) {
+            if (!taken.empty() && taken.back().boundary && taken.back().word != 0 && !boundary_)
+                header_cycle[uint32_t(word_)] = taken.back().cycle;
             taken.push_back(Taken{word_, boundary_, bench_.core_cycles()});
+        }
         ready_ = pins.pw_ready != 0;
         word_ = pins.pw_word;
         boundary_ = pins.pw_boundary != 0;
@@ -136,8 +176,10 @@ int run_tx_bench(uint64_t seed)
     Bench bench;
     bench.random.seed(seed);
     FrameFactory factory(seed + 1);
-    mapper::Encapsulator model;
     bench.stop_framer_clock();
+
+    // The core time passes its 24-bit wrap half-way through the traffic.
+    bench.time_origin = 0x1000000 - 150000;
     bench.power_on_reset();
 
     // -----------------------------------------------------------------------
@@ -175,6 +217,9 @@ int run_tx_bench(uint64_t seed)
     bench.wait_for([&] { return !bench.top().enc_clearing; }, 5000);
 
     FrameWordDriver driver(bench, factory);
+    driver.deadline_of = [&](const SentFrame&, uint32_t now) {
+        return random_deadline(bench.random, now);
+    };
     PayloadMonitor monitor(bench);
     bench.add_agent([&] { driver.tick(); });
     bench.add_agent([&] { monitor.tick(); });
@@ -235,7 +280,7 @@ int run_tx_bench(uint64_t seed)
     bench.capture_tx(false);
 
     // -----------------------------------------------------------------------
-    // Expected payload stream from the model encapsulator
+    // Expected payload stream
     // -----------------------------------------------------------------------
     std::vector<Role> roles(monitor.taken.size(), Role::unknown);
     {
@@ -244,6 +289,8 @@ int run_tx_bench(uint64_t seed)
         Case idles(report, "tx.idle_words", "datasheet 4.9, 12.7");
         Case complete(report, "tx.complete_before_start", "datasheet 4.9");
         Case starts(report, "tx.enc_start", "datasheet 12.6");
+        Case stamps(report, "tx.stamp", "datasheet 5.3, 4.9");
+        int stamp_counts[3] = {0, 0, 0};
 
         size_t position = 0;
         size_t frame_index = 0;
@@ -277,15 +324,25 @@ int run_tx_bench(uint64_t seed)
                 continue;
             }
 
-            // Header
-            mapper::Header header = model.next_header(frame.flow, frame.length, frame.errored);
-            const uint64_t expected = mapper::make_header(header);
+            // Header, its stamp from D and the cycle after the take
+            const uint32_t departure = bench.time_of(word.cycle);
+            const int stamp = stamp_code(frame.deadline, departure);
+            const uint64_t expected =
+                header_word(frame.flow, frame.length, frame.sequence, frame.errored, stamp);
+            const uint64_t no_stamp = ~(uint64_t(0x3FFF) << 50) & ~uint64_t(0xFFFF);
             roles[position] = Role::header;
-            headers.expect(word.word == expected,
+            headers.expect((word.word & no_stamp) == (expected & no_stamp),
                            format("frame %zu (flow %d, L = %d, seq %d, errored %d): header "
-                                  "%016llx, model %016llx", frame_index, frame.flow, frame.length,
-                                  header.sequence, frame.errored, (unsigned long long)word.word,
-                                  (unsigned long long)expected));
+                                  "%016llx, expected %016llx", frame_index, frame.flow,
+                                  frame.length, frame.sequence, frame.errored,
+                                  (unsigned long long)word.word, (unsigned long long)expected));
+            stamps.expect(word.word == expected,
+                          format("frame %zu: stamp %04llx, expected %04x for D - Ts = %d (D %06x, "
+                                 "Ts %06x)", frame_index,
+                                 (unsigned long long)(word.word >> 50), stamp,
+                                 int32_t((frame.deadline - departure) << 8) >> 8, frame.deadline,
+                                 departure));
+            stamp_counts[stamp == kStampOutside ? 2 : stamp_value(stamp) < 0 ? 0 : 1] += 1;
             headers.expect(word.boundary, format("header %zu without pw_boundary", frame_index));
             errored_frames += frame.errored;
             complete.expect(waiting, format("frame %zu header taken at cycle %llu before its last "
@@ -329,6 +386,8 @@ int run_tx_bench(uint64_t seed)
                          format("word %zu after the last frame is not an idle word", rest));
         }
         headers.note(format("%zu frames, %d errored", frame_index, errored_frames));
+        stamps.note(format("%d negative, %d positive or zero, %d out of range", stamp_counts[0],
+                           stamp_counts[1], stamp_counts[2]));
         data.note(format("%zu payload words", monitor.taken.size()));
         idles.note(format("%d idle words, longest wait for a header %llu cycles", idle_count,
                           (unsigned long long)worst_wait));
@@ -340,6 +399,7 @@ int run_tx_bench(uint64_t seed)
         idles.close();
         complete.close();
         starts.close();
+        stamps.close();
     }
 
     // -----------------------------------------------------------------------
@@ -502,7 +562,7 @@ int run_tx_bench(uint64_t seed)
         Case check(report, "tx.loopback_delivery", "datasheet 5, 6");
         Egress egress(bench, factory);
         bench.add_agent([&] { egress.tick(); });
-        bench.top().eg_free = ~uint64_t(0) & 0xFFFFFFFFFFFFull;
+        bench.top().eg_free = kPlentyFree;
         for (int flow = 0; flow < 1024; ++flow)
             egress.routes[size_t(flow)] = Route{true, flow % 4};
         bench.write(8, 0x00, 0);
@@ -514,10 +574,26 @@ int run_tx_bench(uint64_t seed)
         check.expect(aligned, "receiver not in frame within 40,000 cycles of loopback");
         bench.cycles(2000);
 
+        // Sender time against the core time while the line is up
+        uint32_t lag_low = ~0u;
+        uint32_t lag_high = 0;
+        uint64_t lag_samples = 0;
+        bench.add_agent([&] {
+            if (!bench.top().rx_line_ok)
+                return;
+            const uint32_t lag =
+                (bench.time_of(bench.core_cycles()) - bench.top().sender_now) & kTimeMask;
+            lag_low = std::min(lag_low, lag);
+            lag_high = std::max(lag_high, lag);
+            lag_samples += 1;
+        });
+
+        // Over 2^18 cycles and 256 line frames, so both wrap
         DeliveryCheck rules;
         rules.delivered_from = egress.delivered.size();
         rules.first = uint32_t(factory.count());
-        drive(400, 0.95, 0);
+        const uint64_t traffic_start = bench.core_cycles();
+        drive(1300, 0.95, 0);
         rules.last = uint32_t(factory.count() - 1);
         bench.cycles(6000);
         check_delivery(check, bench, egress, factory, nullptr, rules);
@@ -528,11 +604,68 @@ int run_tx_bench(uint64_t seed)
         uint32_t sequence_errors = 0;
         for (uint32_t serial = rules.first; serial <= rules.last; ++serial) {
             const SentFrame& frame = factory.frame(serial);
-            const mapper::Header header =
-                model.next_header(frame.flow, frame.length, frame.errored);
-            sequence_errors += header.sequence != expected_sequence[size_t(frame.flow)];
-            expected_sequence[size_t(frame.flow)] = (header.sequence + 1) & 0xFFFF;
+            sequence_errors += frame.sequence != expected_sequence[size_t(frame.flow)];
+            expected_sequence[size_t(frame.flow)] = (frame.sequence + 1) & kSequenceMask;
         }
+
+        // Playout time of every delivered frame against its own stamp and
+        // header time: Tp - (Ts + 4 x stamp + H) is the transit delay.
+        Case playout(report, "tx.loopback_playout", "datasheet 6.2, 5.3");
+        Case sender(report, "tx.loopback_sender_time", "datasheet 6.2");
+        constexpr uint32_t kHoldDelay = 6500;
+        int64_t transit = -1;   // core time to received time, any origin
+        uint32_t offset_low = ~0u;
+        uint32_t offset_high = 0;
+        int in_range = 0;
+        int outside = 0;
+        for (size_t index = rules.delivered_from; index < egress.delivered.size(); ++index) {
+            const Delivered& frame = egress.delivered[index];
+            if (!frame.matches || !monitor.header_cycle.count(uint32_t(frame.serial)))
+                continue;
+            const SentFrame& sent = factory.frame(uint32_t(frame.serial));
+            const uint32_t departure = bench.time_of(monitor.header_cycle.at(uint32_t(frame.serial)));
+            const int code = stamp_code(sent.deadline, departure);
+            playout.expect(frame.flow == sent.flow && !frame.hold && !frame.barrier,
+                           format("frame %lld: eg_flow %d, eg_hold %d, eg_barrier %d", (long long)
+                                  frame.serial, frame.flow, frame.hold, frame.barrier));
+            playout.expect(frame.stamp_ok == (code != kStampOutside),
+                           format("frame %lld: eg_stamp_ok %d for stamp %04x", (long long)
+                                  frame.serial, frame.stamp_ok, code));
+            if (code == kStampOutside) {
+                outside += 1;
+                continue;
+            }
+            in_range += 1;
+            const uint32_t residual =
+                (frame.playout - departure - 4 * uint32_t(stamp_value(code)) - kHoldDelay) &
+                kTimeMask;
+            if (transit < 0)
+                transit = residual;
+            playout.expect(residual == uint32_t(transit),
+                           format("frame %lld: Tp - (Ts + 4 x stamp + H) is %u, earlier frames %lld",
+                                  (long long)frame.serial, residual, (long long)transit));
+            const uint32_t offset = (frame.playout - sent.deadline - kHoldDelay) & kTimeMask;
+            offset_low = std::min(offset_low, offset);
+            offset_high = std::max(offset_high, offset);
+        }
+        playout.expect(in_range > 500 && outside > 20,
+                       format("%d frames in range and %d outside, too few", in_range, outside));
+        playout.expect(offset_high - offset_low <= 3,
+                       format("Tp - D - H from %u to %u cycles", offset_low, offset_high));
+        playout.expect(bench.core_cycles() - traffic_start > (1u << 18) + 1000,
+                       "run shorter than 2^18 cycles");
+        playout.note(format("%d in range, %d out of range, received time Ts + %lld, Tp - D - H %u to %u "
+                            "over %llu cycles", in_range, outside, (long long)transit, offset_low,
+                            offset_high,
+                            (unsigned long long)(bench.core_cycles() - traffic_start)));
+        // The datasheet gives the spread of sender_now only as a few cycles;
+        // with the stamp floor it must stay under 0.1 us, so 9 cycles here.
+        sender.expect(lag_samples > 100000 && lag_high - lag_low <= 9,
+                      format("now - sender_now from %u to %u cycles over %llu cycles", lag_low,
+                             lag_high, (unsigned long long)lag_samples));
+        sender.note(format("now - sender_now %u to %u cycles", lag_low, lag_high));
+        playout.close();
+        sender.close();
         const uint32_t counts[4] = {bench.read(8, 0x02), bench.read(8, 0x03), bench.read(8, 0x04),
                                     bench.read(8, 0x05)};
         check.expect(counts[0] == rules.last - rules.first + 1,
@@ -552,6 +685,99 @@ int run_tx_bench(uint64_t seed)
         check.note(format("%d frames delivered", rules.checked));
     }
 
+    return report.finish();
+}
+
+// ===========================================================================
+// Stamp at the edges of its range
+// ===========================================================================
+// The first pass finds the take cycle of every header. The second repeats
+// the same traffic with each deadline placed at a chosen offset from that
+// cycle, which the header timing does not depend on.
+int run_stamp_bench(uint64_t seed)
+{
+    Report report;
+    Case check(report, "stamp.range_edges", "datasheet 5.3, 4.9");
+    Case repeat(report, "stamp.same_take_cycles", "datasheet 12.7");
+    const std::vector<int> offsets = {
+        0, 1, 2, 3, 4, 5, 7, 8, -1, -2, -3, -4, -5, -6, -7, -8, -9, 32760, 32763, 32764, 32765,
+        32766, 32767, 32768, 40000, -32760, -32763, -32764, -32765, -32766, -32768, -40000,
+        (1 << 23) - 1, -(1 << 23), 1 << 22, -(1 << 22), 12345, -12345};
+    std::map<uint32_t, uint64_t> first_pass;
+    int compared = 0;
+    int outside = 0;
+
+    for (int pass = 0; pass < 2; ++pass) {
+        Bench bench;
+        bench.random.seed(seed);
+        FrameFactory factory(seed + 7);
+        bench.stop_framer_clock();
+        bench.time_origin = 0x1000000 - 30000;
+        bench.power_on_reset();
+        bench.wait_for([&] { return !bench.top().enc_clearing; }, 5000);
+
+        FrameWordDriver driver(bench, factory);
+        PayloadMonitor monitor(bench);
+        driver.valid_chance = 0.9;
+        driver.deadline_of = [&](const SentFrame& frame, uint32_t now) {
+            if (pass == 0 || !first_pass.count(frame.serial))
+                return now;
+            const int offset = offsets[frame.serial % offsets.size()];
+            return bench.time_of(first_pass.at(frame.serial)) + uint32_t(offset);
+        };
+        bench.add_agent([&] { driver.tick(); });
+        bench.add_agent([&] { monitor.tick(); });
+
+        std::vector<uint32_t> serials;
+        for (size_t count = 0; count < 3 * offsets.size(); ++count) {
+            SentFrame& frame = factory.make(random_flow(factory.random()),
+                                            random_length(factory.random()),
+                                            factory.random()() % 10 == 0);
+            serials.push_back(frame.serial);
+            driver.send(frame.serial);
+            while (driver.pending() > 2)
+                bench.cycles(10);
+        }
+        bench.wait_for([&] { return driver.idle(); }, 200000);
+        bench.cycles(3000);
+
+        if (pass == 0) {
+            first_pass = monitor.header_cycle;
+            continue;
+        }
+        for (uint32_t serial : serials) {
+            const SentFrame& frame = factory.frame(serial);
+            if (!monitor.header_cycle.count(serial) || !first_pass.count(serial)) {
+                check.fail(format("header of frame %u not taken", serial));
+                continue;
+            }
+            const uint64_t cycle = monitor.header_cycle.at(serial);
+            repeat.expect(cycle == first_pass.at(serial),
+                          format("frame %u: header taken after cycle %llu, %llu in the first pass",
+                                 serial, (unsigned long long)cycle,
+                                 (unsigned long long)first_pass.at(serial)));
+            const uint32_t departure = bench.time_of(cycle);
+            const int code = stamp_code(frame.deadline, departure);
+            const uint64_t expected =
+                header_word(frame.flow, frame.length, frame.sequence, frame.errored, code);
+            uint64_t seen = 0;
+            for (const Taken& word : monitor.taken)
+                if (word.cycle == cycle)
+                    seen = word.word;
+            check.expect(seen == expected,
+                         format("D - Ts = %d: header %016llx, expected %016llx (stamp %04x)",
+                                offsets[serial % offsets.size()], (unsigned long long)seen,
+                                (unsigned long long)expected, code));
+            compared += 1;
+            outside += code == kStampOutside;
+        }
+    }
+    check.expect(compared == int(3 * offsets.size()),
+                 format("%d of %zu headers compared", compared, 3 * offsets.size()));
+    check.note(format("%d headers, %zu offsets from 0 to +-2^23, %d out of range", compared,
+                      offsets.size(), outside));
+    check.close();
+    repeat.close();
     return report.finish();
 }
 
