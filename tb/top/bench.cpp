@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <climits>
 #include <cmath>
+#include <cstdlib>
 #include <sstream>
 #include <stdexcept>
 
@@ -35,10 +36,41 @@ constexpr uint16_t kConfig2      = 0x0306;
 constexpr uint16_t kConfig3      = 0x0307;
 constexpr uint16_t kFlowPortIndex = 0x0800;
 constexpr uint16_t kFlowPortData  = 0x0801;
+constexpr uint16_t kHoldDelay     = 0x0807;
+constexpr uint32_t kHoldBit       = 0x4;
+
+// Held frames. A frame whose start at the egress pins lies more than
+// kHoldJitter cycles from the others' offset to Ts + 4 x stamp + H breaks
+// the playout rule; 12 cycles is the 0.1 us that the datasheet allows the
+// sender time jitter and the stamp floor together, and the floor is not in
+// this offset. A frame that starts within kLateWindow cycles of its last
+// line word may have been complete only after its playout time.
+constexpr int64_t  kHoldJitter    = 12;
+constexpr int64_t  kLateWindow    = 400;
+
+// The demapper looks a header up a few hundred cycles at most after its
+// first bit left the line pins, so a table write that completes in this
+// window around it may or may not apply to it.
+constexpr int64_t  kLookupEarly   = 100;
+constexpr int64_t  kLookupLate    = 500;
+constexpr int      kStampOutside  = 0x2000;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample"};
+    "drain", "reference", "register", "sram", "far", "sample", "hold", "hold_delay"};
+
+int stamp_value(int code)
+{
+    return (code & 0x2000) ? code - 0x4000 : code;
+}
+
+uint64_t bytes_key(const std::vector<uint8_t>& bytes)
+{
+    uint64_t hash = 0xCBF29CE484222325ull;
+    for (uint8_t byte : bytes)
+        hash = (hash ^ byte) * 0x100000001B3ull;
+    return hash ^ bytes.size();
+}
 
 std::string record_directory;
 
@@ -125,6 +157,9 @@ Bench::Bench(const std::string& path) : path_(path)
             host.kind == mapper::HostKind::stop)
             throw std::runtime_error(path + ": burst, level and stop are model commands");
 
+    hold_.assign(1024, false);
+    strict_.assign(1024, false);
+    route_.assign(1024, {false, 0});
     for (int port = 0; port < 4; ++port)
         phys_.push_back(std::make_unique<RgmiiPhy>(port, report_));
     sram_ = std::make_unique<SramModel>(report_);
@@ -144,11 +179,16 @@ Bench::Bench(const std::string& path) : path_(path)
             scoreboard_->ingress_start(port, bytes, error, in_reset, time_);
         };
         phy->on_frame = [this](int port, const std::vector<uint8_t>& bytes, uint64_t time) {
+            hold_departure(port, bytes);
             scoreboard_->drop_frame(port, bytes, time);
         };
     }
     framer_->on_frame = [this](const mapper::DropFrame& frame, uint64_t time, uint64_t early) {
         scoreboard_->line_frame(frame, time, cycle_, early);
+    };
+    framer_->on_header = [this](const mapper::DropFrame& frame, uint64_t header,
+                                uint64_t header_early, uint64_t last_early) {
+        hold_line(frame, header, header_early, last_early);
     };
     framer_->on_far_frame = [this](const mapper::DropFrame& frame, uint64_t time) {
         scoreboard_->far_frame(frame, time);
@@ -283,6 +323,23 @@ void Bench::build_stimulus()
             (void)options.word(0);
             if (!options.has("at_least") && !options.has("value"))
                 options.fail("register: give at_least= or value=");
+        } else if (keyword == "hold") {
+            options.only({"at", "value", "strict"});
+            const int flow = options.word(0);
+            if (flow < 0 || flow >= mapper::kFlows)
+                options.fail("hold: flow out of range");
+            if (options.number("value", 1) > 1 || options.number("strict", 0) > 1)
+                options.fail("hold: value and strict are 0 or 1");
+            strict_[size_t(flow)] = options.number("strict", 0) != 0;
+            if (!options.has("at"))
+                hold_[size_t(flow)] = options.number("value", 1) != 0;
+        } else if (keyword == "hold_delay") {
+            options.only({});
+            const int delay = options.word(0);
+            if (delay < 0 || delay > 65535)
+                options.fail("hold_delay: 0 to 65,535 cycles");
+            hold_delay_ = uint32_t(delay);
+            hold_delay_written_ = true;
         } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
                    keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
                    keyword == "sram_error" || keyword == "drain") {
@@ -379,6 +436,8 @@ void Bench::start_configuration()
 {
     poll_reset_status([this]() {
         program_tables();
+        if (hold_delay_written_)
+            spi_->write(kHoldDelay, hold_delay_);
 
         // Routes and flows written in the case's order, one command at a time
         auto steps = std::make_shared<std::vector<mapper::HostInput>>();
@@ -397,16 +456,15 @@ void Bench::start_configuration()
             }
             const mapper::HostInput host = (*steps)[index];
             if (host.kind == mapper::HostKind::route) {
-                spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                route_[size_t(host.flow)] = {host.enable, int(host.value)};
+                write_route(host.flow);
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 (*next)(index + 1);
                 return;
             }
             if (host.kind == mapper::HostKind::configure) {
-                spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.config.enable ? 0x8000 : 0) |
-                                                    host.config.port));
+                route_[size_t(host.flow)] = {host.config.enable, host.config.port};
+                write_route(host.flow);
                 scoreboard_->set_route(host.flow, host.config.enable, host.config.port);
             }
             const int code = host.kind == mapper::HostKind::configure ? 2
@@ -419,6 +477,197 @@ void Bench::start_configuration()
         };
         (*next)(0);
     });
+}
+
+// ---------------------------------------------------------------------------
+// Held flows
+// ---------------------------------------------------------------------------
+void Bench::write_route(int flow)
+{
+    const auto& route = route_[size_t(flow)];
+    const bool held = hold_[size_t(flow)];
+    spi_->write(kFlowPortIndex, uint32_t(flow));
+    spi_->write(kFlowPortData,
+                uint32_t((route.first ? 0x8000 : 0) | (held ? kHoldBit : 0) | uint32_t(route.second)),
+                [this, flow, held](uint32_t, uint64_t) {
+                    hold_changes_.push_back(HoldChange{cycle_, flow, held});
+                });
+}
+
+// Every frame deframed from the line output, with its header's stamp and
+// the cycles of its header and last word on the line pins
+void Bench::hold_line(const mapper::DropFrame& frame, uint64_t header, uint64_t header_early,
+                      uint64_t last_early)
+{
+    if (framer_->far_end())
+        return;
+    if (int((header >> 16) & 0x3FF) != frame.flow || int((header >> 26) & 0x7FF) != frame.length ||
+        mapper::header_crc(header) != uint16_t(header)) {
+        report_.fail(time_, "harness: header of a deframed frame of " + std::to_string(frame.flow) +
+                                " not found in the payload");
+        return;
+    }
+    HeldFrame held;
+    held.flow = frame.flow;
+    held.length = frame.length;
+    held.stamp = int(header >> 50) & 0x3FFF;
+    held.header = cycle_ - header_early;
+    held.last = cycle_ - last_early;
+    held.epoch = epoch_;
+
+    // A frame due at once can leave the egress port before the framer has
+    // deframed the whole line frame that carried it.
+    const uint64_t key = bytes_key(frame.bytes);
+    auto early = early_departures_.find(key);
+    if (early != early_departures_.end() && !early->second.empty()) {
+        const HeldFrame& departure = early->second.front();
+        held.left = true;
+        held.port = departure.port;
+        held.start = departure.start;
+        held.gap = departure.gap;
+        held.before = departure.before;
+        held.before_start = departure.before_start;
+        early->second.pop_front();
+    } else {
+        held_by_bytes_[key].push_back(held_frames_.size());
+    }
+    held_frames_.push_back(held);
+}
+
+void Bench::hold_departure(int port, const std::vector<uint8_t>& bytes)
+{
+    HeldFrame departure;
+    departure.left = true;
+    departure.port = port;
+    departure.start = cycle_ - (8 + bytes.size());
+    departure.gap = departure.start - port_end_[size_t(port)];
+    departure.before = port_frame_[size_t(port)];
+    departure.before_start = port_start_[size_t(port)];
+    port_end_[size_t(port)] = cycle_;
+    port_start_[size_t(port)] = departure.start;
+
+    const uint64_t key = bytes_key(bytes);
+    auto found = held_by_bytes_.find(key);
+    if (found == held_by_bytes_.end() || found->second.empty()) {
+        early_departures_[key].push_back(departure);
+        port_frame_[size_t(port)] = -1;
+        return;
+    }
+    HeldFrame& frame = held_frames_[found->second.front()];
+    port_frame_[size_t(port)] = long(found->second.front());
+    found->second.pop_front();
+    frame.left = true;
+    frame.port = port;
+    frame.start = departure.start;
+    frame.gap = departure.gap;
+    frame.before = departure.before;
+    frame.before_start = departure.before_start;
+}
+
+// Each held frame starts at its playout time: its offset to the header's
+// line time plus 4 x stamp plus H is the same for every frame of one line
+// epoch, the smallest offset of a frame that found its port idle. A later
+// start is allowed only behind the frame before it (a gap of 12 bytes)
+// unless that frame was a shared one started after this frame arrived.
+void Bench::check_hold()
+{
+    int64_t worst = INT64_MIN;
+    int64_t worst_idle = INT64_MIN;
+    int64_t worst_wait = 0;
+    long checked = 0;
+    long outside = 0;
+    long blocked = 0;
+    long at_loss = 0;
+    for (HeldFrame& frame : held_frames_) {
+        // The hold bit as the table held it when the header was looked up
+        frame.held = false;
+        for (const HoldChange& change : hold_changes_) {
+            if (change.flow != frame.flow && change.flow >= 0)
+                continue;
+            if (int64_t(change.cycle) <= int64_t(frame.header))
+                frame.held = change.value;
+            else if (int64_t(change.cycle) < int64_t(frame.header) + kLookupLate)
+                frame.known = false;
+            if (std::llabs(int64_t(change.cycle) - int64_t(frame.header)) < kLookupEarly)
+                frame.known = false;
+        }
+
+        // While the line is down every held frame is due at once.
+        for (uint64_t fall : line_falls_)
+            if (frame.left && fall > frame.header && fall <= frame.start + kHoldJitter) {
+                frame.known = false;
+                at_loss += frame.held;
+            }
+    }
+
+    for (int epoch = 0; epoch <= epoch_; ++epoch) {
+        std::vector<HeldFrame*> frames;
+        for (HeldFrame& frame : held_frames_)
+            if (frame.epoch == epoch && frame.held && frame.known && frame.left)
+                frames.push_back(&frame);
+        auto offset = [&](const HeldFrame& frame) {
+            return int64_t(frame.start) -
+                   (int64_t(frame.header) + 4 * stamp_value(frame.stamp) + int64_t(hold_delay_));
+        };
+        // The smallest offset of the frames after a long idle stretch of
+        // their port, else of those not started right behind another
+        int64_t base = INT64_MAX;
+        for (uint64_t idle : {uint64_t(2000), uint64_t(13), uint64_t(0)}) {
+            for (const HeldFrame* frame : frames)
+                if (frame->stamp != kStampOutside && frame->gap >= idle)
+                    base = std::min(base, offset(*frame));
+            if (base != INT64_MAX)
+                break;
+        }
+
+        for (const HeldFrame* frame : frames) {
+            const std::string name = "a frame of flow " + std::to_string(frame->flow) + " on port " +
+                                     std::to_string(frame->port) + " at cycle " +
+                                     std::to_string(frame->start);
+            if (frame->stamp == kStampOutside) {
+                // due at once, so it waits only for the frames before it
+                outside += 1;
+                const int64_t wait = int64_t(frame->start) - int64_t(frame->last);
+                worst_wait = std::max(worst_wait, wait);
+                if (wait > 2 * kLateWindow && frame->gap > 13)
+                    report_.fail(time_, name + " with the out-of-range stamp started " +
+                                            std::to_string(wait) + " cycles after its last word");
+                continue;
+            }
+            // Blocked when its port was still busy or in its gap at the start
+            // the frame would have had at the common offset
+            checked += 1;
+            const int64_t excess = offset(*frame) - base;
+            const bool late = int64_t(frame->start) - int64_t(frame->last) < kLateWindow;
+            const bool behind = excess + 12 > int64_t(frame->gap);
+            worst = std::max(worst, excess);
+            if (!behind)
+                worst_idle = std::max(worst_idle, excess);
+            blocked += behind && excess > kHoldJitter;
+            if (excess < -kHoldJitter)
+                report_.fail(time_, name + " started " + std::to_string(-excess) +
+                                        " cycles before its playout time");
+            else if (excess > kHoldJitter && !late && (!behind || strict_[size_t(frame->flow)]))
+                report_.fail(time_, name + " started " + std::to_string(excess) +
+                                        " cycles after its playout time" +
+                                        (behind ? "" : " with its port idle"));
+            else if (excess > kHoldJitter && behind && frame->before >= 0 &&
+                     !held_frames_[size_t(frame->before)].held &&
+                     frame->before_start > frame->last + kLateWindow)
+                report_.fail(time_, name + " waited " + std::to_string(excess) +
+                                        " cycles behind a shared frame that started after it "
+                                        "arrived");
+        }
+    }
+    if (checked + outside == 0)
+        return;
+    std::ostringstream text;
+    text << ", held frames " << checked << ", worst start after the playout time "
+         << (worst == INT64_MIN ? 0 : worst) << " cycles ("
+         << (worst_idle == INT64_MIN ? 0 : worst_idle) << " on an idle port), " << blocked
+         << " behind other frames, " << outside << " out of range (longest wait " << worst_wait
+         << " cycles), " << at_loss << " sent at a line loss";
+    hold_summary_ = text.str();
 }
 
 void Bench::soft_reset(int bit, uint64_t length)
@@ -555,6 +804,13 @@ void Bench::start_traffic()
             const uint64_t length = options.number("length", 1000);
             timed_.push_back(Timed{options.number("at", 0, true),
                                    [this, bit, length]() { soft_reset(bit, length); }});
+        } else if (keyword == "hold" && options.has("at")) {
+            const int flow = options.word(0);
+            const bool value = options.number("value", 1) != 0;
+            timed_.push_back(Timed{options.number("at", 0, true), [this, flow, value]() {
+                hold_[size_t(flow)] = value;
+                write_route(flow);
+            }});
         } else if (keyword == "sram_error") {
             options.only({"at", "target", "bits"});
             const bool descriptor = options.text("target", "data") == "descriptor";
@@ -572,8 +828,8 @@ void Bench::start_traffic()
             if (host.kind == mapper::HostKind::rate)
                 config.step = int(host.value);
             if (host.kind == mapper::HostKind::route) {
-                spi_->write(kFlowPortIndex, uint32_t(host.flow));
-                spi_->write(kFlowPortData, uint32_t((host.enable ? 0x8000 : 0) | host.value));
+                route_[size_t(host.flow)] = {host.enable, int(host.value)};
+                write_route(host.flow);
                 scoreboard_->set_route(host.flow, host.enable, int(host.value));
                 return;
             }
@@ -688,6 +944,8 @@ void Bench::core_edge()
     last_rst_rx_ = peek.rst_rx_n;
 
     if (last_rst_core_ && !peek.rst_core_n && configured_) {
+        epoch_ += 1;
+        hold_changes_.push_back(HoldChange{cycle_, -1, false});
         scoreboard_->core_reset(time_);
         resets_seen_ += 1;
         core_resets_ += 1;
@@ -716,6 +974,7 @@ void Bench::core_edge()
     last_rst_sram_ = peek.rst_sram_n;
 
     if (peek.line_ok && !last_line_ok_) {
+        epoch_ += 1;
         line_up_since_ = time_;
         rdi_due_ = kNoEvent;
         if (line_was_up_)
@@ -724,6 +983,7 @@ void Bench::core_edge()
         line_was_up_ = true;
     }
     if (!peek.line_ok && last_line_ok_) {
+        line_falls_.push_back(cycle_);
         line_down_since_ = time_;
         line_alarms_ += 1;
         alarm_due_.clear();
@@ -837,6 +1097,8 @@ bool Bench::run()
         }, time_ + drain * kCycle);
         if (!report_.failed())
             scoreboard_->finish(time_);
+        if (!report_.failed())
+            check_hold();
 
         // The requirements' 50 us, with the deframing delay counted against it
         if (scoreboard_->worst_lateness > 6250)
@@ -914,7 +1176,7 @@ std::string Bench::summary() const
          << " us (" << (scoreboard_->worst_pin_lateness == INT64_MIN
                             ? 0.0
                             : double(scoreboard_->worst_pin_lateness) / 125.0)
-         << " us at the line pins), " << double(time_) / double(kUs) << " us";
+         << " us at the line pins), " << double(time_) / double(kUs) << " us" << hold_summary_;
     return text.str();
 }
 

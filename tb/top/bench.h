@@ -6,7 +6,9 @@
 
 #include <cstdint>
 #include <cstdio>
+#include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -72,6 +74,11 @@ private:
     void start_traffic();
     void soft_reset(int bit, uint64_t length);
     void sample_register(uint16_t address, bool clear);
+    void write_route(int flow);
+    void hold_line(const mapper::DropFrame& frame, uint64_t header, uint64_t header_early,
+                   uint64_t last_early);
+    void hold_departure(int port, const std::vector<uint8_t>& bytes);
+    void check_hold();
     void loop_until(const std::function<bool()>& stop, uint64_t limit);
     void step();
     void read_peek(Peek& peek) const;
@@ -132,6 +139,46 @@ private:
 
     // Record file of the long runs
     std::FILE* record_ = nullptr;
+
+    // Held flows: the hold bit of every flow and its changes, the routes
+    // written with it, and each frame of a held flow from its header on the
+    // line pins to its start at the egress pins, all in core cycles
+    struct HoldChange {
+        uint64_t cycle;
+        int      flow;
+        bool     value;
+    };
+    struct HeldFrame {
+        int      flow = 0;
+        int      port = 0;
+        int      length = 0;
+        int      stamp = 0;
+        uint64_t header = 0;
+        uint64_t last = 0;
+        uint64_t start = 0;
+        uint64_t gap = 0;
+        long     before = -1;
+        uint64_t before_start = 0;
+        int      epoch = 0;
+        bool     held = false;
+        bool     known = true;
+        bool     left = false;
+    };
+    std::vector<bool>                     hold_;
+    std::vector<bool>                     strict_;
+    std::vector<std::pair<bool, int>>     route_;
+    std::vector<HoldChange>               hold_changes_;
+    uint32_t                              hold_delay_ = 6500;
+    bool                                  hold_delay_written_ = false;
+    std::vector<HeldFrame>                held_frames_;
+    std::map<uint64_t, std::deque<size_t>> held_by_bytes_;
+    std::map<uint64_t, std::deque<HeldFrame>> early_departures_;
+    std::vector<uint64_t>                 port_end_ = std::vector<uint64_t>(4, 0);
+    std::vector<long>                     port_frame_ = std::vector<long>(4, -1);
+    std::vector<uint64_t>                 port_start_ = std::vector<uint64_t>(4, 0);
+    std::vector<uint64_t>                 line_falls_;
+    int                                   epoch_ = 0;
+    std::string                           hold_summary_;
 };
 
 }  // namespace bench

@@ -222,12 +222,23 @@ void FramerModel::capture_bit(uint64_t now, uint8_t lanes)
                 on_line_frame(deframer_.remote_defect, now);
         }
         demapper_.push(payload, deframer_.in_frame());
+        const int first_word = mapper::kOverheadWords + 64 * position / 20;
         const int last_word = mapper::kOverheadWords + (64 * position + 63) / 20;
         const uint64_t early = uint64_t(mapper::kLineFrameWords - 1 - last_word);
+        recent_.emplace_back(payload.word, line_words - mapper::kLineFrameWords + first_word);
+        if (recent_.size() > size_t(mapper::kPayloadWords))
+            recent_.pop_front();
         position += 1;
-        for (const mapper::DropFrame& frame : demapper_.take())
+        for (const mapper::DropFrame& frame : demapper_.take()) {
+            // The header is the word before the frame's data words.
+            const size_t back = size_t(1 + (frame.length + 7) / 8);
+            if (on_header && recent_.size() >= back) {
+                const auto& header = recent_[recent_.size() - back];
+                on_header(frame, header.first, uint64_t(line_words - 1 - header.second), early);
+            }
             if (on_frame)
                 on_frame(frame, now, early);
+        }
     }
     (void)report_;
 }

@@ -42,6 +42,14 @@ public:
     // Every line frame deframed, with its RDI bit
     std::function<void(bool rdi, uint64_t time)> on_line_frame;
 
+    // Header word of each frame passed to on_frame, called just before it.
+    // header_early and last_early are the core cycles by which the line
+    // words carrying the header's first bit and the frame's last bit
+    // precede the current one on the line pins.
+    std::function<void(const mapper::DropFrame& frame, uint64_t header, uint64_t header_early,
+                       uint64_t last_early)>
+        on_header;
+
     // Far end: instead of the loopback, the line input carries the containers
     // of a far card, built by the reference model on the far card's own
     // clock, whose period is 8 ns x (1 + ppm x 10^-6). One flow at k steps
@@ -91,8 +99,10 @@ private:
     uint64_t delay_ = 3 * kNs;
     std::array<int, mapper::kLanes> skew_{};
 
-    // Capture of the FPGA's line output
+    // Capture of the FPGA's line output, with the payload words of about
+    // one line frame and the line word index of each one's first bit
     int      last_clock_ = 0;
+    std::deque<std::pair<uint64_t, long>> recent_;
     std::array<std::vector<uint8_t>, mapper::kLanes> bits_;
     mapper::LineDeframer deframer_;
     mapper::Demapper     demapper_;

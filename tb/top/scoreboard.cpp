@@ -554,24 +554,28 @@ bool Scoreboard::match_drop(int port, const std::vector<uint8_t>& bytes, uint64_
         return false;
 
     // Earlier frames of the same flow may only be missing after a line fault.
-    for (auto entry = expected.begin(); entry != found;) {
-        if (entry->flow != found->flow) {
-            ++entry;
+    // An erase moves the entries of the deque, so they are counted by index.
+    size_t at = size_t(found - expected.begin());
+    const int flow = found->flow;
+    for (size_t index = 0; index < at;) {
+        const Expected& entry = expected[index];
+        if (entry.flow != flow) {
+            ++index;
             continue;
         }
         bool lossy = false;
         for (const auto& window : loss_windows_)
-            lossy = lossy || (entry->line_time >= window.first && entry->line_time <= window.second);
+            lossy = lossy || (entry.line_time >= window.first && entry.line_time <= window.second);
         if (!lossy) {
             report_.fail(time, "port " + std::to_string(port) + ": frame of " +
-                                   flow_name(entry->flow) + " missing or out of order");
+                                   flow_name(entry.flow) + " missing or out of order");
             return true;
         }
         lost_in_faults += 1;
-        entry = expected.erase(entry);
+        expected.erase(expected.begin() + long(index));
+        at -= 1;
     }
-    const auto matched = std::find_if(expected.begin(), expected.end(),
-                                      [&](const Expected& entry) { return entry.bytes == bytes; });
+    const auto matched = expected.begin() + long(at);
     if (record)
         std::fprintf(record, "drop %llu %d %d %zu\n", (unsigned long long)(time / kPs), port,
                      matched->flow, bytes.size());
