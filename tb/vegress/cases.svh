@@ -261,6 +261,25 @@
     endtask
 
     // =======================================================================
+    // unheld_stream : a flow that lost its hold bit keeps sending into its
+    // bound queue, due at once, while another held flow falls due
+    // =======================================================================
+    task automatic case_unheld_stream();
+        frame_record stream[$];
+        start_case("unheld_stream");
+        void'(send(30, 300, 1'b1, 4000));
+        void'(send(30, 300, 1'b1, 5000));
+        for (int i = 0; i < 6; i++)
+            void'(send(31, 400, 1'b1, 4500 + 1500 * i));
+        for (int i = 0; i < 12; i++)
+            stream.push_back(send(30, 600, 1'b0, 6000 + 600 * i, 2, 3));
+        drain();
+        if (!stream[stream.size() - 1].due_at_once)
+            error("bench: the stream did not stay in the bound queue");
+        end_case();
+    endtask
+
+    // =======================================================================
     // bind_unbind : ten held queues bound, emptied and bound to new flows
     // =======================================================================
     task automatic case_bind_unbind();

@@ -288,6 +288,7 @@ module vegress_tb;
     int          word_index = 0;
     int          pace_left = 0;
     int          gap_left = 0;
+    longint      raw_until = -1;
     longint      refused_frames = 0;
 
     // Monitor
@@ -527,6 +528,8 @@ module vegress_tb;
         word_index++;
 
         if (eg_last) begin
+            if (writing.raw)
+                raw_until = next + 5;
             if (writing.state == WRITING) begin
                 writing.state        = COMMITTED;
                 writing.commit_cycle = next;
@@ -607,17 +610,19 @@ module vegress_tb;
             sent_held++;
         end
 
-        if (f.timed()) begin
-            if (f.due_cycle < 0 || f.due_cycle > s) begin
-                error($sformatf("%s started at %0d, early: sender time %0d, Tp %0d", describe(f), s,
-                                sender_history[s % HISTORY], f.playout));
-                return;
-            end
+        if (f.timed() && (f.due_cycle < 0 || f.due_cycle > s)) begin
+            error($sformatf("%s started at %0d, early: sender time %0d, Tp %0d", describe(f), s,
+                            sender_history[s % HISTORY], f.playout));
+            return;
+        end
 
-            // Earliest Tp first among the due heads
+        // Earliest Tp first among the due heads. A frame due at once keeps
+        // its Tp for this order unless its stamp was out of range.
+        if (f.held_queue() && f.stamp_ok) begin
             for (int i = scan_from; i < frames.size(); i++) begin
                 frame_record other = frames[i];
-                if (other.id == f.id || !other.timed() || !other.waiting_at(s - 1) || other.epoch != f.epoch)
+                if (other.id == f.id || !other.held_queue() || !other.stamp_ok ||
+                    !other.waiting_at(s - 1) || other.epoch != f.epoch)
                     continue;
                 if (other.commit_cycle < 0 || other.commit_cycle > s - REACTION ||
                     other.due_cycle < 0 || other.due_cycle > s - REACTION)
@@ -628,7 +633,9 @@ module vegress_tb;
                     error($sformatf("%s (Tp %0d) started before the due %s (Tp %0d)", describe(f),
                                     f.playout, describe(other), other.playout));
             end
+        end
 
+        if (f.timed()) begin
             if (!f.late) begin
                 int delay = int'(s - f.due_cycle);
                 if (delay > delay_worst) begin
@@ -949,7 +956,11 @@ module vegress_tb;
         return writing != null;
     endfunction
 
+    // A frame written without the eg_free rule, until its eg_overrun can
+    // have been seen
     function automatic bit raw_writing();
+        if (cycle <= raw_until)
+            return 1'b1;
         if (writing == null)
             return 1'b0;
         return writing.raw;
@@ -1142,6 +1153,7 @@ module vegress_tb;
         if (directed || only == "stamp_range")       case_stamp_range();
         if (directed || only == "barrier")           case_barrier();
         if (directed || only == "hold_change")       case_hold_change();
+        if (directed || only == "unheld_stream")     case_unheld_stream();
         if (directed || only == "bind_unbind")       case_bind_unbind();
         if (directed || only == "queue_full")        case_queue_full();
         if (directed || only == "abort_binding")     case_abort_binding();
