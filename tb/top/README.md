@@ -46,6 +46,30 @@ the following table.
 | line alarm within 100 us of a line fault, line in frame at the end | the requirements' recovery bound |
 | lateness of each frame, deframing cycle minus the card's D | 50 us, which the deframing delay of up to one line frame counts against |
 | BIP-8, header and sequence errors on the line output, RDI | none, RDI only during and just after a line alarm |
+| start of each frame of a held flow at the egress pins | its playout time (section 2.1) |
+
+### 2.1 Held frames
+
+For every frame of a held flow the harness takes the line word that carries
+the header's first bit on the line pins (Ts, in core cycles), the stamp of
+the header and HOLD_DELAY (H), and the start of the frame at its egress
+pins. In a line loopback the received time of the header is Ts plus a
+constant, so the start minus Ts + 4 x stamp + H is one offset for every
+frame of a line epoch (between line losses and core resets). The offset is
+the smallest of the frames that found their port idle for 2,000 cycles
+before them (or, if none did, of those not started right behind another
+frame), and every frame must start within 12 cycles of it, the 0.1 us that
+the datasheet allows the sender time jitter and the stamp floor together.
+A frame may start later only while its port was still sending the frame
+before it or in its 12-byte gap, and not behind a shared frame that
+started after the held frame had arrived. A case can make a flow strict,
+so that every one of its frames must meet the offset. Frames whose header
+met a write of the flow's hold bit, frames that left after a line loss
+began, and frames that may have arrived after their playout time (their
+start within 400 cycles of their last line word) are not judged. A frame
+with the out-of-range stamp must start within 800 cycles of its last line
+word unless its port was busy. The case line gives the worst start after
+the playout time, in total and on an idle port.
 
 A frame is classified with the tables at its end, or with a table written
 within 20 us of its end, and the words written for it then settle which frame
@@ -78,6 +102,8 @@ Times are core cycles after the configuration has been written.
 | `register A at_least=N` or `mask=M value=V` | register read at the end of the case |
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
+| `hold F [value=0,1] [strict=1]` or `hold F at=T value=0,1` | hold bit of flow F in the flow-to-port table, at the configuration or written at T |
+| `hold_delay H` | HOLD_DELAY written at the configuration (default 6,500, not written) |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
 a fast clock. Frames given to one port by several `send` lines are sent in
