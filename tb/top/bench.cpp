@@ -48,6 +48,12 @@ constexpr uint32_t kHoldBit       = 0x4;
 constexpr int64_t  kHoldJitter    = 12;
 constexpr int64_t  kLateWindow    = 400;
 
+// Ts + 4 x stamp + H is the playout time in the sender's core cycles, so a
+// held frame starts after it by the line loop, the receive path to
+// sender_now (under 0.5 us in the datasheet's delay budget) and the port's
+// own delay. The bench allows 1 us for the sum.
+constexpr int64_t  kHoldOffset    = 125;
+
 // The demapper looks a header up a few hundred cycles at most after its
 // first bit left the line pins, so a table write that completes in this
 // window around it may or may not apply to it.
@@ -578,6 +584,8 @@ void Bench::check_hold()
     long outside = 0;
     long blocked = 0;
     long at_loss = 0;
+    int64_t offset_low = INT64_MAX;
+    int64_t offset_high = INT64_MIN;
     for (HeldFrame& frame : held_frames_) {
         // The hold bit as the table held it when the header was looked up
         frame.held = false;
@@ -618,6 +626,11 @@ void Bench::check_hold()
                     base = std::min(base, offset(*frame));
             if (base != INT64_MAX)
                 break;
+        }
+
+        if (base != INT64_MAX) {
+            offset_low = std::min(offset_low, base);
+            offset_high = std::max(offset_high, base);
         }
 
         for (const HeldFrame* frame : frames) {
@@ -661,8 +674,17 @@ void Bench::check_hold()
     }
     if (checked + outside == 0)
         return;
+
+    // The offset is the loop and receive delay of the header's line word to
+    // sender_now and the port's own delay to its first preamble byte.
+    if (offset_low != INT64_MAX && (offset_low < 0 || offset_high > kHoldOffset))
+        report_.fail(time_, "held frames start " + std::to_string(offset_low) + " to " +
+                                std::to_string(offset_high) +
+                                " cycles after Ts + 4 x stamp + H, outside 0 to " +
+                                std::to_string(kHoldOffset));
     std::ostringstream text;
-    text << ", held frames " << checked << ", worst start after the playout time "
+    text << ", held frames " << checked << " at " << offset_low << " to " << offset_high
+         << " cycles after Ts + 4 x stamp + H, worst start after the playout time "
          << (worst == INT64_MIN ? 0 : worst) << " cycles ("
          << (worst_idle == INT64_MIN ? 0 : worst_idle) << " on an idle port), " << blocked
          << " behind other frames, " << outside << " out of range (longest wait " << worst_wait

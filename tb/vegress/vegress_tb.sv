@@ -4,7 +4,12 @@
 
 `timescale 1ns / 1ps
 
-module vegress_tb;
+// The datasheet gives no delay from a frame becoming startable to its first
+// preamble byte. The bench allows REACTION cycles, by default the 16 cycles
+// of the gap rule for shared frames.
+module vegress_tb #(
+    parameter int REACTION = 16
+);
 
     // =======================================================================
     // Figures of the rules
@@ -18,10 +23,6 @@ module vegress_tb;
     localparam int LOOK_AHEAD   = 20 + 12;
     localparam int START_MARGIN = 5;
 
-    // The datasheet gives no delay from a frame becoming startable to its
-    // first preamble byte. The bench allows REACTION cycles, the 16 cycles
-    // of the gap rule for shared frames.
-    localparam int REACTION     = 16;
 
     // The port may read a frame ahead of the pins by up to this many
     // bytes, so its words can be reclaimed that much before its end.

@@ -66,9 +66,12 @@ started after the held frame had arrived. A case can make a flow strict,
 so that every one of its frames must meet the offset. Frames whose header
 met a write of the flow's hold bit, frames that left after a line loss
 began, and frames that may have arrived after their playout time (their
-start within 400 cycles of their last line word) are not judged. A frame
-with the out-of-range stamp must start within 800 cycles of its last line
-word unless its port was busy. The case line gives the worst start after
+start within 400 cycles of their last line word) are not judged. The common
+offset itself covers the line loop, the receive path to sender_now (under
+0.5 us in the datasheet's delay budget) and the port's own delay, and must
+lie between 0 and 125 cycles (1 us). A frame with the out-of-range stamp
+must start within 800 cycles of its last line word unless its port was
+busy. The case line gives the worst start after
 the playout time, in total and on an idle port.
 
 A frame is classified with the tables at its end, or with a table written
