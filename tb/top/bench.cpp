@@ -574,7 +574,7 @@ void Bench::hold_departure(int port, const std::vector<uint8_t>& bytes)
 // line time plus 4 x stamp plus H is the same for every frame of one line
 // epoch, the smallest offset of a frame that found its port idle. A later
 // start is allowed only behind the frame before it (a gap of 12 bytes)
-// unless that frame was a shared one started after this frame arrived.
+// unless that frame had no hold bit and started after this frame arrived.
 void Bench::check_hold()
 {
     int64_t worst = INT64_MIN;
@@ -668,8 +668,8 @@ void Bench::check_hold()
                      !held_frames_[size_t(frame->before)].held &&
                      frame->before_start > frame->last + kLateWindow)
                 report_.fail(time_, name + " waited " + std::to_string(excess) +
-                                        " cycles behind a shared frame that started after it "
-                                        "arrived");
+                                        " cycles behind a frame without the hold bit that "
+                                        "started after it arrived");
         }
     }
     if (checked + outside == 0)

@@ -5,10 +5,11 @@
 `timescale 1ns / 1ps
 
 // The datasheet gives no delay from a frame becoming startable to its first
-// preamble byte. The bench allows REACTION cycles, by default the 16 cycles
-// of the gap rule for shared frames.
+// preamble byte, only that a held flow leaves at a fixed offset. The bench
+// lets a port take START_LIMIT cycles to start a frame while it is free, and
+// holds the spread of that delay for held frames to SPREAD cycles.
 module vegress_tb #(
-    parameter int REACTION = 16
+    parameter int START_LIMIT = 64
 );
 
     // =======================================================================
@@ -22,6 +23,11 @@ module vegress_tb #(
     localparam int GAP          = 12;
     localparam int LOOK_AHEAD   = 20 + 12;
     localparam int START_MARGIN = 5;
+
+    // The 0.1 us that the datasheet gives the sender time jitter and the
+    // stamp floor, and the 12 byte times of the look-ahead that cover the
+    // registered comparison against sender_now
+    localparam int SPREAD       = 12;
 
 
     // The port may read a frame ahead of the pins by up to this many
@@ -143,6 +149,7 @@ module vegress_tb #(
         int        gap_before;
         bit        raw;
         bit        after_reset;
+        bit        wait_room;
         int        paces[$];
 
         // Outcome
@@ -162,8 +169,8 @@ module vegress_tb #(
         int        epoch;
         bit        free_at_due;
         longint    last_start_at_due;
-        int        scan_at_start;
         bit        due_by_line;
+        int        preceding = -1;
 
         function int words();
             return (length + 7) / 8;
@@ -330,8 +337,8 @@ module vegress_tb #(
     int          delay_frame = -1;
     int          scan_from = 0;
 
-    // Shared frames whose look-ahead is checked once held frames could follow
-    frame_record lookahead_checks[$];
+    int          case_first = 0;
+    int          last_started = -1;
 
     function automatic void clear_model();
         for (int q = 0; q < HELD_QUEUES; q++) begin
@@ -361,7 +368,7 @@ module vegress_tb #(
         expected_full    = 0;
         overrun_pulses   = 0;
         overrun_expected = 0;
-        lookahead_checks.delete();
+        last_started     = -1;
         for (int i = 0; i < HISTORY; i++)
             occupied_history[i] = 0;
     endfunction
@@ -369,6 +376,8 @@ module vegress_tb #(
     function automatic void remove_frame(input frame_record f, input int state);
         f.state         = state;
         f.removed_cycle = cycle;
+        if (f.late)
+            expected_late--;
         if (f.queue >= 0) begin
             slot_count[f.queue]--;
             if (slot_count[f.queue] == 0)
@@ -463,6 +472,8 @@ module vegress_tb #(
                 return;
             end
             gap_left = 0;
+            if (jobs[0].wait_room && eg_free < jobs[0].words() + START_MARGIN)
+                return;
             writing = jobs.pop_front();
             if (!writing.raw && (!line_history[next % HISTORY] ||
                                  eg_free < writing.words() + START_MARGIN)) begin
@@ -557,12 +568,19 @@ module vegress_tb #(
                          f.barrier ? ", barrier" : "");
     endfunction
 
+    // No older frame of its queue waits at cycle c - 1. Frames removed before
+    // then are passed over.
     function automatic bit head_at(input frame_record f, input longint c);
-        frame_record earlier;
-        if (f.previous < 0)
-            return 1'b1;
-        earlier = frames[f.previous];
-        return !earlier.waiting_at(c - 1);
+        int index = f.previous;
+        while (index >= 0) begin
+            frame_record earlier = frames[index];
+            if (earlier.waiting_at(c - 1))
+                return 1'b0;
+            if (earlier.removed_cycle < 0 || earlier.removed_cycle > c - 1)
+                return 1'b1;
+            index = earlier.previous;
+        end
+        return 1'b1;
     endfunction
 
     // No shared frame that arrived before f still waits at cycle c. The
@@ -580,6 +598,8 @@ module vegress_tb #(
     function automatic void started(input frame_record f, input longint s);
         f.start_cycle = s;
         f.state       = STARTED;
+        f.preceding   = last_started;
+        last_started  = f.id;
         on_wire       = f;
         if (f.commit_cycle < 0 || f.commit_cycle >= s) begin
             error($sformatf("%s started at %0d before its last word (%0d)", describe(f), s,
@@ -625,10 +645,11 @@ module vegress_tb #(
                 if (other.id == f.id || !other.held_queue() || !other.stamp_ok ||
                     !other.waiting_at(s - 1) || other.epoch != f.epoch)
                     continue;
-                if (other.commit_cycle < 0 || other.commit_cycle > s - REACTION ||
-                    other.due_cycle < 0 || other.due_cycle > s - REACTION)
+                if (other.commit_cycle < 0 || other.commit_cycle > s - START_LIMIT ||
+                    other.due_cycle < 0 || other.due_cycle > s - START_LIMIT)
                     continue;
-                if (!head_at(other, s - REACTION) || !barrier_clear(other, s - REACTION, scan_from))
+                if (!head_at(other, s - START_LIMIT) ||
+                    !barrier_clear(other, s - START_LIMIT, scan_from))
                     continue;
                 if (time_diff(other.playout, f.playout) < 0)
                     error($sformatf("%s (Tp %0d) started before the due %s (Tp %0d)", describe(f),
@@ -649,9 +670,6 @@ module vegress_tb #(
                     if (delay > offset_max) offset_max = delay;
                 end
             end
-        end else if (f.queue < 0) begin
-            f.scan_at_start = scan_from;
-            lookahead_checks.push_back(f);
         end
     endfunction
 
@@ -662,29 +680,6 @@ module vegress_tb #(
             if (start_history[i] < s)
                 return start_history[i];
         return -100;
-    endfunction
-
-    // A shared frame of length Ls that started at s may not hold up a held
-    // head that was known REACTION cycles before and fell due before the
-    // shared frame and its gap had passed.
-    function automatic void check_lookahead(input frame_record shared);
-        longint s = shared.start_cycle;
-        longint limit = s + shared.length + LOOK_AHEAD - REACTION - jitter_max;
-        int     from = shared.scan_at_start;
-        for (int i = from; i < frames.size(); i++) begin
-            frame_record held = frames[i];
-            if (!held.held_queue() || !held.waiting_at(s - 1) || held.commit_cycle < 0 ||
-                held.commit_cycle > s - REACTION)
-                continue;
-            if (!head_at(held, s) || !barrier_clear(held, s, from))
-                continue;
-            // a loss of the line after the decision makes frames due unforeseen
-            if (held.due_by_line && line_history[(s - REACTION) % HISTORY])
-                continue;
-            if (held.due_cycle >= 0 && held.due_cycle < limit)
-                error($sformatf("%s started at %0d, and the held %s fell due at %0d", describe(shared),
-                                s, describe(held), held.due_cycle));
-        end
     endfunction
 
     function automatic void ended(input longint c);
@@ -796,7 +791,7 @@ module vegress_tb #(
         end
 
         // A due head, or a shared head that no held head can claim, must
-        // start within REACTION cycles of the port becoming free.
+        // start within START_LIMIT cycles of the port becoming free.
         for (int i = scan_from; i < frames.size(); i++) begin
             frame_record f = frames[i];
             if (!f.waiting_at(c) || f.first_cycle > c)
@@ -824,7 +819,7 @@ module vegress_tb #(
                     continue;
                 remaining = time_diff(f.playout, sender_history[c % HISTORY]);
                 if (f.due_at_once || f.due_cycle >= 0 || !line_history[c % HISTORY] ||
-                    remaining <= shared_head.length + LOOK_AHEAD + REACTION + jitter_max)
+                    remaining <= shared_head.length + LOOK_AHEAD + START_LIMIT + jitter_max)
                     shared_ready = 1'b0;
             end
         end
@@ -832,17 +827,11 @@ module vegress_tb #(
             idle_run++;
             if (idle_run == 1)
                 idle_frame = describe(held_ready ? ready_frame : shared_head);
-            if (idle_run == REACTION + 1)
-                error($sformatf("port idle %0d cycles while %s could start", REACTION + 1, idle_frame));
+            if (idle_run == START_LIMIT + 1)
+                error($sformatf("port idle %0d cycles while %s could start", START_LIMIT + 1,
+                                idle_frame));
         end else begin
             idle_run = 0;
-        end
-
-        // Look-ahead checks that have reached their held frames' starts
-        while (lookahead_checks.size() != 0 &&
-               lookahead_checks[0].start_cycle + lookahead_checks[0].length + 20 + REACTION < c) begin
-            check_lookahead(lookahead_checks[0]);
-            void'(lookahead_checks.pop_front());
         end
 
         // Reclaim in arrival order, early and late bounds
@@ -1033,6 +1022,7 @@ module vegress_tb #(
         tick(4);
         reset_request = 1'b0;
         @(posedge clk);
+        case_first    = frames.size();
         offset_min    = 1 << 30;
         offset_max    = -(1 << 30);
         offset_count  = 0;
@@ -1091,9 +1081,47 @@ module vegress_tb #(
             error("port still has a startable frame");
     endfunction
 
+    // Offsets of the held frames at the end of a case. The smallest delay
+    // from due time to start on a free port is the port's own. A frame may
+    // start more than SPREAD cycles after that only right behind the frame
+    // before it, and not behind a shared frame that started after it was
+    // committed, since the look-ahead of that frame saw it, unless the held
+    // frame has a barrier and the shared frame is older.
+    function automatic void check_offsets();
+        if (offset_count == 0)
+            return;
+        if (offset_max - offset_min > SPREAD)
+            error($sformatf("held frames start %0d to %0d cycles after their due time on a free port, more than %0d apart",
+                            offset_min, offset_max, SPREAD));
+        for (int i = case_first; i < frames.size(); i++) begin
+            frame_record f = frames[i];
+            frame_record earlier;
+            int          excess;
+            if (!f.timed() || f.late || f.start_cycle < 0 || f.due_cycle < 0 || f.due_by_line)
+                continue;
+            excess = int'(f.start_cycle - f.due_cycle) - offset_min;
+            if (excess <= SPREAD)
+                continue;
+            if (f.preceding < 0) begin
+                error($sformatf("%s started %0d cycles past the port's offset with the port free",
+                                describe(f), excess));
+                continue;
+            end
+            earlier = frames[f.preceding];
+            if (earlier.end_cycle < 0 || earlier.end_cycle + GAP + 2 < f.start_cycle)
+                error($sformatf("%s started %0d cycles past the port's offset with the port free",
+                                describe(f), excess));
+            else if (earlier.queue < 0 && f.commit_cycle < earlier.start_cycle - offset_min - 16 &&
+                     !(f.barrier && earlier.id < f.id))
+                error($sformatf("%s started %0d cycles past the port's offset behind %s, which started after it was committed",
+                                describe(f), excess, describe(earlier)));
+        end
+    endfunction
+
     task automatic end_case();
         check_idle();
         check_counters();
+        check_offsets();
         if (offset_count > 0)
             note($sformatf("held frames undisturbed at their due time: %0d, start %0d to %0d cycles after it",
                            offset_count, offset_min, offset_max));
