@@ -1097,6 +1097,20 @@ module vegress_tb #(
             frame_record f = frames[i];
             frame_record earlier;
             int          excess;
+
+            // A held frame due 16 cycles before the frame ahead of it ended
+            // follows it after exactly 12 bytes.
+            if (f.held_queue() && f.start_cycle >= 0 && f.due_cycle >= 0 && f.preceding >= 0) begin
+                earlier = frames[f.preceding];
+                if (earlier.end_cycle >= 0 && f.due_cycle <= earlier.end_cycle - 16 &&
+                    f.commit_cycle <= earlier.end_cycle - 16 && head_at(f, earlier.end_cycle - 16) &&
+                    barrier_clear(f, earlier.end_cycle - 16, case_first) &&
+                    f.start_cycle != earlier.end_cycle + GAP)
+                    error($sformatf("%s started %0d bytes after %s, though due since cycle %0d",
+                                    describe(f), f.start_cycle - earlier.end_cycle, describe(earlier),
+                                    f.due_cycle));
+            end
+
             if (!f.timed() || f.late || f.start_cycle < 0 || f.due_cycle < 0 || f.due_by_line)
                 continue;
             excess = int'(f.start_cycle - f.due_cycle) - offset_min;
@@ -1108,7 +1122,7 @@ module vegress_tb #(
                 continue;
             end
             earlier = frames[f.preceding];
-            if (earlier.end_cycle < 0 || earlier.end_cycle + GAP + 2 < f.start_cycle)
+            if (earlier.end_cycle < 0 || earlier.end_cycle + GAP < f.due_cycle + offset_min)
                 error($sformatf("%s started %0d cycles past the port's offset with the port free",
                                 describe(f), excess));
             else if (earlier.queue < 0 && f.commit_cycle < earlier.start_cycle - offset_min - 16 &&
