@@ -15,14 +15,29 @@ B       := $(abspath $(BUILD))
 STAGE   := python3 $(ROOT)/scripts/stage.py
 RTL     := $(sort $(wildcard rtl/*.v))
 
-.PHONY: ci lint test test-model test-units test-top synth pack pnr pnr-seeds release \
-        model check-constraints check-flow check-hold faults clean
+.PHONY: ci ci-stages lint test test-model test-units test-top synth pack pnr pnr-seeds release \
+        model check-constraints check-flow check-hold check-cdc faults clean coverage netlist-smoke \
+        four-state
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
+CI_STAGES := lint check-constraints check-flow check-hold check-cdc test-model test-units \
+             test-top pack faults four-state
+
+# Each stage leaves its verdict in $(B)/ci, which .ci/run counts.
 ci:
-	$(MAKE) -k -j $(JOBS) lint check-constraints check-flow check-hold test-model test-units test-top pack faults
+	@mkdir -p $(B)/ci && rm -f $(B)/ci/*.result
+	$(MAKE) -k -j $(JOBS) $(addprefix ci-stage-,$(CI_STAGES))
+
+ci-stages:
+	@echo $(CI_STAGES)
+
+ci-stage-%:
+	@$(MAKE) $*; status=$$?; \
+	if [ $$status = 0 ]; then verdict=passed; else verdict=failed; fi; \
+	echo "$$verdict" > $(B)/ci/$*.result; \
+	echo "ci: stage $* $$verdict"; exit $$status
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -71,6 +86,7 @@ pnr: synth
 
 check-constraints:
 	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v --doc doc/spec.rst
+	python3 scripts/cdc_check.py --doc doc/spec.rst --list constraints/crossings.txt
 
 check-flow:
 	python3 scripts/check_flow.py flow Makefile
@@ -79,6 +95,11 @@ check-flow:
 # hold times, a wrong grade and an unmodelled cell
 check-hold:
 	python3 scripts/hold_check.py --self-test --build $(B)/hold_selftest
+
+# The crossing check of every routed run, tried on a small two-clock design
+# with an unlisted crossing, a skewed Gray bit and broken lists
+check-cdc:
+	python3 scripts/cdc_check.py --self-test --build $(B)/cdc_selftest
 
 faults:
 	BUILD=$(B) python3 scripts/faults.py run --jobs 3
@@ -91,10 +112,11 @@ model:
 	$(MAKE) -C murphi all BUILD=$(B)/murphi
 
 # Every full-size result from committed files: models, tests, synthesis, place
-# and route on four seeds and the full-length runs. It fails while any of them
-# fails or is pending.
+# and route on four seeds, the full-length runs, line coverage, the netlist
+# smoke test and the four-state run. It fails while any of them fails or is
+# pending.
 release:
-	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS)
+	$(MAKE) -k lint test model synth pnr-seeds $(LONG_RUNS) coverage netlist-smoke four-state
 
 # Every seed runs in parallel. The release rule is that the committed seed
 # (SEED) and at least one other meet every clock and hold; every seed is
@@ -115,6 +137,30 @@ pnr-seeds: synth
 
 clean:
 	rm -rf $(B)
+
+# ---------------------------------------------------------------------------
+# Release checks of the testbench and the netlist
+# ---------------------------------------------------------------------------
+TOP_CASES := $(sort $(wildcard tests/cases/top_*.txt))
+
+# Line coverage of rtl/ by every top-level case, held against the explained
+# blocks in tests/coverage_explained.txt
+coverage:
+	$(MAKE) -C tb/top all BUILD=$(B)/coverage/top JOBS=$(JOBS) VEXTRA=--coverage-line
+	rm -rf $(B)/coverage/counts
+	mkdir -p $(B)/coverage/counts
+	python3 scripts/expect.py top -- $(B)/coverage/top/obj/top_tb -j $(JOBS) -t 600 \
+	    -c $(B)/coverage/counts $(TOP_CASES)
+	python3 scripts/coverage.py --rtl rtl --counts $(B)/coverage/counts \
+	    --explained tests/coverage_explained.txt --report $(B)/coverage/report.txt $(TOP_CASES)
+
+# top_basic on the netlist of flow/synth.tcl, in lockstep with the RTL
+netlist-smoke: synth
+	$(MAKE) -C tb/netlist run BUILD=$(B)/netlist NETLIST=$(B)/synth/mapper.json JOBS=$(JOBS)
+
+# Icarus run through every reset, with a planted register without reset
+four-state:
+	tb/fourstate/four_state.sh $(B)/fourstate
 
 # ---------------------------------------------------------------------------
 # Full-length runs (release, outside CI)

@@ -26,7 +26,7 @@ each encapsulated frame and no slot map is agreed between the ends.
 
 Every rate is counted on the card's own core clock and runs 10 ppm below
 nominal. The board reference is assumed to be a +/-4.6 ppm oscillator, so a
-far end whose clock is up to 9.2 ppm faster never gains in an egress FIFO.
+far end whose clock is up to 9.2 ppm faster never gains in an egress buffer.
 
 The register map, the indirect table access and the outcome of colliding
 requests are given in the Mapper Card Host Interface document.
@@ -52,7 +52,7 @@ Encapsulator                                 1       core_clk         ``encapsul
 Container mapper and line transmitter        1       core_clk, eclk   ``line_tx``           none
 Line receiver and deframer                   1       line_rx_clk      ``line_rx``           lane alignment state
 Demapper                                     1       core_clk         ``demapper``          flow to port table
-Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress FIFO 2,048 x 72
+Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress buffer 4,096 x 72
 Host interface, registers, MDIO              1       core_clk         ``host_if``           register file
 Clock and reset control                      1       all              ``clock_reset``       none
 ============================================ ======= ================ ===================== =================================
@@ -202,6 +202,8 @@ line_rx_clk, core_clk      in frame, RDI received     two-register synchronizers
 line_rx_clk, core_clk      receive counters, skew     copy taken at line word 500 of every line frame and held,
                                                       announced by a toggle through a two-register synchronizer
 rx_clk[p], core_clk        activity toggle            as for line_rx_clk
+rx_clk[p], core_clk        lost frame                 toggle per frame refused at its SFD, at least four rx_clk
+                                                      cycles apart, two-register synchronizer (``rxq_lost``)
 core_clk, tx_eclk          line transmit words        ODDRX2F fed from CLKDIVF and ECLKSYNCB of one edge clock
 core_clk, tx_eclk90        forwarded clock pattern    constant 1010 into an ODDRX2F on tx_eclk90, no data changes
 line_rx_eclk, line_rx_clk  line receive bits          IDDRX2F fed from ECLKSYNCB and CLKDIVF of one edge clock
@@ -217,11 +219,208 @@ each side of a crossing    reset state of the other   two-register synchronizers
                            side                       ``rxq_flush``, ``sram_ready``, RESET_STATUS)
 ========================== ========================== =============================================================
 
-The routed delay from the launching register to the first synchronizer
-register of every Gray-coded pointer and every level must be less than the
-period of the faster clock of the pair (7.5 ns for core_clk and sram_clk,
-8 ns otherwise), so that a pointer never changes by more than one code between
-two samples. The release timing run reports this bound for every crossing.
+Each register-to-register crossing is of one of the kinds in the following
+table, which also gives the bound that its routed delay must meet. The delay
+of a path is the clock to output of its launching register, the routed nets
+and cells at the maximum corner and the setup time of the capturing input.
+The clock routes are left out of it, because the phase between two unrelated
+clocks is arbitrary, except in the bus skew and in the phase kind.
+
+======== =========================================================== ===============================================
+Kind     Structure                                                   Bound
+======== =========================================================== ===============================================
+gray     Gray-coded pointer or count, one code per source cycle,     delay of every bit and skew across the bus, each
+         register to register into a two-register synchronizer       below the smaller period of the two clocks
+level    level or independent bits into a two-register synchronizer  delay below the smaller period
+toggle   toggle into a two-register synchronizer                     delay below the smaller period
+data     data held by the structure and loaded only after a          delay below two destination periods
+         synchronized pointer, toggle or answer
+phase    launch and capture on two outputs of PLL B                  delay with both clock routes below the time
+                                                                     between the launch and capture edges
+stopped  changed only while the destination clock is stopped         delay below 160 ns
+reset    asynchronous assertion into a reset synchronizer, release   not bounded
+         through its two registers
+control  stop input of an ECLKSYNCB, which gates its edge clock      not bounded
+ebr      block RAM written on one clock and read on the other        no routed path
+======== =========================================================== ===============================================
+
+The bus skew is the spread of the bits' arrival times at their first
+synchronizer registers, with each launch and capture clock route included.
+A Gray bus whose skew stays below the source period is sampled as a code
+that the source held. The bound on the delay of each bit is stricter than
+that rule needs and is kept from the first issue of this section. The data
+bound follows from the FIFOs and copies. The write and its pointer or toggle
+leave on one source edge, the first synchronizer register can take the new
+value at the first destination edge after it, and the data register loads
+two destination edges later. The stopped bound is the four ref_clk cycles
+between the stop of the edge clock and a change of the divider or gearing
+cell resets, and again before the restart. The phase bounds are 7.031 ns
+from an sram_clk edge to the next sram_rd_clk edge and 4.219 ns from an
+sram_rd_clk edge to the next falling edge of sram_clk (section 10.5). A
+phase path must also hold against the capture edge before its launch, which
+comes 0.468 and 3.280 ns earlier. Its earliest arrival (the launch clock
+route, clock to output and nets at the minimum corner) must come after that
+edge's latest capture clock route plus the hold time.
+
+The crossings of the design are listed in the following table, with the
+number of destination registers of each instance. ``constraints/crossings.txt``
+lists the same crossings by their register names, and the register counts
+must match. A register that synthesis renamed is listed there by the source
+line of its always block.
+
+======================= ========================= ================================ ================================ ======= =====
+Crossing                From, to                  Source                           Destination                      Kind    Regs
+======================= ========================= ================================ ================================ ======= =====
+``rx_write_pointer``    rx_clk[p], core_clk       ``rx_fifo`` publish_gray         publish_meta                     gray    10
+``rx_read_pointer``     core_clk, rx_clk[p]       ``rx_fifo`` rd_gray              rd_gray_meta                     gray    10
+``rx_storage``          rx_clk[p], core_clk       ``rx_fifo`` mem, port A          mem, port B                      ebr     2
+``rx_activity``         rx_clk[p], core_clk       monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``rx_lost``             rx_clk[p], core_clk       ``rx_fifo`` lost_toggle          lost_meta                        toggle  1
+``rx_reset_state``      rx_clk[p], core_clk       rst_rx_n[p]                      ``host_if`` reset_sync_in meta   level   1
+``rx_reset_to_core``    rx_clk[p], core_clk       rst_rx_n[p]                      ``rx_fifo`` rd_reset             reset   2
+``rx_reset``            core_clk, rx_clk[p]       rx_clk_ok, soft reset, rst_core  rx_domain_reset, ``rx_fifo``     reset   4
+                                                                                   wr_reset
+``sram_command_write``  core_clk, sram_clk        ``cmd_fifo`` wr_gray             wr_gray_meta                     gray    5
+``sram_command_read``   sram_clk, core_clk        ``cmd_fifo`` rd_gray             rd_gray_meta                     gray    5
+``sram_command_data``   core_clk, sram_clk        ``cmd_fifo`` mem                 out_data                         data    93
+``sram_read_write``     sram_clk, core_clk        ``read_fifo`` wr_gray            wr_gray_meta                     gray    6
+``sram_read_read``      core_clk, sram_clk        ``read_fifo`` rd_gray            rd_gray_meta                     gray    6
+``sram_read_data``      sram_clk, core_clk        ``read_fifo`` mem                out_data                         data    72
+``sram_acknowledge``    sram_clk, core_clk        ``sram_ctrl`` ack_gray           ack_sync meta                    gray    8
+``sram_count_request``  core_clk, sram_clk        capture_request                  request_sync meta                level   1
+``sram_count_answer``   sram_clk, core_clk        capture_answer                   answer_sync meta                 level   1
+``sram_counts``         sram_clk, core_clk        copy_cycles and the other copies ``queue_manager`` bus_rdata      data    32
+``sram_core_ready``     sram_clk, core_clk        rst_sram_n                       core_reset_sync meta             level   1
+``sram_queue_ready``    core_clk, sram_clk        rst_core                         sram_reset_sync meta             level   1
+``sram_reset_state``    sram_clk, core_clk        rst_sram_n                       ``host_if`` reset_sync_in meta   level   1
+``sram_reset_to_core``  sram_clk, core_clk        rst_sram_n                       ``cdc_fifo`` wr_reset            reset   2
+``sram_reset``          core_clk, sram_clk        soft reset, rst_core             sram_reset, ``cdc_fifo``         reset   4
+                                                                                   rd_reset
+``sram_write_data``     sram_clk, sram_rd_clk     drive_data_1                     DQ output registers              phase   72
+``sram_drive_enable``   sram_clk, sram_rd_clk     drive_1                          DQ tristate registers            phase   72
+``sram_read_capture``   sram_rd_clk, sram_clk     DQ input registers               read_fall                        phase   72
+``line_write_pointer``  line_rx_clk, core_clk     ``payload_fifo`` wr_gray         wr_gray_meta                     gray    4
+``line_read_pointer``   core_clk, line_rx_clk     ``payload_fifo`` rd_gray         rd_gray_meta                     gray    4
+``line_payload``        line_rx_clk, core_clk     ``payload_fifo`` mem             out_data                         data    74
+``line_counter_toggle`` line_rx_clk, core_clk     copy_toggle                      status_sync meta[0]              toggle  1
+``line_status``         line_rx_clk, core_clk     in_frame, rst_line_rx            status_sync meta[2:1]            level   2
+``line_counters``       line_rx_clk, core_clk     copy                             copy_core                        data    226
+``line_activity``       line_rx_clk, core_clk     monitor toggle_count[2]          toggle_to_core meta              toggle  1
+``line_reset_state``    line_rx_clk, core_clk     rst_line_rx_n                    ``host_if`` reset_sync_in meta   level   1
+``line_reset_to_core``  line_rx_clk, core_clk     rst_line_rx_n                    ``payload_fifo`` rd_reset        reset   2
+``line_reset``          core_clk, line_rx_clk     line_clk_ok, soft reset,         line_rx_reset, ``payload_fifo``  reset   4
+                                                  rst_core                         wr_reset
+``gearing_request``     core_clk, ref_clk         line_request                     ref_sync meta                    level   1
+``gearing_done``        ref_clk, core_clk         start_done[1]                    start_done_sync meta             level   1
+``host_reset``          ref_clk, core_clk         start_done[0]                    host_reset                       reset   2
+``tx_eclk_stop``        ref_clk, tx_eclk          eclk_stop[0]                     tx_eclk_sync STOP                control 1
+``tx_eclk90_stop``      ref_clk, tx_eclk90        eclk_stop[0]                     tx_eclk90_sync STOP              control 1
+``line_eclk_stop``      ref_clk, line_rx_eclk     eclk_stop[1]                     rx_eclk_sync STOP                control 1
+``tx_divider_reset``    ref_clk, tx_eclk          tx_io_rst                        core_divider RST                 stopped 1
+``tx_gearing_reset``    ref_clk, core_clk         tx_io_rst                        ODDRX2F LSR of bank 7            stopped 6
+``line_divider_reset``  ref_clk, line_rx_eclk     line_io_rst                      line_divider RST                 stopped 1
+``line_gearing_reset``  ref_clk, line_rx_clk      line_io_rst                      IDDRX2F LSR of bank 6            stopped 5
+======================= ========================= ================================ ================================ ======= =====
+
+Synthesis merges the read side reset synchronizer of the command FIFO with
+the write side one of the read data FIFO, because both run on sram_clk from
+the same joint reset, and likewise on core_clk. ``sram_reset`` and
+``sram_reset_to_core`` therefore count one synchronizer pair where the RTL
+has two.
+
+``scripts/cdc_check.py`` runs after every place and route (``flow/pnr.sh``,
+report ``cdc_report.txt``). It loads the routed design into nextpnr-ecp5,
+follows every register input back through combinational cells to the
+registers that launch it, and takes every path whose launch and capture
+clocks differ as a crossing, together with every block RAM whose two ports
+run on different clocks. It fails on a crossing that matches no entry of the
+list, on a bound exceeded, on a phase path that does not hold, on a Gray path
+through a combinational cell, on a register count that differs from the
+list, on a list entry that matches nothing, and on a clock pair that nextpnr
+reports as a cross-domain path with a longer delay than the check found. Register inputs fed only by pins
+or PLL lock outputs are counted and not judged, so the pin synchronizers of
+the first table are not bounded by the check. ``make check-cdc`` tries the
+check on a small two-clock design (``tests/cases/cdc_pair.v``) with an
+unlisted crossing, a distributed RAM read with an address from the other
+clock, a Gray bit delayed through twenty gates, a register count, a bound and
+an entry that do not fit, a line that does not parse and missing inputs, and
+each of these fails the check. The small design has no clocks at a fixed
+phase, so the phase rules have no case there. Their hold rule was seen to
+fail once on the routed design with sram_rd_clk listed at 5.5 ns
+(``runs/2026-12-21-crossings``). ``make check-constraints``
+compares the names of the list with the rows of this section, and the
+self-test shows that comparison failing on a copy of this document with one
+row removed.
+
+The routed figures of the committed seed are listed in the following table,
+in ns, from ``make pnr SEED=1`` at grade 8 with the flow, check and list of
+commit 3ef3b06 (``runs/2026-12-21-crossings``). Where a crossing has one
+instance per port the worst instance is shown. Every crossing meets its
+bound, and no crossing path is left unlisted among the 1,091 that the check
+found. The cross-domain delay that nextpnr gives for each of its 17 clock
+pairs is at most that of the check. The hold slack of the phase paths is
+1.20 ns for the write data, 2.34 ns for the drive enable and 3.81 ns for the
+read capture, from the same routed design and the check of commit 34638c8.
+The lost-frame toggle ``rx_lost`` was added after that run and has no routed
+figure yet.
+
+======================= ======= ======= ======== ========
+Crossing                Delay   Skew    Bound    Slack
+======================= ======= ======= ======== ========
+``rx_write_pointer``    1.320   0.558   7.999    6.679
+``rx_read_pointer``     1.415   0.630   7.999    6.584
+``rx_storage``          \-      \-      \-       \-
+``rx_activity``         0.971   \-      7.999    7.028
+``rx_lost``             \-      \-      7.999    \-
+``rx_reset_state``      1.353   \-      7.999    6.646
+``rx_reset_to_core``    2.466   \-      \-       \-
+``rx_reset``            3.311   \-      \-       \-
+``sram_command_write``  1.341   0.702   7.499    6.158
+``sram_command_read``   1.123   0.323   7.499    6.376
+``sram_command_data``   0.835   \-      14.998   14.163
+``sram_read_write``     1.163   0.395   7.499    6.336
+``sram_read_read``      1.316   0.548   7.499    6.183
+``sram_read_data``      2.027   \-      15.998   13.971
+``sram_acknowledge``    1.163   0.401   7.499    6.336
+``sram_count_request``  0.777   \-      7.499    6.722
+``sram_count_answer``   1.189   \-      7.499    6.310
+``sram_counts``         4.267   \-      15.998   11.731
+``sram_core_ready``     1.595   \-      7.499    5.904
+``sram_queue_ready``    4.181   \-      7.499    3.318
+``sram_reset_state``    1.417   \-      7.499    6.082
+``sram_reset_to_core``  4.122   \-      \-       \-
+``sram_reset``          5.156   \-      \-       \-
+``sram_write_data``     2.021   \-      7.031    5.010
+``sram_drive_enable``   5.224   \-      7.031    1.807
+``sram_read_capture``   1.675   \-      4.219    2.544
+``line_write_pointer``  1.145   0.376   7.999    6.854
+``line_read_pointer``   1.115   0.483   7.999    6.884
+``line_payload``        0.835   \-      15.998   15.163
+``line_counter_toggle`` 0.971   \-      7.999    7.028
+``line_status``         3.302   \-      7.999    4.697
+``line_counters``       1.894   \-      15.998   14.104
+``line_activity``       0.922   \-      7.999    7.077
+``line_reset_state``    0.853   \-      7.999    7.146
+``line_reset_to_core``  2.045   \-      \-       \-
+``line_reset``          2.470   \-      \-       \-
+``gearing_request``     0.937   \-      7.999    7.062
+``gearing_done``        1.170   \-      7.999    6.829
+``host_reset``          2.522   \-      \-       \-
+``tx_eclk_stop``        1.371   \-      \-       \-
+``tx_eclk90_stop``      1.371   \-      \-       \-
+``line_eclk_stop``      1.396   \-      \-       \-
+``tx_divider_reset``    1.024   \-      160.000  158.976
+``tx_gearing_reset``    2.752   \-      160.000  157.248
+``line_divider_reset``  1.047   \-      160.000  158.953
+``line_gearing_reset``  1.479   \-      160.000  158.521
+======================= ======= ======= ======== ========
+
+The check takes the global clock routes as nextpnr stores them, without the
+spine and tap skew that nextpnr's device data leaves out (section 13.3). It
+times the I/O register outputs at the larger of 0.50 ns, the figure that
+nextpnr uses, and the Trellis database figure. Its cell delays come from the
+Trellis timing database at the maximum corner, and a cell arc that the
+database leaves out takes the slowest arc into the same output.
 
 2.3 Resets
 ----------
@@ -303,7 +502,10 @@ rst_sram        The SRAM controller's queues are flushed while either domain is 
                 descriptor fill marked bad, and the frame is then committed, so the stopped flow discards
                 and counts it. The rest of a frame cut by the reset is taken from the ingress unit and
                 dropped. The queue manager issues no new SRAM command until this recovery has ended, and no
-                SRAM write is issued from the sixth edge of the reset until its release.
+                SRAM write is issued from the sixth edge of the reset until its release. The queue manager
+                takes no frame word meanwhile, so the ingress unit stops reading and the receive FIFOs can
+                overflow (section 4.2). A frame in the card when the reset ends can leave late by up to the
+                length of the reset.
 rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being received and the frames
                 held in the FIFO are lost. They are not counted, except a frame whose status word the
                 ingress unit had already read, which stays counted as good (section 9.8). The ingress unit
@@ -312,8 +514,9 @@ rst_rx[p]       Port p's receiver and its receive FIFO are reset. A frame being 
                 followed by zero words, so the ring stays consistent and the frame reaches its far end with
                 a bad FCS. The other ports are not affected.
 rst_line_rx     The line receiver and its FIFO are reset. line_ok falls, which raises the line alarm,
-                squelches the drop direction and aborts the frame being written into an egress FIFO
-                (counted as a squelch discard). The local transmitter sends RDI. After the release the
+                squelches the drop direction and aborts the frame being written into an egress buffer
+                (counted as a squelch discard). The held frames already committed leave at their own
+                times (section 6.3). The local transmitter sends RDI. After the release the
                 receiver realigns as in section 8.
 rst_host        Every domain is reset, since rst_host is a source of rst_core and the other resets follow
                 reset_n. Every register returns to its reset value.
@@ -393,7 +596,7 @@ none or any number of 0x55 bytes before the SFD     the frame is received
 ER asserted during the preamble                     the frame is marked rx_error
 bytes beyond byte 1,522                             not written to the FIFO, the frame is marked oversize
 SFD within 2 cycles of the previous frame's end     the frame is dropped, since no PHY sends so short a gap
-no receive FIFO entry free for the status word      the frame is lost and not counted (section 9.8)
+no receive FIFO entry free for the status word      the frame is not written and is counted as lost (section 4.2)
 =================================================== ===========================================================
 
 Bytes are packed little-endian into 64-bit words: the first byte of the
@@ -425,13 +628,24 @@ registered, so this limit holds three entries back, and because the read side
 prefetches into its output pipeline the FIFO still stores 510 entries. The
 first data word refused for lack of room cuts the frame, which is then closed
 with drop and marked with the overflow flag. The length field of a cut frame
-is the full received length. A frame that finds no free entry for its status
-word at its SFD is not opened, so it is lost and not counted.
+is the full received length.
 
-Against a reader that stays stalled, only about three consecutive frames can be
-cut and counted. Each cut frame keeps one entry for its status word, and after
-about three of them no entry is left to open the next frame, so the frames that
-follow are lost without a status word (section 9.8).
+A frame is opened at its SFD only while an entry is free for its status word.
+A frame that finds none is refused and leaves no entry. The writer then
+toggles a lost-frame bit, which reaches core_clk through a two-register
+synchronizer as ``rxq_lost``, and the ingress unit counts one lost frame per
+toggle in ``FIFO_LOST``. Two SFDs are at least four rx_clk cycles apart, so the
+synchronizer sees every toggle. A frame refused while either side of the FIFO
+is in reset is not counted, and neither is a frame cut off by such a reset.
+
+Against a reader that stays stalled, the FIFO stores whole frames until it is
+full. It then cuts each frame that still finds an entry for its status word,
+which keeps only that entry, and refuses the frames after the last one.
+Every frame lost in a sustained overflow is therefore counted once, in
+``FIFO_OVERFLOWS`` or in ``FIFO_LOST``. The port testbench (tb/vports/run.sh on
+e05b669) sent 140 frames of 64 bytes against a stalled reader. The FIFO stored
+57 whole frames, cut 2 and refused 81, and the reader saw exactly 81
+``rxq_lost`` pulses.
 
 Each entry is 72 bits, as the following table shows.
 
@@ -481,10 +695,43 @@ read out of the receive FIFO and discarded.
 
 While the classifier tables are cleared after a core reset, a lookup finds a
 disabled entry and the frame is counted as unclassified. A host access to a
-VLAN or DSCP table waits for a cycle without a lookup, at most 2 cycles. The
-ingress unit expects a status word at the head of each FIFO at every frame
-boundary and has no means of finding the next frame short of a reset
-(section 9.8).
+VLAN or DSCP table waits for a cycle without a lookup, at most 2 cycles.
+
+The ingress unit reads each frame as its status word and the data words that
+the status word implies, ceil(L / 8) for a frame without an error flag and
+none for a frame with one. The receiver writes exactly these entries for every
+frame it closes, by the same rules. A refused frame leaves no entry, and a
+reset of the FIFO clears both of its pointers together, so the first entry
+after a reset is the status word of a frame opened after the release. The
+ingress unit learns of the reset through ``rxq_flush`` within three cycles of
+its start and then takes no more entries for the frames it holds, while an
+entry of a new frame becomes visible no earlier than ten cycles after the
+release. In normal operation every frame boundary thus falls where the
+ingress unit expects it.
+
+The ingress unit still checks the type of every entry it reads, so that a
+fault in the stored entries, such as an upset in a block RAM, cannot lose the
+boundary for good. The rules are listed in the following table.
+
+======================== ===================== =============================================================
+Entry read               Type expected         Action on another type
+======================== ===================== =============================================================
+at a frame boundary      status word           the entry is discarded, and entries are discarded at one per
+                                               cycle until a status word comes
+inside a frame           data word             the reads of the frame end, and its remaining words are sent
+                                               as zero words
+last word of a frame     last data word        the frame ends as stated, and the rest of it is discarded at
+                                               the next boundary
+======================== ===================== =============================================================
+
+A status word read inside a frame is sent as a zero word, and its own frame is
+lost, since its data words are discarded at the next boundary. Each such loss
+of the boundary is counted once in the port's ``BOUNDARY_ERRORS``, however many
+entries are discarded before the next status word. A frame finished with zero
+words reaches the far end with a bad FCS. The port testbench (tb/vports/run.sh
+on e05b669) read all four ports from scripted entries with the boundary lost in
+four ways each. Every later frame was admitted whole, and each port counted
+four boundary errors.
 
 4.4 Flow state engine
 ---------------------
@@ -574,8 +821,8 @@ age 7 triggers nothing, or until the head update it triggered issues. None of
 them issues without a free credit. A descriptor fill marked bad stops a
 running flow whether or not a fetch is outstanding, and any fill clears an
 outstanding fetch. Clear stopped is decided at its own issue. A re-time takes
-E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8) the
-engine reaches 169.75, 170.56 and 171.03 MHz on seeds 1 to 3.
+E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8, on
+95c27ae) the engine reaches 177.21, 175.32 and 169.92 MHz on seeds 1 to 3.
 
 The product P = (L + 20) x T(k) is formed in three LUT stages before the
 record is read, from the operation's length and T(k), which the rate ROM
@@ -587,8 +834,13 @@ cycles after its trigger. A head update carries L and applies only if the
 flow's head is still waiting for its update and has that length. The re-time
 that follows a rate write applies only to a head in the scheduler with that
 length. A grant to a flow whose head is not in the scheduler, and a fill that
-is neither marked bad nor answers a fetch in flight, are ignored and not
-reported.
+is neither marked bad nor answers a fetch in flight, change nothing in the
+record. Neither can occur while the scheduler and the queue manager work as
+specified, so each is counted, in ``UNEXPECTED_GRANTS`` or
+``UNEXPECTED_FILLS``, and raises the ``FLOW_UNEXPECTED`` interrupt source. The
+counts are taken from the decisions of age 7 through two registers, outside
+the loop that closes on the record. A fill marked bad is expected at any time
+(section 2.3) and is not counted.
 
 A host command that writes the record is carried out in two steps. The engine
 first reads the record, and I(k) of the new k from the rate ROM, from which
@@ -827,6 +1079,12 @@ granule. A head is released at the first granule boundary at or after R. The
 deadline order is floor(D / 256) and, within one value, the order of
 insertion.
 
+The release moves the heads of a granule into their deadline calendars in a
+pipeline that takes one head per cycle. A grant never waits for a release,
+and grants continue from the heads already in the deadline calendars while a
+release runs. With all 1,024 flows due at one boundary, the last head is in its
+deadline calendar within 1,100 cycles (8.8 us) of the boundary.
+
 Each destination port p has a guaranteed bucket filled at R_p, the sum of the
 rate steps of its flows, and a cap bucket filled at k = 500. Both count layer
 1 bytes with the same 10 ppm margin. In every core cycle the guaranteed bucket
@@ -877,6 +1135,28 @@ of two frames would leave the line idle while a maximum frame is read behind
 two short ones, so a full-port flow of 64-byte frames falls behind. The encapsulator sends a header word followed
 by the frame in ceil(L / 8) words, the last one padded with zero bytes, and an
 idle word (all zero) when no complete frame is waiting.
+
+Each header carries a stamp, the signed time from its own departure to the
+frame's deadline. The departure time Ts is the core cycle in which the line
+transmitter forms the line word that carries the header's first bit, and the
+stamp is
+
+  stamp = floor((D - Ts) / 4),
+
+a 14-bit two's complement value in units of 4 core cycles (32 ns). D - Ts is
+formed on the low 24 bits of both times and read as a signed value, so it
+cannot alias within 67 ms. A difference outside -32,764 to +32,764 cycles
+(about 262 us either way) is sent as 14'h2000, the most negative code, which
+means out of range. The floor adds at most 3 cycles of spread, and no
+absolute time is carried, so no wrap of a counter at either end can move a
+stamp. The stamp is inside the CRC like every other field.
+
+The encapsulator keeps the deadlines of the granted frames in a FIFO of 64
+entries, one per outstanding grant. It pushes ``gr_deadline``, the low 24
+bits of the granted head's D, at every grant handshake and pops it when the
+frame starts, because frames start in grant order. The line transmitter's
+schedule of payload word takes is fixed (section 12.7), so the encapsulator
+knows Ts of a header before the word is taken.
 
 The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
 words between ``fw_first`` and ``fw_last``, and does not check the count. The
@@ -1016,9 +1296,11 @@ Bits        Field               Meaning
 [15:0]      crc                 CRC-16 over bits [63:16]
 [25:16]     flow                flow number
 [36:26]     length              L, 64 to 1,522
-[52:37]     sequence            per-flow sequence number, from 0 after reset
-[53]        errored             an uncorrectable SRAM error hit the frame
-[63:54]     reserved            zero
+[48:37]     sequence            per-flow sequence number, modulo 4,096, from
+                                0 after reset
+[49]        errored             an uncorrectable SRAM error hit the frame
+[63:50]     stamp               time from the header's departure to the
+                                frame's deadline, section 4.9
 =========== =================== ============================================
 
 The idle word is all zero. It can never pass as a header, because the CRC of
@@ -1083,11 +1365,51 @@ a length error. Either drops delineation until the next FHO. The sequence
 number is checked on every good header, including those of disabled flows and
 of frames that are discarded.
 
-The frame is written into its port's egress FIFO and committed at its end. The
-line cannot be held back, so the demapper starts a frame only if ``eg_free``
-is at least ceil(L / 8) + 4 words, because ``eg_free`` lags the writes by up to
-3 cycles. A frame that does not meet this rule, or whose flow is disabled, is
-discarded and counted.
+The frame is written into its port's egress buffer and committed at its
+end. The line cannot be held back, so the demapper starts a frame only if
+``eg_free`` is at least ceil(L / 8) + 5 words, the frame, its descriptor word
+and the 3 cycles by which ``eg_free`` lags the writes. A frame that does not
+meet this rule, or whose flow is disabled, is discarded and counted.
+
+The transmitter sends one line word per core cycle and the framer carries the
+line bit-transparently, so the position of a received word gives the sender's
+core time shifted by a constant transit delay. The demapper counts the
+received line time modulo 2^18 as
+
+  Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)
+
+for payload word w (0 to 309) of the n-th line frame received. The term
+1,000 n is an 18-bit accumulator that advances by 1,000 at every
+``dw_frame_start`` from any origin, because a narrower frame count would make
+the received time jump at its own wrap. Tr of a header is the received
+time of the line word that carries its first bit, so Tr = Ts + transit for
+every header. The sender time now, ``sender_now`` (18 bits), is loaded with Tr
+of every payload word as the word is taken from the line receive FIFO and
+advances by one in every core cycle in between. It follows the sender's clock
+with the jitter of the FIFO read, a few cycles, and is shared by the four
+egress ports.
+
+Each flow has a hold bit in the flow-to-port table. For a frame of a held flow
+the demapper forms the playout time
+
+  Tp = Tr + 4 x stamp + H (modulo 2^18),
+
+which is D + transit + H in the sender's time. H is the register
+``HOLD_DELAY``, reset to 6,500 cycles (52.0 us). A frame that meets the
+latency target has left the line output by D + 50 us. The receive path to the
+commit in the egress buffer (lane deskew of up to 23 line words, the line
+receive FIFO, the demapper stages) takes less than 0.5 us, and the stamp floor
+and the jitter of ``sender_now`` add less than 0.1 us, so with 1.4 us of margin
+every conforming frame is complete in the egress buffer before its playout
+time. ``HOLD_DELAY`` is at most 65,535 cycles, which keeps Tp within the signed
+range of the 18-bit time for every stamp in range.
+
+A held frame whose stamp is the out-of-range code is due at once and counted in
+``STAMP_RANGE_ERRORS``. The demapper keeps one bit per flow, set when a frame
+of the flow is written into its egress buffer with the hold bit clear and
+cleared when one is written with it set, and 1 after a core reset. A refused
+or cut frame leaves the bit as it was. A held frame that finds this bit set
+carries a barrier to its egress port (section 6.3).
 
 While ``line_ok`` is low, delineation continues and every frame is refused. A
 frame being written when ``line_ok`` falls is cut with ``eg_abort``. Refused
@@ -1101,20 +1423,104 @@ whole new entry.
 6.3 Egress port
 ---------------
 
+Each egress port stores its frames in one circular buffer of 4,096 words of 72
+bits (32 KiB of data). Frames are written in arrival order, each as a
+descriptor word followed by ceil(L / 8) data words. The descriptor word holds
+the length, the errored flag, whether the frame is held, Tp and the link to
+the next frame of its queue. Frames can leave out of arrival order, so the
+space of a sent frame is reclaimed only when every older frame has been sent.
+
+A port has eleven queues. The shared queue holds the frames of flows without
+the hold bit in arrival order. Ten held queues are bound to flows as frames
+arrive: a held frame joins the queue bound to its flow, or binds a free queue
+to it, and a queue is freed when it becomes empty. A frame whose hold bit is
+clear but whose flow still has a bound queue joins that queue and is due at
+once, so the flow's order is kept. If all ten held queues are bound to other
+flows, a held frame goes to the shared queue as unheld and is counted in
+``HOLD_QUEUE_FULL``. When a held frame is committed, its playout time is moved
+into the port's own core time as Tp - sender_now + now, with the difference
+read as a signed 18-bit value, and the frame is due from that cycle on. Once
+due, a queue head stays due, so the wrap of the 18-bit time cannot make a late
+frame look early. Because the due time is local, a frame already committed
+keeps it whatever the line does afterwards.
+
+When the MAC can start a frame after its gap, the port chooses as follows.
+
+1. A shared queue head that has been passed over for 1,542 byte times
+   starts.
+2. Otherwise, if any held queue head is due, the due head with the earliest
+   due time starts.
+3. Otherwise the shared queue head, of length Ls, starts if no held queue head
+   falls due within Ls + 20 - 32 byte times.
+
+A held head with a barrier counts as neither due nor falling due until its
+barrier clears. Rule 3 lets a shared frame delay a held frame by up to 32 byte
+times, which covers the floor of the stamp and the jitter of sender_now, so
+that on a fully booked port the shared frames fill the gaps between held
+frames exactly. Four maximum frames of an unheld flow at k = 400 fill the
+6,168 byte times between the maximum frames of a held flow at k = 100, for
+example, and any idle time on such a port would be lost for good.
+
+A held frame therefore waits only for the frame already on the wire, for
+other held frames due before it, for up to 32 byte times of a shared frame
+and, after a shared frame has been passed over for a maximum frame time, for
+that shared frame. Without such meetings a held flow leaves the port at a fixed
+offset from its deadlines. The deferral limit keeps the shared queue served
+when the gaps between held frames do not fit its frames.
+
+A held frame whose Tp is already earlier than sender_now when its last word is
+committed is due at once and counted in ``HELD_LATE``. A held frame with a
+barrier does not start while the shared queue holds a frame that
+arrived before it, so a flow whose hold bit is set under traffic is never
+reordered. A change of the hold bit in either direction can move the flow by
+up to H plus one frame time.
+
+Space is reclaimed in arrival order, so the buffer must hold everything that
+arrives while its oldest frame stays. A held frame of a flow at rate step k
+arrives at the earliest P(k) = 1,542 / (k x 250,000) s before D, when it was
+released at E on an idle line, and is due H after D. It can then wait for one
+frame on the wire or one deferred shared frame and for one frame of each other
+held flow due before it, and it occupies its space until its own last byte
+has left. With n held flows on the port, the lowest of them at k_min, it stays
+at most
+
+  S = P(k_min) + H + (n + 1) x 12.34 us.
+
+In that time the port receives at most 1 Gb/s plus the cap bucket depth
+(3,084 bytes) and two frames closed up by the grant-ahead (3,084 bytes). A
+frame takes no more buffer bytes than its L + 20 bytes of contract, so with the
+waiting frame itself the need is 125 x S + 7,710 bytes (S in us), and S must
+not exceed 200.4 us for the 32 KiB. The host sets the hold bit only where this
+holds. With H at 52 us it allows up to six held flows at k >= 100 on one
+port, or one held flow at k >= 50. A held flow at k = 50 beside a held flow at
+k = 450 gives S = 212.4 us, 1.5 KB beyond the buffer in the worst coincidence
+of bursts (section 9.7).
+
+A queue stays bound to its flow until the flow's last queued frame has left,
+up to H plus one frame time after the hold bit is cleared, so a host that
+moves the hold from one flow to another on a port at the limit above waits
+that long. A frame that finds the buffer full is dropped with an
+``eg_overrun`` pulse and counted as a full discard.
+
+A loss of the line does not move the held frames already committed, because
+their due times are local. They leave at their own times while new frames are
+refused as in section 6.2, and after realignment the frames that follow take
+their playout times from the new received time. A reset of the line receive
+domain alone acts in the same way, since ``line_ok`` falls with it. A reset of
+rst_core clears the buffers and queues with the rest of the core.
+
 The MAC transmitter starts only complete frames, sends 7 preamble bytes and
 the SFD, the frame with its FCS, and keeps a gap of at least 12 bytes. The gap
 is exactly 12 bytes when the next frame was complete at least 16 cycles before
-the previous frame ended. An errored frame is
-sent with its FCS inverted. The inversion needs a delay line of 4 bytes, which
-adds 4 cycles of latency. A frame therefore takes exactly L + 20 byte times on
-the wire, the same count the policer charges.
+the previous frame ended. An errored frame is sent with its FCS inverted. The
+inversion needs a delay line of 4 bytes, which adds 4 cycles of latency. A
+frame therefore takes exactly L + 20 byte times on the wire, the same count
+the policer charges.
 
 ``eg_free`` is a register and reads one word below the room of the previous
-cycle, so it is never optimistic. It reads 2,047 on an empty FIFO and 0 while
-the egress port is in reset. A frame that nevertheless finds the egress FIFO
-full is dropped with an ``eg_overrun`` pulse and counted as a full discard.
-The high-water mark counts the words of the frame being written as well as
-committed words.
+cycle, so it is never optimistic. It reads 4,095 on an empty buffer and 0
+while the egress port is in reset. The high-water mark counts the words of the
+frame being written as well as committed words.
 
 7 Host Interface
 ================
@@ -1199,9 +1605,10 @@ alignment lost, clock running   the next FAW check is at most one line frame    
 =============================== ================================================ =============
 
 Both times lie well inside the 100 us that the requirements allow. When the
-alarm rises, the demapper aborts the frame being written into an egress FIFO
+alarm rises, the demapper aborts the frame being written into an egress buffer
 and discards every payload word until the line is in frame again, and each cut
-frame is counted as a squelch discard. The transmitter sets RDI in the next
+frame is counted as a squelch discard. The held frames already in the egress
+buffers leave at their own times (section 6.3). The transmitter sets RDI in the next
 overhead it sends while ``TX_CONTROL[0]`` is set (section 6.1), and the
 interrupt source LINE_ALARM_SET is raised.
 
@@ -1302,9 +1709,10 @@ receive FIFO   512 x 72      one complete maximum frame (192 entries) waiting wh
                              port delivers 600 bytes (75 words), and 2 entries never filled
 frame FIFO     512 x 72      the frame on the line and the next granted frame complete (384),   384 + 128     see text
                              the following granted frame filling as the first drains
-egress FIFO    2,048 x 72    cap bucket depth and overshoot above 1 Gb/s (3,084 bytes), two     964           2.1 x
-                             frames closed up by the sending frame FIFO (3,084 bytes) and one
-                             frame being written (1,542 bytes), 7,710 bytes in all
+egress buffer  4,096 x 72    the oldest frame, held, staying S = 200.4 us, the limit of the     4,096         1.0 x
+                             host rule, with 1 Gb/s of arrivals behind it, the cap bucket
+                             depth (3,084 bytes), two frames closed up by the sending frame
+                             FIFO (3,084 bytes) and the waiting frame (section 6.3)
 ============== ============= ================================================================== ============= =========
 
 The receive FIFO stores at most 510 entries (section 4.2), so 2 of its 512
@@ -1319,7 +1727,9 @@ at most 2.7 us (338 cycles) with the writes at their peak of 62.3 M words per
 second, so the line never waits. The FIFO adds at most two frames ahead
 of any frame, 9.9 us, which the latency budget carries.
 
-The egress FIFO does not gain over time from the clock offset between the two
+Without held flows the egress buffer needs 964 words, the cap bucket depth,
+two frames closed up by the sending frame FIFO and one frame being written.
+The egress buffer does not gain over time from the clock offset between the two
 ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
 faster than the far MAC's, so arrivals stay 0.8 ppm below the far MAC's drain
 of exactly L + 20 byte times per frame.
@@ -1633,9 +2043,9 @@ target stays as stated. Every failing case is also listed with its cause in
 * The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
   over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
   and it shows the finding's 0.5 s fill only by extrapolation.
-* The flow state engine out of context reaches 169.75, 170.56 and 171.03 MHz
-  on seeds 1 to 3 at grade 8 against 167 MHz, a margin of 1.6 to 2.4 %, and
-  the scheduler 166.31, 162.47 and 166.92 MHz.
+* The flow state engine out of context reaches 177.21, 175.32 and 169.92 MHz
+  on seeds 1 to 3 at grade 8 against 167 MHz (95c27ae), a margin of 1.7 to
+  6.1 %, and the scheduler 166.31, 162.47 and 166.92 MHz.
 * Every seed at grade 8. The seventh full place and route
   (runs/2026-12-21-pnr7, 9ef0692) meets every clock and hold on seeds 1, 2
   and 4, which satisfies the release rule. Seed 3 reaches 121.55 MHz on
@@ -1677,19 +2087,14 @@ from a choice made elsewhere in this document.
   the board has none.
 * The clock monitors assume gigabit operation. A PHY linked at 10 or 100 Mb/s
   has its receive clock counted as lost, and the port receives nothing.
-* A frame that finds no receive FIFO entry for its status word is lost and
-  not counted in any register.
-* Sustained receive FIFO overflow loses frames without a count. Against a
-  stalled reader only about three consecutive cut frames are opened and
-  counted (section 4.2). In a run of the port testbench (tb/vports/run.sh)
-  with 59 frames against a stalled reader, port 0 counted 3 overflows and lost
-  4 frames without a status word.
 * A frame whose status word the ingress unit has already read when its receive
   FIFO is reset stays counted as good, although its data are lost and, if it
   was admitted, it is completed with zero words.
-* The ingress unit relies on a status word at the head of each receive FIFO at
-  every frame boundary. It has no way to find the next frame again short of a
-  reset of the port or the core.
+* A frame lost while the ingress unit searches for the next status word
+  (section 4.3) is not counted as a frame. ``BOUNDARY_ERRORS`` counts each
+  search once, and the entry types themselves carry no check, so a fault that
+  turns a data word into a status word is read as a frame until the search
+  that follows.
 * The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
   words per frame, and the payload bits have no check of their own on the
   line. A disturbance of the line that has not yet caused out-of-frame
@@ -1706,9 +2111,6 @@ from a choice made elsewhere in this document.
   the engine and back, and ``qw_ready`` depends on ``sram_ready`` through one
   LUT. Neither is a loop of state, but both lengthen the paths that timing
   must close.
-* A grant or a descriptor fill that the flow does not expect is ignored and
-  not reported (section 4.4), so a fault in the scheduler or the queue manager
-  that sends one is not seen by the host.
 * A payload that repeats the FAW and lane number at the same place in every
   line frame cannot be told from the real FAW, and the receiver may align to
   it (section 6.1).
@@ -1733,17 +2135,17 @@ line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    2
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
 demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9       156.9         1,841  1,231  2
-mac_rx           flow/ooc_ports.sh     rx_clk        223.0                     not run       465    229    \-
-rx_fifo          flow/ooc_ports.sh     core_clk      192.1                     not run       354    358    2
-rx_fifo          flow/ooc_ports.sh     rx_clk        180.8                     not run       \-     \-     \-
-ingress          flow/ooc_ports.sh     core_clk      178.5                     not run       3,610  2,656  13
+mac_rx           flow/ooc_ports.sh     rx_clk        218.4, 219.2, 204.3       not run       465    229    \-
+rx_fifo          flow/ooc_ports.sh     core_clk      195.7, 194.0, 180.3       not run       348    445    2
+rx_fifo          flow/ooc_ports.sh     rx_clk        195.5, 195.2, 188.5       not run       \-     \-     \-
+ingress          flow/ooc_ports.sh     core_clk      180.1, 177.9, 187.0       not run       4,138  2,994  13
 egress_port      flow/ooc_ports.sh     core_clk      195.8                     not run       416    320    8
 rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
 rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
 sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                     not run       \-     \-     \-
 secded72         flow/ooc_sram.sh      core_clk      180.0                     not run       314    354    0
-flow_engine      flow/ooc_fse.sh       core_clk      169.75, 170.56, 171.03    not run       6,844  6,065  25
+flow_engine      flow/ooc_fse.sh       core_clk      177.21, 175.32, 169.92    not run       5,301  6,264  25
 flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
 queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
                                                      186.5
@@ -1752,17 +2154,22 @@ scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    n
 
 The scheduler figures are those of the version before its bucket rate
 change flag (9ef0692), and its LUT column counts logic cells after packing.
-The runs of flow/ooc_ports.sh and flow/ooc_sram.sh use one seed, the nextpnr
+The mac_rx, rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds
+1 to 3, the ingress unit on 450b29f and the other two on e05b669, and the
+flow_engine figures from flow/ooc_fse.sh on 95c27ae
+(runs/2026-12-21-ooc-receive). The egress_port and RGMII I/O runs of
+flow/ooc_ports.sh and the runs of flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
 1 and 2 for line_rx. The LUT column counts TRELLIS_COMB cells after packing,
 except for flow_engine and flow_stats, where it gives LUT4 cells after
-synthesis. These two units also use 750 and 134 CCU2C carry cells, and
+synthesis. These two units also use 663 and 134 CCU2C carry cells, and
 line_rx uses 39 DPR16X4 distributed RAMs. The RGMII I/O wrappers are placed on
 the pins of port 0, because nextpnr packs IDDRX1F and ODDRX1F only next to
 constrained pins. A combined run of the four receive FIFOs with the ingress
-unit, the receive path of the add direction, reaches 171.4 MHz on core_clk, a
-margin of 2.6 % over the target.
+unit, the receive path of the add direction, reached 171.4 MHz on core_clk, a
+margin of 2.6 % over the target, before the receive loss counters and has not
+been repeated since.
 
 10 Interface Timing
 ===================
@@ -1776,6 +2183,40 @@ in the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section
 External Interface Description and the constraint examples. They are assumed
 to hold at the lower rates used here, and must be checked against the data
 sheet for speed grades 8 and 7.
+
+The routed figures of the FPGA side come from ``scripts/io_timing.py``, which
+runs after every place and route (``flow/pnr.sh``, report ``io_timing.txt``).
+It times every I/O register from its clock root, a PLL output or a clock
+ball, to its ball, with the clock and pad nets as routed and the I/O cell
+and buffer delays of the Trellis timing database at its minimum and maximum
+corners. Its figures are those of nextpnr's device model, in which a global
+or edge clock route is a sum of fixed segment delays without spine and tap
+skew, and the DELAYG of a line receive lane has no delay. A budget therefore
+takes, for each term that both sources give for the same path, the worse of
+the routed and the assumed figure, and the routed terms of the committed seed
+are listed in the following table (``make pnr SEED=1`` at grade 8 with the
+flow of commit 3ef3b06, ``runs/2026-12-21-crossings``). Each figure is the
+worst over the pins and ports of its interface.
+
+==================================================== ================== ==========
+Routed term, seed 1                                  Value (ns)         Used
+==================================================== ================== ==========
+RGMII receive, setup and hold needed at the balls    0.06, 0.55         no
+RGMII transmit, TXD and TX_CTL against TXC at balls  -0.03 to +0.03     no
+line transmit, data against the forwarded clock      +0.14 to +0.16     no
+line receive, setup and hold needed, no DELAYG       -0.02, 0.40        no
+SRAM, sram_clk or sram_rd_clk to any output ball     2.53 to 3.10       no
+SRAM, command and write data against the SRAM clock  -0.02 to +0.57     late side
+SRAM, read data setup and hold needed at the balls   1.35, -0.69        setup
+==================================================== ================== ==========
+
+The RGMII clock enters on its ball and reaches the capture registers 1.18 to
+1.23 ns later in this model. The two edge clocks of bank 7 reach their
+ODDRX2F cells with 0.40 ns (tx_eclk) and 0.25 ns (tx_eclk90), which makes the
+data leave 0.15 ns late against the forwarded clock. The SRAM address and
+WE_N leave from OREG cells (1.018 ns clock to output) and the SRAM clock from
+an ODDRX1F (0.743 ns), so the command lags the clock by 0.28 ns before the
+spread of the buffer corners.
 
 10.1 RGMII receive
 ------------------
@@ -1795,9 +2236,11 @@ required at the FPGA pins, GDDRX1 centred capture      -0.60       -0.60       a
 slack                                                  0.50        0.50        derived
 ====================================================== =========== =========== ==========
 
-The port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from
-1.2 ns before to 1.2 ns after each RXC edge, the assumed PHY figure of the
-first row.
+The routed design needs 0.06 ns of setup and 0.55 ns of hold at the balls,
+inside the data sheet figure of the third row, which the budget keeps. The
+port testbenches (tb/vports/run.sh) drive RXD and RX_CTL valid from 1.2 ns
+before to 1.2 ns after each RXC edge, the assumed PHY figure of the first
+row.
 
 10.2 RGMII transmit
 -------------------
@@ -1816,6 +2259,10 @@ GDDRX1 aligned output skew of data against clock       +/-0.30     assumed
 board skew of TXD and TX_CTL against TXC               +/-0.10     assumed
 slack                                                  0.10        derived
 ====================================================== =========== ==========
+
+In the routed design TXC and the data leave through the same ODDRX1F path on
+core_clk and differ by the buffer corners alone (-0.03 to +0.03 ns), inside
+the assumed +/-0.30 ns.
 
 10.3 LVDS line transmit
 -----------------------
@@ -1842,7 +2289,11 @@ slack                                                  0.34        0.34        d
 ====================================================== =========== =========== ==========
 
 The 90-degree offset is four eighths of a 500 MHz VCO cycle of PLL A. Its
-error against the data path is not separated from the output skew above.
+error against the data path is not separated from the output skew above. The
+routed design sends the data 0.14 to 0.16 ns after the forwarded clock's own
+path, so the clock edge leaves 0.84 to 0.86 ns after the data transition. That
+shift takes 0.16 ns from the setup side and gives 0.14 ns to the hold side,
+inside the assumed +/-0.16 ns of the second row.
 
 10.4 LVDS line receive
 ----------------------
@@ -1864,6 +2315,13 @@ required at the FPGA pins, GDDRX2 centred capture      -0.32       -0.32       a
 slack                                                  0.28        0.28        derived
 ====================================================== =========== =========== ==========
 
+The routed figure of this path (-0.02 ns setup, 0.40 ns hold at the balls)
+leaves out the delay of the DELAYG in ECLK_CENTERED mode, which the database
+does not give, so it is not the path that the capture uses and the budget
+keeps the data sheet figure. The data lanes reach their IDDRX2F 0.49 ns after
+their balls and the forwarded clock reaches the edge clock pins 0.79 ns after
+its ball without that delay.
+
 10.5 SRAM
 ---------
 
@@ -1877,19 +2335,29 @@ DQ cells run on sram_rd_clk (section 4.10), and the SRAM clock leaves from an
 ODDRX1F of sram_clk, inverted, so the SRAM samples each command half a period
 after it leaves and clock and command share the same output path.
 
-The figures that the budget assumes are listed in the following table.
+The figures that the budget uses are listed in the following table. The
+SRAM side is assumed throughout. On the FPGA side the worse of the routed and
+the assumed figure is taken, which is the routed one for the late side of
+the output skew and for the input register setup.
 
 ====================================================== ======================== ==========
 Figure                                                 Value (ns)               Source
 ====================================================== ======================== ==========
 FPGA I/O register clock to pad                         2.5 minimum, 4.0 maximum assumed
-pin skew of output against output, with board          +/-0.6 (0.5 and 0.1)     assumed
+pin skew of an output against the SRAM clock, FPGA     -0.5 to +0.57            assumed, routed
+board skew of an output against the SRAM clock         +/-0.1                   assumed
 board flight time, each way                            0.5                      assumed
 SRAM setup and hold (tS, tH)                           1.5, 0.5                 assumed
 SRAM clock to output maximum, output hold minimum      4.0, 1.5                 assumed
 SRAM clock to low and high impedance (tCLZ, tCHZ)      1.0 minimum, 3.0 maximum assumed
-FPGA input register setup and hold                     0.7, 0.7                 assumed
+FPGA input register setup before the sram_rd_clk edge  1.35                     routed
+FPGA input register hold after the sram_rd_clk edge    0.7                      assumed
 ====================================================== ======================== ==========
+
+The routed clock to pad of every SRAM output (2.53 to 3.10 ns) lies inside
+the assumed range. The routed input figures are taken at the balls against
+the sram_rd_clk edge at the PLL output, so the clock's own insertion is in
+them.
 
 The paths are budgeted as the following table shows, with time zero at the
 sram_clk edge that loads the command into the pin registers.
@@ -1897,17 +2365,18 @@ sram_clk edge that loads the command into the pin registers.
 ====================================================== =========== =========== ==========
 Path                                                   Setup (ns)  Hold (ns)   Source
 ====================================================== =========== =========== ==========
-command and WE_N at the SRAM                           1.65        2.65        derived
-write data at the SRAM                                 2.12        2.18        derived
-read data at the FPGA input registers                  0.98        0.92        derived
+command and WE_N at the SRAM                           1.58        2.65        derived
+write data at the SRAM                                 2.05        2.18        derived
+read data at the FPGA input registers                  0.33        0.92        derived
 ====================================================== =========== =========== ==========
 
-The command leaves with the SRAM clock through the same output path and
-arrives half a period (3.75 ns) before the inverted clock edge, so its setup is
-3.75 - 0.6 - 1.5 = 1.65 ns and its hold 3.75 - 0.6 - 0.5 = 2.65 ns. Write data
-is launched on sram_rd_clk 4.22 ns before the SRAM edge that takes it and is
-held for one period, so its setup is 4.22 - 0.6 - 1.5 = 2.12 ns and its hold
-7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
+The command leaves with the SRAM clock and arrives half a period (3.75 ns)
+before the inverted clock edge, up to 0.67 ns later and 0.6 ns earlier than
+the clock, so its setup is 3.75 - 0.67 - 1.5 = 1.58 ns and its hold
+3.75 - 0.6 - 0.5 = 2.65 ns. Write data is launched on sram_rd_clk 4.22 ns
+before the SRAM edge that takes it and is held for one period, with the same
+skew against the clock, so its setup is 4.22 - 0.67 - 1.5 = 2.05 ns and its
+hold 7.5 - 4.22 - 0.6 - 0.5 = 2.18 ns.
 
 The read window at the FPGA pins opens at the latest at 20.35 ns, with the
 slowest clock pin (4.0 ns), the inverted half period (3.75 ns), the flight
@@ -1917,29 +2386,36 @@ earliest at 23.65 ns, with the fastest clock pin (2.5 ns), two periods and the
 minimum output hold (1.5 ns) instead. The window is 3.3 ns wide and centred at
 22.0 ns. The nearest phase step of sram_rd_clk is 45 steps of 7.5 degrees
 (337.5 degrees, 7.031 ns), which captures at 15.0 + 7.031 = 22.03 ns and
-leaves 22.03 - 20.35 - 0.7 = 0.98 ns of setup and 23.65 - 22.03 - 0.7 =
+leaves 22.03 - 20.35 - 1.35 = 0.33 ns of setup and 23.65 - 22.03 - 0.7 =
 0.92 ns of hold.
+
+With the routed setup the usable window runs from 21.70 to 22.95 ns, and the
+capture lies 0.30 ns before its centre. Two more phase steps (47, 7.344 ns,
+22.34 ns) would centre it with 0.64 ns of setup and 0.61 ns of hold. The
+phase stays at 45 steps, because the routed setup rests on nextpnr's model of
+the clock network, and the SRAM testbench below passes from 6.0 to 7.4 ns.
 
 The PLL B phase (``SRAM_RD_PHASE`` of ``clock_reset``) and the controller's
 matching setting (``RD_PHASE_STEPS`` of ``sram_ctrl``) must come from one
 constant in ``mapper_top``, because the controller chooses its retiming edges
-from the phase. The phase must be recomputed from the routed clock-to-pin
-delays of the placed design.
+from the phase.
 
 The SRAM testbench (tb/sram/run.sh) models these figures. At the slow corner
 (4.0 ns clock to pad) it passes with the capture phase anywhere from 6.0 to
 7.4 ns.
 
 The crossings between sram_clk and sram_rd_clk are timed as synchronous paths.
-Their budgets and the routed delays of the SRAM controller placed on its SRAM
-balls (flow/ooc_sram.sh, run pins, seed 1, grade 8) are listed in the following
-table.
+Their budgets and the routed delays of the whole design (section 2.2, seed 1)
+are listed in the following table. Each routed delay includes the clock
+routes, and the controller placed alone on its SRAM balls (flow/ooc_sram.sh,
+run pins, seed 1) gave 1.55 and 5.07 ns for the first and third rows.
 
 ====================================================== =========== =========== ==========
 Path                                                   Budget (ns) Routed (ns) Slack (ns)
 ====================================================== =========== =========== ==========
-capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.55        2.67
-sram_clk to the DQ output cells on sram_rd_clk         7.03        5.07        1.96
+capture on sram_rd_clk to the falling edge of sram_clk 4.22        1.68        2.54
+sram_clk to the DQ output registers on sram_rd_clk     7.03        2.02        5.01
+sram_clk to the DQ tristate registers on sram_rd_clk   7.03        5.22        1.81
 ====================================================== =========== =========== ==========
 
 The bus turnaround uses tCLZ and tCHZ. Because the SRAM drives every cycle that
@@ -2258,6 +2734,67 @@ status_led   1   B5   7    R11C0_PIOC   -             LVCMOS25
 ============ === ==== ==== ============ ============= ========
 
 
+11.6 Floorplan
+--------------
+
+The die has 126 tile columns and 95 tile rows, counted from the upper left
+corner as in the Trellis database. The SRAM banks take the top edge (bank 0
+in columns 4 to 65 and bank 1 in columns 69 to 121) and the upper right edge
+(bank 2, rows 11 to 44). The RGMII ports 0 and 1 sit on the lower right edge
+(bank 3, rows 47 to 92), the line transmitter and RGMII port 3 on the upper
+left edge (bank 7, rows 11 to 44), and the line receiver, RGMII port 2 and the
+host pins on the lower left edge (bank 6, rows 47 to 92).
+
+No unit carries a placement constraint. The balls are fixed by the LPF
+(section 11.5), and PLL A is fixed in the upper left corner (``BEL`` attribute
+in ``clock_reset``), next to the ref_clk ball and bank 7, because the placer
+would otherwise give that site to PLL B. The placer puts PLL B in the lower
+left corner, the two edge clock synchronizers, the bridge and both CLKDIVF in
+the left edge clock tile at row 46, and the global buffers of every clock but
+the receive clocks of ports 0 and 1 in the left buffer tile. Seeds 1, 2 and 4
+of the seventh full place and route meet every clock without region
+constraints (``runs/2026-12-21-pnr7``), so none are used.
+
+The units of the committed seed sit as the following table shows, from
+``scripts/placement_png.py`` on ``make pnr SEED=1`` at grade 8 with the flow
+of commit 3ef3b06 (picture and table in ``runs/2026-12-21-crossings``). Each
+range holds the middle 80 % of the unit's cells in that direction, counting only
+cells whose unit is known from an RTL name or from the source line of a file
+with one instance.
+
+==================== ======= ========= ======== ================================================
+Unit                 Cells   Columns   Rows     Position
+==================== ======= ========= ======== ================================================
+``sram_ctrl``        3,864   58-122    3-32     under the top SRAM balls and beside bank 2
+``queue_manager``    3,322   38-84     5-27     beside the SRAM controller, towards the core
+``flow_engine``      8,887   33-75     16-38    centre, upper half
+``scheduler``        7,945   54-108    16-65    centre and right, between engine and ports
+``ingress``          4,320   53-78     35-74    centre, between the receive paths and engine
+``receive[0]``       542     80-105    43-50    right half, towards bank 3
+``receive[1]``       540     73-99     41-48    right half, towards bank 3
+``receive[2]``       541     29-60     44-52    left half, towards bank 6
+``receive[3]``       539     27-47     42-48    left half, towards bank 7
+``encapsulator``     931     17-32     15-24    upper left, beside the line transmitter
+``line_tx``          347     4-19      8-15     upper left corner, at the bank 7 line balls
+``line_rx``          2,822   5-36      66-81    lower left, below the bank 6 line balls
+``demapper``         1,824   39-62     72-91    bottom centre
+``transmit[0..3]``   162-165 13-67     60-92    bottom centre and left, with the demapper
+``flow_stats``       2,176   74-92     71-83    lower right
+``host_if``          765     52-74     39-56    centre
+``clocks``           331     6-53      48-65    left, near the edge clock tile
+==================== ======= ========= ======== ================================================
+
+The egress ports of ports 0 and 1 sit next to the demapper, which writes
+their buffers, 59 or more columns from their bank 3 balls. Their TXD, TX_CTL
+and TXC leave from ODDRX1F in the I/O cells, so the long net is a single
+registered core_clk hop, which the seed meets with the rest of core_clk
+(128.30 MHz). The receive paths of ports 2 and 3 reach from their banks
+towards the centre, where the ingress unit reads their FIFOs.
+
+The placement picture of the committed seed, with each cell in the colour
+of its unit, is ``runs/2026-12-21-crossings/placement_seed1.png``. Cells
+whose unit is not known are drawn in the colour of their name's prefix.
+
 12 Unit Interfaces
 ==================
 
@@ -2301,6 +2838,8 @@ rxq_ready[p]      1     in        entry taken
 rxq_entry[p]      72    out       entry as in section 4.2
 rxq_flush[p]      1     out       the FIFO's read side is in reset, through a
                                   two-register synchronizer
+rxq_lost[p]       1     out       one-cycle pulse for a frame refused at its SFD
+                                  for lack of a status entry
 ================= ===== ========= ==============================================
 
 The ingress unit uses ``rxq_flush[p]`` to complete an admitted frame of port p
@@ -2401,6 +2940,9 @@ fw_first, fw_last           1                frame bounds
 fw_flow, fw_length                           flow and L, valid with fw_first
 fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
+gr_deadline                 24    SCH to ENC low 24 bits of the integer D of the head offered with
+                                             gr_valid, taken by the encapsulator at each grant handshake
+now                         32    to ENC     core time, the time base of D
 =========================== ===== ========== ==============================================
 
 Both ends of the frame word interface are registered (section 4.6). The
@@ -2458,10 +3000,17 @@ eg_data           64    in        frame data word
 eg_first, eg_last 1     in        frame bounds
 eg_length         11    in        L, valid with eg_first
 eg_errored        1     in        invert the FCS, valid with eg_first
+eg_flow           10    in        flow, valid with eg_first
+eg_hold           1     in        hold bit of the flow, valid with eg_first
+eg_barrier        1     in        valid with eg_first, the frame must not pass the
+                                  shared queue's older frames (section 6.2)
+eg_stamp_ok       1     in        valid with eg_first, the stamp is in range
+eg_playout        18    in        Tp, valid with eg_first
 eg_abort[p]       1     in        one-cycle pulse, drop the frame being written
-eg_free[p]        12    out       free words, registered, one word below the
+sender_now        18    in        sender time, section 6.2
+eg_free[p]        13    out       free words, registered, one word below the
                                   room of the previous cycle, 0 in reset
-eg_overrun[p]     1     out       one-cycle pulse, a frame found the FIFO full
+eg_overrun[p]     1     out       one-cycle pulse, a frame found the buffer full
                                   and was dropped
 ================= ===== ========= ==============================================
 
@@ -2615,13 +3164,39 @@ murphi_rate_before_head_update.txt 4.4     a rate write updates the configuratio
 murphi_refill_after_rate.txt       4.4     the same rule, seen by a refill right after the rate write
 ================================== ======= ==============================================================
 
+The message model treats a grant or a fill that the flow does not expect as an
+error, and it finds none. The flow state engine testbench reads
+``UNEXPECTED_GRANTS`` and ``UNEXPECTED_FILLS`` at the end of every case and
+requires zero unless the case expects a count. The case fse_unexpected.txt
+sends two such grants and two such fills, and a fill marked bad to an idle
+flow, and shows each count and one interrupt event per count.
+
 13.2 Top-level testbench
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 14 cases, and every case passes.
-The worst lateness of each case lies between 1.5 and 19.5 us, measured at
-deframing as section 9.4 describes. The bench simulates two states only (section 9.8).
+Verilator against the reference model in 20 cases, which pass (``make
+test-top``; top_cov_stats_bytes since the engine fix that follows c2eddac). The worst lateness of each case lies between
+1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
+is in the card when an SRAM reset ends is held to that bound plus the length
+of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
+stall the ingress unit by holding the SRAM domain in reset and hold every
+frame received on a port to the counts of section 4.2, as the following table
+shows.
+
+===================== ====== ========= ========== ===== ======= =====================================
+Case                  Port   Received  Admitted   Cut   Lost    Frames
+===================== ====== ========= ========== ===== ======= =====================================
+top_lost_overflow     0      460       330        12    118     64 bytes, 120 us stall
+top_lost_overflow     1      24        16         8     0       1,522 bytes, the same stall
+top_lost_rx_reset     1      410       227        3     180     64 bytes, 160 us stall
+top_lost_rx_reset     0      431       258        2     110     port reset in the stall, frames in the
+                                                                FIFO at the reset not counted
+===================== ====== ========= ========== ===== ======= =====================================
+
+Every case also ends with ``UNEXPECTED_GRANTS``, ``UNEXPECTED_FILLS`` and the
+``BOUNDARY_ERRORS`` of every port read as zero. The bench simulates two states
+only (section 9.8).
 
 13.3 Hold check
 ---------------
@@ -2678,3 +3253,237 @@ long-window            bytes in every 100 ms window starting in the first    250
                        150 ms at k = 2, 10, 100, 250 and 500, with the
                        other ports 30 ms on and 30 ms off
 ====================== ===================================================== ====================
+
+13.5 Line coverage
+------------------
+
+``make coverage`` builds the top-level testbench with Verilator line
+coverage (``--coverage-line``) and runs every case in
+``tests/cases/top_*.txt``, the listed misses included. Each case writes its
+own counts, and ``scripts/coverage.py`` adds them up over the cases and over
+the instances of a module. A line of ``rtl/*.v`` is covered when every
+coverage point on it has counted, which is how ``verilator_coverage``
+counts it, so a line with an untaken branch or ternary arm is uncovered.
+Lines without a coverage point, such as declarations and unconditional
+continuous assignments, are not counted. Runs of uncovered lines form
+blocks, and every block has an entry with its reason in
+``tests/coverage_explained.txt``, matched by file, number of lines and the
+text of its first line, so that an entry follows its block when lines move.
+The target fails below 90 %, on a block without an entry and on an entry
+without its block. After every run the script repeats the analysis with an
+entry added, with one entry left out and with a minimum of 100 %, and fails
+unless each of these fails. The report in ``build/coverage/report.txt`` lists
+every uncovered line with the kinds of its points that never counted.
+
+Three files are left out of the figure, as the following table shows. The
+simulation-only overflow messages of ``flow_stats.v`` and ``scheduler.v``
+are counted, and their lines are explained as uncovered.
+
+============= ====== ==========================================================
+File          Lines  Reason
+============= ====== ==========================================================
+rate_rom.v    513    the table of scripts/gen_rate_rom.py, an initial block that
+                     runs once at time zero in every case
+crc16.v       22     constant functions that form the XOR masks at elaboration
+                     and never run in simulation
+secded72.v    0      continuous assignments only, which carry no coverage point
+============= ====== ==========================================================
+
+Four top-level cases were written for coverage. They are listed in the
+following table, and they use the bench's ``write`` command for the
+registers that the scoreboard does not follow.
+
+========================= ===================================================
+Case                      Content
+========================= ===================================================
+top_cov_registers         every register block read and written under
+                          traffic: scratch, interrupt enable, a bus error and
+                          its clear, MDIO write and read frames and a refused
+                          command, table read-back, a flow record read,
+                          PORT_RATE, statistics, SRAM counters, scheduler and
+                          line registers, egress port counters
+top_cov_paths             last words of 3, 5 and 7 bytes, a flow refused for
+                          an overbooked port, a region move refused while the
+                          flow has a frame queued, a full ring, a disabled
+                          route, unknown command codes, k above 500, a frame
+                          of 2,100 bytes, lanes early against lane 0, unused
+                          addresses
+top_cov_sweep             flow, statistics and table accesses inside the
+                          clearing sweeps after three core resets
+top_cov_stats_bytes       layer 1 byte count of the per-flow statistics
+========================= ===================================================
+
+The coverage cases found one fault. The flow state engine sends a length of
+1 in ``st_length`` with every admission event, where section 12.12 gives L,
+so CONFORM_BYTES counts 21 bytes per frame (105 for five frames of 100
+bytes, where 600 is due), and POLICED_BYTES takes the same path. The engine
+now sends L with each admission event, and the case passes. The queue
+manager's statistics input of ``flow_stats`` is never used, because the
+queue manager ties its ``st_valid`` low, and the flush input of four of the
+five ``qm_fifo`` instances is tied low.
+
+The result on commit c2eddac (``make coverage``, 1.7 minutes on four cores
+with the build of the coverage bench) is listed in the following table by
+module. The executed column counts the lines on which at least one point
+counted.
+
+================ ======= ======= ======= ========
+Module           Covered Lines   Percent Executed
+================ ======= ======= ======= ========
+bus_stage        12      12      100.00  12
+cdc_fifo         46      47      97.87   47
+clock_reset      55      55      100.00  55
+crc32            6       6       100.00  6
+demapper         305     316     96.52   308
+egress_port      124     128     96.88   126
+encapsulator     151     151     100.00  151
+flow_engine      657     681     96.48   667
+flow_stats       140     153     91.50   147
+host_if          126     126     100.00  126
+ingress          491     504     97.42   499
+line_rx          267     284     94.01   275
+line_tx          82      82      100.00  82
+mac_rx           103     113     91.15   106
+mapper_top       3       3       100.00  3
+mdio_master      96      96      100.00  96
+qm_fifo          28      35      80.00   35
+queue_manager    291     293     99.32   292
+rate_rom         2       2       100.00  2
+reset_sync       4       4       100.00  4
+rgmii_rx_io      7       7       100.00  7
+rgmii_tx_io      9       9       100.00  9
+rx_fifo          92      92      100.00  92
+sched_bucket     79      84      94.05   81
+sched_link_ram   8       8       100.00  8
+sched_place      29      29      100.00  29
+sched_ram        5       5       100.00  5
+scheduler        701     738     94.99   712
+spi_slave        46      47      97.87   47
+sram_ctrl        286     293     97.61   288
+sync_bits        3       3       100.00  3
+total            4,254   4,406   96.55   4,320
+================ ======= ======= ======= ========
+
+The 63 uncovered blocks are explained in ``tests/coverage_explained.txt``.
+Most of them need a fault that the bench's models cannot produce (a header
+with a good CRC and a bad length, a malformed preamble, an egress FIFO
+overrun, a lost frame boundary in a receive FIFO, a flow stop of more than
+2,047 frames) or an SPI access faster than SPI allows. Toggle, expression and FSM coverage were not measured.
+
+13.6 Netlist smoke test
+-----------------------
+
+``make netlist-smoke`` takes the netlist that ``flow/synth.tcl`` writes
+after ``synth_ecp5``, converts it to Verilog with Yosys and simulates it in
+Verilator 5.046 on the ECP5 cell models that Yosys installs:
+``common_sim.vh`` (LUT4, TRELLIS_FF, TRELLIS_DPR16X4), ``ccu2c_sim.vh`` and,
+for the three tri-state buffers of the netlist, ``simcells.v``. Yosys
+installs only a black box of DP16KD, so ``tb/netlist/dp16kd.v`` models the
+settings that the netlist uses: equal widths of 1, 2, 4, 9 or 18 bits on
+both ports, the 36-bit pseudo dual-port mode, no output register, the
+NORMAL and READBEFOREWRITE write modes and either reset mode. Any other
+setting stops the run at time zero. The installed TRELLIS_IO model tests T
+against z, which Verilator cannot simulate on a top-level pin, so
+``tb/netlist/trellis_io.v`` replaces it. The clock and DDR primitives that
+the RTL instantiates keep the models of ``tb/prims/ecp5_prims.v``.
+
+The netlist keeps few of the internal names that the top-level testbench
+reads, because the admission, commit and grant handshakes are absorbed into
+LUTs, so the netlist runs in lockstep with the RTL. The unchanged testbench
+drives the RTL and checks it against the reference model, and at every
+evaluation the netlist receives the same inputs and each of its outputs is
+compared with the RTL's, the ``__out`` half of an inout only where its
+enable is set. The run stops at the first difference. Both models take an
+unknown as 0 (``--x-assign 0 --x-initial 0``). The results are listed in the
+following table.
+
+=============================================== =============================
+Item                                            Result
+=============================================== =============================
+case                                            top_basic, passes
+evaluations with every output equal             1,180,526
+build: synthesis, netlist model, bench          3.7, 12.2 and 1.0 min (3 jobs)
+simulation of top_basic                         36 s
+planted fault: one header CRC LUT of the        caught at 183,010 ns,
+encapsulator with INIT 16'h6996 made 16'h9669   line_tx_data differs
+=============================================== =============================
+
+The figures are from ``make netlist-smoke`` on commit c2eddac. The planted
+fault was run once with the bench of f44e011 on the netlist of 2cb0b56, by
+editing the netlist text by hand. The run checks the pins only and in two
+states, with zero delays, so it shows neither the netlist's internal signals
+nor its timing, and the DP16KD model gives the old data when both ports meet
+on one address. Only top_basic is run.
+
+13.7 Four-state run
+-------------------
+
+``make four-state`` (``tb/fourstate/four_state.sh``) runs the RTL in
+Icarus Verilog with the models of ``tb/prims/ecp5_prims.v`` and the SRAM
+model of the SRAM controller testbench, placed on its balls with 3.25 ns
+clock to pad and 0.5 ns each way. The bench holds ``reset_n`` low for 1 us,
+waits until every domain is out of reset, writes one flow at k = 400 from
+RGMII port 0 to egress port 0 over SPI and sends frames of 64 to 302 bytes
+into port 0 until the end. The line is looped back on a framer clock that
+runs from power-up. Each domain is then reset alone through SOFT_RESET, in
+the order core, sram, rx0 to rx3 and line_rx, and finally all together.
+Each reset is held for 2 us, its release is awaited, and the configuration
+is written again after a core reset.
+
+From the release of the power-up reset to the end, every change of the
+watched outputs is checked for an unknown bit (x or z). The outputs are
+listed in the following table. A data bus is watched only while its enable
+is high, and an open-drain or released pin through a pull-up in the bench.
+
+=========================== ===================================================
+Output                      Watched
+=========================== ===================================================
+rgmii_txc, rgmii_tx_ctl     always
+rgmii_txd                   while TX_CTL of its port is high
+phy_reset_n, mdc            always
+mdio                        always, with a pull-up
+line_tx_data, line_tx_clk   always
+sram_dq output enables      always, at the card's I/O registers
+sram_dq                     while the card drives it, at its I/O registers
+sram_a, sram_clk, sram_we_n always
+spi_miso                    while spi_cs_n is low, with a pull-up
+host_irq_n                  always, with a pull-up
+status_led                  always
+=========================== ===================================================
+
+The SRAM model drives DQ unknown outside its valid window, so DQ is watched
+at the card's I/O registers, not on the pins, and the model's own checks of
+unknown or late address, WE_N and write data count as failures. The
+results on commit c2eddac are listed in the following table.
+
+=============================================== =============================
+Item                                            Result
+=============================================== =============================
+simulated time                                  598 us
+output changes checked                          640,084
+unknown outputs                                 0
+SRAM pin errors                                 0
+frames into port 0, out of egress port 0        212, 88
+line in frame at the end                        yes
+run time, Icarus Verilog 13                     374 s, 7.7 min with the
+                                                planted run
+planted register without reset on status_led    found at 11.1 us
+=============================================== =============================
+
+The planted fault, applied by the script to a copy of ``host_if.v``, removes
+the reset of the LED stretch counter, and the run must report status_led
+unknown. Two faults were found while the run was built and are fixed in
+4d7646b: Icarus rejected signals used before their declaration in
+``scheduler.v`` and ``sched_bucket.v``, and it never ran the
+``always @*`` block that gave the fixed-rate cap buckets their constant
+fill, so the fill stayed unknown and the scheduler granted nothing.
+
+The clock activity monitors of ``clock_reset.v`` reset their toggle counter
+through a synchronizer clocked by the monitored clock, so a receive clock
+that first runs after ``reset_n`` rises never resets its counter. In a
+four-state simulation the count then stays unknown and the domain is never
+released, which a first version of the bench showed with the line clock
+taken from the card's own transmit clock. The device sets every register at
+configuration, so it is not affected, but the run covers only clocks that
+run from power-up. The run does not reset rst_host alone, stop a clock,
+use MDIO or send traffic on ports 1 to 3.
