@@ -25,7 +25,7 @@
     endfunction
 
     // Start-to-start spacing of L + 20 byte times for frames that were
-    // complete 16 cycles earlier the previous frame ended
+    // complete 16 cycles before the previous frame ended
     function automatic void expect_back_to_back(input frame_record list[$], input string label);
         for (int i = 1; i < list.size(); i++) begin
             frame_record earlier = list[i - 1];
@@ -33,7 +33,7 @@
             if (later.commit_cycle > earlier.end_cycle - 16)
                 continue;
             if (later.start_cycle != earlier.start_cycle + earlier.length + 20)
-                error($sformatf("%s: %s started %0d byte times later %s, expected L + 20 = %0d", label,
+                error($sformatf("%s: %s started %0d byte times after %s, expected L + 20 = %0d", label,
                                 describe(later), later.start_cycle - earlier.start_cycle,
                                 describe(earlier), earlier.length + 20));
         end
@@ -104,7 +104,7 @@
     endtask
 
     // =======================================================================
-    // earliest_due : due heads leave in Tp order, not arrival order
+    // earliest_due : due heads leave in order of their local due times
     // =======================================================================
     task automatic case_earliest_due();
         frame_record blocker;
@@ -112,6 +112,8 @@
         frame_record b;
         frame_record c;
         frame_record d;
+        frame_record ranged[2];
+        frame_record timed[2];
         start_case("earliest_due");
         blocker = send(1, 1522);
         wait_start(blocker, 1000);
@@ -120,64 +122,215 @@
         c = send_at(4, 64, 1'b1, sender_in(6000));
         d = send_at(5, 90, 1'b1, sender_in(800));
         drain();
-        expect_before(b, d, "Tp order");
-        expect_before(d, a, "Tp order");
-        expect_before(a, c, "Tp order");
+        expect_before(b, d, "due order");
+        expect_before(d, a, "due order");
+        expect_before(a, c, "due order");
+
+        // Frames with the out-of-range stamp are due from their commit and
+        // take their place among the timed frames by that time.
+        blocker = send(1, 1522);
+        wait_start(blocker, 1000);
+        timed[0] = send_at(6, 200, 1'b1, sender_in(600));
+        ranged[0] = send_at(7, 64, 1'b1, sender_in(20000));
+        ranged[0].stamp_ok = 1'b0;
+        timed[1] = send_at(8, 120, 1'b1, sender_in(700));
+        tick(900);
+        ranged[1] = send_at(9, 64, 1'b1, sender_in(20000));
+        ranged[1].stamp_ok = 1'b0;
+        drain();
+        if (ranged[1].commit_cycle <= timed[1].due_cycle + 40 ||
+            ranged[1].commit_cycle >= blocker.end_cycle - 40)
+            error("bench: the second out-of-range frame was not committed between the due time and the blocker's end");
+        expect_before(ranged[0], timed[0], "due order with an out-of-range stamp");
+        expect_before(timed[0], timed[1], "due order");
+        expect_before(timed[1], ranged[1], "due order with an out-of-range stamp");
         end_case();
     endtask
 
     // =======================================================================
-    // shared_lookahead : a shared frame starts only if no held head falls
-    // due within Ls + 20 + 12 byte times
+    // shared_window : a shared frame starts when it delays no held frame by
+    // more than 32 byte times, across the edge of that window
     // =======================================================================
-    task automatic case_shared_lookahead();
+    task automatic case_shared_window();
         frame_record held;
         frame_record shared;
         bit [17:0]   playout;
-        start_case("shared_lookahead");
+        int          lengths[2] = '{1522, 64};
+        int          shared_first = 0;
+        int          held_first = 0;
+        start_case("shared_window");
 
-        // Room for the shared frame and its gap, 60 cycles to spare
+        // A shared frame alone gives the port's own start delay.
+        shared = send(7, 64);
+        drain();
+
+        // Far from the edge either way
         playout = sender_in(6000);
         held = send_at(1, 200, 1'b1, playout);
         wait_commit(held);
-        wait_sender(18'(playout - (1522 + LOOK_AHEAD) - 60 - 192));
+        wait_sender(18'(playout - (1522 + WINDOW) - 100 - 191));
         shared = send(2, 1522);
-        wait_start(shared, 400);
         drain();
-        expect_before(shared, held, "room to spare");
+        expect_before(shared, held, "100 cycles of room");
 
-        // 60 cycles short: the shared frame waits for the held one
         playout = sender_in(6000);
         held = send_at(3, 200, 1'b1, playout);
         wait_commit(held);
-        wait_sender(18'(playout - (1522 + LOOK_AHEAD) + 60 - 192));
+        wait_sender(18'(playout - (1522 + WINDOW) + 100 - 191));
         shared = send(4, 1522);
         drain();
-        expect_before(held, shared, "60 cycles short");
+        expect_before(held, shared, "100 cycles short");
 
-        // A short shared frame fits in the same interval
-        playout = sender_in(6000);
-        held = send_at(5, 200, 1'b1, playout);
-        wait_commit(held);
-        wait_sender(18'(playout - 300 - 16));
-        shared = send(6, 64);
-        drain();
-        expect_before(shared, held, "64-byte frame with room");
+        // Across the edge in steps of 6 cycles, judged by the window rule
+        // against the port's own start delays
+        foreach (lengths[n]) begin
+            for (int step = -42; step <= 42; step += 6) begin
+                playout = sender_in(5000);
+                held = send_at(5, 200, 1'b1, playout);
+                wait_commit(held);
+                wait_sender(18'(playout - (lengths[n] + WINDOW) - step - (lengths[n] + 7) / 8));
+                shared = send(6, lengths[n]);
+                drain();
+                if (shared.start_cycle >= 0 && held.start_cycle >= 0) begin
+                    if (shared.start_cycle < held.start_cycle)
+                        shared_first++;
+                    else
+                        held_first++;
+                end
+            end
+        end
+        if (shared_first == 0 || held_first == 0)
+            error($sformatf("no window edge within 42 cycles of L + 20 - 32 (%0d shared first, %0d held first)",
+                            shared_first, held_first));
+        note($sformatf("across the edge %0d shared frames first, %0d held frames first",
+                       shared_first, held_first));
         end_case();
     endtask
 
     // =======================================================================
-    // held_late : late at commit, counted and sent at once, queue order kept
+    // passed_over : a shared frame that never finds the window free starts
+    // after 1,542 byte times
+    // =======================================================================
+    task automatic case_passed_over();
+        frame_record held[$];
+        frame_record shared[3];
+        bit [17:0]   first;
+        start_case("passed_over");
+
+        // 64-byte held frames due every 168 byte times leave no window for
+        // any shared frame longer than 136 bytes.
+        first = sender_in(2500);
+        for (int i = 0; i < 80; i++)
+            held.push_back(send_at(1, 64, 1'b1, 18'(first + 168 * i)));
+        wait_sender(18'(first + 600));
+        shared[0] = send(2, 1522);
+        shared[1] = send(2, 1522);
+        shared[2] = send(3, 800);
+        drain();
+        for (int i = 0; i < 3; i++) begin
+            expect_before(shared[i], held[held.size() - 1], "shared frame passed over");
+            if (shared[i].start_cycle >= 0 &&
+                shared[i].start_cycle - shared[i].pass_early < PASS_LIMIT - PASS_TOL)
+                error($sformatf("%s started %0d byte times after it was first passed over",
+                                describe(shared[i]), shared[i].start_cycle - shared[i].pass_early));
+        end
+        if (passed_seen < 3)
+            error($sformatf("only %0d shared frames started after being passed over", passed_seen));
+        end_case();
+    endtask
+
+    // =======================================================================
+    // fully_booked : held maximum frames at k = 100 beside unheld ones at
+    // k = 400 fill the port, four shared frames in every gap
+    // =======================================================================
+    task automatic case_fully_booked();
+        localparam int PERIOD = 7710;
+        localparam int ROUNDS = 8;
+        int          phases[5] = '{0, 16, 24, 30, 36};
+        frame_record held[$];
+        frame_record shared[$];
+        bit [17:0]   base;
+        longint      idle;
+        int          backlog_peak;
+        foreach (phases[n]) begin
+            start_case($sformatf("fully_booked_phase_%0d", phases[n]));
+            held.delete();
+            shared.delete();
+            void'(send(3, 64));
+            drain();
+            base = sender_in(5000);
+
+            // The first shared frame is complete one frame time minus the
+            // phase before the first held frame falls due, so that it goes
+            // first and delays that frame by about the phase, or waits.
+            fork
+                for (int k = 0; k < ROUNDS; k++) begin
+                    wait_sender(18'(base + PERIOD * k - 2500));
+                    held.push_back(send_at(1, 1522, 1'b1, 18'(base + PERIOD * k)));
+                end
+                begin
+                    wait_sender(18'(base - 1542 + phases[n] - 191));
+                    for (int i = 0; i < 3; i++)
+                        shared.push_back(send(2, 1522));
+                    for (int j = 0; j < 4 * ROUNDS - 3; j++) begin
+                        tick(j % 2 == 0 ? 1927 : 1928);
+                        shared.push_back(send(2, 1522));
+                    end
+                end
+            join
+            drain();
+
+            // Every gap from the first held frame to the last is 12 bytes.
+            idle = 0;
+            backlog_peak = 0;
+            for (int i = case_first; i < frames.size(); i++) begin
+                frame_record f = frames[i];
+                if (f.start_cycle > held[0].start_cycle && f.preceding >= 0 &&
+                    f.start_cycle <= held[held.size() - 1].start_cycle)
+                    idle += f.start_cycle - frames[f.preceding].end_cycle - GAP;
+            end
+            foreach (shared[i]) begin
+                int waiting = 0;
+                foreach (shared[j])
+                    waiting += shared[j].commit_cycle >= 0 &&
+                               shared[j].commit_cycle <= shared[i].start_cycle &&
+                               shared[j].start_cycle >= shared[i].start_cycle;
+                if (waiting > backlog_peak)
+                    backlog_peak = waiting;
+            end
+            if (refused_frames != 0)
+                error($sformatf("%0d frames refused on a fully booked port", refused_frames));
+            if (idle > SHARE_DELAY)
+                error($sformatf("port idle %0d byte times beyond the gaps between its first and last held frame",
+                                idle));
+            note($sformatf("idle %0d byte times beyond the gaps, at most %0d shared frames complete and waiting",
+                           idle, backlog_peak));
+            end_case();
+        end
+    endtask
+
+    // =======================================================================
+    // held_late : Tp before sender_now at commit, counted and sent at once,
+    // queue order kept
     // =======================================================================
     task automatic case_held_late();
         frame_record ahead;
         frame_record late;
+        frame_record border[2];
         start_case("held_late");
         for (int i = 0; i < 5; i++)
             void'(send(1, 64 + i * 300, 1'b1, -100 - 500 * i, 1, 3));
         void'(send(2, 500, 1'b1, 1500));
         void'(send(2, 500, 1'b1, 3000));
         drain();
+
+        // Four cycles either side of the commit, so that a port reading
+        // sender_now a cycle or two off its commit still counts them alike
+        border[0] = send(4, 200, 1'b1, -4);
+        border[1] = send(5, 200, 1'b1, 4);
+        drain();
+        if (!border[0].late || border[1].late)
+            error("bench: lateness of the border frames not as planned");
 
         // A late frame behind an early one of its own flow waits its turn.
         ahead = send(3, 800, 1'b1, 4000);
@@ -210,8 +363,8 @@
     endtask
 
     // =======================================================================
-    // barrier : a held frame later a hold-bit change waits for the older
-    // shared frames, which must not wait for it
+    // barrier : a held frame after a hold-bit change waits for the older
+    // shared frames, which neither wait for it nor leave a gap for it
     // =======================================================================
     task automatic case_barrier();
         frame_record backlog[$];
@@ -228,6 +381,7 @@
         drain();
         for (int i = 0; i < backlog.size(); i++)
             expect_before(backlog[i], barrier, "barrier");
+        expect_back_to_back(backlog, "shared frames ahead of a barrier");
         end_case();
     endtask
 
@@ -253,13 +407,14 @@
         for (int i = 1; i < list.size(); i++)
             expect_before(list[i - 1], list[i], "flow 9 over hold-bit changes");
         if (!list[6].due_at_once)
-            error("bench: unheld frames later the change did not join the bound queue");
+            error("bench: unheld frames after the change did not join the bound queue");
         end_case();
     endtask
 
     // =======================================================================
     // unheld_stream : a flow that lost its hold bit keeps sending into its
-    // bound queue, due at once, while another held flow falls due
+    // bound queue, each frame due from its commit, while another held flow
+    // falls due
     // =======================================================================
     task automatic case_unheld_stream();
         frame_record stream[$];
@@ -321,7 +476,7 @@
         bound = send(40, 300, 1'b1, 2000);
         drain();
         if (bound.fallback)
-            error("bench: the flow found no queue later the others drained");
+            error("bench: the flow found no queue after the others drained");
         end_case();
     endtask
 
@@ -401,32 +556,41 @@
     endtask
 
     // =======================================================================
-    // line_down : every held frame due, sent at once in Tp order
+    // line_down : held frames committed before a line loss leave at their
+    // own times, while the sender time jumps and new frames are refused
     // =======================================================================
     task automatic case_line_down();
         frame_record held[$];
         frame_record shared;
-        frame_record blocker;
+        frame_record refused;
         start_case("line_down");
         for (int i = 0; i < 6; i++)
-            held.push_back(send(30 + i, 300, 1'b1, 40000 - 3000 * i));
-        blocker = send(41, 1522);
-        shared  = send(40, 200);
-        wait_start(blocker, 2000);
-        tick(300);
+            held.push_back(send(30 + i, 300, 1'b1, 9000 + 2500 * i));
+        shared = send(40, 200);
+        while (jobs.size() != 0 || writer_busy())
+            tick(1);
+        tick(500);
         line_request = 1'b0;
+        tick(100);
+        time_base += 37000;
+        refused = send(41, 300, 1'b1, 500);
         tick(6000);
+        time_base -= 90000;
         line_request = 1'b1;
         drain();
+        if (refused.state != REFUSED)
+            error($sformatf("bench: %s offered with the line down was not refused", describe(refused)));
+        if (offset_count != held.size())
+            error($sformatf("%0d of %0d held frames left at their own due time on a free port",
+                            offset_count, held.size()));
         for (int i = 1; i < held.size(); i++)
-            expect_before(held[i], held[i - 1], "Tp order with the line down");
-        expect_before(held[0], shared, "held frames first with the line down");
+            expect_before(held[i - 1], held[i], "due order across a line loss");
         end_case();
     endtask
 
     // =======================================================================
-    // line_realign : frames queued earlier a loss leave at once later the
-    // receiver realigns on a new sender time
+    // line_realign : frames queued before a loss leave at their own times
+    // after the receiver realigns on a new sender time
     // =======================================================================
     task automatic case_line_realign();
         frame_record held[$];
@@ -444,7 +608,10 @@
         fresh = send(53, 500, 1'b1, 5000);
         drain();
         if (held[held.size() - 1].start_cycle < 0 || fresh.start_cycle < 0)
-            error("frames missing later the realignment");
+            error("frames missing after the realignment");
+        if (offset_count < held.size())
+            error($sformatf("%0d of %0d held frames left at their own due time on a free port",
+                            offset_count, held.size()));
         end_case();
     endtask
 
@@ -464,9 +631,9 @@
         f = send_at(4, 600, 1'b1, 18'(sender_in(0) - 300));
         drain();
         if (!f.late)
-            error("bench: the frame due earlier it was written was not late");
+            error("bench: the frame due before it was written was not late");
 
-        // Late across the wrap: Tp earlier it, commit later it
+        // Late across the wrap, Tp before it and commit after it
         time_base = TIME_MASK + 1 - 40 - cycle;
         f = send_at(5, 600, 1'b1, 18'(TIME_MASK + 1 - 100));
         list.push_back(f);
@@ -479,7 +646,7 @@
     endtask
 
     // =======================================================================
-    // reset_traffic : reset in mid-frame, a frame in the first cycle later
+    // reset_traffic : reset in mid-frame, a frame in the first cycle after
     // =======================================================================
     task automatic case_reset_traffic();
         frame_record f;
@@ -545,7 +712,7 @@
         high_water_request = 1'b1;
         tick(4);
         if (high_water != 13'd0)
-            error($sformatf("high_water %0d later writing zero", high_water));
+            error($sformatf("high_water %0d after writing zero", high_water));
         for (int i = 0; i < 12; i++)
             void'(send(1, 1522));
         drain();
@@ -558,6 +725,6 @@
         void'(send(2, 1522));
         drain();
         if (high_water != 13'd4000)
-            error($sformatf("high_water %0d later writing 4000 and a lower level", high_water));
+            error($sformatf("high_water %0d after writing 4000 and a lower level", high_water));
         end_case();
     endtask

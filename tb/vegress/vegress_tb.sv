@@ -7,7 +7,9 @@
 // The datasheet gives no delay from a frame becoming startable to its first
 // preamble byte, only that a held flow leaves at a fixed offset. The bench
 // lets a port take START_LIMIT cycles to start a frame while it is free, and
-// holds the spread of that delay for held frames to SPREAD cycles.
+// holds the spread of that delay for held frames to SPREAD cycles. A
+// selection is taken to happen at most START_LIMIT cycles before the start
+// it leads to.
 module vegress_tb #(
     parameter int START_LIMIT = 64
 );
@@ -21,12 +23,19 @@ module vegress_tb #(
     localparam int TIME_MASK    = (1 << 18) - 1;
     localparam int PREAMBLE     = 8;
     localparam int GAP          = 12;
-    localparam int LOOK_AHEAD   = 20 + 12;
     localparam int START_MARGIN = 5;
 
+    // Selection: a shared head passed over for PASS_LIMIT byte times goes
+    // first, and a shared frame may delay a held frame by SHARE_DELAY
+    localparam int PASS_LIMIT   = 1542;
+    localparam int SHARE_DELAY  = 32;
+    localparam int WINDOW       = 20 - SHARE_DELAY;
+
+    // The passed-over count is judged to within PASS_TOL byte times.
+    localparam int PASS_TOL     = 4;
+
     // The 0.1 us that the datasheet gives the sender time jitter and the
-    // stamp floor, and the 12 byte times of the look-ahead that cover the
-    // registered comparison against sender_now
+    // stamp floor together
     localparam int SPREAD       = 12;
 
 
@@ -157,7 +166,6 @@ module vegress_tb #(
         int        written;
         longint    first_cycle = -1;
         longint    commit_cycle = -1;
-        longint    due_cycle = -1;
         longint    start_cycle = -1;
         longint    end_cycle = -1;
         longint    removed_cycle = -1;
@@ -166,11 +174,23 @@ module vegress_tb #(
         bit        due_at_once;
         bit        fallback;
         bit        late;
-        int        epoch;
+        int        preceding = -1;
+
+        // Local due time, set at commit. A late frame is due somewhere from
+        // Tp - sender_now + now to its commit, any other frame at due_cycle.
+        longint    due_cycle;
+        longint    due_latest;
+        bit        due_marked;
         bit        free_at_due;
         longint    last_start_at_due;
-        bit        due_by_line;
-        int        preceding = -1;
+
+        // Shared head: first chance to start, the latest cycle from which
+        // the port can have counted it passed over, and the first frame
+        // that started ahead of it
+        longint    pass_early = -1;
+        longint    pass_late = -1;
+        bit        pass_at_start;
+        int        overtaker = -1;
 
         function int words();
             return (length + 7) / 8;
@@ -182,6 +202,10 @@ module vegress_tb #(
 
         function bit timed();
             return queue >= 0 && !due_at_once;
+        endfunction
+
+        function bit committed_by(longint c);
+            return commit_cycle >= 0 && commit_cycle <= c;
         endfunction
 
         function bit removed();
@@ -289,7 +313,6 @@ module vegress_tb #(
     int          slot_last[HELD_QUEUES];
     int          last_shared = -1;
     bit          flow_unkept[1024];
-    int          epoch = 0;
 
     // Writer
     frame_record writing = null;
@@ -335,6 +358,9 @@ module vegress_tb #(
     int          offset_count = 0;
     int          delay_worst = 0;
     int          delay_frame = -1;
+    int          shared_delay = 1 << 30;
+    int          window_judged = 0;
+    int          passed_seen = 0;
     int          scan_from = 0;
 
     int          case_first = 0;
@@ -401,7 +427,6 @@ module vegress_tb #(
             if (slot_count[q] == 0 && free_slot < 0)
                 free_slot = q;
         end
-        f.epoch = epoch;
         if (f.hold) begin
             if (bound < 0 && free_slot >= 0) begin
                 bound = free_slot;
@@ -545,17 +570,34 @@ module vegress_tb #(
             if (writing.state == WRITING) begin
                 writing.state        = COMMITTED;
                 writing.commit_cycle = next;
-                if (writing.timed() &&
-                    time_diff(sender_history[next % HISTORY], writing.playout) >= 0) begin
-                    writing.late      = 1'b1;
-                    writing.due_cycle = next;
-                    expected_late++;
-                end
-                if (writing.held_queue() && writing.due_at_once)
-                    writing.due_cycle = next;
+                if (writing.held_queue())
+                    set_due(writing, next);
             end
             writing = null;
         end
+    endfunction
+
+    // The playout time moves into the port's own time at commit, so the due
+    // time holds whatever sender_now does later. The port may read sender_now
+    // in another cycle near the commit, which the bench allows for with
+    // jitter_max.
+    function automatic void set_due(input frame_record f, input longint c);
+        int ahead = time_diff(f.playout, sender_history[c % HISTORY]);
+        f.due_cycle  = c;
+        f.due_latest = c;
+        if (!f.timed())
+            return;
+        f.due_cycle = c + ahead;
+        if (ahead < 0) begin
+            f.late = 1'b1;
+            expected_late++;
+        end else begin
+            f.due_latest = f.due_cycle;
+        end
+    endfunction
+
+    function automatic int due_tolerance();
+        return jitter_max + 1;
     endfunction
 
     // =======================================================================
@@ -594,8 +636,24 @@ module vegress_tb #(
         return 1'b1;
     endfunction
 
+    // The oldest shared frame still waiting at cycle c
+    function automatic frame_record shared_head_at(input longint c);
+        for (int i = scan_from; i < frames.size(); i++)
+            if (frames[i].queue < 0 && frames[i].waiting_at(c))
+                return frames[i];
+        return null;
+    endfunction
+
+    // A held queue head that the port must count as due at cycle c
+    function automatic bit due_head(input frame_record f, input longint c);
+        return f.held_queue() && f.committed_by(c) && f.due_latest <= c && f.waiting_at(c) &&
+               head_at(f, c) && barrier_clear(f, c, scan_from);
+    endfunction
+
     // Checks of the frame that started at cycle s, once its number is read
     function automatic void started(input frame_record f, input longint s);
+        frame_record head;
+        longint      decided = s - START_LIMIT;
         f.start_cycle = s;
         f.state       = STARTED;
         f.preceding   = last_started;
@@ -624,6 +682,23 @@ module vegress_tb #(
                                 describe(other)));
         end
 
+        // A shared head left waiting counts as passed over from here, and
+        // once passed over for 1,542 byte times nothing else may start.
+        head = shared_head_at(s - 1);
+        if (head != null && head.id != f.id && head.commit_cycle >= 0 && head.commit_cycle < s) begin
+            if (head.pass_early < 0) begin
+                head.pass_early    = s;
+                head.pass_at_start = 1'b1;
+            end
+            if (head.pass_late < 0 && head.commit_cycle <= decided)
+                head.pass_late = s;
+            if (head.overtaker < 0)
+                head.overtaker = f.id;
+            if (head.pass_late >= 0 && s - head.pass_late >= PASS_LIMIT + PASS_TOL)
+                error($sformatf("%s started while the shared %s had been passed over for %0d byte times",
+                                describe(f), describe(head), s - head.pass_late));
+        end
+
         if (f.queue >= 0) begin
             slot_count[f.queue]--;
             if (slot_count[f.queue] == 0)
@@ -631,30 +706,44 @@ module vegress_tb #(
             sent_held++;
         end
 
-        if (f.timed() && (f.due_cycle < 0 || f.due_cycle > s)) begin
-            error($sformatf("%s started at %0d, early: sender time %0d, Tp %0d", describe(f), s,
-                            sender_history[s % HISTORY], f.playout));
+        if (f.timed() && !f.late && f.due_cycle - jitter_max > s) begin
+            error($sformatf("%s started at %0d, early: due at %0d (Tp %0d)", describe(f), s,
+                            f.due_cycle, f.playout));
             return;
         end
 
-        // Earliest Tp first among the due heads. A frame due at once keeps
-        // its Tp for this order unless its stamp was out of range.
-        if (f.held_queue() && f.stamp_ok) begin
+        // Among the due heads the earliest due time starts. A frame due at
+        // once is due from its commit, and a late one from its commit or
+        // earlier.
+        if (f.held_queue()) begin
             for (int i = scan_from; i < frames.size(); i++) begin
                 frame_record other = frames[i];
-                if (other.id == f.id || !other.held_queue() || !other.stamp_ok ||
-                    !other.waiting_at(s - 1) || other.epoch != f.epoch)
+                if (other.id == f.id || !due_head(other, decided))
                     continue;
-                if (other.commit_cycle < 0 || other.commit_cycle > s - START_LIMIT ||
-                    other.due_cycle < 0 || other.due_cycle > s - START_LIMIT)
-                    continue;
-                if (!head_at(other, s - START_LIMIT) ||
-                    !barrier_clear(other, s - START_LIMIT, scan_from))
-                    continue;
-                if (time_diff(other.playout, f.playout) < 0)
-                    error($sformatf("%s (Tp %0d) started before the due %s (Tp %0d)", describe(f),
-                                    f.playout, describe(other), other.playout));
+                if (other.due_latest < f.due_cycle - due_tolerance())
+                    error($sformatf("%s (due %0d) started before %s, due since %0d", describe(f),
+                                    f.due_cycle, describe(other), other.due_latest));
             end
+        end
+
+        // A shared frame goes ahead of a due held head only once it has been
+        // passed over for 1,542 byte times.
+        if (f.queue < 0) begin
+            longint waited = f.pass_early < 0 ? 0 : s - f.pass_early;
+            for (int i = scan_from; i < frames.size(); i++) begin
+                frame_record other = frames[i];
+                if (!due_head(other, decided) || other.due_latest > decided - due_tolerance())
+                    continue;
+                if (waited < PASS_LIMIT - PASS_TOL)
+                    error($sformatf("%s started before %s, due since %0d, after %0d byte times passed over",
+                                    describe(f), describe(other), other.due_latest, waited));
+                break;
+            end
+            if (waited >= PASS_LIMIT - PASS_TOL)
+                passed_seen++;
+            else if (f.pass_early == f.commit_cycle + 1 && !f.pass_at_start && f.overtaker < 0 &&
+                     s - f.commit_cycle < shared_delay)
+                shared_delay = int'(s - f.commit_cycle);
         end
 
         if (f.timed()) begin
@@ -775,23 +864,20 @@ module vegress_tb #(
         frame_record shared_head = null;
         int          remaining;
 
-        // Due times, sticky once seen
+        // Due times, fixed at commit
         for (int i = scan_from; i < frames.size(); i++) begin
             frame_record f = frames[i];
-            if (!f.held_queue() || f.commit_cycle < 0 || f.commit_cycle > c || f.due_cycle >= 0 ||
-                !f.waiting_at(c))
+            if (!f.held_queue() || !f.committed_by(c) || f.due_marked || !f.waiting_at(c) ||
+                c < f.due_cycle)
                 continue;
-            if (!line_history[c % HISTORY] || f.due_at_once ||
-                time_diff(sender_history[c % HISTORY], f.playout) >= 0) begin
-                f.due_cycle         = c;
-                f.due_by_line       = !line_history[c % HISTORY] && !f.due_at_once;
-                f.free_at_due       = free_now;
-                f.last_start_at_due = last_start;
-            end
+            f.due_marked        = 1'b1;
+            f.free_at_due       = free_now;
+            f.last_start_at_due = last_start;
         end
 
-        // A due head, or a shared head that no held head can claim, must
-        // start within START_LIMIT cycles of the port becoming free.
+        // A due head, a shared head passed over for 1,542 byte times, or a
+        // shared head that no held head claims must start within START_LIMIT
+        // cycles of the port becoming free.
         for (int i = scan_from; i < frames.size(); i++) begin
             frame_record f = frames[i];
             if (!f.waiting_at(c) || f.first_cycle > c)
@@ -803,7 +889,7 @@ module vegress_tb #(
             end
             if (!head_at(f, c + 1) || !barrier_clear(f, c + 1, scan_from))
                 continue;
-            if (f.commit_cycle >= 0 && f.commit_cycle < c && f.due_cycle >= 0 && f.due_cycle < c) begin
+            if (f.commit_cycle >= 0 && f.commit_cycle < c && f.due_latest < c) begin
                 held_ready = 1'b1;
                 if (ready_frame == null)
                     ready_frame = f;
@@ -811,15 +897,22 @@ module vegress_tb #(
         end
         if (shared_head != null)
             shared_ready = shared_head.commit_cycle >= 0 && shared_head.commit_cycle < c;
-        if (shared_ready) begin
+        if (shared_ready && free_now) begin
+            if (shared_head.pass_early < 0)
+                shared_head.pass_early = c;
+            if (shared_head.pass_late < 0 && shared_head.commit_cycle <= c - START_LIMIT)
+                shared_head.pass_late = c;
+        end
+        if (shared_ready &&
+            !(shared_head.pass_late >= 0 && c - shared_head.pass_late >= PASS_LIMIT + PASS_TOL)) begin
             for (int i = scan_from; i < frames.size(); i++) begin
                 frame_record f = frames[i];
-                if (!f.held_queue() || !f.waiting_at(c) || !head_at(f, c + 1) ||
-                    !barrier_clear(f, c + 1, scan_from))
+                if (!f.held_queue() || !f.waiting_at(c) || f.commit_cycle < 0 || f.commit_cycle >= c ||
+                    !head_at(f, c + 1) || !barrier_clear(f, c + 1, scan_from))
                     continue;
-                remaining = time_diff(f.playout, sender_history[c % HISTORY]);
-                if (f.due_at_once || f.due_cycle >= 0 || !line_history[c % HISTORY] ||
-                    remaining <= shared_head.length + LOOK_AHEAD + START_LIMIT + jitter_max)
+                remaining = int'(f.due_cycle - c);
+                if (f.due_latest < c ||
+                    remaining <= shared_head.length + WINDOW + START_LIMIT + due_tolerance())
                     shared_ready = 1'b0;
             end
         end
@@ -919,8 +1012,6 @@ module vegress_tb #(
         // Inputs of the next cycle
         sender_history[next % HISTORY] = sender_time(next);
         line_history[next % HISTORY]   = line_request;
-        if (line_request && !line_ok)
-            epoch++;
         sender_now = sender_history[next % HISTORY];
         line_ok    = line_request;
         high_water_write = high_water_request;
@@ -1028,6 +1119,9 @@ module vegress_tb #(
         offset_count  = 0;
         delay_worst   = 0;
         delay_frame   = -1;
+        shared_delay  = 1 << 30;
+        window_judged = 0;
+        passed_seen   = 0;
         peak_low      = 0;
         peak_high     = 0;
         free_errors   = 0;
@@ -1084,13 +1178,10 @@ module vegress_tb #(
     // Offsets of the held frames at the end of a case. The smallest delay
     // from due time to start on a free port is the port's own. A frame may
     // start more than SPREAD cycles after that only right behind the frame
-    // before it, and not behind a shared frame that started after it was
-    // committed, since the look-ahead of that frame saw it, unless the held
-    // frame has a barrier and the shared frame is older.
+    // before it.
     function automatic void check_offsets();
-        if (offset_count == 0)
-            return;
-        if (offset_max - offset_min > SPREAD)
+        int pending = 0;
+        if (offset_count > 0 && offset_max - offset_min > SPREAD)
             error($sformatf("held frames start %0d to %0d cycles after their due time on a free port, more than %0d apart",
                             offset_min, offset_max, SPREAD));
         for (int i = case_first; i < frames.size(); i++) begin
@@ -1100,18 +1191,24 @@ module vegress_tb #(
 
             // A held frame due 16 cycles before the frame ahead of it ended
             // follows it after exactly 12 bytes.
-            if (f.held_queue() && f.start_cycle >= 0 && f.due_cycle >= 0 && f.preceding >= 0) begin
+            if (f.held_queue() && f.start_cycle >= 0 && f.commit_cycle >= 0 && f.preceding >= 0) begin
                 earlier = frames[f.preceding];
-                if (earlier.end_cycle >= 0 && f.due_cycle <= earlier.end_cycle - 16 &&
+                if (earlier.end_cycle >= 0 && f.due_latest <= earlier.end_cycle - 16 &&
                     f.commit_cycle <= earlier.end_cycle - 16 && head_at(f, earlier.end_cycle - 16) &&
                     barrier_clear(f, earlier.end_cycle - 16, case_first) &&
                     f.start_cycle != earlier.end_cycle + GAP)
                     error($sformatf("%s started %0d bytes after %s, though due since cycle %0d",
                                     describe(f), f.start_cycle - earlier.end_cycle, describe(earlier),
-                                    f.due_cycle));
+                                    f.due_latest));
             end
 
-            if (!f.timed() || f.late || f.start_cycle < 0 || f.due_cycle < 0 || f.due_by_line)
+            if (offset_count == 0) begin
+                pending += window_case(f);
+                continue;
+            end
+            check_window(f);
+
+            if (!f.timed() || f.late || f.start_cycle < 0 || f.commit_cycle < 0)
                 continue;
             excess = int'(f.start_cycle - f.due_cycle) - offset_min;
             if (excess <= SPREAD)
@@ -1125,10 +1222,75 @@ module vegress_tb #(
             if (earlier.end_cycle < 0 || earlier.end_cycle + GAP < f.due_cycle + offset_min)
                 error($sformatf("%s started %0d cycles past the port's offset with the port free",
                                 describe(f), excess));
-            else if (earlier.queue < 0 && f.commit_cycle < earlier.start_cycle - offset_min - 16 &&
-                     !(f.barrier && earlier.id < f.id))
-                error($sformatf("%s started %0d cycles past the port's offset behind %s, which started after it was committed",
-                                describe(f), excess, describe(earlier)));
+        end
+        if (pending > 0)
+            error($sformatf("%0d frames meet a shared frame in the selection window, but no held frame found the port free to give the port's own offset",
+                            pending));
+    endfunction
+
+    // Passed over for 1,542 byte times when it started, or perhaps so
+    function automatic bit maybe_passed(input frame_record f);
+        return f.pass_early >= 0 && f.start_cycle - f.pass_early >= PASS_LIMIT - PASS_TOL;
+    endfunction
+
+    // A held frame right behind a shared frame that the port chose while
+    // the held frame was known and not yet due
+    function automatic bit behind_shared(input frame_record f);
+        frame_record earlier;
+        longint      decided;
+        if (!f.timed() || f.late || f.start_cycle < 0 || f.preceding < 0)
+            return 1'b0;
+        earlier = frames[f.preceding];
+        decided = earlier.start_cycle - START_LIMIT;
+        return earlier.queue < 0 && f.commit_cycle <= decided && !maybe_passed(earlier) &&
+               head_at(f, decided) && barrier_clear(f, decided, case_first);
+    endfunction
+
+    // A shared frame left waiting on a free port while the held frame that
+    // then started first was known and not yet due
+    function automatic bit held_back(input frame_record f, output frame_record over,
+                                     output longint chance);
+        int reaction = shared_delay > START_LIMIT ? START_LIMIT : shared_delay;
+        over   = null;
+        chance = 0;
+        if (f.queue >= 0 || f.start_cycle < 0 || f.pass_early < 0 || f.overtaker < 0)
+            return 1'b0;
+        chance = f.pass_at_start ? f.pass_early : f.pass_early > f.commit_cycle + reaction ?
+                 f.pass_early : f.commit_cycle + reaction;
+        over = frames[f.overtaker];
+        if (f.pass_at_start && f.commit_cycle > f.pass_early - START_LIMIT)
+            return 1'b0;
+        return over.timed() && !over.late && over.start_cycle >= chance &&
+               over.commit_cycle <= chance - START_LIMIT && over.due_cycle > chance + due_tolerance() &&
+               head_at(over, chance) && barrier_clear(over, chance, case_first);
+    endfunction
+
+    function automatic int window_case(input frame_record f);
+        frame_record over;
+        longint      chance;
+        return behind_shared(f) || held_back(f, over, chance);
+    endfunction
+
+    // Rule 3 from both sides. A shared frame may delay the held frame behind
+    // it by at most 32 byte times past that frame's own offset, and must
+    // start when it delays none by more.
+    function automatic void check_window(input frame_record f);
+        frame_record over;
+        longint      chance;
+        if (behind_shared(f)) begin
+            frame_record earlier = frames[f.preceding];
+            int delay = int'(f.start_cycle - (f.due_cycle + offset_max));
+            window_judged++;
+            if (delay > SHARE_DELAY + due_tolerance())
+                error($sformatf("%s started %0d byte times past its own offset behind the shared %s, more than %0d",
+                                describe(f), delay, describe(earlier), SHARE_DELAY));
+        end
+        if (held_back(f, over, chance)) begin
+            longint room = over.due_cycle + offset_min - chance;
+            window_judged++;
+            if (room >= f.length + WINDOW + due_tolerance())
+                error($sformatf("%s waited from cycle %0d for %s, which fell due %0d byte times later, room for L + 20 - 32 = %0d",
+                                describe(f), chance, describe(over), room, f.length + WINDOW));
         end
     endfunction
 
@@ -1141,6 +1303,10 @@ module vegress_tb #(
                            offset_count, offset_min, offset_max));
         if (delay_frame >= 0)
             note($sformatf("worst start after due time %0d cycles (frame %0d)", delay_worst, delay_frame));
+        if (window_judged > 0 || passed_seen > 0)
+            note($sformatf("selection window judged %0d times, shared start delay %s, %0d shared frames passed over",
+                           window_judged, shared_delay > START_LIMIT ? $sformatf("not measured, %0d taken", START_LIMIT) :
+                           $sformatf("%0d cycles", shared_delay), passed_seen));
         checking = 1'b0;
         if (case_errors == 0) begin
             $display("PASS %s", case_name);
@@ -1191,7 +1357,9 @@ module vegress_tb #(
         if (directed || only == "errored")           case_errored();
         if (directed || only == "held_playout")      case_held_playout();
         if (directed || only == "earliest_due")      case_earliest_due();
-        if (directed || only == "shared_lookahead")  case_shared_lookahead();
+        if (directed || only == "shared_window")     case_shared_window();
+        if (directed || only == "passed_over")       case_passed_over();
+        if (directed || only == "fully_booked")      case_fully_booked();
         if (directed || only == "held_late")         case_held_late();
         if (directed || only == "stamp_range")       case_stamp_range();
         if (directed || only == "barrier")           case_barrier();
