@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <deque>
 #include <map>
+#include <memory>
 
 #include "benches.h"
 #include "scoreboard.h"
@@ -48,6 +49,10 @@ public:
     bool line_ok = true;
     std::vector<Presented> presented;
 
+    // With keep cleared only the most recent words are kept, in recent.
+    bool keep = true;
+    std::deque<Presented> recent;
+
     void add(const PayloadFrame& frame)
     {
         for (int index = 0; index < mapper::kPayloadWords; ++index) {
@@ -81,8 +86,13 @@ public:
         pins.direct_word = word.word;
         pins.direct_frame_start = word.frame_start;
         pins.direct_fho = uint16_t(word.first_header);
-        presented.push_back(Presented{word, line_ok, bench_.now(), bench_.core_cycles(),
-                                      place.first, place.second});
+        const Presented entry{word, line_ok, bench_.now(), bench_.core_cycles(), place.first,
+                              place.second};
+        if (keep)
+            presented.push_back(entry);
+        recent.push_back(entry);
+        if (recent.size() > 16)
+            recent.pop_front();
         count_ += 1;
         if (back_to_back)
             wait_ = 0;
@@ -126,6 +136,18 @@ int run_demapper_bench(uint64_t seed)
 
     int64_t line_frame = 0;
     size_t modelled = 0;
+
+    // sender_now as sampled by an agent, and the load delay found for it
+    bool sampling = false;
+    std::vector<uint64_t> sender_times;
+    std::vector<uint64_t> sender_cycles;
+    int sender_delay = -1;
+    bench.add_agent([&] {
+        if (!sampling)
+            return;
+        sender_times.push_back(bench.top().sender_now);
+        sender_cycles.push_back(bench.core_cycles());
+    });
     size_t delivered_before = 0;
     std::vector<mapper::DropFrame> expected;
 
@@ -590,15 +612,7 @@ int run_demapper_bench(uint64_t seed)
         fields.expect(entry == (0x8000u | kHoldBit | 1u),
                       format("FLOW_PORT_DATA of flow 61 reads %08x", entry));
 
-        std::vector<uint64_t> sender_times;
-        std::vector<uint64_t> sender_cycles;
-        bool sampling = true;
-        bench.add_agent([&] {
-            if (!sampling)
-                return;
-            sender_times.push_back(bench.top().sender_now);
-            sender_cycles.push_back(bench.core_cycles());
-        });
+        sampling = true;
 
         struct Want {
             bool     hold;
@@ -718,10 +732,202 @@ int run_demapper_bench(uint64_t seed)
                              "of %d cycles", best_errors, sender_cycles.size(), best_latency));
         sender.note(format("%zu cycles, loaded %d cycles after the word, offset %u",
                            sender_cycles.size(), best_latency, best_offset));
+        if (best_errors == 0)
+            sender_delay = best_latency;
+        sender_times.clear();
+        sender_cycles.clear();
         delivered_before = egress.delivered.size();
         fields.close();
         playout.close();
         sender.close();
+    }
+
+    // -----------------------------------------------------------------------
+    // Barrier bit moved only by frames written into an egress buffer
+    // -----------------------------------------------------------------------
+    {
+        Case check(report, "dm.barrier_written_frames", "datasheet 6.2");
+        flush();
+        run_model();
+        expected.clear();
+        const size_t delivered_from = egress.delivered.size();
+        const uint32_t first = uint32_t(factory.count());
+        const uint32_t full_before = bench.read(8, kFull + 8 * 2);
+        const uint32_t disabled_before = bench.read(8, kDisabled);
+        const uint32_t squelch_before = bench.read(8, kSquelch + 8 * 3);
+
+        // Port 2 has room for 30 words, so 100-byte frames of flows 70, 74
+        // and 78 are written and 1,000-byte ones refused. Flow 87 goes to
+        // port 3 and has a frame cut by a line loss. None of them has been
+        // seen since reset.
+        bench.top().eg_free = (kPlentyFree & ~(uint64_t(0x1FFF) << 26)) | (uint64_t(30) << 26);
+        std::map<uint32_t, bool> held_at;
+        auto entry = [&](int flow, bool enable, bool held) {
+            bench.write(8, kPortIndex, uint32_t(flow));
+            bench.write(8, kPortData, (enable ? 0x8000u : 0u) | (held ? uint32_t(kHoldBit) : 0u) |
+                                          uint32_t(flow % 4));
+            egress.routes[size_t(flow)] = Route{enable, flow % 4};
+        };
+        auto send = [&](int flow, int length, bool held) -> SentFrame& {
+            SentFrame& frame = factory.make(flow, length, false);
+            held_at[frame.serial] = held;
+            queue.push(frame);
+            queue.push_idle(2);
+            return frame;
+        };
+
+        // Written: the bits of flow 70 read 1, of 74, 78 and 87 read 0
+        entry(70, true, false);
+        entry(74, true, true);
+        entry(78, true, true);
+        entry(87, true, true);
+        send(70, 100, false);
+        send(74, 100, true);
+        send(78, 100, true);
+        send(87, 100, true);
+        flush();
+
+        // Refused for room, discarded as disabled, cut with eg_abort
+        entry(70, true, true);
+        entry(74, true, false);
+        entry(78, false, false);
+        entry(87, true, false);
+        send(70, 1000, true);
+        send(74, 1000, false);
+        send(78, 100, false);
+        flush();
+        SentFrame& victim = send(87, 1500, false);
+        driver.add(queue.take(line_frame++));
+        driver.add(queue.take(line_frame++));
+        const bool writing = bench.wait_for(
+            [&] { return egress.writing(3) && egress.open_length(3) == 1500; }, 20000);
+        check.expect(writing, "frame of flow 87 never seen on port 3");
+        bench.cycles(60);
+        driver.line_ok = false;
+        bench.wait_for([&] { return driver.idle(); }, 20000);
+        bench.cycles(100);
+        driver.line_ok = true;
+        flush();
+
+        // Written with the hold bit set: the barrier follows the written
+        // frames alone
+        for (int flow : {70, 74, 78, 87})
+            entry(flow, true, true);
+        for (int flow : {70, 74, 78, 87})
+            send(flow, 100, true);
+        flush();
+        bench.top().eg_free = kPlentyFree;
+        run_model();
+        expected.clear();
+        delivered_before = egress.delivered.size();
+
+        std::map<uint32_t, const Delivered*> seen;
+        for (size_t index = delivered_from; index < egress.delivered.size(); ++index)
+            if (egress.delivered[index].matches)
+                seen[uint32_t(egress.delivered[index].serial)] = &egress.delivered[index];
+        std::map<int, bool> clear_before;
+        int written = 0;
+        int skipped = 0;
+        int barriers = 0;
+        for (uint32_t serial = first; serial < factory.count(); ++serial) {
+            const SentFrame& sent = factory.frame(serial);
+            const bool held = held_at.at(serial);
+            if (!clear_before.count(sent.flow))
+                clear_before[sent.flow] = true;
+            if (!seen.count(serial)) {
+                skipped += 1;
+                continue;
+            }
+            const Delivered& frame = *seen.at(serial);
+            const bool barrier = held && clear_before[sent.flow];
+            written += 1;
+            barriers += barrier;
+            check.expect(frame.hold == held && frame.barrier == barrier,
+                         format("frame %u of flow %d: eg_hold %d, eg_barrier %d, expected %d, %d",
+                                serial, sent.flow, frame.hold, frame.barrier, held, barrier));
+            clear_before[sent.flow] = !held;
+        }
+        check.expect(written == 8 && skipped == 4,
+                     format("%d frames written and %d not, expected 8 and 4", written, skipped));
+        check.expect(!seen.count(victim.serial), "the cut frame of flow 87 was delivered");
+        check.expect(bench.read(8, kFull + 8 * 2) - full_before == 2,
+                     format("FULL_DISCARDS of port 2 counted %u, expected 2",
+                            bench.read(8, kFull + 8 * 2) - full_before));
+        check.expect(bench.read(8, kDisabled) - disabled_before == 1,
+                     format("DISABLED_DISCARDS counted %u, expected 1",
+                            bench.read(8, kDisabled) - disabled_before));
+        check.expect(bench.read(8, kSquelch + 8 * 3) - squelch_before == 1,
+                     format("SQUELCH_DISCARDS of port 3 counted %u, expected 1",
+                            bench.read(8, kSquelch + 8 * 3) - squelch_before));
+        check.note(format("%d frames written, %d barriers, 4 refused, discarded or cut",
+                          written, barriers));
+    }
+
+    // -----------------------------------------------------------------------
+    // Received time over 2^14 + 16 line frames
+    // -----------------------------------------------------------------------
+    // A frame count of w bits times 1,000 would move Tr at every 2^w line
+    // frames for any w below 15, and 1,000 x 2^15 is a multiple of 2^18, so
+    // this run tells the accumulator from every narrower count.
+    {
+        Case check(report, "dm.received_time_span", "datasheet 6.2");
+        constexpr int64_t kFrames = (int64_t(1) << 14) + 16;
+        flush();
+        run_model();
+        expected.clear();
+        driver.back_to_back = true;
+        driver.keep = false;
+
+        // The agent outlives this block, so its state is shared with it.
+        struct Watch {
+            bool        on = true;
+            int64_t     origin = -1;
+            uint64_t    samples = 0;
+            uint64_t    errors = 0;
+            std::string first_error;
+        };
+        auto watch = std::make_shared<Watch>();
+        const int delay = sender_delay;
+        bench.add_agent([watch, delay, &bench, &driver] {
+            if (!watch->on || delay < 0)
+                return;
+            const uint64_t cycle = bench.core_cycles();
+            const PayloadDriver::Presented* last = nullptr;
+            for (const auto& entry : driver.recent)
+                if (entry.cycle + uint64_t(delay) <= cycle)
+                    last = &entry;
+            if (last == nullptr)
+                return;
+            const uint32_t value =
+                (uint32_t(bench.top().sender_now) - received_time(last->frame, last->index) -
+                 uint32_t(cycle - last->cycle)) & kTimeMask;
+            if (watch->origin < 0)
+                watch->origin = value;
+            watch->samples += 1;
+            if (value != uint32_t(watch->origin) && watch->errors++ == 0)
+                watch->first_error = format("line frame %lld, word %d: sender_now %u, %u off the rule",
+                                            (long long)last->frame, last->index,
+                                            uint32_t(bench.top().sender_now),
+                                            (value - uint32_t(watch->origin)) & kTimeMask);
+        });
+        const int64_t until = line_frame + kFrames;
+        while (line_frame < until) {
+            for (int index = 0; index < 64 && line_frame < until; ++index)
+                driver.add(queue.take(line_frame++));
+            bench.wait_for([&] { return driver.idle(); }, 1000000);
+        }
+        bench.cycles(40);
+        watch->on = false;
+        driver.back_to_back = false;
+        check.expect(delay >= 0, "no load delay of sender_now from dm.sender_now to judge by");
+        check.expect(watch->errors == 0,
+                     format("sender_now off the rule in %llu of %llu cycles, first at %s",
+                            (unsigned long long)watch->errors, (unsigned long long)watch->samples,
+                            watch->first_error.c_str()));
+        check.expect(watch->samples > uint64_t(kFrames) * 300,
+                     format("only %llu cycles sampled", (unsigned long long)watch->samples));
+        check.note(format("%lld line frames back to back, %llu cycles", (long long)kFrames,
+                          (unsigned long long)watch->samples));
     }
 
     {
