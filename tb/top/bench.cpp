@@ -62,6 +62,11 @@ constexpr int64_t  kLateWindow    = 400;
 // own delay. The bench allows 1 us for the sum.
 constexpr int64_t  kHoldOffset    = 125;
 
+// Selection at the egress port: a shared frame may delay a held frame by 32
+// byte times, or by a whole frame once it has been passed over for 1,542.
+constexpr int64_t  kShareDelay    = 32;
+constexpr int64_t  kPassOver      = 1542;
+
 // The demapper looks a header up a few hundred cycles at most after its
 // first bit left the line pins, so a table write that completes in this
 // window around it may or may not apply to it.
@@ -591,8 +596,10 @@ void Bench::hold_departure(int port, const std::vector<uint8_t>& bytes)
 // Each held frame starts at its playout time: its offset to the header's
 // line time plus 4 x stamp plus H is the same for every frame of one line
 // epoch, the smallest offset of a frame that found its port idle. A later
-// start is allowed only behind the frame before it (a gap of 12 bytes)
-// unless that frame had no hold bit and started after this frame arrived.
+// start is allowed only behind the frame before it (a gap of 12 bytes).
+// A frame without the hold bit that started after this frame arrived may
+// delay it by 32 byte times, or by more only if it had waited 1,542 byte
+// times itself, or if it joined its flow's held queue and was due first.
 void Bench::check_hold()
 {
     int64_t worst = INT64_MIN;
@@ -618,12 +625,32 @@ void Bench::check_hold()
                 frame.known = false;
         }
 
-        // While the line is down every held frame is due at once.
+        // A line loss leaves the due times of committed frames as they were.
         for (uint64_t fall : line_falls_)
-            if (frame.left && fall > frame.header && fall <= frame.start + kHoldJitter) {
-                frame.known = false;
+            if (frame.left && fall > frame.header && fall <= frame.start)
                 at_loss += frame.held;
-            }
+    }
+
+    // A frame without the hold bit joins its flow's held queue while that
+    // queue still holds a frame, held or itself joined so, that leaves
+    // after it arrives: 1 bound, 0 shared, -1 unknown from the pins
+    std::vector<int> bound(held_frames_.size(), 0);
+    std::map<std::pair<int, int>, size_t> latest;
+    for (size_t index = 0; index < held_frames_.size(); ++index) {
+        const HeldFrame& frame = held_frames_[index];
+        const auto key = std::make_pair(frame.epoch, frame.flow);
+        const auto found = latest.find(key);
+        latest[key] = index;
+        if (found == latest.end())
+            continue;
+        const HeldFrame& previous = held_frames_[found->second];
+        const int chain = previous.held ? 1 : bound[found->second];
+        if (chain != 1 || !previous.left)
+            bound[index] = chain == 0 ? 0 : -1;
+        else if (previous.start < frame.last)
+            bound[index] = 0;
+        else
+            bound[index] = previous.start > frame.last + kLateWindow ? 1 : -1;
     }
 
     for (int epoch = 0; epoch <= epoch_; ++epoch) {
@@ -682,12 +709,25 @@ void Bench::check_hold()
                 report_.fail(time_, name + " started " + std::to_string(excess) +
                                         " cycles after its playout time" +
                                         (behind ? "" : " with its port idle"));
-            else if (excess > kHoldJitter && behind && frame->before >= 0 &&
+            else if (excess > kHoldJitter + kShareDelay && behind && !late && frame->before >= 0 &&
                      !held_frames_[size_t(frame->before)].held &&
-                     frame->before_start > frame->last + kLateWindow)
-                report_.fail(time_, name + " waited " + std::to_string(excess) +
-                                        " cycles behind a frame without the hold bit that "
-                                        "started after it arrived");
+                     frame->before_start > frame->last + kLateWindow) {
+                const HeldFrame& ahead = held_frames_[size_t(frame->before)];
+                const int64_t playout = int64_t(frame->start) - excess;
+                const int queue = bound[size_t(frame->before)];
+                if (queue == 0 && int64_t(ahead.start) - int64_t(ahead.last) < kPassOver)
+                    report_.fail(time_, name + " waited " + std::to_string(excess) +
+                                            " cycles behind a shared frame of flow " +
+                                            std::to_string(ahead.flow) +
+                                            " that started after it arrived and had waited " +
+                                            std::to_string(ahead.start - ahead.last) +
+                                            " cycles from its last line word");
+                else if (queue == 1 && int64_t(ahead.last) > playout)
+                    report_.fail(time_, name + " waited " + std::to_string(excess) +
+                                            " cycles behind a frame of flow " +
+                                            std::to_string(ahead.flow) +
+                                            " due at once that arrived after its playout time");
+            }
         }
     }
     if (checked + outside == 0)
@@ -706,7 +746,7 @@ void Bench::check_hold()
          << (worst == INT64_MIN ? 0 : worst) << " cycles ("
          << (worst_idle == INT64_MIN ? 0 : worst_idle) << " on an idle port), " << blocked
          << " behind other frames, " << outside << " out of range (longest wait " << worst_wait
-         << " cycles), " << at_loss << " sent at a line loss";
+         << " cycles), " << at_loss << " left after a line loss began";
     hold_summary_ = text.str();
 }
 

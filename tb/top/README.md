@@ -57,24 +57,35 @@ the header's first bit on the line pins (Ts, in core cycles), the stamp of
 the header and HOLD_DELAY (H), and the start of the frame at its egress
 pins. In a line loopback the received time of the header is Ts plus a
 constant, so the start minus Ts + 4 x stamp + H is one offset for every
-frame of a line epoch (between line losses and core resets). The offset is
-the smallest of the frames that found their port idle for 2,000 cycles
-before them (or, if none did, of those not started right behind another
-frame), and every frame must start within 12 cycles of it, the 0.1 us that
-the datasheet allows the sender time jitter and the stamp floor together.
+frame of a line epoch (between realignments and core resets). A frame
+committed before a line loss keeps its due time and belongs to the epoch of
+its header. The offset is the smallest of the frames that found their port
+idle for 2,000 cycles before them (or, if none did, of those not started
+right behind another frame), and every frame must start within 12 cycles of
+it, the 0.1 us that the datasheet allows the sender time jitter and the
+stamp floor together.
+
 A frame may start later only while its port was still sending the frame
-before it or in its 12-byte gap, and not behind a shared frame that
-started after the held frame had arrived. A case can make a flow strict,
-so that every one of its frames must meet the offset. Frames whose header
-met a write of the flow's hold bit, frames that left after a line loss
-began, and frames that may have arrived after their playout time (their
-start within 400 cycles of their last line word) are not judged. The common
-offset itself covers the line loop, the receive path to sender_now (under
-0.5 us in the datasheet's delay budget) and the port's own delay, and must
-lie between 0 and 125 cycles (1 us). A frame with the out-of-range stamp
-must start within 800 cycles of its last line word unless its port was
-busy. The case line gives the worst start after
-the playout time, in total and on an idle port.
+before it or in its 12-byte gap. When that frame has no hold bit and started
+after the held frame had arrived, the held frame may be 32 byte times past
+the 12 cycles. It may be later still only if the frame ahead had waited
+1,542 byte times from its last line word to its start (it may have been
+passed over for that long), or if it joined its flow's still bound held
+queue and its last line word came before the held frame's playout time
+(it was due first). A frame ahead whose queue is not clear from the pins
+(its flow's previous held frame left within 400 cycles of its last line
+word) is not judged.
+
+A case can make a flow strict, so that every one of its frames must meet
+the offset. Frames whose header met a write of the flow's hold bit and
+frames that may have arrived after their playout time (their start within
+400 cycles of their last line word) are not judged. The common offset
+itself covers the line loop, the receive path to sender_now (under 0.5 us in
+the datasheet's delay budget) and the port's own delay, and must lie between
+0 and 125 cycles (1 us). A frame with the out-of-range stamp must start
+within 800 cycles of its last line word unless its port was busy. The case
+line gives the worst start after the playout time, in total and on an idle
+port, and the number of held frames that left after a line loss began.
 
 A frame is classified with the tables at its end, or with a table written
 within 20 us of its end, and the words written for it then settle which frame
