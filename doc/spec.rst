@@ -48,11 +48,12 @@ Per-flow statistics                          1       core_clk         ``flow_sta
 Queue manager and SECDED                     1       core_clk         ``queue_manager``     SRAM command and data FIFOs
 SRAM controller                              1       sram_clk         ``sram_ctrl``         none
 Slot scheduler                               1       core_clk         ``scheduler``         eligibility and deadline calendars
-Encapsulator                                 1       core_clk         ``encapsulator``      frame FIFO 512 x 72, sequence table
+Encapsulator                                 1       core_clk         ``encapsulator``      frame FIFO 512 x 72, deadline FIFO
+                                                                                            64 x 24, sequence table
 Container mapper and line transmitter        1       core_clk, eclk   ``line_tx``           none
 Line receiver and deframer                   1       line_rx_clk      ``line_rx``           lane alignment state
 Demapper                                     1       core_clk         ``demapper``          flow to port table
-Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress buffer 4,096 x 72
+Egress buffer and RGMII MAC transmitter      4       core_clk         ``egress_port``       egress buffer 4,096 x 72, queues
 Host interface, registers, MDIO              1       core_clk         ``host_if``           register file
 Clock and reset control                      1       all              ``clock_reset``       none
 ============================================ ======= ================ ===================== =================================
@@ -1136,32 +1137,41 @@ two short ones, so a full-port flow of 64-byte frames falls behind. The encapsul
 by the frame in ceil(L / 8) words, the last one padded with zero bytes, and an
 idle word (all zero) when no complete frame is waiting.
 
-Each header carries a stamp, the signed time from its own departure to the
-frame's deadline. The departure time Ts is the core cycle in which the line
-transmitter forms the line word that carries the header's first bit, and the
-stamp is
-
-  stamp = floor((D - Ts) / 4),
-
-a 14-bit two's complement value in units of 4 core cycles (32 ns). D - Ts is
-formed on the low 24 bits of both times and read as a signed value, so it
-cannot alias within 67 ms. A difference outside -32,764 to +32,764 cycles
-(about 262 us either way) is sent as 14'h2000, the most negative code, which
-means out of range. The floor adds at most 3 cycles of spread, and no
-absolute time is carried, so no wrap of a counter at either end can move a
-stamp. The stamp is inside the CRC like every other field.
-
-The encapsulator keeps the deadlines of the granted frames in a FIFO of 64
-entries, one per outstanding grant. It pushes ``gr_deadline``, the low 24
-bits of the granted head's D, at every grant handshake and pops it when the
-frame starts, because frames start in grant order. The line transmitter's
-schedule of payload word takes is fixed (section 12.7), so the encapsulator
-knows Ts of a header before the word is taken.
-
 The encapsulator relies on the queue manager to deliver exactly ceil(L / 8)
 words between ``fw_first`` and ``fw_last``, and does not check the count. The
 header carries its own CRC, but the payload words have no check of their own
 on the line (section 9.8).
+
+Every header carries a stamp, the time from the header's own departure to the
+frame's deadline D (section 4.7) in units of 4 core cycles, which the far end
+turns into a playout time (section 6.2). The stamp is
+
+  stamp = floor((D - Ts) / 4),
+
+where Ts is the core cycle in which the line transmitter forms the line word
+that carries the header's first bit, the cycle after the header word is taken
+(section 12.7). D - Ts is taken from the low 24 bits of both as a signed
+value, so it cannot alias within 67 ms. When it lies outside -32,764 to
++32,764 cycles, the stamp is 14'h2000, the most negative code, which means out
+of range. The range is about +/-262 us, and the resolution of 32 ns adds at
+most 3 cycles of spread. No absolute time is carried, so no wrap of a counter
+at either end can move a playout time.
+
+The deadline of every grant is written into a FIFO of 64 entries at the grant
+handshake (``gr_deadline``, section 12.6) and read when the encapsulator
+starts the frame. Frames start in grant order and at most 64 grants are
+outstanding, so deadlines and frames pair up. A frame started with the FIFO
+empty pops nothing and carries the out-of-range code. The header on show is
+rebuilt in every cycle by a free-running pipeline, with the stamp for a take
+in that cycle, so the encapsulator needs no notice of the cycle in which the
+mapper will take it. The fixed fields and their CRC are prepared once per
+frame, and the stamp's share of the CRC is added in the pipeline, because the
+CRC is linear.
+
+The encapsulator testbench (tb/line/run.sh) checks the stamp of every header
+against D and the take cycle, 414 headers under random ``pw_ready``, among
+them headers taken in chosen cycles at D - Ts = +/-32,764, +/-32,765, 32,767,
++/-32,768, 0, -1, 3, -4, -5 and the two 24-bit extremes.
 
 4.10 SRAM controller
 --------------------
@@ -1296,11 +1306,11 @@ Bits        Field               Meaning
 [15:0]      crc                 CRC-16 over bits [63:16]
 [25:16]     flow                flow number
 [36:26]     length              L, 64 to 1,522
-[48:37]     sequence            per-flow sequence number, modulo 4,096, from
-                                0 after reset
+[48:37]     sequence            per-flow sequence number, 12 bits, from 0
+                                after reset
 [49]        errored             an uncorrectable SRAM error hit the frame
-[63:50]     stamp               time from the header's departure to the
-                                frame's deadline, section 4.9
+[63:50]     stamp               floor((D - Ts) / 4), 14-bit two's complement,
+                                14'h2000 out of range (section 4.9)
 =========== =================== ============================================
 
 The idle word is all zero. It can never pass as a header, because the CRC of
@@ -1365,51 +1375,67 @@ a length error. Either drops delineation until the next FHO. The sequence
 number is checked on every good header, including those of disabled flows and
 of frames that are discarded.
 
-The frame is written into its port's egress buffer and committed at its
-end. The line cannot be held back, so the demapper starts a frame only if
-``eg_free`` is at least ceil(L / 8) + 5 words, the frame, its descriptor word
-and the 3 cycles by which ``eg_free`` lags the writes. A frame that does not
-meet this rule, or whose flow is disabled, is discarded and counted.
+The frame is written into its port's egress buffer and committed at its end.
+The line cannot be held back, so the demapper starts a frame only if
+``eg_free`` is at least ceil(L / 8) + 5 words: the frame, its descriptor word
+and four words more, because ``eg_free`` lags the writes by up to 3 cycles. A
+frame that does not meet this rule, or whose flow is disabled, is discarded
+and counted.
 
-The transmitter sends one line word per core cycle and the framer carries the
-line bit-transparently, so the position of a received word gives the sender's
-core time shifted by a constant transit delay. The demapper counts the
-received line time modulo 2^18 as
+The demapper knows the sender's time from the line itself. The transmitter
+sends one line word per core cycle and the framer carries the line bit for
+bit, so payload word w of a line frame was formed by the sender 8 + floor(64 w
+/ 20) line words after the line frame began. The received time of that word is
 
-  Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)
+  Tr(n, w) = 1,000 n + 8 + floor(64 w / 20)   modulo 2^18,
 
-for payload word w (0 to 309) of the n-th line frame received. The term
-1,000 n is an 18-bit accumulator that advances by 1,000 at every
-``dw_frame_start`` from any origin, because a narrower frame count would make
-the received time jump at its own wrap. Tr of a header is the received
-time of the line word that carries its first bit, so Tr = Ts + transit for
-every header. The sender time now, ``sender_now`` (18 bits), is loaded with Tr
-of every payload word as the word is taken from the line receive FIFO and
-advances by one in every core cycle in between. It follows the sender's clock
-with the jitter of the FIFO read, a few cycles, and is shared by the four
-egress ports.
+where 1,000 n is an 18-bit accumulator that advances by 1,000 at every line
+frame (``dw_frame_start``) from an arbitrary origin, because a narrower frame
+count would make the received time jump at its own wrap, and the offset
+advances by 3, 3, 3, 3 and 4 words. The received time of a
+header is Tr of its payload word, which is Ts plus a constant transit delay.
+``sender_now``, the estimate of the sender's time that the four egress ports
+share, is Tr + 1 in the cycle after a payload word is taken from the line
+receive FIFO and advances by one in every cycle in between. It jitters with
+the read timing of the FIFO by a few cycles. The playout time of a frame is
 
-Each flow has a hold bit in the flow-to-port table. For a frame of a held flow
-the demapper forms the playout time
+  Tp = Tr(header) + 4 stamp + H   modulo 2^18,
 
-  Tp = Tr + 4 x stamp + H (modulo 2^18),
+where H is ``HOLD_DELAY`` in core cycles. Since Tr(header) = Ts + transit,
+Tp = D + transit + H in the sender's time, less (D - Ts) mod 4. A realignment
+of the line moves the origin of n, so frames received after it have a new
+transit (section 6.3).
 
-which is D + transit + H in the sender's time. H is the register
-``HOLD_DELAY``, reset to 6,500 cycles (52.0 us). A frame that meets the
-latency target has left the line output by D + 50 us. The receive path to the
-commit in the egress buffer (lane deskew of up to 23 line words, the line
-receive FIFO, the demapper stages) takes less than 0.5 us, and the stamp floor
-and the jitter of ``sender_now`` add less than 0.1 us, so with 1.4 us of margin
-every conforming frame is complete in the egress buffer before its playout
-time. ``HOLD_DELAY`` is at most 65,535 cycles, which keeps Tp within the signed
-range of the 18-bit time for every stamp in range.
+H covers the lateness target and the receive path, as the following table
+shows, so a frame that meets the target is complete in the egress buffer
+before its playout time. H may be set up to 65,535 cycles, which keeps
+Tp - ``sender_now`` inside the signed 18-bit range for every stamp in range.
 
-A held frame whose stamp is the out-of-range code is due at once and counted in
-``STAMP_RANGE_ERRORS``. The demapper keeps one bit per flow, set when a frame
-of the flow is written into its egress buffer with the hold bit clear and
-cleared when one is written with it set, and 1 after a core reset. A refused
-or cut frame leaves the bit as it was. A held frame that finds this bit set
-carries a barrier to its egress port (section 6.3).
+======================================================================= =========
+Term                                                                    Time
+======================================================================= =========
+lateness target at the last bit of the encapsulated frame on the line   50.0 us
+receive path to the egress commit: lane deskew of up to 23 line words,  0.5 us
+the line receive FIFO, the demapper stages and the commit
+floor of the stamp and jitter of ``sender_now``                         0.1 us
+margin                                                                  1.4 us
+H, reset value of ``HOLD_DELAY`` (6,500 cycles)                         52.0 us
+======================================================================= =========
+
+Each flow has a hold bit in the flow-to-port table. The expected-sequence
+table keeps, beside the 12-bit expected sequence number, one bit per flow, set
+when a frame of the flow is written into its egress buffer with the hold bit
+clear and cleared when one is written with it set, and 1 after a core reset.
+A refused or cut frame leaves the bit as it was. A frame goes to its port with
+the hold bit of its flow, and with the barrier bit when the hold bit is set
+and this bit is 1. A held frame whose stamp is the out-of-range code is due at
+once and counted in ``STAMP_RANGE_ERRORS``.
+
+The line testbench (tb/line/run.sh) loops the line back with lane skew, line
+clock loss and a bit slip. Between realignments Tp - H - D of the frames with
+a stamp in range spread over at most four values, as the floor of the stamp
+allows, and ``sender_now`` at a frame's first data word lay 6 to 7 cycles after
+the received time of its header.
 
 While ``line_ok`` is low, delineation continues and every frame is refused. A
 frame being written when ``line_ok`` falls is cut with ``eg_abort``. Refused
@@ -1429,6 +1455,25 @@ descriptor word followed by ceil(L / 8) data words. The descriptor word holds
 the length, the errored flag, whether the frame is held, Tp and the link to
 the next frame of its queue. Frames can leave out of arrival order, so the
 space of a sent frame is reclaimed only when every older frame has been sent.
+
+The descriptor word is laid out as the following table shows. The link and
+the sent flag are written later, each into its own 9-bit columns of the word.
+
+=========== =================== ================================================
+Bits        Field               Meaning
+=========== =================== ================================================
+[10:0]      length              L
+[11]        errored             invert the FCS
+[29:12]     playout             Tp (section 6.2)
+[30]        due                 due at once: the stamp is out of range, or the
+                                hold bit is clear
+[31]        barrier             ``eg_barrier`` of the frame, with the hold bit set
+[43:32]     arrival             arrival number of the frame at the port, modulo
+                                4,096
+[56:45]     link                descriptor of the next frame of the same queue
+[57]        link valid          the link has been written
+[63]        sent                every data word has been read out
+=========== =================== ================================================
 
 A port has eleven queues. The shared queue holds the frames of flows without
 the hold bit in arrival order. Ten held queues are bound to flows as frames
@@ -1517,10 +1562,16 @@ inversion needs a delay line of 4 bytes, which adds 4 cycles of latency. A
 frame therefore takes exactly L + 20 byte times on the wire, the same count
 the policer charges.
 
-``eg_free`` is a register and reads one word below the room of the previous
-cycle, so it is never optimistic. It reads 4,095 on an empty buffer and 0
-while the egress port is in reset. The high-water mark counts the words of the
-frame being written as well as committed words.
+``eg_free`` is a
+register and reads one word below the room of the previous cycle, so it
+is never optimistic. It reads 4,095 on an empty buffer and 0 while the egress
+port is in reset. The room check of a written word is registered too and is
+up to three words short: a first word is written only while 4,092 words or
+fewer were in use in the cycle before, any other word while 4,093 or fewer
+were, and a frame started by the demapper's rule never meets this limit. A
+frame that nevertheless finds no room is dropped with an ``eg_overrun`` pulse
+and counted as a full discard. The high-water mark counts the words of the
+frame being written, descriptors and frames sent but not yet reclaimed.
 
 7 Host Interface
 ================
@@ -1727,10 +1778,11 @@ at most 2.7 us (338 cycles) with the writes at their peak of 62.3 M words per
 second, so the line never waits. The FIFO adds at most two frames ahead
 of any frame, 9.9 us, which the latency budget carries.
 
-Without held flows the egress buffer needs 964 words, the cap bucket depth,
-two frames closed up by the sending frame FIFO and one frame being written.
-The egress buffer does not gain over time from the clock offset between the two
-ends. The near cap bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
+Without held frames the egress buffer needs 964 words: the cap bucket depth
+and overshoot above 1 Gb/s (3,084 bytes), two frames closed up by the sending
+frame FIFO (3,084 bytes) and one frame being written (1,542 bytes). It does
+not gain over time from the clock offset between the two ends. The near cap
+bucket passes 1 Gb/s less 10 ppm on a clock at most 9.2 ppm
 faster than the far MAC's, so arrivals stay 0.8 ppm below the far MAC's drain
 of exactly L + 20 byte times per frame.
 
@@ -1765,6 +1817,14 @@ Lateness is measured this way in the model. The top-level testbench measures
 it at the deframer output of its line loopback, so its figures read up to one
 line frame plus the loop delay high.
 
+The target is read at the line output of the sending card, for every flow. A
+flow with the hold bit is delayed at the far end by design. Its frame starts
+at the far egress port at its playout time, D + H plus the transit of the
+line, and its last byte leaves L + 7 byte times later, so with ``HOLD_DELAY``
+at its reset value a maximum frame leaves the far port 64.2 us plus the
+transit after D (section 9.5 adds the spread). This delay is not counted
+against the latency target.
+
 The line serves at least C = 2,480 layer 1 bytes per 1,000 cycles (310 MB/s),
 because an encapsulated frame of at most L + 15 bytes stands for L + 20 bytes of
 contract. A head released at R = D - w, with w = min(W, P), adds at most
@@ -1772,12 +1832,19 @@ L1 - r x w bytes to the demand that falls due within any interval, compared
 with the fluid schedule, where L1 = L + 20 and r is the flow's rate. Summed
 over the flows, this excess is X. The contracts add up to no more than the
 line, so plain earliest-deadline-first service completes every frame within
-(X + blocking) / C of its deadline. The two-level arbiter departs from it only
-while a port's guaranteed credit is negative. Such a port has been served ahead
-of its guaranteed fluid, and the credit is repaid within the port's average
-frame time Pbar_p = (sum over its flows of L1max) / rho_p, where rho_p is the
-port's guaranteed rate. A frame whose own P is at least Pbar_p loses nothing by
-this, and a frame with a shorter P can lose up to Pbar_p - P.
+(X + blocking) / C of its deadline.
+
+The two-level arbiter departs from plain earliest-deadline-first service in
+two ways. A port whose guaranteed credit is negative competes at the first
+level only once the deadline of its first entry has passed. From its deadline
+on, such a frame ranks ahead of every frame not yet due, so it waits only for
+due frames with earlier deadlines and for the frames already granted, which
+the terms below count. The cap bucket, on the other hand, holds every port to
+1 Gb/s, so a port booked to its full rate can never make up service that it
+has once lost. Its guaranteed credit must therefore survive the time the port
+waits behind the frames granted ahead and behind earlier deadlines, and the
+guaranteed bucket keeps up to three maximum frames (4,626 bytes) while the
+port has a head in its deadline calendar (section 4.8).
 
 The terms of the bound are listed in the following table. The release windows
 are those recommended in section 9.5, with which only flows at k >= 250 have
@@ -1788,63 +1855,86 @@ Term                             Derivation                                     
 ================================ =============================================================== ==========
 deadline granule                 FIFO order within 256 cycles                                    2.05 us
 release granule                  a head is released up to 256 cycles after R                     2.05 us
+release pipeline                 the heads of one granule reach their deadline calendars one     8.80 us
+                                 per cycle, all 1,024 within 1,100 cycles of the boundary
 blocking and grant-ahead         the frame on the line and two granted ahead, each at most       14.87 us
                                  192 words at 310 words per 1,000 cycles (619 cycles)
 early release excess X / C       at most 4 x (1,542 - 0.5 x 1,792) = 2,584 bytes, at k = 250     8.34 us
 SRAM read start                  first word of a frame not hidden by grant-ahead (assumed)       1.00 us
 mapper, gearbox and pins         overhead words and output pipeline                              0.50 us
-sum without the credit term                                                                      28.81 us
-credit term                      max(0, Pbar_p - P), table below                                 0 and up
+credit term                      a frame without credit competes from its deadline on            0
+bound                                                                                            37.61 us
 ================================ =============================================================== ==========
 
-The credit term depends on the mix of flows on a port, as the following
-examples show. A port whose flows all carry one frame length at one rate has no
-credit term, and neither does a flow whose frame time is at least the port's
-average.
+The bound leaves 12.4 us of the 50 us target. The credit term of the earlier
+derivation, max(0, Pbar_p - P) with Pbar_p the port's average frame time,
+assumed that a frame of a port without credit waits until the credit is
+repaid, and it reached 2.92 ms for a port with two k = 1 flows of 1,522 and
+64-byte frames and 1.23 ms for a k = 400 flow beside 100 flows at k = 1. The
+passed-deadline test ends that wait at the frame's own deadline. The term is
+zero under two conditions, which are checked by the measurements below and
+not proven in closed form. First, the frames that ports with credit are
+granted while a frame of a port without credit is not yet due delay the due
+frames by no more than the early release and blocking terms. Second, no port
+booked to 1 Gb/s waits with credit for longer than the credit limit allows,
+3,084 byte times beyond one frame. With no limit at all, the highest credit
+of a waiting port was 4,084 bytes in the first five cases below and 32 of the
+variants that follow them (a run on 7819d91 with the limit removed, not
+committed). A port that
+loses credit beyond the limit stays late by that amount for as long as it
+stays fully booked, because its cap allows no catching up.
 
-=============================================================== ============== ==============
-Port                                                            Credit term    Bound
-=============================================================== ============== ==============
-500 flows at k = 1, 1,522-byte frames                           0              28.8 us
-240 flows at k = 1, 1,482-byte frames                           0              28.8 us
-one flow at k = 500                                             0              28.8 us
-one flow at k = 499 and one at k = 1, maximum frames            12.3 us        41.1 us
-one flow at k = 400 and 100 flows at k = 1, maximum frames      1.23 ms        over 50 us
-two flows at k = 1, one of 1,522-byte and one of 64-byte frames 2.92 ms        over 50 us
-=============================================================== ============== ==============
+The scheduler reference measured the lateness listed in the following table
+(``make -C model figures`` on ccf96ae, and the same figures on eae7b59). It
+assumes an SRAM read latency of 40 cycles, reads at 0.5 word per cycle, a
+commit 40 cycles after a frame's last word, the recommended release windows,
+grant-ahead of 384 words, a cap bucket two frames deep and the slowest release
+pipeline the rule allows, with the first head of a granule 76 cycles after its
+boundary. The first column keeps the guaranteed credit at one frame, the rule
+before section 4.8 kept it for a waiting port, and the second is the rule of
+section 4.8. The last two rows are the credit cases above, on a fully booked
+line whose other ports carry backlogged flows of maximum frames.
 
-The first three rows are the ports of the case in which one port has 500 flows
-at k = 1, another 240 flows at k = 1 and the third one flow at k = 500, with
-every head eligible at once. Without the guaranteed level, that case would
-leave the first port 1.34 ms late. The last two rows exceed the budget while
-the line has no spare capacity for the second level, and are listed in
-section 9.7.
+====================================================================== ================ ================
+Case                                                                   Credit at one    Credit kept
+                                                                       frame            while waiting
+====================================================================== ================ ================
+500, 240 and one flow on three ports as above, port 2 first            13.9 us          14.0 us
+the same, port 0 first                                                 14.1 us          14.1 us
+the same with the k = 500 flow at 64-byte frames, port 2 first         96.4 us          14.2 us
+the same, port 0 first                                                 99.3 us          15.0 us
+the same with the k = 500 flow at 700-byte frames, port 2 first        205.0 us         11.2 us
+three ports booked by slow flows                                       -6.9 us          -6.9 us
+every port booked to k = 310, mixed lengths, two-frame bursts          13.3 us          13.3 us
+two k = 1 flows of 1,522 and 64-byte frames on one port, the other     15.6 us          15.6 us
+ports at k = 500, 500 and 238
+a k = 400 flow beside 100 flows at k = 1 on one port, the other ports  20.5 us          20.5 us
+at k = 500 and 240
+====================================================================== ================ ================
 
-The latency budget against the 50 us target is therefore 28.8 us plus the
-credit term, which leaves 21.2 us for the credit term.
+The short-frame flow of the third row is at most 19.4 us late under either
+rule. The late frames of the first column are port 0's slow flows, whose
+lateness grows by about 4,200 cycles with every 6.17 ms period of their
+traffic. Port 0 is booked to 1 Gb/s. Its credit reaches the one-frame depth
+while it waits behind the grant-ahead words, which hold about fifteen granted
+64-byte frames and a frame of port 2, and in the first column the credit it
+cannot take is dropped. The earlier reference (instant release, on 2cb0b56,
+with counters added for the run and not committed) dropped 17,403 bytes of
+port 0's credit over the run, and the cap fill that port 0 then lost,
+12,778 bytes, equals its final lateness of 96.1 us. In the same runs a cap
+bucket of 6,168 bytes left 16 us of it and a grant-ahead of 600 words made it
+207 us, so neither is the cause. In the credit cases the 64-byte flow is
+served from spare capacity and leaves up to 309.9 us before its deadline, and
+the k = 400 flow is the latest flow of its case. Section 13.2 gives the
+lateness measured by the top-level testbench.
 
-The scheduler reference (model/tools/scheduler_runs.cpp) measured the lateness
-listed in the following table. It assumes an SRAM read latency of 40 cycles,
-reads at 0.5 word per cycle, a commit 40 cycles after a frame's last word and
-the recommended release windows. In the first row the two-frame figures are
-taken with a cap bucket one frame deep and the 384-word figure with the cap
-bucket two frames deep, which are the rules of sections 4.8 and 4.9.
-
-============================================================== ====================== ==============
-Case                                                           Two frames granted     384 words
-                                                               ahead                  granted ahead
-============================================================== ====================== ==============
-500, 240 and one flow on three ports as above                  43.2 us (port 2        13.5 us
-                                                               first), 46.9 us (port
-                                                               0 first)
-a k = 500 flow of 64-byte frames beside maximum frames         3,260 us               96 us
-every port booked to k = 310, mixed lengths, two-frame bursts  661 us                 13.7 us
-============================================================== ====================== ==============
-
-The 96 us of the second row misses the 50 us target. It also exceeds the
-28.8 us derived above for a port with a single flow, so the derivation does
-not yet account for this case (section 9.7). Section 13.2 gives the lateness
-measured by the top-level testbench.
+The same reference ran 256 variants of the first row with the three ports'
+frame lengths drawn from 64, 200, 700 and 1,522 bytes (and 1,300 to 1,521
+bytes for ports 0 and 2), port 0's flows at k = 1, 2 or 5 and reads at 2 or 3
+cycles per word (``scheduler_runs --stress`` on d158803, and the same on
+eae7b59). With the credit kept while a port waits, no variant was later than
+17.2 us. With the credit at one frame, 54 variants exceeded 50 us, the worst
+at 1,383 us.
 
 9.5 Delivered rate over 100 ms
 ------------------------------
@@ -1855,22 +1945,34 @@ offers at least its contract without pause, every frame of the flow is counted
 whole, as L + 20 bytes, at the core cycle in which its last byte (the end of
 the FCS) leaves the egress MAC of the drop direction. A window is any interval
 of 100 ms (12,500,000 core cycles) that lies within one period of constant
-contract, starting no earlier than the flow's first departure. Since the count
-changes only at departures, windows that start at a departure and windows that
-end just before one cover every case. The window error is the count minus the
-contract, k x 25,000 bytes, and the target is an error of at most 1,542 bytes
-either way.
+contract and constant hold bit at the far end, starting no earlier than the
+flow's first departure. Since the count changes only at departures, windows
+that start at a departure and windows that end just before one cover every
+case. The window error is the count minus the contract, k x 25,000 bytes, and
+the target is an error of at most 1,542 bytes either way.
 
-Three terms make up the error. The rate margin costs m = 10 ppm of the
-contract, 125 bytes at k = 500. Counting whole frames can add or remove up to
-one frame. The departures do not keep a fixed offset from the fluid schedule.
-A frame leaves between w before its deadline and the lateness bound after it,
-and the far end adds up to V of egress queueing. A window that opens at the
-earliest offset and closes at the latest loses r x S bytes, where
-S = w + 28.8 us + V and r is the flow's rate. V is 24.7 us (3,084 bytes at
-1 Gb/s) on a port shared with other flows and zero for a flow alone on its
-port, which is always the case at k = 500. The worst error is therefore
-1,542 + m + r x S bytes short or 1,542 + r x S - m bytes over.
+A change of the hold bit moves the flow's departures by up to H plus one frame
+time (section 6.3), about 170 us (2.1 KB) at k = 50 and 55 us (6.9 KB) for a
+flow alone on its port at k = 500. A window across the change therefore
+misses by more than one frame, and it is left out of the target as a window
+across a rate change is.
+
+Three terms make up the error. The rate margin m is what the departure rate
+falls short of the contract over a window. A steady flow leaves at its
+policer's rate, I(k) / 2^27 bytes per cycle, which is 10 ppm below the
+contract and, because T(k) is rounded down, never above the rate of the
+deadline spacing (section 4.7). The card's clock may also run up to 4.6 ppm
+slow against the clock that measures the window, so m reaches 14.6 ppm of the
+contract, 182.6 bytes at k = 500. Counting whole frames can add or remove up
+to one frame. Finally, the departures do not keep a fixed offset from the
+fluid schedule. A frame of a flow without the hold bit leaves between w before
+its deadline and the lateness bound of section 9.4 after it, and the far end
+adds up to V of egress queueing. A window that opens at the earliest offset
+and closes at the latest loses r x S bytes, where S = w + 37.6 us + V and r is
+the flow's rate. V is 24.7 us (3,084 bytes at 1 Gb/s) on a port shared with
+other flows and zero for a flow alone on its port, which is always the case
+at k = 500. The worst error is therefore 1,542 + m + r x S bytes short or
+1,542 + r x S - m bytes over.
 
 The release window trades these terms against lateness. A window W >= P
 releases at E and makes r x w one whole frame at any k, because r x P = L1. A
@@ -1881,53 +1983,117 @@ together, which with W = 0 arrive as 154 KB due at once and are up to 497 us
 late. The recommended windows in units of 256 cycles are therefore
 W = ceil(3,012 / k) for k < 250, which releases every frame at E, and
 W = ceil(1,506 / k) for k >= 250, which halves the spread of the few fast
-flows at a cost of 8.3 us in the lateness budget. The resulting bounds are
-listed in the following table.
+flows at a cost of 8.3 us in the lateness budget. The resulting bounds for a
+flow without the hold bit are listed in the following table.
 
 ======= =========== ===== ============ ============== ============ =============
-k       Contract    W     m (bytes)    r x w (bytes)  r x (28.8    Worst short
+k       Contract    W     m (bytes)    r x w (bytes)  r x (37.6    Worst short
         (bytes)                                       us + V)      (bytes)
 ======= =========== ===== ============ ============== ============ =============
-1       25,000      3012  0.2          1,542          13           3,098
-2       50,000      1506  0.5          1,542          27           3,111
-10      250,000     302   2.5          1,542          134          3,220
-100     2,500,000   31    25           1,542          1,337        4,446
-250     6,250,000   7     62.5         896            3,342        5,842
-500     12,500,000  4     125          1,024          3,600        6,291
+1       25,000      3012  0.4          1,542          16           3,100
+2       50,000      1506  0.8          1,542          31           3,116
+10      250,000     302   3.7          1,542          156          3,243
+100     2,500,000   31    36.5         1,542          1,558        4,678
+250     6,250,000   7     91.3         896            3,894        6,423
+500     12,500,000  4     182.6        1,024          4,700        7,449
 ======= =========== ===== ============ ============== ============ =============
 
 The worst case exceeds one frame at every k, so the literal target is not
-guaranteed by the arithmetic. Counting whole frames alone can use the full
-frame, and any spread of departures then adds to it. The target is met when a
-flow's departures keep a steady offset over the window and its frames are of
-one length. With zero spread and contract c, the window then holds either
-n = floor((c - m) / L1) or n + 1 frames, so it is at most c - n x L1 short and
-(n + 1) x L1 - c over. At k = 500 with 1,522-byte frames that is 548 bytes short
-and 994 bytes over. The full-length runs report the measured worst error per
-k, and section 9.7 lists the gap.
+guaranteed by the arithmetic for a flow without the hold bit. A flow with the
+hold bit leaves the far egress port at D + H plus the receive path, less the
+stamp's floor of up to 3 cycles (section 5.3), whatever its lateness at the
+sender, as long as that lateness stays below H. Alone on its port its spread S
+is then 24 ns. A held frame waits only for the frame on the wire, for the held
+frames of other flows due before it and for a shared frame that has reached
+the deferral limit of section 6.3, and each of these needs other traffic on
+the port. Beside unheld traffic one shared frame of up to 1,542 byte times can
+delay it, so S = 12.36 us, r x S is about 155, 309 and 773 bytes at k = 50,
+100 and 250, and the worst case becomes 1,542 + m + r x S short, or 2,406
+bytes at k = 250. A held flow whose playout times meet no other frame keeps a
+steady offset.
+
+With zero spread, the window holds floor(n) or ceil(n) frames, where n is
+12,500,000 cycles times the departure rate over L1. The margin makes
+n x L1 < c, so a window is never more than one frame over, and its worst
+phase is c - floor(n) x L1 short, which is m plus the fraction of n times
+L1. At k = 500 with 1,522-byte frames n is 8,106.237 with the clock 4.6 ppm
+slow, and the window is at most 548 bytes short and 994 bytes over. At
+k = 494 with 1,522-byte frames, n is 8,008.999 at the policer's rate and
+8,008.962 with the clock 4.6 ppm slow, so the worst phase holds 8,008 frames,
+12,348,336 bytes, 1,664 bytes short. A pair of k and L misses in this way when
+the fraction of n times L1 exceeds 1,542 - m, which needs a large L1 and a
+fraction close to one.
+
+The model scans every k from 1 to 500 and every L from 64 to 1,522 for such
+pairs (``model/tools/window_scan.cpp``, whose listing ``model/window_scan.txt``
+is generated by ``make -C model window-scan`` and checked against a fresh scan
+by ``make test-model``). The scan on ccf96ae lists 1,864 pairs, all with
+L >= 1,348 and k >= 29. Of these, 843 miss on a nominal clock too, and 1,760
+also miss with departures at the deadline spacing (L + 20) x T(k) instead of
+the policer's rate. The worst pairs are listed in the following table.
+
+======= ======= ============= ========== ============ ============
+k       L       Frames per    Fewest     Margin m     Short
+                window        frames     (bytes)      (bytes)
+======= ======= ============= ========== ============ ============
+460     1,517   7,481.9987    7,481      168.0        1,703
+483     1,518   7,850.9907    7,850      176.4        1,700
+471     1,520   7,645.9922    7,645      172.0        1,700
+471     1,509   7,700.9994    7,700      172.0        1,700
+480     1,522   7,781.9875    7,781      175.2        1,698
+494     1,522   8,008.9622    8,008      180.3        1,664
+489     1,522   7,927.8998    7,927      178.5        1,566
+======= ======= ============= ========== ============ ============
 
 The measurement assumes a client that shapes to its contract less the 10 ppm
 margin. A client that sends at exactly k x 2 Mb/s gains on its policer, and at
 k = 500 it loses a frame about every 1.25 s (section 4.5).
 
-The scheduler reference (model/tools/scheduler_runs.cpp) measured the window
-error over 100 ms windows in runs of 350 ms. The flow sent at its contract,
-with 1,522-byte frames unless stated, while the other traffic switched between
-idle and 1 Gb/s every 50 ms. The runs were made before the grant-ahead limit
-of 384 words and the cap bucket of two frames were specified. The results are
-listed in the following table.
+The scheduler reference (``make -C model figures`` on eae7b59) measured the
+window error over 100 ms windows in runs of 350 ms. The flow sent at its
+contract or at 1 Gb/s with 1,522-byte frames unless stated, while the other
+traffic on its port (at the rest of the port's rate) and on two more ports
+switched between idle and 1 Gb/s every 50 ms. The flow was measured without
+the hold bit, with it under the selection rule of section 6.3, and with it
+under the same rule without the deferral limit, which was the rule before
+it. Each entry is the range over the four runs of its row (two sources, and
+maximum or 64-byte frames on the second port). The results are listed in the
+following table.
 
-========================== ==================== ============
-Flow                       Window error (bytes) Target
-========================== ==================== ============
-k = 2                      -656 to +886         met
-k = 10                     -196 to +1,346       met
-k = 100                    -1,960 to +1,124     missed
-k = 250                    -1,816 to +1,268     missed
-k = 500                    -2,090 to +994       missed
-k = 500, 700-byte frames   -1,520 to +640       met
-k = 500, 64-byte frames    -1,556 to -44        missed
-========================== ==================== ============
+========================== ==================== ======================= =======================
+Flow                       Without hold (bytes) Held (bytes)            Held, no deferral
+                                                                        limit (bytes)
+========================== ==================== ======================= =======================
+k = 2                      -656 to +886         -656 to +886            -656 to +886
+k = 10                     -196 to +1,346       -196 to +1,346          -196 to +1,346
+k = 100                    -1,960 to +1,124     1,879 to 2,317 frames   1,526 to 1,872 frames
+                                                dropped                 dropped
+k = 250                    -1,816 to +1,268     -274 to +1,268          3,936 frames dropped
+k = 500                    -2,090 to +994       -548 to +994            -548 to +994
+k = 500, 700-byte frames   -2,240 to +640       -800 to -80             -800 to -80
+k = 500, 64-byte frames    -1,724 to +40        -128 to -44             -128 to -44
+========================== ==================== ======================= =======================
+
+The hold bit at k = 2 and 10 lies outside the host rule of section 6.3. A
+frame released at E reaches the far end more than the stamp's range before D,
+so every frame carries the out-of-range code, is due at once and leaves as it
+would without the hold bit. At k = 500 the held flow is alone on its port and
+meets the target with the zero-spread figures above, and the spread of its
+departures against D stayed below 0.05 us in every run.
+
+At k = 250 the held flow shares its port with an unheld flow at k = 250. The
+deferral limit lets each shared maximum frame start in the gap after a held
+frame, nothing is dropped, the window stays within one frame and the held
+departures spread by 12.3 us, one shared frame. Without the limit the gaps of
+1,542 byte times never take a shared maximum frame, and the shared traffic
+fills the buffer. At k = 100 the unheld flow at k = 400 needs four shared
+maximum frames in every gap of 6,168 byte times between held frames, and the
+look-ahead admits three. The fourth is passed over until its deferral limit
+ends just as the next held frame falls due, so the port idles for 1,542 of
+every 7,710 byte times and frames are dropped under either rule (section 9.7).
+The same run on ccf96ae with a rule that starts a shared frame whenever no
+held head is due, with no look-ahead at all, dropped nothing and measured -418
+to +1,124 bytes at k = 100 and -1,816 to +1,268 bytes at k = 250.
 
 9.6 Resources
 -------------
@@ -1950,20 +2116,38 @@ Queue manager, SRAM controller, SECDED       24       queue part of the record 1
                                                       manager buffers (3), command FIFOs 8 x 93 and 16 x
                                                       93 and read FIFO 32 x 72 in distributed RAM (0)
 Slot scheduler and container mapper          20       calendars (12, estimate)                                 12
-Encapsulator                                 6        frame FIFO 512 x 72 (2), sequence table 1,024 x 16 (1)   3
+Encapsulator                                 6        frame FIFO 512 x 72 (2), deadline FIFO 64 x 24 (1),      4
+                                                      sequence table 1,024 x 12 (1)
 LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
-Demapper and egress buffers (4)              32       egress FIFO 2,048 x 72 (8 per port), flow-to-port and    34
-                                                      expected sequence 1,024 x 19 (2)
+Demapper and egress buffers (4)              32       egress buffer 4,096 x 72 (16 per port), flow-to-port     66
+                                                      1,024 x 4 and expected sequence 1,024 x 13 (2)
 Host registers, clock and reset control      2        registers in flip-flops                                  0
-total                                        136                                                               114
+total                                        136                                                               147
 ============================================ ======== ======================================================== ========
 
 The blocks of the flow state engine (25), the statistics (13) and the queue
 manager (3) are those of their out-of-context runs (section 9.9), and the
 calendars are still an estimate. Two rows exceed their budget, the policer and
-statistics by four blocks and the demapper and egress buffers by two. The
-total stays 22 blocks under the budget and 94 under the device. The LUT budget
-of the requirements is listed in the following table with the largest
+statistics by four blocks and the demapper and egress buffers by 34, because
+each port keeps its held frames in a 32 KiB buffer (section 6.3). The total is
+11 blocks above the budget and 61 under the device. Synthesis of the whole
+design (``make synth``) gives the figures in the following table, before and
+after the held queues and the stamp.
+
+=========================== ================ ================
+Cell                        2cb0b56          71a724f
+=========================== ================ ================
+LUT4                        25,838           34,553
+CCU2C                       4,167            5,316
+TRELLIS_FF                  28,526           37,444
+DP16KD                      118              151
+=========================== ================ ================
+
+Packing 71a724f for the device (``make pack``) gives 49,714 logic cells (59 %
+of the device), 37,207 flip-flops and 151 of the 208 DP16KD. Packing was not
+run on 2cb0b56.
+
+The LUT budget of the requirements is listed in the following table with the largest
 contributors of each unit. These are planning figures, and the out-of-context
 synthesis of each unit replaces them.
 
@@ -1978,7 +2162,8 @@ Queue manager, SRAM controller, SECDED       7,000    SECDED encoder and decoder
 Slot scheduler and container mapper          8,000    calendar search per port, port buckets, two-level arbiter, gearbox
 Encapsulator                                 3,500    CRC-16 over 48 bits, frame FIFO control
 LVDS line transmit and receive (2)           5,000    FAW search over four offsets per lane, deskew, BIP-8, gearboxes
-Demapper and egress buffers (4)              7,200    header checks, egress FIFO control, MAC transmitters, counters
+Demapper and egress buffers (4)              7,200    header checks, egress buffer control, queue state and playout
+                                                      scan, MAC transmitters, counters
 Host registers, clock and reset control      2,000    SPI slave, register decode, MDIO master, reset synchronizers
 total                                        50,400   60 % of the device
 ============================================ ======== =====================================================================
@@ -1986,7 +2171,8 @@ total                                        50,400   60 % of the device
 The multiplier budget is zero, so the product (L + 20) x T(k), 11 by 29 bits,
 is built in LUTs, and the flow state engine uses no MULT18X18D. Out of context
 the flow state engine and the statistics take 6,027 LUT4 together
-(section 9.9), above the 4,500 of their row.
+(section 9.9), above the 4,500 of their row, and the four egress ports and the
+demapper 15,292 logic cells, above the 7,200 of theirs (section 9.7).
 
 9.7 Figures not met
 -------------------
@@ -1996,19 +2182,26 @@ place-and-route runs leave the following gaps, each with its cause. Every
 target stays as stated. Every failing case is also listed with its cause in
 ``tests/known_misses.txt``.
 
-* The 100 ms window. The worst-case error derived in section 9.5 is above one
-  maximum frame at every rate, from 3,098 bytes at k = 1 to 6,291 bytes at
-  k = 500. The margin alone takes 125 bytes at k = 500, counting whole frames
-  can take one frame, and the spread of departures adds r x S. The release
-  window cannot close the gap at low rates without breaking the latency bound,
-  because W below P for many slow flows adds up to one frame per flow to X.
-  The scheduler reference measured errors beyond one frame at k = 100, 250 and
-  500, and at k = 500 with 64-byte frames (section 9.5), before the present
-  grant-ahead and cap bucket rules. The full-length run (``make long-window``,
-  on 9ef0692 and ca1ed62 with the same figures, every 100 ms window starting
-  in the first 150 ms) measured the
-  errors in the following table. The card misses at k = 10, where the
-  reference model stays within one frame.
+* The 100 ms window. For a flow without the hold bit the worst-case error
+  derived in section 9.5 is above one maximum frame at every rate, from
+  3,100 bytes at k = 1 to 7,449 bytes at k = 500. Counting whole frames can
+  take one frame, the margin takes up to 182.6 bytes at k = 500, and the
+  spread of departures adds r x S. The release window cannot close the gap at
+  low rates without breaking the latency bound, because W below P for many
+  slow flows adds up to one frame per flow to X. The scheduler reference
+  measured errors beyond one frame at k = 100, 250 and 500 and at k = 500
+  with 700 and 64-byte frames (section 9.5). The full-length run
+  (``make long-window``, on 9ef0692 and ca1ed62 with the same figures, every
+  100 ms window starting in the first 150 ms) measured the errors in the
+  following table. The card misses at k = 10, where the reference model
+  stays within one frame. These runs were made without the hold bit. With
+  the hold bit the scheduler reference meets the target at k = 250 beside an
+  unheld k = 250 flow and at k = 500 with 1,522, 700 and 64-byte frames
+  (``make -C model figures`` on eae7b59), but the arithmetic of section 9.5
+  still allows 2,406 bytes short for a held k = 250 flow that can wait for a
+  shared frame, and at k = 100 beside an unheld k = 400 flow the port drops
+  frames (the item on held flows below).
+
   ===== ======== ================ ===================== ======================
   k     Frames   Window positions Card (bytes)          Reference model (bytes)
   ===== ======== ================ ===================== ======================
@@ -2019,17 +2212,37 @@ target stays as stated. Every failing case is also listed with its cause in
   500   20,265   48,627           -2,090 to +994        -2,090 to +994
   ===== ======== ================ ===================== ======================
 
-* Lateness on a fully booked line for a port that mixes flows of very
-  different frame times. The credit term of section 9.4 reaches 2.92 ms for a
-  port with two k = 1 flows of 1,522-byte and 64-byte frames, and 1.23 ms for a
-  k = 400 flow sharing its port with 100 flows at k = 1. Such frames then
-  depend on spare line capacity at the second level.
-* Lateness of a k = 500 flow of 64-byte frames beside maximum frames. The
-  scheduler reference measures 96 us with the specified grant-ahead of 384
-  words (section 9.4), above the 50 us target and above the bound derived for
-  a port with a single flow. The top-level case top_short_frames_full_port,
-  0.89 ms of such traffic, passes with 19.5 us worst lateness, which does not
-  reach the reference's worst phase.
+* The 100 ms window with no spread. Even a flow whose departures keep a
+  steady offset misses for 1,864 pairs of k and L, all with L >= 1,348
+  (``model/window_scan.txt``, section 9.5). The worst is k = 460 with
+  1,517-byte frames, 1,703 bytes short, and k = 494 with 1,522-byte frames is
+  1,664 bytes short. The hold bit cannot help these pairs.
+* Held flows on a fully booked port. With the deferral limit of section 6.3
+  a held k = 250 flow of maximum frames beside an unheld flow at k = 10 or
+  k = 250 loses nothing. A port booked to its full rate has no capacity to
+  spare, however, so any time the selection rule leaves the MAC idle while
+  shared frames wait is lost for good. Before each held frame the look-ahead
+  can leave up to Ls + 31 byte times idle, and the deferral limit ends that
+  only after 1,542 byte times, by which the held frame may itself be due. A
+  held k = 100 flow of maximum frames leaves gaps of 6,168 byte times, of
+  which the look-ahead lets three maximum shared frames use 4,626, and the
+  fourth waits for the next held frame. The port then idles for 1,542 of every
+  7,710 byte times, and the unheld k = 400 flow beside it overflows the
+  buffer. The scheduler reference dropped 1,879 to 2,317 frames in 350 ms in
+  that arrangement (``make -C model figures`` on eae7b59, section 9.5), and
+  ``scheduler_runs --held`` drops 79 frames in 6 ms for the same pair and 31
+  for a held k = 50 flow beside an unheld k = 450 flow (cases
+  held_k100_beside_k400_full_port and held_k50_beside_k450_full_port). A rule
+  without look-ahead dropped nothing in the window runs of ccf96ae, at the
+  cost of a held frame waiting for the shared frame on the wire at any load.
+* The port arbiter rule of section 4.8 in the RTL. The scheduler reference
+  meets the lateness bound in every case of section 9.4 with the guaranteed
+  credit kept while a port waits (``make -C model figures`` on ccf96ae, and
+  the same figures on eae7b59). With the credit held at one frame, the
+  rule the RTL scheduler implements on 2cb0b56, frames of that table are up
+  to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
+  96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which
+  does not reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
   on 9ef0692). With the slow flows' arrivals spread over 3 ms, the k = 500
   port is at most 14.2 us late at the line pins against the bound of
@@ -2062,11 +2275,22 @@ target stays as stated. Every failing case is also listed with its cause in
   and idle arbiter stretches of up to 88 cycles while a head was grantable,
   against its own limit of 29 cycles (cases release_burst and
   random_idle_seed_1, 2 and 5).
-* Speed grade 7 out of context. The encapsulator reaches 164.1 MHz and the
-  demapper 156.9 MHz against the 166.7 MHz target (section 9.9). Both paths
-  are an EBR clock-to-output followed by one route. Closing them needs the
-  DP16KD output register (REGMODE OUTREG), which yosys does not infer, so the
-  RAMs must be instantiated or the read registered in another way.
+* Speed grade 7 out of context. The encapsulator reaches 154.1 MHz and the
+  demapper 165.5 MHz on seed 1 against the 166.7 MHz target (section 9.9).
+  On an earlier version of the encapsulator with the same prefetch the
+  critical path ran from ``pw_ready`` through the prefetch slot select into
+  the word registers and was 78 % routing. The egress port reaches
+  142.7 and 143.0 MHz on seeds 2 and 3.
+* Out of context the egress ports and the demapper take 4 x 3,206 + 2,468 =
+  15,292 logic cells against the 7,200 LUTs of their row in the
+  requirements' budget (section 9.6). Most of the port's logic is the state
+  of its eleven queues, their selection and the read and write pipelines of
+  the buffer. The egress port meets 167 MHz on all three seeds with 1.1 to
+  2.4 % of margin.
+* No top-level case sets a hold bit yet. The held queues, the stamp and the
+  playout times are checked by the unit testbenches only (sections 4.9, 6.2
+  and 6.3), and the full-length runs that would show their effect on the
+  100 ms window (section 9.5) have not been run.
 * The SRAM controller placed on its SRAM balls (flow/ooc_sram.sh, run pins,
   seed 1, grade 8) reaches 165.3 MHz on core_clk against 167 MHz. The cause
   has not been analysed. The same unit without its I/O cells reaches
@@ -2116,6 +2340,43 @@ from a choice made elsewhere in this document.
   it (section 6.1).
 * The top-level testbench simulates two states only, so it cannot show the
   high impedance of ``host_irq_n`` and ``spi_miso``.
+* The second selection rule of section 6.3 starves the shared queue beside a
+  held flow of short frames. A held flow of 64-byte frames at 500 Mb/s falls
+  due every 168 byte times, so a 1,522-byte shared frame, whose window is
+  1,578 byte times, never starts while the flow sends, although the port is
+  loaded to 60 %. In the port testbench such shared frames waited 37,548
+  cycles, until the held flow stopped (case shared_beside_short_held_frames,
+  a listed miss). With a held flow that never stops, the shared frames fill
+  the buffer and are discarded. Serving the shared frame after a bounded wait
+  would move the held frames by up to one frame time.
+* A realignment moves the origin of the received time by the line frames
+  missed during the outage, 1,000 cycles each (section 6.2). Held frames
+  still queued when ``line_ok`` returns keep playout times of the old origin,
+  so they leave that much later, about 44 us after a lane slip, unless the
+  port sent them while the line was down. This follows from the rules and was
+  not simulated.
+* When all ten held queues of a port are bound to other flows, a held frame
+  goes to the shared queue and is counted in ``HOLD_QUEUE_FULL``. The order of
+  its flow is not kept across that fallback: a later frame of the flow can
+  find a free held queue and leave before it. The host's rule of at most ten
+  held flows per port prevents this (section 6.3).
+* A barrier head counts neither as due nor as due soon while an older frame
+  waits in the shared queue. Were it counted, a barrier head that is due would
+  keep the shared head from starting under the first selection rule, and the
+  shared head is the frame it waits for, so the port would stall. The barrier
+  head can therefore wait behind shared frames of other flows that arrived
+  before it, by up to the shared queue's content.
+* A held head is seen due up to one scan round (12 cycles) after its playout
+  time and starts up to one round after that, so a round adds up to 24 cycles
+  of spread to the departures of held frames.
+* A head that stays due for more than 2^17 cycles (1.05 ms) keeps its due
+  mark but loses its rank among due heads, because its lateness wraps. The
+  buffer drains in about 0.3 ms at 1 Gb/s, so this needs a stalled port.
+* ``HELD_LATE`` is decided two cycles after a frame's last word, so a frame
+  that falls due within those cycles is counted either way.
+* The barrier compares arrival numbers modulo 4,096, which holds while fewer
+  than 2,048 frames arrive at a port as a barrier frame waits, about 1.4 ms
+  of minimum frames.
 
 9.9 Out-of-context results
 --------------------------
@@ -2128,18 +2389,18 @@ grade 8 run. A dash marks a figure that the run does not report.
 ================ ===================== ============= ========================= ============= ====== ====== =====
 Unit             Run                   Clock         Grade 8, seeds 1/2/3      Grade 7       LUT    FF     EBR
 ================ ===================== ============= ========================= ============= ====== ====== =====
-encapsulator     flow/ooc_line.sh      core_clk      184.4, 188.8, 190.1       164.1         875    650    3
+encapsulator     flow/ooc_line.sh      core_clk      173.6, 183.8, 184.3       154.1         1,015  880    4
 line_tx          flow/ooc_line.sh      core_clk      204.7, 210.0, 198.0       180.0         677    246    \-
 line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    226.19,       2,898  1,960  \-
                                                                                230.73
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
-demapper         flow/ooc_line.sh      core_clk      183.0, 184.9, 184.9       156.9         1,841  1,231  2
+demapper         flow/ooc_line.sh      core_clk      191.4, 183.4, 189.4       165.5         2,468  1,530  2
 mac_rx           flow/ooc_ports.sh     rx_clk        218.4, 219.2, 204.3       not run       465    229    \-
 rx_fifo          flow/ooc_ports.sh     core_clk      195.7, 194.0, 180.3       not run       348    445    2
 rx_fifo          flow/ooc_ports.sh     rx_clk        195.5, 195.2, 188.5       not run       \-     \-     \-
 ingress          flow/ooc_ports.sh     core_clk      180.1, 177.9, 187.0       not run       4,138  2,994  13
-egress_port      flow/ooc_ports.sh     core_clk      195.8                     not run       416    320    8
+egress_port      flow/ooc_egress.sh    core_clk      169.2, 171.0, 168.9       142.7, 143.0  3,206  2,499  16
 rgmii_rx_io      flow/ooc_ports.sh     rx_clk        444.6                     not run       \-     \-     \-
 rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     not run       \-     \-     \-
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
@@ -2157,8 +2418,13 @@ change flag (9ef0692), and its LUT column counts logic cells after packing.
 The mac_rx, rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds
 1 to 3, the ingress unit on 450b29f and the other two on e05b669, and the
 flow_engine figures from flow/ooc_fse.sh on 95c27ae
-(runs/2026-12-21-ooc-receive). The egress_port and RGMII I/O runs of
-flow/ooc_ports.sh and the runs of flow/ooc_sram.sh use one seed, the nextpnr
+(runs/2026-12-21-ooc-receive). The encapsulator figures are those of 71a724f,
+and the demapper and egress port figures those of 4c214c7, whose two units
+are unchanged in 71a724f. flow/ooc_egress.sh runs its three seeds side by
+side and passes when two of them meet the target. Its grade 7 figures are of
+seeds 2 and 3, because the placement of seed 1 did not converge within the
+run's 20 minutes. The RGMII I/O runs of flow/ooc_ports.sh and the runs of
+flow/ooc_sram.sh use one seed, the nextpnr
 default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
 1 and 2 for line_rx. The LUT column counts TRELLIS_COMB cells after packing,
@@ -2940,9 +3206,9 @@ fw_first, fw_last           1                frame bounds
 fw_flow, fw_length                           flow and L, valid with fw_first
 fw_errored                  1                valid with fw_last, an uncorrectable word was in the frame
 enc_start                   1     ENC to SCH pulse when a granted frame starts on the line
-gr_deadline                 24    SCH to ENC low 24 bits of the integer D of the head offered with
-                                             gr_valid, taken by the encapsulator at each grant handshake
-now                         32    to ENC     core time, the time base of D
+gr_deadline                 24    SCH to ENC low 24 bits of D of the head offered with gr_valid,
+                                             taken into the deadline FIFO at the grant handshake
+now                         24    to ENC     core time ``now``, bits [23:0]
 =========================== ===== ========== ==============================================
 
 Both ends of the frame word interface are registered (section 4.6). The
@@ -2971,6 +3237,13 @@ word. ``pw_ready`` is therefore high in exactly 310 cycles of every line frame,
 at least three cycles apart. The mapper reads the length field of every
 header it takes to find FHO (section 5.2).
 
+A word taken in cycle t starts at bit 0, 4, 8, 12 or 16 of the line word
+formed in cycle t + 1, which is therefore the cycle Ts of a header taken in
+cycle t. Only the value of ``pw_word`` in a cycle with ``pw_ready`` counts. A
+header on show is refreshed in every cycle with the stamp for a take in that
+cycle, so its stamp and CRC can change from one cycle to the next while it
+waits, and the mapper needs no other signal for the stamp.
+
 12.8 Line receiver to demapper
 ------------------------------
 
@@ -2989,8 +3262,9 @@ line_ok           1     out       in frame and line clock present; low squelches
 
 The line cannot be held back, so the demapper checks the free space before it
 starts a frame and discards a frame that does not fit (section 6.2). The
-signals are listed in the following table. ``eg_valid`` and ``eg_abort`` are
-separate for each port, and the other inputs are shared by the four ports.
+signals are listed in the following table. ``eg_valid``, ``eg_abort``,
+``eg_free`` and ``eg_overrun`` are separate for each port, and the other
+inputs are shared by the four ports.
 
 ================= ===== ========= ==============================================
 Signal            Width Direction Meaning
@@ -3013,6 +3287,10 @@ eg_free[p]        13    out       free words, registered, one word below the
 eg_overrun[p]     1     out       one-cycle pulse, a frame found the buffer full
                                   and was dropped
 ================= ===== ========= ==============================================
+
+The counters ``held_frames``, ``held_late`` and ``hold_queue_full`` (32 bits
+each) are outputs of each egress port and are read through the demapper's
+register block, as are the transmit counters.
 
 12.10 SRAM controller, core side
 --------------------------------

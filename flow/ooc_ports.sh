@@ -14,7 +14,7 @@ modules=${*:-mac_rx rx_fifo ingress egress_port rgmii_rx_io rgmii_tx_io}
 mkdir -p "$out"
 
 sources=""
-for file in reset_sync sync_bits crc32 rgmii_rx_io mac_rx rx_fifo ingress egress_port rgmii_tx_io; do
+for file in reset_sync sync_bits crc32 rgmii_rx_io mac_rx rx_fifo ingress rgmii_tx_io; do
     sources="$sources $root/rtl/$file.v"
 done
 
@@ -60,7 +60,7 @@ run_module() {
 # ---------------------------------------------------------------------------
 for module in $modules; do
     case $module in
-        mac_rx|rx_fifo|ingress|egress_port) run_module "$module" ooc ;;
+        mac_rx|rx_fifo|ingress)             run_module "$module" ooc ;;
         rgmii_rx_io|rgmii_tx_io)            run_module "$module" pins ;;
         *) echo "ooc_ports.sh: unknown module $module"; exit 1 ;;
     esac

@@ -75,6 +75,13 @@ void ScenarioBuilder::line_rate_source(int flow, int length, uint64_t start, uin
         frame(time, flow, length);
 }
 
+void ScenarioBuilder::hold(int flow, bool hold)
+{
+    for (HostInput& host : scenario_.hosts)
+        if (host.flow == flow && host.kind == HostKind::configure)
+            host.hold = hold;
+}
+
 Scenario ScenarioBuilder::build(uint64_t end)
 {
     scenario_.end = end;
@@ -86,7 +93,10 @@ Scenario ScenarioBuilder::build(uint64_t end)
 // ---------------------------------------------------------------------------
 Scenario finding_six(bool port_two_first, int fast_length, int periods)
 {
-    ScenarioBuilder builder(port_two_first ? "finding 6, port 2 first" : "finding 6, port 0 first");
+    std::string name = port_two_first ? "finding 6, port 2 first" : "finding 6, port 0 first";
+    if (fast_length != 1522)
+        name += ", k = 500 at " + std::to_string(fast_length);
+    ScenarioBuilder builder(name);
     const uint64_t slow = uint64_t(1542) * 500;
     const uint64_t end = uint64_t(periods) * slow + 200000;
 
@@ -110,6 +120,7 @@ Scenario finding_six(bool port_two_first, int fast_length, int periods)
             builder.contract_source(flow, 1, length, 1, uint64_t(periods) * slow);
     }
     builder.contract_source(740, 500, fast_length, 1, end);
+    builder.watch(740);
     return builder.build(end);
 }
 
@@ -160,6 +171,77 @@ Scenario all_ports_burst(int periods)
     return builder.build(end);
 }
 
+Scenario credit_mixed_lengths(int periods)
+{
+    ScenarioBuilder builder("credit, k = 1 at 1,522 and 64 bytes");
+    builder.timing().write_cycles_per_word = 0;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = uint64_t(periods) * slow + 200000;
+
+    builder.flow(0, 0, 1);
+    builder.flow(1, 0, 1);
+    builder.contract_source(0, 1, 1522, 1, end - 200000);
+    builder.contract_source(1, 1, 64, 1, end - 200000);
+    builder.watch(1);
+
+    const int others[][2] = {{1, 500}, {2, 500}, {3, 238}};
+    int flow = 2;
+    for (const auto& other : others) {
+        builder.flow(flow, other[0], other[1], -1, true, 2048);
+        builder.line_rate_source(flow, 1522, 1, end - 200000);
+        flow += 1;
+    }
+    return builder.build(end);
+}
+
+Scenario credit_fast_beside_slow(int periods)
+{
+    ScenarioBuilder builder("credit, k = 400 beside 100 at k = 1");
+    builder.timing().write_cycles_per_word = 0;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = uint64_t(periods) * slow + 200000;
+
+    builder.flow(0, 0, 400, -1, true, 2048);
+    builder.line_rate_source(0, 1522, 1, end - 200000);
+    builder.watch(0);
+    for (int flow = 1; flow <= 100; ++flow) {
+        builder.flow(flow, 0, 1);
+        builder.contract_source(flow, 1, 1522, 1, end - 200000);
+    }
+
+    builder.flow(101, 1, 500, -1, true, 2048);
+    builder.line_rate_source(101, 1522, 1, end - 200000);
+    builder.flow(102, 2, 240, -1, true, 2048);
+    builder.line_rate_source(102, 1522, 1, end - 200000);
+    return builder.build(end);
+}
+
+Scenario booked_port_variant(int slow_step, int slow_length, int fast_length, int third_length,
+                             int read_cycles)
+{
+    ScenarioBuilder builder("variant " + std::to_string(slow_step) + "/" +
+                            std::to_string(slow_length) + " " + std::to_string(fast_length) +
+                            " " + std::to_string(third_length) + " read " +
+                            std::to_string(read_cycles));
+    builder.timing().write_cycles_per_word = 0;
+    builder.timing().read_cycles_per_word = read_cycles;
+    const uint64_t slow = uint64_t(1542) * 500;
+    const uint64_t end = 3 * slow + 200000;
+
+    int flow = 0;
+    for (int index = 0; index < 500 / slow_step; ++index, ++flow) {
+        builder.flow(flow, 0, slow_step);
+        builder.contract_source(flow, slow_step, slow_length, 1, 3 * slow);
+    }
+    for (int index = 0; index < 240; ++index, ++flow) {
+        builder.flow(flow, 2, 1);
+        builder.contract_source(flow, 1, third_length, 1, 3 * slow);
+    }
+    builder.flow(flow, 1, 500, -1, true, 1024);
+    builder.contract_source(flow, 500, fast_length, 1, end);
+    return builder.build(end);
+}
+
 uint64_t window_traffic_end(const WindowCase& setup)
 {
     const uint64_t frame_time = uint64_t(setup.length + kLayerOneExtra) * 500 / uint64_t(setup.step);
@@ -172,6 +254,7 @@ Scenario window_case(const WindowCase& setup)
     const uint64_t end = window_traffic_end(setup);
 
     builder.flow(0, 0, setup.step, setup.window, true, 1024);
+    builder.hold(0, setup.hold);
     if (setup.greedy)
         builder.line_rate_source(0, setup.length, 1, end);
     else
