@@ -156,6 +156,7 @@
         frame_record shared;
         bit [17:0]   playout;
         int          lengths[2] = '{1522, 64};
+        int          delays[11] = '{-10, 20, 29, 30, 31, 32, 33, 34, 35, 44, 74};
         int          shared_first = 0;
         int          held_first = 0;
         start_case("shared_window");
@@ -181,26 +182,41 @@
         drain();
         expect_before(held, shared, "100 cycles short");
 
-        // Across the edge in steps of 6 cycles, judged by the window rule
-        // against the port's own start delays
+        // Across the edge: each shared frame is complete so that it would
+        // delay the held frame by the given byte times, from the port's own
+        // start delays, and must go first exactly up to 32.
+        held = send(8, 64, 1'b1, 1000);
+        drain();
+        if (offset_count == 0 || shared_delay > START_LIMIT)
+            error("no start delay measured on the free port");
         foreach (lengths[n]) begin
-            for (int step = -42; step <= 42; step += 6) begin
+            foreach (delays[d]) begin
+                longint ready;
                 playout = sender_in(5000);
                 held = send_at(5, 200, 1'b1, playout);
                 wait_commit(held);
-                wait_sender(18'(playout - (lengths[n] + WINDOW) - step - (lengths[n] + 7) / 8));
+                ready = held.due_cycle + offset_min - (lengths[n] + 20) + delays[d] - shared_delay;
+                while (cycle < ready - (lengths[n] + 7) / 8 - 1)
+                    tick(1);
                 shared = send(6, lengths[n]);
                 drain();
-                if (shared.start_cycle >= 0 && held.start_cycle >= 0) begin
-                    if (shared.start_cycle < held.start_cycle)
-                        shared_first++;
-                    else
-                        held_first++;
-                end
+                if (shared.start_cycle < 0 || held.start_cycle < 0)
+                    continue;
+                if (shared.start_cycle < held.start_cycle)
+                    shared_first++;
+                else
+                    held_first++;
+                if (shared.commit_cycle != ready)
+                    error($sformatf("bench: %s complete in cycle %0d, planned %0d", describe(shared),
+                                    shared.commit_cycle, ready));
+                else if ((shared.start_cycle < held.start_cycle) != (delays[d] <= SHARE_DELAY))
+                    error($sformatf("%s would delay %s by %0d byte times and %s", describe(shared),
+                                    describe(held), delays[d],
+                                    delays[d] <= SHARE_DELAY ? "waited" : "went first"));
             end
         end
         if (shared_first == 0 || held_first == 0)
-            error($sformatf("no window edge within 42 cycles of L + 20 - 32 (%0d shared first, %0d held first)",
+            error($sformatf("no window edge found (%0d shared first, %0d held first)",
                             shared_first, held_first));
         note($sformatf("across the edge %0d shared frames first, %0d held frames first",
                        shared_first, held_first));
@@ -246,30 +262,40 @@
     task automatic case_fully_booked();
         localparam int PERIOD = 7710;
         localparam int ROUNDS = 8;
-        int          phases[5] = '{0, 16, 24, 30, 36};
+        int          delays[7] = '{0, 16, 28, 31, 32, 33, 40};
         frame_record held[$];
         frame_record shared[$];
         bit [17:0]   base;
+        int          phase;
         longint      idle;
         int          backlog_peak;
-        foreach (phases[n]) begin
-            start_case($sformatf("fully_booked_phase_%0d", phases[n]));
+        foreach (delays[n]) begin
+            start_case($sformatf("fully_booked_delay_%0d", delays[n]));
             held.delete();
             shared.delete();
+
+            // The port's own start delays, from a held and a shared frame
+            // alone
+            void'(send(4, 64, 1'b1, 1000));
+            drain();
             void'(send(3, 64));
             drain();
-            base = sender_in(5000);
+            if (offset_count == 0 || shared_delay > START_LIMIT)
+                error("no start delay measured on the free port");
 
-            // The first shared frame is complete one frame time minus the
-            // phase before the first held frame falls due, so that it goes
-            // first and delays that frame by about the phase, or waits.
+            // The first shared frame is complete so that it would delay the
+            // first held frame by the case's delay. It goes first up to 32
+            // byte times and waits beyond, and the gaps after keep that delay.
+            // The writer takes a frame one cycle after it is sent.
+            phase = delays[n] - (shared_delay - offset_min) - 1;
+            base = sender_in(5000);
             fork
                 for (int k = 0; k < ROUNDS; k++) begin
                     wait_sender(18'(base + PERIOD * k - 2500));
                     held.push_back(send_at(1, 1522, 1'b1, 18'(base + PERIOD * k)));
                 end
                 begin
-                    wait_sender(18'(base - 1542 + phases[n] - 191));
+                    wait_sender(18'(base - 1542 + phase - 191));
                     for (int i = 0; i < 3; i++)
                         shared.push_back(send(2, 1522));
                     for (int j = 0; j < 4 * ROUNDS - 3; j++) begin
@@ -300,11 +326,23 @@
             end
             if (refused_frames != 0)
                 error($sformatf("%0d frames refused on a fully booked port", refused_frames));
+            if (delays[n] <= SHARE_DELAY) begin
+                expect_before(shared[0], held[0], "shared frame delaying by at most 32 byte times");
+                if (shared[0].start_cycle >= 0 && shared[0].start_cycle != shared[0].commit_cycle + shared_delay)
+                    error($sformatf("bench: %s started %0d cycles after its commit, planned %0d",
+                                    describe(shared[0]), shared[0].start_cycle - shared[0].commit_cycle,
+                                    shared_delay));
+                else if (held[0].start_cycle - held[0].due_cycle - offset_min != delays[n])
+                    error($sformatf("bench: first held frame %0d byte times past its own offset, planned %0d",
+                                    held[0].start_cycle - held[0].due_cycle - offset_min, delays[n]));
+            end else begin
+                expect_before(held[0], shared[0], "shared frame that would delay by more than 32 byte times");
+            end
             if (idle > SHARE_DELAY)
                 error($sformatf("port idle %0d byte times beyond the gaps between its first and last held frame",
                                 idle));
-            note($sformatf("idle %0d byte times beyond the gaps, at most %0d shared frames complete and waiting",
-                           idle, backlog_peak));
+            note($sformatf("first held frame %0d byte times past its own offset, idle %0d byte times beyond the gaps, at most %0d shared frames complete and waiting",
+                           held[0].start_cycle - held[0].due_cycle - offset_min, idle, backlog_peak));
             end_case();
         end
     endtask

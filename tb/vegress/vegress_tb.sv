@@ -323,6 +323,7 @@ module vegress_tb #(
     longint      refused_frames = 0;
 
     // Monitor
+    longint      start_history[$];
     bit          in_frame = 1'b0;
     bit [7:0]    received[$];
     longint      frame_start = -1;
@@ -380,6 +381,7 @@ module vegress_tb #(
         on_wire          = null;
         last_end         = -100;
         last_start       = -100;
+        start_history.delete();
         idle_run         = 0;
         occupied_low     = 0;
         occupied_high    = 0;
@@ -578,9 +580,9 @@ module vegress_tb #(
     endfunction
 
     // The playout time moves into the port's own time at commit, so the due
-    // time holds whatever sender_now does later. The port may read sender_now
-    // in another cycle near the commit, which the bench allows for with
-    // jitter_max.
+    // time holds whatever sender_now does later. A port that reads sender_now
+    // in another cycle near the commit can see it up to jitter_max off, and
+    // without jitter the due time is exact whichever cycle it reads.
     function automatic void set_due(input frame_record f, input longint c);
         int ahead = time_diff(f.playout, sender_history[c % HISTORY]);
         f.due_cycle  = c;
@@ -597,7 +599,7 @@ module vegress_tb #(
     endfunction
 
     function automatic int due_tolerance();
-        return jitter_max + 1;
+        return jitter_max;
     endfunction
 
     // =======================================================================
@@ -762,7 +764,6 @@ module vegress_tb #(
         end
     endfunction
 
-    longint start_history[$];
 
     function automatic longint last_start_before(input longint s);
         for (int i = start_history.size() - 1; i >= 0; i--)
