@@ -48,6 +48,44 @@ the following table.
 | `UNEXPECTED_GRANTS`, `UNEXPECTED_FILLS` and `BOUNDARY_ERRORS` of every port at the end | zero |
 | frames received on a port given in a `loss` line | admitted or counted once: received = `GOOD_FRAMES` + `FIFO_OVERFLOWS` + `FIFO_LOST`, admission requests = `GOOD_FRAMES` - `UNCLASSIFIED` |
 | BIP-8, header and sequence errors on the line output, RDI | none, RDI only during and just after a line alarm |
+| start of each frame of a held flow at the egress pins | its playout time (section 2.1) |
+
+### 2.1 Held frames
+
+For every frame of a held flow the harness takes the line word that carries
+the header's first bit on the line pins (Ts, in core cycles), the stamp of
+the header and HOLD_DELAY (H), and the start of the frame at its egress
+pins. In a line loopback the received time of the header is Ts plus a
+constant, so the start minus Ts + 4 x stamp + H is one offset for every
+frame of a line epoch (between realignments and core resets). A frame
+committed before a line loss keeps its due time and belongs to the epoch of
+its header. The offset is the smallest of the frames that found their port
+idle for 2,000 cycles before them (or, if none did, of those not started
+right behind another frame), and every frame must start within 12 cycles of
+it, the 0.1 us that the datasheet allows the sender time jitter and the
+stamp floor together.
+
+A frame may start later only while its port was still sending the frame
+before it or in its 12-byte gap. When that frame has no hold bit and started
+after the held frame had arrived, the held frame may be 32 byte times past
+the 12 cycles. It may be later still only if the frame ahead had waited
+1,542 byte times from its last line word to its start (it may have been
+passed over for that long), or if it joined its flow's still bound held
+queue and its last line word came before the held frame's playout time
+(it was due first). A frame ahead whose queue is not clear from the pins
+(its flow's previous held frame left within 400 cycles of its last line
+word) is not judged.
+
+A case can make a flow strict, so that every one of its frames must meet
+the offset. Frames whose header met a write of the flow's hold bit and
+frames that may have arrived after their playout time (their start within
+400 cycles of their last line word) are not judged. The common offset
+itself covers the line loop, the receive path to sender_now (under 0.5 us in
+the datasheet's delay budget) and the port's own delay, and must lie between
+0 and 125 cycles (1 us). A frame with the out-of-range stamp must start
+within 800 cycles of its last line word unless its port was busy. The case
+line gives the worst start after the playout time, in total and on an idle
+port, and the number of held frames that left after a line loss began.
 
 A frame is classified with the tables at its end, or with a table written
 within 20 us of its end, and the words written for it then settle which frame
@@ -88,6 +126,8 @@ option of a `flow` or `route` line sets the hold bit [2] of the flow's
 | `sample A every=C [at=T] [clear=1]` | register read every C cycles up to the end of the run, with a write of zero after each read when `clear` is set |
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
+| `hold F [value=0,1] [strict=1]` or `hold F at=T value=0,1` | hold bit of flow F in the flow-to-port table, at the configuration or written at T |
+| `hold_delay H` | HOLD_DELAY written at the configuration (default 6,500, not written) |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
 a fast clock. Frames given to one port by several `send` lines are sent in
