@@ -468,10 +468,36 @@ runs recorded under ``runs/`` and in the top-level cases.
        368 to 948 cycles after it, beyond the 256 cycles that the latency
        budget counts for release.
      - serious
-     - Not fixed. The bound holds for at most 21 heads at one boundary
-       (section 9.7).
+     - The release pipeline of section 4.8 moves one head per cycle beside
+       the grants, and N heads at one boundary are in their deadline
+       calendars within N + 12 cycles.
      - ``tb/vsched/run.sh``, cases release_burst and random_idle_seed_1,
-       2 and 5, listed misses
+       2 and 5, unchanged, pass on 1376584
+   * - 30
+     - The flow state engine sent a length of 1 with each admission event to
+       the statistics, so CONFORM_BYTES and POLICED_BYTES counted 21 bytes
+       per frame (105 for five frames of 100 bytes, where 600 is due).
+     - minor
+     - The admission event carries L (section 12.12).
+     - top_cov_stats_bytes, found by the line coverage work, passes on
+       1376584
+   * - 31
+     - In the first egress port with held queues, frames of a flow whose
+       hold bit had been cleared, queued as due at once in the flow's still
+       bound queue, started ahead of another flow's due held frame with an
+       earlier due time, which then waited 6,686 cycles; the free pointer
+       walked the descriptors at five cycles per frame, so space behind a
+       held frame came back long after it left; and the delay from due to
+       start varied from 13 to 35 cycles.
+     - serious
+     - Due times are fixed at commit in local time and every held head is
+       judged in every cycle, the earliest due first; the free pointer moves
+       to the oldest unsent frame within 13 cycles; the start is chosen a
+       cycle ahead from registers, 10 cycles after the due time (section
+       6.3).
+     - ``tb/vegress`` cases unheld_stream, reclaim_order and random seeds 1
+       to 3, top_hold_change, written from the datasheet by engineers who
+       did not write the port, pass on 1376584
 
 7 Faults in the Revision for Release, Departure Smoothing and Arbitration
 =========================================================================
@@ -523,9 +549,9 @@ following table.
        first-out queue in a 32 KiB buffer. The port sends the due held frame
        with the earliest playout time and starts a shared frame only when no
        held frame falls due before it ends (section 6.3).
-     - top_hold case of a held k = 50 flow starting from idle beside a held
-       k = 450 flow on one port, ``make long-hold-mix`` at full length, and
-       ``tb/vegress``
+     - top_hold_r1 (a held k = 50 flow starting from idle beside a held
+       k = 450 flow, passes on 1376584), ``tb/vegress``, and ``make
+       long-hold-mix`` at full length
    * - R2
      - A stamp holding D in 32-cycle units modulo 1,024 wraps every 32,768
        cycles, while a receiver that takes the sender's time from the frame
@@ -537,9 +563,9 @@ following table.
      - The stamp is the signed time from the header's own departure to D. The
        receiver adds it to the received position of the header word, and no
        absolute time is carried (sections 4.9 and 6.2).
-     - ``tb/vstamp``, and top_hold cases across several wraps of the frame
-       count and of the received time with a held k = 500 flow, and with a
-       stamp far out of range
+     - ``tb/vline`` stamp cases and dm.received_time_span, top_hold_wrap (a
+       held k = 500 flow across 256 line frames and 2^18 cycles) and
+       top_hold_stamp_range (pass on 1376584)
    * - R3
      - With T(k) rounded up, T(500) = 1,048,587 and the scheduler serves
        0.49 ppm less than the policer admits, so a full-port queue grows by
@@ -595,7 +621,14 @@ following table.
        no held head is due. A held frame can then wait for one shared frame
        (12.3 us), which sections 6.3 and 9.2 must carry, together with the
        spread it adds to held flows that share a port with unheld flows.
-     - none yet
+     - the model's shared_frame_deferral_limit and held_flow_beside_shared_traffic
+       tests, ``tb/vegress`` cases shared_window, passed_over and
+       fully_booked_delay_0 to _40, and top_hold_full_port (a held k = 100
+       flow beside an unheld k = 400 flow on a fully booked port, pass on
+       1376584). The rule that the fix proposed (a look-ahead of Ls + 32 with
+       the deferral limit) still idled that port, so section 6.3 lets a
+       shared frame delay a held frame by 32 byte times and serves a deferred
+       shared head first.
    * - R7
      - Section 9.2 sizes the buffer with one frame time of blocking, but a
        held frame waits for every held frame due before it. Port 0 has ten
@@ -622,7 +655,10 @@ following table.
        flows at k = 50 and k = 450, exceeds it by 1.5 KB in the worst
        coincidence of bursts and is listed in section 9.7. Reclaiming space
        frame by frame would lift the limit and is not done.
-     - none yet
+     - the stay rule is arithmetic of section 6.3; the model's run of held
+       k = 50 beside held k = 450 (scheduler_runs --held, 2ebded8) reached a
+       high water of 3,072 of 4,096 words and dropped nothing. No run builds
+       the worst coincidence of bursts.
    * - R8
      - A held frame with a barrier can stop its port for good. Flows f and g
        at k = 100 go to port 0 without the hold bit, and the host sets f's
@@ -641,7 +677,10 @@ following table.
        first. The demapper clears the flow's bit only when the barrier frame
        is written into the buffer, not when the frame is refused or cut, so a
        later held frame cannot pass an unheld frame still queued.
-     - none yet
+     - the model's barrier_head_neither_due_nor_looked_ahead and
+       barrier_bit_follows_written_frames tests, ``tb/vegress``
+       barrier cases, ``tb/vline`` dm.barrier_written_frames and
+       top_hold_change (pass on 1376584)
    * - R9
      - After a short line loss the held frames still queued are timed in the
        wrong time base. Port 0 has ten held flows at k = 50 of 1,522-byte
@@ -662,9 +701,9 @@ following table.
        of sender_now can move it. The clock offset moves such a time by less
        than 0.01 cycles in 1 ms. Frames committed before line_ok fell stay
        due until they are sent.
-     - none yet. The top_hold case of line loss and realignment shows it only
-       if held frames stay queued behind their heads across an outage
-       shorter than the drain of the buffer.
+     - ``tb/vegress`` cases line_down and line_realign and top_hold_line_loss
+       (held frames committed before a loss leave at their own times, pass
+       on 1376584)
    * - R10
      - Section 9.4 still adds its terms up to 28.81 us without the release
        pipeline, which section 4.8 now allows 1,100 cycles (8.8 us) after the
@@ -699,7 +738,7 @@ following table.
      - The host rule counts a flow as held until H plus one frame time (about
        176 us at k = 50) after its hold bit is cleared, and section 6.3 and
        the host interface document say so.
-     - none yet
+     - none; a host procedure of section 6.3, not tested
    * - R13
      - ``HOLD_DELAY`` accepts up to 65,535 cycles (524 us), but the buffer rule
        of section 6.3 holds only up to about 7,900 cycles, the 6,500 plus the
@@ -709,7 +748,8 @@ following table.
      - minor
      - State the largest H that the buffer rule allows, derived again with
        row R7, or limit the register to it.
-     - none yet
+     - none; the bound on ``HOLD_DELAY`` is the stay rule of section 6.3, not
+       tested beyond the reset value
    * - R14
      - A change of the hold bit moves a flow by up to H plus one frame time,
        and section 9.5 counts every 100 ms window within one period of
@@ -732,8 +772,8 @@ following table.
      - Define Tr as an 18-bit count that advances by 1,000 at each
        ``dw_frame_start`` and by the word offsets within the frame, so that no
        width of n enters.
-     - the top_hold wrap case of row R2 for an 8-bit count, none yet for wider
-       ones
+     - ``tb/vline`` dm.received_time_span, which fails any frame count of
+       fewer than 15 bits, and top_hold_wrap (pass on 1376584)
    * - R16
      - The latency target is taken at the line output of the sending card
        (section 9.4). A held frame leaves the far egress port at D + H plus the

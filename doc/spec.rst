@@ -3515,9 +3515,12 @@ flow, and shows each count and one interrupt event per count.
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 20 cases, which pass (``make
-test-top``; top_cov_stats_bytes since the engine fix that follows c2eddac). The worst lateness of each case lies between
-1.5 and 19.5 us, measured at deframing as section 9.4 describes. A frame that
+Verilator against the reference model in 28 cases, which pass (``make
+test-top`` on 1376584). The eight top_hold cases set hold bits and check every
+held frame's start at the egress pins against Ts + 4 x stamp + H taken from
+the line pins, and every header's stamp is checked bit for bit in every case.
+The worst lateness of each case lies between 1.5 and 20.4 us, measured at
+deframing as section 9.4 describes. A frame that
 is in the card when an SRAM reset ends is held to that bound plus the length
 of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
 stall the ingress unit by holding the SRAM domain in reset and hold every
