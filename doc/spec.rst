@@ -2195,22 +2195,25 @@ Policer and per-flow statistics              20       configuration 1,024 x 72 (
 Queue manager, SRAM controller, SECDED       24       queue part of the record 1,024 x 247 (14), queue         17
                                                       manager buffers (3), command FIFOs 8 x 93 and 16 x
                                                       93 and read FIFO 32 x 72 in distributed RAM (0)
-Slot scheduler and container mapper          20       calendars (12, estimate)                                 12
+Slot scheduler and container mapper          20       eligibility and deadline calendars, entry table (42)     42
 Encapsulator                                 6        frame FIFO 512 x 72 (2), deadline FIFO 64 x 24 (1),      4
                                                       sequence table 1,024 x 12 (1)
 LVDS line transmit and receive (2)           8        line receive FIFO 512 x 74 (3)                           3
 Demapper and egress buffers (4)              32       egress buffer 4,096 x 72 (16 per port), flow-to-port     66
                                                       1,024 x 4 and expected sequence 1,024 x 13 (2)
 Host registers, clock and reset control      2        registers in flip-flops                                  0
-total                                        136                                                               147
+total                                        136                                                               177
 ============================================ ======== ======================================================== ========
 
 The blocks of the flow state engine (25), the statistics (13) and the queue
 manager (3) are those of their out-of-context runs (section 9.9), and the
 calendars are still an estimate. Two rows exceed their budget, the policer and
 statistics by four blocks and the demapper and egress buffers by 34, because
-each port keeps its held frames in a 32 KiB buffer (section 6.3). The total is
-11 blocks above the budget and 61 under the device. Synthesis of the whole
+each port keeps its held frames in a 32 KiB buffer (section 6.3), and the
+scheduler by 22, because its deadline calendars keep the first and last flow
+of every granule of every port for the release pipeline (section 4.8). The
+total of the table is 177 blocks, 41 above the budget and 31 under the
+device; synthesis of 1376584 gives 174. Synthesis of the whole
 design (``make synth``) gives the figures in the following table, before and
 after the held queues and the stamp.
 
@@ -2310,8 +2313,8 @@ target stays as stated. Every failing case is also listed with its cause in
   meets the lateness bound in every case of section 9.4 with the guaranteed
   credit kept while a port waits (``make -C model figures`` on ccf96ae, and
   the same figures on 9aa6caf). With the credit held at one frame, the
-  rule the RTL scheduler implements on 2cb0b56, frames of that table are up
-  to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
+  rule the RTL scheduler still implements on 1376584, frames of that table
+  are up to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
   96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which
   does not reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
@@ -2327,25 +2330,25 @@ target stays as stated. Every failing case is also listed with its cause in
 * The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
   over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
   and it shows the finding's 0.5 s fill only by extrapolation.
-* The flow state engine out of context reaches 177.21, 175.32 and 169.92 MHz
-  on seeds 1 to 3 at grade 8 against 167 MHz (95c27ae), a margin of 1.7 to
-  6.1 %, and the scheduler 166.31, 162.47 and 166.92 MHz.
-* Every seed at grade 8. The seventh full place and route
-  (runs/2026-12-21-pnr7, 9ef0692) meets every clock and hold on seeds 1, 2
-  and 4, which satisfies the release rule. Seed 3 reaches 121.55 MHz on
-  core_clk, limited by the statistics unit's event FIFO load enable.
+* The scheduler with the release pipeline misses its out-of-context target.
+  The runs of its own development on versions close to 1376584 reached
+  118.8 to 132.4 MHz at grade 8 against 167 MHz (flow/ooc_sched.sh). The
+  scheduler of 9ef0692, without the pipeline, reached
+  166.31, 162.47 and 166.92 MHz. The flow state engine reaches 177.21,
+  175.32 and 169.92 MHz (95c27ae).
+* Closure at grade 8. The ninth full place and route (runs/2026-12-22-pnr9,
+  the RTL of 1376584) reaches 90.95 and 103.63 MHz on core_clk on seeds 3
+  and 4, where 289 of the 328 endpoints after 7.6 ns are the scheduler's
+  deadline calendar candidate loads; seeds 1 and 2 were still routing when
+  the work was handed over. Every other clock meets on seeds 3 and 4. The
+  seventh run (runs/2026-12-21-pnr7,
+  9ef0692), before the release pipeline and the held queues, met every
+  clock and hold on seeds 1, 2 and 4. The eighth (runs/2026-12-22-pnr8,
+  e5d7775), with the held queues and the former scheduler, reached 115.90,
+  121.97 and 118.96 MHz on core_clk on seeds 2 to 4.
 * Speed grade 7. On the netlist of the seventh run (9ef0692) core_clk
   reaches 103.83 and 111.74 MHz on seeds 1 and 2, with 127 endpoints after
   8 ns on seed 2 spread over five units. Every other clock meets.
-* The scheduler's release time at a crowded boundary. The release scan
-  takes 11 to 12 cycles per head and keeps priority over grants while its
-  granule has heads, so the first grant after a boundary with N released
-  heads comes about 12 N + 10 cycles after it. The 256 cycles that section
-  9.4 counts for release hold for at most 21 heads at one boundary. The
-  independent testbench (tb/vsched) measured 368 to 948 cycles for 32 heads
-  and idle arbiter stretches of up to 88 cycles while a head was grantable,
-  against its own limit of 29 cycles (cases release_burst and
-  random_idle_seed_1, 2 and 5).
 * Speed grade 7 out of context. The encapsulator reaches 154.1 MHz and the
   demapper 165.5 MHz on seed 1 against the 166.7 MHz target (section 9.9).
   On an earlier version of the encapsulator with the same prefetch the
@@ -2356,12 +2359,20 @@ target stays as stated. Every failing case is also listed with its cause in
   15,292 logic cells against the 7,200 LUTs of their row in the
   requirements' budget (section 9.6). Most of the port's logic is the state
   of its eleven queues, their selection and the read and write pipelines of
-  the buffer. The egress port meets 167 MHz on all three seeds with 1.1 to
-  2.4 % of margin.
-* No top-level case sets a hold bit yet. The held queues, the stamp and the
-  playout times are checked by the unit testbenches only (sections 4.9, 6.2
-  and 6.3), and the full-length runs that would show their effect on the
-  100 ms window (section 9.5) have not been run.
+  the buffer. With the revised selection and local due times (559bd35) the
+  port takes 5,162 logic cells and reaches 160.2 and 165.5 MHz on two seeds
+  against 167 MHz; the third seed was not routed within 20 minutes. Its
+  worst path runs from the registered start through a queue's pop into its
+  count and the head fetch request.
+* The full-length runs on the RTL of 1376584. They were started on aa7c346,
+  whose RTL is that of 1376584, beside the ninth place and route.
+  long-egress-offset timed out at its limit of 30 minutes per case under a
+  machine load of about 22 processes on 15 cores, where it needs 7 minutes
+  alone, and the other targets had not finished when the work was handed
+  over. The listed misses of the long runs therefore still carry the figures
+  of 9ef0692, before the release pipeline and the held queues, and the
+  window at k = 100 to 500 with the hold bit, the held flows of findings R1
+  and R4 and the aligned starvation arrangement have no card figure.
 * The SRAM controller placed on its SRAM balls (flow/ooc_sram.sh, run pins,
   seed 1, grade 8) reaches 165.3 MHz on core_clk against 167 MHz. The cause
   has not been analysed. The same unit without its I/O cells reaches
@@ -3240,7 +3251,7 @@ df_bad                      1                uncorrectable or ill-formed descrip
 =========================== ===== ========== ==============================================
 Signal                      Width Direction  Meaning
 =========================== ===== ========== ==============================================
-hd_valid                    1     FSE to SCH new or re-timed head (no ready, FIFO of 8)
+hd_valid                    1     FSE to SCH new or re-timed head (no ready, FIFO of 16)
 hd_flow                     10               flow
 hd_port                     2                destination port
 hd_release                  32               release time R, integer cycles
@@ -3249,6 +3260,7 @@ hd_length                   11               L
 hd_remove                   1                always 0, a stopped flow keeps its scheduled head (4.6)
 gr_valid, gr_ready          1     SCH to FSE grant of the flow's head
 gr_flow                     10               flow
+gr_deadline                 24               low 24 bits of D of the offered head
 port_rate[p]                10    FSE to SCH sum of rate steps of the flows towards port p
 =========================== ===== ========== ==============================================
 

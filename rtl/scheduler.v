@@ -37,6 +37,20 @@ module scheduler (
     output wire         clearing
 );
 
+    // Declared ahead of their first use, for simulators that need it
+    reg  [9:0]  op_flow;
+    reg  [1:0]  op_port;
+    reg  [10:0] op_length;
+    reg  [31:0] op_deadline;
+    reg  [9:0]  op_index;
+    reg  [3:0]  record_index;
+    wire [13:0] pop_granule;
+    wire        ins_next_hit;
+    wire        inject;
+    wire [41:0] unlink_record;
+    reg         none_pending;
+    reg  [31:0] grant_deadline;
+
     // =======================================================================
     // Constants
     // =======================================================================
@@ -422,16 +436,11 @@ module scheduler (
     reg         init_last;
 
     // Operation and its entry
-    reg  [9:0]  op_flow;
     reg         op_remove;
-    reg  [1:0]  op_port;
-    reg  [10:0] op_length;
-    reg  [31:0] op_deadline;
     reg  [23:0] op_release;
     reg         op_void;
     reg         op_migrate;
     reg  [1:0]  op_kind;
-    reg  [9:0]  op_index;
     reg  [13:0] op_granule;
     reg         exclusive;
     reg         unlink_sent;
@@ -445,7 +454,6 @@ module scheduler (
     // Record of an unlink and its neighbours of the flow, two before,
     // one before, one behind and two behind
     reg  [2:0]  record_source;
-    reg  [3:0]  record_index;
     reg  [41:0] record;
     reg  [9:0]  near_before, near_behind;
 
@@ -729,14 +737,13 @@ module scheduler (
 
     // Whether the next head is of the granule being popped, with the three
     // keys compared before the clamp picks one
-    wire [13:0] pop_granule;
     wire        walk_hit = walk_above_low[23]  ? ({entry_q[44:43], key_low[11:0]}  == pop_granule) :
                            walk_below_high[23] ? ({entry_q[44:43], key_high[11:0]} == pop_granule) :
                                                  ({entry_q[44:43], entry_q[30:19]} == pop_granule);
     wire        op_hit   = op_above_low[23]  ? ({op_port, key_low[11:0]}  == pop_granule) :
                            op_below_high[23] ? ({op_port, key_high[11:0]} == pop_granule) :
                                                ({op_port, op_deadline[19:8]} == pop_granule);
-    wire        ins_next_hit = walk_two_valid ? walk_hit : (inject & op_hit);
+    assign ins_next_hit = walk_two_valid ? walk_hit : (inject & op_hit);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -842,7 +849,7 @@ module scheduler (
     // The pop of a grant leaves LOC of its flow to be written; it waits for
     // a cycle in which the sequencer does not use the port, and a read in
     // between sees it
-    reg         none_pending, none_written;
+    reg         none_written;
     reg  [9:0]  none_flow, none_written_flow;
     // A pop's LOC write takes every cycle in which the sequencer leaves the
     // port, chosen by the state alone
@@ -892,7 +899,7 @@ module scheduler (
     // A released head goes straight to the deadline calendars while the
     // walk is idle
     wire        walk_idle    = ~walk_list & ~pending[40] & ~walk_valid & ~walk_one_valid & ~walk_two_valid;
-    wire        inject       = append_now & (op_kind == LIST_PAST) & walk_idle;
+    assign      inject       = append_now & (op_kind == LIST_PAST) & walk_idle;
 
     // Unlink: a fine record arrives with the reads of the flow one before,
     // and the flow's place in its list is found from it in the same cycle
@@ -930,7 +937,7 @@ module scheduler (
         early_first_q     <= early_first;
     end
 
-    wire [41:0] unlink_record = (unlink_first & unlink_last) ? 42'd0 :
+    assign      unlink_record = (unlink_first & unlink_last) ? 42'd0 :
         {unlink_multi, 1'b1,
          unlink_first ? unlink_link : unlink_view[39:30],
          unlink_first ? near_behind : unlink_second ? unlink_link : unlink_view[29:20],
@@ -1591,7 +1598,6 @@ module scheduler (
     // The guaranteed bucket is charged only for a grant of the first level
     reg  [1:0]  gr_port;
     reg  [10:0] gr_charge;
-    reg  [31:0] grant_deadline;
     reg         gr_first;
     reg  [8:0]  gr_words;
 
@@ -1908,6 +1914,11 @@ module sched_deadline (
     output wire [43:0]   cand_length,
     output wire [35:0]   cand_words
 );
+
+    // Declared ahead of their first use, for simulators that need it
+    reg  [63:0] start_above;
+    reg  [63:0] word_bit;
+    reg         unlink_current;
 
     // =======================================================================
     // Functions
@@ -2517,7 +2528,7 @@ module sched_deadline (
     reg  [47:0] masked_fours, pick_fours;
 
     // Decodes of the search's start and word, a cycle after they are set
-    reg  [63:0] start_bit, start_above, word_bit;
+    reg  [63:0] start_bit;
     always @(posedge clk) begin
         start_bit   <= bit_of(search_start[5:0]);
         start_above <= above(search_start[5:0]);
@@ -2554,7 +2565,6 @@ module sched_deadline (
 
     // Whether the unlinked flow is in the current granule, registered in
     // the wait. The sequencer holds the port, so the current granule stays.
-    reg         unlink_current;
     always @(posedge clk)
         unlink_current <= cur_valid[op_port] & (cur_key[op_port][11:0] == op_granule[11:0]);
     wire [9:0]  unlink_first   = unlink_current ? cur_first[op_port] : first_q;

@@ -47,8 +47,10 @@ echo "build: $(( $(date +%s) - start )) s, RTL from $rtl"
 # Benches, each under a time limit
 # ---------------------------------------------------------------------------
 status=0
+# The demapper bench runs the received time over 2^14 line frames, about
+# a minute alone, so the limit leaves room for a loaded machine.
 for bench in tx rx demapper stamp; do
-    timeout 60 "$out/obj/vline_bench" "$bench" > "$out/$bench.txt" 2>&1
+    timeout 300 "$out/obj/vline_bench" "$bench" > "$out/$bench.txt" 2>&1
     code=$?
     cat "$out/$bench.txt"
     if [ $code -ne 0 ]; then

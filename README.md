@@ -49,46 +49,43 @@ full design are recorded under [runs/](runs/).
 
 | Item | Figure | Commit and run |
 | --- | --- | --- |
-| Reference model unit tests | 43 passed, 0 failed; each of five planted errors makes them fail | dac2e2e, `make -C model test planted` |
-| Murphi message model | passes, 6,139,760 states, 190 s | 42162c6, `make model` |
+| Reference model | 65 unit tests pass with the header stamp, held departures at the far egress ports, the release pipeline and the guaranteed credit kept while a port waits; each of 13 planted errors makes them fail | 9aa6caf, `make -C model test planted` |
+| Lateness in the scheduler reference | every case of section 9.4 within 20.5 us, among them the former 96 us case (k = 500 flow of 64-byte frames beside maximum frames, now 14.2 us) and the two credit-term cases (15.6 and 20.5 us); 256 stress variants of finding 6 all within 17.2 us | 9aa6caf, `make -C model figures`, `scheduler_runs --stress` |
+| Held flows in the scheduler reference | 100 ms window within one frame with the hold bit at k = 100 and 250 beside an unheld flow that books the rest of the port, and at k = 500 with 1,522, 700 and 64-byte frames; no frame dropped on a fully booked port | 9aa6caf, `make -C model figures`, `scheduler_runs --held` |
+| Murphi message model | passes, 6,139,760 states, 190 s; the release pipeline is outside its boundary (murphi/README.rst) | 42162c6, `make model` |
 | Murphi pipeline model | passes, 991,866 states, 8 s (limit 300 s) | 42162c6, `make model` |
-| Unit benches | 12 benches pass, among them independent benches of the host, line, port and scheduler units; the scheduler's independent bench passes 16 of 17 directed cases and every random order check, with four listed misses (below) | 9ef0692, `make test-units` |
-| Top-level cases | 19 of 20 pass against the model on c2eddac, and top_cov_stats_bytes passes since the engine sends L with each admission; among them the full-port flow of 64-byte frames (19.5 us worst lateness), the rate change under traffic and two sustained receive FIFO overflows in which every frame is admitted or counted once (118 and 180 frames lost on one port) | c2eddac, `make test-top` |
-| CI on a clean clone | `make ci` passes its 10 stages in 799 s with three jobs (lint, constraints with the crossing list against spec section 2.2, flow settings, hold check self-test, crossing check self-test, model tests, 12 unit benches, 14 top-level cases, synthesis and packing, planted faults); `.ci/run` counts the stages from their verdicts. The four-state stage was added later and takes 7.7 minutes on one core; on c2eddac each of the 11 stages passed when run alone with at most four jobs, and `.ci/run` was not rerun | bdaf7c0, `OMP_NUM_THREADS=3 .ci/run`; c2eddac, stages one by one |
-| Line coverage | 4,254 of 4,406 RTL lines (96.55 %) covered by the 20 top-level cases, a line counting when every coverage point on it has counted; the 63 uncovered blocks are explained, the generated rate table and two files without run-time code are left out (spec section 13.5) | c2eddac, `make coverage` |
-| Netlist smoke test | top_basic passes on the netlist of `flow/synth.tcl` in Verilator with the installed cell models and stand-ins for DP16KD and TRELLIS_IO, 1,180,526 evaluations with every output equal to the RTL's; 36 s of simulation after a 17.7-minute build; a planted LUT change is caught | c2eddac, `make netlist-smoke`, runs/2026-12-22-release-checks |
-| Four-state run | Icarus from power-up through a reset of each domain alone and of all together, with 212 frames offered: no control output unknown in 640,084 changes; a planted register without reset is found; 7.7 minutes | c2eddac, `make four-state`, runs/2026-12-22-release-checks |
+| Release pipeline | the independent scheduler bench passes every case unchanged, release_burst and random_idle_seed_1, 2 and 5 among them; N heads at one boundary reach their deadline calendars within N + 12 cycles (spec section 4.8) | 1376584, `make test-units` |
+| Unit benches | 13 benches pass, among them independent benches of the host, line (with the stamp and sender time), port, egress port and scheduler units | 1376584, `make test-units` in a clean clone |
+| Top-level cases | 28 cases pass against the model with every header's stamp checked, among them eight held-flow cases (R1, the wraps of R2, a stamp out of range, line loss, a reset of each domain, a hold-bit change under traffic and a fully booked port) and two sustained receive FIFO overflows in which every frame is admitted or counted once; worst lateness 1.5 to 20.4 us | 1376584, `make test-top` |
+| CI on a clean clone | `make ci` passed its 11 stages (lint, constraints, flow settings, hold and crossing self-tests, model tests, 12 unit benches, 20 top-level cases, synthesis and packing, planted faults, four-state run) with four jobs on e5d7775; `.ci/run` counts the stages from their verdicts | e5d7775, `make ci JOBS=4` |
+| Lost frames | every frame lost to a full receive FIFO and every lost status boundary is counted per port and can raise the interrupt, and unexpected grants and fills are counted; the ingress finds the next boundary without a reset | e73dd1f, tests/cases/top_lost_*.txt |
+| Line coverage | 4,254 of 4,406 RTL lines (96.55 %) covered by the top-level cases, each uncovered block explained (spec section 13.5) | c2eddac, `make coverage` |
+| Netlist smoke test | top_basic passes on the synthesized netlist with the installed cell models, in lockstep with the RTL | c2eddac, `make netlist-smoke`, runs/2026-12-22-release-checks |
+| Four-state run | Icarus from power-up through a reset of each domain: no control output unknown; part of CI | c2eddac, `make four-state` |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
-| Clock crossings | all 45 crossings of `constraints/crossings.txt` within their bounds on seed 1, 1,091 crossing paths and none unlisted; worst slack 1.81 ns (SRAM drive enable into the DQ cells), phase path hold slack 1.20 ns or more; the check fails on an unlisted crossing, a RAM read address from the other clock, a skewed Gray bit and broken lists | 3ef3b06 `make pnr SEED=1`, hold rule 34638c8, runs/2026-12-21-crossings |
-| Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns (RGMII transmit skew, assumed figures) and 0.33 ns (SRAM read setup, routed input figure) | 3ef3b06, `make pnr SEED=1`, runs/2026-12-21-crossings |
-| Hold | every clock 0.315 ns worst bound on every seed of the third to seventh runs, no unclassified input; the check fails on planted hold times and a fabric-routed clock | 9ef0692 and earlier, `scripts/hold_check.py`, runs/2026-12-21-pnr3 to -pnr7 |
-| Every clock at grade 8 | seeds 1, 2 and 4 meet every clock and hold, and ecppack writes their bitstreams (core_clk 128.30, 129.80, 126.57 MHz; sram_bus_clk 157.78 or more; rgmii_rxc 140.19 or more); `make pnr-seeds` passes its rule of the committed seed and one other | 9ef0692, runs/2026-12-21-pnr7 |
+| Clock crossings | all crossings of `constraints/crossings.txt` within their bounds, none unlisted; worst slack 1.81 ns | 3ef3b06 `make pnr SEED=1`, runs/2026-12-21-crossings |
+| Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns | 3ef3b06, runs/2026-12-21-crossings |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
-| Use after placement | 38,021 TRELLIS_COMB, 28,289 TRELLIS_FF, 310 TRELLIS_RAMW, 118 DP16KD, 0 MULT18X18D (estimate about 50,400 LUTs and 136 EBR) | 9ef0692, runs/2026-12-21-pnr7 |
-| Flow state engine out of context | 177.21, 175.32, 169.92 MHz on seeds 1 to 3 against 167 MHz | 95c27ae, flow/ooc_fse.sh, runs/2026-12-21-ooc-receive |
-| Receive path out of context | ingress 180.1, 177.9, 187.0 MHz, receive FIFO 180.3 MHz or more on both clocks, MAC 204.3 MHz or more, seeds 1 to 3 against 167 MHz | 450b29f and e05b669, flow/ooc_ports.sh, runs/2026-12-21-ooc-receive |
-| Egress clock offset (finding 1) | with the far end 9.2 ppm fast the egress FIFO gains nothing measurable over 38 ms (+0.014 +/- 0.008 words/ms, peak 222 of 964 words needed); at 200 ppm it gains 2.98 words/ms against 2.94 expected | 9ef0692, `make long-egress-offset` |
-| Port starvation (finding 6), spread arrivals | the k = 500 port at most 14.2 us late at the line pins against the 28.8 us bound, in two arrangements of 3,979 frames each | 9ef0692, `make long-port-starvation` |
-| 100 ms window at k = 2 and 10 | -656 to +886 and -196 to +1,346 bytes against one frame (1,542), 192 and 968 window positions, the same as the reference model on the same traffic | 9ef0692, `make long-window`, windows ending by the flow's last departure |
+| Out of context, other units | flow state engine 177.21, 175.32, 169.92 MHz; ingress 180.1, 177.9, 187.0 MHz; encapsulator 173.6, 183.8, 184.3 MHz; demapper 187.4 MHz (seed 1); against 167 MHz | 95c27ae, 450b29f, 71a724f, 559bd35, spec section 9.9 |
 
 ### Open
 
 | Item | State | Where |
 | --- | --- | --- |
-| Scheduler release at a crowded boundary | the release scan takes 11 to 12 cycles per head and keeps priority over grants; 32 heads at one boundary are granted 368 to 948 cycles after it, beyond the 256 cycles of the latency budget (listed misses release_burst, random_idle_seed_1, 2, 5) | 9ef0692, tests/known_misses.txt |
-| Scheduler out of context | 166.31, 162.47, 166.92 MHz on seeds 1 to 3 against 167 MHz | 9ef0692 before its bucket rate flag, flow/ooc_sched.sh |
-| Lateness of a k = 500 flow of 64-byte frames beside maximum frames | 96 us in the scheduler reference, above 50 us | doc/spec.rst section 9.7 |
-| 100 ms window at k = 100 to 500 and 494 | errors up to -1,960, -1,816, -2,090 and -3,206 bytes at k = 100, 250, 500 and 494 against one frame (1,542), as the reference model on the same traffic; without held queues; listed misses | 9ef0692, `make long-window` |
-| Held departures (findings R1 and R4) | the RTL of 9ef0692 has no held queues, so `long-hold-loaded` and `long-hold-mix` fail; with held queues the k = 450 window of `long-hold-mix` is still expected to miss by one frame (2,652 bytes), because one k = 50 frame delays the next k = 450 frame by at least 10.97 us; listed misses | 9ef0692, doc/spec.rst section 13.4 |
-| Port starvation (finding 6), aligned heads | with 740 heads eligible in one granule the k = 500 flow is up to 83.1 us late at the line pins and port 0's flows 82.9 us, against the 28.8 us bound, consistent with the release scan time; with the alignment repeated in every period, 477.3 and 746.3 us; listed misses | 9ef0692, `make long-port-starvation` |
-| Port arbiter, repeated alignment | the reference model leaves port 0 of `long_port_starvation_repeated` 143.3 us late: its contracts fill its 1 Gb/s cap, and the lateness it takes in ties with port 2's equal deadlines is never recovered | doc/spec.rst section 13.4 |
+| Every clock at grade 8 | not met: core_clk 90.95 and 103.63 MHz on seeds 3 and 4 of the ninth run, limited by the scheduler's deadline calendar candidate loads (289 of 328 endpoints after 7.6 ns); seeds 1 and 2 were still routing at hand-over; every other clock met on seeds 3 and 4, hold passed on seed 4. The eighth run (held queues, former scheduler) reached 115.90 to 121.97 MHz; the seventh (9ef0692) met every clock on seeds 1, 2 and 4 | d1b629f tree, `make pnr-seeds`, runs/2026-12-22-pnr9 and -pnr8 |
+| Scheduler out of context | the scheduler with the release pipeline reaches 118.8 to 132.4 MHz against 167 MHz in the runs of its development on versions close to 1376584 | flow/ooc_sched.sh, spec section 9.7 |
+| Egress port out of context | 160.2 and 165.5 MHz against 167 MHz, the third seed not routed in 20 minutes | 559bd35, flow/ooc_egress.sh |
+| Use of the device | 174 DP16KD of 208 after synthesis, above the 136 of the requirements' estimate; 38,721 LUT4 and 8,583 CCU2C, above the estimate of about 50,400 LUTs | 1376584, `make synth` |
+| Full-length runs on the final commit | started on aa7c346 (the RTL of 1376584) beside the ninth place and route; long-egress-offset timed out at 30 minutes per case under a machine load of about 22, and the other targets had not finished when the work was handed over. The figures of the listed misses for the long runs are those of 9ef0692, before the release pipeline and the held queues | tests/known_misses.txt, doc/spec.rst section 13.4 |
+| 100 ms window, pairs that miss with no spread | 1,864 pairs of k and L are more than one frame short in the worst phase even with steady departures (k = 494 with 1,522-byte frames 1,664 bytes short) | model/window_scan.txt, spec section 9.5 |
+| Held flows beyond the stay rule | a held flow at k = 50 beside a held flow at k = 450 exceeds the 32 KiB buffer by 1.5 KB in the worst coincidence of bursts; reclaiming space frame by frame would lift the limit | spec sections 6.3 and 9.7 |
+| CI of the final commit | on 1376584 the unit benches (the line bench's demapper case over its 60 s limit on a machine loaded by the long runs) and the four-state stage (Icarus rejected the scheduler's declarations after their use) failed; both are corrected in the last commit, whose full CI run was not repeated here | 1376584, `make ci JOBS=4` |
+| Line coverage, netlist smoke | not rerun after the release pipeline and the egress follow-up; the coverage list will need the new scheduler and egress lines | c2eddac |
+| Port arbiter rule in the RTL | the guaranteed credit kept while a port waits (spec section 4.8) is in the reference model only; the RTL still holds the credit at one frame, with which the reference leaves frames of section 9.4 up to 205 us late | doc/spec.rst section 9.7 |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
-| Crossing check on other seeds and grade 7 | run on seed 1 only; pin synchronizers (SPI, MDIO, interrupts) and PLL lock inputs are counted, not bounded | doc/spec.rst section 2.2 |
-| Routed I/O figures | nextpnr's clock network model has fixed segment delays and no spine or tap skew, and the line receive DELAYG has no delay in the database, so the data sheet figures stay in the RGMII and line budgets | doc/spec.rst section 10 |
-| SRAM read capture | with the routed input setup the capture at 45 phase steps lies 0.30 ns before the centre of the read window; 47 steps would centre it, not changed | doc/spec.rst section 10.5 |
-| Every clock on seed 3, grade 8 | core_clk 121.55 MHz, limited by the statistics unit's event FIFO load enable | 9ef0692, runs/2026-12-21-pnr7 |
-| Grade 7 | core_clk 103.83 and 111.74 MHz on seeds 1 and 2; every other clock met | 9ef0692, runs/2026-12-21-pnr7 |
-| Four-state run of late receive clocks | a receive clock that first runs after `reset_n` rises never resets its activity monitor in a four-state simulation, so the run keeps the framer clock running from power-up; the device initializes its registers and is not affected | doc/spec.rst section 13.7 |
+| Crossing check on other seeds and grade 7 | run on seed 1 of 3ef3b06 only; the lost-frame toggle has no routed figure | doc/spec.rst section 2.2 |
+| SRAM read capture | the capture at 45 phase steps lies 0.30 ns before the centre of the read window; 47 steps would centre it, not changed | doc/spec.rst section 10.5 |
+| Grade 7 | not run on the present design; 103.83 and 111.74 MHz on core_clk on 9ef0692 | runs/2026-12-21-pnr7 |
 
 The specification lists every figure not met in section 9.7 and the known
 limitations in section 9.8.
