@@ -61,7 +61,7 @@ full design are recorded under [runs/](runs/).
 | Lost frames | every frame lost to a full receive FIFO and every lost status boundary is counted per port and can raise the interrupt, and unexpected grants and fills are counted; the ingress finds the next boundary without a reset | e73dd1f, tests/cases/top_lost_*.txt |
 | Line coverage | 4,254 of 4,406 RTL lines (96.55 %) covered by the top-level cases, each uncovered block explained (spec section 13.5) | c2eddac, `make coverage` |
 | Netlist smoke test | top_basic passes on the synthesized netlist with the installed cell models, in lockstep with the RTL | c2eddac, `make netlist-smoke`, runs/2026-12-22-release-checks |
-| Four-state run | Icarus from power-up through a reset of each domain: no control output unknown; part of CI | c2eddac, `make four-state` |
+| Four-state run | Icarus from power-up through a reset of each domain: no control output unknown; a planted register without reset is found; part of CI | 435f6c1, `make four-state` (19 minutes on a loaded machine) |
 | Planted faults | 6 drawn faults (4 RTL, 1 LPF, 1 synthesis setting), each caught by its check | 630c10e, `make faults` |
 | Clock crossings | all crossings of `constraints/crossings.txt` within their bounds, none unlisted; worst slack 1.81 ns | 3ef3b06 `make pnr SEED=1`, runs/2026-12-21-crossings |
 | Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns | 3ef3b06, runs/2026-12-21-crossings |
@@ -79,7 +79,7 @@ full design are recorded under [runs/](runs/).
 | Full-length runs on the final commit | started on aa7c346 (the RTL of 1376584) beside the ninth place and route; long-egress-offset timed out at 30 minutes per case under a machine load of about 22, and the other targets had not finished when the work was handed over. The figures of the listed misses for the long runs are those of 9ef0692, before the release pipeline and the held queues | tests/known_misses.txt, doc/spec.rst section 13.4 |
 | 100 ms window, pairs that miss with no spread | 1,864 pairs of k and L are more than one frame short in the worst phase even with steady departures (k = 494 with 1,522-byte frames 1,664 bytes short) | model/window_scan.txt, spec section 9.5 |
 | Held flows beyond the stay rule | a held flow at k = 50 beside a held flow at k = 450 exceeds the 32 KiB buffer by 1.5 KB in the worst coincidence of bursts; reclaiming space frame by frame would lift the limit | spec sections 6.3 and 9.7 |
-| CI of the final commit | on 1376584 the unit benches (the line bench's demapper case over its 60 s limit on a machine loaded by the long runs) and the four-state stage (Icarus rejected the scheduler's declarations after their use) failed; both are corrected in the last commit, whose full CI run was not repeated here | 1376584, `make ci JOBS=4` |
+| CI of the final commit | on 1376584 the unit benches (the line bench's demapper case over its 60 s limit on a machine loaded by the long runs) and the four-state stage (Icarus rejected the scheduler's declarations after their use) failed; both are corrected in 435f6c1, where the line and scheduler benches, the 28 top-level cases and the four-state run pass; the full CI run was not repeated | 1376584, `make ci JOBS=4`; 435f6c1, stages one by one |
 | Line coverage, netlist smoke | not rerun after the release pipeline and the egress follow-up; the coverage list will need the new scheduler and egress lines | c2eddac |
 | Port arbiter rule in the RTL | the guaranteed credit kept while a port waits (spec section 4.8) is in the reference model only; the RTL still holds the credit at one frame, with which the reference leaves frames of section 9.4 up to 205 us late | doc/spec.rst section 9.7 |
 | Global clock skew | nextpnr's device data has no spine and tap skew; the 0.315 ns hold bound is the margin left for it | doc/spec.rst section 13.3 |
