@@ -2337,10 +2337,11 @@ target stays as stated. Every failing case is also listed with its cause in
   166.31, 162.47 and 166.92 MHz. The flow state engine reaches 177.21,
   175.32 and 169.92 MHz (95c27ae).
 * Closure at grade 8. The ninth full place and route (runs/2026-12-22-pnr9,
-  the RTL of 1376584) reaches 90.95 and 103.63 MHz on core_clk on seeds 3
-  and 4, where 289 of the 328 endpoints after 7.6 ns are the scheduler's
-  deadline calendar candidate loads; seeds 1 and 2 were still routing when
-  the work was handed over. Every other clock meets on seeds 3 and 4. The
+  the RTL of 1376584) reaches 113.57, 90.95 and 103.63 MHz on core_clk on
+  seeds 2 to 4, where 289 of the 328 endpoints after 7.6 ns on seed 4 are
+  the scheduler's deadline calendar candidate loads; seed 1 was still
+  routing when the work was handed over. Every other clock meets on seeds 2
+  to 4. The
   seventh run (runs/2026-12-21-pnr7,
   9ef0692), before the release pipeline and the held queues, met every
   clock and hold on seeds 1, 2 and 4. The eighth (runs/2026-12-22-pnr8,

@@ -72,7 +72,7 @@ full design are recorded under [runs/](runs/).
 
 | Item | State | Where |
 | --- | --- | --- |
-| Every clock at grade 8 | not met: core_clk 90.95 and 103.63 MHz on seeds 3 and 4 of the ninth run, limited by the scheduler's deadline calendar candidate loads (289 of 328 endpoints after 7.6 ns); seeds 1 and 2 were still routing at hand-over; every other clock met on seeds 3 and 4, hold passed on seed 4. The eighth run (held queues, former scheduler) reached 115.90 to 121.97 MHz; the seventh (9ef0692) met every clock on seeds 1, 2 and 4 | d1b629f tree, `make pnr-seeds`, runs/2026-12-22-pnr9 and -pnr8 |
+| Every clock at grade 8 | not met: core_clk 113.57, 90.95 and 103.63 MHz on seeds 2 to 4 of the ninth run, limited by the scheduler's deadline calendar candidate loads (289 of 328 endpoints after 7.6 ns on seed 4); seed 1 was still routing at hand-over; every other clock met on seeds 2 to 4, hold passed on seed 4. The eighth run (held queues, former scheduler) reached 115.90 to 121.97 MHz; the seventh (9ef0692) met every clock on seeds 1, 2 and 4 | d1b629f tree, `make pnr-seeds`, runs/2026-12-22-pnr9 and -pnr8 |
 | Scheduler out of context | the scheduler with the release pipeline reaches 118.8 to 132.4 MHz against 167 MHz in the runs of its development on versions close to 1376584 | flow/ooc_sched.sh, spec section 9.7 |
 | Egress port out of context | 160.2 and 165.5 MHz against 167 MHz, the third seed not routed in 20 minutes | 559bd35, flow/ooc_egress.sh |
 | Use of the device | 174 DP16KD of 208 after synthesis, above the 136 of the requirements' estimate; 38,721 LUT4 and 8,583 CCU2C, above the estimate of about 50,400 LUTs | 1376584, `make synth` |

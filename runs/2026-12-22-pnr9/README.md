@@ -9,17 +9,16 @@ placement by another process and restarted from the same synthesis.
 
 ## Result
 
-No seed meets core_clk. Seeds 3 and 4 finished routing; seeds 1 and 2 were
-still routing when the work was handed over, so their columns in
-`fmax_routed.txt` are the placer's estimates and they have no hold or
-crossing report.
+No seed meets core_clk. Seeds 2, 3 and 4 finished routing; seed 1 was still
+routing when the work was handed over, so its column in `fmax_routed.txt`
+holds the placer's estimates and it has no hold or crossing report.
 
-| Clock | Constraint | Seed 3 | Seed 4 |
-| --- | --- | --- | --- |
-| core_clk | 125.00 | 90.95 | 103.63 |
-| sram_bus_clk | 133.33 | 172.50 | 178.57 |
-| line_rx_sclk | 125.00 | 137.34 | 158.65 |
-| rgmii_rxc[0..3], worst | 125.00 | 133.24 | 136.31 |
+| Clock | Constraint | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| core_clk | 125.00 | 113.57 | 90.95 | 103.63 |
+| sram_bus_clk | 133.33 | 175.59 | 172.50 | 178.57 |
+| line_rx_sclk | 125.00 | 151.86 | 137.34 | 158.65 |
+| rgmii_rxc[0..3], worst | 125.00 | 143.62 | 133.24 | 136.31 |
 
 The hold check passed on seed 4. Use after packing (seed 4,
 `utilisation_seed4.txt`): 62,104 TRELLIS_COMB (74 %), 41,539 TRELLIS_FF,
@@ -48,5 +47,5 @@ cycles (25 used). The run is kept as the record of the present design.
 
 ## Not checked
 
-Seeds 1 and 2 have no routed figure. The crossing check had not finished on
-seed 4 and did not run on seeds 1 to 3. Grade 7 was not run.
+Seed 1 has no routed figure. The hold and crossing checks of seeds 2 and 3
+and the crossing check of seed 4 had not finished at hand-over. Grade 7 was not run.
