@@ -613,9 +613,9 @@ admission and refill of one flow       An admission issued in cycle A sees every
 rate write and refill of one flow      Refills issued before the rate write use the old k and later ones
                                        the new k. The bucket level is kept.
 rate write and head update or grant    They apply in issue order. A head update after the rate write uses
-                                       the new k, and a head waiting in the scheduler is re-timed. Taking
-                                       a grant voids every head of the flow sent before it, so a frame
-                                       already granted is never re-timed.
+                                       the new k and F at the write's issue cycle, and a head waiting in
+                                       the scheduler is re-timed. Taking a grant voids every head of the
+                                       flow sent before it, so a frame already granted is never re-timed.
 host command and traffic on one flow   The command takes effect in its issue cycle (FLOW_TIME). Operations
                                        issued before it see the old record and later ones the new record.
                                        Admissions of the flow wait while a write command runs.

@@ -1042,13 +1042,13 @@ Comparisons of times are made modulo 2^32 on the integer part. A refill brings
 F forward to ``now`` - 2^30 when it lies further back, so that a flow idle for
 any time, past the wrap of core time, wakes with E = A.
 
-A rate write rescales nothing in the policer. If the flow's head waits in the
-scheduler, the rate write sets F to the lesser of the head's E and ``now``,
-its own issue cycle, and issues a re-time, which times the head again at the
-new rate and moves it in the calendars. A head still waiting for its head
-update needs no re-time, because that update reads the new rate. In that case,
-and when the flow has no head, the rate write sets F to the lesser of F and
-``now``.
+A rate write rescales nothing in the policer and sets F to ``now``, its own
+issue cycle. If the flow's head waits in the scheduler, the rate write also
+issues a re-time, which times the head again with E = F at the new rate and
+moves it in the calendars. A head still waiting for its head update needs no
+re-time, because that update reads the new rate and the new F. Every deadline
+computed after a rate write therefore lies at least (L + 20) x T(k) of the new
+rate after the write, however long the head had waited before it.
 
 Taking a grant voids every head of the flow that was sent before the grant,
 whether it waits in the scheduler or is still in the engine's output stages.
@@ -1687,11 +1687,13 @@ following reasons.
   tokens it would have found under a steady contract, less one refill.
 * The write changes only times. The frames already queued stay in the ring and
   are granted in ring order.
-* After an increase, the waiting head is re-timed with F set to the lesser of
-  its E and ``now`` (section 4.7). Its new E is at most ``now`` and its deadline
-  follows at the new rate. Without this rule the head would first wait out its
-  finish time at the old rate, which is 6.2 ms for a maximum frame at k = 1,
-  while frames conforming to the new rate piled up behind it.
+* After the write, the waiting head is re-timed with F = ``now`` (section
+  4.7). Its new E is the write's issue cycle and its deadline follows at the
+  new rate, after an increase and after a decrease alike. Were F kept at the
+  head's E, the head would first wait out its finish time at the old rate
+  after an increase (6.2 ms for a maximum frame at k = 1), and a head that
+  had already waited longer than its new frame time would take a deadline
+  before the write.
 * After a decrease, the backlog admitted at the old rate drains at the new rate
   with deadlines computed at the new rate, so it is neither lost nor counted
   late. The flow's region must hold that backlog (section 9.3).
