@@ -87,6 +87,7 @@ pnr: synth
 check-constraints:
 	python3 scripts/check_pins.py --lpf constraints/mapper.lpf --top rtl/mapper_top.v --doc doc/spec.rst
 	python3 scripts/cdc_check.py --doc doc/spec.rst --list constraints/crossings.txt
+	python3 scripts/check_io_config.py --self-test --build $(B)/io_config_selftest
 
 check-flow:
 	python3 scripts/check_flow.py flow Makefile

@@ -2877,12 +2877,35 @@ bitstream from the open flow leaves these pins at the device's default drive
 The 2.5 V pins are LVCMOS25. The RGMII transmit pins use ``DRIVE=8`` and
 ``SLEWRATE=FAST`` for their 4 ns bit time. MDC, MDIO, the PHY resets, the
 host interrupt and the LEDs use ``DRIVE=4`` and ``SLEWRATE=SLOW``, and MISO
-uses ``DRIVE=8`` and ``SLEWRATE=SLOW``. The inputs that can float carry a
-weak pull: up on ``reset_n``, ``spi_cs_n``, ``mdio`` and the PHY interrupts,
-down on ``spi_sck`` and ``spi_mosi``. Clock and data inputs from the PHYs
-have no pull. The host interrupt is open drain, made in the core by driving
-the pin low or leaving it at high impedance, and needs a board pull-up, as
-does ``sram_we_n``. MDIO needs the board pull-up of clause 22.
+uses ``DRIVE=8`` and ``SLEWRATE=SLOW``. The host interrupt is open drain,
+made in the core by driving the pin low or leaving it at high impedance, and
+needs a board pull-up, as does ``sram_we_n``. MDIO needs the board pull-up of
+clause 22.
+
+The LPF names the weak pull of every LVCMOS input and of every pin that the
+card can release, as listed in the following table. A pin without
+``PULLMODE`` takes the device's default pull-down, which nextpnr leaves in the
+bitstream. The host interrupt and MISO therefore name ``PULLMODE=NONE``, so
+that a released line is held only by the board. With a pull-up of some
+kilohms, a pull-down of the order of 100 uA would hold the released interrupt
+below V_IH. Outputs that the card always drives keep the default, which has
+no effect while they drive. ``scripts/check_pins.py --doc`` compares the
+table with the LPF, and ``scripts/check_io_config.py`` compares the pull of
+every LVCMOS pin in the routed configuration with the LPF after every place
+and route.
+
+=========================================== ===== ==============================================
+Ports                                       Pull  Reason
+=========================================== ===== ==============================================
+ref_clk,rgmii_rxc,rgmii_rx_ctl,rgmii_rxd    none  driven by the oscillator and the PHYs
+reset_n,spi_cs_n                            up    inactive while the host is absent
+spi_sck,spi_mosi                            down  idle level of SPI mode 0
+spi_miso                                    none  released while ``spi_cs_n`` is high
+host_irq_n                                  none  open drain, board pull-up
+mdio                                        up    released between frames, board pull-up
+phy_int_n                                   up    open drain from the PHYs
+sram_dq                                     down  released during reads and in reset
+=========================================== ===== ==============================================
 
 The VREF balls K5 (bank 6), P16 (bank 3), B2 (bank 7) and D20 (bank 2) are
 used as ordinary I/O. No referenced I/O standard is used, and none can be

@@ -47,6 +47,9 @@ if [ -f "$build/routed.json" ]; then
     python3 "$repo/scripts/io_timing.py" --json "$build/routed.json" \
         --lpf "$repo/constraints/mapper.lpf" --speed "$speed" \
         --report "$build/io_timing.txt" --log "$build/io_timing.log" || checks=1
+    python3 "$repo/scripts/check_io_config.py" --config "$build/mapper.config" \
+        --lpf "$repo/constraints/mapper.lpf" --report "$build/io_config.txt" \
+        > "$build/io_config.log" || checks=1
 fi
 
 [ "$status" -eq 0 ] || exit "$status"

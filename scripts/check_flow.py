@@ -27,6 +27,7 @@ REQUIRED = [
     (r"--package CABGA381", "flow/pnr.sh", "the CABGA381 package"),
     (r'speed=\$\{3:-8\}', "flow/pnr.sh", "speed grade 8 by default"),
     (r"--lpf ", "flow/pnr.sh", "the committed LPF"),
+    (r"check_io_config\.py\" --config", "flow/pnr.sh", "the pin pulls of the routed configuration"),
     (r"TMPDIR\s*:?=\s*/tmp", "Makefile", "TMPDIR=/tmp for yosys"),
 ]
 

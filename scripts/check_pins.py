@@ -131,6 +131,14 @@ def read_top_ports(path, errors):
     return bits
 
 
+def read_released(path):
+    """Ports that the top level drives through a tri-state, inouts included."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    names = set(re.findall(r"\bassign\s+(\w+)\s*=[^;]*1'bz", text))
+    names |= set(re.findall(r"\binout\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?(\w+)", text))
+    return names
+
+
 def read_lpf(path, errors):
     try:
         lines = open(path).read().splitlines()
@@ -278,7 +286,8 @@ def check(args):
             else:
                 owner[one] = name
 
-    # banks, I/O types and functions
+    # banks, I/O types, pulls and functions
+    released = read_released(args.top) if args.top else set()
     bank_vccio = {}
     usage = {bank: {"used": 0, "groups": set()} for bank in USER_BANKS + [8]}
     for name, ball in sorted(placed.items()):
@@ -314,6 +323,13 @@ def check(args):
             errors.add("%s is an input with a DRIVE setting" % name)
         if "DIFFRESISTOR" in attrs and not (io_type == "LVDS" and direction == "in"):
             errors.add("%s: DIFFRESISTOR is for LVDS inputs only" % name)
+        pull = attrs.get("PULLMODE")
+        if pull is not None and pull not in ("NONE", "UP", "DOWN", "KEEPER"):
+            errors.add("%s: PULLMODE %s" % (name, pull))
+        if io_type.startswith("LVCMOS") and pull is None and (
+                direction != "out" or base_name(name) in released):
+            errors.add("%s can float but its IOBUF names no PULLMODE, so it takes the "
+                       "device's default pull-down" % name)
     for bank, volts in sorted(bank_vccio.items()):
         if len(volts) > 1:
             errors.add("bank %d mixes VCCIO %s" % (bank, " and ".join(
@@ -366,6 +382,7 @@ def check(args):
 
     if args.doc:
         check_doc(args.doc, placed, iobuf, balls, errors)
+        check_doc_pulls(args.doc, placed, iobuf, ports, released, errors)
 
     table = []
     for bank in USER_BANKS + [8]:
@@ -407,6 +424,38 @@ def check_doc(path, placed, iobuf, balls, errors):
     for name in rows:
         if name not in placed:
             errors.add("pin plan lists %s, which the LPF does not place" % name)
+
+
+def check_doc_pulls(path, placed, iobuf, ports, released, errors):
+    """The pull table of the I/O settings must match the LPF, port by port."""
+    text = open(path).read()
+    match = re.search(r"^11\.4 I/O settings\n(.*?)^11\.5 ", text, flags=re.S | re.M)
+    if not match:
+        errors.add("no section 11.4 in %s" % path)
+        return
+    table = {}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[1] in ("none", "up", "down", "keeper"):
+            for word in words[0].split(","):
+                if word:
+                    table[word] = words[1].upper()
+    if not table:
+        errors.add("no pull table in section 11.4 of %s" % path)
+        return
+    for name in sorted(placed):
+        io_type = iobuf.get(name, {}).get("IO_TYPE", "")
+        needs = io_type.startswith("LVCMOS") and (
+            ports[name] != "out" or base_name(name) in released)
+        listed = table.get(base_name(name))
+        if needs and listed is None:
+            errors.add("section 11.4 gives no pull for %s" % name)
+        elif listed is not None and iobuf.get(name, {}).get("PULLMODE") != listed:
+            errors.add("section 11.4 gives %s a pull %s, the LPF %s"
+                       % (name, listed.lower(), iobuf.get(name, {}).get("PULLMODE", "nothing")))
+    for port in table:
+        if not any(base_name(name) == port for name in placed):
+            errors.add("section 11.4 lists %s, which the LPF does not place" % port)
 
 
 def main():
