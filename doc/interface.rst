@@ -526,13 +526,6 @@ Address            Register             Bits    Access Reset Description
 16'h0816 + 8p      HIGH_WATER           [12:0]  RW     0     highest egress buffer level in words,
                                                                 uncommitted words included
 16'h0830 + 4p      HELD_FRAMES          [31:0]  RO     0     frames of port p sent from a held queue
-
-The demapper keeps the next expected sequence number (modulo 4,096) of every flow, zero after
-a core reset. The number is checked on every header with a good CRC and
-length, including those of disabled flows and of frames that are discarded. A
-frame whose number differs is counted and the expectation is set to its number
-plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
-=======
 16'h0831 + 4p      HELD_LATE            [31:0]  RO     0     held frames whose playout time had passed at
                                                                 commit, due at once
 16'h0832 + 4p      HOLD_QUEUE_FULL      [31:0]  RO     0     held frames put in the shared queue, no held
@@ -547,16 +540,17 @@ the expectation is set to its number plus one. A write to ``HOLD_DELAY``
 applies to the headers that reach the demapper's third stage after it, and
 the frames already queued keep their playout times. The hold bit is read with
 the flow's entry at the header, and its meaning for the egress ports, the
-host rule for held flows and the effect of a change under traffic are given in the Mapper Card FPGA Datasheet, section 6.3. ``FLOW_PORT_INDEX`` advances after each
-acknowledged data access. A host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
+host rule for held flows and the effect of a change under traffic are given in
+the Mapper Card FPGA Datasheet, section 6.3. ``FLOW_PORT_INDEX`` advances after
+each acknowledged data access. A host write to ``HIGH_WATER`` sets it, so
+writing zero restarts the measurement.
 
-The host sets the hold bit only for flows at k >= 50 and only where the stay
-of section 6.3 fits the egress buffer (for example up to six held flows at
-k >= 100 on one port with the reset ``HOLD_DELAY``), the rule that bounds the
-egress buffer (Mapper Card FPGA
-Datasheet, section 6.3). A write of ``FLOW_PORT_DATA`` that changes the
-hold bit under traffic takes effect at the next header of the flow, and the
-flow's frames keep their order across it.
+The host sets the hold bit only for flows at k >= 50 and only where their stay
+fits the egress buffer, the rule of the Mapper Card FPGA Datasheet, section 6.3
+(for example up to six held flows at k >= 100 on one port with the reset
+``HOLD_DELAY``). A write of ``FLOW_PORT_DATA`` that changes the hold bit under
+traffic takes effect at the next header of the flow, and the flow's frames
+keep their order across it.
 
 A header with a CRC error is counted only in ``HEADER_CRC_ERRORS`` and a header
 with a good CRC and a bad length only in ``LENGTH_ERRORS``. A frame is counted
