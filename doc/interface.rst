@@ -17,7 +17,7 @@ bus of its block and waits at most 64 core cycles for the acknowledge,
 counted from the clock edge that samples the strobe. An acknowledge sampled at
 the 64th edge after it is still accepted.
 
-At the maximum SCK of 10 MHz, 7.5 SCK periods (750 ns, 93 core cycles) lie
+At the maximum SCK of 10 MHz, 8.5 SCK periods (850 ns, 106 core cycles) lie
 between the rising edge that samples the last address bit and the falling edge
 that drives the first read data bit. This covers three cycles of input
 synchronizer, the 64-cycle bus limit and one output register, so a read never
@@ -53,16 +53,20 @@ The following rules hold in every block.
   without rewriting the index.
 * Reserved bits read as zero and must be written as zero.
 
-Every table in the core domain is cleared to zero when a core reset ends, by a
-sweep that takes at most 4,098 cycles (32.8 us). ``RESET_STATUS[8]`` is set
-during the sweep. A table access in that time is refused. An access to a table
-data register (``VLAN_DATA``, ``DSCP_DATA``, ``FLOW_PORT_DATA``) is not
-acknowledged, so it ends in the bus error of the 64-cycle time-out. A read
-then returns zero, a write has no effect, and the index register does not
-advance. A command is refused with cause 1 in its status register. Direct
-registers work from the first cycle after the reset ends. The global block and
-the MDIO block are reset only by ``reset_n``, PLL A lock and the start of the
-line transmit clocks (Mapper Card FPGA Datasheet, section 2.3).
+Every table in the core domain is cleared to zero when a core reset ends.
+Each unit sweeps its own tables, and ``RESET_STATUS[8]`` is set until the
+longest sweep ends, at most 4,098 cycles (32.8 us) after the release. The flow
+state engine and the statistics unit clear theirs in the first 1,024 cycles
+(8.2 us). A flow or statistics command written in that time is refused (cause
+1 in ``FLOW_STATUS``, ``STATS_STATUS[2]``), and one written later is carried
+out although ``RESET_STATUS[8]`` may still read 1. An access to ``VLAN_DATA``
+or ``DSCP_DATA`` before ``RESET_STATUS[8]`` clears, or to ``FLOW_PORT_DATA`` in
+the first 1,024 cycles, is not acknowledged, so it ends in the bus error of
+the 64-cycle time-out. A read then returns zero, a write has no effect, and
+the index register does not advance. Direct registers work from the first
+cycle after the reset ends. The global block and the MDIO block are reset only
+by ``reset_n``, PLL A lock and the start of the line transmit clocks (Mapper
+Card FPGA Datasheet, section 2.3).
 
 2 Global Block (8'h00)
 ======================
@@ -323,7 +327,8 @@ in the following table.
 ======= ===============================================================
 Cause   Meaning
 ======= ===============================================================
-1       engine busy with a previous command or clearing after reset
+1       engine busy with a previous command, or in the first 1,024 cycles
+        after a core reset, while the flow records are cleared
 2       unknown command code, or k above 500
 3       configuration write changes port, k, base or size of a live flow
 4       the write would take a port_rate sum above 500 or LINE_RATE above 1,240
@@ -344,7 +349,8 @@ Address  Register                 Bits    Access Reset Description
 16'h0401 STATS_COMMAND            [0]     WO     0     1 reads a snapshot of the flow's counters
 16'h0402 STATS_STATUS             [0]     RO     0     busy
 \                                 [1]     RO     0     done
-\                                 [2]     RO     0     refused (busy or clearing after reset)
+\                                 [2]     RO     0     refused, written while busy or in the first
+                                                       1,024 cycles after a core reset
 16'h0404 CONFORM_FRAMES           [31:0]  RO     0     frames admitted as conforming
 16'h0405 CONFORM_BYTES_LO         [31:0]  RO     0     their layer 1 bytes, bits [31:0]
 16'h0406 CONFORM_BYTES_HI         [15:0]  RO     0     bits [47:32]
@@ -648,6 +654,7 @@ commit and SRAM write acknowledge      A frame is committed only after the wr_ac
 MDIO or statistics command while busy  The new command is refused and the running one continues.
 access to a block in reset             A bus error is recorded, a read returns zero and a write has no
                                        effect.
-access in the first cycle after reset  Direct registers answer with their reset values. Table accesses
-                                       are refused until RESET_STATUS[8] is clear.
+access in the first cycle after reset  Direct registers answer with their reset values. A command or
+                                       table data access is refused while its own unit clears its
+                                       tables (section 1).
 ====================================== ===================================================================
