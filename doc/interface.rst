@@ -129,12 +129,15 @@ Bit    Source                Event
 2      FLOW_STOPPED          a descriptor error stopped a flow
 3      SRAM_UNCORRECTABLE    uncorrectable data word read
 4      SRAM_CORRECTED        single-bit error corrected
-5      PLL_UNLOCK            PLL A or PLL B lost lock
-6      RX_CLOCK_LOST         an rx_clk[p] stopped
+5      PLL_UNLOCK            PLL A or PLL B lost lock after it had locked
+6      RX_CLOCK_LOST         an rx_clk[p] shown running in CLOCK_STATUS was
+                             declared lost
 7      FLOW_DONE             flow record command completed or refused
 8      STATS_DONE            statistics command completed or refused
 9      MDIO_DONE             MDIO command completed or refused
-10     EGRESS_DISCARD        a frame was discarded in the drop direction
+10     EGRESS_DISCARD        a frame was counted in DISABLED_DISCARDS,
+                             FULL_DISCARDS or SQUELCH_DISCARDS, not for a
+                             header CRC or length error
 11     LATE_FRAME            the scheduler counted a late frame
 12     BUS_ERROR             a register access failed
 13     REMOTE_DEFECT         RDI received from the far end (asserted)
@@ -146,6 +149,10 @@ Bit    Source                Event
 20     FLOW_UNEXPECTED       the flow state engine counted an unexpected grant
                              or descriptor fill
 ====== ===================== ==============================================
+
+A receive clock that has not run since rst_host, and a PLL that has not yet
+locked, raise no interrupt and show only in ``ALARM_STATUS`` and
+``CLOCK_STATUS``.
 
 3 MAC Ports and Ingress Counters (8'h01)
 ========================================
@@ -181,7 +188,9 @@ Frames refused by the policer or for lack of buffer space are counted per flow
 in block 8'h04. A frame that finds no receive FIFO entry for its status word
 is counted only in ``FIFO_LOST``. Every frame received while the port and the
 core are out of reset is therefore counted exactly once, in ``GOOD_FRAMES``,
-``FIFO_OVERFLOWS``, ``FIFO_LOST`` or one of the error counters.
+``FIFO_OVERFLOWS``, ``FIFO_LOST`` or one of the error counters, except a frame
+dropped for the short gap before its SFD (Mapper Card FPGA Datasheet, section
+4.1), which is not counted.
 ``BOUNDARY_ERRORS`` stays at zero unless the entries of a receive FIFO are
 corrupted, and a frame lost while the ingress unit searches for a status word
 is not counted as a frame (Mapper Card FPGA Datasheet, section 4.3). A frame
@@ -250,7 +259,7 @@ Address  Register          Bits    Access Reset Description
 16'h0300 FLOW_NUMBER       [9:0]   RW     0     flow addressed by the next command
 16'h0301 FLOW_COMMAND      [2:0]   WO     0     1 read, 2 write configuration, 3 rate write, 4 clear stopped
 16'h0302 FLOW_STATUS       [0]     RO     0     busy, a command is in progress
-\                          [1]     RO     0     done, the last command completed
+\                          [1]     RO     0     done, the last command completed, clear after a refusal
 \                          [2]     RO     0     refused, the last command had no effect
 \                          [6:4]   RO     0     refusal cause, table below
 16'h0303 FLOW_TIME         [31:0]  RO     0     issue cycle of the operation that applied the last command
@@ -476,7 +485,8 @@ Address  Register             Bits    Access Reset Description
 \                             [4]     RO     live  line receive domain in reset
 16'h0705 OOF_COUNT            [31:0]  RO     0     transitions from in frame to out of frame
 16'h0706 CLOCK_LOSS_COUNT     [31:0]  RO     0     loss-of-clock declarations (core domain)
-16'h0707 ALARM_COUNT          [31:0]  RO     0     line alarm assertions (core domain)
+16'h0707 ALARM_COUNT          [31:0]  RO     0     line alarms raised after the line was in frame,
+                                                   not the alarm held from a core reset (core domain)
 16'h0708 BIP_ERRORS_0         [31:0]  RO     0     mismatching BIP-8 bits of lane 0
 16'h0709 BIP_ERRORS_1         [31:0]  RO     0     lane 1
 16'h070A BIP_ERRORS_2         [31:0]  RO     0     lane 2
@@ -627,6 +637,8 @@ commit and descriptor fetch            A commit while an older frame of the flow
                                        order. A grant while a fetch is in flight issues no fetch, and the
                                        fill issues the next one.
 two host commands                      A command written while FLOW_STATUS busy is 1 is refused (cause 1).
+                                       One written in the cycle in which the running command completes
+                                       leaves done set beside refused.
 rate write and port buckets            port_rate changes in the rate write's issue cycle. The scheduler
                                        registers it on entry, so the guaranteed bucket fills at the new
                                        sum from the second cycle after the issue, made up within 25
