@@ -590,15 +590,21 @@ untagged frames alike.
 
 The receiver handles the edge cases listed in the following table.
 
-=================================================== ===========================================================
-Case                                                Handling
-=================================================== ===========================================================
-none or any number of 0x55 bytes before the SFD     the frame is received
-ER asserted during the preamble                     the frame is marked rx_error
-bytes beyond byte 1,522                             not written to the FIFO, the frame is marked oversize
-SFD within 2 cycles of the previous frame's end     the frame is dropped, since no PHY sends so short a gap
-no receive FIFO entry free for the status word      the frame is not written and is counted as lost (section 4.2)
-=================================================== ===========================================================
+================================================================== ================================================
+Case                                                               Handling
+================================================================== ================================================
+none or any number of 0x55 bytes before the SFD                    the frame is received
+ER asserted during the preamble                                    the frame is marked rx_error
+bytes beyond byte 1,522                                            not written to the FIFO, the frame is marked
+                                                                   oversize
+SFD followed by the end of carrier                                 a runt of length 0
+false carrier (RX_CTL low on the rising, high on the falling edge) not a frame, not counted
+preamble without an SFD                                            not a frame, not counted
+SFD in RXC cycle 2 or 3 after the previous frame's last data byte  the frame is dropped and counted nowhere, since
+                                                                   no PHY sends so short a gap
+no receive FIFO entry free for the status word                     the frame is not written and is counted as lost
+                                                                   (section 4.2)
+================================================================== ================================================
 
 Bytes are packed little-endian into 64-bit words: the first byte of the
 destination address is bits [7:0] of the first data word. The FCS is kept in
@@ -864,7 +870,7 @@ I(k) = floor(k x 4.096 x 2^16 x (1 - 10^-5)), which is k x 2 Mb/s over one
 sweep less 10 ppm, and caps the level at B x 2^16. The 10 ppm margin is
 therefore taken from every refill, not by holding back a sweep. I(0) is zero,
 so a flow with k = 0 gains nothing and every admission to it is a policer
-drop.
+drop, whatever its level.
 
 The admission time A is the issue cycle of the admission, which is always
 odd. A frame of length L conforms when the level holds at least
@@ -967,13 +973,15 @@ which may already be on its way, so ``hd_remove`` is never sent. An
 uncorrectable data word sets the frame's errored flag, which travels in the
 line header.
 
-Admission reserves 1 + ceil(L / 8) words. Commit makes the frame visible to the
-scheduler only after the SRAM controller has acknowledged the frame's last
-word. The next two descriptors of every backlogged flow are held on chip in
-the flow record, so a grant installs the next head within the flow state
-pipeline. A commit installs its frame on chip, as the head or in the cache,
-only when every older committed frame of the flow is already on chip and the
-cache has room. Otherwise the descriptor stays in SRAM and is fetched in turn.
+Admission reserves 1 + ceil(L / 8) words. A frame has room when
+used + 1 + ceil(L / 8) does not exceed the region size, so a ring fills to its
+last word. Commit makes the frame visible to the scheduler only after the SRAM
+controller has acknowledged the frame's last word. The next two descriptors of
+every backlogged flow are held on chip in the flow record, so a grant installs
+the next head within the flow state pipeline. A commit installs its frame on
+chip, as the head or in the cache, only when every older committed frame of the
+flow is already on chip and the cache has room. Otherwise the descriptor stays
+in SRAM and is fetched in turn.
 
 Descriptors are fetched one at a time from the flow's fetch pointer. A grant
 reads the frame's data words, and when the flow holds more frames than the
@@ -1647,6 +1655,10 @@ The SPI slave runs in mode 0 with SCK up to 10 MHz and is oversampled in the
 core domain. A write is a command byte 8'h02, a 16-bit word address and 32
 data bits. A read is a command byte 8'h03, a 16-bit word address, one dummy
 byte and 32 data bits on MISO. All fields are sent most significant bit first.
+A frame whose command byte is neither 8'h02 nor 8'h03 is ignored, and so is a
+frame cut short by ``spi_cs_n`` before its last data bit (write) or its last
+address bit (read). A read whose address is complete is carried out even if
+its frame is then cut.
 The register map and the indirect table access are given in the Mapper Card
 Host Interface document.
 
