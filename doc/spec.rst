@@ -1923,9 +1923,10 @@ due frames with earlier deadlines and for the frames already granted, which
 the terms below count. The cap bucket, on the other hand, holds every port to
 1 Gb/s, so a port booked to its full rate can never make up service that it
 has once lost. Its guaranteed credit must therefore survive the time the port
-waits behind the frames granted ahead and behind earlier deadlines, and the
-guaranteed bucket keeps up to three maximum frames (4,626 bytes) while the
-port has a head in its deadline calendar (section 4.8).
+waits behind the frames granted ahead and behind earlier deadlines. The bound
+assumes that the guaranteed bucket keeps up to three maximum frames (4,626
+bytes) while the port has a head in its deadline calendar, which the RTL does
+not yet do (section 9.7).
 
 The terms of the bound are listed in the following table. The release windows
 are those recommended in section 9.5, with which only flows at k >= 250 have
@@ -1971,10 +1972,11 @@ assumes an SRAM read latency of 40 cycles, reads at 0.5 word per cycle, a
 commit 40 cycles after a frame's last word, the recommended release windows,
 grant-ahead of 384 words, a cap bucket two frames deep and the slowest release
 pipeline the rule allows, with the first head of a granule 76 cycles after its
-boundary. The first column keeps the guaranteed credit at one frame, the rule
-before section 4.8 kept it for a waiting port, and the second is the rule of
-section 4.8. The last two rows are the credit cases above, on a fully booked
-line whose other ports carry backlogged flows of maximum frames.
+boundary. The first column keeps the guaranteed credit at one frame, as the
+RTL does (section 4.8), and the second keeps it up to 4,626 bytes while the
+port waits, as the bound assumes. The last two rows are the credit cases
+above, on a fully booked line whose other ports carry backlogged flows of
+maximum frames.
 
 ====================================================================== ================ ================
 Case                                                                   Credit at one    Credit kept
@@ -2323,12 +2325,12 @@ target stays as stated. Every failing case is also listed with its cause in
   reached 3,072 of 4,096 words, and the k = 450 flow left up to 1,371 cycles
   after its playout times behind frames of the other flow. The case does not
   construct the worst coincidence, and no window run has measured the pair.
-* The port arbiter rule of section 4.8 in the RTL. The scheduler reference
-  meets the lateness bound in every case of section 9.4 with the guaranteed
-  credit kept while a port waits (``make -C model figures`` on ccf96ae, and
-  the same figures on 9aa6caf). With the credit held at one frame, the
-  rule the RTL scheduler still implements on 1376584, frames of that table
-  are up to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
+* The port arbiter's credit rule of section 9.4 in the RTL. The scheduler
+  reference meets the lateness bound in every case of section 9.4 with the
+  guaranteed credit kept while a port waits (``make -C model figures`` on
+  ccf96ae, and the same figures on 9aa6caf). With the credit held at one
+  frame, the rule the RTL scheduler still implements on 1376584, frames of
+  that table are up to 205 us late. The top-level case top_short_frames_full_port, 0.89 ms of the
   96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which
   does not reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
