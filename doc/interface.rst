@@ -17,7 +17,7 @@ bus of its block and waits at most 64 core cycles for the acknowledge,
 counted from the clock edge that samples the strobe. An acknowledge sampled at
 the 64th edge after it is still accepted.
 
-At the maximum SCK of 10 MHz, 7.5 SCK periods (750 ns, 93 core cycles) lie
+At the maximum SCK of 10 MHz, 8.5 SCK periods (850 ns, 106 core cycles) lie
 between the rising edge that samples the last address bit and the falling edge
 that drives the first read data bit. This covers three cycles of input
 synchronizer, the 64-cycle bus limit and one output register, so a read never
@@ -53,16 +53,20 @@ The following rules hold in every block.
   without rewriting the index.
 * Reserved bits read as zero and must be written as zero.
 
-Every table in the core domain is cleared to zero when a core reset ends, by a
-sweep that takes at most 4,098 cycles (32.8 us). ``RESET_STATUS[8]`` is set
-during the sweep. A table access in that time is refused. An access to a table
-data register (``VLAN_DATA``, ``DSCP_DATA``, ``FLOW_PORT_DATA``) is not
-acknowledged, so it ends in the bus error of the 64-cycle time-out. A read
-then returns zero, a write has no effect, and the index register does not
-advance. A command is refused with cause 1 in its status register. Direct
-registers work from the first cycle after the reset ends. The global block and
-the MDIO block are reset only by ``reset_n``, PLL A lock and the start of the
-line transmit clocks (Mapper Card FPGA Datasheet, section 2.3).
+Every table in the core domain is cleared to zero when a core reset ends.
+Each unit sweeps its own tables, and ``RESET_STATUS[8]`` is set until the
+longest sweep ends, at most 4,098 cycles (32.8 us) after the release. The flow
+state engine and the statistics unit clear theirs in the first 1,024 cycles
+(8.2 us). A flow or statistics command written in that time is refused (cause
+1 in ``FLOW_STATUS``, ``STATS_STATUS[2]``), and one written later is carried
+out although ``RESET_STATUS[8]`` may still read 1. An access to ``VLAN_DATA``
+or ``DSCP_DATA`` before ``RESET_STATUS[8]`` clears, or to ``FLOW_PORT_DATA`` in
+the first 1,024 cycles, is not acknowledged, so it ends in the bus error of
+the 64-cycle time-out. A read then returns zero, a write has no effect, and
+the index register does not advance. Direct registers work from the first
+cycle after the reset ends. The global block and the MDIO block are reset only
+by ``reset_n``, PLL A lock and the start of the line transmit clocks (Mapper
+Card FPGA Datasheet, section 2.3).
 
 2 Global Block (8'h00)
 ======================
@@ -125,12 +129,15 @@ Bit    Source                Event
 2      FLOW_STOPPED          a descriptor error stopped a flow
 3      SRAM_UNCORRECTABLE    uncorrectable data word read
 4      SRAM_CORRECTED        single-bit error corrected
-5      PLL_UNLOCK            PLL A or PLL B lost lock
-6      RX_CLOCK_LOST         an rx_clk[p] stopped
+5      PLL_UNLOCK            PLL A or PLL B lost lock after it had locked
+6      RX_CLOCK_LOST         an rx_clk[p] shown running in CLOCK_STATUS was
+                             declared lost
 7      FLOW_DONE             flow record command completed or refused
 8      STATS_DONE            statistics command completed or refused
 9      MDIO_DONE             MDIO command completed or refused
-10     EGRESS_DISCARD        a frame was discarded in the drop direction
+10     EGRESS_DISCARD        a frame was counted in DISABLED_DISCARDS,
+                             FULL_DISCARDS or SQUELCH_DISCARDS, not for a
+                             header CRC or length error
 11     LATE_FRAME            the scheduler counted a late frame
 12     BUS_ERROR             a register access failed
 13     REMOTE_DEFECT         RDI received from the far end (asserted)
@@ -142,6 +149,10 @@ Bit    Source                Event
 20     FLOW_UNEXPECTED       the flow state engine counted an unexpected grant
                              or descriptor fill
 ====== ===================== ==============================================
+
+A receive clock that has not run since rst_host, and a PLL that has not yet
+locked, raise no interrupt and show only in ``ALARM_STATUS`` and
+``CLOCK_STATUS``.
 
 3 MAC Ports and Ingress Counters (8'h01)
 ========================================
@@ -177,7 +188,9 @@ Frames refused by the policer or for lack of buffer space are counted per flow
 in block 8'h04. A frame that finds no receive FIFO entry for its status word
 is counted only in ``FIFO_LOST``. Every frame received while the port and the
 core are out of reset is therefore counted exactly once, in ``GOOD_FRAMES``,
-``FIFO_OVERFLOWS``, ``FIFO_LOST`` or one of the error counters.
+``FIFO_OVERFLOWS``, ``FIFO_LOST`` or one of the error counters, except a frame
+dropped for the short gap before its SFD (Mapper Card FPGA Datasheet, section
+4.1), which is not counted.
 ``BOUNDARY_ERRORS`` stays at zero unless the entries of a receive FIFO are
 corrupted, and a frame lost while the ingress unit searches for a status word
 is not counted as a frame (Mapper Card FPGA Datasheet, section 4.3). A frame
@@ -246,7 +259,7 @@ Address  Register          Bits    Access Reset Description
 16'h0300 FLOW_NUMBER       [9:0]   RW     0     flow addressed by the next command
 16'h0301 FLOW_COMMAND      [2:0]   WO     0     1 read, 2 write configuration, 3 rate write, 4 clear stopped
 16'h0302 FLOW_STATUS       [0]     RO     0     busy, a command is in progress
-\                          [1]     RO     0     done, the last command completed
+\                          [1]     RO     0     done, the last command completed, clear after a refusal
 \                          [2]     RO     0     refused, the last command had no effect
 \                          [6:4]   RO     0     refusal cause, table below
 16'h0303 FLOW_TIME         [31:0]  RO     0     issue cycle of the operation that applied the last command
@@ -323,7 +336,8 @@ in the following table.
 ======= ===============================================================
 Cause   Meaning
 ======= ===============================================================
-1       engine busy with a previous command or clearing after reset
+1       engine busy with a previous command, or in the first 1,024 cycles
+        after a core reset, while the flow records are cleared
 2       unknown command code, or k above 500
 3       configuration write changes port, k, base or size of a live flow
 4       the write would take a port_rate sum above 500 or LINE_RATE above 1,240
@@ -344,7 +358,8 @@ Address  Register                 Bits    Access Reset Description
 16'h0401 STATS_COMMAND            [0]     WO     0     1 reads a snapshot of the flow's counters
 16'h0402 STATS_STATUS             [0]     RO     0     busy
 \                                 [1]     RO     0     done
-\                                 [2]     RO     0     refused (busy or clearing after reset)
+\                                 [2]     RO     0     refused, written while busy or in the first
+                                                       1,024 cycles after a core reset
 16'h0404 CONFORM_FRAMES           [31:0]  RO     0     frames admitted as conforming
 16'h0405 CONFORM_BYTES_LO         [31:0]  RO     0     their layer 1 bytes, bits [31:0]
 16'h0406 CONFORM_BYTES_HI         [15:0]  RO     0     bits [47:32]
@@ -470,7 +485,8 @@ Address  Register             Bits    Access Reset Description
 \                             [4]     RO     live  line receive domain in reset
 16'h0705 OOF_COUNT            [31:0]  RO     0     transitions from in frame to out of frame
 16'h0706 CLOCK_LOSS_COUNT     [31:0]  RO     0     loss-of-clock declarations (core domain)
-16'h0707 ALARM_COUNT          [31:0]  RO     0     line alarm assertions (core domain)
+16'h0707 ALARM_COUNT          [31:0]  RO     0     line alarms raised after the line was in frame,
+                                                   not the alarm held from a core reset (core domain)
 16'h0708 BIP_ERRORS_0         [31:0]  RO     0     mismatching BIP-8 bits of lane 0
 16'h0709 BIP_ERRORS_1         [31:0]  RO     0     lane 1
 16'h070A BIP_ERRORS_2         [31:0]  RO     0     lane 2
@@ -526,13 +542,6 @@ Address            Register             Bits    Access Reset Description
 16'h0816 + 8p      HIGH_WATER           [12:0]  RW     0     highest egress buffer level in words,
                                                                 uncommitted words included
 16'h0830 + 4p      HELD_FRAMES          [31:0]  RO     0     frames of port p sent from a held queue
-
-The demapper keeps the next expected sequence number (modulo 4,096) of every flow, zero after
-a core reset. The number is checked on every header with a good CRC and
-length, including those of disabled flows and of frames that are discarded. A
-frame whose number differs is counted and the expectation is set to its number
-plus one. ``FLOW_PORT_INDEX`` advances after each acknowledged data access. A
-=======
 16'h0831 + 4p      HELD_LATE            [31:0]  RO     0     held frames whose playout time had passed at
                                                                 commit, due at once
 16'h0832 + 4p      HOLD_QUEUE_FULL      [31:0]  RO     0     held frames put in the shared queue, no held
@@ -547,16 +556,17 @@ the expectation is set to its number plus one. A write to ``HOLD_DELAY``
 applies to the headers that reach the demapper's third stage after it, and
 the frames already queued keep their playout times. The hold bit is read with
 the flow's entry at the header, and its meaning for the egress ports, the
-host rule for held flows and the effect of a change under traffic are given in the Mapper Card FPGA Datasheet, section 6.3. ``FLOW_PORT_INDEX`` advances after each
-acknowledged data access. A host write to ``HIGH_WATER`` sets it, so writing zero restarts the measurement.
+host rule for held flows and the effect of a change under traffic are given in
+the Mapper Card FPGA Datasheet, section 6.3. ``FLOW_PORT_INDEX`` advances after
+each acknowledged data access. A host write to ``HIGH_WATER`` sets it, so
+writing zero restarts the measurement.
 
-The host sets the hold bit only for flows at k >= 50 and only where the stay
-of section 6.3 fits the egress buffer (for example up to six held flows at
-k >= 100 on one port with the reset ``HOLD_DELAY``), the rule that bounds the
-egress buffer (Mapper Card FPGA
-Datasheet, section 6.3). A write of ``FLOW_PORT_DATA`` that changes the
-hold bit under traffic takes effect at the next header of the flow, and the
-flow's frames keep their order across it.
+The host sets the hold bit only for flows at k >= 50 and only where their stay
+fits the egress buffer, the rule of the Mapper Card FPGA Datasheet, section 6.3
+(for example up to six held flows at k >= 100 on one port with the reset
+``HOLD_DELAY``). A write of ``FLOW_PORT_DATA`` that changes the hold bit under
+traffic takes effect at the next header of the flow, and the flow's frames
+keep their order across it.
 
 A header with a CRC error is counted only in ``HEADER_CRC_ERRORS`` and a header
 with a good CRC and a bad length only in ``LENGTH_ERRORS``. A frame is counted
@@ -627,6 +637,8 @@ commit and descriptor fetch            A commit while an older frame of the flow
                                        order. A grant while a fetch is in flight issues no fetch, and the
                                        fill issues the next one.
 two host commands                      A command written while FLOW_STATUS busy is 1 is refused (cause 1).
+                                       One written in the cycle in which the running command completes
+                                       leaves done set beside refused.
 rate write and port buckets            port_rate changes in the rate write's issue cycle. The scheduler
                                        registers it on entry, so the guaranteed bucket fills at the new
                                        sum from the second cycle after the issue, made up within 25
@@ -654,6 +666,7 @@ commit and SRAM write acknowledge      A frame is committed only after the wr_ac
 MDIO or statistics command while busy  The new command is refused and the running one continues.
 access to a block in reset             A bus error is recorded, a read returns zero and a write has no
                                        effect.
-access in the first cycle after reset  Direct registers answer with their reset values. Table accesses
-                                       are refused until RESET_STATUS[8] is clear.
+access in the first cycle after reset  Direct registers answer with their reset values. A command or
+                                       table data access is refused while its own unit clears its
+                                       tables (section 1).
 ====================================== ===================================================================
