@@ -104,7 +104,8 @@ module spi_slave (
     // Read data
     // -----------------------------------------------------------------------
     // The first data bit goes out on the falling edge that follows the 32nd
-    // rising edge, 7.5 SCK periods after the address is complete.
+    // rising edge, 8.5 SCK periods after the rising edge that
+    // samples the last address bit.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_out <= 32'd0;
