@@ -2469,7 +2469,7 @@ from a choice made elsewhere in this document.
 * The MAC receiver enters its preamble state on a 0x55 byte while it drops a
   frame whose SFD came too soon after the previous frame (section 4.1). If
   the dropped frame carries 0x55 followed later by 0xD5, a false frame starts
-  at that byte. This was found by reading the RTL and has no test.
+  after that byte. This was found by reading the RTL and has no test.
 * The lock of PLL A is a source of ``rst_host``, which clears
   ``INT_STATUS``, so ``PLL_UNLOCK`` is seen only for PLL B.
 * A full discard and an egress overrun of one port in the same cycle add one
