@@ -2910,8 +2910,9 @@ card can release, as listed in the following table. A pin without
 bitstream. The host interrupt and MISO therefore name ``PULLMODE=NONE``, so
 that a released line is held only by the board. With a pull-up of some
 kilohms, a pull-down of the order of 100 uA would hold the released interrupt
-below V_IH. Outputs that the card always drives keep the default, which has
-no effect while they drive. ``scripts/check_pins.py --doc`` compares the
+below V_IH. The SRAM data pins name ``PULLMODE=NONE``, which their
+bidirectional buffers in the RTL also set. Outputs that the card always
+drives keep the default, which has no effect while they drive. ``scripts/check_pins.py --doc`` compares the
 table with the LPF, and ``scripts/check_io_config.py`` compares the pull of
 every LVCMOS pin in the routed configuration with the LPF after every place
 and route.
@@ -2926,7 +2927,7 @@ spi_miso                                    none  released while ``spi_cs_n`` is
 host_irq_n                                  none  open drain, board pull-up
 mdio                                        up    released between frames, board pull-up
 phy_int_n                                   up    open drain from the PHYs
-sram_dq                                     down  released during reads and in reset
+sram_dq                                     none  driven by the card or the SRAM but in turnarounds
 =========================================== ===== ==============================================
 
 The VREF balls K5 (bank 6), P16 (bank 3), B2 (bank 7) and D20 (bank 2) are
