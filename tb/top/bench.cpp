@@ -78,6 +78,9 @@ const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
     "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold", "hold_delay"};
 
+// Exact receive framing and link speed
+const std::vector<std::string> kPhyKeywords = {"phy_frame", "phy_link"};
+
 int stamp_value(int code)
 {
     return (code & 0x2000) ? code - 0x4000 : code;
@@ -168,7 +171,9 @@ void set_record_directory(const std::string& directory)
 // ---------------------------------------------------------------------------
 Bench::Bench(const std::string& path) : path_(path)
 {
-    traffic_ = mapper::read_traffic(path, kHarnessKeywords);
+    std::vector<std::string> keywords = kHarnessKeywords;
+    keywords.insert(keywords.end(), kPhyKeywords.begin(), kPhyKeywords.end());
+    traffic_ = mapper::read_traffic(path, keywords);
     if (!traffic_.frames.empty())
         throw std::runtime_error(path + ": frame commands belong to model cases");
     for (const mapper::HostInput& host : traffic_.hosts)
@@ -296,6 +301,30 @@ void Bench::build_stimulus()
             if (std::fabs(ppm) > 100.0)
                 options.fail("phy: offset beyond 100 ppm");
             phys_[size_t(port)]->set_clock(ppm, options.real("drift", 0.0));
+        } else if (keyword == "phy_link") {
+            options.only({"speed", "at"});
+            const int port = options.word(0);
+            if (port < 0 || port > 3)
+                options.fail("phy_link: port out of range");
+            const uint64_t speed = options.number("speed", 0, true);
+            if (speed != 10 && speed != 100)
+                options.fail("phy_link: speed is 10 or 100");
+            (void)options.number("at", 0, true);
+        } else if (keyword == "phy_frame") {
+            options.only({"at", "idle", "length", "preamble", "preamble_error", "vid", "dscp"});
+            const int port = options.word(0);
+            if (port < 0 || port > 3)
+                options.fail("phy_frame: port out of range");
+            if (options.has("at") == options.has("idle"))
+                options.fail("phy_frame: give either at= or idle=");
+            if (options.has("idle") && options.number("idle", 0) < 1)
+                options.fail("phy_frame: idle is at least one cycle");
+            const uint64_t length = options.number("length", 0, true);
+            if (length < 64 || length > 1522)
+                options.fail("phy_frame: length outside 64 to 1,522 bytes");
+            const uint64_t preamble = options.number("preamble", 7);
+            if (preamble > 64 || options.number("preamble_error", 0) > preamble)
+                options.fail("phy_frame: preamble is 0 to 64 bytes, preamble_error one of them");
         } else if (keyword == "reference") {
             options.only({"ppm"});
             ref_ppm_ = options.real("ppm", 0.0);
@@ -852,6 +881,31 @@ void Bench::start_traffic()
                 phys_[size_t(port)]->send(first + uint64_t(std::llround(index * spacing)), bytes,
                                           kind);
             }
+        } else if (keyword == "phy_link") {
+            phys_[size_t(options.word(0))]->set_speed(cycle_time(cycle_ + options.number("at", 0)),
+                                                      int(options.number("speed", 0)));
+        } else if (keyword == "phy_frame") {
+            const int port = options.word(0);
+            mapper::FrameContent content;
+            content.length = int(options.number("length", 0));
+            content.tagged = options.has("vid");
+            content.vid = int(options.number("vid", 0));
+            content.ip = true;
+            content.dscp = int(options.number("dscp", 0));
+            content.seed = seed++ * 7919u + uint32_t(port);
+            content.source_port = port;
+            const std::vector<uint8_t> bytes = mapper::build_frame(content);
+
+            Preamble preamble;
+            preamble.length = int(options.number("preamble", 7));
+            preamble.error_byte = int(options.number("preamble_error", 0));
+            if (options.has("at"))
+                phys_[size_t(port)]->send(cycle_time(cycle_ + options.number("at", 0)), bytes,
+                                          preamble.error_byte ? LineError::receive_error
+                                                              : LineError::none,
+                                          preamble);
+            else if (!phys_[size_t(port)]->follow(int(options.number("idle", 0)), bytes, preamble))
+                options.fail("phy_frame: no frame given before it on port " + std::to_string(port));
         } else if (keyword == "far") {
             framer_->far_traffic(cycle_time(cycle_ + options.number("at", 0)),
                                  cycle_time(cycle_ + traffic_.end));

@@ -29,19 +29,51 @@ double RgmiiPhy::ppm_now() const
     return std::max(-100.0, std::min(100.0, ppm_ + drift_ * ms));
 }
 
-double RgmiiPhy::period() const
+void RgmiiPhy::set_speed(uint64_t time, int megabits)
 {
-    return 8.0 * double(kNs) * (1.0 + ppm_now() * 1e-6);
+    speed_time_ = time;
+    next_megabits_ = megabits;
 }
 
-void RgmiiPhy::send(uint64_t time, const std::vector<uint8_t>& bytes, LineError error)
+double RgmiiPhy::period() const
+{
+    const double nominal = megabits_ == 10 ? 400.0 : megabits_ == 100 ? 40.0 : 8.0;
+    return nominal * double(kNs) * (1.0 + ppm_now() * 1e-6);
+}
+
+void RgmiiPhy::send(uint64_t time, const std::vector<uint8_t>& bytes, LineError error,
+                    Preamble preamble)
 {
     // Kept in time order, so that frames given by several send lines
     // interleave; frames of one time keep the order in which they were given.
     auto place = queue_.end();
     while (place != queue_.begin() && std::prev(place)->time > time)
         --place;
-    queue_.insert(place, Queued{time, bytes, error});
+    Piece piece;
+    piece.preamble = preamble;
+    piece.bytes = bytes;
+    piece.error = error;
+    queue_.insert(place, Queued{time, given_++, {piece}});
+}
+
+bool RgmiiPhy::follow(int idle, const std::vector<uint8_t>& bytes, Preamble preamble)
+{
+    auto last = std::find_if(queue_.begin(), queue_.end(),
+                             [this](const Queued& queued) { return queued.order == given_ - 1; });
+    if (last == queue_.end())
+        return false;
+
+    // SFD counted in RXC cycles from the previous frame's last data byte
+    Piece piece;
+    piece.idle = idle;
+    piece.preamble = preamble;
+    piece.bytes = bytes;
+    const int sfd = idle + preamble.length + 1;
+    piece.error = sfd <= 3                ? LineError::early_sfd
+                : preamble.error_byte > 0 ? LineError::receive_error
+                                          : LineError::none;
+    last->pieces.push_back(piece);
+    return true;
 }
 
 void RgmiiPhy::start_now()
@@ -58,32 +90,56 @@ uint64_t RgmiiPhy::next_time() const
 }
 
 // ---------------------------------------------------------------------------
-// Byte stream towards the FPGA
+// Symbol stream towards the FPGA
 // ---------------------------------------------------------------------------
+void RgmiiPhy::append(const Piece& piece, bool first_piece)
+{
+    const bool slow = megabits_ != 1000;
+    std::vector<uint8_t> bytes = piece.bytes;
+    if (piece.error == LineError::fcs)
+        bytes.back() ^= 0x01;
+    started_.push_back(Started{bytes, slow ? LineError::slow_link : piece.error});
+
+    // At 10 and 100 Mb/s a byte takes two RXC cycles, low nibble first, and
+    // each nibble is driven on both edges.
+    bool first = true;
+    auto push = [&](uint8_t data, bool error) {
+        if (slow) {
+            symbols_.push_back(Symbol{uint8_t((data & 0xF) * 0x11), true, error, first});
+            symbols_.push_back(Symbol{uint8_t((data >> 4) * 0x11), true, error, false});
+        } else {
+            symbols_.push_back(Symbol{data, true, error, first});
+        }
+        first = false;
+    };
+
+    if (!first_piece)
+        for (int index = 0; index < piece.idle; ++index)
+            symbols_.push_back(Symbol{});
+    for (int index = 1; index <= piece.preamble.length; ++index)
+        push(0x55, index == piece.preamble.error_byte);
+    push(0xD5, false);
+    const bool data_error = piece.error == LineError::receive_error && piece.preamble.error_byte == 0;
+    for (size_t index = 0; index < bytes.size(); ++index)
+        push(bytes[index], data_error && index == bytes.size() / 2);
+}
+
 void RgmiiPhy::next_byte(uint64_t now)
 {
-    if (symbols_.empty() && !queue_.empty() &&
+    if (symbols_.empty() && speed_time_ <= now) {
+        megabits_ = next_megabits_;
+        speed_time_ = kNoEvent;
+    }
+
+    // A queued frame waits for the 12-byte gap behind the frame before it.
+    const long gap = megabits_ == 1000 ? 12 : 24;
+    if (symbols_.empty() && !queue_.empty() && idle_cycles_ >= gap &&
         (queue_.front().time <= now || force_start_)) {
         force_start_ = false;
-        Queued frame = queue_.front();
+        const Queued frame = queue_.front();
         queue_.pop_front();
-
-        std::vector<uint8_t> bytes = frame.bytes;
-        if (frame.error == LineError::fcs)
-            bytes.back() ^= 0x01;
-        if (on_start)
-            on_start(port_, bytes, frame.error, now);
-        frames_sent += 1;
-
-        for (int index = 0; index < 7; ++index)
-            symbols_.push_back(Symbol{0x55, true, false});
-        symbols_.push_back(Symbol{0xD5, true, false});
-        for (size_t index = 0; index < bytes.size(); ++index) {
-            const bool error = frame.error == LineError::receive_error && index == bytes.size() / 2;
-            symbols_.push_back(Symbol{bytes[index], true, error});
-        }
-        for (int index = 0; index < 12; ++index)
-            symbols_.push_back(Symbol{0, false, false});
+        for (size_t index = 0; index < frame.pieces.size(); ++index)
+            append(frame.pieces[index], index == 0);
     }
 
     if (symbols_.empty()) {
@@ -91,6 +147,15 @@ void RgmiiPhy::next_byte(uint64_t now)
     } else {
         current_ = symbols_.front();
         symbols_.pop_front();
+    }
+    idle_cycles_ = current_.valid ? 0 : idle_cycles_ + 1;
+
+    if (current_.first) {
+        const Started frame = started_.front();
+        started_.pop_front();
+        frames_sent += 1;
+        if (on_start)
+            on_start(port_, frame.bytes, frame.error, now);
     }
 }
 
@@ -116,7 +181,6 @@ void RgmiiPhy::drive(uint64_t now, Vmapper_top& top)
 
     // Data leads the clock by the PHY's delay: launch low nibble, rise,
     // launch high nibble, fall.
-    const uint64_t quarter = uint64_t(std::llround(period() / 4.0));
     switch (phase_) {
     case 0: {
         next_byte(now);
@@ -142,7 +206,7 @@ void RgmiiPhy::drive(uint64_t now, Vmapper_top& top)
         break;
     }
     phase_ = (phase_ + 1) & 3;
-    phase_time_ = now + quarter;
+    phase_time_ = now + uint64_t(std::llround(period() / 4.0));
 }
 
 // ---------------------------------------------------------------------------

@@ -13,7 +13,17 @@
 
 namespace bench {
 
-enum class LineError { none, fcs, runt, oversize, receive_error };
+// The card receives neither a frame whose SFD falls in the second or third
+// RXC cycle after the last data byte of the frame before it (early_sfd) nor
+// one sent at 10 or 100 Mb/s (slow_link).
+enum class LineError { none, fcs, runt, oversize, receive_error, early_sfd, slow_link };
+
+// Bytes of 0x55 before the SFD, and the one of them (1 to length) that
+// carries RX_ER, 0 for none
+struct Preamble {
+    int length     = 7;
+    int error_byte = 0;
+};
 
 class RgmiiPhy : public PinModel {
 public:
@@ -29,7 +39,15 @@ public:
     // Clock offset in ppm and its drift in ppm per ms, held within +/-100
     void set_clock(double ppm, double drift);
 
-    void send(uint64_t time, const std::vector<uint8_t>& bytes, LineError error);
+    // 10 or 100 Mb/s from the first idle RXC cycle at or after time on
+    void set_speed(uint64_t time, int megabits);
+
+    void send(uint64_t time, const std::vector<uint8_t>& bytes, LineError error,
+              Preamble preamble = Preamble{});
+
+    // Frame right behind the last one given to this PHY, after exactly idle
+    // RXC cycles without RX_DV; false if no frame was given before
+    bool follow(int idle, const std::vector<uint8_t>& bytes, Preamble preamble);
 
     // Starts the next queued frame at the next byte, ahead of its time
     void start_now();
@@ -46,13 +64,25 @@ public:
     double ppm_now() const;
 
 private:
+    // One RXC cycle: a byte at 1 Gb/s, a nibble on both edges at 10/100
     struct Symbol {
         uint8_t data = 0;
         bool    valid = false;
         bool    error = false;
+        bool    first = false;
+    };
+    struct Piece {
+        int                  idle = 0;
+        Preamble             preamble;
+        std::vector<uint8_t> bytes;
+        LineError            error = LineError::none;
     };
     struct Queued {
-        uint64_t             time = 0;
+        uint64_t           time = 0;
+        long               order = 0;
+        std::vector<Piece> pieces;
+    };
+    struct Started {
         std::vector<uint8_t> bytes;
         LineError            error = LineError::none;
     };
@@ -62,6 +92,7 @@ private:
     };
 
     void   next_byte(uint64_t now);
+    void   append(const Piece& piece, bool first_piece);
     void   receive_byte(uint64_t now, uint8_t data, bool enable, bool error);
     double period() const;
 
@@ -73,11 +104,16 @@ private:
     double   drift_ = 0.0;
     uint64_t phase_time_ = 0;
     int      phase_ = 0;
-    uint64_t half_ = 4 * kNs;
     Symbol   current_;
-    std::deque<Symbol> symbols_;
-    std::deque<Queued> queue_;
+    std::deque<Symbol>  symbols_;
+    std::deque<Queued>  queue_;
+    std::deque<Started> started_;
+    long     given_ = 0;
+    long     idle_cycles_ = 1000;
     bool     force_start_ = false;
+    int      megabits_ = 1000;
+    int      next_megabits_ = 1000;
+    uint64_t speed_time_ = kNoEvent;
 
     // Transmit side of the FPGA: RGMII pins to PHY
     std::deque<Sample> samples_;

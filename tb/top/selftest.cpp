@@ -129,6 +129,91 @@ Outcome rgmii_case(const std::string& name, bool corrupt)
     return Outcome{name, corrupt, report.failed(), report.first()};
 }
 
+// ---------------------------------------------------------------------------
+// RGMII: a frame right behind another on the receive pins, RXC cycle by cycle
+// ---------------------------------------------------------------------------
+Outcome rgmii_stream_case(const std::string& name, int megabits, int shift)
+{
+    Report report;
+    auto context = std::make_unique<VerilatedContext>();
+    auto top = std::make_unique<Vmapper_top>(context.get(), "selftest");
+    RgmiiPhy phy(2, report);
+    phy.set_clock(0.0, 0.0);
+    if (megabits != 1000)
+        phy.set_speed(0, megabits);
+
+    mapper::FrameContent content;
+    content.length = 64;
+    content.seed = 3;
+    const std::vector<uint8_t> first = mapper::build_frame(content);
+    content.seed = 4;
+    const std::vector<uint8_t> second = mapper::build_frame(content);
+    phy.send(0, first, LineError::none);
+    Preamble preamble;
+    preamble.length = 3;
+    preamble.error_byte = 2;
+    phy.follow(2, second, preamble);
+
+    // Nibble and RX_CTL at the rising and at the falling edge of each cycle
+    using Cycle = std::vector<int>;
+    std::vector<Cycle> expected;
+    auto add = [&](uint8_t data, bool valid, bool error) {
+        if (megabits == 1000) {
+            expected.push_back({data & 0xF, valid, data >> 4, valid != error});
+        } else {
+            expected.push_back({data & 0xF, valid, data & 0xF, valid != error});
+            expected.push_back({data >> 4, valid, data >> 4, valid != error});
+        }
+    };
+    for (int index = 0; index < 7; ++index)
+        add(0x55, true, false);
+    add(0xD5, true, false);
+    for (uint8_t byte : first)
+        add(byte, true, false);
+    for (int index = 0; index < 2 + shift; ++index)
+        expected.push_back({0, 0, 0, 0});
+    for (int index = 1; index <= 3; ++index)
+        add(0x55, true, index == 2);
+    add(0xD5, true, false);
+    for (uint8_t byte : second)
+        add(byte, true, false);
+    for (int index = 0; index < 4; ++index)
+        expected.push_back({0, 0, 0, 0});
+
+    const uint64_t period = megabits == 1000 ? 8 * kNs : megabits == 100 ? 40 * kNs : 400 * kNs;
+    std::vector<Cycle> seen;
+    Cycle cycle(4, 0);
+    int last_rxc = 0;
+    uint64_t last_rise = 0;
+    uint64_t time = 0;
+    while (time < 2 * period * (first.size() + second.size() + 40) && !report.failed()) {
+        time = phy.next_time();
+        phy.drive(time, *top);
+        const int rxc = (top->rgmii_rxc >> 2) & 1;
+        const int nibble = (top->rgmii_rxd >> 8) & 0xF;
+        const int control = (top->rgmii_rx_ctl >> 2) & 1;
+        if (rxc && !last_rxc) {
+            if (last_rise != 0 && time - last_rise != period)
+                report.fail(time, "RXC period of " + std::to_string(time - last_rise) + " fs");
+            last_rise = time;
+            cycle[0] = nibble;
+            cycle[1] = control;
+        } else if (!rxc && last_rxc) {
+            cycle[2] = nibble;
+            cycle[3] = control;
+            if (cycle[1] || !seen.empty())
+                seen.push_back(cycle);
+        }
+        last_rxc = rxc;
+    }
+    for (size_t index = 0; index < expected.size() && !report.failed(); ++index)
+        if (index >= seen.size() || seen[index] != expected[index])
+            report.fail(time, "receive pins differ from the expected cycles at cycle " +
+                                  std::to_string(index));
+    top->final();
+    return Outcome{name, shift != 0, report.failed(), report.first()};
+}
+
 }  // namespace
 
 int run_selftest()
@@ -142,6 +227,11 @@ int run_selftest()
         sram_case("sram bus contention", 5),
         rgmii_case("rgmii loop", false),
         rgmii_case("rgmii corrupted SFD", true),
+        rgmii_stream_case("rgmii exact gap", 1000, 0),
+        rgmii_stream_case("rgmii gap one cycle off", 1000, 1),
+        rgmii_stream_case("rgmii 100 Mb/s form", 100, 0),
+        rgmii_stream_case("rgmii 10 Mb/s form", 10, 0),
+        rgmii_stream_case("rgmii 100 Mb/s gap one cycle off", 100, -1),
     };
     int passed = 0;
     int failed = 0;

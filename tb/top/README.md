@@ -17,7 +17,7 @@ The models on the pins are listed in the following table.
 
 | Model | Pins | Behaviour |
 |---|---|---|
-| `RgmiiPhy` (4) | `rgmii_*` | receive clock at 125 MHz with an offset and a drift, held within +/-100 ppm, data leading RXC by the PHY's 2 ns; transmit side sampled 2 ns after each TXC edge, preamble, SFD and 12-byte gap checked |
+| `RgmiiPhy` (4) | `rgmii_*` | receive clock at 125 MHz with an offset and a drift, held within +/-100 ppm, or at 25 or 2.5 MHz with one nibble per cycle on both edges, data leading RXC by the PHY's 2 ns; frames at least 12 bytes apart, or a set number of idle RXC cycles behind the frame before, with 0 to 64 preamble bytes and RX_ER on one of them; transmit side sampled 2 ns after each TXC edge, preamble, SFD and 12-byte gap checked |
 | `SramModel` | `sram_*` | 1M x 72 pipelined no-bus-latency part: write data taken and read data valid at the second edge after the command, setup 1.5 ns, hold 0.5 ns, clock to output 4.0 ns, output hold 1.5 ns, output on and off 1.0 and 3.0 ns, FPGA clock to pad 4.0 ns and 0.5 ns flight each way, error injection |
 | `FramerModel` | `line_*` | captures the line at the forwarded clock and deframes it with the reference model, loops it back with a delay, lane skew, clock loss and bit slips |
 | `SpiHost` | `spi_*` | mode 0 at 10 MHz, the read and write frames of the datasheet |
@@ -128,10 +128,22 @@ option of a `flow` or `route` line sets the hold bit [2] of the flow's
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
 | `hold F [value=0,1] [strict=1]` or `hold F at=T value=0,1` | hold bit of flow F in the flow-to-port table, at the configuration or written at T |
 | `hold_delay H` | HOLD_DELAY written at the configuration (default 6,500, not written) |
+| `phy_frame P at=T` or `idle=N`, `length=L [preamble=B] [preamble_error=I] [vid=V] [dscp=D]` | one frame into port P, at T, or exactly N idle RXC cycles (at least one) after the last data byte of the frame before it on P, with B bytes of 0x55 before the SFD (default 7, at most 64) and RX_ER on the I-th of them |
+| `phy_link P speed=S at=T` | RXC of port P at 25 MHz (S = 100) or 2.5 MHz (S = 10) from the first idle cycle after T, with every later frame in the 10/100 form, one nibble per RXC cycle, low nibble first, driven on both edges |
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
-a fast clock. Frames given to one port by several `send` lines are sent in
-time order.
+a fast clock. Frames given to one port by several `send` and timed
+`phy_frame` lines are sent in time order, each at least 12 byte times after
+the one before. A `phy_frame` line with `idle` follows the last frame that
+the lines above it gave to the port (the last of a `send` with `count`),
+which is sent with everything that follows it in this way, so the gaps
+between them are exact.
+
+The scoreboard expects no admission of a frame sent with an error, of a
+frame whose SFD falls in the second or third RXC cycle after the last data
+byte of the frame before it (datasheet section 4.1), or of a frame sent at
+10 or 100 Mb/s (datasheet section 2.3). A case checks their counts with
+`register` lines.
 
 When a receive domain leaves reset, its PHY starts a frame at the next byte,
 and when the core leaves reset every PHY does, so the first cycle after each
