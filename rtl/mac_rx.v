@@ -104,13 +104,19 @@ module mac_rx (
             if (fifo_open)
                 opened <= fifo_can_open;
 
+            // A preamble can begin in either closing cycle, so its ER is
+            // collected in every state outside FRAME and dropped with DV.
+            if (state == FRAME || !gmii_dv)
+                carrier_error <= 1'b0;
+            else if (gmii_er)
+                carrier_error <= 1'b1;
+
             case (state)
                 WAIT_IDLE: begin
                     if (!gmii_dv)
                         state <= IDLE;
                 end
                 IDLE: begin
-                    carrier_error <= gmii_dv & gmii_er;
                     if (start_frame) begin
                         state     <= FRAME;
                         fifo_open <= 1'b1;
@@ -119,8 +125,6 @@ module mac_rx (
                     end
                 end
                 PREAMBLE: begin
-                    if (gmii_er)
-                        carrier_error <= 1'b1;
                     if (start_frame) begin
                         state     <= FRAME;
                         fifo_open <= 1'b1;
