@@ -6,9 +6,15 @@ module clock_reset #(
     // sram_rd_clk lag behind sram_clk in 1/48 of its period (156.25 ps)
     parameter SRAM_RD_PHASE = 2,
     // core cycles without an activity edge before a clock is declared lost
-    parameter LOST_CYCLES   = 125,
-    // core cycles a returning clock must run before its domain is released
-    parameter RUN_CYCLES    = 1024
+    parameter LOST_CYCLES    = 125,
+    // rate window in core cycles, toggle changes below which a window is
+    // slow and the clock lost, and changes of a window at full rate
+    parameter WINDOW_CYCLES  = 512,
+    parameter SLOW_CHANGES   = 64,
+    parameter FULL_CHANGES   = 120,
+    // core cycles a returning clock must run at full rate before its domain
+    // is released
+    parameter RUN_CYCLES     = 1024
 ) (
     input  wire       ref_clk,
     input  wire       reset_n,
@@ -324,12 +330,17 @@ module clock_reset #(
     // -----------------------------------------------------------------------
     // Index 0 to 3 are the RGMII receive clocks, index 4 the line receive
     // clock. Each toggle changes every 4 cycles of its clock, which the core
-    // samples safely at any frequency offset.
+    // samples safely at any frequency offset. A clock is lost when its toggle
+    // stands still, or when a rate window holds too few changes, which
+    // catches a PHY linked at 10 or 100 Mb/s.
     wire [4:0] monitored_clk = {line_rx_clk, rx_clk};
     wire [4:0] clock_running;
 
-    localparam [7:0]  LOST_LIMIT = LOST_CYCLES;
-    localparam [10:0] RUN_LIMIT  = RUN_CYCLES - 1;
+    localparam [7:0]  LOST_LIMIT   = LOST_CYCLES;
+    localparam [9:0]  WINDOW_LIMIT = WINDOW_CYCLES - 1;
+    localparam [7:0]  SLOW_LIMIT   = SLOW_CHANGES;
+    localparam [7:0]  FULL_LIMIT   = FULL_CHANGES;
+    localparam [10:0] RUN_LIMIT    = RUN_CYCLES - 1;
 
     genvar source;
     generate
@@ -339,8 +350,16 @@ module clock_reset #(
             reg  [2:0] toggle_count;
             reg        toggle_last;
             reg  [7:0] idle_count;
+            reg  [9:0] window_count;
+            reg  [7:0] change_count;
             reg [10:0] run_count;
             reg        running;
+
+            wire toggled      = toggle_sync != toggle_last;
+            wire stopped      = idle_count == LOST_LIMIT;
+            wire window_end   = window_count == WINDOW_LIMIT;
+            wire window_slow  = window_end && change_count < SLOW_LIMIT;
+            wire window_short = window_end && change_count != FULL_LIMIT;
 
             reset_sync toggle_reset (
                 .clk    (monitored_clk[source]),
@@ -363,21 +382,37 @@ module clock_reset #(
 
             always @(posedge core_clk or negedge rst_host_n) begin
                 if (!rst_host_n) begin
-                    toggle_last <= 1'b0;
-                    idle_count  <= 8'd0;
-                    run_count   <= 11'd0;
-                    running     <= 1'b0;
+                    toggle_last  <= 1'b0;
+                    idle_count   <= 8'd0;
+                    window_count <= 10'd0;
+                    change_count <= 8'd0;
+                    run_count    <= 11'd0;
+                    running      <= 1'b0;
                 end else begin
                     toggle_last <= toggle_sync;
 
-                    if (toggle_sync != toggle_last)
+                    if (toggled)
                         idle_count <= 8'd0;
-                    else if (idle_count != LOST_LIMIT)
+                    else if (!stopped)
                         idle_count <= idle_count + 8'd1;
 
-                    if (idle_count == LOST_LIMIT) begin
+                    // Windows restart with the first change after a stop, so
+                    // a clock that returns at full rate never fails its first.
+                    if (stopped || window_end) begin
+                        window_count <= 10'd0;
+                        change_count <= {7'd0, toggled};
+                    end else begin
+                        window_count <= window_count + 10'd1;
+                        if (toggled && change_count != FULL_LIMIT)
+                            change_count <= change_count + 8'd1;
+                    end
+
+                    // A clock between the two rates keeps its state.
+                    if (stopped || window_slow) begin
                         run_count <= 11'd0;
                         running   <= 1'b0;
+                    end else if (window_short) begin
+                        run_count <= 11'd0;
                     end else if (run_count == RUN_LIMIT) begin
                         running   <= 1'b1;
                     end else begin

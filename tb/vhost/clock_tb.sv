@@ -33,12 +33,13 @@ module clock_tb;
     endgenerate
 
     // framer's forwarded clock, 250 MHz less 50 ppm
-    reg line_run = 1'b1;
-    reg line_clk = 1'b0;
+    real line_half = 2.0001;
+    reg  line_run  = 1'b1;
+    reg  line_clk  = 1'b0;
     initial begin
         #0.61;
         forever begin
-            #(2.0001);
+            #(line_half);
             line_clk = line_run ? ~line_clk : 1'b0;
         end
     end
@@ -492,6 +493,125 @@ module clock_tb;
         case_end();
     endtask
 
+    // A clock far below 125 MHz is lost at the end of the first rate window
+    // of 512 core cycles that holds fewer than 64 toggle changes, so within
+    // two windows, and it is never released while it stays slow. Back at
+    // full rate it is released after two windows of at least 120 changes,
+    // and the window in which the rate rises does not count.
+    localparam real SLOW_MAX         = 1030 * 8.0;
+    localparam real SLOW_RELEASE_MAX = 1552 * 8.0;
+
+    task automatic set_half(input int domain, input real half);
+        if (domain == 6)
+            line_half = half;
+        else
+            rx_half[domain - 2] = half;
+    endtask
+
+    task automatic case_clock_slow(input int domain, input real half, input int trials,
+                                   input realtime low, input realtime high);
+        int      falls_before [DOMAINS];
+        realtime nominal, slowed, lost, started, released, first, last, soonest, latest;
+        int      rises_before;
+        real     monitored;
+        nominal   = domain == 6 ? line_half : rx_half[domain - 2];
+        monitored = domain == 6 ? 250.0 / half : 500.0 / half;
+        first     = 1.0e9;
+        last      = 0.0;
+        soonest   = 1.0e9;
+        latest    = 0.0;
+        case_begin($sformatf("%s clock at %0.1f MHz: lost, held while slow, released at full rate",
+                             domain_name[domain], monitored));
+        foreach (falls_before[i])
+            falls_before[i] = falls[i];
+        for (int trial = 0; trial < trials; trial++) begin
+            reg_write(INT_STATUS, 32'h1F_FFFF);
+            #(97.3 * trial);
+            if (domain == 6)
+                @(posedge line_clk);
+            else
+                @(posedge rx_clk[domain - 2]);
+            slowed = $realtime;
+            set_half(domain, half);
+            while (domain_ok[domain] && $realtime < slowed + 3 * SLOW_MAX)
+                #10;
+            lost = domain_ok[domain] ? $realtime : ok_fall[domain];
+            first = lost - slowed < first ? lost - slowed : first;
+            last  = lost - slowed > last ? lost - slowed : last;
+            check(lost - slowed >= low && lost - slowed <= high,
+                  $sformatf("declared lost %0.1f ns after the slow-down", lost - slowed));
+            #1;
+            check(domain_rst_n[domain] === 1'b0, "domain not in reset with its clock slow");
+            rises_before = rises[domain];
+
+            expect_read(CLOCK_STATUS, 32'h7F & ~(32'd1 << domain), "CLOCK_STATUS while slow");
+            expect_read(ALARM_STATUS, domain == 6 ? 32'h4 : 32'h40 << (domain - 2), "ALARM_STATUS while slow");
+            expect_read(RESET_STATUS, 32'd1 << domain, "RESET_STATUS while slow");
+            if (domain != 6)
+                expect_read(INT_STATUS, 32'h40, "RX_CLOCK_LOST interrupt");
+            #20000;
+            check(rises[domain] == rises_before && domain_rst_n[domain] === 1'b0,
+                  "released while the clock is slow");
+
+            set_half(domain, nominal);
+            if (domain == 6)
+                @(posedge line_clk);
+            else
+                @(posedge rx_clk[domain - 2]);
+            started = $realtime;
+            while (domain_rst_n[domain] !== 1'b1 && $realtime < started + 2 * SLOW_RELEASE_MAX)
+                #10;
+            released = domain_rst_n[domain] ? reset_rise[domain] : $realtime;
+            soonest  = released - started < soonest ? released - started : soonest;
+            latest   = released - started > latest ? released - started : latest;
+            check(released - started >= RELEASE_MIN
+                  && released - started <= SLOW_RELEASE_MAX + (domain == 6 ? LINE_GEARING : 0.0),
+                  $sformatf("released %0.1f ns after full rate returned", released - started));
+            check(rises[domain] == rises_before + 1, "reset released more than once");
+        end
+        check(unsynced[domain] == 0, "release off a clock edge");
+        check(others_quiet(domain, falls_before), "another domain was reset");
+        expect_read(CLOCK_STATUS, 32'h7F, "CLOCK_STATUS after the return");
+        expect_read(ALARM_STATUS, 32'h0, "ALARM_STATUS after the return");
+        reg_write(INT_STATUS, 32'h1F_FFFF);
+        $display("      lost %0.1f to %0.1f ns after the slow-down, released %0.1f to %0.1f ns after full rate, %0d trials",
+                 first, last, soonest, latest, trials);
+        case_end();
+    endtask
+
+    // Between the two thresholds a clock keeps its state.
+    task automatic case_clock_reduced();
+        int      falls_before;
+        int      rises_before;
+        real     nominal;
+        realtime stopped, lost, started, released;
+        case_begin("rst_rx[3] clock at 75 MHz: no loss while running, no release after a stop");
+        falls_before = falls[5];
+        nominal = rx_half[3];
+        rx_half[3] = 6.6667;
+        #20000;
+        check(falls[5] == falls_before, "domain reset by a clock at 75 MHz");
+        check(rx_clk_ok[3] === 1'b1, "clock declared lost");
+
+        stop_clock(5, stopped);
+        wait_lost(5, stopped, lost);
+        rises_before = rises[5];
+        start_clock(5, started);
+        #20000;
+        check(rises[5] == rises_before && rx_clk_ok[3] === 1'b0, "released at 75 MHz");
+
+        rx_half[3] = nominal;
+        @(posedge rx_clk[3]);
+        started = $realtime;
+        while (domain_rst_n[5] !== 1'b1 && $realtime < started + 2 * SLOW_RELEASE_MAX)
+            #10;
+        released = domain_rst_n[5] ? reset_rise[5] : $realtime;
+        check(released - started >= RELEASE_MIN && released - started <= SLOW_RELEASE_MAX,
+              $sformatf("released %0.1f ns after full rate returned", released - started));
+        reg_write(INT_STATUS, 32'h1F_FFFF);
+        case_end();
+    endtask
+
     task automatic case_clock_gap();
         int falls_before;
         case_begin("rst_rx[0] clock gap of 0.5 us is not a loss");
@@ -523,6 +643,11 @@ module clock_tb;
             case_clock_loss(i);
         case_clock_stutter();
         case_clock_gap();
+        case_clock_slow(3, 20.0, 8, 2400.0, 6800.0);
+        case_clock_slow(3, 200.0, 2, 0.0, SLOW_MAX);
+        case_clock_slow(4, 10.0, 2, 0.0, SLOW_MAX);
+        case_clock_slow(6, 10.0, 2, 0.0, SLOW_MAX);
+        case_clock_reduced();
         case_reset_pin();
         bench_finish();
     end
