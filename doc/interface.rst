@@ -126,7 +126,7 @@ Bit    Source                Event
 3      SRAM_UNCORRECTABLE    uncorrectable data word read
 4      SRAM_CORRECTED        single-bit error corrected
 5      PLL_UNLOCK            PLL A or PLL B lost lock
-6      RX_CLOCK_LOST         an rx_clk[p] stopped
+6      RX_CLOCK_LOST         an rx_clk[p] declared lost (stopped or slow)
 7      FLOW_DONE             flow record command completed or refused
 8      STATS_DONE            statistics command completed or refused
 9      MDIO_DONE             MDIO command completed or refused

@@ -466,18 +466,71 @@ line receive        line_rx          demapper         payload words of the curre
 =================== ================ ================ ====================================================
 
 The core monitors each receive clock with an activity toggle that changes
-every four cycles of that clock. A clock whose toggle does not change for 125
-core cycles (1 us) is declared lost, and its domain is then held in reset until
-the toggle has kept changing for 1,024 core cycles (8.2 us), so that a
-restarting PHY or framer clock settles before its logic runs. A returning line
-clock is then taken through the receive gearing sequence of section 2.1 before
-rst_line_rx is released. The host interface testbenches (tb/vhost/run.sh)
-measured the loss declaration 0.96 to 1.03 us after the last clock edge and
-the release of a receive domain 1,024 to 1,040 core cycles after the first
-returning edge, to which the line domain adds the 0.9 us of its gearing
-sequence. The monitors assume gigabit operation. A PHY that
-links at 10 or 100 Mb/s runs RXC at 2.5 or 25 MHz, which toggles too slowly,
-so its receive clock counts as lost and the port receives nothing.
+every four cycles of that clock and reaches core_clk through a two-register
+synchronizer. At 125 MHz the toggle changes every four core cycles, so the
+synchronizer sees every change. A clock is declared lost when its toggle does
+not change for 125 core cycles (the stop check), or when a rate window of 512
+core cycles holds fewer than 64 changes (the rate check). The windows follow
+one another without a gap and restart with the first change after a stop. A
+lost clock holds its domain in reset until it has run for 1,024 core cycles in
+two consecutive windows of at least 120 changes each, so that a restarting PHY
+or framer clock settles before its logic runs. A returning line clock is then
+taken through the receive gearing sequence of section 2.1 before rst_line_rx
+is released.
+
+The figures of the monitor are derived in the following table for a clock of
+125 MHz +/-100 ppm against core_clk.
+
+=========================== =================== ==========================================================
+Figure                      Value               Derivation
+=========================== =================== ==========================================================
+changes per window          127 to 129          512 / 4 = 128, moved by 0.013 by the clock offset and by
+                                                at most one change by the synchronizer
+loss threshold              64 changes          half the nominal count, 62.5 MHz averaged over a window
+release threshold           120 changes         117.2 MHz, 7 changes below the lowest nominal count
+stop limit                  125 core cycles     1 us, about 31 toggle periods at 125 MHz
+stopped clock declared lost at most 1.03 us     one toggle period (32 ns), the stop limit and the
+                                                synchronizer
+slow clock declared lost    at most 8.3 us      the window in which the rate falls can still reach 64
+                                                changes, so the next one ends at most 1,024 core cycles
+                                                after the fall, plus one toggle period and the
+                                                synchronizer
+25 MHz clock declared lost  2.6 to 6.7 us       a window in which the rate falls t core cycles after its
+                                                start holds t / 4 + (512 - t) / 20 changes, fewer than
+                                                64 for t below 192, so the loss comes 320 to 832 core
+                                                cycles after the fall
+release after a stop        1,024 core cycles   both windows start with the returning clock and are full
+release after a slow clock  1,024 to 1,536 core the window in which the rate rises falls short of 120
+                            cycles              changes
+=========================== =================== ==========================================================
+
+A gap in a running clock that is shorter than the stop limit leaves at least
+387 core cycles of its window at full rate (96 changes), so it is never a
+loss. The 0.48 us for which the receive gearing sequence stops the line edge
+clock is such a gap. A clock between 62.5 and 117.2 MHz keeps its state, so it
+is neither lost while it runs nor released while it is lost. A PHY that links
+at 10 or 100 Mb/s runs RXC at 2.5 or 25 MHz, so its receive clock is declared
+lost and the port receives nothing. At 2.5 MHz the toggle changes every 200
+core cycles, and the stop check declares the loss first.
+
+The host interface testbenches (tb/vhost/run.sh) measured the loss of a
+stopped clock 0.96 to 1.03 us after its last edge and the release of a receive
+domain 1,024 to 1,040 core cycles after the first returning edge, to which the
+line domain adds the 0.9 us of its gearing sequence. The measured times of a
+slow clock on commit d994f16 (clock bench of tb/vhost/run.sh) are listed in
+the following table, from the change of rate.
+
+=============================== ======== ===================== =================================
+Clock                           Trials   Declared lost         Released after 125 MHz returned
+=============================== ======== ===================== =================================
+rx_clk[1] at 25 MHz             8        3.07 to 6.32 us       10.74 to 10.75 us
+rx_clk[1] at 2.5 MHz            2        1.02 to 1.03 us       8.22 to 11.92 us
+rx_clk[2] at 50 MHz             2        6.31 to 7.57 us       10.74 us
+line_rx_clk at 25 MHz           2        4.36 to 5.40 us       10.12 to 10.13 us, with gearing
+=============================== ======== ===================== =================================
+
+An RXC at 75 MHz in the same bench was neither declared lost in 20 us of
+running nor released in 20 us after a stop.
 
 A reset of one domain alone has the effect listed in the following table. The
 domain's ports accept nothing while it lasts.
@@ -1404,9 +1457,8 @@ line frame at the expected position. A check is errored when any lane's FAW or
 lane number is wrong, so lanes that are swapped never align. The receiver
 declares out-of-frame after four consecutive errored checks, and the search
 then restarts in the next cycle with empty queues. Loss of clock is declared
-when the core sees no activity toggle from line_rx_clk for 1 us
-(section 2.3), and ``line_ok`` then falls at once, without passing its output
-register. Either condition raises the line alarm and squelches the drop
+by the clock monitor of line_rx_clk (section 2.3), and ``line_ok`` then falls
+at once, without passing its output register. Either condition raises the line alarm and squelches the drop
 direction. Section 8 gives the detection times and the recovery.
 
 The BIP-8 of each lane is checked from the second complete line frame after
@@ -1717,6 +1769,11 @@ line clock stops                the last toggle change comes up to one toggle   
                                 stops, then 125 core cycles without a change
                                 and a two-register synchronizer, and line_ok
                                 falls without its output register
+line clock below 62.5 MHz       the window in which the rate falls can still     8.3 us
+                                pass the rate check, the next one ends at most
+                                1,024 core cycles after the fall, plus one
+                                toggle period and the synchronizer, and line_ok
+                                falls without its output register
 alignment lost, clock running   the next FAW check is at most one line frame     32.3 us
                                 (8 us) away, three more errored checks follow at
                                 8 us intervals, plus the 16-word deskew delay,
@@ -1724,7 +1781,7 @@ alignment lost, clock running   the next FAW check is at most one line frame    
                                 in-frame (0.3 us in all)
 =============================== ================================================ =============
 
-Both times lie well inside the 100 us that the requirements allow. When the
+Every time lies well inside the 100 us that the requirements allow. When the
 alarm rises, the demapper aborts the frame being written into an egress buffer
 and discards every payload word until the line is in frame again, and each cut
 frame is counted as a squelch discard. The held frames already in the egress
@@ -1743,7 +1800,7 @@ in-frame.
 ============================================================== =============
 Step                                                           Time
 ============================================================== =============
-clock monitor sees 1,024 core cycles of toggling               8.2 us
+clock monitor sees 1,024 core cycles at full rate              8.2 us
 receive gearing sequence, synchronizers, reset release         0.9 us
 first FAW found and queued on every lane                       8.0 us
 every head confirmed one line frame later, in frame declared   8.0 us
@@ -1753,9 +1810,10 @@ first line frame start after in frame, delivery resumes        8.0 us
 total to delivery                                              33.4 us
 ============================================================== =============
 
-After a loss of alignment with the clock running, the first two steps do not
-apply, the alarm is released within 16.3 us and delivery resumes within
-24.3 us of a clean line.
+A line clock that returns to full rate from a slow rate without stopping can
+lose one more window (4.1 us) in the first step. After a loss of alignment
+with the clock running, the first two steps do not apply, the alarm is
+released within 16.3 us and delivery resumes within 24.3 us of a clean line.
 
 The toggle period can only shorten the detection, because the last toggle
 change comes before the last clock edge. Section 2.3 gives the detection
