@@ -43,6 +43,11 @@ constexpr uint16_t kFifoLost      = 0x010A;
 constexpr uint16_t kBoundary      = 0x010B;
 constexpr uint16_t kStrayGrants   = 0x0325;
 constexpr uint16_t kStrayFills    = 0x0326;
+constexpr uint32_t kIdentity      = 0x4D415043;
+
+// After a reset, register checks wait this long at most for the host to
+// answer and for RESET_STATUS to read zero.
+constexpr uint64_t kResetWait     = 500 * kUs;
 
 constexpr uint16_t kHoldDelay     = 0x0807;
 constexpr uint32_t kHoldBit       = 0x4;
@@ -76,7 +81,8 @@ constexpr int      kStampOutside  = 0x2000;
 
 const std::vector<std::string> kHarnessKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold", "hold_delay"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold", "hold_delay",
+    "check", "reset_pin"};
 
 int stamp_value(int code)
 {
@@ -369,6 +375,30 @@ void Bench::build_stimulus()
                 options.fail("hold_delay: 0 to 65,535 cycles");
             hold_delay_ = uint32_t(delay);
             hold_delay_written_ = true;
+        } else if (keyword == "check") {
+            options.only({"at", "reset", "mask", "value"});
+            const int address = options.word(0);
+            if (address < 0 || address > 0xFFFF)
+                options.fail("check: address out of range");
+            if (!options.has("value") || options.has("at") == options.has("reset"))
+                options.fail("check: give value= and one of at= or reset=");
+            std::stringstream resets(options.text("reset"));
+            std::string item;
+            while (std::getline(resets, item, ',')) {
+                char* end = nullptr;
+                const long reset = std::strtol(item.c_str(), &end, 10);
+                if (item.empty() || *end != 0 || reset < 1)
+                    options.fail("check: reset= lists core resets counted from 1");
+                reset_checks_[reset].push_back(Check{line.line, uint16_t(address),
+                                                     uint32_t(options.number("mask", 0xFFFFFFFF)),
+                                                     uint32_t(options.number("value", 0))});
+            }
+        } else if (keyword == "reset_pin") {
+            options.only({"at", "width"});
+            (void)options.number("at", 0, true);
+            const uint64_t width = options.number("width", 500);
+            if (width < 100 || width > 100000)
+                options.fail("reset_pin: width of 100 to 100,000 ns");
         } else if (keyword == "untagged" || keyword == "vlan" || keyword == "dscp" ||
                    keyword == "send" || keyword == "line_fault" || keyword == "reset" ||
                    keyword == "sram_error" || keyword == "drain") {
@@ -427,9 +457,12 @@ void Bench::flow_command(int code, int flow, const mapper::FlowConfig& config,
     spi_->write(kFlowNumber, uint32_t(flow));
     spi_->write(kConfig0, uint32_t(config.step | (config.port << 16) |
                                    (config.enable ? 0x80000000u : 0)));
-    spi_->write(kConfig1, config.burst);
-    spi_->write(kConfig2, uint32_t(config.window));
-    spi_->write(kConfig3, uint32_t(config.base | (config.size << 16)));
+    // A rate write takes only k from CONFIG0.
+    if (code != 3) {
+        spi_->write(kConfig1, config.burst);
+        spi_->write(kConfig2, uint32_t(config.window));
+        spi_->write(kConfig3, uint32_t(config.base | (config.size << 16)));
+    }
 
     // Model steps wait from the start of the command write until its issue
     // cycle is read back.
@@ -904,6 +937,15 @@ void Bench::start_traffic()
             const uint32_t value = uint32_t(options.number("value", 0, true));
             timed_.push_back(Timed{options.number("at", 0),
                                    [this, address, value]() { spi_->write(address, value); }});
+        } else if (keyword == "check" && options.has("at")) {
+            const Check check{line.line, uint16_t(options.word(0)),
+                              uint32_t(options.number("mask", 0xFFFFFFFF)),
+                              uint32_t(options.number("value", 0))};
+            timed_.push_back(Timed{options.number("at", 0),
+                                   [this, check]() { read_check(check, nullptr); }});
+        } else if (keyword == "reset_pin") {
+            const uint64_t width = options.number("width", 500) * kNs;
+            timed_.push_back(Timed{options.number("at", 0), [this, width]() { pin_width_ = width; }});
         } else if (keyword == "sram_error") {
             options.only({"at", "target", "bits"});
             const bool descriptor = options.text("target", "data") == "descriptor";
@@ -931,7 +973,7 @@ void Bench::start_traffic()
             const int code = host.kind == mapper::HostKind::configure ? 2
                            : host.kind == mapper::HostKind::rate      ? 3
                                                                       : 4;
-            flow_command(code, host.flow, config, nullptr);
+            queue_command(Command{code, host.flow, config});
         }});
     }
     std::stable_sort(timed_.begin(), timed_.end(),
@@ -972,6 +1014,7 @@ void Bench::read_peek(Peek& peek) const
     peek.gr_valid = root->mapper_top__DOT__gr_valid;
     peek.gr_ready = root->mapper_top__DOT__gr_ready;
     peek.gr_flow = root->mapper_top__DOT__gr_flow;
+    peek.gr_deadline = root->mapper_top__DOT__gr_deadline;
     peek.hd_valid = root->mapper_top__DOT__hd_valid;
     peek.hd_flow = root->mapper_top__DOT__hd_flow;
     peek.hd_release = root->mapper_top__DOT__hd_release;
@@ -992,6 +1035,17 @@ void Bench::read_peek(Peek& peek) const
 void Bench::core_edge()
 {
     const Peek& peek = before_;
+
+    // A reset_n pulse restarts the card's time from zero. The bench's count
+    // moves on to the next multiple of 2^32, so that its low 32 bits stay
+    // the card's time, and the case's times run on across the pulse.
+    if (pin_rebase_ && cycle_valid_ && int32_t(peek.now - uint32_t(cycle_)) < 0) {
+        const uint64_t restart = (((cycle_ >> 32) + 1) << 32) | peek.now;
+        traffic_start_ += restart - 1 - cycle_;
+        cycle_ = restart - 1;
+        pin_rebase_ = false;
+    }
+
     const uint64_t cycle = cycle_valid_
         ? uint64_t(int64_t(cycle_) + int32_t(peek.now - uint32_t(cycle_)))
         : peek.now;
@@ -1010,7 +1064,7 @@ void Bench::core_edge()
         if (peek.cm_valid && peek.cm_ready)
             scoreboard_->commit(cycle, peek.cm_flow);
         if (peek.gr_valid && peek.gr_ready)
-            scoreboard_->grant(cycle, peek.gr_flow);
+            scoreboard_->grant(cycle, peek.gr_flow, peek.gr_deadline);
         if (peek.hd_valid)
             scoreboard_->head(cycle, peek.hd_flow, peek.hd_release, peek.hd_deadline,
                               peek.hd_length, peek.hd_remove != 0);
@@ -1058,7 +1112,7 @@ void Bench::core_edge()
         for (auto& phy : phys_)
             phy->start_now();
         spi_->read(kIdentifier, nullptr);
-        start_configuration();
+        after_reset([this]() { start_configuration(); });
     }
     last_rst_core_ = peek.rst_core_n;
 
@@ -1120,10 +1174,12 @@ void Bench::step()
         next = std::min(next, model->next_time());
     if (top_->eventsPending())
         next = std::min(next, top_->nextTimeSlot());
+    next = std::min(next, pin_release_);
     // A model with an event already due (a host command queued while idle)
     // acts at the current time.
     time_ = std::max(next, time_);
     context_->time(time_);
+    drive_reset_pin();
 
     if (ref_edge_ <= time_) {
         top_->ref_clk = uint8_t(!top_->ref_clk);
@@ -1152,6 +1208,121 @@ void Bench::step()
         before_.rst_rx_n = last_.rst_rx_n;
         before_.rst_core_n = last_.rst_core_n;
     }
+}
+
+// ---------------------------------------------------------------------------
+// Register checks, reset_n pulses and timed flow commands
+// ---------------------------------------------------------------------------
+// A check that fails ends the case, or, with done, hands its text on.
+void Bench::read_check(const Check& check, std::function<void(const std::string&)> done)
+{
+    spi_->read(check.address, [this, check, done](uint32_t data, uint64_t time) {
+        if (record_)
+            std::fprintf(record_, "check %llu %u %u\n", (unsigned long long)(time / kPs),
+                         unsigned(check.address), data);
+        std::string text;
+        if ((data & check.mask) != check.value) {
+            char buffer[128];
+            std::snprintf(buffer, sizeof(buffer),
+                          "register %04x reads %08x, expected %08x under %08x (line %d)",
+                          unsigned(check.address), unsigned(data), unsigned(check.value),
+                          unsigned(check.mask), check.line);
+            text = buffer;
+        }
+        if (done)
+            done(text);
+        else if (!text.empty())
+            report_.fail(time, text);
+    });
+}
+
+// The checks of a core reset run once the host answers and RESET_STATUS
+// reads zero, ahead of the configuration. Every mismatch of the set is
+// reported in one failure.
+void Bench::after_reset(std::function<void()> done)
+{
+    const auto found = reset_checks_.find(core_resets_);
+    if (found == reset_checks_.end()) {
+        done();
+        return;
+    }
+    const long reset = core_resets_;
+    const std::vector<Check> checks = found->second;
+    const uint64_t limit = time_ + kResetWait;
+    auto mismatches = std::make_shared<std::string>();
+    auto remaining = std::make_shared<size_t>(checks.size());
+
+    auto read_all = [this, reset, checks, mismatches, remaining, done]() {
+        for (const Check& check : checks)
+            read_check(check, [this, reset, mismatches, remaining, done](const std::string& text) {
+                if (!text.empty())
+                    *mismatches += (mismatches->empty() ? "" : "; ") + text;
+                *remaining -= 1;
+                if (*remaining != 0)
+                    return;
+                if (!mismatches->empty())
+                    report_.fail(time_, "after core reset " + std::to_string(reset) + ": " +
+                                            *mismatches);
+                done();
+            });
+    };
+    auto status = std::make_shared<std::function<void(uint32_t, uint64_t)>>();
+    *status = [this, status, limit, read_all](uint32_t value, uint64_t time) {
+        if (value == 0) {
+            read_all();
+        } else if (time < limit) {
+            spi_->read(kResetStatus, *status);
+        } else {
+            char text[96];
+            std::snprintf(text, sizeof(text), "RESET_STATUS still reads %08x %llu us after a reset",
+                          unsigned(value), (unsigned long long)(kResetWait / kUs));
+            report_.fail(time, text);
+        }
+    };
+    auto identity = std::make_shared<std::function<void(uint32_t, uint64_t)>>();
+    *identity = [this, identity, status, limit](uint32_t value, uint64_t time) {
+        if (value == kIdentity)
+            spi_->read(kResetStatus, *status);
+        else if (time < limit)
+            spi_->read(kIdentifier, *identity);
+        else
+            report_.fail(time, "the host does not answer after a reset");
+    };
+    spi_->read(kIdentifier, *identity);
+}
+
+// The pulse waits for a free SPI bus, so that no access is cut by it.
+void Bench::drive_reset_pin()
+{
+    if (pin_width_ != 0 && spi_->idle()) {
+        top_->reset_n = 0;
+        pin_release_ = time_ + pin_width_;
+        pin_width_ = 0;
+        pin_rebase_ = true;
+    }
+    if (pin_release_ <= time_) {
+        top_->reset_n = 1;
+        pin_release_ = kNoEvent;
+    }
+}
+
+// Timed flow commands run one at a time, because each is paired with the
+// FLOW_TIME read after it.
+void Bench::queue_command(const Command& command)
+{
+    commands_.push_back(command);
+    if (!command_busy_)
+        next_command();
+}
+
+void Bench::next_command()
+{
+    command_busy_ = !commands_.empty();
+    if (!command_busy_)
+        return;
+    const Command command = commands_.front();
+    commands_.pop_front();
+    flow_command(command.code, command.flow, command.config, [this]() { next_command(); });
 }
 
 void Bench::loop_until(const std::function<bool()>& stop, uint64_t limit)
@@ -1347,6 +1518,8 @@ std::string Bench::summary() const
          << " us at the line pins), " << double(time_) / double(kUs) << " us";
     if (scoreboard_->waited_for_sram != 0)
         text << ", " << scoreboard_->waited_for_sram << " frames timed from the end of an SRAM reset";
+    if (scoreboard_->heads_after_rate_writes != 0)
+        text << ", " << scoreboard_->heads_after_rate_writes << " heads after rate writes";
     text << losses_ << hold_summary_;
     return text.str();
 }

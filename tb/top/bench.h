@@ -39,6 +39,7 @@ struct Peek {
     uint32_t adm_addr = 0, adm_base = 0, adm_last = 0, adm_time = 0;
     int      cm_valid = 0, cm_ready = 0, cm_flow = 0;
     int      gr_valid = 0, gr_ready = 0, gr_flow = 0;
+    uint32_t gr_deadline = 0;
     int      hd_valid = 0, hd_flow = 0, hd_length = 0, hd_remove = 0;
     uint32_t hd_release = 0, hd_deadline = 0;
     int      qw_valid = 0, qw_ready = 0, qw_first = 0, qw_flow = 0;
@@ -82,6 +83,24 @@ private:
     void hold_departure(int port, const std::vector<uint8_t>& bytes);
     void check_hold();
     void loop_until(const std::function<bool()>& stop, uint64_t limit);
+
+    // Register checks, reset_n pulses and timed flow commands
+    struct Check {
+        int      line = 0;
+        uint16_t address = 0;
+        uint32_t mask = 0;
+        uint32_t value = 0;
+    };
+    struct Command {
+        int                code = 0;
+        int                flow = 0;
+        mapper::FlowConfig config;
+    };
+    void read_check(const Check& check, std::function<void(const std::string&)> done);
+    void after_reset(std::function<void()> done);
+    void drive_reset_pin();
+    void queue_command(const Command& command);
+    void next_command();
     void step();
     void read_peek(Peek& peek) const;
     void core_edge();
@@ -140,6 +159,15 @@ private:
     uint64_t write_first_ = 0;
     long     line_alarms_ = 0;
     std::vector<uint64_t> alarm_due_;
+
+    // Checks read after the core reset of the given number, before the
+    // configuration is written again
+    std::map<long, std::vector<Check>> reset_checks_;
+    uint64_t pin_width_ = 0;
+    uint64_t pin_release_ = kNoEvent;
+    bool     pin_rebase_ = false;
+    std::deque<Command> commands_;
+    bool     command_busy_ = false;
 
     // Record file of the long runs
     std::FILE* record_ = nullptr;

@@ -13,6 +13,24 @@ enum Kind { admission_kind, commit_kind, grant_kind, head_kind, command_kind, st
 
 const char* const cause_names[] = {"accepted", "policer drop", "buffer drop", "disabled"};
 
+// A head update or re-time reaches hd_valid this many cycles after its
+// issue cycle.
+constexpr uint64_t kHeadLatency = 10;
+
+// A re-time waits in the scheduler's head FIFO (16 entries, one taken every
+// three cycles) and its release pipeline, and a grant within this many
+// cycles of it may still take the entry it replaces (datasheet section 4.7).
+constexpr uint64_t kRetimeCrossing = 128;
+
+// (L + 20) x T(k) in whole cycles, rounded down, with
+// T(k) = floor(2^20 x 500 x (1 + 10^-5) / k) and T(0) = T(1)
+int64_t frame_time(int length, int step)
+{
+    const uint64_t divisor = 100000ull * uint64_t(step < 1 ? 1 : step);
+    const uint64_t per_byte = (uint64_t(500) << 20) * 100001ull / divisor;
+    return int64_t((uint64_t(length + 20) * per_byte) >> 20);
+}
+
 std::string flow_name(int flow)
 {
     return "flow " + std::to_string(flow);
@@ -213,10 +231,18 @@ void Scoreboard::commit(uint64_t cycle, int flow)
     run_events();
 }
 
-void Scoreboard::grant(uint64_t cycle, int flow)
+void Scoreboard::grant(uint64_t cycle, int flow, uint32_t granted)
 {
-    if (!waiting_[size_t(flow)].empty())
+    // A grant that crossed a re-time sends the frame with its earlier D.
+    if (!waiting_[size_t(flow)].empty()) {
+        for (Expected& entry : line_[size_t(flow)])
+            if (entry.id == waiting_[size_t(flow)].front() && entry.retimed &&
+                cycle <= entry.retimed_at + kRetimeCrossing &&
+                ((entry.deadline ^ granted) & 0xFFFFFF) != 0 &&
+                ((entry.previous ^ granted) & 0xFFFFFF) == 0)
+                entry.deadline = entry.previous;
         waiting_[size_t(flow)].pop_front();
+    }
     Event event;
     event.cycle = cycle;
     event.kind = grant_kind;
@@ -232,6 +258,9 @@ void Scoreboard::head(uint64_t cycle, int flow, uint32_t release, uint32_t deadl
     if (!remove && !waiting_[size_t(flow)].empty())
         for (Expected& entry : line_[size_t(flow)])
             if (entry.id == waiting_[size_t(flow)].front()) {
+                entry.retimed = entry.timed;
+                entry.previous = entry.deadline;
+                entry.retimed_at = cycle;
                 entry.timed = true;
                 entry.deadline = deadline;
             }
@@ -361,6 +390,7 @@ void Scoreboard::process(const Event& event)
         heads_[size_t(event.flow)] = mapper::HeadTiming();
         break;
     case head_kind: {
+        check_rate_write(event);
         const mapper::HeadTiming& expected = heads_[size_t(event.flow)];
         // The fill that stops a flow is seen when it is taken, and a head
         // update issued before the fill can still leave the engine after it.
@@ -389,6 +419,10 @@ void Scoreboard::process(const Event& event)
             refusal = model_.write_rate(event.cycle, event.flow, event.config.step, &head);
         else if (event.a == 4)
             refusal = model_.clear_stop(event.cycle, event.flow);
+        if (event.value == 0 && event.a == 3)
+            rate_writes_[size_t(event.flow)] = RateWrite{true, event.cycle, event.config.step};
+        else if (event.value == 0)
+            rate_writes_[size_t(event.flow)].valid = false;
         if (int(refusal) != event.value)
             report_.fail(when, "flow command " + std::to_string(event.a) + " on " +
                                    flow_name(event.flow) + ": card refusal " +
@@ -417,6 +451,27 @@ void Scoreboard::process(const Event& event)
 
     if (head.valid && !head.remove)
         heads_[size_t(head.flow)] = head;
+}
+
+// A rate write sets F to its issue cycle, so every head issued after it has
+// E no earlier than the write and D at least (L + 20) x T(k) after it
+// (datasheet section 4.7). This holds without the reference model.
+void Scoreboard::check_rate_write(const Event& event)
+{
+    const RateWrite& write = rate_writes_[size_t(event.flow)];
+    if (!write.valid || event.cycle <= write.cycle + kHeadLatency)
+        return;
+    heads_after_rate_writes += 1;
+    const int64_t after = int32_t(event.b - uint32_t(write.cycle));
+    const int64_t least = frame_time(event.value, write.step);
+    if (after < least)
+        report_.fail(event.cycle * kCycle,
+                     "head of " + flow_name(event.flow) + " issued in cycle " +
+                         std::to_string(event.cycle - kHeadLatency) + ", after the rate write to k = " +
+                         std::to_string(write.step) + " issued in cycle " +
+                         std::to_string(write.cycle) + ": D " + std::to_string(event.b) + " is " +
+                         std::to_string(after) + " cycles after the write, less than (L + 20) x T(k) = " +
+                         std::to_string(least) + " for L = " + std::to_string(event.value));
 }
 
 // ---------------------------------------------------------------------------
@@ -728,6 +783,7 @@ void Scoreboard::core_reset(uint64_t time)
     for (auto& queue : early_)
         queue.clear();
     std::fill(heads_.begin(), heads_.end(), mapper::HeadTiming());
+    std::fill(rate_writes_.begin(), rate_writes_.end(), RateWrite());
     loss_windows_.emplace_back(time > 40 * kUs ? time - 40 * kUs : 0, time + 40 * kUs);
     core_reset_time_ = time;
     core_reset_seen_ = true;

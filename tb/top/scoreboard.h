@@ -58,7 +58,8 @@ public:
     void admission_done(uint64_t cycle, uint32_t time, int cause, uint32_t address,
                         uint32_t base, uint32_t last);
     void commit(uint64_t cycle, int flow);
-    void grant(uint64_t cycle, int flow);
+    // granted is the low 24 bits of D of the head the scheduler offered
+    void grant(uint64_t cycle, int flow, uint32_t granted);
     void head(uint64_t cycle, int flow, uint32_t release, uint32_t deadline, int length,
               bool remove);
 
@@ -108,6 +109,7 @@ public:
     long drop_frames_checked = 0;
     long heads_checked = 0;
     long stamps_checked = 0;
+    long heads_after_rate_writes = 0;
 
     // Core cycle of deframing minus the card's deadline D, which is at most
     // one line frame and the loop delay above the lateness at the line pins
@@ -146,6 +148,10 @@ private:
         bool                 timed = false;
         uint64_t             allowance = 0;
         uint32_t             deadline = 0;
+        // D before the latest re-time, and the cycle the re-time arrived
+        bool                 retimed = false;
+        uint32_t             previous = 0;
+        uint64_t             retimed_at = 0;
     };
     struct Reservation {
         uint32_t start = 0;
@@ -223,6 +229,15 @@ private:
     uint64_t origin_ = 0;
     void check_stamp(const mapper::DropFrame& frame, uint64_t time);
     void check_early(uint64_t time, bool final);
+
+    // Issue cycle and k of the latest accepted rate write of each flow
+    struct RateWrite {
+        bool     valid = false;
+        uint64_t cycle = 0;
+        int      step = 0;
+    };
+    std::vector<RateWrite> rate_writes_ = std::vector<RateWrite>(1024);
+    void check_rate_write(const Event& event);
 
     std::deque<Event> events_;
     uint64_t hold_from_ = kNoEvent;

@@ -30,6 +30,7 @@ public_flat_rd -module "mapper_top" -var "cm_flow"
 public_flat_rd -module "mapper_top" -var "gr_valid"
 public_flat_rd -module "mapper_top" -var "gr_ready"
 public_flat_rd -module "mapper_top" -var "gr_flow"
+public_flat_rd -module "mapper_top" -var "gr_deadline"
 public_flat_rd -module "mapper_top" -var "hd_valid"
 public_flat_rd -module "mapper_top" -var "hd_flow"
 public_flat_rd -module "mapper_top" -var "hd_release"

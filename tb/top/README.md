@@ -40,6 +40,7 @@ the following table.
 | first two words written for each admitted frame | the received frame the admission stands for |
 | policer cause of each admission at the card's admission time A | `FlowTable` given the same flow commands at their `FLOW_TIME` |
 | release and deadline of each head update | `FlowTable` head timing |
+| deadline D of each head update or re-time issued after an accepted rate write of its flow | at least (L + 20) x T(k) after the write's `FLOW_TIME`, with k of the write and T(k) from the formula of datasheet section 4.7 |
 | refusal cause of each flow command | `FlowTable` command rules |
 | each frame on the line output: flow, sequence, errored flag, bytes | the admitted frames of the flow in order, bytes not compared for an errored frame |
 | each frame at an egress port: bytes, FCS inverted when errored | the frames of the flows routed to the port, in flow order |
@@ -49,6 +50,15 @@ the following table.
 | frames received on a port given in a `loss` line | admitted or counted once: received = `GOOD_FRAMES` + `FIFO_OVERFLOWS` + `FIFO_LOST`, admission requests = `GOOD_FRAMES` - `UNCLASSIFIED` |
 | BIP-8, header and sequence errors on the line output, RDI | none, RDI only during and just after a line alarm |
 | start of each frame of a held flow at the egress pins | its playout time (section 2.1) |
+
+The rate write check holds without the reference model. A head reaches the
+head interface 10 cycles after its issue cycle, so a head seen in the 10
+cycles after the write was issued before it and is not held to the bound. A
+configuration write of the flow ends the check until its next rate write. A
+grant within 128 cycles of a re-time may still take the scheduler entry
+that the re-time replaces (datasheet section 4.7). When the low 24 bits of
+D offered with such a grant match the earlier head and not the re-time, the
+frame's stamp and lateness are judged against the earlier D.
 
 ### 2.1 Held frames
 
@@ -128,6 +138,23 @@ option of a `flow` or `route` line sets the hold bit [2] of the flow's
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
 | `hold F [value=0,1] [strict=1]` or `hold F at=T value=0,1` | hold bit of flow F in the flow-to-port table, at the configuration or written at T |
 | `hold_delay H` | HOLD_DELAY written at the configuration (default 6,500, not written) |
+| `check A value=V [mask=M] at=T` | register read at T, which fails the case when the value under the mask (default all ones) differs from V |
+| `check A value=V [mask=M] reset=N[,N...]` | the same read after each listed core reset, counted from 1 over soft resets and `reset_n` pulses |
+| `reset_pin at=T [width=W]` | `reset_n` held low for W ns (default 500), from the first moment at or after T with no SPI access in progress |
+
+The reads of `check` lines with `reset=` start once the core has left
+reset, `ID` reads 16'h4D41_5043 and `RESET_STATUS` reads zero, and end
+before the bench writes the configuration again. The case fails if that
+takes more than 500 us, and every mismatch of one reset is given in one
+failure. After a `reset_n` pulse the card's time starts again from zero.
+The bench's own count then moves on to the next multiple of 2^32, so that
+its low 32 bits stay the card's time and the times of the case run on
+across the pulse.
+
+Flow commands with a time are issued one at a time, each after the
+previous one has been read back, so a command can start later than its
+time. A rate write takes four SPI accesses and a `FLOW_TIME` read, about
+31 us, and a configuration write about 48 us.
 
 Every offset in ppm scales a period by 1 + X x 10^-6, so a negative offset is
 a fast clock. Frames given to one port by several `send` lines are sent in
@@ -168,6 +195,7 @@ following table.
 | `far` | time the far card's frame ended on the line input, flow, length |
 | `sample` | time of the read, register address, value |
 | `register` | the same for a read at the end of the case |
+| `check` | the same for the read of a `check` line |
 | `end` | time, `pass` or `fail`, the case line or the first failure |
 
 The full-length runs use these records (section 7).
@@ -175,7 +203,7 @@ The full-length runs use these records (section 7).
 ## 6 Running
 
 ```
-make -C tb/top ci          # primitive check, bus model self-test, every case
+make -C tb/top ci          # primitive check, bus model self-test, generated cases, every case
 make -C tb/top cases JOBS=4
 build/model/top/obj/top_tb -j 4 tests/cases/top_basic.txt
 build/model/top/obj/top_tb -r build/records tests/cases/long_egress_offset_spec.txt
