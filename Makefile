@@ -61,7 +61,7 @@ test-unit-%:
 	python3 scripts/run_units.py --build $(B)/units --only $*
 
 test-top:
-	$(MAKE) -C tb/top prims selftest BUILD=$(B)/top JOBS=4
+	$(MAKE) -C tb/top prims selftest generated BUILD=$(B)/top JOBS=4
 	python3 scripts/expect.py top -- $(MAKE) -C tb/top cases BUILD=$(B)/top JOBS=4
 
 # ---------------------------------------------------------------------------

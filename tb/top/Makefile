@@ -27,7 +27,7 @@ VFLAGS := --cc --exe --build --timing --timescale 1ns/1fs --pins-inout-enables \
           -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/src -I$(abspath .)" \
           -LDFLAGS "$(MODEL_OUT)/libmapper_model.a"
 
-.PHONY: all ci cases selftest prims clean
+.PHONY: all ci cases selftest prims generated clean
 
 all: $(BINARY)
 
@@ -47,13 +47,17 @@ $(BINARY): $(HARNESS) $(wildcard *.h) top.vlt ../prims/ecp5_prims.v $(RTL) \
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
-ci: prims selftest cases
+ci: prims selftest generated cases
 
 selftest: $(BINARY)
 	$(BINARY) --selftest
 
 cases: $(BINARY)
 	$(BINARY) -j $(JOBS) -t $(SECONDS) $(CASES)
+
+# Generated cases must match their generators.
+generated:
+	python3 $(ROOT)/tests/cases/top_rate_write_random.py --check
 
 prims:
 	@mkdir -p $(OUT)/prims
