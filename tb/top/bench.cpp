@@ -941,8 +941,14 @@ void Bench::start_traffic()
             const Check check{line.line, uint16_t(options.word(0)),
                               uint32_t(options.number("mask", 0xFFFFFFFF)),
                               uint32_t(options.number("value", 0))};
-            timed_.push_back(Timed{options.number("at", 0),
-                                   [this, check]() { read_check(check, nullptr); }});
+            checks_pending_ += 1;
+            timed_.push_back(Timed{options.number("at", 0), [this, check]() {
+                read_check(check, [this](const std::string& text) {
+                    checks_pending_ -= 1;
+                    if (!text.empty())
+                        report_.fail(time_, text);
+                });
+            }});
         } else if (keyword == "reset_pin") {
             const uint64_t width = options.number("width", 500) * kNs;
             timed_.push_back(Timed{options.number("at", 0), [this, width]() { pin_width_ = width; }});
@@ -1213,7 +1219,7 @@ void Bench::step()
 // ---------------------------------------------------------------------------
 // Register checks, reset_n pulses and timed flow commands
 // ---------------------------------------------------------------------------
-// A check that fails ends the case, or, with done, hands its text on.
+// done receives the mismatch, or an empty text when the value matches.
 void Bench::read_check(const Check& check, std::function<void(const std::string&)> done)
 {
     spi_->read(check.address, [this, check, done](uint32_t data, uint64_t time) {
@@ -1229,10 +1235,7 @@ void Bench::read_check(const Check& check, std::function<void(const std::string&
                           unsigned(check.mask), check.line);
             text = buffer;
         }
-        if (done)
-            done(text);
-        else if (!text.empty())
-            report_.fail(time, text);
+        done(text);
     });
 }
 
@@ -1263,6 +1266,7 @@ void Bench::after_reset(std::function<void()> done)
                 if (!mismatches->empty())
                     report_.fail(time_, "after core reset " + std::to_string(reset) + ": " +
                                             *mismatches);
+                reset_checks_.erase(reset);
                 done();
             });
     };
@@ -1373,6 +1377,13 @@ bool Bench::run()
             scoreboard_->finish(time_);
         if (!report_.failed())
             check_hold();
+
+        // A check line that was never read fails the case.
+        if (!report_.failed() && checks_pending_ != 0)
+            report_.fail(time_, std::to_string(checks_pending_) + " check lines with at= never read");
+        if (!report_.failed() && !reset_checks_.empty())
+            report_.fail(time_, "check lines of core reset " +
+                                    std::to_string(reset_checks_.begin()->first) + " never read");
 
         // The requirements' 50 us, with the deframing delay counted against it
         if (scoreboard_->worst_lateness > 6250)

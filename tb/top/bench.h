@@ -163,6 +163,7 @@ private:
     // Checks read after the core reset of the given number, before the
     // configuration is written again
     std::map<long, std::vector<Check>> reset_checks_;
+    long     checks_pending_ = 0;
     uint64_t pin_width_ = 0;
     uint64_t pin_release_ = kNoEvent;
     bool     pin_rebase_ = false;

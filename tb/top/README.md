@@ -146,7 +146,8 @@ The reads of `check` lines with `reset=` start once the core has left
 reset, `ID` reads 16'h4D41_5043 and `RESET_STATUS` reads zero, and end
 before the bench writes the configuration again. The case fails if that
 takes more than 500 us, and every mismatch of one reset is given in one
-failure. After a `reset_n` pulse the card's time starts again from zero.
+failure. A `check` line that is never read, because its time or its reset
+does not come, fails the case. After a `reset_n` pulse the card's time starts again from zero.
 The bench's own count then moves on to the next multiple of 2^32, so that
 its low 32 bits stay the card's time and the times of the case run on
 across the pulse.
