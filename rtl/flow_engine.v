@@ -1387,9 +1387,12 @@ module flow_engine (
 
     reg  [10:0] line_rate;
 
-    always @(posedge clk)
-        line_rate <= {1'b0, rate_sum[0]} + {1'b0, rate_sum[1]}
-                   + {1'b0, rate_sum[2]} + {1'b0, rate_sum[3]};
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            line_rate <= 11'd0;
+        else
+            line_rate <= {1'b0, rate_sum[0]} + {1'b0, rate_sum[1]}
+                       + {1'b0, rate_sum[2]} + {1'b0, rate_sum[3]};
 
     // the write being decided
     wire        w_rate   = h_command == CMD_RATE;
@@ -1460,6 +1463,7 @@ module flow_engine (
             status_refused <= 1'b0;
             status_cause   <= 3'd0;
             command_done   <= 1'b0;
+            flow_time      <= 32'd0;
             sums_armed     <= 1'b0;
             write_kind     <= OP_READ;
             write_enabling <= 1'b0;
@@ -1617,8 +1621,11 @@ module flow_engine (
         end
     end
 
-    always @(posedge clk)
-        if (h_state == H_PROBE_WAIT && read_done && h_command == CMD_READ) begin
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            shown_pol <= {POL_W{1'b0}};
+            shown_que <= {QUE_W{1'b0}};
+        end else if (h_state == H_PROBE_WAIT && read_done && h_command == CMD_READ) begin
             shown_pol <= read_pol;
             shown_que <= read_que;
         end

@@ -284,8 +284,10 @@ module flow_stats (
         end
     end
 
-    always @(posedge clk)
-        if (s2_valid && s2_read)
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            snapshot <= {WORD_W{1'b0}};
+        else if (s2_valid && s2_read)
             snapshot <= operand;
 
     always @(posedge clk or negedge rst_n) begin
