@@ -680,7 +680,6 @@ module flow_engine (
     // Queue conditions and candidates, age 6
     // =======================================================================
     wire        q_stopped = que_op[Q_STOPPED];
-    wire [31:0] q_elig    = que_op[Q_ELIG    +: 32];
     wire [1:0]  q_head    = que_op[Q_HEAD    +: 2];
     wire [10:0] q_hlen    = que_op[Q_HLEN    +: 11];
     wire [15:0] q_frames  = que_op[Q_FRAMES  +: 16];
@@ -758,7 +757,6 @@ module flow_engine (
     wire        live       = ~no_frames | q_pending != 8'd0 | q_has;
 
     wire        room_ring  = ~limit_6[20] & q_used <= limit_6[19:0] & q_pending != 8'hFF;
-    wire        now_first  = $signed(now_6 - q_elig) < 0;
     wire        enable_6   = cfg6[C_ENABLE];
     wire        rate0_6    = cfg6[C_K +: 9] == 9'd0;
 
@@ -789,10 +787,10 @@ module flow_engine (
     reg              d_adm_room, d_cause3, d_rate0;
     reg              d_cm_keep, d_gr_ok, d_gr_move, d_gr_fetch;
     reg              d_fl_ok, d_fl_stop, d_fl_chain, d_fl_bad;
-    reg              d_hu_ok, d_rt_ok, d_rw_sched, d_ring_zero;
+    reg              d_hu_ok, d_rt_ok, d_rate, d_rw_sched, d_ring_zero;
     reg              d_place, d_place_head, d_place_c0, d_place_c1;
     reg              d_pending_dec, d_q_sched, d_q_wait;
-    reg              d_adm_pre, d_rate_other, d_finish_keep, d_level_keep;
+    reg              d_adm_pre, d_finish_keep, d_level_keep;
     reg              d_cfg_fill, d_cfg_cap;
     reg  [15:0]      n_frames_inc, n_frames_dec;
     reg              few_inc_7, few_dec_7, few_keep_7;
@@ -800,7 +798,6 @@ module flow_engine (
     reg  [19:0]      n_used_add, n_used_sub;
     reg  [19:0]      n_wptr, n_rptr, n_fptr, n_rptr_data;
     reg  [7:0]       n_c0words;
-    reg  [31:0]      n_e_retime;
     reg  [15:0]      n_stop_count;
 
     always @(posedge clk) begin
@@ -824,6 +821,7 @@ module flow_engine (
         d_fl_chain    <= fl_place & on_chip != 2'd2 & gt_chip;
         d_hu_ok       <= b_kind == OP_HEAD & q_wait & hlen_match;
         d_rt_ok       <= b_kind == OP_RETIME & q_sched & hlen_match;
+        d_rate        <= b_kind == OP_RATE;
         d_rw_sched    <= b_kind == OP_RATE & q_sched;
         d_ring_zero   <= (b_kind == OP_CONFIG & ~live) | cl_ok;
         d_place       <= place;
@@ -832,7 +830,6 @@ module flow_engine (
         d_place_c1    <= place & q_has & q_ccount != 2'd0;
         d_pending_dec <= is_commit_6 & q_pending != 8'd0;
         d_adm_pre     <= is_admit_6 & enable_6 & ~q_stopped & ~rate0_6 & room_ring;
-        d_rate_other  <= b_kind == OP_RATE & ~q_sched;
         d_finish_keep <= ~(b_kind == OP_REFILL | (b_kind == OP_HEAD & q_wait & hlen_match)
                            | (b_kind == OP_RETIME & q_sched & hlen_match) | b_kind == OP_RATE);
         d_level_keep  <= (b_kind != OP_REFILL & b_kind != OP_ADMIT & b_kind != OP_CONFIG)
@@ -856,7 +853,6 @@ module flow_engine (
         n_rptr        <= ring_add_csa(q_rptr, q_hwords, neg_region_6);
         n_rptr_data   <= ring_add_csa(q_rptr, 8'd1, neg_region_6);
         n_c0words     <= words_of(q_c0len);
-        n_e_retime    <= now_first ? now_6 : q_elig;
         n_stop_count  <= q_frames - {15'd0, q_sched};
     end
 
@@ -899,7 +895,7 @@ module flow_engine (
     reg  [51:0] finish_7;
     reg  [19:0] charged_7;
     reg  [1:0]  conform_7;
-    reg         level_top_7, over_cap_7, stale_7, a_later_7, f_later_7;
+    reg         level_top_7, over_cap_7, stale_7, a_later_7;
 
     always @(posedge clk) begin
         level_7     <= level;
@@ -911,7 +907,6 @@ module flow_engine (
         over_cap_7  <= level > cap_6;
         stale_7     <= $signed(finish[51:20] - back_6) < 0;
         a_later_7   <= $signed(finish[51:20] - op_time[6]) < 0;
-        f_later_7   <= $signed(now_6 - finish[51:20]) < 0;
     end
 
     (* keep *) wire [51:0] d_from_a = {c_time, 20'd0} + {12'd0, product_7};
@@ -925,12 +920,11 @@ module flow_engine (
 
     wire [51:0] fin_t1 = {52{k_refill}} & (stale_7 ? {back_7, 20'd0} : finish_7);
     wire [51:0] fin_t2 = {52{d_hu_ok}} & (a_later_7 ? d_from_a : d_from_f) | {52{d_rt_ok}} & d_from_f;
-    wire [51:0] fin_t3 = {52{d_rw_sched}} & {n_e_retime, 20'd0};
-    wire [51:0] fin_t4 = {52{d_rate_other}} & (f_later_7 ? {now_7, 20'd0} : finish_7);
-    wire [51:0] fin_t5 = {52{d_finish_keep}} & finish_7;
+    wire [51:0] fin_t3 = {52{d_rate}} & {now_7, 20'd0};
+    wire [51:0] fin_t4 = {52{d_finish_keep}} & finish_7;
 
     wire [35:0] level_next  = level_t1 | level_t2 | level_t3 | level_t4;
-    wire [51:0] finish_next = fin_t1 | fin_t2 | fin_t3 | fin_t4 | fin_t5;
+    wire [51:0] finish_next = fin_t1 | fin_t2 | fin_t3 | fin_t4;
     wire [31:0] head_elig   = a_later_7 ? c_time : finish_7[51:20];
     wire [31:0] head_from   = finish_7[51:20];
 

@@ -92,19 +92,15 @@ bool FlowTable::fits(int flow, int port, int step) const
     return port_sum <= kMaxStep && line_sum <= kMaxLineSteps;
 }
 
-// Rate-write rule for F: a waiting head is re-timed from the lesser of its
-// E and now, otherwise F is brought back to now when it lies ahead.
+// Rate-write rule: F restarts at the write, and a waiting head is re-timed
+// from it. Keeping F at a head's E would give a head that waited longer
+// than its new frame time a deadline before the write.
 void FlowTable::retime(uint64_t now, int flow, HeadTiming* head)
 {
     FlowRecord& record = flows_[size_t(flow)];
-    const uint32_t time = uint32_t(now);
-    if (record.head == kHeadWaiting) {
-        const uint32_t restart = later(record.eligible, time) ? time : record.eligible;
-        record.finish = uint64_t(restart) << kTimeFraction;
+    record.finish = uint64_t(uint32_t(now)) << kTimeFraction;
+    if (record.head == kHeadWaiting)
         head_update(flow, head);
-    } else if (later(finish_integer(flow), time)) {
-        record.finish = uint64_t(time) << kTimeFraction;
-    }
 }
 
 Refusal FlowTable::configure(uint64_t now, int flow, const FlowConfig& config, HeadTiming* head)
@@ -138,9 +134,6 @@ Refusal FlowTable::configure(uint64_t now, int flow, const FlowConfig& config, H
         record.level = cap;
     else
         record.level = std::min(record.level, cap);
-
-    if (config.step != old.step)
-        retime(now, flow, head);
     return Refusal::none;
 }
 

@@ -132,11 +132,13 @@ TEST(rate_increase_retime)
     CHECK_EQ(head.eligible, uint32_t(301));
     CHECK_EQ(head.deadline, uint32_t(((uint64_t(301) << 20) + deadline_increment(1522, 500)) >> 20));
 
-    // A write after E keeps E, fraction dropped.
-    const uint32_t now = head.eligible + 5000;
-    table.write_rate(now | 1, flow, 100, &head);
-    CHECK_EQ(head.eligible, uint32_t(301));
-    CHECK_EQ(head.deadline, uint32_t(((uint64_t(301) << 20) + deadline_increment(1522, 100)) >> 20));
+    // A head that has waited longer than its new frame time restarts at
+    // the write too, so its deadline does not lie before the write.
+    const uint32_t now = (head.eligible + 5000) | 1;
+    table.write_rate(now, flow, 100, &head);
+    CHECK_EQ(head.eligible, now);
+    CHECK_EQ(head.deadline, uint32_t(((uint64_t(now) << 20) + deadline_increment(1522, 100)) >> 20));
+    CHECK(int32_t(head.deadline - now) > 0);
 }
 
 TEST(rate_write_without_head)
@@ -153,13 +155,13 @@ TEST(rate_write_without_head)
     table.write_rate(1001, flow, 500, nullptr);
     CHECK_EQ(table.record(flow).finish, uint64_t(1001) << 20);
 
-    // F behind now is kept with its fraction.
+    // F behind now moves up to the write as well.
     CHECK_EQ(table.admit(1003, flow, 64), Cause::accepted);
     table.commit(1101, flow, nullptr);
     CHECK(table.grant(1201, flow, nullptr, nullptr));
-    const uint64_t finish = table.record(flow).finish;
+    CHECK(table.record(flow).finish < uint64_t(5001) << 20);
     table.write_rate(5001, flow, 250, nullptr);
-    CHECK_EQ(table.record(flow).finish, finish);
+    CHECK_EQ(table.record(flow).finish, uint64_t(5001) << 20);
 }
 
 // ---------------------------------------------------------------------------
