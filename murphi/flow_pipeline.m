@@ -22,12 +22,14 @@
 -- land next to the refill of their flow. A refill of a flow that is not
 -- modelled is an idle cycle here.
 
--- The record has a policer part (level, timed) and a queue part (k, head,
--- cached). A refill writes only the policer part. In age MERGE the operand
--- takes the policer part of the operations five, four and three cycles
--- older, the queue part of the one four cycles older, and the queue part
--- of the one two cycles older as it leaves its compute. In age COMPUTE it
--- takes the policer part of the one two cycles older.
+-- The record has a policer part (level, timed, restart) and a queue part
+-- (k, head, cached). A refill writes only the policer part. Time is not
+-- modelled, so F is reduced to restart, which a rate write sets (F is its
+-- issue cycle) and the next head update or re-time clears (F is the new D).
+-- In age MERGE the operand takes the policer part of the operations five,
+-- four and three cycles older, the queue part of the one four cycles older,
+-- and the queue part of the one two cycles older as it leaves its compute.
+-- In age COMPUTE it takes the policer part of the one two cycles older.
 
 const
   FLOWS     : 2;
@@ -53,8 +55,9 @@ type
   TriggerKind : enum { NoTrigger, NewHead, Retrigger };
 
   PolicerPart : record
-    level  : Level;
-    timed  : Rate;         -- rate of the head's E and D, defined when Scheduled
+    level   : Level;
+    timed   : Rate;        -- rate of the head's E and D, defined when Scheduled
+    restart : boolean;     -- F set by a rate write, no head timed from it yet
   end;
 
   QueuePart : record
@@ -134,14 +137,17 @@ begin
     end;
   case RateWrite:
     n.q.k := rate;
+    n.p.restart := true;
   case HeadUpdate:
     if n.q.head = Waiting then
       n.q.head := Scheduled;
       n.p.timed := rate;
+      n.p.restart := false;
     end;
   case Retime:
     if n.q.head = Scheduled then
       n.p.timed := rate;
+      n.p.restart := false;
     end;
   end;
   return n;
@@ -410,6 +416,7 @@ begin
     records[f].q.k := 1;
     records[f].q.head := NoHead;
     undefine records[f].p.timed;
+    records[f].p.restart := false;
     records[f].q.cached := false;
     rate_table[f] := 1;
   end;

@@ -57,6 +57,15 @@ VARIANTS = {
         ("        if pipe[COMPUTE+1].queue then",
          "        if false then"),
     ], "read a stale"),
+    "pipeline_rate_write_keeps_finish": ("planted", "flow_pipeline", [
+        ("        c.result := apply(c.kind, operand, c.rate);\n"
+         "        assert c.result = c.after",
+         "        c.result := apply(c.kind, operand, c.rate);\n"
+         "        if c.kind = RateWrite then\n"
+         "          c.result.p := operand.p;\n"
+         "        end;\n"
+         "        assert c.result = c.after"),
+    ], "differs from issue order"),
     "pipeline_no_credit": ("planted", "flow_pipeline", ONE_CREDIT + [
         ("  if takes_credit(kind) & credits = CREDITS then",
          "  if false then"),
