@@ -1030,6 +1030,7 @@ module flow_engine (
     reg         seq_any_q, seq_near_q, seq_retime_q;
     reg  [9:0]  seq_flow_q;
     reg         seq_push, seq_pop;
+    reg  [3:0]  seq_load;
     reg  [56:0] seq_push_entry;
 
     // Triggers and head update issues fall in odd cycles only, so the FIFO
@@ -1051,15 +1052,23 @@ module flow_engine (
     wire [2:0] credits_next = credits + {2'd0, credit_taken} - {2'd0, credit_free}
                             - {2'd0, take_head};
 
+    // The entry that takes the new trigger is decided a cycle ahead, from
+    // the same terms as seq_push, seq_pop and seq_count, so that each entry
+    // bit is one select away from its register.
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_seq
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    seq_load[q] <= 1'b0;
+                else
+                    seq_load[q] <= ev_trig & seq_count_now == (take_head ? q + 1 : q);
+
             always @(posedge clk)
-                if (seq_pop)
-                    seq_entry[q] <= (seq_push && seq_count == q + 1) ? seq_push_entry
-                                  : seq_entry[(q + 1) % 4];
-                else if (seq_push && seq_count == q)
+                if (seq_load[q])
                     seq_entry[q] <= seq_push_entry;
+                else if (seq_pop)
+                    seq_entry[q] <= seq_entry[(q + 1) % 4];
         end
     endgenerate
 
