@@ -1733,7 +1733,9 @@ module scheduler (
     wire [2:0]  count_index = taken ? {1'b0, gr_port} : {1'b1, judge_port};
     wire [2:0]  count_target = clearing ? init_count[2:0] : count_index_q;
     wire [31:0] count_data   = clearing ? 32'd0 : count_value + 32'd1;
-    wire [31:0] count_read   = count_bus[read_address[2:0]];
+    // The counters sit in LUT RAM, which the start-up sweep clears one entry
+    // per cycle. Reads during the sweep return the reset value instead.
+    wire [31:0] count_read   = clearing ? 32'd0 : count_bus[read_address[2:0]];
 
     always @(posedge clk) begin
         count_write   <= taken | count_late;
