@@ -881,8 +881,8 @@ age 7 triggers nothing, or until the head update it triggered issues. None of
 them issues without a free credit. A descriptor fill marked bad stops a
 running flow whether or not a fetch is outstanding, and any fill clears an
 outstanding fetch. Clear stopped is decided at its own issue. A re-time takes
-E = F as set by the rate write. Out of context (flow/ooc_fse.sh, grade 8, on
-95c27ae) the engine reaches 177.21, 175.32 and 169.92 MHz on seeds 1 to 3.
+E = F as set by the rate write. Out of context the engine reaches 170.68,
+181.00 and 165.95 MHz on seeds 1 to 3 (section 9.9).
 
 The product P = (L + 20) x T(k) is formed in three LUT stages before the
 record is read, from the operation's length and T(k), which the rate ROM
@@ -2551,7 +2551,7 @@ line_rx          flow/ooc_line.sh      core_clk      279.25, 275.71, 269.18    2
 line_rx          flow/ooc_line.sh      line_rx_clk   191.06, 195.01, 206.78    171.85,       \-     \-     \-
                                                                                176.37
 demapper         flow/ooc_line.sh      core_clk      187.4                     not run       2,468  1,543  2
-mac_rx           flow/ooc_ports.sh     rx_clk        218.4, 219.2, 204.3       not run       465    229    \-
+mac_rx           flow/ooc_ports.sh     rx_clk        211.6, 210.8, 211.5       not run       470    229    \-
 rx_fifo          flow/ooc_ports.sh     core_clk      195.7, 194.0, 180.3       not run       348    445    2
 rx_fifo          flow/ooc_ports.sh     rx_clk        195.5, 195.2, 188.5       not run       \-     \-     \-
 ingress          flow/ooc_ports.sh     core_clk      180.1, 177.9, 187.0       not run       4,138  2,994  13
@@ -2561,8 +2561,8 @@ rgmii_tx_io      flow/ooc_ports.sh     core_clk      714.8                     n
 sram_ctrl        flow/ooc_sram.sh      core_clk      172.3                     not run       2,545  2,567  0
 sram_ctrl        flow/ooc_sram.sh      sram_clk      188.6                     not run       \-     \-     \-
 secded72         flow/ooc_sram.sh      core_clk      180.0                     not run       314    354    0
-flow_engine      flow/ooc_fse.sh       core_clk      177.21, 175.32, 169.92    not run       5,301  6,264  25
-flow_stats       flow/ooc_fse.sh       core_clk      181.1                     not run       1,292  1,382  13
+flow_engine      flow/ooc_fse.sh       core_clk      170.68, 181.00, 165.95    not run       5,301  6,264  25
+flow_stats       flow/ooc_fse.sh       core_clk      175.32, 170.94, 170.79    not run       1,292  1,382  13
 queue_manager    flow/ooc_qm.sh        core_clk      177.9, 177.3, 172.4,      not run       3,288  1,663  3
                                                      186.5
 scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    not run       8,244  4,615  19
@@ -2570,18 +2570,24 @@ scheduler        flow/ooc_sched.sh     core_clk      166.31, 162.47, 166.92    n
 
 The scheduler figures are those of the version before its bucket rate
 change flag (9ef0692), and its LUT column counts logic cells after packing.
-The mac_rx, rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds
-1 to 3, the ingress unit on 450b29f and the other two on e05b669, and the
-flow_engine figures from flow/ooc_fse.sh on 95c27ae
-(runs/2026-12-21-ooc-receive). The encapsulator figures are those of 71a724f,
+The rx_fifo and ingress figures are from flow/ooc_ports.sh on seeds 1 to 3,
+the ingress unit on 450b29f and rx_fifo on e05b669
+(runs/2026-12-21-ooc-receive). The mac_rx figures are those of its preamble
+error mend (446bde3), where seed 1 of rx_fifo and ingress gave 195.7 and
+178.5 MHz. The flow_engine figures are those of f68606e on seeds 1 to 3. On
+seeds 4 to 9 it reached 178.00, 171.20, 176.18, 170.65, 158.13 and
+180.64 MHz, so two of nine seeds miss the target (seed 3 by 0.04 ns on the
+record table write, seed 8 in the policer loop), as the engine of 7e6c25e
+did on the same seeds (164.93 and 165.56 MHz on seeds 1 and 4). Its LUT and
+FF columns are those of 95c27ae. The flow_stats figures are those of
+8a4831e. The encapsulator figures are those of 71a724f,
 and the demapper and egress port figures those of 559bd35, the demapper on
 seed 1 only. flow/ooc_egress.sh runs its three seeds side by side and passes
 when two of them meet the target. The egress port misses it on 559bd35, and
 seed 3 was not routed within the run's 20 minutes on a loaded machine. Its
 worst path runs from the registered start of a frame through the pop of a
-queue into the queue's count and the head fetch request. The RGMII I/O runs of flow/ooc_ports.sh and the runs of
-flow/ooc_sram.sh use one seed, the nextpnr
-default and seed 1, and so does the flow_stats run of flow/ooc_fse.sh. The
+queue into the queue's count and the head fetch request. The RGMII I/O runs of flow/ooc_ports.sh and the runs of flow/ooc_sram.sh use
+one seed, the nextpnr default and seed 1. The
 queue manager was run on seeds 1 to 4. The grade 7 runs use seed 1, and seeds
 1 and 2 for line_rx. The LUT column counts TRELLIS_COMB cells after packing,
 except for flow_engine and flow_stats, where it gives LUT4 cells after
