@@ -909,3 +909,105 @@
         expect_register(8'h13, 32'd0, "unused address");
         end_case();
     endtask
+
+    // =======================================================================
+    // reset_counters : GRANTS and LATE_FRAMES in the first cycles after reset
+    // =======================================================================
+    // Every counter is made non-zero by one late grant on each port, the
+    // reset is released, and one counter is read with its strobe in cycle
+    // 0 to 15 after the release, one read per reset. Cycle 0 is the first
+    // clock edge with rst_n high.
+    localparam int RESET_READ_CYCLES = 16;
+
+    task automatic read_after_release(input logic [7:0] address, input int offset,
+                                      output logic [31:0] value);
+        int waited;
+        @(negedge clk);
+        checking = 1'b0;
+        rst_n    = 1'b0;
+        tick(3);
+        rst_n = 1'b1;
+        repeat (offset) @(negedge clk);
+        bus_addr = address;
+        bus_re   = 1'b1;
+        bus_strobe_cycle = cycle;
+        @(negedge clk);
+        bus_re = 1'b0;
+        waited = 1;
+        while (!bus_ack && waited < 64) begin
+            @(negedge clk);
+            waited++;
+        end
+        value = bus_rdata;
+        bus_ack_cycle = cycle;
+        if (!bus_ack) begin
+            error($sformatf("no acknowledge within 64 cycles for register 8'h%02h", address));
+            value = 32'hDEAD_BEEF;
+        end
+    endtask
+
+    task automatic case_reset_counters();
+        string       names [8] = '{"GRANTS_0", "GRANTS_1", "GRANTS_2", "GRANTS_3",
+                                   "LATE_FRAMES_0", "LATE_FRAMES_1", "LATE_FRAMES_2",
+                                   "LATE_FRAMES_3"};
+        bit   [15:0] failed [8];
+        logic [31:0] value, previous;
+        int          first, waited;
+        string       cycles;
+
+        start_case("reset_counters", 32'h2000_0000);
+        for (int r = 0; r < 8; r++) failed[r] = '0;
+        for (int offset = 0; offset < RESET_READ_CYCLES; offset++)
+            for (int r = 0; r < 8; r++) begin
+                set_rates(500, 500, 500, 500);
+                start_enabled = 1'b1;
+                tick(20);
+
+                // One late grant on each port
+                for (int p = 0; p < 4; p++) begin
+                    first = log_flow.size();
+                    send_head(600 + p, p, now - 5000, now - 300, 64);
+                    wait_grants(first + 1, 200, $sformatf("late grant on port %0d", p));
+                end
+                waited = 0;
+                while (outstanding_frames > 0 && waited < 2000) begin
+                    tick(1);
+                    waited++;
+                end
+                tick(10);
+                read_register(8'h08 + r[7:0], previous);
+                if (previous == 32'd0)
+                    error($sformatf("%s reads zero before the reset, the traffic did not move it", names[r]));
+
+                // Reset, and the read in cycle offset after its release
+                port_rate = '0;
+                start_enabled = 1'b0;
+                read_after_release(8'h08 + r[7:0], offset, value);
+                if (value !== 32'd0) begin
+                    failed[r][offset] = 1'b1;
+                    error($sformatf("%s reads %0h in cycle %0d after the reset, %0h before it",
+                                    names[r], value, offset, previous));
+                end
+
+                // Sweep ended, reference cleared for the next round
+                waited = 0;
+                while (clearing && waited < 20000) begin
+                    @(negedge clk);
+                    waited++;
+                end
+                if (clearing) error("clearing still high 20,000 cycles after reset");
+                clear_reference();
+                checking = 1'b1;
+            end
+
+        for (int r = 0; r < 8; r++)
+            if (failed[r] != '0) begin
+                cycles = "";
+                for (int offset = 0; offset < RESET_READ_CYCLES; offset++)
+                    if (failed[r][offset])
+                        cycles = {cycles, cycles == "" ? "" : ", ", $sformatf("%0d", offset)};
+                $display("  reset_counters: %s not zero when read in cycle %s after the reset",
+                         names[r], cycles);
+            end
+        end_case();
+    endtask

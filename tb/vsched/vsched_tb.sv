@@ -899,6 +899,7 @@ module vsched_tb;
         if (directed || only == "two_level")        case_two_level();
         if (directed || only == "second_level_cap")  case_second_level_cap();
         if (directed || only == "lateness")         case_lateness();
+        if (directed || only == "reset_counters")   case_reset_counters();
         if (only == "" || only == "random")          case_random(seed);
 
         $display("%0d passed, %0d failed", cases_passed, cases_failed);
