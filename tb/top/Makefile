@@ -58,6 +58,7 @@ cases: $(BINARY)
 # Generated cases must match their generators.
 generated:
 	python3 $(ROOT)/tests/cases/top_rate_write_random.py --check
+	python3 $(ROOT)/tests/cases/top_reset_every_register.py --check
 
 prims:
 	@mkdir -p $(OUT)/prims
