@@ -178,8 +178,9 @@ the following table were found.
        first waits out its finish time at the old rate while frames that
        conform to the new rate fill the ring and are dropped.
      - serious
-     - The rate write sets F to the lesser of the waiting head's E and
-       ``now`` and re-times the head at the new rate (sections 4.7 and 7.1).
+     - The rate write sets F to ``now`` and re-times the waiting head at the
+       new rate (sections 4.7 and 7.1). Row 37 gives the reason that F is
+       not kept at the head's E.
      - ``make -C model test``, case rate_increase_retime (passes), and the
        top-level case top_rate_change (passes).
    * - b
@@ -792,3 +793,87 @@ in the window arithmetic. The EBR estimate rises above the requirements'
 figure, which row R11 puts at 146 blocks. A hold-bit change under traffic can
 move a flow by up to H plus one frame time, which section 6.3 states and row
 R14 prices in the window.
+
+8 Faults Found in the Released RTL
+==================================
+
+The faults in the following table were shown on concrete inputs to the RTL
+and the constraints of the ninth layout (runs/2026-12-22-pnr9). Each case
+named in the last column fails on that RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - FLOW_TIME, the flow record copies (STATE0 to CACHE1_LENGTH) and the
+       statistics snapshot (CONFORM_FRAMES to DISCARDED_FRAMES) kept their
+       values across rst_core and a reset_n pulse (FLOW_TIME 00009bb9,
+       CONFORM_FRAMES 2), where Host Interface sections 5 and 6 give 0. The
+       scheduler's GRANTS and LATE_FRAMES, kept in LUT RAM that the start-up
+       sweep clears one entry per cycle, returned the old count to a read in
+       the first cycles after the reset.
+     - minor
+     - Every one of these registers is reset, LINE_RATE too, and the
+       scheduler's counters read as zero while the sweep runs.
+     - top_reset_registers, top_reset_every_register, ``tb/vsched``
+       case reset_counters
+   * - 33
+     - RX_ER on a preamble byte in the first cycles after a frame's last
+       byte was not seen, because the receiver's closing states ignored it,
+       so the next frame was counted good and admitted.
+     - minor
+     - The carrier error is set by RX_ER in every cycle outside a frame and
+       cleared in the frame and in every cycle without RX_DV (section 4.1).
+     - top_rx_preamble_close, top_rx_preamble_gaps
+   * - 34
+     - The preamble error of one frame was charged to the next frame when one
+       to three idle cycles separated them, because the error was cleared
+       only in the idle state. A good frame was counted in RX_ERRORS and
+       dropped.
+     - serious
+     - As row 33.
+     - top_rx_preamble_charge, top_rx_preamble_gaps
+   * - 35
+     - The LPF named no PULLMODE for host_irq_n and spi_miso, so the
+       bitstream kept the device's default pull-down. Against a board
+       pull-up of some kilohms a released interrupt sat below V_IH and the
+       host saw an interrupt that never cleared.
+     - serious
+     - PULLMODE=NONE on both, every pin that the card can release names its
+       pull, and datasheet section 11.4 gives the pulls in a table that
+       ``scripts/check_pins.py --doc`` compares with the LPF.
+     - ``make check-constraints``, which fails on the former LPF, and
+       ``scripts/check_io_config.py`` after every place and route, which
+       fails on host_irq_n and spi_miso in the routed configuration of the
+       former LPF (runs/2026-12-23-pnr10, seed 1 of 7e6c25e)
+   * - 36
+     - A receive clock at 25 MHz (a PHY linked at 100 Mb/s) counted as
+       running, because the monitor declared a clock lost only after 125
+       core cycles without a toggle change. Its frames vanished uncounted.
+     - serious
+     - A rate check over windows of 512 core cycles declares a clock below
+       62.5 MHz lost, for the receive clocks and the line clock alike
+       (section 2.3).
+     - top_rx_clock_100m, ``tb/vhost`` clock cases at 25, 2.5, 50 and
+       75 MHz
+   * - 37
+     - A rate write set F to the lesser of the waiting head's E and ``now``.
+       For a head whose E had passed, F = E, so the deadline at the new rate
+       lay before the write whenever the head had waited longer than its new
+       frame time: 214 us before the write after a decrease from k = 1 to
+       500, and up to 177 us under random rate writes. Those frames counted
+       late and, for a held flow, took playout times already past.
+     - serious
+     - A rate write sets F to its issue cycle, so every deadline computed
+       after it lies at least (L + 20) x T(k) of the new rate after the
+       write (sections 4.7 and 7.1).
+     - top_rate_write_held, top_rate_write_zero, top_rate_write_random,
+       each with the bench's check that no deadline after a rate write
+       precedes it; model tests test_rate_write; engine bench case
+       fse_rate_write_restart

@@ -2532,6 +2532,11 @@ from a choice made elsewhere in this document.
   ``INT_STATUS``, so ``PLL_UNLOCK`` is seen only for PLL B.
 * A full discard and an egress overrun of one port in the same cycle add one
   to ``FULL_DISCARDS``. Whether both can occur in one cycle was not checked.
+* In a trial arrangement of the top-level case top_reset_every_register, bit
+  slips on lanes other than lane 2 under traffic made egress port 3 send a
+  256-byte frame that the testbench did not expect. The cause, the corrupted
+  delivery before out-of-frame described above or a fault of the testbench
+  or the RTL, was not analysed, and the committed case slips lane 2 only.
 
 9.9 Out-of-context results
 --------------------------
