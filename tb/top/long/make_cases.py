@@ -217,13 +217,13 @@ def held_registers(port):
     base = 0x0830 + 4 * port
     return [
         "# HELD_FRAMES, HELD_LATE, HOLD_QUEUE_FULL and FULL_DISCARDS of the port,",
-        "# STAMP_RANGE_ERRORS and HOLD_DELAY, read once the card is idle",
-        f"register 0x{base:04X}",
-        f"register 0x{base + 1:04X}",
-        f"register 0x{base + 2:04X}",
-        f"register 0x{0x0814 + 8 * port:04X}",
-        f"register 0x{STAMP_RANGE_ERRORS:04X}",
-        f"register 0x{HOLD_DELAY:04X}",
+        "# STAMP_RANGE_ERRORS and HOLD_DELAY, read and recorded once the card is idle",
+        f"register 0x{base:04X} at_least=0",
+        f"register 0x{base + 1:04X} at_least=0",
+        f"register 0x{base + 2:04X} at_least=0",
+        f"register 0x{0x0814 + 8 * port:04X} at_least=0",
+        f"register 0x{STAMP_RANGE_ERRORS:04X} at_least=0",
+        f"register 0x{HOLD_DELAY:04X} at_least=0",
     ]
 
 
