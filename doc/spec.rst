@@ -3859,10 +3859,10 @@ changes.
 ``make coverage`` builds the top-level testbench with Verilator line
 coverage (``--coverage-line``) and runs every case in
 ``tests/cases/top_*.txt``, the listed misses included. Each case writes its
-own counts, and ``scripts/coverage.py`` adds them up over the cases and over
-the instances of a module. A line of ``rtl/*.v`` is covered when every
-coverage point on it has counted, which is how ``verilator_coverage``
-counts it, so a line with an untaken branch or ternary arm is uncovered.
+own counts, and ``scripts/coverage.py`` adds them up over the cases. A line
+of ``rtl/*.v`` is covered when every coverage point on it has counted in
+every instance of its module, so a line with an untaken branch or ternary
+arm, or one that an instance never runs, is uncovered.
 Lines without a coverage point, such as declarations and unconditional
 continuous assignments, are not counted. Runs of uncovered lines form
 blocks, and every block has an entry with its reason in
@@ -3875,8 +3875,8 @@ unless each of these fails. The report in ``build/coverage/report.txt`` lists
 every uncovered line with the kinds of its points that never counted.
 
 Three files are left out of the figure, as the following table shows. The
-simulation-only overflow messages of ``flow_stats.v`` and ``scheduler.v``
-are counted, and their lines are explained as uncovered.
+simulation-only messages of ``flow_stats.v`` and ``scheduler.v`` are
+counted, and their lines are explained as uncovered.
 
 ============= ====== ==========================================================
 File          Lines  Reason
@@ -3888,42 +3888,74 @@ crc16.v       22     constant functions that form the XOR masks at elaboration
 secded72.v    0      continuous assignments only, which carry no coverage point
 ============= ====== ==========================================================
 
-Four top-level cases were written for coverage. They are listed in the
+Eight top-level cases were written for coverage. They are listed in the
 following table, and they use the bench's ``write`` command for the
 registers that the scoreboard does not follow.
 
-========================= ===================================================
-Case                      Content
-========================= ===================================================
-top_cov_registers         every register block read and written under
-                          traffic: scratch, interrupt enable, a bus error and
-                          its clear, MDIO write and read frames and a refused
-                          command, table read-back, a flow record read,
-                          PORT_RATE, statistics, SRAM counters, scheduler and
-                          line registers, egress port counters
-top_cov_paths             last words of 3, 5 and 7 bytes, a flow refused for
-                          an overbooked port, a region move refused while the
-                          flow has a frame queued, a full ring, a disabled
-                          route, unknown command codes, k above 500, a frame
-                          of 2,100 bytes, lanes early against lane 0, unused
-                          addresses
-top_cov_sweep             flow, statistics and table accesses inside the
-                          clearing sweeps after three core resets
-top_cov_stats_bytes       layer 1 byte count of the per-flow statistics
-========================= ===================================================
+=========================== =================================================
+Case                        Content
+=========================== =================================================
+top_cov_registers           every register block read and written under
+                            traffic: scratch, interrupt enable, a bus error and
+                            its clear, MDIO write and read frames and a refused
+                            command, table read-back, a flow record read,
+                            PORT_RATE, statistics, SRAM counters, scheduler and
+                            line registers, egress port counters
+top_cov_paths               last words of 3, 5 and 7 bytes, a flow refused for
+                            an overbooked port, a region move refused while the
+                            flow has a frame queued, a full ring, a disabled
+                            route, unknown command codes, k above 500, a frame
+                            of 2,100 bytes, lanes early against lane 0, unused
+                            addresses
+top_cov_sweep               flow, statistics and table accesses inside the
+                            clearing sweeps after three core resets
+top_cov_stats_bytes         layer 1 byte count of the per-flow statistics
+top_cov_retime_deadline     rate writes to heads waiting in a deadline
+                            calendar while an SRAM reset holds off grants,
+                            unlinking a middle, first, last and single entry of
+                            one granule, and two heads moved into one slot of
+                            the coarse wheel, which then migrate
+top_cov_retime_walk         forty heads released at one boundary, with rate
+                            writes that reach the sequencer while the walk
+                            holds the re-timed flow as its last and as a middle
+                            flow
+top_cov_retime_crossing     top_cov_retime_walk with the second rate write 17
+                            cycles later, a listed miss
+top_cov_hold_late           ``HOLD_DELAY`` written as 0, so that the held
+                            frames released at D are counted in ``HELD_LATE``
+=========================== =================================================
 
-The coverage cases found one fault. The flow state engine sends a length of
-1 in ``st_length`` with every admission event, where section 12.12 gives L,
-so CONFORM_BYTES counts 21 bytes per frame (105 for five frames of 100
-bytes, where 600 is due), and POLICED_BYTES takes the same path. The engine
-now sends L with each admission event, and the case passes. The queue
-manager's statistics input of ``flow_stats`` is never used, because the
-queue manager ties its ``st_valid`` low, and the flush input of four of the
-five ``qm_fifo`` instances is tied low.
+The rate writes of the walk cases must be issued within a few tens of cycles
+of a granule boundary. A rate write is issued 2,181 cycles after its time in
+the case, and the times were set by trial on fd54717 with at least 12 cycles
+of margin either way, so a change of that latency or of the ingress timing
+can move them off their target. The block then shows up in the coverage
+report as unexplained.
 
-The result on commit c2eddac (``make coverage``, 1.7 minutes on four cores
-with the build of the coverage bench) is listed in the following table by
-module. The executed column counts the lines on which at least one point
+top_cov_retime_crossing fails. The walk has already read the re-timed head,
+so the re-time waits for the head's unlink in the deadline calendar, and the
+calendar's sequencer takes an unlink only in a cycle without a pop or a
+pending wipe of NEXT. Behind the grants of the forty heads the unlink waited,
+the flow was granted from its earlier entry 238 cycles after the re-time had
+reached the scheduler, and the frame left with the earlier D. Section 4.8
+gives 15 to 25 cycles for such an unlink, and the bench accepts the earlier D
+only for a grant within 128 cycles of the re-time. The failure shows for
+rate writes issued in a window of about four cycles. The lines of a splice
+that falls due while a deadline unlink waits are reached only by this case.
+
+Some scheduler paths are reached neither by a top-level case nor by the
+scheduler testbenches: a splice into a pending list that still holds heads,
+with the second NEXT write of such a splice, a splice while an exclusive
+operation drains the walk, the unlink of a head from the pending list, an
+unlink that leaves the walk list empty or with one flow, and a grant during
+the drain of an exclusive operation. They are listed as such. The queue
+manager's statistics input of ``flow_stats`` is never used, because the queue
+manager ties its ``st_valid`` low, and the flush input of four of the five
+``qm_fifo`` instances is tied low.
+
+The result on commit 5446818 (``make coverage JOBS=4``, 1.6 minutes on four
+cores with the build of the coverage bench) is listed in the following table
+by module. The executed column counts the lines on which at least one point
 counted.
 
 ================ ======= ======= ======= ========
@@ -3931,18 +3963,17 @@ Module           Covered Lines   Percent Executed
 ================ ======= ======= ======= ========
 bus_stage        12      12      100.00  12
 cdc_fifo         46      47      97.87   47
-clock_reset      55      55      100.00  55
-crc32            6       6       100.00  6
-demapper         305     316     96.52   308
-egress_port      124     128     96.88   126
-encapsulator     151     151     100.00  151
-flow_engine      657     681     96.48   667
-flow_stats       140     153     91.50   147
-host_if          126     126     100.00  126
-ingress          491     504     97.42   499
-line_rx          267     284     94.01   275
+clock_reset      66      66      100.00  66
+demapper         361     372     97.04   364
+egress_port      463     469     98.72   466
+encapsulator     178     178     100.00  178
+flow_engine      664     688     96.51   674
+flow_stats       142     155     91.61   149
+host_if          137     137     100.00  137
+ingress          491     504     97.42   498
+line_rx          270     286     94.41   277
 line_tx          82      82      100.00  82
-mac_rx           103     113     91.15   106
+mac_rx           111     114     97.37   112
 mapper_top       3       3       100.00  3
 mdio_master      96      96      100.00  96
 qm_fifo          28      35      80.00   35
@@ -3953,21 +3984,29 @@ rgmii_rx_io      7       7       100.00  7
 rgmii_tx_io      9       9       100.00  9
 rx_fifo          92      92      100.00  92
 sched_bucket     79      84      94.05   81
-sched_link_ram   8       8       100.00  8
-sched_place      29      29      100.00  29
+sched_link_ram   8       10      80.00   10
+sched_place      17      17      100.00  17
 sched_ram        5       5       100.00  5
-scheduler        701     738     94.99   712
+scheduler        1,139   1,210   94.13   1,157
 spi_slave        46      47      97.87   47
-sram_ctrl        286     293     97.61   288
+sram_ctrl        289     293     98.63   289
 sync_bits        3       3       100.00  3
-total            4,254   4,406   96.55   4,320
+total            5,147   5,326   96.64   5,217
 ================ ======= ======= ======= ========
 
-The 63 uncovered blocks are explained in ``tests/coverage_explained.txt``.
+The 74 uncovered blocks are explained in ``tests/coverage_explained.txt``.
 Most of them need a fault that the bench's models cannot produce (a header
-with a good CRC and a bad length, a malformed preamble, an egress FIFO
-overrun, a lost frame boundary in a receive FIFO, a flow stop of more than
-2,047 frames) or an SPI access faster than SPI allows. Toggle, expression and FSM coverage were not measured.
+with a good CRC and a bad length, a malformed preamble, a full egress
+buffer, a lost frame boundary in a receive FIFO, a flow stop of more than
+2,047 frames), an input that the flow state engine never sends
+(``hd_remove``, a release more than 4,095 granules before D), a race of a few
+cycles in the scheduler or an SPI access faster than SPI allows. Nine
+scheduler entries name the scheduler testbench and case that reach the
+block. These were found by building tb/scheduler and tb/vsched with
+``--coverage-line`` on fd54717 and running tb/scheduler with seed 1 and
+tb/vsched with each directed case and the random case at seeds 1, 2 and 5,
+outside ``make coverage``. Toggle, expression and FSM coverage were not
+measured.
 
 13.6 Netlist smoke test
 -----------------------
