@@ -354,66 +354,65 @@ self-test shows that comparison failing on a copy of this document with one
 row removed.
 
 The routed figures of the committed seed are listed in the following table,
-in ns, from ``make pnr SEED=1`` at grade 8 with the flow, check and list of
-commit 3ef3b06 (``runs/2026-12-21-crossings``). Where a crossing has one
-instance per port the worst instance is shown. Every crossing meets its
-bound, and no crossing path is left unlisted among the 1,091 that the check
-found. The cross-domain delay that nextpnr gives for each of its 17 clock
-pairs is at most that of the check. The hold slack of the phase paths is
-1.20 ns for the write data, 2.34 ns for the drive enable and 3.81 ns for the
-read capture, from the same routed design and the check of commit 34638c8.
-The lost-frame toggle ``rx_lost`` was added after that run and has no routed
-figure yet.
+in ns, from ``make pnr-seeds`` at grade 8 on seed 1 of the tree of fd54717
+(``runs/2026-12-23-pnr10``). Where a crossing has one instance per port the
+worst instance is shown. Every crossing meets its bound on all four seeds of
+that run, and no crossing path is left unlisted among the 1,095 that the
+check found. The cross-domain delay that nextpnr gives for each of its 17
+clock pairs is at most that of the check. The hold slack of the phase paths
+is 1.28 ns for the write data, 2.36 ns for the drive enable and 3.91 ns for
+the read capture. The smallest slack of the four seeds is 0.965 ns, that of
+the drive enable on seed 4.
 
 ======================= ======= ======= ======== ========
 Crossing                Delay   Skew    Bound    Slack
 ======================= ======= ======= ======== ========
-``rx_write_pointer``    1.320   0.558   7.999    6.679
-``rx_read_pointer``     1.415   0.630   7.999    6.584
+``rx_write_pointer``    1.717   0.777   7.999    6.282
+``rx_read_pointer``     1.437   0.673   7.999    6.562
 ``rx_storage``          \-      \-      \-       \-
-``rx_activity``         0.971   \-      7.999    7.028
-``rx_lost``             \-      \-      7.999    \-
-``rx_reset_state``      1.353   \-      7.999    6.646
-``rx_reset_to_core``    2.466   \-      \-       \-
-``rx_reset``            3.311   \-      \-       \-
-``sram_command_write``  1.341   0.702   7.499    6.158
-``sram_command_read``   1.123   0.323   7.499    6.376
+``rx_activity``         1.124   \-      7.999    6.875
+``rx_lost``             1.373   \-      7.999    6.626
+``rx_reset_state``      1.840   \-      7.999    6.159
+``rx_reset_to_core``    2.652   \-      \-       \-
+``rx_reset``            3.822   \-      \-       \-
+``sram_command_write``  1.169   0.527   7.499    6.330
+``sram_command_read``   1.259   0.459   7.499    6.240
 ``sram_command_data``   0.835   \-      14.998   14.163
-``sram_read_write``     1.163   0.395   7.499    6.336
-``sram_read_read``      1.316   0.548   7.499    6.183
-``sram_read_data``      2.027   \-      15.998   13.971
-``sram_acknowledge``    1.163   0.401   7.499    6.336
-``sram_count_request``  0.777   \-      7.499    6.722
-``sram_count_answer``   1.189   \-      7.499    6.310
-``sram_counts``         4.267   \-      15.998   11.731
-``sram_core_ready``     1.595   \-      7.499    5.904
-``sram_queue_ready``    4.181   \-      7.499    3.318
-``sram_reset_state``    1.417   \-      7.499    6.082
-``sram_reset_to_core``  4.122   \-      \-       \-
-``sram_reset``          5.156   \-      \-       \-
-``sram_write_data``     2.021   \-      7.031    5.010
-``sram_drive_enable``   5.224   \-      7.031    1.807
-``sram_read_capture``   1.675   \-      4.219    2.544
-``line_write_pointer``  1.145   0.376   7.999    6.854
-``line_read_pointer``   1.115   0.483   7.999    6.884
+``sram_read_write``     1.373   0.734   7.499    6.126
+``sram_read_read``      1.139   0.370   7.499    6.360
+``sram_read_data``      2.184   \-      15.998   13.814
+``sram_acknowledge``    1.351   0.580   7.499    6.148
+``sram_count_request``  1.214   \-      7.499    6.285
+``sram_count_answer``   0.927   \-      7.499    6.572
+``sram_counts``         3.939   \-      15.998   12.059
+``sram_core_ready``     3.222   \-      7.499    4.277
+``sram_queue_ready``    4.045   \-      7.499    3.454
+``sram_reset_state``    1.146   \-      7.499    6.353
+``sram_reset_to_core``  3.949   \-      \-       \-
+``sram_reset``          5.454   \-      \-       \-
+``sram_write_data``     2.030   \-      7.031    5.001
+``sram_drive_enable``   5.371   \-      7.031    1.660
+``sram_read_capture``   1.818   \-      4.219    2.401
+``line_write_pointer``  1.261   0.329   7.999    6.738
+``line_read_pointer``   0.970   0.328   7.999    7.029
 ``line_payload``        0.835   \-      15.998   15.163
-``line_counter_toggle`` 0.971   \-      7.999    7.028
-``line_status``         3.302   \-      7.999    4.697
-``line_counters``       1.894   \-      15.998   14.104
-``line_activity``       0.922   \-      7.999    7.077
-``line_reset_state``    0.853   \-      7.999    7.146
-``line_reset_to_core``  2.045   \-      \-       \-
-``line_reset``          2.470   \-      \-       \-
-``gearing_request``     0.937   \-      7.999    7.062
-``gearing_done``        1.170   \-      7.999    6.829
-``host_reset``          2.522   \-      \-       \-
-``tx_eclk_stop``        1.371   \-      \-       \-
-``tx_eclk90_stop``      1.371   \-      \-       \-
-``line_eclk_stop``      1.396   \-      \-       \-
-``tx_divider_reset``    1.024   \-      160.000  158.976
-``tx_gearing_reset``    2.752   \-      160.000  157.248
-``line_divider_reset``  1.047   \-      160.000  158.953
-``line_gearing_reset``  1.479   \-      160.000  158.521
+``line_counter_toggle`` 1.237   \-      7.999    6.762
+``line_status``         3.152   \-      7.999    4.847
+``line_counters``       1.922   \-      15.998   14.076
+``line_activity``       0.912   \-      7.999    7.087
+``line_reset_state``    1.168   \-      7.999    6.831
+``line_reset_to_core``  2.320   \-      \-       \-
+``line_reset``          5.165   \-      \-       \-
+``gearing_request``     0.908   \-      7.999    7.091
+``gearing_done``        0.931   \-      7.999    7.068
+``host_reset``          1.758   \-      \-       \-
+``tx_eclk_stop``        2.233   \-      \-       \-
+``tx_eclk90_stop``      2.288   \-      \-       \-
+``line_eclk_stop``      1.869   \-      \-       \-
+``tx_divider_reset``    1.818   \-      160.000  158.182
+``tx_gearing_reset``    2.001   \-      160.000  157.999
+``line_divider_reset``  2.322   \-      160.000  157.678
+``line_gearing_reset``  2.511   \-      160.000  157.489
 ======================= ======= ======= ======== ========
 
 The check takes the global clock routes as nextpnr stores them, without the
