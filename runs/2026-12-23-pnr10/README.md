@@ -67,6 +67,14 @@ PULLMODE NONE from their BB primitives, which the LPF now names.
 None within this run. The scheduler's candidate choice needs the change that
 the ninth run record describes, and no layout ECO applies to it.
 
+## Grade 7
+
+Seed 1 was also placed and routed at grade 7 from the same synthesis
+(`flow/pnr.sh` with speed 7, `fmax_grade7.txt`). core_clk reaches 92.80 MHz.
+Every other clock is met, line_rx_sclk with the least margin at 126.45 MHz,
+and the hold, crossing, I/O timing and pull checks pass.
+
 ## Not checked
 
-Grade 7 was not run. The bitstream was not loaded on a board.
+Seeds 2 to 4 were not run at grade 7. The bitstream was not loaded on a
+board.
