@@ -3644,12 +3644,18 @@ flow, and shows each count and one interrupt event per count.
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 28 cases, which pass (``make
-test-top`` on 1376584). The eight top_hold cases set hold bits and check every
-held frame's start at the egress pins against Ts + 4 x stamp + H taken from
-the line pins, and every header's stamp is checked bit for bit in every case.
-The worst lateness of each case lies between 1.5 and 20.4 us, measured at
-deframing as section 9.4 describes. A frame that
+Verilator against the reference model in 41 cases. Forty pass, and
+top_cov_retime_crossing is a listed miss (section 9.7), in ``make ci`` on
+54839e7. The eight top_hold cases set hold bits and check every held frame's
+start at the egress pins against Ts + 4 x stamp + H taken from the line pins,
+and every header's stamp is checked bit for bit in every case. The worst
+lateness of a passing case is at most 21.35 us (top_cov_retime_walk),
+measured at deframing as section 9.4 describes. The cases top_reset_registers
+and top_reset_every_register read every register after a core reset and a
+``reset_n`` pulse, top_rx_preamble_close, _charge and _gaps place RX_ER on
+preamble bytes after gaps of one idle cycle and more, top_rx_clock_100m
+relinks a PHY at 100 Mb/s, and top_rate_write_held, _zero and _random check
+that no deadline computed after a rate write lies before it. A frame that
 is in the card when an SRAM reset ends is held to that bound plus the length
 of the reset (section 2.3). The cases top_lost_overflow and top_lost_rx_reset
 stall the ingress unit by holding the SRAM domain in reset and hold every

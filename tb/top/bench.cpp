@@ -398,12 +398,15 @@ void Bench::build_stimulus()
             if (!options.has("at"))
                 hold_[size_t(flow)] = options.number("value", 1) != 0;
         } else if (keyword == "hold_delay") {
-            options.only({});
+            options.only({"judge"});
             const int delay = options.word(0);
             if (delay < 0 || delay > 65535)
                 options.fail("hold_delay: 0 to 65,535 cycles");
+            if (options.number("judge", 1) > 1)
+                options.fail("hold_delay: judge is 0 or 1");
             hold_delay_ = uint32_t(delay);
             hold_delay_written_ = true;
+            hold_judged_ = options.number("judge", 1) != 0;
         } else if (keyword == "check") {
             options.only({"at", "reset", "mask", "value"});
             const int address = options.word(0);
@@ -669,6 +672,10 @@ void Bench::hold_departure(int port, const std::vector<uint8_t>& bytes)
 // times itself, or if it joined its flow's held queue and was due first.
 void Bench::check_hold()
 {
+    if (!hold_judged_) {
+        hold_summary_ = ", held frame starts not judged";
+        return;
+    }
     int64_t worst = INT64_MIN;
     int64_t worst_idle = INT64_MIN;
     int64_t worst_wait = 0;

@@ -203,6 +203,7 @@ private:
     std::vector<HoldChange>               hold_changes_;
     uint32_t                              hold_delay_ = 6500;
     bool                                  hold_delay_written_ = false;
+    bool                                  hold_judged_ = true;
     std::vector<HeldFrame>                held_frames_;
     std::map<uint64_t, std::deque<size_t>> held_by_bytes_;
     std::map<uint64_t, std::deque<HeldFrame>> early_departures_;

@@ -266,7 +266,9 @@ def hold_loaded(label, periods, delay=None):
             lines.append(f"vlan {port} vid={flow + 1} flow={flow}")
     lines.append(f"untagged 3 flow={FAST_FLOW}")
     if delay is not None:
-        lines += ["", f"write 0x{HOLD_DELAY:04X} value={delay}"]
+        lines += ["", "# Every held frame arrives after its playout time, so the bench",
+                  "# does not judge the starts; the run's own items do.",
+                  f"hold_delay {delay} judge=0"]
 
     lines += ["", f"# Flow {FAST_FLOW}'s client sends at 1 Gb/s less 10 ppm on ingress port 3.",
               "phy 3 ppm=10"]

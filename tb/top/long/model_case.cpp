@@ -23,7 +23,7 @@ constexpr int    kHoldDelay      = 0x0807;
 
 const std::vector<std::string> kBenchKeywords = {
     "untagged", "vlan", "dscp", "send", "phy", "line", "line_fault", "reset", "sram_error",
-    "drain", "reference", "register", "sram", "far", "sample", "loss", "write"};
+    "drain", "reference", "register", "sram", "far", "sample", "loss", "write", "hold_delay"};
 
 struct Send {
     double time;
@@ -60,6 +60,8 @@ int main(int argc, char** argv)
                 tagged[{std::stoi(line.words.at(0)), option(line, "vid", 0)}] = option(line, "flow", 0);
             else if (line.keyword == "phy")
                 ppm[std::stoi(line.words.at(0)) & 3] = std::stod(line.options.at("ppm"));
+            else if (line.keyword == "hold_delay")
+                traffic.timing.hold_delay = std::stoi(line.words.at(0), nullptr, 0);
             else if (line.keyword == "write" && std::stoi(line.words.at(0), nullptr, 0) == kHoldDelay)
                 traffic.timing.hold_delay = option(line, "value", 0);
             else if (line.keyword == "write")

@@ -137,7 +137,7 @@ option of a `flow` or `route` line sets the hold bit [2] of the flow's
 | `write A value=V [at=T]` | register write at T, for registers that the scoreboard does not follow |
 | `far flow=F port=P [k=K] [length=L] [ppm=X] [at=T]` | the line input carries a far card instead of the loopback (section 4) |
 | `hold F [value=0,1] [strict=1]` or `hold F at=T value=0,1` | hold bit of flow F in the flow-to-port table, at the configuration or written at T |
-| `hold_delay H` | HOLD_DELAY written at the configuration (default 6,500, not written) |
+| `hold_delay H [judge=0]` | HOLD_DELAY written at the configuration (default 6,500, not written); with `judge=0` the held frames' starts are not judged, for a control run whose frames all arrive after their playout times |
 | `phy_frame P at=T` or `idle=N`, `length=L [preamble=B] [preamble_error=I] [vid=V] [dscp=D]` | one frame into port P, at T, or exactly N idle RXC cycles (at least one) after the last data byte of the frame before it on P, with B bytes of 0x55 before the SFD (default 7, at most 64) and RX_ER on the I-th of them |
 | `phy_link P speed=S at=T` | RXC of port P at 25 MHz (S = 100) or 2.5 MHz (S = 10) from the first idle cycle after T, with every later frame in the 10/100 form, one nibble per RXC cycle, low nibble first, driven on both edges |
 | `check A value=V [mask=M] at=T` | register read at T, which fails the case when the value under the mask (default all ones) differs from V |
