@@ -2346,14 +2346,13 @@ target stays as stated. Every failing case is also listed with its cause in
   low rates without breaking the latency bound, because W below P for many
   slow flows adds up to one frame per flow to X. The scheduler reference
   measured errors beyond one frame at k = 100, 250 and 500 and at k = 500
-  with 700 and 64-byte frames (section 9.5). The full-length run
-  (``make long-window`` on 9ef0692, every 100 ms window that starts in the
-  first 150 ms and ends by the flow's last departure) measured the errors in
-  the following table, the same as the reference model's on the same traffic
-  at every rate (section 13.4). These runs were made without the hold bit.
-  With the hold bit the scheduler reference meets the target at k = 100 and
-  250 beside an unheld flow that books the rest of the port and at k = 500
-  with 1,522, 700 and 64-byte frames (``make -C model figures`` on 9aa6caf).
+  with 700 and 64-byte frames (section 9.5). With the hold bit the window
+  is met. The full-length run (``make long-window`` on 0c98611, every 100 ms
+  window that starts in the first 150 ms and ends by the flow's last
+  departure, the hold bit set at k = 100 to 500) measured the errors in the
+  following table, the same as the reference model's on the same traffic at
+  every rate (section 13.4). Without the hold bit, on 9ef0692, the card and
+  the model gave -1,960, -1,816 and -2,090 bytes at k = 100, 250 and 500.
   The arithmetic of section 9.5 still allows 2,406 bytes short for a held
   k = 250 flow whose gaps are too short for a shared frame, such as a flow of
   64-byte frames, and no window run has measured such a flow beside shared
@@ -2364,10 +2363,15 @@ target stays as stated. Every failing case is also listed with its cause in
   ===== ======== ================ ===================== ======================
   2     81       192              -656 to +886          -656 to +886
   10    405      968              -196 to +1,346        -196 to +1,346
-  100   4,053    9,724            -1,960 to +1,124      -1,960 to +1,124
-  250   10,132   24,314           -1,816 to +1,268      -1,816 to +1,268
-  500   20,265   48,627           -2,090 to +994        -2,090 to +994
+  100   4,053    9,719            -418 to +1,124        -418 to +1,124
+  250   10,132   24,303           -274 to +1,268        -274 to +1,268
+  500   20,265   48,611           -548 to +994          -548 to +994
   ===== ======== ================ ===================== ======================
+
+  The k = 494 case stops at 116.1 ms, on 0c98611 and identically on
+  7e6c25e, on a policer decision of its flow 3 (k = 240 fed in bursts at
+  1 Gb/s), which the card takes as a drop and the reference model as
+  conforming. The cause has not been found.
 
 * The 100 ms window with no spread. Even a flow whose departures keep a
   steady offset misses for 1,864 pairs of k and L, all with L >= 1,348
@@ -2391,15 +2395,14 @@ target stays as stated. Every failing case is also listed with its cause in
   96 us case's traffic, passes with 19.5 us worst lateness on 9ef0692, which
   does not reach the reference's worst phase.
 * The full-length run of review finding 6 (``make long-port-starvation``,
-  on 9ef0692). With the slow flows' arrivals spread over 3 ms, the k = 500
-  port is at most 14.2 us late at the line pins against the bound of
-  28.8 us. In the arrangement that makes all 740 slow heads eligible in one
-  granule, the k = 500 flow is up to 83.1 us late at the pins and port 0's
-  flows up to 82.9 us, and one frame leaves 88 us late at deframing. This is
-  consistent with the release scan above, which needs about 71 us for 740
-  heads. On ca1ed62, before the scheduler's lost-head faults were fixed, the
-  same arrangement stopped where a good frame on port 2 was not admitted;
-  that did not recur on 9ef0692, and its cause was not confirmed.
+  on 0c98611). Every arrangement keeps every port within the bound of
+  28.81 us at the line pins, the k = 500 flow at 13.56 to 14.16 us, except
+  port 0 of the repeated arrangement, whose slow flows are up to 32.50 us
+  late. The reference model, which keeps the guaranteed credit while a port
+  waits, leaves every frame of that port at least 63.45 us early on the same
+  traffic, so the RTL's one-frame credit above is the likely cause. On
+  9ef0692, before the release pipeline, the aligned arrangement left the
+  k = 500 flow 83.1 us late.
 * The egress offset run (``make long-egress-offset``) resolves about 1.5 ppm
   over 38 ms, so it cannot show the 0.8 ppm margin of section 9.2 itself,
   and it shows the finding's 0.5 s fill only by extrapolation.
@@ -2407,22 +2410,19 @@ target stays as stated. Every failing case is also listed with its cause in
   The runs of its own development on versions close to 1376584 reached
   118.8 to 132.4 MHz at grade 8 against 167 MHz (flow/ooc_sched.sh). The
   scheduler of 9ef0692, without the pipeline, reached
-  166.31, 162.47 and 166.92 MHz. The flow state engine reaches 177.21,
-  175.32 and 169.92 MHz (95c27ae).
-* Closure at grade 8. The ninth full place and route (runs/2026-12-22-pnr9,
-  the RTL of 1376584) reaches 113.57, 90.95 and 103.63 MHz on core_clk on
-  seeds 2 to 4, where 289 of the 328 endpoints after 7.6 ns on seed 4 are
-  the scheduler's deadline calendar candidate loads; seed 1 was still
-  routing when the work was handed over. Every other clock meets on seeds 2
-  to 4. The
-  seventh run (runs/2026-12-21-pnr7,
-  9ef0692), before the release pipeline and the held queues, met every
-  clock and hold on seeds 1, 2 and 4. The eighth (runs/2026-12-22-pnr8,
-  e5d7775), with the held queues and the former scheduler, reached 115.90,
-  121.97 and 118.96 MHz on core_clk on seeds 2 to 4.
-* Speed grade 7. On the netlist of the seventh run (9ef0692) core_clk
-  reaches 103.83 and 111.74 MHz on seeds 1 and 2, with 127 endpoints after
-  8 ns on seed 2 spread over five units. Every other clock meets.
+  166.31, 162.47 and 166.92 MHz. The flow state engine misses the target on
+  two of nine seeds, 165.95 and 158.13 MHz on f68606e (section 9.9).
+* Closure at grade 8. The tenth full place and route (runs/2026-12-23-pnr10,
+  the tree of fd54717) reaches 111.53, 82.06, 112.99 and 116.33 MHz on
+  core_clk on seeds 1 to 4, where 185 of the 246 endpoints after 7.6 ns on
+  seed 4 are in the scheduler, most of them fed by the deadline calendar's
+  choice of a better candidate. Every other clock meets on every seed. The
+  ninth run (the RTL of 1376584) reached 104.69 to 113.57 MHz. The seventh
+  run (runs/2026-12-21-pnr7, 9ef0692), before the release pipeline and the
+  held queues, met every clock and hold on seeds 1, 2 and 4.
+* Speed grade 7. On the netlist of the tenth run core_clk reaches 92.80 MHz
+  on seed 1 and every other clock meets. On the netlist of the seventh run
+  (9ef0692) it reached 103.83 and 111.74 MHz on seeds 1 and 2.
 * Speed grade 7 out of context. The encapsulator reaches 154.1 MHz and the
   demapper 165.5 MHz on seed 1 against the 166.7 MHz target (section 9.9).
   On an earlier version of the encapsulator with the same prefetch the
@@ -2438,15 +2438,13 @@ target stays as stated. Every failing case is also listed with its cause in
   against 167 MHz; the third seed was not routed within 20 minutes. Its
   worst path runs from the registered start through a queue's pop into its
   count and the head fetch request.
-* The full-length runs on the RTL of 1376584. They were started on aa7c346,
-  whose RTL is that of 1376584, beside the ninth place and route.
-  long-egress-offset timed out at its limit of 30 minutes per case under a
-  machine load of about 22 processes on 15 cores, where it needs 7 minutes
-  alone, and the other targets had not finished when the work was handed
-  over. The listed misses of the long runs therefore still carry the figures
-  of 9ef0692, before the release pipeline and the held queues, and the
-  window at k = 100 to 500 with the hold bit, the held flows of findings R1
-  and R4 and the aligned starvation arrangement have no card figure.
+* The re-time of a head against a stream of grants. In the top-level case
+  top_cov_retime_crossing a re-time of a head that the release walk has
+  just read waits for its unlink in the deadline calendar while forty heads
+  released at one boundary are granted, and the flow is granted from its
+  earlier entry 238 cycles after the re-time reached the scheduler. The
+  unlink bound of section 4.8 is 15 to 25 cycles. Whether the RTL or that
+  bound is at fault has not been analysed.
 * The SRAM controller placed on its SRAM balls (flow/ooc_sram.sh, run pins,
   seed 1, grade 8) reaches 165.3 MHz on core_clk against 167 MHz. The cause
   has not been analysed. The same unit without its I/O cells reaches
@@ -3724,23 +3722,23 @@ item is listed in ``tests/known_misses.txt``. A case that fails on the bench,
 times out or ends its record early fails its target, and so do a missing
 register read, a flow whose frames on the line and at its egress port do not
 pair one to one, and a model run that does not finish. The targets are listed
-in the following table with the wall time of their runs on 9ef0692.
+in the following table with the wall time of their runs on 0c98611 and
+69d89a4, with three of the targets side by side on 15 cores.
 
 ==================== ================================================ ================ ===================
 Target               Cases                                            Traffic          Wall time
 ==================== ================================================ ================ ===================
-long-egress-offset   a far card 9.2 ppm fast and the finding's        40 ms each       7 min, 2 processes
+long-egress-offset   a far card 9.2 ppm fast and the finding's        40 ms each       4 min, 2 processes
                      200 ppm as a control
-long-port-starvation the ports of finding 6 in four arrangements      22 to 62 ms,     19 min, 4 processes
+long-port-starvation the ports of finding 6 in four arrangements      22 to 62 ms,     9 min, 4 processes
                      (aligned, together, port2_first, repeated)       after 55 ms of
                                                                       configuration
-long-window          k = 2, 10, 100, 250, 500 and 494, the other      250 ms each      36 min per rate,
-                     ports 30 ms on and 30 ms off                                       72 min in 3
-                                                                                        processes
-long-hold-loaded     a held k = 500 flow beside slow heads released   161 ms and       36 min, 2 processes
+long-window          k = 2, 10, 100, 250, 500 and 494, the other      250 ms each      41 min in 3
+                     ports 30 ms on and 30 ms off                                       processes
+long-hold-loaded     a held k = 500 flow beside slow heads released   161 ms and       18 min, 2 processes
                      together in every period, and the same with      31 ms
                      ``HOLD_DELAY`` at 0
-long-hold-mix        a held k = 50 flow waking 61 times beside a      250 ms           36 min, 1 process
+long-hold-mix        a held k = 50 flow waking 61 times beside a      250 ms           20 min, 1 process
                      held k = 450 flow on one port
 ==================== ================================================ ================ ===================
 
@@ -3823,50 +3821,50 @@ reference model, well short of the lateness bound, so it shows the margin to
 the playout time at that load. The control with ``HOLD_DELAY`` at 0 shows that
 the late count and the offset check see a late frame.
 
-The results on the RTL of 9ef0692, which has neither held queues nor the
-release pipeline, are listed in the following table. The window cases at
-k = 2 to 500 and the first three starvation cases are the records of the run
-on 9ef0692, evaluated by the rules above. The other cases ran on the same RTL
-with the bench of 419618e. The model column gives the reference model on the
-same traffic.
+The results on the mended RTL are listed in the following table. The window
+and starvation cases and long-egress-offset ran on 0c98611, long-hold-mix
+and long-hold-loaded on 69d89a4, and the HOLD_DELAY control again on the
+bench of e5e1cba, which no longer judges its late frames against a playout
+offset. The RTL of the three commits is the same. The model column gives
+the reference model on the same traffic, and the last column the card on
+9ef0692, before the release pipeline and the held queues.
 
-=============================== =================================== ============================ ========
-Item                            Card                                Reference model              Verdict
-=============================== =================================== ============================ ========
-window k = 2                    -656 to +886 bytes                  -656 to +886 bytes           met
-window k = 10                   -196 to +1,346 bytes                -196 to +1,346 bytes         met
-window k = 100                  -1,960 to +1,124 bytes              -1,960 to +1,124 bytes       missed
-window k = 250                  -1,816 to +1,268 bytes              -1,816 to +1,268 bytes       missed
-window k = 500                  -2,090 to +994 bytes                -2,090 to +994 bytes         missed
-window k = 494                  -3,206 to +2,962 bytes              -3,206 to +2,962 bytes       missed
-starvation aligned, k = 500     83.14 us                            13.38 us                     missed
-starvation together, k = 500    13.83 us                            13.46 us                     met
-starvation port2_first, k = 500 14.16 us                            13.24 us                     met
-starvation repeated, port 0     746.30 us                           143.27 us                    missed
-starvation repeated, k = 500    477.30 us                           15.10 us                     missed
-egress offset, 9.2 ppm          +0.014 +/- 0.008 words per ms,      not modelled                 met
-                                peak 222 words
-egress offset, 200 ppm          +2.982 words per ms against 2.942   not modelled                 met
-hold loaded                     a frame 1,636 us late, the bench    22.42 us on port 0,          missed
-                                stops before the counters           15.24 us for k = 500
-hold loaded, control            a frame 312 us late                 not compared                 missed
-hold mix, offset of k = 450     9.97 us alone, 21.14 us beside      12.87 to 33.22 us after D    missed
-hold mix, window of k = 450     -2,652 to +1,974 bytes              -2,652 to +3,516 bytes       missed
-=============================== =================================== ============================ ========
+=============================== ============================ ======================= ======== ========================
+Item                            Card                         Reference model         Verdict  Card on 9ef0692
+=============================== ============================ ======================= ======== ========================
+window k = 2                    -656 to +886 bytes           -656 to +886 bytes      met      -656 to +886 bytes
+window k = 10                   -196 to +1,346 bytes         -196 to +1,346 bytes    met      -196 to +1,346 bytes
+window k = 100, held            -418 to +1,124 bytes         -418 to +1,124 bytes    met      -1,960 to +1,124 bytes
+window k = 250, held            -274 to +1,268 bytes         -274 to +1,268 bytes    met      -1,816 to +1,268 bytes
+window k = 500, held            -548 to +994 bytes           -548 to +994 bytes      met      -2,090 to +994 bytes
+window k = 494, held            stops at 116.1 ms            not compared            missed   -3,206 to +2,962 bytes
+starvation aligned, k = 500     13.56 us                     13.91 us                met      83.14 us
+starvation together, k = 500    13.83 us                     13.96 us                met      13.83 us
+starvation port2_first, k = 500 14.16 us                     14.05 us                met      14.16 us
+starvation repeated, port 0     32.50 us                     -63.45 us               missed   746.30 us
+starvation repeated, k = 500    13.78 us                     14.13 us                met      477.30 us
+egress offset, 9.2 ppm          +0.512 ns/ms, peak 384 words not modelled            met      +0.014 words per ms
+egress offset, 200 ppm          +190.8 ns/ms against 190.0   not modelled            met      +2.982 words per ms
+hold loaded, counters           as expected                  not compared            met      not reached
+hold loaded, offset             spread 0.024 us              spread 0.02 us          met      not reached
+hold loaded, window of k = 500  -548 to +994 bytes           -548 to +994 bytes      met      not reached
+hold loaded, control            HELD_LATE 2,386 of 2,547     not compared            met      a frame 312 us late
+hold mix, counters              as expected                  not compared            met      not decoded
+hold mix, offset of k = 450     0.024 us alone, 12.22 us     12.23 us beside         met      9.97 us alone, 21.14 us
+                                beside                                                        beside
+hold mix, window of k = 450     -2,652 to +1,974 bytes       -2,652 to +1,974 bytes  missed   -2,652 to +1,974 bytes
+=============================== ============================ ======================= ======== ========================
 
-The window figures of the card equal the model's at every rate. The earlier
-figure of -1,738 bytes at k = 10 counted windows up to the end of the run,
-0.8 ms after the client's last frame and more than one frame time at that
-rate. On 9ef0692 the serial release scan holds off grants for about 71 us
-whenever the 740 slow heads fall due together. The k = 500 flow's cap equals
-its contract, so it never makes up the grants it loses, and in the repeated
-arrangement its lateness grows at every period. The reference model, which
-releases without holding off grants, keeps that flow within 15.10 us. It
-still leaves port 0 of the repeated arrangement 143.27 us late. Port 0's
-contracts fill its 1 Gb/s cap, and its frames tie with port 2's in every
-period, so the lateness that port 0 takes in the ties is never recovered.
-That is a fault of the port arbiter, and it stays listed until the arbiter
-changes.
+The window figures of the card equal the model's at every rate that
+finishes. With the hold bit the k = 100 to 500 windows meet the target,
+because the far end plays every frame out at its stamp plus HOLD_DELAY, so
+the spread of departures no longer enters. The release pipeline removed the
+hold-off of grants that the serial release scan caused on 9ef0692, and the
+aligned and repeated arrangements now keep the k = 500 flow within the
+bound. Port 0 of the repeated arrangement still misses it by 3.7 us. The
+reference model keeps that port early because it keeps the guaranteed
+credit while a port waits (section 9.4), which the RTL does not, and the
+item stays listed until the arbiter changes.
 
 
 13.5 Line coverage
