@@ -40,9 +40,9 @@ following table.
        (sections 1 and 9.2). The window budget carries 125 bytes per 100 ms at
        k = 500 (section 9.5). Locking either end to the line clock was not
        taken, because a line failure would then disturb the core clock.
-     - ``make long-egress-offset`` (passes on 9ef0692: no gain with the
-       far end 9.2 ppm fast over 38 ms, and 2.98 words/ms gained with it
-       200 ppm fast, against 2.94 expected)
+     - ``make long-egress-offset`` (passes on 0c98611: no growth with the
+       far end 9.2 ppm fast over 39 ms, and 190.8 ns/ms of stay gained with
+       it 200 ppm fast, against 190.0 expected)
    * - 2
      - A flow at k = 1 holds a GCRA TAT 6.2 ms ahead of its arrivals (52 ms at
        k = 5 with a 64 KiB burst). The host writes k = 500 and the client
@@ -107,8 +107,8 @@ following table.
        different frame times (section 9.7).
      - ``make -C model test``, case finding6_port_starvation (passes,
        13.5 us late at most), and ``make long-port-starvation`` (on
-       9ef0692 the k = 500 port is at most 14.2 us late at the pins in two
-       arrangements; with all heads eligible in one granule it is 83.1 us
+       0c98611 the k = 500 port is at most 14.16 us late at the pins in all
+       four arrangements; port 0 of the repeated arrangement is 32.50 us
        late, a listed miss, section 9.7)
    * - 7
      - A flow at k = 1 idle for 10 ms receives a 64-byte frame. A deadline
@@ -133,7 +133,7 @@ following table.
        exceeds one frame and is listed as not met (section 9.7).
      - ``make -C model test``, cases window_error_measure and
        release_window (pass), and ``make long-window`` at k = 2, 10, 100,
-       250 and 500 (passes at k = 2 and 10; k = 100 to 500 are listed misses)
+       250 and 500 (passes on 0c98611, the hold bit set at k = 100 to 500)
    * - 9
      - A k = 500 flow of 64-byte frames needs a grant every 672 ns. When the
        next head waited for the grant's burst to return its descriptor, the
@@ -152,8 +152,8 @@ following table.
      - The frames granted ahead hold at most 384 encapsulated words, two
        maximum frames, and the budget carries 14.9 us for blocking and
        grant-ahead (sections 4.9 and 9.4).
-     - the latency measurement of the long runs (at most 14.2 us at the
-       pins in ``make long-port-starvation`` with spread arrivals). The scheduler
+     - the latency measurement of the long runs (at most 14.16 us at the
+       pins for the k = 500 flow in ``make long-port-starvation``). The scheduler
        reference ``model/tools/scheduler_runs.cpp`` measures it, 13.5 us in
        the case of row 6.
 
@@ -195,8 +195,9 @@ the following table were found.
        then does not hold together with the latency bound, and the gap is
        listed as open (section 9.7).
      - ``make -C model test``, cases release_window and
-       window_error_measure (pass). ``make long-window`` misses at k = 100
-       to 500, and the gap stays open.
+       window_error_measure (pass). ``make long-window`` meets the window at
+       k = 100 to 500 with the hold bit (0c98611); without it the gap stays
+       open.
    * - c
      - With T(k) rounded up, the scheduler ran slightly slower than the
        policer, so a queue fed at its contract grew without limit.
@@ -587,8 +588,8 @@ following table.
        receive path to the egress commit, 6,500 cycles (52 us), and the
        buffer is sized with that H (sections 6.2 and 9.2).
      - ``make long-hold-loaded``, a held k = 500 flow with the sender loaded
-       to its lateness bound by the other ports, which must show no held
-       frame past its playout time
+       to its lateness bound by the other ports, which shows no held frame
+       past its playout time (passes on 69d89a4)
    * - R5
      - At k = 494 with 1,522-byte frames, 8,008.994 frames fall in a 100 ms
        window after the 10 ppm margin and the rounding of T(k). A window that
