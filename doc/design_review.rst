@@ -553,7 +553,8 @@ following table.
        held frame falls due before it ends (section 6.3).
      - top_hold_r1 (a held k = 50 flow starting from idle beside a held
        k = 450 flow, passes on 1376584), ``tb/vegress``, and ``make
-       long-hold-mix`` at full length
+       long-hold-mix`` at full length (counters and offsets pass on
+       69d89a4, the k = 450 window is a listed miss)
    * - R2
      - A stamp holding D in 32-cycle units modulo 1,024 wraps every 32,768
        cycles, while a receiver that takes the sender's time from the frame
