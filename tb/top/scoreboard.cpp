@@ -16,6 +16,8 @@ const char* const cause_names[] = {"accepted", "policer drop", "buffer drop", "d
 // A head update or re-time reaches hd_valid this many cycles after its
 // issue cycle.
 constexpr uint64_t kHeadLatency = 10;
+// Issue of an admission to its result at the engine's outputs
+constexpr uint64_t kAdmissionLatency = 10;
 
 // A re-time waits in the scheduler's head FIFO (16 entries, one taken every
 // three cycles) and its release pipeline, and a grant within this many
@@ -207,14 +209,19 @@ void Scoreboard::admission_done(uint64_t cycle, uint32_t time, int cause, uint32
         reservations_[size_t(request.flow)].push_back(reservation);
     }
 
+    // The result arrives 10 cycles after the issue, behind commits and
+    // grants taken since, so it goes in issue order among held events.
+    last_cycle_ = std::max(last_cycle_, cycle);
     Event event;
-    event.cycle = cycle;
+    event.cycle = absolute(cycle, time);
     event.kind = admission_kind;
     event.flow = request.flow;
     event.value = cause;
     event.a = time;
     event.b = uint32_t(request.length);
-    events_.push_back(event);
+    auto place = std::find_if(events_.begin(), events_.end(),
+                              [&](const Event& other) { return other.cycle > event.cycle; });
+    events_.insert(place, event);
     run_events();
 }
 
@@ -223,6 +230,7 @@ void Scoreboard::commit(uint64_t cycle, int flow)
     auto& open = reservations_[size_t(flow)];
     if (!open.empty())
         open.pop_front();
+    last_cycle_ = std::max(last_cycle_, cycle);
     Event event;
     event.cycle = cycle;
     event.kind = commit_kind;
@@ -243,6 +251,7 @@ void Scoreboard::grant(uint64_t cycle, int flow, uint32_t granted)
                 entry.deadline = entry.previous;
         waiting_[size_t(flow)].pop_front();
     }
+    last_cycle_ = std::max(last_cycle_, cycle);
     Event event;
     event.cycle = cycle;
     event.kind = grant_kind;
@@ -264,6 +273,7 @@ void Scoreboard::head(uint64_t cycle, int flow, uint32_t release, uint32_t deadl
                 entry.timed = true;
                 entry.deadline = deadline;
             }
+    last_cycle_ = std::max(last_cycle_, cycle);
     Event event;
     event.cycle = cycle;
     event.kind = remove ? stop_kind : head_kind;
@@ -293,9 +303,11 @@ void Scoreboard::flow_command(uint32_t issue, int code, int flow,
     run_events();
 }
 
-void Scoreboard::run_events()
+void Scoreboard::run_events(bool drain)
 {
-    while (!events_.empty() && events_.front().cycle < hold_from_) {
+    // Keep each event until every admission issued before it has arrived.
+    while (!events_.empty() && events_.front().cycle < hold_from_ &&
+           (drain || events_.front().cycle + kAdmissionLatency <= last_cycle_)) {
         const Event event = events_.front();
         events_.pop_front();
         process(event);
@@ -748,7 +760,7 @@ void Scoreboard::check_early(uint64_t time, bool final)
 void Scoreboard::core_reset(uint64_t time)
 {
     hold_from_ = kNoEvent;
-    run_events();
+    run_events(true);
     model_ = mapper::FlowTable();
     std::fill(untagged_.begin(), untagged_.end(), 0);
     for (auto& table : vlan_)
@@ -856,7 +868,7 @@ bool Scoreboard::drained() const
 void Scoreboard::finish(uint64_t time)
 {
     hold_from_ = kNoEvent;
-    run_events();
+    run_events(true);
     check_early(time, true);
     for (int flow = 0; flow < 1024; ++flow)
         if (!doubtful_flow_[size_t(flow)] && !line_[size_t(flow)].empty())

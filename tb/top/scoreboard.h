@@ -174,7 +174,7 @@ private:
     bool classified_as(int port, const Ingress& frame, int flow) const;
     uint64_t table_written_ = 0;
     void process(const Event& event);
-    void run_events();
+    void run_events(bool drain = false);
     uint64_t absolute(uint64_t cycle, uint32_t time) const;
     bool contains(const Reservation& reservation, uint32_t address, bool* descriptor) const;
 

@@ -38,7 +38,7 @@ the following table.
 |---|---|
 | admission of each received frame, flow and length | the classifier tables as written over SPI |
 | first two words written for each admitted frame | the received frame the admission stands for |
-| policer cause of each admission at the card's admission time A | `FlowTable` given the same flow commands at their `FLOW_TIME` |
+| policer cause of each admission at the card's admission time A | `FlowTable` given the same flow commands at their `FLOW_TIME`, and every commit, grant and admission in issue order (an admission's result arrives 10 cycles after its issue, so the other events wait for it) |
 | release and deadline of each head update | `FlowTable` head timing |
 | deadline D of each head update or re-time issued after an accepted rate write of its flow | at least (L + 20) x T(k) after the write's `FLOW_TIME`, with k of the write and T(k) from the formula of datasheet section 4.7 |
 | refusal cause of each flow command | `FlowTable` command rules |
