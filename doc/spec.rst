@@ -3642,9 +3642,11 @@ flow, and shows each count and one interrupt event per count.
 ------------------------
 
 The top-level testbench (tb/top, ``make test-top``) runs ``mapper_top`` in
-Verilator against the reference model in 41 cases. Forty pass, and
-top_cov_retime_crossing is a listed miss (section 9.7), in ``make ci`` on
-54839e7. The eight top_hold cases set hold bits and check every held frame's
+Verilator against the reference model in 42 cases. Forty-one pass, and
+top_cov_retime_crossing is a listed miss (section 9.7), in ``make
+test-top`` on 837c9fd. The scoreboard hands every admission, commit and
+grant to the reference model in issue order, which top_policer_refill_order
+checks with admissions a few cycles before their flow's refill. The eight top_hold cases set hold bits and check every held frame's
 start at the egress pins against Ts + 4 x stamp + H taken from the line pins,
 and every header's stamp is checked bit for bit in every case. The worst
 lateness of a passing case is at most 21.35 us (top_cov_retime_walk),
@@ -3967,8 +3969,8 @@ manager's statistics input of ``flow_stats`` is never used, because the queue
 manager ties its ``st_valid`` low, and the flush input of four of the five
 ``qm_fifo`` instances is tied low.
 
-The result on commit 5446818 (``make coverage JOBS=4``, 1.6 minutes on four
-cores with the build of the coverage bench) is listed in the following table
+The result on commit 1708ed7 (``make coverage JOBS=4``, about 1.6 minutes on
+four cores with the build of the coverage bench) is listed in the following table
 by module. The executed column counts the lines on which at least one point
 counted.
 
@@ -4001,14 +4003,14 @@ sched_bucket     79      84      94.05   81
 sched_link_ram   8       10      80.00   10
 sched_place      17      17      100.00  17
 sched_ram        5       5       100.00  5
-scheduler        1,139   1,210   94.13   1,157
+scheduler        1,141   1,210   94.30   1,157
 spi_slave        46      47      97.87   47
 sram_ctrl        289     293     98.63   289
 sync_bits        3       3       100.00  3
-total            5,147   5,326   96.64   5,217
+total            5,149   5,326   96.68   5,217
 ================ ======= ======= ======= ========
 
-The 74 uncovered blocks are explained in ``tests/coverage_explained.txt``.
+The 72 uncovered blocks are explained in ``tests/coverage_explained.txt``.
 Most of them need a fault that the bench's models cannot produce (a header
 with a good CRC and a bad length, a malformed preamble, a full egress
 buffer, a lost frame boundary in a receive FIFO, a flow stop of more than
