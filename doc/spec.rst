@@ -2368,10 +2368,12 @@ target stays as stated. Every failing case is also listed with its cause in
   500   20,265   48,611           -548 to +994          -548 to +994
   ===== ======== ================ ===================== ======================
 
-  The k = 494 case stops at 116.1 ms, on 0c98611 and identically on
-  7e6c25e, on a policer decision of its flow 3 (k = 240 fed in bursts at
-  1 Gb/s), which the card takes as a drop and the reference model as
-  conforming. The cause has not been found.
+  At k = 494 the card's window error is -3,206 to +1,420 bytes and the
+  reference model's -1,664 to +1,420 on the same traffic (837c9fd). The
+  held flow's departures spread by 12.3 us behind deferred frames of the
+  unheld k = 6 flow on its port, in the card and in the model alike. Why the
+  card's worst window holds one frame fewer than the model's was not
+  analysed.
 
 * The 100 ms window with no spread. Even a flow whose departures keep a
   steady offset misses for 1,864 pairs of k and L, all with L >= 1,348
@@ -3823,11 +3825,11 @@ reference model, well short of the lateness bound, so it shows the margin to
 the playout time at that load. The control with ``HOLD_DELAY`` at 0 shows that
 the late count and the offset check see a late frame.
 
-The results on the mended RTL are listed in the following table. The window
-and starvation cases and long-egress-offset ran on 0c98611, long-hold-mix
-and long-hold-loaded on 69d89a4, and the HOLD_DELAY control again on the
-bench of e5e1cba, which no longer judges its late frames against a playout
-offset. The RTL of the three commits is the same. The model column gives
+The results on the mended RTL are listed in the following table, from the
+runs of every target on 837c9fd. Its scoreboard hands the model's events
+over in issue order; on 0c98611 the k = 494 case stopped at 116.1 ms on a
+policer decision that the former order judged after a later refill, and the
+other items gave the same figures as on 837c9fd. The model column gives
 the reference model on the same traffic, and the last column the card on
 9ef0692, before the release pipeline and the held queues.
 
@@ -3839,7 +3841,7 @@ window k = 10                   -196 to +1,346 bytes         -196 to +1,346 byte
 window k = 100, held            -418 to +1,124 bytes         -418 to +1,124 bytes    met      -1,960 to +1,124 bytes
 window k = 250, held            -274 to +1,268 bytes         -274 to +1,268 bytes    met      -1,816 to +1,268 bytes
 window k = 500, held            -548 to +994 bytes           -548 to +994 bytes      met      -2,090 to +994 bytes
-window k = 494, held            stops at 116.1 ms            not compared            missed   -3,206 to +2,962 bytes
+window k = 494, held            -3,206 to +1,420 bytes       -1,664 to +1,420 bytes  missed   -3,206 to +2,962 bytes
 starvation aligned, k = 500     13.56 us                     13.91 us                met      83.14 us
 starvation together, k = 500    13.83 us                     13.96 us                met      13.83 us
 starvation port2_first, k = 500 14.16 us                     14.05 us                met      14.16 us

@@ -68,7 +68,7 @@ full design are recorded under [runs/](runs/).
 | Pin pulls | the PULLMODE of every LVCMOS pin in the routed configuration equals the LPF on four seeds (161 pins); `host_irq_n` and `spi_miso` have no pull; the check fails on both in the configuration of the former LPF | fd54717 and 7e6c25e, runs/2026-12-23-pnr10 |
 | Interface budgets | every budget of spec section 10 has a positive slack with the worse of the routed and assumed FPGA figures, the smallest 0.10 ns; the I/O timing report passes on the four seeds of fd54717 | 3ef3b06, runs/2026-12-21-crossings; runs/2026-12-23-pnr10 |
 | Pins | 185 pins placed, every ball checked against the Trellis database | 72f6a53, `make check-constraints` |
-| Full-length runs, met items | long-window passes at k = 2, 10, 100, 250 and 500 (window errors -656 to +886, -196 to +1,346, -418 to +1,124, -274 to +1,268 and -548 to +994 bytes, the same as the reference model; the hold bit set at k = 100 to 500); long-egress-offset passes (no growth with the far end 9.2 ppm fast, peak 384 words; 190.8 ns/ms against 190.0 expected at 200 ppm); long-port-starvation passes 11 of 12 items, the aligned arrangement at 13.56 us for the k = 500 flow; long-hold-loaded passes its counters, offset (spread 0.024 us) and window (-548 to +994 bytes) items and its HOLD_DELAY control; long-hold-mix passes its counters and offset (12.22 us beside the k = 50 flow against 12.44 us) | 0c98611, 69d89a4 and e5e1cba, `make long-*` |
+| Full-length runs, met items | long-window passes at k = 2, 10, 100, 250 and 500 (window errors -656 to +886, -196 to +1,346, -418 to +1,124, -274 to +1,268 and -548 to +994 bytes, the same as the reference model; the hold bit set at k = 100 to 500); long-egress-offset passes (no growth with the far end 9.2 ppm fast, peak 384 words; 190.8 ns/ms against 190.0 expected at 200 ppm); long-port-starvation passes 11 of 12 items, the aligned arrangement at 13.56 us for the k = 500 flow; long-hold-loaded passes its counters, offset (spread 0.024 us) and window (-548 to +994 bytes) items and its HOLD_DELAY control; long-hold-mix passes its counters and offset (12.22 us beside the k = 50 flow against 12.44 us) | 837c9fd, `make long-*` |
 | Out of context, other units | ingress 180.1, 177.9, 187.0 MHz; encapsulator 173.6, 183.8, 184.3 MHz; demapper 187.4 MHz (seed 1); MAC receiver 211.6, 210.8, 211.5 MHz; against 167 MHz | 450b29f, 71a724f, 559bd35, 446bde3, spec section 9.9 |
 
 ### Open
@@ -81,7 +81,7 @@ full design are recorded under [runs/](runs/).
 | Flow state engine out of context | 170.68, 181.00 and 165.95 MHz on seeds 1 to 3, and 158.13 MHz on seed 8 of nine; the engine of 7e6c25e also missed on two of nine seeds | f68606e, flow/ooc_fse.sh, spec section 9.9 |
 | Egress port out of context | 160.2 and 165.5 MHz against 167 MHz, the third seed not routed in 20 minutes | 559bd35, flow/ooc_egress.sh |
 | Use of the device | 174 DP16KD of 208 and 61,998 TRELLIS_COMB after packing, above the requirements' estimates of 136 EBR and about 50,400 LUTs | fd54717, runs/2026-12-23-pnr10 |
-| Full-length runs, missed items | long_window_k494 stops at 116.1 ms on a policer decision of flow 3 that the card takes as a drop and the reference model as conforming, identically on 7e6c25e, cause not found; long_port_starvation_repeated, port 0: 32.50 us against 28.81 us, where the reference model with the credit rule below keeps every frame early; long_hold_mix window of the k = 450 flow -2,652 to +1,974 bytes, as section 13.4 derives | 0c98611 and 69d89a4, `make long-*`, tests/known_misses.txt |
+| Full-length runs, missed items | the k = 494 window -3,206 to +1,420 bytes against the model's -1,664 to +1,420 (one frame fewer in the card's worst window, not analysed); long_port_starvation_repeated, port 0: 32.50 us against 28.81 us, where the reference model with the credit rule below keeps every frame early; long_hold_mix window of the k = 450 flow -2,652 to +1,974 bytes, as section 13.4 derives | 837c9fd, `make long-*`, tests/known_misses.txt |
 | Re-time against a grant stream | top_cov_retime_crossing: a re-time of a head that the release walk has just read waits 238 cycles for its unlink while 40 released heads are granted, and the flow is granted from its earlier entry; section 4.8 gives 15 to 25 cycles. Not analysed | 5446818, tests/known_misses.txt |
 | 100 ms window, pairs that miss with no spread | 1,864 pairs of k and L are more than one frame short in the worst phase even with steady departures (k = 494 with 1,522-byte frames 1,664 bytes short) | model/window_scan.txt, spec section 9.5 |
 | Held flows beyond the stay rule | a held flow at k = 50 beside a held flow at k = 450 exceeds the 32 KiB buffer by 1.5 KB in the worst coincidence of bursts; reclaiming space frame by frame would lift the limit | spec sections 6.3 and 9.7 |
