@@ -57,7 +57,7 @@ full design are recorded under [runs/](runs/).
 | Release pipeline | the independent scheduler bench passes every case unchanged, release_burst and random_idle_seed_1, 2 and 5 among them; N heads at one boundary reach their deadline calendars within N + 12 cycles (spec section 4.8) | 1376584, `make test-units` |
 | Unit benches | 13 benches pass, among them independent benches of the host (with receive clocks at 75, 50, 25 and 2.5 MHz), line, port, egress port and scheduler units (with the counters read in each of the first 16 cycles after a reset) | 54839e7, `make ci` (test-units) |
 | Top-level cases | 42 cases, 41 pass against the model with every header's stamp checked and 1 is a listed miss (below); worst lateness of a passing case 21.35 us. Among them: admissions judged by the model in issue order next to a refill, every register read after a core reset and a `reset_n` pulse, RX_ER on preamble bytes after one idle cycle and more, a PHY relinked at 100 Mb/s, rate writes on waiting heads with the check that no later deadline precedes the write, eight held-flow cases and two sustained receive FIFO overflows | 837c9fd, `make test-top` |
-| CI on a clean clone | `make ci` passed its 11 stages (lint, constraints with the pin pull table and the pull check's self-test, flow settings, hold and crossing self-tests, model tests, 13 unit benches, 41 top-level cases, synthesis and packing, planted faults, four-state run) with four jobs in 5 min 42 s; `.ci/run` on a clean clone of 8c94d3f printed "ci: 11 stages, 11 passed, 0 failed, 0 not run" in 4 min 22 s | 54839e7, `make ci JOBS=4`; 8c94d3f, `.ci/run` |
+| CI on a clean clone | `make ci` passed its 11 stages (lint, constraints with the pin pull table and the pull check's self-test, flow settings, hold and crossing self-tests, model tests, 13 unit benches, 41 top-level cases, synthesis and packing, planted faults, four-state run) with four jobs in 5 min 42 s; `.ci/run` on a clean clone of cc52b88 printed "ci: 11 stages, 11 passed, 0 failed, 0 not run" in 231 s | 54839e7, `make ci JOBS=4`; cc52b88, `.ci/run` |
 | Lost frames | every frame lost to a full receive FIFO and every lost status boundary is counted per port and can raise the interrupt, and unexpected grants and fills are counted; the ingress finds the next boundary without a reset | e73dd1f, tests/cases/top_lost_*.txt |
 | Line coverage | 5,149 of 5,326 RTL lines (96.68 %) covered by the top-level cases, each of the 72 uncovered blocks explained (spec section 13.5) | 1708ed7, `make coverage` |
 | Netlist smoke test | top_basic passes on the synthesized netlist with the installed cell models, 1,180,526 evaluations in lockstep with the RTL | 69d89a4 (the RTL of fd54717), `make netlist-smoke` |
