@@ -17,37 +17,25 @@ an error, so a wrong mapping cannot pass.
 """
 
 import argparse
-import json
 import os
 import re
 import subprocess
 import sys
 
-REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(SCRIPTS)
+sys.path.insert(0, SCRIPTS)
+import check_pins  # noqa: E402  LPF and Trellis I/O database readers
+
 TRELLIS = "/usr/local/share/trellis/database/ECP5"
-IODB = TRELLIS + "/LFE5U-85F/iodb.json"
-PACKAGE = "CABGA381"
+IODB = check_pins.IODB
+PACKAGE = check_pins.PACKAGE
 LAST_ROW = 95
 
 
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-def read_lpf(path, errors):
-    sites, iobuf = {}, {}
-    text = re.sub(r"#[^\n]*", "", open(path).read())
-    for statement in text.split(";"):
-        words = [word.strip('"') for word in statement.split()]
-        if len(words) == 5 and words[:2] == ["LOCATE", "COMP"] and words[3] == "SITE":
-            sites[words[2]] = words[4]
-        elif len(words) >= 3 and words[:2] == ["IOBUF", "PORT"]:
-            iobuf[words[2]] = dict(word.split("=", 1) for word in words[3:] if "=" in word)
-        elif words and words[0] not in ("FREQUENCY", "BLOCK", "SYSCONFIG", "COMMERCIAL",
-                                        "INDUSTRIAL", "LOCATE", "IOBUF"):
-            errors.append("LPF statement not understood: %s" % " ".join(words))
-    return sites, iobuf
-
-
 def read_config(path, errors):
     tiles, current = {}, None
     for number, line in enumerate(open(path), 1):
@@ -96,16 +84,24 @@ def group_tiles(tiles, row, col):
 
 
 def check(args):
-    errors, rows = [], []
-    sites, iobuf = read_lpf(args.lpf, errors)
+    rows = []
+    found = check_pins.Errors()
+    parsed = check_pins.read_lpf(args.lpf, found)
+    balls = check_pins.read_iodb(args.iodb, found)
+    errors = found.items
     tiles = read_config(args.config, errors)
-    balls = json.load(open(args.iodb))["packages"][PACKAGE]
+    if parsed is None or balls is None:
+        return errors, rows
+    locate, iobuf = parsed[0], parsed[1]
     cache = {}
-    for port in sorted(sites):
+    for port in sorted(locate):
         io_type = iobuf.get(port, {}).get("IO_TYPE", "")
         if not io_type.startswith("LVCMOS"):
             continue
-        ball = sites[port]
+        if len(locate[port]) != 1:
+            errors.append("%s has %d LOCATE statements" % (port, len(locate[port])))
+            continue
+        ball = locate[port][0][0]
         if ball not in balls:
             errors.append("%s: ball %s not in the database" % (port, ball))
             continue
@@ -121,25 +117,20 @@ def check(args):
         if len(set_values) > 1:
             errors.append("%s: %s set in %d tiles" % (port, enum, len(set_values)))
             continue
-        if set_values:
-            actual = set_values[0]
-        else:
-            defaults = {tile_default(args.database, kind, enum, cache) for _, kind in group}
-            defaults.discard(None)
-            if len(defaults) != 1:
-                errors.append("%s: no single database default for %s" % (port, enum))
-                continue
-            actual = defaults.pop()
+        defaults = {tile_default(args.database, kind, enum, cache) for _, kind in group}
+        defaults.discard(None)
+        if not set_values and len(defaults) != 1:
+            errors.append("%s: no single database default for %s" % (port, enum))
+            continue
+        actual = set_values[0] if set_values else next(iter(defaults))
         wanted = iobuf[port].get("PULLMODE")
         if wanted is None:
             wanted_text = "default"
-            defaults = {tile_default(args.database, kind, enum, cache) for _, kind in group}
-            defaults.discard(None)
             ok = actual in defaults
         else:
             wanted_text = wanted
             ok = actual == wanted
-        rows.append((port, ball, "R%dC%d_%s" % (info["row"], info["col"], letter),
+        rows.append((port, ball, check_pins.pio_site(info),
                      wanted_text, actual, "ok" if ok else "MISMATCH"))
         if not ok:
             errors.append("%s on %s: LPF asks for PULLMODE %s, configuration has %s"
