@@ -865,6 +865,19 @@ void Bench::start_traffic()
         const Options options{line, path_};
         const std::string& keyword = line.keyword;
 
+        // A good frame of the line's tag and DSCP, with its own content seed
+        auto content_of = [&](int port, int length) {
+            mapper::FrameContent content;
+            content.length = length;
+            content.tagged = options.has("vid");
+            content.vid = int(options.number("vid", 0));
+            content.ip = true;
+            content.dscp = int(options.number("dscp", 0));
+            content.seed = seed++ * 7919u + uint32_t(port);
+            content.source_port = port;
+            return content;
+        };
+
         if (keyword == "send") {
             options.only({"at", "length", "count", "gap", "pace", "vid", "dscp", "error", "ipv6"});
             const int port = options.word(0);
@@ -900,14 +913,7 @@ void Bench::start_traffic()
                 options.fail("send: length and error kind disagree");
 
             for (uint64_t index = 0; index < count; ++index) {
-                mapper::FrameContent content;
-                content.length = length;
-                content.tagged = options.has("vid");
-                content.vid = int(options.number("vid", 0));
-                content.ip = true;
-                content.dscp = int(options.number("dscp", 0));
-                content.seed = seed++ * 7919u + uint32_t(port);
-                content.source_port = port;
+                const mapper::FrameContent content = content_of(port, int(length));
                 std::vector<uint8_t> bytes = mapper::build_frame(content);
                 if (options.number("ipv6", 0)) {
                     const size_t type = content.tagged ? 16 : 12;
@@ -926,15 +932,8 @@ void Bench::start_traffic()
                                                       int(options.number("speed", 0)));
         } else if (keyword == "phy_frame") {
             const int port = options.word(0);
-            mapper::FrameContent content;
-            content.length = int(options.number("length", 0));
-            content.tagged = options.has("vid");
-            content.vid = int(options.number("vid", 0));
-            content.ip = true;
-            content.dscp = int(options.number("dscp", 0));
-            content.seed = seed++ * 7919u + uint32_t(port);
-            content.source_port = port;
-            const std::vector<uint8_t> bytes = mapper::build_frame(content);
+            const std::vector<uint8_t> bytes =
+                mapper::build_frame(content_of(port, int(options.number("length", 0))));
 
             Preamble preamble;
             preamble.length = int(options.number("preamble", 7));
