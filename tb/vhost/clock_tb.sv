@@ -430,12 +430,20 @@ module clock_tb;
         released = domain_rst_n[domain] ? reset_rise[domain] : $realtime;
     endtask
 
+    // Status registers of a domain whose clock is declared lost
+    task automatic expect_lost_status(input int domain, input string state);
+        expect_read(CLOCK_STATUS, 32'h7F & ~(32'd1 << domain), {"CLOCK_STATUS while ", state});
+        expect_read(ALARM_STATUS, domain == 6 ? 32'h4 : 32'h40 << (domain - 2),
+                    {"ALARM_STATUS while ", state});
+        expect_read(RESET_STATUS, 32'd1 << domain, {"RESET_STATUS while ", state});
+        if (domain != 6)
+            expect_read(INT_STATUS, 32'h40, "RX_CLOCK_LOST interrupt");
+    endtask
+
     task automatic case_clock_loss(input int domain);
         int      falls_before [DOMAINS];
         realtime stopped, lost, started, released;
         int      rises_before;
-        int      status_bit;
-        status_bit = domain;
         case_begin($sformatf("%s clock stopped and restarted: loss time and hold in reset",
                              domain_name[domain]));
         foreach (falls_before[i])
@@ -452,11 +460,7 @@ module clock_tb;
         rises_before = rises[domain];
 
         // status while the clock is stopped
-        expect_read(CLOCK_STATUS, 32'h7F & ~(32'd1 << status_bit), "CLOCK_STATUS while lost");
-        expect_read(ALARM_STATUS, domain == 6 ? 32'h4 : 32'h40 << (domain - 2), "ALARM_STATUS while lost");
-        expect_read(RESET_STATUS, 32'd1 << domain, "RESET_STATUS while lost");
-        if (domain != 6)
-            expect_read(INT_STATUS, 32'h40, "RX_CLOCK_LOST interrupt");
+        expect_lost_status(domain, "lost");
 
         start_clock(domain, started);
         wait_release(domain, started, released);
@@ -544,11 +548,7 @@ module clock_tb;
             check(domain_rst_n[domain] === 1'b0, "domain not in reset with its clock slow");
             rises_before = rises[domain];
 
-            expect_read(CLOCK_STATUS, 32'h7F & ~(32'd1 << domain), "CLOCK_STATUS while slow");
-            expect_read(ALARM_STATUS, domain == 6 ? 32'h4 : 32'h40 << (domain - 2), "ALARM_STATUS while slow");
-            expect_read(RESET_STATUS, 32'd1 << domain, "RESET_STATUS while slow");
-            if (domain != 6)
-                expect_read(INT_STATUS, 32'h40, "RX_CLOCK_LOST interrupt");
+            expect_lost_status(domain, "slow");
             #20000;
             check(rises[domain] == rises_before && domain_rst_n[domain] === 1'b0,
                   "released while the clock is slow");
